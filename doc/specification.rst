@@ -1,0 +1,468 @@
+Dinslaken-SVC specification
+===========================
+
+Dinslaken-SVC composes the surround view of an articulated truck. It takes
+the tractor's stitched ground map as a 32-bit YUV 4:2:2 stream, finds the
+trailer's hitch angle from the edges around the kingpin, rotates the trailer
+camera's map to that angle, blends it into the tractor map and sends the
+result out exactly 2,056 ``clk_core`` cycles after each beat entered. The
+block is one level, placed flat, in IHP SG13G2 at 155 MHz.
+
+Port and register tables are in the interface description. This document
+gives the function exactly enough for the reference model
+(``model/svc_model.py``) and the testbench to be written from it, and
+derives the main sizes and margins.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   in_* --> svc_input --+--> svc_delay (2,048 beats, run queue) --> svc_compositor --> svc_output --> out_*
+                        |                                              ^
+                        +--> svc_config (shadow registers)             |
+                        |                                              |
+   - - - - - - - - - - -|- - - - trailer domain (u_trl) - - - - - - - -|- - - - -
+                        +--> svc_edge --> polar map --> svc_correlator --> svc_peak
+                                                                |             |
+                                         svc_tile_port <--> svc_remap <-------+
+                                              |
+                                            axi_*
+
+Everything inside ``u_trl`` runs on ``VDD_TRL`` and can be switched off. Every
+signal that leaves it passes a clamp in the always-on domain.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 6.4516 ns (155 MHz), 40 ns in scan shift
+     - every unit but the AXI side of the tile port and the TAP
+   * - ``clk_fabric``
+     - 6.6667 ns (150 MHz), 40 ns in scan shift
+     - AXI side of the tile port
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - TAP
+
+The three clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n``
+     - 16 ``clk_core`` cycles
+     - all ``clk_core`` logic of both domains: stream position, configuration
+       (back to reset values), template flags, delay line and run queue,
+       search, cache tags, status. ``in_tready`` is low from the first cycle
+       of the reset until two cycles after its release. Beats in flight in
+       the delay line are lost and ``out_tvalid`` stays low until beats
+       accepted after the reset reach the output. The tile port is flushed
+       as a whole (see Tile port).
+   * - ``fabric_rst_n``
+     - 16 ``clk_fabric`` cycles
+     - the AXI side of the tile port and its count of owed beats. The whole
+       port is flushed. Tiles whose fetch was cut off stay absent. The
+       integration must reset the fabric's slaves with the same signal.
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - the TAP (instruction becomes IDCODE, snapshot flags clear).
+
+A reset of one clock domain alone does not disturb the other domains beyond
+the tile port flush. The trailer domain has a fourth, internal reset from the
+power sequencer (Power sequencing).
+
+Stream format
+-------------
+
+A beat carries a pixel pair: ``in_tdata[7:0]`` Y0, ``[15:8]`` U, ``[23:16]``
+Y1, ``[31:24]`` V. Beat column ``c`` holds pixels ``x = 2c`` (Y0) and
+``x = 2c + 1`` (Y1) of its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat kind
+     - ``in_tuser[1]``
+     - ``in_tuser[0]``
+     - ``in_tlast``
+   * - pixel
+     - 0
+     - start of frame (first beat of row 0)
+     - last beat of a row
+   * - configuration
+     - 1
+     - ignored
+     - last beat of a configuration packet
+
+Pixel position. The beat with start of frame is row 0, column 0. The column
+counts pixel beats and returns to 0 after a beat with ``in_tlast``, and the
+row then advances by one. Configuration beats never change the position.
+A pixel beat at a column of ``FRAME_WIDTH`` or more sets the sticky error
+``row_too_long`` and is otherwise handled normally.
+
+Configuration beats are accepted in any cycle, also while the trailer domain
+is off. A configuration beat is a register write: ``in_tdata[31:24]`` is the
+register address and ``in_tdata[23:0]`` the value. Unknown addresses are
+ignored. The registers are listed in the interface description.
+
+Output. Each pixel beat accepted in cycle ``t`` leaves as an ``out_*`` beat in
+cycle ``t + 2056`` (``L = 2056``) with the same start-of-frame
+(``out_tuser``) and last (``out_tlast``) flags and the composited pixel pair
+in the same layout as the input. Configuration beats do not appear at the
+output. The output has no TREADY: the sink must take every beat.
+
+Configuration timing
+--------------------
+
+Registers are written into pending copies at once. The input set
+(``FRAME_WIDTH``, ``HITCH_COLS``, ``HITCH_ROWS``, ``KINGPIN``, ``EDGE``,
+``RADIUS``, ``CONTROL``) is copied to the active set when a start-of-frame
+beat is accepted, and that beat already uses the new values. The output set
+(``OVERLAY_ROWS``, ``OVERLAY_COLS``, ``ROT_CENTER``, ``MAP_ORIGIN``,
+``BLEND``, ``TILE_BASE``, ``TILE_MAP``) is copied to its active set when a
+start-of-frame beat leaves the delay line, ``L`` cycles after it entered.
+A write of an output-set register less than 64 cycles before or after an
+output start of frame may take effect in either frame. Frames may follow each
+other with less than ``L`` cycles of blanking, so the two sets must be kept
+apart (DR-10).
+
+Edge unit
+---------
+
+The hitch region is the rectangle of beat columns ``HX0`` to ``HX1`` and rows
+``HY0`` to ``HY1`` (inclusive) of each input frame. It is at most 512 beats
+(1,024 pixels) wide and must be at least 2 beats wide and 3 rows high. Only
+the luma ``L[y][x]`` of the region is used. At each pixel with
+``2*HX0 + 1 <= x <= 2*HX1`` and ``HY0 + 1 <= y <= HY1 - 1``::
+
+   gx = (L[y-1][x+1] + 2*L[y][x+1] + L[y+1][x+1]) - (L[y-1][x-1] + 2*L[y][x-1] + L[y+1][x-1])
+   gy = (L[y+1][x-1] + 2*L[y+1][x] + L[y+1][x+1]) - (L[y-1][x-1] + 2*L[y-1][x] + L[y-1][x+1])
+
+The pixel is an edge pixel when ``|gx| + |gy| > EDGE.threshold``.
+
+Polar coordinates. For an edge pixel, ``X = ky - y`` and ``Y = x - kx``
+(signed, 13 bits), where ``(kx, ky)`` is ``KINGPIN``. ``X`` points from the
+kingpin towards the cab. The angle and radius come from a CORDIC in
+vectoring mode, in integers, with ``>>`` an arithmetic shift (floor):
+
+1. Fold: if ``X >= 0`` then ``(x, y, z) = (X, Y, 0)``; else if ``Y >= 0``
+   then ``(x, y, z) = (Y, -X, 23040)``; else ``(x, y, z) = (-Y, X, -23040)``.
+2. Scale: ``x = x << 2``, ``y = y << 2``.
+3. For ``i = 0`` to ``11``: if ``y >= 0`` then ``(x, y, z) = (x + (y >> i),
+   y - (x >> i), z + A[i])``, else ``(x, y, z) = (x - (y >> i), y + (x >> i),
+   z - A[i])``.
+
+``A = 11520, 6801, 3593, 1824, 916, 458, 229, 115, 57, 29, 14, 7, 4, 2``
+(``atan(2^-i)`` in units of 1/256 degree, rounded). ``z`` is the angle in
+1/256 degree. The radius is ``r = (x * 9949) >> 16`` pixels.
+
+The angle bin is ``b = (z + 25600) >> 7`` (0.5 degree bins covering -100 to
++100 degrees) and is used when ``0 <= b <= 399``. The radius bit is
+``rb = (r - RADIUS.floor) >> RADIUS.shift`` and is used when
+``r >= RADIUS.floor`` and ``rb <= 63``. ``RADIUS.floor`` values below 128 are
+taken as 128 (DR-9). Each used pixel sets bit ``rb`` of polar word ``P[b]``.
+The polar map holds 400 words of 64 bits, even bins in polar bank 0 and odd
+bins in bank 1 at address ``b >> 1``.
+
+Both pixels of a beat are processed in the same cycle. Because the radius is
+at least 128, their bins are equal (one merged write) or adjacent (two banks).
+A write that still meets a busy bank waits one cycle in a holding register. A
+write lost to a second conflict increments ``polar_overflow`` and is the only
+case in which the polar map differs from the definition above.
+
+The polar map is cleared (400 words of zeros, 200 cycles) after every search,
+after the trailer reset is released and after MBIST. The first row of a hitch
+region must begin at least 256 cycles after each of these, or its early
+edges can be lost.
+
+Hitch search
+------------
+
+The template is 160 words ``T[0..159]`` of 64 radius bits, one for each
+0.5 degree angle bin. The score of candidate ``k`` (``0 <= k <= 240``, hitch
+offset ``(k - 120) / 2`` degrees) is::
+
+   S[k] = sum over b = 0..159 of popcount(T[b] & P[b + k])
+
+The search starts when the last beat of the hitch region has been accepted
+and the edge pipeline has drained, if ``CONTROL.search_enable`` is set, the
+template is valid and the trailer domain is on. With ``C`` columns
+(``CORR_COLUMNS``) it takes ``ceil(241 / C)`` passes. Each pass but the last
+takes ``160 + C`` cycles, the last ``160 + r`` cycles for its ``r``
+remaining candidates.
+
+Peak. ``k*`` is the candidate with the largest score, the lowest ``k`` on a
+tie, and ``s0 = S[k*]``. Refinement is skipped (``m = 0``) when ``k*`` is 0
+or 240 or when ``d = 2*s0 - S[k*-1] - S[k*+1]`` is 0. Otherwise, with
+``n = S[k*+1] - S[k*-1]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - ``m``
+   * - ``4n >= 3d``
+     - +2
+   * - ``d <= 4n < 3d``
+     - +1
+   * - ``-d < 4n < d``
+     - 0
+   * - ``-3d < 4n <= -d``
+     - -1
+   * - ``4n <= -3d``
+     - -2
+
+This is the parabola's vertex rounded to a quarter bin. The hitch angle is
+``phi8 = 4 * (k* - 120) + m`` in units of 1/8 degree (-482 to +482 before
+clamping, clamped to -480 to +480). The result (``phi8``, ``s0``) is held in
+status with ``hitch_valid`` set. The hitch time is the number of cycles from
+the cycle that accepted the region's last beat to the cycle in which the
+result is valid. It is at most 1,500 cycles for every ``C`` from 40 to 128
+(see Derived budgets).
+
+Remapper
+--------
+
+The overlay covers output rows ``OR0`` to ``OR1`` and beat columns ``OC0`` to
+``OC1`` (``OVERLAY_ROWS``, ``OVERLAY_COLS``), at most 128 beats (256 pixels)
+wide. It is drawn when ``BLEND.enable`` is set, the template is valid and a
+hitch angle exists. The angle used in a frame is the result of that frame's
+own search. That holds when ``OR0 >= HY1 + G`` (``G`` is derived below).
+Otherwise, and in a frame without a search, the latest earlier result is
+used.
+
+Rotation. ``cos`` and ``sin`` of ``phi8 / 8`` degrees come from a CORDIC in
+rotation mode: ``(x, y, z) = (9949, 0, phi8 * 32)`` and, for ``i = 0`` to
+``13``, if ``z >= 0`` then ``(x, y, z) = (x - (y >> i), y + (x >> i),
+z - A[i])``, else ``(x, y, z) = (x + (y >> i), y - (x >> i), z + A[i])``. Then
+``Cq = x`` and ``Sq = y`` (14 fraction bits).
+
+Mapping. For output pixel ``(x, y)`` of the overlay, with ``dx = x - cx`` and
+``dy = y - cy`` (``ROT_CENTER``) and ``(ox, oy)`` from ``MAP_ORIGIN``::
+
+   U = (ox << 14) + Cq*dx + Sq*dy          u16 = U >> 10      ui = u16 >> 4   fu = u16 & 15
+   V = (oy << 14) - Sq*dx + Cq*dy          v16 = V >> 10      vi = v16 >> 4   fv = v16 & 15
+
+The pixel is drawn when ``0 <= ui``, ``ui + 1 < 8 * TILE_MAP.width``,
+``0 <= vi`` and ``vi + 1 < 4 * TILE_MAP.height``. Otherwise it is transparent
+and shows the tractor map.
+
+Trailer map. The trailer map lies in fabric memory as tiles of 8 by 4 pixels,
+64 bytes each, row by row: tile ``(tu, tv) = (u >> 3, v >> 2)`` starts at byte
+``(TILE_BASE << 8) + 64 * (tv * TILE_MAP.width + tu)``. Within a tile, pixel
+``(u & 7, v & 3)`` is 16 bits at byte offset ``2 * (8 * (v & 3) + (u & 7))``,
+little-endian in the 64-bit AXI words: ``Y`` in bits 7:0, ``U4`` in 11:8 and
+``V4`` in 15:12. A tile is one burst of 8 beats (``axi_arlen = 7``).
+
+Interpolation. With ``a``, ``b``, ``c``, ``d`` the values of one channel at
+``(ui, vi)``, ``(ui+1, vi)``, ``(ui, vi+1)``, ``(ui+1, vi+1)``::
+
+   p = (a*(16-fu)*(16-fv) + b*fu*(16-fv) + c*(16-fu)*fv + d*fu*fv + 128) >> 8
+
+for ``Y``, ``U4`` and ``V4`` alike. The trailer pair of a beat is ``Y0t`` and
+``Y1t`` from its two pixels and ``Ut = 17 * U4``, ``Vt = 17 * V4`` from the
+even pixel.
+
+Underrun. A drawn pixel whose four neighbours are not all in the tile cache
+when it is needed is shown from the tractor map and counted in
+``underrun_count``. The output timing never changes.
+
+Compositor
+----------
+
+With ``alpha = BLEND.alpha``, each drawn luma sample is
+``(alpha * Yt + (256 - alpha) * Ym + 128) >> 8``, where ``Ym`` is the tractor
+sample. Chroma ``U`` and ``V`` are blended the same way when the even pixel of
+the beat is drawn, and pass unchanged otherwise. Pixels that are not drawn,
+and every pixel while the overlay is off, pass unchanged.
+
+Delay line and run queue
+------------------------
+
+Pixel beats are stored two to a 64-bit word in four single-port banks of
+256 words, word-interleaved. A run is a stretch of pixel beats in
+consecutive cycles. A run also ends after a beat with ``in_tlast`` and before
+a beat with start of frame. Beats are paired within a run only, and an odd
+last beat is written alone with a bit mask. A queue of 32 runs (start cycle,
+length and the flags) regenerates the output timing. A run takes an entry
+when its first beat is accepted and frees it when its last beat leaves the
+output.
+
+Overflow. A run that finds the queue full is dropped together with every
+later run until a run that begins with start of frame finds a free entry.
+Dropped beats never appear at the output, and the sticky ``queue_overflow``
+bit is set. Runs already in the queue leave normally.
+
+Reads keep fixed cycles. A write that meets a read on its bank waits one
+cycle in a holding register (DR-6).
+
+Tile port
+---------
+
+``svc_tile_port`` carries tile requests from the remapper to the AXI read
+port and the beats back, through two asynchronous FIFOs. It keeps at most 8
+bursts outstanding, holds ``axi_arvalid`` until ``axi_arready``, and keeps
+``axi_rready`` high whenever its read FIFO has room for a whole burst. A beat
+with ``axi_rresp`` other than OKAY leaves its tile absent and sets the sticky
+``axi_error`` bit.
+
+Flush. A reset of either side flushes the port. The fabric side completes an
+address handshake in flight, takes and discards every beat still owed, then
+both FIFOs clear together, and neither side takes new work until both are
+out of reset. The count of owed beats is cleared only by ``fabric_rst_n``.
+
+Power sequencing
+----------------
+
+The chip's power controller asks for the trailer domain with
+``pwr_trl_req`` and reports its supply with ``pwr_trl_good``. The block
+answers with ``pwr_trl_ack``. Both inputs are synchronized to ``clk_core``.
+
+Power up, after ``pwr_trl_req`` and ``pwr_trl_good`` are both high: the
+trailer clock starts, the trailer reset is held for 20 ``clk_core`` cycles
+(at least 16 cycles of each clock) and released, the clamps open, and
+``pwr_trl_ack`` rises. The trailer units start work at the next input start
+of frame.
+
+Power down, after ``pwr_trl_req`` falls: the remapper issues no new tile read
+from that cycle and the rest of the frame shows the tractor map. The
+sequencer waits until no beat is owed on the AXI port, closes the clamps,
+asserts the trailer reset, stops the trailer clock and lowers
+``pwr_trl_ack``. The wait is bounded by the AXI slave's latency.
+
+Neither sequence waits for a frame, so both finish with the stream idle
+(DR-3). From a synchronized request to ``pwr_trl_ack`` takes at most 30
+cycles for power up, and for power down at most 30 cycles after the last
+owed beat.
+
+Loss of power-good. The clamp enable is the sequencer's isolation register OR
+the inverse of ``pwr_trl_good`` straight from the pin, so the clamps close
+within gate delays when power-good falls, before any always-on flop can
+capture an unknown value (DR-1). The sequencer then goes to off, and if
+``pwr_trl_req`` was still high it sets the sticky ``power_lost`` bit. While
+clamped, ``axi_arvalid`` reads 0 and ``axi_rready`` reads 1, so beats still
+owed by the slave drain. An address handshake in flight at that moment is
+withdrawn, which the integration must allow for.
+
+Template flags. ``template_valid`` and ``staged_complete`` live in the
+always-on domain. A template packet starts with ``TPL_START`` and counts only
+if it ends (``in_tlast``) with exactly 160 words written and the trailer
+domain was on and out of reset from its first beat to its last. Such a
+packet sets ``staged_complete``. A start of frame with ``CONTROL.swap`` set
+and ``staged_complete`` swaps the active and staged template memories, sets
+``template_valid`` and clears ``staged_complete`` and ``CONTROL.swap``. Both
+flags clear on power down, on a loss of power-good, while the trailer reset
+is asserted and when MBIST starts. Template words that arrive while the
+trailer domain is off are dropped and set the sticky ``template_dropped``
+bit (DR-4).
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, ``0x1D5C0001``
+   * - MBIST_START
+     - 0100
+     - 1 bit. Update-DR with a 1 starts MBIST in both domains.
+   * - MBIST_RESULT
+     - 0101
+     - 37 bits: bit 0 snapshot ready, bits 36:1 the result (2 bits per SRAM)
+   * - STATUS
+     - 0110
+     - 65 bits: bit 0 snapshot ready, bits 64:1 the status word
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+MBIST_RESULT and STATUS read a snapshot taken in ``clk_core`` after the
+instruction is updated. Capture-DR must come at least 16 ``tck`` cycles
+after Update-IR, and the ready bit shows that the snapshot was taken.
+
+Memory BIST runs March C- (10 operations on each of 256 addresses, 2,560
+cycles) on all SRAMs of a domain in parallel through the macros' own BIST
+ports. Each SRAM has two result bits: 00 not run (also while running and
+while clamped), 01 passed, 10 failed. Bits 7:0 are the four delay-line
+banks, bits 35:8 the fourteen trailer SRAMs (line buffers 0 and 1, polar
+banks 0 and 1, templates 0 and 1, cache banks 0 to 7, in that order). MBIST
+must run with the stream stopped for at least ``L`` cycles. It destroys the
+delay line and templates, and the trailer engine runs only while the trailer
+domain is on.
+
+Scan. Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``) are inserted
+after synthesis, each within one power domain and one clock. ``scan_en``
+selects shift, ``test_mode`` bypasses the reset synchronizers and clock gates.
+In the RTL the scan outputs are tied low.
+
+Derived budgets
+---------------
+
+Latency. ``L = 2056``. A word may stay in its bank at most 2,046 cycles from
+the write edge to the read edge, one cycle of write slip included, so the
+pipeline outside the SRAMs is ``P = L - S >= 10`` cycles with ``S <= 2046``
+(DR-5). Beats are paired within a run, so at most 1,024 words are in flight
+for any pattern of runs and gaps (DR-7).
+
+Hitch search. With ``C`` columns the search takes ``(p - 1) * (160 + C) + 160
++ r`` cycles, ``p = ceil(241 / C)`` and ``r = 241 - (p - 1) * C``. Edge drain,
+pass restarts, the last scores' drain and the refinement take at most 100
+cycles together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``C``
+     - Passes
+     - Pass cycles
+     - Bound with 100 cycles of overhead
+   * - 40
+     - 7
+     - 6 x 200 + 161 = 1,361
+     - 1,461
+   * - 41
+     - 6
+     - 5 x 201 + 196 = 1,201
+     - 1,301
+   * - 96
+     - 3
+     - 2 x 256 + 209 = 721
+     - 821
+   * - 128
+     - 2
+     - 288 + 273 = 561
+     - 661
+
+Overlay gap. The remapper prefetches the tiles of output row ``y`` while row
+``y - D`` leaves (``D`` rows of lookahead, given in the unit description).
+With rows of ``W`` beats, the search result must exist before the prefetch of
+row ``OR0`` starts, which is ``L - D*W`` cycles after input row ``OR0`` ends
+at the latest. So ``(OR0 - HY1) * W + L - D * W >= 1500``, and ``G`` is the
+smallest ``OR0 - HY1`` that meets it.
+
+Throughput. One pixel pair a cycle at the input and the output, so 1,000
+pairs per thousand cycles at full rate.
+
+Static IR drop. The limit is 2% at 1.25 times the peak workload (a hitch
+search with the stream at full rate). Static drop is linear in current, so
+the limit is 1.6% at the peak workload, and sign-off's power window is the
+search, from ``search_start_ns`` to ``search_end_ns`` of the sustained run.
