@@ -31,7 +31,15 @@ line of all ``f`` that marks its end.
        read STATUS through the TAP and compare with ``expect_status.hex``
        (next entry). Kind 5: run MBIST through the TAP and compare the
        result with ``expect_mbist.hex`` (next entry). Kind 6: end of
-       stimulus, wait for the last output.
+       stimulus, wait for the last output. Kind 7: hold ``core_rst_n`` low
+       for ``data[15:0]`` cycles of ``clk_core``. Kind 8: hold
+       ``fabric_rst_n`` low for ``data[15:0]`` cycles of ``clk_fabric``.
+       Kind 9: hold ``trst_n`` low for ``data[15:0]`` cycles of ``tck``.
+       Kind 10: hold all three resets low together for ``data[15:0]``
+       cycles of their own clocks. Kind 11: set the AXI slave's first-beat
+       latency to ``data[7:0]`` cycles of ``clk_fabric`` and make beat
+       ``data[11:8]`` of burst number ``data[31:16]`` (counted from this
+       event, 0 for none) answer SLVERR.
    * - ``expected.hex``
      - 40 bits: ``[33]`` start of frame, ``[32]`` last, ``[31:0]`` data
      - every output beat in order
@@ -49,6 +57,55 @@ line of all ``f`` that marks its end.
    * - ``hitch.hex``
      - 32 bits: ``[24:14]`` ``phi8``, ``[13:0]`` peak score
      - every search result in order, for the record
+
+Beats that a core reset cuts off (accepted before the reset and not yet
+sent) are lost, and ``expected.hex`` leaves them out. The testbench drops its
+own record of them too.
+
+Cases
+-----
+
+Each case is one testbench run, selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - ``workload``
+     - sustained full-rate stream with configuration packets between rows, a
+       template load and swap, a hitch search and an overlay. Prints the
+       figures ``latency_cycles``, ``hitch_cycles``, ``pairs_per_kcycle``,
+       ``underrun_pixels``, ``search_start_ns`` and ``search_end_ns``.
+   * - ``runs``
+     - DR-6 to DR-8: configuration packets of 0 to 15 beats between
+       back-to-back rows, back-to-back 511-beat rows, 1-beat and 3-beat rows,
+       an odd row followed by a gap over 2,048 cycles, a missing TLAST before
+       a 3,000-cycle blank, a 2,100-cycle gap inside a row, 200 one-beat rows
+       (queue overflow) and an exact frame after them
+   * - ``resets``
+     - each reset alone in mid-traffic at its minimum length with an access
+       in the first cycle after it ends, all resets together
+   * - ``power``
+     - DR-1 and DR-3: power down and up in mid-traffic and with the stream
+       idle, an unexpected loss of power-good with tile bursts outstanding
+   * - ``mbist``
+     - MBIST through the TAP on all 18 SRAMs with the trailer on, and with
+       it off (trailer results read not run)
+   * - ``template``
+     - DR-4: template sent while off, straddling power up, cleared by MBIST,
+       then a complete load that turns the overlay on
+   * - ``frames``
+     - DR-10: blanking under 2,056 cycles, window, alpha and tile address
+       changed every frame
+   * - ``polar``
+     - DR-9: edges near the radius floor at full rate, a floor written below
+       128
+   * - ``axi``
+     - DR-2: error responses, ``core_rst_n`` and ``fabric_rst_n`` alone with
+       bursts outstanding, a miss right after release
+   * - ``tap``
+     - IDCODE, BYPASS and STATUS
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,
