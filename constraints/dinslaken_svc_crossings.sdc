@@ -1,0 +1,33 @@
+# CORE AND FABRIC
+# Tile port FIFOs: Gray pointers and the reset handshake pass two-stage synchronizers, and FIFO words are read only behind a synchronized pointer. The delay stays under the shorter functional period so that no Gray step overtakes the one before it, and the hold check is dropped because the clocks have no fixed phase.
+set_max_delay 6.4516 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# Gray pointers, the trailer reset and port-idle toward the fabric side, bounded as above.
+set_max_delay 6.4516 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# TAP AND CORE
+# The TAP's snapshot request and the MBIST start toggle pass synchronizers on clk_core, and the words behind them are held until the request returns. Bounded to one clk_core period, without a hold check.
+set_max_delay 6.4516 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
+# Status, BIST results and the snapshot acknowledge toward the TAP, held while its synchronized request is seen. Bounded as above.
+set_max_delay 6.4516 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
+
+# RESETS
+# Each reset pin is asserted asynchronously and released through its own synchronizer. Only the pin's delay to the first flip-flops is bounded, to one period of their clock.
+set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# trst_n resets the TAP, bounded to half a tck period because tdo is launched on the falling edge.
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# POWER HANDSHAKE
+# pwr_trl_req and pwr_trl_good come from the chip's power controller with no clock and enter synchronizers on clk_core.
+set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {pwr_trl_req pwr_trl_good}]
+set_false_path -hold -from [get_ports {pwr_trl_req pwr_trl_good}]
+# pwr_trl_good also closes every clamp without a clock, so that a loss of trailer power is isolated before an always-on flip-flop can capture an unknown. The chip must keep VDD_TRL valid for at least this bound after lowering pwr_trl_good.
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports pwr_trl_good] -to [get_pins *u_clamp_*u_gate/B]
+# pwr_trl_ack is sampled by a synchronizer in the chip's power controller.
+set_max_delay 6.4516 -ignore_clock_latency -to [get_ports pwr_trl_ack]
+set_false_path -hold -to [get_ports pwr_trl_ack]
