@@ -1,0 +1,202 @@
+// Unit test of the trailer power sequencer: power up, power down with and without owed beats, loss of power-good.
+module tb_svc_power;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pwr_trl_req = 1'b0;
+  logic pwr_trl_good = 1'b0;
+  logic port_idle = 1'b1;
+
+  always #5 clk = ~clk;
+
+  // DUT
+  logic       pwr_trl_ack;
+  logic       iso_hold;
+  logic       trl_rst_n;
+  logic       trl_clk_en;
+  logic       stop_fetch;
+  logic       trl_ready;
+  logic       power_lost;
+  logic [2:0] state;
+
+  svc_power u_power (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pwr_trl_req  (pwr_trl_req),
+    .pwr_trl_good (pwr_trl_good),
+    .port_idle    (port_idle),
+    .pwr_trl_ack  (pwr_trl_ack),
+    .iso_hold     (iso_hold),
+    .trl_rst_n    (trl_rst_n),
+    .trl_clk_en   (trl_clk_en),
+    .stop_fetch   (stop_fetch),
+    .trl_ready    (trl_ready),
+    .power_lost   (power_lost),
+    .state        (state)
+  );
+
+  localparam logic [2:0] OFF      = 3'd0;
+  localparam logic [2:0] UP_RESET = 3'd1;
+  localparam logic [2:0] ON       = 3'd2;
+  localparam logic [2:0] DRAIN    = 3'd3;
+
+  int errors = 0;
+
+  // OUTPUTS FOR EACH STATE
+  // Outputs are registered from the next state, so they change on the same edge as the state.
+  always @(negedge clk) begin
+    logic [6:0] got;
+    logic [6:0] want;
+    got = {iso_hold, trl_rst_n, trl_clk_en, pwr_trl_ack, stop_fetch, trl_ready, 1'b0};
+    case (state)
+      OFF:      want = 7'b1_0_0_0_1_0_0;
+      UP_RESET: want = 7'b1_0_1_0_1_0_0;
+      ON:       want = 7'b0_1_1_1_0_1_0;
+      DRAIN:    want = 7'b0_1_1_1_1_1_0;
+      default:  want = 7'bx;
+    endcase
+    if (rst_n && got !== want) begin
+      $display("ERROR state %0d: iso rst clk_en ack stop ready = %b, wanted %b", state, got[6:1], want[6:1]);
+      errors++;
+    end
+  end
+
+  task automatic check(input int got, input int want, input string name);
+    if (got != want) begin
+      $display("ERROR %s: got %0d, wanted %0d", name, got, want);
+      errors++;
+    end else begin
+      $display("%s: %0d", name, got);
+    end
+  endtask
+
+  task automatic wait_state(input logic [2:0] target, input int limit, output int cycles);
+    cycles = 0;
+    while (state != target && cycles < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+  endtask
+
+  task automatic power_up();
+    int cycles;
+    int reset_cycles;
+    @(negedge clk);
+    pwr_trl_good = 1'b1;
+    pwr_trl_req = 1'b1;
+    wait_state(UP_RESET, 10, cycles);
+    check(int'(state), int'(UP_RESET), "state after request and good");
+    reset_cycles = 0;
+    while (state == UP_RESET && reset_cycles < 100) begin
+      if (trl_rst_n || !trl_clk_en) begin
+        $display("ERROR trailer reset released or clock stopped during UP_RESET");
+        errors++;
+      end
+      @(negedge clk);
+      reset_cycles++;
+    end
+    check(reset_cycles, 20, "cycles of trailer reset with the clock running");
+    check(int'(state), int'(ON), "state after the trailer reset");
+  endtask
+
+  initial begin
+    int cycles;
+
+    repeat (3) @(negedge clk);
+    check(int'({iso_hold, trl_rst_n, trl_clk_en, pwr_trl_ack, stop_fetch, trl_ready, power_lost}),
+          int'(7'b1_0_0_0_1_0_0), "outputs in reset");
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+
+    // Power-good alone does not power up
+    pwr_trl_good = 1'b1;
+    repeat (10) @(negedge clk);
+    check(int'(state), int'(OFF), "state with good but no request");
+
+    // Power up
+    power_up();
+
+    // Power down with nothing owed
+    pwr_trl_req = 1'b0;
+    wait_state(DRAIN, 10, cycles);
+    check(int'(state), int'(DRAIN), "state after request falls");
+    wait_state(OFF, 100, cycles);
+    check(int'(state), int'(OFF), "state after an idle drain");
+    check(cycles, 8, "drain cycles with the port idle");
+    check(int'(power_lost), 0, "power_lost after a requested power-down");
+
+    // Power down with beats owed on the port
+    power_up();
+    port_idle = 1'b0;
+    repeat (5) @(negedge clk);
+    pwr_trl_req = 1'b0;
+    wait_state(DRAIN, 10, cycles);
+    repeat (50) @(negedge clk);
+    check(int'(state), int'(DRAIN), "state while beats are owed");
+    port_idle = 1'b1;
+    wait_state(OFF, 10, cycles);
+    check(int'(state), int'(OFF), "state after the last beat");
+    check(cycles, 3, "cycles from port idle to OFF");
+    pwr_trl_good = 1'b0;
+    repeat (5) @(negedge clk);
+    check(int'(power_lost), 0, "power_lost when good falls after power-down");
+
+    // Unexpected loss of power-good in ON
+    power_up();
+    pwr_trl_good = 1'b0;
+    wait_state(OFF, 10, cycles);
+    check(int'(state), int'(OFF), "state after loss in ON");
+    check(cycles, 3, "cycles from loss to OFF");
+    check(int'(power_lost), 1, "power_lost after loss in ON");
+
+    // power_lost stays set through a later power cycle until core reset
+    power_up();
+    pwr_trl_req = 1'b0;
+    wait_state(OFF, 100, cycles);
+    check(int'(power_lost), 1, "power_lost after the next power cycle");
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    check(int'(power_lost), 0, "power_lost after core reset");
+
+    // Unexpected loss during the trailer reset
+    repeat (3) @(negedge clk);
+    pwr_trl_good = 1'b1;
+    pwr_trl_req = 1'b1;
+    wait_state(UP_RESET, 10, cycles);
+    repeat (5) @(negedge clk);
+    pwr_trl_good = 1'b0;
+    wait_state(OFF, 10, cycles);
+    check(int'(state), int'(OFF), "state after loss in UP_RESET");
+    check(int'(power_lost), 1, "power_lost after loss in UP_RESET");
+
+    // Loss of power-good while draining after a requested power-down
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    power_up();
+    port_idle = 1'b0;
+    pwr_trl_req = 1'b0;
+    wait_state(DRAIN, 10, cycles);
+    repeat (5) @(negedge clk);
+    pwr_trl_good = 1'b0;
+    wait_state(OFF, 10, cycles);
+    check(int'(state), int'(OFF), "state after loss in DRAIN");
+    check(int'(power_lost), 0, "power_lost after loss in DRAIN with no request");
+    port_idle = 1'b1;
+
+    if (errors == 0) begin
+      $display("PASS tb_svc_power");
+    end else begin
+      $fatal(1, "FAIL tb_svc_power: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $fatal(1, "FAIL tb_svc_power: timeout");
+  end
+
+endmodule
