@@ -88,11 +88,11 @@ module tb_svc_cells;
     check(gated_edges - edges, 3, "gated edges with test enable");
 
     // Clamp: idle value while clamped, data while open
-    check(int'(clamp_q), 4'b0011, "clamped");
+    check(int'(clamp_q), int'(4'b0011), "clamped");
     clamp = 1'b0;
-    #1 check(int'(clamp_q), 4'b0101, "open");
+    #1 check(int'(clamp_q), int'(4'b0101), "open");
     clamp_d = 4'b1010;
-    #1 check(int'(clamp_q), 4'b1010, "open after data change");
+    #1 check(int'(clamp_q), int'(4'b1010), "open after data change");
 
     // Reset synchronizer: release after two edges, immediate assertion, bypass in test mode
     check(int'(rst_out_n), 0, "reset out while in");

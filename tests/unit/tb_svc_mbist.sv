@@ -138,10 +138,10 @@ module tb_svc_mbist;
     we = (second == 1);
     case (element)
       0: value = 1'b0;
-      1: value = second ? 1'b1 : 1'b0;
-      2: value = second ? 1'b0 : 1'b1;
-      3: value = second ? 1'b1 : 1'b0;
-      4: value = second ? 1'b0 : 1'b1;
+      1: value = (second == 1) ? 1'b1 : 1'b0;
+      2: value = (second == 1) ? 1'b0 : 1'b1;
+      3: value = (second == 1) ? 1'b1 : 1'b0;
+      4: value = (second == 1) ? 1'b0 : 1'b1;
       default: value = 1'b0;
     endcase
   endfunction
