@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed once, before design work, against the requirements
+alone. Each finding below was shown with a failing case. The table keeps the
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Cases and runs name the testbench case (``+test=NAME``), a
+unit test under ``tests/unit/`` or a flow run under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``pwr_trl_good`` falls with 8 bursts outstanding while
+       ``pwr_trl_req`` stays high. The clamps stay open for the 3 cycles of a
+       synchronized reaction and unknown values reach the compositor, the
+       TAP status and ``axi_arvalid``. Clamping ``axi_rready`` to 0 hangs the
+       slave with 64 owed beats.
+     - high
+     - Clamp enable is the isolation register OR the inverse of the raw
+       pin, bounded by a maximum delay. ``axi_rready`` clamps to 1,
+       ``axi_arvalid`` to 0. Sticky ``power_lost``.
+     - ``power`` case. Power-down simulation on the final netlist with the
+       trailer outputs forced unknown (not run yet).
+   * - DR-2
+     - ``core_rst_n`` alone clears the core-side FIFO pointers while the
+       fabric side keeps its own. ``fabric_rst_n`` alone forgets 8 bursts.
+       SLVERR on beat 5 marks a tile present with bad data.
+     - high
+     - A reset of either side flushes the whole port. The AXI side is reset
+       only by ``fabric_rst_n`` and the trailer supply. An error response
+       leaves the tile absent and sets ``axi_error``.
+     - ``axi`` case, tile-port unit test with each reset at several beat
+       positions
+   * - DR-3
+     - Power-up with the stream idle waits for a start of frame that never
+       comes, so ``pwr_trl_ack`` stays low. Power-down between rows never
+       reaches a frame boundary.
+     - high
+     - Neither sequence waits for a frame. Power-down stops new reads and
+       waits only for owed beats. Results read "not run" while clamped.
+     - ``power`` and ``mbist`` cases, power-sequencer unit test
+   * - DR-4
+     - A template sent while the trailer is off, a packet straddling
+       power-up, and BIST leaving the template memories zero while the flag
+       stays set all give a wrong overlay.
+     - medium
+     - Template flags in the always-on domain. A packet counts only if
+       complete with the domain on throughout. Flags clear on power-down,
+       power-good loss, trailer reset and MBIST. Polar map cleared before
+       use. Refinement skipped at range ends and on a flat peak.
+     - ``template`` case
+   * - DR-5
+     - At full rate with ``P = 8`` a word is written on the edge where it
+       must be read.
+     - high
+     - A word stays in its bank at most 2,046 cycles, so ``P >= 10``.
+     - delay-line assertions, ``workload`` latency figure,
+       ``test_aon_delay`` unit test
+   * - DR-6
+     - A 7-beat configuration packet between back-to-back rows moves writes
+       onto read cycles of the same bank.
+     - high
+     - Reads keep their cycles. A write that meets a read on its bank waits
+       one cycle in a holding register.
+     - ``runs`` case, delay-line assertions
+   * - DR-7
+     - Back-to-back rows of 511 beats need 1,025.5 words in flight.
+     - medium
+     - Beats paired within a run only, odd last beat written alone with the
+       bit mask.
+     - ``runs`` case
+   * - DR-8
+     - A row without TLAST before 3,000 cycles of blanking misplaces later
+       frames. One-beat rows overflow a row queue.
+     - medium
+     - Output timing rebuilt per run in a 32-entry queue. Overflow blanks
+       the output to the next start of frame with a sticky bit.
+     - ``runs`` case
+   * - DR-9
+     - Pixels (0, 50) and (1, 50) from the kingpin fall in bins 200 and 202,
+       both in polar bank 0.
+     - medium
+     - Radius floor of 128 pixels (smaller values clamped). A second write
+       to a busy bank waits one cycle, an overflow is counted.
+     - ``polar`` case, wrapper assertion
+   * - DR-10
+     - With 200 cycles of blanking, a new overlay window applied at the input
+       start of frame changes the end of the previous output frame.
+     - medium
+     - Separate input and output register sets.
+     - ``frames`` case
+   * - DR-11
+     - Two 784 um banks side by side do not fit the cache zone. Stacked
+       banks leave output registers 400 to 900 um from the macros. R90 polar
+       macros turn their Metal4 supply stripes parallel to Metal5.
+     - high
+     - Every SRAM at R0 or MX in face-to-face pairs sharing a logic row. The
+       cache as a column of four pairs.
+     - floorplan check, early sign-off, A_CLK to output-register paths in
+       the placement run record
+   * - DR-12
+     - 96 columns need about 1.1 mm2 of cells in a region of 1.35 mm2.
+     - high
+     - Region sized from a trial synthesis of the correlator. Outline
+       recomputed from measured areas.
+     - correlator trial synthesis at 96 and 128 columns (run record),
+       per-region utilization in the floorplan check
+   * - DR-13
+     - At 40 columns the search takes 1,540 cycles.
+     - medium
+     - The last pass runs over its remaining candidates only. Worst case
+       1,361 cycles plus 100.
+     - ``tests/run_columns.sh`` at 40, 41 and 128 columns, correlator unit
+       test
+   * - DR-14
+     - Power averaged over the whole run understates the search by 15 to
+       20%.
+     - medium
+     - The testbench prints ``search_start_ns`` and ``search_end_ns``, and
+       sign-off's power window is set to them.
+     - power and IR sign-off with and without the window (not run yet)
