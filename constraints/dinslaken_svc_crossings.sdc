@@ -27,7 +27,7 @@ set_false_path -hold -from [get_ports trst_n]
 set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {pwr_trl_req pwr_trl_good}]
 set_false_path -hold -from [get_ports {pwr_trl_req pwr_trl_good}]
 # pwr_trl_good also closes every clamp without a clock, so that a loss of trailer power is isolated before an always-on flip-flop can capture an unknown. The chip must keep VDD_TRL valid for at least this bound after lowering pwr_trl_good.
-set_max_delay 3.0 -ignore_clock_latency -from [get_ports pwr_trl_good] -to [get_pins *u_clamp_*u_gate/B]
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports pwr_trl_good] -to [get_pins *u_clamp_*u_cell/B]
 # pwr_trl_ack is sampled by a synchronizer in the chip's power controller.
 set_max_delay 6.4516 -ignore_clock_latency -to [get_ports pwr_trl_ack]
 set_false_path -hold -to [get_ports pwr_trl_ack]
