@@ -116,6 +116,63 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs low"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_trl_req"]
+to = ["u_power.u_req_sync.stage1_q"]
+reason = "request of the chip's power controller, which has no clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_trl_good"]
+to = ["u_power.u_good_sync.stage1_q"]
+reason = "supply good of the chip's power controller, which has no clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "trl_off", "mbist"]
+reason = "asserted asynchronously, released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n", "pwr_trl_good"]
+to = ["u_fabric_reset_sync.stage1_q", "u_fabric_reset_sync.stage2_q"]
+modes = ["func", "trl_off", "mbist"]
+reason = "the AXI side is held in reset while either pin is low and released through u_fabric_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n", "pwr_trl_good"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls every reset; the pins are static while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+reason = "asserted asynchronously, released through u_tap.u_tap_reset_sync, which has no scan bypass"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_trl_good"]
+reason = "the clamp enable: a loss of power-good closes every clamp within gate delays (set_max_delay of 3 ns), so the always-on flip-flops behind the clamps capture the clamp value; the sequencer sees the loss through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.snap_request_q", "u_tap.start_request_q"]
+reason = "TAP requests toward clk_core: the snapshot request toggles once an instruction, and the MBIST start is a level held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.snap_ack_q", "u_tap.start_seen_q"]
+reason = "acknowledges of the snapshot and the MBIST start toward tck"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.result_hold_q", "u_tap.status_hold_q"]
+reason = "snapshot words: loaded on clk_core only when a new request arrives, then held; Capture-DR reads them at least 16 tck cycles after Update-IR, with the ready bit of the acknowledge synchronizer in the same capture"
+
 # POWER
 [power]
 mode = "func"
