@@ -1,0 +1,194 @@
+`timescale 1ns/1ps
+
+module svc_axi_slave (
+  input  logic        clk_fabric,
+  input  logic        fabric_rst_n,
+  input  logic        pwr_trl_good,
+  input  logic [31:0] tile_base,        // byte address of the first word of tiles.hex
+  input  logic [7:0]  first_latency,    // clk_fabric cycles from address to first beat
+  input  logic [15:0] error_burst,      // 0 for none
+  input  logic [3:0]  error_beat,
+  input  logic        setting_toggle,   // each change restarts the burst count
+  input  logic [31:0] axi_araddr,
+  input  logic [7:0]  axi_arlen,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  output logic [63:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+  output logic        axi_rlast,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output int          owed_bursts,
+  output realtime     last_beat_time,
+  output int          failures
+);
+
+  localparam int TILE_WORDS = 1 << 18;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int MAX_OUTSTANDING = 8;
+
+  // TRAILER MAP
+  logic [63:0] tiles [0:TILE_WORDS-1];
+  int          tile_count;
+  int          outside_reads;
+
+  initial begin
+    string test;
+    string cases;
+    string path;
+    int    fd;
+    int    i;
+
+    cases = "tests/cases";
+    void'($value$plusargs("cases=%s", cases));
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    path = {cases, "/", test, "/tiles.hex"};
+
+    for (i = 0; i < TILE_WORDS; i++) tiles[i] = '0;
+    tile_count = 0;
+    fd = $fopen(path, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      $readmemh(path, tiles);
+      for (i = TILE_WORDS - 1; i >= 0; i--) begin
+        if (&tiles[i]) break;
+      end
+      tile_count = i;
+      if (i < 0) begin
+        $display("BENCH FAIL %s has no end line", path);
+        failures++;
+        tile_count = 0;
+      end
+    end
+  end
+
+  // STATE
+  int unsigned burst_addr [$];
+  longint      burst_due [$];
+  int          burst_error [$];
+  int          beat;
+  longint      fabric_cycle;
+  int          burst_number;
+  logic        toggle_seen;
+  logic        just_accepted;
+  logic        address_held;
+  logic [31:0] held_addr;
+  logic [7:0]  held_len;
+
+  initial begin
+    failures = 0;
+    outside_reads = 0;
+    owed_bursts = 0;
+    last_beat_time = 0.0;
+    fabric_cycle = 0;
+    burst_number = 0;
+    beat = 0;
+    toggle_seen = 1'b0;
+    just_accepted = 1'b0;
+    address_held = 1'b0;
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rdata = '0;
+    axi_rresp = 2'b00;
+    axi_rlast = 1'b0;
+  end
+
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= 20) $display("BENCH FAIL axi: %s at %0t", message, $time);
+  endtask
+
+  // HANDSHAKES AND PROTOCOL RULES
+  // Both channels are sampled on the rising edge, where the master's outputs and
+  // the values driven on the last falling edge are stable.
+  always @(posedge clk_fabric) begin
+    fabric_cycle++;
+    if (setting_toggle !== toggle_seen) begin
+      toggle_seen = setting_toggle;
+      burst_number = 0;
+    end
+
+    if (fabric_rst_n !== 1'b1) begin
+      burst_addr.delete();
+      burst_due.delete();
+      burst_error.delete();
+      beat = 0;
+      owed_bursts = 0;
+      address_held = 1'b0;
+      just_accepted = 1'b0;
+    end else begin
+      // Address stability. A withdrawn address is allowed only while power-good is low.
+      if (address_held && pwr_trl_good === 1'b1) begin
+        if (axi_arvalid !== 1'b1)
+          fail("axi_arvalid fell before axi_arready");
+        else if (axi_araddr !== held_addr || axi_arlen !== held_len)
+          fail($sformatf("address changed from %h to %h while waiting for axi_arready", held_addr, axi_araddr));
+      end
+      if ($isunknown(axi_arvalid) || $isunknown(axi_rready))
+        fail("axi_arvalid or axi_rready unknown");
+      if (axi_arvalid === 1'b1) begin
+        if (axi_araddr[5:0] !== 6'd0) fail($sformatf("axi_araddr %h not 64-byte aligned", axi_araddr));
+        if (axi_arlen !== 8'd7) fail($sformatf("axi_arlen %0d, not 7", axi_arlen));
+      end
+
+      // Read data
+      if (axi_rvalid && axi_rready === 1'b1) begin
+        last_beat_time = $realtime;
+        if (beat == 7) begin
+          void'(burst_addr.pop_front());
+          void'(burst_due.pop_front());
+          void'(burst_error.pop_front());
+          owed_bursts--;
+          beat = 0;
+        end else begin
+          beat++;
+        end
+      end
+
+      // Read address
+      just_accepted = 1'b0;
+      if (axi_arvalid === 1'b1 && axi_arready) begin
+        burst_number++;
+        burst_addr.push_back(axi_araddr);
+        burst_due.push_back(fabric_cycle + ((first_latency == 0) ? 1 : first_latency));
+        burst_error.push_back((error_burst != 0 && burst_number == error_burst) ? int'(error_beat) : -1);
+        owed_bursts++;
+        just_accepted = 1'b1;
+        if (owed_bursts > MAX_OUTSTANDING)
+          fail($sformatf("%0d bursts outstanding", owed_bursts));
+      end
+      address_held = axi_arvalid === 1'b1 && !axi_arready && pwr_trl_good === 1'b1;
+      held_addr = axi_araddr;
+      held_len = axi_arlen;
+    end
+  end
+
+  // DRIVE
+  // The address channel stalls for one cycle after every accepted address, so
+  // that a master which drops axi_arvalid early is seen.
+  always @(negedge clk_fabric) begin
+    longint word;
+
+    axi_arready <= fabric_rst_n === 1'b1 && !just_accepted && burst_addr.size() < QUEUE_DEPTH;
+
+    if (fabric_rst_n === 1'b1 && burst_addr.size() != 0 && fabric_cycle + 1 >= burst_due[0]) begin
+      word = (longint'(burst_addr[0]) - longint'(tile_base)) / 8 + beat;
+      axi_rvalid <= 1'b1;
+      axi_rlast <= beat == 7;
+      axi_rresp <= (beat == burst_error[0]) ? 2'b10 : 2'b00;
+      if (burst_addr[0] >= tile_base && word < tile_count) begin
+        axi_rdata <= tiles[word];
+      end else begin
+        axi_rdata <= '0;
+        if (beat == 0) outside_reads++;
+      end
+    end else begin
+      axi_rvalid <= 1'b0;
+      axi_rlast <= 1'b0;
+      axi_rresp <= 2'b00;
+      axi_rdata <= '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,810 @@
+`timescale 1ns/1ps
+
+module svc_tb;
+
+  localparam int LATENCY = 2056;
+  localparam int STIMULUS_WORDS = 1 << 20;
+  localparam int EXPECTED_WORDS = 1 << 20;
+  localparam int STATUS_WORDS = 1024;
+  localparam int MBIST_WORDS = 256;
+  localparam real FABRIC_NS = 6.6667;
+  localparam real TCK_NS = 50.0;
+  localparam logic [31:0] IDCODE = 32'h1D5C0001;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_START = 4'b0100;
+  localparam logic [3:0] IR_MBIST_RESULT = 4'b0101;
+  localparam logic [3:0] IR_STATUS = 4'b0110;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // CLOCKS
+  real  period_ns = 6.4516;
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic tck = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The other two clocks start at odd offsets so that no edges line up.
+  initial begin
+    #1.7;
+    forever #(FABRIC_NS / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  initial begin
+    #11.3;
+    forever #(TCK_NS / 2.0) tck = ~tck;
+  end
+
+  // DEVICE UNDER TEST
+  logic        core_rst_n = 1'b0;
+  logic        fabric_rst_n = 1'b0;
+  logic        trst_n = 1'b0;
+  logic [31:0] in_tdata = '0;
+  logic        in_tvalid = 1'b0;
+  logic        in_tready;
+  logic        in_tlast = 1'b0;
+  logic [1:0]  in_tuser = '0;
+  logic [31:0] axi_araddr;
+  logic [7:0]  axi_arlen;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [63:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] out_tdata;
+  logic        out_tvalid;
+  logic        out_tlast;
+  logic        out_tuser;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        tdo;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic        pwr_trl_req = 1'b0;
+  logic        pwr_trl_good = 1'b0;
+  logic        pwr_trl_ack;
+
+  dinslaken_svc dut (
+    .clk_core     (clk_core),
+    .core_rst_n   (core_rst_n),
+    .clk_fabric   (clk_fabric),
+    .fabric_rst_n (fabric_rst_n),
+    .in_tdata     (in_tdata),
+    .in_tvalid    (in_tvalid),
+    .in_tready    (in_tready),
+    .in_tlast     (in_tlast),
+    .in_tuser     (in_tuser),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .out_tdata    (out_tdata),
+    .out_tvalid   (out_tvalid),
+    .out_tlast    (out_tlast),
+    .out_tuser    (out_tuser),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .trst_n       (trst_n),
+    .tdo          (tdo),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .pwr_trl_req  (pwr_trl_req),
+    .pwr_trl_good (pwr_trl_good),
+    .pwr_trl_ack  (pwr_trl_ack)
+  );
+
+  // AXI SLAVE
+  logic [31:0] tile_base = '0;
+  logic [7:0]  slave_latency = 8'd40;
+  logic [15:0] slave_error_burst = '0;
+  logic [3:0]  slave_error_beat = '0;
+  logic        slave_toggle = 1'b0;
+  int          owed_bursts;
+  realtime     last_beat_time;
+  int          slave_failures;
+
+  svc_axi_slave slave (
+    .clk_fabric     (clk_fabric),
+    .fabric_rst_n   (fabric_rst_n),
+    .pwr_trl_good   (pwr_trl_good),
+    .tile_base      (tile_base),
+    .first_latency  (slave_latency),
+    .error_burst    (slave_error_burst),
+    .error_beat     (slave_error_beat),
+    .setting_toggle (slave_toggle),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .owed_bursts    (owed_bursts),
+    .last_beat_time (last_beat_time),
+    .failures       (slave_failures)
+  );
+
+  // FAILURES
+  int     failures = 0;
+  longint cycle = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= 30) $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    if (failures == 30) $display("further failures are counted but not printed");
+  endfunction
+
+  // CASE FILES
+  string       test = "";
+  string       case_dir;
+  logic [63:0] stimulus [0:STIMULUS_WORDS-1];
+  logic [39:0] expected [0:EXPECTED_WORDS-1];
+  logic [63:0] status_words [0:STATUS_WORDS-1];
+  logic [35:0] mbist_words [0:MBIST_WORDS-1];
+  int          stimulus_count;
+  int          expected_count;
+  int          status_count;
+  int          mbist_count;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd != 0) $fclose(fd);
+    return fd != 0;
+  endfunction
+
+  // Every file ends with a line of all ones. Data lines may be all ones too, so
+  // the end is the last such line and the arrays are cleared first.
+  task automatic load_case;
+    string path;
+    int    i;
+
+    for (i = 0; i < STIMULUS_WORDS; i++) stimulus[i] = '0;
+    for (i = 0; i < EXPECTED_WORDS; i++) expected[i] = '0;
+    for (i = 0; i < STATUS_WORDS; i++) status_words[i] = '0;
+    for (i = 0; i < MBIST_WORDS; i++) mbist_words[i] = '0;
+    stimulus_count = -1;
+    expected_count = -1;
+    status_count = 0;
+    mbist_count = 0;
+
+    path = {case_dir, "/stimulus.hex"};
+    if (file_exists(path)) begin
+      $readmemh(path, stimulus);
+      for (i = STIMULUS_WORDS - 1; i >= 0 && !(&stimulus[i]); i--) ;
+      stimulus_count = i;
+    end
+    if (stimulus_count < 0) fail({path, " is missing or has no end line"});
+
+    path = {case_dir, "/expected.hex"};
+    if (file_exists(path)) begin
+      $readmemh(path, expected);
+      for (i = EXPECTED_WORDS - 1; i >= 0 && !(&expected[i]); i--) ;
+      expected_count = i;
+    end
+    if (expected_count < 0) fail({path, " is missing or has no end line"});
+
+    path = {case_dir, "/expect_status.hex"};
+    if (file_exists(path)) begin
+      $readmemh(path, status_words);
+      for (i = STATUS_WORDS - 1; i >= 0 && !(&status_words[i]); i--) ;
+      status_count = (i < 0) ? 0 : i;
+    end
+
+    path = {case_dir, "/expect_mbist.hex"};
+    if (file_exists(path)) begin
+      $readmemh(path, mbist_words);
+      for (i = MBIST_WORDS - 1; i >= 0 && !(&mbist_words[i]); i--) ;
+      mbist_count = (i < 0) ? 0 : i;
+    end
+
+    if (stimulus_count < 0) stimulus_count = 0;
+    if (expected_count < 0) expected_count = 0;
+  endtask
+
+  // The slave serves tiles.hex from the lowest TILE_BASE that the stimulus writes.
+  function automatic logic [31:0] lowest_tile_base;
+    logic [23:0] lowest;
+    bit          found;
+    lowest = '0;
+    found = 1'b0;
+    for (int i = 0; i < stimulus_count; i++) begin
+      if (stimulus[i][47:40] == 8'd0 && stimulus[i][37] && stimulus[i][31:24] == 8'h15) begin
+        if (!found || stimulus[i][23:0] < lowest) lowest = stimulus[i][23:0];
+        found = 1'b1;
+      end
+    end
+    return {lowest, 8'h00};
+  endfunction
+
+  // Watchdog budget in clk_core cycles, from the stimulus itself
+  function automatic longint cycle_budget;
+    longint total;
+    logic [63:0] event_word;
+    total = 4000;
+    for (int i = 0; i < stimulus_count; i++) begin
+      event_word = stimulus[i];
+      total += event_word[63:48];
+      case (event_word[47:40])
+        8'd0:          total += 1;
+        8'd3:          total += 3000;
+        8'd4:          total += 1500;
+        8'd5:          total += 14000;
+        8'd6:          total += LATENCY + 500;
+        8'd7, 8'd8:    total += 2 * event_word[15:0] + 2;
+        8'd9, 8'd10:   total += 8 * event_word[15:0] + 10;
+        default:       total += 1;
+      endcase
+    end
+    return total + total / 2 + 20000;
+  endfunction
+
+  // CORE MONITOR
+  // Every DUT output is sampled on the rising edge of clk_core, and every input
+  // is driven on the falling edge.
+  bit      checking = 1'b0;       // set once the first reset has acted
+  int      since_release = 0;
+  longint  accepted [$];          // acceptance cycles of beats that must leave
+  int      expected_index = 0;
+  int      outputs_seen = 0;
+  longint  last_accept = 0;
+  int      latency_max = -1;
+  int      latency_min = -1;
+  longint  output_window [$];
+  int      busiest_window = 0;
+
+  // Run queue of the delay line, kept to know which beats an overflow drops
+  localparam int RUN_ENTRIES = 32;
+  longint  run_leave [$];         // cycle in which each queued run's last beat leaves
+  bit      run_open = 1'b0;
+  bit      run_dropped = 1'b0;
+  bit      dropping = 1'b0;
+  longint  previous_pixel = -10;
+  int      dropped_beats = 0;
+
+  // Input configuration, for the hitch region
+  logic [23:0] pending_cols = '0;
+  logic [23:0] pending_rows = '0;
+  logic [23:0] pending_control = '0;
+  logic [23:0] active_cols = '0;
+  logic [23:0] active_rows = '0;
+  logic [23:0] active_control = '0;
+  int          row = 0;
+  int          column = 0;
+  realtime     hitch_end_time = 0.0;
+  longint      hitch_end_cycle = -1;
+  event        hitch_region_done;
+
+  function automatic void clear_core_state;
+    accepted.delete();
+    run_leave.delete();
+    run_open = 1'b0;
+    run_dropped = 1'b0;
+    dropping = 1'b0;
+    previous_pixel = -10;
+    pending_cols = '0;
+    pending_rows = '0;
+    pending_control = '0;
+    active_cols = '0;
+    active_rows = '0;
+    active_control = '0;
+    row = 0;
+    column = 0;
+  endfunction
+
+  function automatic void take_pixel(input bit start, input bit last);
+    bit continues;
+    continues = run_open && previous_pixel == cycle - 1 && !start;
+    if (!continues) begin
+      while (run_leave.size() != 0 && run_leave[0] < cycle) void'(run_leave.pop_front());
+      if (run_leave.size() < RUN_ENTRIES && (!dropping || start)) begin
+        run_leave.push_back(cycle + LATENCY);
+        run_dropped = 1'b0;
+        dropping = 1'b0;
+      end else begin
+        run_dropped = 1'b1;
+        dropping = 1'b1;
+      end
+    end
+    if (run_dropped) begin
+      dropped_beats++;
+    end else begin
+      run_leave[run_leave.size() - 1] = cycle + LATENCY;
+      accepted.push_back(cycle);
+      last_accept = cycle;
+    end
+    run_open = !last;
+    previous_pixel = cycle;
+
+    if (start) begin
+      row = 0;
+      column = 0;
+      active_cols = pending_cols;
+      active_rows = pending_rows;
+      active_control = pending_control;
+    end
+    if (active_control[0] && pwr_trl_ack === 1'b1 &&
+        row == int'(active_rows[23:12]) && column == int'(active_cols[23:12])) begin
+      hitch_end_time = $realtime;
+      hitch_end_cycle = cycle;
+      -> hitch_region_done;
+    end
+    if (last) begin
+      row++;
+      column = 0;
+    end else begin
+      column++;
+    end
+  endfunction
+
+  function automatic void write_register(input logic [31:0] data);
+    case (data[31:24])
+      8'h02: pending_cols = data[23:0];
+      8'h03: pending_rows = data[23:0];
+      8'h07: pending_control = data[23:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_output;
+    logic [33:0] seen;
+    int          latency;
+    seen = {out_tuser, out_tlast, out_tdata};
+    outputs_seen++;
+    if (expected_index >= expected_count) begin
+      fail($sformatf("output beat %0d (%h) when none is expected", outputs_seen, seen));
+    end else begin
+      if (seen !== expected[expected_index][33:0])
+        fail($sformatf("output beat %0d is %h, expected %h (sof, last, data)",
+                       expected_index, seen, expected[expected_index][33:0]));
+      expected_index++;
+    end
+    if (accepted.size() == 0) begin
+      fail($sformatf("output beat %0d has no accepted input beat", outputs_seen));
+    end else begin
+      latency = int'(cycle - accepted.pop_front());
+      if (latency != LATENCY)
+        fail($sformatf("output beat %0d left %0d cycles after its input beat", outputs_seen, latency));
+      if (latency_max < 0 || latency > latency_max) latency_max = latency;
+      if (latency_min < 0 || latency < latency_min) latency_min = latency;
+    end
+    output_window.push_back(cycle);
+    while (output_window[0] <= cycle - 1000) void'(output_window.pop_front());
+    if (output_window.size() > busiest_window) busiest_window = output_window.size();
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+
+    // Reset
+    if (core_rst_n !== 1'b1) begin
+      since_release = 0;
+      clear_core_state();
+    end else begin
+      since_release++;
+    end
+
+    if (checking) begin
+      if ($isunknown({out_tvalid, out_tdata, out_tuser, out_tlast, pwr_trl_ack, in_tready}))
+        fail($sformatf("unknown output: out_tvalid %b out_tuser %b out_tlast %b out_tdata %h pwr_trl_ack %b in_tready %b",
+                       out_tvalid, out_tuser, out_tlast, out_tdata, pwr_trl_ack, in_tready));
+      if (in_tready !== 1'b1 && core_rst_n === 1'b1 && since_release > 3)
+        fail("in_tready low outside a core reset");
+
+      // Input
+      if (in_tvalid && in_tready === 1'b1 && core_rst_n === 1'b1) begin
+        if (in_tuser[1]) write_register(in_tdata);
+        else take_pixel(in_tuser[0], in_tlast);
+      end
+
+      // Output
+      if (out_tvalid === 1'b1) check_output();
+    end
+  end
+
+  // TAP HOST
+  bit tap_busy = 1'b0;
+
+  task automatic tap_lock;
+    while (tap_busy) @(posedge tck);
+    tap_busy = 1'b1;
+  endtask
+
+  task automatic tap_unlock;
+    tap_busy = 1'b0;
+  endtask
+
+  // TMS and TDI change on the falling edge, TDO is taken on the rising edge.
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(input int count);
+    logic unused;
+    repeat (count) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset;
+    logic unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // From and back to Run-Test/Idle
+  task automatic tap_instruction(input logic [3:0] code);
+    logic       unused;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("instruction register captured %b, the two low bits must be 01", captured));
+  endtask
+
+  task automatic tap_data(input int length, input logic [127:0] data_in, output logic [127:0] data_out);
+    logic unused;
+    data_out = 'x;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture-DR of a snapshot must follow Update-IR by 16 tck cycles at least.
+  task automatic tap_snapshot(input logic [3:0] code, input int length, output logic [127:0] value);
+    tap_instruction(code);
+    tap_idle(16);
+    tap_data(length, '0, value);
+    if (value[0] !== 1'b1) fail($sformatf("snapshot of instruction %b not ready", code));
+  endtask
+
+  task automatic check_idcode(input string when);
+    logic [127:0] value;
+    tap_data(32, '0, value);
+    if (value[31:0] !== IDCODE) fail($sformatf("IDCODE %h %s", value[31:0], when));
+  endtask
+
+  task automatic check_bypass(input logic [3:0] code);
+    logic [127:0] value;
+    logic [15:0]  pattern;
+    pattern = 16'hB2C5;
+    tap_instruction(code);
+    tap_data(16, {112'd0, pattern}, value);
+    if (value[15:0] !== {pattern[14:0], 1'b0})
+      fail($sformatf("instruction %b shifts %h for %h, not a one-bit bypass", code, value[15:0], pattern));
+  endtask
+
+  task automatic tap_checks;
+    tap_lock();
+    tap_reset();
+    check_idcode("after Test-Logic-Reset");
+    tap_instruction(IR_IDCODE);
+    check_idcode("after loading IDCODE");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b1010);
+    tap_unlock();
+  endtask
+
+  // After trst_n the instruction must be IDCODE, with no Test-Logic-Reset from the host.
+  task automatic check_idcode_after_trst;
+    logic unused;
+    tap_lock();
+    tap_step(1'b0, 1'b0, unused);
+    check_idcode("after trst_n");
+    tap_unlock();
+  endtask
+
+  // STATUS
+  logic [63:0] last_status = '0;
+  bit          status_read = 1'b0;
+  int          status_index = 0;
+
+  task automatic read_status(output logic [63:0] status);
+    logic [127:0] value;
+    tap_lock();
+    tap_snapshot(IR_STATUS, 65, value);
+    tap_unlock();
+    status = value[64:1];
+  endtask
+
+  task automatic compare_status;
+    logic [63:0] status;
+    logic [63:0] want;
+    logic [63:0] mask;
+    read_status(status);
+    if (2 * status_index + 1 >= status_count) begin
+      fail($sformatf("STATUS read %0d has no entry in expect_status.hex", status_index));
+    end else begin
+      want = status_words[2 * status_index];
+      mask = status_words[2 * status_index + 1];
+      if ((status & mask) !== (want & mask))
+        fail($sformatf("STATUS read %0d is %h, expected %h under mask %h", status_index, status, want, mask));
+    end
+    status_index++;
+  endtask
+
+  // MBIST
+  int mbist_index = 0;
+
+  task automatic run_mbist;
+    logic [127:0] value;
+    logic [35:0]  want;
+    longint       start;
+    bit           done;
+    want = (mbist_index < mbist_count) ? mbist_words[mbist_index] : 'x;
+    if (mbist_index >= mbist_count) fail($sformatf("MBIST run %0d has no entry in expect_mbist.hex", mbist_index));
+
+    tap_lock();
+    tap_instruction(IR_MBIST_START);
+    tap_data(1, 128'd1, value);
+    start = cycle;
+
+    // March C- takes 2,560 cycles. Results are polled until they match, for at
+    // most three times that.
+    while (cycle < start + 2560) @(posedge tck);
+    done = 1'b0;
+    while (!done) begin
+      tap_snapshot(IR_MBIST_RESULT, 37, value);
+      done = value[36:1] === want || cycle > start + 3 * 2560;
+    end
+    tap_unlock();
+    if (value[36:1] !== want)
+      fail($sformatf("MBIST run %0d result %h, expected %h", mbist_index, value[36:1], want));
+    mbist_index++;
+  endtask
+
+  // POWER CONTROLLER
+  // Power-up and power-down end within 30 cycles of the synchronized request,
+  // or of the last owed beat, plus four cycles for the synchronizer and sampling.
+  localparam int ACK_BOUND = 34;
+  realtime power_on_time = 0.0;
+  realtime power_off_time = 0.0;
+
+  task automatic set_power(input logic request, input logic good);
+    bit was_on;
+    was_on = pwr_trl_req && pwr_trl_good;
+    pwr_trl_req = request;
+    pwr_trl_good = good;
+    if (!was_on && request && good) power_on_time = $realtime;
+    if (was_on && !(request && good)) power_off_time = $realtime;
+  endtask
+
+  task automatic wait_ack(input logic value);
+    longint  start;
+    realtime reference;
+    real     cycles;
+    start = cycle;
+    while (pwr_trl_ack !== value && cycle < start + 20000) @(negedge clk_core);
+    if (pwr_trl_ack !== value) begin
+      fail($sformatf("pwr_trl_ack did not reach %b", value));
+      return;
+    end
+    if (cycle == start) return;
+    if (value) begin
+      reference = power_on_time;
+    end else begin
+      reference = power_off_time;
+      if (last_beat_time > reference) reference = last_beat_time;
+    end
+    cycles = ($realtime - reference) / period_ns;
+    if (cycles > ACK_BOUND)
+      fail($sformatf("pwr_trl_ack reached %b %0.1f cycles after the request", value, cycles));
+  endtask
+
+  // RESETS
+  task automatic hold_fabric_reset(input int count);
+    fabric_rst_n = 1'b0;
+    repeat (count) @(posedge clk_fabric);
+    @(negedge clk_fabric);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic hold_tap_reset(input int count);
+    trst_n = 1'b0;
+    repeat (count) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic hold_core_reset(input int count);
+    core_rst_n = 1'b0;
+    repeat (count) @(negedge clk_core);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic hold_all_resets(input int core_count, input int fabric_count, input int tap_count);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    trst_n = 1'b0;
+    fork
+      hold_core_reset(core_count);
+      hold_fabric_reset(fabric_count);
+      hold_tap_reset(tap_count);
+    join
+  endtask
+
+  // STIMULUS
+  task automatic drive_beat(input logic [63:0] event_word);
+    in_tdata = event_word[31:0];
+    in_tuser = {event_word[37], event_word[36]};
+    in_tlast = event_word[38];
+    in_tvalid = 1'b1;
+    @(negedge clk_core);
+    in_tvalid = 1'b0;
+    in_tdata = '0;
+    in_tuser = '0;
+    in_tlast = 1'b0;
+  endtask
+
+  task automatic run_events;
+    logic [63:0] event_word;
+    int          count;
+    for (int i = 0; i < stimulus_count; i++) begin
+      event_word = stimulus[i];
+      repeat (event_word[63:48]) @(negedge clk_core);
+      count = event_word[15:0];
+      case (event_word[47:40])
+        8'd0: drive_beat(event_word);
+        8'd1: set_power(event_word[0], pwr_trl_good);
+        8'd2: set_power(pwr_trl_req, event_word[0]);
+        8'd3: wait_ack(event_word[0]);
+        8'd4: begin
+          compare_status();
+          @(negedge clk_core);
+        end
+        8'd5: begin
+          run_mbist();
+          @(negedge clk_core);
+        end
+        8'd6: return;
+        8'd7: hold_core_reset(count);
+        8'd8: begin
+          hold_fabric_reset(count);
+          @(negedge clk_core);
+        end
+        8'd9: begin
+          tap_lock();
+          hold_tap_reset(count);
+          tap_unlock();
+          fork check_idcode_after_trst(); join_none
+          @(negedge clk_core);
+        end
+        8'd10: begin
+          tap_lock();
+          hold_all_resets(count, count, count);
+          tap_unlock();
+          fork check_idcode_after_trst(); join_none
+          @(negedge clk_core);
+        end
+        8'd11: begin
+          slave_latency = event_word[7:0];
+          slave_error_beat = event_word[11:8];
+          slave_error_burst = event_word[31:16];
+          slave_toggle = !slave_toggle;
+        end
+        default: fail($sformatf("stimulus line %0d has unknown kind %0d", i, event_word[47:40]));
+      endcase
+    end
+  endtask
+
+  // HITCH SEARCH FIGURE
+  // STATUS is read once the longest counted hitch time has passed after the
+  // region's last beat, while the trailer domain is still on.
+  logic [63:0] hitch_status = '0;
+  bit          hitch_read = 1'b0;
+  bit          workload = 1'b0;
+
+  always begin
+    @(hitch_region_done);
+    if (workload) begin
+      repeat (2100) @(posedge clk_core);
+      read_status(hitch_status);
+      hitch_read = 1'b1;
+    end
+  end
+
+  // WATCHDOG
+  longint budget = 0;
+
+  always @(posedge clk_core) begin
+    if (budget != 0 && cycle > budget) begin
+      fail($sformatf("watchdog: no end after %0d cycles", budget));
+      $display("BENCH FAIL %0d checks failed", failures + slave_failures);
+      $finish;
+    end
+  end
+
+  // RUN
+  initial begin
+    longint      drain_end;
+    logic [63:0] final_status;
+
+    void'($value$plusargs("test=%s", test));
+    case_dir = "tests/cases";
+    void'($value$plusargs("cases=%s", case_dir));
+    case_dir = {case_dir, "/", test};
+    workload = test == "workload";
+    if (test == "") fail("no +test=NAME given");
+    load_case();
+    tile_base = lowest_tile_base();
+    budget = cycle_budget();
+    $display("case %s: %0d events, %0d output beats expected", test, stimulus_count, expected_count);
+
+    // Resets at their minimum lengths
+    hold_all_resets(16, 16, 2);
+    checking = 1'b1;
+
+    tap_checks();
+    @(negedge clk_core);
+    run_events();
+
+    // Drain
+    drain_end = last_accept + LATENCY + 100;
+    while (accepted.size() != 0 && cycle < drain_end) @(negedge clk_core);
+    repeat (64) @(negedge clk_core);
+    if (accepted.size() != 0)
+      fail($sformatf("%0d accepted beats never left", accepted.size()));
+    if (expected_index != expected_count)
+      fail($sformatf("%0d of %0d expected output beats seen", expected_index, expected_count));
+    if (status_index * 2 != status_count)
+      fail($sformatf("%0d STATUS reads for %0d entries", status_index, status_count / 2));
+    if (mbist_index != mbist_count)
+      fail($sformatf("%0d MBIST runs for %0d entries", mbist_index, mbist_count));
+
+    // Figures
+    if (latency_max >= 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE min_latency_cycles %0d", latency_min);
+    end
+    if (workload) begin
+      read_status(final_status);
+      $display("FIGURE pairs_per_kcycle %0d", busiest_window);
+      $display("FIGURE underrun_pixels %0d", final_status[40:25]);
+      if (!hitch_read || !hitch_status[41]) begin
+        fail("no hitch search result after the hitch region");
+      end else begin
+        $display("FIGURE hitch_cycles %0d", hitch_status[63:53]);
+        $display("FIGURE search_start_ns %0.3f", hitch_end_time);
+        $display("FIGURE search_end_ns %0.3f", hitch_end_time + hitch_status[63:53] * period_ns);
+      end
+    end
+    if (dropped_beats != 0) $display("%0d beats dropped by run queue overflow", dropped_beats);
+    if (slave.outside_reads != 0) $display("%0d bursts read outside tiles.hex", slave.outside_reads);
+
+    if (failures + slave_failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", failures + slave_failures);
+    end
+    $finish;
+  end
+
+endmodule
