@@ -165,12 +165,13 @@ module svc_axi_slave (
   end
 
   // DRIVE
-  // The address channel stalls for one cycle after every accepted address, so
-  // that a master which drops axi_arvalid early is seen.
+  // The address channel stalls after every accepted address and in every third
+  // cycle, so that a master which drops or changes a waiting address is seen.
   always @(negedge clk_fabric) begin
     longint word;
 
-    axi_arready <= fabric_rst_n === 1'b1 && !just_accepted && burst_addr.size() < QUEUE_DEPTH;
+    axi_arready <= fabric_rst_n === 1'b1 && !just_accepted && (fabric_cycle + 1) % 3 != 0 &&
+                   burst_addr.size() < QUEUE_DEPTH;
 
     if (fabric_rst_n === 1'b1 && burst_addr.size() != 0 && fabric_cycle + 1 >= burst_due[0]) begin
       word = (longint'(burst_addr[0]) - longint'(tile_base)) / 8 + beat;
