@@ -18,7 +18,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 # Each reset pin is asserted asynchronously and released through its own synchronizer. Only the pin's delay to the first flip-flops is bounded, to one period of their clock.
 set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
-# trst_n resets the TAP, bounded to half a tck period because tdo is launched on the falling edge.
+# trst_n reaches only the TAP's reset synchronizer and is bounded to half a tck period.
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

@@ -173,6 +173,41 @@ scheme = "other"
 from = ["u_tap.result_hold_q", "u_tap.status_hold_q"]
 reason = "snapshot words: loaded on clk_core only when a new request arrives, then held; Capture-DR reads them at least 16 tck cycles after Update-IR, with the ready bit of the acknowledge synchronizer in the same capture"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trl.*u_req_fifo.wr_gray_q", "u_trl.*u_req_fifo.rd_gray_q", "u_trl.*u_fill_fifo.wr_gray_q", "u_trl.*u_fill_fifo.rd_gray_q"]
+reason = "Gray pointers of the tile port's request and read FIFOs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trl.*u_req_fifo.store_q", "u_trl.*u_fill_fifo.store_q"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trl.*u_tile_port.fabric_en_q", "u_trl.*u_tile_port.core_ack_q"]
+reason = "flush handshake of the tile port: the fabric side's run level and the core side's acknowledge of cleared pointers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_q", "u_power.trl_rst_n_q"]
+to = ["u_trl.*u_core_up_sync.stage1_q", "u_trl.*u_core_up_sync.stage2_q"]
+modes = ["func", "trl_off", "mbist"]
+reason = "the trailer's clk_core reset reaches the fabric side only through u_core_up_sync, which starts the port's flush"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_reset_sync.stage2_q"]
+to = ["u_trl.*u_fabric_up_sync.stage1_q", "u_trl.*u_fabric_up_sync.stage2_q"]
+modes = ["func", "trl_off", "mbist"]
+reason = "the fabric side's reset reaches clk_core only through u_fabric_up_sync, which starts the port's flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trl.*u_tile_port.port_idle"]
+to = ["u_power.u_idle_sync.stage1_q"]
+reason = "port idle level of the AXI side, read by the power sequencer while it drains"
+
 # POWER
 [power]
 mode = "func"
