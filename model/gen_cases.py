@@ -1,0 +1,832 @@
+#!/usr/bin/env python3
+"""Write the testbench cases of tests/cases/ from the reference model."""
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import svc_model as svc  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# blocking stimulus events take a time the model cannot know exactly, so
+# every case is run at both ends of these ranges and must come out the same
+DURATIONS = {
+    "min": {"ack_up": 20, "ack_down": 20, "status": 400, "mbist": 2700, "tck": 7},
+    "max": {"ack_up": 90, "ack_down": 400, "status": 3000, "mbist": 8000, "tck": 9},
+}
+
+END_LINE = {"stimulus": 16, "expected": 10, "tiles": 16, "expect_status": 16,
+            "expect_mbist": 9, "hitch": 8}
+
+
+# STIMULUS
+
+class Stimulus:
+    def __init__(self):
+        self.events = []        # (kind, gap, flags, data, extra)
+        self.gap = 0
+
+    def idle(self, cycles):
+        self.gap += cycles
+
+    def add(self, kind, flags=0, data=0, extra=None):
+        while self.gap > 0xFFFF:
+            self.events.append((0, 0xFFFF, 0, 0, "pad"))
+            self.gap -= 0xFFFF
+        self.events.append((kind, self.gap, flags, data, extra))
+        self.gap = 0
+
+    def beat(self, data, sof=False, last=False):
+        self.add(0, int(sof) | int(last) << 2, data)
+
+    def config(self, address, value, last=True):
+        self.add(0, 2 | int(last) << 2, (address << 24) | (value & 0xFFFFFF))
+
+    def packet(self, writes):
+        for index, (address, value) in enumerate(writes):
+            self.config(address, value, last=index == len(writes) - 1)
+
+    def template(self, words, count=None, hook=None):
+        beats = [(svc.TPL_START, 0)]
+        for word in words:
+            beats += [(svc.TPL_DATA0, word & 0xFFFFFF), (svc.TPL_DATA1, (word >> 24) & 0xFFFFFF),
+                      (svc.TPL_DATA2, word >> 48)]
+        for index, (address, value) in enumerate(beats):
+            if hook is not None and index == hook[0]:
+                hook[1]()
+            self.config(address, value, last=index == len(beats) - 1)
+
+    def row(self, datas, sof=False, last=True, hooks=None):
+        for col, data in enumerate(datas):
+            if hooks and col in hooks:
+                hooks[col]()
+            self.beat(data, sof=sof and col == 0, last=last and col == len(datas) - 1)
+
+    def power_up(self):
+        self.add(2, data=1)
+        self.add(1, data=1)
+        self.add(3, data=1)
+
+    def power_down(self):
+        self.add(1, data=0)
+        self.add(3, data=0)
+
+    def status(self, mask=svc.DEFAULT_MASK):
+        self.add(4, extra=mask)
+
+    def mbist(self):
+        self.add(5)
+
+    def core_reset(self, cycles=16):
+        self.add(7, data=cycles)
+
+    def fabric_reset(self, cycles=16):
+        self.add(8, data=cycles)
+
+    def tap_reset(self, cycles=2):
+        self.add(9, data=cycles)
+
+    def all_resets(self, cycles=16):
+        self.add(10, data=cycles)
+
+    def axi(self, latency, error_beat=0, error_burst=0):
+        self.add(11, data=latency | error_beat << 8 | error_burst << 16)
+
+    def end(self):
+        self.add(6)
+
+    def note(self, what):
+        """Tell the model of something that has no stimulus line of its own."""
+        self.events.append((None, 0, 0, 0, what))
+
+    def lines(self):
+        return [(gap << 48) | (kind << 40) | (flags << 36) | (data & 0xFFFFFFFF)
+                for kind, gap, flags, data, _ in self.events if kind is not None]
+
+
+def timeline(stimulus, durations):
+    """Turn the stimulus into timed model events for one choice of durations."""
+    events = []
+    cycle = 0
+    ready = 0
+    request = good = 0
+    trailer_on = False
+    down_request = None
+    for kind, gap, flags, data, extra in stimulus.events:
+        start = cycle + gap
+        if kind is None:
+            events.append((extra, start))
+        elif kind == 0:
+            if extra == "pad":
+                cycle = start
+                continue
+            accept = max(start, ready)
+            events.append(("beat", accept, data, bool(flags & 1), bool(flags & 2), bool(flags & 4)))
+            cycle = accept + 1
+        elif kind == 1:
+            request = data & 1
+            if not request and trailer_on:
+                down_request = start
+            cycle = start + 1
+        elif kind == 2:
+            good = data & 1
+            if not good and trailer_on:
+                events.append(("power_lost", start, bool(request)))
+                trailer_on = False
+            cycle = start + 1
+        elif kind == 3:
+            if data & 1:
+                cycle = start + durations["ack_up"]
+                if not trailer_on and request and good:
+                    events.append(("power_up", cycle))
+                    trailer_on = True
+            else:
+                cycle = start + durations["ack_down"]
+                if down_request is not None:
+                    events.append(("power_down", down_request, cycle))
+                    down_request = None
+                    trailer_on = False
+        elif kind == 4:
+            events.append(("status", start, extra))
+            cycle = start + durations["status"]
+        elif kind == 5:
+            events.append(("mbist", start, durations["mbist"]))
+            cycle = start + durations["mbist"]
+        elif kind == 6:
+            cycle = start
+        elif kind in (7, 10):
+            events.append(("core_reset", start, data & 0xFFFF))
+            trailer_on = False
+            ready = start + (data & 0xFFFF) + 2
+            cycle = start + (data & 0xFFFF) * (durations["tck"] if kind == 10 else 1)
+        elif kind == 8:
+            cycle = start + math.ceil((data & 0xFFFF) * 6.6667 / 6.4516) + 2
+        elif kind == 9:
+            cycle = start + (data & 0xFFFF) * durations["tck"]
+        elif kind == 11:
+            if data >> 16:
+                events.append(("axi_disturb", start))
+            cycle = start + 1
+    return events, cycle
+
+
+# SCENES
+
+SPOKES = (-26, -23, -14, 4, 10, 25)
+
+
+def trailer_segments(front, half, spoke):
+    """Trailer front in (forward, lateral) pixels from the kingpin: the front
+    edge with chamfered corners and radial ribs at uneven angles."""
+    segments = [
+        [(front, -half), (front, half)],
+        [(front, -half), (front - 22, -half - 26)],
+        [(front, half), (front - 22, half + 26)],
+    ]
+    for degrees in SPOKES:
+        a = math.radians(degrees)
+        segments.append([(radius * math.cos(a), radius * math.sin(a))
+                         for radius in spoke])
+    return segments
+
+
+def render(width, rows, kingpin, angle, front, half, spoke, seed=0, shift=(0.0, 0.0)):
+    """Tractor map as beat words: a gentle gradient with the trailer front drawn on it."""
+    pixels = 2 * width
+    x = np.arange(pixels)[None, :].astype(float)
+    y = np.arange(rows)[:, None].astype(float)
+    luma = 50 + (x * 40) // pixels + (y * 24) // max(rows, 1) + seed
+    kx, ky = kingpin
+    theta = math.radians(angle)
+    near = np.zeros((rows, pixels), dtype=bool)
+    for (f0, s0), (f1, s1) in trailer_segments(front, half, spoke):
+        points = []
+        for f, s in ((f0, s0), (f1, s1)):
+            X = f * math.cos(theta) - s * math.sin(theta)
+            Y = f * math.sin(theta) + s * math.cos(theta)
+            points.append((kx + Y + shift[0], ky - X + shift[1]))
+        (ax, ay), (bx, by) = points
+        length = max(math.hypot(bx - ax, by - ay), 1e-9)
+        t = ((x - ax) * (bx - ax) + (y - ay) * (by - ay)) / length ** 2
+        t = np.clip(t, 0, 1)
+        distance = np.hypot(x - (ax + t * (bx - ax)), y - (ay + t * (by - ay)))
+        near |= distance <= 1.0
+    luma = np.where(near, 225, luma).astype(int)
+    beats = []
+    for row in range(rows):
+        line = []
+        for col in range(width):
+            u = (col * 7 + row * 3 + seed) & 0xFF
+            v = (col * 3 + row * 11 + 64) & 0xFF
+            line.append(int(luma[row, 2 * col]) | u << 8 | int(luma[row, 2 * col + 1]) << 16 | v << 24)
+        beats.append(line)
+    return beats
+
+
+def region_luma(frame):
+    return {row: {2 * col + i: (data >> (16 * i)) & 0xFF
+                  for col, data in enumerate(line) for i in (0, 1)}
+            for row, line in enumerate(frame)}
+
+
+def make_template(config, frame):
+    polar, _ = svc.polar_map(region_luma(frame), config)
+    return [polar[b + 120] for b in range(svc.TEMPLATE_WORDS)]
+
+
+def tile_memory(words=4096):
+    """Trailer maps from byte 0 up: each 16-bit pixel a distinct value."""
+    memory = {}
+    for index in range(words):
+        word = 0
+        for half in range(4):
+            pixel = index * 4 + half
+            word |= ((pixel * 40503 + 0x2345) & 0xFFFF) << (16 * half)
+        assert word != (1 << 64) - 1
+        memory[index] = word
+    return memory
+
+
+def field_pair(low_value, high_value):
+    return (low_value & 0xFFF) | (high_value & 0xFFF) << 12
+
+
+class Scene:
+    """Frame geometry shared by the input configuration and the template."""
+
+    def __init__(self, width, rows, kingpin, hitch_cols, hitch_rows, front, half, spoke,
+                 radius=(128, 1), threshold=256):
+        self.width, self.rows = width, rows
+        self.kingpin, self.front, self.half, self.spoke = kingpin, front, half, spoke
+        self.config = dict(svc.RESET_VALUES)
+        self.config.update({
+            svc.FRAME_WIDTH: width,
+            svc.HITCH_COLS: field_pair(*hitch_cols),
+            svc.HITCH_ROWS: field_pair(*hitch_rows),
+            svc.KINGPIN: field_pair(*kingpin),
+            svc.EDGE: threshold,
+            svc.RADIUS: field_pair(radius[0], 0) | radius[1] << 12,
+        })
+
+    def input_writes(self, control, changes=None):
+        config = dict(self.config)
+        config[svc.CONTROL] = control
+        config.update(changes or {})
+        return [(address, config[address]) for address in svc.INPUT_SET]
+
+    def frame(self, angle, seed=0, config=None):
+        """Draw the trailer at angle, moved by a fraction of a pixel until no
+        beat of the hitch region can lose a polar write."""
+        config = config or self.config
+        for step in range(64):
+            shift = ((step * 0.37) % 1.0, (step * 0.61) % 1.0)
+            frame = render(self.width, self.rows, self.kingpin, angle, self.front, self.half,
+                           self.spoke, seed, shift)
+            if svc.polar_map(region_luma(frame), config)[1] == 0:
+                return frame
+        raise AssertionError(f"no hazard-free drawing at {angle} degrees")
+
+    def template(self):
+        frame = render(self.width, self.rows, self.kingpin, 0.0, self.front, self.half, self.spoke)
+        return make_template(self.config, frame)
+
+
+def send_frame(stimulus, frame, row_gap=0, between=None, hooks=None):
+    """Send one frame; between(row) may return config writes for the gap after a row."""
+    for index, line in enumerate(frame):
+        stimulus.row(line, sof=index == 0, hooks=(hooks or {}).get(index))
+        writes = between(index) if between else None
+        if writes:
+            stimulus.packet(writes)
+            stimulus.idle(max(row_gap - len(writes), 0))
+        else:
+            stimulus.idle(row_gap)
+
+
+def overlay_writes(rows, cols, center, origin, alpha, enable=True, base=0, tiles=(16, 8)):
+    return [
+        (svc.OVERLAY_ROWS, field_pair(*rows)),
+        (svc.OVERLAY_COLS, field_pair(*cols)),
+        (svc.ROT_CENTER, field_pair(*center)),
+        (svc.MAP_ORIGIN, field_pair(*origin)),
+        (svc.BLEND, (alpha & 0xFF) | int(enable) << 8),
+        (svc.TILE_BASE, base),
+        (svc.TILE_MAP, field_pair(*tiles)),
+    ]
+
+
+# CASE RUNNER
+
+class Case:
+    def __init__(self, name, tiles=None):
+        self.name = name
+        self.stimulus = Stimulus()
+        self.tiles = tiles or {}
+        self.angles = []        # rotation of the drawn trailer for each search
+
+    def run(self):
+        results = {}
+        for label, durations in DURATIONS.items():
+            events, cycles = timeline(self.stimulus, durations)
+            results[label] = (svc.simulate(events, self.tiles), cycles)
+        low_result, cycles = results["min"]
+        high_result, high_cycles = results["max"]
+        for field in ("hitch", "status", "mbist"):
+            a, b = getattr(low_result, field), getattr(high_result, field)
+            if field == "hitch":
+                a, b = [entry[:3] for entry in a], [entry[:3] for entry in b]
+            if a != b:
+                raise svc.Ambiguous(f"{self.name}: {field} depends on event durations")
+        if [beat[1:] for beat in low_result.outputs] != [beat[1:] for beat in high_result.outputs]:
+            raise svc.Ambiguous(f"{self.name}: output depends on event durations")
+        if low_result.polar_conflicts:
+            raise svc.Ambiguous(f"{self.name}: {low_result.polar_conflicts} polar bank conflicts")
+        self.result, self.cycles, self.high_cycles = low_result, cycles, high_cycles
+        return low_result
+
+    def write(self):
+        directory = os.path.join(CASES, self.name)
+        os.makedirs(directory, exist_ok=True)
+        result = self.result
+        files = {
+            "stimulus": self.stimulus.lines(),
+            "expected": [int(sof) << 33 | int(last) << 32 | data
+                         for _, data, sof, last in result.outputs],
+            "tiles": [self.tiles[index] for index in sorted(self.tiles)],
+            "expect_status": [value for entry in result.status for value in entry],
+            "expect_mbist": list(result.mbist),
+            "hitch": [svc.low(phi8, 11) << 14 | score for _, phi8, score, _ in result.hitch],
+        }
+        for name, values in files.items():
+            digits = END_LINE[name]
+            with open(os.path.join(directory, name + ".hex"), "w") as handle:
+                for value in values:
+                    handle.write(f"{value:0{digits}x}\n")
+                handle.write("f" * digits + "\n")
+
+    def summary(self):
+        result = self.result
+        pixel_beats = sum(1 for event in self.stimulus.events if event[0] == 0
+                          and event[4] != "pad" and not event[2] & 2)
+        return {
+            "name": self.name,
+            "beats": pixel_beats,
+            "events": len(self.stimulus.events),
+            "outputs": len(result.outputs),
+            "cycles": self.cycles,
+            "high_cycles": self.high_cycles,
+            "hitch": [(phi8, score) for _, phi8, score, _ in result.hitch],
+            "angles": self.angles,
+            "drawn": result.drawn_pixels,
+            "dropped": result.dropped_beats,
+            "lost": result.lost_beats,
+            "status": len(result.status),
+            "mbist": len(result.mbist),
+        }
+
+
+def check_angle(case, angle):
+    """The search must find the angle at which the trailer front was drawn."""
+    phi8 = case.result.hitch[-1][1] if case.result.hitch else None
+    if phi8 is None or abs(phi8 - round(8 * angle)) > 4:
+        raise AssertionError(f"{case.name}: search found {phi8}, trailer drawn at {8 * angle}")
+
+
+# CASES
+
+WORKLOAD = Scene(width=256, rows=48, kingpin=(256, 172), hitch_cols=(40, 215),
+                 hitch_rows=(2, 30), front=155, half=130, spoke=(125, 195))
+SMALL = Scene(width=160, rows=20, kingpin=(160, 150), hitch_cols=(8, 151),
+              hitch_rows=(1, 10), front=175, half=100, spoke=(110, 200))
+NEAR = Scene(width=160, rows=24, kingpin=(160, 135), hitch_cols=(8, 151),
+             hitch_rows=(1, 22), front=124, half=100, spoke=(94, 164), radius=(128, 0))
+
+SMALL_OVERLAY = dict(rows=(12, 19), cols=(48, 111), center=(160, 150), origin=(64, 150))
+
+
+def power_on(stimulus, settle=400):
+    stimulus.axi(8)
+    stimulus.power_up()
+    stimulus.idle(settle)
+
+
+def case_workload():
+    scene = WORKLOAD
+    case = Case("workload", tile_memory())
+    stimulus = case.stimulus
+    angle = 7.5
+    frame = scene.frame(angle)
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.idle(16)
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(
+        rows=(33, 47), cols=(96, 159), center=(256, 172), origin=(84, 150), alpha=160,
+        enable=False))
+
+    filler = [[(0x7F, 0)], [(svc.EDGE, 256), (svc.FRAME_WIDTH, 256)], [(svc.STATUS_CLEAR, 0)],
+              [(0x40, 1), (0x00, 5), (svc.KINGPIN, scene.config[svc.KINGPIN])]]
+
+    def first_frame_packets(row):
+        if row == 40:
+            return [(svc.BLEND, 160 | 0x100), (svc.CONTROL, 1)]
+        return filler[row % len(filler)]
+
+    send_frame(stimulus, frame, between=first_frame_packets)
+    send_frame(stimulus, frame, between=lambda row: filler[row % len(filler)])
+    stimulus.idle(svc.L + 200)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle, angle]
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+def case_runs():
+    case = Case("runs")
+    stimulus = case.stimulus
+    counter = iter(range(1 << 30))
+
+    def line(length):
+        return [(next(counter) * 2654435761) & 0xFFFFFFFF for _ in range(length)]
+
+    stimulus.packet([(svc.FRAME_WIDTH, 511)])
+    stimulus.idle(10)
+
+    # back-to-back 511-beat rows, then packets of 0 to 15 beats between rows
+    stimulus.row(line(511), sof=True)
+    stimulus.row(line(511))
+    for size in range(16):
+        if size:
+            stimulus.packet([(0x7E, size)] * size)
+        stimulus.row(line(511))
+
+    # short rows
+    for _ in range(12):
+        stimulus.row(line(1))
+    for _ in range(10):
+        stimulus.row(line(3))
+
+    # odd row, then a gap longer than the delay line
+    stimulus.row(line(255))
+    stimulus.idle(2100)
+
+    # missing TLAST before a long blank, then a gap inside a row
+    stimulus.row(line(300), last=False)
+    stimulus.idle(3000)
+    stimulus.row(line(250))
+    stimulus.row(line(200), last=False)
+    stimulus.idle(2100)
+    stimulus.row(line(200))
+
+    # more one-beat runs than queue entries
+    for _ in range(200):
+        stimulus.row(line(1))
+    stimulus.idle(2300)
+
+    # an exact frame afterwards
+    for index in range(8):
+        stimulus.row(line(64), sof=index == 0)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.run()
+    return case
+
+
+def small_frames(case, scene, angle, count, row_gap, between=None, hooks=None, seed=0):
+    frame = scene.frame(angle, seed)
+    for index in range(count):
+        send_frame(case.stimulus, frame, row_gap=row_gap,
+                   between=(lambda row, i=index: between(i, row)) if between else None,
+                   hooks=(hooks or {}).get(index))
+        case.stimulus.idle(row_gap)
+    return frame
+
+
+def case_resets():
+    scene = SMALL
+    case = Case("resets")
+    stimulus = case.stimulus
+    angle = -6.0
+    frame = scene.frame(angle)
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=40)
+    stimulus.idle(1700)
+    stimulus.status()
+
+    def after_core_reset():
+        stimulus.packet(scene.input_writes(control=0))
+        stimulus.add(3, data=1)
+        stimulus.idle(300)
+        stimulus.status()
+
+    # core reset alone
+    send_frame(stimulus, frame, row_gap=40, hooks={19: {36: lambda: stimulus.core_reset(16)}})
+    after_core_reset()
+
+    # fabric and TAP resets alone, each followed at once by a beat
+    send_frame(stimulus, frame, row_gap=40, hooks={
+        5: {80: lambda: stimulus.fabric_reset(16)},
+        9: {20: lambda: stimulus.tap_reset(2)}})
+    stimulus.idle(100)
+    stimulus.status()
+
+    # all resets together
+    send_frame(stimulus, frame, row_gap=40, hooks={16: {36: lambda: stimulus.all_resets(16)}})
+    after_core_reset()
+    send_frame(stimulus, frame[:6], row_gap=40)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle]
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+def case_power():
+    scene = SMALL
+    case = Case("power", tile_memory())
+    stimulus = case.stimulus
+    angle = 4.0
+    frame = scene.frame(angle)
+    overlay = overlay_writes(alpha=96, **SMALL_OVERLAY)
+
+    # powered up with the stream idle, then an overlay frame
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay)
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+
+    # power down in mid-traffic after the overlay rows have left
+    send_frame(stimulus, frame, row_gap=24, hooks={11: {0: stimulus.power_down}})
+    stimulus.idle(200)
+    stimulus.status()
+
+    # power up in mid-traffic
+    send_frame(stimulus, frame, row_gap=24, hooks={8: {60: lambda: stimulus.add(1, data=1)},
+                                                   9: {0: lambda: stimulus.add(3, data=1)}})
+    stimulus.idle(300)
+    stimulus.status()
+
+    # power down and up with the stream idle
+    stimulus.idle(300)
+    stimulus.power_down()
+    stimulus.idle(100)
+    stimulus.status()
+    stimulus.power_up()
+    stimulus.idle(300)
+
+    # loss of power-good with tile bursts outstanding; alpha 0 keeps the
+    # output independent of which tiles arrived
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(
+        alpha=0, base=0x20, **SMALL_OVERLAY))
+    stimulus.axi(60)
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.idle(700)
+    stimulus.add(2, data=0)
+    stimulus.idle(200)
+    stimulus.status()
+
+    # recover
+    stimulus.add(1, data=0)
+    stimulus.add(2, data=1)
+    stimulus.idle(50)
+    stimulus.add(1, data=1)
+    stimulus.add(3, data=1)
+    stimulus.idle(300)
+    send_frame(stimulus, frame[:8], row_gap=24)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle, angle]
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+def case_mbist():
+    scene = SMALL
+    case = Case("mbist")
+    stimulus = case.stimulus
+    frame = scene.frame(0.0)
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=2))
+    send_frame(stimulus, frame[:8], row_gap=8)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.mbist()
+    stimulus.idle(50)
+    stimulus.status()
+    stimulus.power_down()
+    stimulus.idle(50)
+    stimulus.mbist()
+    stimulus.idle(50)
+    stimulus.status()
+    send_frame(stimulus, frame[:8], row_gap=8)
+    stimulus.idle(svc.L + 100)
+    stimulus.end()
+    case.run()
+    return case
+
+
+def case_template():
+    scene = SMALL
+    case = Case("template", tile_memory())
+    stimulus = case.stimulus
+    angle = -3.0
+    frame = scene.frame(angle)
+    template = scene.template()
+    overlay = overlay_writes(alpha=128, **SMALL_OVERLAY)
+
+    # sent while off
+    stimulus.template(template)
+    stimulus.idle(50)
+    stimulus.status()
+    stimulus.packet([(svc.STATUS_CLEAR, 1)])
+
+    # straddling power-up
+    stimulus.axi(8)
+    stimulus.template(template, hook=(241, lambda: (stimulus.power_up(), stimulus.idle(100))))
+    stimulus.packet(scene.input_writes(control=3) + overlay)
+    stimulus.idle(300)
+    send_frame(stimulus, frame[:12], row_gap=16)
+    stimulus.idle(100)
+    stimulus.status()
+
+    # a complete load, then MBIST clears it
+    stimulus.packet(scene.input_writes(control=1))
+    stimulus.template(template)
+    stimulus.packet([(svc.CONTROL, 3)])
+    send_frame(stimulus, frame, row_gap=16)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.mbist()
+    stimulus.idle(300)
+    stimulus.status()
+    send_frame(stimulus, frame, row_gap=16)
+
+    # a complete load turns the overlay on again
+    stimulus.template(template)
+    stimulus.packet([(svc.CONTROL, 3)])
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=16)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle, angle]
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+def case_frames():
+    scene = SMALL
+    case = Case("frames", tile_memory())
+    stimulus = case.stimulus
+    angle = 9.0
+    frame = scene.frame(angle)
+    windows = [
+        dict(rows=(12, 19), cols=(48, 111), alpha=200, base=0x00),
+        dict(rows=(11, 16), cols=(90, 153), alpha=64, base=0x20),
+        dict(rows=(14, 19), cols=(20, 83), alpha=255, base=0x40),
+        dict(rows=(12, 18), cols=(60, 123), alpha=1, base=0x60),
+    ]
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3))
+    for index, window in enumerate(windows):
+        stimulus.packet(overlay_writes(center=(160, 150), origin=(64, 150), **window))
+        stimulus.idle(150)
+        send_frame(stimulus, frame, row_gap=8)
+        stimulus.idle(300)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle] * len(windows)
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+def case_polar():
+    scene = NEAR
+    case = Case("polar")
+    stimulus = case.stimulus
+    angle = -11.5
+    frame = scene.frame(angle)
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    floors = [(128, 3), (60, 1), (0, 1), (140, 1)]
+    for index, (floor, control) in enumerate(floors):
+        stimulus.packet(scene.input_writes(control, {svc.RADIUS: field_pair(floor, 0)}))
+        send_frame(stimulus, frame)
+        stimulus.idle(1400)
+        stimulus.status()
+    stimulus.end()
+    case.angles = [angle] * len(floors)
+    case.run()
+    return case
+
+
+def case_axi():
+    scene = SMALL
+    case = Case("axi", tile_memory())
+    stimulus = case.stimulus
+    angle = -8.0
+    frame = scene.frame(angle)
+    masked = svc.DEFAULT_MASK & ~svc.field_mask("underrun_count")
+
+    # error response in the first overlay frame; alpha 0 hides which tiles arrived
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=0, **SMALL_OVERLAY))
+    stimulus.axi(40, error_beat=5, error_burst=3)
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=40, between=lambda row: overlay_writes(
+        alpha=0, base=0x20, **SMALL_OVERLAY) if row == 18 else None)
+    stimulus.idle(svc.L + 100)
+    stimulus.note("axi_error")
+    stimulus.status(masked)
+    stimulus.packet([(svc.STATUS_CLEAR, 1)])
+
+    # fabric reset with bursts outstanding, a miss right after release
+    send_frame(stimulus, frame, row_gap=40, between=lambda row: overlay_writes(
+        alpha=0, base=0x40, **SMALL_OVERLAY) if row == 18 else None, hooks={
+        2: {60: lambda: stimulus.fabric_reset(16)}})
+
+    # core reset with bursts outstanding
+    send_frame(stimulus, frame, row_gap=40, hooks={3: {36: lambda: stimulus.core_reset(16)}})
+    stimulus.packet(scene.input_writes(control=3))
+    stimulus.add(3, data=1)
+    stimulus.axi(8)
+    stimulus.idle(300)
+
+    # recovered port draws the overlay exactly
+    stimulus.template(scene.template())
+    stimulus.packet(overlay_writes(alpha=160, base=0x60, **SMALL_OVERLAY))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=40)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle, angle, angle]
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+def case_tap():
+    scene = SMALL
+    case = Case("tap")
+    stimulus = case.stimulus
+    angle = 2.5
+    frame = scene.frame(angle)
+    power_on(stimulus)
+    stimulus.status()
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(3, {svc.FRAME_WIDTH: 150}))
+    send_frame(stimulus, frame, row_gap=8)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.tap_reset(2)
+    stimulus.status()
+    stimulus.packet([(svc.STATUS_CLEAR, 1)])
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle]
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+CASE_LIST = [case_workload, case_runs, case_resets, case_power, case_mbist,
+             case_template, case_frames, case_polar, case_axi, case_tap]
+
+
+def main(names):
+    for make in CASE_LIST:
+        name = make.__name__[len("case_"):]
+        if names and name not in names:
+            continue
+        case = make()
+        case.write()
+        summary = case.summary()
+        print(" ".join(f"{key}={value}" for key, value in summary.items()))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
