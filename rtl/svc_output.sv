@@ -1,0 +1,32 @@
+// Registered output stream master without TREADY.
+module svc_output (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        blend_valid,
+  input  logic [31:0] blend_data,
+  input  logic        blend_sof,
+  input  logic        blend_last,
+
+  output logic [31:0] out_tdata,
+  output logic        out_tvalid,
+  output logic        out_tlast,
+  output logic        out_tuser
+);
+
+  // The data register is reset too, so that the port never shows an unknown value
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_tdata  <= 32'd0;
+      out_tvalid <= 1'b0;
+      out_tlast  <= 1'b0;
+      out_tuser  <= 1'b0;
+    end else begin
+      out_tdata  <= blend_data;
+      out_tvalid <= blend_valid;
+      out_tlast  <= blend_last;
+      out_tuser  <= blend_sof;
+    end
+  end
+
+endmodule
