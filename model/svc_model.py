@@ -399,6 +399,7 @@ class Result:
         self.hitch = []         # (frame, phi8, score, cycle)
         self.status = []        # (word, mask)
         self.mbist = []
+        self.output_sets = []   # (cycle, active output set) at each output start of frame
         self.dropped_beats = 0
         self.lost_beats = 0
         self.polar_conflicts = 0
@@ -628,6 +629,8 @@ class Model:
         hy0, hy1 = pair(config[HITCH_ROWS])
         if not (hy0 <= row <= hy1 and hx0 <= col <= hx1) or not frame.edge_active:
             return
+        if hy_rows(config) < 3 or hx_beats(config) < 2:
+            return
         if not self.trailer_on:
             frame.edge_active = False
             return
@@ -643,8 +646,6 @@ class Model:
             self.end_region(cycle, frame)
 
     def end_region(self, cycle, frame):
-        if hy_rows(frame.config) < 3 or hx_beats(frame.config) < 2:
-            return
         _, conflicts = polar_map(frame.luma, frame.config, self.polar)
         self.result.polar_conflicts += conflicts
         if frame.config[CONTROL] & 1 and self.template_valid and self.trailer_on:
@@ -683,6 +684,7 @@ class Model:
             for address in OUTPUT_SET:
                 self.active_out[address] = self.pending[address]
             self.output_sofs.append(cycle)
+            self.result.output_sets.append((cycle, dict(self.active_out)))
             self.out_frame = number
             self.out_frame_down = False
         out = data

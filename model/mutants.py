@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Run the model's unit tests against deliberately broken copies of the model.
+
+Every mutant must make at least one test fail, and every test must fail on
+at least one mutant. Copies are written under build/model/mutants/."""
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+WORK = os.path.join(ROOT, "build", "model", "mutants")
+
+MUTANTS = {
+    "fold sign": [("return Y, -X, 23040", "return Y, X, 23040")],
+    "scale": [("    x <<= 2\n", "    x <<= 1\n")],
+    "vectoring iterations": [("    for i in range(12):", "    for i in range(11):")],
+    "radius gain": [("(x * 9949) >> 16", "(x * 9950) >> 16")],
+    "angle bin": [("b = (z + 25600) >> 7", "b = (z + 25600 + 64) >> 7")],
+    "radius bit limit": [("return rb if rb <= 63 else None", "return rb if rb <= 64 else None")],
+    "radius floor clamp": [("return max(low(config[RADIUS], 12), 128)",
+                            "return low(config[RADIUS], 12)")],
+    "edge weight": [("+ 2 * luma[y][x + 1] +", "+ luma[y][x + 1] +")],
+    "score range": [("for k in range(CANDIDATES)]", "for k in range(CANDIDATES - 1)] + [0]")],
+    "peak tie": [("key=lambda i: (S[i], -i)", "key=lambda i: (S[i], i)")],
+    "end of range": [("if k == 0 or k == CANDIDATES - 1:", "if k == 0:")],
+    "flat peak": [("    if d == 0:\n        return 0\n", "")],
+    "ladder edge": [("if n4 >= 3 * d:", "if n4 > 3 * d:")],
+    "ladder middle": [("if n4 > -d:", "if n4 >= -d:")],
+    "clamp": [("max(-480, min(480,", "max(-482, min(482,")],
+    "rotation iterations": [("    for i in range(14):", "    for i in range(12):")],
+    "bilinear rounding": [("+ c * (16 - fu) * fv + d * fu * fv + 128) >> 8",
+                           "+ c * (16 - fu) * fv + d * fu * fv) >> 8")],
+    "bilinear corners": [("+ c * (16 - fu) * fv + d", "+ c * fu * (16 - fv) + d")],
+    "map limit": [("ui + 1 >= 8 * width", "ui >= 8 * width")],
+    "tile layout": [("2 * (8 * (v & 3) + (u & 7))", "2 * (8 * (u & 7) + (v & 3))")],
+    "blend weight": [("(256 - alpha)", "(255 - alpha)")],
+    "chroma scale": [("u = blend(alpha, 17 * trailer[0][1], u)",
+                      "u = blend(alpha, 16 * trailer[0][1], u)")],
+    "overlay gap": [("< HITCH_BOUND:", "<= HITCH_BOUND:")],
+    "queue depth": [("full = len(self.held) >= QUEUE_ENTRIES", "full = len(self.held) > QUEUE_ENTRIES")],
+    "queue resync": [("kept = sof and free", "kept = free")],
+    "queue release": [("if run[1] + L >= cycle]", "if run[0] + L >= cycle]")],
+    "run split": [("starts = self.ended or sof or", "starts = self.ended or")],
+    "row length": [("if col >= low(self.active_in[FRAME_WIDTH], 10):",
+                    "if col > low(self.active_in[FRAME_WIDTH], 10):")],
+    "one shadow set": [("        for address in INPUT_SET:\n            self.active_in",
+                        "        for address in INPUT_SET + OUTPUT_SET:\n            self.active_out[address] = self.pending[address]\n            self.active_in"),
+                       ("            for address in OUTPUT_SET:\n                self.active_out",
+                        "            for address in ():\n                self.active_out")],
+    "input set late": [("        for address in INPUT_SET:\n            self.active_in[address] = self.pending[address]\n",
+                        "")],
+    "template length": [('packet["words"] == TEMPLATE_WORDS', 'packet["words"] >= TEMPLATE_WORDS - 1')],
+    "template while off": [("            self.sticky[\"template_dropped\"] = True\n            return\n",
+                            "            self.sticky[\"template_dropped\"] = True\n")],
+    "swap without staged": [("if self.active_in[CONTROL] & 2 and self.staged_complete:",
+                             "if self.active_in[CONTROL] & 2:")],
+    "shadow margin": [("if abs(write - sof) < SHADOW_MARGIN:", "if abs(write - sof) < 0:")],
+    "template word order": [("(value & 0xFFFF) << 48", "(value & 0xFFFF) << 47")],
+}
+
+
+def run_tests(directory):
+    completed = subprocess.run(
+        [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rf",
+         os.path.join(directory, "test_svc_model.py")],
+        capture_output=True, text=True, cwd=directory)
+    return set(re.findall(r"^FAILED \S+::(\S+)", completed.stdout, re.M)), completed
+
+
+def main():
+    source = open(os.path.join(HERE, "svc_model.py")).read()
+    tests = open(os.path.join(HERE, "test_svc_model.py")).read()
+    names = set(re.findall(r"^def (test_\w+)", tests, re.M))
+    caught = set()
+    escaped = []
+    for name, edits in MUTANTS.items():
+        mutated = source
+        for old, new in edits:
+            if old not in mutated:
+                raise SystemExit(f"mutant {name}: text not found: {old!r}")
+            mutated = mutated.replace(old, new, 1)
+        directory = os.path.join(WORK, re.sub(r"\W+", "_", name))
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, "svc_model.py"), "w") as handle:
+            handle.write(mutated)
+        shutil.copy(os.path.join(HERE, "test_svc_model.py"), directory)
+        failed, _ = run_tests(directory)
+        failed = {test.split("[")[0] for test in failed}
+        caught |= failed
+        print(f"{name:24s} {len(failed):3d} failing  {' '.join(sorted(failed))[:120]}")
+        if not failed:
+            escaped.append(name)
+    never = sorted(names - caught)
+    print(f"mutants not caught: {escaped or 'none'}")
+    print(f"tests that never failed: {never or 'none'}")
+    return 1 if escaped or never else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
