@@ -406,7 +406,7 @@ module svc_tb;
       if ($isunknown({out_tvalid, out_tdata, out_tuser, out_tlast, pwr_trl_ack, in_tready}))
         fail($sformatf("unknown output: out_tvalid %b out_tuser %b out_tlast %b out_tdata %h pwr_trl_ack %b in_tready %b",
                        out_tvalid, out_tuser, out_tlast, out_tdata, pwr_trl_ack, in_tready));
-      if (in_tready !== 1'b1 && core_rst_n === 1'b1 && since_release > 3)
+      if (in_tready !== 1'b1 && core_rst_n === 1'b1 && since_release > 2)
         fail("in_tready low outside a core reset");
 
       // Input
@@ -587,6 +587,7 @@ module svc_tb;
   localparam int ACK_BOUND = 34;
   realtime power_on_time = 0.0;
   realtime power_off_time = 0.0;
+  realtime core_release_time = 0.0;
 
   task automatic set_power(input logic request, input logic good);
     bit was_on;
@@ -610,6 +611,7 @@ module svc_tb;
     if (cycle == start) return;
     if (value) begin
       reference = power_on_time;
+      if (core_release_time > reference) reference = core_release_time;
     end else begin
       reference = power_off_time;
       if (last_beat_time > reference) reference = last_beat_time;
@@ -638,6 +640,7 @@ module svc_tb;
     core_rst_n = 1'b0;
     repeat (count) @(negedge clk_core);
     core_rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
   task automatic hold_all_resets(input int core_count, input int fabric_count, input int tap_count);
@@ -652,12 +655,18 @@ module svc_tb;
   endtask
 
   // STIMULUS
+  // A beat stays on the bus until in_tready takes it. in_tready is stable
+  // between rising edges, so its value at the falling edge decides the handshake.
   task automatic drive_beat(input logic [63:0] event_word);
+    bit taken;
     in_tdata = event_word[31:0];
     in_tuser = {event_word[37], event_word[36]};
     in_tlast = event_word[38];
     in_tvalid = 1'b1;
-    @(negedge clk_core);
+    do begin
+      taken = in_tready === 1'b1;
+      @(negedge clk_core);
+    end while (!taken);
     in_tvalid = 1'b0;
     in_tdata = '0;
     in_tuser = '0;
@@ -673,8 +682,14 @@ module svc_tb;
       count = event_word[15:0];
       case (event_word[47:40])
         8'd0: drive_beat(event_word);
-        8'd1: set_power(event_word[0], pwr_trl_good);
-        8'd2: set_power(pwr_trl_req, event_word[0]);
+        8'd1: begin
+          set_power(event_word[0], pwr_trl_good);
+          @(negedge clk_core);
+        end
+        8'd2: begin
+          set_power(pwr_trl_req, event_word[0]);
+          @(negedge clk_core);
+        end
         8'd3: wait_ack(event_word[0]);
         8'd4: begin
           compare_status();
@@ -709,6 +724,7 @@ module svc_tb;
           slave_error_beat = event_word[11:8];
           slave_error_burst = event_word[31:16];
           slave_toggle = !slave_toggle;
+          @(negedge clk_core);
         end
         default: fail($sformatf("stimulus line %0d has unknown kind %0d", i, event_word[47:40]));
       endcase
@@ -719,15 +735,26 @@ module svc_tb;
   // STATUS is read once the longest counted hitch time has passed after the
   // region's last beat, while the trailer domain is still on.
   logic [63:0] hitch_status = '0;
+  realtime     search_start = 0.0;
   bit          hitch_read = 1'b0;
+  bit          hitch_pending = 1'b0;
   bit          workload = 1'b0;
 
   always begin
+    logic [63:0] status;
+    realtime     start;
     @(hitch_region_done);
     if (workload) begin
+      start = hitch_end_time;
+      hitch_pending = 1'b1;
       repeat (2100) @(posedge clk_core);
-      read_status(hitch_status);
-      hitch_read = 1'b1;
+      read_status(status);
+      if (status[41]) begin
+        hitch_status = status;
+        search_start = start;
+        hitch_read = 1'b1;
+      end
+      hitch_pending = 1'b0;
     end
   end
 
@@ -746,6 +773,7 @@ module svc_tb;
   initial begin
     longint      drain_end;
     logic [63:0] final_status;
+    int          underrun;
 
     void'($value$plusargs("test=%s", test));
     case_dir = "tests/cases";
@@ -785,15 +813,18 @@ module svc_tb;
       $display("FIGURE min_latency_cycles %0d", latency_min);
     end
     if (workload) begin
+      while (hitch_pending) @(negedge clk_core);
       read_status(final_status);
+      underrun = final_status[40:25];
+      if (hitch_read && hitch_status[40:25] > underrun) underrun = hitch_status[40:25];
       $display("FIGURE pairs_per_kcycle %0d", busiest_window);
-      $display("FIGURE underrun_pixels %0d", final_status[40:25]);
-      if (!hitch_read || !hitch_status[41]) begin
+      $display("FIGURE underrun_pixels %0d", underrun);
+      if (!hitch_read) begin
         fail("no hitch search result after the hitch region");
       end else begin
         $display("FIGURE hitch_cycles %0d", hitch_status[63:53]);
-        $display("FIGURE search_start_ns %0.3f", hitch_end_time);
-        $display("FIGURE search_end_ns %0.3f", hitch_end_time + hitch_status[63:53] * period_ns);
+        $display("FIGURE search_start_ns %0.3f", search_start);
+        $display("FIGURE search_end_ns %0.3f", search_start + hitch_status[63:53] * period_ns);
       end
     end
     if (dropped_beats != 0) $display("%0d beats dropped by run queue overflow", dropped_beats);
