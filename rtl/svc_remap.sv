@@ -1,0 +1,1037 @@
+// Trailer remapper: rotation, tile prefetch walker, tile cache and bilinear read pipeline.
+module svc_remap (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // OUTPUT TIMING
+  input  logic        pre_valid,
+  input  logic [9:0]  pre_col,
+  input  logic [11:0] pre_row,
+  input  logic        pre_sof,
+
+  // OUTPUT SET
+  input  logic [11:0] overlay_row0,
+  input  logic [11:0] overlay_row1,
+  input  logic [11:0] overlay_col0,
+  input  logic [11:0] overlay_col1,
+  input  logic [11:0] rot_cx,
+  input  logic [11:0] rot_cy,
+  input  logic [11:0] map_ox,
+  input  logic [11:0] map_oy,
+  input  logic        blend_enable,
+  input  logic [23:0] tile_base,
+  input  logic [11:0] map_width,
+  input  logic [11:0] map_height,
+
+  // FRAME CONDITIONS
+  input  logic        template_valid,
+  input  logic [10:0] hitch_angle,
+  input  logic        hitch_valid,
+  input  logic        stop_fetch,
+
+  // TRAILER PIXELS
+  output logic [1:0]  trl_draw,
+  output logic [7:0]  trl_y0,
+  output logic [7:0]  trl_y1,
+  output logic [7:0]  trl_u,
+  output logic [7:0]  trl_v,
+  output logic [1:0]  trl_underrun,
+
+  // TILE PORT
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic [25:0] req_addr,
+  output logic [7:0]  req_slot,
+  input  logic        fill_valid,
+  output logic        fill_ready,
+  input  logic [63:0] fill_data,
+  input  logic [7:0]  fill_slot,
+  input  logic [2:0]  fill_word,
+  input  logic        fill_last,
+  input  logic        fill_error,
+  input  logic        port_ready,
+
+  // SRAM BIST BUS
+  input  logic        bist_en,
+  input  logic        bist_req,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_pattern,
+  input  logic        bist_check,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic [7:0]  bist_fail
+);
+
+  localparam int LEAD       = 32;
+  localparam int LOOKAHEAD  = 4;           // rows between the walker and the output
+  localparam int ACC_STAGE  = LEAD - 13;   // stages after the accumulators are fixed below
+  localparam int DELAY      = ACC_STAGE - 2;
+  localparam int SOF_GUARD  = 40;
+
+  // CLOCK GATE
+  logic       gclk;
+  logic       clock_enable;
+  logic [8:0] outstanding_q;
+  logic       request_q;
+  logic [3:0] serial_mask_q;
+  logic [5:0] drain_q;
+
+  assign clock_enable = blend_enable | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
+                      | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear;
+
+  svc_clock_gate u_cg (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_mode),
+    .gclk        (gclk)
+  );
+
+  // FRAME PARAMETERS
+  logic signed [16:0] limit_u_q;
+  logic signed [16:0] limit_v_q;
+  logic [6:0]         col_span_q;
+  logic [25:0]        map_base;
+  logic [25:0]        width_step;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_u_q  <= -17'sd1;
+      limit_v_q  <= -17'sd1;
+      col_span_q <= 7'd0;
+    end else begin
+      limit_u_q  <= $signed({2'b00, map_width, 3'b000}) - 17'sd1;
+      limit_v_q  <= $signed({3'b000, map_height, 2'b00}) - 17'sd1;
+      col_span_q <= 7'(overlay_col1 - overlay_col0);
+    end
+  end
+
+  assign map_base   = {tile_base, 2'b00};
+  assign width_step = 26'(map_width);
+
+  // OUTPUT POSITION
+  logic        sof_beat;
+  logic [11:0] out_row_q;
+  logic        walk_allowed;   // the row the walker wants is at most LOOKAHEAD rows ahead
+
+  assign sof_beat = pre_valid & pre_sof;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_row_q <= 12'd0;
+    end else if (pre_valid) begin
+      out_row_q <= pre_row;
+    end
+  end
+
+  // FRAME SEQUENCE
+  // The angle is taken when the prefetch of the first overlay row may start, and holds for the frame.
+  typedef enum logic [2:0] {
+    F_OFF,
+    F_WAIT,
+    F_DRAIN,
+    F_ROTATE,
+    F_SETUP,
+    F_WALK
+  } frame_state_t;
+
+  frame_state_t       frame_q;
+  logic [5:0]         sof_guard_q;
+  logic signed [10:0] angle_q;
+  logic signed [10:0] rotated_angle_q;
+  logic               rotated_q;
+  logic               rotate_start;
+  logic               rotate_busy;
+  logic signed [16:0] cos_q;
+  logic signed [16:0] sin_q;
+  logic [5:0]         step_q;
+  logic               setup_done;
+  logic               clear_tags;
+  logic               walk_done;
+  logic               request_idle;
+
+  assign request_idle = (outstanding_q == 9'd0) & ~request_q & (serial_mask_q == 4'd0);
+  assign rotate_start = (frame_q == F_DRAIN) & request_idle & (!rotated_q | (angle_q != rotated_angle_q));
+  assign clear_tags   = (frame_q == F_DRAIN) & request_idle;
+  assign setup_done   = (frame_q == F_SETUP) & (step_q == 6'd47);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_q         <= F_OFF;
+      sof_guard_q     <= 6'd0;
+      angle_q         <= 11'sd0;
+      rotated_angle_q <= 11'sd0;
+      rotated_q       <= 1'b0;
+      step_q          <= 6'd0;
+    end else if (sof_beat) begin
+      frame_q     <= F_WAIT;
+      sof_guard_q <= 6'(SOF_GUARD);
+    end else begin
+      if (sof_guard_q != 6'd0) begin
+        sof_guard_q <= sof_guard_q - 6'd1;
+      end
+      case (frame_q)
+        F_WAIT: begin
+          if (sof_guard_q == 6'd0 && walk_allowed) begin
+            angle_q <= hitch_angle;
+            frame_q <= (blend_enable & template_valid & hitch_valid) ? F_DRAIN : F_OFF;
+          end
+        end
+        F_DRAIN: begin
+          if (request_idle) begin
+            frame_q <= rotate_start ? F_ROTATE : F_SETUP;
+            step_q  <= 6'd0;
+            if (rotate_start) begin
+              rotated_angle_q <= angle_q;
+              rotated_q       <= 1'b1;
+            end
+          end
+        end
+        F_ROTATE: begin
+          if (!rotate_busy) begin
+            frame_q <= F_SETUP;
+          end
+        end
+        F_SETUP: begin
+          step_q <= step_q + 6'd1;
+          if (setup_done) begin
+            frame_q <= F_WALK;
+          end
+        end
+        F_WALK: begin
+          if (walk_done) begin
+            frame_q <= F_OFF;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  svc_rotate u_rotate (
+    .clk   (gclk),
+    .rst_n (rst_n),
+    .start (rotate_start),
+    .angle (angle_q),
+    .busy  (rotate_busy),
+    .cos_q (cos_q),
+    .sin_q (sin_q)
+  );
+
+  // SETUP
+  // One shared pair of adders forms the start of the first overlay row by shift and add:
+  // steps 1 to 14 add dx times (C, -S), steps 16 to 29 add dy times (S, C), steps 32 to 45
+  // multiply the first tile row by the map width, and steps 46 and 47 load the row tracker.
+  logic signed [29:0] acc_u_q;
+  logic signed [29:0] acc_v_q;
+  logic signed [29:0] mult_a_q;
+  logic signed [29:0] mult_b_q;
+  logic [13:0]        mult_bits_q;
+  logic signed [29:0] start_u_q;
+  logic signed [29:0] start_v_q;
+  logic signed [29:0] operand_v;
+  logic signed [29:0] term_u;
+  logic signed [29:0] term_v;
+  logic               sub_u;
+  logic               sub_v;
+  logic signed [29:0] sum_u;
+  logic signed [29:0] sum_v;
+  logic signed [13:0] dx0;
+  logic signed [13:0] dy0;
+  logic               top_bit;
+  logic signed [15:0] first_vi0;
+  logic signed [15:0] first_vi1;
+  logic signed [13:0] first_tile_v;
+
+  assign dx0     = $signed({1'b0, overlay_col0, 1'b0}) - $signed({2'b00, rot_cx});
+  assign dy0     = $signed({2'b00, overlay_row0}) - $signed({2'b00, rot_cy});
+  assign top_bit = (step_q == 6'd14) | (step_q == 6'd29);
+
+  always_comb begin
+    operand_v = acc_v_q;
+    term_u    = mult_bits_q[0] ? mult_a_q : 30'sd0;
+    term_v    = mult_bits_q[0] ? mult_b_q : 30'sd0;
+    sub_u     = top_bit;
+    sub_v     = ~top_bit;
+    if (step_q >= 6'd16) begin
+      sub_v = top_bit;
+    end
+    if (step_q == 6'd30) begin
+      term_v = 30'(sin_q);
+      sub_v  = 1'b1;
+    end
+    if (step_q >= 6'd32) begin
+      sub_u = 1'b0;
+    end
+    if (step_q == 6'd46) begin
+      operand_v = acc_u_q;
+      term_u    = 30'(width_step);
+      term_v    = 30'(width_step);
+      sub_u     = 1'b0;
+      sub_v     = 1'b1;
+    end
+  end
+
+  assign sum_u = acc_u_q + (term_u ^ {30{sub_u}}) + 30'(sub_u);
+  assign sum_v = operand_v + (term_v ^ {30{sub_v}}) + 30'(sub_v);
+
+  assign first_vi0    = start_v_q[29:14];
+  assign first_vi1    = acc_v_q[29:14];
+  assign first_tile_v = ((first_vi1 < first_vi0) ? first_vi1[15:2] : first_vi0[15:2]);
+
+  always_ff @(posedge gclk) begin
+    if (frame_q == F_SETUP) begin
+      if (step_q == 6'd0) begin
+        acc_u_q     <= $signed({6'd0, map_ox, 12'd0}) <<< 2;
+        acc_v_q     <= $signed({6'd0, map_oy, 12'd0}) <<< 2;
+        mult_a_q    <= 30'(cos_q);
+        mult_b_q    <= 30'(sin_q);
+        mult_bits_q <= dx0;
+      end else if (step_q == 6'd15) begin
+        mult_a_q    <= 30'(sin_q);
+        mult_b_q    <= 30'(cos_q);
+        mult_bits_q <= dy0;
+      end else if (step_q == 6'd30) begin
+        start_u_q <= acc_u_q;
+        start_v_q <= acc_v_q;
+        acc_v_q   <= sum_v;
+      end else if (step_q == 6'd31) begin
+        acc_u_q     <= 30'sd0;
+        mult_a_q    <= 30'(first_tile_v);
+        mult_bits_q <= {2'b00, map_width};
+      end else if (step_q == 6'd46) begin
+        acc_u_q <= sum_u;
+        acc_v_q <= sum_v;
+      end else if (step_q != 6'd47) begin
+        acc_u_q     <= sum_u;
+        acc_v_q     <= (step_q >= 6'd32) ? acc_v_q : sum_v;
+        mult_a_q    <= mult_a_q <<< 1;
+        mult_b_q    <= mult_b_q <<< 1;
+        mult_bits_q <= mult_bits_q >> 1;
+      end
+    end
+  end
+
+  // WALKER: BEAT GENERATOR
+  // The walker visits the beats of overlay row y + LOOKAHEAD in output order and asks for the tiles they read.
+  logic               hold;
+  logic               gen_on_q;
+  logic [6:0]         gen_col_q;
+  logic [11:0]        walk_row_q;
+  logic               walk_first_row_q;
+  logic signed [29:0] gen_u_q;
+  logic signed [29:0] gen_v_q;
+  logic signed [29:0] gen_row_u_q;
+  logic signed [29:0] gen_row_v_q;
+  logic signed [29:0] next_row_u;
+  logic signed [29:0] next_row_v;
+  logic               row_start;
+  logic               walk_flush;
+  logic [11:0]        walk_row_or_first;
+
+  assign walk_row_or_first = (frame_q == F_WAIT) ? overlay_row0 : walk_row_q;
+
+  assign walk_allowed = {1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD));
+  assign walk_flush   = sof_beat | ~port_ready;
+  assign walk_done    = (walk_row_q > overlay_row1) & ~gen_on_q;
+  assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= overlay_row1) & walk_allowed;
+  assign next_row_u   = walk_first_row_q ? start_u_q : gen_row_u_q + 30'(sin_q);
+  assign next_row_v   = walk_first_row_q ? start_v_q : gen_row_v_q + 30'(cos_q);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_on_q         <= 1'b0;
+      gen_col_q        <= 7'd0;
+      walk_row_q       <= 12'd0;
+      walk_first_row_q <= 1'b0;
+    end else if (sof_beat) begin
+      gen_on_q <= 1'b0;
+    end else if (setup_done) begin
+      walk_row_q       <= overlay_row0;
+      walk_first_row_q <= 1'b1;
+    end else if (!hold) begin
+      if (gen_on_q) begin
+        gen_col_q <= gen_col_q + 7'd1;
+        if (gen_col_q == col_span_q) begin
+          gen_on_q   <= 1'b0;
+          walk_row_q <= walk_row_q + 12'd1;
+        end
+      end else if (row_start) begin
+        gen_on_q         <= 1'b1;
+        gen_col_q        <= 7'd0;
+        walk_first_row_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!hold) begin
+      if (gen_on_q) begin
+        gen_u_q <= gen_u_q + 30'(cos_q <<< 1);
+        gen_v_q <= gen_v_q - 30'(sin_q <<< 1);
+      end else if (row_start) begin
+        gen_u_q     <= next_row_u;
+        gen_v_q     <= next_row_v;
+        gen_row_u_q <= next_row_u;
+        gen_row_v_q <= next_row_v;
+      end
+    end
+  end
+
+  // WALKER: TILE BLOCK
+  logic                     walk_valid;
+  logic                     walk_first;
+  logic [1:0]               walk_drawn;
+  logic signed [12:0]       walk_tile_u;
+  logic signed [13:0]       walk_tile_v;
+  logic [3:0][5:0]          walk_index;
+  logic [3:0][2:0]          walk_tag;
+  logic [3:0]               walk_need;
+
+  svc_remap_point #(
+    .INFO (1)
+  ) u_walk_point (
+    .clk         (gclk),
+    .rst_n       (rst_n),
+    .enable      (~hold),
+    .flush       (walk_flush),
+    .in_valid    (gen_on_q),
+    .in_info     (gen_col_q == 7'd0),
+    .u0          (gen_u_q),
+    .v0          (gen_v_q),
+    .cos_q       (cos_q),
+    .sin_q       (sin_q),
+    .limit_u     (limit_u_q),
+    .limit_v     (limit_v_q),
+    .out_valid   (walk_valid),
+    .out_info    (walk_first),
+    .drawn       (walk_drawn),
+    .umin_low    (),
+    .vmin_low    (),
+    .du1         (),
+    .dv0         (),
+    .dv1         (),
+    .fu0         (),
+    .fv0         (),
+    .fu1         (),
+    .fv1         (),
+    .tile_u      (walk_tile_u),
+    .tile_v      (walk_tile_v),
+    .need0       (),
+    .need1       (),
+    .group_index (walk_index),
+    .group_tag   (walk_tag),
+    .group_need  (walk_need)
+  );
+
+  // WALKER: TILE ROW TRACKERS
+  // The block's tile row moves by at most one between neighbouring beats and between the first beats of
+  // neighbouring rows, so tile_row * width is kept by adding or subtracting the width. Each tracker holds
+  // the products for its row and the rows above and below, which keeps one adder per path.
+  logic signed [13:0] row_tv_q;
+  logic [25:0]        row_mid_q;
+  logic [25:0]        row_up_q;
+  logic [25:0]        row_dn_q;
+  logic signed [13:0] beat_tv_q;
+  logic [25:0]        beat_mid_q;
+  logic [25:0]        beat_up_q;
+  logic [25:0]        beat_dn_q;
+  logic signed [13:0] ref_tv;
+  logic [25:0]        ref_mid;
+  logic [25:0]        ref_up;
+  logic [25:0]        ref_dn;
+  logic               move_up;
+  logic               move_dn;
+  logic [25:0]        new_mid;
+  logic [25:0]        new_up;
+  logic [25:0]        new_dn;
+  logic               track;
+
+  assign track   = walk_valid & ~hold;
+  assign ref_tv  = walk_first ? row_tv_q  : beat_tv_q;
+  assign ref_mid = walk_first ? row_mid_q : beat_mid_q;
+  assign ref_up  = walk_first ? row_up_q  : beat_up_q;
+  assign ref_dn  = walk_first ? row_dn_q  : beat_dn_q;
+  assign move_up = (walk_tile_v == ref_tv + 14'sd1);
+  assign move_dn = (walk_tile_v == ref_tv - 14'sd1);
+
+  always_comb begin
+    new_mid = ref_mid;
+    new_up  = ref_up;
+    new_dn  = ref_dn;
+    if (move_up) begin
+      new_dn  = ref_mid;
+      new_mid = ref_up;
+      new_up  = ref_up + width_step;
+    end else if (move_dn) begin
+      new_up  = ref_mid;
+      new_mid = ref_dn;
+      new_dn  = ref_dn - width_step;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (frame_q == F_SETUP && step_q == 6'd31) begin
+      row_tv_q <= first_tile_v;
+    end else if (frame_q == F_SETUP && step_q == 6'd46) begin
+      row_mid_q <= acc_u_q[25:0];
+    end else if (frame_q == F_SETUP && step_q == 6'd47) begin
+      row_up_q <= acc_u_q[25:0];
+      row_dn_q <= acc_v_q[25:0];
+    end else if (track && walk_first) begin
+      row_tv_q  <= walk_tile_v;
+      row_mid_q <= new_mid;
+      row_up_q  <= new_up;
+      row_dn_q  <= new_dn;
+    end
+    if (track) begin
+      beat_tv_q  <= walk_tile_v;
+      beat_mid_q <= new_mid;
+      beat_up_q  <= new_up;
+      beat_dn_q  <= new_dn;
+    end
+  end
+
+  // WALKER: TILE ADDRESS
+  logic            w3_valid_q;
+  logic [25:0]     w3_row_q;
+  logic [12:0]     w3_tile_u_q;
+  logic            w3_v0_q;
+  logic [3:0][5:0] w3_index_q;
+  logic [3:0][2:0] w3_tag_q;
+  logic [3:0]      w3_need_q;
+  logic            w4_valid_q;
+  logic [25:0]     w4_addr_q;
+  logic            w4_u0_q;
+  logic            w4_v0_q;
+  logic [3:0][5:0] w4_index_q;
+  logic [3:0][2:0] w4_tag_q;
+  logic [3:0]      w4_need_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      w3_valid_q <= 1'b0;
+      w4_valid_q <= 1'b0;
+    end else if (walk_flush) begin
+      w3_valid_q <= 1'b0;
+      w4_valid_q <= 1'b0;
+    end else if (!hold) begin
+      w3_valid_q <= walk_valid & (walk_drawn != 2'b00);
+      w4_valid_q <= w3_valid_q;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!hold) begin
+      w3_row_q    <= new_mid;
+      w3_tile_u_q <= walk_tile_u;
+      w3_v0_q     <= walk_tile_v[0];
+      w3_index_q  <= walk_index;
+      w3_tag_q    <= walk_tag;
+      w3_need_q   <= walk_need;
+      w4_addr_q   <= map_base + w3_row_q + 26'(w3_tile_u_q);
+      w4_u0_q     <= w3_tile_u_q[0];
+      w4_v0_q     <= w3_v0_q;
+      w4_index_q  <= w3_index_q;
+      w4_tag_q    <= w3_tag_q;
+      w4_need_q   <= w3_need_q;
+    end
+  end
+
+  // WALKER: MISS DECISION
+  // Every missing tile of a beat is marked pending at once, one per group, and then sent one at a time.
+  logic [3:0]      walk_miss;
+  logic [3:0]      walk_set;
+  logic            decide;
+  logic [25:0]     serial_addr_q;
+  logic            serial_u0_q;
+  logic            serial_v0_q;
+  logic [3:0][5:0] serial_index_q;
+  logic [1:0]      serial_pick;
+  logic            request_fire;
+  logic            serial_load;
+  logic [25:0]     request_addr_q;
+  logic [7:0]      request_slot_q;
+
+  assign hold     = w4_valid_q & ((serial_mask_q != 4'd0) | ~port_ready);
+  assign decide   = w4_valid_q & (serial_mask_q == 4'd0) & port_ready;
+  assign walk_set = decide ? (w4_need_q & walk_miss) : 4'd0;
+
+  always_comb begin
+    serial_pick = 2'd0;
+    for (int g = 3; g >= 0; g--) begin
+      if (serial_mask_q[g]) begin
+        serial_pick = 2'(g);
+      end
+    end
+  end
+
+  assign req_valid    = request_q & ~stop_fetch;
+  assign request_fire = req_valid & req_ready;
+  assign serial_load  = (serial_mask_q != 4'd0) & (~request_q | request_fire);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      serial_mask_q <= 4'd0;
+      request_q     <= 1'b0;
+    end else if (walk_flush) begin
+      serial_mask_q <= 4'd0;
+      request_q     <= 1'b0;
+    end else begin
+      if (decide) begin
+        serial_mask_q <= walk_set;
+      end else if (serial_load) begin
+        serial_mask_q[serial_pick] <= 1'b0;
+      end
+      if (serial_load) begin
+        request_q <= 1'b1;
+      end else if (request_fire) begin
+        request_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (decide) begin
+      serial_addr_q  <= w4_addr_q;
+      serial_u0_q    <= w4_u0_q;
+      serial_v0_q    <= w4_v0_q;
+      serial_index_q <= w4_index_q;
+    end
+    if (serial_load) begin
+      request_addr_q <= serial_addr_q + 26'(serial_pick[0] ^ serial_u0_q)
+                      + ((serial_pick[1] ^ serial_v0_q) ? width_step : 26'd0);
+      request_slot_q <= {serial_pick, serial_index_q[serial_pick]};
+    end
+  end
+
+  assign req_addr = request_addr_q;
+  assign req_slot = request_slot_q;
+
+  // OUTSTANDING TILES
+  logic fill_take;
+  logic fill_done;
+  logic fill_bad_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding_q <= 9'd0;
+    end else if (!port_ready) begin
+      outstanding_q <= 9'd0;
+    end else begin
+      outstanding_q <= outstanding_q + 9'(request_fire) - 9'(fill_done);
+    end
+  end
+
+  // READER: WINDOW
+  logic       in_rows;
+  logic       in_cols;
+  logic       in_window;
+  logic       overlay_seen_q;
+  logic       frame_live_q;
+  logic       s1_valid_q;
+  logic       s1_first_q;
+  logic       s1_row0_q;
+
+  assign in_rows   = (pre_row >= overlay_row0) & (pre_row <= overlay_row1);
+  assign in_cols   = ({2'b00, pre_col} >= overlay_col0) & ({2'b00, pre_col} <= overlay_col1);
+  assign in_window = pre_valid & in_rows & in_cols;
+
+  // A frame whose setup ends after its first overlay beat is not drawn at all.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      overlay_seen_q <= 1'b0;
+      frame_live_q   <= 1'b0;
+    end else if (sof_beat) begin
+      overlay_seen_q <= in_window;
+      frame_live_q   <= 1'b0;
+    end else begin
+      if (in_window) begin
+        overlay_seen_q <= 1'b1;
+      end
+      if (setup_done && !overlay_seen_q && !in_window) begin
+        frame_live_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid_q <= 1'b0;
+      s1_first_q <= 1'b0;
+      s1_row0_q  <= 1'b0;
+      drain_q    <= 6'd0;
+    end else begin
+      s1_valid_q <= in_window & frame_live_q & ~sof_beat;
+      s1_first_q <= ({2'b00, pre_col} == overlay_col0);
+      s1_row0_q  <= (pre_row == overlay_row0);
+      if (s1_valid_q) begin
+        drain_q <= 6'(LEAD + 4);
+      end else if (drain_q != 6'd0) begin
+        drain_q <= drain_q - 6'd1;
+      end
+    end
+  end
+
+  // READER: ALIGNMENT DELAY
+  logic [2:0] delay_q [DELAY];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DELAY; i++) begin
+        delay_q[i] <= 3'd0;
+      end
+    end else begin
+      delay_q[0] <= {s1_valid_q, s1_first_q, s1_row0_q};
+      for (int i = 1; i < DELAY; i++) begin
+        delay_q[i] <= delay_q[i-1];
+      end
+    end
+  end
+
+  // READER: ACCUMULATORS
+  logic               acc_valid_q;
+  logic signed [29:0] acc_row_u_q;
+  logic signed [29:0] acc_row_v_q;
+  logic signed [29:0] acc_u_beat_q;
+  logic signed [29:0] acc_v_beat_q;
+  logic signed [29:0] row_u_next;
+  logic signed [29:0] row_v_next;
+  logic               d_valid;
+  logic               d_first;
+  logic               d_row0;
+
+  assign {d_valid, d_first, d_row0} = delay_q[DELAY-1];
+  assign row_u_next = d_row0 ? start_u_q : acc_row_u_q + 30'(sin_q);
+  assign row_v_next = d_row0 ? start_v_q : acc_row_v_q + 30'(cos_q);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid_q <= 1'b0;
+    end else begin
+      acc_valid_q <= d_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (d_valid) begin
+      if (d_first) begin
+        acc_row_u_q  <= row_u_next;
+        acc_row_v_q  <= row_v_next;
+        acc_u_beat_q <= row_u_next;
+        acc_v_beat_q <= row_v_next;
+      end else begin
+        acc_u_beat_q <= acc_u_beat_q + 30'(cos_q <<< 1);
+        acc_v_beat_q <= acc_v_beat_q - 30'(sin_q <<< 1);
+      end
+    end
+  end
+
+  // READER: TILE BLOCK
+  logic            read_valid;
+  logic [1:0]      read_drawn;
+  logic [2:0]      read_umin;
+  logic [1:0]      read_vmin;
+  logic [1:0]      read_du1;
+  logic            read_dv0;
+  logic            read_dv1;
+  logic [15:0]     read_frac;
+  logic [12:0]     read_tile_u;
+  logic [13:0]     read_tile_v;
+  logic [3:0]      read_need0;
+  logic [3:0]      read_need1;
+  logic [3:0][5:0] read_index;
+  logic [3:0][2:0] read_tag;
+
+  svc_remap_point #(
+    .INFO (1)
+  ) u_read_point (
+    .clk         (gclk),
+    .rst_n       (rst_n),
+    .enable      (1'b1),
+    .flush       (1'b0),
+    .in_valid    (acc_valid_q),
+    .in_info     (1'b0),
+    .u0          (acc_u_beat_q),
+    .v0          (acc_v_beat_q),
+    .cos_q       (cos_q),
+    .sin_q       (sin_q),
+    .limit_u     (limit_u_q),
+    .limit_v     (limit_v_q),
+    .out_valid   (read_valid),
+    .out_info    (),
+    .drawn       (read_drawn),
+    .umin_low    (read_umin),
+    .vmin_low    (read_vmin),
+    .du1         (read_du1),
+    .dv0         (read_dv0),
+    .dv1         (read_dv1),
+    .fu0         (read_frac[3:0]),
+    .fv0         (read_frac[7:4]),
+    .fu1         (read_frac[11:8]),
+    .fv1         (read_frac[15:12]),
+    .tile_u      (read_tile_u),
+    .tile_v      (read_tile_v),
+    .need0       (read_need0),
+    .need1       (read_need1),
+    .group_index (read_index),
+    .group_tag   (read_tag),
+    .group_need  ()
+  );
+
+  // TAGS
+  logic [3:0] read_hit;
+
+  svc_tile_tags u_tags (
+    .clk           (gclk),
+    .rst_n         (rst_n),
+    .clear_all     (clear_tags),
+    .clear_pending (~port_ready),
+    .read_index    (read_index),
+    .read_tag      (read_tag),
+    .read_hit      (read_hit),
+    .walk_index    (w4_index_q),
+    .walk_tag      (w4_tag_q),
+    .walk_miss     (walk_miss),
+    .walk_set      (walk_set),
+    .fill_done     (fill_done),
+    .fill_slot     (fill_slot),
+    .fill_ok       (~fill_bad_q & ~fill_error)
+  );
+
+  // READER: BANK READS
+  // Bank 2 * (v & 3) + half holds the half row of the block that lies in that row class; at most six
+  // banks are read for one beat, and a fill waits whenever its bank is read.
+  logic [7:0]      bank_read;
+  logic [7:0][7:0] bank_slot;
+  logic            block_cross;
+
+  assign block_cross = (3'(read_umin[1:0]) + 3'(read_du1) + 3'd1) >= 3'd4;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [1:0] row_class;
+      logic       half;
+      logic [1:0] k;
+      logic       dv;
+      logic       du;
+      logic [1:0] g;
+      row_class = 2'(b >> 1);
+      half      = b[0];
+      k         = row_class - read_vmin;
+      dv        = (3'(read_vmin) + 3'(k)) >= 3'd4;
+      du        = (half == read_umin[2]) ? 1'b0 : read_umin[2];
+      g         = {dv ^ read_tile_v[0], du ^ read_tile_u[0]};
+      bank_read[b] = read_valid & (read_drawn != 2'b00) & (k != 2'd3)
+                   & ((half == read_umin[2]) | block_cross);
+      bank_slot[b] = {g, read_index[g]};
+    end
+  end
+
+  // READER: LOOKUP RESULT
+  logic            l_valid_q;
+  logic [1:0]      l_drawn_q;
+  logic [3:0]      l_hit_q;
+  logic [3:0]      l_need0_q;
+  logic [3:0]      l_need1_q;
+  logic            l_u0_q;
+  logic            l_v0_q;
+  logic [7:0]      bank_read_q;
+  logic [7:0][7:0] bank_slot_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_valid_q   <= 1'b0;
+      bank_read_q <= 8'd0;
+    end else begin
+      l_valid_q   <= read_valid;
+      bank_read_q <= bist_en ? 8'd0 : bank_read;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    l_drawn_q   <= read_drawn;
+    l_hit_q     <= read_hit;
+    l_need0_q   <= read_need0;
+    l_need1_q   <= read_need1;
+    l_u0_q      <= read_tile_u[0];
+    l_v0_q      <= read_tile_v[0];
+    bank_slot_q <= bank_slot;
+  end
+
+  // READER: DRAW OR UNDERRUN
+  logic [3:0] block_present;
+  logic [1:0] missing;
+  logic [1:0] draw;
+  logic [1:0] under;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      block_present[t] = l_hit_q[{t[1] ^ l_v0_q, t[0] ^ l_u0_q}];
+    end
+  end
+
+  assign missing[0] = |(l_need0_q & ~block_present);
+  assign missing[1] = |(l_need1_q & ~block_present);
+  assign draw       = {2{l_valid_q}} & l_drawn_q & ~missing;
+  assign under      = {2{l_valid_q}} & l_drawn_q & missing;
+
+  // READER: SIDE DATA
+  // Position bits go along with the SRAM latency, the flags go on to the output.
+  localparam int SIDE = 25;
+  localparam int MARK = 4;
+
+  logic [SIDE-1:0] side_q [5];
+  logic [MARK-1:0] mark_q [8];
+
+  always_ff @(posedge gclk) begin
+    side_q[0] <= {read_umin, read_vmin, read_du1, read_dv0, read_dv1, read_frac};
+    for (int i = 1; i < 5; i++) begin
+      side_q[i] <= side_q[i-1];
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        mark_q[i] <= '0;
+      end
+    end else begin
+      mark_q[0] <= {under, draw};
+      for (int i = 1; i < 8; i++) begin
+        mark_q[i] <= mark_q[i-1];
+      end
+    end
+  end
+
+  // TILE CACHE
+  logic [7:0][63:0] bank_data;
+  logic [7:0]       fill_bank;
+
+  assign fill_take  = fill_valid & ~bank_read_q[fill_word] & ~bist_en;
+  assign fill_ready = fill_take;
+  assign fill_done  = fill_take & fill_last;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      fill_bank[b] = fill_take & (fill_word == 3'(b));
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_bad_q <= 1'b0;
+    end else if (fill_take) begin
+      fill_bad_q <= ~fill_last & (fill_bad_q | fill_error);
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : u_cache
+    svc_sram_256x64 u_bank (
+      .clk          (gclk),
+      .rst_n        (rst_n),
+      .req          (bank_read_q[b] | fill_bank[b]),
+      .we           (fill_bank[b]),
+      .addr         (bank_read_q[b] ? bank_slot_q[b] : fill_slot),
+      .wdata        (fill_data),
+      .wmask        ({64{1'b1}}),
+      .rdata        (bank_data[b]),
+      .bist_en      (bist_en),
+      .bist_req     (bist_req),
+      .bist_we      (bist_we),
+      .bist_addr    (bist_addr),
+      .bist_pattern (bist_pattern),
+      .bist_check   (bist_check),
+      .bist_expect  (bist_expect),
+      .bist_clear   (bist_clear),
+      .bist_fail    (bist_fail[b])
+    );
+  end
+
+  // READER: PIXEL BLOCK
+  // Three rows of four pixels around both pixels of the beat, taken from the words of the read banks.
+  logic [2:0]  data_umin;
+  logic [1:0]  data_vmin;
+  logic [15:0] block_q [3][4];
+
+  assign {data_umin, data_vmin} = side_q[3][SIDE-1:SIDE-5];
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 3; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic [1:0] row_class;
+        logic [2:0] lane;
+        logic [2:0] bank;
+        row_class = data_vmin + 2'(k);
+        lane      = 3'(data_umin[1:0]) + 3'(j);
+        bank      = {row_class, data_umin[2] ^ lane[2]};
+        block_q[k][j] <= bank_data[bank][16 * lane[1:0] +: 16];
+      end
+    end
+  end
+
+  // READER: INTERPOLATION
+  logic [1:0]  pick_du1;
+  logic        pick_dv0;
+  logic        pick_dv1;
+  logic [15:0] pick_frac;
+  logic [7:0]  even_y;
+  logic [3:0]  even_u4;
+  logic [3:0]  even_v4;
+  logic [7:0]  odd_y;
+
+  assign {pick_du1, pick_dv0, pick_dv1, pick_frac} = side_q[4][SIDE-6:0];
+
+  svc_bilinear u_even (
+    .clk (gclk),
+    .a   (block_q[pick_dv0][0]),
+    .b   (block_q[pick_dv0][1]),
+    .c   (block_q[32'(pick_dv0) + 1][0]),
+    .d   (block_q[32'(pick_dv0) + 1][1]),
+    .fu  (pick_frac[3:0]),
+    .fv  (pick_frac[7:4]),
+    .y   (even_y),
+    .u4  (even_u4),
+    .v4  (even_v4)
+  );
+
+  svc_bilinear u_odd (
+    .clk (gclk),
+    .a   (block_q[pick_dv1][pick_du1]),
+    .b   (block_q[pick_dv1][32'(pick_du1) + 1]),
+    .c   (block_q[32'(pick_dv1) + 1][pick_du1]),
+    .d   (block_q[32'(pick_dv1) + 1][32'(pick_du1) + 1]),
+    .fu  (pick_frac[11:8]),
+    .fv  (pick_frac[15:12]),
+    .y   (odd_y),
+    .u4  (),
+    .v4  ()
+  );
+
+  // OUTPUT
+  logic [1:0] out_draw;
+  logic [1:0] out_under;
+
+  assign {out_under, out_draw} = mark_q[7];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      trl_draw     <= 2'b00;
+      trl_underrun <= 2'b00;
+      trl_y0       <= 8'd0;
+      trl_y1       <= 8'd0;
+      trl_u        <= 8'd0;
+      trl_v        <= 8'd0;
+    end else begin
+      trl_draw     <= out_draw;
+      trl_underrun <= out_under;
+      trl_y0       <= out_draw[0] ? even_y : 8'd0;
+      trl_y1       <= out_draw[1] ? odd_y : 8'd0;
+      trl_u        <= out_draw[0] ? {even_u4, even_u4} : 8'd0;
+      trl_v        <= out_draw[0] ? {even_v4, even_v4} : 8'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,81 @@
+// Tile cache tags in four parity groups, with one lookup port a group for the reader and for the walker.
+module svc_tile_tags (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic            clear_all,
+  input  logic            clear_pending,
+
+  // READER LOOKUP
+  input  logic [3:0][5:0] read_index,
+  input  logic [3:0][2:0] read_tag,
+  output logic [3:0]      read_hit,
+
+  // WALKER LOOKUP AND ALLOCATION
+  input  logic [3:0][5:0] walk_index,
+  input  logic [3:0][2:0] walk_tag,
+  output logic [3:0]      walk_miss,     // neither present nor on its way, and the slot is free to take
+  input  logic [3:0]      walk_set,
+
+  // FILL COMPLETION
+  input  logic            fill_done,
+  input  logic [7:0]      fill_slot,
+  input  logic            fill_ok
+);
+
+  localparam logic [1:0] ABSENT  = 2'd0;
+  localparam logic [1:0] PENDING = 2'd1;
+  localparam logic [1:0] PRESENT = 2'd2;
+
+  logic [1:0] state_q [4][64];
+  logic [2:0] tag_q   [4][64];
+
+  // STATE
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    for (genvar e = 0; e < 64; e++) begin : g_entry
+      logic set_here;
+      logic fill_here;
+
+      assign set_here  = walk_set[g] && (walk_index[g] == 6'(e));
+      assign fill_here = fill_done && (fill_slot == {2'(g), 6'(e)});
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          state_q[g][e] <= ABSENT;
+        end else if (clear_all) begin
+          state_q[g][e] <= ABSENT;
+        end else if (clear_pending && state_q[g][e] == PENDING) begin
+          state_q[g][e] <= ABSENT;
+        end else if (set_here) begin
+          state_q[g][e] <= PENDING;
+        end else if (fill_here && state_q[g][e] == PENDING) begin
+          state_q[g][e] <= fill_ok ? PRESENT : ABSENT;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (set_here) begin
+          tag_q[g][e] <= walk_tag[g];
+        end
+      end
+    end
+
+    // LOOKUPS
+    logic [1:0] read_state;
+    logic [2:0] read_stored;
+    logic [1:0] walk_state;
+    logic [2:0] walk_stored;
+
+    assign read_state  = state_q[g][read_index[g]];
+    assign read_stored = tag_q[g][read_index[g]];
+    assign walk_state  = state_q[g][walk_index[g]];
+    assign walk_stored = tag_q[g][walk_index[g]];
+
+    assign read_hit[g]  = (read_state == PRESENT) && (read_stored == read_tag[g]);
+
+    // A pending slot is never taken over, so the last fill of a slot always belongs to its newest request.
+    assign walk_miss[g] = (walk_state == ABSENT)
+                       || ((walk_state == PRESENT) && (walk_stored != walk_tag[g]));
+  end
+
+endmodule
