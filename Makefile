@@ -1,0 +1,124 @@
+TOP := dinslaken_svc
+PYTHON ?= python3
+FLOW_BUILD ?= build/flow
+B := $(FLOW_BUILD)
+
+# KIT
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+SDC_HELPERS := /opt/signoff
+
+include tools/tools.mk
+
+STAMP := $(PYTHON) flow/stamp.py
+
+# SOURCES AND CONSTRAINTS
+# Until the flow's constraints exist, the flow runs on the three clocks alone.
+FLOW_FILES ?= $(B)/files.txt
+FLOW_SDC ?= $(firstword $(wildcard constraints/$(TOP)_flow.sdc) $(B)/interim.sdc)
+SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
+
+$(B)/files.txt: design.json flow/sources.py
+	@mkdir -p $(B)
+	$(PYTHON) flow/sources.py design.json $@
+
+$(B)/interim.sdc:
+	@mkdir -p $(B)
+	printf '%s\n' \
+	  'create_clock -name clk_core -period 6.4516 [get_ports clk_core]' \
+	  'create_clock -name clk_fabric -period 6.6667 [get_ports clk_fabric]' \
+	  'create_clock -name tck -period 50 [get_ports tck]' \
+	  'set_clock_groups -asynchronous -group clk_core -group clk_fabric -group tck' \
+	  'set_clock_uncertainty -setup 0.2 [all_clocks]' \
+	  'set_clock_uncertainty -hold 0.05 [all_clocks]' \
+	  'set_timing_derate -early 0.95' \
+	  'set_timing_derate -late 1.05' > $@
+
+# SYNTHESIS
+SYNTH_NETLIST := $(B)/synth/$(TOP).v
+
+synth: $(B)/synth.stamp
+	@cat $(B)/synth/summary.txt
+
+$(B)/synth.stamp: $(FLOW_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/synth_summary.py
+	@mkdir -p $(B)/synth
+	$(STAMP) $@ --in @$(FLOW_FILES) $(SDC_FILES) tools/synth.tcl \
+	  --out $(SYNTH_NETLIST) -- \
+	  sh -c '$(call synth_run,$(TOP),$(FLOW_FILES),$(FLOW_SDC),,$(B)/synth)'
+	$(PYTHON) flow/synth_summary.py $(B)/synth > $(B)/synth/summary.txt
+
+# Trial synthesis of the correlator alone, for the size of its region
+CORR_COLUMNS_TRIALS := 96 128
+trial: $(foreach c,$(CORR_COLUMNS_TRIALS),$(B)/trial_corr_$(c)/summary.txt)
+	@for c in $(CORR_COLUMNS_TRIALS); do echo "CORR_COLUMNS=$$c"; cat $(B)/trial_corr_$$c/summary.txt; done
+
+$(B)/trial.sdc:
+	@mkdir -p $(B)
+	echo 'create_clock -name clk_core -period 6.4516 [get_ports {clk clk_core}]' > $@
+
+$(B)/trial_corr_%/summary.txt: $(FLOW_FILES) $(B)/trial.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	$(call synth_run,svc_correlator,$(FLOW_FILES),$(B)/trial.sdc,CORR_COLUMNS=$*,$(@D))
+	$(PYTHON) flow/synth_summary.py $(@D) > $@
+
+# PLACE AND ROUTE STAGES
+# Each stage reads the database of the one before. A stage runs again only
+# when the content of a script, the netlist, the constraints or the previous
+# database has changed.
+PNR_ENV = FLOW_TOP=$(TOP) FLOW_BUILD=$(B) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_PLATFORM=$(PLATFORM) PYTHON=$(PYTHON) \
+	FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)"
+SETUP := flow/setup.tcl $(SDC_FILES)
+
+# $(call stage,NAME,SCRIPT,INPUT_DB,EXTRA_INPUTS)
+define stage
+$(B)/$(1).stamp: $(2) $(SETUP) $(if $(3),$(B)/$(3).stamp,$(B)/synth.stamp) $(4)
+	$(STAMP) $$@ --in $(2) $(SETUP) $(if $(3),$(B)/$(3).odb,$(SYNTH_NETLIST)) $(4) \
+	  --out $(B)/$(1).odb -- \
+	  env $(PNR_ENV) FLOW_IN=$(if $(3),$(B)/$(3).odb,) \
+	  sh -c '$$(call pnr_run,$(2),$(B)/$(1).log)'
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,,flow/floorplan.py))
+$(eval $(call stage,2_macros,flow/macros.tcl,1_floorplan,flow/macros.py $(B)/plan.json $(B)/inventory.json))
+$(eval $(call stage,3_regions,flow/regions.tcl,2_macros,$(B)/plan_boxes.tcl))
+$(eval $(call stage,4_pins,flow/pins.tcl,3_regions,flow/pins.py $(B)/plan.json $(B)/inventory.json))
+$(eval $(call stage,5_scan,flow/scan_swap.tcl,4_pins,))
+$(eval $(call stage,6_grid,flow/power_grid.tcl,5_scan,flow/supplies.tcl))
+$(eval $(call stage,7_global,flow/global_place.tcl,6_grid,flow/domains.tcl))
+$(eval $(call stage,8_repair,flow/repair.tcl,7_global,flow/domains.tcl))
+$(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
+
+floorplan: $(B)/6_grid.stamp
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/6_grid.def --plan $(B)/plan.json --stage floorplan
+
+place: $(B)/report.stamp $(B)/picture.png
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/9_placed.def --plan $(B)/plan.json
+
+$(B)/report.stamp: flow/report.tcl $(SETUP) $(B)/9_placed.stamp
+	$(STAMP) $@ --in flow/report.tcl $(SETUP) $(B)/9_placed.odb --out $(B)/reports/summary.txt -- \
+	  env $(PNR_ENV) FLOW_IN=$(B)/9_placed.odb sh -c '$(call pnr_run,flow/report.tcl,$(B)/report.log)'
+
+$(B)/picture.png: flow/picture.tcl $(B)/9_placed.stamp
+	env FLOW_BUILD=$(B) FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOW_DEF=$(B)/9_placed.def \
+	  FLOW_PICTURE=$@ sh -c '$(call view_run,flow/picture.tcl,$(B)/picture.log)'
+
+# CHECKS
+# The floorplan check must refuse a layout that breaks the targets.
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	  --plan tests/cases/floorplan_bad/plan.json
+
+clean:
+	rm -rf $(B)
+
+.PHONY: synth trial floorplan place clean check-floorplan-bad

@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+import json
+import math
+import sys
+
+
+def snap_down(value, origin, pitch):
+    return origin + math.floor((value - origin) / pitch + 1e-9) * pitch
+
+
+def pick(macros, pattern):
+    chosen = [m for m in macros if pattern in m["name"]]
+    return sorted(chosen, key=lambda m: m["name"])
+
+
+def place_pairs(pairs, x_right, top, plan, placed, blockages):
+    # Face-to-face pairs downward from top: R0 above MX, pins on the shared row.
+    x0, y0 = plan["core"][0], plan["core"][1]
+    site, row = plan["site"]
+    shared = plan["pair_rows"] * row
+    channel = plan["channel_rows"] * row
+    for index, pair in enumerate(pairs):
+        upper = pair[0]
+        upper_y = snap_down(top - upper["height"], y0, row)
+        upper_x = snap_down(x_right - upper["width"], x0, site)
+        placed.append((upper["name"], upper_x, upper_y, "R0"))
+        if len(pair) > 1:
+            lower = pair[1]
+            lower_y = snap_down(upper_y - shared - lower["height"], y0, row)
+            lower_x = snap_down(x_right - lower["width"], x0, site)
+            placed.append((lower["name"], lower_x, lower_y, "MX"))
+            bottom = lower_y
+        else:
+            bottom = upper_y
+        width = max(m["width"] for m in pair)
+        top = bottom - channel
+        if index < len(pairs) - 1:
+            blockages.append((x_right - width, top, x_right, bottom))
+    return top
+
+
+def pairs_of(macros):
+    return [macros[i:i + 2] for i in range(0, len(macros), 2)]
+
+
+def main():
+    inventory = json.load(open(sys.argv[1]))
+    plan = json.load(open(sys.argv[2]))
+    macros = [m for m in inventory["macros"] if m["master"].startswith("RM_IHPSG13_")]
+    x0, y0, x1, y1 = plan["core"]
+    site, row = plan["site"]
+    channel = plan["channel"]
+    channel_height = plan["channel_rows"] * row
+    placed = []
+    blockages = []
+
+    # DELAY LINE ROW AT THE NORTH EDGE
+    delay = pick(macros, "u_delay.")
+    spare = (x1 - x0) - sum(m["width"] for m in delay)
+    step = spare / (len(delay) + 1)
+    if step < channel:
+        sys.exit("macros: the delay SRAMs do not fit in one row")
+    x = x0 + step
+    for index, macro in enumerate(delay):
+        macro_x = snap_down(x, x0, site)
+        placed.append((macro["name"], macro_x, y1 - macro["height"], "R0"))
+        if index > 0:
+            previous = placed[-2]
+            left = previous[1] + delay[index - 1]["width"]
+            blockages.append((left, y1 - macro["height"], macro_x, y1))
+        x += macro["width"] + step
+
+    # TRAILER WEST STACK: LINE BUFFERS, POLAR MAP, TEMPLATES
+    trailer_top = plan["trailer"][3]
+    wide = max(m["width"] for m in macros)
+    stack_right = x0 + plan["west_logic_width"] + wide
+    west = pairs_of(pick(macros, "u_trl.u_edge.u_line"))
+    west += pairs_of(pick(macros, "u_trl.u_edge.u_polar"))
+    west += pairs_of(pick(macros, "u_trl.u_corr."))
+    bottom = place_pairs(west, stack_right, trailer_top - channel_height, plan, placed, blockages)
+    if bottom < y0:
+        sys.exit("macros: the west stack runs below the core")
+
+    # TRAILER EAST COLUMN: TILE CACHE
+    cache = pairs_of(pick(macros, "u_trl.u_remap."))
+    column_right = plan["trailer"][2] - channel
+    pair_height = (2 * macros[0]["height"] + plan["pair_rows"] * row + row)
+    column_height = len(cache) * pair_height + (len(cache) - 1) * channel_height
+    column_top = y0 + ((trailer_top - y0) + column_height) / 2
+    bottom = place_pairs(cache, column_right, column_top, plan, placed, blockages)
+    if bottom + channel_height < y0:
+        sys.exit("macros: the cache column runs below the core")
+
+    missing = {m["name"] for m in macros} - {p[0] for p in placed}
+    if missing:
+        sys.exit(f"macros: no place for {sorted(missing)}")
+
+    with open(sys.argv[3], "w") as tcl:
+        for name, x, y, orient in placed:
+            tcl.write(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}\n")
+        for box in blockages:
+            tcl.write("lappend channels {%.3f %.3f %.3f %.3f}\n" % box)
+    result = {
+        "macros": [{"name": n, "x": x, "y": y, "orient": o} for n, x, y, o in placed],
+        "channels": blockages,
+    }
+    json.dump(result, open(sys.argv[4], "w"), indent=1)
+    print(f"macros: {len(placed)} SRAMs placed, {len(blockages)} channels")
+
+
+if __name__ == "__main__":
+    main()
