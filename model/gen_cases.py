@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the testbench cases of tests/cases/ from the reference model."""
-
 import math
 import os
 import sys
@@ -16,8 +14,10 @@ CASES = os.path.join(ROOT, "tests", "cases")
 # blocking stimulus events take a time the model cannot know exactly, so
 # every case is run at both ends of these ranges and must come out the same
 DURATIONS = {
-    "min": {"ack_up": 20, "ack_down": 20, "status": 400, "mbist": 2700, "tck": 7},
-    "max": {"ack_up": 90, "ack_down": 400, "status": 3000, "mbist": 8000, "tck": 9},
+    "min": {"pin": 1, "ready": 2, "fabric": 1.0, "ack_up": 20, "ack_down": 20, "status": 400,
+            "mbist": 2700, "tck": 7},
+    "max": {"pin": 2, "ready": 4, "fabric": 1.3, "ack_up": 90, "ack_down": 400, "status": 3000,
+            "mbist": 8000, "tck": 9},
 }
 
 END_LINE = {"stimulus": 16, "expected": 10, "tiles": 16, "expect_status": 16,
@@ -132,13 +132,13 @@ def timeline(stimulus, durations):
             request = data & 1
             if not request and trailer_on:
                 down_request = start
-            cycle = start + 1
+            cycle = start + durations["pin"]
         elif kind == 2:
             good = data & 1
             if not good and trailer_on:
                 events.append(("power_lost", start, bool(request)))
                 trailer_on = False
-            cycle = start + 1
+            cycle = start + durations["pin"]
         elif kind == 3:
             if data & 1:
                 cycle = start + durations["ack_up"]
@@ -162,16 +162,18 @@ def timeline(stimulus, durations):
         elif kind in (7, 10):
             events.append(("core_reset", start, data & 0xFFFF))
             trailer_on = False
-            ready = start + (data & 0xFFFF) + 2
+            ready = start + (data & 0xFFFF) + durations["ready"]
             cycle = start + (data & 0xFFFF) * (durations["tck"] if kind == 10 else 1)
         elif kind == 8:
-            cycle = start + math.ceil((data & 0xFFFF) * 6.6667 / 6.4516) + 2
+            events.append(("axi_disturb", start))
+            fabric = (data & 0xFFFF) * 6.6667 / 6.4516 * durations["fabric"]
+            cycle = start + math.ceil(fabric) + durations["ready"]
         elif kind == 9:
             cycle = start + (data & 0xFFFF) * durations["tck"]
         elif kind == 11:
             if data >> 16:
                 events.append(("axi_disturb", start))
-            cycle = start + 1
+            cycle = start + durations["pin"]
     return events, cycle
 
 
@@ -344,8 +346,8 @@ class Case:
                 raise svc.Ambiguous(f"{self.name}: {field} depends on event durations")
         if [beat[1:] for beat in low_result.outputs] != [beat[1:] for beat in high_result.outputs]:
             raise svc.Ambiguous(f"{self.name}: output depends on event durations")
-        if low_result.polar_conflicts:
-            raise svc.Ambiguous(f"{self.name}: {low_result.polar_conflicts} polar bank conflicts")
+        if low_result.polar_hazards:
+            raise svc.Ambiguous(f"{self.name}: {low_result.polar_hazards} possible polar write losses")
         self.result, self.cycles, self.high_cycles = low_result, cycles, high_cycles
         return low_result
 
@@ -763,13 +765,13 @@ def case_axi():
     stimulus.status(masked)
     stimulus.packet([(svc.STATUS_CLEAR, 1)])
 
-    # fabric reset with bursts outstanding, a miss right after release
+    # fabric reset and then core reset with bursts of the second frame's
+    # overlay outstanding, the stream running on across both
     send_frame(stimulus, frame, row_gap=40, between=lambda row: overlay_writes(
-        alpha=0, base=0x40, **SMALL_OVERLAY) if row == 18 else None, hooks={
-        2: {60: lambda: stimulus.fabric_reset(16)}})
-
-    # core reset with bursts outstanding
-    send_frame(stimulus, frame, row_gap=40, hooks={3: {36: lambda: stimulus.core_reset(16)}})
+        alpha=0, base=0x40, **SMALL_OVERLAY) if row == 18 else None)
+    send_frame(stimulus, frame, row_gap=40, hooks={
+        1: {60: lambda: stimulus.fabric_reset(16)},
+        5: {14: lambda: stimulus.core_reset(16)}})
     stimulus.packet(scene.input_writes(control=3))
     stimulus.add(3, data=1)
     stimulus.axi(8)
@@ -817,7 +819,138 @@ CASE_LIST = [case_workload, case_runs, case_resets, case_power, case_mbist,
              case_template, case_frames, case_polar, case_axi, case_tap]
 
 
+README_HEAD = """\
+Testbench cases
+===============
+
+Every file below this directory, this one included, is written by
+``model/gen_cases.py`` from the reference model ``model/svc_model.py``. Do not
+edit them by hand. To change a case, change the generator and run
+``python3 model/gen_cases.py``, which rewrites all ten cases in a few seconds
+and stops with an error if any expected value could depend on timing that the
+specification leaves open.
+
+Stimulus and expected results
+-----------------------------
+
+We read the case file format of the verification document as follows:
+
+* ``gap`` counts the idle ``clk_core`` cycles between the end of one event and
+  the start of the next, so consecutive beats with gap 0 are accepted in
+  consecutive cycles (full rate).
+* ``tiles.hex`` starts at byte address 0. Every case leaves ``TILE_BASE`` at
+  its reset value 0 or writes 0 before any other value, and later bases (at
+  most ``0x60``) stay inside the 32 KiB image. Every 16-bit pixel of the image
+  has its own value.
+* ``expected.hex`` holds no cycles. The model still times every event,
+  because the run queue, the two shadow sets and the searches depend on time.
+  Events whose length the model cannot know (waits for ``pwr_trl_ack``, TAP
+  reads, MBIST, resets) are modelled twice, with the shortest and the longest
+  plausible length, and the generator refuses a case whose outputs, search
+  results or status words differ between the two.
+* Status masks never compare ``hitch_cycles``. They leave out
+  ``underrun_count`` after tile traffic whose outcome depends on the AXI
+  slave's timing (error responses, port resets, loss of power-good). The
+  frames affected by such traffic are blended with ``alpha`` = 0, so their
+  output does not depend on which tiles arrived.
+
+The tractor map is a gentle luma gradient with a bright trailer front drawn
+on it: the front edge with chamfered corners and six radial ribs at uneven
+angles around the kingpin. The template is the polar map of the same drawing
+at angle 0, so the search must find the angle at which the trailer was drawn,
+and the generator checks that it does within half a degree. The drawing is
+moved by a fraction of a pixel where needed so that no beat of the hitch
+region can lose a polar write (see the notes in ``model/svc_model.py``).
+
+Figures of the model
+--------------------
+
+Cycles are counted from the first event to the end of the stimulus with the
+shortest event lengths, the longest lengths in brackets. Searches are listed
+in order as ``phi8`` (1/8 degree) and peak score, as in ``hitch.hex``.
+
+"""
+
+README_COVERAGE = """
+Design-review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - What the case does
+   * - DR-1
+     - ``power``
+     - loses power-good while the overlay's tile bursts are outstanding
+       (slave latency 60), then recovers
+   * - DR-2
+     - ``axi``
+     - error response on beat 5 of the third burst, ``fabric_rst_n`` and then
+       ``core_rst_n`` alone with bursts outstanding and the stream running,
+       then a new overlay frame that must be exact
+   * - DR-3
+     - ``power``, ``mbist``
+     - power down and up in mid-traffic and with the stream idle, MBIST with
+       the trailer domain off (trailer results read not run)
+   * - DR-4
+     - ``template``
+     - template sent while off, straddling power-up, cleared by MBIST, then a
+       complete load that turns the overlay on
+   * - DR-5
+     - ``workload``, ``runs``
+     - full-rate stream over many ring wraps, every beat compared
+   * - DR-6
+     - ``runs``
+     - configuration packets of 0 to 15 beats between back-to-back 511-beat
+       rows
+   * - DR-7
+     - ``runs``
+     - back-to-back 511-beat rows, 1-beat and 3-beat rows, a 255-beat row
+       followed by a 2,100-cycle gap
+   * - DR-8
+     - ``runs``
+     - missing TLAST before a 3,000-cycle blank, a 2,100-cycle gap inside a
+       row, 200 one-beat rows (queue overflow) and an exact frame after them
+   * - DR-9
+     - ``polar``
+     - edges from a radius of 113 pixels up, across the floor, at full rate,
+       with floors of 128, 60, 0 and 140 (the first three give one result)
+   * - DR-10
+     - ``frames``
+     - 465 cycles of blanking, overlay window, alpha and tile base changed
+       every frame
+   * - DR-13, DR-14
+     - ``workload``
+     - the testbench prints ``hitch_cycles``, ``search_start_ns`` and
+       ``search_end_ns`` from this run
+
+DR-11 and DR-12 concern the floorplan and the correlator's area and are not
+covered by a simulation case.
+"""
+
+
+def write_readme(summaries):
+    lines = [README_HEAD,
+             ".. list-table::", "   :header-rows: 1", "",
+             "   * - Case", "     - Pixel beats in", "     - Beats out", "     - Cycles",
+             "     - Searches", "     - Trailer drawn at"]
+    for summary in summaries:
+        searches = ", ".join(f"{phi8} ({score})" for phi8, score in summary["hitch"]) or "none"
+        angles = sorted(set(summary["angles"]))
+        drawn = ", ".join(f"{8 * angle:g}" for angle in angles) or "not drawn"
+        lines += [f"   * - ``{summary['name']}``", f"     - {summary['beats']:,}",
+                  f"     - {summary['outputs']:,}",
+                  f"     - {summary['cycles']:,} ({summary['high_cycles']:,})",
+                  f"     - {searches}", f"     - {drawn}"]
+    lines.append(README_COVERAGE)
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines))
+
+
 def main(names):
+    summaries = []
     for make in CASE_LIST:
         name = make.__name__[len("case_"):]
         if names and name not in names:
@@ -825,7 +958,10 @@ def main(names):
         case = make()
         case.write()
         summary = case.summary()
+        summaries.append(summary)
         print(" ".join(f"{key}={value}" for key, value in summary.items()))
+    if not names:
+        write_readme(summaries)
 
 
 if __name__ == "__main__":

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Run the model's unit tests against deliberately broken copies of the model.
-
-Every mutant must make at least one test fail, and every test must fail on
-at least one mutant. Copies are written under build/model/mutants/."""
 
 import os
 import re
@@ -14,6 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 WORK = os.path.join(ROOT, "build", "model", "mutants")
 
+# Every mutant must make a test fail, and every test must fail on a mutant.
 MUTANTS = {
     "fold sign": [("return Y, -X, 23040", "return Y, X, 23040")],
     "scale": [("    x <<= 2\n", "    x <<= 1\n")],

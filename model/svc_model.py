@@ -1,5 +1,3 @@
-"""Reference model of Dinslaken-SVC at its ports."""
-
 import heapq
 
 L = 2056
@@ -402,7 +400,7 @@ class Result:
         self.output_sets = []   # (cycle, active output set) at each output start of frame
         self.dropped_beats = 0
         self.lost_beats = 0
-        self.polar_conflicts = 0
+        self.polar_hazards = 0
         self.drawn_pixels = 0
         self.accepted_beats = 0
 
@@ -462,7 +460,6 @@ class Model:
         self.frames = {}
         self.queue = RunQueue()
         self.scheduled = []
-        self.out_frame = None
         self.template_valid = False
         self.staged_complete = False
         self.templates = [[0] * TEMPLATE_WORDS, [0] * TEMPLATE_WORDS]
@@ -646,8 +643,8 @@ class Model:
             self.end_region(cycle, frame)
 
     def end_region(self, cycle, frame):
-        _, conflicts = polar_map(frame.luma, frame.config, self.polar)
-        self.result.polar_conflicts += conflicts
+        _, hazards = polar_map(frame.luma, frame.config, self.polar)
+        self.result.polar_hazards += hazards
         if frame.config[CONTROL] & 1 and self.template_valid and self.trailer_on:
             template = self.templates[self.active_template]
             if None in template:
@@ -685,7 +682,6 @@ class Model:
                 self.active_out[address] = self.pending[address]
             self.output_sofs.append(cycle)
             self.result.output_sets.append((cycle, dict(self.active_out)))
-            self.out_frame = number
             self.out_frame_down = False
         out = data
         config = self.active_out
