@@ -26,8 +26,8 @@ set_false_path -hold -from [get_ports trst_n]
 # pwr_trl_req and pwr_trl_good come from the chip's power controller with no clock and enter synchronizers on clk_core.
 set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {pwr_trl_req pwr_trl_good}]
 set_false_path -hold -from [get_ports {pwr_trl_req pwr_trl_good}]
-# pwr_trl_good also closes every clamp without a clock, so that a loss of trailer power is isolated before an always-on flip-flop can capture an unknown. The chip must keep VDD_TRL valid for at least this bound after lowering pwr_trl_good.
-set_max_delay 3.0 -ignore_clock_latency -from [get_ports pwr_trl_good] -to [get_pins *u_clamp_*u_cell/B]
+# pwr_trl_good also closes every clamp without a clock. The path from the pin through each clamp gate to the always-on flip-flops and ports behind it is bounded to one clk_core period, so the chip must keep VDD_TRL valid for two clk_core periods after lowering pwr_trl_good. The bound runs through the gates rather than ending on them, because an end on an inner pin leaves the ports behind it unconstrained.
+set_max_delay 6.4516 -ignore_clock_latency -from [get_ports pwr_trl_good] -through [get_pins *u_clamp_*u_cell/B]
 # pwr_trl_ack is sampled by a synchronizer in the chip's power controller.
 set_max_delay 6.4516 -ignore_clock_latency -to [get_ports pwr_trl_ack]
 set_false_path -hold -to [get_ports pwr_trl_ack]

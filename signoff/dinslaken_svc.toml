@@ -156,7 +156,7 @@ reason = "asserted asynchronously, released through u_tap.u_tap_reset_sync, whic
 [[crossing]]
 scheme = "other"
 from = ["pwr_trl_good"]
-reason = "the clamp enable: a loss of power-good closes every clamp within gate delays (set_max_delay of 3 ns), so the always-on flip-flops behind the clamps capture the clamp value; the sequencer sees the loss through its synchronizer"
+reason = "the clamp enable: a loss of power-good closes every clamp within gate delays (bounded to one clk_core period by set_max_delay), so the always-on flip-flops behind the clamps capture the clamp value; the sequencer sees the loss through its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
