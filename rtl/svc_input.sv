@@ -9,10 +9,10 @@ module svc_input (
   input  logic        in_tlast,
   input  logic [1:0]  in_tuser,
 
-  output logic        config_valid,
-  output logic [7:0]  config_addr,
-  output logic [23:0] config_data,
-  output logic        config_last,
+  output logic        cfg_valid,
+  output logic [7:0]  cfg_addr,
+  output logic [23:0] cfg_data,
+  output logic        cfg_last,
   output logic        frame_start,
 
   input  logic [9:0]  input_frame_width,
@@ -53,12 +53,12 @@ module svc_input (
   // BEAT KINDS
   logic pixel;
 
-  assign pixel        = beat_valid_q & ~beat_user_q[1];
-  assign config_valid = beat_valid_q & beat_user_q[1];
-  assign config_addr  = beat_data_q[31:24];
-  assign config_data  = beat_data_q[23:0];
-  assign config_last  = beat_last_q;
-  assign frame_start  = pixel & beat_user_q[0];
+  assign pixel       = beat_valid_q & ~beat_user_q[1];
+  assign cfg_valid   = beat_valid_q & beat_user_q[1];
+  assign cfg_addr    = beat_data_q[31:24];
+  assign cfg_data    = beat_data_q[23:0];
+  assign cfg_last    = beat_last_q;
+  assign frame_start = pixel & beat_user_q[0];
 
   // PIXEL POSITION
   // The column wraps at 1,024 and a flag remembers the wrap for the row length check

@@ -17,10 +17,10 @@ module test_aon_delay;
   logic        in_tlast;
   logic [1:0]  in_tuser;
 
-  logic        config_valid;
-  logic [7:0]  config_addr;
-  logic [23:0] config_data;
-  logic        config_last;
+  logic        cfg_valid;
+  logic [7:0]  cfg_addr;
+  logic [23:0] cfg_data;
+  logic        cfg_last;
   logic        frame_start;
   logic        row_too_long;
 
@@ -61,10 +61,10 @@ module test_aon_delay;
     .in_tready         (in_tready),
     .in_tlast          (in_tlast),
     .in_tuser          (in_tuser),
-    .config_valid      (config_valid),
-    .config_addr       (config_addr),
-    .config_data       (config_data),
-    .config_last       (config_last),
+    .cfg_valid         (cfg_valid),
+    .cfg_addr          (cfg_addr),
+    .cfg_data          (cfg_data),
+    .cfg_last          (cfg_last),
     .frame_start       (frame_start),
     .input_frame_width (10'(FRAME_WIDTH)),
     .row_too_long      (row_too_long),

@@ -1,0 +1,449 @@
+// Configuration registers, template load path and flags, and the status word.
+module svc_config (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cfg_valid,
+  input  logic [7:0]  cfg_addr,
+  input  logic [23:0] cfg_data,
+  input  logic        cfg_last,
+  input  logic        frame_start,
+  input  logic        pre_sof_next,
+
+  output logic [9:0]  input_frame_width,
+  output logic [11:0] hitch_x0,
+  output logic [11:0] hitch_x1,
+  output logic [11:0] hitch_y0,
+  output logic [11:0] hitch_y1,
+  output logic [11:0] kingpin_x,
+  output logic [11:0] kingpin_y,
+  output logic [10:0] edge_threshold,
+  output logic [11:0] radius_floor,
+  output logic [2:0]  radius_shift,
+  output logic        search_enable,
+
+  output logic [11:0] overlay_row0,
+  output logic [11:0] overlay_row1,
+  output logic [11:0] overlay_col0,
+  output logic [11:0] overlay_col1,
+  output logic [11:0] rot_cx,
+  output logic [11:0] rot_cy,
+  output logic [11:0] map_ox,
+  output logic [11:0] map_oy,
+  output logic        blend_enable,
+  output logic [7:0]  blend_alpha,
+  output logic [23:0] tile_base,
+  output logic [11:0] map_width,
+  output logic [11:0] map_height,
+  output logic [9:0]  frame_width,
+
+  input  logic        trl_ready,
+  input  logic        mbist_start,
+  output logic        tpl_write,
+  output logic [7:0]  tpl_index,
+  output logic [63:0] tpl_data,
+  output logic        tpl_active_sel,
+  output logic        template_valid,
+
+  input  logic [10:0] hitch_angle,
+  input  logic [13:0] peak_score,
+  input  logic        hitch_valid,
+  input  logic [10:0] hitch_cycles,
+  input  logic        polar_overflow,
+  input  logic        axi_error,
+  input  logic [1:0]  trl_underrun,
+  input  logic [2:0]  power_state,
+  input  logic        power_lost,
+  input  logic        row_too_long,
+  input  logic        queue_overflow,
+  output logic [63:0] status
+);
+
+  localparam logic [7:0] ADDR_FRAME_WIDTH  = 8'h01;
+  localparam logic [7:0] ADDR_HITCH_COLS   = 8'h02;
+  localparam logic [7:0] ADDR_HITCH_ROWS   = 8'h03;
+  localparam logic [7:0] ADDR_KINGPIN      = 8'h04;
+  localparam logic [7:0] ADDR_EDGE         = 8'h05;
+  localparam logic [7:0] ADDR_RADIUS       = 8'h06;
+  localparam logic [7:0] ADDR_CONTROL      = 8'h07;
+  localparam logic [7:0] ADDR_OVERLAY_ROWS = 8'h10;
+  localparam logic [7:0] ADDR_OVERLAY_COLS = 8'h11;
+  localparam logic [7:0] ADDR_ROT_CENTER   = 8'h12;
+  localparam logic [7:0] ADDR_MAP_ORIGIN   = 8'h13;
+  localparam logic [7:0] ADDR_BLEND        = 8'h14;
+  localparam logic [7:0] ADDR_TILE_BASE    = 8'h15;
+  localparam logic [7:0] ADDR_TILE_MAP     = 8'h16;
+  localparam logic [7:0] ADDR_TPL_START    = 8'h20;
+  localparam logic [7:0] ADDR_TPL_DATA0    = 8'h21;
+  localparam logic [7:0] ADDR_TPL_DATA1    = 8'h22;
+  localparam logic [7:0] ADDR_TPL_DATA2    = 8'h23;
+  localparam logic [7:0] ADDR_STATUS_CLEAR = 8'h30;
+
+  localparam logic [8:0] TEMPLATE_WORDS = 9'd160;
+  localparam logic [11:0] RADIUS_MIN    = 12'd128;
+
+  // ADDRESS DECODE
+  logic write_frame_width;
+  logic write_hitch_cols;
+  logic write_hitch_rows;
+  logic write_kingpin;
+  logic write_edge;
+  logic write_radius;
+  logic write_control;
+  logic write_overlay_rows;
+  logic write_overlay_cols;
+  logic write_rot_center;
+  logic write_map_origin;
+  logic write_blend;
+  logic write_tile_base;
+  logic write_tile_map;
+  logic write_tpl_start;
+  logic write_tpl_data0;
+  logic write_tpl_data1;
+  logic write_tpl_data2;
+  logic status_clear;
+
+  assign write_frame_width  = cfg_valid & (cfg_addr == ADDR_FRAME_WIDTH);
+  assign write_hitch_cols   = cfg_valid & (cfg_addr == ADDR_HITCH_COLS);
+  assign write_hitch_rows   = cfg_valid & (cfg_addr == ADDR_HITCH_ROWS);
+  assign write_kingpin      = cfg_valid & (cfg_addr == ADDR_KINGPIN);
+  assign write_edge         = cfg_valid & (cfg_addr == ADDR_EDGE);
+  assign write_radius       = cfg_valid & (cfg_addr == ADDR_RADIUS);
+  assign write_control      = cfg_valid & (cfg_addr == ADDR_CONTROL);
+  assign write_overlay_rows = cfg_valid & (cfg_addr == ADDR_OVERLAY_ROWS);
+  assign write_overlay_cols = cfg_valid & (cfg_addr == ADDR_OVERLAY_COLS);
+  assign write_rot_center   = cfg_valid & (cfg_addr == ADDR_ROT_CENTER);
+  assign write_map_origin   = cfg_valid & (cfg_addr == ADDR_MAP_ORIGIN);
+  assign write_blend        = cfg_valid & (cfg_addr == ADDR_BLEND);
+  assign write_tile_base    = cfg_valid & (cfg_addr == ADDR_TILE_BASE);
+  assign write_tile_map     = cfg_valid & (cfg_addr == ADDR_TILE_MAP);
+  assign write_tpl_start    = cfg_valid & (cfg_addr == ADDR_TPL_START);
+  assign write_tpl_data0    = cfg_valid & (cfg_addr == ADDR_TPL_DATA0);
+  assign write_tpl_data1    = cfg_valid & (cfg_addr == ADDR_TPL_DATA1);
+  assign write_tpl_data2    = cfg_valid & (cfg_addr == ADDR_TPL_DATA2);
+  assign status_clear       = cfg_valid & (cfg_addr == ADDR_STATUS_CLEAR) & cfg_data[0];
+
+  // PENDING INPUT SET
+  logic [9:0]  frame_width_q;
+  logic [23:0] hitch_cols_q;
+  logic [23:0] hitch_rows_q;
+  logic [23:0] kingpin_q;
+  logic [10:0] edge_q;
+  logic [14:0] radius_q;
+  logic        search_enable_q;
+  logic        swap_q;
+  logic        swap_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_width_q   <= 10'd320;
+      hitch_cols_q    <= 24'd0;
+      hitch_rows_q    <= 24'd0;
+      kingpin_q       <= 24'd0;
+      edge_q          <= 11'd256;
+      radius_q        <= {3'd1, 12'd128};
+      search_enable_q <= 1'b0;
+      swap_q          <= 1'b0;
+    end else begin
+      if (write_frame_width) begin
+        frame_width_q <= cfg_data[9:0];
+      end
+      if (write_hitch_cols) begin
+        hitch_cols_q <= cfg_data;
+      end
+      if (write_hitch_rows) begin
+        hitch_rows_q <= cfg_data;
+      end
+      if (write_kingpin) begin
+        kingpin_q <= cfg_data;
+      end
+      if (write_edge) begin
+        edge_q <= cfg_data[10:0];
+      end
+      if (write_radius) begin
+        radius_q <= cfg_data[14:0];
+      end
+      if (write_control) begin
+        search_enable_q <= cfg_data[0];
+        swap_q          <= cfg_data[1];
+      end else if (swap_done) begin
+        swap_q <= 1'b0;
+      end
+    end
+  end
+
+  // ACTIVE INPUT SET
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_frame_width <= 10'd320;
+      hitch_x0          <= 12'd0;
+      hitch_x1          <= 12'd0;
+      hitch_y0          <= 12'd0;
+      hitch_y1          <= 12'd0;
+      kingpin_x         <= 12'd0;
+      kingpin_y         <= 12'd0;
+      edge_threshold    <= 11'd256;
+      radius_floor      <= RADIUS_MIN;
+      radius_shift      <= 3'd1;
+      search_enable     <= 1'b0;
+    end else if (frame_start) begin
+      input_frame_width <= frame_width_q;
+      hitch_x0          <= hitch_cols_q[11:0];
+      hitch_x1          <= hitch_cols_q[23:12];
+      hitch_y0          <= hitch_rows_q[11:0];
+      hitch_y1          <= hitch_rows_q[23:12];
+      kingpin_x         <= kingpin_q[11:0];
+      kingpin_y         <= kingpin_q[23:12];
+      edge_threshold    <= edge_q;
+      radius_floor      <= (radius_q[11:0] < RADIUS_MIN) ? RADIUS_MIN : radius_q[11:0];
+      radius_shift      <= radius_q[14:12];
+      search_enable     <= search_enable_q;
+    end
+  end
+
+  // PENDING OUTPUT SET
+  logic [23:0] overlay_rows_q;
+  logic [23:0] overlay_cols_q;
+  logic [23:0] rot_center_q;
+  logic [23:0] map_origin_q;
+  logic [8:0]  blend_q;
+  logic [23:0] tile_base_q;
+  logic [23:0] tile_map_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overlay_rows_q <= 24'd0;
+      overlay_cols_q <= 24'd0;
+      rot_center_q   <= 24'd0;
+      map_origin_q   <= 24'd0;
+      blend_q        <= {1'b0, 8'd128};
+      tile_base_q    <= 24'd0;
+      tile_map_q     <= 24'd0;
+    end else begin
+      if (write_overlay_rows) begin
+        overlay_rows_q <= cfg_data;
+      end
+      if (write_overlay_cols) begin
+        overlay_cols_q <= cfg_data;
+      end
+      if (write_rot_center) begin
+        rot_center_q <= cfg_data;
+      end
+      if (write_map_origin) begin
+        map_origin_q <= cfg_data;
+      end
+      if (write_blend) begin
+        blend_q <= cfg_data[8:0];
+      end
+      if (write_tile_base) begin
+        tile_base_q <= cfg_data;
+      end
+      if (write_tile_map) begin
+        tile_map_q <= cfg_data;
+      end
+    end
+  end
+
+  // ACTIVE OUTPUT SET
+  // The output copy of FRAME_WIDTH is taken from the pending register like the rest of this set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overlay_row0 <= 12'd0;
+      overlay_row1 <= 12'd0;
+      overlay_col0 <= 12'd0;
+      overlay_col1 <= 12'd0;
+      rot_cx       <= 12'd0;
+      rot_cy       <= 12'd0;
+      map_ox       <= 12'd0;
+      map_oy       <= 12'd0;
+      blend_enable <= 1'b0;
+      blend_alpha  <= 8'd128;
+      tile_base    <= 24'd0;
+      map_width    <= 12'd0;
+      map_height   <= 12'd0;
+      frame_width  <= 10'd320;
+    end else if (pre_sof_next) begin
+      overlay_row0 <= overlay_rows_q[11:0];
+      overlay_row1 <= overlay_rows_q[23:12];
+      overlay_col0 <= overlay_cols_q[11:0];
+      overlay_col1 <= overlay_cols_q[23:12];
+      rot_cx       <= rot_center_q[11:0];
+      rot_cy       <= rot_center_q[23:12];
+      map_ox       <= map_origin_q[11:0];
+      map_oy       <= map_origin_q[23:12];
+      blend_enable <= blend_q[8];
+      blend_alpha  <= blend_q[7:0];
+      tile_base    <= tile_base_q;
+      map_width    <= tile_map_q[11:0];
+      map_height   <= tile_map_q[23:12];
+      frame_width  <= frame_width_q;
+    end
+  end
+
+  // TEMPLATE PACKET
+  // A packet counts only if the trailer was ready in every cycle from TPL_START to the last beat
+  logic        tpl_beat;
+  logic        tpl_open_q;
+  logic        tpl_ready_q;
+  logic [8:0]  tpl_count_q;
+  logic [47:0] tpl_word_q;
+  logic [15:0] tpl_high_q;
+  logic        tpl_store;
+  logic        packet_done;
+  logic        flags_clear;
+
+  assign tpl_beat    = write_tpl_start | write_tpl_data0 | write_tpl_data1 | write_tpl_data2;
+  assign tpl_store   = write_tpl_data2 & tpl_open_q & trl_ready;
+  assign flags_clear = ~trl_ready | mbist_start;
+
+  assign packet_done = cfg_valid & cfg_last & tpl_open_q & tpl_ready_q & trl_ready & ~write_tpl_start
+                     & (tpl_count_q + {8'd0, tpl_store} == TEMPLATE_WORDS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpl_open_q  <= 1'b0;
+      tpl_ready_q <= 1'b0;
+      tpl_count_q <= 9'd0;
+    end else begin
+      if (write_tpl_start) begin
+        tpl_open_q  <= ~cfg_last;
+        tpl_ready_q <= trl_ready;
+        tpl_count_q <= 9'd0;
+      end else begin
+        if (cfg_valid & cfg_last) begin
+          tpl_open_q <= 1'b0;
+        end
+        if (flags_clear) begin
+          tpl_ready_q <= 1'b0;
+        end
+        if (tpl_store & ~tpl_count_q[8]) begin
+          tpl_count_q <= tpl_count_q + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_tpl_data0) begin
+      tpl_word_q[23:0] <= cfg_data;
+    end
+    if (write_tpl_data1) begin
+      tpl_word_q[47:24] <= cfg_data;
+    end
+    if (write_tpl_data2) begin
+      tpl_high_q <= cfg_data[15:0];
+    end
+  end
+
+  // Words past 256 are not written, so a long packet cannot wrap over its own start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpl_write <= 1'b0;
+      tpl_index <= 8'd0;
+    end else begin
+      tpl_write <= tpl_store & ~tpl_count_q[8];
+      if (tpl_store) begin
+        tpl_index <= tpl_count_q[7:0];
+      end
+    end
+  end
+
+  assign tpl_data = {tpl_high_q, tpl_word_q};
+
+  // TEMPLATE FLAGS AND SWAP
+  logic staged_complete_q;
+  logic template_dropped_q;
+
+  assign swap_done = frame_start & swap_q & staged_complete_q & ~flags_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_complete_q <= 1'b0;
+      template_valid    <= 1'b0;
+      tpl_active_sel    <= 1'b0;
+    end else begin
+      if (flags_clear) begin
+        staged_complete_q <= 1'b0;
+        template_valid    <= 1'b0;
+      end else if (swap_done) begin
+        staged_complete_q <= 1'b0;
+        template_valid    <= 1'b1;
+        tpl_active_sel    <= ~tpl_active_sel;
+      end else if (write_tpl_start) begin
+        staged_complete_q <= 1'b0;
+      end else if (packet_done) begin
+        staged_complete_q <= 1'b1;
+      end
+    end
+  end
+
+  // STICKY BITS
+  // power_lost may arrive as a level that only reset clears, so its rising edge sets the bit
+  // and STATUS_CLEAR still works
+  logic power_lost_seen_q;
+  logic row_too_long_q;
+  logic queue_overflow_q;
+  logic polar_overflow_q;
+  logic axi_error_q;
+  logic power_lost_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      template_dropped_q <= 1'b0;
+      row_too_long_q     <= 1'b0;
+      queue_overflow_q   <= 1'b0;
+      polar_overflow_q   <= 1'b0;
+      axi_error_q        <= 1'b0;
+      power_lost_q       <= 1'b0;
+      power_lost_seen_q  <= 1'b0;
+    end else begin
+      template_dropped_q <= (template_dropped_q & ~status_clear) | (tpl_beat & ~trl_ready);
+      row_too_long_q     <= (row_too_long_q & ~status_clear) | row_too_long;
+      queue_overflow_q   <= (queue_overflow_q & ~status_clear) | queue_overflow;
+      polar_overflow_q   <= (polar_overflow_q & ~status_clear) | polar_overflow;
+      axi_error_q        <= (axi_error_q & ~status_clear) | axi_error;
+      power_lost_q       <= (power_lost_q & ~status_clear) | (power_lost & ~power_lost_seen_q);
+      power_lost_seen_q  <= power_lost;
+    end
+  end
+
+  // UNDERRUN COUNT
+  logic [1:0]  underrun_pixels_q;
+  logic [15:0] underrun_count_q;
+  logic [16:0] underrun_sum;
+
+  assign underrun_sum = {1'b0, underrun_count_q} + {15'd0, underrun_pixels_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      underrun_pixels_q <= 2'd0;
+      underrun_count_q  <= 16'd0;
+    end else begin
+      underrun_pixels_q <= {1'b0, trl_underrun[0]} + {1'b0, trl_underrun[1]};
+      if (status_clear) begin
+        underrun_count_q <= {14'd0, underrun_pixels_q};
+      end else if (underrun_sum[16]) begin
+        underrun_count_q <= 16'hffff;
+      end else begin
+        underrun_count_q <= underrun_sum[15:0];
+      end
+    end
+  end
+
+  // STATUS WORD
+  assign status = {hitch_cycles,
+                   power_state,
+                   power_lost_q,
+                   axi_error_q,
+                   polar_overflow_q,
+                   queue_overflow_q,
+                   row_too_long_q,
+                   template_dropped_q,
+                   staged_complete_q,
+                   template_valid,
+                   hitch_valid,
+                   underrun_count_q,
+                   peak_score,
+                   hitch_angle};
+
+endmodule
