@@ -35,9 +35,7 @@ class Stimulus:
         self.gap += cycles
 
     def add(self, kind, flags=0, data=0, extra=None):
-        while self.gap > 0xFFFF:
-            self.events.append((0, 0xFFFF, 0, 0, "pad"))
-            self.gap -= 0xFFFF
+        assert self.gap <= 0xFFFF, "gap too long for one stimulus line"
         self.events.append((kind, self.gap, flags, data, extra))
         self.gap = 0
 
@@ -122,9 +120,6 @@ def timeline(stimulus, durations):
         if kind is None:
             events.append((extra, start))
         elif kind == 0:
-            if extra == "pad":
-                cycle = start
-                continue
             accept = max(start, ready)
             events.append(("beat", accept, data, bool(flags & 1), bool(flags & 2), bool(flags & 4)))
             cycle = accept + 1
@@ -373,8 +368,8 @@ class Case:
 
     def summary(self):
         result = self.result
-        pixel_beats = sum(1 for event in self.stimulus.events if event[0] == 0
-                          and event[4] != "pad" and not event[2] & 2)
+        pixel_beats = sum(1 for event in self.stimulus.events
+                          if event[0] == 0 and not event[2] & 2)
         return {
             "name": self.name,
             "beats": pixel_beats,

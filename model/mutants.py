@@ -2,7 +2,6 @@
 
 import os
 import re
-import shutil
 import subprocess
 import sys
 
@@ -59,32 +58,47 @@ MUTANTS = {
     "template word order": [("(value & 0xFFFF) << 48", "(value & 0xFFFF) << 47")],
 }
 
+GENERATOR_MUTANTS = {
+    "flag bits": [("(flags << 36)", "(flags << 35)")],
+    "beat length": [("            cycle = accept + 1\n", "            cycle = accept + 2\n")],
+    "ready after reset": [('ready = start + (data & 0xFFFF) + durations["ready"]',
+                           'ready = start + (data & 0xFFFF)')],
+    "angle tolerance": [("abs(phi8 - round(8 * angle)) > 4", "abs(phi8 - round(8 * angle)) > 8")],
+    "one duration": [('results[label] = (svc.simulate(events, self.tiles), cycles)',
+                      'results[label] = (svc.simulate(timeline(self.stimulus, DURATIONS["min"])[0], self.tiles), cycles)')],
+    "end line": [('handle.write("f" * digits + "\\n")', 'handle.write("f" * (digits - 1) + "\\n")')],
+}
+
 
 def run_tests(directory):
     completed = subprocess.run(
         [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rf",
-         os.path.join(directory, "test_svc_model.py")],
+         "test_svc_model.py", "test_gen_cases.py"],
         capture_output=True, text=True, cwd=directory)
     return set(re.findall(r"^FAILED \S+::(\S+)", completed.stdout, re.M)), completed
 
 
 def main():
-    source = open(os.path.join(HERE, "svc_model.py")).read()
-    tests = open(os.path.join(HERE, "test_svc_model.py")).read()
-    names = set(re.findall(r"^def (test_\w+)", tests, re.M))
+    files = ("svc_model.py", "gen_cases.py", "test_svc_model.py", "test_gen_cases.py")
+    sources = {name: open(os.path.join(HERE, name)).read() for name in files}
+    names = set()
+    for name in ("test_svc_model.py", "test_gen_cases.py"):
+        names |= set(re.findall(r"^def (test_\w+)", sources[name], re.M))
     caught = set()
     escaped = []
-    for name, edits in MUTANTS.items():
-        mutated = source
+    plan = [("svc_model.py", name, edits) for name, edits in MUTANTS.items()]
+    plan += [("gen_cases.py", name, edits) for name, edits in GENERATOR_MUTANTS.items()]
+    for target, name, edits in plan:
+        mutated = sources[target]
         for old, new in edits:
             if old not in mutated:
                 raise SystemExit(f"mutant {name}: text not found: {old!r}")
             mutated = mutated.replace(old, new, 1)
         directory = os.path.join(WORK, re.sub(r"\W+", "_", name))
         os.makedirs(directory, exist_ok=True)
-        with open(os.path.join(directory, "svc_model.py"), "w") as handle:
-            handle.write(mutated)
-        shutil.copy(os.path.join(HERE, "test_svc_model.py"), directory)
+        for file_name in files:
+            with open(os.path.join(directory, file_name), "w") as handle:
+                handle.write(mutated if file_name == target else sources[file_name])
         failed, _ = run_tests(directory)
         failed = {test.split("[")[0] for test in failed}
         caught |= failed

@@ -1,0 +1,74 @@
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_cases as gen  # noqa: E402
+import svc_model as svc  # noqa: E402
+
+
+def test_stimulus_line_layout():
+    stimulus = gen.Stimulus()
+    stimulus.idle(5)
+    stimulus.beat(0x12345678, sof=True, last=True)
+    stimulus.config(svc.BLEND, 0x1FF)
+    stimulus.add(3, data=1)
+    assert stimulus.lines() == [0x0005_00_5_0_12345678, 0x0000_00_6_0_140001FF,
+                                0x0000_03_0_0_00000001]
+
+
+def test_gap_zero_is_back_to_back():
+    stimulus = gen.Stimulus()
+    stimulus.row([1, 2, 3], sof=True)
+    stimulus.idle(4)
+    stimulus.beat(4)
+    events, _ = gen.timeline(stimulus, gen.DURATIONS["min"])
+    assert [event[1] for event in events] == [0, 1, 2, 7]
+
+
+def test_beats_wait_for_ready_after_core_reset():
+    stimulus = gen.Stimulus()
+    stimulus.beat(1)
+    stimulus.core_reset(16)
+    stimulus.beat(2)
+    for durations in gen.DURATIONS.values():
+        events, _ = gen.timeline(stimulus, durations)
+        assert events[1] == ("core_reset", 1, 16)
+        assert events[2][1] == 1 + 16 + durations["ready"]
+
+
+def test_wrong_drawn_angle_is_refused():
+    case = gen.Case("check")
+    case.result = svc.Result()
+    case.result.hitch = [(1, 60, 500, 0)]
+    gen.check_angle(case, 7.5)
+    with pytest.raises(AssertionError):
+        gen.check_angle(case, 8.5)
+
+
+def test_case_depending_on_event_lengths_is_refused():
+    case = gen.Case("check")
+    stimulus = case.stimulus
+    stimulus.row(list(range(100)), sof=True)
+    stimulus.status()
+    stimulus.idle(svc.L - 1000)
+    stimulus.core_reset(16)
+    stimulus.end()
+    with pytest.raises(svc.Ambiguous):
+        case.run()
+
+
+def test_written_files_end_with_all_f(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen, "CASES", str(tmp_path))
+    case = gen.Case("check", {0: 5})
+    case.stimulus.row([7, 8], sof=True)
+    case.stimulus.end()
+    case.run()
+    case.write()
+    expected = (tmp_path / "check" / "expected.hex").read_text().split()
+    assert expected == ["020000000" + "7", "0100000008", "f" * 10]
+    for name, digits in gen.END_LINE.items():
+        lines = (tmp_path / "check" / f"{name}.hex").read_text().split()
+        assert lines[-1] == "f" * digits
+        assert all(len(line) == digits for line in lines)
