@@ -2,7 +2,7 @@ include = "signoff/dinslaken_svc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/flow/synth/dinslaken_svc.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
