@@ -13,10 +13,11 @@ module test_remap_frames;
   always #3.3333 clk_fabric = ~clk_fabric;
 
   // SETTINGS OF THE OVERLAY
-  localparam int ROW_BEATS   = 200;
-  localparam int FRAME_ROWS  = 72;
-  localparam int MAP_TILES_U = 40;
-  localparam int MAP_TILES_V = 40;
+  // A run with +sweep draws one frame with the settings given by plusargs and reports its underruns.
+  int ROW_BEATS   = 200;
+  int FRAME_ROWS  = 72;
+  int MAP_TILES_U = 40;
+  int MAP_TILES_V = 40;
 
   logic        pre_valid = 1'b0;
   logic [9:0]  pre_col = '0;
@@ -182,6 +183,7 @@ module test_remap_frames;
 
   // AXI SLAVE MODEL
   int          latency_max = 64;
+  bit          latency_fixed = 0;
   int          error_every = 0;
   int          bursts_accepted = 0;
   int          errors_sent = 0;
@@ -212,7 +214,7 @@ module test_remap_frames;
           errors++;
         end
         burst_addr.push_back(axi_araddr);
-        burst_due.push_back(fabric_cycle + $urandom_range(1, latency_max));
+        burst_due.push_back(fabric_cycle + (latency_fixed ? latency_max : $urandom_range(1, latency_max)));
         burst_error.push_back(error_every != 0 && (bursts_accepted % error_every) == error_every - 1);
         bursts_accepted++;
         if (burst_addr.size() > most_outstanding) begin
@@ -407,6 +409,37 @@ module test_remap_frames;
     end
   endtask
 
+  task automatic sweep();
+    int angle;
+    int beats;
+    int drawn_before;
+    angle = 480;
+    beats = 128;
+    void'($value$plusargs("angle=%d", angle));
+    void'($value$plusargs("cols=%d", beats));
+    void'($value$plusargs("row_beats=%d", ROW_BEATS));
+    void'($value$plusargs("latency=%d", latency_max));
+    latency_fixed = $test$plusargs("fixed");
+    FRAME_ROWS     = 60;
+    map_width      = 12'd100;
+    map_height     = 12'd200;
+    map_ox         = 12'd400;
+    map_oy         = 12'd400;
+    overlay_row0   = 12'd8;
+    overlay_row1   = 12'd56;
+    overlay_col0   = 12'd4;
+    overlay_col1   = 12'(4 + beats - 1);
+    rot_cx         = 12'(4 + beats);
+    rot_cy         = 12'd32;
+    allow_underrun = 1;
+    hitch_angle    = 11'(angle);
+    drawn_before   = drawn_pixels;
+    send_frame(angle, 1);
+    repeat (100) @(posedge clk);
+    $display("SWEEP angle %0d cols %0d row_beats %0d latency %0d: %0d drawn, %0d underruns, %0d errors",
+             angle, beats, ROW_BEATS, latency_max, drawn_pixels - drawn_before, underruns, errors);
+  endtask
+
   initial begin
     int first_errors;
     repeat (4) @(posedge clk);
@@ -414,6 +447,11 @@ module test_remap_frames;
     fabric_rst_n = 1'b1;
     repeat (40) @(posedge clk);
     @(negedge clk);
+
+    if ($test$plusargs("sweep")) begin
+      sweep();
+      $finish;
+    end
 
     // MODERATE ROTATIONS, NO UNDERRUN
     hitch_angle = 11'sd120;
