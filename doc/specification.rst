@@ -350,7 +350,9 @@ owed beat.
 Loss of power-good. The clamp enable is the sequencer's isolation register OR
 the inverse of ``pwr_trl_good`` straight from the pin, so the clamps close
 within gate delays when power-good falls, before any always-on flop can
-capture an unknown value (DR-1). The sequencer then goes to off, and if
+capture an unknown value (DR-1). The clamp path is bounded to one
+``clk_core`` period, so the chip must keep ``VDD_TRL`` valid for at least two
+``clk_core`` periods after it lowers ``pwr_trl_good``. The sequencer then goes to off, and if
 ``pwr_trl_req`` was still high it sets the sticky ``power_lost`` bit. While
 clamped, ``axi_arvalid`` reads 0 and ``axi_rready`` reads 1, so beats still
 owed by the slave drain. An address handshake in flight at that moment is
