@@ -19,48 +19,44 @@ module svc_corr_column (
 
   assign edge_out = edge_q;
 
-  // MATCHING BITS, FOUR COUNTS OF SIXTEEN
-  logic [63:0]          match;
-  logic [3:0][7:0][1:0] pair_count;
-  logic [3:0][3:0][2:0] quad_count;
-  logic [3:0][1:0][3:0] octet_count;
-  logic [3:0][4:0]      quarter_count;
-  logic [3:0][4:0]      quarter_q;
+  // MATCHING BITS, TWO COUNTS OF THIRTY-TWO
+  logic [63:0]            match;
+  logic [1:0][15:0][1:0]  pair_count;
+  logic [1:0][7:0][2:0]   quad_count;
+  logic [1:0][3:0][3:0]   octet_count;
+  logic [1:0][1:0][4:0]   sixteen_count;
+  logic [1:0][5:0]        half_count;
+  logic [1:0][5:0]        half_q;
 
   assign match = edge_q & template_word;
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < 16; i++) begin
+        pair_count[h][i] = {1'b0, match[32*h + 2*i]} + {1'b0, match[32*h + 2*i + 1]};
+      end
       for (int i = 0; i < 8; i++) begin
-        pair_count[q][i] = {1'b0, match[16*q + 2*i]} + {1'b0, match[16*q + 2*i + 1]};
+        quad_count[h][i] = {1'b0, pair_count[h][2*i]} + {1'b0, pair_count[h][2*i + 1]};
       end
       for (int i = 0; i < 4; i++) begin
-        quad_count[q][i] = {1'b0, pair_count[q][2*i]} + {1'b0, pair_count[q][2*i + 1]};
+        octet_count[h][i] = {1'b0, quad_count[h][2*i]} + {1'b0, quad_count[h][2*i + 1]};
       end
       for (int i = 0; i < 2; i++) begin
-        octet_count[q][i] = {1'b0, quad_count[q][2*i]} + {1'b0, quad_count[q][2*i + 1]};
+        sixteen_count[h][i] = {1'b0, octet_count[h][2*i]} + {1'b0, octet_count[h][2*i + 1]};
       end
-      quarter_count[q] = {1'b0, octet_count[q][0]} + {1'b0, octet_count[q][1]};
+      half_count[h] = {1'b0, sixteen_count[h][0]} + {1'b0, sixteen_count[h][1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    quarter_q <= quarter_count;
-  end
-
-  // WORD COUNT
-  logic [6:0] word_q;
-
-  always_ff @(posedge clk) begin
-    word_q <= ({2'b00, quarter_q[0]} + {2'b00, quarter_q[1]})
-            + ({2'b00, quarter_q[2]} + {2'b00, quarter_q[3]});
+    half_q <= half_count;
   end
 
   // ACCUMULATOR
   logic [13:0] sum_q;
 
   always_ff @(posedge clk) begin
-    sum_q <= (clear ? 14'd0 : sum_q) + {7'd0, word_q};
+    sum_q <= (clear ? 14'd0 : sum_q) + {8'd0, half_q[0]} + {8'd0, half_q[1]};
   end
 
   // SCORE CHAIN

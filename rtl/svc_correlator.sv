@@ -187,21 +187,21 @@ module svc_correlator #(
   end
 
   // COLUMN CONTROL TIMING
-  // T[b] reaches the columns five cycles after its read and its count two cycles later, so
-  // clear enters the broadcast tree five cycles after bin 0 is read and capture six cycles
-  // after bin 159. Column 0 shows the first scores nine cycles after bin 159 is read.
-  logic [4:0] first_pipe_q;
-  logic [7:0] last_pipe_q;
+  // T[b] reaches the columns five cycles after its read and its count one cycle later, so
+  // clear enters the broadcast tree four cycles after bin 0 is read and capture five cycles
+  // after bin 159. Column 0 shows the first scores eight cycles after bin 159 is read.
+  logic [3:0] first_pipe_q;
+  logic [6:0] last_pipe_q;
   logic       final_hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_pipe_q <= 5'd0;
-      last_pipe_q  <= 8'd0;
+      first_pipe_q <= 4'd0;
+      last_pipe_q  <= 7'd0;
       final_hold_q <= 1'b0;
     end else begin
-      first_pipe_q <= {first_pipe_q[3:0], tpl_read_first_q};
-      last_pipe_q  <= {last_pipe_q[6:0], tpl_read_last_q};
+      first_pipe_q <= {first_pipe_q[2:0], tpl_read_first_q};
+      last_pipe_q  <= {last_pipe_q[5:0], tpl_read_last_q};
       if (tpl_read_last_q) begin
         final_hold_q <= tpl_read_final_q;
       end
@@ -218,7 +218,7 @@ module svc_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_left_q <= 8'd0;
-    end else if (last_pipe_q[7]) begin
+    end else if (last_pipe_q[6]) begin
       drain_left_q <= final_hold_q ? 8'(LAST_WIDTH) : 8'(COLUMNS);
     end else if (drain_left_q >= 8'd2) begin
       drain_left_q <= drain_left_q - 8'd2;
@@ -264,8 +264,8 @@ module svc_correlator #(
       clear_root_q   <= 1'b0;
       capture_root_q <= 1'b0;
     end else begin
-      clear_root_q   <= first_pipe_q[4];
-      capture_root_q <= last_pipe_q[5];
+      clear_root_q   <= first_pipe_q[3];
+      capture_root_q <= last_pipe_q[4];
     end
   end
 
