@@ -84,11 +84,11 @@ module svc_compositor (
   end
 
   // BLEND PIPELINE
-  // A channel that is not drawn gets a zero difference and passes unchanged
+  // A channel that is not drawn gets a zero difference and passes unchanged. The product is
+  // made of four two-bit slices of alpha, summed with the rounding in the next stage.
   logic signed [8:0]  diff_s2_q    [CHANNELS];
   logic [7:0]         tractor_s2_q [CHANNELS];
-  logic signed [13:0] low_s3_q     [CHANNELS];
-  logic signed [13:0] high_s3_q    [CHANNELS];
+  logic signed [10:0] slice_s3_q   [CHANNELS][4];
   logic [7:0]         tractor_s3_q [CHANNELS];
   logic signed [8:0]  round_s4_q   [CHANNELS];
   logic [7:0]         tractor_s4_q [CHANNELS];
@@ -97,13 +97,18 @@ module svc_compositor (
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic signed [16:0] sum;
 
-    assign sum = 17'(high_s3_q[c]) * 17'sd16 + 17'(low_s3_q[c]) + 17'sd128;
+    assign sum = 17'(slice_s3_q[c][0])
+               + 17'(slice_s3_q[c][1]) * 17'sd4
+               + 17'(slice_s3_q[c][2]) * 17'sd16
+               + 17'(slice_s3_q[c][3]) * 17'sd64
+               + 17'sd128;
 
     always_ff @(posedge clk) begin
       diff_s2_q[c]    <= draw_s1_q[c] ? ($signed({1'b0, trailer_s1_q[c]}) - $signed({1'b0, tractor_s1_q[c]})) : 9'sd0;
       tractor_s2_q[c] <= tractor_s1_q[c];
-      low_s3_q[c]     <= $signed({1'b0, alpha_s2_q[3:0]}) * diff_s2_q[c];
-      high_s3_q[c]    <= $signed({1'b0, alpha_s2_q[7:4]}) * diff_s2_q[c];
+      for (int k = 0; k < 4; k++) begin
+        slice_s3_q[c][k] <= $signed({1'b0, alpha_s2_q[2*k +: 2]}) * diff_s2_q[c];
+      end
       tractor_s3_q[c] <= tractor_s2_q[c];
       round_s4_q[c]   <= sum[16:8];
       tractor_s4_q[c] <= tractor_s3_q[c];

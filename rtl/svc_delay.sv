@@ -140,7 +140,7 @@ module svc_delay (
   end
 
   // RUN QUEUE
-  logic [5:0]  tail_q;
+  logic [4:0]  tail_q;
   logic [4:0]  run_entry_q;
   logic [4:0]  close_entry;
   logic [10:0] entry_start [QUEUE_DEPTH];
@@ -148,19 +148,19 @@ module svc_delay (
   logic        entry_sof   [QUEUE_DEPTH];
   logic        entry_last  [QUEUE_DEPTH];
   logic        entry_closed_q [QUEUE_DEPTH];
-  logic        free;
+  logic        free;                          // release from QUEUE RELEASE
 
-  assign close_entry = beat_start_q ? tail_q[4:0] : run_entry_q;
+  assign close_entry = beat_start_q ? tail_q : run_entry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_q        <= 6'd0;
+      tail_q        <= 5'd0;
       run_entry_q   <= 5'd0;
       queue_count_q <= 6'd0;
     end else begin
       if (push) begin
-        tail_q      <= tail_q + 6'd1;
-        run_entry_q <= tail_q[4:0];
+        tail_q      <= tail_q + 5'd1;
+        run_entry_q <= tail_q;
       end
       queue_count_q <= queue_count_q + {5'd0, push} - {5'd0, free};
     end
@@ -168,7 +168,7 @@ module svc_delay (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push && (tail_q[4:0] == 5'(i))) begin
+      if (push && (tail_q == 5'(i))) begin
         entry_start[i] <= write_time_q;
         entry_sof[i]   <= beat_sof_q;
       end
@@ -188,7 +188,7 @@ module svc_delay (
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (close && (close_entry == 5'(i))) begin
           entry_closed_q[i] <= 1'b1;
-        end else if (push && (tail_q[4:0] == 5'(i))) begin
+        end else if (push && (tail_q == 5'(i))) begin
           entry_closed_q[i] <= 1'b0;
         end
       end
@@ -214,20 +214,42 @@ module svc_delay (
   end
 
   // SCHEDULER
-  // Replays the runs SCHEDULE_LAG cycles after they were written, one beat a cycle
-  logic [5:0]  head_q;
+  // Replays the runs SCHEDULE_LAG cycles after they were written, one beat a cycle. A run can
+  // end in every cycle, so the head entry is selected by a one-hot pointer that a pop rotates,
+  // and a flag on each entry tells whether it still waits, which keeps counters out of the loop.
+  logic [31:0] head_select_q;
+  logic        entry_waiting_q [QUEUE_DEPTH];
   logic        in_run_q;
-  logic        head_ready;
   logic        start_hit;
   logic        end_hit;
   logic        schedule_beat;
-  logic [4:0]  head_entry;
+  logic [10:0] head_start;
+  logic [10:0] head_end;
+  logic        head_sof;
+  logic        head_last;
+  logic        head_closed;
+  logic        head_waiting;
 
-  assign head_entry    = head_q[4:0];
-  assign head_ready    = (head_q != tail_q);
-  assign start_hit     = head_ready & ~in_run_q & (entry_start[head_entry] == schedule_time_q);
+  always_comb begin
+    head_start   = 11'd0;
+    head_end     = 11'd0;
+    head_sof     = 1'b0;
+    head_last    = 1'b0;
+    head_closed  = 1'b0;
+    head_waiting = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_start   = head_start | ({11{head_select_q[i]}} & entry_start[i]);
+      head_end     = head_end | ({11{head_select_q[i]}} & entry_end[i]);
+      head_sof     = head_sof | (head_select_q[i] & entry_sof[i]);
+      head_last    = head_last | (head_select_q[i] & entry_last[i]);
+      head_closed  = head_closed | (head_select_q[i] & entry_closed_q[i]);
+      head_waiting = head_waiting | (head_select_q[i] & entry_waiting_q[i]);
+    end
+  end
+
+  assign start_hit     = head_waiting & ~in_run_q & (head_start == schedule_time_q);
   assign schedule_beat = in_run_q | start_hit;
-  assign end_hit       = schedule_beat & entry_closed_q[head_entry] & (entry_end[head_entry] == schedule_time_q);
+  assign end_hit       = schedule_beat & head_closed & (head_end == schedule_time_q);
 
   logic event_valid_q;
   logic event_sof_q;
@@ -237,7 +259,7 @@ module svc_delay (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_q        <= 6'd0;
+      head_select_q <= 32'd1;
       in_run_q      <= 1'b0;
       event_valid_q <= 1'b0;
       event_sof_q   <= 1'b0;
@@ -246,14 +268,30 @@ module svc_delay (
       event_half_q  <= 1'b0;
     end else begin
       if (end_hit) begin
-        head_q <= head_q + 6'd1;
+        head_select_q <= {head_select_q[30:0], head_select_q[31]};
       end
       in_run_q      <= schedule_beat & ~end_hit;
       event_valid_q <= schedule_beat;
-      event_sof_q   <= start_hit & entry_sof[head_entry];
-      event_last_q  <= end_hit & entry_last[head_entry];
+      event_sof_q   <= start_hit & head_sof;
+      event_last_q  <= end_hit & head_last;
       event_end_q   <= end_hit;
       event_half_q  <= in_run_q & ~event_half_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        entry_waiting_q[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (push && (tail_q == 5'(i))) begin
+          entry_waiting_q[i] <= 1'b1;
+        end else if (end_hit && head_select_q[i]) begin
+          entry_waiting_q[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -309,49 +347,41 @@ module svc_delay (
   assign free = free_pipe_q[FREE_LAG-1];
 
   // READ REQUEST
-  logic       stage1_valid_q;
-  logic       stage1_sof_q;
-  logic       stage1_last_q;
-  logic       stage1_half_q;
-  logic       stage1_end_q;
-  logic       stage2_valid_q;
-  logic       stage2_sof_q;
-  logic       stage2_last_q;
-  logic       stage2_half_q;
-  logic       stage2_end_q;
+  // pre_valid and pre_sof double as the first event stage, and the release pipe carries run ends
+  logic        stage1_last_q;
+  logic        stage1_half_q;
+  logic        stage2_valid_q;
+  logic        stage2_sof_q;
+  logic        stage2_last_q;
+  logic        stage2_half_q;
+  logic        stage2_end;
   logic [10:0] read_ptr_q;
   logic        read_request_q;
   logic [10:0] read_word_q;
 
+  assign stage2_end = free_pipe_q[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid_q <= 1'b0;
-      stage1_sof_q   <= 1'b0;
       stage1_last_q  <= 1'b0;
       stage1_half_q  <= 1'b0;
-      stage1_end_q   <= 1'b0;
       stage2_valid_q <= 1'b0;
       stage2_sof_q   <= 1'b0;
       stage2_last_q  <= 1'b0;
       stage2_half_q  <= 1'b0;
-      stage2_end_q   <= 1'b0;
       read_ptr_q     <= 11'd0;
       read_request_q <= 1'b0;
       read_word_q    <= 11'd0;
     end else begin
-      stage1_valid_q <= event_valid_q;
-      stage1_sof_q   <= event_sof_q;
       stage1_last_q  <= event_last_q;
       stage1_half_q  <= event_half_q;
-      stage1_end_q   <= event_end_q;
-      stage2_valid_q <= stage1_valid_q;
-      stage2_sof_q   <= stage1_sof_q;
+      stage2_valid_q <= pre_valid;
+      stage2_sof_q   <= pre_sof;
       stage2_last_q  <= stage1_last_q;
       stage2_half_q  <= stage1_half_q;
-      stage2_end_q   <= stage1_end_q;
       read_request_q <= stage2_valid_q & ~stage2_half_q;
       read_word_q    <= read_ptr_q;
-      if (stage2_valid_q & (stage2_half_q | stage2_end_q)) begin
+      if (stage2_valid_q & (stage2_half_q | stage2_end)) begin
         read_ptr_q <= read_ptr_q + 11'd1;
       end
     end
@@ -361,31 +391,28 @@ module svc_delay (
   // A write that meets the read on its bank waits one cycle in the hold register. The read of
   // the next cycle is on the next bank, so the held write never meets a read twice.
   logic        conflict;
-  logic        hold_valid_q;
+  logic [3:0]  hold_bank_q;
   logic [10:0] hold_word_q;
   logic [63:0] hold_data_q;
   logic        hold_upper_q;
 
   assign conflict = write_request & read_request_q & (write_word_q[1:0] == read_word_q[1:0]);
 
+  // The hold register loads every cycle, and the one-hot hold_bank_q marks the cycles in which it counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid_q <= 1'b0;
+      hold_bank_q  <= 4'd0;
       hold_word_q  <= 11'd0;
       hold_upper_q <= 1'b0;
     end else begin
-      hold_valid_q <= conflict;
-      if (conflict) begin
-        hold_word_q  <= write_word_q;
-        hold_upper_q <= write_upper;
-      end
+      hold_bank_q  <= {4{conflict}} & (4'd1 << write_word_q[1:0]);
+      hold_word_q  <= write_word_q;
+      hold_upper_q <= write_upper;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (conflict) begin
-      hold_data_q <= write_data;
-    end
+    hold_data_q <= write_data;
   end
 
   // BANKS
@@ -401,7 +428,7 @@ module svc_delay (
     logic        upper;
 
     assign bank_read[b]  = read_request_q & (read_word_q[1:0] == 2'(b));
-    assign bank_hold[b]  = hold_valid_q & (hold_word_q[1:0] == 2'(b));
+    assign bank_hold[b]  = hold_bank_q[b];
     assign bank_write[b] = write_request & ~conflict & (write_word_q[1:0] == 2'(b));
     assign request       = bank_read[b] | bank_hold[b] | bank_write[b];
     assign address       = bank_read[b] ? read_word_q[9:2] : (bank_hold[b] ? hold_word_q[9:2] : write_word_q[9:2]);
@@ -528,8 +555,12 @@ module svc_delay (
     else $error("word %0d overwrites an unread word", write_word_q);
 
   held_write_not_over_unread: assert property (@(posedge clk) disable iff (!rst_n)
-    hold_valid_q |-> ((hold_word_q - unread) < 11'd1024))
+    (|hold_bank_q) |-> ((hold_word_q - unread) < 11'd1024))
     else $error("held word %0d overwrites an unread word", hold_word_q);
+
+  push_into_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> !entry_waiting_q[tail_q])
+    else $error("run pushed over waiting entry %0d", tail_q);
 
   queue_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
     queue_count_q <= 6'(QUEUE_DEPTH))
