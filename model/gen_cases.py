@@ -857,6 +857,11 @@ and the generator checks that it does within half a degree. The drawing is
 moved by a fraction of a pixel where needed so that no beat of the hitch
 region can lose a polar write (see the notes in ``model/svc_model.py``).
 
+The model's own tests run with ``python3 -m pytest model/`` (pytest from
+PyPI). ``python3 model/mutants.py`` runs them against broken copies of the
+model and the generator and reports any broken copy that no test notices and
+any test that never fails.
+
 Figures of the model
 --------------------
 
