@@ -9,7 +9,7 @@ set scan_twin {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
-set db [ord::get_db]
+
 set cell_area 0.0
 set scan_area 0.0
 set buffer_area 0.0
