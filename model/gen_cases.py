@@ -11,8 +11,8 @@ import svc_model as svc  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# blocking stimulus events take a time the model cannot know exactly, so
-# every case is run at both ends of these ranges and must come out the same
+# Run every case at both ends of these ranges and insist on one result,
+# because the model cannot know how long a blocking stimulus event takes.
 DURATIONS = {
     "min": {"pin": 1, "ready": 2, "fabric": 1.0, "ack_up": 20, "ack_down": 20, "status": 400,
             "mbist": 2700, "tck": 7},
@@ -584,8 +584,8 @@ def case_power():
     stimulus.power_up()
     stimulus.idle(300)
 
-    # loss of power-good with tile bursts outstanding; alpha 0 keeps the
-    # output independent of which tiles arrived
+    # Lose power-good with tile bursts outstanding. Alpha 0 keeps the output
+    # independent of which tiles arrived.
     stimulus.template(scene.template())
     stimulus.packet(scene.input_writes(control=3) + overlay_writes(
         alpha=0, base=0x20, **SMALL_OVERLAY))
@@ -747,7 +747,8 @@ def case_axi():
     frame = scene.frame(angle)
     masked = svc.DEFAULT_MASK & ~svc.field_mask("underrun_count")
 
-    # error response in the first overlay frame; alpha 0 hides which tiles arrived
+    # Give an error response in the first overlay frame. Alpha 0 hides which
+    # tiles arrived.
     power_on(stimulus)
     stimulus.template(scene.template())
     stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=0, **SMALL_OVERLAY))
