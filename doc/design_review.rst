@@ -60,7 +60,9 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
      - At full rate with ``P = 8`` a word is written on the edge where it
        must be read.
      - high
-     - A word stays in its bank at most 2,046 cycles, so ``P >= 10``.
+     - A word stays in its bank at most 2,017 cycles, so ``P = 39``. The
+       plan's 2,046 cycles failed on back-to-back 67-beat rows, whose
+       half-empty last words push the words in flight past 1,024.
      - delay-line assertions, ``workload`` latency figure,
        ``test_aon_delay`` unit test
    * - DR-6
@@ -74,7 +76,7 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
      - Back-to-back rows of 511 beats need 1,025.5 words in flight.
      - medium
      - Beats paired within a run only, odd last beat written alone with the
-       bit mask.
+       bit mask. The residency bound of DR-5 covers the half-empty words.
      - ``runs`` case
    * - DR-8
      - A row without TLAST before 3,000 cycles of blanking misplaces later

@@ -419,11 +419,15 @@ In the RTL the scan outputs are tied low.
 Derived budgets
 ---------------
 
-Latency. ``L = 2056``. A word may stay in its bank at most 2,046 cycles from
-the write edge to the read edge, one cycle of write slip included, so the
-pipeline outside the SRAMs is ``P = L - S >= 10`` cycles with ``S <= 2046``
-(DR-5). Beats are paired within a run, so at most 1,024 words are in flight
-for any pattern of runs and gaps (DR-7).
+Latency. ``L = 2056``. Beats are paired within a run, and an odd run leaves
+its last word half empty, so the words in flight can exceed 1,024. The worst
+pattern that keeps the run queue from overflowing is back-to-back rows of 67
+beats, where 31 of every 1,024 words hold a single beat. A word therefore
+stays in its bank at most ``S = 2017`` cycles from the write edge to the read
+edge, one cycle of write slip included, and the pipeline outside the SRAMs is
+``P = L - S = 39`` cycles. The plan's residency of 2,046 cycles (DR-5) holds
+only for even runs. At 2,018 the delay-line unit test overwrites a word
+before it is read.
 
 Hitch search. With ``C`` columns the search takes ``(p - 1) * (160 + C) + 160
 + r`` cycles, ``p = ceil(241 / C)`` and ``r = 241 - (p - 1) * C``. Edge drain,
