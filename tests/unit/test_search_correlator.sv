@@ -6,7 +6,7 @@ module test_search_correlator;
   parameter int CORR_COLUMNS = 96;
 
   // Cycles from the region's last beat on edge_* to search_start in the edge unit
-  localparam int EDGE_DRAIN = 25;
+  localparam int EDGE_DRAIN = 26;
 
   localparam int PASSES     = (241 + CORR_COLUMNS - 1) / CORR_COLUMNS;
   localparam int LAST_WIDTH = 241 - (PASSES - 1) * CORR_COLUMNS;

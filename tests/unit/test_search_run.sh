@@ -65,12 +65,14 @@ for test in "${tests[@]}"; do
       done
       ;;
     edge)
-      run_test edge test_search_edge \
-        "$root/tests/unit/test_search_edge.sv" \
-        "$rtl/svc_edge.sv" "$rtl/svc_cordic_vector.sv" "$rtl/svc_polar_bin.sv" \
-        "$rtl/svc_correlator.sv" "$rtl/svc_corr_column.sv" "$rtl/svc_peak.sv" \
-        "$rtl/svc_sram_256x64.sv" "$rtl/svc_sram_256x32.sv" "$rtl/svc_clock_gate.sv" \
-        "${kit_models[@]}"
+      for columns in 40 96 128; do
+        run_test "edge_$columns" test_search_edge -GCORR_COLUMNS=$columns \
+          "$root/tests/unit/test_search_edge.sv" \
+          "$rtl/svc_edge.sv" "$rtl/svc_cordic_vector.sv" "$rtl/svc_polar_bin.sv" \
+          "$rtl/svc_correlator.sv" "$rtl/svc_corr_column.sv" "$rtl/svc_peak.sv" \
+          "$rtl/svc_sram_256x64.sv" "$rtl/svc_sram_256x32.sv" "$rtl/svc_clock_gate.sv" \
+          "${kit_models[@]}"
+      done
       ;;
     *)
       echo "unknown test $test"
