@@ -45,9 +45,7 @@ module svc_edge (
 
   localparam logic [7:0] CLEAR_LAST = 8'd199;
 
-  // ==========================================================================
   // REGION SELECTION
-  // ==========================================================================
   logic        in_region;
   logic        region_last;
   logic [9:0]  region_offset;
@@ -96,9 +94,7 @@ module svc_edge (
     end
   end
 
-  // ==========================================================================
   // PAIRS OF BEATS AND LINE BUFFERS
-  // ==========================================================================
   // A pair is complete at its odd beat, or one cycle after an even beat that ends the row,
   // so that pairs are always two cycles apart and each block gets its two filter cycles.
   // Both line buffers are read then, and written three cycles later with the current word
@@ -227,9 +223,7 @@ module svc_edge (
     .bist_fail    (bist_fail[1])
   );
 
-  // ==========================================================================
   // BLOCKS OF 3 ROWS BY 4 PIXELS, TWO PIXELS A CYCLE
-  // ==========================================================================
   // Block a holds pixels 4a to 4a + 3 of the region. Its first cycle filters pixels 4a - 1
   // and 4a with the last two columns of the block before, its second pixels 4a + 1 and 4a + 2.
   logic              block_first_q;
@@ -282,9 +276,7 @@ module svc_edge (
   assign window_offset = {2'b00, block_addr_q, 2'b00} + (block_second_q ? 12'd2 : 12'd0);
   assign region_span   = {hitch_x1[10:0], 1'b0} - {hitch_x0[10:0], 1'b0};
 
-  // ==========================================================================
   // SOBEL
-  // ==========================================================================
   // Stage 1: column sums for gx and row differences for gy
   logic              sobel1_valid_q;
   logic [1:0]        sobel1_pixel_q;
@@ -354,9 +346,7 @@ module svc_edge (
     end
   end
 
-  // ==========================================================================
   // ANGLE AND RADIUS OF EACH PIXEL
-  // ==========================================================================
   logic [1:0]       polar_used;
   logic [1:0][8:0]  polar_bin;
   logic [1:0][5:0]  polar_bit;
@@ -391,9 +381,7 @@ module svc_edge (
     );
   end
 
-  // ==========================================================================
   // SEQUENCER: CLEAR, COLLECT, DRAIN, SEARCH
-  // ==========================================================================
   typedef enum logic [2:0] {
     CLEAR   = 3'd0,
     COLLECT = 3'd1,
@@ -464,9 +452,7 @@ module svc_edge (
   assign region_end   = beat_last_q && (state_q == COLLECT);
   assign search_start = start_q;
 
-  // ==========================================================================
   // POLAR MAP WRITES
-  // ==========================================================================
   // Each bank takes one word a cycle: the held write first, then pixel 0, then pixel 1.
   // Writes to the word a bank already takes are merged; one displaced write is held for a
   // cycle and any further one is lost.
@@ -571,9 +557,7 @@ module svc_edge (
 
   assign polar_overflow = overflow_q;
 
-  // ==========================================================================
   // POLAR MAP BANKS
-  // ==========================================================================
   // The clear wins over everything, the correlator's read over edge writes.
   logic             clearing;
   logic [1:0]       bank_read;
