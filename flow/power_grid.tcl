@@ -43,7 +43,7 @@ proc sram_grid {name domain instances} {
     add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
 }
 sram_grid sram_aon CORE $sram_aon
-pdngen
+pdngen -dont_add_pins
 
 # The grid builder makes no shapes for an SRAM grid inside a region domain,
 # so the trailer SRAMs get theirs in a second pass, with VDD_TRL as the only
@@ -52,7 +52,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD_TRL -ground VSS
 define_pdn_grid -existing
 sram_grid sram_trl CORE $sram_trl
-pdngen
+pdngen -dont_add_pins
 
 # SUPPLY TAPS
 # The chip's TopMetal2 lands on five TopMetal1 taps a rail. A tap is the end

@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import os
+import re
+import sys
+
+# TARGETS
+START_UTILIZATION = (0.59, 0.65)
+MAX_PLACED_UTILIZATION = 0.80
+MAX_TRAILER_UTILIZATION = 0.85
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PIN_EDGES = [
+    (["in_*", "axi_*", "clk_core", "core_rst_n", "clk_fabric", "fabric_rst_n"], "west"),
+    (["out_*"], "east"),
+    (["tck", "tms", "tdi", "tdo", "trst_n", "scan_*", "test_mode", "pwr_trl_*"], "south"),
+]
+TAPS = {("VDD_AON", "north"): 5, ("VDD_TRL", "south"): 5, ("VSS", "south"): 3, ("VSS", "north"): 2}
+TAP_LAYER = "TopMetal1"
+FACING_DEPTH = 20.0
+SRAM_PATTERN = "RM_IHPSG13_*"
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|REGIONS|GROUPS|NETS|SPECIALNETS)\b.*?;(.*?)^END \1", text, re.S | re.M):
+        statements = [s.strip() for s in match.group(2).split(";")]
+        found[match.group(1)] = [s for s in statements if s.startswith("-")]
+    return found
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        x, y, count, lines, step_x, step_y = (float(v) for v in match.groups())
+        rows.append((x / units, y / units, (x + count * step_x) / units))
+    parts = sections(text)
+
+    components = {}
+    for statement in parts.get("COMPONENTS", []):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", statement)
+        location = None
+        if place:
+            location = (float(place.group(2)) / units, float(place.group(3)) / units, place.group(4))
+        components[words[1].replace("\\", "")] = (words[2], location)
+
+    pins = []
+    for statement in parts.get("PINS", []):
+        name = statement.split()[1]
+        net = re.search(r"\+ NET (\S+)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        ports = re.split(r"\+ PORT", statement)
+        for port in ports[1:] if len(ports) > 1 else ports:
+            shape = re.search(r"\+ LAYER (\S+) .*?\( (\S+) (\S+) \) \( (\S+) (\S+) \)", port)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \)", port)
+            if not shape:
+                continue
+            box = [float(v) / units for v in shape.group(2, 3, 4, 5)]
+            origin = [float(v) / units for v in place.groups()] if place else [0.0, 0.0]
+            pins.append({
+                "name": name, "net": net.group(1) if net else name,
+                "use": use.group(1) if use else "SIGNAL", "layer": shape.group(1),
+                "box": [box[0] + origin[0], box[1] + origin[1], box[2] + origin[0], box[3] + origin[1]],
+            })
+
+    regions = {}
+    for statement in parts.get("REGIONS", []):
+        words = statement.split()
+        boxes = [[float(v) / units for v in m] for m in
+                 re.findall(r"\( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement)]
+        regions[words[1]] = boxes
+    groups = {}
+    for statement in parts.get("GROUPS", []):
+        words = statement.split()
+        region = re.search(r"\+ REGION (\S+)", statement)
+        members = []
+        for word in words[2:]:
+            if word == "+":
+                break
+            members.append(word.replace("\\", ""))
+        groups[words[1]] = (members, region.group(1) if region else None)
+
+    wire_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", "\n".join(parts.get("NETS", []))))
+    return die, rows, components, pins, regions, groups, wire_layers
+
+
+def edge_of(box, die):
+    x0, y0, x1, y1 = box
+    distance = {"west": x0 - die[0], "east": die[2] - x1, "south": y0 - die[1], "north": die[3] - y1}
+    return min(distance, key=distance.get)
+
+
+def inside(box, boxes):
+    return any(box[0] >= b[0] - 1e-3 and box[1] >= b[1] - 1e-3 and box[2] <= b[2] + 1e-3 and box[3] <= b[3] + 1e-3
+               for b in boxes)
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--settings", default="flow/setup.tcl")
+    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    args = parser.parse_args()
+
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    sram_lefs = os.path.join(kit, "sg13g2_sram", "lef")
+    lefs += [os.path.join(sram_lefs, f) for f in sorted(os.listdir(sram_lefs))]
+    sizes = read_lef_sizes(lefs)
+    plan = json.load(open(args.plan))
+    die, rows, components, pins, regions, groups, wire_layers = read_def(args.def_file)
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    def box_of(name):
+        master, location = components[name]
+        width, height = sizes[master]
+        x, y, orient = location
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return [x, y, x + width, y + height]
+
+    # UTILIZATION
+    unknown = sorted({master for master, _ in components.values() if master not in sizes})
+    check(not unknown, f"utilization: no size for {unknown[:3]}")
+    area = sum(sizes[m][0] * sizes[m][1] for m, _ in components.values() if m in sizes)
+    utilization = area / core_area
+    if args.stage == "floorplan":
+        check(START_UTILIZATION[0] <= plan["areas"]["utilization"] <= START_UTILIZATION[1],
+              f"utilization: starting {plan['areas']['utilization']:.3f} outside {START_UTILIZATION}")
+    check(utilization <= MAX_PLACED_UTILIZATION,
+          f"utilization: {utilization:.3f} over {MAX_PLACED_UTILIZATION}")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    check(1.98 <= aspect <= 2.02, f"outline: aspect {aspect:.3f} outside 1.98 to 2.02")
+    check((die[2] - die[0]) * (die[3] - die[1]) < 7e6, "outline: die of 7 mm2 or more")
+
+    # TRAILER REGION
+    trailer_boxes = regions.get("PD_TRL", [])
+    members, region = groups.get("PD_TRL", ([], None))
+    check(trailer_boxes and region == "PD_TRL", "trailer: no region PD_TRL with its group")
+    member_set = set(members)
+    trailer_cells = [n for n, (m, _) in components.items() if n.startswith("u_trl.") and not fnmatch.fnmatch(m, SRAM_PATTERN)]
+    missing = [n for n in trailer_cells if n not in member_set]
+    check(not missing, f"trailer: {len(missing)} cells of u_trl outside the group, such as {missing[:2]}")
+    placed = args.stage == "placed"
+    trailer_area = 0.0
+    if placed and trailer_boxes:
+        strays = [n for n in trailer_cells if components[n][1] and not inside(box_of(n), trailer_boxes)]
+        check(not strays, f"trailer: {len(strays)} cells of u_trl placed outside the region, such as {strays[:2]}")
+        intruders = [n for n, (m, loc) in components.items()
+                     if loc and n not in member_set and not fnmatch.fnmatch(m, SRAM_PATTERN)
+                     and any(overlap(box_of(n), b) > 0 for b in trailer_boxes)]
+        check(not intruders, f"trailer: {len(intruders)} other cells inside the region, such as {intruders[:2]}")
+        free = sum((b[2] - b[0]) * (b[3] - b[1]) for b in trailer_boxes)
+        for name, (master, location) in components.items():
+            if location and fnmatch.fnmatch(master, SRAM_PATTERN) and name.startswith("u_trl."):
+                free -= (box_of(name)[2] - box_of(name)[0]) * (box_of(name)[3] - box_of(name)[1])
+        trailer_area = sum(sizes[components[n][0]][0] * sizes[components[n][0]][1] for n in members if n in components)
+        check(trailer_area / free <= MAX_TRAILER_UTILIZATION,
+              f"trailer: region {trailer_area / free:.3f} full, over {MAX_TRAILER_UTILIZATION}")
+
+    # PIN SIDES
+    signal_pins = [p for p in pins if p["use"] not in ("POWER", "GROUND")]
+    for pin in signal_pins:
+        wanted = [edge for patterns, edge in PIN_EDGES if any(fnmatch.fnmatchcase(pin["name"], p) for p in patterns)]
+        if check(wanted, f"pins: {pin['name']} has no edge in the plan"):
+            actual = edge_of(pin["box"], die)
+            check(actual == wanted[0], f"pins: {pin['name']} on the {actual} edge, not the {wanted[0]}")
+        check(pin["layer"] in SIGNAL_LAYERS, f"layers: pin {pin['name']} on {pin['layer']}")
+    input_low = min((p["box"][1] for p in signal_pins if p["name"].startswith("in_")), default=None)
+    axi_high = max((p["box"][3] for p in signal_pins if p["name"].startswith("axi_")), default=None)
+    if input_low is not None and axi_high is not None:
+        check(input_low > axi_high, "pins: the input stream is not above the tile port on the west edge")
+
+    # SRAM ORIENTATION AND PIN EDGES
+    srams = {n: box_of(n) for n, (m, loc) in components.items() if fnmatch.fnmatch(m, SRAM_PATTERN) and loc}
+    check(len(srams) == 18, f"macros: {len(srams)} SRAMs placed, 18 expected")
+    for name, box in srams.items():
+        orient = components[name][1][2]
+        if not check(orient in ("N", "FS"), f"macros: {name} at {orient}, only R0 and MX allowed"):
+            continue
+        # Signal pins lie on the macro's own south edge, which MX turns north
+        if orient == "N":
+            facing = [box[0], box[1] - FACING_DEPTH, box[2], box[1]]
+        else:
+            facing = [box[0], box[3], box[2], box[3] + FACING_DEPTH]
+        check(inside(facing, [core]), f"macros: the pin edge of {name} faces the core edge")
+        blocked = [other for other, other_box in srams.items() if other != name and overlap(facing, other_box) > 0]
+        check(not blocked, f"macros: the pin edge of {name} faces {blocked[:1]}")
+        row_cover = sum(max(0.0, min(x1, facing[2]) - max(x0, facing[0]))
+                        for x0, y, x1 in rows if facing[1] <= y < facing[3])
+        check(row_cover > 0, f"macros: no rows in front of the pins of {name}")
+
+    # ROUTING LAYERS
+    settings = open(args.settings).read()
+    layer_range = re.search(r"set_routing_layers -signal (\S+)-(\S+)", settings)
+    if check(layer_range, "layers: the flow sets no signal routing layers"):
+        check(layer_range.group(1) in SIGNAL_LAYERS and layer_range.group(2) in SIGNAL_LAYERS,
+              f"layers: signals routed on {layer_range.group(1)} to {layer_range.group(2)}")
+    stray_layers = wire_layers - set(SIGNAL_LAYERS)
+    check(not stray_layers, f"layers: signal wires on {sorted(stray_layers)}")
+
+    # SUPPLY TAPS
+    counts = {}
+    for pin in pins:
+        if pin["use"] in ("POWER", "GROUND"):
+            check(pin["layer"] == TAP_LAYER, f"taps: {pin['name']} on {pin['layer']}")
+            key = (pin["net"], edge_of(pin["box"], die))
+            counts[key] = counts.get(key, 0) + 1
+    for key, wanted in TAPS.items():
+        check(counts.get(key, 0) == wanted, f"taps: {counts.get(key, 0)} on {key[0]} at the {key[1]} edge, {wanted} wanted")
+    extra = set(counts) - set(TAPS)
+    check(not extra, f"taps: unplanned taps {sorted(extra)}")
+
+    print(f"check_floorplan: {args.def_file}: die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, "
+          f"utilization {utilization:.3f}, {len(srams)} SRAMs, {len(signal_pins)} signal pins, "
+          f"{sum(counts.values())} supply taps")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("check_floorplan: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
