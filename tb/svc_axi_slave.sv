@@ -31,6 +31,7 @@ module svc_axi_slave (
   logic [63:0] tiles [0:TILE_WORDS-1];
   int          tile_count;
   int          outside_reads;
+  logic [31:0] first_outside;
 
   initial begin
     string test;
@@ -182,7 +183,10 @@ module svc_axi_slave (
         axi_rdata <= tiles[word];
       end else begin
         axi_rdata <= '0;
-        if (beat == 0) outside_reads++;
+        if (beat == 0) begin
+          if (outside_reads == 0) first_outside = burst_addr[0];
+          outside_reads++;
+        end
       end
     end else begin
       axi_rvalid <= 1'b0;

@@ -514,10 +514,11 @@ module svc_tb;
   endtask
 
   // After trst_n the instruction must be IDCODE, with no Test-Logic-Reset from the host.
+  // TMS stays low for three cycles, because the release of trst_n passes a
+  // two-stage synchronizer and the controller leaves Test-Logic-Reset after it.
   task automatic check_idcode_after_trst;
-    logic unused;
     tap_lock();
-    tap_step(1'b0, 1'b0, unused);
+    tap_idle(3);
     check_idcode("after trst_n");
     tap_unlock();
   endtask
@@ -828,7 +829,8 @@ module svc_tb;
       end
     end
     if (dropped_beats != 0) $display("%0d beats dropped by run queue overflow", dropped_beats);
-    if (slave.outside_reads != 0) $display("%0d bursts read outside tiles.hex", slave.outside_reads);
+    if (slave.outside_reads != 0)
+      $display("%0d bursts read outside tiles.hex, the first at %h", slave.outside_reads, slave.first_outside);
 
     if (failures + slave_failures == 0) begin
       $display("BENCH PASS");
