@@ -46,13 +46,19 @@ if [ ${#cases[@]} -eq 0 ]; then
 fi
 
 # BUILD
-# The SRAM models are read in their FUNCTIONAL form, which has no timing checks.
-generics=()
-for parameter in "${parameters[@]}"; do generics+=(-G"$parameter"); done
+# A parameter build sets the design's parameters on a copy of the testbench in
+# its build folder, because the testbench itself must not override any.
 mkdir -p "$build"
+if [ ${#parameters[@]} -ne 0 ]; then
+  overrides=$(printf '.%s, ' "${parameters[@]}" | sed 's/=\([^,]*\)/(\1)/g; s/, $//')
+  sed "s/^  dinslaken_svc dut (/  dinslaken_svc #($overrides) dut (/" tb/svc_tb.sv > "$build/svc_tb.sv"
+  bench[0]=$build/svc_tb.sv
+fi
+
+# The SRAM models are read in their FUNCTIONAL form, which has no timing checks.
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    "${generics[@]}" --top-module svc_tb -Mdir "$build/obj" \
+    --top-module svc_tb -Mdir "$build/obj" \
     "${bench[@]}" "${design[@]}" "${models[@]}" > "$build/build.log" 2>&1; then
   echo "FAIL build, see $build/build.log"
   exit 1
