@@ -39,6 +39,12 @@ foreach dir [env_or SYNTH_INCLUDES ""] {
 }
 read_rtl {*}$read_options {*}$sources
 
+# HIERARCHY IN NAMES
+# Logic is optimised across module borders, but every cell is grouped back into
+# its module, so the flat netlist names it by path (u_trl.u_corr._123_) and the
+# layout can fence the trailer domain by name.
+set_keep_hierarchy -all -across
+
 # REGISTERS AND POLARITY
 # Registers stay one for one with the RTL, so that the register check of
 # sign-off and the equivalence check can pair them by name.
@@ -56,7 +62,7 @@ if {$sdc ne ""} {
 synthesize
 
 # RESULTS
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
