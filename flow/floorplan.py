@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import fnmatch
 import json
 import math
 import sys
@@ -24,7 +25,7 @@ def snap_down(value, pitch):
 
 
 def pick(macros, pattern):
-    return sorted((m for m in macros if pattern in m["name"]), key=lambda m: m["name"])
+    return [m for m in macros if fnmatch.fnmatchcase(m["name"], pattern)]
 
 
 def pair_height(height, row):
@@ -50,8 +51,8 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
 
     # SMALLEST OUTLINE THAT HOLDS THE MACRO ARRANGEMENT
-    delay = pick(macros, "u_delay.")
-    cache = pick(macros, "u_trl.u_remap.")
+    delay = pick(macros, "u_delay.*")
+    cache = pick(macros, "u_trl.u_remap.*")
     wide = max(m["width"] for m in macros)
     tall = max(m["height"] for m in macros)
     band_height = snap_up(tall + BAND_LOGIC, 2 * row)

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros [format {{"name": "%s", "master": "%s", "width": %.3f, "height": %.3f}} \
-            $name [$master getName] [um [$master getWidth]] [um [$master getHeight]]]
+            [string map {\\ \\\\} $name] [$master getName] [um [$master getWidth]] [um [$master getHeight]]]
         continue
     }
     set cells [expr {$cells + 1}]
@@ -56,11 +56,12 @@ foreach inst [$block getInsts] {
 
 set ports {}
 foreach bterm [$block getBTerms] {
-    lappend ports [format {{"name": "%s", "direction": "%s"}} [$bterm getName] [$bterm getIoType]]
+    lappend ports [format {{"name": "%s", "direction": "%s"}} [string map {\\ \\\\} [$bterm getName]] \
+        [$bterm getIoType]]
 }
 set units {}
 dict for {unit area} $unit_area {
-    lappend units [format {"%s": %.1f} $unit $area]
+    lappend units [format {"%s": %.1f} [string map {\\ \\\\} $unit] $area]
 }
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import fnmatch
 import json
 import math
+import re
 import sys
 
 
@@ -8,9 +10,13 @@ def snap_down(value, origin, pitch):
     return origin + math.floor((value - origin) / pitch + 1e-9) * pitch
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def pick(macros, pattern):
-    chosen = [m for m in macros if pattern in m["name"]]
-    return sorted(chosen, key=lambda m: m["name"])
+    chosen = [m for m in macros if fnmatch.fnmatchcase(m["name"], pattern)]
+    return sorted(chosen, key=lambda m: natural(m["name"]))
 
 
 def place_pairs(pairs, x_right, top, plan, placed, blockages):
@@ -55,7 +61,7 @@ def main():
     blockages = []
 
     # DELAY LINE ROW AT THE NORTH EDGE
-    delay = pick(macros, "u_delay.")
+    delay = pick(macros, "u_delay.*")
     spare = (x1 - x0) - sum(m["width"] for m in delay)
     step = spare / (len(delay) + 1)
     if step < channel:
@@ -74,15 +80,15 @@ def main():
     trailer_top = plan["trailer"][3]
     wide = max(m["width"] for m in macros)
     stack_right = x0 + plan["west_logic_width"] + wide
-    west = pairs_of(pick(macros, "u_trl.u_edge.u_line"))
-    west += pairs_of(pick(macros, "u_trl.u_edge.u_polar"))
-    west += pairs_of(pick(macros, "u_trl.u_corr."))
+    west = pairs_of(pick(macros, "u_trl.u_edge.*line*"))
+    west += pairs_of(pick(macros, "u_trl.u_edge.*polar*"))
+    west += pairs_of(pick(macros, "u_trl.u_corr.*"))
     bottom = place_pairs(west, stack_right, trailer_top - channel_height, plan, placed, blockages)
     if bottom < y0:
         sys.exit("macros: the west stack runs below the core")
 
     # TRAILER EAST COLUMN: TILE CACHE
-    cache = pairs_of(pick(macros, "u_trl.u_remap."))
+    cache = pairs_of(pick(macros, "u_trl.u_remap.*"))
     column_right = plan["trailer"][2] - channel
     pair_height = (2 * macros[0]["height"] + plan["pair_rows"] * row + row)
     column_height = len(cache) * pair_height + (len(cache) - 1) * channel_height

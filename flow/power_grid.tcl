@@ -4,14 +4,17 @@ source flow/supplies.tcl
 connect_supplies
 
 # SRAMS BY DOMAIN
+# The grid builder takes instance names as regular expressions, and names
+# below the top hold escaped brackets, so every name is quoted.
 set sram_aon {}
 set sram_trl {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        set pattern "^[regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&}]\$"
         if {[string match "u_trl.*" [$inst getName]]} {
-            lappend sram_trl [$inst getName]
+            lappend sram_trl $pattern
         } else {
-            lappend sram_aon [$inst getName]
+            lappend sram_aon $pattern
         }
     }
 }

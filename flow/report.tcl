@@ -9,9 +9,9 @@ estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
     > $reports/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 > $reports/hold_fast.rpt
-set setup_wns [get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_wns [get_property [lindex [find_timing_paths -path_delay min -corner fast] 0] slack]
+set setup_wns [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
 
 # SRAM READ PATHS
 set sram_report [open $reports/sram_paths.rpt w]
