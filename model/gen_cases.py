@@ -659,8 +659,7 @@ def case_template():
     stimulus.axi(8)
     stimulus.template(template, hook=(241, lambda: (stimulus.power_up(), stimulus.idle(100))))
     stimulus.packet(scene.input_writes(control=3) + overlay)
-    stimulus.idle(300)
-    send_frame(stimulus, frame[:12], row_gap=16)
+    send_frame(stimulus, frame[:12], row_gap=8)
     stimulus.idle(100)
     stimulus.status()
 
@@ -668,19 +667,22 @@ def case_template():
     stimulus.packet(scene.input_writes(control=1))
     stimulus.template(template)
     stimulus.packet([(svc.CONTROL, 3)])
-    send_frame(stimulus, frame, row_gap=16)
+    send_frame(stimulus, frame, row_gap=8)
     stimulus.idle(svc.L + 100)
     stimulus.status()
     stimulus.mbist()
-    stimulus.idle(300)
+    stimulus.idle(100)
     stimulus.status()
-    send_frame(stimulus, frame, row_gap=16)
+    send_frame(stimulus, frame, row_gap=8)
+    stimulus.status()
 
-    # a complete load turns the overlay on again
+    # a complete load turns the overlay on again, swapped in only after the
+    # previous frame has left
     stimulus.template(template)
+    stimulus.idle(1300)
     stimulus.packet([(svc.CONTROL, 3)])
     stimulus.idle(40)
-    send_frame(stimulus, frame, row_gap=16)
+    send_frame(stimulus, frame, row_gap=8)
     stimulus.idle(svc.L + 100)
     stimulus.status()
     stimulus.end()
@@ -844,6 +846,8 @@ We read the case file format of the verification document as follows:
   reads, MBIST, resets) are modelled twice, with the shortest and the longest
   plausible length, and the generator refuses a case whose outputs, search
   results or status words differ between the two.
+* No overlay frame is leaving while ``template_valid`` changes, because the
+  specification does not say when a frame samples it.
 * Status masks never compare ``hitch_cycles``. They leave out
   ``underrun_count`` after tile traffic whose outcome depends on the AXI
   slave's timing (error responses, port resets, loss of power-good). The

@@ -55,6 +55,8 @@ MUTANTS = {
     "swap without staged": [("if self.active_in[CONTROL] & 2 and self.staged_complete:",
                              "if self.active_in[CONTROL] & 2:")],
     "shadow margin": [("if abs(write - sof) < SHADOW_MARGIN:", "if abs(write - sof) < 0:")],
+    "valid sampled per beat": [("elif self.trailer_on and self.template_valid != self.valid_at_sof:",
+                                "elif False:")],
     "template word order": [("(value & 0xFFFF) << 48", "(value & 0xFFFF) << 47")],
 }
 

@@ -474,6 +474,7 @@ class Model:
         self.down_epoch = None
         self.draw_before_down = False
         self.out_frame_down = False
+        self.valid_at_sof = False
         self.polar = [0] * POLAR_BINS
         self.polar_ready = cycle
         self.searches = []
@@ -682,6 +683,7 @@ class Model:
                 self.active_out[address] = self.pending[address]
             self.output_sofs.append(cycle)
             self.result.output_sets.append((cycle, dict(self.active_out)))
+            self.valid_at_sof = self.template_valid
             self.out_frame_down = False
         out = data
         config = self.active_out
@@ -697,12 +699,22 @@ class Model:
                     if blended != data:
                         raise Ambiguous(f"overlay beat at {cycle} near a power-down")
                     self.underrun_known = False
+            elif self.trailer_on and self.template_valid != self.valid_at_sof:
+                self.check_valid_change(cycle, data, row, col, number)
             elif drawable:
                 phi8 = self.frame_angle(number, self.epoch)
                 if phi8 is not None:
                     out, drawn = remap_beat(data, row, col, config, self.memory, phi8)
                     self.result.drawn_pixels += sum(drawn)
         self.result.outputs.append((cycle, out, sof, last))
+
+    def check_valid_change(self, cycle, data, row, col, number):
+        """The specification does not say when a frame samples template_valid,
+        so an overlay beat that would be drawn under one reading only is refused."""
+        phi8 = self.frame_angle(number, self.epoch)
+        if phi8 is not None and remap_beat(data, row, col, self.active_out, self.memory,
+                                           phi8)[0] != data:
+            raise Ambiguous(f"overlay beat at {cycle} after template_valid changed in its frame")
 
     # status
 

@@ -362,3 +362,21 @@ def test_swap_at_frame_start_sets_template_valid():
     assert model.template_valid and not model.staged_complete
     assert model.active_in[svc.CONTROL] == 0
     assert model.templates[model.active_template][5] == 5 | 5 << 24 | 5 << 48
+
+
+def test_template_valid_change_within_an_output_frame_is_ambiguous():
+    model = svc.Model({index: 0x1234_5678_9ABC_DEF0 for index in range(64)})
+    frame = svc.Frame(1, svc.RESET_VALUES, False)
+    frame.result = (0, 100, 1)
+    model.frames = {1: frame, 2: svc.Frame(2, svc.RESET_VALUES, False)}
+    model.epoch = 1
+    model.trailer_on = True
+    model.pending.update({svc.OVERLAY_COLS: 4 << 12, svc.BLEND: 128 | 0x100,
+                          svc.TILE_MAP: 2 | 2 << 12, svc.MAP_ORIGIN: 2 | 2 << 12})
+    model.emit(svc.L, 0, True, False, 2, 0, 0)
+    model.template_valid = True
+    with pytest.raises(svc.Ambiguous):
+        model.emit(svc.L + 1, 0, False, False, 2, 0, 1)
+    model.valid_at_sof = True
+    model.emit(svc.L + 2, 0, False, False, 2, 0, 2)
+    assert model.result.outputs[-1][1] != 0
