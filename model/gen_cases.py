@@ -836,9 +836,10 @@ We read the case file format of the verification document as follows:
 * ``gap`` counts the idle ``clk_core`` cycles between the end of one event and
   the start of the next, so consecutive beats with gap 0 are accepted in
   consecutive cycles (full rate).
-* ``tiles.hex`` starts at byte address 0. Every case leaves ``TILE_BASE`` at
-  its reset value 0 or writes 0 before any other value, and later bases (at
-  most ``0x60``) stay inside the 32 KiB image. Every 16-bit pixel of the image
+* ``tiles.hex`` starts at byte address 0, which is also the lowest
+  ``TILE_BASE`` that any case writes. Every case leaves ``TILE_BASE`` at its
+  reset value 0 or writes 0 first, and later bases (at most ``0x60``) stay
+  inside the 32 KiB image. Every 16-bit pixel of the image
   has its own value.
 * ``expected.hex`` holds no cycles. The model still times every event,
   because the run queue, the two shadow sets and the searches depend on time.
