@@ -69,7 +69,8 @@
   "bench": {
     "top": "svc_tb",
     "files": [
-      "tb/svc_tb.sv"
+      "tb/svc_tb.sv",
+      "tb/svc_axi_slave.sv"
     ],
     "inc": [],
     "data": [
@@ -87,6 +88,9 @@
       "+test=polar",
       "+test=axi",
       "+test=tap"
+    ],
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "spec": "doc/specification.rst",

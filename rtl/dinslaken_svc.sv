@@ -1,5 +1,7 @@
 // Truck-and-trailer surround compositor: always-on stream path, trailer domain and its clamps.
-module dinslaken_svc (
+module dinslaken_svc #(
+  parameter int CORR_COLUMNS = 96
+) (
   // CLOCKS AND RESETS
   input  logic        clk_core,
   input  logic        core_rst_n,
@@ -415,7 +417,9 @@ module dinslaken_svc (
   );
 
   // TRAILER DOMAIN
-  svc_trailer u_trl (
+  svc_trailer #(
+    .CORR_COLUMNS (CORR_COLUMNS)
+  ) u_trl (
     .clk              (clk_trl),
     .rst_n            (trl_core_rst_n),
     .clk_fabric       (clk_fabric),

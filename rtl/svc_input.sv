@@ -26,8 +26,19 @@ module svc_input (
   output logic        edge_last
 );
 
-  // Ready follows the synchronized reset, so it rises exactly two cycles after core_rst_n is released
-  assign in_tready = rst_n;
+  // READY
+  // A flop of its own drives the port, so the scan bypass of the reset synchronizer stays off the output path.
+  logic ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  assign in_tready = ready_q;
 
   // INPUT REGISTER
   // Data flops here and below carry no reset, because a valid flag beside them qualifies them
@@ -40,7 +51,7 @@ module svc_input (
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= in_tvalid;
+      beat_valid_q <= in_tvalid & ready_q;
     end
   end
 

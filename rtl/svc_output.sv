@@ -14,7 +14,7 @@ module svc_output (
   output logic        out_tuser
 );
 
-  // The data register is reset too, so that the port never shows an unknown value
+  // Data and flags read 0 between beats, so that the port never shows an unknown value
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_tdata  <= 32'd0;
@@ -22,10 +22,10 @@ module svc_output (
       out_tlast  <= 1'b0;
       out_tuser  <= 1'b0;
     end else begin
-      out_tdata  <= blend_data;
+      out_tdata  <= blend_valid ? blend_data : 32'd0;
       out_tvalid <= blend_valid;
-      out_tlast  <= blend_last;
-      out_tuser  <= blend_sof;
+      out_tlast  <= blend_valid & blend_last;
+      out_tuser  <= blend_valid & blend_sof;
     end
   end
 

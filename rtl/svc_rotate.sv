@@ -10,7 +10,8 @@ module svc_rotate (
 );
 
   // ITERATION
-  // Each step takes two cycles, the shift in the first and the add in the second, to keep the adders short.
+  // Each step takes two cycles. The first shifts, picks the direction and negates the operands, so that
+  // the second is a plain add of registers.
   logic [3:0]         step_q;
   logic               shift_phase_q;
   logic               busy_q;
@@ -19,6 +20,7 @@ module svc_rotate (
   logic signed [17:0] z_q;
   logic signed [17:0] x_shift_q;
   logic signed [17:0] y_shift_q;
+  logic signed [17:0] z_step_q;
 
   // ARCTANGENT TABLE
   // 1/256 degree
@@ -53,6 +55,7 @@ module svc_rotate (
       z_q           <= 18'sd0;
       x_shift_q     <= 18'sd0;
       y_shift_q     <= 18'sd0;
+      z_step_q      <= 18'sd0;
     end else if (start) begin
       busy_q        <= 1'b1;
       step_q        <= 4'd0;
@@ -62,19 +65,20 @@ module svc_rotate (
       z_q           <= 18'(angle) <<< 5;
     end else if (busy_q) begin
       if (shift_phase_q) begin
-        x_shift_q     <= x_q >>> step_q;
-        y_shift_q     <= y_q >>> step_q;
+        if (!z_q[17]) begin
+          x_shift_q <= -(y_q >>> step_q);
+          y_shift_q <= x_q >>> step_q;
+          z_step_q  <= -step_angle;
+        end else begin
+          x_shift_q <= y_q >>> step_q;
+          y_shift_q <= -(x_q >>> step_q);
+          z_step_q  <= step_angle;
+        end
         shift_phase_q <= 1'b0;
       end else begin
-        if (!z_q[17]) begin
-          x_q <= x_q - y_shift_q;
-          y_q <= y_q + x_shift_q;
-          z_q <= z_q - step_angle;
-        end else begin
-          x_q <= x_q + y_shift_q;
-          y_q <= y_q - x_shift_q;
-          z_q <= z_q + step_angle;
-        end
+        x_q           <= x_q + x_shift_q;
+        y_q           <= y_q + y_shift_q;
+        z_q           <= z_q + z_step_q;
         shift_phase_q <= 1'b1;
         step_q        <= step_q + 4'd1;
         busy_q        <= (step_q != 4'd13);

@@ -205,7 +205,19 @@ module svc_tile_port (
   assign axi_arvalid = arvalid_q;
 
   // OWED BEATS
-  assign axi_rready = ~fabric_en_q | (fill_space >= 5'd8);
+  // Ready is registered for the port budget. It looks for room for nine words, because one beat can
+  // still be taken in the cycle that the register hides.
+  logic rready_q;
+
+  always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      rready_q <= 1'b1;
+    end else begin
+      rready_q <= ~fabric_en_q | (fill_space >= 5'd9);
+    end
+  end
+
+  assign axi_rready = rready_q;
   assign beat       = axi_rvalid & axi_rready;
 
   always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
