@@ -66,7 +66,7 @@ clock domain.
      - all ``clk_core`` logic of both domains: stream position, configuration
        (back to reset values), template flags, delay line and run queue,
        search, cache tags, status. ``in_tready`` is low from the first cycle
-       of the reset until two cycles after its release. Beats in flight in
+       of the reset until three cycles after its release. Beats in flight in
        the delay line are lost and ``out_tvalid`` stays low until beats
        accepted after the reset reach the output. The tile port is flushed
        as a whole (see Tile port).
@@ -121,7 +121,8 @@ Output. Each pixel beat accepted in cycle ``t`` leaves as an ``out_*`` beat in
 cycle ``t + 2056`` (``L = 2056``) with the same start-of-frame
 (``out_tuser``) and last (``out_tlast``) flags and the composited pixel pair
 in the same layout as the input. Configuration beats do not appear at the
-output. The output has no TREADY: the sink must take every beat.
+output. Between beats ``out_tdata``, ``out_tlast`` and ``out_tuser`` are 0.
+The output has no TREADY: the sink must take every beat.
 
 Configuration timing
 --------------------

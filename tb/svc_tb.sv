@@ -406,7 +406,9 @@ module svc_tb;
       if ($isunknown({out_tvalid, out_tdata, out_tuser, out_tlast, pwr_trl_ack, in_tready}))
         fail($sformatf("unknown output: out_tvalid %b out_tuser %b out_tlast %b out_tdata %h pwr_trl_ack %b in_tready %b",
                        out_tvalid, out_tuser, out_tlast, out_tdata, pwr_trl_ack, in_tready));
-      if (in_tready !== 1'b1 && core_rst_n === 1'b1 && since_release > 2)
+      if (out_tvalid === 1'b0 && (out_tdata !== 32'd0 || out_tlast !== 1'b0 || out_tuser !== 1'b0))
+        fail("out_tdata, out_tlast or out_tuser not 0 between beats");
+      if (in_tready !== 1'b1 && core_rst_n === 1'b1 && since_release > 3)
         fail("in_tready low outside a core reset");
 
       // Input
