@@ -434,7 +434,9 @@ def case_workload():
         return filler[row % len(filler)]
 
     send_frame(stimulus, frame, between=first_frame_packets)
-    send_frame(stimulus, frame, between=lambda row: filler[row % len(filler)])
+    # rows 2 to 6 of the second frame follow each other with no gap, for the throughput figure
+    send_frame(stimulus, frame,
+               between=lambda row: [] if 2 <= row <= 6 else filler[row % len(filler)])
     stimulus.idle(svc.L + 200)
     stimulus.status()
     stimulus.end()
