@@ -1,6 +1,6 @@
 // Truck-and-trailer surround compositor: always-on stream path, trailer domain and its clamps.
 module dinslaken_svc #(
-  parameter int CORR_COLUMNS = 96
+  parameter int CORR_COLUMNS = 70
 ) (
   // CLOCKS AND RESETS
   input  logic        clk_core,

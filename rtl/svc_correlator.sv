@@ -1,6 +1,6 @@
 // Hitch correlator: template memories, pass sequencer, template broadcast and the chain of columns.
 module svc_correlator #(
-  parameter int CORR_COLUMNS = 96
+  parameter int CORR_COLUMNS = 70
 ) (
   input  logic        clk,
   input  logic        rst_n,

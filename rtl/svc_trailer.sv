@@ -1,6 +1,6 @@
 // Trailer power domain: edge unit, correlator, peak, remapper, tile port and their memory BIST.
 module svc_trailer #(
-  parameter int CORR_COLUMNS = 96
+  parameter int CORR_COLUMNS = 70
 ) (
   input  logic        clk,
   input  logic        rst_n,
