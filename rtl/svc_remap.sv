@@ -495,20 +495,20 @@ module svc_remap (
   end
 
   // WALKER: TILE ADDRESS
-  logic            w3_valid_q;
-  logic [25:0]     w3_row_q;
-  logic [12:0]     w3_tile_u_q;
-  logic            w3_v0_q;
-  logic [3:0][5:0] w3_index_q;
-  logic [3:0][2:0] w3_tag_q;
-  logic [3:0]      w3_need_q;
-  logic            w4_valid_q;
-  logic [25:0]     w4_addr_q;
-  logic            w4_u0_q;
-  logic            w4_v0_q;
-  logic [3:0][5:0] w4_index_q;
-  logic [3:0][2:0] w4_tag_q;
-  logic [3:0]      w4_need_q;
+  logic               w3_valid_q;
+  logic [25:0]        w3_row_q;
+  logic signed [12:0] w3_tile_u_q;
+  logic               w3_v0_q;
+  logic [3:0][5:0]    w3_index_q;
+  logic [3:0][2:0]    w3_tag_q;
+  logic [3:0]         w3_need_q;
+  logic               w4_valid_q;
+  logic [25:0]        w4_addr_q;
+  logic               w4_u0_q;
+  logic               w4_v0_q;
+  logic [3:0][5:0]    w4_index_q;
+  logic [3:0][2:0]    w4_tag_q;
+  logic [3:0]         w4_need_q;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -464,6 +464,40 @@ module test_remap_frames;
     send_frame(2, 1);
     $display("frame at 0.25 degrees: %0d drawn pixels, %0d errors", drawn_pixels, errors);
 
+    // LEFT AND TOP EDGES OF THE MAP
+    // The first beats of each row lie left of u = 0, so their tile block starts at tile column -1.
+    map_width    = 12'd16;
+    map_height   = 12'd8;
+    tile_base    = 24'h00_0000;
+    map_ox       = 12'd64;
+    map_oy       = 12'd150;
+    rot_cx       = 12'd160;
+    rot_cy       = 12'd150;
+    overlay_row0 = 12'd12;
+    overlay_row1 = 12'd19;
+    overlay_col0 = 12'd48;
+    overlay_col1 = 12'd111;
+    hitch_angle  = 11'sd31;
+    send_frame(31, 1);
+    $display("frame at the left edge: %0d drawn pixels, %0d errors", drawn_pixels, errors);
+    // Here the blocks of some drawn pixels also start at tile row -1.
+    map_ox       = 12'd52;
+    map_oy       = 12'd138;
+    hitch_angle  = -11'sd40;
+    send_frame(-40, 1);
+    $display("frame at the top left corner: %0d drawn pixels, %0d errors", drawn_pixels, errors);
+    map_width    = 12'(MAP_TILES_U);
+    map_height   = 12'(MAP_TILES_V);
+    tile_base    = 24'h01_2340;
+    map_ox       = 12'd161;
+    map_oy       = 12'd79;
+    rot_cx       = 12'd104;
+    rot_cy       = 12'd36;
+    overlay_row0 = 12'd12;
+    overlay_row1 = 12'd60;
+    overlay_col0 = 12'd20;
+    overlay_col1 = 12'd83;
+
     // OVERLAY OFF WITHOUT A HITCH RESULT
     hitch_valid = 1'b0;
     send_frame(2, 0);
