@@ -431,6 +431,8 @@ module test_aon_delay;
     repeat (3) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    // in_tready comes from a register, one edge after the reset
+    @(negedge clk);
     while (cycle < stimulus.size() + LATENCY + 10) begin
       if (in_tready !== 1'b1) begin
         fail("in_tready low after reset");
