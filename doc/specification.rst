@@ -178,13 +178,16 @@ The polar map holds 400 words of 64 bits, even bins in polar bank 0 and odd
 bins in bank 1 at address ``b >> 1``.
 
 Both pixels of a beat are processed in the same cycle. Because the radius is
-at least 128, their bins are equal (one merged write) or adjacent (two banks).
-A write that still meets a busy bank waits one cycle in a holding register. A
-write lost to a second conflict increments ``polar_overflow`` and is the only
-case in which the polar map differs from the definition above.
+at least 128, their bins are mostly equal (one merged write) or adjacent (two
+banks). The CORDIC's angle error reaches 0.36 degree, so about one horizontal
+pair in 1,200 at radii of 128 to 255 lands two bins apart, in one bank. A
+write that meets a busy bank waits one cycle in a holding register. A write
+lost to a second conflict increments ``polar_overflow`` and is the only case
+in which the polar map differs from the definition above.
 
-The polar map is cleared (400 words of zeros, 200 cycles) after every search,
-after the trailer reset is released and after MBIST. The first row of a hitch
+The polar map is cleared (400 words of zeros, 200 cycles) after every hitch
+region, whether or not it was searched, after the trailer reset is released
+and after MBIST. The first row of a hitch
 region must begin at least 256 cycles after each of these, or its early
 edges can be lost.
 
@@ -202,7 +205,9 @@ and the edge pipeline has drained, if ``CONTROL.search_enable`` is set, the
 template is valid and the trailer domain is on. With ``C`` columns
 (``CORR_COLUMNS``) it takes ``ceil(241 / C)`` passes. Each pass but the last
 takes ``160 + C`` cycles, the last ``160 + r`` cycles for its ``r``
-remaining candidates.
+remaining candidates. Passes run from ``k = 240`` downwards, so the short pass
+comes last, and the scores leave the columns on two chains (even and odd
+columns), two a cycle, so that the last pass drains in ``r / 2`` cycles.
 
 Peak. ``k*`` is the candidate with the largest score, the lowest ``k`` on a
 tie, and ``s0 = S[k*]``. Refinement is skipped (``m = 0``) when ``k*`` is 0
@@ -237,9 +242,15 @@ Remapper
 --------
 
 The overlay covers output rows ``OR0`` to ``OR1`` and beat columns ``OC0`` to
-``OC1`` (``OVERLAY_ROWS``, ``OVERLAY_COLS``), at most 128 beats (256 pixels)
-wide. It is drawn when ``BLEND.enable`` is set, the template is valid and a
-hitch angle exists. The angle used in a frame is the result of that frame's
+``OC1`` (``OVERLAY_ROWS``, ``OVERLAY_COLS``), at most 120 beats (240 pixels)
+wide, in rows of at least 200 beats. Within these bounds, with the hitch angle
+within 60 degrees and an AXI slave that returns the first beat of a burst
+within 64 ``clk_fabric`` cycles and one beat a cycle with 8 bursts
+outstanding, no pixel underruns. Wider windows or shorter rows can underrun.
+It is drawn when ``BLEND.enable`` is set, the template is valid and a hitch
+angle exists. The angle, ``template_valid`` and ``hitch_valid`` are sampled
+once for each frame, when the prefetch of row ``OR0`` may start, and hold for
+the whole frame. The angle used in a frame is then the result of that frame's
 own search. That holds when ``OR0 >= HY1 + G`` (``G`` is derived below).
 Otherwise, and in a frame without a search, the latest earlier result is
 used.
@@ -460,11 +471,12 @@ cycles together.
      - 661
 
 Overlay gap. The remapper prefetches the tiles of output row ``y`` while row
-``y - D`` leaves (``D`` rows of lookahead, given in the unit description).
+``y - D`` leaves, with ``D = 4`` rows of lookahead.
 With rows of ``W`` beats, the search result must exist before the prefetch of
 row ``OR0`` starts, which is ``L - D*W`` cycles after input row ``OR0`` ends
 at the latest. So ``(OR0 - HY1) * W + L - D * W >= 1500``, and ``G`` is the
-smallest ``OR0 - HY1`` that meets it.
+smallest ``OR0 - HY1`` that meets it: ``G = 3`` for every row length up to
+512 beats, since ``4 - 556 / 512 = 2.91``.
 
 Throughput. One pixel pair a cycle at the input and the output, so 1,000
 pairs per thousand cycles at full rate.
