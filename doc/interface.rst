@@ -216,7 +216,7 @@ A configuration beat writes ``in_tdata[23:0]`` to the register at
    * - 0x11
      - ``OVERLAY_COLS``
      - output
-     - [11:0] first beat column ``OC0``, [23:12] last ``OC1`` (at most 127
+     - [11:0] first beat column ``OC0``, [23:12] last ``OC1`` (at most 119
        beats after ``OC0``)
      - 0, 0
    * - 0x12
