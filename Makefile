@@ -25,6 +25,7 @@ STAMP := $(PYTHON) flow/stamp.py
 FLOW_FILES ?= $(B)/files.txt
 FLOW_SDC ?= $(firstword $(wildcard constraints/$(TOP)_flow.sdc) $(B)/interim.sdc)
 SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
+FUNC_SDC ?= $(firstword $(wildcard constraints/$(TOP)_func.sdc) $(FLOW_SDC))
 
 $(B)/files.txt: design.json flow/sources.py
 	@mkdir -p $(B)
@@ -48,7 +49,7 @@ SYNTH_NETLIST := $(B)/synth/$(TOP).v
 synth: $(B)/synth.stamp
 	@cat $(B)/synth/summary.txt
 
-$(B)/synth.stamp: $(FLOW_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/synth_summary.py
+$(B)/synth.stamp: $(FLOW_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/synth_summary.py FORCE
 	@mkdir -p $(B)/synth
 	$(STAMP) $@ --in @$(FLOW_FILES) $(SDC_FILES) tools/synth.tcl \
 	  --out $(SYNTH_NETLIST) -- \
@@ -56,61 +57,68 @@ $(B)/synth.stamp: $(FLOW_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow
 	$(PYTHON) flow/synth_summary.py $(B)/synth > $(B)/synth/summary.txt
 
 # Trial synthesis of the correlator alone, for the size of its region
-CORR_COLUMNS_TRIALS := 96 128
-trial: $(foreach c,$(CORR_COLUMNS_TRIALS),$(B)/trial_corr_$(c)/summary.txt)
+# The floorplan sizes the correlator zone from the trial at the RTL's default.
+CORR_COLUMNS := $(shell sed -n 's/.*parameter int CORR_COLUMNS *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv | head -n 1)
+CORR_COLUMNS_TRIALS := $(sort $(CORR_COLUMNS) 96 128)
+CORR_TRIAL := $(B)/trial_corr_$(CORR_COLUMNS)/summary.txt
+trial: $(foreach c,$(CORR_COLUMNS_TRIALS),$(B)/trial_corr_$(c).stamp)
 	@for c in $(CORR_COLUMNS_TRIALS); do echo "CORR_COLUMNS=$$c"; cat $(B)/trial_corr_$$c/summary.txt; done
 
 $(B)/trial.sdc:
 	@mkdir -p $(B)
 	echo 'create_clock -name clk_core -period 6.4516 [get_ports {clk clk_core}]' > $@
 
-$(B)/trial_corr_%/summary.txt: $(FLOW_FILES) $(B)/trial.sdc tools/synth.tcl
-	@mkdir -p $(@D)
-	$(call synth_run,svc_correlator,$(FLOW_FILES),$(B)/trial.sdc,CORR_COLUMNS=$*,$(@D))
-	$(PYTHON) flow/synth_summary.py $(@D) > $@
+$(B)/trial_corr_%.stamp: $(FLOW_FILES) $(B)/trial.sdc tools/synth.tcl flow/synth_summary.py FORCE
+	@mkdir -p $(B)/trial_corr_$*
+	$(STAMP) $@ --in @$(FLOW_FILES) $(B)/trial.sdc tools/synth.tcl flow/synth_summary.py \
+	  --out $(B)/trial_corr_$*/summary.txt -- sh -c '$(call synth_run,svc_correlator,$(FLOW_FILES),$(B)/trial.sdc,CORR_COLUMNS=$*,$(B)/trial_corr_$*) && \
+	  $(PYTHON) flow/synth_summary.py $(B)/trial_corr_$* > $(B)/trial_corr_$*/summary.txt'
+
+$(CORR_TRIAL): $(B)/trial_corr_$(CORR_COLUMNS).stamp ;
 
 # PLACE AND ROUTE STAGES
 # Each stage reads the database of the one before. A stage runs again only
 # when the content of a script, the netlist, the constraints or the previous
 # database has changed.
 PNR_ENV = FLOW_TOP=$(TOP) FLOW_BUILD=$(B) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	FLOW_PLATFORM=$(PLATFORM) PYTHON=$(PYTHON) \
+	FLOW_PLATFORM=$(PLATFORM) PYTHON=$(PYTHON) FLOW_CORR_TRIAL=$(CORR_TRIAL) FLOW_FUNC_SDC=$(FUNC_SDC) \
 	FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)"
 SETUP := flow/setup.tcl $(SDC_FILES)
 
 # $(call stage,NAME,SCRIPT,INPUT_DB,EXTRA_INPUTS)
 define stage
-$(B)/$(1).stamp: $(2) $(SETUP) $(if $(3),$(B)/$(3).stamp,$(B)/synth.stamp) $(4)
+$(B)/$(1).stamp: $(2) $(SETUP) $(if $(3),$(B)/$(3).stamp,$(B)/synth.stamp) $(4) FORCE
 	$(STAMP) $$@ --in $(2) $(SETUP) $(if $(3),$(B)/$(3).odb,$(SYNTH_NETLIST)) $(4) \
 	  --out $(B)/$(1).odb -- \
 	  env $(PNR_ENV) FLOW_IN=$(if $(3),$(B)/$(3).odb,) \
 	  sh -c '$$(call pnr_run,$(2),$(B)/$(1).log)'
 endef
 
-$(eval $(call stage,1_floorplan,flow/floorplan.tcl,,flow/floorplan.py))
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,,flow/floorplan.py $(CORR_TRIAL)))
 $(eval $(call stage,2_macros,flow/macros.tcl,1_floorplan,flow/macros.py $(B)/plan.json $(B)/inventory.json))
 $(eval $(call stage,3_regions,flow/regions.tcl,2_macros,$(B)/plan_boxes.tcl))
 $(eval $(call stage,4_pins,flow/pins.tcl,3_regions,flow/pins.py $(B)/plan.json $(B)/inventory.json))
-$(eval $(call stage,5_scan,flow/scan_swap.tcl,4_pins,))
+$(eval $(call stage,5_scan,flow/scan_swap.tcl,4_pins,flow/fanout_trees.tcl))
 $(eval $(call stage,6_grid,flow/power_grid.tcl,5_scan,flow/supplies.tcl))
-$(eval $(call stage,7_global,flow/global_place.tcl,6_grid,flow/domains.tcl))
-$(eval $(call stage,8_repair,flow/repair.tcl,7_global,flow/domains.tcl))
+$(eval $(call stage,7_global,flow/global_place.tcl,6_grid,flow/domains.tcl flow/fanout_trees.tcl))
+$(eval $(call stage,8_repair,flow/repair.tcl,7_global,flow/domains.tcl flow/fanout_trees.tcl))
 $(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
 
 floorplan: $(B)/6_grid.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/6_grid.def --plan $(B)/plan.json --stage floorplan
 
-place: $(B)/report.stamp $(B)/picture.png
+place: $(B)/report.stamp $(B)/picture.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/9_placed.def --plan $(B)/plan.json
 
-$(B)/report.stamp: flow/report.tcl $(SETUP) $(B)/9_placed.stamp
+$(B)/report.stamp: flow/report.tcl $(SETUP) $(B)/9_placed.stamp FORCE
 	$(STAMP) $@ --in flow/report.tcl $(SETUP) $(B)/9_placed.odb --out $(B)/reports/summary.txt -- \
 	  env $(PNR_ENV) FLOW_IN=$(B)/9_placed.odb sh -c '$(call pnr_run,flow/report.tcl,$(B)/report.log)'
 
-$(B)/picture.png: flow/picture.tcl $(B)/9_placed.stamp
-	env FLOW_BUILD=$(B) FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOW_DEF=$(B)/9_placed.def \
-	  FLOW_PICTURE=$@ sh -c '$(call view_run,flow/picture.tcl,$(B)/picture.log)'
+$(B)/picture.stamp: flow/picture.tcl $(B)/9_placed.stamp FORCE
+	$(STAMP) $@ --in flow/picture.tcl $(B)/9_placed.def --out $(B)/picture.png -- \
+	  env FLOW_BUILD=$(B) FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOW_DEF=$(B)/9_placed.def \
+	  FLOW_PICTURE=$(B)/picture.png sh -c '$(call view_run,flow/picture.tcl,$(B)/picture.log)'
 
 # CHECKS
 # The floorplan check must refuse a layout that breaks the targets.
@@ -121,4 +129,8 @@ check-floorplan-bad:
 clean:
 	rm -rf $(B)
 
-.PHONY: synth trial floorplan place clean check-floorplan-bad
+# Stamps are always consulted, and each redoes its step only when the content
+# of an input has changed.
+FORCE:
+
+.PHONY: synth trial floorplan place clean check-floorplan-bad FORCE

@@ -38,12 +38,24 @@ def stack_height(count_pairs, height, row):
     return count_pairs * snap_up(pair_height(height, row), row) + count_pairs * channel
 
 
+def read_trial(path):
+    # The summary of a trial synthesis: group, count, area
+    found = {}
+    for line in open(path):
+        words = line.rsplit(None, 2)
+        if len(words) == 3 and words[1].isdigit():
+            found[words[0].strip()] = (int(words[1]), float(words[2]))
+    return {"cells": found["standard cells"][1], "flops": found["flip-flops"][0]}
+
+
 def main():
     inventory = json.load(open(sys.argv[1]))
     site_width, row = inventory["site"]
     macros = [m for m in inventory["macros"] if m["master"].startswith("RM_IHPSG13_")]
     if len(macros) != len(inventory["macros"]):
         sys.exit("floorplan: a macro that is not a kit SRAM")
+
+    cache = pick(macros, "u_trl.u_remap.*")
 
     # AREAS
     cell_area = inventory["cell_area"] + inventory["scan_area"]
@@ -52,7 +64,6 @@ def main():
 
     # SMALLEST OUTLINE THAT HOLDS THE MACRO ARRANGEMENT
     delay = pick(macros, "u_delay.*")
-    cache = pick(macros, "u_trl.u_remap.*")
     wide = max(m["width"] for m in macros)
     tall = max(m["height"] for m in macros)
     band_height = snap_up(tall + BAND_LOGIC, 2 * row)
@@ -80,15 +91,61 @@ def main():
     trailer = [x0, y0, trailer_right, band_bottom]
 
     # TRAILER ZONES
+    # Each zone asks for its logic at the starting utilization plus its SRAM
+    # stack, and the trailer's width is shared out in proportion to the logic,
+    # so every zone starts equally full. The correlator's logic is taken from
+    # its trial synthesis, with the scan flops at the netlist's mean scan area.
     units = inventory["units"]
+    unit_scan = inventory["unit_scan"]
+    trailer_width = trailer_right - x0
     trailer_height = band_bottom - y0
-    west_logic = sum(units.get(name, 0.0) for name in ("u_trl.u_edge", "u_trl.u_tile_port", "u_trl.u_mbist"))
-    west_logic_width = max(100.0, 1.15 * west_logic / UTILIZATION / trailer_height)
-    west_right = snap_up(x0 + west_logic_width + wide + CHANNEL, site_width)
-    remap_logic = units.get("u_trl.u_remap", 0.0) + units.get("u_trl.u_peak", 0.0)
-    remap_width = max(100.0, 1.15 * remap_logic / UTILIZATION / trailer_height)
-    east_left = snap_down(trailer_right - CHANNEL - wide - remap_width, site_width)
-    corr_area = units.get("u_trl.u_corr", 0.0) * 1.15
+    scan_per_flop = inventory["scan_area"] / max(1, inventory["flops"])
+
+    def logic(names):
+        return sum(units.get(name, 0.0) + unit_scan.get(name, 0.0) for name in names)
+
+    def stack_area(group):
+        pairs = math.ceil(len(group) / 2)
+        return sum(m["width"] * m["height"] for m in group) + max(0, pairs - 1) * wide * CHANNEL_ROWS * row
+
+    trial = read_trial(sys.argv[2])
+    corr_logic = trial["cells"] + trial["flops"] * scan_per_flop
+    west_srams = pick(macros, "u_trl.u_edge.*") + pick(macros, "u_trl.u_corr.*")
+    zones = {
+        "west": (logic(["u_trl.u_edge", "u_trl.u_tile_port", "u_trl.u_mbist", "u_trl"]), stack_area(west_srams)),
+        "middle": (corr_logic + logic(["u_trl.u_peak"]), 0.0),
+        "east": (logic(["u_trl.u_remap"]), stack_area(cache)),
+    }
+    needed = {name: area / UTILIZATION + srams for name, (area, srams) in zones.items()}
+    spare = trailer_width * trailer_height - sum(needed.values())
+    total_logic = sum(area for area, _ in zones.values())
+    widths = {name: (needed[name] + spare * area / total_logic) / trailer_height
+              for name, (area, _) in zones.items()}
+    # A side zone keeps at least its SRAM column and 100 um of logic beside it,
+    # and the other zones give up the difference in proportion to their widths.
+    least_side = wide + CHANNEL + 100.0
+    for name in ("west", "east"):
+        short = least_side - widths[name]
+        if short > 0:
+            others = [other for other in widths if other != name]
+            share = sum(widths[other] for other in others)
+            for other in others:
+                widths[other] -= short * widths[other] / share
+            widths[name] = least_side
+    west_right = snap_up(x0 + widths["west"], site_width)
+    east_left = snap_down(trailer_right - widths["east"], site_width)
+    west_logic_width = west_right - x0 - wide - CHANNEL
+    zone_boxes = {
+        "west": [x0, y0, west_right, band_bottom],
+        "middle": [west_right, y0, east_left, band_bottom],
+        "east": [east_left, y0, trailer_right, band_bottom],
+    }
+    zone_plan = {}
+    for name, box in zone_boxes.items():
+        area, srams = zones[name]
+        free = (box[2] - box[0]) * (box[3] - box[1]) - srams
+        zone_plan[name] = {"logic": area, "srams": srams, "utilization": area / free}
+    corr_area = corr_logic
     middle_area = (east_left - west_right) * trailer_height
 
     plan = {
@@ -99,11 +156,8 @@ def main():
         "strip": [strip_left, y0, x1, band_bottom],
         "gap": [trailer_right, y0, strip_left, band_bottom],
         "trailer": trailer,
-        "zones": {
-            "west": [x0, y0, west_right, band_bottom],
-            "middle": [west_right, y0, east_left, band_bottom],
-            "east": [east_left, y0, trailer_right, band_bottom],
-        },
+        "zones": zone_boxes,
+        "zone_plan": zone_plan,
         "pair_rows": PAIR_ROWS,
         "channel_rows": CHANNEL_ROWS,
         "channel": CHANNEL,
@@ -118,13 +172,13 @@ def main():
             "middle_zone": middle_area,
         },
     }
-    json.dump(plan, open(sys.argv[2], "w"), indent=1)
+    json.dump(plan, open(sys.argv[3], "w"), indent=1)
 
-    with open(sys.argv[3], "w") as tcl:
+    with open(sys.argv[4], "w") as tcl:
         tcl.write(f"initialize_floorplan -site CoreSite -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
                   f"-core_area {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}\n")
 
-    with open(sys.argv[4], "w") as tcl:
+    with open(sys.argv[5], "w") as tcl:
         for name in ("trailer", "gap", "band", "strip"):
             tcl.write("set %s_box {%s}\n" % (name, " ".join(f"{v:.3f}" for v in plan[name])))
 
@@ -132,6 +186,9 @@ def main():
           f"aspect {die_width / die_height:.3f}, starting utilization {plan['areas']['utilization']:.3f}")
     print(f"floorplan: cells {cell_area / 1e6:.3f} mm2 with scan, macros {macro_area / 1e6:.3f} mm2, "
           f"correlator {corr_area / 1e6:.3f} mm2 in a middle zone of {middle_area / 1e6:.3f} mm2")
+    for name, box in zone_boxes.items():
+        print(f"floorplan: {name} zone x {box[0]:.1f} to {box[2]:.1f} um, logic {zone_plan[name]['logic'] / 1e6:.3f} mm2, "
+              f"starting utilization {zone_plan[name]['utilization']:.3f}")
 
 
 if __name__ == "__main__":

@@ -17,6 +17,7 @@ set cells 0
 set buffers 0
 set flops 0
 set unit_area [dict create]
+set unit_scan [dict create]
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -34,12 +35,6 @@ foreach inst [$block getInsts] {
         incr buffers
         set buffer_area [expr {$buffer_area + $area}]
     }
-    if {[dict exists $scan_twin $master_name]} {
-        incr flops
-        set twin [$db findMaster [dict get $scan_twin $master_name]]
-        set twin_area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
-        set scan_area [expr {$scan_area + $twin_area - $area}]
-    }
     set parts [split $name "."]
     set unit [lindex $parts 0]
     if {$unit eq "u_trl" && [llength $parts] > 2} {
@@ -50,8 +45,16 @@ foreach inst [$block getInsts] {
     }
     if {![dict exists $unit_area $unit]} {
         dict set unit_area $unit 0.0
+        dict set unit_scan $unit 0.0
     }
     dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+    if {[dict exists $scan_twin $master_name]} {
+        incr flops
+        set twin [$db findMaster [dict get $scan_twin $master_name]]
+        set twin_area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+        set scan_area [expr {$scan_area + $twin_area - $area}]
+        dict set unit_scan $unit [expr {[dict get $unit_scan $unit] + $twin_area - $area}]
+    }
 }
 
 set ports {}
@@ -60,8 +63,10 @@ foreach bterm [$block getBTerms] {
         [$bterm getIoType]]
 }
 set units {}
+set scans {}
 dict for {unit area} $unit_area {
     lappend units [format {"%s": %.1f} [string map {\\ \\\\} $unit] $area]
+    lappend scans [format {"%s": %.1f} [string map {\\ \\\\} $unit] [dict get $unit_scan $unit]]
 }
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 
@@ -72,13 +77,15 @@ puts $inventory [format {"cells": %d, "cell_area": %.1f, "buffers": %d, "buffer_
 puts $inventory [format {"flops": %d, "scan_area": %.1f,} $flops $scan_area]
 puts $inventory [format {"site": [%.3f, %.3f],} [um [$site getWidth]] [um [$site getHeight]]]
 puts $inventory "\"units\": \{[join $units {, }]\},"
+puts $inventory "\"unit_scan\": \{[join $scans {, }]\},"
 puts $inventory "\"macros\": \[\n  [join $macros ",\n  "]\n\],"
 puts $inventory "\"ports\": \[\n  [join $ports ",\n  "]\n\]"
 puts $inventory "\}"
 close $inventory
 
 # OUTLINE
-exec $::env(PYTHON) flow/floorplan.py $build/inventory.json $build/plan.json $build/plan_floorplan.tcl $build/plan_boxes.tcl >@ stdout
+exec $::env(PYTHON) flow/floorplan.py $build/inventory.json $::env(FLOW_CORR_TRIAL) \
+    $build/plan.json $build/plan_floorplan.tcl $build/plan_boxes.tcl >@ stdout
 source $build/plan_floorplan.tcl
 source $build/plan_boxes.tcl
 

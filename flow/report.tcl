@@ -5,7 +5,8 @@ file mkdir $reports
 estimate_parasitics -placement
 
 # SETUP AT THE SLOW CORNER, HOLD AT THE FAST CORNER
-# The constraints carry the 5% derates and the clock uncertainty.
+# The constraints carry the 5% derates and the clock uncertainty. Clocks are
+# ideal until the tree is built.
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
     > $reports/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 > $reports/hold_fast.rpt
@@ -13,9 +14,37 @@ set setup_wns [get_property [lindex [find_timing_paths -path_delay max -corner s
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
 
+# FUNCTIONAL MODE
+# The flow's constraints leave scan_en and test_mode free. The functional
+# constraints hold both at 0, so that the paths of normal operation are seen.
+read_sdc $::env(FLOW_FUNC_SDC)
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
+    > $reports/setup_func_slow.rpt
+set func_wns [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+set func_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+
+# Paths that differ only in a bit index count once
+set distinct [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -sort_by_slack] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    set key [regsub -all {\[[0-9]+\]} "$from $to" {[*]}]
+    if {![dict exists $distinct $key]} {
+        dict set distinct $key [list [get_property $path slack] $from $to]
+    }
+}
+set path_report [open $reports/paths_func.rpt w]
+puts $path_report [format "%10s  %s" slack_ns "startpoint -> endpoint"]
+foreach key [lrange [dict keys $distinct] 0 19] {
+    lassign [dict get $distinct $key] slack from to
+    puts $path_report [format "%10.3f  %s -> %s" $slack $from $to]
+}
+close $path_report
+
 # SRAM READ PATHS
 set sram_report [open $reports/sram_paths.rpt w]
 puts $sram_report [format "%-40s %10s  %s" macro slack_ns endpoint]
+set sram_worst 1e9
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -28,6 +57,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set path [lindex $paths 0]
+    set sram_worst [expr {min($sram_worst, [get_property $path slack])}]
     puts $sram_report [format "%-40s %10.3f  %s" $name [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
 }
@@ -56,6 +86,9 @@ foreach inst [$block getInsts] {
     }
 }
 set summary [open $reports/summary.txt w]
+puts $summary [format "func_setup_wns_slow_ns %.3f" $func_wns]
+puts $summary [format "func_setup_tns_slow_ns %.3f" $func_tns]
+puts $summary [format "sram_read_worst_slack_ns %.3f" $sram_worst]
 puts $summary [format "setup_wns_slow_ns %.3f" $setup_wns]
 puts $summary [format "setup_tns_slow_ns %.3f" $setup_tns]
 puts $summary [format "hold_wns_fast_ns %.3f" $hold_wns]

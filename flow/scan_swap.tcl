@@ -74,6 +74,17 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped to scan flops, $kept left as they are ($unscanned)"
 
+# TREES
+source flow/fanout_trees.tcl
+set roots [concat [list [scan_enable_root]] [reset_roots 64]]
+save_tree_roots $roots
+build_tree [lindex $roots 0] scan_en_tree name
+set index 0
+foreach root [lrange $roots 1 end] {
+    build_tree $root reset_tree_$index name
+    incr index
+}
+
 # CHAIN PLAN
 # Sixteen chains, each within one domain and one clock, shared out by flop
 # count. The stitch step reads this file and orders each chain by location.
