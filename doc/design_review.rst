@@ -90,7 +90,10 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        both in polar bank 0.
      - medium
      - Radius floor of 128 pixels (smaller values clamped). A second write
-       to a busy bank waits one cycle, an overflow is counted.
+       to a busy bank waits one cycle, an overflow is counted. The floor
+       alone does not separate the pixels: the CORDIC's 0.36 degree error
+       puts about one pair in 1,200 two bins apart in one bank, so the
+       holding register carries those.
      - ``polar`` case, wrapper assertion
    * - DR-10
      - With 200 cycles of blanking, a new overlay window applied at the input
