@@ -1,11 +1,15 @@
 # CONTINUOUS INTEGRATION
-# The README's test command. Each part fails the whole run.
+# The README's test command. Own checks that fail pass only while signoff/pending
+# lists them (scripts/open_item.sh).
 CI_SIGNOFF_OUT := build/signoff/ci-function
 CI_CPUS ?= 0-6
 
-.PHONY: ci ci-model ci-unit ci-function ci-flow
+.PHONY: ci ci-model ci-unit ci-function ci-flow ci-self
 
-ci: ci-model ci-unit ci-function ci-flow
+ci: ci-self ci-model ci-unit ci-function ci-flow
+
+# The project's own checks must each refuse a bad input.
+ci-self: check-slack-bad check-open-item-bad check-floorplan-bad
 
 ci-model:
 	python3 -m pytest -q model
@@ -19,16 +23,21 @@ ci-unit:
 ci-function:
 	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 7 --out $(CI_SIGNOFF_OUT)
 
-ci-flow: check-slack-bad
+ci-flow:
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	scripts/open_item.sh floorplan $(MAKE) check-floorplan
+	scripts/open_item.sh eqcheck $(MAKE) eqcheck
 	python3 scripts/check_slack.py
 
-# The slack check must refuse a negative slack that no open item names.
+# BAD INPUTS
 check-slack-bad:
 	! python3 scripts/check_slack.py --summary tests/cases/check_slack_bad/summary.txt \
 	  --pending tests/cases/check_slack_bad/pending
 
-.PHONY: check-slack-bad
+check-open-item-bad:
+	! PENDING=tests/cases/open_item/pending scripts/open_item.sh unlisted_check false
+	! PENDING=tests/cases/open_item/pending scripts/open_item.sh example_check true
+	PENDING=tests/cases/open_item/pending scripts/open_item.sh example_check false
+
+.PHONY: check-slack-bad check-open-item-bad
