@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-KEYS = {"setup_wns_slow_ns": "setup", "hold_wns_fast_ns": "hold"}
+KEYS = {"func_setup_wns_slow_ns": "setup", "hold_wns_fast_ns": "hold"}
 
 
 def read_summary(path):
