@@ -83,6 +83,39 @@ A reset of one clock domain alone does not disturb the other domains beyond
 the tile port flush. The trailer domain has a fourth, internal reset from the
 power sequencer (Power sequencing).
 
+Clock structure
+---------------
+
+``clk_core`` enters on the west edge and feeds two root clock gates
+(``svc_clock_gate``, the kit's ``sg13g2_slgcp_1``): ``u_cg_aon``, always
+enabled, for the always-on units, and ``u_cg_trl``, enabled by the power
+sequencer, for the trailer units. Each domain's clock tree is therefore built
+from its own gate inside its own region. Inside the trailer the correlator
+(``u_corr.u_cg``) and the remapper (``u_remap.u_cg``) have gates of their own
+that open only while they work. ``clk_fabric`` clocks only the AXI side of the
+tile port and ``tck`` only the TAP. Every gate's test enable is ``test_mode``,
+and ``test_mode`` also takes every reset synchronizer's output straight from
+its pin, so scan controls clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``pwr_trl_req``, ``pwr_trl_good`` into ``clk_core``
+     - two-flop synchronizers in the power sequencer
+   * - ``pwr_trl_good`` into the clamps
+     - combinational, bounded by a maximum delay of one ``clk_core`` period
+   * - tile requests and tile beats between ``clk_core`` and ``clk_fabric``
+     - asynchronous FIFOs with Gray-coded pointers
+   * - flush and idle handshakes of the tile port
+     - two-flop synchronizers, level handshakes
+   * - TAP snapshot request and acknowledge, MBIST start
+     - toggle and level handshakes through two-flop synchronizers, the data
+       held stable in registers while it is read
+   * - resets
+     - asserted asynchronously, released through two-flop synchronizers
+
 Stream format
 -------------
 
