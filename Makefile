@@ -121,10 +121,25 @@ $(B)/picture.stamp: flow/picture.tcl $(B)/9_placed.stamp FORCE
 	  FLOW_PICTURE=$(B)/picture.png sh -c '$(call view_run,flow/picture.tcl,$(B)/picture.log)'
 
 # CHECKS
-# The floorplan check must refuse a layout that breaks the targets.
+# The floorplan check must refuse a layout that breaks the targets, and name
+# every fault planted in it.
+check-floorplan: $(B)/9_placed.stamp check-floorplan-bad
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/9_placed.def --plan $(B)/plan.json
+
 check-floorplan-bad:
+	@mkdir -p $(B)
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
-	  --plan tests/cases/floorplan_bad/plan.json
+	  --plan tests/cases/floorplan_bad/plan.json > $(B)/check_floorplan_bad.log
+	@while IFS= read -r fault; do \
+	  grep -qF "FAIL $$fault" $(B)/check_floorplan_bad.log || { echo "not found: $$fault"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@echo "check-floorplan-bad: $$(wc -l < tests/cases/floorplan_bad/expected.txt) planted faults found"
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps of the placed layout, without parasitics.
+EARLY_OUT ?= build/signoff/early-place
+early: $(B)/9_placed.stamp
+	signoff run signoff/$(TOP).toml --early $(B)/9_placed.def --out $(EARLY_OUT)
 
 clean:
 	rm -rf $(B)
@@ -133,4 +148,4 @@ clean:
 # of an input has changed.
 FORCE:
 
-.PHONY: synth trial floorplan place clean check-floorplan-bad FORCE
+.PHONY: synth trial floorplan place clean check-floorplan check-floorplan-bad early FORCE

@@ -25,8 +25,10 @@ set_voltage_domain -name TRL -region PD_TRL -power VDD_TRL -ground VSS
 
 # STANDARD CELL GRIDS
 # Metal1 rails and TopMetal1 straps, one grid for each domain over its own
-# area, with VSS shared. Metal5 stays off the core grid: it runs parallel to
-# the rails, and the grid builder then takes every rail as unconnected.
+# area, with VSS shared. Metal5 stays off the core grid. In the same grid as
+# the rails the builder stops (PDN-0179, channels it cannot repair, even with
+# Metal1 and Metal5 joined to TopMetal1 separately), and in a later pass the
+# rails' via stacks cut its stripes to pieces.
 foreach {grid domain} {grid_aon CORE grid_trl TRL} {
     define_pdn_grid -name $grid -voltage_domains $domain
     add_pdn_stripe -grid $grid -layer Metal1 -width 0.44 -followpins
@@ -48,14 +50,88 @@ proc sram_grid {name domain instances} {
 sram_grid sram_aon CORE $sram_aon
 pdngen -dont_add_pins
 
-# The grid builder makes no shapes for an SRAM grid inside a region domain,
-# so the trailer SRAMs get theirs in a second pass, with VDD_TRL as the only
-# domain and the first pass kept as existing wires.
+# The grid builder makes no shapes for an SRAM grid inside a region domain
+# (PDN-0232), so the trailer SRAMs get theirs in a second pass, with VDD_TRL
+# as the only domain and the first pass kept as existing wires. The first
+# pass's own check still reports these SRAMs' pins as open (PSM-0038,
+# PSM-0039), because it runs before the second pass.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD_TRL -ground VSS
 define_pdn_grid -existing
 sram_grid sram_trl CORE $sram_trl
 pdngen -dont_add_pins
+
+# SRAM SUPPLY PINS
+# Every Metal4 supply pin of every SRAM must hold at least one via of its own
+# net up to the Metal5 stripes.
+set metal4 [[$db getTech] findLayer Metal4]
+set srams [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]
+set vias [dict create]
+foreach net_name {VDD_AON VDD_TRL VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                continue
+            }
+            set via [$wire getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$wire getTechVia]
+            }
+            if {[$via getBottomLayer] ne $metal4} {
+                continue
+            }
+            set box [$wire getBox]
+            foreach inst $srams {
+                if {[[[$inst getBBox] getBox] overlaps $box]} {
+                    dict lappend vias "[$inst getName] $net_name" $box
+                }
+            }
+        }
+    }
+}
+set pins 0
+set open {}
+foreach inst $srams {
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        incr pins
+        set key "[$inst getName] [[$iterm getNet] getName]"
+        set landed 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $metal4} {
+                    continue
+                }
+                set rect [$shape getBox]
+                $transform apply $rect
+                foreach box [expr {[dict exists $vias $key] ? [dict get $vias $key] : {}}] {
+                    if {[$rect overlaps $box]} {
+                        set landed 1
+                        break
+                    }
+                }
+                if {$landed} {
+                    break
+                }
+            }
+            if {$landed} {
+                break
+            }
+        }
+        if {!$landed} {
+            lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+puts "grid: [expr {$pins - [llength $open]}] of $pins SRAM supply pins connected"
+if {[llength $open] > 0} {
+    error "grid: [llength $open] SRAM supply pins unconnected, such as [lrange $open 0 2]"
+}
 
 # SUPPLY TAPS
 # The chip's TopMetal2 lands on five TopMetal1 taps a rail. A tap is the end
@@ -118,5 +194,11 @@ add_taps VDD_AON north 5
 add_taps VDD_TRL south 5
 add_taps VSS south 3
 add_taps VSS north 2
+
+# SUPPLY NETS
+# Each check fails the stage if a shape of its net is cut off from the rest.
+foreach net_name {VDD_AON VDD_TRL VSS} {
+    check_power_grid -net $net_name
+}
 
 save_stage 6_grid

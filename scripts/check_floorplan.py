@@ -10,6 +10,7 @@ import sys
 START_UTILIZATION = (0.59, 0.65)
 MAX_PLACED_UTILIZATION = 0.80
 MAX_TRAILER_UTILIZATION = 0.85
+MAX_ZONE_UTILIZATION = 0.85
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_EDGES = [
     (["in_*", "axi_*", "clk_core", "core_rst_n", "clk_fabric", "fabric_rst_n"], "west"),
@@ -19,6 +20,8 @@ PIN_EDGES = [
 TAPS = {("VDD_AON", "north"): 5, ("VDD_TRL", "south"): 5, ("VSS", "south"): 3, ("VSS", "north"): 2}
 TAP_LAYER = "TopMetal1"
 FACING_DEPTH = 20.0
+MIN_FACING_ROWS = 0.5       # share of the strip in front of the pins that holds rows
+MAX_FACING_BLOCKED = 0.1    # share of that strip under placement blockages
 SRAM_PATTERN = "RM_IHPSG13_*"
 
 failures = []
@@ -108,7 +111,13 @@ def read_def(path):
         groups[words[1]] = (members, region.group(1) if region else None)
 
     wire_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", "\n".join(parts.get("NETS", []))))
-    return die, rows, components, pins, regions, groups, wire_layers
+    blockages = []
+    block_text = re.search(r"^BLOCKAGES\b.*?;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for statement in (block_text.group(1).split(";") if block_text else []):
+        if "PLACEMENT" in statement:
+            for box in re.findall(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement):
+                blockages.append([float(v) / units for v in box])
+    return die, rows, components, pins, regions, groups, wire_layers, blockages
 
 
 def edge_of(box, die):
@@ -140,7 +149,7 @@ def main():
     lefs += [os.path.join(sram_lefs, f) for f in sorted(os.listdir(sram_lefs))]
     sizes = read_lef_sizes(lefs)
     plan = json.load(open(args.plan))
-    die, rows, components, pins, regions, groups, wire_layers = read_def(args.def_file)
+    die, rows, components, pins, regions, groups, wire_layers, blockages = read_def(args.def_file)
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
@@ -191,6 +200,35 @@ def main():
         check(trailer_area / free <= MAX_TRAILER_UTILIZATION,
               f"trailer: region {trailer_area / free:.3f} full, over {MAX_TRAILER_UTILIZATION}")
 
+    # ZONE UTILIZATION
+    # Cells count in the zone that holds their centre. The free area leaves out
+    # the SRAMs that stand in the zone.
+    zones = plan.get("zones", {})
+    check(zones, "zones: the plan has no trailer zones")
+    if args.stage == "floorplan":
+        for name, planned in plan.get("zone_plan", {}).items():
+            check(planned["utilization"] <= START_UTILIZATION[1],
+                  f"zones: {name} zone planned {planned['utilization']:.3f} full, over {START_UTILIZATION[1]}")
+    elif zones:
+        zone_area = {name: 0.0 for name in zones}
+        for name, (master, location) in components.items():
+            if not location or master not in sizes or fnmatch.fnmatch(master, SRAM_PATTERN):
+                continue
+            box = box_of(name)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            for zone, zbox in zones.items():
+                if zbox[0] <= centre[0] < zbox[2] and zbox[1] <= centre[1] < zbox[3]:
+                    zone_area[zone] += sizes[master][0] * sizes[master][1]
+                    break
+        for zone, zbox in zones.items():
+            free = (zbox[2] - zbox[0]) * (zbox[3] - zbox[1])
+            free -= sum(overlap(zbox, box_of(n)) for n, (m, loc) in components.items()
+                        if loc and fnmatch.fnmatch(m, SRAM_PATTERN))
+            if check(free > 0, f"zones: {zone} zone has no free area"):
+                full = zone_area[zone] / free
+                print(f"check_floorplan: {zone} zone {full:.3f} full")
+                check(full <= MAX_ZONE_UTILIZATION, f"zones: {zone} zone {full:.3f} full, over {MAX_ZONE_UTILIZATION}")
+
     # PIN SIDES
     signal_pins = [p for p in pins if p["use"] not in ("POWER", "GROUND")]
     for pin in signal_pins:
@@ -219,9 +257,20 @@ def main():
         check(inside(facing, [core]), f"macros: the pin edge of {name} faces the core edge")
         blocked = [other for other, other_box in srams.items() if other != name and overlap(facing, other_box) > 0]
         check(not blocked, f"macros: the pin edge of {name} faces {blocked[:1]}")
+        # The logic in front of the pins must be placeable, and of the SRAM's own domain
+        facing_area = (facing[2] - facing[0]) * (facing[3] - facing[1])
+        row_height = plan["site"][1] if "site" in plan else 3.78
         row_cover = sum(max(0.0, min(x1, facing[2]) - max(x0, facing[0]))
-                        for x0, y, x1 in rows if facing[1] <= y < facing[3])
-        check(row_cover > 0, f"macros: no rows in front of the pins of {name}")
+                        * max(0.0, min(y + row_height, facing[3]) - max(y, facing[1])) for x0, y, x1 in rows)
+        check(row_cover >= MIN_FACING_ROWS * facing_area,
+              f"macros: rows cover {row_cover / facing_area:.2f} of the strip in front of the pins of {name}")
+        blocked_area = sum(overlap(facing, b) for b in blockages)
+        check(blocked_area <= MAX_FACING_BLOCKED * facing_area,
+              f"macros: placement blockages cover {blocked_area / facing_area:.2f} of the strip in front of the pins of {name}")
+        in_trailer = any(overlap(facing, b) >= 0.5 * facing_area for b in trailer_boxes)
+        wanted_trailer = name.startswith("u_trl.")
+        check(in_trailer == wanted_trailer,
+              f"macros: the pins of {name} face the {'trailer' if in_trailer else 'always-on'} domain")
 
     # ROUTING LAYERS
     settings = open(args.settings).read()

@@ -6,8 +6,9 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3500000 1750000 ) ;
 ROW ROW_0 CoreSite 10080 11340 N DO 7000 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 15120 FS DO 7000 BY 1 STEP 480 0 ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - u_delay.u_bank0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 100000 1600000 ) N ;
+    - u_trl.u_edge.u_line0.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1000000 1330000 ) FS ;
     - u_trl.u_remap.u_cache0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2400000 600000 ) E ;
     - u_trl.u_corr.sum_q_0 sg13g2_dfrbpq_1 + PLACED ( 3400000 1500000 ) N ;
 END COMPONENTS
@@ -31,4 +32,7 @@ END REGIONS
 GROUPS 1 ;
     - PD_TRL u_trl.u_corr.sum_q_0 + REGION PD_TRL ;
 END GROUPS
+BLOCKAGES 1 ;
+    - PLACEMENT + SOFT RECT ( 100000 1580000 ) ( 884480 1600000 ) ;
+END BLOCKAGES
 END DESIGN
