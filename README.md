@@ -9,7 +9,7 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Placed layout](runs/placed.png)
+![Placed layout, run 006](runs/006-placed.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow run to a
 placed layout. Routing, GDS and a whole sign-off run are still to come, and
