@@ -530,12 +530,20 @@ module svc_tb;
   bit          status_read = 1'b0;
   int          status_index = 0;
 
+  // A search takes at least one pass over all 241 candidates, 160 + 241 cycles,
+  // and at most 1,500 cycles from the region's last beat to its result.
+  localparam int HITCH_MIN_CYCLES = 401;
+  localparam int HITCH_MAX_CYCLES = 1500;
+
   task automatic read_status(output logic [63:0] status);
     logic [127:0] value;
     tap_lock();
     tap_snapshot(IR_STATUS, 65, value);
     tap_unlock();
     status = value[64:1];
+    if (status[41] === 1'b1 && (status[63:53] < HITCH_MIN_CYCLES || status[63:53] > HITCH_MAX_CYCLES))
+      fail($sformatf("STATUS hitch_cycles %0d outside %0d to %0d", status[63:53],
+                     HITCH_MIN_CYCLES, HITCH_MAX_CYCLES));
   endtask
 
   task automatic compare_status;
@@ -555,13 +563,16 @@ module svc_tb;
   endtask
 
   // MBIST
+  // Each snapshot is taken about 80 cycles after its read begins, so the first
+  // read falls well inside the March and the second just after it.
+  localparam int MBIST_RUNNING_READ = 1800;
+  localparam int MBIST_DONE_READ = 2600;
   int mbist_index = 0;
 
   task automatic run_mbist;
     logic [127:0] value;
     logic [35:0]  want;
     longint       start;
-    bit           done;
     want = (mbist_index < mbist_count) ? mbist_words[mbist_index] : 'x;
     if (mbist_index >= mbist_count) fail($sformatf("MBIST run %0d has no entry in expect_mbist.hex", mbist_index));
 
@@ -570,17 +581,20 @@ module svc_tb;
     tap_data(1, 128'd1, value);
     start = cycle;
 
-    // March C- takes 2,560 cycles. Results are polled until they match, for at
-    // most three times that.
-    while (cycle < start + 2560) @(posedge tck);
-    done = 1'b0;
-    while (!done) begin
-      tap_snapshot(IR_MBIST_RESULT, 37, value);
-      done = value[36:1] === want || cycle > start + 3 * 2560;
-    end
+    // March C- takes 2,560 cycles, and every result reads 00 while it runs.
+    while (cycle < start + MBIST_RUNNING_READ) @(posedge tck);
+    tap_snapshot(IR_MBIST_RESULT, 37, value);
+    if (value[36:1] !== 36'd0)
+      fail($sformatf("MBIST run %0d result %h %0d cycles after the start, while running",
+                     mbist_index, value[36:1], MBIST_RUNNING_READ));
+
+    // The first snapshot after the March must hold the final result.
+    while (cycle < start + MBIST_DONE_READ) @(posedge tck);
+    tap_snapshot(IR_MBIST_RESULT, 37, value);
     tap_unlock();
     if (value[36:1] !== want)
-      fail($sformatf("MBIST run %0d result %h, expected %h", mbist_index, value[36:1], want));
+      fail($sformatf("MBIST run %0d result %h %0d cycles after the start, expected %h",
+                     mbist_index, value[36:1], MBIST_DONE_READ, want));
     mbist_index++;
   endtask
 
