@@ -6,7 +6,9 @@ B := $(FLOW_BUILD)
 # KIT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Sign-off reads the layout with the platform's technology LEF, whose via
+# rules and TopMetal1 pitch differ from the kit's, so the flow uses it too.
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
