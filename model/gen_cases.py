@@ -464,6 +464,8 @@ def case_runs():
         if size:
             stimulus.packet([(0x7E, size)] * size)
         stimulus.row(line(511))
+    # rows of exactly FRAME_WIDTH beats are not too long
+    stimulus.status()
 
     # short rows
     for _ in range(12):
