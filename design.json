@@ -87,7 +87,8 @@
       "+test=frames",
       "+test=polar",
       "+test=axi",
-      "+test=tap"
+      "+test=tap",
+      "+test=search"
     ],
     "defines": [
       "FUNCTIONAL"

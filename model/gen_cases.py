@@ -177,7 +177,7 @@ def timeline(stimulus, durations):
 SPOKES = (-26, -23, -14, 4, 10, 25)
 
 
-def trailer_segments(front, half, spoke):
+def trailer_segments(front, half, spoke, spokes=SPOKES):
     """Trailer front in (forward, lateral) pixels from the kingpin: the front
     edge with chamfered corners and radial ribs at uneven angles."""
     segments = [
@@ -185,23 +185,27 @@ def trailer_segments(front, half, spoke):
         [(front, -half), (front - 22, -half - 26)],
         [(front, half), (front - 22, half + 26)],
     ]
-    for degrees in SPOKES:
+    for degrees in spokes:
         a = math.radians(degrees)
         segments.append([(radius * math.cos(a), radius * math.sin(a))
                          for radius in spoke])
     return segments
 
 
-def render(width, rows, kingpin, angle, front, half, spoke, seed=0, shift=(0.0, 0.0)):
-    """Tractor map as beat words: a gentle gradient with the trailer front drawn on it."""
+def render(width, rows, kingpin, angle, front, half, spoke, seed=0, shift=(0.0, 0.0),
+           spokes=SPOKES, flat=False):
+    """Tractor map as beat words: a gentle gradient, or an even grey where flat,
+    with the trailer front drawn on it."""
     pixels = 2 * width
     x = np.arange(pixels)[None, :].astype(float)
     y = np.arange(rows)[:, None].astype(float)
     luma = 50 + (x * 40) // pixels + (y * 24) // max(rows, 1) + seed
+    if flat:
+        luma = np.full((rows, pixels), 70 + seed)
     kx, ky = kingpin
     theta = math.radians(angle)
     near = np.zeros((rows, pixels), dtype=bool)
-    for (f0, s0), (f1, s1) in trailer_segments(front, half, spoke):
+    for (f0, s0), (f1, s1) in trailer_segments(front, half, spoke, spokes):
         points = []
         for f, s in ((f0, s0), (f1, s1)):
             X = f * math.cos(theta) - s * math.sin(theta)
@@ -257,9 +261,10 @@ class Scene:
     """Frame geometry shared by the input configuration and the template."""
 
     def __init__(self, width, rows, kingpin, hitch_cols, hitch_rows, front, half, spoke,
-                 radius=(128, 1), threshold=256):
+                 radius=(128, 1), threshold=256, spokes=SPOKES, flat=False):
         self.width, self.rows = width, rows
         self.kingpin, self.front, self.half, self.spoke = kingpin, front, half, spoke
+        self.spokes, self.flat = spokes, flat
         self.config = dict(svc.RESET_VALUES)
         self.config.update({
             svc.FRAME_WIDTH: width,
@@ -283,13 +288,14 @@ class Scene:
         for step in range(64):
             shift = ((step * 0.37) % 1.0, (step * 0.61) % 1.0)
             frame = render(self.width, self.rows, self.kingpin, angle, self.front, self.half,
-                           self.spoke, seed, shift)
+                           self.spoke, seed, shift, self.spokes, self.flat)
             if svc.polar_map(region_luma(frame), config)[1] == 0:
                 return frame
         raise AssertionError(f"no hazard-free drawing at {angle} degrees")
 
     def template(self):
-        frame = render(self.width, self.rows, self.kingpin, 0.0, self.front, self.half, self.spoke)
+        frame = render(self.width, self.rows, self.kingpin, 0.0, self.front, self.half, self.spoke,
+                       spokes=self.spokes, flat=self.flat)
         return make_template(self.config, frame)
 
 
@@ -402,6 +408,12 @@ SMALL = Scene(width=160, rows=20, kingpin=(160, 150), hitch_cols=(8, 151),
               hitch_rows=(1, 10), front=175, half=100, spoke=(110, 200))
 NEAR = Scene(width=160, rows=24, kingpin=(160, 135), hitch_cols=(8, 151),
              hitch_rows=(1, 22), front=124, half=100, spoke=(94, 164), radius=(128, 0))
+
+# Twenty ribs on an even grey give peaks of some 3,000 with sharp sides, and
+# radius bits from 128 to 191 pixels fill both halves of each polar word.
+MANY_SPOKES = (-35, -31, -28, -24, -19, -17, -13, -8, -6, -2, 3, 7, 9, 14, 18, 21, 26, 29, 33, 36)
+BIG = Scene(width=160, rows=80, kingpin=(160, 200), hitch_cols=(8, 151), hitch_rows=(6, 76),
+            front=150, half=100, spoke=(115, 205), radius=(128, 0), spokes=MANY_SPOKES, flat=True)
 
 SMALL_OVERLAY = dict(rows=(12, 19), cols=(48, 111), center=(160, 150), origin=(64, 150))
 
@@ -817,8 +829,34 @@ def case_tap():
     return case
 
 
+def case_search():
+    scene = BIG
+    case = Case("search")
+    stimulus = case.stimulus
+    power_on(stimulus)
+    stimulus.template(scene.template())
+
+    # At 3.6 and -5 degrees 4n passes 1,024 and the vertex still lies a quarter
+    # bin up. The first peak, k* = 127, is scored by column 43 of the second pass.
+    # The second search has threshold 0, where only the grey's own pixels are
+    # no edges.
+    searches = [(3.6, 3, 256), (-5.0, 1, 0)]
+    for angle, control, threshold in searches:
+        stimulus.packet(scene.input_writes(control, {svc.EDGE: threshold}))
+        send_frame(stimulus, scene.frame(angle), row_gap=8)
+        stimulus.idle(1400)
+        stimulus.status()
+    stimulus.end()
+    case.angles = [angle for angle, _, _ in searches]
+    case.run()
+    for (angle, _, _), (_, phi8, _, _) in zip(searches, case.result.hitch):
+        if abs(phi8 - round(8 * angle)) > 4:
+            raise AssertionError(f"search: found {phi8}, trailer drawn at {8 * angle}")
+    return case
+
+
 CASE_LIST = [case_workload, case_runs, case_resets, case_power, case_mbist,
-             case_template, case_frames, case_polar, case_axi, case_tap]
+             case_template, case_frames, case_polar, case_axi, case_tap, case_search]
 
 
 README_HEAD = """\
@@ -828,7 +866,7 @@ Testbench cases
 Every file below this directory, this one included, is written by
 ``model/gen_cases.py`` from the reference model ``model/svc_model.py``. Do not
 edit them by hand. To change a case, change the generator and run
-``python3 model/gen_cases.py``, which rewrites all ten cases in a few seconds
+``python3 model/gen_cases.py``, which rewrites every case in a few seconds
 and stops with an error if any expected value could depend on timing that the
 specification leaves open.
 
@@ -938,6 +976,19 @@ Design-review findings
 
 DR-11 and DR-12 concern the floorplan and the correlator's area and are not
 covered by a simulation case.
+
+Cases beyond the verification document
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - ``search``
+     - peaks of some 3,000 on twenty ribs over an even grey, where ``4n``
+       passes 1,024 and ``m`` is +1, a peak at ``k*`` = 127, radius bits in
+       both halves of the polar words, and a search with threshold 0
 """
 
 
