@@ -73,8 +73,11 @@ sta::redirect_string_begin
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 set route_log [sta::redirect_string_end]
 puts $route_log
+# The router's total line gives the worst gcell along x and along y, then the sum
 set overflow unknown
-regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\d+)} $route_log -> overflow
+set overflow_x unknown
+set overflow_y unknown
+regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> overflow_x overflow_y overflow
 
 set cells 0
 set cell_area 0.0
@@ -93,6 +96,7 @@ puts $summary [format "setup_wns_slow_ns %.3f" $setup_wns]
 puts $summary [format "setup_tns_slow_ns %.3f" $setup_tns]
 puts $summary [format "hold_wns_fast_ns %.3f" $hold_wns]
 puts $summary [format "global_route_overflow %s" $overflow]
+puts $summary [format "global_route_worst_gcell %s/%s" $overflow_x $overflow_y]
 puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 close $summary
