@@ -26,6 +26,8 @@ module svc_axi_slave (
   localparam int TILE_WORDS = 1 << 18;
   localparam int QUEUE_DEPTH = 16;
   localparam int MAX_OUTSTANDING = 8;
+  localparam int PAUSE_EVERY = 4;       // bursts
+  localparam int PAUSE_CYCLES = 4;
 
   // TRAILER MAP
   logic [63:0] tiles [0:TILE_WORDS-1];
@@ -68,6 +70,8 @@ module svc_axi_slave (
   int unsigned burst_addr [$];
   longint      burst_due [$];
   int          burst_error [$];
+  bit          burst_pause [$];
+  int          accepted_bursts;
   int          beat;
   longint      fabric_cycle;
   int          burst_number;
@@ -84,6 +88,7 @@ module svc_axi_slave (
     last_beat_time = 0.0;
     fabric_cycle = 0;
     burst_number = 0;
+    accepted_bursts = 0;
     beat = 0;
     toggle_seen = 1'b0;
     just_accepted = 1'b0;
@@ -114,6 +119,7 @@ module svc_axi_slave (
       burst_addr.delete();
       burst_due.delete();
       burst_error.delete();
+      burst_pause.delete();
       beat = 0;
       owed_bursts = 0;
       address_held = 1'b0;
@@ -140,10 +146,12 @@ module svc_axi_slave (
           void'(burst_addr.pop_front());
           void'(burst_due.pop_front());
           void'(burst_error.pop_front());
+          void'(burst_pause.pop_front());
           owed_bursts--;
           beat = 0;
         end else begin
           beat++;
+          if (beat == 2 && burst_pause[0]) burst_due[0] = fabric_cycle + PAUSE_CYCLES + 1;
         end
       end
 
@@ -154,6 +162,8 @@ module svc_axi_slave (
         burst_addr.push_back(axi_araddr);
         burst_due.push_back(fabric_cycle + ((first_latency == 0) ? 1 : first_latency));
         burst_error.push_back((error_burst != 0 && burst_number == error_burst) ? int'(error_beat) : -1);
+        burst_pause.push_back(accepted_bursts % PAUSE_EVERY == PAUSE_EVERY - 1);
+        accepted_bursts++;
         owed_bursts++;
         just_accepted = 1'b1;
         if (owed_bursts > MAX_OUTSTANDING)
@@ -168,6 +178,8 @@ module svc_axi_slave (
   // DRIVE
   // The address channel stalls after every accepted address and in every third
   // cycle, so that a master which drops or changes a waiting address is seen.
+  // Every fourth burst pauses for four cycles after its second beat, so that a
+  // read FIFO which lets a beat out before it is written is seen too.
   always @(negedge clk_fabric) begin
     longint word;
 
