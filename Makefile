@@ -6,9 +6,11 @@ B := $(FLOW_BUILD)
 # KIT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 # Sign-off reads the layout with the platform's technology LEF, whose via
-# rules and TopMetal1 pitch differ from the kit's, so the flow uses it too.
-TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+# rules and TopMetal1 pitch differ from the kit's, so placement and routing
+# use it too. Synthesis keeps the kit's for its wire estimates.
+PNR_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
@@ -84,7 +86,7 @@ $(CORR_TRIAL): $(B)/trial_corr_$(CORR_COLUMNS).stamp ;
 # database has changed.
 PNR_ENV = FLOW_TOP=$(TOP) FLOW_BUILD=$(B) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_PLATFORM=$(PLATFORM) PYTHON=$(PYTHON) FLOW_CORR_TRIAL=$(CORR_TRIAL) FLOW_FUNC_SDC=$(FUNC_SDC) \
-	FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	FLOW_LEFS="$(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)"
 SETUP := flow/setup.tcl $(SDC_FILES)
 
@@ -119,7 +121,7 @@ $(B)/report.stamp: flow/report.tcl $(SETUP) $(B)/9_placed.stamp FORCE
 
 $(B)/picture.stamp: flow/picture.tcl $(B)/9_placed.stamp FORCE
 	$(STAMP) $@ --in flow/picture.tcl $(B)/9_placed.def --out $(B)/picture.png -- \
-	  env FLOW_BUILD=$(B) FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOW_DEF=$(B)/9_placed.def \
+	  env FLOW_BUILD=$(B) FLOW_LEFS="$(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOW_DEF=$(B)/9_placed.def \
 	  FLOW_PICTURE=$(B)/picture.png sh -c '$(call view_run,flow/picture.tcl,$(B)/picture.log)'
 
 # CHECKS
