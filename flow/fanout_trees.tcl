@@ -6,10 +6,22 @@
 # tree is built again from the loads' places.
 set tree_fanout 8
 
-# Upper levels drive wires up to a millimetre long without repeaters.
-proc tree_buffer_master {level} {
-    set masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    return [[ord::get_db] findMaster [lindex $masters [expr {min($level, 2)}]]]
+# Each buffer is sized by the span of its loads, so that it drives wires up to
+# a millimetre long without repeaters. Reset loads are sparse, and even their
+# leaves span several hundred microns.
+proc tree_buffer_master {group} {
+    set xs [lmap node $group {lindex $node 1}]
+    set ys [lmap node $group {lindex $node 2}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDefUnits])}]
+    if {$span < 150} {
+        set master sg13g2_buf_4
+    } elseif {$span < 400} {
+        set master sg13g2_buf_8
+    } else {
+        set master sg13g2_buf_16
+    }
+    return [[ord::get_db] findMaster $master]
 }
 
 proc is_tree_buffer {inst} {
@@ -132,7 +144,7 @@ proc build_tree {root prefix mode} {
             set index 0
             foreach group $groups {
                 set name "${prefix}_${domain}_${level}_$index"
-                set buffer [odb::dbInst_create $block [tree_buffer_master $level] $name]
+                set buffer [odb::dbInst_create $block [tree_buffer_master $group] $name]
                 set net [odb::dbNet_create $block $name]
                 [$buffer findITerm X] connect $net
                 set sum_x 0
