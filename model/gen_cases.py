@@ -600,15 +600,18 @@ def case_power():
     stimulus.power_up()
     stimulus.idle(300)
 
-    # Lose power-good with tile bursts outstanding. Alpha 0 keeps the output
-    # independent of which tiles arrived.
+    # Lose power-good with tile bursts outstanding. The first frame finds the
+    # angle that the second draws with. Alpha 0 keeps the output independent
+    # of which tiles arrived.
     stimulus.template(scene.template())
     stimulus.packet(scene.input_writes(control=3) + overlay_writes(
         alpha=0, base=0x20, **SMALL_OVERLAY))
     stimulus.axi(60)
     stimulus.idle(40)
     send_frame(stimulus, frame, row_gap=24)
-    stimulus.idle(700)
+    send_frame(stimulus, frame, row_gap=24)
+    # In the RTL of this writing an address waits for axi_arready in this cycle.
+    stimulus.idle(789)
     stimulus.add(2, data=0)
     stimulus.idle(200)
     stimulus.status()
@@ -623,8 +626,22 @@ def case_power():
     send_frame(stimulus, frame[:8], row_gap=24)
     stimulus.idle(svc.L + 100)
     stimulus.status()
+
+    # The port starts clean after the loss: an exact overlay frame, then a
+    # power-down that needs every owed beat back.
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=96, **SMALL_OVERLAY))
+    stimulus.axi(8)
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.power_down()
+    stimulus.idle(100)
+    stimulus.status()
     stimulus.end()
-    case.angles = [angle, angle]
+    case.angles = [angle, angle, angle]
     case.run()
     check_angle(case, angle)
     return case
@@ -932,7 +949,8 @@ Design-review findings
    * - DR-1
      - ``power``
      - loses power-good while the overlay's tile bursts are outstanding
-       (slave latency 60), then recovers
+       (slave latency 60) and an address waits, then recovers, draws an
+       exact overlay and powers down
    * - DR-2
      - ``axi``
      - error response on beat 5 of the third burst, ``fabric_rst_n`` and then
