@@ -211,9 +211,15 @@ proc scan_enable_root {} {
 }
 
 # Marks every tree buffer and the nets below it down to the loads. The net
-# into the top buffer is left to repair, which may buffer it from the driver.
-proc set_tree_dont_touch {value} {
+# into the top buffer is marked only when it is given among the roots, since
+# repair may buffer it from the driver, but the placer must not before the
+# tree is built again.
+proc set_tree_dont_touch {value {roots {}}} {
     set nets 0
+    foreach root $roots {
+        $root setDoNotTouch $value
+        incr nets
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match *_tree_* [$inst getName]] || ![is_tree_buffer $inst]} {
             continue

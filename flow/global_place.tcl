@@ -75,10 +75,10 @@ puts "read registers: [llength $read_registers] placed in front of their SRAM pi
 # The timing-driven placer buffers nets as it goes, so the scan enable and
 # reset trees are kept from it until they are built again by place.
 set roots [tree_roots]
-set_tree_dont_touch 1
+set_tree_dont_touch 1 $roots
 estimate_parasitics -placement
 global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1
-set_tree_dont_touch 0
+set_tree_dont_touch 0 $roots
 foreach flop $read_registers {
     $flop setPlacementStatus PLACED
 }
