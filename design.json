@@ -88,7 +88,8 @@
       "+test=polar",
       "+test=axi",
       "+test=tap",
-      "+test=search"
+      "+test=search",
+      "+test=overlay"
     ],
     "defines": [
       "FUNCTIONAL"

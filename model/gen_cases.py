@@ -75,7 +75,9 @@ class Stimulus:
         self.add(3, data=0)
 
     def status(self, mask=svc.DEFAULT_MASK):
+        """Read STATUS; return the number of this read."""
         self.add(4, extra=mask)
+        return sum(1 for event in self.events if event[0] == 4) - 1
 
     def mbist(self):
         self.add(5)
@@ -351,6 +353,13 @@ class Case:
             raise svc.Ambiguous(f"{self.name}: {low_result.polar_hazards} possible polar write losses")
         self.result, self.cycles, self.high_cycles = low_result, cycles, high_cycles
         return low_result
+
+    def expect_underruns(self, read, count):
+        """Compare underrun_count in one STATUS read with a count known here,
+        as the model assumes that every tile arrives in time."""
+        mask = svc.field_mask("underrun_count")
+        word, compared = self.result.status[read]
+        self.result.status[read] = ((word & ~mask) | count << 25, compared | mask)
 
     def write(self):
         directory = os.path.join(CASES, self.name)
@@ -846,6 +855,67 @@ def case_tap():
     return case
 
 
+def drawn_pixels(config, phi8, rows, width):
+    """Pixels of a frame that the overlay draws at angle phi8."""
+    cq, sq = svc.cordic_rotation(phi8)
+    count = 0
+    for row in range(rows):
+        for col in range(width):
+            if svc.in_overlay(row, col, config) and config[svc.BLEND] & 0x100:
+                count += sum(svc.map_pixel(2 * col + i, row, config, cq, sq) is not None
+                             for i in range(2))
+    return count
+
+
+def case_overlay():
+    scene = SMALL
+    case = Case("overlay", tile_memory())
+    stimulus = case.stimulus
+    angle = 4.0
+    frame = scene.frame(angle)
+
+    # The first frame finds the angle and draws nothing.
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=8)
+
+    # Rows of 32 beats leave the overlay's three rows within 224 cycles of the
+    # start of frame, while row 0 is the first whose leaving may start the
+    # prefetch, and the first burst returns 255 cycles of clk_fabric (263 of
+    # clk_core) after its address. The cache starts empty after power-up, so
+    # every drawn pixel underruns and shows the tractor map, whatever alpha is.
+    short = dict(rows=(4, 6), cols=(0, 31), center=(32, 5), origin=(64, 16), alpha=0)
+    short_rows, short_width = 8, 32
+    stimulus.packet(scene.input_writes(control=0) + overlay_writes(**short))
+    stimulus.axi(255)
+    stimulus.idle(400)
+    send_frame(stimulus, [line[:short_width] for line in frame[:short_rows]])
+    stimulus.idle(svc.L + 400)
+    starved = stimulus.status()
+    stimulus.packet([(svc.STATUS_CLEAR, 1)])
+
+    # A map of 32 by 16 tiles, drawn from tile column 15 to 31: cache entries
+    # of the upper tile columns
+    stimulus.axi(8)
+    stimulus.packet(overlay_writes(alpha=128, tiles=(32, 16), rows=(12, 19), cols=(48, 111),
+                                   center=(160, 150), origin=(200, 150)))
+    stimulus.idle(100)
+    send_frame(stimulus, frame, row_gap=8)
+    send_frame(stimulus, frame, row_gap=8)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle]
+    case.run()
+    check_angle(case, angle)
+    phi8 = case.result.hitch[0][1]
+    config = case.result.output_sets[1][1]
+    case.expect_underruns(starved, drawn_pixels(config, phi8, short_rows, short_width))
+    return case
+
+
 def case_search():
     scene = BIG
     case = Case("search")
@@ -873,7 +943,8 @@ def case_search():
 
 
 CASE_LIST = [case_workload, case_runs, case_resets, case_power, case_mbist,
-             case_template, case_frames, case_polar, case_axi, case_tap, case_search]
+             case_template, case_frames, case_polar, case_axi, case_tap, case_search,
+             case_overlay]
 
 
 README_HEAD = """\
@@ -1007,6 +1078,10 @@ Cases beyond the verification document
      - peaks of some 3,000 on twenty ribs over an even grey, where ``4n``
        passes 1,024 and ``m`` is +1, a peak at ``k*`` = 127, radius bits in
        both halves of the polar words, and a search with threshold 0
+   * - ``overlay``
+     - a frame whose overlay leaves before any tile can return, so that
+       ``underrun_count`` is the number of drawn pixels, then a map of 32 by
+       16 tiles drawn from tile column 15 to 31
 """
 
 
