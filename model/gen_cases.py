@@ -916,6 +916,38 @@ def case_overlay():
     return case
 
 
+def case_short_rows():
+    """The overlay begins 64 cycles after its start of frame, sooner than the
+    remapper of this writing finishes its setup, and leaves before any tile can
+    return. Every drawn pixel must still count as an underrun."""
+    scene = SMALL
+    case = Case("short_rows", tile_memory())
+    stimulus = case.stimulus
+    angle = 4.0
+    frame = scene.frame(angle)
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=8)
+    short = dict(rows=(4, 9), cols=(0, 15), center=(16, 6), origin=(64, 16), alpha=0)
+    short_rows, short_width = 12, 16
+    stimulus.packet(scene.input_writes(control=0) + overlay_writes(**short))
+    stimulus.axi(255)
+    stimulus.idle(400)
+    send_frame(stimulus, [line[:short_width] for line in frame[:short_rows]])
+    stimulus.idle(svc.L + 400)
+    starved = stimulus.status()
+    stimulus.end()
+    case.angles = [angle]
+    case.run()
+    check_angle(case, angle)
+    phi8 = case.result.hitch[0][1]
+    config = case.result.output_sets[1][1]
+    case.expect_underruns(starved, drawn_pixels(config, phi8, short_rows, short_width))
+    return case
+
+
 def case_search():
     scene = BIG
     case = Case("search")
@@ -944,7 +976,7 @@ def case_search():
 
 CASE_LIST = [case_workload, case_runs, case_resets, case_power, case_mbist,
              case_template, case_frames, case_polar, case_axi, case_tap, case_search,
-             case_overlay]
+             case_overlay, case_short_rows]
 
 
 README_HEAD = """\
@@ -1082,6 +1114,14 @@ Cases beyond the verification document
      - a frame whose overlay leaves before any tile can return, so that
        ``underrun_count`` is the number of drawn pixels, then a map of 32 by
        16 tiles drawn from tile column 15 to 31
+   * - ``short_rows``
+     - as the starved frame of ``overlay``, with rows of 16 beats, so that the
+       overlay begins 64 cycles after its start of frame. Not in the bench
+       list of ``design.json``: it fails, because the remapper draws no frame
+       whose setup ends after its first overlay beat, and so counts no
+       underrun, where the specification counts every drawn pixel
+       (``STATUS read 0 is 752806000002501f, expected 000806018002501f``).
+       ``tests/run_bench.sh short_rows`` runs it.
 """
 
 
