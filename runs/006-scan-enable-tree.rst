@@ -72,10 +72,13 @@ setup WNS, flow constraints, slow      -12.421 ns      -3.316 ns
 setup TNS, flow constraints, slow      -154,802 ns     -3,797 ns
 hold WNS, fast, ideal clocks           -0.321 ns       -0.316 ns
 worst SRAM read path (DR-11)           -2.859 ns       +0.491 ns
-global route overflow                  15              13
+worst gcell overflow, global route     15              13
 cells after repair                     139,630         115,592
 cell area                              2,670,385 um2   2,356,334 um2
 =====================================  ==============  ==============
+
+The overflow figure is the worst gcell along x, as the report read it then.
+The router's total overflow of this placement is 8,578 (run 007).
 
 Every SRAM's A_CLK to ``dout_q`` path meets at the slow corner, between
 +0.491 ns (``u_trl.u_remap.u_cache[6]``) and +0.523 ns (line buffers).
