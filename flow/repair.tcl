@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/domains.tcl
 source flow/fanout_trees.tcl
 
+# TREES KEPT
 # The scan enable and reset trees are kept as they were built. Repair would
 # resize their buffers down, add repeaters that zigzag between the levels and,
 # chasing the scan paths, string long rebuffer chains on them.
