@@ -461,6 +461,55 @@ after synthesis, each within one power domain and one clock. ``scan_en``
 selects shift, ``test_mode`` bypasses the reset synchronizers and clock gates.
 In the RTL the scan outputs are tied low.
 
+Floorplan
+---------
+
+The die is 2:1 west to east. Its size follows from the synthesized cell area
+(1.88 mm2 at 70 correlator columns), the scan flops that replace the plain
+ones (0.34 mm2 more) and the SRAMs (1.59 mm2) at a starting utilization of
+62%: 3,523.2 by 1,761.6 um, 6.21 mm2 (run 007).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - always-on band
+     - full width, y 1,470 to 1,750
+     - the four delay-line SRAMs in one row at the north edge, pins facing
+       south into the band's logic; input and configuration at the west end,
+       compositor and output at the east end
+   * - always-on strip
+     - x 3,363 to 3,513, y 11 to 1,470
+     - TAP, power sequencer, clamps of the scan and status outputs
+   * - trailer west
+     - x 10 to 936
+     - line buffers, edge unit, polar map pair and template pair, tile port
+       beside the AXI pins
+   * - trailer middle
+     - x 936 to 2,053
+     - correlator columns and the peak unit
+   * - trailer east
+     - x 2,053 to 3,353
+     - the tile cache as a column of four face-to-face pairs, remapper and
+       interpolators beside it
+
+Every SRAM stands at R0 or MX, so its Metal4 supply pins run north and south
+under the Metal5 stripes. Pairs stand face to face (R0 above MX) with the
+logic row between them, where the read registers are held in front of the
+pins. Channels between SRAMs are about 42 um and carry soft blockages. The
+trailer region is fenced: every trailer cell, and every buffer that repair
+adds to a trailer net, stays inside it. Pins: input stream, AXI port, clocks
+and resets on the west edge, output stream on the east edge, TAP, scan and
+power handshake on the south edge.
+
+Power grid. Each domain has its own grid over its own region: Metal1 rails,
+Metal5 stripes across the SRAMs' Metal4 supply pins and TopMetal1 straps.
+VSS is one grid. The chip lands on five TopMetal1 taps for each rail:
+``VDD_AON`` on the north edge, ``VDD_TRL`` on the south edge, ``VSS`` three on
+the south edge and two on the north edge. TopMetal2 is left to the chip.
+
 Derived budgets
 ---------------
 
