@@ -9,7 +9,7 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Placed layout, run 006](runs/006-placed.png)
+![Placed layout, run 007](runs/007-placed.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow run to a
 placed layout. Routing, GDS and a whole sign-off run are still to come, and
@@ -24,9 +24,11 @@ every open item stands in `signoff/pending`.
 | Throughput | 1,000 pairs per 1,000 cycles | 1,000 | testbench `workload` |
 | Underruns in the sustained workload | 0 | 0 | testbench `workload` |
 | Cells | about 100,000 | 99,902 without buffers at `CORR_COLUMNS` = 70 | runs/005 |
-| Outline | 2:1, under 7 mm2 | see runs/runs.csv | placement runs |
-| Starting utilization | 62% | see runs/runs.csv | placement runs |
-| Setup at the slow corner, clk_core 155 MHz | WNS at least -0.32 ns placed, 0 signed off | see runs/runs.csv | placement runs |
+| Outline | 2:1, under 7 mm2 | 3,523.2 x 1,761.6 um, 6.21 mm2, aspect 2.000 | runs/007 |
+| Starting utilization | 62% | 62.4% (65.0% after placement and repair) | runs/007 |
+| Setup at the slow corner, clk_core 155 MHz, functional mode | WNS at least -0.32 ns placed, 0 signed off | -0.112 ns placed, ideal clocks | runs/007 |
+| SRAM read paths, A_CLK to the read register | met | +0.489 ns worst | runs/007 |
+| Hold at the fast corner | 0 signed off | -0.314 ns placed, ideal clocks, before hold repair | runs/007 |
 | Static IR drop | 1.6% at the peak workload | not run | |
 
 ## Building and testing
