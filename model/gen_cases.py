@@ -409,6 +409,14 @@ def check_angle(case, angle):
         raise AssertionError(f"{case.name}: search found {phi8}, trailer drawn at {8 * angle}")
 
 
+def check_angles(case):
+    """Each search must find the angle at which its trailer was drawn."""
+    found = [phi8 for _, phi8, _, _ in case.result.hitch]
+    drawn = [round(8 * angle) for angle in case.angles]
+    if len(found) != len(drawn) or any(abs(a - b) > 4 for a, b in zip(found, drawn)):
+        raise AssertionError(f"{case.name}: searches found {found}, trailers drawn at {drawn}")
+
+
 # CASES
 
 WORKLOAD = Scene(width=256, rows=48, kingpin=(256, 172), hitch_cols=(40, 215),
@@ -511,11 +519,19 @@ def case_runs():
         stimulus.row(line(1))
     stimulus.idle(2300)
 
-    # an exact frame afterwards
-    for index in range(8):
+    # an exact frame afterwards, of 18 rows, so that 94 runs have taken
+    # entries and the queue drains with its head at entry 30
+    for index in range(18):
         stimulus.row(line(64), sof=index == 0)
     stimulus.idle(svc.L + 100)
     stimulus.status()
+
+    # The run queue stays empty for more than a wrap of its 2,048-cycle time,
+    # so an entry that is never freed would replay.
+    stimulus.idle(2200)
+    for index in range(2):
+        stimulus.row(line(64), sof=index == 0)
+    stimulus.idle(svc.L + 100)
     stimulus.end()
     case.run()
     return case
@@ -898,18 +914,41 @@ def case_overlay():
 
     # A map of 32 by 16 tiles, drawn from tile column 15 to 31: cache entries
     # of the upper tile columns
+    wide = dict(tiles=(32, 16), rows=(12, 19), cols=(48, 111), center=(160, 150),
+                origin=(200, 150))
     stimulus.axi(8)
-    stimulus.packet(overlay_writes(alpha=128, tiles=(32, 16), rows=(12, 19), cols=(48, 111),
-                                   center=(160, 150), origin=(200, 150)))
+    stimulus.packet(overlay_writes(alpha=128, **wide))
     stimulus.idle(100)
     send_frame(stimulus, frame, row_gap=8)
     send_frame(stimulus, frame, row_gap=8)
     stimulus.idle(svc.L + 100)
     stimulus.status()
+
+    # After a power cycle, a search at 0 degrees and two frames drawn at it from
+    # two bases: the first rotation after the trailer reset must be made at
+    # angle 0 too, and the tiles of the map's top left corner must come from
+    # the second base.
+    stimulus.power_down()
+    stimulus.idle(100)
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=128, enable=False,
+                                                                   **wide))
+    stimulus.idle(100)
+    send_frame(stimulus, scene.frame(0.0), row_gap=8)
+    corner = dict(rows=(12, 19), cols=(48, 111), center=(160, 150), origin=(64, 138))
+    stimulus.packet(scene.input_writes(control=0) + overlay_writes(alpha=128, **corner))
+    stimulus.idle(300)
+    send_frame(stimulus, frame, row_gap=8)
+    stimulus.packet(overlay_writes(alpha=128, base=0x20, **corner))
+    stimulus.idle(300)
+    send_frame(stimulus, frame, row_gap=8)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
     stimulus.end()
-    case.angles = [angle]
+    case.angles = [angle, 0.0]
     case.run()
-    check_angle(case, angle)
+    check_angles(case)
     phi8 = case.result.hitch[0][1]
     config = case.result.output_sets[1][1]
     case.expect_underruns(starved, drawn_pixels(config, phi8, short_rows, short_width))
@@ -968,9 +1007,7 @@ def case_search():
     stimulus.end()
     case.angles = [angle for angle, _, _ in searches]
     case.run()
-    for (angle, _, _), (_, phi8, _, _) in zip(searches, case.result.hitch):
-        if abs(phi8 - round(8 * angle)) > 4:
-            raise AssertionError(f"search: found {phi8}, trailer drawn at {8 * angle}")
+    check_angles(case)
     return case
 
 
@@ -1081,7 +1118,8 @@ Design-review findings
    * - DR-8
      - ``runs``
      - missing TLAST before a 3,000-cycle blank, a 2,100-cycle gap inside a
-       row, 200 one-beat rows (queue overflow) and an exact frame after them
+       row, 200 one-beat rows (queue overflow) and an exact frame after them,
+       then the queue empty for 2,700 cycles or more
    * - DR-9
      - ``polar``
      - edges from a radius of 113 pixels up, across the floor, at full rate,
@@ -1113,7 +1151,8 @@ Cases beyond the verification document
    * - ``overlay``
      - a frame whose overlay leaves before any tile can return, so that
        ``underrun_count`` is the number of drawn pixels, then a map of 32 by
-       16 tiles drawn from tile column 15 to 31
+       16 tiles drawn from tile column 15 to 31, and after a power cycle a
+       search at 0 degrees with two frames drawn at it from two tile bases
    * - ``short_rows``
      - as the starved frame of ``overlay``, with rows of 16 beats, so that the
        overlay begins 64 cycles after its start of frame. Not in the bench

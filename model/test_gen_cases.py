@@ -93,3 +93,17 @@ def test_drawn_pixels_counts_the_overlay_inside_the_map():
     assert gen.drawn_pixels(config, 0, 8, 32) == 3 * 32 * 2
     config[svc.BLEND] = 0
     assert gen.drawn_pixels(config, 0, 8, 32) == 0
+
+
+def test_every_search_must_find_its_drawn_angle():
+    case = gen.Case("check")
+    case.result = svc.Result()
+    case.result.hitch = [(1, 31, 74, 0), (2, 0, 115, 0)]
+    case.angles = [4.0, 0.0]
+    gen.check_angles(case)
+    case.angles = [4.0, 1.0]
+    with pytest.raises(AssertionError):
+        gen.check_angles(case)
+    case.angles = [4.0]
+    with pytest.raises(AssertionError):
+        gen.check_angles(case)
