@@ -924,6 +924,21 @@ def case_overlay():
     stimulus.idle(svc.L + 100)
     stimulus.status()
 
+    # Row 4 is short, so that the remapper's setup ends in row 5 and the walker
+    # takes overlay rows 8 and 9 back to back. The later rows of 200 beats
+    # leave it time to fetch. The width and origin put a beat with two tile
+    # misses near the end of row 8, where the walker stalls while the first
+    # beat of row 9 enters.
+    narrow = dict(rows=(8, 15), cols=(0, 61), center=(64, 150),
+                  origin=(74, 157), alpha=192)
+    long_rows = [line + line[:40] for line in frame]
+    no_region = {svc.HITCH_ROWS: field_pair(30, 40)}
+    stimulus.packet(scene.input_writes(control=0, changes=no_region) + overlay_writes(**narrow))
+    stimulus.idle(100)
+    send_frame(stimulus, frame[:4] + [frame[4][:30]] + long_rows[5:], row_gap=0)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+
     # After a power cycle, a search at 0 degrees and two frames drawn at it from
     # two bases: the first rotation after the trailer reset must be made at
     # angle 0 too, and the tiles of the map's top left corner must come from
@@ -1151,7 +1166,8 @@ Cases beyond the verification document
    * - ``overlay``
      - a frame whose overlay leaves before any tile can return, so that
        ``underrun_count`` is the number of drawn pixels, then a map of 32 by
-       16 tiles drawn from tile column 15 to 31, and after a power cycle a
+       16 tiles drawn from tile column 15 to 31, two overlay rows that the
+       walker takes back to back, and after a power cycle a
        search at 0 degrees with two frames drawn at it from two tile bases
    * - ``short_rows``
      - as the starved frame of ``overlay``, with rows of 16 beats, so that the
