@@ -91,6 +91,10 @@ class Stimulus:
     def tap_reset(self, cycles=2):
         self.add(9, data=cycles)
 
+    def core_reset_reads(self, cycles=2400):
+        """Hold core_rst_n low while the testbench reads STATUS twice."""
+        self.add(12, data=cycles)
+
     def all_resets(self, cycles=16):
         self.add(10, data=cycles)
 
@@ -156,7 +160,7 @@ def timeline(stimulus, durations):
             cycle = start + durations["mbist"]
         elif kind == 6:
             cycle = start
-        elif kind in (7, 10):
+        elif kind in (7, 10, 12):
             events.append(("core_reset", start, data & 0xFFFF))
             trailer_on = False
             ready = start + (data & 0xFFFF) + durations["ready"]
@@ -1002,6 +1006,22 @@ def case_short_rows():
     return case
 
 
+def case_snapshot_reset():
+    """STATUS read twice while clk_core is held in reset: no snapshot can be
+    taken, so neither read may show the ready bit."""
+    case = Case("snapshot_reset")
+    stimulus = case.stimulus
+    power_on(stimulus)
+    stimulus.status()
+    stimulus.core_reset_reads()
+    stimulus.add(3, data=1)
+    stimulus.idle(100)
+    stimulus.status()
+    stimulus.end()
+    case.run()
+    return case
+
+
 def case_search():
     scene = BIG
     case = Case("search")
@@ -1028,7 +1048,7 @@ def case_search():
 
 CASE_LIST = [case_workload, case_runs, case_resets, case_power, case_mbist,
              case_template, case_frames, case_polar, case_axi, case_tap, case_search,
-             case_overlay, case_short_rows]
+             case_overlay, case_short_rows, case_snapshot_reset]
 
 
 README_HEAD = """\
@@ -1177,6 +1197,18 @@ Cases beyond the verification document
        underrun, where the specification counts every drawn pixel
        (``STATUS read 0 is 752806000002501f, expected 000806018002501f``).
        ``tests/run_bench.sh short_rows`` runs it.
+   * - ``snapshot_reset``
+     - two STATUS reads while ``core_rst_n`` is held low (kind 12). Not in
+       the bench list either: one of the two reads, by the count of earlier
+       snapshot instructions, shows the ready bit, because the core reset
+       clears the snapshot acknowledge, which then equals the toggled
+       request, so no snapshot is taken and the read is stale
+       (``snapshot 0 of instruction 0110 ready while clk_core is in reset``).
+
+Stimulus kind 12, beyond the verification document, holds ``core_rst_n`` low
+for ``data[15:0]`` cycles of ``clk_core`` while the testbench reads STATUS
+twice, each read starting 100 cycles after the previous one ends, and
+requires that neither read is ready.
 """
 
 

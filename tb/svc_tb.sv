@@ -249,7 +249,8 @@ module svc_tb;
         8'd4:          total += 1500;
         8'd5:          total += 14000;
         8'd6:          total += LATENCY + 500;
-        8'd7, 8'd8:    total += 2 * event_word[15:0] + 2;
+        8'd7, 8'd8,
+        8'd12:         total += 2 * event_word[15:0] + 2;
         8'd9, 8'd10:   total += 8 * event_word[15:0] + 10;
         default:       total += 1;
       endcase
@@ -562,6 +563,24 @@ module svc_tb;
     status_index++;
   endtask
 
+  // Kind 12 reads STATUS twice while clk_core is held in reset. No snapshot can
+  // be taken then, so neither read may be ready.
+  task automatic read_status_in_reset;
+    logic [127:0] value;
+    tap_lock();
+    for (int i = 0; i < 2; i++) begin
+      repeat (100) @(posedge clk_core);
+      tap_instruction(IR_STATUS);
+      tap_idle(16);
+      tap_data(65, '0, value);
+      if (core_rst_n !== 1'b0)
+        fail("kind-12 reset too short for its STATUS reads");
+      else if (value[0] !== 1'b0)
+        fail($sformatf("snapshot %0d of instruction %b ready while clk_core is in reset", i, IR_STATUS));
+    end
+    tap_unlock();
+  endtask
+
   // MBIST
   // Each snapshot is taken about 80 cycles after its read begins, so the first
   // read falls well inside the March and the second just after it.
@@ -718,6 +737,10 @@ module svc_tb;
         end
         8'd6: return;
         8'd7: hold_core_reset(count);
+        8'd12: fork
+          hold_core_reset(count);
+          read_status_in_reset();
+        join
         8'd8: begin
           hold_fabric_reset(count);
           @(negedge clk_core);
