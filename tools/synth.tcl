@@ -59,7 +59,8 @@ if {$sdc ne ""} {
 }
 
 # BUILD
-synthesize
+# The stages and hints guide the equivalence check; the netlist is the same without them.
+synthesize -stages $out_dir/stages
 
 # RESULTS
 write_netlist -flat -paths $out_dir/$top.v
