@@ -1,30 +1,68 @@
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST AND THE RTL
 EQCHECK_TOP     ?= dinslaken_svc
 EQCHECK_NETLIST ?= build/flow/synth/dinslaken_svc.v
+# Stages of another synthesis run mislead the search, which then ends with no answer.
 EQCHECK_STAGES  ?= $(dir $(EQCHECK_NETLIST))stages
 EQCHECK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EQCHECK_WORK    ?= build/eqcheck
 EQCHECK_THREADS ?= 4
+EQCHECK_CPUS    ?= 0-3
+EQCHECK_WALL    ?= 1200
+
+# SCAN
+# A netlist with scan flops is compared in functional mode only: scan_en and
+# test_mode held at 0 (the job's constants) and the scan outputs taken off both.
+EQCHECK_SCAN      ?= 0
+EQCHECK_SCAN_OUTS ?= scan_out
 
 EQCHECK_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_LIBS := $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
                 $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eqcheck
+EQCHECK_PIN  := taskset -c $(EQCHECK_CPUS)
+EQCHECK_ON_SCAN = $(if $(filter 1,$(EQCHECK_SCAN)),$(1),$(2))
 
+.PHONY: eqcheck eqcheck-bad
+
+# $(call eqcheck_prepare,RUN_FOLDER)
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the
-# resolved work folder with every input one folder below.
-eqcheck: $(EQCHECK_NETLIST)
-	rm -rf $(EQCHECK_WORK)
-	mkdir -p $(EQCHECK_WORK)/ref $(EQCHECK_WORK)/net
-	gatesyn ref --top $(EQCHECK_TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	    --findings $(EQCHECK_WORK)/ref/findings.txt -o $(EQCHECK_WORK)/ref/ref.v $(EQCHECK_SOURCES)
-	cp $(EQCHECK_NETLIST) $(EQCHECK_WORK)/net/netlist.v
-	if [ -d $(EQCHECK_STAGES) ]; then cp -r $(EQCHECK_STAGES) $(EQCHECK_WORK)/stages; fi
+# resolved run folder with every input one folder below.
+define eqcheck_prepare
+	@test -z "$(EQCHECK_STAGES)" -o -d "$(EQCHECK_STAGES)" || \
+	  { echo "eqcheck: no stages at $(EQCHECK_STAGES); synthesize with -stages or set EQCHECK_STAGES="; exit 4; }
+	rm -rf $(1)
+	mkdir -p $(1)/ref $(1)/net
+	$(EQCHECK_PIN) gatesyn ref --top $(EQCHECK_TOP) --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	    $(call EQCHECK_ON_SCAN,$(addprefix --remove-port ,$(EQCHECK_SCAN_OUTS))) \
+	    --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(EQCHECK_SOURCES) > $(1)/ref/ref.log 2>&1
+	$(call EQCHECK_ON_SCAN,python3 tools/eqcheck/drop_ports.py --top $(EQCHECK_TOP) \
+	    $(addprefix --port ,$(EQCHECK_SCAN_OUTS)) $(EQCHECK_NETLIST) $(1)/net/netlist.v,cp $(EQCHECK_NETLIST) $(1)/net/netlist.v)
+	$(if $(EQCHECK_STAGES),cp -r $(EQCHECK_STAGES) $(1)/stages)
 	sed -e 's#@TOP@#$(EQCHECK_TOP)#g' \
 	    -e "s#@LIBS@#$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)#; s#,\]#]#" \
-	    -e "s#@HINTS@#$$(if [ -d $(EQCHECK_WORK)/stages ]; then echo "'stages'"; fi)#" \
+	    -e "s#@HINTS@#$(if $(EQCHECK_STAGES),'stages')#" \
 	    -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
-	    tools/eqcheck/dinslaken_svc.job > $(EQCHECK_WORK)/job.yaml
-	cd $$(readlink -f $(EQCHECK_WORK)) && eqcheck --config job.yaml
+	    -e 's#@WALL@#$(EQCHECK_WALL)#' \
+	    $(call EQCHECK_ON_SCAN,,-e '/^constants:/d') \
+	    tools/eqcheck/dinslaken_svc.job > $(1)/job.yaml
+endef
+
+# $(call eqcheck_run,RUN_FOLDER)
+eqcheck_run = cd $$(readlink -f $(1)) && $(EQCHECK_PIN) eqcheck --config job.yaml
+
+# Only exit 0 passes; 2 (no answer) fails as well.
+eqcheck: $(EQCHECK_NETLIST)
+	$(call eqcheck_prepare,$(EQCHECK_WORK)/check)
+	$(call eqcheck_run,$(EQCHECK_WORK)/check)
+
+# SEEN TO FAIL
+# The gate before the register of out_tdata[0] is swapped (and for or) in a copy; the
+# check must then find the difference (exit 1). A fault in the reset or power logic ran
+# 17 minutes into no answer (exit 2), and a refused netlist (exit 3) proves nothing.
+EQCHECK_FAULT_AT ?= out_tdata[0]
+
+eqcheck-bad: $(EQCHECK_NETLIST)
+	$(call eqcheck_prepare,$(EQCHECK_WORK)/bad)
+	python3 tools/eqcheck/plant_fault.py --output '$(EQCHECK_FAULT_AT)' $(EQCHECK_WORK)/bad/net/netlist.v
+	$(call eqcheck_run,$(EQCHECK_WORK)/bad); rc=$$?; echo "eqcheck-bad: exit $$rc"; test $$rc -eq 1
