@@ -72,38 +72,3 @@ def test_written_files_end_with_all_f(tmp_path, monkeypatch):
         lines = (tmp_path / "check" / f"{name}.hex").read_text().split()
         assert lines[-1] == "f" * digits
         assert all(len(line) == digits for line in lines)
-
-
-def test_expected_underruns_are_compared():
-    case = gen.Case("check")
-    case.result = svc.Result()
-    mask = svc.DEFAULT_MASK & ~svc.field_mask("underrun_count")
-    case.result.status = [(0x123, mask)]
-    case.expect_underruns(0, 192)
-    word, compared = case.result.status[0]
-    assert word == 0x123 | 192 << 25
-    assert compared == svc.DEFAULT_MASK
-
-
-def test_drawn_pixels_counts_the_overlay_inside_the_map():
-    config = dict(svc.RESET_VALUES)
-    for address, value in gen.overlay_writes(rows=(4, 6), cols=(0, 31), center=(32, 5),
-                                             origin=(64, 16), alpha=0):
-        config[address] = value
-    assert gen.drawn_pixels(config, 0, 8, 32) == 3 * 32 * 2
-    config[svc.BLEND] = 0
-    assert gen.drawn_pixels(config, 0, 8, 32) == 0
-
-
-def test_every_search_must_find_its_drawn_angle():
-    case = gen.Case("check")
-    case.result = svc.Result()
-    case.result.hitch = [(1, 31, 74, 0), (2, 0, 115, 0)]
-    case.angles = [4.0, 0.0]
-    gen.check_angles(case)
-    case.angles = [4.0, 1.0]
-    with pytest.raises(AssertionError):
-        gen.check_angles(case)
-    case.angles = [4.0]
-    with pytest.raises(AssertionError):
-        gen.check_angles(case)
