@@ -9,7 +9,7 @@ CI_CPUS ?= 0-6
 ci: ci-self ci-model ci-unit ci-function ci-flow
 
 # The project's own checks must each refuse a bad input.
-ci-self: check-slack-bad check-open-item-bad check-floorplan-bad
+ci-self: check-slack-bad check-open-item-bad check-floorplan-bad eqcheck-bad
 
 ci-model:
 	python3 -m pytest -q model
@@ -22,6 +22,8 @@ ci-unit:
 
 ci-function:
 	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 7 --out $(CI_SIGNOFF_OUT)
+	scripts/open_item.sh short_rows bash tests/run_bench.sh short_rows
+	scripts/open_item.sh snapshot_reset bash tests/run_bench.sh snapshot_reset
 
 ci-flow:
 	$(MAKE) place

@@ -39,7 +39,9 @@ line of all ``f`` that marks its end.
        cycles of their own clocks. Kind 11: set the AXI slave's first-beat
        latency to ``data[7:0]`` cycles of ``clk_fabric`` and make beat
        ``data[11:8]`` of burst number ``data[31:16]`` (counted from this
-       event, 0 for none) answer SLVERR.
+       event, 0 for none) answer SLVERR. Kind 12: hold ``core_rst_n`` low
+       for ``data[15:0]`` cycles while STATUS is read twice through the TAP;
+       neither read may show its ready bit.
    * - ``expected.hex``
      - 40 bits: ``[33]`` start of frame, ``[32]`` last, ``[31:0]`` data
      - every output beat in order
@@ -106,6 +108,19 @@ Each case is one testbench run, selected by ``+test=NAME``.
        bursts outstanding, a miss right after release
    * - ``tap``
      - IDCODE, BYPASS and STATUS
+   * - ``search``
+     - peaks of some 3,000 that drive every step of the refinement ladder, a
+       search at threshold 0 on a flat background
+   * - ``overlay``
+     - an exact underrun count with a slave too slow for the overlay, a map of
+       32 by 16 tiles, the first overlay after a power cycle, two tile bases
+       in a row and rows that the prefetch takes back to back
+
+Two further cases are kept outside the sign-off list because they fail on
+the present RTL, and each stands in ``signoff/pending``: ``short_rows`` (an
+overlay that begins 64 cycles after its start of frame must count every
+drawn pixel as an underrun) and ``snapshot_reset`` (STATUS read while the core
+is in reset). ``tests/run_bench.sh NAME`` runs them.
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,
