@@ -9,7 +9,7 @@ CI_CPUS ?= 0-6
 ci: ci-self ci-model ci-unit ci-function ci-flow
 
 # The project's own checks must each refuse a bad input.
-ci-self: check-slack-bad check-open-item-bad check-floorplan-bad eqcheck-bad
+ci-self: check-slack-bad check-open-item-bad check-floorplan-bad
 
 ci-model:
 	python3 -m pytest -q model
@@ -30,6 +30,7 @@ ci-flow:
 	$(MAKE) early
 	scripts/open_item.sh floorplan $(MAKE) check-floorplan
 	scripts/open_item.sh eqcheck $(MAKE) eqcheck
+	$(MAKE) eqcheck-bad
 	python3 scripts/check_slack.py
 
 # BAD INPUTS
