@@ -66,3 +66,18 @@ eqcheck-bad: $(EQCHECK_NETLIST)
 	$(call eqcheck_prepare,$(EQCHECK_WORK)/bad)
 	python3 tools/eqcheck/plant_fault.py --output '$(EQCHECK_FAULT_AT)' $(EQCHECK_WORK)/bad/net/netlist.v
 	$(call eqcheck_run,$(EQCHECK_WORK)/bad); rc=$$?; echo "eqcheck-bad: exit $$rc"; test $$rc -eq 1
+
+# PLACED NETLIST
+# The last netlist of the flow, with scan flops and trees, against the RTL in
+# functional mode. The scan data pins stay open until the chains are stitched,
+# which the checker refuses (exit 3), so this stands as an open item until then.
+PLACED_DB      ?= build/flow/9_placed.odb
+PLACED_NETLIST ?= $(EQCHECK_WORK)/placed/netlist.v
+
+eqcheck-placed: $(PLACED_DB)
+	mkdir -p $(dir $(PLACED_NETLIST))
+	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$(PLACED_NETLIST) $(EQCHECK_PIN) laypnr -no_init -exit tools/eqcheck/write_placed.tcl > $(dir $(PLACED_NETLIST))write.log 2>&1
+	$(MAKE) -f tools/eqcheck/eqcheck.mk eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST) \
+	  EQCHECK_STAGES=$(dir $(EQCHECK_NETLIST))stages EQCHECK_SCAN=1 EQCHECK_WORK=$(EQCHECK_WORK)/placed-check
+
+.PHONY: eqcheck-placed
