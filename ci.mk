@@ -31,6 +31,7 @@ ci-flow:
 	scripts/open_item.sh floorplan $(MAKE) check-floorplan
 	scripts/open_item.sh eqcheck $(MAKE) eqcheck
 	$(MAKE) eqcheck-bad
+	scripts/open_item.sh eqcheck_placed $(MAKE) eqcheck-placed
 	python3 scripts/check_slack.py
 
 # BAD INPUTS
