@@ -108,6 +108,11 @@ $(eval $(call stage,6_grid,flow/power_grid.tcl,5_scan,flow/supplies.tcl))
 $(eval $(call stage,7_global,flow/global_place.tcl,6_grid,flow/domains.tcl flow/fanout_trees.tcl))
 $(eval $(call stage,8_repair,flow/repair.tcl,7_global,flow/domains.tcl flow/fanout_trees.tcl))
 $(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
+$(eval $(call stage,10_cts,flow/cts.tcl,9_placed,flow/domains.tcl flow/fanout_trees.tcl flow/trees_placed.tcl))
+$(eval $(call stage,11_groute,flow/global_route.tcl,10_cts,flow/domains.tcl flow/trees_placed.tcl))
+$(eval $(call stage,12_route,flow/route.tcl,11_groute,$(B)/11_groute.guide))
+
+$(B)/11_groute.guide: $(B)/11_groute.stamp ;
 
 floorplan: $(B)/6_grid.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/6_grid.def --plan $(B)/plan.json --stage floorplan
@@ -123,6 +128,17 @@ $(B)/picture.stamp: flow/picture.tcl $(B)/9_placed.stamp FORCE
 	$(STAMP) $@ --in flow/picture.tcl $(B)/9_placed.def --out $(B)/picture.png -- \
 	  env FLOW_BUILD=$(B) FLOW_LEFS="$(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOW_DEF=$(B)/9_placed.def \
 	  FLOW_PICTURE=$(B)/picture.png sh -c '$(call view_run,flow/picture.tcl,$(B)/picture.log)'
+
+# CLOCK TREES AND ROUTING
+# Each prints its stage's timing; global route also its overflow and antennas.
+cts: $(B)/10_cts.stamp
+	@cat $(B)/reports/cts_summary.txt
+
+groute: $(B)/11_groute.stamp
+	@cat $(B)/reports/groute_summary.txt
+
+route: $(B)/12_route.stamp
+	@cat $(B)/reports/route_summary.txt
 
 # CHECKS
 # The floorplan check must refuse a layout that breaks the targets, and name
@@ -152,4 +168,4 @@ clean:
 # of an input has changed.
 FORCE:
 
-.PHONY: synth trial floorplan place clean check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth trial floorplan place cts groute route clean check-floorplan check-floorplan-bad early FORCE

@@ -1,0 +1,76 @@
+source flow/setup.tcl
+source flow/domains.tcl
+source flow/trees_placed.tcl
+
+set reports $build/reports
+file mkdir $reports
+
+# CONSTRAINTS BEHIND THE TREE
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# LAYER ADJUSTMENTS
+# Nearly all overflow is horizontal, on Metal3 and Metal5, along the cache
+# column; the vertical layers are used to a third at most. The horizontal
+# layers keep a smaller reserve than the vertical ones.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.30
+set_global_routing_layer_adjustment Metal5 0.20
+
+# GLOBAL ROUTE
+sta::redirect_string_begin
+global_route -allow_congestion -congestion_report_file $reports/groute_congestion.rpt -verbose
+set route_log [sta::redirect_string_end]
+puts $route_log
+set overflow unknown
+regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+
+# ANTENNAS
+# The kit's diode is kept from synthesis and repair, and only antenna repair
+# places it. A diode joins the domain whose rows it stands in.
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -ratio_margin 10
+set_dont_use sg13g2_antennanp
+set region_box [lindex [[$block findRegion PD_TRL] getBoundaries] 0]
+set last_id [[odb::dbIntProperty_find $block netlist_last_id] getValue]
+set group [$block findGroup PD_TRL]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[$inst getId] <= $last_id || [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+    }
+    incr diodes
+    lassign [$inst getLocation] x y
+    set inside [expr {$x >= [$region_box xMin] && $x < [$region_box xMax] \
+        && $y >= [$region_box yMin] && $y < [$region_box yMax]}]
+    set member [expr {[$inst getGroup] ne "NULL"}]
+    if {$inside && !$member} {
+        $group addInst $inst
+    } elseif {!$inside && $member} {
+        $group removeInst $inst
+    }
+}
+connect_supplies
+puts "antennas: $diodes diodes"
+check_placement -verbose
+set antenna_count [check_antennas -report_file $reports/antennas.rpt]
+
+save_stage 11_groute
+write_guides $build/11_groute.guide
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_skew > $reports/groute_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
+    > $reports/groute_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 > $reports/groute_hold_fast.rpt
+set summary [open $reports/groute_summary.txt w]
+puts $summary "global_route_overflow $overflow"
+puts $summary "antenna_diodes $diodes"
+puts $summary "antenna_violations $antenna_count"
+report_stage_timing $summary
+close $summary
+puts [exec cat $reports/groute_summary.txt]
