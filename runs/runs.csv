@@ -5,3 +5,5 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 005-column-count,2026-12-22,synthesis,not timed,not timed,not timed,not run,not run,1880427
 006-scan-enable-tree,2026-12-22,detailed placement,-0.934 (functional),-39.333 (functional),-0.316,8578 (worst gcell 13),not run,2356334
 007-tree-sizing,2026-12-22,detailed placement,-0.325 (functional),-4.838 (functional),-0.317,17381 (worst gcell 15),not run,2365519
+008-cache-pair-rows,2026-12-22,detailed placement (four trials; run 007 kept),-0.192 to -1.723 (functional),-1.377 to -157.529 (functional),-0.314 to -0.319,13600 to 21698 (run 007: 14007),not run,2360983 to 2384909
+009-clock-trees,2026-12-22,global route,-0.390 (functional),-43.359 (functional),-0.536,61501 (worst gcell 20),not run,2547292
