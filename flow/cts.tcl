@@ -59,7 +59,7 @@ place_added_cells
 # SETUP AND HOLD
 # Both are repaired under the functional constraints. Under the flow's, the
 # scan shift paths from test_mode, whose budget now counts from the
-# registers' mean arrival, miss by about 3 ns and lead the repair, and hold
+# registers' mean arrival, miss by about 3 ns and steer the repair, and hold
 # repair went on to buffer them for setup (5,284 buffers). The chains are not
 # stitched yet, so shift hold has no register paths to repair.
 read_sdc $::env(FLOW_FUNC_SDC)

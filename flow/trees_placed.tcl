@@ -21,7 +21,7 @@ proc place_added_cells {} {
             && $y >= [$box yMin] && $y < [$box yMax]}]
         set member [in_trailer $inst]
         if {$member && !$inside} {
-            # To the middle of its loads, which all lie in the trailer
+            # To the middle of its load pins, which all lie in the trailer
             set load_x {}
             set load_y {}
             foreach iterm [$inst getITerms] {
@@ -30,9 +30,9 @@ proc place_added_cells {} {
                 }
                 foreach load [[$iterm getNet] getITerms] {
                     if {[$load isInputSignal]} {
-                        lassign [[$load getInst] getLocation] lx ly
-                        lappend load_x $lx
-                        lappend load_y $ly
+                        set pin [$load getBBox]
+                        lappend load_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                        lappend load_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
                     }
                 }
             }
@@ -87,7 +87,7 @@ proc report_stage_timing {channel} {
 
 # CLOCK LATENCY
 # Latency at each register's clock pin, midway between early and late, as the
-# constraints' budget helper measures it.
+# constraints' budget procedure measures it.
 proc report_latencies {channel} {
     foreach clock {clk_core clk_fabric tck} {
         dict for {corner pins} [::clock_arrival::sinks $clock] {

@@ -41,7 +41,7 @@ tck          85     28        0.947 to 0.968 ns               0.472 to 0.479 ns 
 ===========  =====  ========  ==============================  ==============================  =========
 
 Latency is taken at each register's clock pin midway between early and
-late, as the constraints' budget helper measures it; the tree skew is the
+late, as the constraints' budget procedure measures it; the tree skew is the
 builder's own figure. The registers of clk_core spread over 0.33 ns at the
 slow corner, more than the 150 ps bound, and one register's clock slew is
 0.74 ns. The largest setup skew of clk_core, 2.82 ns, is the root gate
