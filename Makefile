@@ -169,3 +169,7 @@ clean:
 FORCE:
 
 .PHONY: synth trial floorplan place cts groute route clean check-floorplan check-floorplan-bad early FORCE
+
+# EQUIVALENCE AND CONTINUOUS INTEGRATION
+include tools/eqcheck/eqcheck.mk
+include ci.mk
