@@ -23,3 +23,6 @@ pnr_run = $(PIN_CPUS) $(PNR_EXE) -no_init -no_splash -exit -threads $(FLOW_THREA
 # PICTURE
 # $(call view_run,SCRIPT,LOG)
 view_run = QT_QPA_PLATFORM=offscreen $(PIN_CPUS) $(VIEW_EXE) -no_init -no_splash -gui $(1) > $(2) 2>&1
+
+# SIMULATION
+include tools/sim.mk
