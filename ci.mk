@@ -4,9 +4,9 @@
 CI_SIGNOFF_OUT := build/signoff/ci-function
 CI_CPUS ?= 0-6
 
-.PHONY: ci ci-model ci-unit ci-function ci-flow ci-self
+.PHONY: ci ci-model ci-unit ci-function ci-four-state ci-flow ci-self
 
-ci: ci-self ci-model ci-unit ci-function ci-flow
+ci: ci-self ci-model ci-unit ci-function ci-four-state ci-flow
 
 # The project's own checks must each refuse a bad input.
 ci-self: check-slack-bad check-open-item-bad check-floorplan-bad
@@ -24,6 +24,10 @@ ci-function:
 	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 7 --out $(CI_SIGNOFF_OUT)
 	scripts/open_item.sh short_rows bash tests/run_bench.sh short_rows
 	scripts/open_item.sh snapshot_reset bash tests/run_bench.sh snapshot_reset
+
+# No output may be unknown after reset in any case.
+ci-four-state:
+	$(MAKE) sim-four-state
 
 ci-flow:
 	$(MAKE) place
