@@ -4,6 +4,6 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 003-first-placement,2026-12-22,detailed placement,-12.421,-154802.481,-0.321,15,not run,2670385
 005-column-count,2026-12-22,synthesis,not timed,not timed,not timed,not run,not run,1880427
 006-scan-enable-tree,2026-12-22,detailed placement,-0.934 (functional),-39.333 (functional),-0.316,8578 (worst gcell 13),not run,2356334
-007-tree-sizing,2026-12-22,detailed placement,-0.325 (functional),-4.838 (functional),-0.317,17381 (worst gcell 15),not run,2365519
+007-tree-sizing,2026-12-22,detailed placement,-0.112 (functional),-0.273 (functional),-0.314,14007 (worst gcell 14),not run,2368492
 008-cache-pair-rows,2026-12-22,detailed placement (four trials; run 007 kept),-0.192 to -1.723 (functional),-1.377 to -157.529 (functional),-0.314 to -0.319,13600 to 21698 (run 007: 14007),not run,2360983 to 2384909
 009-clock-trees,2026-12-22,global route,-0.390 (functional),-43.359 (functional),-0.536,61501 (worst gcell 20),not run,2547292
