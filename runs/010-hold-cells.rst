@@ -28,8 +28,7 @@ cells                                  126,173         120,419
 cell area                              2,547,292 um2   2,456,596 um2
 =====================================  ==============  ==============
 
-After the trees alone, functional setup is -0.287 ns and hold -0.486 ns,
-both at the same places as in run 009.
+After the trees alone, functional setup is -0.287 ns and hold -0.486 ns.
 
 Reading
 -------
