@@ -12,8 +12,11 @@ trailer domain (`VDD_TRL`).
 ![Placed layout, run 007](runs/007-placed.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow run to a
-placed layout. Routing, GDS and a whole sign-off run are still to come, and
-every open item stands in `signoff/pending`.
+placed layout, which CI rebuilds at full size on every landing. Clock-tree
+and global-route stages exist (`make cts`, `make groute`, runs 009 and 010),
+but global routing still overflows (61,501 at run 009), so detailed routing,
+GDS and a whole sign-off run are still to come. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -29,7 +32,11 @@ every open item stands in `signoff/pending`.
 | Setup at the slow corner, clk_core 155 MHz, functional mode | WNS at least -0.32 ns placed, 0 signed off | -0.112 ns placed, ideal clocks | runs/007 |
 | SRAM read paths, A_CLK to the read register | met | +0.489 ns worst | runs/007 |
 | Hold at the fast corner | 0 signed off | -0.314 ns placed, ideal clocks, before hold repair | runs/007 |
+| Hold at the fast corner after the clock tree | 0 | -0.536 ns at global route | runs/009 |
+| Global-route overflow | 0 | 61,501 | runs/009 |
 | Static IR drop | 1.6% at the peak workload | not run | |
+| Equivalence, synthesized netlist against RTL | proved | equivalent | `make eqcheck` (tools/README.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check |
 
 ## Building and testing
 
@@ -37,10 +44,13 @@ The test command is
 
     make ci
 
-which runs the reference model's tests, the unit tests, sign-off's lock,
-design, bench and mutant checks, the flow at full size as far as it goes, the
-early sign-off of the placed design, the floorplan check and the equivalence
-check of the synthesized netlist. `.ci/run` installs what these need and calls
+which runs the project's own checks on bad inputs, the reference model's
+tests, the unit tests, sign-off's lock, design, bench and mutant checks, the
+testbench in the four-state simulator, the flow at full size through
+placement, the early sign-off of the placed design, the floorplan check, the
+equivalence checks and the placed-slack check. An own check that fails passes
+only while `signoff/pending` lists it (`scripts/open_item.sh`). It takes about
+15 minutes on 15 cores. `.ci/run` installs what these need and calls
 it. Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
 `make check-floorplan`, `make eqcheck`, `tests/run_bench.sh` (all testbench
 cases in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
