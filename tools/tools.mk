@@ -26,3 +26,6 @@ view_run = QT_QPA_PLATFORM=offscreen $(PIN_CPUS) $(VIEW_EXE) -no_init -no_splash
 
 # SIMULATION
 include tools/sim.mk
+
+# EQUIVALENCE
+include tools/eqcheck/eqcheck.mk

@@ -81,3 +81,11 @@ eqcheck-placed: $(PLACED_DB)
 	  EQCHECK_STAGES=$(dir $(EQCHECK_NETLIST))stages EQCHECK_SCAN=1 EQCHECK_WORK=$(EQCHECK_WORK)/placed-check
 
 .PHONY: eqcheck-placed
+
+# NEUTRAL NAMES
+# The rest of the project calls these steps by what they check.
+equivalence: eqcheck
+equivalence-bad: eqcheck-bad
+equivalence-placed: eqcheck-placed
+
+.PHONY: equivalence equivalence-bad equivalence-placed
