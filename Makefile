@@ -170,6 +170,5 @@ FORCE:
 
 .PHONY: synth trial floorplan place cts groute route clean check-floorplan check-floorplan-bad early FORCE
 
-# EQUIVALENCE AND CONTINUOUS INTEGRATION
-include tools/eqcheck/eqcheck.mk
+# CONTINUOUS INTEGRATION
 include ci.mk

@@ -33,9 +33,9 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) early
 	scripts/open_item.sh floorplan $(MAKE) check-floorplan
-	scripts/open_item.sh eqcheck $(MAKE) eqcheck
-	$(MAKE) eqcheck-bad
-	scripts/open_item.sh eqcheck_placed $(MAKE) eqcheck-placed
+	scripts/open_item.sh equivalence $(MAKE) equivalence
+	$(MAKE) equivalence-bad
+	scripts/open_item.sh equivalence_placed $(MAKE) equivalence-placed
 	python3 scripts/check_slack.py
 
 # BAD INPUTS

@@ -35,7 +35,7 @@ GDS and a whole sign-off run are still to come. Every open item stands in
 | Hold at the fast corner after the clock tree | 0 | -0.536 ns at global route | runs/009 |
 | Global-route overflow | 0 | 61,501 | runs/009 |
 | Static IR drop | 1.6% at the peak workload | not run | |
-| Equivalence, synthesized netlist against RTL | proved | equivalent | `make eqcheck` (tools/README.rst) |
+| Equivalence, synthesized netlist against RTL | proved | equivalent | `make equivalence` (tools/README.rst) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check |
 
 ## Building and testing
@@ -52,7 +52,7 @@ equivalence checks and the placed-slack check. An own check that fails passes
 only while `signoff/pending` lists it (`scripts/open_item.sh`). It takes about
 15 minutes on 15 cores. `.ci/run` installs what these need and calls
 it. Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make check-floorplan`, `make eqcheck`, `tests/run_bench.sh` (all testbench
+`make check-floorplan`, `make equivalence`, `tests/run_bench.sh` (all testbench
 cases in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns).
 
