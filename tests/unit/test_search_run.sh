@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds and runs the search unit tests in the simulator, in build/search/.
-# Usage: tests/unit/test_search_run.sh [cordic|correlator|edge ...]
+# Usage: tests/unit/test_search_run.sh [cordic|correlator|edge|edge_cut ...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -46,7 +46,7 @@ run_test() {
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(cordic correlator edge)
+  tests=(cordic correlator edge edge_cut)
 fi
 
 for test in "${tests[@]}"; do
@@ -73,6 +73,14 @@ for test in "${tests[@]}"; do
           "$rtl/svc_sram_256x64.sv" "$rtl/svc_sram_256x32.sv" "$rtl/svc_clock_gate.sv" \
           "${kit_models[@]}"
       done
+      ;;
+    edge_cut)
+      run_test edge_cut test_search_edge_cut \
+        "$root/tests/unit/test_search_edge_cut.sv" \
+        "$rtl/svc_edge.sv" "$rtl/svc_cordic_vector.sv" "$rtl/svc_polar_bin.sv" \
+        "$rtl/svc_correlator.sv" "$rtl/svc_corr_column.sv" "$rtl/svc_peak.sv" \
+        "$rtl/svc_sram_256x64.sv" "$rtl/svc_sram_256x32.sv" "$rtl/svc_clock_gate.sv" \
+        "${kit_models[@]}"
       ;;
     *)
       echo "unknown test $test"
