@@ -1,4 +1,4 @@
-// Unit test of the TAP: IDCODE, BYPASS, MBIST start and snapshot readout of results and status.
+// Unit test of the TAP: IDCODE, BYPASS, MBIST start, snapshot readout, and snapshots across a core reset.
 module tb_svc_tap;
 
   logic tck = 1'b0;
@@ -275,6 +275,62 @@ module tb_svc_tap;
     shift_dr(1, 128'h1, out);
     repeat (4) @(posedge tck);
     check(128'(start_pulses - pulses_before), 128'd1, "second start pulse");
+
+    // STATUS reads while clk_core is in reset are never ready, whatever the count of requests
+    load_ir(4'b0110);
+    repeat (16) @(posedge tck);
+    shift_dr(65, '0, out);
+    check(out, {63'd0, 64'hfeed_0000_1111_2222, 1'b1}, "STATUS before core reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    status = 64'h5555_aaaa_0f0f_f0f0;
+    for (int i = 0; i < 2; i++) begin
+      load_ir(4'b0110);
+      repeat (16) @(posedge tck);
+      shift_dr(65, '0, out);
+      check(128'(out[0]), 128'd0, $sformatf("ready bit of read %0d in core reset", i));
+    end
+
+    // After the release a snapshot is ready only if it was taken after the last request
+    status = 64'h0bad_cafe_3c3c_c3c3;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (16) @(posedge tck);
+    shift_dr(65, '0, out);
+    if (out[0] === 1'b1) begin
+      check(out, {63'd0, status, 1'b1}, "ready snapshot of a request made in core reset");
+    end else begin
+      check(128'(out[0]), 128'd0, "ready bit of a request made in core reset");
+    end
+    load_ir(4'b0110);
+    repeat (16) @(posedge tck);
+    shift_dr(65, '0, out);
+    check(out, {63'd0, status, 1'b1}, "STATUS after core reset");
+
+    // A core reset shorter than a tck period, just after Update-IR
+    status = 64'h1111_2222_3333_4444;
+    load_ir(4'b0110);
+    repeat (16) @(posedge tck);
+    shift_dr(65, '0, out);
+    check(out, {63'd0, status, 1'b1}, "STATUS before a short core reset");
+    status = 64'h7777_8888_9999_aaaa;
+    load_ir(4'b0110);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    status = 64'hdddd_eeee_ffff_0000;
+    repeat (16) @(posedge tck);
+    shift_dr(65, '0, out);
+    if (out[0] === 1'b1) begin
+      check(out, {63'd0, status, 1'b1}, "ready snapshot after a short core reset");
+    end else begin
+      check(128'(out[0]), 128'd0, "ready bit after a short core reset");
+    end
+    load_ir(4'b0110);
+    repeat (16) @(posedge tck);
+    shift_dr(65, '0, out);
+    check(out, {63'd0, status, 1'b1}, "STATUS after a short core reset");
 
     if (errors == 0) begin
       $display("PASS tb_svc_tap");
