@@ -395,8 +395,25 @@ module svc_edge (
   logic [4:0]  drain_q;
   logic        start_q;
   logic        collecting;
+  logic        frame_start;
+  logic        region_open_q;          // a region began and no search or clear has followed
 
   assign collecting = (state_q == COLLECT) || (state_q == DRAIN);
+
+  // A start of frame that cuts a region short clears the map, which still holds its edges.
+  // The unit has no start-of-frame input, but a pixel beat is at row 0, column 0 only at a
+  // start of frame or as the first beat after a reset.
+  assign frame_start = edge_valid && (edge_row == 12'd0) && (edge_col == 10'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_open_q <= 1'b0;
+    end else if (state_q != COLLECT) begin
+      region_open_q <= 1'b0;
+    end else if (in_region) begin
+      region_open_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -420,6 +437,9 @@ module svc_edge (
             drain_q <= 5'd0;
             if (beat_last_q) begin
               state_q <= DRAIN;
+            end else if (frame_start && region_open_q) begin
+              clear_addr_q <= 8'd0;
+              state_q      <= CLEAR;
             end
           end
           DRAIN: begin
