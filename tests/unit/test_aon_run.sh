@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds and runs the always-on unit tests in the simulator, in build/aon/.
-# Usage: tests/unit/test_aon_run.sh [delay|compositor|config|config_queue ...]
+# Usage: tests/unit/test_aon_run.sh [delay|delay_odd_rows|compositor|config|config_queue ...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,7 +9,7 @@ build=$root/build/aon
 
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
-  names=(delay compositor config config_queue)
+  names=(delay delay_odd_rows compositor config config_queue)
 fi
 
 passed=0
