@@ -23,6 +23,9 @@ FACING_DEPTH = 20.0
 MIN_FACING_ROWS = 0.5       # share of the strip in front of the pins that holds rows
 MAX_FACING_BLOCKED = 0.1    # share of that strip under placement blockages
 SRAM_PATTERN = "RM_IHPSG13_*"
+SCAN_PORTS = 16
+SYNC_FIRST_STAGE = "*stage1_q*"
+PASS_MASTERS = ["sg13g2_buf_*", "sg13g2_dlygate*"]   # scan paths may pass these after repair
 
 failures = []
 
@@ -45,6 +48,50 @@ def read_lef_sizes(paths):
                 sizes[name] = (float(words[1]), float(words[3]))
                 name = None
     return sizes
+
+
+def read_lef_pins(paths):
+    """Direction of every cell pin, and the edge that each macro's signal pins are on."""
+    directions = {}
+    pin_edges = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = macro.groups()
+            size = re.search(r"SIZE (\S+) BY (\S+)", body)
+            width, height = (float(v) for v in size.groups()) if size else (0.0, 0.0)
+            votes = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
+                pin_name, pin_body = pin.groups()
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                directions[(name, pin_name)] = direction.group(1) if direction else "INPUT"
+                if "USE SIGNAL" not in pin_body:
+                    continue
+                for rect in re.findall(r"RECT (\S+) (\S+) (\S+) (\S+)", pin_body):
+                    x0, y0, x1, y1 = (float(v) for v in rect)
+                    gap = {"south": y0, "north": height - y1, "west": x0, "east": width - x1}
+                    edge = min(gap, key=gap.get)
+                    votes[edge] = votes.get(edge, 0) + 1
+            if votes:
+                pin_edges[name] = max(votes, key=votes.get)
+    return directions, pin_edges
+
+
+# Where an edge of the macro's own frame lands at each DEF orientation
+ORIENTED_EDGE = {
+    "N": {"south": "south", "north": "north", "west": "west", "east": "east"},
+    "FS": {"south": "north", "north": "south", "west": "west", "east": "east"},
+    "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+    "FN": {"south": "south", "north": "north", "west": "east", "east": "west"},
+    "W": {"south": "east", "east": "north", "north": "west", "west": "south"},
+    "E": {"south": "west", "west": "north", "north": "east", "east": "south"},
+}
+
+
+def strip_in_front(box, edge, depth):
+    x0, y0, x1, y1 = box
+    return {"south": [x0, y0 - depth, x1, y0], "north": [x0, y1, x1, y1 + depth],
+            "west": [x0 - depth, y0, x0, y1], "east": [x1, y0, x1 + depth, y1]}[edge]
 
 
 def sections(text):
@@ -110,6 +157,12 @@ def read_def(path):
             members.append(word.replace("\\", ""))
         groups[words[1]] = (members, region.group(1) if region else None)
 
+    nets = {}
+    for statement in parts.get("NETS", []):
+        head = statement.split("+", 1)[0]
+        name = head.split()[1].replace("\\", "")
+        nets[name] = [(comp.replace("\\", ""), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+
     wire_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", "\n".join(parts.get("NETS", []))))
     blockages = []
     block_text = re.search(r"^BLOCKAGES\b.*?;(.*?)^END BLOCKAGES", text, re.S | re.M)
@@ -117,7 +170,7 @@ def read_def(path):
         if "PLACEMENT" in statement:
             for box in re.findall(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement):
                 blockages.append([float(v) / units for v in box])
-    return die, rows, components, pins, regions, groups, wire_layers, blockages
+    return die, rows, components, pins, regions, groups, wire_layers, blockages, nets
 
 
 def edge_of(box, die):
@@ -141,6 +194,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--settings", default="flow/setup.tcl")
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--chains", help="scan chain list (default: scan_chains.tsv beside a placed DEF)")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -148,8 +202,9 @@ def main():
     sram_lefs = os.path.join(kit, "sg13g2_sram", "lef")
     lefs += [os.path.join(sram_lefs, f) for f in sorted(os.listdir(sram_lefs))]
     sizes = read_lef_sizes(lefs)
+    directions, pin_edges = read_lef_pins(lefs)
     plan = json.load(open(args.plan))
-    die, rows, components, pins, regions, groups, wire_layers, blockages = read_def(args.def_file)
+    die, rows, components, pins, regions, groups, wire_layers, blockages, nets = read_def(args.def_file)
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
@@ -244,22 +299,29 @@ def main():
 
     # SRAM ORIENTATION AND PIN EDGES
     srams = {n: box_of(n) for n, (m, loc) in components.items() if fnmatch.fnmatch(m, SRAM_PATTERN) and loc}
+    row_height = plan["site"][1] if "site" in plan else 3.78
+    pin_channel = plan.get("pair_rows", 0) * row_height or FACING_DEPTH
     check(len(srams) == 18, f"macros: {len(srams)} SRAMs placed, 18 expected")
     for name, box in srams.items():
         orient = components[name][1][2]
         if not check(orient in ("N", "FS"), f"macros: {name} at {orient}, only R0 and MX allowed"):
             continue
-        # Signal pins lie on the macro's own south edge, which MX turns north
-        if orient == "N":
-            facing = [box[0], box[1] - FACING_DEPTH, box[2], box[1]]
-        else:
-            facing = [box[0], box[3], box[2], box[3] + FACING_DEPTH]
-        check(inside(facing, [core]), f"macros: the pin edge of {name} faces the core edge")
-        blocked = [other for other, other_box in srams.items() if other != name and overlap(facing, other_box) > 0]
-        check(not blocked, f"macros: the pin edge of {name} faces {blocked[:1]}")
+        # DR-11: the pin edge, taken from the LEF, must face a channel of
+        # logic as deep as the row that a face-to-face pair shares.
+        master = components[name][0]
+        if not check(master in pin_edges, f"macros: no signal pins of {master} in the LEF"):
+            continue
+        edge = ORIENTED_EDGE[orient][pin_edges[master]]
+        channel = strip_in_front(box, edge, pin_channel)
+        check(inside(channel, [core]), f"macros: DR-11 the pin edge of {name} faces the core edge")
+        crowding = [other for other, (m, loc) in components.items()
+                    if other != name and loc and m in sizes and sizes[m][1] > 2 * row_height
+                    and overlap(channel, box_of(other)) > 0]
+        check(not crowding, f"macros: DR-11 the pin edge of {name} faces {crowding[0] if crowding else ''} "
+                            f"within {pin_channel:.1f} um")
+        facing = strip_in_front(box, edge, FACING_DEPTH)
         # The logic in front of the pins must be placeable, and of the SRAM's own domain
         facing_area = (facing[2] - facing[0]) * (facing[3] - facing[1])
-        row_height = plan["site"][1] if "site" in plan else 3.78
         row_cover = sum(max(0.0, min(x1, facing[2]) - max(x0, facing[0]))
                         * max(0.0, min(y + row_height, facing[3]) - max(y, facing[1])) for x0, y, x1 in rows)
         check(row_cover >= MIN_FACING_ROWS * facing_area,
@@ -271,6 +333,110 @@ def main():
         wanted_trailer = name.startswith("u_trl.")
         check(in_trailer == wanted_trailer,
               f"macros: the pins of {name} face the {'trailer' if in_trailer else 'always-on'} domain")
+
+    # SCAN CHAINS
+    # Each chain must stay in one domain and on one clock, follow the DEF's
+    # own connections from scan_in to scan_out, and not end on the first
+    # stage of a synchronizer.
+    drivers = {}
+    sinks = {}
+    for net, ends in nets.items():
+        for comp, pin in ends:
+            if comp == "PIN":
+                if any(p["name"] == pin and p["use"] not in ("POWER", "GROUND") for p in pins):
+                    drivers.setdefault(net, ("PIN", pin))
+            elif comp in components and directions.get((components[comp][0], pin)) == "OUTPUT":
+                drivers[net] = (comp, pin)
+            sinks.setdefault((comp, pin), net)
+
+    def inputs_of(comp):
+        master = components[comp][0]
+        return [pin for (m, pin), direction in directions.items() if m == master and direction == "INPUT"]
+
+    def source(net):
+        """The flop output or port behind a net, through buffers and delay cells."""
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            comp, pin = drivers[net]
+            if comp == "PIN" or not any(fnmatch.fnmatch(components[comp][0], m) for m in PASS_MASTERS):
+                return comp, pin
+            net = sinks.get((comp, inputs_of(comp)[0]))
+        return None
+
+    clock_cache = {}
+
+    def clock_of(net):
+        """The clock port behind a net, through buffers, inverters and clock gates."""
+        path = []
+        while net is not None and net not in clock_cache:
+            path.append(net)
+            driver = drivers.get(net)
+            if driver is None:
+                net = None
+                break
+            comp, pin = driver
+            if comp == "PIN":
+                clock_cache[net] = pin
+                break
+            ins = inputs_of(comp)
+            follow = "CLK" if "CLK" in ins else (ins[0] if len(ins) == 1 else None)
+            net = sinks.get((comp, follow)) if follow else None
+        found = clock_cache.get(net, "unknown") if net is not None else "unknown"
+        for step in path:
+            clock_cache[step] = found
+        return found
+
+    stitched = sorted(c for (c, pin) in sinks if pin == "SCD" and c in components)
+    chain_file = args.chains
+    if chain_file is None and placed:
+        beside = os.path.join(os.path.dirname(args.def_file), "scan_chains.tsv")
+        chain_file = beside if os.path.exists(beside) else None
+    if chain_file is None:
+        check(not stitched, f"scan: {len(stitched)} flops have scan data pins connected, and no chain list was given")
+        print("check_floorplan: scan chains not checked, no chain list")
+    elif check(os.path.exists(chain_file), f"scan: no chain list {chain_file}"):
+        chains = {}
+        for line in open(chain_file).read().splitlines()[1:]:
+            fields = line.split("\t")
+            chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2].replace("\\", "")))
+        listed = [name for members in chains.values() for _, name in members]
+        check(len(listed) == len(set(listed)), f"scan: {len(listed) - len(set(listed))} flops in more than one chain")
+        unlisted = sorted(set(stitched) - set(listed))
+        check(not unlisted, f"scan: {len(unlisted)} stitched flops in no chain, such as {unlisted[:2]}")
+        check(len(chains) == SCAN_PORTS, f"scan: {len(chains)} chains, {SCAN_PORTS} expected")
+        for chain in sorted(chains):
+            order = [name for _, name in sorted(chains[chain])]
+            missing = [name for name in order if name not in components]
+            if not check(not missing, f"scan: chain {chain} names {missing[0] if missing else ''}, which the DEF lacks"):
+                continue
+            domains = sorted({"PD_TRL" if name in member_set else "PD_AON" for name in order})
+            check(len(domains) == 1, f"scan: chain {chain} spans {' and '.join(domains)}")
+            if placed and trailer_boxes:
+                outside = [name for name in order if components[name][1]
+                           and inside(box_of(name), trailer_boxes) != (domains[0] == "PD_TRL")]
+                check(not outside, f"scan: chain {chain} has {len(outside)} flops outside its domain region, such as {outside[:1]}")
+            clocks = sorted({clock_of(sinks.get((name, "CLK"))) for name in order})
+            check(len(clocks) == 1 and clocks[0] != "unknown", f"scan: chain {chain} mixes clocks {' and '.join(clocks)}")
+            previous = ("PIN", f"scan_in[{chain}]")
+            for index, name in enumerate(order):
+                found = source(sinks.get((name, "SCD")))
+                if not check(found == previous, f"scan: chain {chain} breaks at order {index} ({name} takes "
+                                                  f"{' '.join(found) if found else 'nothing'})"):
+                    break
+                previous = (name, "Q")
+            else:
+                out_net = next((n for n, ends in nets.items() if ("PIN", f"scan_out[{chain}]") in ends), None)
+                end = source(out_net) if out_net else None
+                if end and end != previous and end[0] != "PIN" and end[0] in components:
+                    # Trailer chains leave through one gate of the scan clamp
+                    end = next((source(sinks.get((end[0], pin))) for pin in inputs_of(end[0])
+                                if source(sinks.get((end[0], pin))) == previous), end)
+                check(end == previous, f"scan: chain {chain} does not end on scan_out[{chain}] "
+                                        f"({' '.join(end) if end else 'no driver'})")
+            check(not fnmatch.fnmatch(order[-1], SYNC_FIRST_STAGE),
+                  f"scan: chain {chain} ends on the synchronizer first stage {order[-1]}")
+            print(f"check_floorplan: scan chain {chain} {domains[0]} {clocks[0]} {len(order)} flops")
 
     # ROUTING LAYERS
     settings = open(args.settings).read()
