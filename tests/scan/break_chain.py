@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a netlist with one scan data pin moved two flops back along the longest chain."""
 import csv
 import re
 import sys
