@@ -522,7 +522,8 @@ module test_remap_invalidate;
     // FILLS IN FLIGHT ACROSS THE START OF FRAME
     // Frame 5 asks for the tiles of its last rows 1,500 fabric cycles before they return. Frame 6
     // reads the same tiles of a new map in its first rows, so their slots are taken again while the
-    // old fills are on their way.
+    // old fills are on their way. Its own fills return 500 cycles after the old ones, so its first
+    // row is read in between and must underrun.
     latency_fixed = 1;
     latency_max   = 1500;
     overlay_row0  = 12'd70;
@@ -530,12 +531,12 @@ module test_remap_invalidate;
     map_generation = 2;
     frame("frame 5, map 2, fills late", 1, 0);
     in_flight = burst_addr.size();
-    latency_max    = 20;
+    latency_max    = 500;
     overlay_row0   = 12'd4;
     overlay_row1   = 12'd9;
     map_oy         = map_oy + 12'd66;
     map_generation = 3;
-    frame("frame 6, map 3, same tiles", 0);
+    frame("frame 6, map 3, same tiles", 1);
     $display("%0d bursts of frame 5 in flight at the end of its frame", in_flight);
     if (in_flight == 0) begin
       $display("ERROR no fill of frame 5 was in flight when frame 6 began");
