@@ -201,84 +201,163 @@ module svc_config (
     end
   end
 
-  // PENDING OUTPUT SET
-  logic [23:0] overlay_rows_q;
-  logic [23:0] overlay_cols_q;
-  logic [23:0] rot_center_q;
-  logic [23:0] map_origin_q;
-  logic [8:0]  blend_q;
-  logic [23:0] tile_base_q;
-  logic [23:0] tile_map_q;
+  // OUTPUT SET
+  typedef struct packed {
+    logic [23:0] overlay_rows;
+    logic [23:0] overlay_cols;
+    logic [23:0] rot_center;
+    logic [23:0] map_origin;
+    logic [8:0]  blend;
+    logic [23:0] tile_base;
+    logic [23:0] tile_map;
+    logic [9:0]  frame_width;
+  } output_set_t;
+
+  localparam output_set_t OUTPUT_RESET = '{
+    overlay_rows: 24'd0,
+    overlay_cols: 24'd0,
+    rot_center:   24'd0,
+    map_origin:   24'd0,
+    blend:        {1'b0, 8'd128},
+    tile_base:    24'd0,
+    tile_map:     24'd0,
+    frame_width:  10'd320
+  };
+
+  // DELAYED OUTPUT WRITES
+  // The delay line refuses a start of frame with queue_overflow REFUSE_LAG cycles after
+  // frame_start (two register stages in the input unit, one in the delay line). Writes to the
+  // output set are delayed as long, so the copy taken at that point holds exactly the writes
+  // made before frame_start, even when frames start a cycle or two apart.
+  localparam int REFUSE_LAG = 3;
+
+  logic [7:0]  lag_write_q [REFUSE_LAG];     // one-hot register select
+  logic [23:0] lag_data_q  [REFUSE_LAG];
+  logic [REFUSE_LAG-1:0] lag_sof_q;
+  logic [7:0]  lag_write;
+  logic [23:0] lag_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overlay_rows_q <= 24'd0;
-      overlay_cols_q <= 24'd0;
-      rot_center_q   <= 24'd0;
-      map_origin_q   <= 24'd0;
-      blend_q        <= {1'b0, 8'd128};
-      tile_base_q    <= 24'd0;
-      tile_map_q     <= 24'd0;
+      for (int i = 0; i < REFUSE_LAG; i++) begin
+        lag_write_q[i] <= 8'd0;
+      end
+      lag_sof_q <= '0;
     end else begin
-      if (write_overlay_rows) begin
-        overlay_rows_q <= cfg_data;
+      lag_write_q[0] <= {write_frame_width, write_tile_map, write_tile_base, write_blend,
+                         write_map_origin, write_rot_center, write_overlay_cols, write_overlay_rows};
+      for (int i = 1; i < REFUSE_LAG; i++) begin
+        lag_write_q[i] <= lag_write_q[i-1];
       end
-      if (write_overlay_cols) begin
-        overlay_cols_q <= cfg_data;
+      lag_sof_q <= {lag_sof_q[REFUSE_LAG-2:0], frame_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lag_data_q[0] <= cfg_data;
+    for (int i = 1; i < REFUSE_LAG; i++) begin
+      lag_data_q[i] <= lag_data_q[i-1];
+    end
+  end
+
+  assign lag_write = lag_write_q[REFUSE_LAG-1];
+  assign lag_data  = lag_data_q[REFUSE_LAG-1];
+
+  // PENDING OUTPUT SET
+  output_set_t pending_output_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_output_q <= OUTPUT_RESET;
+    end else begin
+      if (lag_write[0]) begin
+        pending_output_q.overlay_rows <= lag_data;
       end
-      if (write_rot_center) begin
-        rot_center_q <= cfg_data;
+      if (lag_write[1]) begin
+        pending_output_q.overlay_cols <= lag_data;
       end
-      if (write_map_origin) begin
-        map_origin_q <= cfg_data;
+      if (lag_write[2]) begin
+        pending_output_q.rot_center <= lag_data;
       end
-      if (write_blend) begin
-        blend_q <= cfg_data[8:0];
+      if (lag_write[3]) begin
+        pending_output_q.map_origin <= lag_data;
       end
-      if (write_tile_base) begin
-        tile_base_q <= cfg_data;
+      if (lag_write[4]) begin
+        pending_output_q.blend <= lag_data[8:0];
       end
-      if (write_tile_map) begin
-        tile_map_q <= cfg_data;
+      if (lag_write[5]) begin
+        pending_output_q.tile_base <= lag_data;
+      end
+      if (lag_write[6]) begin
+        pending_output_q.tile_map <= lag_data;
+      end
+      if (lag_write[7]) begin
+        pending_output_q.frame_width <= lag_data[9:0];
+      end
+    end
+  end
+
+  // COPY QUEUE
+  // Each start of frame that the delay line keeps queues a copy, and each output start of
+  // frame takes the oldest. With both places taken a new copy overwrites the newer one. In a
+  // cycle with both, the take comes first. An output start of frame that finds the queue empty
+  // keeps the active set.
+  output_set_t copy_q [2];                   // copy_q[0] is the oldest
+  logic [1:0]  copy_count_q;
+  logic [1:0]  count_after_take;
+  logic        queue_copy;
+  logic        take_copy;
+
+  assign queue_copy       = lag_sof_q[REFUSE_LAG-1] & ~queue_overflow;
+  assign take_copy        = pre_sof_next & (copy_count_q != 2'd0);
+  assign count_after_take = copy_count_q - {1'b0, take_copy};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_count_q <= 2'd0;
+    end else if (count_after_take != 2'd2) begin
+      copy_count_q <= count_after_take + {1'b0, queue_copy};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_copy) begin
+      copy_q[0] <= copy_q[1];
+    end
+    if (queue_copy) begin
+      if (count_after_take == 2'd0) begin
+        copy_q[0] <= pending_output_q;
+      end else begin
+        copy_q[1] <= pending_output_q;
       end
     end
   end
 
   // ACTIVE OUTPUT SET
-  // The output copy of FRAME_WIDTH is taken from the pending register like the rest of this set
+  output_set_t active_output_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overlay_row0 <= 12'd0;
-      overlay_row1 <= 12'd0;
-      overlay_col0 <= 12'd0;
-      overlay_col1 <= 12'd0;
-      rot_cx       <= 12'd0;
-      rot_cy       <= 12'd0;
-      map_ox       <= 12'd0;
-      map_oy       <= 12'd0;
-      blend_enable <= 1'b0;
-      blend_alpha  <= 8'd128;
-      tile_base    <= 24'd0;
-      map_width    <= 12'd0;
-      map_height   <= 12'd0;
-      frame_width  <= 10'd320;
-    end else if (pre_sof_next) begin
-      overlay_row0 <= overlay_rows_q[11:0];
-      overlay_row1 <= overlay_rows_q[23:12];
-      overlay_col0 <= overlay_cols_q[11:0];
-      overlay_col1 <= overlay_cols_q[23:12];
-      rot_cx       <= rot_center_q[11:0];
-      rot_cy       <= rot_center_q[23:12];
-      map_ox       <= map_origin_q[11:0];
-      map_oy       <= map_origin_q[23:12];
-      blend_enable <= blend_q[8];
-      blend_alpha  <= blend_q[7:0];
-      tile_base    <= tile_base_q;
-      map_width    <= tile_map_q[11:0];
-      map_height   <= tile_map_q[23:12];
-      frame_width  <= frame_width_q;
+      active_output_q <= OUTPUT_RESET;
+    end else if (take_copy) begin
+      active_output_q <= copy_q[0];
     end
   end
+
+  assign overlay_row0 = active_output_q.overlay_rows[11:0];
+  assign overlay_row1 = active_output_q.overlay_rows[23:12];
+  assign overlay_col0 = active_output_q.overlay_cols[11:0];
+  assign overlay_col1 = active_output_q.overlay_cols[23:12];
+  assign rot_cx       = active_output_q.rot_center[11:0];
+  assign rot_cy       = active_output_q.rot_center[23:12];
+  assign map_ox       = active_output_q.map_origin[11:0];
+  assign map_oy       = active_output_q.map_origin[23:12];
+  assign blend_enable = active_output_q.blend[8];
+  assign blend_alpha  = active_output_q.blend[7:0];
+  assign tile_base    = active_output_q.tile_base;
+  assign map_width    = active_output_q.tile_map[11:0];
+  assign map_height   = active_output_q.tile_map[23:12];
+  assign frame_width  = active_output_q.frame_width;
 
   // TEMPLATE PACKET
   // A packet counts only if the trailer was ready in every cycle from TPL_START to the last beat

@@ -232,7 +232,7 @@ module test_aon_config;
     check("radius_floor", radius_floor, 12'h1f4);
     check("radius_shift", radius_shift, 3'd3);
 
-    // Output set waits for pre_sof
+    // Output set follows its frame through the delay line
     beat(8'h10, 24'h00a005, 1'b0);
     beat(8'h11, 24'h07f040, 1'b0);
     beat(8'h12, 24'h123456, 1'b0);
@@ -240,7 +240,12 @@ module test_aon_config;
     beat(8'h14, 24'hfff140, 1'b0);
     beat(8'h15, 24'habcdef, 1'b0);
     beat(8'h16, 24'h020030, 1'b1);
+    output_frame();
+    output_frame();
+    check("overlay_row0 of the two earlier frames", overlay_row0, 0);
+    check("frame_width of the two earlier frames", frame_width, 10'h123);
     frame();
+    idle(3);
     check("blend_alpha before pre_sof", blend_alpha, 128);
     check("overlay_row0 before pre_sof", overlay_row0, 0);
     output_frame();
