@@ -122,32 +122,50 @@ module svc_tap (
   assign select_result = (ir_q == IR_MBIST_RESULT);
   assign select_status = (ir_q == IR_STATUS);
 
+  // SNAPSHOT RESET
+  // The core reset clears the acknowledge, so it also clears the tck side of the handshake
+  // through a synchronizer of its own. Ready then waits for a request made after the reset.
+  logic core_rst_tck_n;
+  logic snap_rst_n;
+
+  svc_reset_sync u_snap_reset_sync (
+    .clk       (tck),
+    .rst_in_n  (rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_rst_tck_n)
+  );
+
+  assign snap_rst_n = tap_rst_n & core_rst_tck_n;
+
   // SNAPSHOT REQUEST
   // Selecting either snapshot instruction toggles the request, and ready is set once the
   // acknowledge from clk_core has caught up with it.
   logic snap_request_q;
+  logic snap_asked_q;
   logic snap_ack_tck;
   logic snap_ready;
   logic snap_select;
 
   assign snap_select = (ir_shift_q == IR_MBIST_RESULT) || (ir_shift_q == IR_STATUS);
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge snap_rst_n) begin
+    if (!snap_rst_n) begin
       snap_request_q <= 1'b0;
+      snap_asked_q   <= 1'b0;
     end else if ((state_q == UPDATE_IR) && snap_select) begin
       snap_request_q <= ~snap_request_q;
+      snap_asked_q   <= 1'b1;
     end
   end
 
   svc_sync u_snap_ack_sync (
     .clk   (tck),
-    .rst_n (tap_rst_n),
+    .rst_n (snap_rst_n),
     .d     (snap_ack_q),
     .q     (snap_ack_tck)
   );
 
-  assign snap_ready = (snap_ack_tck == snap_request_q);
+  assign snap_ready = snap_asked_q & (snap_ack_tck == snap_request_q);
 
   // MBIST START REQUEST
   // A level request with a returned acknowledge is used instead of a bare toggle, so that a
