@@ -10,6 +10,7 @@
     "rtl/svc_mbist.sv",
     "rtl/svc_tap.sv",
     "rtl/svc_power.sv",
+    "rtl/svc_port_guard.sv",
     "rtl/svc_input.sv",
     "rtl/svc_config.sv",
     "rtl/svc_delay.sv",

@@ -86,18 +86,32 @@ module dinslaken_svc #(
   // In test mode the trailer follows the core reset pin, so scan controls it.
   assign trl_core_rst_n = test_mode ? core_rst_sync_n : (core_rst_sync_n & trl_rst_n);
 
-  // The AXI side leaves reset only with fabric_rst_n and the trailer supply both
-  // high. core_rst_n does not reach it, so owed beats can drain during a core reset.
-  logic fabric_trl_rst_in_n;
+  // The always-on count of owed beats and the AXI clamp enable follow fabric_rst_n alone.
+  logic fabric_aon_rst_n;
+  logic fabric_good_rst_n;
+  logic fabric_good_rst_in_n;
+  logic axi_closed;
 
-  assign fabric_trl_rst_in_n = fabric_rst_n & pwr_trl_good;
+  svc_reset_sync u_fabric_aon_reset_sync (
+    .clk       (clk_fabric),
+    .rst_in_n  (fabric_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (fabric_aon_rst_n)
+  );
+
+  assign fabric_good_rst_in_n = fabric_rst_n & pwr_trl_good;
 
   svc_reset_sync u_fabric_reset_sync (
     .clk       (clk_fabric),
-    .rst_in_n  (fabric_trl_rst_in_n),
+    .rst_in_n  (fabric_good_rst_in_n),
     .test_mode (test_mode),
-    .rst_out_n (fabric_trl_rst_n)
+    .rst_out_n (fabric_good_rst_n)
   );
+
+  // The port's AXI side stays in reset while its clamps are closed, so a beat owed from
+  // before a power loss drains at the pins and never enters the trailer. core_rst_n does
+  // not reach it. In test mode scan controls it from the pins.
+  assign fabric_trl_rst_n = test_mode ? fabric_good_rst_n : (fabric_good_rst_n & ~axi_closed);
 
   // CLAMP ENABLES
   logic iso_hold;
@@ -107,7 +121,7 @@ module dinslaken_svc #(
 
   // The pin term closes the clamps within gate delays on an unexpected loss of power-good.
   assign clamp_en   = iso_hold | ~pwr_trl_good;
-  assign clamp_axi  = ~pwr_trl_good;
+  assign clamp_axi  = axi_closed | ~pwr_trl_good;
   assign clamp_scan = clamp_en & ~test_mode;
 
   // INPUT PARSER
@@ -367,12 +381,16 @@ module dinslaken_svc #(
   );
 
   // POWER SEQUENCER
+  logic axi_down;
+  logic owed_idle;
+
   svc_power u_power (
     .clk          (clk_aon),
     .rst_n        (core_rst_sync_n),
     .pwr_trl_req  (pwr_trl_req),
     .pwr_trl_good (pwr_trl_good),
     .port_idle    (port_idle),
+    .owed_idle    (owed_idle),
     .pwr_trl_ack  (pwr_trl_ack),
     .iso_hold     (iso_hold),
     .trl_rst_n    (trl_rst_n),
@@ -380,7 +398,22 @@ module dinslaken_svc #(
     .stop_fetch   (stop_fetch),
     .trl_ready    (trl_ready),
     .power_lost   (power_lost),
+    .axi_down     (axi_down),
     .state        (power_state)
+  );
+
+  svc_port_guard u_port_guard (
+    .clk_fabric  (clk_fabric),
+    .rst_n       (fabric_aon_rst_n),
+    .good_rst_n  (fabric_good_rst_n),
+    .trl_on      (pwr_trl_ack),
+    .power_down  (axi_down),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_closed  (axi_closed),
+    .owed_idle   (owed_idle)
   );
 
   // TEST ACCESS AND MEMORY BIST

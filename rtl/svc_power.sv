@@ -5,6 +5,7 @@ module svc_power (
   input  logic       pwr_trl_req,
   input  logic       pwr_trl_good,
   input  logic       port_idle,
+  input  logic       owed_idle,     // clk_fabric, no beat owed at the AXI pins
 
   output logic       pwr_trl_ack,
   output logic       iso_hold,
@@ -13,6 +14,7 @@ module svc_power (
   output logic       stop_fetch,
   output logic       trl_ready,
   output logic       power_lost,
+  output logic       axi_down,
   output logic [2:0] state
 );
 
@@ -31,6 +33,8 @@ module svc_power (
   // INPUT SYNCHRONIZERS
   logic request;
   logic good;
+  logic port_idle_sync;
+  logic owed_idle_sync;
   logic idle;
 
   svc_sync u_req_sync (
@@ -53,8 +57,19 @@ module svc_power (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (port_idle),
-    .q     (idle)
+    .q     (port_idle_sync)
   );
+
+  svc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_owed_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (owed_idle),
+    .q     (owed_idle_sync)
+  );
+
+  assign idle = port_idle_sync & owed_idle_sync;
 
   // STATE MACHINE
   logic [2:0] state_q;
@@ -104,6 +119,7 @@ module svc_power (
   logic stop_fetch_q;
   logic ready_q;
   logic power_lost_q;
+  logic axi_down_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,6 +130,7 @@ module svc_power (
       stop_fetch_q <= 1'b1;
       ready_q      <= 1'b0;
       power_lost_q <= 1'b0;
+      axi_down_q   <= 1'b0;
     end else begin
       iso_hold_q   <= (state_next != ON) && (state_next != DRAIN);
       trl_rst_n_q  <= (state_next == ON) || (state_next == DRAIN);
@@ -123,6 +140,12 @@ module svc_power (
       ready_q      <= (state_next == ON) || (state_next == DRAIN);
       if (lost && request) begin
         power_lost_q <= 1'b1;
+      end
+      // axi_down resets low, so a core reset alone never closes the AXI clamps.
+      if (lost || (state_q == DRAIN && state_next == OFF)) begin
+        axi_down_q <= 1'b1;
+      end else if (state_next == ON) begin
+        axi_down_q <= 1'b0;
       end
     end
   end
@@ -134,6 +157,7 @@ module svc_power (
   assign stop_fetch  = stop_fetch_q;
   assign trl_ready   = ready_q;
   assign power_lost  = power_lost_q;
+  assign axi_down    = axi_down_q;
   assign state       = state_q;
 
 endmodule

@@ -6,6 +6,7 @@ module tb_svc_power;
   logic pwr_trl_req = 1'b0;
   logic pwr_trl_good = 1'b0;
   logic port_idle = 1'b1;
+  logic owed_idle = 1'b1;
 
   always #5 clk = ~clk;
 
@@ -17,6 +18,7 @@ module tb_svc_power;
   logic       stop_fetch;
   logic       trl_ready;
   logic       power_lost;
+  logic       axi_down;
   logic [2:0] state;
 
   svc_power u_power (
@@ -25,6 +27,7 @@ module tb_svc_power;
     .pwr_trl_req  (pwr_trl_req),
     .pwr_trl_good (pwr_trl_good),
     .port_idle    (port_idle),
+    .owed_idle    (owed_idle),
     .pwr_trl_ack  (pwr_trl_ack),
     .iso_hold     (iso_hold),
     .trl_rst_n    (trl_rst_n),
@@ -32,6 +35,7 @@ module tb_svc_power;
     .stop_fetch   (stop_fetch),
     .trl_ready    (trl_ready),
     .power_lost   (power_lost),
+    .axi_down     (axi_down),
     .state        (state)
   );
 
@@ -141,13 +145,47 @@ module tb_svc_power;
     repeat (5) @(negedge clk);
     check(int'(power_lost), 0, "power_lost when good falls after power-down");
 
-    // Unexpected loss of power-good in ON
+    check(int'(axi_down), 1, "axi_down after a requested power-down");
+
+    // Power down with beats owed at the AXI pins, the port itself idle
+    pwr_trl_good = 1'b1;
     power_up();
+    check(int'(axi_down), 0, "axi_down in ON");
+    owed_idle = 1'b0;
+    repeat (5) @(negedge clk);
+    pwr_trl_req = 1'b0;
+    wait_state(DRAIN, 10, cycles);
+    repeat (50) @(negedge clk);
+    check(int'(state), int'(DRAIN), "state while beats are owed at the pins");
+    check(int'(axi_down), 0, "axi_down while draining");
+    owed_idle = 1'b1;
+    wait_state(OFF, 10, cycles);
+    check(int'(state), int'(OFF), "state after the last beat at the pins");
+    check(cycles, 3, "cycles from pins idle to OFF");
+    check(int'(axi_down), 1, "axi_down after the drain");
+
+    // A core reset clears axi_down and does not set it
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    check(int'(axi_down), 0, "axi_down in core reset");
+    rst_n = 1'b1;
+    power_up();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_state(ON, 100, cycles);
+    check(int'(state), int'(ON), "state after a core reset with request and good");
+    check(int'(axi_down), 0, "axi_down after a core reset in ON");
+
+    // Unexpected loss of power-good in ON
     pwr_trl_good = 1'b0;
     wait_state(OFF, 10, cycles);
     check(int'(state), int'(OFF), "state after loss in ON");
     check(cycles, 3, "cycles from loss to OFF");
     check(int'(power_lost), 1, "power_lost after loss in ON");
+    check(int'(axi_down), 1, "axi_down after loss in ON");
 
     // power_lost stays set through a later power cycle until core reset
     power_up();

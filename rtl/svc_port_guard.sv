@@ -1,0 +1,82 @@
+// Always-on guard of the AXI read port: owed beats counted at the clamped pins and the AXI clamp enable.
+module svc_port_guard (
+  input  logic clk_fabric,
+  input  logic rst_n,           // fabric_rst_n alone, synchronized
+  input  logic good_rst_n,      // fabric_rst_n and pwr_trl_good, synchronized
+  input  logic trl_on,          // clk_core, sequencer on or draining
+  input  logic power_down,      // clk_core, sequencer shut the domain
+
+  input  logic axi_arvalid,
+  input  logic axi_arready,
+  input  logic axi_rvalid,
+  input  logic axi_rready,
+
+  output logic axi_closed,
+  output logic owed_idle
+);
+
+  // SEQUENCER LEVELS
+  logic on_fabric;
+  logic down_fabric;
+
+  svc_sync u_on_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_n),
+    .d     (trl_on),
+    .q     (on_fabric)
+  );
+
+  svc_sync u_down_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_n),
+    .d     (power_down),
+    .q     (down_fabric)
+  );
+
+  // OWED BEATS
+  logic       address;
+  logic       beat;
+  logic [6:0] owed_q;
+  logic [6:0] owed_next;
+
+  assign address   = axi_arvalid & axi_arready;
+  assign beat      = axi_rvalid & axi_rready;
+  assign owed_next = owed_q + (address ? 7'd8 : 7'd0) - (beat ? 7'd1 : 7'd0);
+
+  always_ff @(posedge clk_fabric or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_q    <= 7'd0;
+      owed_idle <= 1'b1;
+    end else begin
+      owed_q    <= owed_next;
+      owed_idle <= (owed_next == 7'd0);
+    end
+  end
+
+  // CLAMP ENABLE
+  // A stale on level can reopen the clamps for a few cycles after a short dip of power-good.
+  // Nothing is owed then, and the port's fabric side leaves reset in its flush state.
+  logic closed_q;
+
+  always_ff @(posedge clk_fabric or negedge good_rst_n) begin
+    if (!good_rst_n) begin
+      closed_q <= 1'b1;
+    end else if (down_fabric) begin
+      closed_q <= 1'b1;
+    end else if (on_fabric && owed_q == 7'd0) begin
+      closed_q <= 1'b0;
+    end
+  end
+
+  assign axi_closed = closed_q;
+
+  // ASSERTIONS
+  owed_bound: assert property (@(posedge clk_fabric) disable iff (!rst_n)
+    owed_q <= 7'd64)
+    else $error("more than 8 bursts owed at the AXI pins");
+
+  owed_floor: assert property (@(posedge clk_fabric) disable iff (!rst_n)
+    beat |-> owed_q != 7'd0 || address)
+    else $error("AXI beat with none owed");
+
+endmodule
