@@ -29,3 +29,6 @@ include tools/sim.mk
 
 # EQUIVALENCE
 include tools/eqcheck/eqcheck.mk
+
+# SCAN SHIFT
+include tools/scan.mk
