@@ -106,19 +106,22 @@ $(eval $(call stage,4_pins,flow/pins.tcl,3_regions,flow/pins.py $(B)/plan.json $
 $(eval $(call stage,5_scan,flow/scan_swap.tcl,4_pins,flow/fanout_trees.tcl))
 $(eval $(call stage,6_grid,flow/power_grid.tcl,5_scan,flow/supplies.tcl))
 $(eval $(call stage,7_global,flow/global_place.tcl,6_grid,flow/domains.tcl flow/fanout_trees.tcl))
-$(eval $(call stage,8_repair,flow/repair.tcl,7_global,flow/domains.tcl flow/fanout_trees.tcl))
+$(eval $(call stage,7_stitch,flow/scan_stitch.tcl,7_global,$(B)/scan_flops.tsv))
+$(eval $(call stage,8_repair,flow/repair.tcl,7_stitch,flow/domains.tcl flow/fanout_trees.tcl))
 $(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
 $(eval $(call stage,10_cts,flow/cts.tcl,9_placed,flow/domains.tcl flow/fanout_trees.tcl flow/trees_placed.tcl))
 $(eval $(call stage,11_groute,flow/global_route.tcl,10_cts,flow/domains.tcl flow/trees_placed.tcl))
 $(eval $(call stage,12_route,flow/route.tcl,11_groute,$(B)/11_groute.guide))
 
 $(B)/11_groute.guide: $(B)/11_groute.stamp ;
+$(B)/7_stitch.v $(B)/scan_chains.tsv: $(B)/7_stitch.stamp ;
+$(B)/scan_flops.tsv: $(B)/5_scan.stamp ;
 
 floorplan: $(B)/6_grid.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/6_grid.def --plan $(B)/plan.json --stage floorplan
 
 place: $(B)/report.stamp $(B)/picture.stamp
-	$(PYTHON) scripts/check_floorplan.py --def $(B)/9_placed.def --plan $(B)/plan.json
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/9_placed.def --plan $(B)/plan.json --chains $(B)/scan_chains.tsv
 
 $(B)/report.stamp: flow/report.tcl $(SETUP) $(B)/9_placed.stamp FORCE
 	$(STAMP) $@ --in flow/report.tcl $(SETUP) $(B)/9_placed.odb --out $(B)/reports/summary.txt -- \
@@ -144,7 +147,7 @@ route: $(B)/12_route.stamp
 # The floorplan check must refuse a layout that breaks the targets, and name
 # every fault planted in it.
 check-floorplan: $(B)/9_placed.stamp check-floorplan-bad
-	$(PYTHON) scripts/check_floorplan.py --def $(B)/9_placed.def --plan $(B)/plan.json
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/9_placed.def --plan $(B)/plan.json --chains $(B)/scan_chains.tsv
 
 check-floorplan-bad:
 	@mkdir -p $(B)
