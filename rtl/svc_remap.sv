@@ -68,7 +68,7 @@ module svc_remap (
   localparam int LOOKAHEAD  = 4;           // rows between the walker and the output
   localparam int ACC_STAGE  = LEAD - 13;   // stages after the accumulators are fixed below
   localparam int DELAY      = ACC_STAGE - 2;
-  localparam int SOF_GUARD  = 40;
+  localparam int SOF_GUARD  = 40;          // the last beat of the previous frame has left the reader
 
   // CLOCK GATE
   logic       gclk;
@@ -77,9 +77,12 @@ module svc_remap (
   logic       request_q;
   logic [3:0] serial_mask_q;
   logic [5:0] drain_q;
+  logic       rotate_busy;
+  logic       rotate_pending;
 
   assign clock_enable = blend_enable | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
-                      | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear;
+                      | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
+                      | rotate_busy | rotate_pending;
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -130,7 +133,6 @@ module svc_remap (
   typedef enum logic [2:0] {
     F_OFF,
     F_WAIT,
-    F_DRAIN,
     F_ROTATE,
     F_SETUP,
     F_WALK
@@ -141,29 +143,45 @@ module svc_remap (
   logic signed [10:0] angle_q;
   logic signed [10:0] rotated_angle_q;
   logic               rotated_q;
+  logic signed [10:0] rotate_target;
   logic               rotate_start;
-  logic               rotate_busy;
+  logic               rotate_ready;
+  logic signed [16:0] rotate_cos;
+  logic signed [16:0] rotate_sin;
   logic signed [16:0] cos_q;
   logic signed [16:0] sin_q;
   logic [5:0]         step_q;
   logic               setup_done;
-  logic               clear_tags;
+  logic               setup_start_ready;
   logic               walk_done;
-  logic               request_idle;
+  logic               clear_tags;
 
-  assign request_idle = (outstanding_q == 9'd0) & ~request_q & (serial_mask_q == 4'd0);
-  assign rotate_start = (frame_q == F_DRAIN) & request_idle & (!rotated_q | (angle_q != rotated_angle_q));
-  assign clear_tags   = (frame_q == F_DRAIN) & request_idle;
-  assign setup_done   = (frame_q == F_SETUP) & (step_q == 6'd47);
+  // The rotator follows the hitch angle between frames, so a frame rarely waits for it. It is held
+  // during setup, which reads its outputs.
+  assign rotate_target  = (frame_q == F_ROTATE) ? angle_q : $signed(hitch_angle);
+  assign rotate_pending = ~rotated_q | (rotate_target != rotated_angle_q);
+  assign rotate_start   = rotate_pending & ~rotate_busy & (frame_q != F_SETUP);
+  assign rotate_ready   = rotated_q & ~rotate_busy;
+
+  assign setup_done        = (frame_q == F_SETUP) & (step_q == 6'd47);
+  assign setup_start_ready = (frame_q == F_SETUP) & (step_q == 6'd30);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_q         <= F_OFF;
-      sof_guard_q     <= 6'd0;
-      angle_q         <= 11'sd0;
       rotated_angle_q <= 11'sd0;
       rotated_q       <= 1'b0;
-      step_q          <= 6'd0;
+    end else if (rotate_start) begin
+      rotated_angle_q <= rotate_target;
+      rotated_q       <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_q     <= F_OFF;
+      sof_guard_q <= 6'd0;
+      angle_q     <= 11'sd0;
+      step_q      <= 6'd0;
     end else if (sof_beat) begin
       frame_q     <= F_WAIT;
       sof_guard_q <= 6'(SOF_GUARD);
@@ -173,23 +191,20 @@ module svc_remap (
       end
       case (frame_q)
         F_WAIT: begin
-          if (sof_guard_q == 6'd0 && walk_allowed) begin
+          if (walk_allowed) begin
             angle_q <= hitch_angle;
-            frame_q <= (blend_enable & template_valid & hitch_valid) ? F_DRAIN : F_OFF;
-          end
-        end
-        F_DRAIN: begin
-          if (request_idle) begin
-            frame_q <= rotate_start ? F_ROTATE : F_SETUP;
             step_q  <= 6'd0;
-            if (rotate_start) begin
-              rotated_angle_q <= angle_q;
-              rotated_q       <= 1'b1;
+            if (!(blend_enable & template_valid & hitch_valid)) begin
+              frame_q <= F_OFF;
+            end else if (rotate_ready && !rotate_pending) begin
+              frame_q <= F_SETUP;
+            end else begin
+              frame_q <= F_ROTATE;
             end
           end
         end
         F_ROTATE: begin
-          if (!rotate_busy) begin
+          if (rotate_ready && !rotate_pending) begin
             frame_q <= F_SETUP;
           end
         end
@@ -214,11 +229,23 @@ module svc_remap (
     .clk   (gclk),
     .rst_n (rst_n),
     .start (rotate_start),
-    .angle (angle_q),
+    .angle (rotate_target),
     .busy  (rotate_busy),
-    .cos_q (cos_q),
-    .sin_q (sin_q)
+    .cos_q (rotate_cos),
+    .sin_q (rotate_sin)
   );
+
+  // The frame's cosine and sine change at setup step 30, after the previous frame's last beat has
+  // passed the reader's first stages.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cos_q <= 17'sd0;
+      sin_q <= 17'sd0;
+    end else if (setup_start_ready) begin
+      cos_q <= rotate_cos;
+      sin_q <= rotate_sin;
+    end
+  end
 
   // SETUP
   // One shared pair of adders forms the start of the first overlay row by shift and add:
@@ -259,7 +286,7 @@ module svc_remap (
       sub_v = top_bit;
     end
     if (step_q == 6'd30) begin
-      term_v = 30'(sin_q);
+      term_v = 30'(rotate_sin);
       sub_v  = 1'b1;
     end
     if (step_q >= 6'd32) begin
@@ -286,12 +313,12 @@ module svc_remap (
       if (step_q == 6'd0) begin
         acc_u_q     <= $signed({6'd0, map_ox, 12'd0}) <<< 2;
         acc_v_q     <= $signed({6'd0, map_oy, 12'd0}) <<< 2;
-        mult_a_q    <= 30'(cos_q);
-        mult_b_q    <= 30'(sin_q);
+        mult_a_q    <= 30'(rotate_cos);
+        mult_b_q    <= 30'(rotate_sin);
         mult_bits_q <= dx0;
       end else if (step_q == 6'd15) begin
-        mult_a_q    <= 30'(sin_q);
-        mult_b_q    <= 30'(cos_q);
+        mult_a_q    <= 30'(rotate_sin);
+        mult_b_q    <= 30'(rotate_cos);
         mult_bits_q <= dy0;
       end else if (step_q == 6'd30) begin
         start_u_q <= acc_u_q;
@@ -336,7 +363,8 @@ module svc_remap (
   assign walk_allowed = {1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD));
   assign walk_flush   = sof_beat | ~port_ready;
   assign walk_done    = (walk_row_q > overlay_row1) & ~gen_on_q;
-  assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= overlay_row1) & walk_allowed;
+  assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= overlay_row1) & walk_allowed
+                      & (sof_guard_q == 6'd0);
   assign next_row_u   = walk_first_row_q ? start_u_q : gen_row_u_q + 30'(sin_q);
   assign next_row_v   = walk_first_row_q ? start_v_q : gen_row_v_q + 30'(cos_q);
 
@@ -572,11 +600,13 @@ module svc_remap (
   assign request_fire = req_valid & req_ready;
   assign serial_load  = (serial_mask_q != 4'd0) & (~request_q | request_fire);
 
+  // Requests not yet sent when the tags are cleared are dropped with them, because a request sent later
+  // would find its slot free to be taken by another tile before its fill returns.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
-    end else if (walk_flush) begin
+    end else if (walk_flush || clear_tags) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
     end else begin
@@ -611,17 +641,32 @@ module svc_remap (
   assign req_slot = request_slot_q;
 
   // OUTSTANDING TILES
-  logic fill_take;
-  logic fill_done;
-  logic fill_bad_q;
+  // Fills return in request order, so the bursts outstanding when the tags are cleared are exactly the
+  // next stale_q bursts to arrive. Their beats are taken and dropped.
+  logic       fill_take;
+  logic       fill_done;
+  logic       fill_bad_q;
+  logic [8:0] outstanding_next;
+  logic [8:0] stale_q;
+  logic       fill_stale;
+
+  assign outstanding_next = outstanding_q + 9'(request_fire) - 9'(fill_done);
+  assign fill_stale       = (stale_q != 9'd0);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding_q <= 9'd0;
+      stale_q       <= 9'd0;
     end else if (!port_ready) begin
       outstanding_q <= 9'd0;
+      stale_q       <= 9'd0;
     end else begin
-      outstanding_q <= outstanding_q + 9'(request_fire) - 9'(fill_done);
+      outstanding_q <= outstanding_next;
+      if (clear_tags) begin
+        stale_q <= outstanding_next;
+      end else if (fill_done && fill_stale) begin
+        stale_q <= stale_q - 9'd1;
+      end
     end
   end
 
@@ -629,44 +674,32 @@ module svc_remap (
   logic       in_rows;
   logic       in_cols;
   logic       in_window;
-  logic       overlay_seen_q;
-  logic       frame_live_q;
   logic       s1_valid_q;
   logic       s1_first_q;
   logic       s1_row0_q;
+  logic       s1_parity_q;
+  logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
 
   assign in_rows   = (pre_row >= overlay_row0) & (pre_row <= overlay_row1);
   assign in_cols   = ({2'b00, pre_col} >= overlay_col0) & ({2'b00, pre_col} <= overlay_col1);
   assign in_window = pre_valid & in_rows & in_cols;
 
-  // A frame whose setup ends after its first overlay beat is not drawn at all.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      overlay_seen_q <= 1'b0;
-      frame_live_q   <= 1'b0;
-    end else if (sof_beat) begin
-      overlay_seen_q <= in_window;
-      frame_live_q   <= 1'b0;
+      frame_parity_q <= 1'b0;
+      s1_valid_q     <= 1'b0;
+      s1_first_q     <= 1'b0;
+      s1_row0_q      <= 1'b0;
+      s1_parity_q    <= 1'b0;
+      drain_q        <= 6'd0;
     end else begin
-      if (in_window) begin
-        overlay_seen_q <= 1'b1;
+      if (sof_beat) begin
+        frame_parity_q <= ~frame_parity_q;
       end
-      if (setup_done && !overlay_seen_q && !in_window) begin
-        frame_live_q <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_valid_q <= 1'b0;
-      s1_first_q <= 1'b0;
-      s1_row0_q  <= 1'b0;
-      drain_q    <= 6'd0;
-    end else begin
-      s1_valid_q <= in_window & frame_live_q & ~sof_beat;
-      s1_first_q <= ({2'b00, pre_col} == overlay_col0);
-      s1_row0_q  <= (pre_row == overlay_row0);
+      s1_valid_q  <= in_window & ~sof_beat;
+      s1_first_q  <= ({2'b00, pre_col} == overlay_col0);
+      s1_row0_q   <= (pre_row == overlay_row0);
+      s1_parity_q <= frame_parity_q;
       if (s1_valid_q) begin
         drain_q <= 6'(LEAD + 4);
       end else if (drain_q != 6'd0) begin
@@ -676,17 +709,48 @@ module svc_remap (
   end
 
   // READER: ALIGNMENT DELAY
-  logic [2:0] delay_q [DELAY];
+  logic [3:0] delay_q [DELAY];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DELAY; i++) begin
-        delay_q[i] <= 3'd0;
+        delay_q[i] <= 4'd0;
       end
     end else begin
-      delay_q[0] <= {s1_valid_q, s1_first_q, s1_row0_q};
+      delay_q[0] <= {s1_valid_q, s1_first_q, s1_row0_q, s1_parity_q};
       for (int i = 1; i < DELAY; i++) begin
         delay_q[i] <= delay_q[i-1];
+      end
+    end
+  end
+
+  // READER: FRAME ENABLE
+  // A frame is read from the cycle its start position and angle are set, as long as none of its beats
+  // has yet passed this point. One enable a parity keeps the previous frame's last beats apart.
+  logic       d_valid;
+  logic       d_first;
+  logic       d_row0;
+  logic       d_parity;
+  logic       d_current;
+  logic       passed_q;
+  logic [1:0] reader_on_q;
+
+  assign {d_valid, d_first, d_row0, d_parity} = delay_q[DELAY-1];
+  assign d_current = d_valid & (d_parity == frame_parity_q);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed_q    <= 1'b0;
+      reader_on_q <= 2'b00;
+    end else if (sof_beat) begin
+      passed_q                     <= 1'b0;
+      reader_on_q[~frame_parity_q] <= 1'b0;
+    end else begin
+      if (d_current) begin
+        passed_q <= 1'b1;
+      end
+      if (setup_start_ready && !passed_q && !d_current) begin
+        reader_on_q[frame_parity_q] <= 1'b1;
       end
     end
   end
@@ -699,24 +763,25 @@ module svc_remap (
   logic signed [29:0] acc_v_beat_q;
   logic signed [29:0] row_u_next;
   logic signed [29:0] row_v_next;
-  logic               d_valid;
-  logic               d_first;
-  logic               d_row0;
+  logic               acc_parity_q;
+  logic               acc_take;
 
-  assign {d_valid, d_first, d_row0} = delay_q[DELAY-1];
+  assign acc_take   = d_valid & reader_on_q[d_parity];
   assign row_u_next = d_row0 ? start_u_q : acc_row_u_q + 30'(sin_q);
   assign row_v_next = d_row0 ? start_v_q : acc_row_v_q + 30'(cos_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_valid_q <= 1'b0;
+      acc_valid_q  <= 1'b0;
+      acc_parity_q <= 1'b0;
     end else begin
-      acc_valid_q <= d_valid;
+      acc_valid_q  <= acc_take;
+      acc_parity_q <= d_parity;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (d_valid) begin
+    if (acc_take) begin
       if (d_first) begin
         acc_row_u_q  <= row_u_next;
         acc_row_v_q  <= row_v_next;
@@ -744,6 +809,7 @@ module svc_remap (
   logic [3:0]      read_need1;
   logic [3:0][5:0] read_index;
   logic [3:0][2:0] read_tag;
+  logic            read_parity;
 
   svc_remap_point #(
     .INFO (1)
@@ -753,7 +819,7 @@ module svc_remap (
     .enable      (1'b1),
     .flush       (1'b0),
     .in_valid    (acc_valid_q),
-    .in_info     (1'b0),
+    .in_info     (acc_parity_q),
     .u0          (acc_u_beat_q),
     .v0          (acc_v_beat_q),
     .cos_q       (cos_q),
@@ -761,7 +827,7 @@ module svc_remap (
     .limit_u     (limit_u_q),
     .limit_v     (limit_v_q),
     .out_valid   (read_valid),
-    .out_info    (),
+    .out_info    (read_parity),
     .drawn       (read_drawn),
     .umin_low    (read_umin),
     .vmin_low    (read_vmin),
@@ -782,7 +848,24 @@ module svc_remap (
   );
 
   // TAGS
+  // Every tag is cleared once a frame when the previous frame's last beat has left the reader, and while
+  // memory BIST runs. A beat read before its own frame's clear finds no tile.
   logic [3:0] read_hit;
+  logic       clear_frame;
+  logic       cleared_parity_q;
+  logic       read_fresh;
+
+  assign clear_frame = (sof_guard_q == 6'd1) & ~sof_beat;
+  assign clear_tags  = clear_frame | bist_en;
+  assign read_fresh  = (read_parity == cleared_parity_q);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared_parity_q <= 1'b0;
+    end else if (clear_frame) begin
+      cleared_parity_q <= frame_parity_q;
+    end
+  end
 
   svc_tile_tags u_tags (
     .clk           (gclk),
@@ -796,7 +879,7 @@ module svc_remap (
     .walk_tag      (w4_tag_q),
     .walk_miss     (walk_miss),
     .walk_set      (walk_set),
-    .fill_done     (fill_done),
+    .fill_done     (fill_done & ~fill_stale),
     .fill_slot     (fill_slot),
     .fill_ok       (~fill_bad_q & ~fill_error)
   );
@@ -853,7 +936,7 @@ module svc_remap (
 
   always_ff @(posedge gclk) begin
     l_drawn_q   <= read_drawn;
-    l_hit_q     <= read_hit;
+    l_hit_q     <= read_fresh ? read_hit : 4'd0;
     l_need0_q   <= read_need0;
     l_need1_q   <= read_need1;
     l_u0_q      <= read_tile_u[0];
@@ -916,7 +999,7 @@ module svc_remap (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      fill_bank[b] = fill_take & (fill_word == 3'(b));
+      fill_bank[b] = fill_take & ~fill_stale & (fill_word == 3'(b));
     end
   end
 

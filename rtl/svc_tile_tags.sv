@@ -74,6 +74,7 @@ module svc_tile_tags (
     assign read_hit[g]  = (read_state == PRESENT) && (read_stored == read_tag[g]);
 
     // A pending slot is never taken over, so the last fill of a slot always belongs to its newest request.
+    // After a clear_all the remapper drops the fills still owed, which keeps this true.
     assign walk_miss[g] = (walk_state == ABSENT)
                        || ((walk_state == PRESENT) && (walk_stored != walk_tag[g]));
   end
