@@ -9,6 +9,9 @@ module svc_axi_slave (
   input  logic [15:0] error_burst,      // 0 for none
   input  logic [3:0]  error_beat,
   input  logic        setting_toggle,   // each change restarts the burst count
+  input  logic [15:0] hold_cycles,      // axi_arready low for this many cycles after hold_toggle
+  input  logic        hold_toggle,
+  input  logic        second_image,     // serve tiles2.hex instead of tiles.hex
   input  logic [31:0] axi_araddr,
   input  logic [7:0]  axi_arlen,
   input  logic        axi_arvalid,
@@ -31,7 +34,9 @@ module svc_axi_slave (
 
   // TRAILER MAP
   logic [63:0] tiles [0:TILE_WORDS-1];
+  logic [63:0] tiles2 [0:TILE_WORDS-1];
   int          tile_count;
+  int          tile2_count;
   int          outside_reads;
   logic [31:0] first_outside;
 
@@ -49,7 +54,9 @@ module svc_axi_slave (
     path = {cases, "/", test, "/tiles.hex"};
 
     for (i = 0; i < TILE_WORDS; i++) tiles[i] = '0;
+    for (i = 0; i < TILE_WORDS; i++) tiles2[i] = '0;
     tile_count = 0;
+    tile2_count = 0;
     fd = $fopen(path, "r");
     if (fd != 0) begin
       $fclose(fd);
@@ -62,6 +69,22 @@ module svc_axi_slave (
         $display("BENCH FAIL %s has no end line", path);
         failures++;
         tile_count = 0;
+      end
+    end
+
+    path = {cases, "/", test, "/tiles2.hex"};
+    fd = $fopen(path, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      $readmemh(path, tiles2);
+      for (i = TILE_WORDS - 1; i >= 0; i--) begin
+        if (&tiles2[i]) break;
+      end
+      tile2_count = i;
+      if (i < 0) begin
+        $display("BENCH FAIL %s has no end line", path);
+        failures++;
+        tile2_count = 0;
       end
     end
   end
@@ -80,6 +103,9 @@ module svc_axi_slave (
   logic        address_held;
   logic [31:0] held_addr;
   logic [7:0]  held_len;
+  logic        hold_seen;
+  longint      hold_until;
+  bit          owed_from_loss;
 
   initial begin
     failures = 0;
@@ -91,6 +117,9 @@ module svc_axi_slave (
     accepted_bursts = 0;
     beat = 0;
     toggle_seen = 1'b0;
+    hold_seen = 1'b0;
+    hold_until = 0;
+    owed_from_loss = 1'b0;
     just_accepted = 1'b0;
     address_held = 1'b0;
     axi_arready = 1'b0;
@@ -114,6 +143,10 @@ module svc_axi_slave (
       toggle_seen = setting_toggle;
       burst_number = 0;
     end
+    if (hold_toggle !== hold_seen) begin
+      hold_seen = hold_toggle;
+      hold_until = fabric_cycle + hold_cycles;
+    end
 
     if (fabric_rst_n !== 1'b1) begin
       burst_addr.delete();
@@ -124,7 +157,18 @@ module svc_axi_slave (
       owed_bursts = 0;
       address_held = 1'b0;
       just_accepted = 1'b0;
+      owed_from_loss = 1'b0;
     end else begin
+      // Bursts owed when power-good falls must drain before the port may ask again.
+      if (pwr_trl_good !== 1'b1 && owed_bursts != 0) owed_from_loss = 1'b1;
+      if (owed_from_loss && owed_bursts == 0) owed_from_loss = 1'b0;
+      if (owed_from_loss) begin
+        if (axi_arvalid !== 1'b0)
+          fail($sformatf("axi_arvalid high with %0d bursts owed from before a loss of power-good", owed_bursts));
+        if (axi_rready !== 1'b1)
+          fail($sformatf("axi_rready low with %0d bursts owed from before a loss of power-good", owed_bursts));
+      end
+
       // Address stability. A withdrawn address is allowed only while power-good is low.
       if (address_held && pwr_trl_good === 1'b1) begin
         if (axi_arvalid !== 1'b1)
@@ -184,14 +228,16 @@ module svc_axi_slave (
     longint word;
 
     axi_arready <= fabric_rst_n === 1'b1 && !just_accepted && (fabric_cycle + 1) % 3 != 0 &&
-                   burst_addr.size() < QUEUE_DEPTH;
+                   burst_addr.size() < QUEUE_DEPTH && fabric_cycle + 1 >= hold_until;
 
     if (fabric_rst_n === 1'b1 && burst_addr.size() != 0 && fabric_cycle + 1 >= burst_due[0]) begin
       word = (longint'(burst_addr[0]) - longint'(tile_base)) / 8 + beat;
       axi_rvalid <= 1'b1;
       axi_rlast <= beat == 7;
       axi_rresp <= (beat == burst_error[0]) ? 2'b10 : 2'b00;
-      if (burst_addr[0] >= tile_base && word < tile_count) begin
+      if (burst_addr[0] >= tile_base && second_image && word < tile2_count) begin
+        axi_rdata <= tiles2[word];
+      end else if (burst_addr[0] >= tile_base && !second_image && word < tile_count) begin
         axi_rdata <= tiles[word];
       end else begin
         axi_rdata <= '0;

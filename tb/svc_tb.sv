@@ -115,6 +115,10 @@ module svc_tb;
   logic [15:0] slave_error_burst = '0;
   logic [3:0]  slave_error_beat = '0;
   logic        slave_toggle = 1'b0;
+  logic [15:0] slave_hold = '0;
+  logic        slave_hold_toggle = 1'b0;
+  logic        slave_image = 1'b0;
+  bit          reset_meets_address = 1'b0;
   int          owed_bursts;
   realtime     last_beat_time;
   int          slave_failures;
@@ -128,6 +132,9 @@ module svc_tb;
     .error_burst    (slave_error_burst),
     .error_beat     (slave_error_beat),
     .setting_toggle (slave_toggle),
+    .hold_cycles    (slave_hold),
+    .hold_toggle    (slave_hold_toggle),
+    .second_image   (slave_image),
     .axi_araddr     (axi_araddr),
     .axi_arlen      (axi_arlen),
     .axi_arvalid    (axi_arvalid),
@@ -645,9 +652,11 @@ module svc_tb;
       return;
     end
     if (cycle == start) return;
+    // The clamps open, and pwr_trl_ack rises, only when no beat is owed.
     if (value) begin
       reference = power_on_time;
       if (core_release_time > reference) reference = core_release_time;
+      if (last_beat_time > reference) reference = last_beat_time;
     end else begin
       reference = power_off_time;
       if (last_beat_time > reference) reference = last_beat_time;
@@ -736,7 +745,12 @@ module svc_tb;
           @(negedge clk_core);
         end
         8'd6: return;
-        8'd7: hold_core_reset(count);
+        8'd7: begin
+          if (reset_meets_address && !(axi_arvalid === 1'b1 && axi_arready === 1'b0))
+            fail("core reset began with no address waiting for axi_arready");
+          reset_meets_address = 1'b0;
+          hold_core_reset(count);
+        end
         8'd12: fork
           hold_core_reset(count);
           read_status_in_reset();
@@ -764,6 +778,16 @@ module svc_tb;
           slave_error_beat = event_word[11:8];
           slave_error_burst = event_word[31:16];
           slave_toggle = !slave_toggle;
+          @(negedge clk_core);
+        end
+        8'd13: begin
+          slave_hold = event_word[15:0];
+          slave_hold_toggle = !slave_hold_toggle;
+          reset_meets_address = event_word[16];
+          @(negedge clk_core);
+        end
+        8'd14: begin
+          slave_image = event_word[0];
           @(negedge clk_core);
         end
         default: fail($sformatf("stimulus line %0d has unknown kind %0d", i, event_word[47:40]));
