@@ -16,11 +16,11 @@ CASES = os.path.join(ROOT, "tests", "cases")
 DURATIONS = {
     "min": {"pin": 1, "ready": 2, "fabric": 1.0, "ack_up": 20, "ack_down": 20, "status": 400,
             "mbist": 2700, "tck": 7},
-    "max": {"pin": 2, "ready": 4, "fabric": 1.3, "ack_up": 90, "ack_down": 400, "status": 3000,
+    "max": {"pin": 2, "ready": 4, "fabric": 1.3, "ack_up": 400, "ack_down": 400, "status": 3000,
             "mbist": 8000, "tck": 9},
 }
 
-END_LINE = {"stimulus": 16, "expected": 10, "tiles": 16, "expect_status": 16,
+END_LINE = {"stimulus": 16, "expected": 10, "tiles": 16, "tiles2": 16, "expect_status": 16,
             "expect_mbist": 9, "hitch": 8}
 
 
@@ -101,6 +101,15 @@ class Stimulus:
     def axi(self, latency, error_beat=0, error_burst=0):
         self.add(11, data=latency | error_beat << 8 | error_burst << 16)
 
+    def hold_arready(self, cycles, meet_reset=False):
+        """Hold the slave's axi_arready low; with meet_reset the next core
+        reset must begin while an address waits."""
+        self.add(13, data=cycles | int(meet_reset) << 16)
+
+    def image(self, index):
+        """Switch the slave's memory to tiles.hex (0) or tiles2.hex (1)."""
+        self.add(14, data=index)
+
     def end(self):
         self.add(6)
 
@@ -175,6 +184,11 @@ def timeline(stimulus, durations):
             if data >> 16:
                 events.append(("axi_disturb", start))
             cycle = start + durations["pin"]
+        elif kind == 13:
+            cycle = start + durations["pin"]
+        elif kind == 14:
+            events.append(("image", start, data & 1))
+            cycle = start + durations["pin"]
     return events, cycle
 
 
@@ -246,14 +260,14 @@ def make_template(config, frame):
     return [polar[b + 120] for b in range(svc.TEMPLATE_WORDS)]
 
 
-def tile_memory(words=4096):
+def tile_memory(words=4096, seed=0x2345):
     """Trailer maps from byte 0 up: each 16-bit pixel a distinct value."""
     memory = {}
     for index in range(words):
         word = 0
         for half in range(4):
             pixel = index * 4 + half
-            word |= ((pixel * 40503 + 0x2345) & 0xFFFF) << (16 * half)
+            word |= ((pixel * 40503 + seed) & 0xFFFF) << (16 * half)
         assert word != (1 << 64) - 1
         memory[index] = word
     return memory
@@ -332,17 +346,18 @@ def overlay_writes(rows, cols, center, origin, alpha, enable=True, base=0, tiles
 # CASE RUNNER
 
 class Case:
-    def __init__(self, name, tiles=None):
+    def __init__(self, name, tiles=None, second=None):
         self.name = name
         self.stimulus = Stimulus()
         self.tiles = tiles or {}
+        self.second = second or {}
         self.angles = []        # rotation of the drawn trailer for each search
 
     def run(self):
         results = {}
         for label, durations in DURATIONS.items():
             events, cycles = timeline(self.stimulus, durations)
-            results[label] = (svc.simulate(events, self.tiles), cycles)
+            results[label] = (svc.simulate(events, self.tiles, self.second), cycles)
         low_result, cycles = results["min"]
         high_result, high_cycles = results["max"]
         for field in ("hitch", "status", "mbist"):
@@ -374,11 +389,14 @@ class Case:
             "expected": [int(sof) << 33 | int(last) << 32 | data
                          for _, data, sof, last in result.outputs],
             "tiles": [self.tiles[index] for index in sorted(self.tiles)],
+            "tiles2": [self.second[index] for index in sorted(self.second)],
             "expect_status": [value for entry in result.status for value in entry],
             "expect_mbist": list(result.mbist),
             "hitch": [svc.low(phi8, 11) << 14 | score for _, phi8, score, _ in result.hitch],
         }
         for name, values in files.items():
+            if name == "tiles2" and not values:
+                continue
             digits = END_LINE[name]
             with open(os.path.join(directory, name + ".hex"), "w") as handle:
                 for value in values:
@@ -1046,9 +1064,234 @@ def case_search():
     return case
 
 
+def case_power_owed():
+    """Power-good falls with bursts owed at a slave latency longer than the
+    power-up, so beats are still owed when the trailer comes back."""
+    scene = SMALL
+    case = Case("power_owed", tile_memory())
+    stimulus = case.stimulus
+    angle = 4.0
+    frame = scene.frame(angle)
+    masked = svc.DEFAULT_MASK & ~svc.field_mask("underrun_count")
+
+    # bursts of the second frame's overlay outstanding at 255 cycles each
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(
+        alpha=0, base=0x20, **SMALL_OVERLAY))
+    stimulus.axi(255)
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.idle(300)
+    stimulus.add(2, data=0)
+
+    # power-good back after 8 cycles with the request still high
+    stimulus.idle(8)
+    stimulus.add(2, data=1)
+    stimulus.add(3, data=1)
+    stimulus.axi(8)
+    stimulus.idle(400)
+    stimulus.status(masked)
+    stimulus.packet([(svc.STATUS_CLEAR, 1)])
+
+    # exact overlay frames, then a power-down that must end
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=96, **SMALL_OVERLAY))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.power_down()
+    stimulus.idle(100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle] * 4
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+def case_odd_rows():
+    """Back-to-back odd rows at full rate for several fills of the delay line."""
+    case = Case("odd_rows")
+    stimulus = case.stimulus
+    counter = iter(range(1 << 30))
+
+    def line(length):
+        return [(next(counter) * 2246822519 + 7) & 0xFFFFFFFF for _ in range(length)]
+
+    stimulus.packet([(svc.FRAME_WIDTH, 511)])
+    stimulus.idle(10)
+    for length, rows in ((101, 60), (67, 70), (69, 40), (99, 30), (255, 12), (101, 30)):
+        for index in range(rows):
+            stimulus.row(line(length), sof=index == 0)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.run()
+    return case
+
+
+def case_reset_handshake():
+    """core_rst_n alone while an address waits for axi_arready."""
+    scene = SMALL
+    case = Case("reset_handshake", tile_memory())
+    stimulus = case.stimulus
+    angle = -5.0
+    frame = scene.frame(angle)
+    masked = svc.DEFAULT_MASK & ~svc.field_mask("underrun_count")
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=0, **SMALL_OVERLAY))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+
+    # The prefetch of the second frame's overlay waits on a held axi_arready
+    # when the reset begins, in the gap after output row 10.
+    stimulus.hold_arready(4500, meet_reset=True)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.idle(388)
+    stimulus.core_reset(16)
+    stimulus.add(3, data=1)
+    stimulus.idle(300)
+    stimulus.status(masked)
+
+    # the port after the reset
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=160, **SMALL_OVERLAY))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [angle] * 4
+    case.run()
+    check_angle(case, angle)
+    return case
+
+
+TALL = Scene(width=256, rows=56, kingpin=(256, 172), hitch_cols=(40, 215), hitch_rows=(2, 30),
+             front=155, half=130, spoke=(125, 195))
+
+
+def case_tile_refresh():
+    """The fabric's picture changes between two frames that read the same
+    tiles, and MBIST runs between two more."""
+    scene = TALL
+    case = Case("tile_refresh", tile_memory(), tile_memory(seed=0x9A71))
+    stimulus = case.stimulus
+    frame = scene.frame(0.0)
+
+    # 128 x 48 pixels at the angle of a search at 0 degrees, from row 6 so
+    # that the prefetch has its four rows of lookahead
+    window = dict(rows=(6, 53), cols=(96, 159), center=(192, 6), origin=(64, 8), tiles=(32, 16))
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=160, enable=False,
+                                                                   **window))
+    stimulus.idle(40)
+    send_frame(stimulus, frame)
+    stimulus.packet(scene.input_writes(control=0) + overlay_writes(alpha=160, **window))
+    stimulus.idle(40)
+    send_frame(stimulus, frame)
+    stimulus.idle(svc.L + 100)
+    stimulus.image(1)
+    stimulus.idle(100)
+    send_frame(stimulus, frame)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+
+    # MBIST, a new search, then the picture again
+    stimulus.mbist()
+    stimulus.idle(100)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=96, enable=False,
+                                                                   **window))
+    stimulus.idle(40)
+    send_frame(stimulus, frame)
+    stimulus.packet(scene.input_writes(control=0) + overlay_writes(alpha=96, **window))
+    stimulus.idle(40)
+    send_frame(stimulus, frame)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [0.0, 0.0]
+    case.run()
+    check_angles(case)
+    return case
+
+
+def case_config_timing():
+    """A packet 600 cycles into a frame changes both register sets, and both
+    must first apply to the next frame."""
+    scene = SMALL
+    case = Case("config_timing", tile_memory())
+    stimulus = case.stimulus
+    angle = 6.0
+    frame = scene.frame(angle)
+    first = dict(rows=(12, 19), cols=(48, 111), center=(160, 150), origin=(64, 150), alpha=128)
+    second = dict(rows=(13, 18), cols=(70, 133), center=(150, 140), origin=(60, 145), alpha=128)
+    moved = {svc.KINGPIN: field_pair(161, 151), svc.HITCH_ROWS: field_pair(2, 10)}
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(**first))
+    stimulus.idle(40)
+
+    # The packet follows row 2, some 580 cycles after the start of frame.
+    def late_packet(row):
+        if row == 2:
+            return scene.input_writes(control=1, changes=moved) + overlay_writes(**second)
+        return None
+
+    send_frame(stimulus, frame, row_gap=32, between=late_packet)
+    stimulus.idle(1500)
+    stimulus.status()
+    send_frame(stimulus, frame, row_gap=32)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.run()
+    sets = case.result.output_sets
+    assert sets[0][1][svc.OVERLAY_ROWS] == field_pair(*first["rows"])
+    assert sets[1][1][svc.OVERLAY_ROWS] == field_pair(*second["rows"])
+    return case
+
+
+RESTART = Scene(width=96, rows=262, kingpin=(96, 400), hitch_cols=(2, 93), hitch_rows=(200, 260),
+                front=175, half=100, spoke=(110, 200))
+
+
+def case_polar_restart():
+    """The source restarts in the middle of a hitch region, and the next
+    frame's search must see its own edges alone."""
+    scene = RESTART
+    case = Case("polar_restart")
+    stimulus = case.stimulus
+    cut_angle, angle = -12.0, 7.0
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3))
+    stimulus.idle(40)
+    send_frame(stimulus, scene.frame(cut_angle)[:231])
+    stimulus.packet(scene.input_writes(control=1))
+    send_frame(stimulus, scene.frame(angle))
+    stimulus.idle(1500)
+    stimulus.status()
+    stimulus.idle(svc.L)
+    stimulus.end()
+    case.angles = [angle]
+    case.run()
+    check_angles(case)
+    return case
+
+
 CASE_LIST = [case_workload, case_runs, case_resets, case_power, case_mbist,
              case_template, case_frames, case_polar, case_axi, case_tap, case_search,
-             case_overlay, case_short_rows, case_snapshot_reset]
+             case_overlay, case_short_rows, case_snapshot_reset, case_power_owed, case_odd_rows,
+             case_reset_handshake, case_tile_refresh, case_config_timing, case_polar_restart]
 
 
 README_HEAD = """\
@@ -1074,7 +1317,8 @@ We read the case file format of the verification document as follows:
   ``TILE_BASE`` that any case writes. Every case leaves ``TILE_BASE`` at its
   reset value 0 or writes 0 first, and later bases (at most ``0x60``) stay
   inside the 32 KiB image. Every 16-bit pixel of the image
-  has its own value.
+  has its own value. ``tiles2.hex``, where a case has it, is a second image
+  at the same addresses, served after a kind-14 event.
 * ``expected.hex`` holds no cycles. The model still times every event,
   because the run queue, the two shadow sets and the searches depend on time.
   Events whose length the model cannot know (waits for ``pwr_trl_ack``, TAP
@@ -1167,6 +1411,33 @@ Design-review findings
      - ``workload``
      - the testbench prints ``hitch_cycles``, ``search_start_ns`` and
        ``search_end_ns`` from this run
+   * - DR-15
+     - ``power_owed``
+     - loses power-good with 8 bursts owed at a first-beat latency of 255,
+       returns it 8 cycles later, then two exact overlay frames at alpha 96
+       and a power-down
+   * - DR-16
+     - ``odd_rows``
+     - back-to-back rows of 101, 67, 69, 99 and 255 beats at full rate,
+       some 11,300 words, every beat at latency 2,056
+   * - DR-17
+     - ``reset_handshake``
+     - ``core_rst_n`` while an address waits on a held ``axi_arready``, then
+       two exact overlay frames
+   * - DR-18
+     - ``tile_refresh``
+     - a 128 by 48 pixel overlay at 0 degrees from one tile base in two
+       frames with the fabric's image switched between them, then MBIST and
+       the picture again
+   * - DR-19
+     - ``config_timing``
+     - a packet 580 cycles into a frame moves the kingpin, the hitch region,
+       the rotation centre and the overlay window, all first seen in the next
+       frame
+   * - DR-20
+     - ``polar_restart``
+     - the source restarts at row 230 of a hitch region of rows 200 to 260,
+       and the next frame's search must see only its own edges
 
 DR-11 and DR-12 concern the floorplan and the correlator's area and are not
 covered by a simulation case.
@@ -1205,7 +1476,8 @@ Cases beyond the verification document
        request, so no snapshot is taken and the read is stale
        (``snapshot 0 of instruction 0110 ready while clk_core is in reset``).
 
-Stimulus kind 12, beyond the verification document, holds ``core_rst_n`` low
+Stimulus kinds 13 and 14 (a held ``axi_arready`` and the second image) are
+described in the verification document. Kind 12, beyond it, holds ``core_rst_n`` low
 for ``data[15:0]`` cycles of ``clk_core`` while the testbench reads STATUS
 twice, each read starting 100 cycles after the previous one ends, and
 requires that neither read is ready.

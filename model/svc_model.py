@@ -8,7 +8,7 @@ CANDIDATES = 241
 LOOKAHEAD_ROWS = 4
 HITCH_BOUND = 1500
 POLAR_CLEAR = 256
-SHADOW_MARGIN = 64
+OUTPUT_COPIES = 2
 
 A = [11520, 6801, 3593, 1824, 916, 458, 229, 115, 57, 29, 14, 7, 4, 2]
 
@@ -389,6 +389,8 @@ class Frame:
         self.result = None
         self.searched = False
         self.region_start = None
+        self.region_done = False
+        self.cleared_at = None
 
 
 class Result:
@@ -441,13 +443,16 @@ class Model:
       ("mbist", cycle, length)
       ("axi_disturb", cycle)                    tile traffic whose fate is unknown
       ("axi_error", cycle)                      an error response has been given
+      ("image", cycle, index)                   the fabric memory switches to image index
     """
 
-    def __init__(self, tiles=None):
-        self.memory = dict(tiles or {})
+    def __init__(self, tiles=None, second=None):
+        self.images = [dict(tiles or {}), dict(second or {})]
+        self.memory = self.images[0]
+        self.image_changed = None
+        self.out_sof = None
         self.result = Result()
-        self.output_writes = []
-        self.output_sofs = []
+        self.output_copies = []
         self.reset_core(0)
 
     def reset_core(self, cycle):
@@ -483,12 +488,6 @@ class Model:
         self.staged_word = 0
 
     # helpers
-
-    def check_shadow_margin(self):
-        for write in self.output_writes:
-            for sof in self.output_sofs:
-                if abs(write - sof) < SHADOW_MARGIN:
-                    raise Ambiguous(f"output-set write at {write} near output start of frame at {sof}")
 
     def finish_search(self):
         start, frame, phi8, score = self.searches.pop(0)
@@ -544,8 +543,6 @@ class Model:
         address, value = data >> 24, data & 0xFFFFFF
         if address in INPUT_SET or address in OUTPUT_SET:
             self.pending[address] = value
-            if address in OUTPUT_SET:
-                self.output_writes.append(cycle)
         elif address == STATUS_CLEAR:
             if value & 1:
                 self.sticky = dict.fromkeys(STICKY, False)
@@ -584,6 +581,10 @@ class Model:
             self.staged_complete = True
 
     def start_frame(self, cycle):
+        cut = self.frame
+        cleared = cut is not None and cut.region_start is not None and not cut.region_done
+        if cleared:
+            self.polar = [0] * POLAR_BINS
         for address in INPUT_SET:
             self.active_in[address] = self.pending[address]
         if self.active_in[CONTROL] & 2 and self.staged_complete:
@@ -594,6 +595,8 @@ class Model:
             self.pending[CONTROL] &= ~2
         self.frame_number += 1
         self.frame = Frame(self.frame_number, self.active_in, self.trailer_on)
+        if cleared:
+            self.frame.cleared_at = cycle
         self.frames[self.frame_number] = self.frame
         self.row = self.col = 0
 
@@ -606,6 +609,8 @@ class Model:
         kept, overflow = self.queue.accept(cycle, sof)
         if overflow:
             self.sticky["queue_overflow"] = True
+        if sof and kept:
+            self.copy_output_set()
         if kept:
             number = self.frame.number if self.frame else None
             heapq.heappush(self.scheduled, (cycle + L, data, sof, last, number, row, col))
@@ -619,6 +624,13 @@ class Model:
             self.col = col + 1
         if self.frame is not None:
             self.hitch_region_beat(cycle, data, row, col)
+
+    def copy_output_set(self):
+        copy = {address: self.pending[address] for address in OUTPUT_SET}
+        if len(self.output_copies) < OUTPUT_COPIES:
+            self.output_copies.append(copy)
+        else:
+            self.output_copies[-1] = copy
 
     def hitch_region_beat(self, cycle, data, row, col):
         frame = self.frame
@@ -637,6 +649,10 @@ class Model:
             if cycle < self.polar_ready + POLAR_CLEAR:
                 raise Ambiguous(f"hitch region of frame {frame.number} starts at {cycle}, "
                                 f"too soon after a polar clear at {self.polar_ready}")
+        # The first edge is binned once row HY0 + 2 arrives.
+        if frame.cleared_at is not None and row >= hy0 + 2 and cycle < frame.cleared_at + POLAR_CLEAR:
+            raise Ambiguous(f"row {row} of frame {frame.number} at {cycle}, too soon after "
+                            f"the polar clear at its start of frame {frame.cleared_at}")
         line = frame.luma.setdefault(row, {})
         line[2 * col] = data & 0xFF
         line[2 * col + 1] = (data >> 16) & 0xFF
@@ -644,6 +660,7 @@ class Model:
             self.end_region(cycle, frame)
 
     def end_region(self, cycle, frame):
+        frame.region_done = True
         _, hazards = polar_map(frame.luma, frame.config, self.polar)
         self.result.polar_hazards += hazards
         if frame.config[CONTROL] & 1 and self.template_valid and self.trailer_on:
@@ -655,6 +672,9 @@ class Model:
             self.searches.append((cycle, frame, phi8, score))
             self.polar = [0] * POLAR_BINS
             self.polar_ready = cycle + HITCH_BOUND
+        else:
+            self.polar = [0] * POLAR_BINS
+            self.polar_ready = max(self.polar_ready, cycle)
 
     # output side
 
@@ -679,9 +699,9 @@ class Model:
 
     def emit(self, cycle, data, sof, last, number, row, col):
         if sof:
-            for address in OUTPUT_SET:
-                self.active_out[address] = self.pending[address]
-            self.output_sofs.append(cycle)
+            if self.output_copies:
+                self.active_out.update(self.output_copies.pop(0))
+            self.out_sof = cycle
             self.result.output_sets.append((cycle, dict(self.active_out)))
             self.valid_at_sof = self.template_valid
             self.out_frame_down = False
@@ -704,9 +724,18 @@ class Model:
             elif drawable:
                 phi8 = self.frame_angle(number, self.epoch)
                 if phi8 is not None:
+                    self.check_image(cycle)
                     out, drawn = remap_beat(data, row, col, config, self.memory, phi8)
                     self.result.drawn_pixels += sum(drawn)
         self.result.outputs.append((cycle, out, sof, last))
+
+    def check_image(self, cycle):
+        """Tiles of a frame may be fetched from one cycle of L before its
+        output start of frame on, so a switch of the fabric's image in that
+        time leaves the frame's picture open."""
+        changed = self.image_changed
+        if changed is not None and self.out_sof is not None and self.out_sof - L < changed <= cycle:
+            raise Ambiguous(f"overlay beat at {cycle} drawn from tiles fetched around an image switch at {changed}")
 
     def check_valid_change(self, cycle, data, row, col, number):
         """The specification does not say when a frame samples template_valid,
@@ -771,8 +800,10 @@ class Model:
                 self.underrun_known = False
             elif kind == "axi_error":
                 self.sticky["axi_error"] = True
+            elif kind == "image":
+                self.memory = self.images[event[2]]
+                self.image_changed = cycle
         self.advance(float("inf"))
-        self.check_shadow_margin()
         return self.result
 
     def core_reset(self, cycle, length):
@@ -781,9 +812,8 @@ class Model:
             raise Ambiguous(f"core reset at {cycle} with an output beat at {near[0][0]}")
         self.result.lost_beats += len(self.scheduled)
         self.check_search_quiet(cycle, "core reset")
-        self.check_shadow_margin()
-        self.output_writes, self.output_sofs = [], []
         self.searches = []
+        self.output_copies = []
         self.reset_core(cycle)
         self.out_frame_down = False
 
@@ -810,5 +840,5 @@ def hx_beats(config):
     return hx1 - hx0 + 1
 
 
-def simulate(events, tiles=None):
-    return Model(tiles).run(events)
+def simulate(events, tiles=None, second=None):
+    return Model(tiles, second).run(events)

@@ -68,7 +68,21 @@ def test_written_files_end_with_all_f(tmp_path, monkeypatch):
     case.write()
     expected = (tmp_path / "check" / "expected.hex").read_text().split()
     assert expected == ["020000000" + "7", "0100000008", "f" * 10]
+    assert not (tmp_path / "check" / "tiles2.hex").exists()
     for name, digits in gen.END_LINE.items():
+        if name == "tiles2":
+            continue
         lines = (tmp_path / "check" / f"{name}.hex").read_text().split()
         assert lines[-1] == "f" * digits
         assert all(len(line) == digits for line in lines)
+
+
+def test_slave_events_layout_and_image_timing():
+    stimulus = gen.Stimulus()
+    stimulus.hold_arready(300, meet_reset=True)
+    stimulus.idle(7)
+    stimulus.image(1)
+    assert stimulus.lines() == [0x0000_0D_0_0_0001012C, 0x0007_0E_0_0_00000001]
+    for durations in gen.DURATIONS.values():
+        events, _ = gen.timeline(stimulus, durations)
+        assert events == [("image", durations["pin"] + 7, 1)]

@@ -290,12 +290,12 @@ def test_row_too_long_uses_the_frame_width_of_the_frame():
     assert not svc.simulate(events).status[0][0] >> 45 & 1
 
 
-def test_output_set_applies_at_the_output_frame_start():
-    events = [("beat", 0, 1, True, False, False), config_beat(500, svc.BLEND, 5),
-              config_beat(svc.L + 500, svc.BLEND, 7), ("beat", svc.L + 700, 2, True, False, False)]
+def test_output_set_is_copied_at_the_input_frame_start():
+    events = [config_beat(0, svc.BLEND, 5), ("beat", 10, 1, True, False, False),
+              config_beat(600, svc.BLEND, 7), ("beat", svc.L + 700, 2, True, False, False)]
     sets = svc.simulate(events).output_sets
     assert [config[svc.BLEND] for _, config in sets] == [5, 7]
-    assert [cycle for cycle, _ in sets] == [svc.L, 2 * svc.L + 700]
+    assert [cycle for cycle, _ in sets] == [svc.L + 10, 2 * svc.L + 700]
 
 
 def test_input_set_applies_at_the_input_frame_start():
@@ -306,10 +306,35 @@ def test_input_set_applies_at_the_input_frame_start():
     assert model.active_in[svc.KINGPIN] == 77
 
 
-def test_output_set_write_near_output_frame_start_is_ambiguous():
-    events = [("beat", 0, 1, True, False, False), config_beat(svc.L - 10, svc.BLEND, 7)]
-    with pytest.raises(svc.Ambiguous):
-        svc.simulate(events)
+def test_output_set_write_near_output_frame_start_waits_for_the_next_frame():
+    events = [("beat", 0, 1, True, False, False), config_beat(svc.L - 1, svc.BLEND, 7),
+              ("beat", svc.L + 100, 2, True, False, False)]
+    sets = svc.simulate(events).output_sets
+    assert [config[svc.BLEND] for _, config in sets] == [128, 7]
+
+
+def test_output_copies_keep_two_and_overwrite_the_newer():
+    events = [config_beat(0, svc.BLEND, 1), ("beat", 10, 1, True, False, True),
+              config_beat(100, svc.BLEND, 2), ("beat", 300, 2, True, False, True),
+              config_beat(400, svc.BLEND, 3), ("beat", 600, 3, True, False, True)]
+    sets = svc.simulate(events).output_sets
+    assert [config[svc.BLEND] for _, config in sets] == [1, 3, 3]
+
+
+def test_frame_start_dropped_by_the_run_queue_takes_no_copy():
+    events = one_beat_rows(40)
+    events += [config_beat(50, svc.BLEND, 9), ("beat", 60, 0xAAAA, True, False, True),
+               config_beat(150 + svc.L, svc.BLEND, 4), ("beat", 200 + svc.L, 0xCCCC, True, False, True)]
+    sets = svc.simulate(events).output_sets
+    assert [config[svc.BLEND] for _, config in sets] == [4]
+
+
+def test_core_reset_empties_the_output_copies():
+    events = [config_beat(0, svc.BLEND, 5), ("beat", 10, 1, True, False, True),
+              ("core_reset", 500, 16), config_beat(600, svc.BLEND, 6),
+              ("beat", 700, 2, True, False, True)]
+    sets = svc.simulate(events).output_sets
+    assert [(cycle, config[svc.BLEND]) for cycle, config in sets] == [(700 + svc.L, 6)]
 
 
 def template_events(start, words=160, last=True):
@@ -373,6 +398,7 @@ def test_template_valid_change_within_an_output_frame_is_ambiguous():
     model.trailer_on = True
     model.pending.update({svc.OVERLAY_COLS: 4 << 12, svc.BLEND: 128 | 0x100,
                           svc.TILE_MAP: 2 | 2 << 12, svc.MAP_ORIGIN: 2 | 2 << 12})
+    model.copy_output_set()
     model.emit(svc.L, 0, True, False, 2, 0, 0)
     model.template_valid = True
     with pytest.raises(svc.Ambiguous):
@@ -380,3 +406,65 @@ def test_template_valid_change_within_an_output_frame_is_ambiguous():
     model.valid_at_sof = True
     model.emit(svc.L + 2, 0, False, False, 2, 0, 2)
     assert model.result.outputs[-1][1] != 0
+
+
+# POLAR MAP BETWEEN FRAMES
+
+SPOKE_CONFIG = {svc.HITCH_COLS: 10 | 289 << 12, svc.HITCH_ROWS: 2 | 75 << 12,
+                svc.KINGPIN: 300 | 200 << 12}
+
+
+def test_region_without_search_leaves_no_edges_for_the_next_search():
+    reference, _ = svc.polar_map(spoke_luma(0), {**svc.RESET_VALUES, **SPOKE_CONFIG})
+    template = reference[120:280]
+    model = svc.Model()
+    model.trailer_on = model.template_valid = True
+    model.templates[model.active_template] = template
+    quiet = svc.Frame(1, {**svc.RESET_VALUES, **SPOKE_CONFIG, svc.CONTROL: 0}, True)
+    quiet.luma = spoke_luma(-10)
+    model.end_region(0, quiet)
+    searched = svc.Frame(2, {**svc.RESET_VALUES, **SPOKE_CONFIG, svc.CONTROL: 1}, True)
+    searched.luma = spoke_luma(6)
+    model.end_region(5000, searched)
+    own, _ = svc.polar_map(spoke_luma(6), searched.config)
+    assert model.searches[0][2:] == svc.search(template, own)
+
+
+def cut_region_events(second_start, row_gap):
+    events = [("power_up", 0), config_beat(1, svc.HITCH_ROWS, 1 | 5 << 12),
+              config_beat(2, svc.HITCH_COLS, 0 | 3 << 12)]
+    cycle = 300
+    for row in range(3):
+        events += [("beat", cycle + c, 60, row == 0 and c == 0, False, c == 3) for c in range(4)]
+        cycle += 4
+    cycle = second_start
+    for row in range(7):
+        events += [("beat", cycle + c, 60, row == 0 and c == 0, False, c == 3) for c in range(4)]
+        cycle += 4 + row_gap
+    return events
+
+
+def test_start_of_frame_after_a_cut_region_clears_before_binning():
+    svc.simulate(cut_region_events(400, 90))
+    with pytest.raises(svc.Ambiguous):
+        svc.simulate(cut_region_events(400, 60))
+
+
+# FABRIC IMAGE
+
+def test_image_event_switches_the_fabric_memory():
+    model = svc.Model({0: 1}, {0: 2})
+    model.run([("image", 10, 1)])
+    assert model.memory == {0: 2}
+    model.run([("image", 20, 0)])
+    assert model.memory == {0: 1}
+
+
+def test_image_switch_during_a_frame_fetch_is_ambiguous():
+    model = svc.Model()
+    model.out_sof = 5000
+    model.image_changed = 5000 - svc.L + 10
+    with pytest.raises(svc.Ambiguous):
+        model.check_image(5100)
+    model.image_changed = 5000 - svc.L
+    model.check_image(5100)
