@@ -17,7 +17,8 @@ proc driver_of {net} {
     return NULL
 }
 
-# Placement buffers the tie nets, so a constant is traced back through buffers.
+# Placement buffers the tie nets, so a constant is traced back through
+# buffers and inverters.
 proc tied {net} {
     set driver [driver_of $net]
     while {$driver ne "NULL"} {
@@ -25,7 +26,8 @@ proc tied {net} {
         if {[is_tie $inst]} {
             return 1
         }
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
             return 0
         }
         set input [[$inst findITerm A] getNet]

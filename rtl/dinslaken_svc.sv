@@ -218,7 +218,7 @@ module dinslaken_svc #(
   logic [7:0]  axi_arlen_raw;
   logic        axi_arvalid_raw;
   logic        axi_rready_raw;
-  logic [12:0] scan_out_trl_raw;
+  logic [11:0] scan_out_trl_raw;
 
   logic [1:0]  trl_draw;
   logic [7:0]  trl_y0;
@@ -234,7 +234,7 @@ module dinslaken_svc #(
   logic        axi_error;
   logic        port_idle;
   logic [27:0] mbist_result_trl;
-  logic [12:0] scan_out_trl;
+  logic [11:0] scan_out_trl;
 
   // ALWAYS-ON UNITS
   svc_input u_input (
@@ -458,7 +458,7 @@ module dinslaken_svc #(
     .clk_fabric       (clk_fabric),
     .fabric_rst_n     (fabric_trl_rst_n),
     .test_mode        (test_mode),
-    .scan_in_trl      (scan_in[15:3]),
+    .scan_in_trl      (scan_in[15:4]),
     .scan_out_trl     (scan_out_trl_raw),
     .edge_valid       (edge_valid),
     .edge_data        (edge_data),
@@ -587,8 +587,8 @@ module dinslaken_svc #(
   );
 
   svc_clamp #(
-    .WIDTH (13),
-    .IDLE  (13'd0)
+    .WIDTH (12),
+    .IDLE  (12'd0)
   ) u_clamp_scan (
     .clamp (clamp_scan),
     .d     (scan_out_trl_raw),
@@ -596,8 +596,8 @@ module dinslaken_svc #(
   );
 
   // SCAN OUTPUTS
-  // Chains 0 to 2 are always-on, 3 to 15 trailer. The chains are stitched after
+  // Chains 0 to 3 are always-on, 4 to 15 trailer. The chains are stitched after
   // synthesis, which replaces these ties.
-  assign scan_out = {scan_out_trl, 3'b000};
+  assign scan_out = {scan_out_trl, 4'b0000};
 
 endmodule

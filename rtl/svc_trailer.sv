@@ -7,8 +7,8 @@ module svc_trailer #(
   input  logic        clk_fabric,
   input  logic        fabric_rst_n,
   input  logic        test_mode,
-  input  logic [12:0] scan_in_trl,
-  output logic [12:0] scan_out_trl,
+  input  logic [11:0] scan_in_trl,
+  output logic [11:0] scan_out_trl,
 
   // INPUT BEATS AND INPUT SET
   input  logic        edge_valid,
@@ -119,7 +119,7 @@ module svc_trailer #(
 
   // SCAN OUTPUTS
   // The chains are stitched after synthesis, which replaces these ties.
-  assign scan_out_trl = 13'd0;
+  assign scan_out_trl = 12'd0;
 
   // REMAPPER AND TILE PORT
   logic        req_valid;
