@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed once, before design work, against the requirements
-alone. Each finding below was shown with a failing case. The table keeps the
+alone, and a second reading of it found DR-15 to DR-20. Each finding below
+was shown with a failing case. The table keeps the
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Cases and runs name the testbench case (``+test=NAME``), a
 unit test under ``tests/unit/`` or a flow run under ``runs/``.
@@ -131,3 +132,48 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
      - The testbench prints ``search_start_ns`` and ``search_end_ns``, and
        sign-off's power window is set to them.
      - power and IR sign-off with and without the window (not run yet)
+   * - DR-15
+     - Power-good falls with bursts owed and returns before the slave has
+       answered. The owed count was lost with the trailer, so the port either
+       waits for beats nobody owes or takes the old beats as new tiles.
+     - high
+     - Owed count in the always-on domain on ``clk_fabric``, counted at the
+       clamped pins and cleared only by ``fabric_rst_n``. After a power-up
+       the AXI clamps and ``pwr_trl_ack`` wait for a count of zero.
+     - ``power_owed`` case
+   * - DR-16
+     - Back-to-back odd rows fill words faster than even ones and could
+       overwrite the delay line before it is read.
+     - medium
+     - Residency bound ``2048 * n / (n + 1)``, lowest at 67 beats (2,017
+       cycles), which the design already meets. Shorter rows overflow the
+       run queue instead.
+     - ``odd_rows`` case
+   * - DR-17
+     - ``core_rst_n`` alone closes the AXI clamps and withdraws
+       ``axi_arvalid`` before ``axi_arready``.
+     - high
+     - While power is good a core reset closes no AXI clamp and leaves the
+       fabric side running. The handshake completes and owed beats drain.
+     - ``reset_handshake`` case
+   * - DR-18
+     - Tile tags are never invalidated, so a new camera picture at the same
+       ``TILE_BASE``, or the cache after MBIST, shows old tiles.
+     - medium
+     - Every tag invalidated before each frame's first fetch and after
+       MBIST. Fills requested for an earlier frame are discarded.
+     - ``tile_refresh`` case, ``test_remap_invalidate`` unit test
+   * - DR-19
+     - A packet early in a frame reaches the output set at that frame's own
+       output start of frame, one frame before its input set.
+     - medium
+     - Output set copied at the accepted input start of frame into a queue
+       of two copies and taken at the output start of frame.
+     - ``config_timing`` case
+   * - DR-20
+     - A hitch region cut off by a new start of frame leaves its edges in the
+       polar map, where the next search counts them.
+     - medium
+     - A start of frame that finds unconsumed edges clears the map. Row
+       ``HY0 + 2`` then begins at least 256 cycles after the start of frame.
+     - ``polar_restart`` case

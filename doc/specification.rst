@@ -68,8 +68,9 @@ clock domain.
        search, cache tags, status. ``in_tready`` is low from the first cycle
        of the reset until three cycles after its release. Beats in flight in
        the delay line are lost and ``out_tvalid`` stays low until beats
-       accepted after the reset reach the output. The tile port is flushed
-       as a whole (see Tile port).
+       accepted after the reset reach the output. The tile port's core side
+       is flushed, while its fabric side and the AXI clamps keep working
+       (see Tile port).
    * - ``fabric_rst_n``
      - 16 ``clk_fabric`` cycles
      - the AXI side of the tile port and its count of owed beats. The whole
@@ -165,12 +166,22 @@ Registers are written into pending copies at once. The input set
 ``RADIUS``, ``CONTROL``) is copied to the active set when a start-of-frame
 beat is accepted, and that beat already uses the new values. The output set
 (``OVERLAY_ROWS``, ``OVERLAY_COLS``, ``ROT_CENTER``, ``MAP_ORIGIN``,
-``BLEND``, ``TILE_BASE``, ``TILE_MAP``) is copied to its active set when a
-start-of-frame beat leaves the delay line, ``L`` cycles after it entered.
-A write of an output-set register less than 64 cycles before or after an
-output start of frame may take effect in either frame. Frames may follow each
-other with less than ``L`` cycles of blanking, so the two sets must be kept
-apart (DR-10).
+``BLEND``, ``TILE_BASE``, ``TILE_MAP``) passes through a queue of exactly two
+copies:
+
+* At each input start of frame that the delay line accepts into its run
+  queue, the pending output set is copied into the queue. If both copies are
+  taken, the newer one is overwritten.
+* At each output start of frame the oldest copy becomes the active output set
+  and leaves the queue. If the queue is empty, the active set stays.
+* A start of frame that the run queue drops takes no copy, and a core reset
+  empties the queue.
+
+With frames starting at least ``L`` cycles apart, the input set and the
+output set of a packet therefore first apply to the same frame, wherever the
+packet falls in the frame before (DR-19). Frames may follow each other with
+less than ``L`` cycles of blanking, so the two sets must be kept apart
+(DR-10).
 
 Edge unit
 ---------
@@ -223,6 +234,13 @@ region, whether or not it was searched, after the trailer reset is released
 and after MBIST. The first row of a hitch
 region must begin at least 256 cycles after each of these, or its early
 edges can be lost.
+
+A start of frame that finds edges in the map that no search or clear has
+consumed, as when the source restarts inside a hitch region, clears the map
+before the first edge of the new frame's region is binned (DR-20). That edge
+is binned once row ``HY0 + 2`` arrives, so after such a start of frame row
+``HY0 + 2`` must begin at least 256 cycles after the start-of-frame beat. A
+start of frame that finds the map clean changes nothing.
 
 Hitch search
 ------------
@@ -320,6 +338,12 @@ for ``Y``, ``U4`` and ``V4`` alike. The trailer pair of a beat is ``Y0t`` and
 ``Y1t`` from its two pixels and ``Ut = 17 * U4``, ``Vt = 17 * V4`` from the
 even pixel.
 
+Tile cache. Every tile tag is invalidated before each frame's first tile
+fetch and after MBIST, and fills requested for an earlier frame are
+discarded, so each frame shows the fabric memory as it reads during that
+frame (DR-18). The trailer map can thus be rewritten at the same
+``TILE_BASE`` between frames.
+
 Underrun. A drawn pixel whose four neighbours are not all in the tile cache
 when it is needed is shown from the tractor map and counted in
 ``underrun_count``. The output timing never changes.
@@ -363,10 +387,21 @@ bursts outstanding, holds ``axi_arvalid`` until ``axi_arready``, and keeps
 with ``axi_rresp`` other than OKAY leaves its tile absent and sets the sticky
 ``axi_error`` bit.
 
+Owed beats. The count of owed beats lives in the always-on domain on
+``clk_fabric`` and counts at the clamped pins: 8 up for each address
+handshake and 1 down for each R handshake. Only ``fabric_rst_n`` clears it.
+The AXI clamps (``axi_arvalid`` reads 0 and ``axi_rready`` reads 1) have an
+enable of their own. They close when ``pwr_trl_good`` falls and when a
+power-down has drained, and after a trailer power-up they open only once the
+count is zero. Beats owed from before a loss of power-good therefore drain at
+the pins and never reach the trailer as data (DR-15).
+
 Flush. A reset of either side flushes the port. The fabric side completes an
 address handshake in flight, takes and discards every beat still owed, then
 both FIFOs clear together, and neither side takes new work until both are
-out of reset. The count of owed beats is cleared only by ``fabric_rst_n``.
+out of reset. While power is good, ``core_rst_n`` neither closes the AXI
+clamps nor resets the fabric side, so an address handshake in flight
+completes and the owed beats drain and are counted (DR-17).
 
 Power sequencing
 ----------------
@@ -378,7 +413,8 @@ answers with ``pwr_trl_ack``. Both inputs are synchronized to ``clk_core``.
 Power up, after ``pwr_trl_req`` and ``pwr_trl_good`` are both high: the
 trailer clock starts, the trailer reset is held for 20 ``clk_core`` cycles
 (at least 16 cycles of each clock) and released, the clamps open, and
-``pwr_trl_ack`` rises. The trailer units start work at the next input start
+``pwr_trl_ack`` rises. The AXI clamps and ``pwr_trl_ack`` wait until no beat
+is owed (Tile port). The trailer units start work at the next input start
 of frame.
 
 Power down, after ``pwr_trl_req`` falls: the remapper issues no new tile read
@@ -389,8 +425,7 @@ asserts the trailer reset, stops the trailer clock and lowers
 
 Neither sequence waits for a frame, so both finish with the stream idle
 (DR-3). From a synchronized request to ``pwr_trl_ack`` takes at most 30
-cycles for power up, and for power down at most 30 cycles after the last
-owed beat.
+cycles, or 30 cycles after the last owed beat where beats are owed.
 
 Loss of power-good. The clamp enable is the sequencer's isolation register OR
 the inverse of ``pwr_trl_good`` straight from the pin, so the clamps close
@@ -400,8 +435,9 @@ capture an unknown value (DR-1). The clamp path is bounded to one
 ``clk_core`` periods after it lowers ``pwr_trl_good``. The sequencer then goes to off, and if
 ``pwr_trl_req`` was still high it sets the sticky ``power_lost`` bit. While
 clamped, ``axi_arvalid`` reads 0 and ``axi_rready`` reads 1, so beats still
-owed by the slave drain. An address handshake in flight at that moment is
-withdrawn, which the integration must allow for.
+owed by the slave drain and are counted, also after power returns. An
+address handshake in flight at that moment is withdrawn, which the
+integration must allow for. A later power-down completes as usual.
 
 Template flags. ``template_valid`` and ``staged_complete`` live in the
 always-on domain. A template packet starts with ``TPL_START`` and counts only
@@ -453,8 +489,8 @@ while clamped), 01 passed, 10 failed. Bits 7:0 are the four delay-line
 banks, bits 35:8 the fourteen trailer SRAMs (line buffers 0 and 1, polar
 banks 0 and 1, templates 0 and 1, cache banks 0 to 7, in that order). MBIST
 must run with the stream stopped for at least ``L`` cycles. It destroys the
-delay line and templates, and the trailer engine runs only while the trailer
-domain is on.
+delay line and templates, invalidates every tile tag, and the trailer engine
+runs only while the trailer domain is on.
 
 Scan. Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``) are inserted
 after synthesis, each within one power domain and one clock. ``scan_en``
@@ -521,7 +557,12 @@ stays in its bank at most ``S = 2017`` cycles from the write edge to the read
 edge, one cycle of write slip included, and the pipeline outside the SRAMs is
 ``P = L - S = 39`` cycles. The plan's residency of 2,046 cycles (DR-5) holds
 only for even runs. At 2,018 the delay-line unit test overwrites a word
-before it is read.
+before it is read. In general, back-to-back rows of an odd ``n`` beats put
+``(n + 1) / 2`` words in every ``n`` cycles, so the residency bound is
+``2048 * n / (n + 1)``: 2,017 cycles at 67 beats and 2,027 at 101 (DR-16).
+Back-to-back rows of 65 beats or fewer overflow the run queue instead,
+because a run holds its entry for ``n + L`` cycles and 65-beat rows need 33
+entries.
 
 Hitch search. With ``C`` columns the search takes ``(p - 1) * (160 + C) + 160
 + r`` cycles, ``p = ceil(241 / C)`` and ``r = 241 - (p - 1) * C``. Edge drain,

@@ -41,7 +41,11 @@ line of all ``f`` that marks its end.
        ``data[11:8]`` of burst number ``data[31:16]`` (counted from this
        event, 0 for none) answer SLVERR. Kind 12: hold ``core_rst_n`` low
        for ``data[15:0]`` cycles while STATUS is read twice through the TAP;
-       neither read may show its ready bit.
+       neither read may show its ready bit. Kind 13: hold the slave's
+       ``axi_arready`` low for ``data[15:0]`` cycles of ``clk_fabric``. With
+       ``data[16]`` set, the next kind-7 core reset must begin while
+       ``axi_arvalid`` is 1 and ``axi_arready`` is 0. Kind 14: the slave
+       serves ``tiles2.hex`` instead of ``tiles.hex`` when ``data[0]`` is 1.
    * - ``expected.hex``
      - 40 bits: ``[33]`` start of frame, ``[32]`` last, ``[31:0]`` data
      - every output beat in order
@@ -49,6 +53,9 @@ line of all ``f`` that marks its end.
      - 64 bits
      - the trailer map from byte address ``TILE_BASE << 8`` upwards, one AXI
        word a line
+   * - ``tiles2.hex``
+     - 64 bits
+     - a second trailer map at the same addresses, for kind 14 (optional)
    * - ``expect_status.hex``
      - 64 bits: the status word, and on the next line a 64-bit mask of the
        bits that are compared
@@ -115,14 +122,41 @@ Each case is one testbench run, selected by ``+test=NAME``.
      - an exact underrun count with a slave too slow for the overlay, a map of
        32 by 16 tiles, the first overlay after a power cycle, two tile bases
        in a row and rows that the prefetch takes back to back
+   * - ``power_owed``
+     - DR-15: power-good lost with 8 bursts owed at a first-beat latency of
+       255 cycles and restored 8 cycles later, so beats are still owed after
+       power-up. Then two overlay frames at alpha 96 that must be exact and a
+       power-down that must end. The slave checks that ``axi_arvalid`` stays
+       0 and ``axi_rready`` 1 until the old bursts have drained.
+   * - ``odd_rows``
+     - DR-16: back-to-back rows of 101, 67, 69, 99 and 255 beats at full
+       rate, about 11,400 words, every beat at latency 2,056
+   * - ``reset_handshake``
+     - DR-17: ``core_rst_n`` while an address waits on a held
+       ``axi_arready`` (kind 13), then two exact overlay frames
+   * - ``tile_refresh``
+     - DR-18: a 128 by 48 pixel overlay at 0 degrees in two frames with the
+       same ``TILE_BASE`` and the slave's image switched between them
+       (kind 14), then MBIST, a new search and the picture again
+   * - ``config_timing``
+     - DR-19: a packet 580 cycles after a start of frame changes the
+       kingpin, the hitch region, ``ROT_CENTER`` and the overlay window, and
+       both sets first apply to the next frame
+   * - ``polar_restart``
+     - DR-20: hitch region rows 200 to 260, the source restarts at row 230
+       with a new start of frame, and the next frame's search (trailer drawn
+       at another angle) and status word must match the model
 
 Two further cases are kept outside the sign-off list because they fail on
 the present RTL, and each stands in ``signoff/pending``: ``short_rows`` (an
 overlay that begins 64 cycles after its start of frame must count every
 drawn pixel as an underrun) and ``snapshot_reset`` (STATUS read while the core
-is in reset). ``tests/run_bench.sh NAME`` runs them.
+is in reset). ``tests/run_bench.sh NAME`` runs them, and the six cases of
+DR-15 to DR-20 the same way until they join the sign-off list.
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,
-and so expects no underrun. A case whose ``expected.hex`` depends on the
+and so expects no underrun. It reads the tiles at output time, so it refuses
+a case that switches the slave's image less than ``L`` cycles before an
+overlay frame's output start of frame. A case whose ``expected.hex`` depends on the
 slave's timing is not written.

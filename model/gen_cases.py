@@ -1419,7 +1419,7 @@ Design-review findings
    * - DR-16
      - ``odd_rows``
      - back-to-back rows of 101, 67, 69, 99 and 255 beats at full rate,
-       some 11,300 words, every beat at latency 2,056
+       some 11,400 words, every beat at latency 2,056
    * - DR-17
      - ``reset_handshake``
      - ``core_rst_n`` while an address waits on a held ``axi_arready``, then
