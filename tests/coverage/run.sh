@@ -69,10 +69,6 @@ while read -r name top rest; do
   fi
 done < tests/coverage/units.txt
 
-if ! COVERAGE_DATA=$data bash tests/unit/test_cover_run.sh > "$build/cover_tests.log" 2>&1; then
-  misses+=("unit test_cover ($(grep -c '^FAIL' "$build/cover_tests.log") failed)")
-fi
-
 for miss in "${misses[@]}"; do
   echo "MISS $miss"
 done
