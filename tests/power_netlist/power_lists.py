@@ -84,6 +84,7 @@ def build_lists(cells, ports, instances):
     drivers = {}
     loads = {}
     missing = set()
+    cell_of = {name: cell for name, cell, _ in instances}
     for name, cell, pins in instances:
         if cell not in cells:
             missing.add(cell)
@@ -108,6 +109,8 @@ def build_lists(cells, ports, instances):
         if outside or ports.get(net) == "output":
             crossing.append(net)
 
+    # A flop whose reset pin is tied off holds storage without a reset value.
+    tied = {net for net, driver in drivers.items() if cell_of[driver].startswith("sg13g2_tiehi")}
     aon_flops = []
     trailer_state = []
     for name, cell, pins in instances:
@@ -119,7 +122,9 @@ def build_lists(cells, ports, instances):
         else:
             for pin in sorted(outputs):
                 if pin.startswith("Q") and pins.get(pin):
-                    aon_flops.append((name, pin, unescape(pins[pin])))
+                    reset = pins.get("RESET_B", "")
+                    has_reset = bool(reset) and "'" not in reset and unescape(reset) not in tied
+                    aon_flops.append((name, pin, unescape(pins[pin]), has_reset))
     return crossing, aon_flops, trailer_state
 
 
@@ -138,9 +143,11 @@ def write_include(path, crossing, aon_flops, trailer_state, outputs):
     lines += ["// WATCHED", f"localparam int TRAILER_NETS = {len(crossing)};",
               f"localparam int TRAILER_STATE = {len(trailer_state)};",
               f"localparam int AON_FLOPS = {len(aon_flops)};",
-              f"localparam int OUTPUT_BITS = {len(outputs)};", "",
+              f"localparam int OUTPUT_BITS = {len(outputs)};",
+              f"localparam bit [AON_FLOPS-1:0] AON_RESET = {len(aon_flops)}'b"
+              + "".join("1" if flop[3] else "0" for flop in reversed(aon_flops)) + ";", "",
               "function automatic logic [AON_FLOPS-1:0] aon_state;", "  return {"]
-    lines += [f"    {reference(net)}{',' if i else ''}" for i, (_, _, net) in reversed(list(enumerate(aon_flops)))]
+    lines += [f"    {reference(net)}{',' if i else ''}" for i, (_, _, net, _) in reversed(list(enumerate(aon_flops)))]
     lines += ["  };", "endfunction", "",
               "function automatic logic [OUTPUT_BITS-1:0] output_state;", "  return {"]
     lines += [f"    {reference(net)}{',' if i else ''}" for i, net in reversed(list(enumerate(outputs)))]
@@ -201,7 +208,8 @@ def main():
     outputs = sorted(name for name, direction in ports.items() if direction == "output")
 
     (out / "trailer_outputs.txt").write_text("".join(f"{net}\n" for net in crossing))
-    (out / "aon_flops.txt").write_text("".join(f"{name} {pin} {net}\n" for name, pin, net in aon_flops))
+    (out / "aon_flops.txt").write_text("".join(f"{name} {pin} {net} {'reset' if reset else 'none'}\n"
+                                               for name, pin, net, reset in aon_flops))
     (out / "trailer_state.txt").write_text("".join(f"{name}\n" for name in trailer_state))
     (out / "outputs.txt").write_text("".join(f"{name}\n" for name in outputs))
     write_include(out / "power_lists.svh", crossing, aon_flops, trailer_state, outputs)
@@ -209,7 +217,7 @@ def main():
     trailer_cells = sum(1 for name, _, _ in instances if is_trailer(name))
     print(f"instances {len(instances)}, trailer {trailer_cells}")
     print(f"trailer nets with always-on loads {len(crossing)}")
-    print(f"always-on flop outputs watched {len(aon_flops)}")
+    print(f"always-on flop outputs watched {len(aon_flops)}, {sum(flop[3] for flop in aon_flops)} with a reset")
     print(f"trailer state elements scrambled {len(trailer_state)}")
     print(f"output port bits watched {len(outputs)}")
     if not crossing or not aon_flops or not trailer_state:

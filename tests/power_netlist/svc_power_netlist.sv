@@ -185,15 +185,19 @@ module dinslaken_svc (
   end
 
   // CHECKS
-  // Checking starts once all three resets have been released. A flop that
-  // has no reset is watched from its first known value on. Each name is
-  // reported the first time it turns unknown, and every unknown sample counts.
+  // Checking starts once all three resets have been released. A flop with a
+  // reset must never read unknown from then on. A flop without one is storage
+  // (the configuration's copy queue, the delay line's data), which may take
+  // an unknown value from a slot never written, so it is only noted, from its
+  // first known value on. Each name is reported the first time it turns
+  // unknown, and every unknown sample counts.
   // The AXI address and length are checked while axi_arvalid is high only,
   // unless +power_strict_outputs is given, because the address FIFO's storage
   // has no reset.
   bit                   checking = 1'b0;
   bit [AON_FLOPS-1:0]   known_once = '0;
   bit [AON_FLOPS-1:0]   flop_reported = '0;
+  int                   storage_noted = 0;
   bit [OUTPUT_BITS-1:0] output_reported = '0;
   bit [OUTPUT_BITS-1:0] payload = '0;
   int                   samples = 0;
@@ -260,11 +264,16 @@ module dinslaken_svc (
       unknown = ~known_outputs(output_state());
       if (axi_arvalid !== 1'b1) unknown &= ~payload;
 
+      if ((lost & AON_RESET) != '0 || unknown != '0) unknown_samples++;
       if (lost != '0 || unknown != '0) begin
-        unknown_samples++;
         for (int i = 0; i < AON_FLOPS; i++) begin
-          if (lost[i] && !flop_reported[i])
+          if (lost[i] && !flop_reported[i] && AON_RESET[i])
             fail($sformatf("always-on flop %s unknown, %s", flop_names[i], domain_state()));
+          if (lost[i] && !flop_reported[i] && !AON_RESET[i]) begin
+            storage_noted++;
+            if (storage_noted <= 20)
+              $display("POWER NOTE always-on storage flop %s unknown, %s (%0t)", flop_names[i], domain_state(), $time);
+          end
         end
         for (int i = 0; i < OUTPUT_BITS; i++) begin
           if (unknown[i] && !output_reported[i])
@@ -284,6 +293,8 @@ module dinslaken_svc (
     $display("POWER FIGURE trailer_nets_forced %0d", TRAILER_NETS);
     $display("POWER FIGURE trailer_state_scrambled %0d", TRAILER_STATE);
     $display("POWER FIGURE aon_flops_watched %0d", AON_FLOPS);
+    $display("POWER FIGURE aon_flops_with_reset %0d", $countones(AON_RESET));
+    $display("POWER FIGURE aon_storage_turned_unknown %0d", storage_noted);
     $display("POWER FIGURE output_bits_watched %0d", OUTPUT_BITS);
     $display("POWER FIGURE aon_flops_never_known %0d", never_known);
     $display("POWER FIGURE power_losses %0d", losses);
