@@ -40,7 +40,7 @@ set_isolation trl_clamp_idle -domain PD_TRL -elements {u_trl/port_idle} \
     -clamp_value 1 -isolation_signal clamp_en -isolation_sense high \
     -location parent -isolation_supply_set SS_AON
 
-# The AXI outputs follow the power-good pin alone, so a core reset does not withdraw an address handshake.
+# The AXI outputs have an always-on enable of their own, so a core reset does not withdraw an address handshake.
 set_isolation trl_axi_address -domain PD_TRL \
     -elements {u_trl/axi_araddr u_trl/axi_arlen u_trl/axi_arvalid} \
     -clamp_value 0 -isolation_signal clamp_axi -isolation_sense high \

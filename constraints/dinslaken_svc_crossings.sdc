@@ -27,7 +27,7 @@ set_false_path -hold -from [get_ports trst_n]
 set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {pwr_trl_req pwr_trl_good}]
 set_false_path -hold -from [get_ports {pwr_trl_req pwr_trl_good}]
 # pwr_trl_good also closes every clamp without a clock. The path from the pin through each clamp gate to the always-on flip-flops and ports behind it is bounded to one clk_core period, so the chip must keep VDD_TRL valid for two clk_core periods after lowering pwr_trl_good. The bound runs through the gates rather than ending on them, because an end on an inner pin leaves the ports behind it unconstrained.
-set_max_delay 6.4516 -ignore_clock_latency -from [get_ports pwr_trl_good] -through [get_pins {*u_clamp_pixels*u_cell/B *u_clamp_search*u_cell/B *u_clamp_events*u_cell/B *u_clamp_idle*u_cell/B *u_clamp_mbist*u_cell/B *u_clamp_scan*u_cell/B}]
+set_max_delay 6.4516 -ignore_clock_latency -from [get_ports pwr_trl_good] -through [get_pins {*u_clamp_pixels*u_cell/B *u_clamp_search*u_cell/B *u_clamp_events*u_cell/B *u_clamp_idle*u_cell/B *u_clamp_mbist*u_cell/B}]
 # The AXI clamps drive output ports whose 3.0 ns output delay belongs to the fabric, so their bound is the same clk_core period plus that budget.
 set_max_delay 9.4516 -ignore_clock_latency -from [get_ports pwr_trl_good] -to [get_ports {axi_araddr* axi_arlen* axi_arvalid axi_rready}]
 # pwr_trl_ack is sampled by a synchronizer in the chip's power controller.

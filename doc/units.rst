@@ -39,8 +39,8 @@ Clocks, resets and gates
      - clamps of the AXI outputs, so that ``core_rst_n`` alone does not
        withdraw an address handshake
    * - ``clamp_scan``
-     - ``clamp_en & ~test_mode``
-     - clamps of the trailer scan outputs
+     - ``~test_mode``
+     - clamps of every scan output, closed outside test mode
 
 Always-on to trailer
 --------------------

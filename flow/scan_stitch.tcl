@@ -1,9 +1,10 @@
 source flow/setup.tcl
 
 # SCAN PORTS
-# The netlist ties every scan output low. A port whose tie passes a clamp gate
-# belongs to the trailer, a port driven by the tie alone to the always-on
-# domain. The chain ends on the clamp's tied input or on the port itself.
+# The netlist ties every scan output low. A port whose tie passes the
+# always-on scan clamp, or drives it alone, belongs to the always-on domain,
+# and one whose tie passes another clamp gate to the trailer. The chain ends
+# on the clamp's tied input or on the port itself.
 proc is_tie {inst} {
     return [string match sg13g2_tie* [[$inst getMaster] getName]]
 }
@@ -57,7 +58,10 @@ for {set k 0} {[$block findBTerm "scan_out\[$k\]"] ne "NULL"} {incr k} {
             incr free_inputs
         }
     }
-    if {[is_tie $gate] || [tied $net]} {
+    if {[string match u_clamp_scan_aon* [$gate getName]] && [llength $tied_inputs] == 1} {
+        dict set port_domain $k PD_AON
+        dict set port_end $k [lindex $tied_inputs 0]
+    } elseif {[is_tie $gate] || [tied $net]} {
         dict set port_domain $k PD_AON
         dict set port_end $k port
     } elseif {$free_inputs == 1 && [llength $tied_inputs] == 1} {
@@ -213,7 +217,18 @@ foreach key [lsort [dict keys $groups]] {
     lassign $key domain clock
     set clusters [split_cluster [dict get $groups $key] [dict get $chain_count $key]]
     foreach k [dict get $group_ports $key] points $clusters {
-        set order [fix_chain_end [serpentine $points]]
+        # The chain ends at whichever end of its serpentine lies nearer its scan_out pin.
+        set order [serpentine $points]
+        set pin_box [[$block findBTerm "scan_out\[$k\]"] getBBox]
+        set distance {}
+        foreach end [list [lindex $order 0] [lindex $order end]] {
+            set box [$end getBBox]
+            lappend distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+        }
+        if {[lindex $distance 0] < [lindex $distance 1]} {
+            set order [lreverse $order]
+        }
+        set order [fix_chain_end $order]
 
         set in_port [$block findBTerm "scan_in\[$k\]"]
         if {$in_port eq "NULL"} {

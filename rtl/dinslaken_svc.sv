@@ -122,7 +122,8 @@ module dinslaken_svc #(
   // The pin term closes the clamps within gate delays on an unexpected loss of power-good.
   assign clamp_en   = iso_hold | ~pwr_trl_good;
   assign clamp_axi  = axi_closed | ~pwr_trl_good;
-  assign clamp_scan = clamp_en & ~test_mode;
+  // Scan outputs read 0 outside test mode, so functional data never reaches their pins.
+  assign clamp_scan = ~test_mode;
 
   // INPUT PARSER
   logic        edge_valid;
@@ -597,7 +598,18 @@ module dinslaken_svc #(
 
   // SCAN OUTPUTS
   // Chains 0 to 3 are always-on, 4 to 15 trailer. The chains are stitched after
-  // synthesis, which replaces these ties.
-  assign scan_out = {scan_out_trl, 4'b0000};
+  // synthesis onto the clamps' tied inputs.
+  logic [3:0] scan_out_aon;
+
+  svc_clamp #(
+    .WIDTH (4),
+    .IDLE  (4'd0)
+  ) u_clamp_scan_aon (
+    .clamp (clamp_scan),
+    .d     (4'b0000),
+    .q     (scan_out_aon)
+  );
+
+  assign scan_out = {scan_out_trl, scan_out_aon};
 
 endmodule
