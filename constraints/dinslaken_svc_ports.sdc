@@ -42,14 +42,30 @@ set_input_delay -clock tck 0.0 [get_ports trst_n]
 set_output_delay -clock clk_core 0.0 [get_ports pwr_trl_ack]
 
 # SCAN
-# A chain may run on either shift clock, so every scan port is timed against both. The 2 ns budgets also hold at the functional periods, where the flow times shift paths.
-set scan_in [get_ports {scan_in* scan_en test_mode}]
-set scan_out [get_ports scan_out*]
-set_input_delay {*}$core -max 2.0 $scan_in
-set_input_delay {*}$core -min 0.1 $scan_in
-set_input_delay {*}$fabric -max 2.0 -add_delay $scan_in
-set_input_delay {*}$fabric -min 0.1 -add_delay $scan_in
-set_output_delay {*}$core -max 2.0 $scan_out
-set_output_delay {*}$core -min 0.0 $scan_out
-set_output_delay {*}$fabric -max 2.0 -add_delay $scan_out
-set_output_delay {*}$fabric -min 0.0 -add_delay $scan_out
+# Chains 3 and 15 shift on clk_fabric and the others on clk_core, so each scan
+# port is timed against its own chain's clock. scan_en and test_mode reach
+# both clocks. The 2 ns budgets also hold at the functional periods, where the
+# flow times shift paths.
+set scan_fabric_in [get_ports {scan_in[3] scan_in[15]}]
+set scan_fabric_out [get_ports {scan_out[3] scan_out[15]}]
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain != 3 && $chain != 15} {
+        lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+        lappend scan_core_out [get_ports "scan_out\[$chain\]"]
+    }
+}
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 2.0 $scan_core_in
+set_input_delay {*}$core -min 0.1 $scan_core_in
+set_input_delay {*}$fabric -max 2.0 $scan_fabric_in
+set_input_delay {*}$fabric -min 0.1 $scan_fabric_in
+set_input_delay {*}$core -max 2.0 $scan_controls
+set_input_delay {*}$core -min 0.1 $scan_controls
+set_input_delay {*}$fabric -max 2.0 -add_delay $scan_controls
+set_input_delay {*}$fabric -min 0.1 -add_delay $scan_controls
+set_output_delay {*}$core -max 2.0 $scan_core_out
+set_output_delay {*}$core -min 0.0 $scan_core_out
+set_output_delay {*}$fabric -max 2.0 $scan_fabric_out
+set_output_delay {*}$fabric -min 0.0 $scan_fabric_out
