@@ -143,6 +143,13 @@ modes = ["func", "trl_off", "mbist"]
 reason = "the AXI side is held in reset while either pin is low and released through u_fabric_reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_aon_reset_sync.stage1_q", "u_fabric_aon_reset_sync.stage2_q"]
+modes = ["func", "trl_off", "mbist"]
+reason = "the always-on AXI guard is held in reset by fabric_rst_n alone, released through u_fabric_aon_reset_sync"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n", "pwr_trl_good"]
 modes = ["shift"]
@@ -197,16 +204,35 @@ reason = "the trailer's clk_core reset reaches the fabric side only through u_co
 
 [[crossing]]
 scheme = "reset"
-from = ["u_fabric_reset_sync.stage2_q"]
+from = ["u_fabric_reset_sync.stage2_q", "u_port_guard.closed_q"]
 to = ["u_trl.*u_fabric_up_sync.stage1_q", "u_trl.*u_fabric_up_sync.stage2_q"]
 modes = ["func", "trl_off", "mbist"]
-reason = "the fabric side's reset reaches clk_core only through u_fabric_up_sync, which starts the port's flush"
+reason = "the fabric side's reset, held while the AXI clamps are closed, reaches clk_core only through u_fabric_up_sync, which starts the port's flush"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_trl.*u_tile_port.port_idle"]
 to = ["u_power.u_idle_sync.stage1_q"]
 reason = "port idle level of the AXI side, read by the power sequencer while it drains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power.ack_q", "u_power.axi_down_q"]
+to = ["u_port_guard.u_on_sync.stage1_q", "u_port_guard.u_down_sync.stage1_q"]
+reason = "the sequencer's on and power-down levels, read by the always-on AXI guard to open and close the AXI clamps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_guard.owed_idle"]
+to = ["u_power.u_owed_sync.stage1_q"]
+reason = "no beat owed at the AXI pins, a level read by the sequencer while it drains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_q"]
+to = ["u_tap.u_snap_reset_sync.stage1_q", "u_tap.u_snap_reset_sync.stage2_q"]
+modes = ["func", "trl_off", "mbist"]
+reason = "the core reset clears the TAP's snapshot handshake through its own synchronizer in tck"
 
 # POWER
 [power]
