@@ -22,8 +22,6 @@ ci-unit:
 
 ci-function:
 	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 7 --out $(CI_SIGNOFF_OUT)
-	scripts/open_item.sh short_rows bash tests/run_bench.sh short_rows
-	scripts/open_item.sh snapshot_reset bash tests/run_bench.sh snapshot_reset
 
 # No output may be unknown after reset in any case.
 ci-four-state:

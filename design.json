@@ -90,7 +90,15 @@
       "+test=axi",
       "+test=tap",
       "+test=search",
-      "+test=overlay"
+      "+test=overlay",
+      "+test=short_rows",
+      "+test=snapshot_reset",
+      "+test=power_owed",
+      "+test=odd_rows",
+      "+test=reset_handshake",
+      "+test=tile_refresh",
+      "+test=config_timing",
+      "+test=polar_restart"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -147,12 +147,11 @@ Each case is one testbench run, selected by ``+test=NAME``.
        with a new start of frame, and the next frame's search (trailer drawn
        at another angle) and status word must match the model
 
-Two further cases are kept outside the sign-off list because they fail on
-the present RTL, and each stands in ``signoff/pending``: ``short_rows`` (an
-overlay that begins 64 cycles after its start of frame must count every
-drawn pixel as an underrun) and ``snapshot_reset`` (STATUS read while the core
-is in reset). ``tests/run_bench.sh NAME`` runs them, and the six cases of
-DR-15 to DR-20 the same way until they join the sign-off list.
+``short_rows`` (an overlay that begins 64 cycles after its start of frame
+must count every drawn pixel as an underrun) and ``snapshot_reset`` (STATUS
+read while the core is in reset) failed on earlier RTL and were listed as
+open items until the remapper and the TAP were mended. They are in the
+sign-off list now, with the six cases of DR-15 to DR-20.
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,

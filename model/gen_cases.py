@@ -1462,18 +1462,15 @@ Cases beyond the verification document
        search at 0 degrees with two frames drawn at it from two tile bases
    * - ``short_rows``
      - as the starved frame of ``overlay``, with rows of 16 beats, so that the
-       overlay begins 64 cycles after its start of frame. Not in the bench
-       list of ``design.json``: it fails, because the remapper draws no frame
-       whose setup ends after its first overlay beat, and so counts no
-       underrun, where the specification counts every drawn pixel
+       overlay begins 64 cycles after its start of frame, and every drawn
+       pixel must count as an underrun. The remapper once drew no frame whose
+       setup ended after its first overlay beat
        (``STATUS read 0 is 752806000002501f, expected 000806018002501f``).
-       ``tests/run_bench.sh short_rows`` runs it.
    * - ``snapshot_reset``
-     - two STATUS reads while ``core_rst_n`` is held low (kind 12). Not in
-       the bench list either: one of the two reads, by the count of earlier
-       snapshot instructions, shows the ready bit, because the core reset
-       clears the snapshot acknowledge, which then equals the toggled
-       request, so no snapshot is taken and the read is stale
+     - two STATUS reads while ``core_rst_n`` is held low (kind 12). Neither
+       may show the ready bit. The TAP once showed it for one of them,
+       because the core reset cleared the snapshot acknowledge, which then
+       equalled the toggled request
        (``snapshot 0 of instruction 0110 ready while clk_core is in reset``).
 
 Stimulus kinds 13 and 14 (a held ``axi_arready`` and the second image) are
