@@ -688,15 +688,50 @@ module svc_tb;
     core_release_time = $realtime;
   endtask
 
+  // Work that runs beside the stimulus has processes of its own, started by a
+  // busy flag, rather than fork blocks, which the simulator's coverage build
+  // cannot compile inside the stimulus loop.
+  int fabric_hold_count;
+  int tap_hold_count;
+  bit fabric_hold_busy;
+  bit tap_hold_busy;
+  bit status_read_busy;
+  bit idcode_check_busy;
+
+  always begin
+    wait (fabric_hold_busy);
+    hold_fabric_reset(fabric_hold_count);
+    fabric_hold_busy = 1'b0;
+  end
+
+  always begin
+    wait (tap_hold_busy);
+    hold_tap_reset(tap_hold_count);
+    tap_hold_busy = 1'b0;
+  end
+
+  always begin
+    wait (status_read_busy);
+    read_status_in_reset();
+    status_read_busy = 1'b0;
+  end
+
+  always begin
+    wait (idcode_check_busy);
+    idcode_check_busy = 1'b0;
+    check_idcode_after_trst();
+  end
+
   task automatic hold_all_resets(input int core_count, input int fabric_count, input int tap_count);
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     trst_n = 1'b0;
-    fork
-      hold_core_reset(core_count);
-      hold_fabric_reset(fabric_count);
-      hold_tap_reset(tap_count);
-    join
+    fabric_hold_count = fabric_count;
+    tap_hold_count = tap_count;
+    fabric_hold_busy = 1'b1;
+    tap_hold_busy = 1'b1;
+    hold_core_reset(core_count);
+    wait (!fabric_hold_busy && !tap_hold_busy);
   endtask
 
   // STIMULUS
@@ -751,10 +786,11 @@ module svc_tb;
           reset_meets_address = 1'b0;
           hold_core_reset(count);
         end
-        8'd12: fork
+        8'd12: begin
+          status_read_busy = 1'b1;
           hold_core_reset(count);
-          read_status_in_reset();
-        join
+          wait (!status_read_busy);
+        end
         8'd8: begin
           hold_fabric_reset(count);
           @(negedge clk_core);
@@ -763,14 +799,14 @@ module svc_tb;
           tap_lock();
           hold_tap_reset(count);
           tap_unlock();
-          fork check_idcode_after_trst(); join_none
+          idcode_check_busy = 1'b1;
           @(negedge clk_core);
         end
         8'd10: begin
           tap_lock();
           hold_all_resets(count, count, count);
           tap_unlock();
-          fork check_idcode_after_trst(); join_none
+          idcode_check_busy = 1'b1;
           @(negedge clk_core);
         end
         8'd11: begin
