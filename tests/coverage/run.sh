@@ -42,8 +42,8 @@ for name in "${listed[@]}"; do
   [ -d "tests/cases/$name" ] && cases+=("$name")
 done
 
-mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-build bench svc_tb -DFUNCTIONAL tb/svc_tb.sv tb/svc_axi_slave.sv "${design[@]}" $SRAMS $CELLS
+DESIGN=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+build bench svc_tb -DFUNCTIONAL tb/svc_tb.sv tb/svc_axi_slave.sv $DESIGN $SRAMS $CELLS
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 rm -f "$build/bench/misses.txt"
@@ -68,6 +68,11 @@ while read -r name top rest; do
     misses+=("unit $name")
   fi
 done < tests/coverage/units.txt
+
+listed=$(cat tests/coverage/units.txt $(grep -o 'tests/unit/[a-z_]*\.f' tests/coverage/units.txt))
+for file in tests/unit/*.sv; do
+  grep -qF "$file" <<< "$listed" || echo "WARN not measured: $file"
+done
 
 for miss in "${misses[@]}"; do
   echo "MISS $miss"
