@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Line and branch coverage of the RTL from the simulator's coverage data."""
-
 import argparse
 import collections
 import json
@@ -104,7 +102,7 @@ def cell(hit, total, width):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Line and branch coverage of the RTL")
     parser.add_argument("data", nargs="+", help="coverage files, summed")
     parser.add_argument("--exclude", help="exclusion list")
     parser.add_argument("--min", type=float, default=90.0, help="least percentage of lines and of branches")
