@@ -14,9 +14,14 @@ file mkdir $reports
 # other; trees built from the gates' outputs alone were 3.5 ns apart.
 # Eight loads a net at most, the kit's fanout limit. The skew bound keeps the
 # builder from spending skew on data paths, and the trees get no wider wires.
+# The SRAMs are clocked 1.3 ns before their registers at the slow corner
+# (about half as much at the fast one). Hold into their inputs, 0.41 ns at
+# the fast corner, then needs no delay cells, which crowded the SRAM rows,
+# and their read paths gain the same time.
 set_tree_dont_touch 1
+set_clock_latency -1.3 [get_pins -hierarchical {*/A_CLK */A_BIST_CLK}]
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+    -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none -latency_as_skew
 
 # A clock of a few registers may be left without a tree.
 set clock_nets [lmap port {clk_core clk_fabric tck} {[$block findBTerm $port] getNet}]
@@ -35,7 +40,7 @@ foreach net $clock_nets {
     puts "clock net [$net getName]: [llength [$net getITerms]] pins, buffered $buffered"
     if {!$buffered && [llength [$net getITerms]] > 3} {
         set name [$net getName]
-        insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name ${name}_root -net_name ${name}_root
+        insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name ${name}_root -net_name ${name}_root_net
         puts "clock net $name: root buffer inserted"
     }
 }
