@@ -71,6 +71,46 @@ foreach inst [$block getInsts] {
 }
 puts "read registers: [llength $read_registers] placed in front of their SRAM pins"
 
+# TILE PORT BESIDE THE AXI PINS
+# The read FIFO's words are written from axi_rdata within the port's input
+# budget, so they stand beside the AXI pins on the west edge, held there
+# through global placement. Their long way east to the remapper is then on the
+# FIFO's read side, which the crossing's bound times without clock latency.
+source $build/plan_boxes.tcl
+set axi_y {}
+foreach bterm [$block getBTerms] {
+    if {[string match axi_rdata* [$bterm getName]]} {
+        set pin [$bterm getBBox]
+        lappend axi_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+}
+set fifo_words {}
+foreach inst [$block getInsts] {
+    if {[string match u_trl.u_tile_port.u_fill_fifo.store_q* [$inst getName]]} {
+        lappend fifo_words $inst
+    }
+}
+if {[llength $axi_y] == 0 || [llength $fifo_words] == 0} {
+    error "tile port: no AXI data pins or no read FIFO words"
+}
+lassign [lmap value $trailer_box {dbu $value}] trailer_x0 trailer_y0 trailer_x1 trailer_y1
+set word_width [[[lindex $fifo_words 0] getMaster] getWidth]
+set pitch [expr {$word_width * 2}]
+set columns 16
+set rows [expr {([llength $fifo_words] + $columns - 1) / $columns}]
+set x0 [expr {$trailer_x0 + [dbu 20]}]
+set mean_y [expr {[tcl::mathop::+ {*}$axi_y] / [llength $axi_y]}]
+set y0 [expr {min($mean_y - $rows * $row_height / 2, $trailer_y1 - [dbu 10] - $rows * $row_height)}]
+set y0 [expr {$trailer_y0 + ($y0 - $trailer_y0) / $row_height * $row_height}]
+set index 0
+foreach flop $fifo_words {
+    $flop setLocation [expr {$x0 + ($index % $columns) * $pitch}] [expr {$y0 + ($index / $columns) * $row_height}]
+    $flop setPlacementStatus FIRM
+    lappend read_registers $flop
+    incr index
+}
+puts "tile port: [llength $fifo_words] read FIFO words placed beside the AXI pins"
+
 # GLOBAL PLACEMENT
 # The timing-driven placer buffers nets as it goes, so the scan enable and
 # reset trees are kept from it until they are built again by place.
@@ -82,6 +122,43 @@ set_tree_dont_touch 0 $roots
 foreach flop $read_registers {
     $flop setPlacementStatus PLACED
 }
+
+# CACHE COLUMN
+# Only the cache banks' own cells may stand in the column of cache SRAMs. The
+# placer pulls the remapper's read multiplexers, whose inputs are the eight
+# banks' outputs, into the middle pair row, and the outputs of the other
+# banks then crowd into that row from the west side. Every other cell in the
+# column goes to its west side, in the same order, so each bank's outputs
+# leave their own pair row westwards and run north and south beside the
+# column.
+set column {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_trl.u_remap.u_cache* [$inst getName]]} {
+        set box [$inst getBBox]
+        if {$column eq ""} {
+            set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $column x0 y0 x1 y1
+            set column [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+}
+lassign $column column_x0 column_y0 column_x1 column_y1
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIXED FIRM}
+        || [string match u_trl.u_remap.u_cache* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x + [[$inst getMaster] getWidth] > $column_x0 && $x < $column_x1 && $y >= $column_y0 && $y < $column_y1} {
+        set depth [expr {($x - $column_x0) / 8}]
+        $inst setLocation [expr {$column_x0 - [[$inst getMaster] getWidth] - $depth - [dbu 2]}] $y
+        incr moved
+    }
+}
+puts "cache column: $moved cells moved to its west side"
 
 # TREES BY PLACE
 build_tree [lindex $roots 0] scan_en_tree location
