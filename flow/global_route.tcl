@@ -28,6 +28,24 @@ puts $route_log
 set overflow unknown
 regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
 
+# REPAIR ON THE GLOBAL ROUTES
+# Setup and hold are repaired once more under the functional constraints with
+# the wires as routed, and the nets that repair touched are routed again.
+read_sdc $::env(FLOW_FUNC_SDC)
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.03
+place_added_cells
+sta::redirect_string_begin
+global_route -end_incremental -allow_congestion -verbose
+set reroute_log [sta::redirect_string_end]
+puts $reroute_log
+regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $reroute_log -> overflow
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $::env(FLOW_SDC)
+
 # ANTENNAS
 # The kit's diode is kept from synthesis and repair, and only antenna repair
 # places it. A diode joins the domain whose rows it stands in.
