@@ -145,7 +145,7 @@ proc build_tree {root prefix mode} {
             foreach group $groups {
                 set name "${prefix}_${domain}_${level}_$index"
                 set buffer [odb::dbInst_create $block [tree_buffer_master $group] $name]
-                set net [odb::dbNet_create $block $name]
+                set net [odb::dbNet_create $block ${name}_net]
                 [$buffer findITerm X] connect $net
                 set sum_x 0
                 set sum_y 0
