@@ -105,7 +105,7 @@ $(eval $(call stage,3_regions,flow/regions.tcl,2_macros,$(B)/plan_boxes.tcl))
 $(eval $(call stage,4_pins,flow/pins.tcl,3_regions,flow/pins.py $(B)/plan.json $(B)/inventory.json))
 $(eval $(call stage,5_scan,flow/scan_swap.tcl,4_pins,flow/fanout_trees.tcl))
 $(eval $(call stage,6_grid,flow/power_grid.tcl,5_scan,flow/supplies.tcl))
-$(eval $(call stage,7_global,flow/global_place.tcl,6_grid,flow/domains.tcl flow/fanout_trees.tcl))
+$(eval $(call stage,7_global,flow/global_place.tcl,6_grid,flow/domains.tcl flow/fanout_trees.tcl $(B)/plan_boxes.tcl))
 $(eval $(call stage,7_stitch,flow/scan_stitch.tcl,7_global,$(B)/scan_flops.tsv))
 $(eval $(call stage,8_repair,flow/repair.tcl,7_stitch,flow/domains.tcl flow/fanout_trees.tcl))
 $(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
@@ -143,6 +143,25 @@ groute: $(B)/11_groute.stamp
 route: $(B)/12_route.stamp
 	@cat $(B)/reports/route_summary.txt
 
+# FINAL LAYOUT
+# The last stage's DEF and netlist become the final ones, and the GDS is
+# streamed from the DEF with the kit's drawn cells and SRAMs.
+FINAL_STAGE ?= 12_route
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+
+gds: $(B)/final.stamp
+
+$(B)/final.stamp: flow/gds.py $(B)/$(FINAL_STAGE).stamp FORCE
+	$(STAMP) $@ --in flow/gds.py $(B)/$(FINAL_STAGE).def $(B)/$(FINAL_STAGE).v --out $(B)/final.gds -- \
+	  sh -c 'cp $(B)/$(FINAL_STAGE).def $(B)/final.def && cp $(B)/$(FINAL_STAGE).v $(B)/final.v && \
+	  taskset -c $(FLOW_CPUS) $(LAYOUT_PYTHON) flow/gds.py $(B)/final.def $(B)/final.gds $(PLATFORM)/sg13g2.map \
+	  "$(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" "$(CELL_GDS) $(MACRO_GDS)" $(TOP) > $(B)/gds.log 2>&1'
+	@cat $(B)/gds.log
+
+$(B)/12_route.v: $(B)/12_route.stamp ;
+
 # CHECKS
 # The floorplan check must refuse a layout that breaks the targets, and name
 # every fault planted in it.
@@ -171,7 +190,7 @@ clean:
 # of an input has changed.
 FORCE:
 
-.PHONY: synth trial floorplan place cts groute route clean check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth trial floorplan place cts groute route gds clean check-floorplan check-floorplan-bad early FORCE
 
 # CONTINUOUS INTEGRATION
 include ci.mk
