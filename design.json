@@ -90,15 +90,7 @@
       "+test=axi",
       "+test=tap",
       "+test=search",
-      "+test=overlay",
-      "+test=short_rows",
-      "+test=snapshot_reset",
-      "+test=power_owed",
-      "+test=odd_rows",
-      "+test=reset_handshake",
-      "+test=tile_refresh",
-      "+test=config_timing",
-      "+test=polar_restart"
+      "+test=overlay"
     ],
     "defines": [
       "FUNCTIONAL"

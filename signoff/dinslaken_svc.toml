@@ -102,6 +102,16 @@ name = "pwr_trl_*"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# BENCH
+# The design's bench holds twelve runs at most. The eight cases of the later
+# reviews and fixes run as a second bench of the same testbench, which counts
+# for coverage and mutants here but not at a release; CI also runs them.
+[[extra_bench]]
+top = "svc_tb"
+files = ["tb/svc_tb.sv", "tb/svc_axi_slave.sv"]
+defines = ["FUNCTIONAL"]
+plusargs = ["+test=short_rows", "+test=snapshot_reset", "+test=power_owed", "+test=odd_rows", "+test=reset_handshake", "+test=tile_refresh", "+test=config_timing", "+test=polar_restart"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -235,7 +245,20 @@ modes = ["func", "trl_off", "mbist"]
 reason = "the core reset clears the TAP's snapshot handshake through its own synchronizer in tck"
 
 # POWER
+# The window is the hitch search with the stream at full rate, the peak
+# workload of the specification's IR limit. The sources are the five TopMetal1
+# taps of each rail at the die edges (VDD_AON north, VDD_TRL south, VSS three
+# south and two north), as flow/power_sources.py reads them from the final DEF.
 [power]
 mode = "func"
 from_ns = "search_start_ns"
 to_ns = "search_end_ns"
+sources.VDD_AON = [["TopMetal1", 333.360, 1767.640], ["TopMetal1", 1089.360, 1767.640], ["TopMetal1", 1769.760, 1767.640], ["TopMetal1", 2450.160, 1767.640], ["TopMetal1", 3206.160, 1767.640]]
+sources.VDD_TRL = [["TopMetal1", 333.360, 5.000], ["TopMetal1", 1013.760, 5.000], ["TopMetal1", 1694.160, 5.000], ["TopMetal1", 2374.560, 5.000], ["TopMetal1", 3054.960, 5.000]]
+sources.VSS = [["TopMetal1", 552.880, 5.000], ["TopMetal1", 1762.480, 5.000], ["TopMetal1", 2972.080, 5.000], ["TopMetal1", 855.280, 1767.640], ["TopMetal1", 2669.680, 1767.640]]
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out, and so does
+# every run here.
+[decks]
+extra_rules = false
