@@ -2,11 +2,14 @@
 # The README's test command. Own checks that fail pass only while signoff/pending
 # lists them (scripts/open_item.sh).
 CI_SIGNOFF_OUT := build/signoff/ci-function
+CI_LAYOUT_OUT := build/signoff/ci-layout
 CI_CPUS ?= 0-6
+# The second bench's cases, which sign-off counts for coverage and mutants only.
+EXTRA_CASES := short_rows snapshot_reset power_owed odd_rows reset_handshake tile_refresh config_timing polar_restart
 
-.PHONY: ci ci-model ci-unit ci-function ci-four-state ci-flow ci-self
+.PHONY: ci ci-model ci-unit ci-function ci-four-state ci-flow ci-layout ci-self
 
-ci: ci-self ci-model ci-unit ci-function ci-four-state ci-flow
+ci: ci-self ci-model ci-unit ci-function ci-four-state ci-flow ci-layout
 
 # The project's own checks must each refuse a bad input.
 ci-self: check-slack-bad check-open-item-bad check-floorplan-bad
@@ -19,9 +22,12 @@ ci-unit:
 	taskset -c $(CI_CPUS) bash tests/unit/test_aon_run.sh
 	taskset -c $(CI_CPUS) bash tests/unit/test_search_run.sh
 	taskset -c $(CI_CPUS) bash tests/unit/test_remap_run.sh
+	taskset -c $(CI_CPUS) bash tests/unit/test_port_run.sh
+	taskset -c $(CI_CPUS) bash tests/unit/test_cover_run.sh
 
 ci-function:
-	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 7 --out $(CI_SIGNOFF_OUT)
+	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 7 --out $(CI_SIGNOFF_OUT)
+	taskset -c $(CI_CPUS) bash tests/run_bench.sh $(EXTRA_CASES)
 
 # No output may be unknown after reset in any case.
 ci-four-state:
@@ -33,8 +39,17 @@ ci-flow:
 	scripts/open_item.sh floorplan $(MAKE) check-floorplan
 	scripts/open_item.sh equivalence $(MAKE) equivalence
 	$(MAKE) equivalence-bad
-	scripts/open_item.sh equivalence_placed $(MAKE) equivalence-placed
 	python3 scripts/check_slack.py
+
+# The full-size flow through detailed routing and the GDS. Sign-off's routing
+# and slack checks judge the routed layout, and fail on what signoff/pending
+# does not list.
+ci-layout:
+	$(MAKE) gds
+	scripts/open_item.sh equivalence_final $(MAKE) equivalence-placed PLACED_DB=$(B)/$(FINAL_STAGE).odb \
+	  PLACED_NETLIST=build/eqcheck/final/netlist.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
+	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j 7 --out $(CI_LAYOUT_OUT)
 
 # BAD INPUTS
 check-slack-bad:
