@@ -493,9 +493,14 @@ delay line and templates, invalidates every tile tag, and the trailer engine
 runs only while the trailer domain is on.
 
 Scan. Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``) are inserted
-after synthesis, each within one power domain and one clock. ``scan_en``
-selects shift, ``test_mode`` bypasses the reset synchronizers and clock gates.
-In the RTL the scan outputs are tied low.
+after synthesis, each within one power domain and one clock: chains 0 to 2
+always-on on ``clk_core``, chain 3 always-on on ``clk_fabric``, chains 4 to
+14 trailer on ``clk_core`` and chain 15 trailer on ``clk_fabric``. They are
+stitched by location after global placement, and no chain ends on a
+synchronizer's first stage. ``scan_en`` selects shift, ``test_mode`` bypasses
+the reset synchronizers and clock gates. Every scan output passes a clamp
+that holds it at 0 while ``test_mode`` is low, so the scan pins carry nothing
+in functional operation. In the RTL the chain ends are tied low.
 
 Floorplan
 ---------
@@ -503,7 +508,8 @@ Floorplan
 The die is 2:1 west to east. Its size follows from the synthesized cell area
 (1.88 mm2 at 70 correlator columns), the scan flops that replace the plain
 ones (0.34 mm2 more) and the SRAMs (1.59 mm2) at a starting utilization of
-62%: 3,523.2 by 1,761.6 um, 6.21 mm2 (run 007).
+62%: 3,545.28 by 1,772.64 um, 6.28 mm2, with a starting utilization of
+62.6% (run 011, the RTL at its freeze).
 
 .. list-table::
    :header-rows: 1
@@ -608,3 +614,12 @@ Static IR drop. The limit is 2% at 1.25 times the peak workload (a hitch
 search with the stream at full rate). Static drop is linear in current, so
 the limit is 1.6% at the peak workload, and sign-off's power window is the
 search, from ``search_start_ns`` to ``search_end_ns`` of the sustained run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8755c49``, after the fixes that the second
+review of the plan called for (DR-15 to DR-20), the two bench failures
+``short_rows`` and ``snapshot_reset``, and the scan outputs' clamp. The outline
+above is fixed with it. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
