@@ -113,8 +113,12 @@ def build_lists(cells, ports, instances):
     tied = {net for net, driver in drivers.items() if cell_of[driver].startswith("sg13g2_tiehi")}
     aon_flops = []
     trailer_state = []
+    trailer_memories = []
     for name, cell, pins in instances:
         outputs, sequential = cells[cell]
+        size = re.search(r"_(\d+)x\d+_", cell)
+        if is_trailer(name) and cell.startswith("RM_IHPSG13") and size:
+            trailer_memories.append((name, int(size.group(1))))
         if not sequential:
             continue
         if is_trailer(name):
@@ -125,10 +129,10 @@ def build_lists(cells, ports, instances):
                     reset = pins.get("RESET_B", "")
                     has_reset = bool(reset) and "'" not in reset and unescape(reset) not in tied
                     aon_flops.append((name, pin, unescape(pins[pin]), has_reset))
-    return crossing, aon_flops, trailer_state
+    return crossing, aon_flops, trailer_state, trailer_memories
 
 
-def write_include(path, crossing, aon_flops, trailer_state, outputs):
+def write_include(path, crossing, aon_flops, trailer_state, trailer_memories, outputs):
     lines = ["// FORCED WHILE THE TRAILER IS OFF", "task automatic force_trailer_outputs;"]
     lines += [f"  force {reference(net)} = 1'bx;" for net in crossing]
     lines += ["endtask", "", "task automatic release_trailer_outputs;"]
@@ -140,7 +144,15 @@ def write_include(path, crossing, aon_flops, trailer_state, outputs):
     lines += [f"  {reference(name)}.notifier = phase;" for name in trailer_state]
     lines += ["endtask", ""]
 
-    lines += ["// WATCHED", f"localparam int TRAILER_NETS = {len(crossing)};",
+    # The macros' FUNCTIONAL models keep their words and read register in the
+    # kit's behavioral core.
+    lines += ["task automatic scramble_trailer_memories;"]
+    for name, words in trailer_memories:
+        core = f"{reference(name)}.i_SRAM_1P_behavioral_bm_bist"
+        lines += [f"  for (int i = 0; i < {words}; i++) {core}.memory[i] = 'x;", f"  {core}.dr_r = 'x;"]
+    lines += ["endtask", ""]
+
+    lines += ["// WATCHED", f"localparam int TRAILER_MEMORIES = {len(trailer_memories)};", f"localparam int TRAILER_NETS = {len(crossing)};",
               f"localparam int TRAILER_STATE = {len(trailer_state)};",
               f"localparam int AON_FLOPS = {len(aon_flops)};",
               f"localparam int OUTPUT_BITS = {len(outputs)};",
@@ -204,7 +216,7 @@ def main():
 
     cells = read_cells(args.cells)
     ports, instances = read_netlist(out / "gates.v")
-    crossing, aon_flops, trailer_state = build_lists(cells, ports, instances)
+    crossing, aon_flops, trailer_state, trailer_memories = build_lists(cells, ports, instances)
     outputs = sorted(name for name, direction in ports.items() if direction == "output")
 
     (out / "trailer_outputs.txt").write_text("".join(f"{net}\n" for net in crossing))
@@ -212,13 +224,15 @@ def main():
                                                for name, pin, net, reset in aon_flops))
     (out / "trailer_state.txt").write_text("".join(f"{name}\n" for name in trailer_state))
     (out / "outputs.txt").write_text("".join(f"{name}\n" for name in outputs))
-    write_include(out / "power_lists.svh", crossing, aon_flops, trailer_state, outputs)
+    (out / "trailer_memories.txt").write_text("".join(f"{name} {words}\n" for name, words in trailer_memories))
+    write_include(out / "power_lists.svh", crossing, aon_flops, trailer_state, trailer_memories, outputs)
 
     trailer_cells = sum(1 for name, _, _ in instances if is_trailer(name))
     print(f"instances {len(instances)}, trailer {trailer_cells}")
     print(f"trailer nets with always-on loads {len(crossing)}")
     print(f"always-on flop outputs watched {len(aon_flops)}, {sum(flop[3] for flop in aon_flops)} with a reset")
     print(f"trailer state elements scrambled {len(trailer_state)}")
+    print(f"trailer memories scrambled {len(trailer_memories)}")
     print(f"output port bits watched {len(outputs)}")
     if not crossing or not aon_flops or not trailer_state:
         sys.exit("an empty list: the netlist has no trailer domain under u_trl")

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tests/power_netlist/run.sh [--bad CLAMP] [CASE ...]
+# POWER_PLUSARGS adds plusargs, such as +power_stop or +power_keep_memories.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -60,6 +61,8 @@ sed 's/^/     /' "$build/lists.log"
 # RUN
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 plusargs=("+period_ns=$period" "+power_lists=$build/lists")
+read -r -a extra <<< "${POWER_PLUSARGS:-}"
+plusargs+=("${extra[@]}")
 if [ -n "$bad" ]; then
   plusargs+=(+power_stop)
 fi

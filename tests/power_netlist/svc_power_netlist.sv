@@ -141,7 +141,8 @@ module dinslaken_svc (
   endtask
 
   // Every state element turns unknown as the supply returns, while power-good
-  // still reads low at the gates.
+  // still reads low at the gates. +power_keep_memories leaves the trailer's
+  // SRAM words as they were.
   task automatic power_on;
     powered = 1'b1;
     power_ups++;
@@ -149,6 +150,7 @@ module dinslaken_svc (
     settling = 1'b1;
     phase = ~phase;
     scramble_trailer_state(phase);
+    if (!$test$plusargs("power_keep_memories")) scramble_trailer_memories();
     release_trailer_outputs();
     $display("POWER on at %0t", $time);
     #(SUPPLY_LEAD) settling = 1'b0;
@@ -292,6 +294,7 @@ module dinslaken_svc (
     if (!powered) off_total += $realtime - off_since;
     $display("POWER FIGURE trailer_nets_forced %0d", TRAILER_NETS);
     $display("POWER FIGURE trailer_state_scrambled %0d", TRAILER_STATE);
+    $display("POWER FIGURE trailer_memories_scrambled %0d", TRAILER_MEMORIES);
     $display("POWER FIGURE aon_flops_watched %0d", AON_FLOPS);
     $display("POWER FIGURE aon_flops_with_reset %0d", $countones(AON_RESET));
     $display("POWER FIGURE aon_storage_turned_unknown %0d", storage_noted);
