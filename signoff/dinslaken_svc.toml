@@ -112,6 +112,12 @@ files = ["tb/svc_tb.sv", "tb/svc_axi_slave.sv"]
 defines = ["FUNCTIONAL"]
 plusargs = ["+test=short_rows", "+test=snapshot_reset", "+test=power_owed", "+test=odd_rows", "+test=reset_handshake", "+test=tile_refresh", "+test=config_timing", "+test=polar_restart"]
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "a tile is one 64-byte burst of 8 beats, so the address's six low bits are 0 and axi_arlen is 7; the bits that are 0 stay 0 through their clamps"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
