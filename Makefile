@@ -162,6 +162,13 @@ $(B)/final.stamp: flow/gds.py $(B)/$(FINAL_STAGE).stamp FORCE
 
 $(B)/12_route.v: $(B)/12_route.stamp ;
 
+final-picture: $(B)/final_picture.stamp
+
+$(B)/final_picture.stamp: flow/picture.tcl $(B)/final.stamp FORCE
+	$(STAMP) $@ --in flow/picture.tcl $(B)/final.def --out $(B)/final.png -- \
+	  env FLOW_BUILD=$(B) FLOW_LEFS="$(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOW_DEF=$(B)/final.def \
+	  FLOW_PICTURE=$(B)/final.png FLOW_PICTURE_WIRES=1 sh -c '$(call view_run,flow/picture.tcl,$(B)/final_picture.log)'
+
 # CHECKS
 # The floorplan check must refuse a layout that breaks the targets, and name
 # every fault planted in it.
@@ -190,7 +197,7 @@ clean:
 # of an input has changed.
 FORCE:
 
-.PHONY: synth trial floorplan place cts groute route gds clean check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth trial floorplan place cts groute route gds final-picture clean check-floorplan check-floorplan-bad early FORCE
 
 # CONTINUOUS INTEGRATION
 include ci.mk
