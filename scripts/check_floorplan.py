@@ -26,6 +26,7 @@ SRAM_PATTERN = "RM_IHPSG13_*"
 SCAN_PORTS = 16
 SYNC_FIRST_STAGE = "*stage1_q*"
 PASS_MASTERS = ["sg13g2_buf_*", "sg13g2_dlygate*"]   # scan paths may pass these after repair
+INVERTER_MASTER = "sg13g2_inv_*"                     # repair also strings inverter pairs
 
 failures = []
 
@@ -354,13 +355,17 @@ def main():
         return [pin for (m, pin), direction in directions.items() if m == master and direction == "INPUT"]
 
     def source(net):
-        """The flop output or port behind a net, through buffers and delay cells."""
+        """The flop output or port behind a net, through buffers, delay cells and
+        pairs of inverters; an odd count of inverters breaks the chain."""
         seen = set()
+        inverted = False
         while net in drivers and net not in seen:
             seen.add(net)
             comp, pin = drivers[net]
-            if comp == "PIN" or not any(fnmatch.fnmatch(components[comp][0], m) for m in PASS_MASTERS):
-                return comp, pin
+            if comp != "PIN" and fnmatch.fnmatch(components[comp][0], INVERTER_MASTER):
+                inverted = not inverted
+            elif comp == "PIN" or not any(fnmatch.fnmatch(components[comp][0], m) for m in PASS_MASTERS):
+                return None if inverted else (comp, pin)
             net = sinks.get((comp, inputs_of(comp)[0]))
         return None
 
