@@ -12,7 +12,7 @@ EXTRA_CASES := short_rows snapshot_reset power_owed odd_rows reset_handshake til
 ci: ci-self ci-model ci-unit ci-function ci-four-state ci-flow ci-layout
 
 # The project's own checks must each refuse a bad input.
-ci-self: check-slack-bad check-open-item-bad check-floorplan-bad
+ci-self: check-open-item-bad check-floorplan-bad
 
 ci-model:
 	python3 -m pytest -q model
@@ -39,7 +39,6 @@ ci-flow:
 	scripts/open_item.sh floorplan $(MAKE) check-floorplan
 	scripts/open_item.sh equivalence $(MAKE) equivalence
 	$(MAKE) equivalence-bad
-	python3 scripts/check_slack.py
 
 # The full-size flow through detailed routing and the GDS. Sign-off's routing
 # and slack checks judge the routed layout, and fail on what signoff/pending
@@ -47,18 +46,14 @@ ci-flow:
 ci-layout:
 	$(MAKE) gds
 	scripts/open_item.sh equivalence_final $(MAKE) equivalence-placed PLACED_DB=$(B)/$(FINAL_STAGE).odb \
-	  PLACED_NETLIST=build/eqcheck/final/netlist.v
+	  PLACED_NETLIST=build/eqcheck/final/netlist.v EQCHECK_WALL=300
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
 	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j 7 --out $(CI_LAYOUT_OUT)
 
 # BAD INPUTS
-check-slack-bad:
-	! python3 scripts/check_slack.py --summary tests/cases/check_slack_bad/summary.txt \
-	  --pending tests/cases/check_slack_bad/pending
-
 check-open-item-bad:
 	! PENDING=tests/cases/open_item/pending scripts/open_item.sh unlisted_check false
 	! PENDING=tests/cases/open_item/pending scripts/open_item.sh example_check true
 	PENDING=tests/cases/open_item/pending scripts/open_item.sh example_check false
 
-.PHONY: check-slack-bad check-open-item-bad
+.PHONY: check-open-item-bad

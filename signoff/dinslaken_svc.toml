@@ -229,7 +229,8 @@ reason = "the fabric side's reset, held while the AXI clamps are closed, reaches
 scheme = "synchroniser"
 from = ["u_trl.*u_tile_port.port_idle"]
 to = ["u_power.u_idle_sync.stage1_q"]
-reason = "port idle level of the AXI side, read by the power sequencer while it drains"
+gated_by = ["pwr_trl_good"]
+reason = "port idle level of the AXI side, read by the power sequencer while it drains; its clamp forces it to 1 while the trailer is isolated, and a loss of power-good only ever raises it"
 
 [[crossing]]
 scheme = "synchroniser"
