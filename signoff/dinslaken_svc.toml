@@ -118,6 +118,16 @@ what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
 reason = "a tile is one 64-byte burst of 8 beats, so the address's six low bits are 0 and axi_arlen is 7; the bits that are 0 stay 0 through their clamps"
 
+# REGISTERS THAT SYNTHESIS JOINED
+# Synthesis joins registers of the stream path that are equal or constant from
+# reset on, which a register-by-register comparison with the RTL cannot follow.
+# The equivalence checker proves the synthesized netlist equal to the RTL from
+# reset (make equivalence), and sign-off's equiv check proves the final netlist
+# equal to the synthesized one.
+[[retimed]]
+registers = ["u_delay.*", "u_output.*", "u_comp.*", "blend_valid", "blend_sof"]
+reason = "synthesis joins the delay line's run flags, the compositor's and the output's registers that are equal or constant from reset on; equivalence from reset is proved"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
