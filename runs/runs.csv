@@ -8,3 +8,4 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 008-cache-pair-rows,2026-12-22,detailed placement (four trials; run 007 kept),-0.192 to -1.723 (functional),-1.377 to -157.529 (functional),-0.314 to -0.319,13600 to 21698 (run 007: 14007),not run,2360983 to 2384909
 009-clock-trees,2026-12-22,global route,-0.390 (functional),-43.359 (functional),-0.536,61501 (worst gcell 20),not run,2547292
 010-hold-cells,2026-12-22,global route (no hold repair),-0.449 (functional),-26.094 (functional),-0.669,6574 (worst gcell 12),not run,2456596
+011-first-sign-off,2026-12-23,detailed route and GDS; whole sign-off run,-0.831 (functional; -1.151 in shift),-15.24 (functional),met,1727 at global route,0 (router and sign-off deck),2555900
