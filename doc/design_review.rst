@@ -177,3 +177,13 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
      - A start of frame that finds unconsumed edges clears the map. Row
        ``HY0 + 2`` then begins at least 256 cycles after the start of frame.
      - ``polar_restart`` case
+   * - DR-21
+     - After a requested power-down ``pwr_trl_ack`` fell on the same edge
+       that asked for the AXI clamps, which close three ``clk_fabric``
+       cycles later, so the chip could remove ``VDD_TRL`` while the AXI
+       outputs and the always-on owed-beat count still saw the trailer.
+       Found by the netlist power simulation.
+     - high
+     - The sequencer lowers ``pwr_trl_ack`` only once it sees the AXI
+       clamps closed, at least 8 cycles after asking.
+     - netlist power simulation (``power_owed``), ``tb_svc_power`` unit test

@@ -419,9 +419,12 @@ of frame.
 
 Power down, after ``pwr_trl_req`` falls: the remapper issues no new tile read
 from that cycle and the rest of the frame shows the tractor map. The
-sequencer waits until no beat is owed on the AXI port, closes the clamps,
-asserts the trailer reset, stops the trailer clock and lowers
-``pwr_trl_ack``. The wait is bounded by the AXI slave's latency.
+sequencer waits until no beat is owed on the AXI port and asks the
+always-on AXI guard to close the AXI clamps, which it does on ``clk_fabric``.
+Once it sees them closed, through a synchronizer and no sooner than 8 cycles
+after asking, it closes the other clamps, asserts the trailer reset, stops
+the trailer clock and lowers ``pwr_trl_ack`` (DR-21). The wait is bounded by
+the AXI slave's latency.
 
 Neither sequence waits for a frame, so both finish with the stream idle
 (DR-3). From a synchronized request to ``pwr_trl_ack`` takes at most 30

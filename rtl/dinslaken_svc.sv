@@ -392,6 +392,7 @@ module dinslaken_svc #(
     .pwr_trl_good (pwr_trl_good),
     .port_idle    (port_idle),
     .owed_idle    (owed_idle),
+    .axi_closed   (axi_closed),
     .pwr_trl_ack  (pwr_trl_ack),
     .iso_hold     (iso_hold),
     .trl_rst_n    (trl_rst_n),

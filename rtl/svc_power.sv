@@ -6,6 +6,7 @@ module svc_power (
   input  logic       pwr_trl_good,
   input  logic       port_idle,
   input  logic       owed_idle,     // clk_fabric, no beat owed at the AXI pins
+  input  logic       axi_closed,    // clk_fabric, the AXI clamps are closed
 
   output logic       pwr_trl_ack,
   output logic       iso_hold,
@@ -24,6 +25,13 @@ module svc_power (
   localparam logic [2:0] DRAIN    = 3'd3;
 
   localparam int RESET_CYCLES = 20;
+
+  // The acknowledge falls only when the AXI clamps, which close on clk_fabric behind
+  // axi_down, are seen closed, and no earlier than CLOSE_MIN_CYCLES after axi_down rose.
+  // The chip may take the supply away once the acknowledge is low. The wait covers
+  // axi_down's way into clk_fabric and the closed level's way back, so a closed level
+  // from before the clamps last opened is not taken.
+  localparam int CLOSE_MIN_CYCLES = 8;
 
   // port_idle is ignored for the first DRAIN_MIN_CYCLES of a drain. It lags the last
   // request by its own synchronizer, so a read issued in the last ON cycle could otherwise
@@ -71,12 +79,26 @@ module svc_power (
 
   assign idle = port_idle_sync & owed_idle_sync;
 
+  logic closed_sync;
+
+  svc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_closed_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (axi_closed),
+    .q     (closed_sync)
+  );
+
   // STATE MACHINE
   logic [2:0] state_q;
   logic [2:0] state_next;
   logic [4:0] count_q;
   logic       count_done;
   logic       lost;
+  logic       axi_down_q;
+  logic [3:0] close_count_q;
+  logic       closed;
 
   assign count_done = (state_q == UP_RESET) ? (count_q == 5'(RESET_CYCLES - 1))
                                             : (count_q >= 5'(DRAIN_MIN_CYCLES - 1));
@@ -91,9 +113,21 @@ module svc_power (
         OFF:      state_next = (request && good) ? UP_RESET : OFF;
         UP_RESET: state_next = !request ? OFF : (count_done ? ON : UP_RESET);
         ON:       state_next = request ? ON : DRAIN;
-        DRAIN:    state_next = (count_done && idle) ? OFF : DRAIN;
+        DRAIN:    state_next = closed ? OFF : DRAIN;
         default:  state_next = OFF;
       endcase
+    end
+  end
+
+  assign closed = axi_down_q && closed_sync && (close_count_q == 4'(CLOSE_MIN_CYCLES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_count_q <= 4'd0;
+    end else if (!axi_down_q || state_q != DRAIN) begin
+      close_count_q <= 4'd0;
+    end else if (close_count_q != 4'(CLOSE_MIN_CYCLES - 1)) begin
+      close_count_q <= close_count_q + 4'd1;
     end
   end
 
@@ -119,7 +153,6 @@ module svc_power (
   logic stop_fetch_q;
   logic ready_q;
   logic power_lost_q;
-  logic axi_down_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,7 +175,7 @@ module svc_power (
         power_lost_q <= 1'b1;
       end
       // axi_down resets low, so a core reset alone never closes the AXI clamps.
-      if (lost || (state_q == DRAIN && state_next == OFF)) begin
+      if (lost || (state_q == DRAIN && count_done && idle)) begin
         axi_down_q <= 1'b1;
       end else if (state_next == ON) begin
         axi_down_q <= 1'b0;

@@ -250,9 +250,9 @@ reason = "the sequencer's on and power-down levels, read by the always-on AXI gu
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_port_guard.owed_idle"]
-to = ["u_power.u_owed_sync.stage1_q"]
-reason = "no beat owed at the AXI pins, a level read by the sequencer while it drains"
+from = ["u_port_guard.owed_idle", "u_port_guard.closed_q"]
+to = ["u_power.u_owed_sync.stage1_q", "u_power.u_closed_sync.stage1_q"]
+reason = "no beat owed at the AXI pins, and the AXI clamps closed: levels read by the sequencer while it drains, before it lowers the acknowledge"
 
 [[crossing]]
 scheme = "reset"

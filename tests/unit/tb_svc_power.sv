@@ -10,6 +10,24 @@ module tb_svc_power;
 
   always #5 clk = ~clk;
 
+  // AXI CLAMPS
+  // A stand-in for the always-on AXI guard on clk_fabric: the clamps close three
+  // cycles after axi_down rises and open three cycles after the acknowledge.
+  logic       axi_closed = 1'b1;
+  logic [2:0] down_pipe = 3'b000;
+  logic [2:0] on_pipe = 3'b000;
+  bit         guard_stuck = 1'b0;
+
+  always @(posedge clk) begin
+    down_pipe <= {down_pipe[1:0], axi_down};
+    on_pipe <= {on_pipe[1:0], pwr_trl_ack};
+    if (down_pipe[2] && !guard_stuck) begin
+      axi_closed <= 1'b1;
+    end else if (on_pipe[2] && !down_pipe[2]) begin
+      axi_closed <= 1'b0;
+    end
+  end
+
   // DUT
   logic       pwr_trl_ack;
   logic       iso_hold;
@@ -28,6 +46,7 @@ module tb_svc_power;
     .pwr_trl_good (pwr_trl_good),
     .port_idle    (port_idle),
     .owed_idle    (owed_idle),
+    .axi_closed   (axi_closed),
     .pwr_trl_ack  (pwr_trl_ack),
     .iso_hold     (iso_hold),
     .trl_rst_n    (trl_rst_n),
@@ -126,7 +145,7 @@ module tb_svc_power;
     check(int'(state), int'(DRAIN), "state after request falls");
     wait_state(OFF, 100, cycles);
     check(int'(state), int'(OFF), "state after an idle drain");
-    check(cycles, 8, "drain cycles with the port idle");
+    check(cycles, 16, "drain cycles with the port idle (8 of drain, 8 of closing)");
     check(int'(power_lost), 0, "power_lost after a requested power-down");
 
     // Power down with beats owed on the port
@@ -138,9 +157,9 @@ module tb_svc_power;
     repeat (50) @(negedge clk);
     check(int'(state), int'(DRAIN), "state while beats are owed");
     port_idle = 1'b1;
-    wait_state(OFF, 10, cycles);
+    wait_state(OFF, 20, cycles);
     check(int'(state), int'(OFF), "state after the last beat");
-    check(cycles, 3, "cycles from port idle to OFF");
+    check(cycles, 11, "cycles from port idle to OFF");
     pwr_trl_good = 1'b0;
     repeat (5) @(negedge clk);
     check(int'(power_lost), 0, "power_lost when good falls after power-down");
@@ -159,10 +178,23 @@ module tb_svc_power;
     check(int'(state), int'(DRAIN), "state while beats are owed at the pins");
     check(int'(axi_down), 0, "axi_down while draining");
     owed_idle = 1'b1;
-    wait_state(OFF, 10, cycles);
+    wait_state(OFF, 20, cycles);
     check(int'(state), int'(OFF), "state after the last beat at the pins");
-    check(cycles, 3, "cycles from pins idle to OFF");
+    check(cycles, 11, "cycles from pins idle to OFF");
     check(int'(axi_down), 1, "axi_down after the drain");
+
+    // The acknowledge stays high until the AXI clamps are seen closed
+    power_up();
+    guard_stuck = 1'b1;
+    pwr_trl_req = 1'b0;
+    wait_state(DRAIN, 10, cycles);
+    repeat (60) @(negedge clk);
+    check(int'(state), int'(DRAIN), "state while the AXI clamps stay open");
+    check(int'(pwr_trl_ack), 1, "acknowledge while the AXI clamps stay open");
+    guard_stuck = 1'b0;
+    wait_state(OFF, 20, cycles);
+    check(int'(state), int'(OFF), "state once the AXI clamps close");
+    check(cycles, 4, "cycles from the clamps closing to OFF");
 
     // A core reset clears axi_down and does not set it
     @(negedge clk);
