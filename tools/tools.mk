@@ -32,3 +32,6 @@ include tools/eqcheck/eqcheck.mk
 
 # SCAN SHIFT
 include tools/scan.mk
+
+# NETLIST POWER SIMULATION
+include tools/power_netlist.mk
