@@ -15,8 +15,15 @@ set_max_delay 6.4516 -ignore_clock_latency -from [get_clocks clk_core] -to [get_
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
 # RESETS
-# Each reset pin is asserted asynchronously and released through its own synchronizer. Only the pin's delay to the first flip-flops is bounded, to one period of their clock.
-set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# Each reset pin is asserted asynchronously and released through its own synchronizer. Only the pin's delay to the first flip-flops is bounded.
+if {[info exists svc_mode] && $svc_mode eq "shift"} {
+    # In shift the synchronizers are bypassed and the tester holds the reset pins through the shift, so the bound is the 40 ns shift period.
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+} else {
+    # Elsewhere the bound is one period of the first flip-flops' clock.
+    set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+}
+# The reset pins have no fixed phase to any clock, so they have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # trst_n reaches only the TAP's reset synchronizer and is bounded to half a tck period.
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports trst_n]
