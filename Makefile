@@ -85,7 +85,7 @@ $(CORR_TRIAL): $(B)/trial_corr_$(CORR_COLUMNS).stamp ;
 # when the content of a script, the netlist, the constraints or the previous
 # database has changed.
 PNR_ENV = FLOW_TOP=$(TOP) FLOW_BUILD=$(B) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	FLOW_PLATFORM=$(PLATFORM) PYTHON=$(PYTHON) FLOW_CORR_TRIAL=$(CORR_TRIAL) FLOW_FUNC_SDC=$(FUNC_SDC) \
+	FLOW_PLATFORM=$(PLATFORM) PYTHON=$(PYTHON) FLOW_CORR_TRIAL=$(CORR_TRIAL) FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=constraints/$(TOP)_shift.sdc \
 	FLOW_LEFS="$(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)"
 SETUP := flow/setup.tcl $(SDC_FILES)
@@ -112,6 +112,7 @@ $(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
 $(eval $(call stage,10_cts,flow/cts.tcl,9_placed,flow/domains.tcl flow/fanout_trees.tcl flow/trees_placed.tcl))
 $(eval $(call stage,11_groute,flow/global_route.tcl,10_cts,flow/domains.tcl flow/trees_placed.tcl))
 $(eval $(call stage,12_route,flow/route.tcl,11_groute,$(B)/11_groute.guide))
+$(eval $(call stage,13_eco,flow/eco.tcl,12_route,flow/domains.tcl))
 
 $(B)/11_groute.guide: $(B)/11_groute.stamp ;
 $(B)/7_stitch.v $(B)/scan_chains.tsv: $(B)/7_stitch.stamp ;
@@ -146,7 +147,7 @@ route: $(B)/12_route.stamp
 # FINAL LAYOUT
 # The last stage's DEF and netlist become the final ones, and the GDS is
 # streamed from the DEF with the kit's drawn cells and SRAMs.
-FINAL_STAGE ?= 12_route
+FINAL_STAGE ?= 13_eco
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
@@ -161,6 +162,7 @@ $(B)/final.stamp: flow/gds.py $(B)/$(FINAL_STAGE).stamp FORCE
 	@cat $(B)/gds.log
 
 $(B)/12_route.v: $(B)/12_route.stamp ;
+$(B)/13_eco.v: $(B)/13_eco.stamp ;
 
 final-picture: $(B)/final_picture.stamp
 

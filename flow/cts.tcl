@@ -20,6 +20,28 @@ file mkdir $reports
 # and their read paths gain the same time.
 set_tree_dont_touch 1
 set_clock_latency -1.3 [get_pins -hierarchical {*/A_CLK */A_BIST_CLK}]
+
+# The stream ports' registers are always-on, whose branches of the tree came
+# out about 0.6 ns before the mean arrival of clk_core's registers, against
+# the specification's 0.5 ns for port registers. They are clocked 0.4 ns later.
+set port_registers {}
+foreach pin [get_fanout -from [get_ports {in_*}] -endpoints_only -flat] {
+    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to [get_ports {out_* in_tready}] -startpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell]} {
+        lappend port_registers [get_full_name $cell]
+    }
+}
+set port_clock_pins {}
+foreach name [lsort -unique $port_registers] {
+    set clock_pin [get_pins -quiet "$name/CLK"]
+    if {[llength $clock_pin] == 1} {
+        lappend port_clock_pins $clock_pin
+    }
+}
+puts "port registers: [llength $port_clock_pins] clocked later"
+set_clock_latency 0.4 $port_clock_pins
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none -latency_as_skew
 

@@ -8,6 +8,12 @@ source flow/fanout_trees.tcl
 # chasing the scan paths, string long rebuffer chains on them.
 puts "trees: [set_tree_dont_touch 1] nets kept as they are"
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own beside it, so that the logic
+# behind a port sees one known driver or load.
+buffer_ports -inputs -outputs
+assign_added_cells
+
 # DESIGN RULES
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

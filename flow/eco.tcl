@@ -1,0 +1,93 @@
+source flow/setup.tcl
+source flow/domains.tcl
+
+set reports $build/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set rules $::env(FLOW_PLATFORM)/rcx_patterns.rules
+
+# REPAIR ON THE ROUTED WIRES
+# Setup, hold and the cells' limits are repaired on extracted wires, each
+# round routed and extracted again, and a round that loses is undone. The
+# fillers leave room for the new cells first and close the rows again after.
+remove_fillers
+repair_routed_timing -rounds 4 -setup_margin 0.02 -hold_margin 0.02 -extract_args [list -ext_model_file $rules]
+
+# SHIFT HOLD
+# The flow repairs hold under the functional constraints, where the scan
+# outputs are clamped, so hold in shift is repaired here as well.
+read_sdc $::env(FLOW_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_routed_timing -rounds 2 -hold_margin 0.02 -skip_design -extract_args [list -ext_model_file $rules] \
+    -repair_args {-skip_last_gasp}
+read_sdc $::env(FLOW_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# DOMAINS OF THE NEW CELLS
+# The trailer fence is exclusive, so new cells stand outside it unless they
+# join it. Each takes the domain of the rows it stands in, and none that
+# stands in the trailer may drive an always-on load.
+set region_box [lindex [[$block findRegion PD_TRL] getBoundaries] 0]
+set group [$block findGroup PD_TRL]
+set last_id [[odb::dbIntProperty_find $block netlist_last_id] getValue]
+set hazards 0
+foreach inst [$block getInsts] {
+    if {[$inst getId] <= $last_id || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set inside [expr {$x >= [$region_box xMin] && $x < [$region_box xMax] \
+        && $y >= [$region_box yMin] && $y < [$region_box yMax]}]
+    set member [expr {[$inst getGroup] ne "NULL"}]
+    if {$inside && !$member} {
+        $group addInst $inst
+    } elseif {!$inside && $member} {
+        $group removeInst $inst
+    }
+    if {$inside} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && ![in_trailer [$load getInst]]} {
+                    incr hazards
+                }
+            }
+        }
+    }
+}
+if {$hazards > 0} {
+    error "eco: $hazards always-on loads driven by new cells in the trailer"
+}
+
+# FILLERS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax]} {
+        $group addInst $inst
+    }
+}
+connect_supplies
+
+# CHECKS
+check_placement -verbose
+drt::check_drc -output_file $reports/eco_drc.rpt
+set drc_count [llength [regexp -all -inline -line {^violation type} [exec cat $reports/eco_drc.rpt]]]
+set antenna_count [check_antennas -report_file $reports/eco_antennas.rpt]
+
+save_stage 13_eco
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/13_eco.v
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary "drc_violations $drc_count"
+puts $summary "antenna_violations $antenna_count"
+close $summary
+puts [exec cat $reports/eco_summary.txt]
