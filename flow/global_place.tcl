@@ -160,32 +160,6 @@ foreach inst [$block getInsts] {
 }
 puts "cache column: $moved cells moved to its west side"
 
-# CONFIGURATION OUT OF THE STRIP
-# The configuration's output-set copies feed the remapper in the trailer and
-# the compositor in the band. The placer puts many of them in the east strip,
-# from where their wires run west through the top pair row of the cache
-# column. They go to the bottom of the band, above the cache column, instead.
-lassign [lmap value $strip_box {dbu $value}] strip_x0 strip_y0 strip_x1 strip_y1
-lassign [lmap value $band_box {dbu $value}] band_x0 band_y0 band_x1 band_y1
-set config_cells {}
-foreach inst [$block getInsts] {
-    if {[string match u_config.* [$inst getName]] && [$inst getPlacementStatus] ni {FIXED FIRM}} {
-        lassign [$inst getLocation] x y
-        if {$x >= $strip_x0 && $y < $strip_y1} {
-            lappend config_cells [list $inst $y]
-        }
-    }
-}
-set index 0
-foreach entry [lsort -integer -index 1 -decreasing $config_cells] {
-    set inst [lindex $entry 0]
-    set x [expr {$strip_x0 - [dbu 20] - ($index % 40) * [dbu 10] - [[$inst getMaster] getWidth]}]
-    set y [expr {$band_y0 + [dbu 4] + ($index / 40) * $row_height}]
-    $inst setLocation $x $y
-    incr index
-}
-puts "configuration: $index cells moved from the strip to the band"
-
 # TREES BY PLACE
 build_tree [lindex $roots 0] scan_en_tree location
 set index 0
