@@ -48,6 +48,8 @@ ci-layout:
 	scripts/open_item.sh equivalence_final $(MAKE) equivalence-placed PLACED_DB=$(B)/$(FINAL_STAGE).odb \
 	  PLACED_NETLIST=build/eqcheck/final/netlist.v EQCHECK_WALL=300
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
+	taskset -c $(CI_CPUS) $(MAKE) power-netlist-bad POWER_NETLIST=$(B)/final.v
+	taskset -c $(CI_CPUS) $(MAKE) power-netlist POWER_NETLIST=$(B)/final.v POWER_CASES=power_owed
 	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j 7 --out $(CI_LAYOUT_OUT)
 
 # BAD INPUTS
