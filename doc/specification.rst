@@ -550,10 +550,15 @@ and resets on the west edge, output stream on the east edge, TAP, scan and
 power handshake on the south edge.
 
 Power grid. Each domain has its own grid over its own region: Metal1 rails,
-Metal5 stripes across the SRAMs' Metal4 supply pins and TopMetal1 straps.
-VSS is one grid. The chip lands on five TopMetal1 taps for each rail:
-``VDD_AON`` on the north edge, ``VDD_TRL`` on the south edge, ``VSS`` three on
-the south edge and two on the north edge. TopMetal2 is left to the chip.
+Metal5 stripes across the SRAMs' Metal4 supply pins and TopMetal1 straps,
+16 um wide (28 um in the always-on strip). VSS is one grid, its straps
+continuous across both domains. The chip lands on five TopMetal1 taps for
+each rail: ``VDD_AON`` on the north edge, ``VDD_TRL`` on the south edge,
+``VSS`` three on the south edge and two on the north edge. Each rail has a
+TopMetal1 spine along the edge of its taps that feeds every strap of the
+rail; on the south edge ``VDD_TRL`` runs outside and ``VSS`` inside, and the
+``VDD_TRL`` straps pass under the ``VSS`` spine on Metal5 bridges. TopMetal2
+is left to the chip.
 
 Derived budgets
 ---------------

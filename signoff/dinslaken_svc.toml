@@ -270,8 +270,8 @@ reason = "the core reset clears the TAP's snapshot handshake through its own syn
 mode = "func"
 from_ns = "search_start_ns"
 to_ns = "search_end_ns"
-sources.VDD_AON = [["TopMetal1", 333.360, 1767.640], ["TopMetal1", 1089.360, 1767.640], ["TopMetal1", 1769.760, 1767.640], ["TopMetal1", 2450.160, 1767.640], ["TopMetal1", 3206.160, 1767.640]]
-sources.VDD_TRL = [["TopMetal1", 333.360, 5.000], ["TopMetal1", 1013.760, 5.000], ["TopMetal1", 1694.160, 5.000], ["TopMetal1", 2374.560, 5.000], ["TopMetal1", 3054.960, 5.000]]
+sources.VDD_AON = [["TopMetal1", 363.880, 1767.640], ["TopMetal1", 1044.280, 1767.640], ["TopMetal1", 1800.280, 1767.640], ["TopMetal1", 2480.680, 1767.640], ["TopMetal1", 3161.080, 1767.640]]
+sources.VDD_TRL = [["TopMetal1", 363.880, 5.000], ["TopMetal1", 1044.280, 5.000], ["TopMetal1", 1724.680, 5.000], ["TopMetal1", 2329.480, 5.000], ["TopMetal1", 3009.880, 5.000]]
 sources.VSS = [["TopMetal1", 552.880, 5.000], ["TopMetal1", 1762.480, 5.000], ["TopMetal1", 2972.080, 5.000], ["TopMetal1", 855.280, 1767.640], ["TopMetal1", 2669.680, 1767.640]]
 
 # DECKS

@@ -110,7 +110,18 @@ def build_lists(cells, ports, instances):
             crossing.append(net)
 
     # A flop whose reset pin is tied off holds storage without a reset value.
+    # The layout buffers the tie nets of reset pins as trees, so a tie is
+    # traced through buffers as well.
     tied = {net for net, driver in drivers.items() if cell_of[driver].startswith("sg13g2_tiehi")}
+    buffer_input = {name: unescape(pins["A"]) for name, cell, pins in instances
+                    if cell.startswith("sg13g2_buf_") and "A" in pins}
+    grown = True
+    while grown:
+        grown = False
+        for net, driver in drivers.items():
+            if net not in tied and buffer_input.get(driver) in tied:
+                tied.add(net)
+                grown = True
     aon_flops = []
     trailer_state = []
     trailer_memories = []
@@ -167,6 +178,26 @@ def write_include(path, crossing, aon_flops, trailer_state, trailer_memories, ou
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def normalize(text):
+    """One pin a line and the closing parenthesis on a line of its own, as the
+    synthesized netlist has them; the router's netlist writer puts the first
+    pin beside the instance name and the parenthesis behind the last pin."""
+    head = re.compile(r"^(\s*[A-Za-z_]\w*\s+(?:\\\S+|[A-Za-z_][\w$\[\]]*)\s*)\((\s*\..*)$")
+    lines = []
+    for line in text.splitlines():
+        match = head.match(line)
+        if match:
+            lines.append(match.group(1) + "(")
+            line = "    " + match.group(2).strip()
+        stripped = line.rstrip()
+        if stripped.lstrip().startswith(".") and stripped.endswith("));"):
+            lines.append(stripped[:-2])
+            lines.append("  );")
+        else:
+            lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
 def open_clamp(netlist, clamp, out):
     """Copy the netlist with the enable of one clamp tied open."""
     inverter = re.compile(r"^\s*\w+\s+\\" + re.escape(clamp) + r"\.g_clamp_n\.u_inv\s*\(\s*$")
@@ -201,10 +232,11 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    netlist = args.netlist
+    netlist = out / "normalized.v"
+    netlist.write_text(normalize(Path(args.netlist).read_text()))
     if args.open_clamp:
         netlist = out / "netlist_open.v"
-        tied = open_clamp(args.netlist, args.open_clamp, netlist)
+        tied = open_clamp(out / "normalized.v", args.open_clamp, netlist)
         print(f"{args.open_clamp}: {tied} enable pins tied open in {netlist}")
 
     # The bench wraps the netlist under another module name.
