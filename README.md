@@ -9,15 +9,19 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 011](runs/011-routed.png)
+![Routed layout, run 013](runs/013-routed.png)
 
-The design is **not signed off**. The RTL is frozen (commit `8755c49`), and
-the flow takes it at full size through placement, clock trees, global and
-detailed routing to a merged GDS, which CI rebuilds on every landing. A whole
-sign-off run in all four modes (func, trl_off, shift, mbist) at the slow,
-typical and fast corners has been made on that layout (run 011): every miss it
-found stands in `signoff/pending` with its figure. The design has one level:
-it is placed and timed flat, and its flat timing is the sign-off run's own.
+The design is **not signed off**. The RTL is frozen (commit `8755c49`, with
+one later change for a failing test, DR-21), and the flow takes it at full
+size through placement, clock trees, global and detailed routing and a repair
+on the routed wires to a merged GDS, which CI rebuilds on every landing. The
+whole sign-off run in all four modes (func, trl_off, shift, mbist) at the
+slow, typical and fast corners (run 013) passes 25 checks, among them DRC,
+LVS, routing, IR drop, crossings, equivalence and the gate-level benches;
+setup at the slow corner, slew and load limits and port skew still miss, and
+each miss stands in `signoff/pending` with its figure. The design has one
+level: it is placed and timed flat, and its flat timing is the sign-off
+run's own.
 
 ## Targets and results
 
@@ -27,24 +31,28 @@ it is placed and timed flat, and its flat timing is the sign-off run's own.
 | Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | testbench `workload` |
 | Throughput | 1,000 pairs per 1,000 cycles | 1,000 | testbench `workload` |
 | Underruns in the sustained workload | 0 | 0 | testbench `workload` |
-| Cells | about 100,000 | 100,460 without buffers (105,716 with), 23,599 flip-flops | runs/011 |
-| Outline | 2:1, under 7 mm2 | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | runs/011 |
-| Starting utilization | 62% | 62.6% | runs/011 |
-| Setup, slow corner, clk_core 155 MHz | 0 | -0.831 ns (84 endpoints, TNS -15.24 ns) in func | runs/011, sign-off slack |
-| Hold, every mode and corner | 0 | met | runs/011, sign-off slack |
-| Global-route overflow | 0 before detailed routing | 1,727 | runs/011 |
-| Router DRC and antenna violations | 0 | 0 and 0; sign-off routing and antenna checks pass | runs/011 |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 5.14%, VDD_TRL 4.23%, VSS 10.23% | runs/011, sign-off ir |
+| Cells | about 100,000 | 100,420 without buffers (105,644 with), 23,605 flip-flops | runs/013 |
+| Outline | 2:1, under 7 mm2 | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | runs/013 |
+| Starting utilization | 62% | 62.6% | runs/013 |
+| Setup, slow corner, clk_core 155 MHz | 0 | -0.566 ns (24 endpoints, TNS -3.72 ns) in func; shift +0.265 ns | runs/013, sign-off slack |
+| Hold, every mode and corner | 0 | +0.069 ns | runs/013, sign-off slack |
+| Port registers near the mean clock arrival | 0.5 ns | 0.634 ns, 2 of 86 over | runs/013, sign-off clocks |
+| Global-route overflow | 0 before detailed routing | 6,636; the router ends with 0 violations | runs/013 |
+| DRC, LVS, routing and antenna checks | clean | pass | runs/013 |
+| Static IR drop at the peak workload | 1.6% | VDD_AON 0.86%, VDD_TRL 1.27%, VSS 0.94% | runs/013, sign-off ir |
+| Power in the search window | none | 259.1 mW | runs/013, sign-off power |
 | Line and branch coverage | 90% | 98.6% of lines, 95.3% of branches | sign-off coverage |
-| Equivalence of the final netlist with the RTL | proved | sign-off's check passes; the project's own checker gives no answer | runs/011 |
-| Scan shift through all 16 chains, final netlist | every chain | 1,642 shifts, 0 mismatches | runs/011 |
-| Mutants caught | 26 of 30, 14 of 20 in control | see runs/011 | sign-off mutant check |
+| Equivalence of the final netlist with the RTL | proved | sign-off's equiv and rtl checks pass; the project's own checker gives no answer | runs/013 |
+| Scan shift through all 16 chains, final netlist | every chain | 1,644 shifts, 0 mismatches | runs/013 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass | sign-off mutant check |
 
 ## RTL freeze
 
 The RTL is frozen at commit `8755c49`. A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit, and CI measures
-coverage on every landing. The outline and the starting utilization above
+coverage on every landing. One such change has been made: the power
+sequencer lowers `pwr_trl_ack` only once the AXI clamps are closed (DR-21),
+because the netlist power simulation failed without it. The outline and the starting utilization above
 were fixed with the freeze.
 
 ## Building and testing
@@ -58,8 +66,8 @@ tests, the unit tests, sign-off's lock, design, bench, mutant and coverage
 checks, the second bench's eight cases, the testbench in the four-state
 simulator, the flow at full size through detailed routing and the GDS, the
 early sign-off of the placed design, the floorplan check, the equivalence
-checks, the scan shift simulation on the final netlist and sign-off's routing
-and slack checks on the routed layout. An own check that fails passes only
+checks, the scan shift and power-down simulations on the final netlist and
+sign-off's routing and slack checks on the routed layout. An own check that fails passes only
 while `signoff/pending` lists it (`scripts/open_item.sh`), and sign-off fails
 on any miss that `signoff/pending` does not list. `.ci/run` installs what
 these need and calls it. Other targets: `make synth`, `make floorplan`,
@@ -68,7 +76,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it takes about 40 minutes on eight cores.
+after `make gds`; it takes about 27 minutes on eight cores. `make ci` takes about an hour.
 
 Tools the project needs, besides the open tools named in `tools/README.rst`:
 
