@@ -44,6 +44,7 @@ run's own.
 | Line and branch coverage | 90% | 98.6% of lines, 95.3% of branches | sign-off coverage |
 | Equivalence of the final netlist with the RTL | proved | sign-off's equiv and rtl checks pass; the project's own checker gives no answer | runs/013 |
 | Scan shift through all 16 chains, final netlist | every chain | 1,644 shifts, 0 mismatches | runs/013 |
+| Power down and loss of power-good on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | none, `power_owed` case | runs/013 |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass | sign-off mutant check |
 
 ## RTL freeze
