@@ -82,6 +82,14 @@ eqcheck-placed: $(PLACED_DB)
 
 .PHONY: eqcheck-placed
 
+# FINAL NETLIST
+# The last stage's netlist, with a shorter budget than the synthesized one.
+equivalence-final:
+	$(MAKE) eqcheck-placed PLACED_DB=$(B)/$(FINAL_STAGE).odb \
+	  PLACED_NETLIST=$(EQCHECK_WORK)/final/netlist.v EQCHECK_WALL=300
+
+.PHONY: equivalence-final
+
 # NEUTRAL NAMES
 # The rest of the project calls these steps by what they check.
 equivalence: eqcheck
