@@ -45,8 +45,7 @@ ci-flow:
 # does not list.
 ci-layout:
 	$(MAKE) gds
-	scripts/open_item.sh equivalence_final $(MAKE) equivalence-placed PLACED_DB=$(B)/$(FINAL_STAGE).odb \
-	  PLACED_NETLIST=build/eqcheck/final/netlist.v EQCHECK_WALL=300
+	scripts/open_item.sh equivalence_final $(MAKE) equivalence-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
 	taskset -c $(CI_CPUS) $(MAKE) power-netlist-bad POWER_NETLIST=$(B)/final.v
 	taskset -c $(CI_CPUS) $(MAKE) power-netlist POWER_NETLIST=$(B)/final.v POWER_CASES=power_owed
