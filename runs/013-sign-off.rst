@@ -104,3 +104,13 @@ What is left
 - Slew at the template SRAM's BIST mask pins, whose tie cells stand far from
   the pins, and three nets over their load limit.
 - Two of 86 port registers are 0.13 ns beyond the port-skew limit.
+
+Check with the open items as committed
+--------------------------------------
+
+A third whole run (``signoff run signoff/dinslaken_svc.toml``, without
+``--record``) on the same layout after the open items were brought up to
+date::
+
+    PASS  record       24 of 24 items passed
+    SIGNOFF OPEN dinslaken_svc (not signed off): 27 passed; open: slack, clocks, electrical
