@@ -68,7 +68,7 @@ load_ff = 20
 # GOALS
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6290000                      # outline fixed at RTL freeze: 3,545.28 x 1,772.64 um at 62% starting utilization (under 7 mm2)
 
 [[goal]]
 figure = "die_aspect"
