@@ -377,6 +377,14 @@ bit is set. Runs already in the queue leave normally.
 Reads keep fixed cycles. A write that meets a read on its bank waits one
 cycle in a holding register (DR-6).
 
+Read transport. The four banks span the north band, about 3.3 mm, so the
+read word crosses it in two register stages. Each bank has its own
+registered copy of the bank select and half select, and puts the selected
+half of its read word, or zero, into a register beside it. A single read
+beat register then ORs the four. The alignment stages give up the cycle
+that this adds, so every beat still leaves exactly 2,056 cycles after it
+entered (DR-22).
+
 Tile port
 ---------
 

@@ -38,8 +38,9 @@ module svc_delay (
   //   t+2         edge beat register (svc_input), input of this unit
   //   t+3         pairing register, word write request
   //   t+3+2017    read request (RESIDENCY)
-  //   +3, +4      bank read data, read mux register
-  //   +26         alignment stages (ALIGN_STAGES), blend input at t+2050
+  //   +3          bank read data
+  //   +4, +5      bank beat register beside each bank, read beat register
+  //   +25         alignment stages (ALIGN_STAGES), blend input at t+2050
   //   +5, +1      compositor stages and output register, t+2056
   // That leaves P = 39 cycles outside the SRAMs.
   //
@@ -51,7 +52,7 @@ module svc_delay (
   // value. A word therefore stays in its bank at most 2,017 cycles, well inside 2,046.
   localparam int LATENCY       = 2056;
   localparam int RESIDENCY     = 2017;
-  localparam int ALIGN_STAGES  = 26;
+  localparam int ALIGN_STAGES  = 25;
   localparam int SCHEDULE_LAG  = RESIDENCY - 4;
   localparam int FREE_LAG      = LATENCY + 3 - RESIDENCY;
   localparam int QUEUE_DEPTH   = 32;
@@ -457,41 +458,54 @@ module svc_delay (
   end
 
   // READ DATA SELECT
-  // Bank and half of each beat travel with it until the bank's read data arrives
-  logic [1:0] select_bank_q [4];
-  logic       select_half_q [4];
-  logic [1:0] read_bank;
-  logic       read_half;
-  logic [63:0] read_word;
+  // The banks span the whole north band, so no cycle carries both the select and the read word
+  // across it. Each bank keeps its own registered copy of the select and puts its beat, or zero,
+  // into a register beside it, and the read beat register only ORs the four.
+  logic [1:0]  select_bank_q [3];
+  logic        select_half_q [3];
+  logic [3:0]  local_select_q;
+  logic [3:0]  local_half_q;
+  logic [31:0] bank_beat_q [4];
   logic [31:0] read_beat_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 3; i++) begin
         select_bank_q[i] <= 2'd0;
         select_half_q[i] <= 1'b0;
       end
+      local_select_q <= 4'd0;
+      local_half_q   <= 4'd0;
     end else begin
       select_bank_q[0] <= read_ptr_q[1:0];
       select_half_q[0] <= stage2_half_q;
-      for (int i = 1; i < 4; i++) begin
+      for (int i = 1; i < 3; i++) begin
         select_bank_q[i] <= select_bank_q[i-1];
         select_half_q[i] <= select_half_q[i-1];
+      end
+      for (int b = 0; b < 4; b++) begin
+        local_select_q[b] <= (select_bank_q[2] == 2'(b));
+        local_half_q[b]   <= select_half_q[2];
       end
     end
   end
 
-  assign read_bank = select_bank_q[3];
-  assign read_half = select_half_q[3];
-  assign read_word = bank_rdata[read_bank];
-
   always_ff @(posedge clk) begin
-    read_beat_q <= read_half ? read_word[63:32] : read_word[31:0];
+    for (int b = 0; b < 4; b++) begin
+      if (!local_select_q[b]) begin
+        bank_beat_q[b] <= 32'd0;
+      end else if (local_half_q[b]) begin
+        bank_beat_q[b] <= bank_rdata[b][63:32];
+      end else begin
+        bank_beat_q[b] <= bank_rdata[b][31:0];
+      end
+    end
+    read_beat_q <= bank_beat_q[0] | bank_beat_q[1] | bank_beat_q[2] | bank_beat_q[3];
   end
 
   // ALIGNMENT
-  // Flags run from the read request to the blend input, data from the read mux register
-  localparam int FLAG_STAGES = 5 + ALIGN_STAGES;
+  // Flags run from the read request to the blend input, data from the read beat register
+  localparam int FLAG_STAGES = 6 + ALIGN_STAGES;
 
   logic        flag_valid_q [FLAG_STAGES];
   logic        flag_sof_q   [FLAG_STAGES];
