@@ -90,6 +90,19 @@ PNR_ENV = FLOW_TOP=$(TOP) FLOW_BUILD=$(B) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC
 	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)"
 SETUP := flow/setup.tcl $(SDC_FILES)
 
+# EXTRACTION RULES
+# The routed stages extract each corner's wires with the platform's rules, the
+# capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast).
+RULES := $(B)/rules/rcx_slow.rules $(B)/rules/rcx_fast.rules
+
+$(B)/rules/rcx_slow.rules: flow/rcx_rules.py $(PLATFORM)/IHP_rcx_patterns.rules
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/rcx_rules.py $(PLATFORM)/IHP_rcx_patterns.rules 1.12 $@
+
+$(B)/rules/rcx_fast.rules: flow/rcx_rules.py $(PLATFORM)/IHP_rcx_patterns.rules
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/rcx_rules.py $(PLATFORM)/IHP_rcx_patterns.rules 0.88 $@
+
 # $(call stage,NAME,SCRIPT,INPUT_DB,EXTRA_INPUTS)
 define stage
 $(B)/$(1).stamp: $(2) $(SETUP) $(if $(3),$(B)/$(3).stamp,$(B)/synth.stamp) $(4) FORCE
@@ -112,7 +125,7 @@ $(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
 $(eval $(call stage,10_cts,flow/cts.tcl,9_placed,flow/domains.tcl flow/fanout_trees.tcl flow/trees_placed.tcl))
 $(eval $(call stage,11_groute,flow/global_route.tcl,10_cts,flow/domains.tcl flow/trees_placed.tcl))
 $(eval $(call stage,12_route,flow/route.tcl,11_groute,$(B)/11_groute.guide))
-$(eval $(call stage,13_eco,flow/eco.tcl,12_route,flow/domains.tcl))
+$(eval $(call stage,13_eco,flow/eco.tcl,12_route,flow/domains.tcl $(RULES)))
 
 $(B)/11_groute.guide: $(B)/11_groute.stamp ;
 $(B)/7_stitch.v $(B)/scan_chains.tsv: $(B)/7_stitch.stamp ;

@@ -7,24 +7,33 @@ file mkdir $reports
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
-set rules $::env(FLOW_PLATFORM)/rcx_patterns.rules
 
 # REPAIR ON THE ROUTED WIRES
 # Setup, hold and the cells' limits are repaired on extracted wires, each
-# round routed and extracted again, and a round that loses is undone. The
-# fillers leave room for the new cells first and close the rows again after.
+# round routed and extracted again, and a round that loses is undone. Each
+# pass extracts one corner's wires: the slow corner's for setup and the
+# limits, the fast corner's for hold. The fillers leave room for the new
+# cells first and close the rows again after.
+set setup_margin 0.02
 remove_fillers
-repair_routed_timing -rounds 4 -setup_margin 0.02 -hold_margin 0.02 -extract_args [list -ext_model_file $rules]
+repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin 0.02 \
+    -extract_args [list -ext_model_file $rules_slow]
 
-# SHIFT HOLD
+# HOLD ON THE FAST WIRES
 # The flow repairs hold under the functional constraints, where the scan
-# outputs are clamped, so hold in shift is repaired here as well.
+# outputs are clamped, so hold in shift is repaired as well.
+repair_routed_timing -rounds 2 -hold_margin 0.02 -skip_design \
+    -extract_args [list -ext_model_file $rules_fast] -repair_args {-skip_last_gasp}
 read_sdc $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -rounds 2 -hold_margin 0.02 -skip_design -extract_args [list -ext_model_file $rules] \
-    -repair_args {-skip_last_gasp}
+repair_routed_timing -rounds 2 -hold_margin 0.02 -skip_design \
+    -extract_args [list -ext_model_file $rules_fast] -repair_args {-skip_last_gasp}
 read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# SETUP AFTER THE HOLD CELLS
+repair_routed_timing -rounds 2 -setup_margin $setup_margin -skip_hold \
+    -extract_args [list -ext_model_file $rules_slow]
 
 # DOMAINS OF THE NEW CELLS
 # The trailer fence is exclusive, so new cells stand outside it unless they
@@ -86,8 +95,20 @@ set antenna_count [check_antennas -report_file $reports/eco_antennas.rpt]
 save_stage 13_eco
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/13_eco.v
 
+# TIMING AS EXTRACTED
+# Each corner is timed on its own wires, as sign-off times it.
+extract_parasitics -ext_model_file $rules_slow -for_timing
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
+    > $reports/eco_setup_slow.rpt
+set setup_slow [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+extract_parasitics -ext_model_file $rules_fast -for_timing
+report_checks -path_delay min -corner fast -group_path_count 20 > $reports/eco_hold_fast.rpt
+set hold_fast [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
+
 set summary [open $reports/eco_summary.txt w]
 puts $summary "drc_violations $drc_count"
 puts $summary "antenna_violations $antenna_count"
+puts $summary [format "func_setup_wns_slow_ns %.3f" $setup_slow]
+puts $summary [format "func_hold_wns_fast_ns %.3f" $hold_fast]
 close $summary
 puts [exec cat $reports/eco_summary.txt]
