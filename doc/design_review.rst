@@ -187,3 +187,23 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
      - The sequencer lowers ``pwr_trl_ack`` only once it sees the AXI
        clamps closed, at least 8 cycles after asking.
      - netlist power simulation (``power_owed``), ``tb_svc_power`` unit test
+   * - DR-22
+     - Sign-off on the routed layout failed setup by 0.57 ns on the delay
+       line's read multiplexer, which carried the bank select and the read
+       word across the four banks' 3.3 mm in one cycle. A review of the
+       changed section worked one beat through the new stage (pair written
+       at 2, read at 2,019, bank beat register 2,020, read beat register
+       2,021, output at 2,056) and found two readings the text allowed that
+       would fail: a lone beat written a cycle earlier than a pair's first
+       beat overwrites word ``j`` one cycle before its read (32 rows of 63
+       beats and one of 65 after an idle queue), and a second read for the
+       second beat of a word meets a held write twice.
+     - high
+     - A bank beat register beside each bank under its own select copy,
+       then one read beat register, with one data alignment stage fewer.
+       The specification now states that every word is written at the same
+       offset from its first beat, that a bank is read once for each word
+       and holds its read data through writes, how the select copies load
+       and reset, and that BIST does not use the transport. The RTL already
+       built both readings the safe way.
+     - ``test_aon_delay`` and ``test_aon_delay_odd_rows`` unit tests, sign-off bench and slack

@@ -385,6 +385,20 @@ beat register then ORs the four. The alignment stages give up the cycle
 that this adds, so every beat still leaves exactly 2,056 cycles after it
 entered (DR-22).
 
+* A word is written in the cycle after its first beat reaches the pairing
+  register, whether it holds two beats or a lone one. A lone beat takes the
+  lower half and the write mask leaves the upper half alone.
+* A bank is read once for each word. The SRAM holds its read data until its
+  next read, through writes, which enable no read, so both beats of a word
+  are taken from the same read in consecutive cycles.
+* The select copies load on the same edge as the bank's read data register,
+  reset to no bank, and the bank beat registers load zero while their bank is
+  not selected. The valid, start-of-frame and last flags keep their 31
+  stages from the read request to the blend input; only the data path gives
+  up an alignment stage.
+* Memory BIST compares read data inside each SRAM wrapper and never uses the
+  read transport.
+
 Tile port
 ---------
 
