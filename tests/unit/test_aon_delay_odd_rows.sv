@@ -317,6 +317,16 @@ module test_aon_delay_odd_rows;
       scenario_back_to_back(lengths[i], 2 * 1024 + 64);
     end
     flush();
+    // Bursts of 32 rows into an idle queue, whose lone words bring word 1,024 of the burst
+    // within a cycle of word 0's read (DR-22)
+    row(63, 1'b1, 1'b1);
+    repeat (30) row(63, 1'b0, 1'b1);
+    row(65, 1'b0, 1'b1);
+    flush();
+    row(63, 1'b1, 1'b1);
+    repeat (30) row(65, 1'b0, 1'b1);
+    row(67, 1'b0, 1'b1);
+    flush();
     build_model();
     $display("test_aon_delay_odd_rows: %0d cycles, %0d beats expected, %0d runs dropped",
              stimulus.size(), expected_beats, dropped_runs);
