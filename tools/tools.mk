@@ -35,3 +35,4 @@ include tools/scan.mk
 
 # NETLIST POWER SIMULATION
 include tools/power_netlist.mk
+include tools/mbist_netlist.mk
