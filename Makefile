@@ -183,6 +183,7 @@ $(B)/final_picture.stamp: flow/picture.tcl $(B)/final.stamp FORCE
 	$(STAMP) $@ --in flow/picture.tcl $(B)/final.def --out $(B)/final.png -- \
 	  env FLOW_BUILD=$(B) FLOW_LEFS="$(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOW_DEF=$(B)/final.def \
 	  FLOW_PICTURE=$(B)/final.png FLOW_PICTURE_WIRES=1 sh -c '$(call view_run,flow/picture.tcl,$(B)/final_picture.log)'
+include flow/handoff.mk
 
 # CHECKS
 # The floorplan check must refuse a layout that breaks the targets, and name
