@@ -1,17 +1,30 @@
 # NETLIST POWER SIMULATION
-# Power down and up of the trailer domain on the gate-level netlist, with its
-# outputs forced unknown while it is off. The bad target opens one clamp and
-# must fail.
-POWER_NETLIST ?= $(SYNTH_NETLIST)
-POWER_CASES ?= power_owed power axi
+# Power down and up of the trailer domain on the gate-level netlist, with the
+# cells of PD_TRL in the DEF unknown while it is off. Each bad target changes a
+# copy of the netlist (and DEF) and must fail.
+POWER_NETLIST ?= $(B)/final.v
+POWER_DEF ?= $(B)/final.def
+POWER_CASES ?= power_owed power power_rate axi
 POWER_BAD_CLAMP ?= u_clamp_events
+POWER_BAD_NET ?= out_tvalid
+POWER_BAD_CASE ?= power
 
-.PHONY: power-netlist power-netlist-bad
+POWER_RUN = POWER_SIM=tools/power_netlist_sim.sh POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) \
+	bash tests/power_netlist/run.sh
+
+.PHONY: power-netlist power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group power-netlist-bad-ack
 
 power-netlist:
-	POWER_SIM=tools/power_netlist_sim.sh POWER_NETLIST=$(POWER_NETLIST) \
-	  bash tests/power_netlist/run.sh $(POWER_CASES)
+	$(POWER_RUN) $(POWER_CASES)
 
 power-netlist-bad:
-	POWER_SIM=tools/power_netlist_sim.sh POWER_NETLIST=$(POWER_NETLIST) \
-	  bash tests/power_netlist/run.sh --bad $(POWER_BAD_CLAMP) power
+	$(POWER_RUN) --bad-clamp $(POWER_BAD_CLAMP) $(POWER_BAD_CASE)
+
+power-netlist-bad-buffer:
+	$(POWER_RUN) --bad-buffer $(POWER_BAD_NET) $(POWER_BAD_CASE)
+
+power-netlist-bad-group:
+	$(POWER_RUN) --bad-group $(POWER_BAD_NET)
+
+power-netlist-bad-ack:
+	$(POWER_RUN) --bad-ack $(POWER_BAD_CASE)
