@@ -217,3 +217,4 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 include ci.mk
+include release.mk
