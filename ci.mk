@@ -4,18 +4,49 @@
 CI_SIGNOFF_OUT := build/signoff/ci-function
 CI_LAYOUT_OUT := build/signoff/ci-layout
 CI_CPUS ?= 0-6
+CI_LOGS := build/ci
 # The second bench's cases, which sign-off counts for coverage and mutants only.
 EXTRA_CASES := short_rows snapshot_reset power_owed odd_rows reset_handshake tile_refresh config_timing polar_restart
 
-.PHONY: ci ci-model ci-unit ci-function ci-four-state ci-flow ci-layout ci-self
+.PHONY: ci ci-functional ci-physical ci-model ci-unit ci-function ci-four-state ci-flow ci-layout ci-self
 
-ci: ci-self ci-model ci-unit ci-function ci-four-state ci-flow ci-layout
+# The functional checks run on CI_CPUS beside the flow on FLOW_CPUS. Each
+# group runs its parts in order into a log of its own, and both logs are
+# printed once both groups have ended. A failed group fails the run.
+ci:
+	@$(MAKE) -j2 --no-print-directory ci-functional ci-physical; status=$$?; \
+	for group in functional physical; do \
+	  echo; echo "==== ci-$$group ($(CI_LOGS)/$$group.log)"; cat $(CI_LOGS)/$$group.log; \
+	done; \
+	echo; for group in functional physical; do \
+	  echo "ci-$$group: $$(cat $(CI_LOGS)/$$group.status 2>/dev/null || echo 'no result')"; \
+	done; \
+	exit $$status
 
-# The project's own checks must each refuse a bad input.
-ci-self: check-open-item-bad check-floorplan-bad
+# A sub-make with -j1 -S runs the parts in order and stops at the first that
+# fails, and each part's own make calls inherit both.
+ci-functional:
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/functional.status; \
+	taskset -c $(CI_CPUS) $(MAKE) -j1 -S ci-self ci-model ci-unit ci-function ci-four-state \
+	  > $(CI_LOGS)/functional.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo PASS; else echo "FAIL (exit $$status)"; fi > $(CI_LOGS)/functional.status; \
+	exit $$status
+
+ci-physical:
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/physical.status; \
+	taskset -c $(FLOW_CPUS) $(MAKE) -j1 -S ci-flow ci-layout \
+	  > $(CI_LOGS)/physical.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo PASS; else echo "FAIL (exit $$status)"; fi > $(CI_LOGS)/physical.status; \
+	exit $$status
+
+# The project's own checks must each refuse a bad input. The floorplan check's
+# bad input writes its log in a folder of its own, because the flow's group
+# runs the same check at the same time.
+ci-self: check-open-item-bad
+	$(MAKE) check-floorplan-bad FLOW_BUILD=$(CI_LOGS)/self
 
 ci-model:
-	python3 -m pytest -q model
+	taskset -c $(CI_CPUS) python3 -m pytest -q model
 
 ci-unit:
 	taskset -c $(CI_CPUS) bash tests/unit/run.sh
@@ -31,7 +62,7 @@ ci-function:
 
 # No output may be unknown after reset in any case.
 ci-four-state:
-	$(MAKE) sim-four-state
+	$(MAKE) sim-four-state FLOW_CPUS=$(CI_CPUS)
 
 ci-flow:
 	$(MAKE) place
@@ -47,9 +78,9 @@ ci-layout:
 	$(MAKE) gds
 	scripts/open_item.sh equivalence_final $(MAKE) equivalence-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
-	taskset -c $(CI_CPUS) $(MAKE) power-netlist-bad POWER_NETLIST=$(B)/final.v
-	taskset -c $(CI_CPUS) $(MAKE) power-netlist POWER_NETLIST=$(B)/final.v POWER_CASES=power_owed
-	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j 7 --out $(CI_LAYOUT_OUT)
+	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist-bad POWER_NETLIST=$(B)/final.v
+	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist POWER_NETLIST=$(B)/final.v POWER_CASES=power_owed
+	taskset -c $(FLOW_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j $(FLOW_THREADS) --out $(CI_LAYOUT_OUT)
 
 # BAD INPUTS
 check-open-item-bad:
