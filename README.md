@@ -79,6 +79,24 @@ in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
 after `make gds`; it takes about 27 minutes on eight cores. `make ci` takes about an hour.
 
+A release is checked with
+
+    make signoff
+
+which rebuilds synthesis, the flow and the routed repair to the merged GDS
+and its picture, runs the whole sign-off run into `build/signoff/release` and
+then the project's own checks on the final netlist and layout: the scan shift
+through every chain, the testbench in the four-state simulator, the netlist
+power simulation in all its cases, the floorplan check, MBIST on all 18 SRAMs,
+the equivalence check of the final netlist and `make clock-report`. The last
+measures the utilization of the core and the skew and insertion delay of each
+clock in each domain and at the SRAMs, at the slow and fast corners on
+extracted wires, into `reports/clocks.txt` of the flow's build folder. Every
+check runs even when one before it has failed, and only a failed build of the
+layout stops them. A table of the results closes the run, with each step's log
+in `build/release/`. The target fails on any failed step that
+`signoff/pending` does not list.
+
 Tools the project needs, besides the open tools named in `tools/README.rst`:
 
 - `signoff`, the sign-off command. Only its `SIGNOFF PASS` counts as signed off.
