@@ -136,13 +136,19 @@ read_sdc $work/${corner}_model.sdc
 write_timing_model -scene model -library_name ${top}_$corner $out/${top}_$corner.lib
 
 # PORT REPORT
-# Worst slack of the paths from each input and to each output under the
-# model's constraints, and each clock's mean arrival at its registers, against
-# which the port budgets count.
+# Each clock's mean arrival at its registers, against which the port budgets
+# count, the worst slack of the functional mode, and the worst slack of the
+# paths from each input and to each output under the model's constraints.
 set report [open $out/reports/ports_$corner.txt w]
 puts $report "corner $corner, mode func without driving cells, SPEF capacitance x$scale"
 dict for {clock time} $mean_arrival {
     puts $report [format "mean_arrival %-10s %8.4f ns" $clock $time]
+}
+foreach {side check} {max setup min hold} {
+    set worst [lmap path [find_timing_paths -path_delay $side -scenes func -group_path_count 1] {
+        get_property $path slack
+    }]
+    puts $report [format "worst_%-5s func       %8.4f ns" $check [tcl::mathfunc::min {*}$worst]]
 }
 puts $report [format "%-18s %-6s %10s %10s" port dir setup hold]
 set ends {}
