@@ -10,6 +10,8 @@ SWAPS = {
     "sg13g2_nor2_1": "sg13g2_nand2_1",
 }
 INSTANCE = re.compile(r"^( *)(\S+) (\S+ ?) \((.*?)\);", re.S | re.M)
+# Port buffers and hold delays that the layout puts between a register and its port
+PASSING = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 
 
 def pins(body):
@@ -24,12 +26,22 @@ def main():
 
     text = open(args.netlist).read()
     cells = list(INSTANCE.finditer(text))
-    flop = next((c for c in cells if pins(c.group(4)).get("Q", "").strip() == args.output), None)
-    if flop is None:
+    driver = {}
+    for cell in cells:
+        for pin in ("Q", "X", "Y"):
+            net = pins(cell.group(4)).get(pin, "").strip()
+            if net:
+                driver[net] = cell
+
+    net = args.output
+    flop = driver.get(net)
+    while flop is not None and PASSING.match(flop.group(2)):
+        net = pins(flop.group(4))["A"].strip()
+        flop = driver.get(net)
+    if flop is None or "Q" not in pins(flop.group(4)):
         sys.exit(f"plant_fault.py: no register drives {args.output}")
     data = pins(flop.group(4))["D"].strip()
-    gate = next((c for c in cells if data in (pins(c.group(4)).get("X", "").strip(),
-                                             pins(c.group(4)).get("Y", "").strip())), None)
+    gate = driver.get(data)
     if gate is None or gate.group(2) not in SWAPS:
         sys.exit(f"plant_fault.py: the gate before {args.output} is no {', '.join(SWAPS)}")
     swapped = SWAPS[gate.group(2)]
