@@ -1,9 +1,13 @@
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST AND THE RTL
+B               ?= build/flow
 EQCHECK_TOP     ?= dinslaken_svc
 EQCHECK_NETLIST ?= build/flow/synth/dinslaken_svc.v
 # Stages of another synthesis run mislead the search, which then ends with no answer.
 EQCHECK_STAGES  ?= $(dir $(EQCHECK_NETLIST))stages
-EQCHECK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A netlist of an older commit is compared with that commit's RTL, unpacked
+# with design.json into a folder of its own (EQCHECK_RTL).
+EQCHECK_RTL     ?= .
+EQCHECK_SOURCES ?= $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(EQCHECK_RTL))
 EQCHECK_WORK    ?= build/eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_CPUS    ?= 0-3
@@ -67,33 +71,76 @@ eqcheck-bad: $(EQCHECK_NETLIST)
 	python3 tools/eqcheck/plant_fault.py --output '$(EQCHECK_FAULT_AT)' $(EQCHECK_WORK)/bad/net/netlist.v
 	$(call eqcheck_run,$(EQCHECK_WORK)/bad); rc=$$?; echo "eqcheck-bad: exit $$rc"; test $$rc -eq 1
 
+# LAYOUT NETLISTS
+# The synthesis stages lead the checker from the RTL to the synthesized netlist
+# only. The layout's repair (port buffers, resizing, rebuffering, hold delays)
+# leaves their last step behind, so straight from the RTL the search ran out of
+# time (exit 2) with the 361 register bits that synthesis removes as unused
+# left without a partner. A layout netlist is therefore proved in two steps: the RTL against
+# the synthesized netlist as above, then that netlist against the layout's,
+# register by register. The layout keeps every register under its synthesized
+# name, so the second step needs no hints and takes seconds.
+LAYOUT_SYNTH ?= $(B)/synth/$(EQCHECK_TOP).v
+LAYOUT_WALL  ?= 300
+
+# $(call eqcheck_layout_prepare,RUN_FOLDER,NETLIST)
+define eqcheck_layout_prepare
+	rm -rf $(1)
+	mkdir -p $(1)/ref $(1)/net
+	python3 tools/eqcheck/drop_ports.py --top $(EQCHECK_TOP) $(addprefix --port ,$(EQCHECK_SCAN_OUTS)) \
+	    $(LAYOUT_SYNTH) $(1)/ref/synth.v
+	python3 tools/eqcheck/drop_ports.py --top $(EQCHECK_TOP) $(addprefix --port ,$(EQCHECK_SCAN_OUTS)) \
+	    $(2) $(1)/net/netlist.v
+	sed -e 's#@TOP@#$(EQCHECK_TOP)#g' \
+	    -e "s#@LIBS@#$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)#; s#,\]#]#" \
+	    -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
+	    -e 's#@WALL@#$(LAYOUT_WALL)#' \
+	    tools/eqcheck/dinslaken_svc_layout.job > $(1)/job.yaml
+endef
+
+# $(call eqcheck_layout,WORK_FOLDER,NETLIST)
+# Each step must end in exit 0, and make stops at the first that does not.
+define eqcheck_layout
+	@test -f $(2) || { echo "eqcheck: no netlist $(2)"; exit 4; }
+	$(MAKE) -f tools/eqcheck/eqcheck.mk eqcheck EQCHECK_NETLIST=$(LAYOUT_SYNTH) EQCHECK_SCAN=1 \
+	  EQCHECK_WALL=$(LAYOUT_WALL) EQCHECK_WORK=$(1)
+	$(call eqcheck_layout_prepare,$(1)/layout,$(2))
+	$(call eqcheck_run,$(1)/layout)
+endef
+
 # PLACED NETLIST
-# The last netlist of the flow, with scan flops and trees, against the RTL in
-# functional mode. The scan data pins stay open until the chains are stitched,
-# which the checker refuses (exit 3), so this stands as an open item until then.
-PLACED_DB      ?= build/flow/9_placed.odb
+PLACED_DB      ?= $(B)/9_placed.odb
 PLACED_NETLIST ?= $(EQCHECK_WORK)/placed/netlist.v
 
 eqcheck-placed: $(PLACED_DB)
 	mkdir -p $(dir $(PLACED_NETLIST))
 	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$(PLACED_NETLIST) $(EQCHECK_PIN) laypnr -no_init -exit tools/eqcheck/write_placed.tcl > $(dir $(PLACED_NETLIST))write.log 2>&1
-	$(MAKE) -f tools/eqcheck/eqcheck.mk eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST) \
-	  EQCHECK_STAGES=$(dir $(EQCHECK_NETLIST))stages EQCHECK_SCAN=1 EQCHECK_WORK=$(EQCHECK_WORK)/placed-check
+	$(call eqcheck_layout,$(EQCHECK_WORK)/placed-check,$(PLACED_NETLIST))
 
 .PHONY: eqcheck-placed
 
 # FINAL NETLIST
-# The last stage's netlist, with a shorter budget than the synthesized one.
-equivalence-final:
-	$(MAKE) eqcheck-placed PLACED_DB=$(B)/$(FINAL_STAGE).odb \
-	  PLACED_NETLIST=$(EQCHECK_WORK)/final/netlist.v EQCHECK_WALL=300
+FINAL_NETLIST ?= $(B)/final.v
 
-.PHONY: equivalence-final
+eqcheck-final:
+	$(call eqcheck_layout,$(EQCHECK_WORK)/final,$(FINAL_NETLIST))
+
+# The same fault as eqcheck-bad, planted in a copy of the final netlist behind
+# its port buffer, must make the second step fail (exit 1).
+eqcheck-final-bad:
+	@test -f $(FINAL_NETLIST) || { echo "eqcheck: no netlist $(FINAL_NETLIST)"; exit 4; }
+	$(call eqcheck_layout_prepare,$(EQCHECK_WORK)/final-bad,$(FINAL_NETLIST))
+	python3 tools/eqcheck/plant_fault.py --output '$(EQCHECK_FAULT_AT)' $(EQCHECK_WORK)/final-bad/net/netlist.v
+	$(call eqcheck_run,$(EQCHECK_WORK)/final-bad); rc=$$?; echo "eqcheck-final-bad: exit $$rc"; test $$rc -eq 1
+
+.PHONY: eqcheck-final eqcheck-final-bad
 
 # NEUTRAL NAMES
 # The rest of the project calls these steps by what they check.
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
 equivalence-placed: eqcheck-placed
+equivalence-final: eqcheck-final
+equivalence-final-bad: eqcheck-final-bad
 
-.PHONY: equivalence equivalence-bad equivalence-placed
+.PHONY: equivalence equivalence-bad equivalence-placed equivalence-final equivalence-final-bad
