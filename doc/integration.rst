@@ -1,0 +1,519 @@
+Dinslaken-SVC integration
+=========================
+
+Dinslaken-SVC goes into the chip as one hard block, 3,545.28 by 1,772.64 um,
+with signal pins on Metal2 and Metal3 at three edges and its supply taps on
+TopMetal1. ``make handoff`` writes its views from the final layout into
+``handoff/`` of the build folder. These notes give what the chip needs and
+cannot read from those views. Port directions and functions are in the
+interface description, the function and the derived budgets in the
+specification.
+
+Every figure that depends on the layout was read from the layout rebuilt
+from run 013's sources for the hand-off, except the static IR drop, which
+run 013's sign-off run measured. Those marked "hand-off" were measured by
+``make handoff`` and by reading its views back. All of them will change with
+the next layout run.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dinslaken_svc.gds``
+     - the merged layout, a copy of ``final.gds``
+   * - ``dinslaken_svc.lef``
+     - abstract: signal pins, one pin per supply rail with its five taps,
+       obstructions over the whole die on Metal1 to TopMetal1
+   * - ``dinslaken_svc_{slow,typ,fast}.lib``
+     - timing models of the functional mode, one a corner, each written in a
+       session with only that corner's libraries loaded
+   * - ``dinslaken_svc_{slow,typ,fast}.spef``
+     - parasitics of the routed block, capacitance scaled 1.12 (slow), 1 and
+       0.88 (fast) in ``*C_UNIT``
+   * - ``dinslaken_svc_{func,trl_off,shift,mbist}.sdc``
+     - the resolved constraints of each mode, as read on the final layout at
+       the typical corner
+   * - ``dinslaken_svc.v``, ``dinslaken_svc_pg.v``
+     - the final netlist without and with supply connections (fill cells left
+       out)
+   * - ``dinslaken_svc.upf``
+     - power intent: the domains ``PD_AON`` and ``PD_TRL``, the supply states
+       and the clamps
+   * - ``reports/ports_{slow,typ,fast}.txt``
+     - mean clock arrivals, worst slack of the functional mode and the slack
+       at every port, from the session that wrote the corner's model
+
+The corners are the kit's: slow 1.08 V 125 C, typical 1.20 V 25 C, fast
+1.32 V -40 C (the SRAMs' fast view is at -55 C).
+
+Pins
+----
+
+Signal pins lie on the die edge, 1.0 by 0.2 um on Metal3 at the west and
+east edges and 0.2 by 1.0 um on Metal2 at the south edge. Positions are pin
+centres in block coordinates with the origin at the south-west corner. Bit 0
+of each bus is the first position, and the bits follow at the pitch given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - First pin (um)
+     - Last pin (um)
+     - Pitch (um)
+   * - ``in_tdata[0:31]``
+     - west, Metal3
+     - y 1,737.54
+     - y 1,607.34
+     - 4.20
+   * - ``in_tlast``, ``in_tready``, ``in_tuser[0:1]``, ``in_tvalid``
+     - west, Metal3
+     - y 1,603.14
+     - y 1,586.34
+     - 4.20
+   * - ``clk_core``, ``core_rst_n``, ``clk_fabric``, ``fabric_rst_n``
+     - west, Metal3
+     - y 1,565.34
+     - y 1,540.14
+     - 8.40
+   * - ``axi_araddr[0:31]``, ``axi_arlen[0:7]``, ``axi_arready``,
+       ``axi_arvalid``, ``axi_rdata[0:63]``, ``axi_rlast``, ``axi_rready``,
+       ``axi_rresp[0:1]``, ``axi_rvalid``
+     - west, Metal3
+     - y 1,514.94
+     - y 1,145.34
+     - 3.36
+   * - ``out_tdata[0:31]``
+     - east, Metal3
+     - y 1,737.54
+     - y 1,607.34
+     - 4.20
+   * - ``out_tlast``, ``out_tuser``, ``out_tvalid``
+     - east, Metal3
+     - y 1,603.14
+     - y 1,594.74
+     - 4.20
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - south, Metal2
+     - x 3,389.28
+     - x 3,400.80
+     - 2.88
+   * - ``scan_en``, ``test_mode``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - south, Metal2
+     - x 3,408.00
+     - x 3,503.04
+     - 2.88
+   * - ``pwr_trl_ack``, ``pwr_trl_good``, ``pwr_trl_req``
+     - south, Metal2
+     - x 3,509.76
+     - x 3,515.52
+     - 2.88
+
+The west pins are at x 0.50, the east pins at x 3,544.78 and the south pins
+at y 0.50. The order within each row is the order listed, and the
+positions are those of the hand-off layout. North has no signal pins.
+
+The block's Metal1 to Metal5 tracks start at its origin with a pitch of
+0.48 um in x and 0.42 um in y, and every pin centre lies on them. The chip
+should place the block's origin on multiples of 0.48 um in x and 0.42 um in y
+of the same tracks, so that every pin lies on a track. The
+abstract obstructs Metal1 to Metal5 over the whole die, so the chip's wires
+end at the pins on the outline.
+
+Supply taps
+-----------
+
+Each rail leaves the block as one pin with five taps on TopMetal1. A tap is
+16 um wide and its pin shape reaches 10 um in from the die edge. The chip's
+TopMetal2 lands on the taps through TopVia2. The abstract obstructs
+TopMetal1 over the whole die and leaves TopMetal2 free, so the chip's
+TopMetal2 may cross the block anywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Tap centres, x (um)
+   * - ``VDD_AON``
+     - north
+     - 363.88, 1,044.28, 1,800.28, 2,480.68, 3,161.08
+   * - ``VDD_TRL``
+     - south
+     - 363.88, 1,044.28, 1,724.68, 2,329.48, 3,009.88
+   * - ``VSS``
+     - south
+     - 552.88, 1,762.48, 2,972.08
+   * - ``VSS``
+     - north
+     - 855.28, 2,669.68
+
+Inside the block every strap of a rail is fed from a TopMetal1 spine along
+the edge of its taps, so the block expects current only at these taps. No
+tap may be left open, since the static drop below was found with all five
+taps of each rail fed. A macro grid of OpenROAD's grid builder with
+``add_pdn_connect -layers {TopMetal2 TopMetal1}`` and TopMetal2 straps across
+the tap rows lands one TopVia2 array on each of the 15 taps (hand-off).
+
+The GDS labels each tap with its own name (``VDD_AON_north_0`` to
+``VDD_AON_north_4``, ``VDD_TRL_south_0`` to ``VDD_TRL_south_4``,
+``VSS_south_0`` to ``VSS_south_2``, ``VSS_north_0`` and ``VSS_north_1``),
+while the abstract, the models and the netlist with supplies name one pin
+per rail. The chip's LVS must join each rail's labels to that pin.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Run 013 signed off the static drop with the five taps of each rail as ideal
+sources, at the typical corner. The workload is the peak of the
+specification's IR limit: a hitch search with the stream at full rate, from
+``search_start_ns`` to ``search_end_ns`` of the sustained bench run
+(144,838 to 150,883 ns), at 259.1 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop, run 013
+   * - ``VDD_AON``
+     - 0.86%
+   * - ``VDD_TRL``
+     - 1.27%
+   * - ``VSS``
+     - 0.94%
+
+The specification allows 1.6% at this workload. The chip's own drop up to
+the taps comes on top.
+
+Power domains and the handshake
+-------------------------------
+
+``VDD_AON`` must be on whenever the block is used. ``VDD_TRL`` feeds
+everything under ``u_trl`` and is switched by the chip. The block has no
+power switch of its own, and every trailer output passes a clamp on
+``VDD_AON``. While ``VDD_TRL`` is not valid, ``pwr_trl_good`` must be low,
+from power-on as well.
+
+The chip's power controller drives ``pwr_trl_req`` and ``pwr_trl_good`` and
+reads ``pwr_trl_ack``. Both inputs enter two-flop synchronizers on
+``clk_core``, so ``clk_core`` must run through every sequence, and
+``pwr_trl_ack`` must be read through a synchronizer on the controller's
+side.
+
+Power up:
+
+#. Switch ``VDD_TRL`` on, and raise ``pwr_trl_good`` once it is valid.
+#. Raise ``pwr_trl_req``, before or after ``pwr_trl_good``. The sequence
+   starts once both are seen high.
+#. The block starts the trailer clock, holds the trailer reset for 20
+   ``clk_core`` cycles, opens the clamps and raises ``pwr_trl_ack``. If
+   beats are still owed on the AXI port from an earlier loss of power, the
+   AXI clamps and ``pwr_trl_ack`` wait until they have drained.
+
+Power down:
+
+#. Lower ``pwr_trl_req`` and keep ``pwr_trl_good`` high.
+#. The block stops issuing tile reads, waits until no beat is owed, closes
+   the AXI clamps, then the other clamps, asserts the trailer reset, stops
+   the trailer clock and lowers ``pwr_trl_ack`` (DR-21).
+#. Once ``pwr_trl_ack`` is low, lower ``pwr_trl_good`` and switch
+   ``VDD_TRL`` off.
+
+From a synchronized request to ``pwr_trl_ack`` takes at most 30
+``clk_core`` cycles, or 30 cycles after the last owed beat where beats are
+owed, which depends on the AXI slave. A core reset also lowers
+``pwr_trl_ack`` while ``pwr_trl_req`` is high. The supply must then stay on,
+because the AXI side keeps draining owed beats through it. Only a fall of
+``pwr_trl_ack`` after the controller lowered ``pwr_trl_req`` allows the
+supply to go.
+
+``pwr_trl_good`` also closes every clamp directly, without a clock. The
+block bounds that path to one ``clk_core`` period (6.4516 ns), so
+``VDD_TRL`` must stay valid for at least two ``clk_core`` periods (12.9 ns)
+after ``pwr_trl_good`` falls. This holds for a planned power-down and for a
+loss of supply alike. After such a loss the block sets the sticky
+``power_lost`` bit, and an AXI address handshake in flight is withdrawn
+(``axi_arvalid`` falls without ``axi_arready``), which the interconnect must
+accept.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock, so its clock must run while the reset is
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Domain
+   * - ``core_rst_n``
+     - 16 ``clk_core`` cycles
+     - all ``clk_core`` logic of both power domains
+   * - ``fabric_rst_n``
+     - 16 ``clk_fabric`` cycles
+     - the AXI side of the tile port and the owed-beat count. The chip must
+       reset the AXI slaves behind the port with the same signal.
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - the TAP
+
+The trailer domain's own reset comes from the power sequencer. During scan
+shift ``test_mode`` bypasses the reset synchronizers, and the tester holds
+the three reset pins static.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Clocks
+   * - ``clk_core``
+     - 6.4516 ns (155 MHz), 40 ns in scan shift
+     - the stream, both domains' processing, the power sequencer
+   * - ``clk_fabric``
+     - 6.6667 ns (150 MHz), 40 ns in scan shift
+     - the AXI side of the tile port
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - the TAP
+
+The three clocks are asynchronous to each other and need no phase relation.
+Every crossing inside the block is synchronized. The block's own trees are
+long, and the Liberty models carry them. The mean arrival of each clock at
+the block's registers, counted from its pin, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 4.406
+     - 2.827
+     - 1.917
+   * - ``clk_fabric``
+     - 1.420
+     - 0.914
+     - 0.630
+   * - ``tck``
+     - 1.033
+     - 0.669
+     - 0.463
+
+These are hand-off figures. The port budgets below assume that the chip's
+registers at the other end of each path are clocked with about the same
+latency. Where they are clocked earlier, paths out of the block lose setup
+margin and paths into it lose hold margin by the difference, and the
+reverse where they are clocked later.
+
+Port budgets and constraints at the top
+---------------------------------------
+
+The block was signed off against these external delays. Each counts from
+the arrival of its clock at a block register near the mean above, the late
+arrival for the maximum and the early one for the minimum. Each input was
+driven by an ``sg13g2_buf_2`` and each output loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ns)
+     - Output max / min (ns)
+   * - ``in_tdata``, ``in_tvalid``, ``in_tlast``, ``in_tuser``
+     - ``clk_core``
+     - 2.6 / 0.1
+     -
+   * - ``in_tready``
+     - ``clk_core``
+     -
+     - 2.6 / 0.0
+   * - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``
+     - ``clk_core``
+     -
+     - 3.2 / 0.0
+   * - ``axi_arready``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``,
+       ``axi_rvalid``
+     - ``clk_fabric``
+     - 3.0 / 0.1
+     -
+   * - ``axi_araddr``, ``axi_arlen``, ``axi_arvalid``, ``axi_rready``
+     - ``clk_fabric``
+     -
+     - 3.0 / 0.0
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 15.0 / 0.1
+     -
+   * - ``tdo`` (changes on the falling edge)
+     - ``tck``
+     -
+     - 15.0 / 0.0
+   * - ``scan_in``, ``scan_out`` (chains 3 and 15 on ``clk_fabric``)
+     - ``clk_core``
+     - 2.0 / 0.1
+     - 2.0 / 0.0
+   * - ``scan_en``, ``test_mode``
+     - both functional clocks
+     - 2.0 / 0.1
+     -
+
+The resets and the power handshake have no budget. Inside the block
+``core_rst_n`` and ``fabric_rst_n`` are bounded to 6.4516 ns from the pin
+(40 ns in shift) and ``trst_n`` to 25 ns, ``pwr_trl_req`` and
+``pwr_trl_good`` to 6.4516 ns into their synchronizers, the clamp path from
+``pwr_trl_good`` to the AXI outputs to 9.4516 ns, and ``pwr_trl_ack`` to
+6.4516 ns from its register to the pin.
+
+At the top the chip's own constraints time the block through its Liberty
+models, which hold the functional mode (``scan_en`` and ``test_mode`` at 0).
+Three points matter there:
+
+- Clocks must be propagated. With an ideal clock, OpenSTA takes the block's
+  tree out of its clock-to-output (0.28 ns instead of 3.35 ns for
+  ``out_tdata[31]`` at the typical corner in the hand-off read-back).
+- The block's 5% early and late cell derates must be applied to the block's
+  cell as well. The models hold delays without derates and checks with them.
+  Without the derates the output paths read up to 0.32 ns optimistic at the
+  slow corner, and with them the models agreed with the block to within 9 ps
+  at every clocked port, at the slow and the fast corner (hand-off).
+- The models leave out the block's exceptions that end on a port or pass a
+  pin (``set_max_delay`` to ``pwr_trl_ack`` and through the clamps). The
+  handshake pins are asynchronous at the top.
+
+The resolved mode constraints (``dinslaken_svc_func.sdc`` and the others)
+serve flat timing of the block's netlist with its SPEF, with
+``dinslaken_svc`` as the current design. Their port budgets name block
+registers as reference pins, chosen at the typical corner. Shift and MBIST
+timing at the top need this flat timing, since the models hold no test mode.
+
+AXI read port
+-------------
+
+The port is an AXI4 read master on ``clk_fabric`` with 64-bit data and no
+write channels. Of the address channel it has only ``axi_araddr``,
+``axi_arlen``, ``axi_arvalid`` and ``axi_arready``, so the chip must give the
+slave the rest: one ID, 8-byte beats (``ARSIZE`` 3), incrementing bursts,
+normal access.
+
+- Every request is one 64-byte tile, a burst of 8 beats (``axi_arlen`` 7),
+  64-byte aligned. ``axi_araddr[5:0]`` and ``axi_arlen[7:3]`` are always 0.
+- At most 8 bursts are outstanding, and responses must return in order.
+- ``axi_arvalid`` is held until ``axi_arready``, except after a loss of
+  ``pwr_trl_good`` (see the handshake above).
+- ``axi_rready`` is high whenever the read FIFO has room for a whole burst.
+- A response other than OKAY leaves that tile absent and sets
+  ``axi_error``.
+- No pixel underruns if the slave returns the first beat of a burst within
+  64 ``clk_fabric`` cycles and then one beat a cycle, with the overlay
+  window and hitch angle inside the limits of the specification's remapper
+  section.
+- ``fabric_rst_n`` must also reset the slave, and the trailer map in fabric
+  memory may be rewritten between frames.
+
+Scan
+----
+
+Sixteen chains, each in one power domain and one clock, shift at 25 MHz
+(40 ns on both functional clocks) with ``scan_en`` and ``test_mode`` at 1.
+``test_mode`` opens every clock gate and scan output clamp and bypasses the
+reset synchronizers, so the tester drives the resets directly and holds them
+static while the chains shift. The trailer chains need ``VDD_TRL`` on.
+Lengths are those of the hand-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Clock
+     - Flip-flops per chain
+   * - 0, 1, 2
+     - ``VDD_AON``
+     - ``clk_core``
+     - 1,580 each
+   * - 3
+     - ``VDD_AON``
+     - ``clk_fabric``
+     - 17
+   * - 4, 6, 7, 9, 10, 12, 13
+     - ``VDD_TRL``
+     - ``clk_core``
+     - 1,570 each
+   * - 5, 8, 11, 14
+     - ``VDD_TRL``
+     - ``clk_core``
+     - 1,569 each
+   * - 15
+     - ``VDD_TRL``
+     - ``clk_fabric``
+     - 1,386
+
+The chains hold 23,409 flip-flops, and a full load takes 1,580 shift
+cycles. The TAP is not scanned.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and resets to
+IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, ``0x1D5C0001``
+   * - MBIST_START
+     - 0100
+     - 1 bit, Update-DR with 1 starts MBIST in both domains
+   * - MBIST_RESULT
+     - 0101
+     - 37 bits, bit 0 snapshot ready, bits 36:1 two result bits per SRAM
+   * - STATUS
+     - 0110
+     - 65 bits, bit 0 snapshot ready, bits 64:1 the status word
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+MBIST_RESULT and STATUS read a snapshot taken on ``clk_core`` when the
+instruction is updated. Capture-DR must come at least 16 ``tck`` cycles
+after Update-IR, and the ready bit must be 1 for the word to be valid.
+
+Running MBIST
+~~~~~~~~~~~~~
+
+#. Stop the input stream. MBIST must run with the stream stopped for at
+   least 2,056 ``clk_core`` cycles. Power up the trailer domain if its SRAMs
+   are to be tested.
+#. Load MBIST_START and shift a 1 through Update-DR.
+#. March C- runs on all SRAMs of each domain in parallel, 2,560 ``clk_core``
+   cycles (16.5 us at 155 MHz).
+#. Load MBIST_RESULT, wait 16 ``tck`` cycles, and shift out the 37 bits.
+   Each SRAM reads 01 when it passed, 10 when it failed and 00 while it has
+   not run, is still running or is clamped. Selecting the instruction again
+   takes a new snapshot.
+
+Result bits 7:0 are the four delay-line banks, bits 35:8 the fourteen
+trailer SRAMs (line buffers 0 and 1, polar banks 0 and 1, templates 0 and
+1, cache banks 0 to 7). MBIST destroys the delay line and both templates
+(``template_valid`` clears) and invalidates every tile tag, so a template
+must be loaded again before the next search.
