@@ -159,3 +159,92 @@ and so expects no underrun. It reads the tiles at output time, so it refuses
 a case that switches the slave's image less than ``L`` cycles before an
 overlay frame's output start of frame. A case whose ``expected.hex`` depends on the
 slave's timing is not written.
+
+Mutant survivors
+----------------
+
+We ran sign-off's mutant check alone (``signoff run
+signoff/dinslaken_svc.toml --only mutants -j 3``) in the mutant run of
+2026-12-23, commit ba03c68, which holds the delay line with the bank beat
+registers. A second run from an empty folder on the same sources drew the
+same mutants with the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Limit
+   * - all modules
+     - 29 of 30 (96.7%)
+     - 85%
+   * - control logic
+     - 19 of 20 (95.0%)
+     - 70%
+
+Sign-off set mutants 23 and 25 aside by its rule and proved mutant 26
+equivalent itself. Both survivors are equivalent at the ports of
+``dinslaken_svc``, so no bench case can catch them, and we added no test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Verdict
+   * - 1 (all)
+     - ``svc_mbist`` line 64 (``u_mbist``, delay line MBIST):
+       ``element_q[1]`` inverted on the hold input of the drain branch
+     - equivalent, proved
+   * - 95 (control)
+     - ``svc_edge`` line 546: ``pixel_addr[0] != pixel_addr[1]`` stuck at 0
+       in ``lost``
+     - equivalent at the chip's ports, caught by the unit test
+       ``test_search_edge``
+
+Mutant 1 flips ``element_q[1]`` in every drain cycle, so a run leaves
+``element_q`` at 4 instead of 6 until the next start loads 0. Outside a run
+``element_q`` reaches only the BIST port registers, and of those only
+``bist_addr`` and ``bist_expect`` change, because element 4 counts down and
+expects ones. ``bist_req`` and ``bist_check`` are 0 in those cycles. The
+wrapper registers the address beside the request and the macro uses it only
+with ``A_BIST_MEN`` high, and the expected value travels beside the check
+through equal three-stage pipes, so no compare sees it. We proved this with
+a PDR engine (sby, 81 s) on a copy of ``svc_mbist`` with the mutation. The
+harness compares both copies' outputs from reset with ``start`` and
+``fail`` free, the address only under a request and the expected value only
+under a check. Without those two conditions the proof fails at step 2,564,
+in the drain after a whole March. Sign-off's rule for idle RAM pins does not
+cover this mutant because ``bist_expect`` goes into the wrapper's compare.
+
+Mutant 95 holds ``lost`` at 0. A lost write needs a held write in one polar
+bank and both pixels of the next cycle in that bank at two other words, so
+three words of one bank among four neighbouring pixels of one row. The two
+pixels of a cycle are neighbours (region pixels ``4a-1`` and ``4a``, or
+``4a+1`` and ``4a+2``), and a held write lasts one cycle. The first cycle of
+each row's first block carries no pixel, so a held write never meets
+another row. The configuration raises the radius floor to 128 (the
+specification, section Edge unit). We computed the bin of every position
+with ``X`` and ``Y`` from -4,095 to 4,095 by the specification's integer
+CORDIC, to which ``test_search_cordic`` holds the RTL. Then we applied the
+RTL's merge and hold rules to every four neighbouring pixels, with the held
+word taken from either pixel of the first cycle and each pixel of the second
+cycle present or not. None of the 291,731,332 cases loses a write. The same
+program finds 23,044 when the pixels are taken three apart. So
+``polar_overflow`` (STATUS bit 47) is always 0 in the chip, and the
+specification's lost write cannot occur there. At the edge unit's own ports
+the radius floor is free. Frame 6 of ``test_search_edge`` (floor 16) must
+hold and lose writes, and on a copy of ``svc_edge`` with the mutation it
+stops with ``P[221] = 0000108008823040, expected 0000108008821040``. It
+passes on the RTL and runs under ``make ci-unit``, which sign-off's count
+leaves out.
+
+The mutant run of 2026-12-23 with ``--seed 2``, commit ba03c68, draws other
+mutants. It caught 24 of 30 and 13 of 20 and failed both limits. The
+surviving mutants lie in the TAP snapshot request and reset synchronizer,
+the CORDIC's fold, the underrun sum, the template packet's open flag, the
+tile tags, the remapper's row and frame clear, the fabric reset's power-good
+term and the BIST fail flags of two SRAM wrappers. We did not answer these
+survivors with tests. The two BIST fail flags show only with a faulty SRAM,
+and ``tb_svc_mbist``, which injects stuck bits, fails on copies of the
+wrappers with either mutation.
