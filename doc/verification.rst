@@ -247,4 +247,7 @@ tile tags, the remapper's row and frame clear, the fabric reset's power-good
 term and the BIST fail flags of two SRAM wrappers. We did not answer these
 survivors with tests. The two BIST fail flags show only with a faulty SRAM,
 and ``tb_svc_mbist``, which injects stuck bits, fails on copies of the
-wrappers with either mutation.
+wrappers with either mutation. The two mutants of the template packet's open
+flag store words only outside a counted packet, and a swap needs a counted
+packet, which rewrites words 0 to 159 after its ``TPL_START``. We expect
+them to be equivalent but have not proved it.
