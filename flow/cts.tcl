@@ -24,15 +24,19 @@ set_clock_latency -1.3 [get_pins -hierarchical {*/A_CLK */A_BIST_CLK}]
 # The stream ports' registers are always-on, whose branches of the tree came
 # out about 0.6 ns before the mean arrival of clk_core's registers, against
 # the specification's 0.5 ns for port registers. They are clocked 0.4 ns later.
+# The always-on scan chains' first and last registers are port registers as
+# well (scan_in and scan_out are timed in every mode) and came out 0.63 ns
+# early in run 013, so they get the same offset.
 set port_registers {}
-foreach pin [get_fanout -from [get_ports {in_*}] -endpoints_only -flat] {
+foreach pin [get_fanout -from [get_ports {in_* scan_in*}] -endpoints_only -flat] {
     lappend port_registers [get_full_name [get_cells -of_objects $pin]]
 }
-foreach pin [get_fanin -to [get_ports {out_* in_tready}] -startpoints_only -flat] {
+foreach pin [get_fanin -to [get_ports {out_* in_tready scan_out*}] -startpoints_only -flat] {
     if {![catch {get_cells -of_objects $pin} cell]} {
         lappend port_registers [get_full_name $cell]
     }
 }
+set port_registers [lsearch -all -inline -not -glob $port_registers u_trl.*]
 set port_clock_pins {}
 foreach name [lsort -unique $port_registers] {
     set clock_pin [get_pins -quiet "$name/CLK"]

@@ -42,35 +42,87 @@ repair_routed_timing -rounds 2 -setup_margin $setup_margin -skip_hold \
 set region_box [lindex [[$block findRegion PD_TRL] getBoundaries] 0]
 set group [$block findGroup PD_TRL]
 set last_id [[odb::dbIntProperty_find $block netlist_last_id] getValue]
-set hazards 0
-foreach inst [$block getInsts] {
-    if {[$inst getId] <= $last_id || [[$inst getMaster] isBlock]} {
-        continue
-    }
+
+proc inside_trailer {inst} {
     lassign [$inst getLocation] x y
-    set inside [expr {$x >= [$region_box xMin] && $x < [$region_box xMax] \
-        && $y >= [$region_box yMin] && $y < [$region_box yMax]}]
-    set member [expr {[$inst getGroup] ne "NULL"}]
-    if {$inside && !$member} {
-        $group addInst $inst
-    } elseif {!$inside && $member} {
-        $group removeInst $inst
+    set box $::region_box
+    return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+proc join_domains {} {
+    set hazards {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getId] <= $::last_id || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set inside [inside_trailer $inst]
+        set member [expr {[$inst getGroup] ne "NULL"}]
+        if {$inside && !$member} {
+            $::group addInst $inst
+        } elseif {!$inside && $member} {
+            $::group removeInst $inst
+        }
     }
-    if {$inside} {
+    foreach inst [$::block getInsts] {
+        if {[$inst getId] <= $::last_id || [[$inst getMaster] isBlock] || ![in_trailer $inst]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
                 continue
             }
             foreach load [[$iterm getNet] getITerms] {
                 if {[$load isInputSignal] && ![in_trailer [$load getInst]]} {
-                    incr hazards
+                    lappend hazards $inst
                 }
             }
         }
     }
+    return [lsort -unique $hazards]
 }
-if {$hazards > 0} {
-    error "eco: $hazards always-on loads driven by new cells in the trailer"
+
+# A repair cell that the legalizer left in the trailer rows but that drives
+# an always-on load would lose its supply with the trailer. It is moved out
+# through the nearer fence side, and its nets are routed again.
+set hazards [join_domains]
+if {[llength $hazards] > 0} {
+    puts "eco: [llength $hazards] new cells in the trailer drive always-on loads: [lmap inst $hazards {$inst getName}]"
+    global_route -start_incremental
+    set step [dbu 3.78]
+    foreach inst $hazards {
+        lassign [$inst getLocation] x y
+        $group removeInst $inst
+        if {[$region_box yMax] - $y < [$region_box xMax] - $x} {
+            $inst setLocation $x [expr {[$region_box yMax] + $step}]
+        } else {
+            $inst setLocation [expr {[$region_box xMax] + 3 * $step}] $y
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $hazards $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $hazards {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    set hazards [join_domains]
+}
+if {[llength $hazards] > 0} {
+    error "eco: [llength $hazards] always-on loads still driven by new cells in the trailer"
 }
 
 # FILLERS

@@ -11,6 +11,41 @@ estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# TIE CELLS AT THE SRAMS
+# Every tied SRAM input has a tie cell of its own, which the placer left up to
+# 28 um from the pin; at the slow corner the weak tie then broke the pin's
+# 0.6 ns slew limit after repair. Each such tie is set on its pin's side of the
+# macro, at the pin, before the wires are routed.
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set pins [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set pin [[lindex $pins 0] getBBox]
+    set macro [[[lindex $pins 0] getInst] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set height [[$inst getMaster] getHeight]
+    if {$y - [$macro yMin] < [$macro yMax] - $y} {
+        set y [expr {[$macro yMin] - $height}]
+    } else {
+        set y [$macro yMax]
+    }
+    $inst setLocation $x $y
+    incr ties
+}
+puts "ties: $ties set beside their SRAM pins"
+detailed_placement
+check_placement -verbose
+
 # LAYER ADJUSTMENTS
 # Nearly all overflow is horizontal, on Metal3 and Metal5, along the cache
 # column; the vertical layers are used to a third at most. The horizontal
