@@ -77,6 +77,7 @@ ci-flow:
 ci-layout:
 	$(MAKE) gds
 	scripts/open_item.sh equivalence_final $(MAKE) equivalence-final
+	$(MAKE) equivalence-final-bad
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
 	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist-bad POWER_NETLIST=$(B)/final.v
 	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist POWER_NETLIST=$(B)/final.v POWER_CASES=power_owed
