@@ -11,41 +11,6 @@ estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# TIE CELLS AT THE SRAMS
-# Every tied SRAM input has a tie cell of its own, which the placer left up to
-# 28 um from the pin; at the slow corner the weak tie then broke the pin's
-# 0.6 ns slew limit after repair. Each such tie is set on its pin's side of the
-# macro, at the pin, before the wires are routed.
-set ties 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$output eq "" || [$output getNet] eq "NULL"} {
-        continue
-    }
-    set pins [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
-        continue
-    }
-    set pin [[lindex $pins 0] getBBox]
-    set macro [[[lindex $pins 0] getInst] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set height [[$inst getMaster] getHeight]
-    if {$y - [$macro yMin] < [$macro yMax] - $y} {
-        set y [expr {[$macro yMin] - $height}]
-    } else {
-        set y [$macro yMax]
-    }
-    $inst setLocation $x $y
-    incr ties
-}
-puts "ties: $ties set beside their SRAM pins"
-detailed_placement
-check_placement -verbose
-
 # LAYER ADJUSTMENTS
 # Nearly all overflow is horizontal, on Metal3 and Metal5, along the cache
 # column; the vertical layers are used to a third at most. The horizontal
@@ -73,6 +38,72 @@ repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.03
 place_added_cells
+
+# TIE CELLS AT THE SRAMS
+# Tied SRAM inputs share tie cells that the placer and repair left up to
+# 28 um from the pins; at the slow corner the weak tie then broke the pins'
+# 0.6 ns slew limit. Each tie cell is given at most four pins of one macro,
+# neighbours along its edge, and set beside them on the macro's side.
+set pins_per_tie 4
+set ties_added 0
+set ties_placed 0
+set trailer_group [$block findGroup PD_TRL]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} {
+        continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set net [$output getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set macros [lsort -unique [lmap iterm $loads {[$iterm getInst] getName}]]
+    if {[llength $loads] == 0 || [llength $macros] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set macro [[lindex $loads 0] getInst]
+    set box [$macro getBBox]
+    set ordered [lsort -integer -index 0 [lmap iterm $loads {
+        set pin [$iterm getBBox]
+        list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $iterm
+    }]]
+    for {set first 0} {$first < [llength $ordered]} {incr first $pins_per_tie} {
+        set part [lrange $ordered $first [expr {$first + $pins_per_tie - 1}]]
+        if {$first == 0} {
+            set tie $inst
+        } else {
+            set tie [odb::dbInst_create $block $master "[$inst getName]_pin$first"]
+            set tie_net [odb::dbNet_create $block "[$net getName]_pin$first"]
+            [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+            foreach entry $part {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+            if {[in_trailer $macro]} {
+                $trailer_group addInst $tie
+            }
+            incr ties_added
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 0}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]] / [llength $part]}]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - [$master getHeight]}]
+        } else {
+            set y [$box yMax]
+        }
+        $tie setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $tie setPlacementStatus PLACED
+        incr ties_placed
+    }
+}
+connect_supplies
+detailed_placement
+check_placement -verbose
+puts "ties: $ties_placed beside their SRAM pins, $ties_added of them new"
+
 sta::redirect_string_begin
 global_route -end_incremental -allow_congestion -verbose
 set reroute_log [sta::redirect_string_end]
