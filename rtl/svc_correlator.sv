@@ -136,7 +136,7 @@ module svc_correlator #(
   assign write_tpl0 = tpl_write && tpl_active_sel;
   assign write_tpl1 = tpl_write && !tpl_active_sel;
 
-  svc_sram_256x64 u_tpl0 (
+  svc_sram_256x64 #(.MASKED(1'b0)) u_tpl0 (
     .clk          (clk),
     .rst_n        (rst_n),
     .req          ((tpl_read_q && !tpl_active_sel) || write_tpl0),
@@ -156,7 +156,7 @@ module svc_correlator #(
     .bist_fail    (bist_fail[0])
   );
 
-  svc_sram_256x64 u_tpl1 (
+  svc_sram_256x64 #(.MASKED(1'b0)) u_tpl1 (
     .clk          (clk),
     .rst_n        (rst_n),
     .req          ((tpl_read_q && tpl_active_sel) || write_tpl1),

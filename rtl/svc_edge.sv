@@ -183,7 +183,7 @@ module svc_edge (
     end
   end
 
-  svc_sram_256x32 u_line0 (
+  svc_sram_256x32 #(.MASKED(1'b0)) u_line0 (
     .clk          (clk),
     .rst_n        (rst_n),
     .req          (!bist_en && (pair_done || line_write)),
@@ -203,7 +203,7 @@ module svc_edge (
     .bist_fail    (bist_fail[0])
   );
 
-  svc_sram_256x32 u_line1 (
+  svc_sram_256x32 #(.MASKED(1'b0)) u_line1 (
     .clk          (clk),
     .rst_n        (rst_n),
     .req          (!bist_en && (pair_done || line_write)),

@@ -1012,7 +1012,7 @@ module svc_remap (
   end
 
   for (genvar b = 0; b < 8; b++) begin : u_cache
-    svc_sram_256x64 u_bank (
+    svc_sram_256x64 #(.MASKED(1'b0)) u_bank (
       .clk          (gclk),
       .rst_n        (rst_n),
       .req          (bank_read_q[b] | fill_bank[b]),

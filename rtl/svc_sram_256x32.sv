@@ -1,5 +1,7 @@
 // Wrapper of one 256x32 single-port SRAM with registered inputs, registered read data and BIST compare.
-module svc_sram_256x32 (
+module svc_sram_256x32 #(
+  parameter bit MASKED = 1'b1        // 0: every write is a whole word
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -61,9 +63,19 @@ module svc_sram_256x32 (
   always_ff @(posedge clk) begin
     addr_q      <= addr;
     din_q       <= wdata;
-    bm_q        <= wmask;
     bist_addr_q <= bist_addr;
     bist_din_q  <= bist_pattern;
+  end
+
+  // WRITE MASK
+  // A memory that only writes whole words gets its mask pins tied high, not
+  // a register for each, since those wires crowd the channel at the pins.
+  if (MASKED) begin : g_mask
+    always_ff @(posedge clk) begin
+      bm_q <= wmask;
+    end
+  end else begin : g_whole
+    assign bm_q = {WIDTH{1'b1}};
   end
 
   // MACRO
