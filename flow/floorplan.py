@@ -14,6 +14,9 @@ DOMAIN_GAP = 10.08     # no rows between the trailer region and the east strip
 PAIR_ROWS = 18         # shared logic row of a face-to-face pair, in rows
 CHANNEL_ROWS = 11      # channel between SRAMs, in rows (41.58 um)
 CHANNEL = 41.76        # channel between SRAMs side by side, on the site grid
+# The outline was fixed at the RTL freeze. Later netlists are placed in it, and
+# the starting utilization is what that outline gives.
+OUTLINE = (3545.28, 1772.64)
 
 
 def snap_up(value, pitch):
@@ -60,7 +63,6 @@ def main():
     # AREAS
     cell_area = inventory["cell_area"] + inventory["scan_area"]
     macro_area = sum(m["width"] * m["height"] for m in macros)
-    core_area = (cell_area + macro_area) / UTILIZATION
 
     # SMALLEST OUTLINE THAT HOLDS THE MACRO ARRANGEMENT
     delay = pick(macros, "u_delay.*")
@@ -70,9 +72,10 @@ def main():
     width_needed = sum(m["width"] for m in delay) + (len(delay) + 1) * CHANNEL
     height_needed = band_height + stack_height(math.ceil(len(cache) / 2), tall, row) + CHANNEL_ROWS * row
 
-    core_width = max(math.sqrt(core_area * ASPECT), width_needed, height_needed * ASPECT)
-    die_width = snap_up(core_width + 2 * MARGIN, 2 * site_width)
-    die_height = snap_up(die_width / ASPECT, 0.01)
+    core_width = max(width_needed, height_needed * ASPECT)
+    die_width, die_height = OUTLINE
+    if die_width < core_width + 2 * MARGIN:
+        sys.exit(f"floorplan: the SRAM arrangement needs a core {core_width:.2f} um wide, more than the outline gives")
 
     # CORE ON THE SITE AND ROW GRID
     x0 = snap_up(MARGIN, site_width)
