@@ -127,6 +127,7 @@ module svc_tile_port (
   logic [4:0]           fill_space;
   logic                 fill_empty;
   logic                 fill_push;
+  logic                 fill_pop;
   logic [FILL_BITS-1:0] fill_in;
   logic [FILL_BITS-1:0] fill_head;
 
@@ -144,13 +145,51 @@ module svc_tile_port (
     .rd_clk   (clk),
     .rd_rst_n (rst_n),
     .rd_clear (~run_q),
-    .rd_en    (fill_ready & run_q),
+    .rd_en    (fill_pop),
     .rd_data  (fill_head),
     .rd_empty (fill_empty)
   );
 
-  assign fill_valid = run_q & ~fill_empty;
-  assign {fill_data, fill_slot, fill_word, fill_last, fill_error} = fill_head;
+  // FILL STAGE
+  // The read FIFO stands by the AXI pins and the tile cache at the far side of the trailer, so
+  // each beat crosses in a register stage of its own. A skid register takes the beat read while
+  // the stage is held, and the FIFO is read only while the skid register is free, which keeps
+  // the remapper's ready away from the FIFO's pointers.
+  logic                 stage_valid_q;
+  logic [FILL_BITS-1:0] stage_q;
+  logic                 skid_valid_q;
+  logic [FILL_BITS-1:0] skid_q;
+  logic                 stage_load;
+
+  assign fill_pop   = run_q & ~fill_empty & ~skid_valid_q;
+  assign stage_load = ~stage_valid_q | fill_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid_q <= 1'b0;
+      skid_valid_q  <= 1'b0;
+    end else if (!run_q) begin
+      stage_valid_q <= 1'b0;
+      skid_valid_q  <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid_q <= skid_valid_q | fill_pop;
+      skid_valid_q  <= 1'b0;
+    end else if (fill_pop) begin
+      skid_valid_q  <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_q <= skid_valid_q ? skid_q : fill_head;
+    end
+    if (fill_pop && !stage_load) begin
+      skid_q <= fill_head;
+    end
+  end
+
+  assign fill_valid = stage_valid_q;
+  assign {fill_data, fill_slot, fill_word, fill_last, fill_error} = stage_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,6 +322,10 @@ module svc_tile_port (
   at_most_eight: assert property (@(posedge clk_fabric) disable iff (!fabric_rst_n)
     owed_q <= 7'd64)
     else $error("more than 8 bursts outstanding");
+
+  skid_behind_stage: assert property (@(posedge clk) disable iff (!rst_n)
+    skid_valid_q |-> stage_valid_q)
+    else $error("fill skid register holds a beat with the stage empty");
 
   no_fill_overflow: assert property (@(posedge clk_fabric) disable iff (!fabric_rst_n)
     fill_push |-> !fill_full)
