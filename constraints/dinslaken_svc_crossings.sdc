@@ -19,6 +19,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 if {[info exists svc_mode] && $svc_mode eq "shift"} {
     # In shift the synchronizers are bypassed and the tester holds the reset pins through the shift, so the bound is the 40 ns shift period.
     set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+    # The tester holds pwr_trl_good high through the shift as well, and its term of the fabric reset reaches the reset pins through the same bypass, so those paths get the same bound.
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports pwr_trl_good] -to [get_pins -hierarchical */RESET_B]
 } else {
     # Elsewhere the bound is one period of the first flip-flops' clock.
     set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]

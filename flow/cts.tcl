@@ -71,6 +71,32 @@ foreach net $clock_nets {
     }
 }
 
+# CLOCK GATE DRIVE
+# The kit's clock gates come in one small drive. The builder left the trailer's
+# gate 0.72 mm from the root buffer of the tree behind it, where the gate's
+# output had a 0.95 ns slew and 0.72 ns of delay at the slow corner, which put
+# the trailer's registers 0.7 ns after the always-on ones. A gate whose output
+# wire reaches further than 100 um gets a strong buffer beside it.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] gate_x gate_y
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+        }
+    }
+    puts [format "clock gate %s: output reaches %.0f um" [$inst getName] [um $reach]]
+    if {[um $reach] > 100} {
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location [list [um $gate_x] [um $gate_y]] \
+            -buffer_name [$inst getName]_drive -net_name [$net getName]_drive
+    }
+}
+
 # LEGAL PLACES, EACH CELL IN ITS DOMAIN
 place_added_cells
 
