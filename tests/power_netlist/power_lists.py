@@ -375,26 +375,26 @@ def normalize(text):
 
 
 def open_clamp(netlist, clamp, out):
-    """Copy the netlist with the enable of one clamp tied open."""
-    inverter = re.compile(r"^\s*\w+\s+\\" + re.escape(clamp) + r"\.g_clamp_n\.u_inv\s*\(\s*$")
-    or_gate = re.compile(r"^\s*\w+\s+\\" + re.escape(clamp) + r"\.u_bit\[\d+\]\.g_or\.u_cell\s*\(\s*$")
+    """Copy the netlist with one clamp left open: the enable pin of each of its
+    gates is tied to the value that passes the data. The gates' own pins are
+    tied, because synthesis may share the inverted enable among clamps."""
+    gate = re.compile(r"^\s*\w+\s+\\" + re.escape(clamp) + r"\.u_bit\[\d+\]\.g_(and|or)\.u_cell\s*\(\s*$")
     tied = 0
-    pin_to_tie = None
+    value = None
     with open(netlist) as source, open(out, "w") as copy:
         for line in source:
-            if inverter.match(line):
-                pin_to_tie = "A"
-            elif or_gate.match(line):
-                pin_to_tie = "B"
-            elif pin_to_tie and line.strip().startswith(f".{pin_to_tie}("):
-                line = re.sub(r"\((.*)\)", "(1'b0)", line, count=1)
+            match = gate.match(line)
+            if match:
+                value = "1'b1" if match.group(1) == "and" else "1'b0"
+            elif value and line.strip().startswith(".B("):
+                line = re.sub(r"\((.*)\)", f"({value})", line, count=1)
                 tied += 1
-                pin_to_tie = None
+                value = None
             elif line.strip().startswith(");"):
-                pin_to_tie = None
+                value = None
             copy.write(line)
     if tied == 0:
-        sys.exit(f"no enable of {clamp} found in {netlist}")
+        sys.exit(f"no gate of {clamp} found in {netlist}")
     return tied
 
 
