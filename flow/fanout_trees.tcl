@@ -261,3 +261,70 @@ proc tree_roots {} {
     }
     return [lmap name [split [$property getValue] "\n"] {$block findNet $name}]
 }
+
+# TIES AT THE SRAMS
+# Synthesis ties the SRAMs' constant pins to the same tie net as the reset pins
+# of the flops without a reset, which becomes a reset tree across the die. The
+# SRAM pins leave it for tie cells of their own, one for every few neighbouring
+# pins of a macro, set beside them in the macro's domain.
+proc macro_ties {pins_per_tie} {
+    set block [ord::get_db_block]
+    set trailer [$block findGroup PD_TRL]
+    set made 0
+    foreach tie [$block getInsts] {
+        set master [$tie getMaster]
+        if {![string match sg13g2_tie* [$master getName]]} {
+            continue
+        }
+        set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        lassign [tree_cone [$output getNet]] buffers sinks
+        set by_macro [dict create]
+        foreach iterm $sinks {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                dict lappend by_macro [[$iterm getInst] getName] $iterm
+            }
+        }
+        if {[dict size $by_macro] == 0} {
+            continue
+        }
+        dict for {name pins} $by_macro {
+            set box [[$block findInst $name] getBBox]
+            set ordered [lsort -integer -index 0 [lmap iterm $pins {list {*}[iterm_pin_place $iterm] $iterm}]]
+            for {set first 0} {$first < [llength $ordered]} {incr first $pins_per_tie} {
+                set part [lrange $ordered $first [expr {$first + $pins_per_tie - 1}]]
+                set new_tie [odb::dbInst_create $block $master "${name}_tie$made"]
+                set new_net [odb::dbNet_create $block "${name}_tie${made}_net"]
+                [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
+                foreach entry $part {
+                    set iterm [lindex $entry 2]
+                    $iterm disconnect
+                    $iterm connect $new_net
+                }
+                set x [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 0}]] / [llength $part]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]] / [llength $part]}]
+                if {$y - [$box yMin] < [$box yMax] - $y} {
+                    set y [expr {[$box yMin] - [$master getHeight]}]
+                } else {
+                    set y [$box yMax]
+                }
+                $new_tie setLocation [expr {$x - [$master getWidth] / 2}] $y
+                $new_tie setPlacementStatus PLACED
+                if {[string match u_trl.* $name]} {
+                    $trailer addInst $new_tie
+                }
+                incr made
+            }
+        }
+        # Buffers that drove only SRAM pins are left without loads
+        remove_tree [$output getNet]
+    }
+    return $made
+}
+
+proc iterm_pin_place {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

@@ -76,6 +76,7 @@ puts "scan: $swapped flops swapped to scan flops, $kept left as they are ($unsca
 
 # TREES
 source flow/fanout_trees.tcl
+puts "ties: [macro_ties 4] tie cells beside the SRAMs' constant pins"
 set roots [concat [list [scan_enable_root]] [reset_roots 64]]
 save_tree_roots $roots
 build_tree [lindex $roots 0] scan_en_tree name
