@@ -271,11 +271,9 @@ proc macro_ties {pins_per_tie} {
     set block [ord::get_db_block]
     set trailer [$block findGroup PD_TRL]
     set made 0
-    foreach tie [$block getInsts] {
+    set ties [lmap inst [$block getInsts] {expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    foreach tie $ties {
         set master [$tie getMaster]
-        if {![string match sg13g2_tie* [$master getName]]} {
-            continue
-        }
         set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
         if {$output eq "" || [$output getNet] eq "NULL"} {
             continue
