@@ -10,7 +10,8 @@ EQCHECK_RTL     ?= .
 EQCHECK_SOURCES ?= $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(EQCHECK_RTL))
 EQCHECK_WORK    ?= build/eqcheck
 EQCHECK_THREADS ?= 4
-EQCHECK_CPUS    ?= 0-3
+# The checks run on the flow's cores, beside the functional checks in CI.
+EQCHECK_CPUS    ?= $(FLOW_CPUS)
 EQCHECK_WALL    ?= 1200
 
 # SCAN
