@@ -266,7 +266,8 @@ proc tree_roots {} {
 # Synthesis ties the SRAMs' constant pins to the same tie net as the reset pins
 # of the flops without a reset, which becomes a reset tree across the die. The
 # SRAM pins leave it for tie cells of their own, one for every few neighbouring
-# pins of a macro, set beside them in the macro's domain.
+# pins of a macro, in the macro's domain. The placer puts them by their pins,
+# and global routing sets them beside the pins.
 proc macro_ties {pins_per_tie} {
     set block [ord::get_db_block]
     set trailer [$block findGroup PD_TRL]
@@ -289,7 +290,6 @@ proc macro_ties {pins_per_tie} {
             continue
         }
         dict for {name pins} $by_macro {
-            set box [[$block findInst $name] getBBox]
             set ordered [lsort -integer -index 0 [lmap iterm $pins {list {*}[iterm_pin_place $iterm] $iterm}]]
             for {set first 0} {$first < [llength $ordered]} {incr first $pins_per_tie} {
                 set part [lrange $ordered $first [expr {$first + $pins_per_tie - 1}]]
@@ -301,15 +301,6 @@ proc macro_ties {pins_per_tie} {
                     $iterm disconnect
                     $iterm connect $new_net
                 }
-                set x [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 0}]] / [llength $part]}]
-                set y [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]] / [llength $part]}]
-                if {$y - [$box yMin] < [$box yMax] - $y} {
-                    set y [expr {[$box yMin] - [$master getHeight]}]
-                } else {
-                    set y [$box yMax]
-                }
-                $new_tie setLocation [expr {$x - [$master getWidth] / 2}] $y
-                $new_tie setPlacementStatus PLACED
                 if {[string match u_trl.* $name]} {
                     $trailer addInst $new_tie
                 }
