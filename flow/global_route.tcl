@@ -40,69 +40,87 @@ repair_timing -hold -hold_margin 0.03
 place_added_cells
 
 # TIE CELLS AT THE SRAMS
-# Tied SRAM inputs share tie cells that the placer and repair left up to
-# 28 um from the pins; at the slow corner the weak tie then broke the pins'
-# 0.6 ns slew limit. Each tie cell is given at most four pins of one macro,
-# neighbours along its edge, and set beside them on the macro's side.
-set pins_per_tie 4
-set ties_added 0
-set ties_placed 0
+# Repair gives every tied SRAM pin a tie cell of its own, 1,800 cells in the
+# SRAMs' pin rows, where they crowd the registers at the pins and the wires
+# that reach them. Each macro's tied pins are given one tie cell for every
+# eight neighbours instead, set beside them. A tie then drives at most about
+# 100 um of wire, well inside the pins' 0.6 ns slew limit.
+set pins_per_tie 8
+set ties_before 0
+set ties_after 0
 set trailer_group [$block findGroup PD_TRL]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_tie* [$master getName]]} {
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
         continue
     }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$output eq "" || [$output getNet] eq "NULL"} {
-        continue
-    }
-    set net [$output getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set macros [lsort -unique [lmap iterm $loads {[$iterm getInst] getName}]]
-    if {[llength $loads] == 0 || [llength $macros] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-        continue
-    }
-    set macro [[lindex $loads 0] getInst]
-    set box [$macro getBBox]
-    set ordered [lsort -integer -index 0 [lmap iterm $loads {
-        set pin [$iterm getBBox]
-        list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $iterm
-    }]]
-    for {set first 0} {$first < [llength $ordered]} {incr first $pins_per_tie} {
-        set part [lrange $ordered $first [expr {$first + $pins_per_tie - 1}]]
-        if {$first == 0} {
-            set tie $inst
-        } else {
-            set tie [odb::dbInst_create $block $master "[$inst getName]_pin$first"]
-            set tie_net [odb::dbNet_create $block "[$net getName]_pin$first"]
-            [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-            foreach entry $part {
-                set iterm [lindex $entry 2]
-                $iterm disconnect
-                $iterm connect $tie_net
+    set tied [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                dict lappend tied [[[$driver getInst] getMaster] getName] [list $iterm [$driver getInst]]
             }
+        }
+    }
+    set box [$macro getBBox]
+    dict for {master_name entries} $tied {
+        set master [$db findMaster $master_name]
+        set old_ties [lsort -unique [lmap entry $entries {lindex $entry 1}]]
+        incr ties_before [llength $old_ties]
+        set ordered [lsort -integer -index 0 [lmap entry $entries {
+            set pin [[lindex $entry 0] getBBox]
+            list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [lindex $entry 0]
+        }]]
+        for {set first 0} {$first < [llength $ordered]} {incr first $pins_per_tie} {
+            set part [lrange $ordered $first [expr {$first + $pins_per_tie - 1}]]
+            set name "[$macro getName]_[string range $master_name 7 end]_$first"
+            set tie [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            foreach mterm_iterm [$tie getITerms] {
+                if {[$mterm_iterm isOutputSignal]} {
+                    $mterm_iterm connect $net
+                }
+            }
+            foreach entry $part {
+                [lindex $entry 2] disconnect
+                [lindex $entry 2] connect $net
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 0}]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]] / [llength $part]}]
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[$box yMin] - [$master getHeight]}]
+            } else {
+                set y [$box yMax]
+            }
+            $tie setLocation [expr {$x - [$master getWidth] / 2}] $y
+            $tie setPlacementStatus PLACED
             if {[in_trailer $macro]} {
                 $trailer_group addInst $tie
             }
-            incr ties_added
+            incr ties_after
         }
-        set x [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 0}]] / [llength $part]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]] / [llength $part]}]
-        if {$y - [$box yMin] < [$box yMax] - $y} {
-            set y [expr {[$box yMin] - [$master getHeight]}]
-        } else {
-            set y [$box yMax]
+        foreach old $old_ties {
+            set loads 0
+            foreach iterm [$old getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+                    set old_net [$iterm getNet]
+                }
+            }
+            if {$loads == 0} {
+                odb::dbInst_destroy $old
+                odb::dbNet_destroy $old_net
+            }
         }
-        $tie setLocation [expr {$x - [$master getWidth] / 2}] $y
-        $tie setPlacementStatus PLACED
-        incr ties_placed
     }
 }
 connect_supplies
 detailed_placement
 check_placement -verbose
-puts "ties: $ties_placed beside their SRAM pins, $ties_added of them new"
+puts "ties: $ties_before tie cells at the SRAM pins became $ties_after"
 
 sta::redirect_string_begin
 global_route -end_incremental -allow_congestion -verbose
