@@ -49,10 +49,8 @@ set pins_per_tie 8
 set ties_before 0
 set ties_after 0
 set trailer_group [$block findGroup PD_TRL]
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} {
-        continue
-    }
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach macro $macros {
     set tied [dict create]
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
