@@ -1035,22 +1035,29 @@ module svc_remap (
 
   // READER: PIXEL BLOCK
   // Three rows of four pixels around both pixels of the beat, taken from the words of the read banks.
+  // Each pair of banks holds one row class, so each pair first picks its four pixels, and only these
+  // 256 bits, not the eight banks' 512, meet at the block register.
   logic [2:0]  data_umin;
   logic [1:0]  data_vmin;
+  logic [15:0] pair_pixel [4][4];
   logic [15:0] block_q [3][4];
 
   assign {data_umin, data_vmin} = side_q[3][SIDE-1:SIDE-5];
 
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic [2:0] lane;
+        lane             = 3'(data_umin[1:0]) + 3'(j);
+        pair_pixel[p][j] = bank_data[{2'(p), data_umin[2] ^ lane[2]}][16 * lane[1:0] +: 16];
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     for (int k = 0; k < 3; k++) begin
       for (int j = 0; j < 4; j++) begin
-        logic [1:0] row_class;
-        logic [2:0] lane;
-        logic [2:0] bank;
-        row_class = data_vmin + 2'(k);
-        lane      = 3'(data_umin[1:0]) + 3'(j);
-        bank      = {row_class, data_umin[2] ^ lane[2]};
-        block_q[k][j] <= bank_data[bank][16 * lane[1:0] +: 16];
+        block_q[k][j] <= pair_pixel[data_vmin + 2'(k)][j];
       end
     end
   end
