@@ -81,8 +81,8 @@ ci-layout:
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
 	$(MAKE) mbist-netlist-bad MBIST_NETLIST=$(B)/final.v
 	$(MAKE) mbist-netlist MBIST_NETLIST=$(B)/final.v
-	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist-bad POWER_NETLIST=$(B)/final.v
-	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist POWER_NETLIST=$(B)/final.v POWER_CASES=power_owed
+	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group
+	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist POWER_CASES=power_owed
 	taskset -c $(FLOW_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j $(FLOW_THREADS) --out $(CI_LAYOUT_OUT)
 
 # BAD INPUTS
