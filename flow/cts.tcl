@@ -46,6 +46,12 @@ foreach name [lsort -unique $port_registers] {
 }
 puts "port registers: [llength $port_clock_pins] clocked later"
 set_clock_latency 0.4 $port_clock_pins
+
+# The fabric reset's synchronizer is clk_fabric's port register of fabric_rst_n.
+# It stands apart from the other always-on clk_fabric registers, and its branch
+# came out 0.54 ns after clk_fabric's mean arrival (limit 0.5 ns) in the layout
+# of commit bd3a2a8, so it is clocked 0.4 ns earlier.
+set_clock_latency -0.4 [get_pins -hierarchical {u_fabric_reset_sync.stage1_q*/CLK u_fabric_reset_sync.stage2_q*/CLK}]
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none -latency_as_skew
 
