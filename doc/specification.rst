@@ -409,6 +409,13 @@ bursts outstanding, holds ``axi_arvalid`` until ``axi_arready``, and keeps
 with ``axi_rresp`` other than OKAY leaves its tile absent and sets the sticky
 ``axi_error`` bit.
 
+Fill stage. The read FIFO stands beside the AXI pins and the tile cache at
+the far side of the trailer, so each beat crosses to the remapper through a
+register stage of its own. The FIFO is read only while the stage's skid
+register is free, which keeps the remapper's ready off the FIFO pointers.
+The stage holds at most two beats, which still count as owed to the
+remapper, and it empties whenever the port stops running, as the FIFOs do.
+
 Owed beats. The count of owed beats lives in the always-on domain on
 ``clk_fabric`` and counts at the clamped pins: 8 up for each address
 handshake and 1 down for each R handshake. Only ``fabric_rst_n`` clears it.
@@ -560,7 +567,9 @@ ones (0.34 mm2 more) and the SRAMs (1.59 mm2) at a starting utilization of
    * - trailer east
      - x 2,053 to 3,353
      - the tile cache as a column of four face-to-face pairs, remapper and
-       interpolators beside it
+       interpolators beside it. Each pair holds one row class of the
+       pixel block, so the remapper first picks each pair's four pixels
+       and only those 256 bits meet at the block register
 
 Every SRAM stands at R0 or MX, so its Metal4 supply pins run north and south
 under the Metal5 stripes. Pairs stand face to face (R0 above MX) with the
