@@ -207,3 +207,19 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        and reset, and that BIST does not use the transport. The RTL already
        built both readings the safe way.
      - ``test_aon_delay`` and ``test_aon_delay_odd_rows`` unit tests, sign-off bench and slack
+   * - DR-23
+     - The tile port's fill stage (added for the 3.9 mm path from the read
+       FIFO to the tile cache) as first written let a reading in which the
+       stage reads the FIFO while the port is stopped, after a core reset
+       with beats still unread, and hands a stale beat to a remapper with no
+       fill pending. The text also left open whether stage beats count as
+       owed at the pins, what a fabric-only reset does to them, and whether
+       the FIFO is show-ahead.
+     - high
+     - The stage reads only while the port runs and empties with the FIFO
+       clear; the specification now says so, and states the show-ahead
+       FIFO, the counting and the abandoned fills. The RTL already built it
+       this way. Whether MBIST may start with fills in flight, which the
+       FIFO allowed before the stage as well, is not settled.
+     - ``test_port_reset`` and ``test_port_power`` unit tests, bench cases ``axi``, ``resets`` and ``tile_refresh``
+

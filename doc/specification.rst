@@ -413,8 +413,19 @@ Fill stage. The read FIFO stands beside the AXI pins and the tile cache at
 the far side of the trailer, so each beat crosses to the remapper through a
 register stage of its own. The FIFO is read only while the stage's skid
 register is free, which keeps the remapper's ready off the FIFO pointers.
-The stage holds at most two beats, which still count as owed to the
-remapper, and it empties whenever the port stops running, as the FIFOs do.
+The stage holds at most two beats.
+
+* The read FIFO is show-ahead: its head beat is valid in the cycle it is
+  read.
+* The stage reads the FIFO only while the port runs, and empties in the
+  cycle the port stops, together with the FIFO clear.
+* Beats in the stage count in the remapper's outstanding bursts, never in
+  the always-on count of owed beats, which counts at the R handshake.
+* When the port stops, the remapper abandons every pending fill and leaves
+  its tile absent, beats dropped from the stage included.
+* The block register is ordered by row class, and each cache pair holds one
+  row class, so the pixel chosen within the pair is the one a choice among
+  all eight banks would give.
 
 Owed beats. The count of owed beats lives in the always-on domain on
 ``clk_fabric`` and counts at the clamped pins: 8 up for each address
