@@ -9,11 +9,13 @@ cannot read from those views. Port directions and functions are in the
 interface description, the function and the derived budgets in the
 specification.
 
-Every figure that depends on the layout was read from the layout rebuilt
-from run 013's sources for the hand-off, except the static IR drop, which
-run 013's sign-off run measured. Those marked "hand-off" were measured by
-``make handoff`` and by reading its views back. All of them will change with
-the next layout run.
+Every figure that depends on the layout was read from the layout of run 015
+(commit ``89b9ad0``), built by ``make signoff`` in a clean clone. The static
+IR drop is that run's sign-off figure, and those marked "hand-off" were
+measured by ``make handoff`` on that layout. The views were read back into
+the place-and-route tool and the timer (a shell top timed against the
+block's own figures) on the layout rebuilt from run 013's sources, and that
+read-back was not repeated on run 015's layout.
 
 Views
 -----
@@ -169,23 +171,23 @@ per rail. The chip's LVS must join each rail's labels to that pin.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Run 013 signed off the static drop with the five taps of each rail as ideal
+Run 015 signed off the static drop with the five taps of each rail as ideal
 sources, at the typical corner. The workload is the peak of the
 specification's IR limit: a hitch search with the stream at full rate, from
 ``search_start_ns`` to ``search_end_ns`` of the sustained bench run
-(144,838 to 150,883 ns), at 259.1 mW.
+(144,838 to 150,883 ns), at 267.2 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Drop, run 013
+     - Drop, run 015
    * - ``VDD_AON``
-     - 0.86%
+     - 0.78%
    * - ``VDD_TRL``
-     - 1.27%
+     - 1.12%
    * - ``VSS``
-     - 0.94%
+     - 0.93%
 
 The specification allows 1.6% at this workload. The chip's own drop up to
 the taps comes on top.
@@ -301,17 +303,17 @@ the block's registers, counted from its pin, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.406
-     - 2.827
-     - 1.917
+     - 4.259
+     - 2.768
+     - 1.914
    * - ``clk_fabric``
-     - 1.420
-     - 0.914
-     - 0.630
+     - 1.617
+     - 1.051
+     - 0.732
    * - ``tck``
-     - 1.033
-     - 0.669
-     - 0.463
+     - 1.467
+     - 0.945
+     - 0.647
 
 These are hand-off figures. The port budgets below assume that the chip's
 registers at the other end of each path are clocked with about the same
@@ -442,28 +444,32 @@ Lengths are those of the hand-off layout.
      - Domain
      - Clock
      - Flip-flops per chain
-   * - 0, 1, 2
+   * - 0, 1
      - ``VDD_AON``
      - ``clk_core``
-     - 1,580 each
+     - 1,614 each
+   * - 2
+     - ``VDD_AON``
+     - ``clk_core``
+     - 1,613
    * - 3
      - ``VDD_AON``
      - ``clk_fabric``
      - 17
-   * - 4, 6, 7, 9, 10, 12, 13
+   * - 4 to 7, 9 to 13
      - ``VDD_TRL``
      - ``clk_core``
-     - 1,570 each
-   * - 5, 8, 11, 14
+     - 1,520 each
+   * - 8, 14
      - ``VDD_TRL``
      - ``clk_core``
-     - 1,569 each
+     - 1,519 each
    * - 15
      - ``VDD_TRL``
      - ``clk_fabric``
      - 1,386
 
-The chains hold 23,409 flip-flops, and a full load takes 1,580 shift
+The chains hold 22,962 flip-flops, and a full load takes 1,614 shift
 cycles. The TAP is not scanned.
 
 Test access port
