@@ -63,14 +63,16 @@ eqcheck: $(EQCHECK_NETLIST)
 	$(call eqcheck_run,$(EQCHECK_WORK)/check)
 
 # SEEN TO FAIL
-# The gate before the register of out_tdata[0] is swapped (and for or) in a copy; the
+# The gate before the register of an output bit is swapped (and for or) in a copy; the
 # check must then find the difference (exit 1). A fault in the reset or power logic ran
 # 17 minutes into no answer (exit 2), and a refused netlist (exit 3) proves nothing.
-EQCHECK_FAULT_AT ?= out_tdata[0]
+# The first of these output bits whose register has a two-input gate before it
+# that can be swapped is taken.
+EQCHECK_FAULT_AT ?= $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,out_tdata[$(bit)])
 
 eqcheck-bad: $(EQCHECK_NETLIST)
 	$(call eqcheck_prepare,$(EQCHECK_WORK)/bad)
-	python3 tools/eqcheck/plant_fault.py --output '$(EQCHECK_FAULT_AT)' $(EQCHECK_WORK)/bad/net/netlist.v
+	python3 tools/eqcheck/plant_fault.py $(EQCHECK_WORK)/bad/net/netlist.v --output $(foreach bit,$(EQCHECK_FAULT_AT),'$(bit)')
 	$(call eqcheck_run,$(EQCHECK_WORK)/bad); rc=$$?; echo "eqcheck-bad: exit $$rc"; test $$rc -eq 1
 
 # LAYOUT NETLISTS
@@ -132,7 +134,7 @@ eqcheck-final:
 eqcheck-final-bad:
 	@test -f $(FINAL_NETLIST) || { echo "eqcheck: no netlist $(FINAL_NETLIST)"; exit 4; }
 	$(call eqcheck_layout_prepare,$(EQCHECK_WORK)/final-bad,$(FINAL_NETLIST))
-	python3 tools/eqcheck/plant_fault.py --output '$(EQCHECK_FAULT_AT)' $(EQCHECK_WORK)/final-bad/net/netlist.v
+	python3 tools/eqcheck/plant_fault.py $(EQCHECK_WORK)/final-bad/net/netlist.v --output $(foreach bit,$(EQCHECK_FAULT_AT),'$(bit)')
 	$(call eqcheck_run,$(EQCHECK_WORK)/final-bad); rc=$$?; echo "eqcheck-final-bad: exit $$rc"; test $$rc -eq 1
 
 .PHONY: eqcheck-final eqcheck-final-bad
