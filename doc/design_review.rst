@@ -222,4 +222,17 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        this way. Whether MBIST may start with fills in flight, which the
        FIFO allowed before the stage as well, is not settled.
      - ``test_port_reset`` and ``test_port_power`` unit tests, bench cases ``axi``, ``resets`` and ``tile_refresh``
+   * - DR-24
+     - After a power-up inside the hitch region the edge unit went on with
+       the rest of the region from line buffers not written since power-up,
+       so the sticky ``polar_overflow`` status bit could be set by garbage,
+       although the trailer units are to start at the next input start of
+       frame. Found by the netlist power simulation (case ``power``), where
+       the bit turned unknown.
+     - medium
+     - Open. A fix in which the trailer passes no beat to the edge unit
+       until it has seen a start of frame after its reset passed the bench
+       and the netlist case, but its layout missed sign-off and it was
+       taken back for the release.
+     - netlist power simulation (``power``), listed in ``signoff/pending``
 
