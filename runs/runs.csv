@@ -10,3 +10,4 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 010-hold-cells,2026-12-22,global route (no hold repair),-0.449 (functional),-26.094 (functional),-0.669,6574 (worst gcell 12),not run,2456596
 011-first-sign-off,2026-12-23,detailed route and GDS; whole sign-off run,-0.831 (functional; -1.151 in shift),-15.24 (functional),met,1727 at global route,0 (router and sign-off deck),2555900
 013-sign-off,2026-12-23,routed repair and GDS; whole sign-off run,-0.566 (functional),-3.72 (functional),+0.069,6636 at global route,0 (router and sign-off deck),2551691
+015-closure,2026-12-23,routed repair and GDS; make signoff (SIGNOFF PASS),+0.150 (all modes),0,+0.066,3217 at global route,0 (router and sign-off deck),2536840

@@ -9,52 +9,67 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 013](runs/013-routed.png)
+![Routed layout, run 015](runs/015-routed.png)
 
-The design is **not signed off**. The RTL is frozen (commit `8755c49`, with
-one later change for a failing test, DR-21), and the flow takes it at full
-size through placement, clock trees, global and detailed routing and a repair
-on the routed wires to a merged GDS, which CI rebuilds on every landing. The
-whole sign-off run in all four modes (func, trl_off, shift, mbist) at the
-slow, typical and fast corners (run 013) passes 25 checks, among them DRC,
-LVS, routing, IR drop, crossings, equivalence and the gate-level benches;
-setup at the slow corner, slew and load limits and port skew still miss, and
-each miss stands in `signoff/pending` with its figure. The design has one
-level: it is placed and timed flat, and its flat timing is the sign-off
-run's own.
+The design is **signed off** by the sign-off command: `make signoff` in a
+clean clone at commit `89b9ad0` (run 015) rebuilt synthesis, the flow and the
+routed repair to the merged GDS, and the whole sign-off run in all four modes
+(func, trl_off, shift, mbist) at the slow, typical and fast corners ended
+`SIGNOFF PASS dinslaken_svc: 29 passed`. Two of the project's own checks do
+not pass, and both stand in `signoff/pending` and in the table below: the
+netlist power simulation's case `power` (an unknown `polar_overflow` status
+bit after a power-up inside the hitch region), and global-route overflow,
+which is above zero before detailed routing although the router ends clean.
+The design has one level: it is placed and timed flat, and its flat timing
+is the sign-off run's own.
 
 ## Targets and results
 
+Figures are from run 015 (`make signoff` at `89b9ad0`) unless the row names
+another run.
+
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | testbench `workload`, sign-off bench check |
-| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | testbench `workload` |
-| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | testbench `workload` |
-| Underruns in the sustained workload | 0 | 0 | testbench `workload` |
-| Cells | about 100,000 | 100,420 without buffers (105,644 with), 23,605 flip-flops | runs/013 |
-| Outline | 2:1, under 7 mm2 | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | runs/013 |
-| Starting utilization | 62% | 62.6% | runs/013 |
-| Setup, slow corner, clk_core 155 MHz | 0 | -0.566 ns (24 endpoints, TNS -3.72 ns) in func; shift +0.265 ns | runs/013, sign-off slack |
-| Hold, every mode and corner | 0 | +0.069 ns | runs/013, sign-off slack |
-| Port registers near the mean clock arrival | 0.5 ns | 0.634 ns, 2 of 86 over | runs/013, sign-off clocks |
-| Global-route overflow | 0 before detailed routing | 6,636; the router ends with 0 violations | runs/013 |
-| DRC, LVS, routing and antenna checks | clean | pass | runs/013 |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 0.86%, VDD_TRL 1.27%, VSS 0.94% | runs/013, sign-off ir |
-| Power in the search window | none | 259.1 mW | runs/013, sign-off power |
-| Line and branch coverage | 90% | 98.6% of lines, 95.3% of branches | sign-off coverage |
-| Equivalence of the final netlist with the RTL | proved | sign-off's equiv and rtl checks pass; the project's own checker gives no answer | runs/013 |
-| Scan shift through all 16 chains, final netlist | every chain | 1,644 shifts, 0 mismatches | runs/013 |
-| Power down and loss of power-good on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | none, `power_owed` case | runs/013 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass | sign-off mutant check |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 015, sign-off bench |
+| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 015, sign-off bench |
+| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 015, sign-off bench |
+| Underruns in the sustained workload | 0 | 0 | run 015, sign-off bench |
+| Cells | about 100,000 | 99,886 without buffers (105,174 with), 23,158 flip-flops | run 015, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 015 |
+| Starting utilization | 62% | 62.1% | run 015 |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.150 ns | run 015, sign-off slack |
+| Hold, every mode and corner | 0 | +0.066 ns | run 015, sign-off slack |
+| Port registers near the mean clock arrival | 0.5 ns | 0.491 ns | run 015, sign-off clocks |
+| Slew, load and fanout limits | none over | none over | run 015, sign-off electrical |
+| Global-route overflow | 0 before detailed routing | 3,217 (6,636 in run 013); the router ends with 0 violations | run 015 |
+| DRC, LVS, routing and antenna checks | clean | pass | run 015 |
+| Static IR drop at the peak workload | 1.6% | VDD_AON 0.78%, VDD_TRL 1.12%, VSS 0.93% | run 015, sign-off ir |
+| Power in the search window | none | 267.2 mW | run 015, sign-off power |
+| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 015, sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 015, sign-off mutants |
+| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final) | run 015 |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 015, `make signoff` |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | @@MBIST@@ | run 015, `make signoff` |
+| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | @@POWER@@ | run 015, `make signoff` |
 
 ## RTL freeze
 
-The RTL is frozen at commit `8755c49`. A later RTL change needs a reason from
+The RTL was frozen at commit `8755c49`. A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit, and CI measures
-coverage on every landing. One such change has been made: the power
-sequencer lowers `pwr_trl_ack` only once the AXI clamps are closed (DR-21),
-because the netlist power simulation failed without it. The outline and the starting utilization above
-were fixed with the freeze.
+coverage on every landing. The changes made since, each reviewed as the
+table in `doc/design_review.rst` records where the architecture changed:
+
+- The power sequencer lowers `pwr_trl_ack` only once the AXI clamps are
+  closed (DR-21), because the netlist power simulation failed without it.
+- The delay line carries its read word across the north band in two
+  register stages (DR-22), because sign-off failed setup by 0.57 ns there.
+- The tile port carries fill beats to the remapper through a register stage
+  (DR-23), and the remapper picks each cache pair's pixels before the pixel
+  block register, because of the global-route timing and congestion reports.
+- SRAMs that write whole words have their mask pins tied, not registered,
+  because of the congestion report.
+
+The outline and the starting utilization above were fixed with the freeze.
 
 ## Building and testing
 
@@ -77,7 +92,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it takes about 27 minutes on eight cores. `make ci` takes about an hour.
+after `make gds`; it took 31 minutes on eight cores in run 015. `make ci` runs its functional checks beside the flow and took @@CI@@ in run 015's CI run.
 
 A release is checked with
 
