@@ -181,7 +181,39 @@ sign-off's setup, as the table above leads one to expect.
 
 Own checks of ``make signoff`` on the final netlist and layout:
 
-@@OWN@@
+==================  ======  ========  =================================================
+Step                Result  Seconds   Note
+==================  ======  ========  =================================================
+scan shift          PASS    9         all 16 chains of the final netlist
+four-state run      PASS    12        no output unknown after reset in any case
+netlist power       OPEN    3,375     ``power_owed``, ``power_rate``, ``axi`` pass;
+                                      ``power`` fails, listed; four bad copies fail
+floorplan check     PASS    8
+memory BIST         PASS    9         all 18 SRAMs; two corrupted copies fail
+final equivalence   FAIL    2         the sub-make got an empty core list
+clock report        PASS    21        utilization 41.2% of the core, 56.8% outside
+                                      the SRAMs and halos
+==================  ======  ========  =================================================
+
+The equivalence step failed before it ran: reading its make include alone,
+the sub-make had no core list. After the fix (``0ba7950``, and ``40b5cc5``
+for the planted fault behind a hold delay) the same steps on the same
+layout gave: planted fault found (exit 1 as required), RTL to synthesized
+netlist EQUIVALENT, synthesized to final netlist EQUIVALENT. ``make signoff``
+was not run again in full, so its own table still shows the failure.
+
+The ``power`` case fails 247 cycles after a power-up inside the hitch
+region, where the sticky ``polar_overflow`` status bit turns unknown with
+the trailer on: the edge unit goes on with the region from line buffers not
+written since power-up, although the specification has the trailer units
+start at the next start of frame (DR-24). A fix that holds the edge unit's
+beats back until the trailer has seen a start of frame (commit ``dd3af35``)
+passed the bench, ``power_rate`` and the netlist case ``power`` on its own
+layout, and that layout's memory BIST and equivalence passed too, but its
+whole sign-off run failed slew at three tile cache data pins (1.29 ns
+against 0.60 ns) and hold at the slow corner on three polar mask pins
+(-0.04 ns). It was taken back, and the release keeps this run's layout.
+
 
 
 What is left

@@ -47,10 +47,10 @@ another run.
 | Power in the search window | none | 267.2 mW | run 015, sign-off power |
 | Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 015, sign-off coverage |
 | Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 015, sign-off mutants |
-| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final) | run 015 |
+| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found; in `make signoff` at `89b9ad0` the step stopped on an empty core list, fixed in `0ba7950` and run again on the same layout | run 015 |
 | Scan shift through all 16 chains, final netlist | every chain | pass | run 015, `make signoff` |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | @@MBIST@@ | run 015, `make signoff` |
-| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | @@POWER@@ | run 015, `make signoff` |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 015, `make signoff` |
+| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power_rate` and `axi` pass; `power` fails (the `polar_overflow` status bit turns unknown after a power-up inside the hitch region), listed; the four bad copies fail as they must | run 015, `make signoff` |
 
 ## RTL freeze
 
