@@ -92,7 +92,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 31 minutes on eight cores in run 015. `make ci` runs its functional checks beside the flow. In a clean-clone run at `39001da` the functional group passed in 10 minutes, the flow group reached the GDS in 22 minutes and passed its equivalence, scan, MBIST and power checks 17 minutes later; sign-off's slack check then passed and its routing check was still running when this was written, so that run's end and total time are not recorded here.
+after `make gds`; it took 31 minutes on eight cores in run 015. `make ci` runs its functional checks beside the flow. In a clean-clone run at `39001da` with an empty HOME it passed in 48 minutes: the functional group took 10 minutes beside the flow group, which reached the GDS in 22 minutes and then ran the checks on the final netlist and sign-off's routing and slack checks. That is above the specification's aim of 30 minutes.
 
 A release is checked with
 
