@@ -227,10 +227,29 @@ module svc_trailer #(
   logic [63:0] polar_word;
   logic        polar_release;
 
+  // FIRST FRAME
+  // After a reset or a power-up the trailer starts at the next input start of frame, so the
+  // edge unit takes no beat of a frame already under way, whose earlier rows its line buffers
+  // never held.
+  logic frame_seen_q;
+  logic frame_start;
+  logic edge_taken;
+
+  assign frame_start = edge_valid && (edge_row == 12'd0) && (edge_col == 10'd0);
+  assign edge_taken  = edge_valid && (frame_seen_q || frame_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_seen_q <= 1'b0;
+    end else if (frame_start) begin
+      frame_seen_q <= 1'b1;
+    end
+  end
+
   svc_edge u_edge (
     .clk            (clk),
     .rst_n          (rst_n),
-    .edge_valid     (edge_valid),
+    .edge_valid     (edge_taken),
     .edge_data      (edge_data),
     .edge_col       (edge_col),
     .edge_row       (edge_row),
