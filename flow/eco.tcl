@@ -81,6 +81,113 @@ proc join_domains {} {
     return [lsort -unique $hazards]
 }
 
+# SRAM INPUTS
+# A repair cell on an SRAM's input net can be legalized far from a crowded
+# pair row. In the layout of commit c163f71, three delay cells of the cache
+# banks stood 190 um away above the column, and their A_DIN pins saw 1.3 ns of
+# slew against the SRAMs' 0.60 ns. Hold into an SRAM can also miss at the slow
+# corner alone, where the macros' hold times are longest (A_BM, -0.04 ns in
+# that layout), while the repair above reads hold on the fast wires. Each such
+# pin gets a cell of its own in the pair row in front of it, a buffer for
+# slew or a delay cell for hold, and the touched nets are routed again.
+set sram_slew_target [expr {0.85 * 0.5952}]   ;# the SRAMs' slow-corner limit
+set sram_hold_margin 0.02
+
+proc sram_pin_misses {} {
+    set misses [dict create]
+    extract_parasitics -ext_model_file $::rules_slow -for_timing
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] == 1 && [get_property $pin slew_max] > $::sram_slew_target} {
+                dict set misses $iterm slew
+            }
+        }
+    }
+    foreach {corner rules} [list slow $::rules_slow fast $::rules_fast] {
+        extract_parasitics -ext_model_file $rules -for_timing
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::sram_hold_margin \
+                          -group_path_count 2000 -endpoint_path_count 1] {
+            set name [get_full_name [get_property $path endpoint]]
+            set slash [string last / $name]
+            set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && ![dict exists $misses $iterm]} {
+                dict set misses $iterm hold
+            }
+        }
+    }
+    return $misses
+}
+
+set sram_mends 0
+for {set round 1} {$round <= 2} {incr round} {
+    set misses [sram_pin_misses]
+    puts "eco: round $round, [dict size $misses] SRAM input pins to mend: [dict values $misses]"
+    if {[dict size $misses] == 0} {
+        break
+    }
+    global_route -start_incremental
+    set touched {}
+    dict for {iterm kind} $misses {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        lassign [$iterm getAvgXY] found x y
+        if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+            set y [expr {[$box yMin] - [dbu 6]}]
+        } else {
+            set y [expr {[$box yMax] + [dbu 6]}]
+        }
+        lappend touched [$iterm getNet]
+        set cell [expr {$kind eq "slew" ? "sg13g2_buf_4" : "sg13g2_dlygate4sd1_1"}]
+        set name sram_${kind}_$sram_mends
+        insert_buffer -buffer_cell $cell \
+            -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+        incr sram_mends
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[string match sram_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                    lappend touched [$iterm getNet]
+                }
+            }
+            if {[inside_trailer $inst] && [$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+            }
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    connect_supplies
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+}
+if {[dict size [sram_pin_misses]] > 0} {
+    puts "eco: SRAM input pins still missing slew or hold after $sram_mends mends"
+}
+
 # A repair cell that the legalizer left in the trailer rows but that drives
 # an always-on load would lose its supply with the trailer. It is moved out
 # through the nearer fence side, and its nets are routed again.
