@@ -44,3 +44,37 @@ $(HANDOFF)/$(TOP).upf: constraints/$(TOP).upf
 	cp $< $@
 
 .PHONY: handoff
+
+# READ-BACK CHECK
+# Open tools read every hand-off view once, as chip integration will. The
+# check reads $(HANDOFF) as it stands and never starts a stage of the flow.
+HANDOFF_CHECK_WORK := $(B)/handoff_check
+HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py $(1) --top $(TOP) --report $(2) --work $(3) \
+	--lefs $(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	$(foreach c,$(HANDOFF_CORNERS),--libs $(c) $(HANDOFF_LIBS_$(c))) \
+	--layer-map $(PLATFORM)/sg13g2.map --layout-python $(LAYOUT_PYTHON)
+
+handoff-check:
+	@test -d $(HANDOFF) || { echo "handoff-check: no $(HANDOFF); run make handoff first"; exit 1; }
+	taskset -c $(FLOW_CPUS) $(call HANDOFF_CHECK,$(HANDOFF),$(HANDOFF)/reports/readback.txt,$(HANDOFF_CHECK_WORK))
+
+# The check must refuse a copy of the views with an output's arcs taken out
+# of the typical Liberty and a pin renamed in the LEF, and name both faults.
+# The large views are linked, not copied.
+HANDOFF_BAD := $(B)/handoff_bad
+HANDOFF_BAD_PORT := out_tvalid
+HANDOFF_BAD_PIN := in_tvalid
+
+handoff-check-bad:
+	@test -d $(HANDOFF) || { echo "handoff-check-bad: no $(HANDOFF); run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/reports
+	for view in $(HANDOFF)/* $(HANDOFF)/reports/ports_*; do \
+	  test -f $$view && ln -s $$(realpath $$view) $(HANDOFF_BAD)/views/$${view#$(HANDOFF)/}; done; true
+	rm $(HANDOFF_BAD)/views/$(TOP)_typ.lib $(HANDOFF_BAD)/views/$(TOP).lef
+	$(PYTHON) flow/handoff_check_bad.py $(HANDOFF) $(HANDOFF_BAD)/views $(TOP) $(HANDOFF_BAD_PORT) $(HANDOFF_BAD_PIN)
+	! taskset -c $(FLOW_CPUS) $(call HANDOFF_CHECK,$(HANDOFF_BAD)/views,$(HANDOFF_BAD)/readback.txt,$(HANDOFF_BAD)/work)
+	grep -q '^FAIL shell_typ .*$(HANDOFF_BAD_PORT) setup [-0-9.]* vs -' $(HANDOFF_BAD)/readback.txt
+	grep -q '^FAIL pins_typ .*$(HANDOFF_BAD_PIN)_renamed' $(HANDOFF_BAD)/readback.txt
+	@echo "handoff-check-bad: the check refused the broken views"
+
+.PHONY: handoff-check handoff-check-bad
