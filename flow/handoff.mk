@@ -35,9 +35,9 @@ $(B)/handoff_%.stamp: flow/handoff.tcl $(SDC_FILES) $(HANDOFF_DB) FORCE
 	  FLOW_MODES="$(HANDOFF_MODES)" FLOW_HANDOFF=$(HANDOFF) FLOW_HANDOFF_WORK=$(HANDOFF_WORK) \
 	  sh -c '$(call pnr_run,flow/handoff.tcl,$(HANDOFF_WORK)/$*.log)'
 
-$(HANDOFF)/$(TOP).gds: $(B)/final.gds
+$(HANDOFF)/$(TOP).gds: flow/handoff_gds.py $(B)/final.gds
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	$(LAYOUT_PYTHON) flow/handoff_gds.py $(B)/final.gds $@ $(TOP)
 
 $(HANDOFF)/$(TOP).upf: constraints/$(TOP).upf
 	@mkdir -p $(HANDOFF)
