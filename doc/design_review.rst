@@ -230,9 +230,9 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        frame. Found by the netlist power simulation (case ``power``), where
        the bit turned unknown.
      - medium
-     - Open. A fix in which the trailer passes no beat to the edge unit
-       until it has seen a start of frame after its reset passed the bench
-       and the netlist case, but its layout missed sign-off and it was
-       taken back for the release.
-     - netlist power simulation (``power``), listed in ``signoff/pending``
+     - Closed. The trailer passes no beat to the edge unit until it has
+       seen a start of frame after its reset. Its first layout missed slew
+       and slow-corner hold at six SRAM pins, which the repair stage now
+       mends with a cell of its own in front of each such pin.
+     - netlist power simulation (``power``) on the final netlist
 
