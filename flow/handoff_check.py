@@ -115,13 +115,14 @@ def shell_verilog(top, pins):
 # against a reference register counts from the clock's mean arrival in the
 # port report instead, made late for max budgets and early for min ones by
 # the SDC's derates, as OpenSTA takes the reference register's arrival in the
-# block. Driving cells and derates are left out, as the model was written
-# without the first and holds the second in its early and late arcs.
-# Exceptions through the block's own pins have no object in the shell.
-KEEP = {"current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock",
+# block. Driving cells are left out, as the model was written without them.
+# The model's delays carry no derate while its checks do, so the SDC's early
+# and late derates apply to the block's cell delays only. Exceptions through
+# the block's own pins have no object in the shell.
+KEEP = {"current_design", "set_timing_derate", "create_clock", "set_clock_uncertainty", "set_propagated_clock",
         "set_load", "set_case_analysis", "set_false_path", "set_max_delay", "set_min_delay",
         "set_clock_groups", "set_input_delay", "set_output_delay", "set_input_transition"}
-DROP = {"set_driving_cell", "set_timing_derate", "set_max_fanout", "set_max_transition",
+DROP = {"set_driving_cell", "set_max_fanout", "set_max_transition",
         "set_max_capacitance"}
 
 
@@ -154,6 +155,12 @@ def shell_sdc(text, means):
             raise ValueError(f"unexpected SDC command {verb}")
         if verb == "current_design":
             kept.append("current_design shell_top")
+            continue
+        if verb == "set_timing_derate":
+            match = re.match(r"set_timing_derate\s+-(early|late)\s+([\d.]+)\s*$", command)
+            if not match:
+                raise ValueError(f"unparsed derate: {command[:120]}")
+            kept.append(f"set_timing_derate -{match.group(1)} {match.group(2)} -cell_delay [get_cells u_block]")
             continue
         if "get_pins" in command or "get_cells" in command:
             if verb in ("set_input_delay", "set_output_delay") and command.count("get_pins") == 1 \
