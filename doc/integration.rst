@@ -9,13 +9,14 @@ cannot read from those views. Port directions and functions are in the
 interface description, the function and the derived budgets in the
 specification.
 
-Every figure that depends on the layout was read from the layout of run 015
-(commit ``89b9ad0``), built by ``make signoff`` in a clean clone. The static
-IR drop is that run's sign-off figure, and those marked "hand-off" were
-measured by ``make handoff`` on that layout. The views were read back into
-the place-and-route tool and the timer (a shell top timed against the
-block's own figures) on the layout rebuilt from run 013's sources, and that
-read-back was not repeated on run 015's layout.
+Every figure that depends on the layout was read from the layout of run 016
+(commit ``7ef43b7``, release 1.0), built by ``make signoff`` in a clean
+clone. The static IR drop is that run's sign-off figure, and those marked
+"hand-off" were measured by ``make handoff`` on that layout.
+``make handoff-check`` read every view back with the open tools on that
+layout. The LEF, the netlists, SPEFs, SDCs, GDS and UPF read back clean,
+but the Liberty models disagree with the block's own port report at the
+outputs (see Timing at the top).
 
 Views
 -----
@@ -162,32 +163,30 @@ taps of each rail fed. A macro grid of OpenROAD's grid builder with
 ``add_pdn_connect -layers {TopMetal2 TopMetal1}`` and TopMetal2 straps across
 the tap rows lands one TopVia2 array on each of the 15 taps (hand-off).
 
-The GDS labels each tap with its own name (``VDD_AON_north_0`` to
-``VDD_AON_north_4``, ``VDD_TRL_south_0`` to ``VDD_TRL_south_4``,
-``VSS_south_0`` to ``VSS_south_2``, ``VSS_north_0`` and ``VSS_north_1``),
-while the abstract, the models and the netlist with supplies name one pin
-per rail. The chip's LVS must join each rail's labels to that pin.
+The layout labels each tap with its own name (``VDD_AON_north_0`` and so
+on). The hand-off GDS labels every tap with its rail, as the abstract, the
+models, the netlist with supplies and the UPF name one pin per rail.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Run 015 signed off the static drop with the five taps of each rail as ideal
+Run 016 signed off the static drop with the five taps of each rail as ideal
 sources, at the typical corner. The workload is the peak of the
 specification's IR limit: a hitch search with the stream at full rate, from
 ``search_start_ns`` to ``search_end_ns`` of the sustained bench run
-(144,838 to 150,883 ns), at 267.2 mW.
+(144,838 to 150,883 ns), at 250.8 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Drop, run 015
+     - Drop, run 016
    * - ``VDD_AON``
-     - 0.78%
+     - 0.66%
    * - ``VDD_TRL``
-     - 1.12%
+     - 1.08%
    * - ``VSS``
-     - 0.93%
+     - 0.87%
 
 The specification allows 1.6% at this workload. The chip's own drop up to
 the taps comes on top.
@@ -303,17 +302,17 @@ the block's registers, counted from its pin, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.259
-     - 2.768
-     - 1.914
+     - 5.072
+     - 3.254
+     - 2.206
    * - ``clk_fabric``
-     - 1.617
-     - 1.051
-     - 0.732
+     - 1.252
+     - 0.818
+     - 0.570
    * - ``tck``
-     - 1.467
-     - 0.945
-     - 0.647
+     - 1.739
+     - 1.142
+     - 0.793
 
 These are hand-off figures. The port budgets below assume that the chip's
 registers at the other end of each path are clocked with about the same
@@ -390,9 +389,13 @@ Three points matter there:
   ``out_tdata[31]`` at the typical corner in the hand-off read-back).
 - The block's 5% early and late cell derates must be applied to the block's
   cell as well. The models hold delays without derates and checks with them.
-  Without the derates the output paths read up to 0.32 ns optimistic at the
-  slow corner, and with them the models agreed with the block to within 9 ps
-  at every clocked port, at the slow and the fast corner (hand-off).
+  On the layout of run 013 the models then agreed with the block to within
+  9 ps at every clocked port. On the release layout they do not: with the
+  derates, a shell top timed in OpenSTA reads the outputs up to 0.50 ns
+  more slack than the block's own port report at the slow corner, for setup
+  and hold alike (0.31 ns typical, 0.09 ns fast, ``make handoff-check``).
+  The cause is open. Until it is found, the chip must time the block flat,
+  from its netlist and SPEF, at least at the slow and typical corners.
 - The models leave out the block's exceptions that end on a port or pass a
   pin (``set_max_delay`` to ``pwr_trl_ack`` and through the clamps). The
   handshake pins are asynchronous at the top.
