@@ -14,8 +14,15 @@ POWER_RUN = POWER_SIM=tools/power_netlist_sim.sh POWER_NETLIST=$(POWER_NETLIST) 
 
 .PHONY: power-netlist power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group power-netlist-bad-ack
 
-power-netlist:
-	$(POWER_RUN) $(POWER_CASES)
+# Each case runs in a build folder of its own, so that make -j runs them side
+# by side. The case targets are not phony, because make looks up no pattern
+# rule for a phony target.
+POWER_CASE_BUILD ?= build/power_netlist/case
+
+power-netlist: $(foreach c,$(POWER_CASES),power-netlist-case-$(c))
+
+power-netlist-case-%:
+	POWER_BUILD=$(POWER_CASE_BUILD)_$* $(POWER_RUN) $*
 
 power-netlist-bad:
 	$(POWER_RUN) --bad-clamp $(POWER_BAD_CLAMP) $(POWER_BAD_CASE)
