@@ -18,7 +18,7 @@ RELEASE_PICTURE ?= $(MAKE) final-picture
 RELEASE_SIGNOFF ?= taskset -c $(FLOW_CPUS) signoff run signoff/$(TOP).toml $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 RELEASE_SCAN ?= $(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
 RELEASE_FOUR_STATE ?= $(MAKE) sim-four-state
-RELEASE_POWER ?= taskset -c $(FLOW_CPUS) $(MAKE) power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group \
+RELEASE_POWER ?= taskset -c $(FLOW_CPUS) $(MAKE) -j $(FLOW_THREADS) power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group \
   power-netlist-bad-ack power-netlist
 RELEASE_FLOORPLAN ?= $(MAKE) check-floorplan
 RELEASE_MBIST ?= $(MAKE) mbist-netlist-bad mbist-netlist MBIST_NETLIST=$(B)/final.v
