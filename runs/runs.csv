@@ -11,3 +11,4 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 011-first-sign-off,2026-12-23,detailed route and GDS; whole sign-off run,-0.831 (functional; -1.151 in shift),-15.24 (functional),met,1727 at global route,0 (router and sign-off deck),2555900
 013-sign-off,2026-12-23,routed repair and GDS; whole sign-off run,-0.566 (functional),-3.72 (functional),+0.069,6636 at global route,0 (router and sign-off deck),2551691
 015-closure,2026-12-23,routed repair and GDS; make signoff (SIGNOFF PASS),+0.150 (all modes),0,+0.066,3217 at global route,0 (router and sign-off deck),2536840
+016-release,2026-12-23,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.197 (all modes),0,+0.050,2217 at global route,0 (router and sign-off deck),2518006
