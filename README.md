@@ -9,48 +9,71 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 015](runs/015-routed.png)
+![Routed layout, run 016](runs/016-routed.png)
 
-The design is **signed off** by the sign-off command: `make signoff` in a
-clean clone at commit `89b9ad0` (run 015) rebuilt synthesis, the flow and the
-routed repair to the merged GDS, and the whole sign-off run in all four modes
-(func, trl_off, shift, mbist) at the slow, typical and fast corners ended
-`SIGNOFF PASS dinslaken_svc: 29 passed`. Two of the project's own checks do
-not pass, and both stand in `signoff/pending` and in the table below: the
-netlist power simulation's case `power` (an unknown `polar_overflow` status
-bit after a power-up inside the hitch region), and global-route overflow,
-which is above zero before detailed routing although the router ends clean.
-The design has one level: it is placed and timed flat, and its flat timing
-is the sign-off run's own.
+Release 1.0 is commit `76b13aa`. It holds the RTL (`rtl/`), the
+testbench and its cases (`tb/`, `tests/`, `model/`), the constraints of each
+mode and the UPF (`constraints/`), the flow's scripts (`flow/`, `Makefile`),
+the sign-off configuration and open items (`signoff/`), the documents
+(`doc/`), the run records (`runs/`), and the targets that build the views:
+`make signoff` for the layout and its checks, and `make handoff` for the
+hand-off views, read back by `make handoff-check`.
+
+The design is **signed off** by the sign-off command. `make signoff` in a
+clean clone at commit `7ef43b7` (run 016) rebuilt synthesis, the flow and the
+routed repair to the merged GDS, and the whole sign-off run in all four
+modes (func, trl_off, shift, mbist) at the slow, typical and fast corners
+ended `SIGNOFF PASS dinslaken_svc: 29 passed`. `make signoff` was run again
+at the release commit in the same clone, where every layout stage was kept
+because its inputs were unchanged, and every step passed, the whole
+sign-off run again with `SIGNOFF PASS` (run 016). Two items stay open and
+stand in `signoff/pending` and in the table below: global-route overflow,
+which is above zero before detailed routing although the router ends clean,
+and the hand-off Liberty models, which disagree with the block's own port
+report at the outputs. The design has one level: it is placed and timed
+flat, and its flat timing is the sign-off run's own.
 
 ## Targets and results
 
-Figures are from run 015 (`make signoff` at `89b9ad0`) unless the row names
+Figures are from run 016 (`make signoff` at `7ef43b7`) unless the row names
 another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 015, sign-off bench |
-| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 015, sign-off bench |
-| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 015, sign-off bench |
-| Underruns in the sustained workload | 0 | 0 | run 015, sign-off bench |
-| Cells | about 100,000 | 99,886 without buffers (105,174 with), 23,158 flip-flops | run 015, synthesis |
-| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 015 |
-| Starting utilization | 62% | 62.1% | run 015 |
-| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.150 ns | run 015, sign-off slack |
-| Hold, every mode and corner | 0 | +0.066 ns | run 015, sign-off slack |
-| Port registers near the mean clock arrival | 0.5 ns | 0.491 ns | run 015, sign-off clocks |
-| Slew, load and fanout limits | none over | none over | run 015, sign-off electrical |
-| Global-route overflow | 0 before detailed routing | 3,217 (6,636 in run 013); the router ends with 0 violations | run 015 |
-| DRC, LVS, routing and antenna checks | clean | pass | run 015 |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 0.78%, VDD_TRL 1.12%, VSS 0.93% | run 015, sign-off ir |
-| Power in the search window | none | 267.2 mW | run 015, sign-off power |
-| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 015, sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 015, sign-off mutants |
-| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found; in `make signoff` at `89b9ad0` the step stopped on an empty core list, fixed in `0ba7950` and run again on the same layout | run 015 |
-| Scan shift through all 16 chains, final netlist | every chain | pass | run 015, `make signoff` |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 015, `make signoff` |
-| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power_rate` and `axi` pass; `power` fails (the `polar_overflow` status bit turns unknown after a power-up inside the hitch region), listed; the four bad copies fail as they must | run 015, `make signoff` |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 016, sign-off bench |
+| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 016, sign-off bench |
+| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 016, sign-off bench |
+| Underruns in the sustained workload | 0 | 0 | run 016, sign-off bench |
+| Cells | about 100,000 | 99,755 without buffers (105,039 with), 23,159 flip-flops | run 016, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 016 |
+| Starting utilization | 62% | 62.1% | run 015 (same floorplan and netlist size) |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.197 ns | run 016, sign-off slack |
+| Hold, every mode and corner | 0 | +0.050 ns | run 016, sign-off slack |
+| Port registers near the mean clock arrival | 0.5 ns | 0.449 ns | run 016, sign-off clocks |
+| Slew, load and fanout limits | none over | none over | run 016, sign-off electrical |
+| Global-route overflow | 0 before detailed routing | 2,217 (3,217 in run 015); the router ends with 0 violations; 1,540 in a trial not in the release | run 016, open |
+| DRC, LVS, routing and antenna checks | clean | pass | run 016 |
+| Static IR drop at the peak workload | 1.6% | VDD_AON 0.66%, VDD_TRL 1.08%, VSS 0.87% | run 016, sign-off ir |
+| Power in the search window | none | 250.8 mW | run 016, sign-off power |
+| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 016, sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 016, sign-off mutants |
+| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 016, `make signoff` |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 016, `make signoff` |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 016, `make signoff` |
+| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power`, `power_rate` and `axi` pass; the four bad copies fail as they must | run 016, `make signoff` |
+| Hand-off views built and read back | every view | all built; LEF, netlists, SPEFs, SDCs, GDS and UPF read back clean; the Liberty models read the outputs up to 0.50 ns more slack than the block's port report (slow corner), open | run 016, `make handoff`, `make handoff-check` |
+
+Not done, beside the two open items:
+
+- No clock trunk was designed from the floorplan. clk_core reaches its
+  registers 5.07 ns after the port on average at the slow corner, and the
+  trailer's registers 0.79 ns after the always-on ones (`make clock-report`,
+  run 016).
+- The flow's routed repair reads setup 0.17 ns below sign-off, against an aim
+  of 50 ps.
+- CI takes longer than the specification's aim of 30 minutes (see below).
+- A probe draw of the mutants with another seed failed both limits at
+  commit `ba03c68` (see the verification document).
 
 ## RTL freeze
 
@@ -68,6 +91,9 @@ table in `doc/design_review.rst` records where the architecture changed:
   block register, because of the global-route timing and congestion reports.
 - SRAMs that write whole words have their mask pins tied, not registered,
   because of the congestion report.
+- The trailer passes no beat to the edge unit until it has seen a start of
+  frame after its reset (DR-24), because the netlist power simulation's
+  case `power` failed without it.
 
 The outline and the starting utilization above were fixed with the freeze.
 
@@ -92,7 +118,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 31 minutes on eight cores in run 015. `make ci` runs its functional checks beside the flow. In a clean-clone run at `39001da` with an empty HOME it passed in 48 minutes: the functional group took 10 minutes beside the flow group, which reached the GDS in 22 minutes and then ran the checks on the final netlist and sign-off's routing and slack checks. That is above the specification's aim of 30 minutes.
+after `make gds`; it took 32 minutes on eight cores in run 016. `make ci` runs its functional checks beside the flow. In a clean-clone run at `39001da` with an empty HOME it passed in 48 minutes: the functional group took 10 minutes beside the flow group, which reached the GDS in 22 minutes and then ran the checks on the final netlist and sign-off's routing and slack checks. That is above the specification's aim of 30 minutes.
 
 A release is checked with
 
@@ -111,6 +137,15 @@ check runs even when one before it has failed, and only a failed build of the
 layout stops them. A table of the results closes the run, with each step's log
 in `build/release/`. The target fails on any failed step that
 `signoff/pending` does not list.
+
+The hand-off views are built from the final layout by `make handoff` into
+`build/flow/handoff/` (GDS, abstract LEF, Liberty and SPEF at the slow,
+typical and fast corners, the netlists with and without supplies, the SDC of
+each mode and the UPF), and `make handoff-check` reads each of them back with
+the open tools (OpenSTA, Yosys and KLayout) and fails on any disagreement;
+`make handoff-check-bad` shows it refusing a broken copy. Neither target
+starts a layout stage. `doc/integration.rst` holds what the chip needs
+beyond the views.
 
 Tools the project needs, besides the open tools named in `tools/README.rst`:
 
