@@ -687,8 +687,39 @@ def case_power():
     stimulus.power_down()
     stimulus.idle(100)
     stimulus.status()
+
+    # Power-good falls while an address waits on a held axi_arready, and
+    # core_rst_n follows in the next cycle, before the sequencer has seen the
+    # loss. The hold ends while power-good is still low, so only a port that
+    # power-good held in reset keeps no count of the address's beats. Then two
+    # exact overlay frames and a power-down that needs an idle port.
+    power_on(stimulus)
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=0, **SMALL_OVERLAY))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.hold_arready(4500)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.idle(388)
+    stimulus.add(2, data=0)
+    stimulus.core_reset(16)
+    stimulus.idle(600)
+    stimulus.add(2, data=1)
+    stimulus.add(3, data=1)
+    stimulus.idle(300)
+    stimulus.status(svc.DEFAULT_MASK & ~svc.field_mask("underrun_count"))
+    stimulus.template(scene.template())
+    stimulus.packet(scene.input_writes(control=3) + overlay_writes(alpha=160, **SMALL_OVERLAY))
+    stimulus.idle(40)
+    send_frame(stimulus, frame, row_gap=24)
+    send_frame(stimulus, frame, row_gap=24)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.power_down()
+    stimulus.idle(100)
+    stimulus.status()
     stimulus.end()
-    case.angles = [angle, angle, angle]
+    case.angles = [angle] * 4
     case.run()
     check_angle(case, angle)
     return case
@@ -875,6 +906,10 @@ def case_tap():
     stimulus = case.stimulus
     angle = 2.5
     frame = scene.frame(angle)
+
+    # The testbench's own TAP checks end with a 1 in the data register, so tdo
+    # is high when this reset begins.
+    stimulus.tap_reset(2)
     power_on(stimulus)
     stimulus.status()
     stimulus.template(scene.template())
@@ -982,6 +1017,29 @@ def case_overlay():
     send_frame(stimulus, frame, row_gap=8)
     stimulus.idle(svc.L + 100)
     stimulus.status()
+
+    # Map rows 24 to 31 of the 32 by 16 tiles: the walker takes tile (24, 7),
+    # cache entry 60 of the even-column, odd-row group, after other tiles of
+    # that group, and tile (31, 6), entry 63 of the odd-column, even-row group.
+    tags = dict(tiles=(32, 16), rows=(12, 19), cols=(48, 111), center=(160, 150),
+                origin=(200, 162))
+    stimulus.packet(overlay_writes(alpha=128, **tags))
+    stimulus.idle(300)
+    send_frame(stimulus, frame, row_gap=8)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+
+    # With axi_arready held low over the whole overlay no tile arrives, so the
+    # 1,428 drawn pixels all count as underruns, more than ten bits can hold.
+    # Alpha 0 makes the picture the tractor map either way.
+    held = dict(tiles=(32, 16), rows=(8, 19), cols=(48, 111), center=(160, 150),
+                origin=(200, 150))
+    stimulus.packet([(svc.STATUS_CLEAR, 1)] + overlay_writes(alpha=0, **held))
+    stimulus.idle(300)
+    stimulus.hold_arready(8000)
+    send_frame(stimulus, frame, row_gap=8)
+    stimulus.idle(svc.L + 100)
+    unfed = stimulus.status()
     stimulus.end()
     case.angles = [angle, 0.0]
     case.run()
@@ -989,6 +1047,11 @@ def case_overlay():
     phi8 = case.result.hitch[0][1]
     config = case.result.output_sets[1][1]
     case.expect_underruns(starved, drawn_pixels(config, phi8, short_rows, short_width))
+    phi8 = case.result.hitch[-1][1]
+    config = case.result.output_sets[-1][1]
+    unfed_pixels = drawn_pixels(config, phi8, len(frame), len(frame[0]))
+    assert 1024 <= unfed_pixels < 2048, unfed_pixels
+    case.expect_underruns(unfed, unfed_pixels)
     return case
 
 
@@ -1057,11 +1120,61 @@ def case_search():
         send_frame(stimulus, scene.frame(angle), row_gap=8)
         stimulus.idle(1400)
         stimulus.status()
-    stimulus.end()
     case.angles = [angle for angle, _, _ in searches]
+
+    # Edges behind the kingpin's row, between 98 and 100 degrees
+    config, frame, template = behind_kingpin()
+    stimulus.template(template)
+    stimulus.packet([(address, config[address]) for address in svc.INPUT_SET])
+    send_frame(stimulus, frame, row_gap=8)
+    stimulus.idle(2100)
+    stimulus.status()
+    stimulus.end()
     case.run()
+    line = case.result.hitch.pop()
     check_angles(case)
+    case.result.hitch.append(line)
+    assert line[1] == 480, line
     return case
+
+
+def behind_kingpin():
+    """A bright line three rows high, 68 to 72 rows below the kingpin and 390
+    to 490 pixels to its right, on an even grey. Its edges lie between 98 and
+    100 degrees, where X is negative, Y positive and bit 6 of X is 0, so the
+    CORDIC folds them with the negation of X. Rows above the hitch region are
+    70 beats long, enough to keep the run queue from overflowing. The template holds the map's last 160 bins, so the peak
+    lies at the last candidate, and also every radius bit in bins 380 to 382,
+    which no edge of this line reaches."""
+    width, kingpin, rows = 252, (10, 0), (66, 76)
+    config = dict(svc.RESET_VALUES)
+    config.update({
+        svc.FRAME_WIDTH: width,
+        svc.HITCH_COLS: field_pair(195, 250),
+        svc.HITCH_ROWS: field_pair(*rows),
+        svc.KINGPIN: field_pair(*kingpin),
+        svc.EDGE: 256,
+        svc.RADIUS: field_pair(128, 0) | 3 << 12,
+        svc.CONTROL: 3,
+    })
+    grey = 70 | 0x80 << 8 | 70 << 16 | 0x80 << 24
+    frame = []
+    for row in range(rows[1] + 1):
+        if row < rows[0]:
+            frame.append([grey] * 70)
+            continue
+        line = []
+        for col in range(width):
+            luma = [225 if row in (69, 70, 71) and 400 <= 2 * col + i <= 490 else 70
+                    for i in (0, 1)]
+            line.append(luma[0] | 0x80 << 8 | luma[1] << 16 | 0x80 << 24)
+        frame.append(line)
+    polar, hazards = svc.polar_map(region_luma(frame), config)
+    assert hazards == 0 and any(polar[380:383]) is False and any(polar[396:400])
+    template = [polar[b + svc.CANDIDATES - 1] for b in range(svc.TEMPLATE_WORDS)]
+    for b in range(140, 143):
+        template[b] = (1 << 64) - 1
+    return config, frame, template
 
 
 def case_power_owed():
@@ -1453,13 +1566,27 @@ Cases beyond the verification document
    * - ``search``
      - peaks of some 3,000 on twenty ribs over an even grey, where ``4n``
        passes 1,024 and ``m`` is +1, a peak at ``k*`` = 127, radius bits in
-       both halves of the polar words, and a search with threshold 0
+       both halves of the polar words, and a search with threshold 0. Then a
+       line 68 to 72 rows below the kingpin, whose edges lie between 98 and
+       100 degrees, with a template that peaks at the last candidate and
+       scores any edge moved into bins 380 to 382
    * - ``overlay``
      - a frame whose overlay leaves before any tile can return, so that
        ``underrun_count`` is the number of drawn pixels, then a map of 32 by
        16 tiles drawn from tile column 15 to 31, two overlay rows that the
        walker takes back to back, and after a power cycle a
-       search at 0 degrees with two frames drawn at it from two tile bases
+       search at 0 degrees with two frames drawn at it from two tile bases.
+       Then map rows 24 to 31, which use cache entries 60 and 63 of two tag
+       groups, and a frame of 1,428 drawn pixels while ``axi_arready`` is
+       held low, so that ``underrun_count`` passes 1,023
+   * - ``power``
+     - beyond DR-1 and DR-3, power-good falls while an address waits on a
+       held ``axi_arready`` and ``core_rst_n`` follows in the next cycle,
+       before the sequencer sees the loss. Two exact overlay frames and a
+       power-down follow.
+   * - ``tap``
+     - beyond IDCODE, BYPASS and STATUS, a ``trst_n`` while ``tdo`` is high,
+       as the testbench's own TAP checks leave it
    * - ``short_rows``
      - as the starved frame of ``overlay``, with rows of 16 beats, so that the
        overlay begins 64 cycles after its start of frame, and every drawn

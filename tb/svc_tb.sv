@@ -462,8 +462,8 @@ module svc_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // From and back to Run-Test/Idle
-  task automatic tap_instruction(input logic [3:0] code);
+  // From Run-Test/Idle, and back to it unless the scan stops in Update-IR
+  task automatic tap_instruction(input logic [3:0] code, input bit to_idle = 1'b1);
     logic       unused;
     logic [3:0] captured;
     tap_step(1'b1, 1'b0, unused);
@@ -472,7 +472,7 @@ module svc_tb;
     tap_step(1'b0, 1'b0, unused);
     for (int i = 0; i < 4; i++) tap_step(i == 3, code[i], captured[i]);
     tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+    if (to_idle) tap_step(1'b0, 1'b0, unused);
     if (captured[1:0] !== 2'b01)
       fail($sformatf("instruction register captured %b, the two low bits must be 01", captured));
   endtask
@@ -512,12 +512,29 @@ module svc_tb;
       fail($sformatf("instruction %b shifts %h for %h, not a one-bit bypass", code, value[15:0], pattern));
   endtask
 
+  // Update-IR, Select-DR-Scan and Capture-DR follow one another, so the capture
+  // comes two tck cycles after the request toggled. The acknowledge needs both
+  // stages of its synchronizer in tck after that, so the ready bit must still be 0.
+  task automatic check_early_snapshot;
+    logic [127:0] value;
+    tap_instruction(IR_STATUS, 1'b0);
+    tap_data(1, '0, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("snapshot of instruction %b ready two tck cycles after Update-IR", IR_STATUS));
+    tap_idle(16);
+    tap_data(65, '0, value);
+    if (value[0] !== 1'b1) fail($sformatf("snapshot of instruction %b not ready", IR_STATUS));
+  endtask
+
+  // The last BYPASS scan leaves a 1 in the data register, so tdo is high in
+  // Run-Test/Idle until the next scan.
   task automatic tap_checks;
     tap_lock();
     tap_reset();
     check_idcode("after Test-Logic-Reset");
     tap_instruction(IR_IDCODE);
     check_idcode("after loading IDCODE");
+    check_early_snapshot();
     check_bypass(IR_BYPASS);
     check_bypass(4'b1010);
     tap_unlock();
@@ -674,8 +691,11 @@ module svc_tb;
     fabric_rst_n = 1'b1;
   endtask
 
+  // trst_n resets the TAP at once, without a tck edge, and tdo with it.
   task automatic hold_tap_reset(input int count);
     trst_n = 1'b0;
+    #0.001;
+    if (checking && tdo !== 1'b0) fail($sformatf("tdo %b while trst_n is low", tdo));
     repeat (count) @(posedge tck);
     @(negedge tck);
     trst_n = 1'b1;
