@@ -240,14 +240,164 @@ passes on the RTL and runs under ``make ci-unit``, which sign-off's count
 leaves out.
 
 The mutant run of 2026-12-23 with ``--seed 2``, commit ba03c68, draws other
-mutants. It caught 24 of 30 and 13 of 20 and failed both limits. The
-surviving mutants lie in the TAP snapshot request and reset synchronizer,
-the CORDIC's fold, the underrun sum, the template packet's open flag, the
-tile tags, the remapper's row and frame clear, the fabric reset's power-good
-term and the BIST fail flags of two SRAM wrappers. We did not answer these
-survivors with tests. The two BIST fail flags show only with a faulty SRAM,
-and ``tb_svc_mbist``, which injects stuck bits, fails on copies of the
-wrappers with either mutation. The two mutants of the template packet's open
-flag store words only outside a counted packet, and a swap needs a counted
-packet, which rewrites words 0 to 159 after its ``TPL_START``. We expect
-them to be equivalent but have not proved it.
+mutants. It caught 24 of 30 and 13 of 20 and failed both limits. We answered
+its survivors with two testbench checks and four extended cases, and applied
+each mutation by hand to a copy of the RTL outside the repository. Every new
+check passes on the RTL and fails on its copy, with the first failure below.
+The numbers are those of the ba03c68 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Verdict
+     - First failure on the copy
+   * - 0 (all)
+     - ``svc_tap`` line 155: ``snap_request_q`` held at 0 outside Update-IR,
+       so the request falls back one ``tck`` cycle after each toggle
+     - caught by the testbench's TAP checks at the start of every case,
+       which capture STATUS two ``tck`` cycles after Update-IR (seen on the
+       copy in ``tap``, ``snapshot_reset`` and ``workload``)
+     - ``snapshot of instruction 0110 ready two tck cycles after Update-IR``
+   * - 2 (all)
+     - ``svc_cordic_vector`` line 73: ``in_x[6]`` stuck at 1 in the negation
+       of the fold, ``pixel[1]`` only
+     - caught by ``search``, third search (edges 68 to 72 rows below the
+       kingpin at 98 to 100 degrees)
+     - ``STATUS read 2 is 75280600000199e0, expected 000806000000c1e0 under
+       mask 001fffffffffffff``
+   * - 3 (all)
+     - ``svc_config`` line 494: ``underrun_sum[10]`` stuck at 0
+     - caught by ``overlay``, last frame (1,428 underruns while
+       ``axi_arready`` is held low)
+     - ``STATUS read 5 is 7528060340039800, expected 0008060b40039800 under
+       mask 001fffffffffffff``
+   * - 12 (all)
+     - ``svc_reset_sync`` line 12: ``u_tap.u_tap_reset_sync.stage2_q`` never
+       reset
+     - caught by ``tap``, whose first event is a ``trst_n`` while ``tdo`` is
+       high
+     - ``tdo 1 while trst_n is low``
+   * - 13 (all)
+     - ``svc_sram_256x32`` line 129: ``fail_q`` inverted on its hold path in
+       ``u_trl.u_edge.u_line0``
+     - caught by the unit test ``tb_svc_mbist`` only
+     - ``ERROR 256x32 address 200 bit 30 stuck at 0: result 0101, wanted
+       1001``
+   * - 14 (all), 108 (control)
+     - ``svc_tile_tags`` line 39: ``walk_index[g] == e`` inverted for entry 60
+       of group 2 and for entry 63 of group 1
+     - caught by ``overlay`` (map rows 24 to 31, tiles (24, 7) and (31, 6))
+     - ``output beat 25602 is 0c9574157, expected 0cb7c4b5f`` and ``output
+       beat 25150 is 0fc5afc5a, expected 0ba7a875d``
+   * - 90 (control)
+     - ``svc_remap`` line 504: ``frame_q == F_SETUP`` stuck at 1 in the
+       step-31 branch of ``row_dn_q``
+     - equivalent, proved
+     - none, all 20 cases pass on the copy
+   * - 92, 93 (control)
+     - ``svc_config`` lines 381 and 375: ``tpl_open_q`` never reset, and
+       stuck at 1 in ``tpl_store``
+     - equivalent, unproved
+     - none
+   * - 96 (control)
+     - ``dinslaken_svc`` line 102: ``pwr_trl_good`` stuck at 1 in the
+       fabric reset
+     - caught by ``power``, last part (power-good lost one cycle before a
+       core reset)
+     - ``output beat 30613 is 0634d974d, expected 085879864``
+   * - 100 (control)
+     - ``svc_sram_256x64`` line 123: ``fail_q`` of
+       ``u_trl.u_remap.u_cache[7].u_bank`` stuck at 0
+     - caught by the unit test ``tb_svc_mbist`` only
+     - ``ERROR 256x64 address 17 bit 5 stuck at 1: result 0101, wanted
+       0110``
+   * - 107 (control)
+     - ``svc_remap`` line 858: ``~sof_beat`` stuck at 1 in ``clear_frame``
+     - equivalent, unproved
+     - none, all 20 cases pass on the copy
+
+The two checks of mutants 0 and 12 go beyond the specification, which
+requires Capture-DR at least 16 ``tck`` cycles after Update-IR and says
+nothing of ``tdo`` in a TAP reset. Mutant 0 takes the snapshot twice, one
+``tck`` cycle apart, and its ready bit rises as soon as the request falls
+back. A capture through Update-IR, Select-DR-Scan and Capture-DR comes two
+``tck`` cycles after the toggle, while the acknowledge still has both
+stages of its synchronizer ahead of it, so the RTL reads 0 there in any phase
+of the two clocks and the copy reads 1. Mutant 12 resets the TAP at the
+first ``tck`` edge after ``trst_n`` falls instead of at once, and ``tdo``
+then keeps its value until that edge.
+
+Mutant 2 moves only edges whose ``X`` is negative with bit 6 at 0 and whose
+angle lies above 90 degrees, so the bins it changes are read only by
+candidates near the last. The new search's line has its edges between 98 and
+100 degrees, and its template, which the generator takes from the map's last
+160 bins, also sets every radius bit of bins 380 to 382. The moved edges of
+``pixel[1]`` land there, so the mutant raises the peak score from 24 to some
+50. Mutant 96 leaves the fabric side of the tile port running while
+power-good is low. When ``core_rst_n`` follows the loss before the sequencer
+has seen it, ``axi_down`` stays low, so only the pin term of the clamp
+enable keeps the AXI pins closed and nothing resets the port's fabric side.
+The port counts its waiting address as accepted when the slave's held
+``axi_arready`` rises behind the closed clamp, waits for beats that never
+come and never restarts, and the next overlay frames lose every tile.
+
+The BIST fail flags of mutants 13 and 100 change a result only when an SRAM
+is faulty. The sign-off bench cannot inject a fault, because it uses the
+kit's SRAM models and may not reach inside the design, so these two stay
+survivors there. ``tb_svc_mbist`` injects stuck bits into its own wrappers
+and catches both copies, and it runs under ``make ci-unit``, which
+sign-off's count leaves out.
+
+Mutant 90 takes the branch of step 31 whenever ``step_q`` is 31. Outside
+``F_SETUP`` this happens only after a start of frame cuts a setup at step 31,
+which sets ``frame_q`` to ``F_WAIT`` and leaves ``step_q`` at 31 until
+``F_WAIT`` ends and clears it. The same start of frame clears ``gen_on_q``
+and flushes the three valid stages of the walker's point pipeline, and a new
+walker row starts only in ``F_WALK``, so ``track`` is 0 in that time and
+``row_dn_q`` holds in the RTL as in the mutant. Mutant 107 also clears the
+tags when a start of frame meets the last guard cycle of the previous one,
+40 cycles after its start. The RTL skips that clear and clears 40 cycles
+later, at the new frame's own guard. In between the new frame's walker has
+not started (a row starts only once ``sof_guard_q`` is 0), and the previous
+frame's beats find no tile in either design because their parity is not the
+cleared one. The extra clear drops fills that arrive in those 40 cycles,
+which the RTL accepts and then clears. We have not proved mutant 107
+equivalent.
+
+For mutant 90 we proved with a PDR engine (sby, 50 s) that the RTL never
+has ``step_q`` at 31 outside ``F_SETUP`` in a cycle where ``track`` and
+``walk_first`` are both 1, which is the only case in which the mutant's
+``row_dn_q`` can differ. The proof runs on ``svc_remap`` with its clock
+gate always open, which only removes stutter steps, and with the cache
+banks' read data free, from all registers at 0 and a reset in the first
+cycle. The same harness with the stronger claim that ``step_q`` is never 31
+outside ``F_SETUP`` fails, so that state is reachable and the proof does not
+hold vacuously. ``tests/formal/run.sh row_tracker`` repeats it.
+
+Mutants 92 and 93 let the template path store words outside a packet that
+``TPL_START`` opened (93 always, 92 after a core reset that cut a packet).
+Such a store goes into the staged bank at ``tpl_count_q``, which only
+``TPL_START`` and reset clear, and moves the count on. ``packet_done`` still
+needs ``tpl_open_q`` and ``tpl_ready_q``, and ``tpl_ready_q`` is set only by
+``TPL_START``, so a swap still needs a counted packet, which rewrites words 0
+to 159 of the staged bank after its ``TPL_START``. A store between a counted
+packet and its swap finds the count at 160 or more, and words 160 to 255 are
+never searched. So the search sees the same template words as in the RTL.
+``tests/formal/run.sh open_store`` and ``open_reset`` state this as a proof
+over both copies of ``svc_config`` with one freely chosen word of each
+template bank, compared while ``template_valid`` is set, after checking that
+``tpl_open_q`` reaches no other output. The same harness fails within a
+minute on a copy that writes each word at the next address, but neither
+proof finished in the 50 minutes we gave it (PDR engine, run of
+2026-12-23), so both mutants stay unproved.
+
+The seed-2 mutant check on commit 9d6f399 (``signoff run
+signoff/dinslaken_svc.toml --only mutants --seed 2 -j 3``, 827 s) caught 29
+of 30 (96.7%) and 15 of 20 (75.0%) and passed both limits, by the design's
+own bench for both draws. Its survivors are the two BIST fail flags (14 and
+100 at this commit) and mutants 90, 92, 93 and 107. The bench and coverage
+checks on the same sources (``--only bench,coverage``) pass, with the twelve
+runs taking 9.8 s together and 98.6% of lines and 95.4% of branches
+covered.
