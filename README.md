@@ -72,8 +72,12 @@ Not done, beside the two open items:
 - The flow's routed repair reads setup 0.17 ns below sign-off, against an aim
   of 50 ps.
 - CI takes longer than the specification's aim of 30 minutes (see below).
-- A probe draw of the mutants with another seed failed both limits at
-  commit `ba03c68` (see the verification document).
+- A probe draw of the mutants with another seed (`--seed 2`) caught 24 of
+  30 and 13 of 20 at commit `ba03c68`. Bench cases added after the release
+  (from `032ee8f`) raise it to 29 of 30 and 15 of 20, both limits met; the
+  verification document names the six survivors: two BIST fail flags that
+  only the unit test with faulty SRAMs catches, one proved equivalent and
+  three argued equivalent without a proof.
 
 ## RTL freeze
 
