@@ -390,7 +390,7 @@ over both copies of ``svc_config`` with one freely chosen word of each
 template bank, compared while ``template_valid`` is set, after checking that
 ``tpl_open_q`` reaches no other output. The same harness fails within a
 minute on a copy that writes each word at the next address, but neither
-proof finished in the 50 minutes we gave it (PDR engine, run of
+proof finished within the script's time-out of 60 minutes (PDR engine, run of
 2026-12-23), so both mutants stay unproved.
 
 The seed-2 mutant check on commit 9d6f399 (``signoff run
