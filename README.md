@@ -78,6 +78,9 @@ Not done, beside the two open items:
   verification document names the six survivors: two BIST fail flags that
   only the unit test with faulty SRAMs catches, one proved equivalent and
   three argued equivalent without a proof.
+- The netlist power case `power` has not been run to its end on the bench
+  stimulus extended after the release: it reached the simulator's 2,400 s
+  time-out, listed in `signoff/pending`.
 
 ## RTL freeze
 
