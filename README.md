@@ -125,7 +125,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 32 minutes on eight cores in run 016. `make ci` runs its functional checks beside the flow. In a clean-clone run at `39001da` with an empty HOME it passed in 48 minutes: the functional group took 10 minutes beside the flow group, which reached the GDS in 22 minutes and then ran the checks on the final netlist and sign-off's routing and slack checks. That is above the specification's aim of 30 minutes.
+after `make gds`; it took 32 minutes on eight cores in run 016. `make ci` runs its functional checks beside the flow. In a clean-clone run at `f076b6b` with an empty HOME it passed in 62 minutes, with one netlist simulation of another run beside it on the functional group's cores (48 minutes at `39001da` without it). That is above the specification's aim of 30 minutes.
 
 A release is checked with
 
