@@ -112,10 +112,6 @@ foreach mode $modes {
     }
 }
 set_mode func
-set mean_arrival [dict create]
-foreach clock {clk_core clk_fabric tck} {
-    dict set mean_arrival $clock [mean_clock_arrival $clock func]
-}
 
 # TIMING MODEL
 # The model is written from the resolved functional constraints without their
@@ -135,14 +131,64 @@ define_scene model -mode model -liberty $libraries -spef $corner
 read_sdc $work/${corner}_model.sdc
 write_timing_model -scene model -library_name ${top}_$corner $out/${top}_$corner.lib
 
+# MEAN ARRIVALS
+# Measured without driving cells, since the model counts from the clock pins.
+# The functional mode's driving cell adds about 0.12 ns at the slow corner.
+set mean_arrival [dict create]
+foreach clock {clk_core clk_fabric tck} {
+    dict set mean_arrival $clock [mean_clock_arrival $clock model]
+}
+
+# PORT BUDGETS
+# A budget counts from its reference register's late clock arrival for a max
+# delay and from its early one for a min delay, inputs and outputs alike, as
+# sign-off and the chip's timer read -reference_pin. This tool reads an
+# output's reference as a capture clock instead (early for max and late for
+# min, less the common path), about 0.5 ns stricter at the slow corner. The
+# port report therefore times the budgets with the arrivals written in.
+set references [dict create]
+set source [open $work/${corner}_model.sdc]
+set target [open $work/${corner}_ports.sdc w]
+foreach line [split [read $source] \n] {
+    set pattern {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+    if {[regexp $pattern $line -> command direction delay clock side pin ports]} {
+        if {![dict exists $references $clock]} {
+            with_output_to_variable text [list report_arrival -scene model -digits 6 [get_pins $pin]]
+            if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+                error "handoff: no rising arrival of $clock at $pin"
+            }
+            dict set references $clock [list $pin $early $late]
+        }
+        lassign [dict get $references $clock] reference early late
+        if {$reference ne $pin} {
+            error "handoff: budgets of $clock count from $reference and $pin"
+        }
+        set arrival [expr {$side eq "max" ? $late : $early}]
+        set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+        set line [format {%s %.6f -clock [get_clocks {%s}] -%s -add_delay %s} $command $delay $clock $side $ports]
+    } elseif {[string match *-reference_pin* $line]} {
+        error "handoff: unparsed budget: $line"
+    }
+    puts $target $line
+}
+close $source
+close $target
+set_mode ports
+define_scene ports -mode ports -liberty $libraries -spef $corner
+read_sdc $work/${corner}_ports.sdc
+
 # PORT REPORT
-# Each clock's mean arrival at its registers, against which the port budgets
-# count, the worst slack of the functional mode, and the worst slack of the
-# paths from each input and to each output under the model's constraints.
+# Each clock's mean arrival and reference register, the worst slack of the
+# functional mode, and the worst slack of the paths from each input and to
+# each output under the model's constraints with the budgets as numbers.
 set report [open $out/reports/ports_$corner.txt w]
-puts $report "corner $corner, mode func without driving cells, SPEF capacitance x$scale"
+puts $report "corner $corner, mode func without driving cells, budgets at the reference arrivals, SPEF capacitance x$scale"
 dict for {clock time} $mean_arrival {
     puts $report [format "mean_arrival %-10s %8.4f ns" $clock $time]
+}
+dict for {clock reference} $references {
+    lassign $reference pin early late
+    puts $report [format "reference %-10s %8.4f %8.4f ns %s" $clock $early $late $pin]
 }
 foreach {side check} {max setup min hold} {
     set worst [lmap path [find_timing_paths -path_delay $side -scenes func -group_path_count 1] {
@@ -162,7 +208,7 @@ foreach end $ends {
     lassign $end port direction filter
     set slacks {}
     foreach side {max min} {
-        set paths [find_timing_paths {*}$filter -path_delay $side -scenes model -sort_by_slack -group_path_count 1]
+        set paths [find_timing_paths {*}$filter -path_delay $side -scenes ports -sort_by_slack -group_path_count 1]
         if {[llength $paths] == 0} {
             lappend slacks -
         } else {

@@ -14,15 +14,14 @@ SUPPLIES = ("VDD_AON", "VDD_TRL", "VSS")
 
 # SHELL TOLERANCE
 # The shell's port slacks come from the Liberty model, the block's from its
-# netlist and SPEF. Each budget of the block counts from one reference
-# register, which the SDC helper picks nearest the clock's mean arrival, and
-# the shell counts from that mean. On the first views read the two were 15 ps
-# apart (clk_core, typical corner, midway between early and late). The model's
-# tables are read between index points, which adds a few ps. 25 ps covers
-# both, and a missing or doubled arc moves a port by a clock-to-output delay,
-# far outside it. Ports whose budgets have no reference register (resets and
-# the power handshake) are timed by exceptions through the block's own pins,
-# which the shell cannot carry, so only their presence is compared.
+# netlist and SPEF. Both count each budget from the reference register's clock
+# arrival that the port report gives, late for max budgets and early for min
+# ones. The model's tables are read between index points, which adds a few ps.
+# 25 ps covers that, and a missing or doubled arc moves a port by a
+# clock-to-output delay, far outside it. Ports whose budgets have no reference
+# register (resets and the power handshake) are timed by exceptions through
+# the block's own pins, which the shell cannot carry, so only their presence
+# is compared.
 TOLERANCE = 0.025
 TIMEOUT = 1200
 
@@ -76,6 +75,7 @@ def base_name(name):
 # PORT REPORT
 def parse_ports_report(path):
     means = {}
+    references = {}
     ports = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
@@ -83,11 +83,13 @@ def parse_ports_report(path):
             continue
         if words[0] == "mean_arrival" and len(words) == 4:
             means[words[1]] = float(words[2])
+        elif words[0] == "reference" and len(words) == 6 and words[4] == "ns":
+            references[words[1]] = {"min": float(words[2]), "max": float(words[3])}
         elif len(words) == 4 and words[1] in ("in", "out"):
             ports[words[0]] = (words[1], words[2], words[3])
         else:
             raise ValueError(f"{path}:{number}: unparsed line")
-    return means, ports
+    return means, references, ports
 
 
 # SHELL NETLIST
@@ -112,13 +114,13 @@ def shell_verilog(top, pins):
 
 # SHELL CONSTRAINTS
 # The block's functional SDC, moved to the shell's ports. A budget given
-# against a reference register counts from the clock's mean arrival in the
-# port report instead, made late for max budgets and early for min ones by
-# the SDC's derates, as OpenSTA takes the reference register's arrival in the
-# block. Driving cells are left out, as the model was written without them.
-# The model's delays carry no derate while its checks do, so the SDC's early
-# and late derates apply to the block's cell delays only. Exceptions through
-# the block's own pins have no object in the shell.
+# against a reference register counts from that register's clock arrival in
+# the port report instead, the late one for max budgets and the early one for
+# min budgets, as OpenSTA reads -reference_pin at inputs and outputs alike.
+# Driving cells are left out, as the model was written without them. The
+# model's delays carry no derate while its checks do, so the SDC's early and
+# late derates apply to the block's cell delays only. Exceptions through the
+# block's own pins have no object in the shell.
 KEEP = {"current_design", "set_timing_derate", "create_clock", "set_clock_uncertainty", "set_propagated_clock",
         "set_load", "set_case_analysis", "set_false_path", "set_max_delay", "set_min_delay",
         "set_clock_groups", "set_input_delay", "set_output_delay", "set_input_transition"}
@@ -139,12 +141,7 @@ def sdc_commands(text):
         yield command
 
 
-def shell_sdc(text, means):
-    derates = {"min": 1.0, "max": 1.0}
-    for command in sdc_commands(text):
-        match = re.match(r"set_timing_derate\s+-(early|late)\s+([\d.]+)\s*$", command)
-        if match:
-            derates["min" if match.group(1) == "early" else "max"] = float(match.group(2))
+def shell_sdc(text, references):
     kept, dropped, referenced = [], {}, set()
     for command in sdc_commands(text):
         verb = command.split()[0]
@@ -165,7 +162,7 @@ def shell_sdc(text, means):
         if "get_pins" in command or "get_cells" in command:
             if verb in ("set_input_delay", "set_output_delay") and command.count("get_pins") == 1 \
                     and "-reference_pin" in command:
-                command, port = move_reference(command, means, derates)
+                command, port = move_reference(command, references)
                 referenced.add(port)
             else:
                 label = f"{verb} on block pins"
@@ -175,16 +172,16 @@ def shell_sdc(text, means):
     return "\n".join(kept) + "\n", dropped, referenced
 
 
-def move_reference(command, means, derates):
+def move_reference(command, references):
     match = re.match(r"(set_(input|output)_delay)\s+(\S+)\s+-clock\s+\[get_clocks \{(\S+)\}\]\s+"
                      r"-(min|max)\s+-add_delay\s+-reference_pin\s+\[get_pins \{[^}]*\}\]\s+"
                      r"(\[get_ports \{(\S+)\}\])$", command)
     if not match:
         raise ValueError(f"unparsed reference pin in: {command[:120]}")
     verb, kind, value, clock, side, objects, port = match.groups()
-    if clock not in means:
-        raise ValueError(f"no mean arrival of {clock} in the port report")
-    arrival = means[clock] * derates[side]
+    if clock not in references:
+        raise ValueError(f"no reference arrival of {clock} in the port report")
+    arrival = references[clock][side]
     delay = float(value) + (arrival if kind == "input" else -arrival)
     return f"{verb} {delay:.4f} -clock [get_clocks {{{clock}}}] -{side} -add_delay {objects}", port
 
@@ -226,8 +223,8 @@ def read_result(path):
 def check_shell(corner, args, views, lef_pins, work):
     lines = []
     try:
-        means, report = parse_ports_report(views / "reports" / f"ports_{corner}.txt")
-        sdc, dropped, referenced = shell_sdc((views / f"{args.top}_func.sdc").read_text(), means)
+        _, references, report = parse_ports_report(views / "reports" / f"ports_{corner}.txt")
+        sdc, dropped, referenced = shell_sdc((views / f"{args.top}_func.sdc").read_text(), references)
     except (OSError, ValueError) as error:
         return [fail_line(f"shell_{corner}", f"cannot derive the shell: {error}")]
     (work / f"shell_{corner}.sdc").write_text(sdc)
