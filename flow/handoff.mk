@@ -59,22 +59,25 @@ handoff-check:
 	taskset -c $(FLOW_CPUS) $(call HANDOFF_CHECK,$(HANDOFF),$(HANDOFF)/reports/readback.txt,$(HANDOFF_CHECK_WORK))
 
 # The check must refuse a copy of the views with an output's arcs taken out
-# of the typical Liberty and a pin renamed in the LEF, and name both faults.
+# of the typical Liberty, a pin renamed in the LEF and an output's setup slack
+# moved in the slow port report, and name each fault.
 # The large views are linked, not copied.
 HANDOFF_BAD := $(B)/handoff_bad
 HANDOFF_BAD_PORT := out_tvalid
 HANDOFF_BAD_PIN := in_tvalid
+HANDOFF_BAD_SLACK := out_tlast
 
 handoff-check-bad:
 	@test -d $(HANDOFF) || { echo "handoff-check-bad: no $(HANDOFF); run make handoff first"; exit 1; }
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/reports
 	for view in $(HANDOFF)/* $(HANDOFF)/reports/ports_*; do \
 	  test -f $$view && ln -s $$(realpath $$view) $(HANDOFF_BAD)/views/$${view#$(HANDOFF)/}; done; true
-	rm $(HANDOFF_BAD)/views/$(TOP)_typ.lib $(HANDOFF_BAD)/views/$(TOP).lef
-	$(PYTHON) flow/handoff_check_bad.py $(HANDOFF) $(HANDOFF_BAD)/views $(TOP) $(HANDOFF_BAD_PORT) $(HANDOFF_BAD_PIN)
+	rm $(HANDOFF_BAD)/views/$(TOP)_typ.lib $(HANDOFF_BAD)/views/$(TOP).lef $(HANDOFF_BAD)/views/reports/ports_slow.txt
+	$(PYTHON) flow/handoff_check_bad.py $(HANDOFF) $(HANDOFF_BAD)/views $(TOP) $(HANDOFF_BAD_PORT) $(HANDOFF_BAD_PIN) $(HANDOFF_BAD_SLACK)
 	! taskset -c $(FLOW_CPUS) $(call HANDOFF_CHECK,$(HANDOFF_BAD)/views,$(HANDOFF_BAD)/readback.txt,$(HANDOFF_BAD)/work)
 	grep -q '^FAIL shell_typ .*$(HANDOFF_BAD_PORT) setup [-0-9.]* vs -' $(HANDOFF_BAD)/readback.txt
 	grep -q '^FAIL pins_typ .*$(HANDOFF_BAD_PIN)_renamed' $(HANDOFF_BAD)/readback.txt
+	grep -q '^FAIL flat_slow .*$(HANDOFF_BAD_SLACK) setup [-0-9.]* vs [-0-9.]*' $(HANDOFF_BAD)/readback.txt
 	@echo "handoff-check-bad: the check refused the broken views"
 
 .PHONY: handoff-check handoff-check-bad

@@ -84,7 +84,7 @@ def parse_ports_report(path):
         if words[0] == "mean_arrival" and len(words) == 4:
             means[words[1]] = float(words[2])
         elif words[0] == "reference" and len(words) == 6 and words[4] == "ns":
-            references[words[1]] = {"min": float(words[2]), "max": float(words[3])}
+            references[words[1]] = {"min": float(words[2]), "max": float(words[3]), "pin": words[5]}
         elif len(words) == 4 and words[1] in ("in", "out"):
             ports[words[0]] = (words[1], words[2], words[3])
         else:
@@ -256,38 +256,91 @@ def check_shell(corner, args, views, lef_pins, work):
 
     # Port slacks against the block's own report.
     shell = {row[1]: (row[2], row[3], row[4]) for row in rows if row[0] == "slack"}
+    status, figures = compare_ports(report, shell, referenced, "shell")
+    lines.append((status, f"shell_{corner}",
+                  f"{figures}; dropped {', '.join(f'{count} {verb}' for verb, count in sorted(dropped.items()))}; "
+                  f"{seconds:.0f} s"))
+    return lines
+
+
+def compare_ports(report, measured, referenced, label):
     worst_gap, worst_port, faults = 0.0, "", []
     worst = {}
-    for port in sorted(set(report) | set(shell)):
-        if port not in report or port not in shell:
-            faults.append((float("inf"), f"{port} only in {'shell' if port in shell else 'report'}"))
+    for port in sorted(set(report) | set(measured)):
+        if port not in report or port not in measured:
+            faults.append((float("inf"), f"{port} only in {label if port in measured else 'report'}"))
             continue
         for column, check in ((1, "setup"), (2, "hold")):
-            block_value, shell_value = report[port][column], shell[port][column]
-            if (block_value == "-") != (shell_value == "-"):
-                faults.append((float("inf"), f"{port} {check} {block_value} vs {shell_value}"))
+            block_value, measured_value = report[port][column], measured[port][column]
+            if (block_value == "-") != (measured_value == "-"):
+                faults.append((float("inf"), f"{port} {check} {block_value} vs {measured_value}"))
                 continue
             if block_value == "-" or port not in referenced:
                 continue
-            gap = abs(float(block_value) - float(shell_value))
+            gap = abs(float(block_value) - float(measured_value))
             if gap > worst_gap:
                 worst_gap, worst_port = gap, f"{port} {check}"
             if gap > TOLERANCE:
-                faults.append((gap, f"{port} {check} {block_value} vs {shell_value}"))
+                faults.append((gap, f"{port} {check} {block_value} vs {measured_value}"))
             key = (report[port][0], check)
-            for side, value in (("block", block_value), ("shell", shell_value)):
+            for side, value in (("block", block_value), (label, measured_value)):
                 worst.setdefault((side,) + key, []).append(float(value))
     figures = ", ".join(
-        f"{direction} {check} {min(worst.get(('shell', direction, check), [float('nan')])):.4f}"
+        f"{direction} {check} {min(worst.get((label, direction, check), [float('nan')])):.4f}"
         f"/{min(worst.get(('block', direction, check), [float('nan')])):.4f}"
         for direction in ("in", "out") for check in ("setup", "hold"))
-    lines.append((("PASS" if not faults else "FAIL"), f"shell_{corner}",
-                  f"worst shell/block ns: {figures}; largest gap {worst_gap:.4f} ns ({worst_port}), "
-                  f"tolerance {TOLERANCE} ns, {len(faults)} port checks off"
-                  f"{f' ({len(set(report) - referenced)} without a reference register compared for presence only)'}"
-                  f"{', worst: ' + '; '.join(text for _, text in sorted(faults, key=lambda fault: -fault[0])[:5]) if faults else ''}; "
-                  f"dropped {', '.join(f'{count} {verb}' for verb, count in sorted(dropped.items()))}; {seconds:.0f} s"))
-    return lines
+    text = (f"worst {label}/block ns: {figures}; largest gap {worst_gap:.4f} ns ({worst_port}), "
+            f"tolerance {TOLERANCE} ns, {len(faults)} port checks off"
+            f" ({len(set(report) - referenced)} without a reference register compared for presence only)"
+            f"{', worst: ' + '; '.join(text for _, text in sorted(faults, key=lambda fault: -fault[0])[:5]) if faults else ''}")
+    return ("PASS" if not faults else "FAIL"), text
+
+
+# FLAT TIMING
+# The port report against the block's netlist and SPEF timed flat by OpenSTA.
+# The functional SDC as handed off is read without its driving cells, and with
+# each clock's reference register the one that the report names for the
+# corner (the SDC names the typical corner's). This checks the report's own
+# figures, which the shell check takes as given.
+def flat_sdc(text, references):
+    kept, referenced = [], set()
+    for command in sdc_commands(text):
+        if command.startswith("set_driving_cell"):
+            continue
+        match = re.match(r"set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*"
+                         r"-reference_pin \[get_pins \{([^}]*)\}\] \[get_ports \{(\S+)\}\]$", command)
+        if match:
+            clock, pin, port = match.group(2, 3, 4)
+            if clock not in references:
+                raise ValueError(f"no reference register of {clock} in the port report")
+            start, end = match.span(3)
+            command = command[:start] + references[clock]["pin"] + command[end:]
+            referenced.add(port)
+        elif "-reference_pin" in command:
+            raise ValueError(f"unparsed reference pin in: {command[:120]}")
+        kept.append(command)
+    return "\n".join(kept) + "\n", referenced
+
+
+def check_flat(corner, args, views, work):
+    try:
+        _, references, report = parse_ports_report(views / "reports" / f"ports_{corner}.txt")
+        sdc, referenced = flat_sdc((views / f"{args.top}_func.sdc").read_text(), references)
+    except (OSError, ValueError) as error:
+        return [fail_line(f"flat_{corner}", f"cannot derive the constraints: {error}")]
+    (work / f"flat_{corner}.sdc").write_text(sdc)
+    result = work / f"flat_{corner}.txt"
+    log = work / f"flat_{corner}.log"
+    code, seconds = run(["sta", "-no_init", "-exit", str(HERE / "handoff_check_flat.tcl")], log,
+                        env=tool_env(CHECK_LIBS=" ".join(args.libs[corner]), CHECK_TOP=args.top,
+                                     CHECK_VIEWS=views, CHECK_CORNER=corner,
+                                     CHECK_FLAT_SDC=work / f"flat_{corner}.sdc", CHECK_OUT=result))
+    rows = read_result(result)
+    if code != 0 or not any(row[0] == "slack" for row in rows):
+        return [fail_line(f"flat_{corner}", f"sta exit {code} ({log})")]
+    flat = {row[1]: (row[2], row[3], row[4]) for row in rows if row[0] == "slack"}
+    status, figures = compare_ports(report, flat, referenced, "flat")
+    return [(status, f"flat_{corner}", f"{figures}; {seconds:.0f} s")]
 
 
 # NETLIST, CONSTRAINTS AND PARASITICS
@@ -493,6 +546,7 @@ def main():
 
     jobs = [(check_shell, (corner, args, views, lef_pins, work)) for corner in CORNERS]
     jobs += [(check_netlist, (corner, args, views, lef_pins, work)) for corner in CORNERS]
+    jobs += [(check_flat, (corner, args, views, work)) for corner in CORNERS]
     jobs += [(check_pg_netlist, (args, views, lef_pins, work)), (check_gds, (args, views, size, lef_pins, work))]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(function, *arguments) for function, arguments in jobs]
