@@ -14,9 +14,7 @@ Every figure that depends on the layout was read from the layout of run 016
 clone. The static IR drop is that run's sign-off figure, and those marked
 "hand-off" were measured by ``make handoff`` on that layout.
 ``make handoff-check`` read every view back with the open tools on that
-layout. The LEF, the netlists, SPEFs, SDCs, GDS and UPF read back clean,
-but the Liberty models disagree with the block's own port report at the
-outputs (see Timing at the top).
+layout, and every view read back clean (see Timing at the top).
 
 Views
 -----
@@ -47,8 +45,9 @@ Views
      - power intent: the domains ``PD_AON`` and ``PD_TRL``, the supply states
        and the clamps
    * - ``reports/ports_{slow,typ,fast}.txt``
-     - mean clock arrivals, worst slack of the functional mode and the slack
-       at every port, from the session that wrote the corner's model
+     - mean clock arrivals, each clock's reference register with its early
+       and late arrival, worst slack of the functional mode and the slack at
+       every port, from the session that wrote the corner's model
 
 The corners are the kit's: slow 1.08 V 125 C, typical 1.20 V 25 C, fast
 1.32 V -40 C (the SRAMs' fast view is at -55 C).
@@ -292,7 +291,7 @@ Clocks
 The three clocks are asynchronous to each other and need no phase relation.
 Every crossing inside the block is synchronized. The block's own trees are
 long, and the Liberty models carry them. The mean arrival of each clock at
-the block's registers, counted from its pin, is:
+the block's registers, counted from an ideal edge at its pin, is:
 
 .. list-table::
    :header-rows: 1
@@ -302,31 +301,43 @@ the block's registers, counted from its pin, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 5.072
-     - 3.254
-     - 2.206
+     - 4.960
+     - 3.188
+     - 2.168
    * - ``clk_fabric``
-     - 1.252
-     - 0.818
-     - 0.570
+     - 1.129
+     - 0.745
+     - 0.528
    * - ``tck``
-     - 1.739
-     - 1.142
-     - 0.793
+     - 1.607
+     - 1.064
+     - 0.749
 
-These are hand-off figures. The port budgets below assume that the chip's
-registers at the other end of each path are clocked with about the same
-latency. Where they are clocked earlier, paths out of the block lose setup
-margin and paths into it lose hold margin by the difference, and the
-reverse where they are clocked later.
+These are hand-off figures. Behind an ``sg13g2_buf_2`` at the clock pin, as
+the block's SDC drives every input, each clock arrives 0.11 to 0.13 ns
+later at the slow corner (0.07 to 0.08 ns typical, 0.04 ns fast). The port
+budgets below assume that the chip's registers at the other end of each
+path are clocked with about the same latency. Where they are clocked
+earlier, paths out of the block lose setup margin and paths into it lose
+hold margin by the difference, and the reverse where they are clocked
+later.
 
 Port budgets and constraints at the top
 ---------------------------------------
 
 The block was signed off against these external delays. Each counts from
 the arrival of its clock at a block register near the mean above, the late
-arrival for the maximum and the early one for the minimum. Each input was
-driven by an ``sg13g2_buf_2`` and each output loaded with 20 fF.
+arrival for the maximum and the early one for the minimum, at inputs and
+outputs alike. OpenSTA reads ``-reference_pin`` so, and the port reports
+give these registers and their arrivals. Each input was driven by an
+``sg13g2_buf_2`` and each output loaded with 20 fF.
+
+A timer that takes an output's reference register as a capture clock
+(early arrival for the maximum, late for the minimum, less the clock path
+that both registers share) reads the outputs tighter, by up to 0.48 ns at
+the slow corner, 0.32 ns typical and 0.07 ns fast. The worst output setup
+slack at the slow corner is then 0.10 ns instead of 0.58 ns, and the worst
+output hold slack 0.61 ns instead of 1.09 ns.
 
 .. list-table::
    :header-rows: 1
@@ -389,13 +400,11 @@ Three points matter there:
   ``out_tdata[31]`` at the typical corner in the hand-off read-back).
 - The block's 5% early and late cell derates must be applied to the block's
   cell as well. The models hold delays without derates and checks with them.
-  On the layout of run 013 the models then agreed with the block to within
-  9 ps at every clocked port. On the release layout they do not: with the
-  derates, a shell top timed in OpenSTA reads the outputs up to 0.50 ns
-  more slack than the block's own port report at the slow corner, for setup
-  and hold alike (0.31 ns typical, 0.09 ns fast, ``make handoff-check``).
-  The cause is open. Until it is found, the chip must time the block flat,
-  from its netlist and SPEF, at least at the slow and typical corners.
+  With the derates, and each budget counted from the reference register's
+  arrival in the port report, a shell top timed in OpenSTA agrees with the
+  port report within 10 ps at every clocked port and corner, and flat
+  timing of the netlist and SPEF agrees with it within 20 ps
+  (``make handoff-check``).
 - The models leave out the block's exceptions that end on a port or pass a
   pin (``set_max_delay`` to ``pwr_trl_ack`` and through the clamps). The
   handshake pins are asynchronous at the top.
@@ -403,8 +412,13 @@ Three points matter there:
 The resolved mode constraints (``dinslaken_svc_func.sdc`` and the others)
 serve flat timing of the block's netlist with its SPEF, with
 ``dinslaken_svc`` as the current design. Their port budgets name block
-registers as reference pins, chosen at the typical corner. Shift and MBIST
-timing at the top need this flat timing, since the models hold no test mode.
+registers as reference pins, chosen at the typical corner. The port report
+of each corner names the register chosen at that corner. For ``clk_core``
+at the fast corner that register is clocked 28 ps earlier than the typical
+corner's, so flat timing with these files reads the fast corner's budgets
+against a slightly different reference than the report does. Shift and
+MBIST timing at the top need this flat timing, since the models hold no
+test mode.
 
 AXI read port
 -------------
