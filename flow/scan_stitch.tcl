@@ -179,6 +179,79 @@ proc serpentine {points} {
     return [lmap entry $by_band {lindex $entry 0}]
 }
 
+# POCKETS
+# The rows between two SRAMs stacked one above the other are open only at
+# their ends. A chain that wanders in and out of such a row takes a wire
+# through its mouth each time, and the mouths of the tile cache's pair rows
+# were the worst spots of global routing, so each chain visits every such
+# row once and takes all of its flops there in one run.
+set ::pockets {}
+set sram_boxes [lmap inst [$block getInsts] {
+    expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? [$inst getBBox] : [continue]}
+}]
+foreach upper $sram_boxes {
+    foreach lower $sram_boxes {
+        set gap [expr {[$upper yMin] - [$lower yMax]}]
+        set left [expr {max([$upper xMin], [$lower xMin])}]
+        set right [expr {min([$upper xMax], [$lower xMax])}]
+        if {$gap > 0 && $gap < [$lower getDY] && 2 * ($right - $left) > [$upper getDX]} {
+            lappend ::pockets [list $left [$lower yMax] $right [$upper yMin]]
+        }
+    }
+}
+
+proc pocket_of {x y} {
+    set index 0
+    foreach box $::pockets {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+proc gather_pockets {points order} {
+    set where [dict create]
+    set members [dict create]
+    foreach point $points {
+        lassign $point inst x y
+        set pocket [pocket_of $x $y]
+        dict set where $inst $pocket
+        if {$pocket >= 0} {
+            dict lappend members $pocket $point
+        }
+    }
+    set result {}
+    set done {}
+    foreach inst $order {
+        set pocket [dict get $where $inst]
+        if {$pocket < 0} {
+            lappend result $inst
+            continue
+        }
+        if {$pocket in $done} {
+            continue
+        }
+        lappend done $pocket
+        set run [serpentine [dict get $members $pocket]]
+        if {[llength $result] > 0} {
+            set previous [[lindex $result end] getBBox]
+            set distance {}
+            foreach end [list [lindex $run 0] [lindex $run end]] {
+                set box [$end getBBox]
+                lappend distance [expr {abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]
+            }
+            if {[lindex $distance 1] < [lindex $distance 0]} {
+                set run [lreverse $run]
+            }
+        }
+        lappend result {*}$run
+    }
+    return $result
+}
+
 # No chain may end on the first stage of a synchronizer, whose capture would
 # then come straight from the port. Such a flop is moved ahead of the last
 # plain flop.
@@ -218,7 +291,7 @@ foreach key [lsort [dict keys $groups]] {
     set clusters [split_cluster [dict get $groups $key] [dict get $chain_count $key]]
     foreach k [dict get $group_ports $key] points $clusters {
         # The chain ends at whichever end of its serpentine lies nearer its scan_out pin.
-        set order [serpentine $points]
+        set order [gather_pockets $points [serpentine $points]]
         set pin_box [[$block findBTerm "scan_out\[$k\]"] getBBox]
         set distance {}
         foreach end [list [lindex $order 0] [lindex $order end]] {
@@ -293,6 +366,7 @@ close $table
 foreach line $report {
     puts "scan chain: $line"
 }
+puts "scan: [llength $::pockets] rows between stacked SRAMs, each taken in one run per chain"
 
 save_stage 7_stitch
 write_verilog $build/7_stitch.v
