@@ -14,6 +14,30 @@ puts "trees: [set_tree_dont_touch 1] nets kept as they are"
 buffer_ports -inputs -outputs
 assign_added_cells
 
+# The wire between a port and its buffer is kept as it is. In a trial layout,
+# setup repair at the clock tree stage took the buffer of fabric_rst_n away and
+# drove a multiplexer straight from the port, which sign-off's port buffer
+# check fails.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr port_nets
+    }
+}
+puts "port nets kept: $port_nets"
+
 # DESIGN RULES
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
