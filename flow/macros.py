@@ -6,6 +6,10 @@ import re
 import sys
 
 
+STAGGER = 100.8       # cache pairs: lower SRAM west of the upper one, um
+COLUMN_RAISE = 30.0   # cache column above the middle of the trailer, um
+
+
 def snap_down(value, origin, pitch):
     return origin + math.floor((value - origin) / pitch + 1e-9) * pitch
 
@@ -19,8 +23,9 @@ def pick(macros, pattern):
     return sorted(chosen, key=lambda m: natural(m["name"]))
 
 
-def place_pairs(pairs, x_right, top, plan, placed, blockages):
+def place_pairs(pairs, x_right, top, plan, placed, blockages, stagger=0.0):
     # Face-to-face pairs downward from top: R0 above MX, pins on the shared row.
+    # With a stagger the lower SRAM stands that far west of the upper one.
     x0, y0 = plan["core"][0], plan["core"][1]
     site, row = plan["site"]
     shared = plan["pair_rows"] * row
@@ -33,7 +38,7 @@ def place_pairs(pairs, x_right, top, plan, placed, blockages):
         if len(pair) > 1:
             lower = pair[1]
             lower_y = snap_down(upper_y - shared - lower["height"], y0, row)
-            lower_x = snap_down(x_right - lower["width"], x0, site)
+            lower_x = snap_down(x_right - lower["width"] - stagger, x0, site)
             placed.append((lower["name"], lower_x, lower_y, "MX"))
             bottom = lower_y
         else:
@@ -41,7 +46,7 @@ def place_pairs(pairs, x_right, top, plan, placed, blockages):
         width = max(m["width"] for m in pair)
         top = bottom - channel
         if index < len(pairs) - 1:
-            blockages.append((x_right - width, top, x_right, bottom))
+            blockages.append((x_right - width - stagger, top, x_right, bottom))
     return top
 
 
@@ -88,12 +93,20 @@ def main():
         sys.exit("macros: the west stack runs below the core")
 
     # TRAILER EAST COLUMN: TILE CACHE
+    # The column stands in the middle of the east zone, with the remapper's
+    # logic on both sides of it, and a little above the trailer's middle,
+    # because the correlator's wires pass below it. Its pairs are staggered,
+    # so that each shared row opens to the west above the lower SRAM's west
+    # end and to the east below the upper SRAM's east end. The rows' wires
+    # then leave through a mouth as tall as the row and an SRAM together,
+    # where a straight column gave them the row's height alone.
     cache = pairs_of(pick(macros, "u_trl.u_remap.*"))
-    column_right = plan["trailer"][2] - channel
+    east_zone = plan["zones"]["east"]
+    column_right = snap_down((east_zone[0] + east_zone[2] + wide) / 2, x0, site) + STAGGER
     pair_height = (2 * macros[0]["height"] + plan["pair_rows"] * row + row)
     column_height = len(cache) * pair_height + (len(cache) - 1) * channel_height
-    column_top = y0 + ((trailer_top - y0) + column_height) / 2
-    bottom = place_pairs(cache, column_right, column_top, plan, placed, blockages)
+    column_top = y0 + ((trailer_top - y0) + column_height) / 2 + COLUMN_RAISE
+    bottom = place_pairs(cache, column_right, column_top, plan, placed, blockages, STAGGER)
     if bottom + channel_height < y0:
         sys.exit("macros: the cache column runs below the core")
 
