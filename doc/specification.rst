@@ -577,15 +577,23 @@ ones (0.34 mm2 more) and the SRAMs (1.59 mm2) at a starting utilization of
      - correlator columns and the peak unit
    * - trailer east
      - x 2,053 to 3,353
-     - the tile cache as a column of four face-to-face pairs, remapper and
-       interpolators beside it. Each pair holds one row class of the
-       pixel block, so the remapper first picks each pair's four pixels
-       and only those 256 bits meet at the block register
+     - the tile cache as a column of four face-to-face pairs in the middle
+       of the zone, remapper and interpolators beside it. Each pair holds
+       one row class of the pixel block, so the remapper first picks each
+       pair's four pixels and only those 256 bits meet at the block
+       register
 
 Every SRAM stands at R0 or MX, so its Metal4 supply pins run north and south
 under the Metal5 stripes. Pairs stand face to face (R0 above MX) with the
 logic row between them, where the read registers are held in front of the
-pins. Channels between SRAMs are about 42 um and carry soft blockages. The
+pins. Channels between SRAMs are about 42 um and carry soft blockages.
+A pair row can be left only through its two ends, since the SRAMs block
+Metal1 to Metal4 above and below it. In the cache column each pair's upper
+SRAM stands 100.8 um east of its lower one, so the row opens to the west
+above the lower SRAM's end and to the east below the upper SRAM's end, and
+its wires leave through a mouth as tall as the row and an SRAM together.
+The column stands in the middle of the east zone, 30 um above the
+trailer's middle, with logic on both sides (run 017). The
 trailer region is fenced: every trailer cell, and every buffer that repair
 adds to a trailer net, stays inside it. Pins: input stream, AXI port, clocks
 and resets on the west edge, output stream on the east edge, TAP, scan and
