@@ -9,8 +9,8 @@ cannot read from those views. Port directions and functions are in the
 interface description, the function and the derived budgets in the
 specification.
 
-Every figure that depends on the layout was read from the layout of run 016
-(commit ``7ef43b7``, release 1.0), built by ``make signoff`` in a clean
+Every figure that depends on the layout was read from the layout of run 017
+(commit ``d4b42a3``, release 1.1), built by ``make signoff`` in a clean
 clone. The static IR drop is that run's sign-off figure, and those marked
 "hand-off" were measured by ``make handoff`` on that layout.
 ``make handoff-check`` read every view back with the open tools on that
@@ -169,21 +169,21 @@ models, the netlist with supplies and the UPF name one pin per rail.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Run 016 signed off the static drop with the five taps of each rail as ideal
+Run 017 signed off the static drop with the five taps of each rail as ideal
 sources, at the typical corner. The workload is the peak of the
 specification's IR limit: a hitch search with the stream at full rate, from
 ``search_start_ns`` to ``search_end_ns`` of the sustained bench run
-(144,838 to 150,883 ns), at 250.8 mW.
+(149,883 to 155,928 ns), at 249.4 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Drop, run 016
+     - Drop, run 017
    * - ``VDD_AON``
-     - 0.66%
+     - 0.63%
    * - ``VDD_TRL``
-     - 1.08%
+     - 1.04%
    * - ``VSS``
      - 0.87%
 
@@ -301,17 +301,17 @@ the block's registers, counted from an ideal edge at its pin, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.960
-     - 3.188
-     - 2.168
+     - 4.146
+     - 2.695
+     - 1.853
    * - ``clk_fabric``
-     - 1.129
-     - 0.745
-     - 0.528
+     - 1.013
+     - 0.662
+     - 0.466
    * - ``tck``
-     - 1.607
-     - 1.064
-     - 0.749
+     - 1.282
+     - 0.845
+     - 0.599
 
 These are hand-off figures. Behind an ``sg13g2_buf_2`` at the clock pin, as
 the block's SDC drives every input, each clock arrives 0.11 to 0.13 ns
@@ -334,10 +334,11 @@ give these registers and their arrivals. Each input was driven by an
 
 A timer that takes an output's reference register as a capture clock
 (early arrival for the maximum, late for the minimum, less the clock path
-that both registers share) reads the outputs tighter, by up to 0.48 ns at
-the slow corner, 0.32 ns typical and 0.07 ns fast. The worst output setup
-slack at the slow corner is then 0.10 ns instead of 0.58 ns, and the worst
-output hold slack 0.61 ns instead of 1.09 ns.
+that both registers share) reads the outputs tighter. On the layout of
+run 016 that was up to 0.48 ns at the slow corner, 0.32 ns typical and
+0.07 ns fast, with the worst output setup slack at the slow corner at
+0.10 ns instead of 0.58 ns and the worst output hold slack at 0.61 ns
+instead of 1.09 ns. It was not measured on the layout of run 017.
 
 .. list-table::
    :header-rows: 1
@@ -473,20 +474,20 @@ Lengths are those of the hand-off layout.
      - ``VDD_AON``
      - ``clk_fabric``
      - 17
-   * - 4 to 7, 9 to 13
+   * - 4 to 13
      - ``VDD_TRL``
      - ``clk_core``
      - 1,520 each
-   * - 8, 14
+   * - 14
      - ``VDD_TRL``
      - ``clk_core``
-     - 1,519 each
+     - 1,519
    * - 15
      - ``VDD_TRL``
      - ``clk_fabric``
      - 1,386
 
-The chains hold 22,962 flip-flops, and a full load takes 1,614 shift
+The chains hold 22,963 flip-flops, and a full load takes 1,614 shift
 cycles. The TAP is not scanned.
 
 Test access port
