@@ -9,78 +9,76 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 016](runs/016-routed.png)
+![Routed layout, run 017](runs/017-routed.png)
 
-Release 1.0 is commit `76b13aa`. It holds the RTL (`rtl/`), the
-testbench and its cases (`tb/`, `tests/`, `model/`), the constraints of each
-mode and the UPF (`constraints/`), the flow's scripts (`flow/`, `Makefile`),
-the sign-off configuration and open items (`signoff/`), the documents
-(`doc/`), the run records (`runs/`), and the targets that build the views:
-`make signoff` for the layout and its checks, and `make handoff` for the
-hand-off views, read back by `make handoff-check`.
+Release 1.1 is commit `d4b42a3` (release 1.0 was `76b13aa`, run 016). It
+holds the RTL (`rtl/`), the testbench and its cases (`tb/`, `tests/`,
+`model/`), the constraints of each mode and the UPF (`constraints/`), the
+flow's scripts (`flow/`, `Makefile`), the sign-off configuration and open
+items (`signoff/`), the documents (`doc/`), the run records (`runs/`), and
+the targets that build the views: `make signoff` for the layout and its
+checks, and `make handoff` for the hand-off views, read back by
+`make handoff-check`. The RTL is that of release 1.0. Release 1.1 changes
+the floorplan of the tile cache, the scan stitching and the port buffers.
 
 The design is **signed off** by the sign-off command. `make signoff` in a
-clean clone at commit `7ef43b7` (run 016) rebuilt synthesis, the flow and the
-routed repair to the merged GDS, and the whole sign-off run in all four
+clean clone at commit `d4b42a3` (run 017) rebuilt synthesis, the flow and
+the routed repair to the merged GDS, and the whole sign-off run in all four
 modes (func, trl_off, shift, mbist) at the slow, typical and fast corners
-ended `SIGNOFF PASS dinslaken_svc: 29 passed`. `make signoff` was run again
-at the release commit in the same clone, where every layout stage was kept
-because its inputs were unchanged, and every step passed, the whole
-sign-off run again with `SIGNOFF PASS` (run 016). Two items stay open and
-stand in `signoff/pending` and in the table below: global-route overflow,
-which is above zero before detailed routing although the router ends clean,
-and the hand-off Liberty models, which disagree with the block's own port
-report at the outputs. The design has one level: it is placed and timed
-flat, and its flat timing is the sign-off run's own.
+ended `SIGNOFF PASS dinslaken_svc: 29 passed`. One item stays open and
+stands in `signoff/pending` and in the table below: global-route overflow,
+289 tracks before detailed routing, although the router ends clean. The
+design has one level: it is placed and timed flat, and its flat timing is
+the sign-off run's own.
 
 ## Targets and results
 
-Figures are from run 016 (`make signoff` at `7ef43b7`) unless the row names
+Figures are from run 017 (`make signoff` at `d4b42a3`) unless the row names
 another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 016, sign-off bench |
-| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 016, sign-off bench |
-| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 016, sign-off bench |
-| Underruns in the sustained workload | 0 | 0 | run 016, sign-off bench |
-| Cells | about 100,000 | 99,755 without buffers (105,039 with), 23,159 flip-flops | run 016, synthesis |
-| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 016 |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 017, sign-off bench |
+| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 017, sign-off bench |
+| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 017, sign-off bench |
+| Underruns in the sustained workload | 0 | 0 | run 017, sign-off bench |
+| Cells | about 100,000 | 99,755 without buffers (105,039 with), 23,159 flip-flops | run 017, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 017 |
 | Starting utilization | 62% | 62.1% | run 015 (same floorplan and netlist size) |
-| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.197 ns | run 016, sign-off slack |
-| Hold, every mode and corner | 0 | +0.050 ns | run 016, sign-off slack |
-| Port registers near the mean clock arrival | 0.5 ns | 0.449 ns | run 016, sign-off clocks |
-| Slew, load and fanout limits | none over | none over | run 016, sign-off electrical |
-| Global-route overflow | 0 before detailed routing | 2,217 (3,217 in run 015); the router ends with 0 violations; 1,540 in a trial not in the release | run 016, open |
-| DRC, LVS, routing and antenna checks | clean | pass | run 016 |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 0.66%, VDD_TRL 1.08%, VSS 0.87% | run 016, sign-off ir |
-| Power in the search window | none | 250.8 mW | run 016, sign-off power |
-| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 016, sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 016, sign-off mutants |
-| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 016, `make signoff` |
-| Scan shift through all 16 chains, final netlist | every chain | pass | run 016, `make signoff` |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 016, `make signoff` |
-| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power`, `power_rate` and `axi` pass; the four bad copies fail as they must | run 016, `make signoff` |
-| Hand-off views built and read back | every view | all built; LEF, netlists, SPEFs, SDCs, GDS and UPF read back clean; the Liberty models read the outputs up to 0.50 ns more slack than the block's port report (slow corner), open | run 016, `make handoff`, `make handoff-check` |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.140 ns | run 017, sign-off slack |
+| Hold, every mode and corner | 0 | +0.071 ns | run 017, sign-off slack |
+| Port registers near the mean clock arrival | 0.5 ns | 0.328 ns | run 017, sign-off clocks |
+| Slew, load and fanout limits | none over | none over | run 017, sign-off electrical |
+| Global-route overflow | 0 before detailed routing | 289 (2,217 in run 016); the router ends with 0 violations | run 017, open |
+| DRC, LVS, routing and antenna checks | clean | pass | run 017 |
+| Static IR drop at the peak workload | 1.6% | VDD_AON 0.63%, VDD_TRL 1.04%, VSS 0.87% | run 017, sign-off ir |
+| Power in the search window | none | 249.4 mW | run 017, sign-off power |
+| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 017, sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 017, sign-off mutants |
+| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 017, `make signoff` |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 017, `make signoff` |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 017, `make signoff` |
+| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power`, `power_rate` and `axi` pass; the four bad copies fail as they must | run 017, `make signoff` |
+| Hand-off views built and read back | every view | all built and read back clean (27 of 27), the Liberty models within 6 ps of the block's port report and flat timing within 11 ps of it; the broken copy is refused | run 017, `make handoff`, `make handoff-check`, `make handoff-check-bad` |
 
-Not done, beside the two open items:
+Not done, beside the open item:
 
-- No clock trunk was designed from the floorplan. clk_core reaches its
-  registers 5.07 ns after the port on average at the slow corner, and the
-  trailer's registers 0.79 ns after the always-on ones (`make clock-report`,
-  run 016).
-- The flow's routed repair reads setup 0.17 ns below sign-off, against an aim
-  of 50 ps.
+- No clock trunk is in the release. clk_core reaches its registers 4.24 ns
+  after the port on average at the slow corner (always-on 3.99 ns, trailer
+  4.31 ns; `make clock-report`, run 017). A trunk for clk_core designed
+  from the floorplan took the insertion delay from 5.1 to 3.2 ns on the
+  layout of run 016 at global route, but raised the trailer's skew to
+  1.24 ns and the overflow to 4,054, so it was left out (run 017,
+  `runs/017-clock-trunk.patch`).
+- The flow's routed repair reads setup 0.074 ns below sign-off (0.17 ns in
+  run 016), against an aim of 50 ps. The cause was not examined.
 - CI takes longer than the specification's aim of 30 minutes (see below).
 - A probe draw of the mutants with another seed (`--seed 2`) caught 24 of
-  30 and 13 of 20 at commit `ba03c68`. Bench cases added after the release
+  30 and 13 of 20 at commit `ba03c68`. Bench cases added after release 1.0
   (from `032ee8f`) raise it to 29 of 30 and 15 of 20, both limits met; the
   verification document names the six survivors: two BIST fail flags that
   only the unit test with faulty SRAMs catches, one proved equivalent and
   three argued equivalent without a proof.
-- The netlist power case `power` has not been run to its end on the bench
-  stimulus extended after the release: it reached the simulator's 2,400 s
-  time-out, listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -125,7 +123,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 32 minutes on eight cores in run 016. `make ci` runs its functional checks beside the flow. In a clean-clone run at `f076b6b` with an empty HOME it passed in 62 minutes, with one netlist simulation of another run beside it on the functional group's cores (48 minutes at `39001da` without it). That is above the specification's aim of 30 minutes.
+after `make gds`; it took 33 minutes on seven cores in run 017. `make ci` runs its functional checks beside the flow. In a clean-clone run at `f076b6b` with an empty HOME it passed in 62 minutes, with one netlist simulation of another run beside it on the functional group's cores (48 minutes at `39001da` without it). That is above the specification's aim of 30 minutes.
 
 A release is checked with
 
