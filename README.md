@@ -123,7 +123,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 33 minutes on seven cores in run 017. `make ci` runs its functional checks beside the flow. In a clean-clone run at `f076b6b` with an empty HOME it passed in 62 minutes, with one netlist simulation of another run beside it on the functional group's cores (48 minutes at `39001da` without it). That is above the specification's aim of 30 minutes.
+after `make gds`; it took 33 minutes on seven cores in run 017. `make ci` runs its functional checks beside the flow. In a clean-clone run at `d4b42a3` with an empty HOME it passed in 49 minutes on 8 of the 15 cores (three for the functional group, five for the flow), while a release run held the other seven. That is above the specification's aim of 30 minutes.
 
 A release is checked with
 
