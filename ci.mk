@@ -4,11 +4,13 @@
 CI_SIGNOFF_OUT := build/signoff/ci-function
 CI_LAYOUT_OUT := build/signoff/ci-layout
 CI_CPUS ?= 0-6
+CI_THREADS ?= 7
 CI_LOGS := build/ci
 # The second bench's cases, which sign-off counts for coverage and mutants only.
 EXTRA_CASES := short_rows snapshot_reset power_owed odd_rows reset_handshake tile_refresh config_timing polar_restart
 
-.PHONY: ci ci-functional ci-physical ci-model ci-unit ci-function ci-four-state ci-flow ci-layout ci-self
+.PHONY: ci ci-functional ci-physical ci-model ci-unit ci-function ci-four-state ci-flow ci-layout ci-self \
+  ci-layout-signoff ci-layout-netlist ci-final-equivalence ci-final-scan ci-final-mbist ci-final-power
 
 # The functional checks run on CI_CPUS beside the flow on FLOW_CPUS. Each
 # group runs its parts in order into a log of its own, and both logs are
@@ -73,17 +75,34 @@ ci-flow:
 
 # The full-size flow through detailed routing and the GDS. Sign-off's routing
 # and slack checks judge the routed layout, and fail on what signoff/pending
-# does not list.
+# does not list. They run on the flow's cores beside the checks of the final
+# netlist, which take the functional group's cores; that group has ended by
+# then on this machine, and where it has not the two only share the cores.
 ci-layout:
 	$(MAKE) gds
+	$(MAKE) -j2 -O ci-layout-signoff ci-layout-netlist
+
+ci-layout-signoff:
+	taskset -c $(FLOW_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j $(FLOW_THREADS) --out $(CI_LAYOUT_OUT)
+
+ci-layout-netlist:
+	$(MAKE) -j1 -S ci-final-equivalence ci-final-scan ci-final-mbist ci-final-power \
+	  FLOW_CPUS=$(CI_CPUS) FLOW_THREADS=$(CI_THREADS)
+
+ci-final-equivalence:
 	scripts/open_item.sh equivalence_final $(MAKE) equivalence-final
 	$(MAKE) equivalence-final-bad
+
+ci-final-scan:
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final.v SCAN_STAMP=$(B)/final.stamp SCAN_OUT=$(B)/scan_shift_final
+
+ci-final-mbist:
 	$(MAKE) mbist-netlist-bad MBIST_NETLIST=$(B)/final.v
 	$(MAKE) mbist-netlist MBIST_NETLIST=$(B)/final.v
-	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group
-	taskset -c $(FLOW_CPUS) $(MAKE) power-netlist POWER_CASES=power_owed
-	taskset -c $(FLOW_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j $(FLOW_THREADS) --out $(CI_LAYOUT_OUT)
+
+ci-final-power:
+	taskset -c $(FLOW_CPUS) $(MAKE) -j $(FLOW_THREADS) power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group \
+	  power-netlist POWER_CASES=power_owed
 
 # BAD INPUTS
 check-open-item-bad:
