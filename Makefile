@@ -87,8 +87,14 @@ $(CORR_TRIAL): $(B)/trial_corr_$(CORR_COLUMNS).stamp ;
 PNR_ENV = FLOW_TOP=$(TOP) FLOW_BUILD=$(B) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_PLATFORM=$(PLATFORM) PYTHON=$(PYTHON) FLOW_CORR_TRIAL=$(CORR_TRIAL) FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=constraints/$(TOP)_shift.sdc \
 	FLOW_LEFS="$(PNR_TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
-	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)"
-SETUP := flow/setup.tcl $(SDC_FILES)
+	FLOW_SLOW_LIBS="$(PNR_SLOW_LIBS)" FLOW_FAST_LIBS="$(PNR_FAST_LIBS)"
+
+# The layout is timed with the platform's cell libraries, which sign-off reads.
+# The kit's give each input pin a capacitance range, whose top loads the late
+# paths and whose bottom the early ones: 66 ps of setup on run 017's worst path.
+PNR_SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,$(words $(SLOW_LIBS)),$(SLOW_LIBS))
+PNR_FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,$(words $(FAST_LIBS)),$(FAST_LIBS))
+SETUP := flow/setup.tcl $(SDC_FILES) $(PNR_SLOW_LIBS) $(PNR_FAST_LIBS)
 
 # EXTRACTION RULES
 # The routed stages extract each corner's wires with the platform's rules, the

@@ -8,11 +8,12 @@ HANDOFF_WORK := $(B)/handoff_work
 HANDOFF_DB := $(B)/$(FINAL_STAGE).odb
 HANDOFF_MODES := func trl_off shift mbist
 HANDOFF_CORNERS := slow typ fast
-TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+# The cells are timed with the platform's libraries, as in the layout stages.
+TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-HANDOFF_LIBS_slow = $(SLOW_LIBS)
+HANDOFF_LIBS_slow = $(PNR_SLOW_LIBS)
 HANDOFF_LIBS_typ = $(TYP_LIBS)
-HANDOFF_LIBS_fast = $(FAST_LIBS)
+HANDOFF_LIBS_fast = $(PNR_FAST_LIBS)
 HANDOFF_CAP_slow := 1.12
 HANDOFF_CAP_typ := 1
 HANDOFF_CAP_fast := 0.88
