@@ -30,12 +30,17 @@ set_voltage_domain -name TRL -region PD_TRL -power VDD_TRL -ground VSS
 # grid as the rails the builder stops (PDN-0179, channels it cannot repair,
 # even with Metal1 and Metal5 joined to TopMetal1 separately), and in a later
 # pass the rails' via stacks cut its stripes to pieces.
+# Each rail joins a strap through two cuts on each via layer, the fewest that
+# the wide-metal rule allows where a stack meets wide Metal5 at the spines. A
+# stack as wide as the strap took seven of the fifteen Metal2 and Metal4 tracks
+# in every gcell under a strap, which is where the vertical overflow beside the
+# cache column was. Two cuts may carry 0.8 mA, more than the 0.44 um rail.
 foreach {grid domain} {grid_aon CORE grid_trl TRL} {
     define_pdn_grid -name $grid -voltage_domains $domain
     add_pdn_stripe -grid $grid -layer Metal1 -width 0.44 -followpins
     add_pdn_stripe -grid $grid -layer TopMetal1 -width 3.28 -pitch 75.6 -offset 13.6 -spacing 34.52 \
         -extend_to_boundary
-    add_pdn_connect -grid $grid -layers {Metal1 TopMetal1}
+    add_pdn_connect -grid $grid -layers {Metal1 TopMetal1} -max_columns 2
 }
 
 # SRAM GRIDS
