@@ -117,7 +117,27 @@ puts "tile port: [llength $fifo_words] read FIFO words placed beside the AXI pin
 set roots [tree_roots]
 set_tree_dont_touch 1 $roots
 estimate_parasitics -placement
-global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1
+# LINE BUFFER ROW
+# The placer filled the row between the two line buffers with the tile port's
+# logic, which stands west of it beside the AXI pins, and the row's west mouth
+# then carried the tile port's nets besides the line buffers' own. The row is
+# closed during global placement to all but the read registers already set at
+# the SRAM pins. Hold buffers and ties join it in later steps.
+set line_buffers [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [string match u_trl.u_edge.u_line* [$inst getName]] ? [$inst getBBox] : [continue]}
+}]
+set row_bottom [tcl::mathfunc::min {*}[lmap box $line_buffers {$box yMax}]]
+set row_top [tcl::mathfunc::max {*}[lmap box $line_buffers {$box yMin}]]
+set row_x0 [tcl::mathfunc::max {*}[lmap box $line_buffers {$box xMin}]]
+set row_x1 [tcl::mathfunc::min {*}[lmap box $line_buffers {$box xMax}]]
+set line_row [odb::dbBlockage_create $block $row_x0 $row_bottom $row_x1 $row_top]
+
+# The placer's routing estimate is held up by the gcells beside the SRAMs (its
+# top percent reads about ten times the target), so its cell swelling has no
+# aim, and it raised the target density to 0.95, packing the remapper's cells
+# at the cache rows' mouths. Density as cells swell is capped at 0.80.
+global_placement -timing_driven -routability_driven -density 0.70 -routability_max_density 0.80 -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $line_row
 set_tree_dont_touch 0 $roots
 foreach flop $read_registers {
     $flop setPlacementStatus PLACED

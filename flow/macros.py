@@ -8,6 +8,7 @@ import sys
 
 STAGGER = 100.8       # cache pairs: lower SRAM west of the upper one, um
 COLUMN_RAISE = 30.0   # cache column above the middle of the trailer, um
+WEST_ROWS = 23        # west stack pairs: rows between the SRAMs (86.9 um)
 
 
 def snap_down(value, origin, pitch):
@@ -23,12 +24,12 @@ def pick(macros, pattern):
     return sorted(chosen, key=lambda m: natural(m["name"]))
 
 
-def place_pairs(pairs, x_right, top, plan, placed, blockages, stagger=0.0):
+def place_pairs(pairs, x_right, top, plan, placed, blockages, stagger=0.0, shared_rows=None):
     # Face-to-face pairs downward from top: R0 above MX, pins on the shared row.
     # With a stagger the lower SRAM stands that far west of the upper one.
     x0, y0 = plan["core"][0], plan["core"][1]
     site, row = plan["site"]
-    shared = plan["pair_rows"] * row
+    shared = (shared_rows or plan["pair_rows"]) * row
     channel = plan["channel_rows"] * row
     for index, pair in enumerate(pairs):
         upper = pair[0]
@@ -88,7 +89,8 @@ def main():
     west = pairs_of(pick(macros, "u_trl.u_edge.*line*"))
     west += pairs_of(pick(macros, "u_trl.u_edge.*polar*"))
     west += pairs_of(pick(macros, "u_trl.u_corr.*"))
-    bottom = place_pairs(west, stack_right, trailer_top - channel_height, plan, placed, blockages)
+    bottom = place_pairs(west, stack_right, trailer_top - channel_height, plan, placed, blockages,
+                         shared_rows=WEST_ROWS)
     if bottom < y0:
         sys.exit("macros: the west stack runs below the core")
 
@@ -109,6 +111,9 @@ def main():
     bottom = place_pairs(cache, column_right, column_top, plan, placed, blockages, STAGGER)
     if bottom + channel_height < y0:
         sys.exit("macros: the cache column runs below the core")
+    # The gap below the column is kept free of logic like a channel, because
+    # the correlator's cells that the placer put there filled it with wires.
+    blockages.append((column_right - wide - STAGGER, y0, column_right, bottom + channel_height))
 
     missing = {m["name"] for m in macros} - {p[0] for p in placed}
     if missing:
