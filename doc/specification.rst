@@ -586,7 +586,11 @@ ones (0.34 mm2 more) and the SRAMs (1.59 mm2) at a starting utilization of
 Every SRAM stands at R0 or MX, so its Metal4 supply pins run north and south
 under the Metal5 stripes. Pairs stand face to face (R0 above MX) with the
 logic row between them, where the read registers are held in front of the
-pins. Channels between SRAMs are about 42 um and carry soft blockages.
+pins. The rows are 68 um high in the cache column and 86.9 um in the west
+stack (run 018). Channels between SRAMs are about 42 um and carry soft
+blockages, as does the gap below the cache column. The line buffers' row is
+closed during global placement to all but its read registers, so that the
+tile port beside it keeps its logic outside.
 A pair row can be left only through its two ends, since the SRAMs block
 Metal1 to Metal4 above and below it. In the cache column each pair's upper
 SRAM stands 100.8 um east of its lower one, so the row opens to the west
@@ -601,7 +605,9 @@ power handshake on the south edge.
 
 Power grid. Each domain has its own grid over its own region: Metal1 rails,
 Metal5 stripes across the SRAMs' Metal4 supply pins and TopMetal1 straps,
-16 um wide (28 um in the always-on strip). VSS is one grid, its straps
+16 um wide (28 um in the always-on strip). Each rail joins a strap through a
+via stack of two cuts a layer, which leaves most of the Metal2 and Metal4
+tracks under the strap to the signals (run 018). VSS is one grid, its straps
 continuous across both domains. The chip lands on five TopMetal1 taps for
 each rail: ``VDD_AON`` on the north edge, ``VDD_TRL`` on the south edge,
 ``VSS`` three on the south edge and two on the north edge. Each rail has a
