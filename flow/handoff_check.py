@@ -367,7 +367,7 @@ def check_netlist(corner, args, views, lef_pins, work):
                    if ports[name] != lef_signals[name]["direction"])
     counts = {row[0]: row[1] for row in rows if row[0] in ("instances", "nets")}
     lines.append((("PASS" if not (link_faults or unmatched or wrong) else "FAIL"), f"netlist_{corner}",
-                  f"{args.top}.v linked to the kit's {corner} cells and SRAMs, {counts.get('instances')} instances, "
+                  f"{args.top}.v linked to the {corner} cell and SRAM libraries, {counts.get('instances')} instances, "
                   f"{counts.get('nets')} nets, {len(ports)} ports against {len(lef_signals)} LEF signal pins, "
                   f"{len(unmatched)} unmatched{': ' + ' '.join(unmatched[:8]) if unmatched else ''}, "
                   f"{len(wrong)} directions differ, {len(link_faults)} link warnings"))
@@ -532,7 +532,7 @@ def main():
         return finish(args, lines, started)
     missing_corners = sorted(set(CORNERS) - set(args.libs))
     if missing_corners:
-        lines.append(fail_line("libraries", f"no kit Liberty given for {' '.join(missing_corners)}"))
+        lines.append(fail_line("libraries", f"no Liberty given for {' '.join(missing_corners)}"))
         return finish(args, lines, started)
 
     try:

@@ -1,4 +1,4 @@
-# KIT CELLS AND SRAMS
+# CELLS AND SRAMS
 foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
