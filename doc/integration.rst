@@ -9,12 +9,13 @@ cannot read from those views. Port directions and functions are in the
 interface description, the function and the derived budgets in the
 specification.
 
-Every figure that depends on the layout was read from the layout of run 017
-(commit ``d4b42a3``, release 1.1), built by ``make signoff`` in a clean
-clone. The static IR drop is that run's sign-off figure, and those marked
-"hand-off" were measured by ``make handoff`` on that layout.
-``make handoff-check`` read every view back with the open tools on that
-layout, and every view read back clean (see Timing at the top).
+Every figure that depends on the layout was read from the layout of run 018
+(commit ``4f4fac0``, release 1.2), built by ``make signoff`` in a clean
+clone, unless another run is named. The static IR drop and the power are
+that run's sign-off figures, and those marked "hand-off" were measured by
+``make handoff`` on that layout. ``make handoff-check`` read every view back
+with the open tools on that layout, and all 27 read-back checks passed (see
+Timing at the top).
 
 Views
 -----
@@ -31,7 +32,9 @@ Views
        obstructions over the whole die on Metal1 to TopMetal1
    * - ``dinslaken_svc_{slow,typ,fast}.lib``
      - timing models of the functional mode, one a corner, each written in a
-       session with only that corner's libraries loaded
+       session with only that corner's libraries loaded. The cells are timed
+       with the platform's cell libraries, which sign-off reads, and the
+       SRAMs with the kit's.
    * - ``dinslaken_svc_{slow,typ,fast}.spef``
      - parasitics of the routed block, capacitance scaled 1.12 (slow), 1 and
        0.88 (fast) in ``*C_UNIT``
@@ -134,7 +137,8 @@ Each rail leaves the block as one pin with five taps on TopMetal1. A tap is
 16 um wide and its pin shape reaches 10 um in from the die edge. The chip's
 TopMetal2 lands on the taps through TopVia2. The abstract obstructs
 TopMetal1 over the whole die and leaves TopMetal2 free, so the chip's
-TopMetal2 may cross the block anywhere.
+TopMetal2 may cross the block anywhere. The taps are where they were in
+run 017.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +164,8 @@ the edge of its taps, so the block expects current only at these taps. No
 tap may be left open, since the static drop below was found with all five
 taps of each rail fed. A macro grid of OpenROAD's grid builder with
 ``add_pdn_connect -layers {TopMetal2 TopMetal1}`` and TopMetal2 straps across
-the tap rows lands one TopVia2 array on each of the 15 taps (hand-off).
+the tap rows landed one TopVia2 array on each of the 15 taps of run 013's
+abstract. This was not repeated on a later layout.
 
 The layout labels each tap with its own name (``VDD_AON_north_0`` and so
 on). The hand-off GDS labels every tap with its rail, as the abstract, the
@@ -169,23 +174,23 @@ models, the netlist with supplies and the UPF name one pin per rail.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Run 017 signed off the static drop with the five taps of each rail as ideal
+Run 018 signed off the static drop with the five taps of each rail as ideal
 sources, at the typical corner. The workload is the peak of the
 specification's IR limit: a hitch search with the stream at full rate, from
 ``search_start_ns`` to ``search_end_ns`` of the sustained bench run
-(149,883 to 155,928 ns), at 249.4 mW.
+(149,883 to 155,928 ns), at 244.2 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Drop, run 017
+     - Drop, run 018
    * - ``VDD_AON``
-     - 0.63%
+     - 0.99%
    * - ``VDD_TRL``
-     - 1.04%
+     - 1.16%
    * - ``VSS``
-     - 0.87%
+     - 1.13%
 
 The specification allows 1.6% at this workload. The chip's own drop up to
 the taps comes on top.
@@ -301,21 +306,23 @@ the block's registers, counted from an ideal edge at its pin, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.146
-     - 2.695
-     - 1.853
+     - 4.754
+     - 3.061
+     - 2.096
    * - ``clk_fabric``
-     - 1.013
-     - 0.662
-     - 0.466
+     - 1.125
+     - 0.736
+     - 0.515
    * - ``tck``
-     - 1.282
-     - 0.845
-     - 0.599
+     - 1.287
+     - 0.839
+     - 0.585
 
 These are hand-off figures. Behind an ``sg13g2_buf_2`` at the clock pin, as
-the block's SDC drives every input, each clock arrives 0.11 to 0.13 ns
-later at the slow corner (0.07 to 0.08 ns typical, 0.04 ns fast). The port
+the block's SDC drives every input, each clock arrives 0.09 to 0.17 ns
+later at the slow corner (0.05 to 0.10 ns typical, 0.03 to 0.05 ns fast),
+with ``tck`` the latest. These were measured in OpenSTA on the hand-off
+netlist and SPEF, with and without the driving cells. The port
 budgets below assume that the chip's registers at the other end of each
 path are clocked with about the same latency. Where they are clocked
 earlier, paths out of the block lose setup margin and paths into it lose
@@ -338,7 +345,8 @@ that both registers share) reads the outputs tighter. On the layout of
 run 016 that was up to 0.48 ns at the slow corner, 0.32 ns typical and
 0.07 ns fast, with the worst output setup slack at the slow corner at
 0.10 ns instead of 0.58 ns and the worst output hold slack at 0.61 ns
-instead of 1.09 ns. It was not measured on the layout of run 017.
+instead of 1.09 ns. It was not measured on the layouts of runs 017 and
+018.
 
 .. list-table::
    :header-rows: 1
@@ -397,14 +405,15 @@ models, which hold the functional mode (``scan_en`` and ``test_mode`` at 0).
 Three points matter there:
 
 - Clocks must be propagated. With an ideal clock, OpenSTA takes the block's
-  tree out of its clock-to-output (0.28 ns instead of 3.35 ns for
-  ``out_tdata[31]`` at the typical corner in the hand-off read-back).
+  tree out of its clock-to-output (0.97 ns instead of 4.18 ns for
+  ``out_tdata[31]`` at the typical corner, in the read-back's shell top with
+  the derates below).
 - The block's 5% early and late cell derates must be applied to the block's
   cell as well. The models hold delays without derates and checks with them.
   With the derates, and each budget counted from the reference register's
   arrival in the port report, a shell top timed in OpenSTA agrees with the
-  port report within 10 ps at every clocked port and corner, and flat
-  timing of the netlist and SPEF agrees with it within 20 ps
+  port report within 10.3 ps at every clocked port and corner, and flat
+  timing of the netlist and SPEF agrees with it within 8.1 ps
   (``make handoff-check``).
 - The models leave out the block's exceptions that end on a port or pass a
   pin (``set_max_delay`` to ``pwr_trl_ack`` and through the clamps). The
@@ -415,9 +424,11 @@ serve flat timing of the block's netlist with its SPEF, with
 ``dinslaken_svc`` as the current design. Their port budgets name block
 registers as reference pins, chosen at the typical corner. The port report
 of each corner names the register chosen at that corner. For ``clk_core``
-at the fast corner that register is clocked 28 ps earlier than the typical
-corner's, so flat timing with these files reads the fast corner's budgets
-against a slightly different reference than the report does. Shift and
+the slow corner's register is clocked 58 to 64 ps earlier than the typical
+corner's, and the fast corner's 37 to 41 ps later, each read at its own
+corner. For ``clk_fabric`` and ``tck`` they differ by 2 ps or less. Flat
+timing with these files therefore reads the other corners' ``clk_core``
+budgets against a slightly different reference than the report does. Shift and
 MBIST timing at the top need this flat timing, since the models hold no
 test mode.
 
