@@ -1,4 +1,5 @@
 --assert
+-Itests/unit
 -Wno-WIDTHEXPAND
 -Wno-WIDTHTRUNC
 rtl/svc_config.sv

@@ -3,68 +3,7 @@ module test_aon_config_queue;
   localparam int PRE_SOF_LAG = 2016;   // frame_start to pre_sof_next in the top
   localparam int REFUSE_LAG  = 3;      // frame_start to the delay line's queue_overflow
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-
-  always #5 clk = ~clk;
-
-  // DESIGN
-  logic        cfg_valid;
-  logic [7:0]  cfg_addr;
-  logic [23:0] cfg_data;
-  logic        cfg_last;
-  logic        frame_start;
-  logic        pre_sof_next;
-
-  logic [9:0]  input_frame_width;
-  logic [11:0] hitch_x0;
-  logic [11:0] hitch_x1;
-  logic [11:0] hitch_y0;
-  logic [11:0] hitch_y1;
-  logic [11:0] kingpin_x;
-  logic [11:0] kingpin_y;
-  logic [10:0] edge_threshold;
-  logic [11:0] radius_floor;
-  logic [2:0]  radius_shift;
-  logic        search_enable;
-
-  logic [11:0] overlay_row0;
-  logic [11:0] overlay_row1;
-  logic [11:0] overlay_col0;
-  logic [11:0] overlay_col1;
-  logic [11:0] rot_cx;
-  logic [11:0] rot_cy;
-  logic [11:0] map_ox;
-  logic [11:0] map_oy;
-  logic        blend_enable;
-  logic [7:0]  blend_alpha;
-  logic [23:0] tile_base;
-  logic [11:0] map_width;
-  logic [11:0] map_height;
-  logic [9:0]  frame_width;
-
-  logic        trl_ready;
-  logic        mbist_start;
-  logic        tpl_write;
-  logic [7:0]  tpl_index;
-  logic [63:0] tpl_data;
-  logic        tpl_active_sel;
-  logic        template_valid;
-
-  logic [10:0] hitch_angle;
-  logic [13:0] peak_score;
-  logic        hitch_valid;
-  logic [10:0] hitch_cycles;
-  logic        polar_overflow;
-  logic        axi_error;
-  logic [1:0]  trl_underrun;
-  logic [2:0]  power_state;
-  logic        power_lost;
-  logic        row_too_long;
-  logic        queue_overflow;
-  logic [63:0] status;
-
-  svc_config u_config (.*);
+  `include "aon_config_harness.svh"
 
   // CYCLE COUNT
   int cycle = 0;
@@ -72,10 +11,6 @@ module test_aon_config_queue;
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
-
-  // CHECKS
-  int errors;
-  int checks;
 
   task automatic check(input string what, input logic [63:0] got, input logic [63:0] want);
     checks++;
@@ -162,29 +97,7 @@ module test_aon_config_queue;
     int origin;
     errors = 0;
     checks = 0;
-    cfg_valid = 1'b0;
-    cfg_addr = 8'd0;
-    cfg_data = 24'd0;
-    cfg_last = 1'b0;
-    frame_start = 1'b0;
-    pre_sof_next = 1'b0;
-    trl_ready = 1'b1;
-    mbist_start = 1'b0;
-    hitch_angle = 11'd0;
-    peak_score = 14'd0;
-    hitch_valid = 1'b0;
-    hitch_cycles = 11'd0;
-    polar_overflow = 1'b0;
-    axi_error = 1'b0;
-    trl_underrun = 2'd0;
-    power_state = 3'd0;
-    power_lost = 1'b0;
-    row_too_long = 1'b0;
-    queue_overflow = 1'b0;
-    repeat (2) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge clk);
+    reset_design(1'b1);
     check_outputs("reset", 0);
 
     // Packet between two rows of frame 10 waits for frame 11 in both sets
