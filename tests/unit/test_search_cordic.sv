@@ -48,6 +48,8 @@ module test_search_cordic;
     .out_bit      (bit_index)
   );
 
+  `include "search_model.svh"
+
   // REFERENCE, WRITTEN FROM THE STEPS OF THE SPECIFICATION
   typedef struct {
     int x;
@@ -59,52 +61,11 @@ module test_search_cordic;
 
   function automatic result_t reference(input int big_x, input int big_y, input int floor_value,
                                         input int shift);
-    int angles [12] = '{11520, 6801, 3593, 1824, 916, 458, 229, 115, 57, 29, 14, 7};
-    int x;
-    int y;
-    int z;
-    int x_new;
-    int y_new;
-    int r;
-    int b;
-    int rb;
     result_t result;
-    if (big_x >= 0) begin
-      x = big_x;
-      y = big_y;
-      z = 0;
-    end else if (big_y >= 0) begin
-      x = big_y;
-      y = -big_x;
-      z = 23040;
-    end else begin
-      x = -big_y;
-      y = big_x;
-      z = -23040;
-    end
-    x = x <<< 2;
-    y = y <<< 2;
-    for (int i = 0; i < 12; i++) begin
-      if (y >= 0) begin
-        x_new = x + (y >>> i);
-        y_new = y - (x >>> i);
-        z     = z + angles[i];
-      end else begin
-        x_new = x - (y >>> i);
-        y_new = y + (x >>> i);
-        z     = z - angles[i];
-      end
-      x = x_new;
-      y = y_new;
-    end
-    r  = (x * 9949) >>> 16;
-    b  = (z + 25600) >>> 7;
-    rb = (r - floor_value) >>> shift;
-    result.x         = x;
-    result.z         = z;
-    result.used      = int'((b >= 0) && (b <= 399) && (r >= floor_value) && (rb <= 63));
-    result.bin       = b;
-    result.bit_index = rb;
+    bit      in_range;
+    polar_model(big_x, big_y, floor_value, shift, result.x, result.z, result.bin, result.bit_index,
+                in_range);
+    result.used = int'(in_range);
     return result;
   endfunction
 
