@@ -4,71 +4,15 @@ module test_remap_port;
   timeunit 1ns;
   timeprecision 1ps;
 
-  logic clk = 1'b0;
-  logic clk_fabric = 1'b0;
-  logic rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  `include "remap_port_harness.svh"
 
-  always #3.2258 clk = ~clk;
-  always #3.3333 clk_fabric = ~clk_fabric;
-
-  // DUT
-  logic        req_valid = 1'b0;
-  logic        req_ready;
-  logic [25:0] req_addr = '0;
-  logic [7:0]  req_slot = '0;
-  logic        fill_valid;
-  logic        fill_ready = 1'b0;
-  logic [63:0] fill_data;
-  logic [7:0]  fill_slot;
-  logic [2:0]  fill_word;
-  logic        fill_last;
-  logic        fill_error;
-  logic        port_ready;
-  logic        axi_error;
-  logic [31:0] axi_araddr;
-  logic [7:0]  axi_arlen;
-  logic        axi_arvalid;
-  logic        axi_arready = 1'b0;
-  logic [63:0] axi_rdata = '0;
-  logic [1:0]  axi_rresp = '0;
-  logic        axi_rlast = 1'b0;
-  logic        axi_rvalid = 1'b0;
-  logic        axi_rready;
-  logic        port_idle;
-
-  svc_tile_port u_dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clk_fabric   (clk_fabric),
-    .fabric_rst_n (fabric_rst_n),
-    .test_mode    (1'b0),
-    .req_valid    (req_valid),
-    .req_ready    (req_ready),
-    .req_addr     (req_addr),
-    .req_slot     (req_slot),
-    .fill_valid   (fill_valid),
-    .fill_ready   (fill_ready),
-    .fill_data    (fill_data),
-    .fill_slot    (fill_slot),
-    .fill_word    (fill_word),
-    .fill_last    (fill_last),
-    .fill_error   (fill_error),
-    .port_ready   (port_ready),
-    .axi_error    (axi_error),
-    .axi_araddr   (axi_araddr),
-    .axi_arlen    (axi_arlen),
-    .axi_arvalid  (axi_arvalid),
-    .axi_arready  (axi_arready),
-    .axi_rdata    (axi_rdata),
-    .axi_rresp    (axi_rresp),
-    .axi_rlast    (axi_rlast),
-    .axi_rvalid   (axi_rvalid),
-    .axi_rready   (axi_rready),
-    .port_idle    (port_idle)
-  );
-
-  int errors = 0;
+  // TEST INPUTS OF THE PORT
+  initial begin
+    req_valid  = 1'b0;
+    req_addr   = '0;
+    req_slot   = '0;
+    fill_ready = 1'b0;
+  end
 
   function automatic logic [63:0] beat_data(input logic [31:0] addr, input int beat);
     return {addr ^ 32'h9E37_79B9, 29'h0, 3'(beat)};
