@@ -31,7 +31,7 @@ for test in "${tests[@]}"; do
 
   # Build
   # The kit's SRAM model is read in its FUNCTIONAL form, which has no specify block.
-  if ! taskset -c 0-6 verilator --binary --timing --assert -j 4 \
+  if ! taskset -c 0-6 verilator --binary --timing --assert -j 4 -Itests/unit \
       --timescale 1ns/1ps -DFUNCTIONAL \
       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY \
       --top-module "$test" -Mdir "$out/obj" \
