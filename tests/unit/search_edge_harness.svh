@@ -236,3 +236,31 @@
     tpl_active_sel = 1'b0;
     template_valid = 1'b1;
   endtask
+
+  // RESET
+  task automatic reset_design(input logic [2:0] shift, input logic [11:0] pin_x, input logic [11:0] pin_y,
+                              input logic [11:0] first_row, input logic [11:0] last_row);
+    edge_valid     = 1'b0;
+    edge_data      = '0;
+    edge_col       = '0;
+    edge_row       = '0;
+    search_enable  = 1'b1;
+    template_valid = 1'b0;
+    tpl_write      = 1'b0;
+    tpl_index      = '0;
+    tpl_data       = '0;
+    tpl_active_sel = 1'b0;
+    edge_threshold = 11'd256;
+    radius_floor   = 12'd128;
+    radius_shift   = shift;
+    kingpin_x      = pin_x;
+    kingpin_y      = pin_y;
+    hitch_x0       = 12'd6;
+    hitch_x1       = 12'd57;
+    hitch_y0       = first_row;
+    hitch_y1       = last_row;
+    words_checked  = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (300) @(negedge clk);
+  endtask

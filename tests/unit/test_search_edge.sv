@@ -68,29 +68,7 @@ module test_search_edge;
   endtask
 
   initial begin
-    edge_valid     = 1'b0;
-    edge_data      = '0;
-    edge_col       = '0;
-    edge_row       = '0;
-    search_enable  = 1'b1;
-    template_valid = 1'b0;
-    tpl_write      = 1'b0;
-    tpl_index      = '0;
-    tpl_data       = '0;
-    tpl_active_sel = 1'b0;
-    edge_threshold = 11'd256;
-    radius_floor   = 12'd128;
-    radius_shift   = 3'd2;
-    kingpin_x      = 12'd100;
-    kingpin_y      = 12'd300;
-    hitch_x0       = 12'd6;
-    hitch_x1       = 12'd57;
-    hitch_y0       = 12'd20;
-    hitch_y1       = 12'd100;
-    words_checked  = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (300) @(negedge clk);
+    reset_design(.shift(3'd2), .pin_x(12'd100), .pin_y(12'd300), .first_row(12'd20), .last_row(12'd100));
 
     // Frame 1 builds the template: no search, and the map is cleared after the region.
     draw_frame(110, 64, 0, 0.08, -0.15);

@@ -99,29 +99,7 @@ module test_search_edge_cut;
   endtask
 
   initial begin
-    edge_valid     = 1'b0;
-    edge_data      = '0;
-    edge_col       = '0;
-    edge_row       = '0;
-    search_enable  = 1'b1;
-    template_valid = 1'b0;
-    tpl_write      = 1'b0;
-    tpl_index      = '0;
-    tpl_data       = '0;
-    tpl_active_sel = 1'b0;
-    edge_threshold = 11'd256;
-    radius_floor   = 12'd128;
-    radius_shift   = 3'd1;
-    kingpin_x      = 12'd64;
-    kingpin_y      = 12'd400;
-    hitch_x0       = 12'd6;
-    hitch_x1       = 12'd57;
-    hitch_y0       = 12'd200;
-    hitch_y1       = 12'd260;
-    words_checked  = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (300) @(negedge clk);
+    reset_design(.shift(3'd1), .pin_x(12'd64), .pin_y(12'd400), .first_row(12'd200), .last_row(12'd260));
 
     // Frame 1 is cut at row 230 before any template is loaded, so no search can run. The
     // template comes from frame 2's scene, with the trailer turned, and is loaded in the gap.
