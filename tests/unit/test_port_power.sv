@@ -30,14 +30,7 @@ module test_port_power;
     int start_fills;
 
     // POWER UP
-    wait_fabric(20);
-    core_rst_n   = 1'b1;
-    fabric_rst_n = 1'b1;
-    wait_fabric(10);
-    pwr_trl_good = 1'b1;
-    pwr_trl_req  = 1'b1;
-    wait_ack(1'b1, 200, "first power up");
-    wait_port_ready(200, "first power up");
+    power_up();
 
     // LOSS WITH EIGHT BURSTS OWED
     // The slave holds every beat, then delivers them all while power returns.

@@ -55,14 +55,7 @@ module test_port_reset;
     int start_fills;
 
     // POWER UP
-    wait_fabric(20);
-    core_rst_n   = 1'b1;
-    fabric_rst_n = 1'b1;
-    wait_fabric(10);
-    pwr_trl_good = 1'b1;
-    pwr_trl_req  = 1'b1;
-    wait_ack(1'b1, 200, "first power up");
-    wait_port_ready(200, "first power up");
+    power_up();
     watch = 1'b1;
 
     // RESET DURING AN ADDRESS HANDSHAKE
