@@ -264,3 +264,29 @@
     rst_n = 1'b1;
     repeat (300) @(negedge clk);
   endtask
+
+  // SEARCH RESULT
+  // searched is set only where a due search has finished, so that its result can be checked
+  task automatic wait_search(input string name, input bit expect_search, output bit searched);
+    int waited;
+    waited = 0;
+    while (!hitch_done && (waited < 3000)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!expect_search) begin
+      if (hitch_done) begin
+        $error("%s: a search ran although none was due", name);
+        errors++;
+      end
+      searched = 1'b0;
+      return;
+    end
+    if (!hitch_done) begin
+      $error("%s: no hitch_done", name);
+      errors++;
+      searched = 1'b0;
+      return;
+    end
+    searched = 1'b1;
+  endtask

@@ -52,22 +52,9 @@ module test_search_edge_cut;
   endtask
 
   task automatic check_search(input string name, input bit expect_search);
-    int waited;
-    waited = 0;
-    while (!hitch_done && (waited < 3000)) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (!expect_search) begin
-      if (hitch_done) begin
-        $error("%s: a search ran although none was due", name);
-        errors++;
-      end
-      return;
-    end
-    if (!hitch_done) begin
-      $error("%s: no hitch_done", name);
-      errors++;
+    bit searched;
+    wait_search(name, expect_search, searched);
+    if (!searched) begin
       return;
     end
     searches++;
