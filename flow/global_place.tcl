@@ -111,6 +111,77 @@ foreach flop $fifo_words {
 }
 puts "tile port: [llength $fifo_words] read FIFO words placed beside the AXI pins"
 
+proc sequential {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_*df* $master] || [string match sg13g2_*dl* $master]
+        || [string match sg13g2_*lgcp* $master]}
+}
+
+# CACHE REGISTERS AT THE PINS
+# Each other register that a cache SRAM pin alone reads, or that alone reads
+# one, stands in front of that pin in one of the three rows nearest the SRAM,
+# by the pin's order, and is held there through global placement. The placer
+# had put a quarter of the write data registers up to a pair row's length from
+# their pins, and their wires ran along the row beside the fill bus.
+set at_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_trl.u_remap.u_cache* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set facing_down [expr {[$inst getOrient] eq "R0"}]
+    set fronts {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set others [lmap other [$net getITerms] {expr {[$other getInst] eq $inst ? [continue] : $other}}]
+        if {[llength [$net getITerms]] != 2 || [llength $others] != 1} {
+            continue
+        }
+        set register [[lindex $others 0] getInst]
+        if {![sequential $register] || [$register getPlacementStatus] in {FIXED FIRM}} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend fronts [list [expr {round($pin_x)}] $register]
+    }
+    set index 0
+    foreach front [lsort -integer -index 0 $fronts] {
+        lassign $front pin_x register
+        set height [[$register getMaster] getHeight]
+        set row [expr {$index % 3}]
+        set y [expr {$facing_down ? [$box yMin] - (2 + $row) * $height : [$box yMax] + (1 + $row) * $height}]
+        $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+        $register setPlacementStatus FIRM
+        lappend read_registers $register
+        incr index
+        incr at_pins
+    }
+}
+puts "cache registers: $at_pins placed in front of their SRAM pins"
+
+# CACHE COLUMN CLOSED
+# The column is closed during global placement, so that the remapper's logic
+# is spread around it at the placer's density. Left open, the placer filled
+# its pair rows, and the cells that had to leave the column piled up at its
+# west side.
+set column_box {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_trl.u_remap.u_cache* [$inst getName]]} {
+        set box [$inst getBBox]
+        if {$column_box eq ""} {
+            set column_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $column_box x0 y0 x1 y1
+            set column_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+}
+set column_closed [odb::dbBlockage_create $block {*}$column_box]
+
 # GLOBAL PLACEMENT
 # The timing-driven placer buffers nets as it goes, so the scan enable and
 # reset trees are kept from it until they are built again by place.
@@ -138,19 +209,87 @@ set line_row [odb::dbBlockage_create $block $row_x0 $row_bottom $row_x1 $row_top
 # at the cache rows' mouths. Density as cells swell is capped at 0.80.
 global_placement -timing_driven -routability_driven -density 0.70 -routability_max_density 0.80 -pad_left 1 -pad_right 1
 odb::dbBlockage_destroy $line_row
+odb::dbBlockage_destroy $column_closed
 set_tree_dont_touch 0 $roots
 foreach flop $read_registers {
     $flop setPlacementStatus PLACED
 }
 
+# CACHE COMPARE CELLS
+# The self-test compare logic of each cache bank reads the bank's read
+# registers, and global placement, with the column closed, put it beside the
+# column, so every bit of the bank ran along its pair row to reach it. The
+# cells of this logic go into the pair row, each at the mean place of the
+# cells that drive it, in the order found from the registers.
+set cache_srams [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [string match u_trl.u_remap.u_cache* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set pair_rows {}
+foreach {upper lower} $cache_srams {
+    set upper_box [[$block findInst $upper] getBBox]
+    set lower_box [[$block findInst $lower] getBBox]
+    lappend pair_rows [list [expr {max([$upper_box xMin], [$lower_box xMin])}] [$lower_box yMax] \
+        [expr {min([$upper_box xMax], [$lower_box xMax])}] [$upper_box yMin]]
+}
+set placed [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_trl\.u_remap\.u_cache\\\[(\d+)\\\]\.u_bank\.dout_q} [$inst getName] -> bank]} {
+        dict set placed $inst [expr {$bank / 2}]
+        lappend frontier $inst
+    }
+}
+set compare_cells 0
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach source $frontier {
+        set pair [dict get $placed $source]
+        foreach output [$source getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [dict exists $placed $inst] || [[$inst getMaster] isBlock]
+                    || [sequential $inst] || ![string match u_trl.u_remap.u_cache* [$inst getName]]} {
+                    continue
+                }
+                set sum 0.0
+                set count 0
+                foreach input [$inst getITerms] {
+                    set net [$input getNet]
+                    if {![$input isInputSignal] || $net eq "NULL"} {
+                        continue
+                    }
+                    foreach driver [$net getITerms] {
+                        if {[$driver isOutputSignal] && [dict exists $placed [$driver getInst]]} {
+                            lassign [[$driver getInst] getLocation] driver_x driver_y
+                            set sum [expr {$sum + $driver_x}]
+                            incr count
+                        }
+                    }
+                }
+                lassign [lindex $pair_rows $pair] row_x0 row_y0 row_x1 row_y1
+                set x [expr {round($sum / $count)}]
+                set x [expr {min(max($x, $row_x0 + [dbu 4]), $row_x1 - [[$inst getMaster] getWidth] - [dbu 4])}]
+                $inst setLocation $x [expr {($row_y0 + $row_y1) / 2}]
+                dict set placed $inst $pair
+                lappend next $inst
+                incr compare_cells
+            }
+        }
+    }
+    set frontier $next
+}
+puts "cache compare cells: $compare_cells placed in their pair rows"
+
 # CACHE COLUMN
 # Only the cache banks' own cells may stand in the column of cache SRAMs. The
 # placer pulls the remapper's read multiplexers, whose inputs are the eight
-# banks' outputs, into the middle pair row, and the outputs of the other
-# banks then crowd into that row from the west side. Every other cell in the
-# column goes to its west side, in the same order, so each bank's outputs
-# leave their own pair row westwards and run north and south beside the
-# column.
+# banks' outputs, towards the middle pair row, and the outputs of the other
+# banks then crowd into that row. The few hundred cells that the closed
+# column still holds after global placement, other than the banks' own, go
+# to its west side in the same order.
 set column {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match u_trl.u_remap.u_cache* [$inst getName]]} {

@@ -7,6 +7,7 @@ import sys
 
 
 STAGGER = 100.8       # cache pairs: lower SRAM west of the upper one, um
+COLUMN_EAST = 7.2     # cache column east of the east zone's middle, um
 COLUMN_RAISE = 30.0   # cache column above the middle of the trailer, um
 WEST_ROWS = 23        # west stack pairs: rows between the SRAMs (86.9 um)
 
@@ -102,9 +103,12 @@ def main():
     # end and to the east below the upper SRAM's east end. The rows' wires
     # then leave through a mouth as tall as the row and an SRAM together,
     # where a straight column gave them the row's height alone.
+    # The column is one gcell east of the middle. The last tracks over at
+    # global route lay at its east face, and of the middle and one gcell to
+    # either side this place left the fewest (run 019).
     cache = pairs_of(pick(macros, "u_trl.u_remap.*"))
     east_zone = plan["zones"]["east"]
-    column_right = snap_down((east_zone[0] + east_zone[2] + wide) / 2, x0, site) + STAGGER
+    column_right = snap_down((east_zone[0] + east_zone[2] + wide) / 2, x0, site) + STAGGER + COLUMN_EAST
     pair_height = (2 * macros[0]["height"] + plan["pair_rows"] * row + row)
     column_height = len(cache) * pair_height + (len(cache) - 1) * channel_height
     column_top = y0 + ((trailer_top - y0) + column_height) / 2 + COLUMN_RAISE
