@@ -120,8 +120,15 @@ detailed_placement
 check_placement -verbose
 puts "ties: $ties_before tie cells at the SRAM pins became $ties_after"
 
+global_route -end_incremental -allow_congestion
+
+# FINAL GLOBAL ROUTE
+# Repair changes about a thousand nets, and routing those alone leaves them on
+# whatever edges are still free: 6 tracks over capacity in run 019, whose
+# first route had 2. The whole design is routed again on the final netlist,
+# and the guides that detailed routing follows come from that route.
 sta::redirect_string_begin
-global_route -end_incremental -allow_congestion -verbose
+global_route -allow_congestion -congestion_report_file $reports/groute_congestion.rpt -verbose
 set reroute_log [sta::redirect_string_end]
 puts $reroute_log
 regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $reroute_log -> overflow
