@@ -126,7 +126,10 @@ global_route -end_incremental -allow_congestion
 # Repair changes about a thousand nets, and routing those alone leaves them on
 # whatever edges are still free: 6 tracks over capacity in run 019, whose
 # first route had 2. The whole design is routed again on the final netlist,
-# and the guides that detailed routing follows come from that route.
+# and the guides that detailed routing follows come from that route. The
+# router writes no congestion report for a route without overflow, so the
+# earlier routes' report is removed first.
+file delete $reports/groute_congestion.rpt
 sta::redirect_string_begin
 global_route -allow_congestion -congestion_report_file $reports/groute_congestion.rpt -verbose
 set reroute_log [sta::redirect_string_end]
