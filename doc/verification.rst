@@ -401,3 +401,32 @@ own bench for both draws. Its survivors are the two BIST fail flags (14 and
 checks on the same sources (``--only bench,coverage``) pass, with the twelve
 runs taking 9.8 s together and 98.6% of lines and 95.4% of branches
 covered.
+
+Unit tests
+----------
+
+Each family of unit tests shares its harness through an include file in
+``tests/unit`` (``aon_delay_harness.svh``, ``aon_config_harness.svh``,
+``search_harness.svh``, ``search_edge_harness.svh``, ``search_model.svh``,
+``remap_harness.svh``, ``remap_port_harness.svh`` and
+``port_harness.svh``), and each test keeps its own stimulus and checks. All
+six run scripts gave the same results line for line before and after the
+harnesses were shared (runs of 2026-12-24), and each family failed on a
+planted fault in a scratch copy of the RTL it tests.
+
+Weaknesses seen in those runs, not mended:
+
+- ``test_remap_invalidate`` fails in the four-state simulator (5,029 errors,
+  underruns from frame 2 on), at the commit before the harnesses were shared
+  as well. It prints FAIL without raising an error, so that simulator's exit
+  code is 0. CI runs the unit tests in Verilator, where the test passes.
+- The top-level port tests are weak. Without the tile port's start gate on
+  ``owed_q`` both pass, and only ``test_remap_port`` catches it. A port guard
+  whose clamp opens while beats are owed fails ``test_port_power`` only
+  through the RTL's own assertion, and ``test_port_reset`` passes. Each of the
+  two planted port faults passes the other port test.
+- ``test_port_run.sh`` pins itself to cores 0 to 6, over ``CI_CPUS``.
+- ``test_aon_run.sh`` and ``test_search_run.sh`` keep their build folders,
+  so a rerun relies on Verilator's own check of what is up to date.
+- ``test_search_edge`` at 128 columns has little margin: a hitch time of 658
+  cycles against its bound of 661.
