@@ -133,7 +133,7 @@ $(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
 # mean arrival from 4.85 to 3.22 ns, but on run 019's the trailer's reset
 # recovery then missed by 0.99 ns at global route (run 019).
 CTS_SCRIPT ?= flow/cts.tcl
-$(eval $(call stage,10_cts,$(CTS_SCRIPT),9_placed,flow/domains.tcl flow/fanout_trees.tcl flow/trees_placed.tcl))
+$(eval $(call stage,10_cts,$(CTS_SCRIPT),9_placed,flow/cts_finish.tcl flow/domains.tcl flow/fanout_trees.tcl flow/trees_placed.tcl))
 $(eval $(call stage,11_groute,flow/global_route.tcl,10_cts,flow/domains.tcl flow/trees_placed.tcl))
 $(eval $(call stage,12_route,flow/route.tcl,11_groute,$(B)/11_groute.guide))
 $(eval $(call stage,13_eco,flow/eco.tcl,12_route,flow/domains.tcl $(RULES)))

@@ -633,27 +633,7 @@ set target [balance_tree $offsets 0.13]
 place_added_cells
 balance_tree $offsets 0.13 $target
 
-# A clock of a few registers may be left without a tree.
-set clock_nets [lmap port {clk_core clk_fabric tck} {[$block findBTerm $port] getNet}]
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-        lappend clock_nets [[$inst findITerm GCLK] getNet]
-    }
-}
-foreach net $clock_nets {
-    set buffered 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set buffered 1
-        }
-    }
-    puts "clock net [$net getName]: [llength [$net getITerms]] pins, buffered $buffered"
-    if {!$buffered && [llength [$net getITerms]] > 3} {
-        set name [$net getName]
-        insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name ${name}_root -net_name ${name}_root_net
-        puts "clock net $name: root buffer inserted"
-    }
-}
+buffer_bare_clocks
 
 # LEGAL PLACES, EACH CELL IN ITS DOMAIN
 # The tree is kept from the repairs once its cells are legal.
@@ -665,52 +645,4 @@ foreach net $tree_nets {
     $net setDoNotTouch 1
 }
 
-# CONSTRAINTS BEHIND THE TREE
-# Port budgets count from the mean arrival at the registers once the tree is
-# built, so the constraints are read again.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-# DESIGN RULES
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-place_added_cells
-
-# SETUP AND HOLD
-# Both are repaired under the functional constraints. Under the flow's, the
-# scan shift paths from test_mode, whose budget now counts from the
-# registers' mean arrival, miss by about 3 ns and steer the repair, and hold
-# repair went on to buffer them for setup (5,284 buffers). The chains are not
-# stitched yet, so shift hold has no register paths to repair.
-read_sdc $::env(FLOW_FUNC_SDC)
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-place_added_cells
-
-# The SRAMs' inputs get 0.1 ns more hold margin than the rest, as hold into
-# these SRAMs misses first at sign-off.
-set sram_clocks [get_pins -quiet -hierarchical */A_CLK]
-set_clock_uncertainty -hold 0.15 $sram_clocks
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03
-set_clock_uncertainty -hold 0.05 $sram_clocks
-place_added_cells
-set_tree_dont_touch 0
-unset_case_analysis [get_ports {scan_en test_mode}]
-read_sdc $::env(FLOW_SDC)
-
-save_stage 10_cts
-
-# REPORTS
-estimate_parasitics -placement
-report_clock_skew > $reports/cts_skew.rpt
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
-    > $reports/cts_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 > $reports/cts_hold_fast.rpt
-set summary [open $reports/cts_summary.txt w]
-report_stage_timing $summary
-report_latencies $summary
-close $summary
-puts [exec cat $reports/cts_summary.txt]
+source flow/cts_finish.tcl

@@ -290,20 +290,7 @@ puts "cache compare cells: $compare_cells placed in their pair rows"
 # banks then crowd into that row. The few hundred cells that the closed
 # column still holds after global placement, other than the banks' own, go
 # to its west side in the same order.
-set column {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match u_trl.u_remap.u_cache* [$inst getName]]} {
-        set box [$inst getBBox]
-        if {$column eq ""} {
-            set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        } else {
-            lassign $column x0 y0 x1 y1
-            set column [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-        }
-    }
-}
-lassign $column column_x0 column_y0 column_x1 column_y1
+lassign $column_box column_x0 column_y0 column_x1 column_y1
 set moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIXED FIRM}

@@ -98,3 +98,29 @@ proc report_latencies {channel} {
         }
     }
 }
+
+# BARE CLOCKS
+# A clock of a few registers may be left without a tree.
+proc buffer_bare_clocks {} {
+    set block $::block
+    set clock_nets [lmap port {clk_core clk_fabric tck} {[$block findBTerm $port] getNet}]
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+            lappend clock_nets [[$inst findITerm GCLK] getNet]
+        }
+    }
+    foreach net $clock_nets {
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set buffered 1
+            }
+        }
+        puts "clock net [$net getName]: [llength [$net getITerms]] pins, buffered $buffered"
+        if {!$buffered && [llength [$net getITerms]] > 3} {
+            set name [$net getName]
+            insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name ${name}_root -net_name ${name}_root_net
+            puts "clock net $name: root buffer inserted"
+        }
+    }
+}
