@@ -586,18 +586,23 @@ ones (0.34 mm2 more) and the SRAMs (1.59 mm2) at a starting utilization of
 Every SRAM stands at R0 or MX, so its Metal4 supply pins run north and south
 under the Metal5 stripes. Pairs stand face to face (R0 above MX) with the
 logic row between them, where the read registers are held in front of the
-pins. The rows are 68 um high in the cache column and 86.9 um in the west
-stack (run 018). Channels between SRAMs are about 42 um and carry soft
-blockages, as does the gap below the cache column. The line buffers' row is
-closed during global placement to all but its read registers, so that the
-tile port beside it keeps its logic outside.
+pins. In the cache column the banks' write and control registers that drive
+one pin alone stand in front of their pins as well, and each bank's
+self-test compare logic stands in its pair row (run 019). The rows are 68 um
+high in the cache column and 86.9 um in the west stack (run 018). Channels
+between SRAMs are about 42 um and carry soft blockages, as does the gap below
+the cache column. The line buffers' row is closed during global placement to
+all but its read registers, so that the tile port beside it keeps its logic
+outside. The cache column is closed the same way, so that the remapper's
+logic is spread around it at the placer's density (run 019).
 A pair row can be left only through its two ends, since the SRAMs block
 Metal1 to Metal4 above and below it. In the cache column each pair's upper
 SRAM stands 100.8 um east of its lower one, so the row opens to the west
 above the lower SRAM's end and to the east below the upper SRAM's end, and
 its wires leave through a mouth as tall as the row and an SRAM together.
-The column stands in the middle of the east zone, 30 um above the
-trailer's middle, with logic on both sides (run 017). The
+The column stands one gcell (7.2 um) east of the middle of the east zone,
+30 um above the trailer's middle, with logic on both sides (runs 017 and
+019). The
 trailer region is fenced: every trailer cell, and every buffer that repair
 adds to a trailer net, stays inside it. Pins: input stream, AXI port, clocks
 and resets on the west edge, output stream on the east edge, TAP, scan and
