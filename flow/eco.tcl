@@ -232,6 +232,83 @@ if {[llength $hazards] > 0} {
     error "eco: [llength $hazards] always-on loads still driven by new cells in the trailer"
 }
 
+# DRIVERS OF THE SMALLEST SIZE ON LONG WIRES
+# A cell of the smallest drive may hold 300 fF. A correlator register drove
+# 1.5 mm of wire to a buffer that the step above then moved out through the
+# trailer's fence, 309 fF at sign-off, which the repair before it never saw
+# (run 019). Each such driver whose net holds over 90% of that on the slow
+# wires gets a strong buffer beside it, and the touched nets are routed
+# again.
+set load_target [expr {0.9 * 0.300}]
+extract_parasitics -ext_model_file $rules_slow -for_timing
+set heavy {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*_1 [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] == 1 && [get_property [get_nets -of_objects $pin] capacitance] > $load_target} {
+            lappend heavy $iterm
+        }
+    }
+}
+puts "eco: [llength $heavy] drivers of the smallest size over [format %.0f [expr {$load_target * 1000}]] fF"
+if {[llength $heavy] > 0} {
+    global_route -start_incremental
+    set touched {}
+    set drive_buffers {}
+    set index 0
+    foreach iterm $heavy {
+        set net [$iterm getNet]
+        lappend touched $net
+        lassign [$iterm getAvgXY] found x y
+        set name load_drive_$index
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list [um $x] [um $y]] \
+            -buffer_name $name -net_name ${name}_net
+        foreach load [[$iterm getNet] getITerms] {
+            set buffer [$load getInst]
+            if {$buffer eq [$iterm getInst]} {
+                continue
+            }
+            foreach output [$buffer getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend touched [$output getNet]
+                }
+            }
+            if {[inside_trailer $buffer] && [$buffer getGroup] eq "NULL"} {
+                $group addInst $buffer
+            }
+            lappend drive_buffers $buffer
+            puts "eco: [$buffer getName] drives the load of [[$iterm getInst] getName]"
+        }
+        lappend touched [$iterm getNet]
+        incr index
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $drive_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    connect_supplies
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+}
+
 # FILLERS
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 foreach inst [$block getInsts] {
