@@ -17,6 +17,15 @@ that run's sign-off figures, and those marked "hand-off" were measured by
 with the open tools on that layout, and all 27 read-back checks passed (see
 Timing at the top).
 
+Release 1.3 (run 019, commit ``558feaf``) changed the placement. Its views
+were built by ``make handoff`` on its layout and read back: all 27 checks
+passed, the models agree with the block's port report within 10.5 ps and
+flat timing within 7.2 ps, and ``make handoff-check-bad`` refused the
+broken copy. Its sign-off drop is 0.77% on ``VDD_AON``, 1.32% on
+``VDD_TRL`` and 1.19% on ``VSS`` at 243.9 mW. The other layout figures
+below (clock arrivals, driving cells, reference registers) are run 018's
+and were not measured again on run 019's layout.
+
 Views
 -----
 

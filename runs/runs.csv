@@ -14,3 +14,4 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 016-release,2026-12-23,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.197 (all modes),0,+0.050,2217 at global route,0 (router and sign-off deck),2518006
 017-release,2026-12-24,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.140 (all modes),0,+0.071,289 at global route,0 (router and sign-off deck),2504910
 018-release,2026-12-24,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.066 (all modes),0,+0.061,20 at global route,0 (router and sign-off deck),2496166
+019-release,2026-12-24,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.168 (all modes),0,+0.054,1 at global route,0 (router and sign-off deck),2489300
