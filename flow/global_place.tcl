@@ -313,6 +313,60 @@ foreach root [lrange $roots 1 end] {
     build_tree $root reset_tree_$index location
     incr index
 }
+
+# TRAILER RESET REGISTER
+# The power controller's register that releases the trailer's reset drives,
+# through the reset gating, the top buffer of the trailer's reset tree, which
+# stands at the middle of the trailer's registers. The placer puts the
+# register at the always-on band's west end, beside the rest of the power
+# controller, and its recovery path then crossed 1.6 mm of the band before the
+# tree: 3.9 ns with a balanced clock tree, 0.6 ns short of the check (run 020).
+# It stands on the band's lowest row straight above the top buffer instead;
+# the register it reads from the controller is one cycle away, with the whole
+# period for the move.
+set release {}
+foreach inst [$block getInsts] {
+    if {[string match {u_power.trl_rst_n_q*} [$inst getName]]} {
+        lappend release $inst
+    }
+}
+if {[llength $release] != 1} {
+    error "trailer reset: [llength $release] registers named u_power.trl_rst_n_q"
+}
+set release [lindex $release 0]
+set top NULL
+set pending [list [[$release findITerm Q] getNet]]
+set seen {}
+while {[llength $pending] > 0 && $top eq "NULL"} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [sequential $inst] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[string match reset_tree_*_trl_* [$inst getName]]} {
+            set top $inst
+            break
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+                lappend pending [$out getNet]
+            }
+        }
+    }
+}
+if {$top eq "NULL"} {
+    error "trailer reset: no trailer reset tree below [$release getName]"
+}
+lassign [$top getLocation] top_x top_y
+lassign [lmap value $band_box {dbu $value}] band_x0 band_y0 band_x1 band_y1
+$release setLocation $top_x $band_y0
+puts "trailer reset: [$release getName] placed at the band's edge above [$top getName]"
 assign_added_cells
 
 save_stage 7_global
