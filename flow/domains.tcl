@@ -2,8 +2,17 @@ source flow/supplies.tcl
 
 # DOMAIN OF ADDED CELLS
 # Cells that the flow adds get no fence group. One whose loads all lie in the
-# trailer domain joins PD_TRL, and one that drives anything always-on leaves
-# it, so every buffer on a trailer net is placed and powered in the trailer.
+# trailer domain joins PD_TRL, and so does a buffer or inverter driven from
+# the trailer, whatever it drives; any other leaves it. Every buffer on a
+# trailer net is then placed and powered in the trailer. A trailer signal
+# reaches always-on loads only through the isolation clamps, which hold their
+# outputs while the trailer is off, so a trailer buffer may feed them.
+# Buffers that a trailer net shared between its trailer loads and a clamp had
+# been always-on, and the legalizer took them out of the fence to the band: a
+# correlator template bit that is also a scan chain's last register crossed
+# 1 mm to the band and back to its columns, 3.3 ns of setup at the clock tree
+# stage (run 020). Each pass settles one more level of a chain of added cells,
+# so the passes go on until nothing changes.
 proc in_trailer {inst} {
     set group [$inst getGroup]
     if {$group ne "NULL" && [$group getName] eq "PD_TRL"} {
@@ -22,7 +31,8 @@ proc assign_added_cells {} {
     set group [$block findGroup PD_TRL]
     set joined 0
     set left 0
-    for {set pass 0} {$pass < 8} {incr pass} {
+    set settled 0
+    for {set pass 0} {$pass < 200} {incr pass} {
         set changed 0
         foreach inst [$block getInsts] {
             if {[$inst getId] <= $last_id || [[$inst getMaster] isBlock]} {
@@ -41,7 +51,21 @@ proc assign_added_cells {} {
                     }
                 }
             }
-            set wanted [expr {$loads > 0 && $loads == $trailer_loads}]
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs [$iterm getNet]
+                }
+            }
+            set from_trailer 0
+            if {[llength $inputs] == 1 && [regexp {^sg13g2_(buf|inv|dly)} [[$inst getMaster] getName]]} {
+                foreach driver [[lindex $inputs 0] getITerms] {
+                    if {[$driver isOutputSignal] && [in_trailer [$driver getInst]]} {
+                        set from_trailer 1
+                    }
+                }
+            }
+            set wanted [expr {$from_trailer || ($loads > 0 && $loads == $trailer_loads)}]
             set member [in_trailer $inst]
             if {$wanted && !$member} {
                 $group addInst $inst
@@ -54,9 +78,13 @@ proc assign_added_cells {} {
             }
         }
         if {!$changed} {
+            set settled 1
             break
         }
     }
-    puts "domains: $joined added cells joined PD_TRL, $left left it"
+    if {!$settled} {
+        error "domains: the added cells' domains did not settle in $pass passes"
+    }
+    puts "domains: $joined added cells joined PD_TRL, $left left it, in [expr {$pass + 1}] passes"
     connect_supplies
 }

@@ -38,7 +38,8 @@ repair_routed_timing -rounds 2 -setup_margin $setup_margin -skip_hold \
 # DOMAINS OF THE NEW CELLS
 # The trailer fence is exclusive, so new cells stand outside it unless they
 # join it. Each takes the domain of the rows it stands in, and none that
-# stands in the trailer may drive an always-on load.
+# stands in the trailer may drive an always-on load other than an isolation
+# clamp (u_clamp_*), whose output holds its value while the trailer is off.
 set region_box [lindex [[$block findRegion PD_TRL] getBoundaries] 0]
 set group [$block findGroup PD_TRL]
 set last_id [[odb::dbIntProperty_find $block netlist_last_id] getValue]
@@ -72,7 +73,8 @@ proc join_domains {} {
                 continue
             }
             foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal] && ![in_trailer [$load getInst]]} {
+                if {[$load isInputSignal] && ![in_trailer [$load getInst]]
+                    && ![string match u_clamp_* [[$load getInst] getName]]} {
                     lappend hazards $inst
                 }
             }
@@ -189,8 +191,9 @@ if {[dict size [sram_pin_misses]] > 0} {
 }
 
 # A repair cell that the legalizer left in the trailer rows but that drives
-# an always-on load would lose its supply with the trailer. It is moved out
-# through the nearer fence side, and its nets are routed again.
+# an always-on load other than a clamp would lose its supply with the
+# trailer. It is moved out through the nearer fence side, and its nets are
+# routed again.
 set hazards [join_domains]
 if {[llength $hazards] > 0} {
     puts "eco: [llength $hazards] new cells in the trailer drive always-on loads: [lmap inst $hazards {$inst getName}]"
