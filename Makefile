@@ -128,11 +128,11 @@ $(eval $(call stage,7_global,flow/global_place.tcl,6_grid,flow/domains.tcl flow/
 $(eval $(call stage,7_stitch,flow/scan_stitch.tcl,7_global,$(B)/scan_flops.tsv))
 $(eval $(call stage,8_repair,flow/repair.tcl,7_stitch,flow/domains.tcl flow/fanout_trees.tcl))
 $(eval $(call stage,9_placed,flow/detail_place.tcl,8_repair,flow/domains.tcl))
-# CTS_SCRIPT=flow/cts_floorplan.tcl builds clk_core's tree from the floorplan
-# instead of with the tree builder. On release 1.2's floorplan it took the
-# mean arrival from 4.85 to 3.22 ns, but on run 019's the trailer's reset
-# recovery then missed by 0.99 ns at global route (run 019).
-CTS_SCRIPT ?= flow/cts.tcl
+# clk_core's tree is built from the floorplan (flow/cts_floorplan.tcl): its
+# mean arrival at the slow corner fell from 4.73 to about 3.2 ns (run 020).
+# CTS_SCRIPT=flow/cts.tcl builds it with the tree builder instead, as release
+# 1.3 and before did.
+CTS_SCRIPT ?= flow/cts_floorplan.tcl
 $(eval $(call stage,10_cts,$(CTS_SCRIPT),9_placed,flow/cts_finish.tcl flow/domains.tcl flow/fanout_trees.tcl flow/trees_placed.tcl))
 $(eval $(call stage,11_groute,flow/global_route.tcl,10_cts,flow/domains.tcl flow/trees_placed.tcl))
 $(eval $(call stage,12_route,flow/route.tcl,11_groute,$(B)/11_groute.guide))
