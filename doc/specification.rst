@@ -98,6 +98,17 @@ tile port and ``tck`` only the TAP. Every gate's test enable is ``test_mode``,
 and ``test_mode`` also takes every reset synchronizer's output straight from
 its pin, so scan controls clocks and resets.
 
+The layout builds ``clk_core``'s tree from the floorplan (run 020): a trunk
+of strong buffers from the port along the always-on band to the two root
+gates, a strong buffer beside each gate, root buffers at the centres of each
+gate's sinks, and below them the sinks cut in halves of equal count down to
+leaves of eight loads, the kit's fanout limit. The branches are balanced with
+delay buffers on the global routes. The SRAMs are clocked 1.3 ns ahead of
+their registers, the always-on registers 0.25 ns ahead of the trailer's and
+the port registers 0.4 ns after the other always-on registers, as offsets
+built into the tree. ``clk_fabric`` and ``tck`` are
+built by the tree builder.
+
 .. list-table::
    :header-rows: 1
 
@@ -602,9 +613,12 @@ above the lower SRAM's end and to the east below the upper SRAM's end, and
 its wires leave through a mouth as tall as the row and an SRAM together.
 The column stands one gcell (7.2 um) east of the middle of the east zone,
 30 um above the trailer's middle, with logic on both sides (runs 017 and
-019). The
-trailer region is fenced: every trailer cell, and every buffer that repair
-adds to a trailer net, stays inside it. Pins: input stream, AXI port, clocks
+019). The power sequencer's register that releases the trailer's reset
+stands on the band's lowest row above the top of the trailer's reset tree
+(run 020). The trailer region is fenced: every trailer cell, and every
+buffer that repair adds to a trailer net, stays inside it, including the
+buffers between a trailer register and the isolation clamp of an output
+(run 020). Pins: input stream, AXI port, clocks
 and resets on the west edge, output stream on the east edge, TAP, scan and
 power handshake on the south edge.
 
