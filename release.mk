@@ -93,3 +93,14 @@ $(B)/clocks.stamp: flow/clock_report.tcl $(SETUP) $(RULES) $(CLOCK_DB) FORCE
 	@mkdir -p $(B)/reports
 	$(STAMP) $@ --in flow/clock_report.tcl $(SETUP) $(RULES) $(CLOCK_DB) --out $(CLOCK_REPORT) -- \
 	  env $(PNR_ENV) FLOW_IN=$(CLOCK_DB) sh -c 'rm -f $(CLOCK_REPORT) && $(call pnr_run,flow/clock_report.tcl,$(B)/clock_report.log)'
+
+# Global route of the routed stage's database with every layer's reserve
+# raised by MARGIN (run 020); a measurement of how near capacity the layout
+# is, which the flow does not use.
+MARGIN ?= 0.05
+margin-route: $(B)/11_groute.stamp
+	env $(PNR_ENV) FLOW_IN=$(B)/11_groute.odb FLOW_MARGIN=$(MARGIN) \
+	  sh -c '$(call pnr_run,flow/margin_route.tcl,$(B)/margin_route.log)'
+	@grep '^margin_route_overflow' $(B)/margin_route.log
+
+.PHONY: margin-route
