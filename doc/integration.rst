@@ -26,6 +26,17 @@ broken copy. Its sign-off drop is 0.77% on ``VDD_AON``, 1.32% on
 below (clock arrivals, driving cells, reference registers) are run 018's
 and were not measured again on run 019's layout.
 
+Release 1.4 (run 020, commit ``867fa90``) builds ``clk_core``'s tree from
+the floorplan, which moves its arrival at every register by about 1.5 ns at
+the slow corner. Its views were built by ``make handoff`` on its layout and
+read back: all 27 checks passed, the models agree with the block's port
+report within 5.4 ps and flat timing within 8.4 ps, and
+``make handoff-check-bad`` refused the broken copy. Its sign-off drop is
+0.76% on ``VDD_AON``, 1.26% on ``VDD_TRL`` and 1.13% on ``VSS`` at
+248.7 mW. The mean clock arrivals below are run 020's hand-off figures; the
+driving-cell deltas, the clock-to-output example and the reference
+registers' corner offsets remain run 018's and were not measured again.
+
 Views
 -----
 
@@ -315,19 +326,20 @@ the block's registers, counted from an ideal edge at its pin, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.754
-     - 3.061
-     - 2.096
+     - 3.141
+     - 2.014
+     - 1.378
    * - ``clk_fabric``
-     - 1.125
-     - 0.736
-     - 0.515
+     - 1.051
+     - 0.673
+     - 0.463
    * - ``tck``
-     - 1.287
-     - 0.839
-     - 0.585
+     - 1.630
+     - 1.057
+     - 0.726
 
-These are hand-off figures. Behind an ``sg13g2_buf_2`` at the clock pin, as
+These are hand-off figures of run 020 (the port reports of ``make handoff``;
+run 018's were 4.754, 3.061 and 2.096 ns for ``clk_core``). Behind an ``sg13g2_buf_2`` at the clock pin, as
 the block's SDC drives every input, each clock arrives 0.09 to 0.17 ns
 later at the slow corner (0.05 to 0.10 ns typical, 0.03 to 0.05 ns fast),
 with ``tck`` the latest. These were measured in OpenSTA on the hand-off
@@ -423,7 +435,7 @@ Three points matter there:
   arrival in the port report, a shell top timed in OpenSTA agrees with the
   port report within 10.3 ps at every clocked port and corner, and flat
   timing of the netlist and SPEF agrees with it within 8.1 ps
-  (``make handoff-check``).
+  (``make handoff-check``, run 018; 5.4 and 8.4 ps on run 020's layout).
 - The models leave out the block's exceptions that end on a port or pass a
   pin (``set_max_delay`` to ``pwr_trl_ack`` and through the clamps). The
   handshake pins are asynchronous at the top.

@@ -9,76 +9,77 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 019](runs/019-routed.png)
+![Routed layout, run 020](runs/020-routed.png)
 
-Release 1.3 is commit `558feaf` (release 1.2 was `4f4fac0`, run 018). It
+Release 1.4 is commit `867fa90` (release 1.3 was `558feaf`, run 019). It
 holds the RTL (`rtl/`), the testbench and its cases (`tb/`, `tests/`,
 `model/`), the constraints of each mode and the UPF (`constraints/`), the
 flow's scripts (`flow/`, `Makefile`), the sign-off configuration and open
 items (`signoff/`), the documents (`doc/`), the run records (`runs/`), and
 the targets that build the views: `make signoff` for the layout and its
 checks, and `make handoff` for the hand-off views, read back by
-`make handoff-check`. The RTL is that of release 1.0. Release 1.3 closes the
-cache column during global placement, sets the cache banks' write registers
-at their pins and their compare logic in the pair rows, routes the whole
-design again after the repair at global route and buffers long wires of
-the smallest drivers in the routed repair (run 019).
+`make handoff-check`. The RTL is that of release 1.0. Release 1.4 builds
+`clk_core`'s tree from the floorplan, which brought its mean arrival at the
+slow corner from 4.73 to 3.23 ns; places the register that releases the
+trailer's reset above the trailer's reset tree; and keeps the repair
+buffers between trailer registers and the isolation clamps in the trailer,
+where they had been put in the always-on band (run 020).
 
 The design is **signed off** by the sign-off command. `make signoff` in a
-clean clone at commit `558feaf` (run 019) rebuilt synthesis, the flow and
+clean clone at commit `867fa90` (run 020) rebuilt synthesis, the flow and
 the routed repair to the merged GDS, and the whole sign-off run in all four
 modes (func, trl_off, shift, mbist) at the slow, typical and fast corners
 ended `SIGNOFF PASS dinslaken_svc: 29 passed`. One item stays open and
 stands in `signoff/pending` and in the table below: global-route overflow,
-1 track on one gcell edge before detailed routing, although the router ends
-clean. The
+3 tracks on three gcell edges before detailed routing, although the router
+ends clean. The
 design has one level: it is placed and timed flat, and its flat timing is
 the sign-off run's own.
 
 ## Targets and results
 
-Figures are from run 019 (`make signoff` at `558feaf`) unless the row names
+Figures are from run 020 (`make signoff` at `867fa90`) unless the row names
 another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 019, sign-off bench |
-| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 019, sign-off bench |
-| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 019, sign-off bench |
-| Underruns in the sustained workload | 0 | 0 | run 019, sign-off bench |
-| Cells | about 100,000 | 99,755 without buffers (105,039 with), 23,159 flip-flops | run 019, synthesis |
-| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 019 |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 020, sign-off bench |
+| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 020, sign-off bench |
+| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 020, sign-off bench |
+| Underruns in the sustained workload | 0 | 0 | run 020, sign-off bench |
+| Cells | about 100,000 | 99,755 without buffers (105,039 with), 23,159 flip-flops | run 020, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 020 |
 | Starting utilization | 62% | 62.1% | run 015 (same floorplan and netlist size) |
-| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.168 ns | run 019, sign-off slack |
-| Hold, every mode and corner | 0 | +0.054 ns | run 019, sign-off slack |
-| Port registers near the mean clock arrival | 0.5 ns | 0.412 ns (clk_fabric; clk_core 0.285 ns) | run 019, sign-off clocks |
-| Slew, load and fanout limits | none over | none over | run 019, sign-off electrical |
-| Global-route overflow | 0 before detailed routing | 1 (20 in run 018, 289 in run 017); the router ends with 0 violations | run 019, open |
-| DRC, LVS, routing and antenna checks | clean | pass | run 019 |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 0.77%, VDD_TRL 1.32%, VSS 1.19% | run 019, sign-off ir |
-| Power in the search window | none | 243.9 mW | run 019, sign-off power |
-| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 019, sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 019, sign-off mutants |
-| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 019, `make signoff` |
-| Scan shift through all 16 chains, final netlist | every chain | pass | run 019, `make signoff` |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 019, `make signoff` |
-| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power`, `power_rate` and `axi` pass; the four bad copies fail as they must | run 019, `make signoff` |
-| Hand-off views built and read back | every view | all built and read back clean (27 of 27), the Liberty models within 10.5 ps of the block's port report and flat timing within 7.2 ps of it; the broken copy is refused | run 019, `make handoff`, `make handoff-check`, `make handoff-check-bad` |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.092 ns | run 020, sign-off slack |
+| Hold, every mode and corner | 0 | +0.051 ns | run 020, sign-off slack |
+| Port registers near the mean clock arrival | 0.5 ns | 0.376 ns (clk_core; clk_fabric 0.039 ns) | run 020, sign-off clocks |
+| Slew, load and fanout limits | none over | none over | run 020, sign-off electrical |
+| Global-route overflow | 0 before detailed routing | 3 (1 in run 019, 20 in run 018); 5 with every layer's reserve raised by 5% (39 in run 019); the router ends with 0 violations | run 020, open |
+| DRC, LVS, routing and antenna checks | clean | pass | run 020 |
+| Static IR drop at the peak workload | 1.6% | VDD_AON 0.76%, VDD_TRL 1.26%, VSS 1.13% | run 020, sign-off ir |
+| Power in the search window | none | 248.7 mW | run 020, sign-off power |
+| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 020, sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 020, sign-off mutants |
+| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 020, `make signoff` |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 020, `make signoff` |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 020, `make signoff` |
+| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power`, `power_rate` and `axi` pass; the four bad copies fail as they must | run 020, `make signoff` |
+| Hand-off views built and read back | every view | all built and read back clean (27 of 27), the Liberty models within 5.4 ps of the block's port report and flat timing within 8.4 ps of it; the broken copy is refused | run 020, `make handoff`, `make handoff-check`, `make handoff-check-bad` |
 
 Not done, beside the open item:
 
-- No clock trunk is in the release. clk_core reaches its registers 4.73 ns
-  after the port on average at the slow corner (always-on 4.48 ns, trailer
-  4.80 ns; `make clock-report`, run 019). A tree built from the floorplan (`CTS_SCRIPT=flow/cts_floorplan.tcl`)
-  brought it to 3.22 ns on release 1.2's floorplan with better setup, hold
-  and port skew, but on this release's floorplan the trailer's reset
-  recovery misses by 0.99 ns at global route with it, so it is not used
-  (run 019).
-- The flow's routed repair read setup 34 ps below sign-off on the same
-  worst path in run 018, within the aim of 50 ps; this was not measured
-  again on run 019's layout. Run 017's 74 ps came mostly
-  from the kit's cell libraries, whose input capacitance ranges sign-off's
-  copies do not have; the layout is now timed with sign-off's copies.
+- clk_core's tree is built from the floorplan: its mean arrival at the
+  slow corner is 3.23 ns (always-on 3.10, trailer 3.27, SRAM clock pins
+  2.03 ns; 4.73 ns in run 019; `make clock-report`, run 020). Its trunk
+  keeps the default routing rules; it is not held to Metal4 and Metal5
+  with wider spacing. Setup is +0.092 ns against +0.168 ns in run 019; the
+  tree's share of that change was not measured.
+- The flow's routed repair reads +0.087 ns on sign-off's worst setup path,
+  where sign-off reads +0.092 ns, a residual of 5 ps against the aim of
+  50 ps (run 020); it was not broken down.
+- The flow repairs under the functional constraints only. In one trial of
+  run 020 a path that only shift mode times failed sign-off by 0.047 ns;
+  the release's layout passes every mode.
 - CI takes longer than the specification's aim of 30 minutes (see below).
 - A probe draw of the mutants with another seed (`--seed 2`) caught 24 of
   30 and 13 of 20 at commit `ba03c68`. Bench cases added after release 1.0
@@ -126,11 +127,11 @@ while `signoff/pending` lists it (`scripts/open_item.sh`), and sign-off fails
 on any miss that `signoff/pending` does not list. `.ci/run` installs what
 these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make groute`, `make route`, `make gds`,
-`make final-picture`, `make early`, `make check-floorplan`,
+`make final-picture`, `make margin-route`, `make early`, `make check-floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 32 minutes on eight cores in run 019. `make ci` runs its functional checks beside the flow. Sign-off's routing and slack checks run beside the checks of the final netlist. In a clean-clone run at `558feaf` with an empty HOME it passed in 51 minutes on 7 of the 15 cores (three for the functional group, four for the flow), while a release run held the other eight. That is above the specification's aim of 30 minutes.
+after `make gds`; it took 31 minutes on eight cores in run 020. `make ci` runs its functional checks beside the flow. Sign-off's routing and slack checks run beside the checks of the final netlist. In a clean-clone run at `867fa90` with an empty HOME it passed in 46 minutes on 7 of the 15 cores (three for the functional group, four for the flow), while a release run held the other eight. That is above the specification's aim of 30 minutes.
 
 A release is checked with
 
