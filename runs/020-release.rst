@@ -119,8 +119,8 @@ tck                        1.848 / 0.103   1.806 / 0.059   0.797 / 0.038   0.784
 
 clk_core's mean arrival fell by 1.5 ns at the slow corner and 0.6 ns at the
 fast one. The trunk is built of strong buffers on the default routing
-rules; it is not held to Metal4 and Metal5 or given wider spacing, which
-the review of run 013 suggested. Before the tree could be used the trailer's
+rules; it is not held to Metal4 and Metal5 or given wider spacing; that
+was not tried. Before the tree could be used the trailer's
 reset recovery had to be mended, and the trials that did so also found the
 domain fault below.
 
@@ -129,7 +129,7 @@ Trailer reset recovery
 
 Run 019 had tried the floorplan-built tree of ``clk_core`` on its own
 floorplan and found the trailer's reset recovery short by 0.99 ns at global
-route. We timed the path on that layout at each stage (slow corner, wires
+route. The path was timed on that layout at each stage (slow corner, wires
 estimated from placement):
 
 ====================================  =============  ================  ==========
@@ -186,7 +186,7 @@ runs its passes until nothing changes (it had a limit of eight), and the
 routed repair's check that no trailer cell feeds an always-on load now
 allows clamp inputs. The added cells on the band's lowest row at the clock
 tree stage were 70 in run 019's layout and are 42 in this one, and those
-left are always-on cells on always-on nets (of those we read).
+left are always-on cells on always-on nets (of those that were read).
 
 The 411 always-on nets that reach trailer loads (the configuration's
 output set, the input stream, the delay line) still share their repair
