@@ -572,22 +572,23 @@ ones (0.34 mm2 more) and the SRAMs (1.59 mm2) at a starting utilization of
      - Place (um)
      - Contents
    * - always-on band
-     - full width, y 1,470 to 1,750
+     - full width, y 1,455 to 1,758: 80 rows, the SRAMs' 119 um above
+       184 um of logic, six rows more than until run 021
      - the four delay-line SRAMs in one row at the north edge, pins facing
        south into the band's logic; input and configuration at the west end,
        compositor and output at the east end
    * - always-on strip
-     - x 3,363 to 3,513, y 11 to 1,470
+     - x 3,385 to 3,535, y 11 to 1,455
      - TAP, power sequencer, clamps of the scan and status outputs
    * - trailer west
-     - x 10 to 936
+     - x 10 to 958
      - line buffers, edge unit, polar map pair and template pair, tile port
        beside the AXI pins
    * - trailer middle
-     - x 936 to 2,053
+     - x 958 to 2,099
      - correlator columns and the peak unit
    * - trailer east
-     - x 2,053 to 3,353
+     - x 2,099 to 3,375
      - the tile cache as a column of four face-to-face pairs in the middle
        of the zone, remapper and interpolators beside it. Each pair holds
        one row class of the pixel block, so the remapper first picks each
@@ -605,7 +606,9 @@ between SRAMs are about 42 um and carry soft blockages, as does the gap below
 the cache column. The line buffers' row is closed during global placement to
 all but its read registers, so that the tile port beside it keeps its logic
 outside. The cache column is closed the same way, so that the remapper's
-logic is spread around it at the placer's density (run 019).
+logic is spread around it at the placer's density (run 019), and so is a
+strip of three gcells (21.6 um) along its east face, where the upper SRAMs'
+corners leave the fewest vertical tracks (run 021).
 A pair row can be left only through its two ends, since the SRAMs block
 Metal1 to Metal4 above and below it. In the cache column each pair's upper
 SRAM stands 100.8 um east of its lower one, so the row opens to the west

@@ -8,7 +8,11 @@ import sys
 UTILIZATION = 0.62
 ASPECT = 2.0
 MARGIN = 10.0          # die edge to core
-BAND_LOGIC = 160.0     # always-on logic under the delay SRAMs
+# The band's logic rows: at 160 um its horizontal route guides averaged about
+# their capacity between x 1,400 and 2,600 um (run 020). Six rows more, taken
+# from the trailer, whose zones then start at 52% utilization instead of 51%,
+# left no overflow there (run 021).
+BAND_LOGIC = 180.0     # always-on logic under the delay SRAMs
 STRIP_WIDTH = 150.0    # always-on strip on the east edge
 DOMAIN_GAP = 10.08     # no rows between the trailer region and the east strip
 PAIR_ROWS = 18         # shared logic row of a face-to-face pair, in rows

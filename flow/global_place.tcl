@@ -181,6 +181,11 @@ foreach inst [$block getInsts] {
     }
 }
 set column_closed [odb::dbBlockage_create $block {*}$column_box]
+# The strip of three gcells along the column's east face, where the upper
+# SRAMs' corners leave the fewest vertical tracks, is closed as well, so the
+# remapper's logic there does not pile against the face (runs 020 and 021).
+lassign $column_box face_x0 face_y0 face_x1 face_y1
+set east_face [odb::dbBlockage_create $block $face_x1 $face_y0 [expr {$face_x1 + [dbu 21.6]}] $face_y1]
 
 # GLOBAL PLACEMENT
 # The timing-driven placer buffers nets as it goes, so the scan enable and
@@ -210,6 +215,7 @@ set line_row [odb::dbBlockage_create $block $row_x0 $row_bottom $row_x1 $row_top
 global_placement -timing_driven -routability_driven -density 0.70 -routability_max_density 0.80 -pad_left 1 -pad_right 1
 odb::dbBlockage_destroy $line_row
 odb::dbBlockage_destroy $column_closed
+odb::dbBlockage_destroy $east_face
 set_tree_dont_touch 0 $roots
 foreach flop $read_registers {
     $flop setPlacementStatus PLACED
