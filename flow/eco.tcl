@@ -20,19 +20,58 @@ repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin 0.02 \
     -extract_args [list -ext_model_file $rules_slow]
 
 # HOLD ON THE FAST WIRES
-# The flow repairs hold under the functional constraints, where the scan
-# outputs are clamped, so hold in shift is repaired as well.
 repair_routed_timing -rounds 2 -hold_margin 0.02 -skip_design \
     -extract_args [list -ext_model_file $rules_fast] -repair_args {-skip_last_gasp}
-read_sdc $::env(FLOW_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-repair_routed_timing -rounds 2 -hold_margin 0.02 -skip_design \
-    -extract_args [list -ext_model_file $rules_fast] -repair_args {-skip_last_gasp}
-read_sdc $::env(FLOW_FUNC_SDC)
-set_propagated_clock [all_clocks]
 
 # SETUP AFTER THE HOLD CELLS
 repair_routed_timing -rounds 2 -setup_margin $setup_margin -skip_hold \
+    -extract_args [list -ext_model_file $rules_slow]
+
+# THE OTHER MODES
+# The rounds above work under the functional constraints. Sign-off times
+# every mode, and a path that only another mode times went unrepaired: in
+# shift, test_mode's reset multiplexer takes pwr_trl_good to the trailer's
+# registers, and a trial layout of run 020 missed shift setup by 0.047 ns on
+# it. Each other mode gets setup rounds on the slow wires and then hold
+# rounds on the fast ones under its own constraints; a mode that meets both
+# routes nothing. Case analysis outlives read_sdc, so the values that one
+# mode's constraints set are taken off before the next mode's are read.
+set mode_sdcs {}
+foreach mode {shift mbist trl_off} {
+    set sdc [file join [file dirname $::env(FLOW_FUNC_SDC)] $::env(FLOW_TOP)_$mode.sdc]
+    if {![file exists $sdc]} {
+        error "eco: no constraints for mode $mode ($sdc)"
+    }
+    lappend mode_sdcs $sdc
+}
+set mode_cases {}
+rename set_case_analysis flow_set_case_analysis
+proc set_case_analysis {value objects} {
+    lappend ::mode_cases $objects
+    flow_set_case_analysis $value $objects
+}
+proc use_mode {sdc} {
+    foreach objects $::mode_cases {
+        unset_case_analysis $objects
+    }
+    set ::mode_cases {}
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    puts "eco: constraints $sdc"
+}
+foreach sdc $mode_sdcs {
+    use_mode $sdc
+    repair_routed_timing -rounds 2 -setup_margin $setup_margin -skip_hold -skip_design \
+        -extract_args [list -ext_model_file $rules_slow]
+}
+foreach sdc $mode_sdcs {
+    use_mode $sdc
+    repair_routed_timing -rounds 2 -hold_margin 0.02 -skip_design \
+        -extract_args [list -ext_model_file $rules_fast] -repair_args {-skip_last_gasp}
+}
+use_mode $::env(FLOW_FUNC_SDC)
+# Hold cells of the other modes can lie on functional paths.
+repair_routed_timing -rounds 2 -setup_margin $setup_margin -skip_hold -skip_design \
     -extract_args [list -ext_model_file $rules_slow]
 
 # DOMAINS OF THE NEW CELLS
