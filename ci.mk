@@ -10,7 +10,7 @@ CI_LOGS := build/ci
 EXTRA_CASES := short_rows snapshot_reset power_owed odd_rows reset_handshake tile_refresh config_timing polar_restart
 
 .PHONY: ci ci-functional ci-physical ci-model ci-unit ci-function ci-four-state ci-flow ci-layout ci-self \
-  ci-layout-signoff ci-layout-netlist ci-final-equivalence ci-final-scan ci-final-mbist ci-final-power
+  ci-layout-signoff ci-layout-netlist ci-layout-power ci-synth-equivalence ci-final-equivalence ci-final-scan ci-final-mbist ci-final-power
 
 # The functional checks run on CI_CPUS beside the flow on FLOW_CPUS. Each
 # group runs its parts in order into a log of its own, and both logs are
@@ -70,24 +70,37 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) early
 	scripts/open_item.sh floorplan $(MAKE) check-floorplan
-	scripts/open_item.sh equivalence $(MAKE) equivalence
-	$(MAKE) equivalence-bad
 
-# The full-size flow through detailed routing and the GDS. Sign-off's routing
-# and slack checks judge the routed layout, and fail on what signoff/pending
-# does not list. They run on the flow's cores beside the checks of the final
-# netlist, which take the functional group's cores; that group has ended by
-# then on this machine, and where it has not the two only share the cores.
+# The full-size flow through detailed routing and the GDS. Three groups then
+# run side by side: sign-off's routing and slack checks on the flow's cores,
+# which fail on what signoff/pending does not list; the equivalence checks
+# and the scan and MBIST simulations of the final netlist on CI_NETLIST_CPUS;
+# and the netlist power simulation, the longest of them (871 s on two free
+# cores in run 021), on CI_POWER_CPUS. The last two share the functional
+# group's cores, which that group has left by then on this machine; where it
+# has not, they only share the cores. The equivalence check of the
+# synthesized netlist runs here, not before the layout, so that it is off the
+# flow's path.
+CI_NETLIST_CPUS ?= 2-6
+CI_NETLIST_THREADS ?= 5
+CI_POWER_CPUS ?= 0-1
 ci-layout:
 	$(MAKE) gds
-	$(MAKE) -j2 -O ci-layout-signoff ci-layout-netlist
+	$(MAKE) -j3 -O ci-layout-signoff ci-layout-netlist ci-layout-power
 
 ci-layout-signoff:
 	taskset -c $(FLOW_CPUS) signoff run signoff/$(TOP).toml --only routing,slack -j $(FLOW_THREADS) --out $(CI_LAYOUT_OUT)
 
 ci-layout-netlist:
-	$(MAKE) -j1 -S ci-final-equivalence ci-final-scan ci-final-mbist ci-final-power \
-	  FLOW_CPUS=$(CI_CPUS) FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) -j1 -S ci-synth-equivalence ci-final-equivalence ci-final-scan ci-final-mbist \
+	  FLOW_CPUS=$(CI_NETLIST_CPUS) FLOW_THREADS=$(CI_NETLIST_THREADS)
+
+ci-layout-power:
+	$(MAKE) ci-final-power FLOW_CPUS=$(CI_POWER_CPUS) FLOW_THREADS=2
+
+ci-synth-equivalence:
+	scripts/open_item.sh equivalence $(MAKE) equivalence
+	$(MAKE) equivalence-bad
 
 ci-final-equivalence:
 	scripts/open_item.sh equivalence_final $(MAKE) equivalence-final
