@@ -16,3 +16,4 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 018-release,2026-12-24,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.066 (all modes),0,+0.061,20 at global route,0 (router and sign-off deck),2496166
 019-release,2026-12-24,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.168 (all modes),0,+0.054,1 at global route,0 (router and sign-off deck),2489300
 020-release,2026-12-25,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.092 (all modes),0,+0.051,3 at global route,0 (router and sign-off deck),2490030
+021-release,2026-12-25,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.078 (all modes),0,+0.063,0 at global route,0 (router and sign-off deck),2511841
