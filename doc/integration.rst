@@ -37,6 +37,26 @@ report within 5.4 ps and flat timing within 8.4 ps, and
 driving-cell deltas, the clock-to-output example and the reference
 registers' corner offsets remain run 018's and were not measured again.
 
+Release 1.5 (run 021, commit ``01c913f``) gives the always-on band six more
+rows, taken from the trailer; the outline and the edge of every pin are
+unchanged. Its views were built by
+``make handoff`` on its layout and read back: 26 of the 27 checks pass and
+one fails. The models agree with the block's port report within 7.6 ps.
+Flat timing agrees within 11.6 ps at the typical and 3.1 ps at the fast
+corner, but at the slow corner ``axi_rvalid``'s hold reads 0.872 ns in
+OpenSTA and 0.839 ns in the port report, 33 ps apart against the check's
+tolerance of 25 ps. On that path the two timers take different arcs of the
+Liberty's state-dependent timing of one ``sg13g2_a22oi_1``
+(``u_trl.u_tile_port.u_fill_fifo._4016_``, 0.098 ns in OpenSTA and 0.065 ns
+in the port report); the stages before it agree to 0.2 ps, and the one
+after it differs by 5 ps through the slew it is given. The port report,
+and so the model, is the stricter of the two for hold at that port. The miss
+stays listed; the check was not changed. Its sign-off drop is 0.65% on
+``VDD_AON``, 1.33% on ``VDD_TRL`` and 1.04% on ``VSS`` at 251.4 mW. The mean
+clock arrivals below are run 021's hand-off figures; the driving-cell
+deltas, the clock-to-output example and the reference registers' corner
+offsets remain run 018's and were not measured again.
+
 Views
 -----
 
@@ -326,20 +346,21 @@ the block's registers, counted from an ideal edge at its pin, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 3.141
-     - 2.014
-     - 1.378
+     - 3.114
+     - 1.996
+     - 1.367
    * - ``clk_fabric``
-     - 1.051
-     - 0.673
-     - 0.463
+     - 1.278
+     - 0.819
+     - 0.565
    * - ``tck``
-     - 1.630
-     - 1.057
-     - 0.726
+     - 1.263
+     - 0.834
+     - 0.592
 
-These are hand-off figures of run 020 (the port reports of ``make handoff``;
-run 018's were 4.754, 3.061 and 2.096 ns for ``clk_core``). Behind an ``sg13g2_buf_2`` at the clock pin, as
+These are hand-off figures of run 021 (the port reports of ``make handoff``;
+run 020's were 3.141, 2.014 and 1.378 ns for ``clk_core`` and run 018's
+4.754, 3.061 and 2.096 ns). Behind an ``sg13g2_buf_2`` at the clock pin, as
 the block's SDC drives every input, each clock arrives 0.09 to 0.17 ns
 later at the slow corner (0.05 to 0.10 ns typical, 0.03 to 0.05 ns fast),
 with ``tck`` the latest. These were measured in OpenSTA on the hand-off
@@ -435,7 +456,9 @@ Three points matter there:
   arrival in the port report, a shell top timed in OpenSTA agrees with the
   port report within 10.3 ps at every clocked port and corner, and flat
   timing of the netlist and SPEF agrees with it within 8.1 ps
-  (``make handoff-check``, run 018; 5.4 and 8.4 ps on run 020's layout).
+  (``make handoff-check``, run 018; 5.4 and 8.4 ps on run 020's layout; on
+  run 021's, 7.6 ps for the models, and flat timing within 11.6 ps but for
+  the one slow-corner hold check above, 33 ps).
 - The models leave out the block's exceptions that end on a port or pass a
   pin (``set_max_delay`` to ``pwr_trl_ack`` and through the clamps). The
   handshake pins are asynchronous at the top.

@@ -9,78 +9,92 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 020](runs/020-routed.png)
+![Routed layout, run 021](runs/021-routed.png)
 
-Release 1.4 is commit `867fa90` (release 1.3 was `558feaf`, run 019). It
+Release 1.5 is commit `01c913f` (release 1.4 was `867fa90`, run 020). It
 holds the RTL (`rtl/`), the testbench and its cases (`tb/`, `tests/`,
 `model/`), the constraints of each mode and the UPF (`constraints/`), the
 flow's scripts (`flow/`, `Makefile`), the sign-off configuration and open
 items (`signoff/`), the documents (`doc/`), the run records (`runs/`), and
 the targets that build the views: `make signoff` for the layout and its
 checks, and `make handoff` for the hand-off views, read back by
-`make handoff-check`. The RTL is that of release 1.0. Release 1.4 builds
-`clk_core`'s tree from the floorplan, which brought its mean arrival at the
-slow corner from 4.73 to 3.23 ns; places the register that releases the
-trailer's reset above the trailer's reset tree; and keeps the repair
-buffers between trailer registers and the isolation clamps in the trailer,
-where they had been put in the always-on band (run 020).
+`make handoff-check`. The RTL is that of release 1.0. Release 1.5 gives
+the always-on band six more rows of logic, taken from the trailer, and
+keeps the placer off a strip along the cache column's east face, which
+took global-route overflow from 3 tracks to none; and the routed repair now
+works under the constraints of every mode, not only the functional ones
+(run 021). Release 1.4 had built `clk_core`'s tree from the floorplan,
+which brought its mean arrival at the slow corner from 4.73 to 3.23 ns
+(run 020).
 
 The design is **signed off** by the sign-off command. `make signoff` in a
-clean clone at commit `867fa90` (run 020) rebuilt synthesis, the flow and
+clean clone at commit `01c913f` (run 021) rebuilt synthesis, the flow and
 the routed repair to the merged GDS, and the whole sign-off run in all four
 modes (func, trl_off, shift, mbist) at the slow, typical and fast corners
-ended `SIGNOFF PASS dinslaken_svc: 29 passed`. One item stays open and
-stands in `signoff/pending` and in the table below: global-route overflow,
-3 tracks on three gcell edges before detailed routing, although the router
-ends clean. The
+ended `SIGNOFF PASS dinslaken_svc: 29 passed`, and every own check of the
+target passed. `signoff/pending` is empty: global route ends with no
+overflow before detailed routing. The hand-off read-back, which the target
+does not run, fails one of its 27 checks by 8 ps (listed below). The
+commits after `01c913f` change CI, the cores of the netlist power
+simulation and the documents, and no layout. The
 design has one level: it is placed and timed flat, and its flat timing is
 the sign-off run's own.
 
 ## Targets and results
 
-Figures are from run 020 (`make signoff` at `867fa90`) unless the row names
+Figures are from run 021 (`make signoff` at `01c913f`) unless the row names
 another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 020, sign-off bench |
-| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 020, sign-off bench |
-| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 020, sign-off bench |
-| Underruns in the sustained workload | 0 | 0 | run 020, sign-off bench |
-| Cells | about 100,000 | 99,755 without buffers (105,039 with), 23,159 flip-flops | run 020, synthesis |
-| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 020 |
-| Starting utilization | 62% | 62.1% | run 015 (same floorplan and netlist size) |
-| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.092 ns | run 020, sign-off slack |
-| Hold, every mode and corner | 0 | +0.051 ns | run 020, sign-off slack |
-| Port registers near the mean clock arrival | 0.5 ns | 0.376 ns (clk_core; clk_fabric 0.039 ns) | run 020, sign-off clocks |
-| Slew, load and fanout limits | none over | none over | run 020, sign-off electrical |
-| Global-route overflow | 0 before detailed routing | 3 (1 in run 019, 20 in run 018); 5 with every layer's reserve raised by 5% (39 in run 019); the router ends with 0 violations | run 020, open |
-| DRC, LVS, routing and antenna checks | clean | pass | run 020 |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 0.76%, VDD_TRL 1.26%, VSS 1.13% | run 020, sign-off ir |
-| Power in the search window | none | 248.7 mW | run 020, sign-off power |
-| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 020, sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 020, sign-off mutants |
-| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 020, `make signoff` |
-| Scan shift through all 16 chains, final netlist | every chain | pass | run 020, `make signoff` |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 020, `make signoff` |
-| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power`, `power_rate` and `axi` pass; the four bad copies fail as they must | run 020, `make signoff` |
-| Hand-off views built and read back | every view | all built and read back clean (27 of 27), the Liberty models within 5.4 ps of the block's port report and flat timing within 8.4 ps of it; the broken copy is refused | run 020, `make handoff`, `make handoff-check`, `make handoff-check-bad` |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 021, sign-off bench |
+| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 021, sign-off bench |
+| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 021, sign-off bench |
+| Underruns in the sustained workload | 0 | 0 | run 021, sign-off bench |
+| Cells | about 100,000 | 99,683 without buffers (105,039 with), 23,159 flip-flops | run 021, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 021 |
+| Starting utilization | 62% | 62.0% | run 021, floorplan |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.078 ns (shift mode +0.979 ns) | run 021, sign-off slack |
+| Hold, every mode and corner | 0 | +0.063 ns | run 021, sign-off slack |
+| Port registers near the mean clock arrival | 0.5 ns | 0.341 ns (clk_core; clk_fabric 0.022 ns) | run 021, sign-off clocks |
+| Slew, load and fanout limits | none over | none over | run 021, sign-off electrical |
+| Global-route overflow | 0 before detailed routing | 0 (3 in run 020); 6 with every layer's reserve raised by 5% (5 in run 020), one track on each of six edges; the router ends with 0 violations | run 021 |
+| DRC, LVS, routing and antenna checks | clean | pass | run 021 |
+| Static IR drop at the peak workload | 1.6% | VDD_AON 0.65%, VDD_TRL 1.33%, VSS 1.04% | run 021, sign-off ir |
+| Power in the search window | none | 251.4 mW | run 021, sign-off power |
+| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 021, sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 021, sign-off mutants |
+| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 021, `make signoff` |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 021, `make signoff` |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 021, `make signoff` |
+| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power`, `power_rate` and `axi` pass; the four bad copies fail as they must | run 021, `make signoff` |
+| Hand-off views built and read back | every view | 26 of 27 read back clean: the Liberty models within 7.6 ps of the block's port report and flat timing within 11.6 ps of it, except `axi_rvalid`'s hold at the slow corner, 33 ps apart against a tolerance of 25 ps (listed below); the broken copy is refused | run 021, `make handoff`, `make handoff-check`, `make handoff-check-bad` |
 
-Not done, beside the open item:
+Not done:
 
 - clk_core's tree is built from the floorplan: its mean arrival at the
-  slow corner is 3.23 ns (always-on 3.10, trailer 3.27, SRAM clock pins
-  2.03 ns; 4.73 ns in run 019; `make clock-report`, run 020). Its trunk
-  keeps the default routing rules; it is not held to Metal4 and Metal5
-  with wider spacing. Setup is +0.092 ns against +0.168 ns in run 019; the
-  tree's share of that change was not measured.
-- The flow's routed repair reads +0.087 ns on sign-off's worst setup path,
-  where sign-off reads +0.092 ns, a residual of 5 ps against the aim of
-  50 ps (run 020); it was not broken down.
-- The flow repairs under the functional constraints only. In one trial of
-  run 020 a path that only shift mode times failed sign-off by 0.047 ns;
-  the release's layout passes every mode.
-- CI takes longer than the specification's aim of 30 minutes (see below).
+  slow corner is 3.20 ns (always-on 3.04, trailer 3.25, SRAM clock
+  pins 2.02 ns; `make clock-report`, run 021; 4.73 ns with the tree
+  builder in run 019). Its trunk keeps the default routing rules:
+  a trial that held the clock nets above the leaves to Metal4 and Metal5,
+  with twice the spacing on the long ones, left 2 tracks of overflow and
+  lost 0.12 ns of setup at global route, and in the kit's technology file
+  those layers have the same sheet resistance as Metal2 and Metal3 (run 021).
+- The flow's routed repair reads +0.090 ns on sign-off's worst setup path,
+  where sign-off reads +0.078 ns, a residual of 12 ps against the aim of
+  50 ps (run 021); it was not broken down.
+- Routed with every layer's reserve raised by 5%, the layout leaves one
+  track over on each of six edges (run 021): the flow's overflow is zero,
+  but with little to spare.
+- The hand-off read-back fails one of its 27 checks on run 021's views:
+  at the slow corner, flat timing in OpenSTA reads `axi_rvalid`'s hold
+  33 ps above the block's port report (0.872 against 0.839 ns), against a
+  tolerance of 25 ps. The two timers take different arcs of the Liberty's
+  state-dependent timing of one `sg13g2_a22oi_1` on that path (0.098 and
+  0.065 ns); the port report, from which the models are written, is the
+  stricter. It is a listed miss; the check is unchanged.
+- CI meets the specification's aim of 30 minutes only with the machine to
+  itself (21.7 minutes alone, 56 beside a release run; see below).
 - A probe draw of the mutants with another seed (`--seed 2`) caught 24 of
   30 and 13 of 20 at commit `ba03c68`. Bench cases added after release 1.0
   (from `032ee8f`) raise it to 29 of 30 and 15 of 20, both limits met; the
@@ -131,7 +145,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 31 minutes on eight cores in run 020. `make ci` runs its functional checks beside the flow. Sign-off's routing and slack checks run beside the checks of the final netlist. In a clean-clone run at `867fa90` with an empty HOME it passed in 46 minutes on 7 of the 15 cores (three for the functional group, four for the flow), while a release run held the other eight. That is above the specification's aim of 30 minutes.
+after `make gds`; it took 29 minutes on eight cores in run 021. `make ci` runs its functional checks beside the flow. After the GDS, three groups run side by side on cores of their own: sign-off's routing and slack checks, the equivalence checks with the scan and MBIST simulations of the final netlist, and the final netlist's power simulation, the longest. In a clean-clone run at `35e9eb9` with an empty HOME, alone on the 15 cores (run 021), it passed in 1,300 s (21.7 minutes), within the specification's aim of 30 minutes. At `01c913f`, beside a release run and on 7 of the cores, it had taken 56 minutes.
 
 A release is checked with
 
