@@ -308,7 +308,8 @@ released.
        reset the AXI slaves behind the port with the same signal.
    * - ``trst_n``
      - 2 ``tck`` cycles
-     - the TAP
+     - the TAP. The TAP follows TMS from the third rising edge of ``tck``
+       after the release, so TMS is held at 1 until then.
 
 The trailer domain's own reset comes from the power sequencer. During scan
 shift ``test_mode`` bypasses the reset synchronizers, and the tester holds

@@ -268,7 +268,9 @@ A configuration beat writes ``in_tdata[23:0]`` to the register at
    * - 0x30
      - ``STATUS_CLEAR``
      - immediate
-     - [0] clears every sticky bit and ``underrun_count``
+     - [0] clears every sticky bit and ``underrun_count``. Events of beats
+       accepted up to 8 cycles before it, and underruns shown up to 8 cycles
+       after it, may fall on either side.
      -
 
 Status word
@@ -360,8 +362,9 @@ Requests that meet
      - the whole port flushes, owed beats are drained and discarded
    * - trailer domain
      - power down during a search or a fetch
-     - no new fetch starts, owed beats drain, the search result is lost and
-       ``hitch_valid`` clears
+     - no new tile read is asked for, and up to four that the tile port
+       already holds may still start on AXI. Owed beats drain, the search
+       result is lost and ``hitch_valid`` clears.
    * - trailer domain
      - loss of power-good
      - clamps close at once, ``power_lost`` is set, an address handshake in
@@ -369,3 +372,7 @@ Requests that meet
    * - configuration
      - output-set write near an output start of frame
      - within 64 cycles it may apply to either frame
+   * - output-set queue
+     - copy at an input start of frame and take at an output start of frame
+       within 64 cycles of each other
+     - either order

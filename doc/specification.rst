@@ -78,7 +78,9 @@ clock domain.
        integration must reset the fabric's slaves with the same signal.
    * - ``trst_n``
      - 2 ``tck`` cycles
-     - the TAP (instruction becomes IDCODE, snapshot flags clear).
+     - the TAP (instruction becomes IDCODE, snapshot flags clear). The TAP
+       follows TMS from the third rising edge of ``tck`` after the release,
+       so TMS is held at 1 until then.
 
 A reset of one clock domain alone does not disturb the other domains beyond
 the tile port flush. The trailer domain has a fourth, internal reset from the
@@ -155,7 +157,8 @@ Pixel position. The beat with start of frame is row 0, column 0. The column
 counts pixel beats and returns to 0 after a beat with ``in_tlast``, and the
 row then advances by one. Configuration beats never change the position.
 A pixel beat at a column of ``FRAME_WIDTH`` or more sets the sticky error
-``row_too_long`` and is otherwise handled normally.
+``row_too_long`` and is otherwise handled normally. A row holds at most
+1,024 beats.
 
 Configuration beats are accepted in any cycle, also while the trailer domain
 is off. A configuration beat is a register write: ``in_tdata[31:24]`` is the
@@ -311,11 +314,12 @@ within 64 ``clk_fabric`` cycles and one beat a cycle with 8 bursts
 outstanding, no pixel underruns. Wider windows or shorter rows can underrun.
 It is drawn when ``BLEND.enable`` is set, the template is valid and a hitch
 angle exists. The angle, ``template_valid`` and ``hitch_valid`` are sampled
-once for each frame, when the prefetch of row ``OR0`` may start, and hold for
-the whole frame. The angle used in a frame is then the result of that frame's
-own search. That holds when ``OR0 >= HY1 + G`` (``G`` is derived below).
-Otherwise, and in a frame without a search, the latest earlier result is
-used.
+once for each frame, when row ``OR0 - 4`` reaches the remapper, 38 cycles
+before it leaves, and hold for the whole frame. The angle used in a frame is
+the result of that frame's own search when ``OR0 >= HY1 + G`` (``G`` is
+derived below) and the rows from ``OR0 - 4`` to ``HY1`` arrive back to back.
+Otherwise the result that is latest at the sampling moment is used, which is
+the frame's own if its search has ended by then.
 
 Rotation. ``cos`` and ``sin`` of ``phi8 / 8`` degrees come from a CORDIC in
 rotation mode: ``(x, y, z) = (9949, 0, phi8 * 32)`` and, for ``i = 0`` to
@@ -466,10 +470,12 @@ trailer clock starts, the trailer reset is held for 20 ``clk_core`` cycles
 (at least 16 cycles of each clock) and released, the clamps open, and
 ``pwr_trl_ack`` rises. The AXI clamps and ``pwr_trl_ack`` wait until no beat
 is owed (Tile port). The trailer units start work at the next input start
-of frame.
+of frame. A request that falls before ``pwr_trl_ack`` rises returns the
+sequencer to off, and ``pwr_trl_ack`` stays low.
 
-Power down, after ``pwr_trl_req`` falls: the remapper issues no new tile read
-from that cycle and the rest of the frame shows the tractor map. The
+Power down, after ``pwr_trl_req`` falls: from that cycle no new tile read is
+asked for, and up to four that the tile port already holds may still start
+on AXI. The rest of the frame shows the tractor map. The
 sequencer waits until no beat is owed on the AXI port and asks the
 always-on AXI guard to close the AXI clamps, which it does on ``clk_fabric``.
 Once it sees them closed, through a synchronizer and no sooner than 8 cycles
@@ -497,9 +503,9 @@ Template flags. ``template_valid`` and ``staged_complete`` live in the
 always-on domain. A template packet starts with ``TPL_START`` and counts only
 if it ends (``in_tlast``) with exactly 160 words written and the trailer
 domain was on and out of reset from its first beat to its last. Such a
-packet sets ``staged_complete``. A start of frame with ``CONTROL.swap`` set
-and ``staged_complete`` swaps the active and staged template memories, sets
-``template_valid`` and clears ``staged_complete`` and ``CONTROL.swap``. Both
+packet sets ``staged_complete``, and ``TPL_START`` clears it. A start of
+frame with ``CONTROL.swap`` set and ``staged_complete`` swaps the active and
+staged template memories, sets ``template_valid`` and clears ``staged_complete`` and ``CONTROL.swap``. Both
 flags clear on power down, on a loss of power-good, while the trailer reset
 is asserted and when MBIST starts. Template words that arrive while the
 trailer domain is off are dropped and set the sticky ``template_dropped``
@@ -686,12 +692,14 @@ cycles together.
      - 661
 
 Overlay gap. The remapper prefetches the tiles of output row ``y`` while row
-``y - D`` leaves, with ``D = 4`` rows of lookahead.
-With rows of ``W`` beats, the search result must exist before the prefetch of
-row ``OR0`` starts, which is ``L - D*W`` cycles after input row ``OR0`` ends
-at the latest. So ``(OR0 - HY1) * W + L - D * W >= 1500``, and ``G`` is the
-smallest ``OR0 - HY1`` that meets it: ``G = 3`` for every row length up to
-512 beats, since ``4 - 556 / 512 = 2.91``.
+``y - D`` leaves, with ``D = 4`` rows of lookahead. It samples the angle of a
+frame when row ``OR0 - D`` reaches it, 38 cycles before that row's first beat
+leaves. With rows of ``W`` beats back to back, that is ``L - (D + 1) * W - 37``
+cycles after input row ``OR0`` ends. The search result must exist by then, so
+``(OR0 - HY1) * W + L - (D + 1) * W - 37 >= 1500``, that is
+``(G - 5) * W >= 1500 - 2019``, and ``G`` is the smallest ``OR0 - HY1`` that
+meets it. ``G = 3`` for rows of at most 259 beats, ``G = 4`` for rows of up
+to 519 beats and ``G = 5`` for longer rows.
 
 Throughput. One pixel pair a cycle at the input and the output, so 1,000
 pairs per thousand cycles at full rate.
