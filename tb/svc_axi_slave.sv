@@ -5,7 +5,7 @@ module svc_axi_slave (
   input  logic        fabric_rst_n,
   input  logic        pwr_trl_good,
   input  logic [31:0] tile_base,        // byte address of the first word of tiles.hex
-  input  logic [7:0]  first_latency,    // clk_fabric cycles from address to first beat
+  input  logic [15:0] first_latency,    // clk_fabric cycles from address to first beat
   input  logic [15:0] error_burst,      // 0 for none
   input  logic [3:0]  error_beat,
   input  logic        setting_toggle,   // each change restarts the burst count
@@ -22,6 +22,7 @@ module svc_axi_slave (
   output logic        axi_rvalid,
   input  logic        axi_rready,
   output int          owed_bursts,
+  output int          owed_beats,
   output realtime     last_beat_time,
   output int          failures
 );
@@ -111,6 +112,7 @@ module svc_axi_slave (
     failures = 0;
     outside_reads = 0;
     owed_bursts = 0;
+    owed_beats = 0;
     last_beat_time = 0.0;
     fabric_cycle = 0;
     burst_number = 0;
@@ -217,6 +219,7 @@ module svc_axi_slave (
       held_addr = axi_araddr;
       held_len = axi_arlen;
     end
+    owed_beats = 8 * owed_bursts - beat;
   end
 
   // DRIVE

@@ -34,9 +34,16 @@ module svc_tb;
     forever #(FABRIC_NS / 2.0) clk_fabric = ~clk_fabric;
   end
 
+  // A kind-16 event stops tck at 0 until the TAP is next used, as a tester may
+  // leave the TAP in Run-Test/Idle.
+  bit tck_stopped = 1'b0;
+
   initial begin
     #11.3;
-    forever #(TCK_NS / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_NS / 2.0);
+      if (tck || !tck_stopped) tck = ~tck;
+    end
   end
 
   // DEVICE UNDER TEST
@@ -111,7 +118,7 @@ module svc_tb;
 
   // AXI SLAVE
   logic [31:0] tile_base = '0;
-  logic [7:0]  slave_latency = 8'd40;
+  logic [15:0] slave_latency = 16'd40;
   logic [15:0] slave_error_burst = '0;
   logic [3:0]  slave_error_beat = '0;
   logic        slave_toggle = 1'b0;
@@ -120,6 +127,7 @@ module svc_tb;
   logic        slave_image = 1'b0;
   bit          reset_meets_address = 1'b0;
   int          owed_bursts;
+  int          owed_beats;
   realtime     last_beat_time;
   int          slave_failures;
 
@@ -145,6 +153,7 @@ module svc_tb;
     .axi_rvalid     (axi_rvalid),
     .axi_rready     (axi_rready),
     .owed_bursts    (owed_bursts),
+    .owed_beats     (owed_beats),
     .last_beat_time (last_beat_time),
     .failures       (slave_failures)
   );
@@ -246,13 +255,25 @@ module svc_tb;
   function automatic longint cycle_budget;
     longint total;
     logic [63:0] event_word;
+    longint      latency;
     total = 4000;
+    latency = 40;
     for (int i = 0; i < stimulus_count; i++) begin
       event_word = stimulus[i];
       total += event_word[63:48];
       case (event_word[47:40])
         8'd0:          total += 1;
-        8'd3:          total += 3000;
+        8'd3:          total += 3000 + 2 * latency;
+        8'd11: begin
+          latency = event_word[7:0];
+          total += 1;
+        end
+        8'd15: begin
+          latency = event_word[15:0];
+          total += 1;
+        end
+        8'd16:         total += 500;
+        8'd17:         total += 1500;
         8'd4:          total += 1500;
         8'd5:          total += 14000;
         8'd6:          total += LATENCY + 500;
@@ -434,6 +455,7 @@ module svc_tb;
   bit tap_busy = 1'b0;
 
   task automatic tap_lock;
+    tck_stopped = 1'b0;
     while (tap_busy) @(posedge tck);
     tap_busy = 1'b1;
   endtask
@@ -571,6 +593,35 @@ module svc_tb;
                      HITCH_MIN_CYCLES, HITCH_MAX_CYCLES));
   endtask
 
+  // Status fields that differ under the mask, named for the failure message
+  function automatic string status_difference(input logic [63:0] seen, input logic [63:0] want,
+                                               input logic [63:0] mask);
+    string names [15] = '{"hitch_angle", "peak_score", "underrun_count", "hitch_valid",
+                          "template_valid", "staged_complete", "template_dropped",
+                          "row_too_long", "queue_overflow", "polar_overflow", "axi_error",
+                          "power_lost", "power_state", "hitch_cycles", ""};
+    int lsbs [15] = '{0, 11, 25, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 53, 64};
+    string text;
+    logic [63:0] field;
+    longint seen_value;
+    longint want_value;
+    text = "";
+    for (int i = 0; i < 14; i++) begin
+      field = ((64'd1 << (lsbs[i + 1] - lsbs[i])) - 64'd1) << lsbs[i];
+      if (((seen ^ want) & mask & field) != 0) begin
+        seen_value = (seen & field) >> lsbs[i];
+        want_value = (want & field) >> lsbs[i];
+        if (i == 0) begin
+          seen_value = longint'(signed'(seen[10:0]));
+          want_value = longint'(signed'(want[10:0]));
+        end
+        text = {text, (text == "") ? "" : ", ",
+                $sformatf("%s %0d, expected %0d", names[i], seen_value, want_value)};
+      end
+    end
+    return text;
+  endfunction
+
   task automatic compare_status;
     logic [63:0] status;
     logic [63:0] want;
@@ -582,7 +633,8 @@ module svc_tb;
       want = status_words[2 * status_index];
       mask = status_words[2 * status_index + 1];
       if ((status & mask) !== (want & mask))
-        fail($sformatf("STATUS read %0d is %h, expected %h under mask %h", status_index, status, want, mask));
+        fail($sformatf("STATUS read %0d is %h, expected %h under mask %h (%s)", status_index, status,
+                       want, mask, status_difference(status, want, mask)));
     end
     status_index++;
   endtask
@@ -641,6 +693,31 @@ module svc_tb;
     mbist_index++;
   endtask
 
+  // Kind 16 starts MBIST as a tester may: Update-DR of MBIST_START, one tck
+  // edge into Run-Test/Idle, and tck stopped at 0 until the TAP is next used.
+  task automatic start_mbist_stop_tck;
+    logic [127:0] value;
+    tap_lock();
+    tap_instruction(IR_MBIST_START);
+    tap_data(1, 128'd1, value);
+    tck_stopped = 1'b1;
+    tap_unlock();
+  endtask
+
+  // Kind 17 reads MBIST_RESULT once and compares it with the next entry.
+  task automatic read_mbist;
+    logic [127:0] value;
+    logic [35:0]  want;
+    want = (mbist_index < mbist_count) ? mbist_words[mbist_index] : 'x;
+    if (mbist_index >= mbist_count) fail($sformatf("MBIST read %0d has no entry in expect_mbist.hex", mbist_index));
+    tap_lock();
+    tap_snapshot(IR_MBIST_RESULT, 37, value);
+    tap_unlock();
+    if (value[36:1] !== want)
+      fail($sformatf("MBIST result %h at entry %0d, expected %h", value[36:1], mbist_index, want));
+    mbist_index++;
+  endtask
+
   // POWER CONTROLLER
   // Power-up and power-down end within 30 cycles of the synchronized request,
   // or of the last owed beat, plus four cycles for the synchronizer and sampling.
@@ -648,6 +725,15 @@ module svc_tb;
   realtime power_on_time = 0.0;
   realtime power_off_time = 0.0;
   realtime core_release_time = 0.0;
+
+  // pwr_trl_ack may rise only once the slave owes no beat.
+  logic ack_before = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (checking && pwr_trl_ack === 1'b1 && ack_before !== 1'b1 && owed_beats != 0)
+      fail($sformatf("pwr_trl_ack rose with %0d beats owed", owed_beats));
+    ack_before = pwr_trl_ack;
+  end
 
   task automatic set_power(input logic request, input logic good);
     bit was_on;
@@ -830,7 +916,7 @@ module svc_tb;
           @(negedge clk_core);
         end
         8'd11: begin
-          slave_latency = event_word[7:0];
+          slave_latency = {8'd0, event_word[7:0]};
           slave_error_beat = event_word[11:8];
           slave_error_burst = event_word[31:16];
           slave_toggle = !slave_toggle;
@@ -844,6 +930,18 @@ module svc_tb;
         end
         8'd14: begin
           slave_image = event_word[0];
+          @(negedge clk_core);
+        end
+        8'd15: begin
+          slave_latency = event_word[15:0];
+          @(negedge clk_core);
+        end
+        8'd16: begin
+          start_mbist_stop_tck();
+          @(negedge clk_core);
+        end
+        8'd17: begin
+          read_mbist();
           @(negedge clk_core);
         end
         default: fail($sformatf("stimulus line %0d has unknown kind %0d", i, event_word[47:40]));
