@@ -69,6 +69,12 @@ MUTANTS = {
     "valid sampled per beat": [("elif self.trailer_on and self.template_valid != self.valid_at_sof:",
                                 "elif False:")],
     "template word order": [("(value & 0xFFFF) << 48", "(value & 0xFFFF) << 47")],
+    "power lost once": [("        if lost_request:\n", "        if lost_request and self.epoch <= 2:\n")],
+    "region read live": [("polar_map(frame.luma, frame.config, self.polar)",
+                          "polar_map(frame.luma, self.active_in, self.polar)")],
+    "mbist result kept by reset": [("        self.mbist_result = 0\n", "")],
+    "mbist result while clamped": [("        self.mbist_result &= MBIST_DELAY_ONLY\n", "")],
+    "mbist read in the march": [("if cycle < self.mbist_done:", "if False:")],
 }
 
 GENERATOR_MUTANTS = {

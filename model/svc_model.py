@@ -440,7 +440,8 @@ class Model:
       ("power_lost", cycle, requested)          pwr_trl_good falls
       ("core_reset", cycle, length)
       ("status", cycle, mask)
-      ("mbist", cycle, length)
+      ("mbist", cycle, length[, read])          read False: started without a result read
+      ("mbist_read", cycle)                     MBIST_RESULT read on its own
       ("axi_disturb", cycle)                    tile traffic whose fate is unknown
       ("axi_error", cycle)                      an error response has been given
       ("image", cycle, index)                   the fabric memory switches to image index
@@ -486,6 +487,8 @@ class Model:
         self.last_result = None
         self.in_flight_last = None
         self.staged_word = 0
+        self.mbist_result = 0
+        self.mbist_done = cycle
 
     # helpers
 
@@ -525,6 +528,7 @@ class Model:
         self.staged_complete = False
         self.last_result = None
         self.epoch += 1
+        self.mbist_result &= MBIST_DELAY_ONLY
         if lost_request:
             self.sticky["power_lost"] = True
         if self.packet is not None:
@@ -795,7 +799,11 @@ class Model:
                     mask &= ~field_mask("underrun_count")
                 self.result.status.append((self.status_word() & mask, mask))
             elif kind == "mbist":
-                self.mbist(cycle, event[2])
+                self.mbist(cycle, *event[2:])
+            elif kind == "mbist_read":
+                if cycle < self.mbist_done:
+                    raise Ambiguous(f"MBIST result read at {cycle} before the March ends at {self.mbist_done}")
+                self.result.mbist.append(self.mbist_result)
             elif kind == "axi_disturb":
                 self.underrun_known = False
             elif kind == "axi_error":
@@ -817,11 +825,14 @@ class Model:
         self.reset_core(cycle)
         self.out_frame_down = False
 
-    def mbist(self, cycle, length):
+    def mbist(self, cycle, length, read=True):
         if self.in_flight_last is not None and self.in_flight_last > cycle - L:
             raise Ambiguous(f"MBIST at {cycle} with beats in the delay line")
         self.check_search_quiet(cycle, "MBIST")
-        self.result.mbist.append(MBIST_ALL_PASS if self.trailer_on else MBIST_DELAY_ONLY)
+        self.mbist_result = MBIST_ALL_PASS if self.trailer_on else MBIST_DELAY_ONLY
+        self.mbist_done = cycle + length
+        if read:
+            self.result.mbist.append(self.mbist_result)
         self.template_valid = False
         self.staged_complete = False
         if self.trailer_on:

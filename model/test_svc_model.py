@@ -408,6 +408,40 @@ def test_template_valid_change_within_an_output_frame_is_ambiguous():
     assert model.result.outputs[-1][1] != 0
 
 
+def test_search_uses_the_template_active_when_its_region_ended():
+    reference, _ = svc.polar_map(spoke_luma(0), {**svc.RESET_VALUES, **SPOKE_CONFIG})
+    first, second = reference[120:280], reference[110:270]
+    model = svc.Model()
+    model.trailer_on = model.template_valid = model.staged_complete = True
+    model.templates = [first, second]
+    frame = svc.Frame(1, {**svc.RESET_VALUES, **SPOKE_CONFIG, svc.CONTROL: 3}, True)
+    frame.luma = spoke_luma(6)
+    model.frame = frame
+    model.end_region(0, frame)
+    model.pending[svc.CONTROL] = 3
+    model.start_frame(10)
+    assert model.active_template == 1
+    model.advance(svc.HITCH_BOUND + 1)
+    own, _ = svc.polar_map(spoke_luma(6), frame.config)
+    assert model.result.hitch[0][1:3] == svc.search(first, own)
+    assert svc.search(first, own) != svc.search(second, own)
+
+
+def test_search_bins_the_region_with_its_own_frame_registers():
+    config = {**svc.RESET_VALUES, **SPOKE_CONFIG, svc.CONTROL: 1}
+    reference, _ = svc.polar_map(spoke_luma(0), config)
+    model = svc.Model()
+    model.trailer_on = model.template_valid = True
+    model.templates[model.active_template] = reference[120:280]
+    model.pending.update({svc.EDGE: 2047, svc.KINGPIN: 0})
+    frame = svc.Frame(1, config, True)
+    frame.luma = spoke_luma(6)
+    model.end_region(0, frame)
+    model.start_frame(1)
+    own, _ = svc.polar_map(spoke_luma(6), config)
+    assert model.searches[0][2:] == svc.search(reference[120:280], own)
+
+
 # POLAR MAP BETWEEN FRAMES
 
 SPOKE_CONFIG = {svc.HITCH_COLS: 10 | 289 << 12, svc.HITCH_ROWS: 2 | 75 << 12,
@@ -468,3 +502,28 @@ def test_image_switch_during_a_frame_fetch_is_ambiguous():
         model.check_image(5100)
     model.image_changed = 5000 - svc.L
     model.check_image(5100)
+
+
+# POWER AND MBIST
+
+def test_every_loss_with_the_request_high_sets_power_lost():
+    events = [("power_up", 0), ("power_lost", 100, True), ("status", 200, svc.DEFAULT_MASK),
+              config_beat(300, svc.STATUS_CLEAR, 1), ("status", 400, svc.DEFAULT_MASK),
+              ("power_up", 500), ("power_lost", 600, True), ("status", 700, svc.DEFAULT_MASK),
+              config_beat(800, svc.STATUS_CLEAR, 1), ("power_up", 900),
+              ("power_lost", 1000, False), ("status", 1100, svc.DEFAULT_MASK)]
+    lost = [word >> 49 & 1 for word, _ in svc.simulate(events).status]
+    assert lost == [1, 0, 1, 0]
+
+
+def test_mbist_result_read_alone():
+    events = [("power_up", 0), ("mbist", 100, 2700, False), ("mbist_read", 3000),
+              ("power_down", 3100, 3150), ("mbist_read", 3200), ("power_up", 3300),
+              ("mbist", 3400, 2700, False), ("core_reset", 6200, 16), ("mbist_read", 6300)]
+    result = svc.simulate(events)
+    assert result.mbist == [svc.MBIST_ALL_PASS, svc.MBIST_DELAY_ONLY, 0]
+
+
+def test_mbist_result_read_during_the_march_is_ambiguous():
+    with pytest.raises(svc.Ambiguous):
+        svc.simulate([("mbist", 100, 2700, False), ("mbist_read", 2700)])
