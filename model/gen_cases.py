@@ -110,6 +110,22 @@ class Stimulus:
         """Switch the slave's memory to tiles.hex (0) or tiles2.hex (1)."""
         self.add(14, data=index)
 
+    def long_latency(self, cycles):
+        """Set the slave's first-beat latency beyond kind 11's 255 cycles."""
+        self.add(15, data=cycles)
+
+    def wait_ack(self, value, owed=0):
+        """Wait for pwr_trl_ack; owed is the least number of cycles until the
+        last beat owed by the slave, which the acknowledge must wait for."""
+        self.add(3, data=value, extra=owed)
+
+    def mbist_start(self):
+        """Start MBIST through the TAP and leave tck stopped in Run-Test/Idle."""
+        self.add(16)
+
+    def mbist_read(self):
+        self.add(17)
+
     def end(self):
         self.add(6)
 
@@ -150,6 +166,7 @@ def timeline(stimulus, durations):
                 trailer_on = False
             cycle = start + durations["pin"]
         elif kind == 3:
+            start += extra or 0
             if data & 1:
                 cycle = start + durations["ack_up"]
                 if not trailer_on and request and good:
@@ -189,6 +206,15 @@ def timeline(stimulus, durations):
         elif kind == 14:
             events.append(("image", start, data & 1))
             cycle = start + durations["pin"]
+        elif kind == 15:
+            cycle = start + durations["pin"]
+        elif kind == 16:
+            # March C- of 2,560 cycles from the end of the scan
+            cycle = start + 20 * durations["tck"]
+            events.append(("mbist", start, cycle - start + 2600, False))
+        elif kind == 17:
+            events.append(("mbist_read", start))
+            cycle = start + durations["status"]
     return events, cycle
 
 
@@ -1608,7 +1634,16 @@ requires that neither read is ready.
 """
 
 
-def write_readme(summaries):
+def registered():
+    """Case builders and README sections of this module and of the case modules
+    beside it. The modules import this one, so it is registered under its own
+    name first."""
+    sys.modules.setdefault("gen_cases", sys.modules[__name__])
+    import cases_control
+    return CASE_LIST + cases_control.CASES, README_COVERAGE + cases_control.README
+
+
+def write_readme(summaries, coverage):
     lines = [README_HEAD,
              ".. list-table::", "   :header-rows: 1", "",
              "   * - Case", "     - Pixel beats in", "     - Beats out", "     - Cycles",
@@ -1621,14 +1656,15 @@ def write_readme(summaries):
                   f"     - {summary['outputs']:,}",
                   f"     - {summary['cycles']:,} ({summary['high_cycles']:,})",
                   f"     - {searches}", f"     - {drawn}"]
-    lines.append(README_COVERAGE)
+    lines.append(coverage)
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write("\n".join(lines))
 
 
 def main(names):
     summaries = []
-    for make in CASE_LIST:
+    makers, coverage = registered()
+    for make in makers:
         name = make.__name__[len("case_"):]
         if names and name not in names:
             continue
@@ -1638,7 +1674,7 @@ def main(names):
         summaries.append(summary)
         print(" ".join(f"{key}={value}" for key, value in summary.items()))
     if not names:
-        write_readme(summaries)
+        write_readme(summaries, coverage)
 
 
 if __name__ == "__main__":
