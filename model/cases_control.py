@@ -145,8 +145,8 @@ def case_template_swap():
     stimulus.template(templates[1])
 
     # The region ends at the frame's last beat, and the swap comes with the
-    # next start of frame 0, 250 or 500 cycles later.
-    gaps = (0, 250, 500)
+    # next start of frame 0 to 1,000 cycles later.
+    gaps = (0, 250, 500, 750, 1000)
     for index, gap in enumerate(gaps):
         stimulus.packet(scene.input_writes(control=1))
         stimulus.idle(40)
@@ -322,9 +322,9 @@ Power, template, MBIST and hitch region cases
    * - ``template_swap``
      - template A active and B staged, a hitch region that ends at its
        frame's last beat, and ``CONTROL.swap`` taken by the next start of
-       frame 0, 250 or 500 cycles later, while the search may still run. Each
-       search must give the result of the template that was active when its
-       region ended, which alternates between A and B.
+       frame 0, 250, 500, 750 or 1,000 cycles later, while the search may
+       still run. Each search must give the result of the template that was
+       active when its region ended, which alternates between A and B.
    * - ``mbist_tck``
      - MBIST started through the TAP, which then stops ``tck`` at 0 in
        Run-Test/Idle (kind 16). The first run is read after the March, the
