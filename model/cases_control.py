@@ -48,10 +48,11 @@ def case_power_lost():
     return case
 
 
-# Address to last owed beat: 11,000 cycles of clk_fabric, 11,367 of clk_core.
-# The acknowledge is awaited from some 800 cycles after the address.
+# Address to first beat: 11,000 cycles of clk_fabric, 11,367 of clk_core. The
+# acknowledge is awaited from 300 to some 4,000 cycles after the owed
+# addresses, depending on which frame's overlay they belong to.
 OWED_LATENCY = 11000
-OWED_WAIT = 10000
+OWED_WAIT = (6000, 11500)
 
 
 def owed_overlay_frames(stimulus, scene, frame, after):

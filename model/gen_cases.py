@@ -15,9 +15,9 @@ CASES = os.path.join(ROOT, "tests", "cases")
 # because the model cannot know how long a blocking stimulus event takes.
 DURATIONS = {
     "min": {"pin": 1, "ready": 2, "fabric": 1.0, "ack_up": 20, "ack_down": 20, "status": 400,
-            "mbist": 2700, "tck": 7},
+            "mbist": 2700, "tck": 7, "end": 0},
     "max": {"pin": 2, "ready": 4, "fabric": 1.3, "ack_up": 400, "ack_down": 400, "status": 3000,
-            "mbist": 8000, "tck": 9},
+            "mbist": 8000, "tck": 9, "end": 1},
 }
 
 END_LINE = {"stimulus": 16, "expected": 10, "tiles": 16, "tiles2": 16, "expect_status": 16,
@@ -114,9 +114,9 @@ class Stimulus:
         """Set the slave's first-beat latency beyond kind 11's 255 cycles."""
         self.add(15, data=cycles)
 
-    def wait_ack(self, value, owed=0):
-        """Wait for pwr_trl_ack; owed is the least number of cycles until the
-        last beat owed by the slave, which the acknowledge must wait for."""
+    def wait_ack(self, value, owed=None):
+        """Wait for pwr_trl_ack; owed gives the least and the most cycles until
+        the last beat owed by the slave, which the acknowledge must wait for."""
         self.add(3, data=value, extra=owed)
 
     def mbist_start(self):
@@ -166,7 +166,8 @@ def timeline(stimulus, durations):
                 trailer_on = False
             cycle = start + durations["pin"]
         elif kind == 3:
-            start += extra or 0
+            if extra:
+                start += extra[durations["end"]]
             if data & 1:
                 cycle = start + durations["ack_up"]
                 if not trailer_on and request and good:

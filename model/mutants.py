@@ -86,7 +86,7 @@ GENERATOR_MUTANTS = {
     "one duration": [('results[label] = (svc.simulate(events, self.tiles, self.second), cycles)',
                       'results[label] = (svc.simulate(timeline(self.stimulus, DURATIONS["min"])[0], self.tiles, self.second), cycles)')],
     "image event": [('events.append(("image", start, data & 1))', 'pass')],
-    "owed ignored": [("            start += extra or 0\n", "")],
+    "owed ignored": [('                start += extra[durations["end"]]\n', "                pass\n")],
     "end line": [('handle.write("f" * digits + "\\n")', 'handle.write("f" * (digits - 1) + "\\n")')],
 }
 

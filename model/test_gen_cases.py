@@ -96,7 +96,7 @@ def test_latency_mbist_and_owed_ack_events():
     stimulus.mbist_read()
     stimulus.add(2, data=1)
     stimulus.add(1, data=1)
-    stimulus.wait_ack(1, owed=5000)
+    stimulus.wait_ack(1, owed=(5000, 9000))
     assert stimulus.lines()[:3] == [0x0000_0F_0_0_00002AF8, 0x0000_10_0_0_00000000,
                                     0x0AC8_11_0_0_00000000]
     for durations in gen.DURATIONS.values():
@@ -105,5 +105,6 @@ def test_latency_mbist_and_owed_ack_events():
         read = durations["pin"] + scan + 2760
         assert events[0] == ("mbist", durations["pin"], scan + 2600, False)
         assert events[1] == ("mbist_read", read)
-        up = read + durations["status"] + 2 * durations["pin"] + 5000 + durations["ack_up"]
+        owed = 5000 if durations is gen.DURATIONS["min"] else 9000
+        up = read + durations["status"] + 2 * durations["pin"] + owed + durations["ack_up"]
         assert events[2] == ("power_up", up)
