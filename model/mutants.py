@@ -75,6 +75,7 @@ MUTANTS = {
     "mbist result kept by reset": [("        self.mbist_result = 0\n", "")],
     "mbist result while clamped": [("        self.mbist_result &= MBIST_DELAY_ONLY\n", "")],
     "mbist read in the march": [("if cycle < self.mbist_done:", "if False:")],
+    "load beside a waiting swap": [("if cycle <= self.swap_settled:", "if False:")],
 }
 
 GENERATOR_MUTANTS = {

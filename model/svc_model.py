@@ -489,6 +489,7 @@ class Model:
         self.staged_word = 0
         self.mbist_result = 0
         self.mbist_done = cycle
+        self.swap_settled = cycle
 
     # helpers
 
@@ -564,6 +565,8 @@ class Model:
             return
         if self.down_window and self.down_window[0] - 2 <= cycle <= self.down_window[1] + 2:
             raise Ambiguous(f"template beat at {cycle} during a power-down")
+        if cycle <= self.swap_settled:
+            raise Ambiguous(f"template beat at {cycle} before a swap that met a search has settled")
         if self.packet is None:
             return
         staged = self.templates[1 - self.active_template]
@@ -592,6 +595,10 @@ class Model:
         for address in INPUT_SET:
             self.active_in[address] = self.pending[address]
         if self.active_in[CONTROL] & 2 and self.staged_complete:
+            # A search still running keeps the template of its region, so the
+            # memories may trade places only once it ends.
+            for start, _, _, _ in self.searches:
+                self.swap_settled = max(self.swap_settled, start + HITCH_BOUND)
             self.active_template = 1 - self.active_template
             self.template_valid = True
             self.staged_complete = False

@@ -427,6 +427,17 @@ def test_search_uses_the_template_active_when_its_region_ended():
     assert svc.search(first, own) != svc.search(second, own)
 
 
+def test_template_load_while_a_swap_waits_for_a_search_is_ambiguous():
+    model = svc.Model()
+    model.trailer_on = model.template_valid = model.staged_complete = True
+    model.searches = [(100, svc.Frame(1, svc.RESET_VALUES, True), 0, 0)]
+    model.pending[svc.CONTROL] = 2
+    model.start_frame(200)
+    with pytest.raises(svc.Ambiguous):
+        model.template_beat(100 + svc.HITCH_BOUND, svc.TPL_START, 0)
+    model.template_beat(101 + svc.HITCH_BOUND, svc.TPL_START, 0)
+
+
 def test_search_bins_the_region_with_its_own_frame_registers():
     config = {**svc.RESET_VALUES, **SPOKE_CONFIG, svc.CONTROL: 1}
     reference, _ = svc.polar_map(spoke_luma(0), config)
