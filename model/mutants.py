@@ -69,6 +69,13 @@ MUTANTS = {
     "valid sampled per beat": [("elif self.trailer_on and self.template_valid != self.valid_at_sof:",
                                 "elif False:")],
     "template word order": [("(value & 0xFFFF) << 48", "(value & 0xFFFF) << 47")],
+    "power lost once": [("        if lost_request:\n", "        if lost_request and self.epoch <= 2:\n")],
+    "region read live": [("polar_map(frame.luma, frame.config, self.polar)",
+                          "polar_map(frame.luma, self.active_in, self.polar)")],
+    "mbist result kept by reset": [("        self.mbist_result = 0\n", "")],
+    "mbist result while clamped": [("        self.mbist_result &= MBIST_DELAY_ONLY\n", "")],
+    "mbist read in the march": [("if cycle < self.mbist_done:", "if False:")],
+    "load beside a waiting swap": [("if cycle <= self.swap_settled:", "if False:")],
 }
 
 GENERATOR_MUTANTS = {
@@ -80,6 +87,7 @@ GENERATOR_MUTANTS = {
     "one duration": [('results[label] = (svc.simulate(events, self.tiles, self.second), cycles)',
                       'results[label] = (svc.simulate(timeline(self.stimulus, DURATIONS["min"])[0], self.tiles, self.second), cycles)')],
     "image event": [('events.append(("image", start, data & 1))', 'pass')],
+    "owed ignored": [('                start += extra[durations["end"]]\n', "                pass\n")],
     "end line": [('handle.write("f" * digits + "\\n")', 'handle.write("f" * (digits - 1) + "\\n")')],
 }
 
