@@ -85,8 +85,10 @@ class Stimulus:
     def core_reset(self, cycles=16):
         self.add(7, data=cycles)
 
-    def fabric_reset(self, cycles=16):
-        self.add(8, data=cycles)
+    def fabric_reset(self, cycles=16, owed=None):
+        """With owed True (False) the reset must begin with bursts (no burst)
+        outstanding at the slave."""
+        self.add(8, data=cycles | int(owed is True) << 16 | int(owed is False) << 17)
 
     def tap_reset(self, cycles=2):
         self.add(9, data=cycles)
@@ -352,6 +354,7 @@ class Case:
         self.tiles = tiles or {}
         self.second = second or {}
         self.angles = []        # rotation of the drawn trailer for each search
+        self.tractor_allowed = {}   # output beat: pixels that may show the tractor map
 
     def run(self):
         results = {}
@@ -386,8 +389,9 @@ class Case:
         result = self.result
         files = {
             "stimulus": self.stimulus.lines(),
-            "expected": [int(sof) << 33 | int(last) << 32 | data
-                         for _, data, sof, last in result.outputs],
+            "expected": [self.tractor_allowed.get(index, 0) << 34 | int(sof) << 33
+                         | int(last) << 32 | data
+                         for index, (_, data, sof, last) in enumerate(result.outputs)],
             "tiles": [self.tiles[index] for index in sorted(self.tiles)],
             "tiles2": [self.second[index] for index in sorted(self.second)],
             "expect_status": [value for entry in result.status for value in entry],

@@ -86,3 +86,30 @@ def test_slave_events_layout_and_image_timing():
     for durations in gen.DURATIONS.values():
         events, _ = gen.timeline(stimulus, durations)
         assert events == [("image", durations["pin"] + 7, 1)]
+
+
+def test_tractor_pixels_marked_in_expected_lines(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen, "CASES", str(tmp_path))
+    case = gen.Case("check")
+    case.stimulus.row([7, 8, 9], sof=True)
+    case.stimulus.end()
+    case.run()
+    case.tractor_allowed = {1: 2, 2: 3}
+    case.write()
+    expected = (tmp_path / "check" / "expected.hex").read_text().split()
+    assert expected == ["0200000007", "0800000008", "0d00000009", "f" * 10]
+
+
+def test_fabric_reset_outstanding_flags():
+    stimulus = gen.Stimulus()
+    stimulus.fabric_reset(16)
+    stimulus.fabric_reset(16, owed=True)
+    stimulus.fabric_reset(20, owed=False)
+    assert stimulus.lines() == [0x0000_08_0_0_00000010, 0x0000_08_0_0_00010010,
+                                0x0000_08_0_0_00020014]
+    for durations in gen.DURATIONS.values():
+        _, short = gen.timeline(stimulus, durations)
+        plain = gen.Stimulus()
+        for count in (16, 16, 20):
+            plain.fabric_reset(count)
+        assert gen.timeline(plain, durations)[1] == short

@@ -271,8 +271,12 @@ module svc_tb;
   bit      checking = 1'b0;       // set once the first reset has acted
   int      since_release = 0;
   longint  accepted [$];          // acceptance cycles of beats that must leave
+  logic [31:0] accepted_data [$];   // and their data, the tractor map
   int      expected_index = 0;
   int      outputs_seen = 0;
+  int      output_row = 0;
+  int      output_column = 0;
+  int      tractor_pixels = 0;    // allowed pixels shown from the tractor map since STATUS_CLEAR
   longint  last_accept = 0;
   int      latency_max = -1;
   int      latency_min = -1;
@@ -303,6 +307,8 @@ module svc_tb;
 
   function automatic void clear_core_state;
     accepted.delete();
+    accepted_data.delete();
+    tractor_pixels = 0;
     run_leave.delete();
     run_open = 1'b0;
     run_dropped = 1'b0;
@@ -337,6 +343,7 @@ module svc_tb;
     end else begin
       run_leave[run_leave.size() - 1] = cycle + LATENCY;
       accepted.push_back(cycle);
+      accepted_data.push_back(in_tdata);
       last_accept = cycle;
     end
     run_open = !last;
@@ -368,22 +375,61 @@ module svc_tb;
       8'h02: pending_cols = data[23:0];
       8'h03: pending_rows = data[23:0];
       8'h07: pending_control = data[23:0];
+      8'h30: if (data[0]) tractor_pixels = 0;
       default: ;
     endcase
   endfunction
 
+  // Bits 34 (even pixel) and 35 (odd pixel) of an expected line let that
+  // pixel show the tractor map, its input beat, in place of the drawn value.
+  // Such a pixel counts towards underrun_count. The model makes the drawn luma
+  // differ from the tractor luma, so the luma decides which one was sent.
+  function automatic logic [33:0] allowed_output(input logic [39:0] want, input logic [33:0] seen,
+                                                 input logic [31:0] tractor);
+    logic [33:0] allowed;
+    allowed = want[33:0];
+    if (want[34] && seen[7:0] === tractor[7:0] && want[7:0] !== tractor[7:0]) begin
+      allowed[7:0] = tractor[7:0];
+      allowed[15:8] = tractor[15:8];
+      allowed[31:24] = tractor[31:24];
+      tractor_pixels++;
+    end
+    if (want[35] && seen[23:16] === tractor[23:16] && want[23:16] !== tractor[23:16]) begin
+      allowed[23:16] = tractor[23:16];
+      tractor_pixels++;
+    end
+    return allowed;
+  endfunction
+
   function automatic void check_output;
     logic [33:0] seen;
+    logic [39:0] want;
+    logic [31:0] tractor;
     int          latency;
     seen = {out_tuser, out_tlast, out_tdata};
+    tractor = (accepted_data.size() != 0) ? accepted_data.pop_front() : 'x;
     outputs_seen++;
+    if (out_tuser === 1'b1) begin
+      output_row = 0;
+      output_column = 0;
+    end
     if (expected_index >= expected_count) begin
       fail($sformatf("output beat %0d (%h) when none is expected", outputs_seen, seen));
     end else begin
-      if (seen !== expected[expected_index][33:0])
-        fail($sformatf("output beat %0d is %h, expected %h (sof, last, data)",
-                       expected_index, seen, expected[expected_index][33:0]));
+      want = expected[expected_index];
+      if (want[35:34] == 2'b00 && seen !== want[33:0])
+        fail($sformatf("output beat %0d (row %0d, column %0d) is %h, expected %h (sof, last, data)",
+                       expected_index, output_row, output_column, seen, want[33:0]));
+      else if (want[35:34] != 2'b00 && seen !== allowed_output(want, seen, tractor))
+        fail($sformatf("output beat %0d (row %0d, column %0d) is %h, expected %h or pixels %b from the tractor map %h",
+                       expected_index, output_row, output_column, seen, want[33:0], want[35:34], tractor));
       expected_index++;
+    end
+    if (out_tlast === 1'b1) begin
+      output_row++;
+      output_column = 0;
+    end else begin
+      output_column++;
     end
     if (accepted.size() == 0) begin
       fail($sformatf("output beat %0d has no accepted input beat", outputs_seen));
@@ -581,6 +627,7 @@ module svc_tb;
     end else begin
       want = status_words[2 * status_index];
       mask = status_words[2 * status_index + 1];
+      want[40:25] = want[40:25] + tractor_pixels[15:0];
       if ((status & mask) !== (want & mask))
         fail($sformatf("STATUS read %0d is %h, expected %h under mask %h", status_index, status, want, mask));
     end
@@ -812,6 +859,11 @@ module svc_tb;
           wait (!status_read_busy);
         end
         8'd8: begin
+          if (event_word[16] && owed_bursts == 0)
+            fail("fabric reset began with no burst outstanding");
+          if (event_word[17] && (owed_bursts != 0 || axi_arvalid === 1'b1))
+            fail($sformatf("fabric reset began with %0d bursts outstanding, axi_arvalid %b",
+                           owed_bursts, axi_arvalid));
           hold_fabric_reset(count);
           @(negedge clk_core);
         end
