@@ -1448,7 +1448,9 @@ We read the case file format of the verification document as follows:
   ``underrun_count`` after tile traffic whose outcome depends on the AXI
   slave's timing (error responses, port resets, loss of power-good). The
   frames affected by such traffic are blended with ``alpha`` = 0, so their
-  output does not depend on which tiles arrived.
+  output does not depend on which tiles arrived, unless their
+  ``expected.hex`` marks the pixels that may show the tractor map (see
+  Remapper cases). Such cases compare ``underrun_count`` as well.
 
 The tractor map is a gentle luma gradient with a bright trailer front drawn
 on it: the front edge with chamfered corners and six radial ribs at uneven
@@ -1625,14 +1627,16 @@ def write_readme(summaries):
                   f"     - {summary['outputs']:,}",
                   f"     - {summary['cycles']:,} ({summary['high_cycles']:,})",
                   f"     - {searches}", f"     - {drawn}"]
-    lines.append(README_COVERAGE)
+    import cases_overlay
+    lines += [README_COVERAGE, cases_overlay.README]
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write("\n".join(lines))
 
 
 def main(names):
+    import cases_overlay
     summaries = []
-    for make in CASE_LIST:
+    for make in CASE_LIST + cases_overlay.CASE_LIST:
         name = make.__name__[len("case_"):]
         if names and name not in names:
             continue

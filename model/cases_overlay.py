@@ -1,0 +1,331 @@
+import gen_cases as gen
+import svc_model as svc
+from gen_cases import Case, overlay_writes, send_frame
+
+SEARCH_ANGLE = 4.0
+WIDE_MAP = dict(center=(120, 5), origin=(128, 32), tiles=(32, 16))
+
+
+def gradient_rows(width, rows, seed=0):
+    """Tractor map as beat words, its luma kept below 128."""
+    frame = []
+    for row in range(rows):
+        line = []
+        for col in range(width):
+            y0 = 30 + (60 * col) // width + (row + seed) % 32
+            u = (col * 7 + row * 3 + seed) & 0xFF
+            v = (col * 3 + row * 11 + 64) & 0xFF
+            line.append(y0 | u << 8 | (y0 + 1) << 16 | v << 24)
+        frame.append(line)
+    return frame
+
+
+def bright_tiles(words=4096, seed=0x2345):
+    """Trailer map whose luma lies from 128 to 223, above every tractor luma
+    of gradient_rows, each 16-bit pixel a distinct value."""
+    memory = {}
+    for index in range(words):
+        word = 0
+        for half in range(4):
+            value = ((index * 4 + half) * 40499 + seed) % (96 * 256)
+            word |= (128 + (value >> 8) | (value & 0xFF) << 8) << (16 * half)
+        memory[index] = word
+    return memory
+
+
+def search_first(case, angle=SEARCH_ANGLE, template=None):
+    """Power up, load and swap in a template, and search one frame."""
+    scene = gen.SMALL
+    stimulus = case.stimulus
+    gen.power_on(stimulus)
+    stimulus.template(template or scene.template())
+    stimulus.packet(scene.input_writes(control=3))
+    stimulus.idle(40)
+    send_frame(stimulus, scene.frame(angle), row_gap=8)
+    stimulus.idle(3000)
+
+
+def no_search(width):
+    return gen.SMALL.input_writes(control=0, changes={svc.FRAME_WIDTH: width})
+
+
+def output_frames(result):
+    """Yield (index, frame, row, col) of every output beat."""
+    frame, row, col = -1, 0, 0
+    for index, (_, _, sof, last) in enumerate(result.outputs):
+        if sof:
+            frame, row, col = frame + 1, 0, 0
+        yield index, frame, row, col
+        row, col = (row + 1, 0) if last else (row, col + 1)
+
+
+def drawn_in_window(config, phi8, row, col):
+    cq, sq = svc.cordic_rotation(phi8)
+    if not (svc.in_overlay(row, col, config) and config[svc.BLEND] & 0x100):
+        return (False, False)
+    return tuple(svc.map_pixel(2 * col + i, row, config, cq, sq) is not None for i in (0, 1))
+
+
+def check_window_drawn(case, frames):
+    """Every pixel of each listed output frame's window must be drawn."""
+    phi8 = case.result.hitch[-1][1]
+    for frame in frames:
+        config = case.result.output_sets[frame][1]
+        (or0, or1), (oc0, oc1) = (svc.pair(config[svc.OVERLAY_ROWS]),
+                                  svc.pair(config[svc.OVERLAY_COLS]))
+        for row in range(or0, or1 + 1):
+            for col in range(oc0, oc1 + 1):
+                assert drawn_in_window(config, phi8, row, col) == (True, True), \
+                    f"{case.name}: frame {frame} row {row} column {col} not drawn"
+
+
+# FIRST OVERLAY ROWS
+
+def case_overlay_top_rows():
+    """Overlays that start in output rows 0 to 2 of back-to-back rows of 200
+    beats, drawn at the angle of an earlier search."""
+    case = Case("overlay_top_rows", gen.tile_memory())
+    stimulus = case.stimulus
+    search_first(case)
+    width = 200
+    tractor = gradient_rows(width, 14)
+    for or0, latency in ((0, 40), (1, 60), (2, 60)):
+        window = dict(WIDE_MAP, rows=(or0, or0 + 9), cols=(10, 109), alpha=160)
+        stimulus.packet(no_search(width) + overlay_writes(**window))
+        stimulus.axi(latency)
+        stimulus.idle(100)
+        send_frame(stimulus, tractor)
+        stimulus.idle(3000)
+    stimulus.idle(svc.L)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [SEARCH_ANGLE]
+    case.run()
+    gen.check_angles(case)
+    check_window_drawn(case, (1, 2, 3))
+    return case
+
+
+# SHORT ROW INSIDE THE OVERLAY ROWS
+
+def case_overlay_short_row():
+    """Rows of 300 beats with an overlay from column 240, where row 8 ends
+    before the window's first column."""
+    case = Case("overlay_short_row", gen.tile_memory())
+    stimulus = case.stimulus
+    search_first(case)
+    window = dict(WIDE_MAP, rows=(5, 12), cols=(240, 299), center=(540, 9), alpha=128)
+    tractor = gradient_rows(300, 14)
+    for short in (239, 200):
+        stimulus.packet(no_search(320) + overlay_writes(**window))
+        stimulus.axi(40)
+        stimulus.idle(100)
+        send_frame(stimulus, tractor[:8] + [tractor[8][:short]] + tractor[9:])
+        stimulus.idle(3000)
+    stimulus.idle(svc.L)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [SEARCH_ANGLE]
+    case.run()
+    gen.check_angles(case)
+    check_window_drawn(case, (1, 2))
+    return case
+
+
+# NEXT FRAME'S OUTPUT SET
+
+def case_overlay_next_set():
+    """Overlays that reach the last beats of their frame, each followed at
+    once by a frame whose output set has another map or none."""
+    case = Case("overlay_next_set", gen.tile_memory())
+    stimulus = case.stimulus
+    search_first(case)
+    stimulus.packet(no_search(320))
+    stimulus.axi(40)
+
+    # Frames of 257-beat rows with the window in the last five beats of rows
+    # 9 to 14, each followed 8 cycles after its last beat by a frame whose
+    # output set holds the reset values.
+    corner = overlay_writes(rows=(9, 14), cols=(252, 256), center=(508, 12), origin=(12, 300),
+                            alpha=200, tiles=(3, 154))
+    cleared = [(address, svc.RESET_VALUES[address]) for address in svc.OUTPUT_SET]
+    tractor = gradient_rows(257, 15)
+    stimulus.packet(corner)
+    stimulus.idle(100)
+    for _ in range(3):
+        send_frame(stimulus, tractor)
+        stimulus.packet(cleared)
+        send_frame(stimulus, tractor, between=lambda row: corner if row == 2 else None)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+
+    # A window up to the end of rows 3 to 9 whose last 36 beats lie beyond the
+    # map's width, followed at once by a frame with a wider map, which would
+    # draw most of them
+    last_rows = overlay_writes(rows=(3, 9), cols=(129, 241), center=(370, 6), origin=(150, 16),
+                               alpha=128, tiles=(24, 8))
+    wider_map = overlay_writes(rows=(5, 9), cols=(20, 100), center=(120, 7), origin=(64, 16),
+                               alpha=128, tiles=(32, 8))
+    tractor = gradient_rows(242, 10, seed=5)
+    stimulus.packet(last_rows)
+    stimulus.idle(100)
+    send_frame(stimulus, tractor, between=lambda row: wider_map if row == 1 else None)
+    send_frame(stimulus, tractor)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [SEARCH_ANGLE]
+    case.run()
+    gen.check_angles(case)
+    check_window_drawn(case, (1, 3, 5))
+    return case
+
+
+# FABRIC RESET IN A DRAWN OVERLAY
+
+STEEP_PHI8 = -80
+
+
+def steered_template(phi8):
+    """A template whose peak over the SMALL scene at 0 degrees lies at phi8."""
+    scene = gen.SMALL
+    polar, _ = svc.polar_map(gen.region_luma(scene.frame(0.0)), scene.config)
+    shift = 120 + phi8 // 4
+    return [polar[b + shift] for b in range(svc.TEMPLATE_WORDS)]
+
+
+def allow_tractor_after_resets(case, phi8, margin=4):
+    """Mark every drawn pixel that leaves from a fabric reset to the end of its
+    output frame as one that may show the tractor map instead."""
+    result = case.result
+    inputs = [data for kind, _, flags, data, _ in case.stimulus.events
+              if kind == 0 and not flags & 2]
+    assert len(inputs) == len(result.outputs), "every pixel beat must leave"
+    for durations in gen.DURATIONS.values():
+        events, _ = gen.timeline(case.stimulus, durations)
+        accepted = [event[1] for event in events if event[0] == "beat" and not event[4]]
+        resets = [event[1] for event in events if event[0] == "axi_disturb"]
+        for reset in resets:
+            first = next(index for index, cycle in enumerate(accepted)
+                         if cycle + svc.L >= reset - margin)
+            frame = None
+            for index, number, row, col in output_frames(result):
+                if index < first:
+                    continue
+                if frame is None:
+                    frame = number
+                if number != frame:
+                    break
+                config = result.output_sets[number][1]
+                bits = sum(drawn << i for i, drawn in
+                           enumerate(drawn_in_window(config, phi8, row, col)))
+                if bits:
+                    case.tractor_allowed[index] = case.tractor_allowed.get(index, 0) | bits
+    for index, bits in case.tractor_allowed.items():
+        data, tractor = result.outputs[index][1], inputs[index]
+        for i in (0, 1):
+            if bits >> i & 1 and (data >> 16 * i) & 0xFF == (tractor >> 16 * i) & 0xFF:
+                raise svc.Ambiguous(f"{case.name}: beat {index} pixel {i} blends to its tractor luma")
+
+
+def case_overlay_fabric_reset():
+    """fabric_rst_n in a drawn overlay 120 beats wide, once just before the
+    walker starts a row and once with four bursts outstanding, then an exact
+    frame."""
+    case = Case("overlay_fabric_reset", bright_tiles())
+    stimulus = case.stimulus
+    search_first(case, 0.0, steered_template(STEEP_PHI8))
+    window = overlay_writes(rows=(6, 21), cols=(50, 169), center=(220, 14), origin=(128, 32),
+                            alpha=255, tiles=(32, 16))
+    tractor = gradient_rows(220, 28)
+    stimulus.packet([(svc.STATUS_CLEAR, 1)] + no_search(320) + window)
+    stimulus.axi(64)
+    stimulus.idle(100)
+
+    # With rows of 220 beats the output runs some 9 rows behind the input, so
+    # a reset at input row 22 falls in overlay row 13. The walker fetches the
+    # tiles of each row from about column 60 of the input row on, so the first
+    # reset comes before its bursts and the second among them.
+    send_frame(stimulus, tractor, hooks={22: {24: lambda: stimulus.fabric_reset(16, owed=False)}})
+    stimulus.idle(svc.L + 500)
+    send_frame(stimulus, tractor, hooks={22: {96: lambda: stimulus.fabric_reset(16, owed=True)}})
+    stimulus.idle(svc.L + 500)
+    drawn = stimulus.status()
+    stimulus.packet([(svc.STATUS_CLEAR, 1)])
+    stimulus.idle(100)
+    send_frame(stimulus, tractor)
+    stimulus.idle(svc.L + 100)
+    stimulus.status()
+    stimulus.end()
+    case.angles = [0.0]
+    case.run()
+    phi8 = case.result.hitch[-1][1]
+    assert abs(phi8 - STEEP_PHI8) <= 4, phi8
+    check_window_drawn(case, (1, 2, 3))
+    case.expect_underruns(drawn, 0)
+    allow_tractor_after_resets(case, phi8)
+    return case
+
+
+CASE_LIST = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
+             case_overlay_short_row]
+
+
+README = """\
+Remapper cases
+--------------
+
+These cases hold the overlay to the specification's Remapper and
+Configuration timing where the block once left them. Each draws at the
+angle of a search in an earlier frame, with the search off in the overlay
+frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - ``overlay_top_rows``
+     - windows 100 beats wide from output rows 0, 1 and 2 of frames of 14
+       back-to-back rows of 200 beats, at slave latencies of 40 and 60. Every
+       window pixel is drawn and ``underrun_count`` stays 0. The remapper
+       once showed the tractor map in rows 0 to 3
+       (``output beat 3210 (row 0, column 10) is 05e224621, expected
+       08e584541``).
+   * - ``overlay_fabric_reset``
+     - a window of 120 by 16 beats in rows of 220 beats at alpha 255, drawn
+       at -10 degrees (a template that peaks there over the trailer drawn at
+       0), with ``fabric_rst_n`` in overlay row 13: once just before the
+       walker fetches the row's tiles, with no burst outstanding, and once
+       with four bursts outstanding. Every drawn pixel from the reset to the
+       end of its frame is marked as one that may show the tractor map. An
+       exact frame follows. The walker once requested tiles many tile rows
+       away from the pixels that read them
+       (``output beat 7004 (row 17, column 64) is 088bdbbca, expected
+       088bbbbca or pixels 11 from the tractor map bb41f340``).
+   * - ``overlay_next_set``
+     - three frames whose window takes the last five beats of rows 9 to 14
+       (map of 3 by 154 tiles), each followed 8 cycles after its last beat by
+       a frame whose output set holds the reset values. Then a window to the
+       end of rows 3 to 9 whose last 36 beats lie beyond its map of 24 by 8
+       tiles, followed at once by a frame with a map of 32 by 8 tiles, after
+       which ``underrun_count`` must be 0. The next frame's set once decided
+       these beats (``output beat 7050 (row 14, column 252) is 0ce670e66,
+       expected 097976d69`` and ``STATUS read 1 is 752806003c02501f,
+       expected 000806000002501f``, 30 underruns).
+   * - ``overlay_short_row``
+     - rows of 300 beats with a window in columns 240 to 299 of rows 5 to 12,
+       where row 8 ends after 239 beats in one frame and after 200 in the
+       next. The remapper once mapped rows 9 to 12 with the y of the row
+       above (``output beat 6079 (row 9, column 240) is 07e709a51, expected
+       0755dcd44``).
+
+Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
+mark the even and the odd pixel of a beat that may leave as its input pixel,
+because a tile port flush in its frame decides whether its tiles arrive. The
+marked pixels' drawn luma differs from the input luma, and the testbench
+adds the number of marked pixels that it sees shown from the tractor map to
+``underrun_count`` in every STATUS entry. A kind-8 event with ``data[16]``
+set must begin while the slave owes a burst, and one with ``data[17]`` set
+while it owes none and no address waits.
+"""
