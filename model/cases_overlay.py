@@ -229,9 +229,9 @@ def allow_tractor_after_resets(case, phi8, margin=4):
 
 
 def case_overlay_fabric_reset():
-    """fabric_rst_n in a drawn overlay 120 beats wide, once just before the
-    walker starts a row and once with four bursts outstanding, then an exact
-    frame."""
+    """fabric_rst_n in a drawn overlay 120 beats wide, just before the walker
+    starts a row, with four bursts outstanding and for 1,200 cycles, then an
+    exact frame."""
     case = Case("overlay_fabric_reset", bright_tiles())
     stimulus = case.stimulus
     search_first(case, 0.0, steered_template(STEEP_PHI8))
@@ -250,6 +250,11 @@ def case_overlay_fabric_reset():
     stimulus.idle(svc.L + 500)
     send_frame(stimulus, tractor, hooks={22: {96: lambda: stimulus.fabric_reset(16, owed=True)}})
     stimulus.idle(svc.L + 500)
+
+    # A reset of 1,200 cycles lets the reader overtake the walker, so that
+    # pixels must show the tractor map and count.
+    send_frame(stimulus, tractor, hooks={22: {96: lambda: stimulus.fabric_reset(1200)}})
+    stimulus.idle(svc.L + 500)
     drawn = stimulus.status()
     stimulus.packet([(svc.STATUS_CLEAR, 1)])
     stimulus.idle(100)
@@ -261,7 +266,7 @@ def case_overlay_fabric_reset():
     case.run()
     phi8 = case.result.hitch[-1][1]
     assert abs(phi8 - STEEP_PHI8) <= 4, phi8
-    check_window_drawn(case, (1, 2, 3))
+    check_window_drawn(case, (1, 2, 3, 4))
     case.expect_underruns(drawn, 0)
     allow_tractor_after_resets(case, phi8)
     return case
@@ -295,11 +300,12 @@ frames.
    * - ``overlay_fabric_reset``
      - a window of 120 by 16 beats in rows of 220 beats at alpha 255, drawn
        at -10 degrees (a template that peaks there over the trailer drawn at
-       0), with ``fabric_rst_n`` in overlay row 13: once just before the
-       walker fetches the row's tiles, with no burst outstanding, and once
-       with four bursts outstanding. Every drawn pixel from the reset to the
-       end of its frame is marked as one that may show the tractor map. An
-       exact frame follows. The walker once requested tiles many tile rows
+       0), with ``fabric_rst_n`` in overlay row 13 of three frames: for 16
+       cycles just before the walker fetches the row's tiles, with no burst
+       outstanding, for 16 cycles with four bursts outstanding, and for 1,200
+       cycles, which lets the reader overtake the walker. Every drawn pixel
+       from the reset to the end of its frame is marked as one that may show
+       the tractor map. An exact frame follows. The walker once requested tiles many tile rows
        away from the pixels that read them
        (``output beat 7004 (row 17, column 64) is 088bdbbca, expected
        088bbbbca or pixels 11 from the tractor map bb41f340``).
