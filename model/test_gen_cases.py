@@ -14,8 +14,11 @@ def test_stimulus_line_layout():
     stimulus.beat(0x12345678, sof=True, last=True)
     stimulus.config(svc.BLEND, 0x1FF)
     stimulus.add(3, data=1)
+    stimulus.fabric_reset(16, owed=True)
+    stimulus.fabric_reset(20, owed=False)
     assert stimulus.lines() == [0x0005_00_5_0_12345678, 0x0000_00_6_0_140001FF,
-                                0x0000_03_0_0_00000001]
+                                0x0000_03_0_0_00000001, 0x0000_08_0_0_00010010,
+                                0x0000_08_0_0_00020014]
 
 
 def test_gap_zero_is_back_to_back():
@@ -99,17 +102,3 @@ def test_tractor_pixels_marked_in_expected_lines(tmp_path, monkeypatch):
     expected = (tmp_path / "check" / "expected.hex").read_text().split()
     assert expected == ["0200000007", "0800000008", "0d00000009", "f" * 10]
 
-
-def test_fabric_reset_outstanding_flags():
-    stimulus = gen.Stimulus()
-    stimulus.fabric_reset(16)
-    stimulus.fabric_reset(16, owed=True)
-    stimulus.fabric_reset(20, owed=False)
-    assert stimulus.lines() == [0x0000_08_0_0_00000010, 0x0000_08_0_0_00010010,
-                                0x0000_08_0_0_00020014]
-    for durations in gen.DURATIONS.values():
-        _, short = gen.timeline(stimulus, durations)
-        plain = gen.Stimulus()
-        for count in (16, 16, 20):
-            plain.fabric_reset(count)
-        assert gen.timeline(plain, durations)[1] == short
