@@ -196,11 +196,17 @@ def steered_template(phi8):
 
 def allow_tractor_after_resets(case, phi8, margin=4):
     """Mark every drawn pixel that leaves from a fabric reset to the end of its
-    output frame as one that may show the tractor map instead."""
+    output frame as one that may show the tractor map instead. Each reset must
+    fall inside a drawn window."""
     result = case.result
     inputs = [data for kind, _, flags, data, _ in case.stimulus.events
               if kind == 0 and not flags & 2]
     assert len(inputs) == len(result.outputs), "every pixel beat must leave"
+    beats = []
+    for index, number, row, col in output_frames(result):
+        config = result.output_sets[number][1]
+        drawn = drawn_in_window(config, phi8, row, col)
+        beats.append((number, drawn[0] | drawn[1] << 1))
     for durations in gen.DURATIONS.values():
         events, _ = gen.timeline(case.stimulus, durations)
         accepted = [event[1] for event in events if event[0] == "beat" and not event[4]]
@@ -208,19 +214,13 @@ def allow_tractor_after_resets(case, phi8, margin=4):
         for reset in resets:
             first = next(index for index, cycle in enumerate(accepted)
                          if cycle + svc.L >= reset - margin)
-            frame = None
-            for index, number, row, col in output_frames(result):
-                if index < first:
-                    continue
-                if frame is None:
-                    frame = number
-                if number != frame:
-                    break
-                config = result.output_sets[number][1]
-                bits = sum(drawn << i for i, drawn in
-                           enumerate(drawn_in_window(config, phi8, row, col)))
-                if bits:
-                    case.tractor_allowed[index] = case.tractor_allowed.get(index, 0) | bits
+            frame = beats[first][0]
+            before = [bits for number, bits in beats[:first] if number == frame and bits]
+            after = [index for index in range(first, len(beats))
+                     if beats[index][0] == frame and beats[index][1]]
+            assert before and after, f"{case.name}: fabric reset at {reset} outside a drawn window"
+            for index in after:
+                case.tractor_allowed[index] = case.tractor_allowed.get(index, 0) | beats[index][1]
     for index, bits in case.tractor_allowed.items():
         data, tractor = result.outputs[index][1], inputs[index]
         for i in (0, 1):
@@ -301,9 +301,9 @@ frames.
      - a window of 120 by 16 beats in rows of 220 beats at alpha 255, drawn
        at -10 degrees (a template that peaks there over the trailer drawn at
        0), with ``fabric_rst_n`` in overlay row 13 of three frames: for 16
-       cycles just before the walker fetches the row's tiles, with no burst
-       outstanding, for 16 cycles with four bursts outstanding, and for 1,200
-       cycles, which lets the reader overtake the walker. Every drawn pixel
+       ``clk_fabric`` cycles just before the walker fetches the row's tiles,
+       with no burst outstanding, for 16 cycles with four bursts outstanding,
+       and for 1,200 cycles, which lets the reader overtake the walker. Every drawn pixel
        from the reset to the end of its frame is marked as one that may show
        the tractor map. An exact frame follows. The walker once requested tiles many tile rows
        away from the pixels that read them
