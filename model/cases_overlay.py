@@ -272,7 +272,7 @@ def case_overlay_fabric_reset():
     return case
 
 
-CASE_LIST = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
+CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row]
 
 

@@ -1636,7 +1636,7 @@ def write_readme(summaries):
 def main(names):
     import cases_overlay
     summaries = []
-    for make in CASE_LIST + cases_overlay.CASE_LIST:
+    for make in CASE_LIST + cases_overlay.CASES:
         name = make.__name__[len("case_"):]
         if names and name not in names:
             continue
