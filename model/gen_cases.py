@@ -85,8 +85,10 @@ class Stimulus:
     def core_reset(self, cycles=16):
         self.add(7, data=cycles)
 
-    def fabric_reset(self, cycles=16):
-        self.add(8, data=cycles)
+    def fabric_reset(self, cycles=16, owed=None):
+        """With owed True (False) the reset must begin with bursts (no burst)
+        outstanding at the slave."""
+        self.add(8, data=cycles | int(owed is True) << 16 | int(owed is False) << 17)
 
     def tap_reset(self, cycles=2):
         self.add(9, data=cycles)
@@ -379,6 +381,7 @@ class Case:
         self.tiles = tiles or {}
         self.second = second or {}
         self.angles = []        # rotation of the drawn trailer for each search
+        self.tractor_allowed = {}   # output beat: pixels that may show the tractor map
 
     def run(self):
         results = {}
@@ -413,8 +416,9 @@ class Case:
         result = self.result
         files = {
             "stimulus": self.stimulus.lines(),
-            "expected": [int(sof) << 33 | int(last) << 32 | data
-                         for _, data, sof, last in result.outputs],
+            "expected": [self.tractor_allowed.get(index, 0) << 34 | int(sof) << 33
+                         | int(last) << 32 | data
+                         for index, (_, data, sof, last) in enumerate(result.outputs)],
             "tiles": [self.tiles[index] for index in sorted(self.tiles)],
             "tiles2": [self.second[index] for index in sorted(self.second)],
             "expect_status": [value for entry in result.status for value in entry],
@@ -1471,7 +1475,9 @@ We read the case file format of the verification document as follows:
   ``underrun_count`` after tile traffic whose outcome depends on the AXI
   slave's timing (error responses, port resets, loss of power-good). The
   frames affected by such traffic are blended with ``alpha`` = 0, so their
-  output does not depend on which tiles arrived.
+  output does not depend on which tiles arrived, unless their
+  ``expected.hex`` marks the pixels that may show the tractor map (see
+  Remapper cases). Such cases compare ``underrun_count`` as well.
 
 The tractor map is a gentle luma gradient with a bright trailer front drawn
 on it: the front edge with chamfered corners and six radial ribs at uneven
@@ -1641,7 +1647,9 @@ def registered():
     name first."""
     sys.modules.setdefault("gen_cases", sys.modules[__name__])
     import cases_control
-    return CASE_LIST + cases_control.CASES, README_COVERAGE + cases_control.README
+    import cases_overlay
+    return (CASE_LIST + cases_control.CASES + cases_overlay.CASES,
+            README_COVERAGE + cases_control.README + "\n" + cases_overlay.README)
 
 
 def write_readme(summaries, coverage):

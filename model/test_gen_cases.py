@@ -14,8 +14,11 @@ def test_stimulus_line_layout():
     stimulus.beat(0x12345678, sof=True, last=True)
     stimulus.config(svc.BLEND, 0x1FF)
     stimulus.add(3, data=1)
+    stimulus.fabric_reset(16, owed=True)
+    stimulus.fabric_reset(20, owed=False)
     assert stimulus.lines() == [0x0005_00_5_0_12345678, 0x0000_00_6_0_140001FF,
-                                0x0000_03_0_0_00000001]
+                                0x0000_03_0_0_00000001, 0x0000_08_0_0_00010010,
+                                0x0000_08_0_0_00020014]
 
 
 def test_gap_zero_is_back_to_back():
@@ -108,3 +111,16 @@ def test_latency_mbist_and_owed_ack_events():
         owed = 5000 if durations is gen.DURATIONS["min"] else 9000
         up = read + durations["status"] + 2 * durations["pin"] + owed + durations["ack_up"]
         assert events[2] == ("power_up", up)
+
+
+def test_tractor_pixels_marked_in_expected_lines(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen, "CASES", str(tmp_path))
+    case = gen.Case("check")
+    case.stimulus.row([7, 8, 9], sof=True)
+    case.stimulus.end()
+    case.run()
+    case.tractor_allowed = {1: 2, 2: 3}
+    case.write()
+    expected = (tmp_path / "check" / "expected.hex").read_text().split()
+    assert expected == ["0200000007", "0800000008", "0d00000009", "f" * 10]
+
