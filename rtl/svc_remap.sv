@@ -361,7 +361,7 @@ module svc_remap (
   assign walk_row_or_first = (frame_q == F_WAIT) ? overlay_row0 : walk_row_q;
 
   assign walk_allowed = {1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD));
-  assign walk_flush   = sof_beat | ~port_ready;
+  assign walk_flush   = sof_beat;
   assign walk_done    = (walk_row_q > overlay_row1) & ~gen_on_q;
   assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= overlay_row1) & walk_allowed
                       & (sof_guard_q == 6'd0);
@@ -583,7 +583,9 @@ module svc_remap (
   logic [25:0]     request_addr_q;
   logic [7:0]      request_slot_q;
 
-  assign hold     = w4_valid_q & ((serial_mask_q != 4'd0) | ~port_ready);
+  // The whole walker waits while the port is stopped. A beat dropped there would leave the tile row
+  // trackers behind, because they follow only moves of one tile row between the beats they see.
+  assign hold     = ~port_ready | (w4_valid_q & (serial_mask_q != 4'd0));
   assign decide   = w4_valid_q & (serial_mask_q == 4'd0) & port_ready;
   assign walk_set = decide ? (w4_need_q & walk_miss) : 4'd0;
 
@@ -606,7 +608,7 @@ module svc_remap (
     if (!rst_n) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
-    end else if (walk_flush || clear_tags) begin
+    end else if (walk_flush || clear_tags || !port_ready) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
     end else begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/test_remap_run.sh [test_remap_port] [test_remap_frames] [test_remap_invalidate]
+# Usage: tests/unit/test_remap_run.sh [test_remap_port] [test_remap_frames] [test_remap_invalidate] [test_remap_rows] [test_remap_flush]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,10 +15,12 @@ sources[test_remap_port]="$port"
 sources[test_remap_frames]="rtl/svc_remap.sv rtl/svc_remap_point.sv rtl/svc_tile_tags.sv rtl/svc_rotate.sv
   rtl/svc_bilinear.sv rtl/svc_sram_256x64.sv rtl/svc_clock_gate.sv $port $srams $cells"
 sources[test_remap_invalidate]="${sources[test_remap_frames]} rtl/svc_mbist.sv"
+sources[test_remap_rows]="${sources[test_remap_frames]}"
+sources[test_remap_flush]="${sources[test_remap_frames]}"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(test_remap_port test_remap_frames test_remap_invalidate)
+  tests=(test_remap_port test_remap_frames test_remap_invalidate test_remap_rows test_remap_flush)
 fi
 
 passed=0
