@@ -92,20 +92,14 @@ module svc_remap (
   );
 
   // FRAME PARAMETERS
-  logic signed [16:0] limit_u_q;
-  logic signed [16:0] limit_v_q;
   logic [6:0]         col_span_q;
   logic [25:0]        map_base;
   logic [25:0]        width_step;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      limit_u_q  <= -17'sd1;
-      limit_v_q  <= -17'sd1;
       col_span_q <= 7'd0;
     end else begin
-      limit_u_q  <= $signed({2'b00, map_width, 3'b000}) - 17'sd1;
-      limit_v_q  <= $signed({3'b000, map_height, 2'b00}) - 17'sd1;
       col_span_q <= 7'(overlay_col1 - overlay_col0);
     end
   end
@@ -235,15 +229,22 @@ module svc_remap (
     .sin_q (rotate_sin)
   );
 
-  // The frame's cosine and sine change at setup step 30, after the previous frame's last beat has
-  // passed the reader's first stages.
+  // The frame's cosine, sine and map limits change at setup step 30, after the previous frame's last
+  // beat has passed the reader's first stages.
+  logic signed [16:0] limit_u_q;
+  logic signed [16:0] limit_v_q;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_q <= 17'sd0;
-      sin_q <= 17'sd0;
+      cos_q     <= 17'sd0;
+      sin_q     <= 17'sd0;
+      limit_u_q <= -17'sd1;
+      limit_v_q <= -17'sd1;
     end else if (setup_start_ready) begin
-      cos_q <= rotate_cos;
-      sin_q <= rotate_sin;
+      cos_q     <= rotate_cos;
+      sin_q     <= rotate_sin;
+      limit_u_q <= $signed({2'b00, map_width, 3'b000}) - 17'sd1;
+      limit_v_q <= $signed({3'b000, map_height, 2'b00}) - 17'sd1;
     end
   end
 
@@ -673,35 +674,36 @@ module svc_remap (
   end
 
   // READER: WINDOW
+  // Each overlay row after the first steps the row accumulator at its column 0, so a row without
+  // a window beat still moves the next row down.
   logic       in_rows;
   logic       in_cols;
   logic       in_window;
+  logic       row_step;
   logic       s1_valid_q;
-  logic       s1_first_q;
-  logic       s1_row0_q;
+  logic       s1_step_q;
   logic       s1_parity_q;
   logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
 
   assign in_rows   = (pre_row >= overlay_row0) & (pre_row <= overlay_row1);
   assign in_cols   = ({2'b00, pre_col} >= overlay_col0) & ({2'b00, pre_col} <= overlay_col1);
   assign in_window = pre_valid & in_rows & in_cols;
+  assign row_step  = pre_valid & (pre_row > overlay_row0) & (pre_row <= overlay_row1) & (pre_col == 10'd0);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       frame_parity_q <= 1'b0;
       s1_valid_q     <= 1'b0;
-      s1_first_q     <= 1'b0;
-      s1_row0_q      <= 1'b0;
+      s1_step_q      <= 1'b0;
       s1_parity_q    <= 1'b0;
       drain_q        <= 6'd0;
     end else begin
       if (sof_beat) begin
         frame_parity_q <= ~frame_parity_q;
       end
-      s1_valid_q  <= in_window & ~sof_beat;
-      s1_first_q  <= ({2'b00, pre_col} == overlay_col0);
-      s1_row0_q   <= (pre_row == overlay_row0);
-      s1_parity_q <= frame_parity_q;
+      s1_valid_q  <= in_window;
+      s1_step_q   <= row_step;
+      s1_parity_q <= frame_parity_q ^ sof_beat;
       if (s1_valid_q) begin
         drain_q <= 6'(LEAD + 4);
       end else if (drain_q != 6'd0) begin
@@ -711,15 +713,15 @@ module svc_remap (
   end
 
   // READER: ALIGNMENT DELAY
-  logic [3:0] delay_q [DELAY];
+  logic [2:0] delay_q [DELAY];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DELAY; i++) begin
-        delay_q[i] <= 4'd0;
+        delay_q[i] <= 3'd0;
       end
     end else begin
-      delay_q[0] <= {s1_valid_q, s1_first_q, s1_row0_q, s1_parity_q};
+      delay_q[0] <= {s1_valid_q, s1_step_q, s1_parity_q};
       for (int i = 1; i < DELAY; i++) begin
         delay_q[i] <= delay_q[i-1];
       end
@@ -730,15 +732,14 @@ module svc_remap (
   // A frame is read from the cycle its start position and angle are set, as long as none of its beats
   // has yet passed this point. One enable a parity keeps the previous frame's last beats apart.
   logic       d_valid;
-  logic       d_first;
-  logic       d_row0;
+  logic       d_step;
   logic       d_parity;
   logic       d_current;
   logic       passed_q;
   logic [1:0] reader_on_q;
 
-  assign {d_valid, d_first, d_row0, d_parity} = delay_q[DELAY-1];
-  assign d_current = d_valid & (d_parity == frame_parity_q);
+  assign {d_valid, d_step, d_parity} = delay_q[DELAY-1];
+  assign d_current = (d_valid | d_step) & (d_parity == frame_parity_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -758,7 +759,10 @@ module svc_remap (
   end
 
   // READER: ACCUMULATORS
+  // The row accumulator takes the start of the first overlay row at setup step 30 and steps at each
+  // later overlay row. The first window beat after either takes the row's position.
   logic               acc_valid_q;
+  logic               row_fresh_q;
   logic signed [29:0] acc_row_u_q;
   logic signed [29:0] acc_row_v_q;
   logic signed [29:0] acc_u_beat_q;
@@ -767,32 +771,46 @@ module svc_remap (
   logic signed [29:0] row_v_next;
   logic               acc_parity_q;
   logic               acc_take;
+  logic               step_take;
 
   assign acc_take   = d_valid & reader_on_q[d_parity];
-  assign row_u_next = d_row0 ? start_u_q : acc_row_u_q + 30'(sin_q);
-  assign row_v_next = d_row0 ? start_v_q : acc_row_v_q + 30'(cos_q);
+  assign step_take  = d_step & reader_on_q[d_parity];
+  assign row_u_next = acc_row_u_q + 30'(sin_q);
+  assign row_v_next = acc_row_v_q + 30'(cos_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid_q  <= 1'b0;
       acc_parity_q <= 1'b0;
+      row_fresh_q  <= 1'b0;
     end else begin
       acc_valid_q  <= acc_take;
       acc_parity_q <= d_parity;
+      if (setup_start_ready || step_take) begin
+        row_fresh_q <= ~acc_take;
+      end else if (acc_take) begin
+        row_fresh_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (acc_take) begin
-      if (d_first) begin
-        acc_row_u_q  <= row_u_next;
-        acc_row_v_q  <= row_v_next;
-        acc_u_beat_q <= row_u_next;
-        acc_v_beat_q <= row_v_next;
-      end else begin
-        acc_u_beat_q <= acc_u_beat_q + 30'(cos_q <<< 1);
-        acc_v_beat_q <= acc_v_beat_q - 30'(sin_q <<< 1);
-      end
+    if (setup_start_ready) begin
+      acc_row_u_q <= acc_u_q;
+      acc_row_v_q <= acc_v_q;
+    end else if (step_take) begin
+      acc_row_u_q <= row_u_next;
+      acc_row_v_q <= row_v_next;
+    end
+    if (step_take) begin
+      acc_u_beat_q <= row_u_next;
+      acc_v_beat_q <= row_v_next;
+    end else if (acc_take && row_fresh_q) begin
+      acc_u_beat_q <= acc_row_u_q;
+      acc_v_beat_q <= acc_row_v_q;
+    end else if (acc_take) begin
+      acc_u_beat_q <= acc_u_beat_q + 30'(cos_q <<< 1);
+      acc_v_beat_q <= acc_v_beat_q - 30'(sin_q <<< 1);
     end
   end
 

@@ -322,10 +322,13 @@
 
   // STREAM DRIVER
   // Beats change on the falling edge, so the cycle count read here is the cycle in which the beat is valid.
+  int short_row = -1;         // a row of short_row_beats within a frame
+  int short_row_beats = 0;
+
   task automatic send_frame(input int phi8, input bit drawn_frame);
     rotate_ref(phi8);
     for (int row = 0; row < FRAME_ROWS; row++) begin
-      for (int col = 0; col < ROW_BEATS; col++) begin
+      for (int col = 0; col < ((row == short_row) ? short_row_beats : ROW_BEATS); col++) begin
         expect_t e;
         logic [16:0] p0;
         logic [16:0] p1;
