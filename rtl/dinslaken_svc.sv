@@ -169,6 +169,8 @@ module dinslaken_svc #(
   logic [23:0] tile_base;
   logic [11:0] map_width;
   logic [11:0] map_height;
+  logic [144:0] next_output;
+  logic        next_queued;
   logic [63:0] status;
   logic        queue_overflow;
 
@@ -295,6 +297,8 @@ module dinslaken_svc #(
     .map_width         (map_width),
     .map_height        (map_height),
     .frame_width       (),
+    .next_output       (next_output),
+    .next_queued       (next_queued),
     .trl_ready         (trl_ready),
     .mbist_start       (mbist_start),
     .tpl_write         (tpl_write),
@@ -497,6 +501,8 @@ module dinslaken_svc #(
     .tile_base        (tile_base),
     .map_width        (map_width),
     .map_height       (map_height),
+    .next_output      (next_output),
+    .next_queued      (next_queued),
     .stop_fetch       (stop_fetch),
     .mbist_start      (mbist_start),
     .trl_draw         (trl_draw_raw),

@@ -36,6 +36,8 @@ module svc_config (
   output logic [11:0] map_width,
   output logic [11:0] map_height,
   output logic [9:0]  frame_width,
+  output logic [144:0] next_output,   // oldest queued output set without BLEND.alpha and FRAME_WIDTH
+  output logic        next_queued,    // exactly one output set queued
 
   input  logic        trl_ready,
   input  logic        mbist_start,
@@ -358,6 +360,12 @@ module svc_config (
   assign map_width    = active_output_q.tile_map[11:0];
   assign map_height   = active_output_q.tile_map[23:12];
   assign frame_width  = active_output_q.frame_width;
+
+  // NEXT OUTPUT SET
+  // The remapper starts the prefetch of an overlay in rows 0 to 3 before its output start of frame.
+  assign next_output = {copy_q[0].overlay_rows, copy_q[0].overlay_cols, copy_q[0].rot_center,
+                        copy_q[0].map_origin, copy_q[0].blend[8], copy_q[0].tile_base, copy_q[0].tile_map};
+  assign next_queued = (copy_count_q == 2'd1);
 
   // TEMPLATE PACKET
   // A packet counts only if the trailer was ready in every cycle from TPL_START to the last beat
