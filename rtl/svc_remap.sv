@@ -23,6 +23,9 @@ module svc_remap (
   input  logic [23:0] tile_base,
   input  logic [11:0] map_width,
   input  logic [11:0] map_height,
+  input  logic [144:0] next_output,   // oldest queued output set
+  input  logic        next_queued,
+  input  logic        input_sof,
 
   // FRAME CONDITIONS
   input  logic        template_valid,
@@ -69,6 +72,7 @@ module svc_remap (
   localparam int ACC_STAGE  = LEAD - 13;   // stages after the accumulators are fixed below
   localparam int DELAY      = ACC_STAGE - 2;
   localparam int SOF_GUARD  = 40;          // the last beat of the previous frame has left the reader
+  localparam int EARLY_COUNT = 1196;       // input start of frame to the early frame's window
 
   // CLOCK GATE
   logic       gclk;
@@ -79,10 +83,12 @@ module svc_remap (
   logic [5:0] drain_q;
   logic       rotate_busy;
   logic       rotate_pending;
+  logic       early_q;          // the frame under way has not reached its output start of frame
+  logic       early_window_q;
 
   assign clock_enable = blend_enable | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
-                      | rotate_busy | rotate_pending;
+                      | rotate_busy | rotate_pending | early_q | early_window_q;
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -90,22 +96,6 @@ module svc_remap (
     .test_enable (test_mode),
     .gclk        (gclk)
   );
-
-  // FRAME PARAMETERS
-  logic [6:0]         col_span_q;
-  logic [25:0]        map_base;
-  logic [25:0]        width_step;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      col_span_q <= 7'd0;
-    end else begin
-      col_span_q <= 7'(overlay_col1 - overlay_col0);
-    end
-  end
-
-  assign map_base   = {tile_base, 2'b00};
-  assign width_step = 26'(map_width);
 
   // OUTPUT POSITION
   logic        sof_beat;
@@ -121,6 +111,45 @@ module svc_remap (
       out_row_q <= pre_row;
     end
   end
+
+  // FRAME SET
+  // Setup and the walker read the queued set while an early frame runs ahead of its output start of
+  // frame, and the active set from then on. The reader's window always reads the active set.
+  logic        use_next;
+  logic [11:0] set_row0;
+  logic [11:0] set_row1;
+  logic [11:0] set_col0;
+  logic [11:0] set_col1;
+  logic [11:0] set_cx;
+  logic [11:0] set_cy;
+  logic [11:0] set_ox;
+  logic [11:0] set_oy;
+  logic        set_blend;
+  logic [23:0] set_base;
+  logic [11:0] set_width;
+  logic [11:0] set_height;
+
+  assign use_next = early_q & ~sof_beat;
+  assign {set_row1, set_row0, set_col1, set_col0, set_cy, set_cx, set_oy, set_ox, set_blend, set_base,
+          set_height, set_width} = use_next ? next_output
+                                 : {overlay_row1, overlay_row0, overlay_col1, overlay_col0, rot_cy, rot_cx,
+                                    map_oy, map_ox, blend_enable, tile_base, map_height, map_width};
+
+  // FRAME PARAMETERS
+  logic [6:0]         col_span_q;
+  logic [25:0]        map_base;
+  logic [25:0]        width_step;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_span_q <= 7'd0;
+    end else begin
+      col_span_q <= 7'(set_col1 - set_col0);
+    end
+  end
+
+  assign map_base   = {set_base, 2'b00};
+  assign width_step = 26'(set_width);
 
   // FRAME SEQUENCE
   // The angle is taken when the prefetch of the first overlay row may start, and holds for the frame.
@@ -149,6 +178,7 @@ module svc_remap (
   logic               setup_start_ready;
   logic               walk_done;
   logic               clear_tags;
+  logic               launch;
 
   // The rotator follows the hitch angle between frames, so a frame rarely waits for it. It is held
   // during setup, which reads its outputs.
@@ -176,9 +206,12 @@ module svc_remap (
       sof_guard_q <= 6'd0;
       angle_q     <= 11'sd0;
       step_q      <= 6'd0;
-    end else if (sof_beat) begin
+    end else if (sof_beat && !early_q) begin
       frame_q     <= F_WAIT;
       sof_guard_q <= 6'(SOF_GUARD);
+    end else if (launch) begin
+      frame_q     <= F_WAIT;
+      sof_guard_q <= 6'd0;
     end else begin
       if (sof_guard_q != 6'd0) begin
         sof_guard_q <= sof_guard_q - 6'd1;
@@ -188,7 +221,7 @@ module svc_remap (
           if (walk_allowed) begin
             angle_q <= hitch_angle;
             step_q  <= 6'd0;
-            if (!(blend_enable & template_valid & hitch_valid)) begin
+            if (!(set_blend & template_valid & hitch_valid)) begin
               frame_q <= F_OFF;
             end else if (rotate_ready && !rotate_pending) begin
               frame_q <= F_SETUP;
@@ -243,8 +276,8 @@ module svc_remap (
     end else if (setup_start_ready) begin
       cos_q     <= rotate_cos;
       sin_q     <= rotate_sin;
-      limit_u_q <= $signed({2'b00, map_width, 3'b000}) - 17'sd1;
-      limit_v_q <= $signed({3'b000, map_height, 2'b00}) - 17'sd1;
+      limit_u_q <= $signed({2'b00, set_width, 3'b000}) - 17'sd1;
+      limit_v_q <= $signed({3'b000, set_height, 2'b00}) - 17'sd1;
     end
   end
 
@@ -273,8 +306,8 @@ module svc_remap (
   logic signed [15:0] first_vi1;
   logic signed [13:0] first_tile_v;
 
-  assign dx0     = $signed({1'b0, overlay_col0, 1'b0}) - $signed({2'b00, rot_cx});
-  assign dy0     = $signed({2'b00, overlay_row0}) - $signed({2'b00, rot_cy});
+  assign dx0     = $signed({1'b0, set_col0, 1'b0}) - $signed({2'b00, set_cx});
+  assign dy0     = $signed({2'b00, set_row0}) - $signed({2'b00, set_cy});
   assign top_bit = (step_q == 6'd14) | (step_q == 6'd29);
 
   always_comb begin
@@ -312,8 +345,8 @@ module svc_remap (
   always_ff @(posedge gclk) begin
     if (frame_q == F_SETUP) begin
       if (step_q == 6'd0) begin
-        acc_u_q     <= $signed({6'd0, map_ox, 12'd0}) <<< 2;
-        acc_v_q     <= $signed({6'd0, map_oy, 12'd0}) <<< 2;
+        acc_u_q     <= $signed({6'd0, set_ox, 12'd0}) <<< 2;
+        acc_v_q     <= $signed({6'd0, set_oy, 12'd0}) <<< 2;
         mult_a_q    <= 30'(rotate_cos);
         mult_b_q    <= 30'(rotate_sin);
         mult_bits_q <= dx0;
@@ -328,7 +361,7 @@ module svc_remap (
       end else if (step_q == 6'd31) begin
         acc_u_q     <= 30'sd0;
         mult_a_q    <= 30'(first_tile_v);
-        mult_bits_q <= {2'b00, map_width};
+        mult_bits_q <= {2'b00, set_width};
       end else if (step_q == 6'd46) begin
         acc_u_q <= sum_u;
         acc_v_q <= sum_v;
@@ -359,12 +392,14 @@ module svc_remap (
   logic               walk_flush;
   logic [11:0]        walk_row_or_first;
 
-  assign walk_row_or_first = (frame_q == F_WAIT) ? overlay_row0 : walk_row_q;
+  assign walk_row_or_first = (frame_q == F_WAIT) ? set_row0 : walk_row_q;
 
-  assign walk_allowed = {1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD));
-  assign walk_flush   = sof_beat;
-  assign walk_done    = (walk_row_q > overlay_row1) & ~gen_on_q;
-  assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= overlay_row1) & walk_allowed
+  // Before its output start of frame an early frame may walk rows 0 to 3.
+  assign walk_allowed = early_q ? (walk_row_or_first < 12'(LOOKAHEAD))
+                      : ({1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD)));
+  assign walk_flush   = (sof_beat & ~early_q) | launch;
+  assign walk_done    = (walk_row_q > set_row1) & ~gen_on_q;
+  assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= set_row1) & walk_allowed
                       & (sof_guard_q == 6'd0);
   assign next_row_u   = walk_first_row_q ? start_u_q : gen_row_u_q + 30'(sin_q);
   assign next_row_v   = walk_first_row_q ? start_v_q : gen_row_v_q + 30'(cos_q);
@@ -375,10 +410,10 @@ module svc_remap (
       gen_col_q        <= 7'd0;
       walk_row_q       <= 12'd0;
       walk_first_row_q <= 1'b0;
-    end else if (sof_beat) begin
+    end else if (walk_flush) begin
       gen_on_q <= 1'b0;
     end else if (setup_done) begin
-      walk_row_q       <= overlay_row0;
+      walk_row_q       <= set_row0;
       walk_first_row_q <= 1'b1;
     end else if (!hold) begin
       if (gen_on_q) begin
@@ -745,16 +780,65 @@ module svc_remap (
     if (!rst_n) begin
       passed_q    <= 1'b0;
       reader_on_q <= 2'b00;
-    end else if (sof_beat) begin
-      passed_q                     <= 1'b0;
-      reader_on_q[~frame_parity_q] <= 1'b0;
     end else begin
-      if (d_current) begin
+      if (sof_beat) begin
+        passed_q <= 1'b0;
+      end else if (d_current) begin
         passed_q <= 1'b1;
       end
-      if (setup_start_ready && !passed_q && !d_current) begin
+      if ((sof_beat && !early_q) || launch) begin
+        reader_on_q[~frame_parity_q] <= 1'b0;
+      end else if (setup_start_ready && early_q) begin
+        reader_on_q[~frame_parity_q] <= 1'b1;
+      end else if (setup_start_ready && !passed_q && !d_current) begin
         reader_on_q[frame_parity_q] <= 1'b1;
       end
+    end
+  end
+
+  // EARLY FRAME
+  // An overlay that starts in rows 0 to 3 needs its prefetch before the output start of frame. Its
+  // sequence starts EARLY_COUNT cycles after the frame's input start of frame, or later once the
+  // previous frame's reader no longer needs the tile cache. The launch takes the place of the
+  // current frame's tag clear. The count runs on the free clock.
+  logic [10:0] early_count_q;
+  logic        early_due;
+  logic        early_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_count_q <= 11'd0;
+    end else if (input_sof) begin
+      early_count_q <= 11'(EARLY_COUNT);
+    end else if (early_count_q != 11'd0) begin
+      early_count_q <= early_count_q - 11'd1;
+    end
+  end
+
+  assign early_due = (early_count_q == 11'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_window_q <= 1'b0;
+    end else if (early_due) begin
+      early_window_q <= next_queued & next_output[48] & (next_output[132:121] < 12'(LOOKAHEAD));
+    end else if (sof_beat || launch) begin
+      early_window_q <= 1'b0;
+    end
+  end
+
+  // With BLEND off the clock may have missed the current frame's start, so its state is not asked.
+  assign early_free = (drain_q == 6'd0)
+                    & (~blend_enable | ((frame_q == F_OFF) & (~reader_on_q[frame_parity_q] | (out_row_q > overlay_row1))));
+  assign launch     = early_window_q & early_free & ~sof_beat;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_q <= 1'b0;
+    end else if (sof_beat) begin
+      early_q <= 1'b0;
+    end else if (launch) begin
+      early_q <= 1'b1;
     end
   end
 
@@ -875,7 +959,7 @@ module svc_remap (
   logic       cleared_parity_q;
   logic       read_fresh;
 
-  assign clear_frame = (sof_guard_q == 6'd1) & ~sof_beat;
+  assign clear_frame = ((sof_guard_q == 6'd1) & ~sof_beat) | launch;
   assign clear_tags  = clear_frame | bist_en;
   assign read_fresh  = (read_parity == cleared_parity_q);
 
@@ -883,7 +967,7 @@ module svc_remap (
     if (!rst_n) begin
       cleared_parity_q <= 1'b0;
     end else if (clear_frame) begin
-      cleared_parity_q <= frame_parity_q;
+      cleared_parity_q <= frame_parity_q ^ launch;
     end
   end
 

@@ -50,6 +50,8 @@ module svc_trailer #(
   input  logic [23:0] tile_base,
   input  logic [11:0] map_width,
   input  logic [11:0] map_height,
+  input  logic [144:0] next_output,
+  input  logic        next_queued,
 
   // CONTROL
   input  logic        stop_fetch,
@@ -121,6 +123,25 @@ module svc_trailer #(
   // The chains are stitched after synthesis, which replaces these ties.
   assign scan_out_trl = 12'd0;
 
+  // FIRST FRAME
+  // After a reset or a power-up the trailer starts at the next input start of frame, so the
+  // edge unit takes no beat of a frame already under way, whose earlier rows its line buffers
+  // never held.
+  logic frame_seen_q;
+  logic frame_start;
+  logic edge_taken;
+
+  assign frame_start = edge_valid && (edge_row == 12'd0) && (edge_col == 10'd0);
+  assign edge_taken  = edge_valid && (frame_seen_q || frame_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_seen_q <= 1'b0;
+    end else if (frame_start) begin
+      frame_seen_q <= 1'b1;
+    end
+  end
+
   // REMAPPER AND TILE PORT
   logic        req_valid;
   logic        req_ready;
@@ -155,6 +176,9 @@ module svc_trailer #(
     .tile_base      (tile_base),
     .map_width      (map_width),
     .map_height     (map_height),
+    .next_output    (next_output),
+    .next_queued    (next_queued),
+    .input_sof      (frame_start),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),
     .hitch_valid    (hitch_valid),
@@ -226,25 +250,6 @@ module svc_trailer #(
   logic [8:0]  polar_index;
   logic [63:0] polar_word;
   logic        polar_release;
-
-  // FIRST FRAME
-  // After a reset or a power-up the trailer starts at the next input start of frame, so the
-  // edge unit takes no beat of a frame already under way, whose earlier rows its line buffers
-  // never held.
-  logic frame_seen_q;
-  logic frame_start;
-  logic edge_taken;
-
-  assign frame_start = edge_valid && (edge_row == 12'd0) && (edge_col == 10'd0);
-  assign edge_taken  = edge_valid && (frame_seen_q || frame_start);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_seen_q <= 1'b0;
-    end else if (frame_start) begin
-      frame_seen_q <= 1'b1;
-    end
-  end
 
   svc_edge u_edge (
     .clk            (clk),

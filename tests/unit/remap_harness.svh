@@ -25,6 +25,19 @@
   logic        hitch_valid = 1'b1;
   logic        stop_fetch = 1'b0;
 
+  // NEXT FRAME
+  // Unless a test queues a set of its own, the queued set is the active one, and no input start of
+  // frame arrives, so no frame starts early.
+  logic         input_sof = 1'b0;
+  logic         next_queued = 1'b1;
+  bit           next_own = 0;
+  logic [144:0] next_set = '0;
+  logic [144:0] next_output;
+
+  assign next_output = next_own ? next_set
+                     : {overlay_row1, overlay_row0, overlay_col1, overlay_col0, rot_cy, rot_cx, map_oy, map_ox,
+                        blend_enable, tile_base, map_height, map_width};
+
   // REMAPPER
   logic [1:0]  trl_draw;
   logic [7:0]  trl_y0;
@@ -54,6 +67,9 @@
     .tile_base      (tile_base),
     .map_width      (map_width),
     .map_height     (map_height),
+    .next_output    (next_output),
+    .next_queued    (next_queued),
+    .input_sof      (input_sof),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),
     .hitch_valid    (hitch_valid),
