@@ -37,6 +37,8 @@
   logic [11:0] map_width;
   logic [11:0] map_height;
   logic [9:0]  frame_width;
+  logic [144:0] next_output;
+  logic        next_queued;
 
   logic        trl_ready;
   logic        mbist_start;
