@@ -803,7 +803,7 @@ module svc_remap (
   // current frame's tag clear. The count runs on the free clock.
   logic [10:0] early_count_q;
   logic        early_due;
-  logic        early_free;
+  logic        early_free_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -827,10 +827,19 @@ module svc_remap (
     end
   end
 
+  // The cache is free once no window beat is in the reader and the current frame is done with it.
   // With BLEND off the clock may have missed the current frame's start, so its state is not asked.
-  assign early_free = (drain_q == 6'd0)
+  // The flag is registered on the free clock to keep the comparison off the tag clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_free_q <= 1'b0;
+    end else begin
+      early_free_q <= (drain_q == 6'd0)
                     & (~blend_enable | ((frame_q == F_OFF) & (~reader_on_q[frame_parity_q] | (out_row_q > overlay_row1))));
-  assign launch     = early_window_q & early_free & ~sof_beat;
+    end
+  end
+
+  assign launch = early_window_q & early_free_q & ~sof_beat;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
