@@ -765,7 +765,9 @@ module svc_remap (
 
   // READER: FRAME ENABLE
   // A frame is read from the cycle its start position and angle are set, as long as none of its beats
-  // has yet passed this point. One enable a parity keeps the previous frame's last beats apart.
+  // or row steps has yet passed this point. An early frame is set up before its start of frame flips
+  // the parity, so it enables the other one. One enable a parity keeps the previous frame's last beats
+  // apart.
   logic       d_valid;
   logic       d_step;
   logic       d_parity;
@@ -804,6 +806,11 @@ module svc_remap (
   logic [10:0] early_count_q;
   logic        early_due;
   logic        early_free_q;
+  logic        next_blend;
+  logic [11:0] next_row0;
+
+  assign next_blend = next_output[48];
+  assign next_row0  = next_output[132:121];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -821,7 +828,7 @@ module svc_remap (
     if (!rst_n) begin
       early_window_q <= 1'b0;
     end else if (early_due) begin
-      early_window_q <= next_queued & next_output[48] & (next_output[132:121] < 12'(LOOKAHEAD));
+      early_window_q <= next_queued & next_blend & (next_row0 < 12'(LOOKAHEAD));
     end else if (sof_beat || launch) begin
       early_window_q <= 1'b0;
     end
