@@ -78,6 +78,18 @@ module test_remap_top_rows;
     frame_pair("rows 3 to 9", 0, 3, 9, 20, 83, -480);
     frame_pair("rows 0 to 12 from column 0", 1, 0, 12, 0, 63, 40);
 
+    // WIDEST WINDOW AT THE LARGEST ANGLE
+    map_width    = 12'd100;
+    map_height   = 12'd200;
+    map_ox       = 12'd400;
+    map_oy       = 12'd400;
+    rot_cx       = 12'd124;
+    latency_max  = 64;
+    latency_fixed = 1;
+    frame_pair("rows 0 to 20, 120 beats at 60 degrees", 0, 0, 20, 4, 123, 480);
+    frame_pair("rows 0 to 20, 120 beats at -60 degrees", 1, 0, 20, 4, 123, -480);
+    frame_pair("rows 1 to 20, 120 beats at 60 degrees", 1, 1, 20, 4, 123, 480);
+
     repeat (100) @(posedge clk);
     $display("%0d pixels drawn and checked of %0d, %0d underruns", checked_pixels, drawn_pixels, underruns);
     if (errors == 0) begin
