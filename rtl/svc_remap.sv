@@ -23,6 +23,9 @@ module svc_remap (
   input  logic [23:0] tile_base,
   input  logic [11:0] map_width,
   input  logic [11:0] map_height,
+  input  logic [144:0] next_output,   // oldest queued output set
+  input  logic        next_queued,
+  input  logic        input_sof,
 
   // FRAME CONDITIONS
   input  logic        template_valid,
@@ -69,6 +72,7 @@ module svc_remap (
   localparam int ACC_STAGE  = LEAD - 13;   // stages after the accumulators are fixed below
   localparam int DELAY      = ACC_STAGE - 2;
   localparam int SOF_GUARD  = 40;          // the last beat of the previous frame has left the reader
+  localparam int EARLY_COUNT = 1196;       // input start of frame to the early frame's window
 
   // CLOCK GATE
   logic       gclk;
@@ -79,10 +83,12 @@ module svc_remap (
   logic [5:0] drain_q;
   logic       rotate_busy;
   logic       rotate_pending;
+  logic       early_q;          // the frame under way has not reached its output start of frame
+  logic       early_window_q;
 
   assign clock_enable = blend_enable | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
-                      | rotate_busy | rotate_pending;
+                      | rotate_busy | rotate_pending | early_q | early_window_q;
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -90,28 +96,6 @@ module svc_remap (
     .test_enable (test_mode),
     .gclk        (gclk)
   );
-
-  // FRAME PARAMETERS
-  logic signed [16:0] limit_u_q;
-  logic signed [16:0] limit_v_q;
-  logic [6:0]         col_span_q;
-  logic [25:0]        map_base;
-  logic [25:0]        width_step;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      limit_u_q  <= -17'sd1;
-      limit_v_q  <= -17'sd1;
-      col_span_q <= 7'd0;
-    end else begin
-      limit_u_q  <= $signed({2'b00, map_width, 3'b000}) - 17'sd1;
-      limit_v_q  <= $signed({3'b000, map_height, 2'b00}) - 17'sd1;
-      col_span_q <= 7'(overlay_col1 - overlay_col0);
-    end
-  end
-
-  assign map_base   = {tile_base, 2'b00};
-  assign width_step = 26'(map_width);
 
   // OUTPUT POSITION
   logic        sof_beat;
@@ -127,6 +111,45 @@ module svc_remap (
       out_row_q <= pre_row;
     end
   end
+
+  // FRAME SET
+  // Setup and the walker read the queued set while an early frame runs ahead of its output start of
+  // frame, and the active set from then on. The reader's window always reads the active set.
+  logic        use_next;
+  logic [11:0] set_row0;
+  logic [11:0] set_row1;
+  logic [11:0] set_col0;
+  logic [11:0] set_col1;
+  logic [11:0] set_cx;
+  logic [11:0] set_cy;
+  logic [11:0] set_ox;
+  logic [11:0] set_oy;
+  logic        set_blend;
+  logic [23:0] set_base;
+  logic [11:0] set_width;
+  logic [11:0] set_height;
+
+  assign use_next = early_q & ~sof_beat;
+  assign {set_row1, set_row0, set_col1, set_col0, set_cy, set_cx, set_oy, set_ox, set_blend, set_base,
+          set_height, set_width} = use_next ? next_output
+                                 : {overlay_row1, overlay_row0, overlay_col1, overlay_col0, rot_cy, rot_cx,
+                                    map_oy, map_ox, blend_enable, tile_base, map_height, map_width};
+
+  // FRAME PARAMETERS
+  logic [6:0]         col_span_q;
+  logic [25:0]        map_base;
+  logic [25:0]        width_step;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_span_q <= 7'd0;
+    end else begin
+      col_span_q <= 7'(set_col1 - set_col0);
+    end
+  end
+
+  assign map_base   = {set_base, 2'b00};
+  assign width_step = 26'(set_width);
 
   // FRAME SEQUENCE
   // The angle is taken when the prefetch of the first overlay row may start, and holds for the frame.
@@ -155,6 +178,7 @@ module svc_remap (
   logic               setup_start_ready;
   logic               walk_done;
   logic               clear_tags;
+  logic               launch;
 
   // The rotator follows the hitch angle between frames, so a frame rarely waits for it. It is held
   // during setup, which reads its outputs.
@@ -182,9 +206,12 @@ module svc_remap (
       sof_guard_q <= 6'd0;
       angle_q     <= 11'sd0;
       step_q      <= 6'd0;
-    end else if (sof_beat) begin
+    end else if (sof_beat && !early_q) begin
       frame_q     <= F_WAIT;
       sof_guard_q <= 6'(SOF_GUARD);
+    end else if (launch) begin
+      frame_q     <= F_WAIT;
+      sof_guard_q <= 6'd0;
     end else begin
       if (sof_guard_q != 6'd0) begin
         sof_guard_q <= sof_guard_q - 6'd1;
@@ -194,7 +221,7 @@ module svc_remap (
           if (walk_allowed) begin
             angle_q <= hitch_angle;
             step_q  <= 6'd0;
-            if (!(blend_enable & template_valid & hitch_valid)) begin
+            if (!(set_blend & template_valid & hitch_valid)) begin
               frame_q <= F_OFF;
             end else if (rotate_ready && !rotate_pending) begin
               frame_q <= F_SETUP;
@@ -235,15 +262,22 @@ module svc_remap (
     .sin_q (rotate_sin)
   );
 
-  // The frame's cosine and sine change at setup step 30, after the previous frame's last beat has
-  // passed the reader's first stages.
+  // The frame's cosine, sine and map limits change at setup step 30, after the previous frame's last
+  // beat has passed the reader's first stages.
+  logic signed [16:0] limit_u_q;
+  logic signed [16:0] limit_v_q;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_q <= 17'sd0;
-      sin_q <= 17'sd0;
+      cos_q     <= 17'sd0;
+      sin_q     <= 17'sd0;
+      limit_u_q <= -17'sd1;
+      limit_v_q <= -17'sd1;
     end else if (setup_start_ready) begin
-      cos_q <= rotate_cos;
-      sin_q <= rotate_sin;
+      cos_q     <= rotate_cos;
+      sin_q     <= rotate_sin;
+      limit_u_q <= $signed({2'b00, set_width, 3'b000}) - 17'sd1;
+      limit_v_q <= $signed({3'b000, set_height, 2'b00}) - 17'sd1;
     end
   end
 
@@ -272,8 +306,8 @@ module svc_remap (
   logic signed [15:0] first_vi1;
   logic signed [13:0] first_tile_v;
 
-  assign dx0     = $signed({1'b0, overlay_col0, 1'b0}) - $signed({2'b00, rot_cx});
-  assign dy0     = $signed({2'b00, overlay_row0}) - $signed({2'b00, rot_cy});
+  assign dx0     = $signed({1'b0, set_col0, 1'b0}) - $signed({2'b00, set_cx});
+  assign dy0     = $signed({2'b00, set_row0}) - $signed({2'b00, set_cy});
   assign top_bit = (step_q == 6'd14) | (step_q == 6'd29);
 
   always_comb begin
@@ -311,8 +345,8 @@ module svc_remap (
   always_ff @(posedge gclk) begin
     if (frame_q == F_SETUP) begin
       if (step_q == 6'd0) begin
-        acc_u_q     <= $signed({6'd0, map_ox, 12'd0}) <<< 2;
-        acc_v_q     <= $signed({6'd0, map_oy, 12'd0}) <<< 2;
+        acc_u_q     <= $signed({6'd0, set_ox, 12'd0}) <<< 2;
+        acc_v_q     <= $signed({6'd0, set_oy, 12'd0}) <<< 2;
         mult_a_q    <= 30'(rotate_cos);
         mult_b_q    <= 30'(rotate_sin);
         mult_bits_q <= dx0;
@@ -327,7 +361,7 @@ module svc_remap (
       end else if (step_q == 6'd31) begin
         acc_u_q     <= 30'sd0;
         mult_a_q    <= 30'(first_tile_v);
-        mult_bits_q <= {2'b00, map_width};
+        mult_bits_q <= {2'b00, set_width};
       end else if (step_q == 6'd46) begin
         acc_u_q <= sum_u;
         acc_v_q <= sum_v;
@@ -358,12 +392,14 @@ module svc_remap (
   logic               walk_flush;
   logic [11:0]        walk_row_or_first;
 
-  assign walk_row_or_first = (frame_q == F_WAIT) ? overlay_row0 : walk_row_q;
+  assign walk_row_or_first = (frame_q == F_WAIT) ? set_row0 : walk_row_q;
 
-  assign walk_allowed = {1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD));
-  assign walk_flush   = sof_beat | ~port_ready;
-  assign walk_done    = (walk_row_q > overlay_row1) & ~gen_on_q;
-  assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= overlay_row1) & walk_allowed
+  // Before its output start of frame an early frame may walk rows 0 to 3.
+  assign walk_allowed = early_q ? (walk_row_or_first < 12'(LOOKAHEAD))
+                      : ({1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD)));
+  assign walk_flush   = (sof_beat & ~early_q) | launch;
+  assign walk_done    = (walk_row_q > set_row1) & ~gen_on_q;
+  assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= set_row1) & walk_allowed
                       & (sof_guard_q == 6'd0);
   assign next_row_u   = walk_first_row_q ? start_u_q : gen_row_u_q + 30'(sin_q);
   assign next_row_v   = walk_first_row_q ? start_v_q : gen_row_v_q + 30'(cos_q);
@@ -374,10 +410,10 @@ module svc_remap (
       gen_col_q        <= 7'd0;
       walk_row_q       <= 12'd0;
       walk_first_row_q <= 1'b0;
-    end else if (sof_beat) begin
+    end else if (walk_flush) begin
       gen_on_q <= 1'b0;
     end else if (setup_done) begin
-      walk_row_q       <= overlay_row0;
+      walk_row_q       <= set_row0;
       walk_first_row_q <= 1'b1;
     end else if (!hold) begin
       if (gen_on_q) begin
@@ -583,7 +619,9 @@ module svc_remap (
   logic [25:0]     request_addr_q;
   logic [7:0]      request_slot_q;
 
-  assign hold     = w4_valid_q & ((serial_mask_q != 4'd0) | ~port_ready);
+  // The whole walker waits while the port is stopped. A beat dropped there would leave the tile row
+  // trackers behind, because they follow only moves of one tile row between the beats they see.
+  assign hold     = ~port_ready | (w4_valid_q & (serial_mask_q != 4'd0));
   assign decide   = w4_valid_q & (serial_mask_q == 4'd0) & port_ready;
   assign walk_set = decide ? (w4_need_q & walk_miss) : 4'd0;
 
@@ -606,7 +644,7 @@ module svc_remap (
     if (!rst_n) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
-    end else if (walk_flush || clear_tags) begin
+    end else if (walk_flush || clear_tags || !port_ready) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
     end else begin
@@ -671,35 +709,36 @@ module svc_remap (
   end
 
   // READER: WINDOW
+  // Each overlay row after the first steps the row accumulator at its column 0, so a row without
+  // a window beat still moves the next row down.
   logic       in_rows;
   logic       in_cols;
   logic       in_window;
+  logic       row_step;
   logic       s1_valid_q;
-  logic       s1_first_q;
-  logic       s1_row0_q;
+  logic       s1_step_q;
   logic       s1_parity_q;
   logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
 
   assign in_rows   = (pre_row >= overlay_row0) & (pre_row <= overlay_row1);
   assign in_cols   = ({2'b00, pre_col} >= overlay_col0) & ({2'b00, pre_col} <= overlay_col1);
   assign in_window = pre_valid & in_rows & in_cols;
+  assign row_step  = pre_valid & (pre_row > overlay_row0) & (pre_row <= overlay_row1) & (pre_col == 10'd0);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       frame_parity_q <= 1'b0;
       s1_valid_q     <= 1'b0;
-      s1_first_q     <= 1'b0;
-      s1_row0_q      <= 1'b0;
+      s1_step_q      <= 1'b0;
       s1_parity_q    <= 1'b0;
       drain_q        <= 6'd0;
     end else begin
       if (sof_beat) begin
         frame_parity_q <= ~frame_parity_q;
       end
-      s1_valid_q  <= in_window & ~sof_beat;
-      s1_first_q  <= ({2'b00, pre_col} == overlay_col0);
-      s1_row0_q   <= (pre_row == overlay_row0);
-      s1_parity_q <= frame_parity_q;
+      s1_valid_q  <= in_window;
+      s1_step_q   <= row_step;
+      s1_parity_q <= frame_parity_q ^ sof_beat;
       if (s1_valid_q) begin
         drain_q <= 6'(LEAD + 4);
       end else if (drain_q != 6'd0) begin
@@ -709,15 +748,15 @@ module svc_remap (
   end
 
   // READER: ALIGNMENT DELAY
-  logic [3:0] delay_q [DELAY];
+  logic [2:0] delay_q [DELAY];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DELAY; i++) begin
-        delay_q[i] <= 4'd0;
+        delay_q[i] <= 3'd0;
       end
     end else begin
-      delay_q[0] <= {s1_valid_q, s1_first_q, s1_row0_q, s1_parity_q};
+      delay_q[0] <= {s1_valid_q, s1_step_q, s1_parity_q};
       for (int i = 1; i < DELAY; i++) begin
         delay_q[i] <= delay_q[i-1];
       end
@@ -726,37 +765,104 @@ module svc_remap (
 
   // READER: FRAME ENABLE
   // A frame is read from the cycle its start position and angle are set, as long as none of its beats
-  // has yet passed this point. One enable a parity keeps the previous frame's last beats apart.
+  // or row steps has yet passed this point. An early frame is set up before its start of frame flips
+  // the parity, so it enables the other one. One enable a parity keeps the previous frame's last beats
+  // apart.
   logic       d_valid;
-  logic       d_first;
-  logic       d_row0;
+  logic       d_step;
   logic       d_parity;
   logic       d_current;
   logic       passed_q;
   logic [1:0] reader_on_q;
 
-  assign {d_valid, d_first, d_row0, d_parity} = delay_q[DELAY-1];
-  assign d_current = d_valid & (d_parity == frame_parity_q);
+  assign {d_valid, d_step, d_parity} = delay_q[DELAY-1];
+  assign d_current = (d_valid | d_step) & (d_parity == frame_parity_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       passed_q    <= 1'b0;
       reader_on_q <= 2'b00;
-    end else if (sof_beat) begin
-      passed_q                     <= 1'b0;
-      reader_on_q[~frame_parity_q] <= 1'b0;
     end else begin
-      if (d_current) begin
+      if (sof_beat) begin
+        passed_q <= 1'b0;
+      end else if (d_current) begin
         passed_q <= 1'b1;
       end
-      if (setup_start_ready && !passed_q && !d_current) begin
+      if ((sof_beat && !early_q) || launch) begin
+        reader_on_q[~frame_parity_q] <= 1'b0;
+      end else if (setup_start_ready && early_q) begin
+        reader_on_q[~frame_parity_q] <= 1'b1;
+      end else if (setup_start_ready && !passed_q && !d_current) begin
         reader_on_q[frame_parity_q] <= 1'b1;
       end
     end
   end
 
+  // EARLY FRAME
+  // An overlay that starts in rows 0 to 3 needs its prefetch before the output start of frame. Its
+  // sequence starts EARLY_COUNT cycles after the frame's input start of frame, or later once the
+  // previous frame's reader no longer needs the tile cache. The launch takes the place of the
+  // current frame's tag clear. The count runs on the free clock.
+  logic [10:0] early_count_q;
+  logic        early_due;
+  logic        early_free_q;
+  logic        next_blend;
+  logic [11:0] next_row0;
+
+  assign next_blend = next_output[48];
+  assign next_row0  = next_output[132:121];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_count_q <= 11'd0;
+    end else if (input_sof) begin
+      early_count_q <= 11'(EARLY_COUNT);
+    end else if (early_count_q != 11'd0) begin
+      early_count_q <= early_count_q - 11'd1;
+    end
+  end
+
+  assign early_due = (early_count_q == 11'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_window_q <= 1'b0;
+    end else if (early_due) begin
+      early_window_q <= next_queued & next_blend & (next_row0 < 12'(LOOKAHEAD));
+    end else if (sof_beat || launch) begin
+      early_window_q <= 1'b0;
+    end
+  end
+
+  // The cache is free once no window beat is in the reader and the current frame is done with it.
+  // With BLEND off the clock may have missed the current frame's start, so its state is not asked.
+  // The flag is registered on the free clock to keep the comparison off the tag clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_free_q <= 1'b0;
+    end else begin
+      early_free_q <= (drain_q == 6'd0)
+                    & (~blend_enable | ((frame_q == F_OFF) & (~reader_on_q[frame_parity_q] | (out_row_q > overlay_row1))));
+    end
+  end
+
+  assign launch = early_window_q & early_free_q & ~sof_beat;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_q <= 1'b0;
+    end else if (sof_beat) begin
+      early_q <= 1'b0;
+    end else if (launch) begin
+      early_q <= 1'b1;
+    end
+  end
+
   // READER: ACCUMULATORS
+  // The row accumulator takes the start of the first overlay row at setup step 30 and steps at each
+  // later overlay row. The first window beat after either takes the row's position.
   logic               acc_valid_q;
+  logic               row_fresh_q;
   logic signed [29:0] acc_row_u_q;
   logic signed [29:0] acc_row_v_q;
   logic signed [29:0] acc_u_beat_q;
@@ -765,32 +871,46 @@ module svc_remap (
   logic signed [29:0] row_v_next;
   logic               acc_parity_q;
   logic               acc_take;
+  logic               step_take;
 
   assign acc_take   = d_valid & reader_on_q[d_parity];
-  assign row_u_next = d_row0 ? start_u_q : acc_row_u_q + 30'(sin_q);
-  assign row_v_next = d_row0 ? start_v_q : acc_row_v_q + 30'(cos_q);
+  assign step_take  = d_step & reader_on_q[d_parity];
+  assign row_u_next = acc_row_u_q + 30'(sin_q);
+  assign row_v_next = acc_row_v_q + 30'(cos_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid_q  <= 1'b0;
       acc_parity_q <= 1'b0;
+      row_fresh_q  <= 1'b0;
     end else begin
       acc_valid_q  <= acc_take;
       acc_parity_q <= d_parity;
+      if (setup_start_ready || step_take) begin
+        row_fresh_q <= ~acc_take;
+      end else if (acc_take) begin
+        row_fresh_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (acc_take) begin
-      if (d_first) begin
-        acc_row_u_q  <= row_u_next;
-        acc_row_v_q  <= row_v_next;
-        acc_u_beat_q <= row_u_next;
-        acc_v_beat_q <= row_v_next;
-      end else begin
-        acc_u_beat_q <= acc_u_beat_q + 30'(cos_q <<< 1);
-        acc_v_beat_q <= acc_v_beat_q - 30'(sin_q <<< 1);
-      end
+    if (setup_start_ready) begin
+      acc_row_u_q <= acc_u_q;
+      acc_row_v_q <= acc_v_q;
+    end else if (step_take) begin
+      acc_row_u_q <= row_u_next;
+      acc_row_v_q <= row_v_next;
+    end
+    if (step_take) begin
+      acc_u_beat_q <= row_u_next;
+      acc_v_beat_q <= row_v_next;
+    end else if (acc_take && row_fresh_q) begin
+      acc_u_beat_q <= acc_row_u_q;
+      acc_v_beat_q <= acc_row_v_q;
+    end else if (acc_take) begin
+      acc_u_beat_q <= acc_u_beat_q + 30'(cos_q <<< 1);
+      acc_v_beat_q <= acc_v_beat_q - 30'(sin_q <<< 1);
     end
   end
 
@@ -855,7 +975,7 @@ module svc_remap (
   logic       cleared_parity_q;
   logic       read_fresh;
 
-  assign clear_frame = (sof_guard_q == 6'd1) & ~sof_beat;
+  assign clear_frame = ((sof_guard_q == 6'd1) & ~sof_beat) | launch;
   assign clear_tags  = clear_frame | bist_en;
   assign read_fresh  = (read_parity == cleared_parity_q);
 
@@ -863,7 +983,7 @@ module svc_remap (
     if (!rst_n) begin
       cleared_parity_q <= 1'b0;
     end else if (clear_frame) begin
-      cleared_parity_q <= frame_parity_q;
+      cleared_parity_q <= frame_parity_q ^ launch;
     end
   end
 
