@@ -37,6 +37,7 @@ MUTANTS = {
     "chroma scale": [("u = blend(alpha, 17 * trailer[0][1], u)",
                       "u = blend(alpha, 16 * trailer[0][1], u)")],
     "overlay gap": [("< HITCH_BOUND:", "<= HITCH_BOUND:")],
+    "gap agreement": [("(result[0], result[2]) != (own[0], own[2])", "True")],
     "queue depth": [("full = len(self.held) >= QUEUE_ENTRIES", "full = len(self.held) > QUEUE_ENTRIES")],
     "queue resync": [("kept = sof and free", "kept = free")],
     "queue release": [("if run[1] + L >= cycle]", "if run[0] + L >= cycle]")],

@@ -6,6 +6,7 @@ TEMPLATE_WORDS = 160
 POLAR_BINS = 400
 CANDIDATES = 241
 LOOKAHEAD_ROWS = 4
+SAMPLE_LEAD = 37
 HITCH_BOUND = 1500
 POLAR_CLEAR = 256
 OUTPUT_COPIES = 2
@@ -256,8 +257,11 @@ def cordic_rotation(phi8):
 
 
 def overlay_gap(width):
+    """Rows between a frame's hitch region and its overlay so that the search
+    has ended when the angle is sampled, SAMPLE_LEAD cycles before row
+    OR0 - LOOKAHEAD_ROWS leaves, with the rows back to back."""
     gap = 0
-    while gap * width + L - LOOKAHEAD_ROWS * width < HITCH_BOUND:
+    while gap * width + L - (LOOKAHEAD_ROWS + 1) * width - SAMPLE_LEAD < HITCH_BOUND:
         gap += 1
     return gap
 
@@ -689,24 +693,35 @@ class Model:
 
     # output side
 
+    def latest_result(self, number):
+        for earlier in range(number - 1, 0, -1):
+            result = self.frames[earlier].result if earlier in self.frames else None
+            if result is not None:
+                return result
+        return None
+
     def frame_angle(self, number, epoch):
+        """A frame whose overlay starts within the gap of its own search, or in
+        rows 0 to 3, may be drawn at its own result or at the one before,
+        depending on the search time, so it is refused unless both agree."""
         frame = self.frames.get(number)
         if frame is None:
             return None
+        result = self.latest_result(number)
         if frame.searched:
             hy1 = pair(frame.config[HITCH_ROWS])[1]
             or0 = pair(self.active_out[OVERLAY_ROWS])[0]
             width = low(frame.config[FRAME_WIDTH], 10)
-            if or0 < hy1 + overlay_gap(width):
-                raise Ambiguous(f"frame {number} overlays within the gap of its own search")
-            if frame.result is None:
+            own = frame.result
+            if own is None:
                 raise Ambiguous(f"frame {number} overlays before its search can be done")
-            return frame.result[0] if frame.result[2] == epoch else None
-        for earlier in range(number - 1, 0, -1):
-            result = self.frames[earlier].result if earlier in self.frames else None
-            if result is not None:
-                return result[0] if result[2] == epoch else None
-        return None
+            if or0 < LOOKAHEAD_ROWS or or0 < hy1 + overlay_gap(width):
+                if result is None or (result[0], result[2]) != (own[0], own[2]):
+                    raise Ambiguous(f"frame {number} overlays within the gap of its own search")
+            result = own
+        if result is None:
+            return None
+        return result[0] if result[2] == epoch else None
 
     def emit(self, cycle, data, sof, last, number, row, col):
         if sof:

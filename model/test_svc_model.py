@@ -210,11 +210,30 @@ def test_blend_and_composite():
 
 
 def test_overlay_gap():
-    assert svc.overlay_gap(256) == 2
-    assert svc.overlay_gap(160) == 1
     assert svc.overlay_gap(100) == 0
-    assert svc.overlay_gap(139) == 0
-    assert svc.overlay_gap(140) == 1
+    assert svc.overlay_gap(104) == 1
+    assert svc.overlay_gap(259) == 3
+    assert svc.overlay_gap(260) == 4
+    assert svc.overlay_gap(519) == 4
+    assert svc.overlay_gap(520) == 5
+
+
+def test_overlay_within_gap_needs_agreeing_results():
+    model = svc.Model()
+    config = dict(svc.RESET_VALUES)
+    config[svc.FRAME_WIDTH] = 200
+    config[svc.HITCH_ROWS] = svc.RESET_VALUES[svc.HITCH_ROWS] & 0xFFF | 10 << 12
+    for number, phi8 in ((1, 40), (2, 40)):
+        model.frames[number] = svc.Frame(number, config, True)
+        model.frames[number].searched = True
+        model.frames[number].result = (phi8, 9, 0)
+    model.active_out[svc.OVERLAY_ROWS] = 12 | 30 << 12
+    assert model.frame_angle(2, 0) == 40
+    model.frames[2].result = (48, 9, 0)
+    with pytest.raises(svc.Ambiguous):
+        model.frame_angle(2, 0)
+    model.active_out[svc.OVERLAY_ROWS] = 14 | 30 << 12
+    assert model.frame_angle(2, 0) == 48
 
 
 # RUN QUEUE
