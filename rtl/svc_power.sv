@@ -104,6 +104,8 @@ module svc_power (
                                             : (count_q >= 5'(DRAIN_MIN_CYCLES - 1));
   assign lost       = (state_q != OFF) && !good;
 
+  // The trailer reset is held past its 20 cycles while beats from before a loss or a core
+  // reset are still owed, so the acknowledge, and with it the AXI clamps, wait for them.
   always_comb begin
     state_next = state_q;
     if (lost) begin
@@ -111,7 +113,7 @@ module svc_power (
     end else begin
       case (state_q)
         OFF:      state_next = (request && good) ? UP_RESET : OFF;
-        UP_RESET: state_next = !request ? OFF : (count_done ? ON : UP_RESET);
+        UP_RESET: state_next = !request ? OFF : ((count_done && owed_idle_sync) ? ON : UP_RESET);
         ON:       state_next = request ? ON : DRAIN;
         DRAIN:    state_next = closed ? OFF : DRAIN;
         default:  state_next = OFF;
@@ -171,9 +173,8 @@ module svc_power (
       ack_q        <= (state_next == ON) || (state_next == DRAIN);
       stop_fetch_q <= (state_next != ON);
       ready_q      <= (state_next == ON) || (state_next == DRAIN);
-      if (lost && request) begin
-        power_lost_q <= 1'b1;
-      end
+      // One pulse for each loss, so that every loss sets the sticky status bit again.
+      power_lost_q <= lost && request;
       // axi_down resets low, so a core reset alone never closes the AXI clamps.
       if (lost || (state_q == DRAIN && count_done && idle)) begin
         axi_down_q <= 1'b1;

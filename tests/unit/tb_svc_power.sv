@@ -84,6 +84,18 @@ module tb_svc_power;
     end
   end
 
+  // POWER_LOST PULSES
+  // Counted as the status register takes them, on each rising edge.
+  int   lost_pulses = 0;
+  logic lost_seen = 1'b0;
+
+  always @(negedge clk) begin
+    if (power_lost && !lost_seen) begin
+      lost_pulses++;
+    end
+    lost_seen = power_lost;
+  end
+
   task automatic check(input int got, input int want, input string name);
     if (got != want) begin
       $display("ERROR %s: got %0d, wanted %0d", name, got, want);
@@ -219,11 +231,22 @@ module tb_svc_power;
     check(int'(power_lost), 1, "power_lost after loss in ON");
     check(int'(axi_down), 1, "axi_down after loss in ON");
 
-    // power_lost stays set through a later power cycle until core reset
+    // Every loss with the request high raises power_lost again, without a core reset
+    @(negedge clk);
+    check(lost_pulses, 1, "power_lost pulses after the first loss");
+    pwr_trl_good = 1'b1;
+    power_up();
+    check(int'(power_lost), 0, "power_lost after the next power up");
+    pwr_trl_good = 1'b0;
+    wait_state(OFF, 10, cycles);
+    check(int'(power_lost), 1, "power_lost after a second loss in ON");
+    @(negedge clk);
+    check(lost_pulses, 2, "power_lost pulses after the second loss");
+    pwr_trl_good = 1'b1;
     power_up();
     pwr_trl_req = 1'b0;
     wait_state(OFF, 100, cycles);
-    check(int'(power_lost), 1, "power_lost after the next power cycle");
+    check(lost_pulses, 2, "power_lost pulses after a requested power-down");
     @(negedge clk);
     rst_n = 1'b0;
     @(negedge clk);
@@ -255,6 +278,31 @@ module tb_svc_power;
     check(int'(state), int'(OFF), "state after loss in DRAIN");
     check(int'(power_lost), 0, "power_lost after loss in DRAIN with no request");
     port_idle = 1'b1;
+
+    // Beats owed from before the loss hold the trailer reset and the acknowledge
+    owed_idle = 1'b0;
+    pwr_trl_good = 1'b1;
+    pwr_trl_req = 1'b1;
+    wait_state(UP_RESET, 10, cycles);
+    repeat (100) @(negedge clk);
+    check(int'(state), int'(UP_RESET), "state while beats are owed after a loss");
+    owed_idle = 1'b1;
+    wait_state(ON, 30, cycles);
+    check(int'(state), int'(ON), "state after the last owed beat");
+    check(cycles, 3, "cycles from the last owed beat to ON");
+
+    // The same after a core reset with the request high
+    owed_idle = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (100) @(negedge clk);
+    check(int'(state), int'(UP_RESET), "state while beats are owed after a core reset");
+    owed_idle = 1'b1;
+    wait_state(ON, 30, cycles);
+    check(int'(state), int'(ON), "state after the last owed beat of a core reset");
+    check(cycles, 3, "cycles from the last owed beat of a core reset to ON");
 
     if (errors == 0) begin
       $display("PASS tb_svc_power");
