@@ -265,7 +265,12 @@ module svc_tap (
     end
   end
 
-  svc_sync u_start_request_sync (
+  // The start side resets as if a request had been seen. TCK may stop in Run-Test/Idle with
+  // the request still high, and a level present when the core reset ends must not start MBIST
+  // again. The acknowledge then clears it once TCK runs.
+  svc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_start_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (start_request_q),
@@ -274,7 +279,7 @@ module svc_tap (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_seen_q  <= 1'b0;
+      start_seen_q  <= 1'b1;
       start_pulse_q <= 1'b0;
     end else begin
       start_seen_q  <= start_request_core;

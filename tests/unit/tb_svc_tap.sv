@@ -1,4 +1,4 @@
-// Unit test of the TAP: IDCODE, BYPASS, MBIST start, snapshot readout, and snapshots across a core reset.
+// Unit test of the TAP: IDCODE, BYPASS, MBIST start, snapshot readout, and both across a core reset.
 module tb_svc_tap;
 
   logic tck = 1'b0;
@@ -8,7 +8,10 @@ module tb_svc_tap;
   logic tms = 1'b1;
   logic tdi = 1'b0;
 
-  always #25 tck = ~tck;
+  // TCK stops at 0 while tck_run is low.
+  logic tck_run = 1'b1;
+
+  always #25 tck = tck_run & ~tck;
   always #3.2258 clk = ~clk;
 
   // DUT AND ONE MBIST ENGINE
@@ -331,6 +334,33 @@ module tb_svc_tap;
     repeat (16) @(posedge tck);
     shift_dr(65, '0, out);
     check(out, {63'd0, status, 1'b1}, "STATUS after a short core reset");
+
+    // TCK stopped in Run-Test/Idle right after a start, then a core reset once MBIST has passed
+    pulses_before = start_pulses;
+    load_ir(4'b0100);
+    shift_dr(1, 128'h1, out);
+    tck_run = 1'b0;
+    repeat (10) @(posedge clk);
+    check(128'(start_pulses - pulses_before), 128'd1, "start pulses with TCK stopped");
+    while (busy) begin
+      @(posedge clk);
+    end
+    repeat (2760) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3000) @(posedge clk);
+    check(128'(start_pulses - pulses_before), 128'd1, "start pulses after a core reset with TCK stopped");
+    check(128'(busy), 128'd0, "MBIST busy after a core reset with TCK stopped");
+
+    // Once TCK runs again the next start is taken
+    tck_run = 1'b1;
+    repeat (8) @(posedge tck);
+    pulses_before = start_pulses;
+    shift_dr(1, 128'h1, out);
+    repeat (4) @(posedge tck);
+    check(128'(start_pulses - pulses_before), 128'd1, "start after TCK runs again");
 
     if (errors == 0) begin
       $display("PASS tb_svc_tap");
