@@ -218,6 +218,41 @@
     #1;
   endtask
 
+  // ACKNOWLEDGE CHECK
+  // pwr_trl_ack rises only once no beat is owed at the pins.
+  int      early_acks = 0;
+  logic    ack_seen = 1'b0;
+  realtime last_beat_time = 0;
+
+  always @(negedge clk_fabric) begin
+    if (axi_rvalid && axi_rready) last_beat_time = $realtime;
+  end
+
+  always @(negedge clk_core) begin
+    if (pwr_trl_ack && !ack_seen && owed != 0) begin
+      $display("ERROR pwr_trl_ack rose with %0d beats owed at %t", owed, $realtime);
+      early_acks++;
+    end
+    ack_seen = pwr_trl_ack;
+  end
+
+  // Wait for the beats still owed, then for the acknowledge within 30 cycles of the last one.
+  task automatic ack_after_beats(input string what);
+    int cycles = 0;
+    while (owed != 0 && cycles < 20000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    wait_ack(1'b1, 300, what);
+    cycles = int'(($realtime - last_beat_time) / 6.4516);
+    if (cycles > 30) begin
+      $display("ERROR %s: pwr_trl_ack rose %0d cycles after the last owed beat", what, cycles);
+      errors++;
+    end else begin
+      $display("  pwr_trl_ack %0d cycles after the last owed beat", cycles);
+    end
+  endtask
+
   // POWER UP
   task automatic power_up();
     wait_fabric(20);

@@ -28,6 +28,7 @@ module test_port_power;
 
   initial begin
     int start_fills;
+    int start_bursts;
 
     // POWER UP
     power_up();
@@ -57,38 +58,57 @@ module test_port_power;
     settle(start_fills + 32, 4000, "new tiles after the loss");
     $display("  stale beats taken %0d, early addresses %0d, fills %0d", stale_beats, early_addresses, fills - start_fills);
 
-    // POWER DOWN STRAIGHT AFTER A QUICK RETURN
-    // The sequenced power-down must wait for the beats still owed from before the loss.
-    $display("power loss with 8 bursts owed, quick return, then power down");
+    // SLOW SLAVE AFTER A SHORT LOSS
+    // Two bursts owed, their first beat long after power-good returns. The acknowledge must
+    // wait for the last of them.
+    $display("power loss of 20 cycles with 2 bursts owed to a slow slave");
     deliver = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      request(26'h30_0000 + 26'(i), 8'(8'h30 + i));
+    start_bursts = bursts;
+    for (int i = 0; i < 2; i++) begin
+      request(26'h28_0000 + 26'(i), 8'(8'h28 + i));
     end
-    while (bursts < 8 + 4 + 8) @(negedge clk_fabric);
+    while (bursts < start_bursts + 2) @(negedge clk_fabric);
     wait_fabric(4);
     epoch = 8'd3;
     expect_addr.delete();
     expect_slot.delete();
-    power_loss(40);
-    wait_ack(1'b1, 300, "power up before the power down");
     @(negedge clk_core);
-    pwr_trl_req = 1'b0;
-    begin
-      int cycles = 0;
-      while (pwr_trl_ack && cycles < 400) begin
-        @(posedge clk_core);
-        cycles++;
-      end
-      #1;
-      if (!pwr_trl_ack && owed != 0) begin
-        $display("ERROR power down finished with %0d beats owed at the pins", owed);
-        errors++;
-      end else if (pwr_trl_ack && owed != 0) begin
-        $display("  power down waits with %0d beats owed", owed);
-      end
+    pwr_trl_good = 1'b0;
+    repeat (20) @(negedge clk_core);
+    pwr_trl_good = 1'b1;
+    repeat (1000) @(posedge clk_core);
+    if (pwr_trl_ack) begin
+      $display("ERROR pwr_trl_ack high with %0d beats owed, 1000 cycles after power-good returned", owed);
+      errors++;
     end
     deliver = 1'b1;
+    ack_after_beats("power up after the slow slave's beats");
+
+    // POWER DOWN STRAIGHT AFTER A QUICK RETURN
+    // A power-down asked for while beats from before the loss are owed finishes with none owed.
+    $display("power loss with 8 bursts owed, quick return, then power down");
+    wait_port_ready(2000, "after the slow slave");
+    deliver = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      request(26'h30_0000 + 26'(i), 8'(8'h30 + i));
+    end
+    while (bursts < 8 + 4 + 2 + 8) @(negedge clk_fabric);
+    wait_fabric(4);
+    epoch = 8'd4;
+    expect_addr.delete();
+    expect_slot.delete();
+    power_loss(40);
+    repeat (300) @(posedge clk_core);
+    if (pwr_trl_ack) begin
+      $display("ERROR pwr_trl_ack high before the power down with %0d beats owed", owed);
+      errors++;
+    end
+    @(negedge clk_core);
+    pwr_trl_req = 1'b0;
+    repeat (100) @(posedge clk_core);
+    deliver = 1'b1;
     wait_ack(1'b0, 2000, "power down after the owed beats");
+    repeat (200) @(posedge clk_fabric);
     if (owed != 0) begin
       $display("ERROR %0d beats still owed after the power down", owed);
       errors++;
@@ -110,7 +130,7 @@ module test_port_power;
       $display("ERROR %0d addresses issued while beats from before the loss were owed", early_addresses);
       errors++;
     end
-    errors += slave_errors;
+    errors += slave_errors + early_acks;
     if (errors == 0) begin
       $display("PASS test_port_power");
     end else begin

@@ -123,6 +123,31 @@ module test_port_reset;
     end
     settle(start_fills + 16, 4000, "tiles after the second reset");
 
+    // RESET WITH BEATS OWED BY A SLOW SLAVE
+    // The request stays high, and the acknowledge waits for the last owed beat.
+    $display("core reset with 2 bursts owed to a slow slave");
+    deliver = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      request(26'h50_0000 + 26'(i), 8'(8'h50 + i));
+    end
+    while (owed < 16) @(negedge clk_fabric);
+    wait_fabric(10);
+    core_reset(16);
+    epoch = 8'd4;
+    expect_addr.delete();
+    expect_slot.delete();
+    repeat (1000) @(posedge clk_core);
+    if (pwr_trl_ack) begin
+      $display("ERROR pwr_trl_ack high with %0d beats owed, 1000 cycles after the core reset", owed);
+      errors++;
+    end
+    deliver = 1'b1;
+    ack_after_beats("power up after the slow slave's beats");
+    wait_port_ready(2000, "after the third reset");
+    start_fills = fills;
+    request(26'h60_0000, 8'h60);
+    settle(start_fills + 8, 4000, "tile after the third reset");
+
     if (stale_beats != 0) begin
       $display("ERROR %0d beats from before a core reset reached the trailer as data", stale_beats);
       errors++;
@@ -135,7 +160,7 @@ module test_port_reset;
       $display("ERROR the fabric side was reset for %0d cycles after a core reset", fabric_resets);
       errors++;
     end
-    errors += withdrawn + slave_errors;
+    errors += withdrawn + slave_errors + early_acks;
     if (errors == 0) begin
       $display("PASS test_port_reset");
     end else begin
