@@ -31,7 +31,7 @@ for test in "${tests[@]}"; do
 
   # Build
   # The kit's SRAM model is read in its FUNCTIONAL form, which has no specify block.
-  if ! taskset -c 0-6 verilator --binary --timing --assert -j 4 -Itests/unit \
+  if ! verilator --binary --timing --assert -j 4 -Itests/unit \
       --timescale 1ns/1ps -DFUNCTIONAL \
       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY \
       --top-module "$test" -Mdir "$out/obj" \
@@ -42,7 +42,7 @@ for test in "${tests[@]}"; do
   fi
 
   # Run
-  if timeout 600 taskset -c 0-6 "$out/obj/V$test" > "$out/run.log" 2>&1 && grep -q "^PASS $test" "$out/run.log"; then
+  if timeout 600 "$out/obj/V$test" > "$out/run.log" 2>&1 && grep -q "^PASS $test" "$out/run.log"; then
     echo "PASS $test"
     passed=$((passed + 1))
   else
