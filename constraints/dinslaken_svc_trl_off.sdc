@@ -5,7 +5,7 @@ source $sdc_dir/dinslaken_svc_clocks.sdc
 # Scan and test logic are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-# The trailer domain is unpowered, which closes every clamp through the inverted pwr_trl_good.
+# The trailer domain is unpowered, which closes every clamp but the AXI clamps through the inverted pwr_trl_good. The AXI clamps close through a clk_fabric register, which case analysis does not pass.
 set_case_analysis 0 [get_ports pwr_trl_good]
 
 source $sdc_dir/dinslaken_svc_ports.sdc

@@ -88,9 +88,9 @@ module dinslaken_svc #(
 
   // The always-on count of owed beats and the AXI clamp enable follow fabric_rst_n alone.
   logic fabric_aon_rst_n;
-  logic fabric_good_rst_n;
-  logic fabric_good_rst_in_n;
+  logic fabric_port_rst_n;
   logic axi_closed;
+  logic clamp_axi;
 
   svc_reset_sync u_fabric_aon_reset_sync (
     .clk       (clk_fabric),
@@ -99,29 +99,27 @@ module dinslaken_svc #(
     .rst_out_n (fabric_aon_rst_n)
   );
 
-  assign fabric_good_rst_in_n = fabric_rst_n & pwr_trl_good;
-
+  // The port's AXI side has a reset synchronizer of its own, at the top of its own reset tree.
   svc_reset_sync u_fabric_reset_sync (
     .clk       (clk_fabric),
-    .rst_in_n  (fabric_good_rst_in_n),
+    .rst_in_n  (fabric_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (fabric_good_rst_n)
+    .rst_out_n (fabric_port_rst_n)
   );
 
   // The port's AXI side stays in reset while its clamps are closed, so a beat owed from
   // before a power loss drains at the pins and never enters the trailer. core_rst_n does
   // not reach it. In test mode scan controls it from the pins.
-  assign fabric_trl_rst_n = test_mode ? fabric_good_rst_n : (fabric_good_rst_n & ~axi_closed);
+  assign fabric_trl_rst_n = test_mode ? fabric_port_rst_n : (fabric_port_rst_n & ~axi_closed);
 
   // CLAMP ENABLES
   logic iso_hold;
   logic clamp_en;
-  logic clamp_axi;
   logic clamp_scan;
 
   // The pin term closes the clamps within gate delays on an unexpected loss of power-good.
+  // The AXI clamps close on clk_fabric instead (u_port_guard).
   assign clamp_en   = iso_hold | ~pwr_trl_good;
-  assign clamp_axi  = axi_closed | ~pwr_trl_good;
   // Scan outputs read 0 outside test mode, so functional data never reaches their pins.
   assign clamp_scan = ~test_mode;
 
@@ -405,17 +403,18 @@ module dinslaken_svc #(
   );
 
   svc_port_guard u_port_guard (
-    .clk_fabric  (clk_fabric),
-    .rst_n       (fabric_aon_rst_n),
-    .good_rst_n  (fabric_good_rst_n),
-    .trl_on      (pwr_trl_ack),
-    .power_down  (axi_down),
-    .axi_arvalid (axi_arvalid),
-    .axi_arready (axi_arready),
-    .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready),
-    .axi_closed  (axi_closed),
-    .owed_idle   (owed_idle)
+    .clk_fabric   (clk_fabric),
+    .rst_n        (fabric_aon_rst_n),
+    .pwr_trl_good (pwr_trl_good),
+    .trl_on       (pwr_trl_ack),
+    .power_down   (axi_down),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_closed   (axi_closed),
+    .clamp_axi    (clamp_axi),
+    .owed_idle    (owed_idle)
   );
 
   // TEST ACCESS AND MEMORY BIST

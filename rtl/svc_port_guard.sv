@@ -1,8 +1,8 @@
 // Always-on guard of the AXI read port: owed beats counted at the clamped pins and the AXI clamp enable.
 module svc_port_guard (
   input  logic clk_fabric,
-  input  logic rst_n,           // fabric_rst_n alone, synchronized
-  input  logic good_rst_n,      // fabric_rst_n and pwr_trl_good, synchronized
+  input  logic rst_n,           // fabric_rst_n, synchronized
+  input  logic pwr_trl_good,    // pin, no clock
   input  logic trl_on,          // clk_core, sequencer on or draining
   input  logic power_down,      // clk_core, sequencer shut the domain
 
@@ -12,6 +12,7 @@ module svc_port_guard (
   input  logic axi_rready,
 
   output logic axi_closed,
+  output logic clamp_axi,
   output logic owed_idle
 );
 
@@ -33,6 +34,21 @@ module svc_port_guard (
     .q     (down_fabric)
   );
 
+  // LOSS CAPTURE
+  // The AXI clamps close on a clk_fabric edge, so the slave and the count below always see
+  // the same handshakes. One stage only: a second would let the clamps close later than the
+  // two clk_core periods for which the chip keeps VDD_TRL valid after power-good falls. The
+  // stage has the rest of the period, less the pins' output budget, to settle.
+  logic lost_q;
+
+  always_ff @(posedge clk_fabric or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_q <= 1'b1;
+    end else begin
+      lost_q <= ~pwr_trl_good;
+    end
+  end
+
   // OWED BEATS
   logic       address;
   logic       beat;
@@ -43,13 +59,14 @@ module svc_port_guard (
   assign beat      = axi_rvalid & axi_rready;
   assign owed_next = owed_q + (address ? 7'd8 : 7'd0) - (beat ? 7'd1 : 7'd0);
 
+  // An address still waiting for axi_arready counts as owed beats for the sequencer.
   always_ff @(posedge clk_fabric or negedge rst_n) begin
     if (!rst_n) begin
       owed_q    <= 7'd0;
       owed_idle <= 1'b1;
     end else begin
       owed_q    <= owed_next;
-      owed_idle <= (owed_next == 7'd0);
+      owed_idle <= (owed_next == 7'd0) & ~axi_arvalid;
     end
   end
 
@@ -58,10 +75,10 @@ module svc_port_guard (
   // Nothing is owed then, and the port's fabric side leaves reset in its flush state.
   logic closed_q;
 
-  always_ff @(posedge clk_fabric or negedge good_rst_n) begin
-    if (!good_rst_n) begin
+  always_ff @(posedge clk_fabric or negedge rst_n) begin
+    if (!rst_n) begin
       closed_q <= 1'b1;
-    end else if (down_fabric) begin
+    end else if (lost_q || down_fabric) begin
       closed_q <= 1'b1;
     end else if (on_fabric && owed_q == 7'd0) begin
       closed_q <= 1'b0;
@@ -69,6 +86,7 @@ module svc_port_guard (
   end
 
   assign axi_closed = closed_q;
+  assign clamp_axi  = closed_q | lost_q;
 
   // ASSERTIONS
   owed_bound: assert property (@(posedge clk_fabric) disable iff (!rst_n)

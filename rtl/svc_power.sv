@@ -5,7 +5,7 @@ module svc_power (
   input  logic       pwr_trl_req,
   input  logic       pwr_trl_good,
   input  logic       port_idle,
-  input  logic       owed_idle,     // clk_fabric, no beat owed at the AXI pins
+  input  logic       owed_idle,     // clk_fabric, no beat owed and no address waiting at the AXI pins
   input  logic       axi_closed,    // clk_fabric, the AXI clamps are closed
 
   output logic       pwr_trl_ack,

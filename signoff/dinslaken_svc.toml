@@ -163,10 +163,10 @@ reason = "asserted asynchronously, released through u_core_reset_sync"
 
 [[crossing]]
 scheme = "reset"
-from = ["fabric_rst_n", "pwr_trl_good"]
+from = ["fabric_rst_n"]
 to = ["u_fabric_reset_sync.stage1_q", "u_fabric_reset_sync.stage2_q"]
 modes = ["func", "trl_off", "mbist"]
-reason = "the AXI side is held in reset while either pin is low and released through u_fabric_reset_sync"
+reason = "the tile port's AXI side is held in reset while fabric_rst_n is low and released through u_fabric_reset_sync; a loss of power-good reaches it only through u_port_guard.closed_q"
 
 [[crossing]]
 scheme = "reset"
@@ -189,7 +189,14 @@ reason = "asserted asynchronously, released through u_tap.u_tap_reset_sync, whic
 [[crossing]]
 scheme = "other"
 from = ["pwr_trl_good"]
-reason = "the clamp enable: a loss of power-good closes every clamp within gate delays (bounded to one clk_core period by set_max_delay), so the always-on flip-flops behind the clamps capture the clamp value; the sequencer sees the loss through its synchronizer"
+to = ["u_port_guard.lost_q"]
+reason = "capture of a loss for the AXI clamps, one clk_fabric stage: the AXI clamp enable is lost_q or closed_q, so axi_arvalid and axi_rready change only just after a clk_fabric edge and the slave and u_port_guard.owed_q take the same handshakes at every edge, and the count stays equal to the beats owed whatever the moment of the loss. A second stage would close the clamps later than the two clk_core periods for which VDD_TRL stays valid; with the pin's way bounded to 2.5 ns they close within them. The stage has the 3.67 ns clock-to-port budget, less its own path, to settle"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_trl_good"]
+to = ["u_comp.draw_s1_q", "u_comp.trailer_s1_q", "u_config.underrun_pixels_q", "u_config.polar_overflow_q", "u_config.axi_error_q", "u_power.u_idle_sync.stage1_q", "u_tap.result_hold_q", "u_tap.status_hold_q"]
+reason = "the clamp enable of every other trailer output: a loss of power-good closes those clamps within gate delays (bounded to one clk_core period by set_max_delay), so the clk_core flip-flops behind them capture a valid trailer value or the clamp value; the sequencer sees the loss through its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
