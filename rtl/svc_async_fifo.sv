@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and a synchronous clear on each side.
 module svc_async_fifo #(
   parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 2
+  parameter int DEPTH_LOG2 = 2,
+  parameter int WR_STAGES  = 2    // stages that bring the write pointer to the read side, 2 or 3
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -36,6 +37,7 @@ module svc_async_fifo #(
   logic [PTR-1:0] rd_gray_q;
   logic [PTR-1:0] rd_bin_next;
   logic [PTR-1:0] wr_gray_sync;
+  logic [PTR-1:0] wr_gray_synced;
   logic           rd_pop;
 
   // WRITE SIDE
@@ -104,8 +106,24 @@ module svc_async_fifo #(
       .clk   (rd_clk),
       .rst_n (rd_rst_n),
       .d     (wr_gray_q[i]),
-      .q     (wr_gray_sync[i])
+      .q     (wr_gray_synced[i])
     );
+  end
+
+  if (WR_STAGES == 3) begin : g_wr_stage3
+    logic [PTR-1:0] stage3_q;
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        stage3_q <= '0;
+      end else begin
+        stage3_q <= wr_gray_synced;
+      end
+    end
+
+    assign wr_gray_sync = stage3_q;
+  end else begin : g_wr_stage2
+    assign wr_gray_sync = wr_gray_synced;
   end
 
   assign rd_empty = (rd_gray_q == wr_gray_sync);

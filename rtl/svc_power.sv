@@ -35,8 +35,8 @@ module svc_power (
 
   // port_idle is ignored for the first DRAIN_MIN_CYCLES of a drain. It lags the last
   // request by its own synchronizer, so a read issued in the last ON cycle could otherwise
-  // be missed. The tile port must lower port_idle within five cycles of that request.
-  localparam int DRAIN_MIN_CYCLES = 8;
+  // be missed. The tile port must lower port_idle within six cycles of that request.
+  localparam int DRAIN_MIN_CYCLES = 9;
 
   // INPUT SYNCHRONIZERS
   logic request;

@@ -38,18 +38,22 @@ module svc_tile_port (
   localparam int FILL_BITS = 77;
 
   // CROSSING SIGNALS
-  logic core_up_fabric;      // clk_fabric, falls at once with rst_n
+  logic core_up_fabric;      // clk_fabric, rst_n synchronized
   logic fabric_up_core;      // clk, falls at once with fabric_rst_n
   logic fabric_en_q;         // clk_fabric, port running
   logic fabric_en_core;
   logic core_ack_q;          // clk, core pointers are clear
   logic core_ack_fabric;
 
-  svc_reset_sync u_core_up_sync (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_up_fabric)
+  // The core reset reaches the fabric side's enables only as a synchronized level, so that an
+  // address and its valid are always loaded together. The core reset clears the request FIFO's
+  // write pointer at once, so that pointer crosses in three stages, one more than this level,
+  // and the fabric side stops popping before it can see the pointer move.
+  svc_sync u_core_up_sync (
+    .clk   (clk_fabric),
+    .rst_n (fabric_rst_n),
+    .d     (rst_n),
+    .q     (core_up_fabric)
   );
 
   svc_reset_sync u_fabric_up_sync (
@@ -103,7 +107,8 @@ module svc_tile_port (
 
   svc_async_fifo #(
     .WIDTH      (REQ_BITS),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .WR_STAGES  (3)
   ) u_req_fifo (
     .wr_clk   (clk),
     .wr_rst_n (rst_n),
@@ -302,7 +307,9 @@ module svc_tile_port (
     end
   end
 
-  assign fill_push = fabric_en_q & beat;
+  // The read pointer of a core side in reset can reach wr_full with core_up_fabric, a cycle
+  // before fabric_en_q falls.
+  assign fill_push = fabric_en_q & core_up_fabric & beat;
   assign fill_in   = {axi_rdata, slot_q[slot_head_q[2:0]], word_q, axi_rlast, axi_rresp != 2'b00};
 
   // IDLE LEVEL

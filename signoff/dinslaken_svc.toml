@@ -215,7 +215,13 @@ reason = "snapshot words: loaded on clk_core only when a new request arrives, th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trl.*u_req_fifo.wr_gray_q", "u_trl.*u_req_fifo.rd_gray_q", "u_trl.*u_fill_fifo.wr_gray_q", "u_trl.*u_fill_fifo.rd_gray_q"]
+from = ["u_trl.*u_req_fifo.wr_gray_q"]
+stages = 3
+reason = "write pointer of the tile port's request FIFO, in three stages: one more than u_core_up_sync, so that a pointer cleared by the core reset reaches the fabric side only after req_pop has stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trl.*u_req_fifo.rd_gray_q", "u_trl.*u_fill_fifo.wr_gray_q", "u_trl.*u_fill_fifo.rd_gray_q"]
 reason = "Gray pointers of the tile port's request and read FIFOs"
 
 [[crossing]]
@@ -229,11 +235,12 @@ from = ["u_trl.*u_tile_port.fabric_en_q", "u_trl.*u_tile_port.core_ack_q"]
 reason = "flush handshake of the tile port: the fabric side's run level and the core side's acknowledge of cleared pointers"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2_q", "u_power.trl_rst_n_q"]
-to = ["u_trl.*u_core_up_sync.stage1_q", "u_trl.*u_core_up_sync.stage2_q"]
+scheme = "synchroniser"
+from = ["u_power.trl_rst_n_q"]
+to = ["u_trl.*u_core_up_sync.stage1_q"]
+gated_by = ["u_core_reset_sync.stage2_q"]
 modes = ["func", "trl_off", "mbist"]
-reason = "the trailer's clk_core reset reaches the fabric side only through u_core_up_sync, which starts the port's flush"
+reason = "the trailer's clk_core reset (the sequencer's trailer reset gated by the core reset) as a level into clk_fabric. Only its synchronized value enters req_pop, the load enable of araddr_q, arslot_q and arvalid_q, and fill_push, and it starts the port's flush; no clk_fabric data or enable input takes the reset's asynchronous edge"
 
 [[crossing]]
 scheme = "reset"

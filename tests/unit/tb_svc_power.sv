@@ -157,7 +157,7 @@ module tb_svc_power;
     check(int'(state), int'(DRAIN), "state after request falls");
     wait_state(OFF, 100, cycles);
     check(int'(state), int'(OFF), "state after an idle drain");
-    check(cycles, 16, "drain cycles with the port idle (8 of drain, 8 of closing)");
+    check(cycles, 17, "drain cycles with the port idle (9 of drain, 8 of closing)");
     check(int'(power_lost), 0, "power_lost after a requested power-down");
 
     // Power down with beats owed on the port
