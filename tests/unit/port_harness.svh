@@ -176,10 +176,22 @@
     end
   end
 
+  // Every address taken at the pins must be one that the remapper side asked for.
+  bit requested [logic [31:0]];
+  int unrequested = 0;
+
+  always @(negedge clk_fabric) begin
+    if (axi_arvalid && axi_arready && !requested.exists(axi_araddr)) begin
+      $display("ERROR address %h taken at the pins was never requested at %t", axi_araddr, $realtime);
+      unrequested++;
+    end
+  end
+
   always @(negedge clk_core) begin
     if (req_valid && dut.u_trl.u_tile_port.req_ready) begin
       expect_addr.push_back({req_addr, 6'd0});
       expect_slot.push_back(req_slot);
+      requested[{req_addr, 6'd0}] = 1'b1;
     end
     if (dut.u_trl.u_tile_port.fill_valid && fill_ready) begin
       if (expect_addr.size() == 0) begin

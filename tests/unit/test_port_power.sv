@@ -130,7 +130,7 @@ module test_port_power;
       $display("ERROR %0d addresses issued while beats from before the loss were owed", early_addresses);
       errors++;
     end
-    errors += slave_errors + early_acks;
+    errors += slave_errors + early_acks + unrequested;
     if (errors == 0) begin
       $display("PASS test_port_power");
     end else begin

@@ -53,6 +53,7 @@ module test_port_reset;
 
   initial begin
     int start_fills;
+    int start_bursts;
 
     // POWER UP
     power_up();
@@ -148,6 +149,35 @@ module test_port_reset;
     request(26'h60_0000, 8'h60);
     settle(start_fills + 8, 4000, "tile after the third reset");
 
+    // RESET AROUND A POP
+    // The core reset falls at 24 points from 0 to 6 clk_core cycles after a request is
+    // written, around the cycle in which the fabric side pops it.
+    $display("core reset at 24 points around a pop");
+    start_bursts = bursts;
+    for (int i = 0; i < 24; i++) begin
+      request(26'h70_0000 + 26'(i), 8'(8'h70 + i));
+      repeat (i / 4) @(posedge clk_core);
+      #(0.4 + 1.6 * (i % 4));
+      core_rst_n = 1'b0;
+      repeat (16) @(posedge clk_core);
+      #1;
+      core_rst_n = 1'b1;
+      epoch = epoch + 8'd1;
+      expect_addr.delete();
+      expect_slot.delete();
+      drained(500, "beats of a request popped around a core reset");
+      wait_ack(1'b1, 300, "power up after a reset around a pop");
+      wait_port_ready(2000, "after a reset around a pop");
+    end
+    $display("  %0d of 24 requests reached the pins", bursts - start_bursts);
+    if (bursts == start_bursts || bursts - start_bursts == 24) begin
+      $display("ERROR the resets never fell between a request and its pop");
+      errors++;
+    end
+    start_fills = fills;
+    request(26'h7f_0000, 8'h7f);
+    settle(start_fills + 8, 4000, "tile after the resets around a pop");
+
     if (stale_beats != 0) begin
       $display("ERROR %0d beats from before a core reset reached the trailer as data", stale_beats);
       errors++;
@@ -160,7 +190,7 @@ module test_port_reset;
       $display("ERROR the fabric side was reset for %0d cycles after a core reset", fabric_resets);
       errors++;
     end
-    errors += withdrawn + slave_errors + early_acks;
+    errors += withdrawn + slave_errors + early_acks + unrequested;
     if (errors == 0) begin
       $display("PASS test_port_reset");
     end else begin
