@@ -36,9 +36,9 @@ module svc_port_guard (
 
   // LOSS CAPTURE
   // The AXI clamps close on a clk_fabric edge, so the slave and the count below always see
-  // the same handshakes. One stage only: a second would let the clamps close later than the
-  // two clk_core periods for which the chip keeps VDD_TRL valid after power-good falls. The
-  // stage has the rest of the period, less the pins' output budget, to settle.
+  // the same handshakes. A single stage is used because a second would close the clamps later
+  // than the two clk_core periods for which the chip keeps VDD_TRL valid after power-good
+  // falls. The stage has the rest of the period, less the pins' output budget, to settle.
   logic lost_q;
 
   always_ff @(posedge clk_fabric or negedge rst_n) begin
