@@ -35,8 +35,8 @@ set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {pwr_trl_req pwr_trl
 set_false_path -hold -from [get_ports {pwr_trl_req pwr_trl_good}]
 # pwr_trl_good also closes every clamp but the AXI clamps without a clock. The path from the pin through each clamp gate to the always-on flip-flops and ports behind it is bounded to one clk_core period, so the chip must keep VDD_TRL valid for two clk_core periods after lowering pwr_trl_good. The bound runs through the gates rather than ending on them, because an end on an inner pin leaves the ports behind it unconstrained.
 set_max_delay 6.4516 -ignore_clock_latency -from [get_ports pwr_trl_good] -through [get_pins {*u_clamp_pixels*u_cell/B *u_clamp_search*u_cell/B *u_clamp_events*u_cell/B *u_clamp_idle*u_cell/B *u_clamp_mbist*u_cell/B}]
-# The AXI clamps close at the clk_fabric edge that captures the fall in u_port_guard.lost_q. The pin's way to that register is bounded to 2.5 ns, so that it, one clk_fabric period and the 3.67 ns from the edge to the AXI ports stay within the same two clk_core periods.
-set_max_delay 2.5 -ignore_clock_latency -from [get_ports pwr_trl_good] -to [get_pins -hierarchical u_port_guard.lost_q*/D]
+# The AXI clamps close at the clk_fabric edge that captures the fall in u_port_guard.lost_q. The pin's way to that register is bounded to 2.4 ns, so that it, the register's setup time, one clk_fabric period and the 3.67 ns from the edge to the AXI ports stay within the same two clk_core periods.
+set_max_delay 2.4 -ignore_clock_latency -from [get_ports pwr_trl_good] -to [get_pins -hierarchical u_port_guard.lost_q*/D]
 # pwr_trl_ack is sampled by a synchronizer in the chip's power controller.
 set_max_delay 6.4516 -ignore_clock_latency -to [get_ports pwr_trl_ack]
 set_false_path -hold -to [get_ports pwr_trl_ack]

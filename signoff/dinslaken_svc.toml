@@ -190,7 +190,7 @@ reason = "asserted asynchronously, released through u_tap.u_tap_reset_sync, whic
 scheme = "other"
 from = ["pwr_trl_good"]
 to = ["u_port_guard.lost_q"]
-reason = "capture of a loss for the AXI clamps, one clk_fabric stage: the AXI clamp enable is lost_q or closed_q, so axi_arvalid and axi_rready change only just after a clk_fabric edge and the slave and u_port_guard.owed_q take the same handshakes at every edge, and the count stays equal to the beats owed whatever the moment of the loss. A second stage would close the clamps later than the two clk_core periods for which VDD_TRL stays valid; with the pin's way bounded to 2.5 ns they close within them. The stage has the 3.67 ns clock-to-port budget, less its own path, to settle"
+reason = "capture of a loss for the AXI clamps, one clk_fabric stage: the AXI clamp enable is lost_q or closed_q, so axi_arvalid and axi_rready change only just after a clk_fabric edge and the slave and u_port_guard.owed_q take the same handshakes at every edge, and the count stays equal to the beats owed whatever the moment of the loss. A second stage would close the clamps later than the two clk_core periods for which VDD_TRL stays valid; with the pin's way bounded to 2.4 ns they close within them. The stage has the 3.67 ns clock-to-port budget, less its own path, to settle"
 
 [[crossing]]
 scheme = "other"
