@@ -66,7 +66,7 @@ module svc_edge (
   logic        beat_end_q;
   logic        beat_sobel_q;
   logic [7:0]  beat_word_q;
-  logic [11:0] beat_row_q;
+  logic [12:0] beat_rel_x_q;           // X = ky - y of the row above, the centre row of the filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,18 +90,38 @@ module svc_edge (
       beat_end_q   <= ({2'b00, edge_col} == hitch_x1);
       beat_sobel_q <= (edge_row >= sobel_first_row);
       beat_word_q  <= region_offset[8:1];
-      beat_row_q   <= edge_row;
+      beat_rel_x_q <= {1'b0, kingpin_y} - {1'b0, edge_row} + 13'd1;
+    end
+  end
+
+  // REGION SETTINGS
+  // The stages below work on a pixel up to 30 cycles after its beat, when the next frame's
+  // input set may already be active, so they take the settings of the last region beat.
+  logic signed [12:0] region_x_base_q;    // 2*HX0 - kx - 1
+  logic        [10:0] region_threshold_q;
+  logic        [11:0] region_floor_q;
+  logic        [2:0]  region_shift_q;
+
+  always_ff @(posedge clk) begin
+    if (in_region) begin
+      region_x_base_q    <= {1'b0, hitch_x0[10:0], 1'b0} - {1'b0, kingpin_x} - 13'd1;
+      region_threshold_q <= edge_threshold;
+      region_floor_q     <= radius_floor;
+      region_shift_q     <= radius_shift;
     end
   end
 
   // PAIRS OF BEATS AND LINE BUFFERS
-  // A pair is complete at its odd beat, or one cycle after an even beat that ends the row,
-  // so that pairs are always two cycles apart and each block gets its two filter cycles.
-  // Both line buffers are read then, and written three cycles later with the current word
-  // (line 0) and line 0's old word (line 1). A write that meets a read waits in the holding
-  // register.
+  // A pair is complete at its odd beat. Both line buffers are read then, and written three
+  // cycles later with the current word (line 0) and line 0's old word (line 1). A write that
+  // meets a read waits in the holding register.
+  // An odd-width row ends in a half pair, completed one cycle after its even beat, which may
+  // be the cycle of the next row's first beat. Its beat fields are then taken from the pair
+  // pipeline. The half column of the two rows above is kept in registers, because back-to-back
+  // rows leave no line buffer cycle for it.
   logic [15:0] even_luma_q;
   logic        half_pair_q;
+  logic        pair_read;
   logic        pair_done;
   logic [31:0] pair_word;
 
@@ -119,14 +139,16 @@ module svc_edge (
     end
   end
 
-  assign pair_done = (beat_valid_q && beat_odd_q) || half_pair_q;
+  assign pair_read = beat_valid_q && beat_odd_q;
+  assign pair_done = pair_read || half_pair_q;
   assign pair_word = half_pair_q ? {even_luma_q, even_luma_q} : {beat_luma_q, even_luma_q};
 
   logic [2:0]        pair_valid_q;
+  logic [2:0]        pair_half_q;
   logic [2:0][31:0]  pair_word_q;
   logic [2:0][7:0]   pair_addr_q;
   logic [2:0]        pair_sobel_q;
-  logic [2:0][11:0]  pair_row_q;
+  logic [2:0][12:0]  pair_rel_x_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,26 +159,38 @@ module svc_edge (
   end
 
   always_ff @(posedge clk) begin
+    pair_half_q  <= {pair_half_q[1:0], half_pair_q};
     pair_word_q  <= {pair_word_q[1:0], pair_word};
-    pair_addr_q  <= {pair_addr_q[1:0], beat_word_q};
-    pair_sobel_q <= {pair_sobel_q[1:0], beat_sobel_q};
-    pair_row_q   <= {pair_row_q[1:0], beat_row_q};
+    pair_addr_q  <= {pair_addr_q[1:0], half_pair_q ? pair_addr_q[0] : beat_word_q};
+    pair_sobel_q <= {pair_sobel_q[1:0], half_pair_q ? pair_sobel_q[0] : beat_sobel_q};
+    pair_rel_x_q <= {pair_rel_x_q[1:0], half_pair_q ? pair_rel_x_q[0] : beat_rel_x_q};
   end
 
   logic [31:0] line0_rdata;              // row y - 1
   logic [31:0] line1_rdata;              // row y - 2
+  logic [15:0] half_mid_q;               // half column of row y - 1
+  logic [15:0] half_top_q;               // and of row y - 2
+
+  always_ff @(posedge clk) begin
+    if (pair_valid_q[2] && pair_half_q[2]) begin
+      half_top_q <= half_mid_q;
+      half_mid_q <= pair_word_q[2][15:0];
+    end
+  end
 
   // WRITE HOLDING REGISTER
   logic        hold_valid_q;
   logic [7:0]  hold_addr_q;
   logic [31:0] hold_word0_q;
   logic [31:0] hold_word1_q;
+  logic        line_new;
   logic        line_write;
   logic [7:0]  line_addr;
   logic [31:0] line_word0;
   logic [31:0] line_word1;
 
-  assign line_write = !pair_done && (hold_valid_q || pair_valid_q[2]);
+  assign line_new   = pair_valid_q[2] && !pair_half_q[2];
+  assign line_write = !pair_read && (hold_valid_q || line_new);
   assign line_addr  = hold_valid_q ? hold_addr_q : pair_addr_q[2];
   assign line_word0 = hold_valid_q ? hold_word0_q : pair_word_q[2];
   assign line_word1 = hold_valid_q ? hold_word1_q : line0_rdata;
@@ -164,19 +198,19 @@ module svc_edge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid_q <= 1'b0;
-    end else if (pair_valid_q[2]) begin
+    end else if (line_new) begin
       hold_valid_q <= 1'b1;
-      if (!pair_done && !hold_valid_q) begin
+      if (!pair_read && !hold_valid_q) begin
         hold_valid_q <= 1'b0;
       end
-    end else if (!pair_done) begin
+    end else if (!pair_read) begin
       hold_valid_q <= 1'b0;
     end
   end
 
   // The new write is parked whenever the port is taken, by the read or by the older write
   always_ff @(posedge clk) begin
-    if (pair_valid_q[2] && (pair_done || hold_valid_q)) begin
+    if (line_new && (pair_read || hold_valid_q)) begin
       hold_addr_q  <= pair_addr_q[2];
       hold_word0_q <= pair_word_q[2];
       hold_word1_q <= line0_rdata;
@@ -186,9 +220,9 @@ module svc_edge (
   svc_sram_256x32 #(.MASKED(1'b0)) u_line0 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .req          (!bist_en && (pair_done || line_write)),
-    .we           (!pair_done),
-    .addr         (pair_done ? beat_word_q : line_addr),
+    .req          (!bist_en && (pair_read || line_write)),
+    .we           (!pair_read),
+    .addr         (pair_read ? beat_word_q : line_addr),
     .wdata        (line_word0),
     .wmask        ({32{1'b1}}),
     .rdata        (line0_rdata),
@@ -206,9 +240,9 @@ module svc_edge (
   svc_sram_256x32 #(.MASKED(1'b0)) u_line1 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .req          (!bist_en && (pair_done || line_write)),
-    .we           (!pair_done),
-    .addr         (pair_done ? beat_word_q : line_addr),
+    .req          (!bist_en && (pair_read || line_write)),
+    .we           (!pair_read),
+    .addr         (pair_read ? beat_word_q : line_addr),
     .wdata        (line_word1),
     .wmask        ({32{1'b1}}),
     .rdata        (line1_rdata),
@@ -228,11 +262,12 @@ module svc_edge (
   // and 4a with the last two columns of the block before, its second pixels 4a + 1 and 4a + 2.
   logic              block_first_q;
   logic              block_second_q;
+  logic              block_half_q;          // its second cycle has no pixel of the region
   logic [3:0][7:0]   block_top_q;
   logic [3:0][7:0]   block_mid_q;
   logic [3:0][7:0]   block_bot_q;
   logic              block_sobel_q;
-  logic [11:0]       block_row_q;
+  logic [12:0]       block_rel_x_q;
   logic [7:0]        block_addr_q;
   logic [1:0][7:0]   left_top_q;
   logic [1:0][7:0]   left_mid_q;
@@ -244,17 +279,18 @@ module svc_edge (
       block_second_q <= 1'b0;
     end else begin
       block_first_q  <= pair_valid_q[2];
-      block_second_q <= block_first_q;
+      block_second_q <= block_first_q && !block_half_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pair_valid_q[2]) begin
-      block_top_q   <= line1_rdata;
-      block_mid_q   <= line0_rdata;
+      block_top_q   <= pair_half_q[2] ? {2{half_top_q}} : line1_rdata;
+      block_mid_q   <= pair_half_q[2] ? {2{half_mid_q}} : line0_rdata;
       block_bot_q   <= pair_word_q[2];
+      block_half_q  <= pair_half_q[2];
       block_sobel_q <= pair_sobel_q[2];
-      block_row_q   <= pair_row_q[2];
+      block_rel_x_q <= pair_rel_x_q[2];
       block_addr_q  <= pair_addr_q[2];
     end
     if (block_second_q) begin
@@ -268,13 +304,11 @@ module svc_edge (
   logic [3:0][7:0] window_mid;
   logic [3:0][7:0] window_bot;
   logic [11:0]     window_offset;        // region pixel of the window's first output, plus 1
-  logic [11:0]     region_span;          // last region pixel that is filtered
 
   assign window_top    = block_second_q ? block_top_q : {block_top_q[1:0], left_top_q};
   assign window_mid    = block_second_q ? block_mid_q : {block_mid_q[1:0], left_mid_q};
   assign window_bot    = block_second_q ? block_bot_q : {block_bot_q[1:0], left_bot_q};
   assign window_offset = {2'b00, block_addr_q, 2'b00} + (block_second_q ? 12'd2 : 12'd0);
-  assign region_span   = {hitch_x1[10:0], 1'b0} - {hitch_x0[10:0], 1'b0};
 
   // SOBEL
   // Stage 1: column sums for gx and row differences for gy
@@ -282,8 +316,8 @@ module svc_edge (
   logic [1:0]        sobel1_pixel_q;
   logic [3:0][9:0]   sobel1_column_q;
   logic [3:0][8:0]   sobel1_diff_q;
-  logic [11:0]       sobel1_x_q;
-  logic [11:0]       sobel1_row_q;
+  logic [12:0]       sobel1_rel_y_q;
+  logic [12:0]       sobel1_rel_x_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,11 +332,11 @@ module svc_edge (
       sobel1_column_q[c] <= {2'b00, window_top[c]} + {1'b0, window_mid[c], 1'b0} + {2'b00, window_bot[c]};
       sobel1_diff_q[c]   <= {1'b0, window_bot[c]} - {1'b0, window_top[c]};
     end
-    // pixel p is at region offset window_offset - 1 + p
-    sobel1_pixel_q[0] <= (window_offset >= 12'd2) && (window_offset - 12'd1 <= region_span);
-    sobel1_pixel_q[1] <= (window_offset != 12'd0) && (window_offset <= region_span);
-    sobel1_x_q        <= {hitch_x0[10:0], 1'b0} + window_offset - 12'd1;
-    sobel1_row_q      <= block_row_q - 12'd1;
+    // Pixel p is at region offset window_offset - 1 + p. Only the row's first cycle holds a
+    // pixel outside the filtered span, because a half block has no second cycle.
+    sobel1_pixel_q <= {2{window_offset != 12'd0}};
+    sobel1_rel_y_q <= region_x_base_q + {1'b0, window_offset};
+    sobel1_rel_x_q <= block_rel_x_q;
   end
 
   // Stage 2: gradients and the kingpin-relative position
@@ -326,10 +360,10 @@ module svc_edge (
       sobel2_gx_q[p] <= {1'b0, sobel1_column_q[p+2]} - {1'b0, sobel1_column_q[p]};
       sobel2_gy_q[p] <= 11'($signed(sobel1_diff_q[p])) + (11'($signed(sobel1_diff_q[p+1])) <<< 1)
                       + 11'($signed(sobel1_diff_q[p+2]));
-      sobel2_rel_y_q[p] <= {1'b0, sobel1_x_q} + 13'(p) - {1'b0, kingpin_x};
+      sobel2_rel_y_q[p] <= sobel1_rel_y_q + 13'(p);
     end
     sobel2_pixel_q <= sobel1_pixel_q;
-    sobel2_rel_x_q <= $signed({1'b0, kingpin_y}) - $signed({1'b0, sobel1_row_q});
+    sobel2_rel_x_q <= sobel1_rel_x_q;
   end
 
   // Stage 3: edge test, which also starts the CORDIC
@@ -342,7 +376,7 @@ module svc_edge (
       gx_magnitude[p] = sobel2_gx_q[p][10] ? -sobel2_gx_q[p] : sobel2_gx_q[p];
       gy_magnitude[p] = sobel2_gy_q[p][10] ? -sobel2_gy_q[p] : sobel2_gy_q[p];
       edge_pixel[p]   = sobel2_valid_q && sobel2_pixel_q[p]
-                     && (({1'b0, gx_magnitude[p]} + {1'b0, gy_magnitude[p]}) > {1'b0, edge_threshold});
+                     && (({1'b0, gx_magnitude[p]} + {1'b0, gy_magnitude[p]}) > {1'b0, region_threshold_q});
     end
   end
 
@@ -373,8 +407,8 @@ module svc_edge (
       .in_valid     (cordic_valid),
       .in_x         (cordic_x),
       .in_z         (cordic_z),
-      .radius_floor (radius_floor),
-      .radius_shift (radius_shift),
+      .radius_floor (region_floor_q),
+      .radius_shift (region_shift_q),
       .out_used     (polar_used[p]),
       .out_bin      (polar_bin[p]),
       .out_bit      (polar_bit[p])
@@ -641,12 +675,12 @@ module svc_edge (
   assign polar_word = read_bank_q[2] ? polar_rdata[1] : polar_rdata[0];
 
   // ASSERTIONS
-  row_gap_kept: assert property (@(posedge clk) disable iff (!rst_n)
-      !(half_pair_q && beat_valid_q))
-    else $error("a region row of odd width needs one cycle without a region beat after it");
+  block_cycles_apart: assert property (@(posedge clk) disable iff (!rst_n)
+      !(block_first_q && block_second_q))
+    else $error("two blocks in one filter cycle");
 
   line_write_kept: assert property (@(posedge clk) disable iff (!rst_n)
-      !(pair_valid_q[2] && pair_done && hold_valid_q))
+      !(line_new && pair_read && hold_valid_q))
     else $error("line buffer write lost");
 
 endmodule

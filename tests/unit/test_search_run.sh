@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds and runs the search unit tests in the simulator, in build/search/.
-# Usage: tests/unit/test_search_run.sh [cordic|correlator|edge|edge_cut ...]
+# Usage: tests/unit/test_search_run.sh [cordic|correlator|edge|edge_cut|edge_rows|edge_sets ...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -28,7 +28,7 @@ run_test() {
   shift 2
   local dir=$build/$name
   mkdir -p "$dir"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-SPECIFYIGN -I"$root/tests/unit" \
+  if ! verilator --binary --timing --assert -j 3 --timescale 1ns/1ps -Wno-SPECIFYIGN -I"$root/tests/unit" \
       --top-module "$top" -Mdir "$dir/obj" "$@" >"$dir/build.log" 2>&1; then
     echo "$name: build failed, see $dir/build.log"
     failed=$((failed + 1))
@@ -46,7 +46,7 @@ run_test() {
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(cordic correlator edge edge_cut)
+  tests=(cordic correlator edge edge_cut edge_rows edge_sets)
 fi
 
 for test in "${tests[@]}"; do
@@ -74,9 +74,9 @@ for test in "${tests[@]}"; do
           "${kit_models[@]}"
       done
       ;;
-    edge_cut)
-      run_test edge_cut test_search_edge_cut \
-        "$root/tests/unit/test_search_edge_cut.sv" \
+    edge_cut|edge_rows|edge_sets)
+      run_test "$test" "test_search_$test" \
+        "$root/tests/unit/test_search_$test.sv" \
         "$rtl/svc_edge.sv" "$rtl/svc_cordic_vector.sv" "$rtl/svc_polar_bin.sv" \
         "$rtl/svc_correlator.sv" "$rtl/svc_corr_column.sv" "$rtl/svc_peak.sv" \
         "$rtl/svc_sram_256x64.sv" "$rtl/svc_sram_256x32.sv" "$rtl/svc_clock_gate.sv" \
