@@ -106,6 +106,12 @@ Trailer to always-on (each through a clamp, idle value in brackets)
    * - events
      - ``polar_overflow`` (0), ``axi_error`` (0)
      - one-cycle pulses
+   * - template in use
+     - ``template_busy`` (0)
+     - level, from the last beat of a hitch region with ``search_enable``
+       set until its search releases the polar map, after its last template
+       read, or until the edge drain ends without a search. A due swap waits
+       while it is high.
    * - port
      - ``port_idle`` (1)
      - ``clk_fabric`` level: no beat owed and no request held

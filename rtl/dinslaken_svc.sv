@@ -212,6 +212,7 @@ module dinslaken_svc #(
   logic        hitch_valid_raw;
   logic [10:0] hitch_cycles_raw;
   logic        polar_overflow_raw;
+  logic        template_busy_raw;
   logic        axi_error_raw;
   logic        port_idle_raw;
   logic [27:0] mbist_result_trl_raw;
@@ -232,6 +233,7 @@ module dinslaken_svc #(
   logic        hitch_valid;
   logic [10:0] hitch_cycles;
   logic        polar_overflow;
+  logic        template_busy;
   logic        axi_error;
   logic        port_idle;
   logic [27:0] mbist_result_trl;
@@ -270,6 +272,7 @@ module dinslaken_svc #(
     .cfg_last          (config_last),
     .frame_start       (frame_start),
     .pre_sof_next      (pre_sof_next),
+    .template_busy     (template_busy),
     .input_frame_width (input_frame_width),
     .hitch_x0          (hitch_x0),
     .hitch_x1          (hitch_x1),
@@ -510,6 +513,7 @@ module dinslaken_svc #(
     .hitch_valid      (hitch_valid_raw),
     .hitch_cycles     (hitch_cycles_raw),
     .polar_overflow   (polar_overflow_raw),
+    .template_busy    (template_busy_raw),
     .axi_error        (axi_error_raw),
     .port_idle        (port_idle_raw),
     .mbist_result_trl (mbist_result_trl_raw),
@@ -544,12 +548,12 @@ module dinslaken_svc #(
   );
 
   svc_clamp #(
-    .WIDTH (2),
-    .IDLE  (2'd0)
+    .WIDTH (3),
+    .IDLE  (3'd0)
   ) u_clamp_events (
     .clamp (clamp_en),
-    .d     ({axi_error_raw, polar_overflow_raw}),
-    .q     ({axi_error, polar_overflow})
+    .d     ({template_busy_raw, axi_error_raw, polar_overflow_raw}),
+    .q     ({template_busy, axi_error, polar_overflow})
   );
 
   svc_clamp #(

@@ -9,6 +9,7 @@ module svc_config (
   input  logic        cfg_last,
   input  logic        frame_start,
   input  logic        pre_sof_next,
+  input  logic        template_busy,
 
   output logic [9:0]  input_frame_width,
   output logic [11:0] hitch_x0,
@@ -430,10 +431,23 @@ module svc_config (
   assign tpl_data = {tpl_high_q, tpl_word_q};
 
   // TEMPLATE FLAGS AND SWAP
+  // A start of frame with a swap request makes the swap due. It is done one cycle later or,
+  // while the search of a region that has ended still needs the active template, once that
+  // search is over. The cycle of delay lets the edge unit flag a region whose last beat came
+  // just before the start of frame.
   logic staged_complete_q;
   logic template_dropped_q;
+  logic swap_due_q;
 
-  assign swap_done = frame_start & swap_q & staged_complete_q & ~flags_clear;
+  assign swap_done = swap_due_q & staged_complete_q & ~flags_clear & ~template_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_due_q <= 1'b0;
+    end else begin
+      swap_due_q <= ((frame_start & swap_q) | swap_due_q) & staged_complete_q & ~flags_clear & ~swap_done;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

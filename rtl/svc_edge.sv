@@ -22,6 +22,7 @@ module svc_edge (
 
   output logic        region_end,
   output logic        search_start,
+  output logic        template_busy,  // a search of an ended region will read or reads the template
   input  logic        polar_read,
   input  logic [8:0]  polar_index,
   output logic [63:0] polar_word,     // three cycles after polar_read
@@ -503,8 +504,9 @@ module svc_edge (
     end
   end
 
-  assign region_end   = beat_last_q && (state_q == COLLECT);
-  assign search_start = start_q;
+  assign region_end    = beat_last_q && (state_q == COLLECT);
+  assign search_start  = start_q;
+  assign template_busy = (beat_search_q && (region_end || (state_q == DRAIN))) || (state_q == SEARCH);
 
   // POLAR MAP WRITES
   // Each bank takes one word a cycle: the held write first, then pixel 0, then pixel 1.

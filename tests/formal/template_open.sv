@@ -9,6 +9,7 @@ module template_open (
   input  logic        cfg_last,
   input  logic        frame_start,
   input  logic        pre_sof_next,
+  input  logic        template_busy,
   input  logic        trl_ready,
   input  logic        mbist_start,
   input  logic [10:0] hitch_angle,
@@ -35,6 +36,7 @@ module template_open (
   svc_config original (
     .clk (clk), .rst_n (rst_n), .cfg_valid (cfg_valid), .cfg_addr (cfg_addr), .cfg_data (cfg_data),
     .cfg_last (cfg_last), .frame_start (frame_start), .pre_sof_next (pre_sof_next),
+    .template_busy (template_busy),
     .input_frame_width (other0[9:0]),
     .hitch_x0 (other0[21:10]),
     .hitch_x1 (other0[33:22]),
@@ -73,6 +75,7 @@ module template_open (
   svc_config_mutant mutant (
     .clk (clk), .rst_n (rst_n), .cfg_valid (cfg_valid), .cfg_addr (cfg_addr), .cfg_data (cfg_data),
     .cfg_last (cfg_last), .frame_start (frame_start), .pre_sof_next (pre_sof_next),
+    .template_busy (template_busy),
     .input_frame_width (other1[9:0]),
     .hitch_x0 (other1[21:10]),
     .hitch_x1 (other1[33:22]),

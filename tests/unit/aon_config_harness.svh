@@ -10,6 +10,7 @@
   logic        cfg_last;
   logic        frame_start;
   logic        pre_sof_next;
+  logic        template_busy;
 
   logic [9:0]  input_frame_width;
   logic [11:0] hitch_x0;
@@ -73,6 +74,7 @@
     cfg_last = 1'b0;
     frame_start = 1'b0;
     pre_sof_next = 1'b0;
+    template_busy = 1'b0;
     trl_ready = ready;
     mbist_start = 1'b0;
     hitch_angle = 11'd0;

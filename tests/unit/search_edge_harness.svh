@@ -14,6 +14,7 @@
   logic [2:0]  radius_shift;
   logic        search_enable;
   logic        template_valid;
+  logic        template_busy;
   logic        polar_overflow;
   logic [3:0]  edge_bist_fail;
 
@@ -37,6 +38,7 @@
     .template_valid (template_valid),
     .region_end     (region_end),
     .search_start   (search_start),
+    .template_busy  (template_busy),
     .polar_read     (polar_read),
     .polar_index    (polar_index),
     .polar_word     (polar_word),

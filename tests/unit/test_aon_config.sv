@@ -188,7 +188,7 @@ module test_aon_config;
     beat(8'h30, 24'h000001, 1'b1);
     check("STATUS_CLEAR", status[44], 0);
 
-    // A complete packet sets staged_complete and swaps at the next start of frame
+    // A complete packet sets staged_complete and swaps one cycle after the next start of frame
     trl_ready = 1'b1;
     idle(2);
     template_packet(160, 1'b1);
@@ -200,6 +200,8 @@ module test_aon_config;
     check("no swap without CONTROL.swap", tpl_active_sel, 0);
     beat(8'h07, 24'h000003, 1'b1);
     frame();
+    check("no swap at the start of frame", tpl_active_sel, 0);
+    idle(1);
     check("tpl_active_sel after swap", tpl_active_sel, 1);
     check("template_valid after swap", template_valid, 1);
     check("staged_complete after swap", staged_complete(), 0);
@@ -241,9 +243,50 @@ module test_aon_config;
     check("swap waits", tpl_active_sel, sel);
     template_packet(160, 1'b1);
     frame();
+    idle(1);
     check("late swap", tpl_active_sel, !sel);
     check("search_enable from CONTROL", search_enable, 0);
     check("template_valid after late swap", template_valid, 1);
+
+    // A due swap waits while the template is busy, and a rewrite of CONTROL does not cancel it
+    template_packet(160, 1'b1);
+    beat(8'h07, 24'h000003, 1'b1);
+    sel = tpl_active_sel;
+    template_busy = 1'b1;
+    frame();
+    idle(300);
+    check("swap waits while busy", tpl_active_sel, sel);
+    check("staged_complete while the swap waits", staged_complete(), 1);
+    check("template_valid while the swap waits", template_valid, 1);
+    beat(8'h07, 24'h000001, 1'b1);
+    idle(10);
+    template_busy = 1'b0;
+    check("swap waits until busy falls", tpl_active_sel, sel);
+    idle(1);
+    check("swap once not busy", tpl_active_sel, !sel);
+    check("staged_complete after the waiting swap", staged_complete(), 0);
+
+    // A TPL_START while the swap waits loads the staged memory and cancels the swap until the
+    // packet is complete and a start of frame follows
+    template_packet(160, 1'b1);
+    beat(8'h07, 24'h000003, 1'b1);
+    sel = tpl_active_sel;
+    template_busy = 1'b1;
+    frame();
+    idle(5);
+    writes_before = writes_seen;
+    template_packet(160, 1'b1);
+    idle(1);
+    check("load while the swap waits", writes_seen - writes_before, 160);
+    check("active memory kept during the load", tpl_active_sel, sel);
+    template_busy = 1'b0;
+    idle(2);
+    check("TPL_START cancels the waiting swap", tpl_active_sel, sel);
+    check("staged_complete after the load", staged_complete(), 1);
+    frame();
+    idle(1);
+    check("swap at the next start of frame", tpl_active_sel, !sel);
+
     template_packet(160, 1'b1);
     check("staged again", staged_complete(), 1);
     pulse_mbist();

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds and runs the search unit tests in the simulator, in build/search/.
-# Usage: tests/unit/test_search_run.sh [cordic|correlator|edge|edge_cut|edge_rows|edge_sets ...]
+# Usage: tests/unit/test_search_run.sh [cordic|correlator|edge|edge_cut|edge_rows|edge_sets|swap ...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -46,7 +46,7 @@ run_test() {
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(cordic correlator edge edge_cut edge_rows edge_sets)
+  tests=(cordic correlator edge edge_cut edge_rows edge_sets swap)
 fi
 
 for test in "${tests[@]}"; do
@@ -81,6 +81,16 @@ for test in "${tests[@]}"; do
         "$rtl/svc_correlator.sv" "$rtl/svc_corr_column.sv" "$rtl/svc_peak.sv" \
         "$rtl/svc_sram_256x64.sv" "$rtl/svc_sram_256x32.sv" "$rtl/svc_clock_gate.sv" \
         "${kit_models[@]}"
+      ;;
+    swap)
+      for columns in 40 70 128; do
+        run_test "swap_$columns" test_search_swap -GCORR_COLUMNS=$columns -Wno-MULTIDRIVEN \
+          "$root/tests/unit/test_search_swap.sv" "$rtl/svc_config.sv" \
+          "$rtl/svc_edge.sv" "$rtl/svc_cordic_vector.sv" "$rtl/svc_polar_bin.sv" \
+          "$rtl/svc_correlator.sv" "$rtl/svc_corr_column.sv" "$rtl/svc_peak.sv" \
+          "$rtl/svc_sram_256x64.sv" "$rtl/svc_sram_256x32.sv" "$rtl/svc_clock_gate.sv" \
+          "${kit_models[@]}"
+      done
       ;;
     *)
       echo "unknown test $test"
