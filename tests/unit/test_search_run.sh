@@ -28,7 +28,7 @@ run_test() {
   shift 2
   local dir=$build/$name
   mkdir -p "$dir"
-  if ! verilator --binary --timing --assert -j 3 --timescale 1ns/1ps -Wno-SPECIFYIGN -I"$root/tests/unit" \
+  if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-SPECIFYIGN -I"$root/tests/unit" \
       --top-module "$top" -Mdir "$dir/obj" "$@" >"$dir/build.log" 2>&1; then
     echo "$name: build failed, see $dir/build.log"
     failed=$((failed + 1))
