@@ -312,6 +312,9 @@ wide, in rows of at least 200 beats. Within these bounds, with the hitch angle
 within 60 degrees and an AXI slave that returns the first beat of a burst
 within 64 ``clk_fabric`` cycles and one beat a cycle with 8 bursts
 outstanding, no pixel underruns. Wider windows or shorter rows can underrun.
+An overlay that starts in rows 0 to 3 also needs its frame's start of frame
+at least 820 cycles after the previous one and 1,197 cycles before the next,
+or rows 0 to 3 can underrun or stay undrawn.
 It is drawn when ``BLEND.enable`` is set, the template is valid and a hitch
 angle exists. The angle, ``template_valid`` and ``hitch_valid`` are sampled
 once for each frame, when row ``OR0 - 4`` reaches the remapper, 38 cycles
@@ -319,7 +322,12 @@ before it leaves, and hold for the whole frame. The angle used in a frame is
 the result of that frame's own search when ``OR0 >= HY1 + G`` (``G`` is
 derived below) and the rows from ``OR0 - 4`` to ``HY1`` arrive back to back.
 Otherwise the result that is latest at the sampling moment is used, which is
-the frame's own if its search has ended by then.
+the frame's own if its search has ended by then. An overlay with ``OR0 < 4``
+is prefetched before its output start of frame, from its queued output set,
+and its frame is sampled 1,200 cycles after the start-of-frame beat is
+accepted. While the previous frame's overlay is still being read, the sample
+waits until 2 cycles after that overlay's last window beat leaves and, if
+that frame was blended, until 35 cycles before its row ``OR1 + 1`` leaves.
 
 Rotation. ``cos`` and ``sin`` of ``phi8 / 8`` degrees come from a CORDIC in
 rotation mode: ``(x, y, z) = (9949, 0, phi8 * 32)`` and, for ``i = 0`` to
@@ -446,8 +454,8 @@ Owed beats. The count of owed beats lives in the always-on domain on
 ``clk_fabric`` and counts at the clamped pins: 8 up for each address
 handshake and 1 down for each R handshake. Only ``fabric_rst_n`` clears it.
 The AXI clamps (``axi_arvalid`` reads 0 and ``axi_rready`` reads 1) have an
-enable of their own. They close when ``pwr_trl_good`` falls and when a
-power-down has drained, and after a trailer power-up they open only once the
+enable of their own on ``clk_fabric``. They close at the first ``clk_fabric``
+edge after ``pwr_trl_good`` falls and when a power-down has drained, and after a trailer power-up they open only once the
 count is zero. Beats owed from before a loss of power-good therefore drain at
 the pins and never reach the trailer as data (DR-15).
 
@@ -456,7 +464,9 @@ address handshake in flight, takes and discards every beat still owed, then
 both FIFOs clear together, and neither side takes new work until both are
 out of reset. While power is good, ``core_rst_n`` neither closes the AXI
 clamps nor resets the fabric side, so an address handshake in flight
-completes and the owed beats drain and are counted (DR-17).
+completes and the owed beats drain and are counted (DR-17). The fabric side
+sees the core reset only as a level through a two-stage synchronizer, so a
+request is taken from the request FIFO whole or not at all.
 
 Power sequencing
 ----------------
@@ -467,9 +477,9 @@ answers with ``pwr_trl_ack``. Both inputs are synchronized to ``clk_core``.
 
 Power up, after ``pwr_trl_req`` and ``pwr_trl_good`` are both high: the
 trailer clock starts, the trailer reset is held for 20 ``clk_core`` cycles
-(at least 16 cycles of each clock) and released, the clamps open, and
-``pwr_trl_ack`` rises. The AXI clamps and ``pwr_trl_ack`` wait until no beat
-is owed (Tile port). The trailer units start work at the next input start
+(at least 16 cycles of each clock), and longer while beats are owed or an
+address waits for ``axi_arready``, and released. The clamps open and
+``pwr_trl_ack`` rises. The trailer units start work at the next input start
 of frame. A request that falls before ``pwr_trl_ack`` rises returns the
 sequencer to off, and ``pwr_trl_ack`` stays low.
 
@@ -487,16 +497,22 @@ Neither sequence waits for a frame, so both finish with the stream idle
 (DR-3). From a synchronized request to ``pwr_trl_ack`` takes at most 30
 cycles, or 30 cycles after the last owed beat where beats are owed.
 
-Loss of power-good. The clamp enable is the sequencer's isolation register OR
-the inverse of ``pwr_trl_good`` straight from the pin, so the clamps close
-within gate delays when power-good falls, before any always-on flop can
-capture an unknown value (DR-1). The clamp path is bounded to one
-``clk_core`` period, so the chip must keep ``VDD_TRL`` valid for at least two
-``clk_core`` periods after it lowers ``pwr_trl_good``. The sequencer then goes to off, and if
-``pwr_trl_req`` was still high it sets the sticky ``power_lost`` bit. While
-clamped, ``axi_arvalid`` reads 0 and ``axi_rready`` reads 1, so beats still
-owed by the slave drain and are counted, also after power returns. An
-address handshake in flight at that moment is withdrawn, which the
+Loss of power-good. The enable of the clamps on ``clk_core`` is the
+sequencer's isolation register OR the inverse of ``pwr_trl_good`` straight
+from the pin, so they close within gate delays when power-good falls, before
+any always-on flop can capture an unknown value (DR-1). The AXI clamps close
+at the first ``clk_fabric`` edge that captures the fall, in one flip-flop of
+the always-on AXI guard, so ``axi_arvalid`` and ``axi_rready`` change only
+just after a ``clk_fabric`` edge and the count of owed beats agrees with the
+slave. The first path is bounded to one ``clk_core`` period, and the AXI
+clamps close within one ``clk_fabric`` period and 2.4 ns, so the chip must
+keep ``VDD_TRL`` valid for at least two ``clk_core`` periods after it lowers
+``pwr_trl_good``, and ``clk_fabric`` must run while ``VDD_TRL`` is on unless
+``fabric_rst_n`` is low. The sequencer then goes to off, and if
+``pwr_trl_req`` was still high it sets the sticky ``power_lost`` bit, at every
+such loss. While clamped, ``axi_arvalid`` reads 0 and ``axi_rready`` reads 1,
+so beats still owed by the slave drain and are counted, also after power
+returns. An address handshake in flight is withdrawn at that edge, which the
 integration must allow for. A later power-down completes as usual.
 
 Template flags. ``template_valid`` and ``staged_complete`` live in the
@@ -527,7 +543,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 32 bits, ``0x1D5C0001``
    * - MBIST_START
      - 0100
-     - 1 bit. Update-DR with a 1 starts MBIST in both domains.
+     - 1 bit. Update-DR with a 1 starts MBIST in both domains once. A core
+       reset never starts it again, and a start during a core reset or
+       within 3 ``clk_core`` and 2 ``tck`` cycles after it is ignored.
    * - MBIST_RESULT
      - 0101
      - 37 bits: bit 0 snapshot ready, bits 36:1 the result (2 bits per SRAM)
