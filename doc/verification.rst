@@ -34,6 +34,8 @@ line of all ``f`` that marks its end.
        stimulus, wait for the last output. Kind 7: hold ``core_rst_n`` low
        for ``data[15:0]`` cycles of ``clk_core``. Kind 8: hold
        ``fabric_rst_n`` low for ``data[15:0]`` cycles of ``clk_fabric``.
+       With ``data[16]`` set it must begin while the slave owes a burst, with
+       ``data[17]`` set while it owes none and no address waits.
        Kind 9: hold ``trst_n`` low for ``data[15:0]`` cycles of ``tck``.
        Kind 10: hold all three resets low together for ``data[15:0]``
        cycles of their own clocks. Kind 11: set the AXI slave's first-beat
@@ -46,8 +48,15 @@ line of all ``f`` that marks its end.
        ``data[16]`` set, the next kind-7 core reset must begin while
        ``axi_arvalid`` is 1 and ``axi_arready`` is 0. Kind 14: the slave
        serves ``tiles2.hex`` instead of ``tiles.hex`` when ``data[0]`` is 1.
+       Kind 15: set the slave's first-beat latency to ``data[15:0]`` cycles
+       of ``clk_fabric``. Kind 16: start MBIST through the TAP, take the TAP
+       to Run-Test/Idle with one ``tck`` edge and stop ``tck`` at 0 until the
+       next event that uses the TAP. Kind 17: read MBIST_RESULT once and
+       compare it with ``expect_mbist.hex`` (next entry).
    * - ``expected.hex``
-     - 40 bits: ``[33]`` start of frame, ``[32]`` last, ``[31:0]`` data
+     - 40 bits: ``[35]`` and ``[34]`` the odd and the even pixel may leave as
+       the input pixel and then count in ``underrun_count``, ``[33]`` start
+       of frame, ``[32]`` last, ``[31:0]`` data
      - every output beat in order
    * - ``tiles.hex``
      - 64 bits
@@ -62,7 +71,7 @@ line of all ``f`` that marks its end.
      - one pair for each kind-4 event
    * - ``expect_mbist.hex``
      - 36 bits
-     - one for each kind-5 event
+     - one for each kind-5 and kind-17 event
    * - ``hitch.hex``
      - 32 bits: ``[24:14]`` ``phi8``, ``[13:0]`` peak score
      - every search result in order, for the record
@@ -151,7 +160,44 @@ Each case is one testbench run, selected by ``+test=NAME``.
 must count every drawn pixel as an underrun) and ``snapshot_reset`` (STATUS
 read while the core is in reset) failed on earlier RTL and were listed as
 open items until the remapper and the TAP were mended. They are in the
-sign-off list now, with the six cases of DR-15 to DR-20.
+sign-off list now, with the six cases of DR-15 to DR-20 and the ten cases
+below, each of which failed on the RTL before its mend. The case folder's
+notes give each one's failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - ``power_lost``
+     - three losses of power-good with the request high, each of which must
+       set ``power_lost`` again after ``STATUS_CLEAR``
+   * - ``ack_owed``
+     - ``pwr_trl_ack`` held low until the last owed beat, after a loss of
+       power-good and after a core reset with the request high
+   * - ``template_swap``
+     - a swap taken 0 to 1,000 cycles after a hitch region's end, while its
+       search may run: the result is that of the template active when the
+       region ended
+   * - ``mbist_tck``
+     - a core reset after MBIST with ``tck`` stopped in Run-Test/Idle starts
+       no second BIST, and the next frame leaves unchanged
+   * - ``odd_region``
+     - hitch regions 31 and 81 beats wide that fill back-to-back rows
+   * - ``region_end``
+     - the next frame's input set written during a region that ends at its
+       frame's last beat
+   * - ``overlay_top_rows``
+     - overlays from output rows 0, 1 and 2, drawn in full without underrun
+   * - ``overlay_fabric_reset``
+     - ``fabric_rst_n`` in mid-overlay with and without bursts outstanding:
+       every pixel is drawn from its own tiles or shown from the tractor map
+       and counted
+   * - ``overlay_next_set``
+     - the next frame's output set written just after an overlay that ends
+       at its frame's last beats
+   * - ``overlay_short_row``
+     - a row inside the overlay rows that ends before ``OC0``
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,
