@@ -257,8 +257,9 @@ Power up:
    starts once both are seen high.
 #. The block starts the trailer clock, holds the trailer reset for 20
    ``clk_core`` cycles, opens the clamps and raises ``pwr_trl_ack``. If
-   beats are still owed on the AXI port from an earlier loss of power, the
-   AXI clamps and ``pwr_trl_ack`` wait until they have drained.
+   beats are still owed on the AXI port from an earlier loss of power or
+   core reset, the trailer reset, the clamps and ``pwr_trl_ack`` wait until
+   they have drained.
 
 Power down:
 
@@ -277,10 +278,14 @@ because the AXI side keeps draining owed beats through it. Only a fall of
 ``pwr_trl_ack`` after the controller lowered ``pwr_trl_req`` allows the
 supply to go.
 
-``pwr_trl_good`` also closes every clamp directly, without a clock. The
-block bounds that path to one ``clk_core`` period (6.4516 ns), so
-``VDD_TRL`` must stay valid for at least two ``clk_core`` periods (12.9 ns)
-after ``pwr_trl_good`` falls. This holds for a planned power-down and for a
+``pwr_trl_good`` also closes every clamp but the AXI clamps directly,
+without a clock, and the block bounds that path to one ``clk_core`` period
+(6.4516 ns). The AXI clamps close at the first ``clk_fabric`` edge that
+captures the fall, through a path bounded to 2.4 ns, so that the block's
+count of owed beats always agrees with the slave. ``VDD_TRL`` must stay
+valid for at least two ``clk_core`` periods (12.9 ns) after ``pwr_trl_good``
+falls, and ``clk_fabric`` must run while ``VDD_TRL`` is on unless
+``fabric_rst_n`` is low. This holds for a planned power-down and for a
 loss of supply alike. After such a loss the block sets the sticky
 ``power_lost`` bit, and an AXI address handshake in flight is withdrawn
 (``axi_arvalid`` falls without ``axi_arready``), which the interconnect must
@@ -439,8 +444,9 @@ instead of 1.09 ns. It was not measured on the layouts of runs 017 and
 The resets and the power handshake have no budget. Inside the block
 ``core_rst_n`` and ``fabric_rst_n`` are bounded to 6.4516 ns from the pin
 (40 ns in shift) and ``trst_n`` to 25 ns, ``pwr_trl_req`` and
-``pwr_trl_good`` to 6.4516 ns into their synchronizers, the clamp path from
-``pwr_trl_good`` to the AXI outputs to 9.4516 ns, and ``pwr_trl_ack`` to
+``pwr_trl_good`` to 6.4516 ns into their synchronizers and through the
+clamps on ``clk_core``, ``pwr_trl_good`` to the AXI clamps' capture register
+to 2.4 ns, and ``pwr_trl_ack`` to
 6.4516 ns from its register to the pin.
 
 At the top the chip's own constraints time the block through its Liberty

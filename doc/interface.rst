@@ -349,7 +349,8 @@ Requests that meet
    * - template memories
      - template load and search
      - the load always goes to the staged memory, the search reads the
-       active one, and a swap waits for the start of frame
+       active one, and a swap waits for the start of frame and then for the
+       search of an ended region. ``TPL_START`` cancels a waiting swap.
    * - cache bank
      - interpolator read and tile fill
      - the read wins, the fill waits in the read FIFO

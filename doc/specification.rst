@@ -265,6 +265,10 @@ offset ``(k - 120) / 2`` degrees) is::
 
    S[k] = sum over b = 0..159 of popcount(T[b] & P[b + k])
 
+``T`` is the template that is active when the region's last beat is
+accepted. A swap that falls due during the search waits for it (Template
+flags).
+
 The search starts when the last beat of the hitch region has been accepted
 and the edge pipeline has drained, if ``CONTROL.search_enable`` is set, the
 template is valid and the trailer domain is on. With ``C`` columns
@@ -488,7 +492,7 @@ asked for, and up to four that the tile port already holds may still start
 on AXI. The rest of the frame shows the tractor map. The
 sequencer waits until no beat is owed on the AXI port and asks the
 always-on AXI guard to close the AXI clamps, which it does on ``clk_fabric``.
-Once it sees them closed, through a synchronizer and no sooner than 8 cycles
+Once it sees them closed, through a synchronizer and no sooner than 9 cycles
 after asking, it closes the other clamps, asserts the trailer reset, stops
 the trailer clock and lowers ``pwr_trl_ack`` (DR-21). The wait is bounded by
 the AXI slave's latency.
@@ -520,8 +524,13 @@ always-on domain. A template packet starts with ``TPL_START`` and counts only
 if it ends (``in_tlast``) with exactly 160 words written and the trailer
 domain was on and out of reset from its first beat to its last. Such a
 packet sets ``staged_complete``, and ``TPL_START`` clears it. A start of
-frame with ``CONTROL.swap`` set and ``staged_complete`` swaps the active and
-staged template memories, sets ``template_valid`` and clears ``staged_complete`` and ``CONTROL.swap``. Both
+frame with ``CONTROL.swap`` set and ``staged_complete`` makes a swap due. It
+is done one cycle later, or, while the search of a hitch region that has
+ended still runs, once that search is over. The swap exchanges the active
+and staged template memories, sets ``template_valid`` and clears
+``staged_complete`` and ``CONTROL.swap``. While it waits, the active memory
+and ``template_valid`` stay as they are, a template packet is written to the
+staged memory, and its ``TPL_START`` cancels the swap. Both
 flags clear on power down, on a loss of power-good, while the trailer reset
 is asserted and when MBIST starts. Template words that arrive while the
 trailer domain is off are dropped and set the sticky ``template_dropped``

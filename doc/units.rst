@@ -28,16 +28,19 @@ Clocks, resets and gates
      - ``core_rst_sync_n & trl_rst_n`` (``test_mode``: ``core_rst_sync_n``)
      - trailer ``clk_core`` reset
    * - ``fabric_trl_rst_n``
-     - ``u_fabric_reset_sync`` (``clk_fabric``) of ``fabric_rst_n & pwr_trl_good``
+     - ``u_fabric_reset_sync`` (``clk_fabric``) of ``fabric_rst_n``, and
+       ``axi_closed`` outside test mode
      - AXI side of the tile port. It is not reset by ``core_rst_n``, so the
        port can drain owed beats while the core side is in reset (DR-2).
    * - ``clamp_en``
      - ``iso_hold | ~pwr_trl_good``
      - clamps of every trailer output but the AXI port
    * - ``clamp_axi``
-     - ``~pwr_trl_good``
-     - clamps of the AXI outputs, so that ``core_rst_n`` alone does not
-       withdraw an address handshake
+     - ``lost_q | closed_q`` of ``u_port_guard`` (``clk_fabric``)
+     - clamps of the AXI outputs. ``lost_q`` captures a fall of
+       ``pwr_trl_good``, so the clamps change only just after a
+       ``clk_fabric`` edge, and ``core_rst_n`` alone does not withdraw an
+       address handshake.
    * - ``clamp_scan``
      - ``~test_mode``
      - clamps of every scan output, closed outside test mode
