@@ -211,6 +211,21 @@ check-floorplan-bad:
 	done < tests/cases/floorplan_bad/expected.txt
 	@echo "check-floorplan-bad: $$(wc -l < tests/cases/floorplan_bad/expected.txt) planted faults found"
 
+# The clk_fabric inputs may see pwr_trl_good and core_rst_n only through a
+# capture stage. The bad copy closes the AXI clamps straight from the pin again.
+check-fabric-crossings: check-fabric-crossings-bad
+	$(PYTHON) scripts/check_fabric_crossings.py --rtl rtl --out $(B)/fabric_crossings
+
+check-fabric-crossings-bad:
+	@rm -rf $(B)/fabric_crossings_bad; mkdir -p $(B)/fabric_crossings_bad/rtl
+	cp rtl/*.sv $(B)/fabric_crossings_bad/rtl/
+	sed -i 's/^  assign clamp_axi  = closed_q | lost_q;/  assign clamp_axi  = closed_q | ~pwr_trl_good;/' $(B)/fabric_crossings_bad/rtl/svc_port_guard.sv
+	! cmp -s rtl/svc_port_guard.sv $(B)/fabric_crossings_bad/rtl/svc_port_guard.sv
+	! $(PYTHON) scripts/check_fabric_crossings.py --rtl $(B)/fabric_crossings_bad/rtl \
+	  --out $(B)/fabric_crossings_bad > $(B)/fabric_crossings_bad.log 2>&1
+	grep -q "u_port_guard.owed_q" $(B)/fabric_crossings_bad.log
+	@echo "check-fabric-crossings-bad: the planted clamp path is found"
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps of the placed layout, without parasitics.
 EARLY_OUT ?= build/signoff/early-place
@@ -224,7 +239,8 @@ clean:
 # of an input has changed.
 FORCE:
 
-.PHONY: synth trial floorplan place cts groute route gds final-picture clean check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth trial floorplan place cts groute route gds final-picture clean check-floorplan check-floorplan-bad \
+  check-fabric-crossings check-fabric-crossings-bad early FORCE
 
 # CONTINUOUS INTEGRATION
 include ci.mk

@@ -52,6 +52,7 @@ ci-model:
 	taskset -c $(CI_CPUS) python3 -m pytest -q model
 
 ci-unit:
+	taskset -c $(CI_CPUS) $(MAKE) check-fabric-crossings
 	taskset -c $(CI_CPUS) bash tests/unit/run.sh
 	taskset -c $(CI_CPUS) bash tests/unit/test_aon_run.sh
 	taskset -c $(CI_CPUS) bash tests/unit/test_search_run.sh
