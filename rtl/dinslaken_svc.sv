@@ -154,21 +154,9 @@ module dinslaken_svc #(
   logic [63:0] tpl_data;
   logic        tpl_active_sel;
   logic        template_valid;
-  logic [11:0] overlay_row0;
-  logic [11:0] overlay_row1;
-  logic [11:0] overlay_col0;
-  logic [11:0] overlay_col1;
-  logic [11:0] rot_cx;
-  logic [11:0] rot_cy;
-  logic [11:0] map_ox;
-  logic [11:0] map_oy;
-  logic        blend_enable;
   logic [7:0]  blend_alpha;
-  logic [23:0] tile_base;
-  logic [11:0] map_width;
-  logic [11:0] map_height;
   logic [144:0] next_output;
-  logic        next_queued;
+  logic        next_early;
   logic [63:0] status;
   logic        queue_overflow;
 
@@ -284,22 +272,10 @@ module dinslaken_svc #(
     .radius_floor      (radius_floor),
     .radius_shift      (radius_shift),
     .search_enable     (search_enable),
-    .overlay_row0      (overlay_row0),
-    .overlay_row1      (overlay_row1),
-    .overlay_col0      (overlay_col0),
-    .overlay_col1      (overlay_col1),
-    .rot_cx            (rot_cx),
-    .rot_cy            (rot_cy),
-    .map_ox            (map_ox),
-    .map_oy            (map_oy),
-    .blend_enable      (blend_enable),
     .blend_alpha       (blend_alpha),
-    .tile_base         (tile_base),
-    .map_width         (map_width),
-    .map_height        (map_height),
     .frame_width       (),
     .next_output       (next_output),
-    .next_queued       (next_queued),
+    .next_early        (next_early),
     .trl_ready         (trl_ready),
     .mbist_start       (mbist_start),
     .tpl_write         (tpl_write),
@@ -491,20 +467,8 @@ module dinslaken_svc #(
     .pre_col          (pre_col),
     .pre_row          (pre_row),
     .pre_sof          (pre_sof),
-    .overlay_row0     (overlay_row0),
-    .overlay_row1     (overlay_row1),
-    .overlay_col0     (overlay_col0),
-    .overlay_col1     (overlay_col1),
-    .rot_cx           (rot_cx),
-    .rot_cy           (rot_cy),
-    .map_ox           (map_ox),
-    .map_oy           (map_oy),
-    .blend_enable     (blend_enable),
-    .tile_base        (tile_base),
-    .map_width        (map_width),
-    .map_height       (map_height),
     .next_output      (next_output),
-    .next_queued      (next_queued),
+    .next_early       (next_early),
     .stop_fetch       (stop_fetch),
     .mbist_start      (mbist_start),
     .trl_draw         (trl_draw_raw),

@@ -23,22 +23,10 @@ module svc_config (
   output logic [2:0]  radius_shift,
   output logic        search_enable,
 
-  output logic [11:0] overlay_row0,
-  output logic [11:0] overlay_row1,
-  output logic [11:0] overlay_col0,
-  output logic [11:0] overlay_col1,
-  output logic [11:0] rot_cx,
-  output logic [11:0] rot_cy,
-  output logic [11:0] map_ox,
-  output logic [11:0] map_oy,
-  output logic        blend_enable,
   output logic [7:0]  blend_alpha,
-  output logic [23:0] tile_base,
-  output logic [11:0] map_width,
-  output logic [11:0] map_height,
   output logic [9:0]  frame_width,
-  output logic [144:0] next_output,   // oldest queued output set without BLEND.alpha and FRAME_WIDTH
-  output logic        next_queued,    // exactly one output set queued
+  output logic [144:0] next_output,   // output set without BLEND.alpha and FRAME_WIDTH
+  output logic        next_early,     // the only queued set has BLEND on and OR0 below 4
 
   input  logic        trl_ready,
   input  logic        mbist_start,
@@ -347,26 +335,30 @@ module svc_config (
     end
   end
 
-  assign overlay_row0 = active_output_q.overlay_rows[11:0];
-  assign overlay_row1 = active_output_q.overlay_rows[23:12];
-  assign overlay_col0 = active_output_q.overlay_cols[11:0];
-  assign overlay_col1 = active_output_q.overlay_cols[23:12];
-  assign rot_cx       = active_output_q.rot_center[11:0];
-  assign rot_cy       = active_output_q.rot_center[23:12];
-  assign map_ox       = active_output_q.map_origin[11:0];
-  assign map_oy       = active_output_q.map_origin[23:12];
-  assign blend_enable = active_output_q.blend[8];
-  assign blend_alpha  = active_output_q.blend[7:0];
-  assign tile_base    = active_output_q.tile_base;
-  assign map_width    = active_output_q.tile_map[11:0];
-  assign map_height   = active_output_q.tile_map[23:12];
-  assign frame_width  = active_output_q.frame_width;
+  assign blend_alpha = active_output_q.blend[7:0];
+  assign frame_width = active_output_q.frame_width;
 
   // NEXT OUTPUT SET
-  // The remapper starts the prefetch of an overlay in rows 0 to 3 before its output start of frame.
-  assign next_output = {copy_q[0].overlay_rows, copy_q[0].overlay_cols, copy_q[0].rot_center,
-                        copy_q[0].map_origin, copy_q[0].blend[8], copy_q[0].tile_base, copy_q[0].tile_map};
-  assign next_queued = (copy_count_q == 2'd1);
+  // The trailer's only copy of the output set. It shows the oldest queued set, which an early frame
+  // takes at its launch, and the active set while the queue is empty and in the cycle after each
+  // take, where a normal start takes it.
+  logic        take_seen_q;
+  output_set_t next_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_seen_q <= 1'b0;
+    end else begin
+      take_seen_q <= pre_sof_next;
+    end
+  end
+
+  assign next_set    = ((copy_count_q != 2'd0) && !take_seen_q) ? copy_q[0] : active_output_q;
+  assign next_output = {next_set.overlay_rows, next_set.overlay_cols, next_set.rot_center, next_set.map_origin,
+                        next_set.blend[8], next_set.tile_base, next_set.tile_map};
+
+  // The remapper prefetches four rows ahead, so an overlay from row 0 to 3 starts early.
+  assign next_early = (copy_count_q == 2'd1) & copy_q[0].blend[8] & (copy_q[0].overlay_rows[11:0] < 12'd4);
 
   // TEMPLATE PACKET
   // A packet counts only if the trailer was ready in every cycle from TPL_START to the last beat

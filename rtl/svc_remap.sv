@@ -11,20 +11,8 @@ module svc_remap (
   input  logic        pre_sof,
 
   // OUTPUT SET
-  input  logic [11:0] overlay_row0,
-  input  logic [11:0] overlay_row1,
-  input  logic [11:0] overlay_col0,
-  input  logic [11:0] overlay_col1,
-  input  logic [11:0] rot_cx,
-  input  logic [11:0] rot_cy,
-  input  logic [11:0] map_ox,
-  input  logic [11:0] map_oy,
-  input  logic        blend_enable,
-  input  logic [23:0] tile_base,
-  input  logic [11:0] map_width,
-  input  logic [11:0] map_height,
-  input  logic [144:0] next_output,   // oldest queued output set
-  input  logic        next_queued,
+  input  logic [144:0] next_output,   // the set the next frame start takes
+  input  logic        next_early,     // the only queued set opens an early frame
   input  logic        input_sof,
 
   // FRAME CONDITIONS
@@ -85,8 +73,9 @@ module svc_remap (
   logic       rotate_pending;
   logic       early_q;          // the frame under way has not reached its output start of frame
   logic       early_window_q;
+  logic       blend_now;
 
-  assign clock_enable = blend_enable | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
+  assign clock_enable = blend_now | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
                       | rotate_busy | rotate_pending | early_q | early_window_q;
 
@@ -113,27 +102,46 @@ module svc_remap (
   end
 
   // FRAME SET
-  // Setup and the walker read the queued set while an early frame runs ahead of its output start of
-  // frame, and the active set from then on. The reader's window always reads the active set.
-  logic        use_next;
-  logic [11:0] set_row0;
-  logic [11:0] set_row1;
-  logic [11:0] set_col0;
-  logic [11:0] set_col1;
-  logic [11:0] set_cx;
-  logic [11:0] set_cy;
-  logic [11:0] set_ox;
-  logic [11:0] set_oy;
-  logic        set_blend;
-  logic [23:0] set_base;
-  logic [11:0] set_width;
-  logic [11:0] set_height;
+  // A frame takes its own copy of the set at its launch, or at its output start of frame, where the
+  // bus shows the set that becomes active in that cycle. The copy is taken on the free clock, so it
+  // follows every start of frame while the remapper's clock is stopped.
+  logic         set_take;
+  logic [144:0] set_q;
+  logic [11:0]  set_row0;
+  logic [11:0]  set_row1;
+  logic [11:0]  set_col0;
+  logic [11:0]  set_col1;
+  logic [11:0]  set_cx;
+  logic [11:0]  set_cy;
+  logic [11:0]  set_ox;
+  logic [11:0]  set_oy;
+  logic         set_blend;
+  logic [23:0]  set_base;
+  logic [11:0]  set_width;
+  logic [11:0]  set_height;
+  logic         launch;
 
-  assign use_next = early_q & ~sof_beat;
+  assign set_take = (sof_beat & ~early_q) | launch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_q <= '0;
+    end else if (set_take) begin
+      set_q <= next_output;
+    end
+  end
+
   assign {set_row1, set_row0, set_col1, set_col0, set_cy, set_cx, set_oy, set_ox, set_blend, set_base,
-          set_height, set_width} = use_next ? next_output
-                                 : {overlay_row1, overlay_row0, overlay_col1, overlay_col0, rot_cy, rot_cx,
-                                    map_oy, map_ox, blend_enable, tile_base, map_height, map_width};
+          set_height, set_width} = set_q;
+
+  // In the cycle of a normal start the set is still on the bus. Until then the copy stands for the
+  // active set, apart from the gap between an early launch and its start of frame.
+  logic        start_now;
+  logic [11:0] row1_now;
+
+  assign start_now = sof_beat & ~early_q;
+  assign blend_now = start_now ? next_output[48] : set_blend;
+  assign row1_now  = start_now ? next_output[144:133] : set_row1;
 
   // FRAME PARAMETERS
   logic [6:0]         col_span_q;
@@ -178,7 +186,6 @@ module svc_remap (
   logic               setup_start_ready;
   logic               walk_done;
   logic               clear_tags;
-  logic               launch;
 
   // The rotator follows the hitch angle between frames, so a frame rarely waits for it. It is held
   // during setup, which reads its outputs.
@@ -710,7 +717,12 @@ module svc_remap (
 
   // READER: WINDOW
   // Each overlay row after the first steps the row accumulator at its column 0, so a row without
-  // a window beat still moves the next row down.
+  // a window beat still moves the next row down. The start-of-frame beat lies in the window when
+  // the frame's set has OR0 and OC0 at 0, and a normal start still reads them from the bus. Between
+  // an early launch and its start of frame the copy no longer belongs to the beats, so none is in the
+  // window. A launch comes only once the previous frame has no window beat left to draw.
+  logic       own_set;
+  logic       sof_in;
   logic       in_rows;
   logic       in_cols;
   logic       in_window;
@@ -720,10 +732,12 @@ module svc_remap (
   logic       s1_parity_q;
   logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
 
-  assign in_rows   = (pre_row >= overlay_row0) & (pre_row <= overlay_row1);
-  assign in_cols   = ({2'b00, pre_col} >= overlay_col0) & ({2'b00, pre_col} <= overlay_col1);
-  assign in_window = pre_valid & in_rows & in_cols;
-  assign row_step  = pre_valid & (pre_row > overlay_row0) & (pre_row <= overlay_row1) & (pre_col == 10'd0);
+  assign own_set   = ~early_q | sof_beat;
+  assign sof_in    = (next_output[132:121] == 12'd0) & (next_output[108:97] == 12'd0);
+  assign in_rows   = (pre_row >= set_row0) & (pre_row <= set_row1);
+  assign in_cols   = ({2'b00, pre_col} >= set_col0) & ({2'b00, pre_col} <= set_col1);
+  assign in_window = pre_valid & (start_now ? sof_in : (own_set & in_rows & in_cols));
+  assign row_step  = pre_valid & own_set & (pre_row > set_row0) & (pre_row <= set_row1) & (pre_col == 10'd0);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -806,11 +820,6 @@ module svc_remap (
   logic [10:0] early_count_q;
   logic        early_due;
   logic        early_free_q;
-  logic        next_blend;
-  logic [11:0] next_row0;
-
-  assign next_blend = next_output[48];
-  assign next_row0  = next_output[132:121];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -828,7 +837,7 @@ module svc_remap (
     if (!rst_n) begin
       early_window_q <= 1'b0;
     end else if (early_due) begin
-      early_window_q <= next_queued & next_blend & (next_row0 < 12'(LOOKAHEAD));
+      early_window_q <= next_early;
     end else if (sof_beat || launch) begin
       early_window_q <= 1'b0;
     end
@@ -842,7 +851,7 @@ module svc_remap (
       early_free_q <= 1'b0;
     end else begin
       early_free_q <= (drain_q == 6'd0)
-                    & (~blend_enable | ((frame_q == F_OFF) & (~reader_on_q[frame_parity_q] | (out_row_q > overlay_row1))));
+                    & (~blend_now | ((frame_q == F_OFF) & (~reader_on_q[frame_parity_q] | (out_row_q > row1_now))));
     end
   end
 

@@ -26,7 +26,7 @@ module template_open (
 );
 
   // COPIES
-  logic [335:0] other0, other1;   // every output but the template port
+  logic [336:0] other0, other1;   // every output but the template port
   logic         write0, write1;
   logic [7:0]   index0, index1;
   logic [63:0]  data0, data1;
@@ -48,20 +48,10 @@ module template_open (
     .radius_floor (other0[104:93]),
     .radius_shift (other0[107:105]),
     .search_enable (other0[108:108]),
-    .overlay_row0 (other0[120:109]),
-    .overlay_row1 (other0[132:121]),
-    .overlay_col0 (other0[144:133]),
-    .overlay_col1 (other0[156:145]),
-    .rot_cx (other0[168:157]),
-    .rot_cy (other0[180:169]),
-    .map_ox (other0[192:181]),
-    .map_oy (other0[204:193]),
-    .blend_enable (other0[205:205]),
-    .blend_alpha (other0[213:206]),
-    .tile_base (other0[237:214]),
-    .map_width (other0[249:238]),
-    .map_height (other0[261:250]),
+    .blend_alpha (other0[116:109]),
+    .next_output (other0[261:117]),
     .frame_width (other0[271:262]),
+    .next_early (other0[336:336]),
     .trl_ready (trl_ready), .mbist_start (mbist_start),
     .tpl_write (write0), .tpl_index (index0), .tpl_data (data0),
     .tpl_active_sel (active0), .template_valid (valid0),
@@ -87,20 +77,10 @@ module template_open (
     .radius_floor (other1[104:93]),
     .radius_shift (other1[107:105]),
     .search_enable (other1[108:108]),
-    .overlay_row0 (other1[120:109]),
-    .overlay_row1 (other1[132:121]),
-    .overlay_col0 (other1[144:133]),
-    .overlay_col1 (other1[156:145]),
-    .rot_cx (other1[168:157]),
-    .rot_cy (other1[180:169]),
-    .map_ox (other1[192:181]),
-    .map_oy (other1[204:193]),
-    .blend_enable (other1[205:205]),
-    .blend_alpha (other1[213:206]),
-    .tile_base (other1[237:214]),
-    .map_width (other1[249:238]),
-    .map_height (other1[261:250]),
+    .blend_alpha (other1[116:109]),
+    .next_output (other1[261:117]),
     .frame_width (other1[271:262]),
+    .next_early (other1[336:336]),
     .trl_ready (trl_ready), .mbist_start (mbist_start),
     .tpl_write (write1), .tpl_index (index1), .tpl_data (data1),
     .tpl_active_sel (active1), .template_valid (valid1),

@@ -39,7 +39,7 @@
   logic [11:0] map_height;
   logic [9:0]  frame_width;
   logic [144:0] next_output;
-  logic        next_queued;
+  logic        next_early;
 
   logic        trl_ready;
   logic        mbist_start;
@@ -63,6 +63,21 @@
   logic [63:0] status;
 
   svc_config u_config (.*);
+
+  // ACTIVE OUTPUT SET
+  // Only BLEND.alpha and FRAME_WIDTH of the active set leave the unit, so the rest is read inside it.
+  assign overlay_row0 = u_config.active_output_q.overlay_rows[11:0];
+  assign overlay_row1 = u_config.active_output_q.overlay_rows[23:12];
+  assign overlay_col0 = u_config.active_output_q.overlay_cols[11:0];
+  assign overlay_col1 = u_config.active_output_q.overlay_cols[23:12];
+  assign rot_cx       = u_config.active_output_q.rot_center[11:0];
+  assign rot_cy       = u_config.active_output_q.rot_center[23:12];
+  assign map_ox       = u_config.active_output_q.map_origin[11:0];
+  assign map_oy       = u_config.active_output_q.map_origin[23:12];
+  assign blend_enable = u_config.active_output_q.blend[8];
+  assign tile_base    = u_config.active_output_q.tile_base;
+  assign map_width    = u_config.active_output_q.tile_map[11:0];
+  assign map_height   = u_config.active_output_q.tile_map[23:12];
 
   // CHECKS
   int errors;

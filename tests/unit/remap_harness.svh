@@ -27,16 +27,22 @@
 
   // NEXT FRAME
   // Unless a test queues a set of its own, the queued set is the active one, and no input start of
-  // frame arrives, so no frame starts early.
+  // frame arrives, so no frame starts early. As in the configuration unit, the bus shows the active
+  // set in the cycle of the output start of frame.
   logic         input_sof = 1'b0;
   logic         next_queued = 1'b1;
   bit           next_own = 0;
   logic [144:0] next_set = '0;
+  logic [144:0] active_set;
+  logic [144:0] queued_set;
   logic [144:0] next_output;
+  logic         next_early;
 
-  assign next_output = next_own ? next_set
-                     : {overlay_row1, overlay_row0, overlay_col1, overlay_col0, rot_cy, rot_cx, map_oy, map_ox,
+  assign active_set  = {overlay_row1, overlay_row0, overlay_col1, overlay_col0, rot_cy, rot_cx, map_oy, map_ox,
                         blend_enable, tile_base, map_height, map_width};
+  assign queued_set  = next_own ? next_set : active_set;
+  assign next_output = pre_sof ? active_set : queued_set;
+  assign next_early  = next_queued & queued_set[48] & (queued_set[132:121] < 12'd4);
 
   // REMAPPER
   logic [1:0]  trl_draw;
@@ -55,20 +61,8 @@
     .pre_col        (pre_col),
     .pre_row        (pre_row),
     .pre_sof        (pre_sof),
-    .overlay_row0   (overlay_row0),
-    .overlay_row1   (overlay_row1),
-    .overlay_col0   (overlay_col0),
-    .overlay_col1   (overlay_col1),
-    .rot_cx         (rot_cx),
-    .rot_cy         (rot_cy),
-    .map_ox         (map_ox),
-    .map_oy         (map_oy),
-    .blend_enable   (blend_enable),
-    .tile_base      (tile_base),
-    .map_width      (map_width),
-    .map_height     (map_height),
     .next_output    (next_output),
-    .next_queued    (next_queued),
+    .next_early     (next_early),
     .input_sof      (input_sof),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),
