@@ -36,6 +36,18 @@ module test_aon_config_queue;
     check({what, " frame width"}, frame_width, (n == 0) ? 10'd320 : 10'(100 + n));
   endtask
 
+  // The trailer's bus carries set n without BLEND.alpha and FRAME_WIDTH
+  task automatic check_bus(input string what, input int n, input logic early);
+    logic [144:0] want;
+    want = {pair(n, 0), pair(n, 1), pair(n, 2), pair(n, 3), (n != 0), 24'(n << 8), pair(n, 4)};
+    checks++;
+    if (next_output !== want) begin
+      errors++;
+      $display("cycle %0d: %s: next_output is %h, expected set %0d", cycle, what, next_output, n);
+    end
+    check({what, " next_early"}, 64'(next_early), 64'(early));
+  endtask
+
   // DRIVERS
   // reach(c) returns at the falling edge before rising edge c, which samples what is driven next
   task automatic reach(input int target);
@@ -128,12 +140,20 @@ module test_aon_config_queue;
     write_outputs(5);
     frame_at(origin + 1000);
     write_outputs(6);
+    check_bus("bus before the first of three", 3, 1'b0);
     output_frame_at(origin + PRE_SOF_LAG);
     check_outputs("first of three", 3);
+    check_bus("bus at the first of three", 3, 1'b0);
+    @(negedge clk);
+    check_bus("bus after the first of three", 5, 1'b0);
     output_frame_at(origin + 500 + PRE_SOF_LAG);
     check_outputs("second of three takes the third's set", 5);
+    check_bus("bus at the second of three", 5, 1'b0);
+    @(negedge clk);
+    check_bus("bus with the queue empty", 5, 1'b0);
     output_frame_at(origin + 1000 + PRE_SOF_LAG);
     check_outputs("third of three with the queue empty", 5);
+    check_bus("bus at the third of three", 5, 1'b0);
     frame_at(origin + 3500);
     output_frame_at(origin + 3500 + PRE_SOF_LAG);
     check_outputs("next frame", 6);
@@ -192,6 +212,31 @@ module test_aon_config_queue;
     check_outputs("second with a copy one cycle before", 17);
     output_frame_at(origin + PRE_SOF_LAG - REFUSE_LAG - 1 + PRE_SOF_LAG);
     check_outputs("third with a copy one cycle before", 17);
+
+    // An overlay from row 0 to 3 opens an early frame only as the only queued set with BLEND on
+    write_outputs(19);
+    beat(8'h10, 24'h014_003);
+    origin = cycle + 10;
+    frame_at(origin);
+    reach(origin + REFUSE_LAG + 2);
+    check("rows of the early set", next_output[144:121], 24'h014_003);
+    check("early set alone", 64'(next_early), 64'd1);
+    write_outputs(20);
+    frame_at(origin + 500);
+    reach(origin + 500 + REFUSE_LAG + 2);
+    check("early set with another queued", 64'(next_early), 64'd0);
+    output_frame_at(origin + PRE_SOF_LAG);
+    check("early set at its start of frame", next_output[144:121], 24'h014_003);
+    @(negedge clk);
+    check_bus("bus after the early set", 20, 1'b0);
+    output_frame_at(origin + 500 + PRE_SOF_LAG);
+    beat(8'h10, 24'h014_000);
+    beat(8'h14, 24'h000_021);
+    frame_at(cycle + 10);
+    reach(cycle + REFUSE_LAG + 2);
+    check("rows of a set with BLEND off", next_output[144:121], 24'h014_000);
+    check("set with BLEND off", 64'(next_early), 64'd0);
+    output_frame_at(cycle + 10);
 
     // Core reset empties the queue and restores the reset set
     write_outputs(18);
