@@ -81,6 +81,29 @@ module test_remap_rows;
     send_frame(120, 1);
     report("frame before a set with another map", drawn_before, errors_before);
 
+    // BUS BETWEEN STARTS
+    // The bus carries the active set only in the cycle of the output start of frame, and another
+    // set in every other cycle. The frame must be drawn from its own copy.
+    next_queued   = 1'b0;
+    next_own      = 1;
+    drawn_before  = drawn_pixels;
+    errors_before = errors;
+    fork
+      begin : noise
+        forever begin
+          next_set = {$urandom, $urandom, $urandom, $urandom, $urandom};
+          @(negedge clk);
+        end
+      end
+    join_none
+    hitch_angle = 11'sd120;
+    send_frame(120, 1);
+    hitch_angle = -11'sd200;
+    send_frame(-200, 1);
+    disable noise;
+    next_own = 0;
+    report("frames with another set on the bus", drawn_before, errors_before);
+
     repeat (100) @(posedge clk);
     $display("%0d pixels drawn and checked of %0d", checked_pixels, drawn_pixels);
     if (errors == 0) begin
