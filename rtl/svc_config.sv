@@ -339,7 +339,7 @@ module svc_config (
   assign frame_width = active_output_q.frame_width;
 
   // NEXT OUTPUT SET
-  // The trailer's only copy of the output set. It shows the oldest queued set, which an early frame
+  // The only output set that reaches the trailer. It shows the oldest queued set, which an early frame
   // takes at its launch, and the active set while the queue is empty and in the cycle after each
   // take, where a normal start takes it.
   logic        take_seen_q;
