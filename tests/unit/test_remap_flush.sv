@@ -89,7 +89,7 @@ module test_remap_flush;
 
     flushed_frame("flush with bursts outstanding at -60 degrees", -480, 4, 16);
     flushed_frame("flush with no burst outstanding at -60 degrees", -480, 0, 16);
-    flushed_frame("flush with bursts outstanding at 40 degrees", 320, 6, 40);
+    flushed_frame("flush with bursts outstanding at 40 degrees", 320, 5, 40);
     flushed_frame("flush with no burst outstanding at 20 degrees", 160, 0, 16);
 
     $display("%0d pixels drawn and checked of %0d, %0d underruns", checked_pixels, drawn_pixels, underruns);
