@@ -75,12 +75,14 @@ Always-on to trailer
      - position of the beat that reaches the compositor's blend input
        exactly ``REMAP_LEAD = 32`` cycles later
    * - output set
-     - ``overlay_row0``, ``overlay_row1``, ``overlay_col0``,
-       ``overlay_col1``, ``rot_cx``, ``rot_cy``, ``map_ox``, ``map_oy``
-       (12 bits each), ``blend_enable``, ``tile_base[23:0]``,
-       ``map_width[11:0]``, ``map_height[11:0]`` (tiles), ``frame_width[9:0]``
-     - active values. They change in the cycle in which ``pre_sof`` is
-       high, and that beat uses the new values.
+     - ``next_output[144:0]`` (``OVERLAY_ROWS``, ``OVERLAY_COLS``,
+       ``ROT_CENTER``, ``MAP_ORIGIN``, ``BLEND.enable``, ``TILE_BASE``,
+       ``TILE_MAP``, from bit 144 down), ``next_early``
+     - the oldest queued set while the queue holds one, and the active set
+       while it is empty and in the cycle in which ``pre_sof`` is high. The
+       remapper copies it at an early start or at ``pre_sof`` and reads only
+       its copy for that frame. ``next_early`` is high while exactly one set
+       is queued and that set has ``BLEND.enable`` set and ``OR0`` below 4.
    * - control
      - ``stop_fetch``, ``mbist_start``, ``test_mode``
      -

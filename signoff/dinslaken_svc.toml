@@ -196,8 +196,9 @@ reason = "capture of a loss for the AXI clamps, one clk_fabric stage: the AXI cl
 [[crossing]]
 scheme = "other"
 from = ["pwr_trl_good"]
-to = ["u_comp.draw_s1_q", "u_comp.trailer_s1_q", "u_config.underrun_pixels_q", "u_config.polar_overflow_q", "u_config.axi_error_q", "u_power.u_idle_sync.stage1_q", "u_tap.result_hold_q", "u_tap.status_hold_q"]
-reason = "the clamp enable of every other trailer output: a loss of power-good closes those clamps within gate delays (bounded to one clk_core period by set_max_delay), so the clk_core flip-flops behind them capture a valid trailer value or the clamp value; the sequencer sees the loss through its synchronizer"
+to = ["u_comp.draw_s1_q", "u_comp.trailer_s1_q", "u_config.underrun_pixels_q", "u_config.polar_overflow_q", "u_config.axi_error_q", "u_power.u_idle_sync.stage1_q", "u_tap.result_hold_q", "u_tap.status_hold_q",
+      "u_config.staged_complete_q", "u_config.swap_due_q", "u_config.swap_q", "u_config.template_valid", "u_config.tpl_active_sel"]
+reason = "the clamp enable of every other trailer output: a loss of power-good closes those clamps within gate delays (bounded to one clk_core period by set_max_delay), so the clk_core flip-flops behind them capture a valid trailer value or the clamp value; the sequencer sees the loss through its synchronizer. The template flags take template_busy through the same clamp, whose idle value 0 lets a due swap go ahead, and the flags clear once the sequencer sees the loss"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -242,6 +243,13 @@ to = ["u_trl.*u_core_up_sync.stage1_q"]
 gated_by = ["u_core_reset_sync.stage2_q"]
 modes = ["func", "trl_off", "mbist"]
 reason = "the trailer's clk_core reset (the sequencer's trailer reset gated by the core reset) as a level into clk_fabric. Only its synchronized value enters req_pop, the load enable of araddr_q, arslot_q and arvalid_q, and fill_push, and it starts the port's flush; no clk_fabric data or enable input takes the reset's asynchronous edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_q"]
+to = ["u_trl.*u_core_up_sync.stage1_q"]
+modes = ["func", "trl_off", "mbist"]
+reason = "the core reset, which gates the trailer's clk_core reset level, reaches clk_fabric only through the two stages of u_core_up_sync"
 
 [[crossing]]
 scheme = "reset"
