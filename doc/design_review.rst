@@ -2,7 +2,12 @@ Design review
 =============
 
 The plan was reviewed once, before design work, against the requirements
-alone, and a second reading of it found DR-15 to DR-20. Each finding below
+alone, and a second reading of it found DR-15 to DR-20. DR-25 to DR-27 were
+found at the block's ports after release 1.5, and a review of their mends
+found DR-28 and DR-29. That review also found that the RTL takes an output
+set from the queue when the start-of-frame beat reaches the remapper, tens of
+cycles before the output start of frame; the interface allows either order
+within 64 cycles, so it needs no change. Each finding below
 was shown with a failing case. The table keeps the
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Cases and runs name the testbench case (``+test=NAME``), a
@@ -235,4 +240,71 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        and slow-corner hold at six SRAM pins, which the repair stage now
        mends with a cell of its own in front of each such pin.
      - netlist power simulation (``power``) on the final netlist
-
+   * - DR-25
+     - An overlay that starts in output rows 0 to 3 was never prefetched,
+       because the remapper started each frame at its output start of frame
+       seen 32 cycles before the blend. With ``OR0`` 0 the frame was not
+       drawn at all, with ``OR0`` 1 it underran. The first mend sent the
+       queued output set to the trailer as a second 145-bit bus beside the
+       active one, and global route then overflowed by 451 tracks in the
+       always-on band (run 022).
+     - high
+     - The remapper starts such a frame early, from the oldest queued set,
+       1,200 cycles after its start-of-frame beat. One output-set bus
+       enters the trailer, showing the set the remapper will start with
+       next, and the remapper copies it at each frame's start and reads only
+       its copy, which also keeps every set value with its own frame. The
+       specification states the sampling moment and the frame spacing the
+       early start needs.
+     - ``overlay_top_rows``, ``overlay_next_set``, ``test_remap_top_rows``,
+       ``test_aon_config_queue``, run 022
+   * - DR-26
+     - The AXI clamp enable took ``pwr_trl_good`` straight from the pin
+       while the always-on count of owed beats counted at the clamped pins
+       on ``clk_fabric``, so a loss near a clock edge could leave the count
+       and the slave disagreeing, and the AXI clamps closed for good. The
+       core reset entered the fabric side's load enables as an asynchronous
+       level, so ``axi_arvalid`` could show an address mixed from two
+       requests.
+     - high
+     - The AXI clamps close at the first ``clk_fabric`` edge that captures
+       the fall (``u_port_guard.lost_q``, pin path bounded to 2.4 ns), and
+       the core reset reaches the fabric side only through a two-flop
+       synchronizer, with the request FIFO's write pointer in three stages.
+       ``clk_fabric`` must run while ``VDD_TRL`` is on.
+     - ``scripts/check_fabric_crossings.py`` (``make check-fabric-crossings``),
+       sign-off's crossings check, ``test_port_reset``
+   * - DR-27
+     - A template swap at a start of frame that came while the previous
+       frame's search still ran switched the active template under it, so
+       one result mixed two templates, and a load after the swap wrote the
+       memory being searched.
+     - high
+     - A due swap waits until the search of an ended region is over
+       (``template_busy``), and ``TPL_START`` cancels it.
+     - ``template_swap``, ``test_search_swap``, ``test_aon_config``
+   * - DR-28
+     - Frames of 14 rows of 200 beats, 4,300 cycles apart, each blended with
+       an overlay of rows 0 to 13: the first is drawn, and in every later
+       frame rows 0 to 3 show the tractor map (1,400 failed beats). The
+       early start waits until the previous frame's row ``OR1 + 1`` has
+       left, which never comes when that overlay reaches its frame's last
+       row, or lies wholly below it. Rows 0 to 12 pass.
+     - high
+     - Open. The specification now states the restriction. A mend must
+       free the tile cache for the early frame without taking it from the
+       previous frame's last window rows. The case is not in the bench.
+     - not covered
+   * - DR-29
+     - Reasoned, not simulated: ``u_port_guard.lost_q`` is one capture
+       stage, and its output drives ``axi_arvalid`` and ``axi_rready``
+       within the 3.67 ns between the ``clk_fabric`` edge and the ports'
+       budget, so a metastable capture can still settle late enough for the
+       slave and the owed-beat count to read a handshake differently. The
+       path from the pin, one ``clk_fabric`` period and that budget fill
+       the 12.9 ns for which ``VDD_TRL`` stays valid to within 0.1 ns.
+     - medium
+     - Open. Two capture stages need ``VDD_TRL`` valid for about four
+       ``clk_core`` periods after ``pwr_trl_good`` falls, which changes the
+       chip's power sequence.
+     - sign-off slack on ``pwr_trl_good`` to ``lost_q`` only

@@ -318,7 +318,9 @@ within 64 ``clk_fabric`` cycles and one beat a cycle with 8 bursts
 outstanding, no pixel underruns. Wider windows or shorter rows can underrun.
 An overlay that starts in rows 0 to 3 also needs its frame's start of frame
 at least 820 cycles after the previous one and 1,197 cycles before the next,
-or rows 0 to 3 can underrun or stay undrawn.
+and, where the previous frame was blended, that frame's overlay must end
+above its last row (DR-28). Otherwise rows 0 to 3 can underrun or stay
+undrawn.
 It is drawn when ``BLEND.enable`` is set, the template is valid and a hitch
 angle exists. The angle, ``template_valid`` and ``hitch_valid`` are sampled
 once for each frame, when row ``OR0 - 4`` reaches the remapper, 38 cycles
