@@ -448,6 +448,20 @@ checks on the same sources (``--only bench,coverage``) pass, with the twelve
 runs taking 9.8 s together and 98.6% of lines and 95.4% of branches
 covered.
 
+With the RTL of release 1.6 (commit ``7e6a917``), sign-off's default draw
+(``signoff run signoff/dinslaken_svc.toml --only lock,design,bench,mutants,coverage``,
+run 022) caught 29 of 30 (96.7%) and 18 of 20 (90.0%), with 98.7% of lines
+and 96.2% of branches covered by both benches. Its survivors are mutant 1
+above, mutant 96 (the ``lost`` compare of the table above, now at line 582)
+and mutant 92, which holds ``early_q`` at 1 in the ``~early_q`` term of the
+remapper's ``walk_flush``, so a frame that starts normally does not flush
+the walker at its output start of frame. The unit test
+``test_remap_frame_end`` was added for it. Its frame ends while the walker is
+still in an overlay row that runs past the frame, and the next frame, with
+an overlay from row 4, then underruns 123 to 201 pixels with the mutation and
+none without it. Sign-off's count leaves unit tests out, so the mutant still
+survives there.
+
 Unit tests
 ----------
 
