@@ -159,10 +159,17 @@ module dinslaken_svc (
   // The domain starts without power.
   initial force_trailer_outputs();
 
+  // After a loss the supply lasts GOOD_HOLD, the two clk_core periods for which
+  // the chip keeps VDD_TRL valid after lowering power-good, less a margin. The
+  // AXI clamps close at a clk_fabric edge within that time.
+  localparam realtime GOOD_HOLD = 12.5;
+
   always @(negedge pwr_trl_good) begin
     if (powered) begin
       good_losses++;
-      power_off(pwr_trl_req === 1'b1 ? "power-good fell with the request high" : "power-good fell");
+      #(GOOD_HOLD);
+      if (powered)
+        power_off(pwr_trl_req === 1'b1 ? "power-good fell with the request high" : "power-good fell");
     end
   end
 
