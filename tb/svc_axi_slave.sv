@@ -162,7 +162,8 @@ module svc_axi_slave (
       owed_from_loss = 1'b0;
     end else begin
       // Bursts owed when power-good falls must drain before the port may ask again.
-      if (pwr_trl_good !== 1'b1 && owed_bursts != 0) owed_from_loss = 1'b1;
+      // The AXI clamps close just after the first edge that sees power-good low,
+      // so the rule holds from the next edge on.
       if (owed_from_loss && owed_bursts == 0) owed_from_loss = 1'b0;
       if (owed_from_loss) begin
         if (axi_arvalid !== 1'b0)
@@ -170,6 +171,7 @@ module svc_axi_slave (
         if (axi_rready !== 1'b1)
           fail($sformatf("axi_rready low with %0d bursts owed from before a loss of power-good", owed_bursts));
       end
+      if (pwr_trl_good !== 1'b1 && owed_bursts != 0) owed_from_loss = 1'b1;
 
       // Address stability. A withdrawn address is allowed only while power-good is low.
       if (address_held && pwr_trl_good === 1'b1) begin
