@@ -57,6 +57,20 @@ clock arrivals below are run 021's hand-off figures; the driving-cell
 deltas, the clock-to-output example and the reference registers' corner
 offsets remain run 018's and were not measured again.
 
+Release 1.6 (run 022, commit ``a6b9cae``) changes the RTL and is laid out
+again with the same scripts; the ports, the outline and the edge of every
+pin are unchanged. The chip sees three changes: ``pwr_trl_ack`` rises only
+once no beat is owed, the AXI clamps close at the first ``clk_fabric`` edge
+after ``pwr_trl_good`` falls (so ``clk_fabric`` must run while ``VDD_TRL``
+is on), and an overlay may start in rows 0 to 3. Its sign-off drop is 0.68%
+on ``VDD_AON``, 1.47% on ``VDD_TRL`` and 1.09% on ``VSS`` at 252.5 mW, and
+its mean clk_core arrival at the slow corner is 3.26 ns. Its views were
+built by ``make handoff`` and read back clean, 27 of 27: the models agree
+with the block's port report within 5.5 ps and flat timing within 8.7 ps at
+every corner, and ``axi_rvalid``'s hold, which failed on run 021's views,
+now agrees. The mean clock arrivals and port figures below are still run
+021's or older.
+
 Views
 -----
 

@@ -448,7 +448,7 @@ checks on the same sources (``--only bench,coverage``) pass, with the twelve
 runs taking 9.8 s together and 98.6% of lines and 95.4% of branches
 covered.
 
-With the RTL of release 1.6 (commit ``7e6a917``), sign-off's default draw
+With the RTL of release 1.6 (commit ``a6b9cae``), sign-off's default draw
 (``signoff run signoff/dinslaken_svc.toml --only lock,design,bench,mutants,coverage``,
 run 022) caught 29 of 30 (96.7%) and 18 of 20 (90.0%), with 98.7% of lines
 and 96.2% of branches covered by both benches. Its survivors are mutant 1

@@ -17,3 +17,6 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 019-release,2026-12-24,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.168 (all modes),0,+0.054,1 at global route,0 (router and sign-off deck),2489300
 020-release,2026-12-25,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.092 (all modes),0,+0.051,3 at global route,0 (router and sign-off deck),2490030
 021-release,2026-12-25,routed repair and GDS; make signoff (SIGNOFF PASS; every own check passes),+0.078 (all modes),0,+0.063,0 at global route,0 (router and sign-off deck),2511841
+022-two-buses,2026-12-25,global route (mended RTL with a second output-set bus into the trailer),-0.494 (func; -4.739 all modes with test_mode free),-9.912 (func),+0.073,451 at global route,not run,not recorded
+022-west-strip,2026-12-25,global route (trial: strip along the line-buffer pair's west face),+0.092 (func),0 (func),+0.068,1 at global route (21 with 5% less capacity),not run,not recorded
+022-release,2026-12-25,routed repair and GDS; make signoff at 7e6a917 and a6b9cae (SIGNOFF PASS; netlist power simulation failed on its bench and was rerun after e865e81),+0.160 (all modes),0,+0.061,1 at global route,0 (router and sign-off deck),2527724

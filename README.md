@@ -9,98 +9,100 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 021](runs/021-routed.png)
+![Routed layout, run 022](runs/022-routed.png)
 
-Release 1.5 is commit `01c913f` (release 1.4 was `867fa90`, run 020). It
+Release 1.6 is commit `a6b9cae` (release 1.5 was `01c913f`, run 021). It
 holds the RTL (`rtl/`), the testbench and its cases (`tb/`, `tests/`,
 `model/`), the constraints of each mode and the UPF (`constraints/`), the
 flow's scripts (`flow/`, `Makefile`), the sign-off configuration and open
 items (`signoff/`), the documents (`doc/`), the run records (`runs/`), and
 the targets that build the views: `make signoff` for the layout and its
 checks, and `make handoff` for the hand-off views, read back by
-`make handoff-check`. The RTL is that of release 1.0. Release 1.5 gives
-the always-on band six more rows of logic, taken from the trailer, and
-keeps the placer off a strip along the cache column's east face, which
-took global-route overflow from 3 tracks to none; and the routed repair now
-works under the constraints of every mode, not only the functional ones
-(run 021). Release 1.4 had built `clk_core`'s tree from the floorplan,
-which brought its mean arrival at the slow corner from 4.73 to 3.23 ns
-(run 020).
+`make handoff-check`. Release 1.6 mends the RTL where the block broke the
+specification at its ports, and lays the block out again from synthesis
+with the flow's scripts of release 1.5 (run 022): overlays that start in
+output rows 0 to 3, a tile port flush in mid-frame, the next frame's output
+and input sets reaching the last beats of a frame, rows without a window
+beat, odd-width hitch regions in back-to-back rows, a template swap during a
+search, `power_lost` after the first loss, `pwr_trl_ack` with beats owed, a
+BIST restarted by a core reset with `tck` stopped, and the owed-beat count
+and addresses at a loss of power-good or a core reset. No ECO script or
+metal patch is involved.
 
 The design is **signed off** by the sign-off command. `make signoff` in a
-clean clone at commit `01c913f` (run 021) rebuilt synthesis, the flow and
+clean clone at commit `a6b9cae` (run 022) rebuilt synthesis, the flow and
 the routed repair to the merged GDS, and the whole sign-off run in all four
 modes (func, trl_off, shift, mbist) at the slow, typical and fast corners
-ended `SIGNOFF PASS dinslaken_svc: 29 passed`, and every own check of the
-target passed. `signoff/pending` is empty: global route ends with no
-overflow before detailed routing. The hand-off read-back, which the target
-does not run, fails one of its 27 checks by 8 ps (listed below). The
-commits after `01c913f` change CI, the cores of the netlist power
-simulation and the documents, and no layout. The
-design has one level: it is placed and timed flat, and its flat timing is
-the sign-off run's own.
+ended `SIGNOFF PASS dinslaken_svc: 29 passed`. Every own check of the
+target passed but the netlist power simulation's case `power`, where the
+testbench's AXI slave held the clamps to the owed beats one `clk_fabric`
+edge before they close; after that rule was corrected (`e865e81`) the case
+passed on the same build, and sign-off's functional checks passed again.
+`make signoff` was not run a third time.
+`signoff/pending` lists one item: global route leaves 1 track over before
+detailed routing, where the rule is none (below). The hand-off views of this
+layout, which the target does not build, read back clean (27 of 27), built
+from the equal layout of the first release run at `7e6a917`. The commits
+after `a6b9cae` change the AXI slave of the testbench (`e865e81`), the
+records and the documents, and no layout. The design has one level: it is
+placed and timed flat, and its flat timing is the sign-off run's own.
 
 ## Targets and results
 
-Figures are from run 021 (`make signoff` at `01c913f`) unless the row names
+Figures are from run 022 (`make signoff` at `a6b9cae`) unless the row names
 another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 021, sign-off bench |
-| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 021, sign-off bench |
-| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 021, sign-off bench |
-| Underruns in the sustained workload | 0 | 0 | run 021, sign-off bench |
-| Cells | about 100,000 | 99,683 without buffers (105,039 with), 23,159 flip-flops | run 021, synthesis |
-| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 021 |
-| Starting utilization | 62% | 62.0% | run 021, floorplan |
-| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.078 ns (shift mode +0.979 ns) | run 021, sign-off slack |
-| Hold, every mode and corner | 0 | +0.063 ns | run 021, sign-off slack |
-| Port registers near the mean clock arrival | 0.5 ns | 0.341 ns (clk_core; clk_fabric 0.022 ns) | run 021, sign-off clocks |
-| Slew, load and fanout limits | none over | none over | run 021, sign-off electrical |
-| Global-route overflow | 0 before detailed routing | 0 (3 in run 020); 6 with every layer's reserve raised by 5% (5 in run 020), one track on each of six edges; the router ends with 0 violations | run 021 |
-| DRC, LVS, routing and antenna checks | clean | pass | run 021 |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 0.65%, VDD_TRL 1.33%, VSS 1.04% | run 021, sign-off ir |
-| Power in the search window | none | 251.4 mW | run 021, sign-off power |
-| Line and branch coverage | 90% | 98.6% of lines, 95.4% of branches | run 021, sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | run 021, sign-off mutants |
-| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 021, `make signoff` |
-| Scan shift through all 16 chains, final netlist | every chain | pass | run 021, `make signoff` |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 021, `make signoff` |
-| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power`, `power_rate` and `axi` pass; the four bad copies fail as they must | run 021, `make signoff` |
-| Hand-off views built and read back | every view | 26 of 27 read back clean: the Liberty models within 7.6 ps of the block's port report and flat timing within 11.6 ps of it, except `axi_rvalid`'s hold at the slow corner, 33 ps apart against a tolerance of 25 ps (listed below); the broken copy is refused | run 021, `make handoff`, `make handoff-check`, `make handoff-check-bad` |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 022, sign-off bench |
+| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 022, sign-off bench |
+| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 022, sign-off bench |
+| Underruns in the sustained workload | 0 | 0 | run 022, sign-off bench |
+| Cells | about 100,000 | 100,905 without buffers (106,383 with), 23,389 flip-flops | run 022, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 022 |
+| Starting utilization | 62% | 62.4% | run 022, floorplan |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.160 ns, a recovery check (data +0.246 ns, shift mode +0.913 ns) | run 022, sign-off slack |
+| Hold, every mode and corner | 0 | +0.061 ns | run 022, sign-off slack |
+| Port registers near the mean clock arrival | 0.5 ns | 0.314 ns (clk_core; clk_fabric 0.028 ns) | run 022, sign-off clocks |
+| Slew, load and fanout limits | none over | none over | run 022, sign-off electrical |
+| Global-route overflow | 0 before detailed routing | **1 track** on one Metal4 edge (0 in run 021), listed in `signoff/pending`; 20 with every layer's reserve raised by 5% (6 in run 021); the router ends with 0 violations | run 022 |
+| DRC, LVS, routing and antenna checks | clean | pass | run 022 |
+| Static IR drop at the peak workload | 1.6% | VDD_AON 0.68%, VDD_TRL 1.47%, VSS 1.09% | run 022, sign-off ir |
+| Power in the search window | none | 252.5 mW | run 022, sign-off power |
+| Line and branch coverage | 90% | 98.7% of lines, 96.2% of branches (98.0 and 95.0% by the design's own bench) | run 022, sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 | run 022, sign-off mutants |
+| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 022, `make signoff` |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 022, `make signoff` |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 022, `make signoff` |
+| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power_rate`, `axi` and (after `e865e81`, on the same build) `power` pass; the four bad copies fail as they must | run 022, `make signoff` |
+| Hand-off views built and read back | every view | 27 of 27 read back clean: the Liberty models within 5.5 ps of the block's port report and flat timing within 8.7 ps of it; the broken copy is refused | run 022, `make handoff`, `make handoff-check`, `make handoff-check-bad` in the release clone |
 
 Not done:
 
+- Global route leaves 1 Metal4 track over on one gcell edge before
+  detailed routing (run 022), against the line-buffer pair's west face,
+  where the edge unit's new registers meet the line buffers' nets. With
+  every layer's reserve raised by 5% the layout leaves 20 tracks over
+  (6 in run 021). A strip closed along that face during placement moved the
+  track rather than removing it. It stands in `signoff/pending`.
+- Two findings of the review of the mends are open (`doc/design_review.rst`):
+  an overlay in rows 0 to 3 is not prefetched early when the previous frame
+  was blended with an overlay that reaches its last row (DR-28; the
+  specification states the restriction, and no bench case covers it), and
+  the single capture stage that closes the AXI clamps has little time to
+  settle before the pins (DR-29, reasoned).
 - clk_core's tree is built from the floorplan: its mean arrival at the
-  slow corner is 3.20 ns (always-on 3.04, trailer 3.25, SRAM clock
-  pins 2.02 ns; `make clock-report`, run 021; 4.73 ns with the tree
-  builder in run 019). Its trunk keeps the default routing rules:
-  a trial that held the clock nets above the leaves to Metal4 and Metal5,
-  with twice the spacing on the long ones, left 2 tracks of overflow and
-  lost 0.12 ns of setup at global route, and in the kit's technology file
-  those layers have the same sheet resistance as Metal2 and Metal3 (run 021).
-- The flow's routed repair reads +0.090 ns on sign-off's worst setup path,
-  where sign-off reads +0.078 ns, a residual of 12 ps against the aim of
-  50 ps (run 021); it was not broken down.
-- Routed with every layer's reserve raised by 5%, the layout leaves one
-  track over on each of six edges (run 021): the flow's overflow is zero,
-  but with little to spare.
-- The hand-off read-back fails one of its 27 checks on run 021's views:
-  at the slow corner, flat timing in OpenSTA reads `axi_rvalid`'s hold
-  33 ps above the block's port report (0.872 against 0.839 ns), against a
-  tolerance of 25 ps. The two timers take different arcs of the Liberty's
-  state-dependent timing of one `sg13g2_a22oi_1` on that path (0.098 and
-  0.065 ns); the port report, from which the models are written, is the
-  stricter. It is a listed miss; the check is unchanged.
-- CI meets the specification's aim of 30 minutes only with the machine to
-  itself (21.7 minutes alone, 56 beside a release run; see below).
-- A probe draw of the mutants with another seed (`--seed 2`) caught 24 of
-  30 and 13 of 20 at commit `ba03c68`. Bench cases added after release 1.0
-  (from `032ee8f`) raise it to 29 of 30 and 15 of 20, both limits met; the
-  verification document names the six survivors: two BIST fail flags that
-  only the unit test with faulty SRAMs catches, one proved equivalent and
-  three argued equivalent without a proof.
+  slow corner is 3.26 ns (run 022, sign-off clocks; 4.73 ns with the tree
+  builder in run 019). A trunk on Metal4 and Metal5 with wider spacing lost
+  0.12 ns of setup at global route in run 021 and was left out.
+- Sign-off's mutant draw at this release has two survivors in control
+  logic. One, in the remapper's walker flush, is now caught by the unit
+  test `test_remap_frame_end`, which sign-off's count leaves out; the other
+  is the polar map's lost-write compare, caught only by `test_search_edge`.
+- The formal proofs of the template path (`tests/formal/run.sh open_store`
+  and `open_reset`) end at their 60-minute time-out without a result.
+- CI was timed once at `a6b9cae`, in a clean clone with an empty HOME on 7
+  of the 15 cores beside a release run (1,472 s), not alone.
 
 ## RTL freeze
 
@@ -121,6 +123,19 @@ table in `doc/design_review.rst` records where the architecture changed:
 - The trailer passes no beat to the edge unit until it has seen a start of
   frame after its reset (DR-24), because the netlist power simulation's
   case `power` failed without it.
+- Release 1.6 (DR-25 to DR-27), each change because a bench case, a unit
+  test or the structural check of the clk_fabric inputs failed without it:
+  the remapper starts an overlay in rows 0 to 3 before its output start of
+  frame, copies its frame's output set from one bus at the frame's start,
+  holds the walker while the tile port is stopped and steps rows without a
+  window beat; the edge unit bins odd-width back-to-back regions exactly and
+  carries each pixel's own settings; a due template swap waits for the
+  search of an ended region; the power sequencer sets `power_lost` at every
+  loss and holds the trailer reset while beats are owed; the TAP ignores a
+  start request left high across a core reset; and the AXI clamps close on
+  `clk_fabric` while the core reset reaches the fabric side through a
+  synchronizer. The global-route congestion report of run 022 gave the
+  one-bus form.
 
 The outline and the starting utilization above were fixed with the freeze.
 
@@ -132,7 +147,8 @@ The test command is
 
 which runs the project's own checks on bad inputs, the reference model's
 tests, the unit tests, sign-off's lock, design, bench, mutant and coverage
-checks, the second bench's eight cases, the testbench in the four-state
+checks, the second bench's eighteen cases, the structural check of the
+clk_fabric inputs, the testbench in the four-state
 simulator, the flow at full size through detailed routing and the GDS, the
 early sign-off of the placed design, the floorplan check, the equivalence
 checks, the scan shift and power-down simulations on the final netlist and
@@ -145,7 +161,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 29 minutes on eight cores in run 021. `make ci` runs its functional checks beside the flow. After the GDS, three groups run side by side on cores of their own: sign-off's routing and slack checks, the equivalence checks with the scan and MBIST simulations of the final netlist, and the final netlist's power simulation, the longest. In a clean-clone run at `35e9eb9` with an empty HOME, alone on the 15 cores (run 021), it passed in 1,300 s (21.7 minutes), within the specification's aim of 30 minutes. At `01c913f`, beside a release run and on 7 of the cores, it had taken 56 minutes.
+after `make gds`; it took 27 minutes on eight cores in run 022. `make ci` runs its functional checks beside the flow. After the GDS, three groups run side by side on cores of their own: sign-off's routing and slack checks, the equivalence checks with the scan and MBIST simulations of the final netlist, and the final netlist's power simulation, the longest. In a clean clone at `a6b9cae` with an empty HOME, on 7 of the cores beside a release run (run 022), it passed in 1,472 s (24.5 minutes), within the specification's aim of 30 minutes; at `35e9eb9`, alone on the 15 cores (run 021), it took 1,300 s.
 
 A release is checked with
 
