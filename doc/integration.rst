@@ -301,9 +301,9 @@ valid for at least two ``clk_core`` periods (12.9 ns) after ``pwr_trl_good``
 falls, and ``clk_fabric`` must run while ``VDD_TRL`` is on unless
 ``fabric_rst_n`` is low. This holds for a planned power-down and for a
 loss of supply alike. After such a loss the block sets the sticky
-``power_lost`` bit, and an AXI address handshake in flight is withdrawn
-(``axi_arvalid`` falls without ``axi_arready``), which the interconnect must
-accept.
+``power_lost`` bit, and an AXI address still waiting after the
+``clk_fabric`` edge that captures the fall is withdrawn (``axi_arvalid``
+falls without ``axi_arready``), which the interconnect must accept.
 
 Resets
 ------

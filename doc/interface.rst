@@ -368,8 +368,9 @@ Requests that meet
        result is lost and ``hitch_valid`` clears.
    * - trailer domain
      - loss of power-good
-     - clamps close at once, ``power_lost`` is set, an address handshake in
-       flight is withdrawn
+     - clamps close at once, the AXI clamps at the first ``clk_fabric``
+       edge that captures the fall; ``power_lost`` is set; an address still
+       waiting after that edge is withdrawn
    * - configuration
      - output-set write near an output start of frame
      - within 64 cycles it may apply to either frame

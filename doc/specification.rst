@@ -518,8 +518,9 @@ keep ``VDD_TRL`` valid for at least two ``clk_core`` periods after it lowers
 ``pwr_trl_req`` was still high it sets the sticky ``power_lost`` bit, at every
 such loss. While clamped, ``axi_arvalid`` reads 0 and ``axi_rready`` reads 1,
 so beats still owed by the slave drain and are counted, also after power
-returns. An address handshake in flight is withdrawn at that edge, which the
-integration must allow for. A later power-down completes as usual.
+returns. A handshake at that edge completes; an address still waiting after
+it is withdrawn, which the integration must allow for. A later power-down
+completes as usual.
 
 Template flags. ``template_valid`` and ``staged_complete`` live in the
 always-on domain. A template packet starts with ``TPL_START`` and counts only
