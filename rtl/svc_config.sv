@@ -27,6 +27,7 @@ module svc_config (
   output logic [9:0]  frame_width,
   output logic [144:0] next_output,   // output set without BLEND.alpha and FRAME_WIDTH
   output logic        next_early,     // the only queued set has BLEND on and OR0 below 4
+  output logic        next_pair,      // two sets are queued
 
   input  logic        trl_ready,
   input  logic        mbist_start,
@@ -359,6 +360,7 @@ module svc_config (
 
   // The remapper prefetches four rows ahead, so an overlay from row 0 to 3 starts early.
   assign next_early = (copy_count_q == 2'd1) & copy_q[0].blend[8] & (copy_q[0].overlay_rows[11:0] < 12'd4);
+  assign next_pair  = (copy_count_q == 2'd2);
 
   // TEMPLATE PACKET
   // A packet counts only if the trailer was ready in every cycle from TPL_START to the last beat

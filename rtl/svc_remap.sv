@@ -13,6 +13,7 @@ module svc_remap (
   // OUTPUT SET
   input  logic [144:0] next_output,   // the set the next frame start takes
   input  logic        next_early,     // the only queued set opens an early frame
+  input  logic        next_pair,      // a second set is queued behind the next one
   input  logic        input_sof,
 
   // FRAME CONDITIONS
@@ -61,6 +62,7 @@ module svc_remap (
   localparam int DELAY      = ACC_STAGE - 2;
   localparam int SOF_GUARD  = 40;          // the last beat of the previous frame has left the reader
   localparam int EARLY_COUNT = 1196;       // input start of frame to the early frame's window
+  localparam int SOF_LEAD    = 2016;       // input start of frame to its start-of-frame beat here
 
   // CLOCK GATE
   logic       gclk;
@@ -73,11 +75,13 @@ module svc_remap (
   logic       rotate_pending;
   logic       early_q;          // the frame under way has not reached its output start of frame
   logic       early_window_q;
+  logic       early_hold_q;
   logic       blend_now;
+  logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
 
   assign clock_enable = blend_now | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
-                      | rotate_busy | rotate_pending | early_q | early_window_q;
+                      | rotate_busy | rotate_pending | early_q | early_window_q | early_hold_q;
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -134,14 +138,40 @@ module svc_remap (
   assign {set_row1, set_row0, set_col1, set_col0, set_cy, set_cx, set_oy, set_ox, set_blend, set_base,
           set_height, set_width} = set_q;
 
-  // In the cycle of a normal start the set is still on the bus. Until then the copy stands for the
-  // active set, apart from the gap between an early launch and its start of frame.
+  // OUTPUT FRAME WINDOW
+  // The window of the frame at the output, taken at its start of frame from the bus or, for an early
+  // frame, from its own copy. The copy may belong to the next frame while this one still leaves.
   logic        start_now;
-  logic [11:0] row1_now;
+  logic [11:0] win_row0_q;
+  logic [11:0] win_row1_q;
+  logic [11:0] win_col0_q;
+  logic [11:0] win_col1_q;
+  logic        win_blend_q;
 
   assign start_now = sof_beat & ~early_q;
-  assign blend_now = start_now ? next_output[48] : set_blend;
-  assign row1_now  = start_now ? next_output[144:133] : set_row1;
+  assign blend_now = start_now ? next_output[48] : win_blend_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_row0_q  <= 12'd0;
+      win_row1_q  <= 12'd0;
+      win_col0_q  <= 12'd0;
+      win_col1_q  <= 12'd0;
+      win_blend_q <= 1'b0;
+    end else if (sof_beat && early_q) begin
+      win_row0_q  <= set_row0;
+      win_row1_q  <= set_row1;
+      win_col0_q  <= set_col0;
+      win_col1_q  <= set_col1;
+      win_blend_q <= set_blend;
+    end else if (sof_beat) begin
+      win_row0_q  <= next_output[132:121];
+      win_row1_q  <= next_output[144:133];
+      win_col0_q  <= next_output[108:97];
+      win_col1_q  <= next_output[120:109];
+      win_blend_q <= next_output[48];
+    end
+  end
 
   // FRAME PARAMETERS
   logic [6:0]         col_span_q;
@@ -171,6 +201,7 @@ module svc_remap (
 
   frame_state_t       frame_q;
   logic [5:0]         sof_guard_q;
+  logic [5:0]         other_guard_q;     // the frame before an early frame leaves the reader
   logic signed [10:0] angle_q;
   logic signed [10:0] rotated_angle_q;
   logic               rotated_q;
@@ -179,17 +210,25 @@ module svc_remap (
   logic               rotate_ready;
   logic signed [16:0] rotate_cos;
   logic signed [16:0] rotate_sin;
-  logic signed [16:0] cos_q;
-  logic signed [16:0] sin_q;
+  logic signed [16:0] walk_cos;
+  logic signed [16:0] walk_sin;
   logic [5:0]         step_q;
   logic               setup_done;
   logic               setup_start_ready;
   logic               walk_done;
   logic               clear_tags;
+  logic               walk_parity;       // parity of the frame that the walker serves
+  logic               frame_ok;
+  logic               restart;
+  logic [1:0]         want_q;            // the frame of each parity is drawn
+  logic signed [10:0] early_angle_q;
+  logic               early_ok_q;
 
   // The rotator follows the hitch angle between frames, so a frame rarely waits for it. It is held
   // during setup, which reads its outputs.
-  assign rotate_target  = (frame_q == F_ROTATE) ? angle_q : $signed(hitch_angle);
+  assign rotate_target  = (frame_q == F_ROTATE) ? angle_q
+                        : ((frame_q == F_WAIT) && early_q) ? early_angle_q
+                        : $signed(hitch_angle);
   assign rotate_pending = ~rotated_q | (rotate_target != rotated_angle_q);
   assign rotate_start   = rotate_pending & ~rotate_busy & (frame_q != F_SETUP);
   assign rotate_ready   = rotated_q & ~rotate_busy;
@@ -207,18 +246,27 @@ module svc_remap (
     end
   end
 
+  // An early frame decides with the angle and flags sampled when it was armed.
+  assign frame_ok = set_blend & (early_q ? early_ok_q : (template_valid & hitch_valid));
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q     <= F_OFF;
       sof_guard_q <= 6'd0;
       angle_q     <= 11'sd0;
       step_q      <= 6'd0;
+      want_q      <= 2'b00;
     end else if (sof_beat && !early_q) begin
       frame_q     <= F_WAIT;
       sof_guard_q <= 6'(SOF_GUARD);
+      want_q[~frame_parity_q] <= 1'b0;
     end else if (launch) begin
       frame_q     <= F_WAIT;
       sof_guard_q <= 6'd0;
+      want_q[~frame_parity_q] <= 1'b0;
+    end else if (restart) begin
+      frame_q <= F_SETUP;
+      step_q  <= 6'd31;
     end else begin
       if (sof_guard_q != 6'd0) begin
         sof_guard_q <= sof_guard_q - 6'd1;
@@ -226,9 +274,10 @@ module svc_remap (
       case (frame_q)
         F_WAIT: begin
           if (walk_allowed) begin
-            angle_q <= hitch_angle;
+            angle_q <= early_q ? early_angle_q : $signed(hitch_angle);
             step_q  <= 6'd0;
-            if (!(set_blend & template_valid & hitch_valid)) begin
+            want_q[walk_parity] <= frame_ok;
+            if (!frame_ok) begin
               frame_q <= F_OFF;
             end else if (rotate_ready && !rotate_pending) begin
               frame_q <= F_SETUP;
@@ -269,24 +318,38 @@ module svc_remap (
     .sin_q (rotate_sin)
   );
 
-  // The frame's cosine, sine and map limits change at setup step 30, after the previous frame's last
-  // beat has passed the reader's first stages.
-  logic signed [16:0] limit_u_q;
-  logic signed [16:0] limit_v_q;
+  // FRAME PARAMETERS BY PARITY
+  // Each frame keeps its cosine, sine and map limits from setup step 30 on, so an early frame is set
+  // up while the reader still maps the frame before it. The walker serves one frame at a time.
+  logic signed [16:0] frame_cos_q     [2];
+  logic signed [16:0] frame_sin_q     [2];
+  logic signed [16:0] frame_limit_u_q [2];
+  logic signed [16:0] frame_limit_v_q [2];
+  logic signed [16:0] walk_limit_u;
+  logic signed [16:0] walk_limit_v;
+
+  assign walk_parity = frame_parity_q ^ early_q;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_q     <= 17'sd0;
-      sin_q     <= 17'sd0;
-      limit_u_q <= -17'sd1;
-      limit_v_q <= -17'sd1;
+      for (int p = 0; p < 2; p++) begin
+        frame_cos_q[p]     <= 17'sd0;
+        frame_sin_q[p]     <= 17'sd0;
+        frame_limit_u_q[p] <= -17'sd1;
+        frame_limit_v_q[p] <= -17'sd1;
+      end
     end else if (setup_start_ready) begin
-      cos_q     <= rotate_cos;
-      sin_q     <= rotate_sin;
-      limit_u_q <= $signed({2'b00, set_width, 3'b000}) - 17'sd1;
-      limit_v_q <= $signed({3'b000, set_height, 2'b00}) - 17'sd1;
+      frame_cos_q[walk_parity]     <= rotate_cos;
+      frame_sin_q[walk_parity]     <= rotate_sin;
+      frame_limit_u_q[walk_parity] <= $signed({2'b00, set_width, 3'b000}) - 17'sd1;
+      frame_limit_v_q[walk_parity] <= $signed({3'b000, set_height, 2'b00}) - 17'sd1;
     end
   end
+
+  assign walk_cos     = frame_cos_q[walk_parity];
+  assign walk_sin     = frame_sin_q[walk_parity];
+  assign walk_limit_u = frame_limit_u_q[walk_parity];
+  assign walk_limit_v = frame_limit_v_q[walk_parity];
 
   // SETUP
   // One shared pair of adders forms the start of the first overlay row by shift and add:
@@ -349,8 +412,11 @@ module svc_remap (
   assign first_vi1    = acc_v_q[29:14];
   assign first_tile_v = ((first_vi1 < first_vi0) ? first_vi1[15:2] : first_vi0[15:2]);
 
+  // A walk restarts at step 31 with the state that step 30 left.
   always_ff @(posedge gclk) begin
-    if (frame_q == F_SETUP) begin
+    if (restart) begin
+      acc_v_q <= start_v_q - 30'(walk_sin);
+    end else if (frame_q == F_SETUP) begin
       if (step_q == 6'd0) begin
         acc_u_q     <= $signed({6'd0, set_ox, 12'd0}) <<< 2;
         acc_v_q     <= $signed({6'd0, set_oy, 12'd0}) <<< 2;
@@ -404,12 +470,12 @@ module svc_remap (
   // Before its output start of frame an early frame may walk rows 0 to 3.
   assign walk_allowed = early_q ? (walk_row_or_first < 12'(LOOKAHEAD))
                       : ({1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD)));
-  assign walk_flush   = (sof_beat & ~early_q) | launch;
+  assign walk_flush   = (sof_beat & ~early_q) | launch | restart;
   assign walk_done    = (walk_row_q > set_row1) & ~gen_on_q;
   assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= set_row1) & walk_allowed
-                      & (sof_guard_q == 6'd0);
-  assign next_row_u   = walk_first_row_q ? start_u_q : gen_row_u_q + 30'(sin_q);
-  assign next_row_v   = walk_first_row_q ? start_v_q : gen_row_v_q + 30'(cos_q);
+                      & (sof_guard_q == 6'd0) & (other_guard_q == 6'd0);
+  assign next_row_u   = walk_first_row_q ? start_u_q : gen_row_u_q + 30'(walk_sin);
+  assign next_row_v   = walk_first_row_q ? start_v_q : gen_row_v_q + 30'(walk_cos);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -440,8 +506,8 @@ module svc_remap (
   always_ff @(posedge gclk) begin
     if (!hold) begin
       if (gen_on_q) begin
-        gen_u_q <= gen_u_q + 30'(cos_q <<< 1);
-        gen_v_q <= gen_v_q - 30'(sin_q <<< 1);
+        gen_u_q <= gen_u_q + 30'(walk_cos <<< 1);
+        gen_v_q <= gen_v_q - 30'(walk_sin <<< 1);
       end else if (row_start) begin
         gen_u_q     <= next_row_u;
         gen_v_q     <= next_row_v;
@@ -454,6 +520,7 @@ module svc_remap (
   // WALKER: TILE BLOCK
   logic                     walk_valid;
   logic                     walk_first;
+  logic [2:0]               walk_stamp;
   logic [1:0]               walk_drawn;
   logic signed [12:0]       walk_tile_u;
   logic signed [13:0]       walk_tile_v;
@@ -462,22 +529,22 @@ module svc_remap (
   logic [3:0]               walk_need;
 
   svc_remap_point #(
-    .INFO (1)
+    .INFO (4)
   ) u_walk_point (
     .clk         (gclk),
     .rst_n       (rst_n),
     .enable      (~hold),
     .flush       (walk_flush),
     .in_valid    (gen_on_q),
-    .in_info     (gen_col_q == 7'd0),
+    .in_info     ({walk_row_q[2:0], gen_col_q == 7'd0}),
     .u0          (gen_u_q),
     .v0          (gen_v_q),
-    .cos_q       (cos_q),
-    .sin_q       (sin_q),
-    .limit_u     (limit_u_q),
-    .limit_v     (limit_v_q),
+    .cos_q       (walk_cos),
+    .sin_q       (walk_sin),
+    .limit_u     (walk_limit_u),
+    .limit_v     (walk_limit_v),
     .out_valid   (walk_valid),
-    .out_info    (walk_first),
+    .out_info    ({walk_stamp, walk_first}),
     .drawn       (walk_drawn),
     .umin_low    (),
     .vmin_low    (),
@@ -573,6 +640,7 @@ module svc_remap (
   logic [3:0][5:0]    w3_index_q;
   logic [3:0][2:0]    w3_tag_q;
   logic [3:0]         w3_need_q;
+  logic [2:0]         w3_stamp_q;
   logic               w4_valid_q;
   logic [25:0]        w4_addr_q;
   logic               w4_u0_q;
@@ -580,6 +648,7 @@ module svc_remap (
   logic [3:0][5:0]    w4_index_q;
   logic [3:0][2:0]    w4_tag_q;
   logic [3:0]         w4_need_q;
+  logic [2:0]         w4_stamp_q;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -602,19 +671,23 @@ module svc_remap (
       w3_index_q  <= walk_index;
       w3_tag_q    <= walk_tag;
       w3_need_q   <= walk_need;
+      w3_stamp_q  <= walk_stamp;
       w4_addr_q   <= map_base + w3_row_q + 26'(w3_tile_u_q);
       w4_u0_q     <= w3_tile_u_q[0];
       w4_v0_q     <= w3_v0_q;
       w4_index_q  <= w3_index_q;
       w4_tag_q    <= w3_tag_q;
       w4_need_q   <= w3_need_q;
+      w4_stamp_q  <= w3_stamp_q;
     end
   end
 
   // WALKER: MISS DECISION
   // Every missing tile of a beat is marked pending at once, one per group, and then sent one at a time.
   logic [3:0]      walk_miss;
+  logic [3:0]      walk_busy;
   logic [3:0]      walk_set;
+  logic [3:0]      walk_touch;
   logic            decide;
   logic [25:0]     serial_addr_q;
   logic            serial_u0_q;
@@ -630,7 +703,8 @@ module svc_remap (
   // trackers behind, because they follow only moves of one tile row between the beats they see.
   assign hold     = ~port_ready | (w4_valid_q & (serial_mask_q != 4'd0));
   assign decide   = w4_valid_q & (serial_mask_q == 4'd0) & port_ready;
-  assign walk_set = decide ? (w4_need_q & walk_miss) : 4'd0;
+  assign walk_set   = decide ? (w4_need_q & walk_miss) : 4'd0;
+  assign walk_touch = decide ? (w4_need_q & ~walk_miss & ~walk_busy) : 4'd0;
 
   always_comb begin
     serial_pick = 2'd0;
@@ -651,7 +725,7 @@ module svc_remap (
     if (!rst_n) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
-    end else if (walk_flush || clear_tags || !port_ready) begin
+    end else if (start_now || clear_tags || !port_ready) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
     end else begin
@@ -685,43 +759,105 @@ module svc_remap (
   assign req_addr = request_addr_q;
   assign req_slot = request_slot_q;
 
+  // WALKER: RETRY
+  // A tile whose slot the frame before still needs is left for a second walk. An early frame walks
+  // its first rows again while a whole walk of them still fits before its start of frame, and from
+  // then on goes ahead, since a walk from the first row again would cost the rows of lead that the
+  // later rows need. A walk restarts at setup step 31, which reloads the tile row trackers.
+  logic       retry_q;
+  logic [2:0] walk_idle_q;
+  logic       walk_idle;
+  logic       clear_other;
+  logic [9:0] early_left_q;       // cycles to the early frame's output start of frame
+  logic [9:0] rewalk_cycles;      // a walk of the rows above row 4 with every tile present
+  logic [6:0] row_cycles;
+
+  assign row_cycles = 7'(col_span_q) + 7'd8;
+
+  assign walk_idle     = (walk_idle_q == 3'd4);
+  always_comb begin
+    case (set_row0[1:0])
+      2'd0:    rewalk_cycles = {1'b0, row_cycles, 2'b00};
+      2'd1:    rewalk_cycles = {2'b00, row_cycles, 1'b0} + {3'b000, row_cycles};
+      2'd2:    rewalk_cycles = {2'b00, row_cycles, 1'b0};
+      default: rewalk_cycles = {3'b000, row_cycles};
+    endcase
+  end
+  assign restart       = early_q & ((frame_q == F_WALK) | (frame_q == F_OFF)) & ~gen_on_q & ~row_start & walk_idle
+                       & retry_q & (early_left_q > rewalk_cycles) & ~sof_beat;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_q     <= 1'b0;
+      walk_idle_q <= 3'd0;
+    end else begin
+      if (walk_flush) begin
+        retry_q <= 1'b0;
+      end else if (decide && (w4_need_q & walk_busy) != 4'd0) begin
+        retry_q <= 1'b1;
+      end
+      if (gen_on_q || walk_valid || w3_valid_q || w4_valid_q || hold) begin
+        walk_idle_q <= 3'd0;
+      end else if (!walk_idle) begin
+        walk_idle_q <= walk_idle_q + 3'd1;
+      end
+    end
+  end
+
   // OUTSTANDING TILES
   // Fills return in request order, so the bursts outstanding when the tags are cleared are exactly the
-  // next stale_q bursts to arrive. Their beats are taken and dropped.
+  // next stale_q bursts to arrive. Their beats are taken and dropped. At an early launch the bursts
+  // outstanding belong to the frame before, which keeps them until it leaves the cache.
   logic       fill_take;
   logic       fill_done;
   logic       fill_bad_q;
   logic [8:0] outstanding_next;
   logic [8:0] stale_q;
+  logic [8:0] stale_next;
+  logic [8:0] earlier_q;       // bursts owed to the frame before an early frame
+  logic [8:0] earlier_next;
+  logic       earlier_fill;
   logic       fill_stale;
+  logic       launch_share;
 
   assign outstanding_next = outstanding_q + 9'(request_fire) - 9'(fill_done);
   assign fill_stale       = (stale_q != 9'd0);
+  assign earlier_fill     = fill_done & ~fill_stale & (earlier_q != 9'd0);
+  assign stale_next       = stale_q - 9'(fill_done & fill_stale);
+  assign earlier_next     = earlier_q - 9'(earlier_fill);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding_q <= 9'd0;
       stale_q       <= 9'd0;
+      earlier_q     <= 9'd0;
     end else if (!port_ready) begin
       outstanding_q <= 9'd0;
       stale_q       <= 9'd0;
+      earlier_q     <= 9'd0;
     end else begin
       outstanding_q <= outstanding_next;
       if (clear_tags) begin
-        stale_q <= outstanding_next;
-      end else if (fill_done && fill_stale) begin
-        stale_q <= stale_q - 9'd1;
+        stale_q   <= outstanding_next;
+        earlier_q <= 9'd0;
+      end else if (clear_other) begin
+        stale_q   <= stale_next + earlier_next;
+        earlier_q <= 9'd0;
+      end else if (launch_share) begin
+        stale_q   <= stale_next;
+        earlier_q <= outstanding_next - stale_next;
+      end else begin
+        stale_q   <= stale_next;
+        earlier_q <= earlier_next;
       end
     end
   end
 
   // READER: WINDOW
   // Each overlay row after the first steps the row accumulator at its column 0, so a row without
-  // a window beat still moves the next row down. The start-of-frame beat lies in the window when
-  // the frame's set has OR0 and OC0 at 0, and a normal start still reads them from the bus. Between
-  // an early launch and its start of frame the copy no longer belongs to the beats, so none is in the
-  // window. A launch comes only once the previous frame has no window beat left to draw.
-  logic       own_set;
+  // a window beat still moves the next row down. The row after the last one steps too, which frees
+  // the last row's tiles. The start-of-frame beat lies in the window when its frame's set has OR0 and
+  // OC0 at 0, read from the bus by a normal start and from the copy by an early frame.
   logic       sof_in;
   logic       in_rows;
   logic       in_cols;
@@ -730,14 +866,14 @@ module svc_remap (
   logic       s1_valid_q;
   logic       s1_step_q;
   logic       s1_parity_q;
-  logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
 
-  assign own_set   = ~early_q | sof_beat;
-  assign sof_in    = (next_output[132:121] == 12'd0) & (next_output[108:97] == 12'd0);
-  assign in_rows   = (pre_row >= set_row0) & (pre_row <= set_row1);
-  assign in_cols   = ({2'b00, pre_col} >= set_col0) & ({2'b00, pre_col} <= set_col1);
-  assign in_window = pre_valid & (start_now ? sof_in : (own_set & in_rows & in_cols));
-  assign row_step  = pre_valid & own_set & (pre_row > set_row0) & (pre_row <= set_row1) & (pre_col == 10'd0);
+  assign sof_in    = early_q ? ((set_row0 == 12'd0) & (set_col0 == 12'd0))
+                             : ((next_output[132:121] == 12'd0) & (next_output[108:97] == 12'd0));
+  assign in_rows   = (pre_row >= win_row0_q) & (pre_row <= win_row1_q);
+  assign in_cols   = ({2'b00, pre_col} >= win_col0_q) & ({2'b00, pre_col} <= win_col1_q);
+  assign in_window = pre_valid & (sof_beat ? sof_in : (in_rows & in_cols));
+  assign row_step  = pre_valid & ~sof_beat & (pre_row > win_row0_q) & ({1'b0, pre_row} <= ({1'b0, win_row1_q} + 13'd1))
+                   & (pre_col == 10'd0);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -778,48 +914,69 @@ module svc_remap (
   end
 
   // READER: FRAME ENABLE
-  // A frame is read from the cycle its start position and angle are set, as long as none of its beats
-  // or row steps has yet passed this point. An early frame is set up before its start of frame flips
-  // the parity, so it enables the other one. One enable a parity keeps the previous frame's last beats
-  // apart.
+  // A frame is read from the cycle its start position and angle are set. A frame set up after one of
+  // its window beats has passed this point is read from its next row step, and one set up after a row
+  // step is not read. The window beats of a drawn frame that pass unread leave as the tractor map and
+  // count both pixels as underruns. An early frame is set up before its start of frame flips the
+  // parity, so it enables the other one.
   logic       d_valid;
   logic       d_step;
   logic       d_parity;
-  logic       d_current;
+  logic       d_now;
   logic       passed_q;
+  logic       stepped_q;
   logic [1:0] reader_on_q;
+  logic [1:0] late_q;
+  logic       acc_take;
+  logic       step_take;
 
   assign {d_valid, d_step, d_parity} = delay_q[DELAY-1];
-  assign d_current = (d_valid | d_step) & (d_parity == frame_parity_q);
+  assign d_now = (d_parity == frame_parity_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       passed_q    <= 1'b0;
+      stepped_q   <= 1'b0;
       reader_on_q <= 2'b00;
+      late_q      <= 2'b00;
     end else begin
       if (sof_beat) begin
-        passed_q <= 1'b0;
-      end else if (d_current) begin
-        passed_q <= 1'b1;
+        passed_q  <= 1'b0;
+        stepped_q <= 1'b0;
+      end else begin
+        if (d_valid && d_now) begin
+          passed_q <= 1'b1;
+        end
+        if (d_step && d_now) begin
+          stepped_q <= 1'b1;
+        end
+      end
+      if (step_take) begin
+        late_q[d_parity] <= 1'b0;
       end
       if ((sof_beat && !early_q) || launch) begin
         reader_on_q[~frame_parity_q] <= 1'b0;
+        late_q[~frame_parity_q]      <= 1'b0;
       end else if (setup_start_ready && early_q) begin
         reader_on_q[~frame_parity_q] <= 1'b1;
-      end else if (setup_start_ready && !passed_q && !d_current) begin
+      end else if (setup_start_ready && !stepped_q && !(d_step && d_now)) begin
         reader_on_q[frame_parity_q] <= 1'b1;
+        late_q[frame_parity_q]      <= passed_q | (d_valid & d_now);
       end
     end
   end
 
   // EARLY FRAME
   // An overlay that starts in rows 0 to 3 needs its prefetch before the output start of frame. Its
-  // sequence starts EARLY_COUNT cycles after the frame's input start of frame, or later once the
-  // previous frame's reader no longer needs the tile cache. The launch takes the place of the
-  // current frame's tag clear. The count runs on the free clock.
+  // frame is armed EARLY_COUNT cycles after its input start of frame or, while the frame before has
+  // not yet started at the output, just after that start. Arming samples the angle and the frame
+  // conditions. The frame is launched once the walker has finished the frame before, and shares the
+  // tile cache with it until that frame has left the reader. The counts run on the free clock.
   logic [10:0] early_count_q;
   logic        early_due;
-  logic        early_free_q;
+  logic        early_recheck_q;
+  logic        early_arm;
+  logic        launch_ready_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -832,94 +989,142 @@ module svc_remap (
   end
 
   assign early_due = (early_count_q == 11'd1);
+  assign early_arm = (early_due & ~next_pair & next_early) | (early_recheck_q & next_early);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_window_q <= 1'b0;
-    end else if (early_due) begin
-      early_window_q <= next_early;
-    end else if (sof_beat || launch) begin
-      early_window_q <= 1'b0;
-    end
-  end
-
-  // The cache is free once no window beat is in the reader and the current frame is done with it.
-  // With BLEND off the clock may have missed the current frame's start, so its state is not asked.
-  // The flag is registered on the free clock to keep the comparison off the tag clear.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      early_free_q <= 1'b0;
+      early_window_q  <= 1'b0;
+      early_hold_q    <= 1'b0;
+      early_recheck_q <= 1'b0;
+      early_angle_q   <= 11'sd0;
+      early_ok_q      <= 1'b0;
+      early_left_q    <= 10'd0;
     end else begin
-      early_free_q <= (drain_q == 6'd0)
-                    & (~blend_now | ((frame_q == F_OFF) & (~reader_on_q[frame_parity_q] | (out_row_q > row1_now))));
+      early_recheck_q <= sof_beat & early_hold_q;
+      if (early_due && next_pair) begin
+        early_hold_q <= 1'b1;
+      end else if (sof_beat) begin
+        early_hold_q <= 1'b0;
+      end
+      if (early_arm) begin
+        early_window_q <= 1'b1;
+        early_angle_q  <= $signed(hitch_angle);
+        early_ok_q     <= template_valid & hitch_valid;
+      end else if (sof_beat || launch) begin
+        early_window_q <= 1'b0;
+      end
+      if (early_due && !next_pair) begin
+        early_left_q <= 10'(SOF_LEAD - EARLY_COUNT);
+      end else if (early_recheck_q || sof_beat) begin
+        early_left_q <= 10'd0;
+      end else if (early_left_q != 10'd0) begin
+        early_left_q <= early_left_q - 10'd1;
+      end
     end
   end
 
-  assign launch = early_window_q & early_free_q & ~sof_beat;
+  // The walker is free once it has finished the frame before and its pipeline is empty, and the
+  // frame before an early frame has left the cache. The flag is registered on the free clock to keep
+  // the walker's state off the tag clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch_ready_q <= 1'b0;
+    end else begin
+      launch_ready_q <= (frame_q == F_OFF) & walk_idle & (other_guard_q == 6'd0) & ~early_q;
+    end
+  end
+
+  assign launch       = early_window_q & launch_ready_q & ~early_q & ~sof_beat;
+  assign launch_share = launch & reader_on_q[frame_parity_q];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      early_q <= 1'b0;
-    end else if (sof_beat) begin
-      early_q <= 1'b0;
-    end else if (launch) begin
-      early_q <= 1'b1;
+      early_q       <= 1'b0;
+      other_guard_q <= 6'd0;
+    end else begin
+      if (sof_beat) begin
+        early_q <= 1'b0;
+      end else if (launch) begin
+        early_q <= 1'b1;
+      end
+      if (sof_beat && early_q) begin
+        other_guard_q <= 6'(SOF_GUARD);
+      end else if (other_guard_q != 6'd0) begin
+        other_guard_q <= other_guard_q - 6'd1;
+      end
     end
   end
 
   // READER: ACCUMULATORS
-  // The row accumulator takes the start of the first overlay row at setup step 30 and steps at each
-  // later overlay row. The first window beat after either takes the row's position.
+  // Each parity has its own row accumulator, which takes the start of the frame's first overlay row at
+  // setup step 30 and steps at each later overlay row. The first window beat after either takes the
+  // row's position.
   logic               acc_valid_q;
-  logic               row_fresh_q;
-  logic signed [29:0] acc_row_u_q;
-  logic signed [29:0] acc_row_v_q;
+  logic [1:0]         row_fresh_q;
+  logic signed [29:0] acc_row_u_q [2];
+  logic signed [29:0] acc_row_v_q [2];
   logic signed [29:0] acc_u_beat_q;
   logic signed [29:0] acc_v_beat_q;
+  logic signed [16:0] d_cos;
+  logic signed [16:0] d_sin;
   logic signed [29:0] row_u_next;
   logic signed [29:0] row_v_next;
   logic               acc_parity_q;
-  logic               acc_take;
-  logic               step_take;
+  logic               point_parity_q;
+  logic [2:0]         read_row_q [2];   // overlay row at the reader, for the tag kill
 
-  assign acc_take   = d_valid & reader_on_q[d_parity];
+  assign d_cos      = frame_cos_q[d_parity];
+  assign d_sin      = frame_sin_q[d_parity];
+  assign acc_take   = d_valid & reader_on_q[d_parity] & ~late_q[d_parity];
   assign step_take  = d_step & reader_on_q[d_parity];
-  assign row_u_next = acc_row_u_q + 30'(sin_q);
-  assign row_v_next = acc_row_v_q + 30'(cos_q);
+  assign row_u_next = acc_row_u_q[d_parity] + 30'(d_sin);
+  assign row_v_next = acc_row_v_q[d_parity] + 30'(d_cos);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_valid_q  <= 1'b0;
-      acc_parity_q <= 1'b0;
-      row_fresh_q  <= 1'b0;
+      acc_valid_q    <= 1'b0;
+      acc_parity_q   <= 1'b0;
+      point_parity_q <= 1'b0;
+      row_fresh_q    <= 2'b00;
+      read_row_q[0]  <= 3'd0;
+      read_row_q[1]  <= 3'd0;
     end else begin
-      acc_valid_q  <= acc_take;
-      acc_parity_q <= d_parity;
-      if (setup_start_ready || step_take) begin
-        row_fresh_q <= ~acc_take;
-      end else if (acc_take) begin
-        row_fresh_q <= 1'b0;
+      acc_valid_q    <= acc_take;
+      acc_parity_q   <= d_parity;
+      point_parity_q <= acc_parity_q;
+      for (int p = 0; p < 2; p++) begin
+        if (setup_start_ready && walk_parity == 1'(p)) begin
+          row_fresh_q[p] <= 1'b1;
+          read_row_q[p]  <= set_row0[2:0];
+        end else if (step_take && d_parity == 1'(p)) begin
+          row_fresh_q[p] <= ~acc_take;
+          read_row_q[p]  <= read_row_q[p] + 3'd1;
+        end else if (acc_take && d_parity == 1'(p)) begin
+          row_fresh_q[p] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (setup_start_ready) begin
-      acc_row_u_q <= acc_u_q;
-      acc_row_v_q <= acc_v_q;
-    end else if (step_take) begin
-      acc_row_u_q <= row_u_next;
-      acc_row_v_q <= row_v_next;
+    for (int p = 0; p < 2; p++) begin
+      if (setup_start_ready && walk_parity == 1'(p)) begin
+        acc_row_u_q[p] <= acc_u_q;
+        acc_row_v_q[p] <= acc_v_q;
+      end else if (step_take && d_parity == 1'(p)) begin
+        acc_row_u_q[p] <= row_u_next;
+        acc_row_v_q[p] <= row_v_next;
+      end
     end
     if (step_take) begin
       acc_u_beat_q <= row_u_next;
       acc_v_beat_q <= row_v_next;
-    end else if (acc_take && row_fresh_q) begin
-      acc_u_beat_q <= acc_row_u_q;
-      acc_v_beat_q <= acc_row_v_q;
+    end else if (acc_take && row_fresh_q[d_parity]) begin
+      acc_u_beat_q <= acc_row_u_q[d_parity];
+      acc_v_beat_q <= acc_row_v_q[d_parity];
     end else if (acc_take) begin
-      acc_u_beat_q <= acc_u_beat_q + 30'(cos_q <<< 1);
-      acc_v_beat_q <= acc_v_beat_q - 30'(sin_q <<< 1);
+      acc_u_beat_q <= acc_u_beat_q + 30'(d_cos <<< 1);
+      acc_v_beat_q <= acc_v_beat_q - 30'(d_sin <<< 1);
     end
   end
 
@@ -951,10 +1156,10 @@ module svc_remap (
     .in_info     (acc_parity_q),
     .u0          (acc_u_beat_q),
     .v0          (acc_v_beat_q),
-    .cos_q       (cos_q),
-    .sin_q       (sin_q),
-    .limit_u     (limit_u_q),
-    .limit_v     (limit_v_q),
+    .cos_q       (frame_cos_q[acc_parity_q]),
+    .sin_q       (frame_sin_q[acc_parity_q]),
+    .limit_u     (frame_limit_u_q[point_parity_q]),
+    .limit_v     (frame_limit_v_q[point_parity_q]),
     .out_valid   (read_valid),
     .out_info    (read_parity),
     .drawn       (read_drawn),
@@ -978,21 +1183,61 @@ module svc_remap (
 
   // TAGS
   // Every tag is cleared once a frame when the previous frame's last beat has left the reader, and while
-  // memory BIST runs. A beat read before its own frame's clear finds no tile.
-  logic [3:0] read_hit;
-  logic       clear_frame;
-  logic       cleared_parity_q;
-  logic       read_fresh;
+  // memory BIST runs. An early frame clears only its own parity's slots at its launch, and the frame
+  // before keeps its slots until it has left the reader. A beat read before its own frame's clear finds
+  // no tile. A slot is freed when the reader steps past the last row whose walk needed it, a few
+  // cycles after the step, once the last beat of that row has looked up its tiles.
+  localparam int KILL_STAGES = 5;
 
-  assign clear_frame = ((sof_guard_q == 6'd1) & ~sof_beat) | launch;
-  assign clear_tags  = clear_frame | bist_en;
-  assign read_fresh  = (read_parity == cleared_parity_q);
+  logic [3:0] read_hit;
+  logic       clear_all_frame;
+  logic       clear_own;
+  logic [1:0] fresh_q;
+  logic       read_fresh;
+  logic       kill_valid_q [KILL_STAGES];
+  logic       kill_owner_q [KILL_STAGES];
+  logic [2:0] kill_row_q   [KILL_STAGES];
+
+  assign clear_all_frame = ((sof_guard_q == 6'd1) & ~sof_beat) | (launch & ~launch_share);
+  assign clear_tags      = clear_all_frame | bist_en;
+  assign clear_own       = launch_share;
+  assign clear_other     = (other_guard_q == 6'd1) & ~sof_beat;
+  assign read_fresh      = fresh_q[read_parity];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      cleared_parity_q <= 1'b0;
-    end else if (clear_frame) begin
-      cleared_parity_q <= frame_parity_q ^ launch;
+      fresh_q <= 2'b00;
+    end else if (clear_all_frame) begin
+      fresh_q[frame_parity_q ^ launch]  <= 1'b1;
+      fresh_q[~frame_parity_q ^ launch] <= 1'b0;
+    end else if (clear_own) begin
+      fresh_q[~frame_parity_q] <= 1'b1;
+    end else if (clear_other) begin
+      fresh_q[~frame_parity_q] <= 1'b0;
+    end else if (start_now) begin
+      fresh_q[~frame_parity_q] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < KILL_STAGES; i++) begin
+        kill_valid_q[i] <= 1'b0;
+      end
+    end else begin
+      kill_valid_q[0] <= step_take;
+      for (int i = 1; i < KILL_STAGES; i++) begin
+        kill_valid_q[i] <= kill_valid_q[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    kill_owner_q[0] <= d_parity;
+    kill_row_q[0]   <= read_row_q[d_parity];
+    for (int i = 1; i < KILL_STAGES; i++) begin
+      kill_owner_q[i] <= kill_owner_q[i-1];
+      kill_row_q[i]   <= kill_row_q[i-1];
     end
   end
 
@@ -1000,18 +1245,46 @@ module svc_remap (
     .clk           (gclk),
     .rst_n         (rst_n),
     .clear_all     (clear_tags),
+    .clear_frame   (clear_own | clear_other),
+    .clear_owner   (~frame_parity_q),
     .clear_pending (~port_ready),
+    .kill          (kill_valid_q[KILL_STAGES-1]),
+    .kill_owner    (kill_owner_q[KILL_STAGES-1]),
+    .kill_row      (kill_row_q[KILL_STAGES-1]),
+    .read_owner    (read_parity),
     .read_index    (read_index),
     .read_tag      (read_tag),
     .read_hit      (read_hit),
+    .walk_owner    (walk_parity),
+    .walk_row      (w4_stamp_q),
     .walk_index    (w4_index_q),
     .walk_tag      (w4_tag_q),
     .walk_miss     (walk_miss),
+    .walk_busy     (walk_busy),
     .walk_set      (walk_set),
+    .walk_touch    (walk_touch),
     .fill_done     (fill_done & ~fill_stale),
     .fill_slot     (fill_slot),
     .fill_ok       (~fill_bad_q & ~fill_error)
   );
+
+  // READER: UNREAD BEATS
+  localparam int UNREAD_STAGES = 5;
+
+  logic unread_q [UNREAD_STAGES];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < UNREAD_STAGES; i++) begin
+        unread_q[i] <= 1'b0;
+      end
+    end else begin
+      unread_q[0] <= d_valid & want_q[d_parity] & (~reader_on_q[d_parity] | late_q[d_parity]);
+      for (int i = 1; i < UNREAD_STAGES; i++) begin
+        unread_q[i] <= unread_q[i-1];
+      end
+    end
+  end
 
   // READER: BANK READS
   // Bank 2 * (v & 3) + half holds the half row of the block that lies in that row class; at most six
@@ -1088,7 +1361,7 @@ module svc_remap (
   assign missing[0] = |(l_need0_q & ~block_present);
   assign missing[1] = |(l_need1_q & ~block_present);
   assign draw       = {2{l_valid_q}} & l_drawn_q & ~missing;
-  assign under      = {2{l_valid_q}} & l_drawn_q & missing;
+  assign under      = ({2{l_valid_q}} & l_drawn_q & missing) | {2{unread_q[UNREAD_STAGES-1]}};
 
   // READER: SIDE DATA
   // Position bits go along with the SRAM latency, the flags go on to the output.

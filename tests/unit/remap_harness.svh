@@ -31,6 +31,7 @@
   // set in the cycle of the output start of frame.
   logic         input_sof = 1'b0;
   logic         next_queued = 1'b1;
+  logic         next_pair = 1'b0;
   bit           next_own = 0;
   logic [144:0] next_set = '0;
   logic [144:0] active_set;
@@ -63,6 +64,7 @@
     .pre_sof        (pre_sof),
     .next_output    (next_output),
     .next_early     (next_early),
+    .next_pair      (next_pair),
     .input_sof      (input_sof),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),
@@ -283,6 +285,7 @@
     logic [7:0] y1;
     logic [7:0] u;
     logic [7:0] v;
+    logic       under_ok;
   } expect_t;
 
   expect_t expect_q [$];
@@ -291,6 +294,7 @@
   int      checked_pixels = 0;
   int      underruns = 0;
   bit      allow_underrun = 0;
+  int      underrun_ok_rows = 0;    // rows at the top of each frame that may underrun
 
   always @(posedge clk) begin
     expect_t e;
@@ -311,7 +315,7 @@
     end
     if (trl_underrun != 2'b00) begin
       underruns += int'(trl_underrun[0]) + int'(trl_underrun[1]);
-      if (!allow_underrun) begin
+      if (!allow_underrun && !e.under_ok) begin
         $display("ERROR cycle %0d: underrun %b", cycle, trl_underrun);
         errors++;
       end
@@ -348,6 +352,7 @@
         pre_sof   <= (row == 0 && col == 0);
         e = '0;
         e.due = cycle + 33;
+        e.under_ok = (row < underrun_ok_rows);
         if (drawn_frame && row >= int'(overlay_row0) && row <= int'(overlay_row1)
             && col >= int'(overlay_col0) && col <= int'(overlay_col1)) begin
           p0 = pixel_ref(2 * col, row);
