@@ -8,7 +8,8 @@ CI_THREADS ?= 7
 CI_LOGS := build/ci
 # The second bench's cases, which sign-off counts for coverage and mutants only.
 EXTRA_CASES := short_rows snapshot_reset power_owed odd_rows reset_handshake tile_refresh config_timing polar_restart \
-  power_lost ack_owed template_swap mbist_tck odd_region region_end overlay_top_rows overlay_fabric_reset overlay_next_set overlay_short_row
+  power_lost ack_owed template_swap mbist_tck odd_region region_end overlay_top_rows overlay_fabric_reset overlay_next_set overlay_short_row \
+  overlay_close_frames overlay_early_end
 
 .PHONY: ci ci-functional ci-physical ci-model ci-unit ci-function ci-four-state ci-flow ci-layout ci-self \
   ci-layout-signoff ci-layout-netlist ci-layout-power ci-synth-equivalence ci-final-equivalence ci-final-scan ci-final-mbist ci-final-power

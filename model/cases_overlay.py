@@ -272,8 +272,120 @@ def case_overlay_fabric_reset():
     return case
 
 
+# TOP-ROW OVERLAYS IN CLOSE FRAMES
+
+CLOSE = gen.Scene(width=200, rows=14, kingpin=(280, 110), hitch_cols=(20, 79), hitch_rows=(0, 5),
+                  front=200, half=100, spoke=(110, 270))
+
+
+def front_template(scene):
+    """Template of the trailer at 0 degrees, taken over a region around its
+    whole front.
+
+    The hitch region of rows 0 to 5 sees the trailer only through an arc of
+    some 18 degrees at -66 to -48 degrees from the kingpin, so a template
+    taken there at 0 degrees, which keeps the bins of -40 to +40 degrees,
+    would be empty."""
+    width, rows, kingpin = 256, 310, (256, 300)
+    config = dict(scene.config)
+    config.update({svc.FRAME_WIDTH: width, svc.HITCH_COLS: gen.field_pair(1, 254),
+                   svc.HITCH_ROWS: gen.field_pair(20, 305), svc.KINGPIN: gen.field_pair(*kingpin)})
+    frame = gen.render(width, rows, kingpin, 0.0, scene.front, scene.half, scene.spoke,
+                       spokes=scene.spokes)
+    return gen.make_template(config, frame)
+
+
+def centred_window(rows, cols, tiles, alpha):
+    """Output set of a window turned about its own centre onto the middle of
+    its map."""
+    return overlay_writes(rows=rows, cols=cols, center=(cols[0] + cols[1], (rows[0] + rows[1]) // 2),
+                          origin=(4 * tiles[0], 2 * tiles[1]), alpha=alpha, tiles=tiles)
+
+
+def close_frames(name, angle, frames):
+    """Search CLOSE drawn at angle in frame 0, wait until it has left, then
+    send frames of 14 back-to-back rows of 200 beats with the search off.
+    Each entry of frames gives (rows, cols, tiles, alpha, latency, gap): the
+    window, its map in tiles, the slave's first-beat latency and the idle
+    cycles between the frame's output-set writes and its start of frame."""
+    words = 8 * max(tiles[0] * tiles[1] for _, _, tiles, _, _, _ in frames)
+    case = Case(name, gen.tile_memory(words))
+    stimulus = case.stimulus
+    gen.power_on(stimulus)
+    stimulus.template(front_template(CLOSE))
+    stimulus.packet(CLOSE.input_writes(control=3))
+    stimulus.idle(40)
+    send_frame(stimulus, CLOSE.frame(angle))
+    stimulus.idle(svc.L + 100)
+
+    # The testbench spends one idle cycle on the latency event, so the idle
+    # cycles before each start of frame add up to gap.
+    search_off = [(svc.CONTROL, 0)]
+    for index, (rows, cols, tiles, alpha, latency, gap) in enumerate(frames):
+        stimulus.axi(latency)
+        stimulus.packet(search_off + centred_window(rows, cols, tiles, alpha))
+        search_off = []
+        stimulus.idle(gap - 1)
+        send_frame(stimulus, gradient_rows(200, 14, seed=index + 1))
+    stimulus.idle(svc.L + 100)
+    read = stimulus.status()
+    stimulus.end()
+    case.angles = [angle]
+    case.run()
+    gen.check_angles(case)
+    check_window_drawn(case, range(1, len(frames) + 1))
+    case.expect_underruns(read, 0)
+    return case
+
+
+def case_overlay_close_frames():
+    """Six frames drawn at -60 degrees with OVERLAY_ROWS 0 to 13. Frame 1
+    follows the search frame once it has left, and each later frame starts
+    7 output-set writes and gap idle cycles after the last beat of the one
+    before.
+
+    Frame  OVERLAY_COLS  map (tiles)  alpha  latency  gap
+    1      10 to 119     40 x 80      160    40       40
+    2      19 to 108     48 x 96      224    4        4
+    3      9 to 127      40 x 120     128    27       17
+    4      2 to 83       60 x 80      255    40       40
+    5      20 to 108     44 x 100     192    12       9
+    6      0 to 100      52 x 88      176    33       29
+    """
+    return close_frames("overlay_close_frames", -60.0, [
+        ((0, 13), (10, 119), (40, 80), 160, 40, 40),
+        ((0, 13), (19, 108), (48, 96), 224, 4, 4),
+        ((0, 13), (9, 127), (40, 120), 128, 27, 17),
+        ((0, 13), (2, 83), (60, 80), 255, 40, 40),
+        ((0, 13), (20, 108), (44, 100), 192, 12, 9),
+        ((0, 13), (0, 100), (52, 88), 176, 33, 29),
+    ])
+
+
+def case_overlay_early_end():
+    """Five frames drawn at -38.5 degrees whose overlays start in rows 1 to 3
+    and end in rows 6 to 12. Frame 1 follows the search frame once it has
+    left, and each later frame starts 7 output-set writes and gap idle
+    cycles after the last beat of the one before.
+
+    Frame  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  alpha  latency  gap
+    1      3 to 12       2 to 120      48 x 96      200    40       40
+    2      1 to 11       1 to 96       40 x 80      144    40       4
+    3      2 to 6        80 to 199     56 x 84      255    8        23
+    4      3 to 9        0 to 119      40 x 120     176    40       11
+    5      1 to 12       45 to 150     50 x 90      96     21       36
+    """
+    return close_frames("overlay_early_end", -38.5, [
+        ((3, 12), (2, 120), (48, 96), 200, 40, 40),
+        ((1, 11), (1, 96), (40, 80), 144, 40, 4),
+        ((2, 6), (80, 199), (56, 84), 255, 8, 23),
+        ((3, 9), (0, 119), (40, 120), 176, 40, 11),
+        ((1, 12), (45, 150), (50, 90), 96, 21, 36),
+    ])
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
-             case_overlay_short_row]
+             case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end]
 
 
 README = """\
@@ -325,6 +437,29 @@ frames.
        next. The remapper once mapped rows 9 to 12 with the y of the row
        above (``output beat 6079 (row 9, column 240) is 07e709a51, expected
        0755dcd44``).
+   * - ``overlay_close_frames``
+     - six frames of 14 back-to-back rows of 200 beats with overlay rows 0 to
+       13 and windows 82 to 119 beats wide, drawn at -60 degrees at slave
+       latencies of 4 to 40. Each frame after the first starts 4 to 40 idle
+       cycles and seven output-set writes after the last beat of the one
+       before. Every window pixel is drawn and ``underrun_count`` stays 0.
+       The angle comes from a first frame whose hitch region lies in rows 0
+       to 5, searched with a template taken around the whole trailer front.
+       The RTL of this writing fails it (``output beat 5619 (row 0, column 19) is 079268725, expected
+       0a47fc350``). Of its 3,607 failing beats, those of frames 2, 4 and 5
+       lie in rows 0 to 5 and show the tractor map, and frames 3 and 6 show
+       it in almost their whole window. The bench prints only its first 30
+       failures. With all of them printed, STATUS read 0 gives
+       ``underrun_count`` 988, close to the 985 such pixels of frames 2, 4
+       and 5, so the pixels of frames 3 and 6 are not counted.
+   * - ``overlay_early_end``
+     - five such frames drawn at -38.5 degrees with overlays from rows 1 to 3
+       that end in rows 6 to 12, windows 96 to 120 beats wide. The RTL of
+       this writing fails it in frame 2, whose window of rows 1 to 11 follows
+       one of rows 3 to 12 after 4 idle cycles (``output beat 5873 (row 1,
+       column 73) is 037376166, expected 037836166``). Its 35 failing beats
+       lie in rows 1 and 2 and show the tractor map in 62 pixels, and with
+       every failure printed STATUS read 0 gives ``underrun_count`` 62.
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,
