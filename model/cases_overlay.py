@@ -445,21 +445,21 @@ frames.
        before. Every window pixel is drawn and ``underrun_count`` stays 0.
        The angle comes from a first frame whose hitch region lies in rows 0
        to 5, searched with a template taken around the whole trailer front.
-       The RTL of this writing fails it (``output beat 5619 (row 0, column 19) is 079268725, expected
-       0a47fc350``). Of its 3,607 failing beats, those of frames 2, 4 and 5
-       lie in rows 0 to 5 and show the tractor map, and frames 3 and 6 show
-       it in almost their whole window. The bench prints only its first 30
-       failures. With all of them printed, STATUS read 0 gives
-       ``underrun_count`` 988, close to the 985 such pixels of frames 2, 4
-       and 5, so the pixels of frames 3 and 6 are not counted.
+       Release 1.6 failed it (``output beat 5619 (row 0, column 19) is
+       079268725, expected 0a47fc350``) in 3,607 beats: frames 2, 4 and 5
+       showed the tractor map in rows 0 to 5, and frames 3 and 6 in almost
+       their whole window without counting it (``underrun_count`` 988 with
+       every failure printed). Release 1.7 still fails it, in 236 beats of
+       rows 0 to 3 whose tiles share a cache slot with the previous frame's
+       last rows (DR-30), each counted. It is a listed miss
+       (``signoff/pending``) and stays out of sign-off's second bench.
    * - ``overlay_early_end``
      - five such frames drawn at -38.5 degrees with overlays from rows 1 to 3
-       that end in rows 6 to 12, windows 96 to 120 beats wide. The RTL of
-       this writing fails it in frame 2, whose window of rows 1 to 11 follows
-       one of rows 3 to 12 after 4 idle cycles (``output beat 5873 (row 1,
-       column 73) is 037376166, expected 037836166``). Its 35 failing beats
-       lie in rows 1 and 2 and show the tractor map in 62 pixels, and with
-       every failure printed STATUS read 0 gives ``underrun_count`` 62.
+       that end in rows 6 to 12, windows 96 to 120 beats wide. Release 1.6
+       failed it in frame 2, whose window of rows 1 to 11 follows one of rows
+       3 to 12 after 4 idle cycles (``output beat 5873 (row 1, column 73) is
+       037376166, expected 037836166``), in 35 beats of rows 1 and 2 (62
+       pixels, ``underrun_count`` 62).
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,

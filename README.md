@@ -147,7 +147,7 @@ The test command is
 
 which runs the project's own checks on bad inputs, the reference model's
 tests, the unit tests, sign-off's lock, design, bench, mutant and coverage
-checks, the second bench's twenty cases, the structural check of the
+checks, the second bench's nineteen cases, the structural check of the
 clk_fabric inputs, the testbench in the four-state
 simulator, the flow at full size through detailed routing and the GDS, the
 early sign-off of the placed design, the floorplan check, the equivalence
