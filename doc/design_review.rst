@@ -4,7 +4,8 @@ Design review
 The plan was reviewed once, before design work, against the requirements
 alone, and a second reading of it found DR-15 to DR-20. DR-25 to DR-27 were
 found at the block's ports after release 1.5, and a review of their mends
-found DR-28 and DR-29. That review also found that the RTL takes an output
+found DR-28 and DR-29. The mend of DR-28 led to DR-30. That review also
+found that the RTL takes an output
 set from the queue when the start-of-frame beat reaches the remapper, tens of
 cycles before the output start of frame; the interface allows either order
 within 64 cycles, so it needs no change. Each finding below
@@ -287,14 +288,24 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
      - Frames of 14 rows of 200 beats, 4,300 cycles apart, each blended with
        an overlay of rows 0 to 13: the first is drawn, and in every later
        frame rows 0 to 3 show the tractor map (1,400 failed beats). The
-       early start waits until the previous frame's row ``OR1 + 1`` has
+       early start waited until the previous frame's row ``OR1 + 1`` had
        left, which never comes when that overlay reaches its frame's last
-       row, or lies wholly below it. Rows 0 to 12 pass.
+       row. Frames a few cycles apart then fell back to a start at the
+       output start of frame, where a window in the first columns of row 0
+       was neither drawn nor counted, and frames shorter than about 860
+       cycles never started early, because two sets were queued when the
+       early start fell due.
      - high
-     - Open. The specification now states the restriction. A mend must
-       free the tile cache for the early frame without taking it from the
-       previous frame's last window rows. The case is not in the bench.
-     - not covered
+     - The early frame is armed 1,200 cycles after its start-of-frame beat,
+       or just after the previous frame's output start where two sets are
+       queued, and launched once the walker has made the previous frame's
+       requests. Both frames share the tile cache: each slot keeps its
+       frame's parity and the last row whose walk needed it, and is freed
+       when the reader passes that row. Each parity has its own mapping
+       parameters. A window beat that passes before its frame is set up
+       counts as an underrun. What remains is DR-30.
+     - ``test_remap_close_frames``, ``overlay_early_end``,
+       ``overlay_close_frames`` (listed miss, DR-30)
    * - DR-29
      - Reasoned, not simulated: ``u_port_guard.lost_q`` is one capture
        stage, and its output drives ``axi_arvalid`` and ``axi_rready``
@@ -308,3 +319,19 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        ``clk_core`` periods after ``pwr_trl_good`` falls, which changes the
        chip's power sequence.
      - sign-off slack on ``pwr_trl_good`` to ``lost_q`` only
+   * - DR-30
+     - A cache slot holds tile ``(tu mod 32, tv mod 8)``, which holds the
+       five rows that one frame needs at 60 degrees without a conflict, but
+       not these together with the last row of the frame before. For 40
+       random pairs of 120-beat windows within 60 degrees
+       (``scripts/cache_slot_conflicts.py``, seed 2), 39 leave no offset of
+       the slot map at all that keeps rows 0 to 3 of the second frame clear
+       of the last row of the first. Overlays in rows 0 to 3 that follow an
+       overlay reaching the last rows of its frame therefore underrun where
+       their tiles share a slot with it (96 to 345 pixels a frame in
+       ``test_remap_close_frames`` at 60 degrees).
+     - high
+     - Open. The specification states the exception. Holding both frames
+       needs eight ways over 32 sets of 8 by 4 tiles, or twice the cache,
+       which changes the architecture's tile cache.
+     - ``overlay_close_frames`` (listed miss), ``test_remap_close_frames``

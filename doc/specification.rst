@@ -315,12 +315,8 @@ The overlay covers output rows ``OR0`` to ``OR1`` and beat columns ``OC0`` to
 wide, in rows of at least 200 beats. Within these bounds, with the hitch angle
 within 60 degrees and an AXI slave that returns the first beat of a burst
 within 64 ``clk_fabric`` cycles and one beat a cycle with 8 bursts
-outstanding, no pixel underruns. Wider windows or shorter rows can underrun.
-An overlay that starts in rows 0 to 3 also needs its frame's start of frame
-at least 820 cycles after the previous one and 1,197 cycles before the next,
-and, where the previous frame was blended, that frame's overlay must end
-above its last row (DR-28). Otherwise rows 0 to 3 can underrun or stay
-undrawn.
+outstanding, no pixel underruns, with one exception in rows 0 to 3 given
+below (DR-30). Wider windows or shorter rows can underrun.
 It is drawn when ``BLEND.enable`` is set, the template is valid and a hitch
 angle exists. The angle, ``template_valid`` and ``hitch_valid`` are sampled
 once for each frame, when row ``OR0 - 4`` reaches the remapper, 38 cycles
@@ -331,9 +327,22 @@ Otherwise the result that is latest at the sampling moment is used, which is
 the frame's own if its search has ended by then. An overlay with ``OR0 < 4``
 is prefetched before its output start of frame, from its queued output set,
 and its frame is sampled 1,200 cycles after the start-of-frame beat is
-accepted. While the previous frame's overlay is still being read, the sample
-waits until 2 cycles after that overlay's last window beat leaves and, if
-that frame was blended, until 35 cycles before its row ``OR1 + 1`` leaves.
+accepted or, where the previous frame has not started at the output by then,
+37 cycles before that frame's start-of-frame beat leaves.
+
+Early prefetch. The prefetch of rows ``OR0`` to 3 starts once the tile
+requests of the previous frame have been made, and shares the tile cache with
+the previous frame. The tile at tile column ``tu`` and tile row ``tv`` has
+cache slot ``(tu mod 32, tv mod 8)``. A slot that holds a tile of the
+previous frame becomes free when that frame's output moves past the last
+overlay row that needs the tile (the row after ``OR1`` counts), and every
+such slot is free 40 cycles after the early frame's start-of-frame beat
+reaches the remapper. A tile whose slot is not yet free is fetched on a
+later walk of rows ``OR0`` to 3 that still fits before the output start of
+frame. Where the previous frame was blended with an overlay that reaches one
+of its last four rows, a pixel in rows 0 to 3 whose tile shares a slot with a
+tile of that overlay's last rows can therefore underrun. Rows 4 on are not
+affected.
 
 Rotation. ``cos`` and ``sin`` of ``phi8 / 8`` degrees come from a CORDIC in
 rotation mode: ``(x, y, z) = (9949, 0, phi8 * 32)`` and, for ``i = 0`` to
@@ -375,7 +384,10 @@ frame (DR-18). The trailer map can thus be rewritten at the same
 
 Underrun. A drawn pixel whose four neighbours are not all in the tile cache
 when it is needed is shown from the tractor map and counted in
-``underrun_count``. The output timing never changes.
+``underrun_count``. A window beat of a drawn frame that reaches the remapper
+before the frame's mapping is set up is shown from the tractor map and counts
+both its pixels; within the bounds above this never happens. The output
+timing never changes.
 
 Compositor
 ----------
