@@ -1034,8 +1034,10 @@ module svc_remap (
     end
   end
 
+  // The cache is shared only while the frame at the output may still read it.
   assign launch       = early_window_q & launch_ready_q & ~early_q & ~sof_beat;
-  assign launch_share = launch & reader_on_q[frame_parity_q];
+  assign launch_share = launch & win_blend_q & reader_on_q[frame_parity_q]
+                      & ~((out_row_q > win_row1_q) & (drain_q == 6'd0));
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
