@@ -16,10 +16,11 @@ sources[tb_svc_mbist]="rtl/svc_mbist.sv rtl/svc_sram_256x64.sv rtl/svc_sram_256x
 sources[tb_svc_tap]="rtl/svc_tap.sv rtl/svc_sync.sv rtl/svc_reset_sync.sv rtl/svc_mbist.sv rtl/svc_sram_256x32.sv $srams"
 sources[tb_svc_power]="rtl/svc_power.sv rtl/svc_sync.sv"
 sources[tb_svc_cells]="rtl/svc_clock_gate.sv rtl/svc_clamp.sv rtl/svc_sync.sv rtl/svc_reset_sync.sv $cells"
+sources[tb_svc_tile_tags]="rtl/svc_tile_tags.sv"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(tb_svc_sram tb_svc_mbist tb_svc_tap tb_svc_power tb_svc_cells)
+  tests=(tb_svc_sram tb_svc_mbist tb_svc_tap tb_svc_power tb_svc_cells tb_svc_tile_tags)
 fi
 
 failed=()
