@@ -14,6 +14,9 @@ MARGIN = 10.0          # die edge to core
 # left no overflow there (run 021).
 BAND_LOGIC = 180.0     # always-on logic under the delay SRAMs
 STRIP_WIDTH = 150.0    # always-on strip on the east edge
+# The remapper's logic beside the cache column asks for 5% more room than its
+# cell area alone, since its tag store is wired densely (run 023).
+ZONE_WEIGHT = {"west": 1.0, "middle": 1.0, "east": 1.05}
 DOMAIN_GAP = 10.08     # no rows between the trailer region and the east strip
 PAIR_ROWS = 18         # shared logic row of a face-to-face pair, in rows
 CHANNEL_ROWS = 11      # channel between SRAMs, in rows (41.58 um)
@@ -123,14 +126,17 @@ def main():
         "middle": (corr_logic + logic(["u_trl.u_peak"]), 0.0),
         "east": (logic(["u_trl.u_remap"]), stack_area(cache)),
     }
-    needed = {name: area / UTILIZATION + srams for name, (area, srams) in zones.items()}
+    weighted = {name: area * ZONE_WEIGHT[name] for name, (area, _) in zones.items()}
+    needed = {name: weighted[name] / UTILIZATION + srams for name, (_, srams) in zones.items()}
     spare = trailer_width * trailer_height - sum(needed.values())
-    total_logic = sum(area for area, _ in zones.values())
-    widths = {name: (needed[name] + spare * area / total_logic) / trailer_height
-              for name, (area, _) in zones.items()}
-    # A side zone keeps at least its SRAM column and 100 um of logic beside it,
+    total_logic = sum(weighted.values())
+    widths = {name: (needed[name] + spare * weighted[name] / total_logic) / trailer_height
+              for name in zones}
+    # A side zone keeps at least its SRAM column and 115 um of logic beside it,
     # and the other zones give up the difference in proportion to their widths.
-    least_side = wide + CHANNEL + 100.0
+    # With 100 um the west zone's logic strip carried 75 tracks of global-route
+    # overflow from the correlator's nets and the line buffers' mouth (run 023).
+    least_side = wide + CHANNEL + 115.0
     for name in ("west", "east"):
         short = least_side - widths[name]
         if short > 0:
