@@ -132,11 +132,13 @@ def main():
     total_logic = sum(weighted.values())
     widths = {name: (needed[name] + spare * weighted[name] / total_logic) / trailer_height
               for name in zones}
-    # A side zone keeps at least its SRAM column and 115 um of logic beside it,
+    # A side zone keeps at least its SRAM column and 110 um of logic beside it,
     # and the other zones give up the difference in proportion to their widths.
     # With 100 um the west zone's logic strip carried 75 tracks of global-route
     # overflow from the correlator's nets and the line buffers' mouth (run 023).
-    least_side = wide + CHANNEL + 115.0
+    # From 105 to 130 um the overflow jumped between 11 and 164 tracks without
+    # a trend, and 110 um gave the fewest.
+    least_side = wide + CHANNEL + 110.0
     for name in ("west", "east"):
         short = least_side - widths[name]
         if short > 0:
