@@ -68,7 +68,22 @@ its mean clk_core arrival at the slow corner is 3.26 ns. Its views were
 built by ``make handoff`` and read back clean, 27 of 27: the models agree
 with the block's port report within 5.5 ps and flat timing within 8.7 ps at
 every corner, and ``axi_rvalid``'s hold, which failed on run 021's views,
-now agrees. The mean clock arrivals and port figures below are still run
+now agrees.
+
+Release 1.7 (run 023, commit ``da3904d``) changes the remapper and is laid
+out again from synthesis with a floorplan that gives the trailer's east
+zone more room; the ports, the outline and the edge of every pin are
+unchanged. The chip sees the overlay behaviour of the specification's
+Remapper: an overlay that starts in rows 0 to 3 is now drawn also when
+frames follow each other within a few cycles, except for pixels of those
+rows whose tiles share a cache slot with the last rows of the previous
+frame's overlay (DR-30), and every such pixel is counted in
+``underrun_count``. Its sign-off drop is 0.73% on ``VDD_AON``, 1.42% on
+``VDD_TRL`` and 1.15% on ``VSS`` at 266.1 mW, and its mean clk_core arrival
+at the slow corner is 3.17 ns (sign-off clocks). Its views were built by
+``make handoff`` and read back clean, 27 of 27: the models agree with the
+block's port report within 3.8 ps and flat timing within 8.4 ps at every
+corner. The mean clock arrivals and port figures below are still run
 021's or older.
 
 Views

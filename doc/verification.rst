@@ -160,9 +160,12 @@ Each case is one testbench run, selected by ``+test=NAME``.
 must count every drawn pixel as an underrun) and ``snapshot_reset`` (STATUS
 read while the core is in reset) failed on earlier RTL and were listed as
 open items until the remapper and the TAP were mended. They are in the
-sign-off list now, with the six cases of DR-15 to DR-20 and the ten cases
+sign-off list now, with the six cases of DR-15 to DR-20 and the eleven cases
 below, each of which failed on the RTL before its mend. The case folder's
-notes give each one's failure.
+notes give each one's failure. ``overlay_close_frames``, six whole-frame
+overlays at -60 degrees a few cycles apart, still fails in rows 0 to 3
+(DR-30). It is listed in ``signoff/pending``, runs in CI through
+``scripts/open_item.sh``, and is not in sign-off's list.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +201,9 @@ notes give each one's failure.
        at its frame's last beats
    * - ``overlay_short_row``
      - a row inside the overlay rows that ends before ``OC0``
+   * - ``overlay_early_end``
+     - overlays from rows 1 to 3 in frames 4 to 40 cycles apart, each after
+       an overlay that ends above the last row of its frame
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,
@@ -462,6 +468,22 @@ an overlay from row 4, then underruns 123 to 201 pixels with the mutation and
 none without it. Sign-off's count leaves unit tests out, so the mutant still
 survives there.
 
+With the RTL of release 1.7, sign-off's draw in the whole sign-off run on
+the first layout of run 023 (``build/signoff/r023``, commit ``8816616``)
+passed both limits, by the design's own bench at 90.0% of all and 70.0% of
+control mutants. Its survivors in the new remapper logic:
+
+- 100, the same ``walk_flush`` mutant as 92 above, at its new line; the
+  unit test ``test_remap_frame_end`` fails on it.
+- 109, a touch of group 1's entry 20 taken from the index alone, and 110, a
+  set of group 1's entry 62 that writes no row stamp. They change only when
+  one slot is freed for an early frame. The unit test ``tb_svc_tile_tags``
+  fails on both (planted in a scratch copy of ``svc_tile_tags.sv``).
+- 91, ``SOF_GUARD`` read as 44 instead of 40 in the early frame's guard,
+  which frees the previous frame's slots and starts the walk of row 4 four
+  cycles later. No test tells it apart, and we found no case within the
+  specification's bounds where those four cycles change an output.
+
 Unit tests
 ----------
 
@@ -469,7 +491,11 @@ Each family of unit tests shares its harness through an include file in
 ``tests/unit`` (``aon_delay_harness.svh``, ``aon_config_harness.svh``,
 ``search_harness.svh``, ``search_edge_harness.svh``, ``search_model.svh``,
 ``remap_harness.svh``, ``remap_port_harness.svh`` and
-``port_harness.svh``), and each test keeps its own stimulus and checks. All
+``port_harness.svh``), and each test keeps its own stimulus and checks.
+``test_remap_close_frames`` drives the remapper with a queue of output sets
+as the configuration unit keeps it, in frames 4 cycles apart, and allows
+underruns only in rows 0 to 3 after an overlay that reaches the last four
+rows of its frame (DR-30). ``tb_svc_tile_tags`` drives the tag store alone. All
 six run scripts gave the same results line for line before and after the
 harnesses were shared (runs of 2026-12-24), and each family failed on a
 planted fault in a scratch copy of the RTL it tests.

@@ -20,3 +20,11 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 022-two-buses,2026-12-25,global route (mended RTL with a second output-set bus into the trailer),-0.494 (func; -4.739 all modes with test_mode free),-9.912 (func),+0.073,451 at global route,not run,not recorded
 022-west-strip,2026-12-25,global route (trial: strip along the line-buffer pair's west face),+0.092 (func),0 (func),+0.068,1 at global route (21 with 5% less capacity),not run,not recorded
 022-release,2026-12-25,routed repair and GDS; make signoff at 7e6a917 and a6b9cae (SIGNOFF PASS; netlist power simulation failed on its bench and was rerun after e865e81),+0.160 (all modes),0,+0.061,1 at global route,0 (router and sign-off deck),2527724
+023-first,2026-12-25,routed repair and GDS; whole sign-off run without --record (29 passed; record failed as expected),+0.104 (all modes),0,+0.072,106 at global route,0 (router and sign-off deck),2722800
+023-west130,2026-12-25,global route (trial: west strip floor 130 um),-0.349 (func),-4.221 (func),+0.059,58 at global route,not run,not recorded
+023-west130-east12,2026-12-25,global route (trial: west strip floor 130 um and east weight 1.2),+0.185 (func),0 (func),+0.055,140 at global route,not run,not recorded
+023-west130-east11,2026-12-25,global route (trial: west strip floor 130 um and east weight 1.1),-0.153 (func),not recorded,not recorded,164 at global route,not run,not recorded
+023-west120-east105,2026-12-25,global route (trial: west strip floor 120 um and east weight 1.05),+0.150 (func),0 (func),not recorded,62 at global route,not run,not recorded
+023-west115-east105,2026-12-25,routed repair (trial: west strip floor 115 um and east weight 1.05; the repair stopped on two buffers of always-on nets left in the trailer),+0.041 (func at global route),0 (func),+0.053,17 at global route,not run,not recorded
+023-west105-east105,2026-12-25,global route (trial: west strip floor 105 um and east weight 1.05),+0.059 (func),0 (func),not recorded,135 at global route,not run,not recorded
+023-release,2026-12-26,routed repair and GDS; make signoff at da3904d (SIGNOFF PASS; first attempt beside CI ran out of memory and was run again alone),+0.037 (all modes),0,+0.066,11 at global route,0 (router and sign-off deck),2729990
