@@ -24,7 +24,8 @@ verdict. The target was then run again alone on the same build.
 - CI in a clean clone at ``da3904d`` with an empty HOME, on 7 cores beside
   the first attempt: exit 0 in 2,272 s. Its layout was the release's
   (11 tracks, the same routed repair figures), and its sign-off routing and
-  slack checks read the same +0.037 and +0.066 ns.
+  slack checks read the same +0.037 and +0.066 ns. Alone on the 15 cores in
+  a clean clone at ``ea5f07a`` (this record's commit): exit 0 in 1,380 s.
 
 .. image:: 023-routed.png
 

@@ -109,8 +109,8 @@ Not done:
   instead of 40, which no test tells apart (`doc/verification.rst`).
 - The formal proofs of the template path (`tests/formal/run.sh open_store`
   and `open_reset`) end at their 60-minute time-out without a result.
-- CI was timed once at `da3904d`, in a clean clone with an empty HOME on 7
-  of the 15 cores beside a release run (2,272 s), not alone.
+- CI and a release run side by side need more than the machine's 47 GB of
+  memory with this netlist (run 023); run them one after the other.
 
 ## RTL freeze
 
@@ -176,7 +176,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 44 minutes on eight cores in run 023 (27 in run 022). `make ci` runs its functional checks beside the flow. After the GDS, three groups run side by side on cores of their own: sign-off's routing and slack checks, the equivalence checks with the scan and MBIST simulations of the final netlist, and the final netlist's power simulation, the longest. In a clean clone at `da3904d` with an empty HOME, on 7 of the cores beside a release run (run 023), it passed in 2,272 s (37.9 minutes), over the specification's aim of 30 minutes (1,472 s at `a6b9cae` in run 022). The release run beside it ran out of the machine's 47 GB of memory in its sign-off run and was run again alone.
+after `make gds`; it took 44 minutes on eight cores in run 023 (27 in run 022). `make ci` runs its functional checks beside the flow. After the GDS, three groups run side by side on cores of their own: sign-off's routing and slack checks, the equivalence checks with the scan and MBIST simulations of the final netlist, and the final netlist's power simulation, the longest. In a clean clone at `ea5f07a` with an empty HOME, alone on the 15 cores (run 023), it passed in 1,380 s (23.0 minutes), within the specification's aim of 30 minutes. At `da3904d`, on 7 of the cores beside a release run, it passed in 2,272 s, and the release run beside it ran out of the machine's 47 GB of memory in its sign-off run and was run again alone.
 
 A release is checked with
 
