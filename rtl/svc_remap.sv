@@ -75,13 +75,13 @@ module svc_remap (
   logic       rotate_pending;
   logic       early_q;          // the frame under way has not reached its output start of frame
   logic       early_window_q;
-  logic       early_hold_q;
+  logic       early_wait;       // the next frame is due to be armed once the frame before starts
   logic       blend_now;
   logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
 
   assign clock_enable = blend_now | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
-                      | rotate_busy | rotate_pending | early_q | early_window_q | early_hold_q;
+                      | rotate_busy | rotate_pending | early_q | early_window_q | early_wait;
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -686,6 +686,8 @@ module svc_remap (
   // Every missing tile of a beat is marked pending at once, one per group, and then sent one at a time.
   logic [3:0]      walk_miss;
   logic [3:0]      walk_busy;
+  logic [3:0][8:0] walk_key;
+  logic [3:0][5:0] walk_entry;
   logic [3:0]      walk_set;
   logic [3:0]      walk_touch;
   logic            decide;
@@ -720,7 +722,7 @@ module svc_remap (
   assign serial_load  = (serial_mask_q != 4'd0) & (~request_q | request_fire);
 
   // Requests not yet sent when the tags are cleared are dropped with them, because a request sent later
-  // would find its slot free to be taken by another tile before its fill returns.
+  // would find its entry free to be taken by another tile before its fill returns.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       serial_mask_q <= 4'd0;
@@ -747,7 +749,7 @@ module svc_remap (
       serial_addr_q  <= w4_addr_q;
       serial_u0_q    <= w4_u0_q;
       serial_v0_q    <= w4_v0_q;
-      serial_index_q <= w4_index_q;
+      serial_index_q <= walk_entry;
     end
     if (serial_load) begin
       request_addr_q <= serial_addr_q + 26'(serial_pick[0] ^ serial_u0_q)
@@ -760,7 +762,7 @@ module svc_remap (
   assign req_slot = request_slot_q;
 
   // WALKER: RETRY
-  // A tile whose slot the frame before still needs is left for a second walk. An early frame walks
+  // A tile that finds every entry of its group taken is left for a second walk. An early frame walks
   // its first rows again while a whole walk of them still fits before its start of frame, and from
   // then on goes ahead, since a walk from the first row again would cost the rows of lead that the
   // later rows need. A walk restarts at setup step 31, which reloads the tile row trackers.
@@ -967,45 +969,76 @@ module svc_remap (
   end
 
   // EARLY FRAME
-  // An overlay that starts in rows 0 to 3 needs its prefetch before the output start of frame. Its
-  // frame is armed EARLY_COUNT cycles after its input start of frame or, while the frame before has
-  // not yet started at the output, just after that start. Arming samples the angle and the frame
-  // conditions. The frame is launched once the walker has finished the frame before, and shares the
-  // tile cache with it until that frame has left the reader. The counts run on the free clock.
-  logic [10:0] early_count_q;
-  logic        early_due;
-  logic        early_recheck_q;
+  // An overlay that starts in rows 0 to 3 needs its prefetch before the output start of frame. Each
+  // input start of frame queues its cycle number, and the oldest queued start belongs to the next frame
+  // at the output. That frame is armed EARLY_COUNT cycles after its input start of frame or, while
+  // the frame before has not yet started at the output, just after that start. Arming samples the
+  // angle and the frame conditions. The frame is launched once the walker has finished the frame
+  // before, and shares the tile cache with it until that frame has left the reader. Rows of at least
+  // 200 beats put at most 11 input starts within SOF_LEAD. A start leaves the queue at its frame's
+  // output start of frame, or once it is too old for one after a reset. The counts run on the free clock.
+  localparam int STARTS    = 12;
+  localparam int FIRST_AGE = SOF_LEAD - 8;    // an output start of frame earlier than this is not the head's
+  localparam int LOST_AGE  = SOF_LEAD + 16;   // a start whose frame never reached the output
+
+  logic [10:0] cycle_q;
+  logic [10:0] start_q [STARTS];
+  logic [3:0]  start_head_q;
+  logic [3:0]  start_tail_q;
+  logic [3:0]  start_count_q;
+  logic [10:0] head_age;
+  logic        head_valid;
+  logic        head_armed_q;
+  logic        start_push;
+  logic        start_pop;
   logic        early_arm;
   logic        launch_ready_q;
 
+  assign head_valid = (start_count_q != 4'd0);
+  assign head_age   = cycle_q - start_q[start_head_q];
+  assign start_push = input_sof & (start_count_q != 4'(STARTS));
+  assign start_pop  = head_valid & ((sof_beat & (head_age >= 11'(FIRST_AGE))) | (head_age == 11'(LOST_AGE)));
+  assign early_wait = head_valid & ~head_armed_q & (head_age >= 11'(EARLY_COUNT)) & next_pair;
+  assign early_arm  = head_valid & ~head_armed_q & (head_age >= 11'(EARLY_COUNT)) & next_early & ~next_pair
+                    & ~sof_beat & ~start_pop;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_count_q <= 11'd0;
-    end else if (input_sof) begin
-      early_count_q <= 11'(EARLY_COUNT);
-    end else if (early_count_q != 11'd0) begin
-      early_count_q <= early_count_q - 11'd1;
+      cycle_q       <= 11'd0;
+      start_head_q  <= 4'd0;
+      start_tail_q  <= 4'd0;
+      start_count_q <= 4'd0;
+      head_armed_q  <= 1'b0;
+    end else begin
+      cycle_q <= cycle_q + 11'd1;
+      if (start_push) begin
+        start_tail_q <= (start_tail_q == 4'(STARTS - 1)) ? 4'd0 : start_tail_q + 4'd1;
+      end
+      if (start_pop) begin
+        start_head_q <= (start_head_q == 4'(STARTS - 1)) ? 4'd0 : start_head_q + 4'd1;
+      end
+      start_count_q <= start_count_q + 4'(start_push) - 4'(start_pop);
+      if (start_pop) begin
+        head_armed_q <= 1'b0;
+      end else if (early_arm) begin
+        head_armed_q <= 1'b1;
+      end
     end
   end
 
-  assign early_due = (early_count_q == 11'd1);
-  assign early_arm = (early_due & ~next_pair & next_early) | (early_recheck_q & next_early);
+  always_ff @(posedge clk) begin
+    if (start_push) begin
+      start_q[start_tail_q] <= cycle_q;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_window_q  <= 1'b0;
-      early_hold_q    <= 1'b0;
-      early_recheck_q <= 1'b0;
-      early_angle_q   <= 11'sd0;
-      early_ok_q      <= 1'b0;
-      early_left_q    <= 10'd0;
+      early_window_q <= 1'b0;
+      early_angle_q  <= 11'sd0;
+      early_ok_q     <= 1'b0;
+      early_left_q   <= 10'd0;
     end else begin
-      early_recheck_q <= sof_beat & early_hold_q;
-      if (early_due && next_pair) begin
-        early_hold_q <= 1'b1;
-      end else if (sof_beat) begin
-        early_hold_q <= 1'b0;
-      end
       if (early_arm) begin
         early_window_q <= 1'b1;
         early_angle_q  <= $signed(hitch_angle);
@@ -1013,9 +1046,9 @@ module svc_remap (
       end else if (sof_beat || launch) begin
         early_window_q <= 1'b0;
       end
-      if (early_due && !next_pair) begin
-        early_left_q <= 10'(SOF_LEAD - EARLY_COUNT);
-      end else if (early_recheck_q || sof_beat) begin
+      if (early_arm) begin
+        early_left_q <= 10'(11'(SOF_LEAD) - head_age);
+      end else if (sof_beat) begin
         early_left_q <= 10'd0;
       end else if (early_left_q != 10'd0) begin
         early_left_q <= early_left_q - 10'd1;
@@ -1145,6 +1178,8 @@ module svc_remap (
   logic [3:0]      read_need1;
   logic [3:0][5:0] read_index;
   logic [3:0][2:0] read_tag;
+  logic [3:0][8:0] read_key;
+  logic [3:0][5:0] read_entry;
   logic            read_parity;
 
   svc_remap_point #(
@@ -1185,9 +1220,9 @@ module svc_remap (
 
   // TAGS
   // Every tag is cleared once a frame when the previous frame's last beat has left the reader, and while
-  // memory BIST runs. An early frame clears only its own parity's slots at its launch, and the frame
-  // before keeps its slots until it has left the reader. A beat read before its own frame's clear finds
-  // no tile. A slot is freed when the reader steps past the last row whose walk needed it, a few
+  // memory BIST runs. An early frame clears only its own parity's entries at its launch, and the frame
+  // before keeps its entries until it has left the reader. A beat read before its own frame's clear finds
+  // no tile. An entry is freed when the reader steps past the last row whose walk needed it, a few
   // cycles after the step, once the last beat of that row has looked up its tiles.
   localparam int KILL_STAGES = 5;
 
@@ -1243,6 +1278,11 @@ module svc_remap (
     end
   end
 
+  for (genvar g = 0; g < 4; g++) begin : g_key
+    assign read_key[g] = {read_tag[g], read_index[g]};
+    assign walk_key[g] = {w4_tag_q[g], w4_index_q[g]};
+  end
+
   svc_tile_tags u_tags (
     .clk           (gclk),
     .rst_n         (rst_n),
@@ -1254,15 +1294,15 @@ module svc_remap (
     .kill_owner    (kill_owner_q[KILL_STAGES-1]),
     .kill_row      (kill_row_q[KILL_STAGES-1]),
     .read_owner    (read_parity),
-    .read_index    (read_index),
-    .read_tag      (read_tag),
+    .read_key      (read_key),
     .read_hit      (read_hit),
+    .read_entry    (read_entry),
     .walk_owner    (walk_parity),
     .walk_row      (w4_stamp_q),
-    .walk_index    (w4_index_q),
-    .walk_tag      (w4_tag_q),
+    .walk_key      (walk_key),
     .walk_miss     (walk_miss),
     .walk_busy     (walk_busy),
+    .walk_entry    (walk_entry),
     .walk_set      (walk_set),
     .walk_touch    (walk_touch),
     .fill_done     (fill_done & ~fill_stale),
@@ -1313,7 +1353,7 @@ module svc_remap (
       g         = {dv ^ read_tile_v[0], du ^ read_tile_u[0]};
       bank_read[b] = read_valid & (read_drawn != 2'b00) & (k != 2'd3)
                    & ((half == read_umin[2]) | block_cross);
-      bank_slot[b] = {g, read_index[g]};
+      bank_slot[b] = {g, read_entry[g]};
     end
   end
 

@@ -1,10 +1,10 @@
-// Tile cache tags in four parity groups, with one lookup port a group for the reader and for the walker.
+// Tile cache tags: four parity groups of 64 fully associative entries, looked up by the reader and the walker.
 module svc_tile_tags (
   input  logic            clk,
   input  logic            rst_n,
 
   input  logic            clear_all,
-  input  logic            clear_frame,     // every slot of one frame
+  input  logic            clear_frame,     // every entry of one frame
   input  logic            clear_owner,
   input  logic            clear_pending,
 
@@ -15,17 +15,17 @@ module svc_tile_tags (
 
   // READER LOOKUP
   input  logic            read_owner,
-  input  logic [3:0][5:0] read_index,
-  input  logic [3:0][2:0] read_tag,
+  input  logic [3:0][8:0] read_key,
   output logic [3:0]      read_hit,
+  output logic [3:0][5:0] read_entry,
 
   // WALKER LOOKUP AND ALLOCATION
   input  logic            walk_owner,
   input  logic [2:0]      walk_row,
-  input  logic [3:0][5:0] walk_index,
-  input  logic [3:0][2:0] walk_tag,
-  output logic [3:0]      walk_miss,     // neither present nor on its way, and the slot is free to take
-  output logic [3:0]      walk_busy,     // the slot holds a tile that another request still needs
+  input  logic [3:0][8:0] walk_key,
+  output logic [3:0]      walk_miss,     // neither present nor on its way, and an entry is free
+  output logic [3:0]      walk_busy,     // neither present nor on its way, and every entry is taken
+  output logic [3:0][5:0] walk_entry,    // the entry that holds the tile, or the free entry it takes
   input  logic [3:0]      walk_set,
   input  logic [3:0]      walk_touch,
 
@@ -40,25 +40,120 @@ module svc_tile_tags (
   localparam logic [1:0] PRESENT = 2'd2;
 
   logic [1:0] state_q [4][64];
-  logic [2:0] tag_q   [4][64];
+  logic [8:0] key_q   [4][64];
   logic       owner_q [4][64];
   logic [2:0] row_q   [4][64];     // last overlay row whose walk needed the tile
 
-  // STATE
   for (genvar g = 0; g < 4; g++) begin : g_group
+    logic [63:0] read_match;
+    logic [63:0] walk_match;
+    logic [63:0] free;
+    logic [63:0] free_other;
+    logic [63:0] free_below;
+    logic [63:0] other_below;
+    logic [63:0] fill_entry;
+    logic [63:0] take_q;           // the free entry that the next new tile takes
+    logic        take_ok_q;
+    logic        walk_present;
+
+    // MATCHES
+    // An entry is never allocated while another entry of the same frame holds its key, so at most
+    // one entry matches.
+    for (genvar e = 0; e < 64; e++) begin : g_match
+      assign read_match[e] = (state_q[g][e] == PRESENT) && (owner_q[g][e] == read_owner)
+                          && (key_q[g][e] == read_key[g]);
+      assign walk_match[e] = (state_q[g][e] != ABSENT) && (owner_q[g][e] == walk_owner)
+                          && (key_q[g][e] == walk_key[g]);
+      assign free[e]       = (state_q[g][e] == ABSENT);
+    end
+
+    assign walk_present = |walk_match;
+    assign read_hit[g]  = |read_match;
+    assign walk_miss[g] = !walk_present && take_ok_q;
+    assign walk_busy[g] = !walk_present && !take_ok_q;
+    assign fill_entry   = (fill_done && fill_slot[7:6] == 2'(g)) ? (64'd1 << fill_slot[5:0]) : 64'd0;
+
+    // NEXT FREE ENTRY
+    // The entry for the next new tile is chosen a cycle ahead, so the walker's lookup does not wait
+    // for a search of the free entries. Only an allocation takes a free entry, so the chosen one
+    // stays free until it is taken. An entry freed in this cycle can be chosen from the next. The
+    // search picks the lowest free entry of the lowest block of eight that has one, to keep it short.
+    assign free_other = free & ~take_q;
+
+    always_comb begin
+      logic [7:0] block_free;
+      logic [7:0] block_other;
+      logic [7:0] block_first;
+      logic [7:0] other_first;
+      logic [7:0] free_seen;
+      logic [7:0] other_seen;
+      for (int b = 0; b < 8; b++) begin
+        block_free[b]  = |free[8 * b +: 8];
+        block_other[b] = |free_other[8 * b +: 8];
+      end
+      free_seen  = 8'd0;
+      other_seen = 8'd0;
+      for (int b = 1; b < 8; b++) begin
+        free_seen[b]  = free_seen[b-1] | block_free[b-1];
+        other_seen[b] = other_seen[b-1] | block_other[b-1];
+      end
+      block_first = block_free & ~free_seen;
+      other_first = block_other & ~other_seen;
+      for (int b = 0; b < 8; b++) begin
+        logic [7:0] seen;
+        logic [7:0] seen_other;
+        seen[0]       = 1'b0;
+        seen_other[0] = 1'b0;
+        for (int i = 1; i < 8; i++) begin
+          seen[i]       = seen[i-1] | free[8 * b + i - 1];
+          seen_other[i] = seen_other[i-1] | free_other[8 * b + i - 1];
+        end
+        free_below[8 * b +: 8]  = ~({8{block_first[b]}} & ~seen);
+        other_below[8 * b +: 8] = ~({8{other_first[b]}} & ~seen_other);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_q    <= 64'd1;
+        take_ok_q <= 1'b1;
+      end else if (walk_set[g]) begin
+        take_q    <= free_other & ~other_below;
+        take_ok_q <= (free_other != 64'd0);
+      end else begin
+        take_q    <= free & ~free_below;
+        take_ok_q <= (free != 64'd0);
+      end
+    end
+
+    // ENTRY NUMBERS
+    always_comb begin
+      read_entry[g] = 6'd0;
+      walk_entry[g] = 6'd0;
+      for (int e = 0; e < 64; e++) begin
+        if (read_match[e]) begin
+          read_entry[g] = read_entry[g] | 6'(e);
+        end
+        if (walk_present ? walk_match[e] : take_q[e]) begin
+          walk_entry[g] = walk_entry[g] | 6'(e);
+        end
+      end
+    end
+
+    // STATE
     for (genvar e = 0; e < 64; e++) begin : g_entry
       logic set_here;
       logic touch_here;
       logic fill_here;
       logic kill_here;
 
-      assign set_here   = walk_set[g] && (walk_index[g] == 6'(e));
-      assign touch_here = walk_touch[g] && (walk_index[g] == 6'(e));
-      assign fill_here  = fill_done && (fill_slot == {2'(g), 6'(e)});
+      assign set_here   = walk_set[g] && take_q[e];
+      assign touch_here = walk_touch[g] && walk_match[e];
+      assign fill_here  = fill_entry[e];
       assign kill_here  = kill && (state_q[g][e] == PRESENT) && (owner_q[g][e] == kill_owner) && (row_q[g][e] == kill_row);
 
-      // A pending slot is never killed, because its fill is still owed to it. A frame's clear drops its
-      // pending slots, whose fills the remapper then discards.
+      // A pending entry is never killed, because its fill is still owed to it. A frame's clear drops its
+      // pending entries, whose fills the remapper then discards.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           state_q[g][e] <= ABSENT;
@@ -79,7 +174,7 @@ module svc_tile_tags (
 
       always_ff @(posedge clk) begin
         if (set_here) begin
-          tag_q[g][e]   <= walk_tag[g];
+          key_q[g][e]   <= walk_key[g];
           owner_q[g][e] <= walk_owner;
         end
         if (set_here || touch_here) begin
@@ -87,30 +182,6 @@ module svc_tile_tags (
         end
       end
     end
-
-    // LOOKUPS
-    logic [1:0] read_state;
-    logic [2:0] read_stored;
-    logic       read_stored_owner;
-    logic [1:0] walk_state;
-    logic [2:0] walk_stored;
-    logic       walk_own;
-
-    assign read_state        = state_q[g][read_index[g]];
-    assign read_stored       = tag_q[g][read_index[g]];
-    assign read_stored_owner = owner_q[g][read_index[g]];
-    assign walk_state        = state_q[g][walk_index[g]];
-    assign walk_stored       = tag_q[g][walk_index[g]];
-    assign walk_own          = (owner_q[g][walk_index[g]] == walk_owner);
-
-    assign read_hit[g] = (read_state == PRESENT) && (read_stored == read_tag[g]) && (read_stored_owner == read_owner);
-
-    // A pending slot is never taken over, so the last fill of a slot always belongs to its newest request.
-    // A slot of the other frame is taken only once that frame's reader has left its row.
-    assign walk_miss[g] = (walk_state == ABSENT)
-                       || ((walk_state == PRESENT) && walk_own && (walk_stored != walk_tag[g]));
-    assign walk_busy[g] = (walk_state != ABSENT) && !(walk_own && (walk_stored == walk_tag[g]))
-                       && !walk_miss[g];
   end
 
 endmodule

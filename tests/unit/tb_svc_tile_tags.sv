@@ -1,4 +1,4 @@
-// Unit test of every tile tag's owner, row stamp, kill and frame clear.
+// Unit test of the tile tags' allocation, lookups, owner, row stamp, kill and clears.
 module tb_svc_tile_tags;
 
   logic clk = 1'b0;
@@ -15,15 +15,15 @@ module tb_svc_tile_tags;
   logic            kill_owner = 1'b0;
   logic [2:0]      kill_row = '0;
   logic            read_owner = 1'b0;
-  logic [3:0][5:0] read_index = '0;
-  logic [3:0][2:0] read_tag = '0;
+  logic [3:0][8:0] read_key = '0;
   logic [3:0]      read_hit;
+  logic [3:0][5:0] read_entry;
   logic            walk_owner = 1'b0;
   logic [2:0]      walk_row = '0;
-  logic [3:0][5:0] walk_index = '0;
-  logic [3:0][2:0] walk_tag = '0;
+  logic [3:0][8:0] walk_key = '0;
   logic [3:0]      walk_miss;
   logic [3:0]      walk_busy;
+  logic [3:0][5:0] walk_entry;
   logic [3:0]      walk_set = '0;
   logic [3:0]      walk_touch = '0;
   logic            fill_done = 1'b0;
@@ -34,9 +34,9 @@ module tb_svc_tile_tags;
 
   int errors = 0;
 
-  task automatic check(input string what, input int group, input int entry, input logic got, input logic want);
-    if (got !== want) begin
-      $display("ERROR group %0d entry %0d: %s is %b, expected %b", group, entry, what, got, want);
+  task automatic check(input string what, input int group, input int entry, input int got, input int want);
+    if (got != want) begin
+      $display("ERROR group %0d entry %0d: %s is %0d, expected %0d", group, entry, what, got, want);
       errors++;
     end
   endtask
@@ -44,41 +44,91 @@ module tb_svc_tile_tags;
   task automatic step();
     @(posedge clk);
     #1;
-    walk_set    = '0;
-    walk_touch  = '0;
-    kill        = 1'b0;
-    clear_frame = 1'b0;
-    clear_all   = 1'b0;
-    fill_done   = 1'b0;
+    walk_set      = '0;
+    walk_touch    = '0;
+    kill          = 1'b0;
+    clear_frame   = 1'b0;
+    clear_all     = 1'b0;
+    clear_pending = 1'b0;
+    fill_done     = 1'b0;
+    fill_ok       = 1'b1;
   endtask
 
-  // Points both lookups of a group at one entry.
-  task automatic look(input int group, input int entry, input logic [2:0] tag, input logic owner);
-    walk_index[group] = 6'(entry);
-    walk_tag[group]   = tag;
-    walk_owner        = owner;
-    read_index[group] = 6'(entry);
-    read_tag[group]   = tag;
-    read_owner        = owner;
+  // KEYS
+  // Each entry gets a key and owner of its own, so a wrong match shows.
+  function automatic logic [8:0] key_of(input int group, input int entry);
+    return 9'(entry * 7 + group * 3 + 1);
+  endfunction
+
+  function automatic logic owner_of(input int entry);
+    return 1'(entry ^ (entry >> 2));
+  endfunction
+
+  function automatic logic [2:0] row_of(input int group, input int entry);
+    return 3'((entry * 3 + group) % 7);
+  endfunction
+
+  function automatic logic [2:0] next_row(input logic [2:0] row, input int rows);
+    return 3'((int'(row) + rows) % 7);
+  endfunction
+
+  // Points both lookups of a group at one key.
+  task automatic look(input int group, input logic [8:0] key, input logic owner);
+    walk_key[group] = key;
+    walk_owner      = owner;
+    read_key[group] = key;
+    read_owner      = owner;
     #1;
   endtask
 
-  task automatic set_entry(input int group, input int entry, input logic [2:0] tag, input logic owner,
-                           input logic [2:0] row);
-    look(group, entry, tag, owner);
-    walk_row        = row;
-    walk_set[group] = 1'b1;
-    step();
+  task automatic fill(input int group, input int entry, input logic ok);
     fill_slot = {2'(group), 6'(entry)};
+    fill_ok   = ok;
     fill_done = 1'b1;
     step();
   endtask
 
-  task automatic present(input string what, input int group, input int entry, input logic [2:0] tag,
-                         input logic owner, input logic want);
-    look(group, entry, tag, owner);
-    check({what, ": read hit"}, group, entry, read_hit[group], want);
-    check({what, ": walk miss"}, group, entry, walk_miss[group], ~want);
+  // Allocates a key in the entry the tags offer, which must be the expected one, and fills it. The
+  // idle cycle first lets the tags choose among entries freed by the last step.
+  task automatic take(input int group, input int entry, input logic [8:0] key, input logic owner,
+                      input logic [2:0] row);
+    step();
+    look(group, key, owner);
+    check("walk miss before the set", group, entry, int'(walk_miss[group]), 1);
+    check("walk busy before the set", group, entry, int'(walk_busy[group]), 0);
+    check("offered entry", group, entry, int'(walk_entry[group]), entry);
+    walk_row        = row;
+    walk_set[group] = 1'b1;
+    step();
+    check("walk miss while pending", group, entry, int'(walk_miss[group]), 0);
+    check("walk busy while pending", group, entry, int'(walk_busy[group]), 0);
+    check("walk entry while pending", group, entry, int'(walk_entry[group]), entry);
+    check("read hit while pending", group, entry, int'(read_hit[group]), 0);
+    fill(group, entry, 1'b1);
+  endtask
+
+  task automatic present(input string what, input int group, input int entry, input logic want);
+    look(group, key_of(group, entry), owner_of(entry));
+    check({what, ": read hit"}, group, entry, int'(read_hit[group]), int'(want));
+    check({what, ": walk miss or busy"}, group, entry, int'(walk_miss[group] | walk_busy[group]), (want ? 0 : 1));
+    if (want) begin
+      check({what, ": read entry"}, group, entry, int'(read_entry[group]), entry);
+      check({what, ": walk entry"}, group, entry, int'(walk_entry[group]), entry);
+    end
+  endtask
+
+  task automatic kill_row_of(input logic owner, input logic [2:0] row);
+    kill_owner = owner;
+    kill_row   = row;
+    kill       = 1'b1;
+    step();
+  endtask
+
+  task automatic fill_group(input int group);
+    for (int e = 0; e < 64; e++) begin
+      take(group, e, key_of(group, e), owner_of(e), 3'd7);
+      present("after its fill", group, e, 1'b1);
+    end
   endtask
 
   initial begin
@@ -87,78 +137,139 @@ module tb_svc_tile_tags;
     step();
 
     for (int g = 0; g < 4; g++) begin
+      // Entries are taken lowest first, and a full group refuses a new key and a key of the other owner
+      fill_group(g);
+      for (int e = 0; e < 64; e++) begin
+        present("with the group full", g, e, 1'b1);
+      end
+      look(g, 9'h1ff, 1'b0);
+      check("new key's walk busy", g, 64, int'(walk_busy[g]), 1);
+      check("new key's walk miss", g, 64, int'(walk_miss[g]), 0);
+      look(g, key_of(g, 5), ~owner_of(5));
+      check("other owner's read hit", g, 5, int'(read_hit[g]), 0);
+      check("other owner's walk busy", g, 5, int'(walk_busy[g]), 1);
+
+      // Every other entry keeps row 7, so only the entry under test is hit by a kill of rows 0 to 6
       for (int e = 0; e < 64; e++) begin
         logic       owner;
-        logic [2:0] tag;
         logic [2:0] row;
-        owner = 1'(e);
-        tag   = 3'(e + g);
-        row   = 3'(e * 3 + g);
+        owner = owner_of(e);
+        row   = row_of(g, e);
 
-        // A kill of the stamped row frees the slot, also with the walker pointed at it
-        set_entry(g, e, tag, owner, row);
-        present("after the fill", g, e, tag, owner, 1'b1);
-        look(g, e, tag, ~owner);
-        check("other owner's read hit", g, e, read_hit[g], 1'b0);
-        check("other owner's walk busy", g, e, walk_busy[g], 1'b1);
-        check("other owner's walk miss", g, e, walk_miss[g], 1'b0);
-        look(g, e, tag + 3'd1, owner);
-        check("other tag's walk miss", g, e, walk_miss[g], 1'b1);
-        look(g, e, tag, owner);
-        kill_owner = ~owner;
-        kill_row   = row;
-        kill       = 1'b1;
-        step();
-        present("after a kill of the other owner", g, e, tag, owner, 1'b1);
-        kill_owner = owner;
-        kill_row   = row + 3'd1;
-        kill       = 1'b1;
-        step();
-        present("after a kill of another row", g, e, tag, owner, 1'b1);
-        kill_row = row;
-        kill     = 1'b1;
-        step();
-        present("after a kill of its row", g, e, tag, owner, 1'b0);
-
-        // A touch moves the stamp, and a second set writes its own stamp
-        set_entry(g, e, tag, owner, row + 3'd2);
-        walk_row      = row + 3'd5;
+        // A kill of the stamped row frees the entry, which is then the one offered
+        look(g, key_of(g, e), owner);
+        walk_row      = row;
         walk_touch[g] = 1'b1;
         step();
-        kill_owner = owner;
-        kill_row   = row + 3'd2;
-        kill       = 1'b1;
-        step();
-        present("after a kill of the row before the touch", g, e, tag, owner, 1'b1);
-        kill_row = row + 3'd5;
-        kill     = 1'b1;
-        step();
-        present("after a kill of the touched row", g, e, tag, owner, 1'b0);
+        kill_row_of(~owner, row);
+        present("after a kill of the other owner", g, e, 1'b1);
+        kill_row_of(owner, next_row(row, 1));
+        present("after a kill of another row", g, e, 1'b1);
+        kill_row_of(owner, row);
+        present("after a kill of its row", g, e, 1'b0);
 
-        // A pending slot outlives a kill, and a frame clear takes only its owner's slots
-        look(g, e, tag, owner);
+        // A touch moves the stamp
+        take(g, e, key_of(g, e), owner, next_row(row, 2));
+        look(g, key_of(g, e), owner);
+        walk_row      = next_row(row, 5);
+        walk_touch[g] = 1'b1;
+        step();
+        kill_row_of(owner, next_row(row, 2));
+        present("after a kill of the row before the touch", g, e, 1'b1);
+        kill_row_of(owner, next_row(row, 5));
+        present("after a kill of the touched row", g, e, 1'b0);
+
+        // A pending entry outlives a kill, and a failed fill frees it
+        step();
+        look(g, key_of(g, e), owner);
         walk_row    = row;
         walk_set[g] = 1'b1;
         step();
-        kill_owner = owner;
-        kill_row   = row;
-        kill       = 1'b1;
-        step();
-        check("pending walk miss after a kill", g, e, walk_miss[g], 1'b0);
-        check("pending walk busy after a kill", g, e, walk_busy[g], 1'b0);
-        fill_slot = {2'(g), 6'(e)};
-        fill_done = 1'b1;
-        step();
-        present("after the pending fill", g, e, tag, owner, 1'b1);
-        clear_owner = ~owner;
-        clear_frame = 1'b1;
-        step();
-        present("after the other owner's clear", g, e, tag, owner, 1'b1);
-        clear_owner = owner;
-        clear_frame = 1'b1;
-        step();
-        present("after its owner's clear", g, e, tag, owner, 1'b0);
+        kill_row_of(owner, row);
+        look(g, key_of(g, e), owner);
+        check("pending walk miss after a kill", g, e, int'(walk_miss[g]), 0);
+        check("pending walk busy after a kill", g, e, int'(walk_busy[g]), 0);
+        fill(g, e, 1'b0);
+        present("after a failed fill", g, e, 1'b0);
+        take(g, e, key_of(g, e), owner, 3'd7);
+        present("after the second fill", g, e, 1'b1);
       end
+
+      // Among several free entries the lowest is offered
+      for (int e = 9; e <= 40; e += 31) begin
+        look(g, key_of(g, e), owner_of(e));
+        walk_row      = 3'd3;
+        walk_touch[g] = 1'b1;
+        step();
+        kill_row_of(owner_of(e), 3'd3);
+      end
+      look(g, 9'h1ff, 1'b1);
+      check("lowest free entry", g, 9, int'(walk_entry[g]), 9);
+      take(g, 9, key_of(g, 9), owner_of(9), 3'd7);
+      take(g, 40, key_of(g, 40), owner_of(40), 3'd7);
+
+      // Two free entries of one block: only the lower is taken
+      for (int e = 12; e >= 10; e -= 2) begin
+        look(g, key_of(g, e), owner_of(e));
+        walk_row      = 3'd3;
+        walk_touch[g] = 1'b1;
+        step();
+        kill_row_of(owner_of(e), 3'd3);
+      end
+      take(g, 10, key_of(g, 10), owner_of(10), 3'd7);
+      take(g, 12, key_of(g, 12), owner_of(12), 3'd7);
+
+      // The same key under the other owner takes an entry of its own
+      look(g, key_of(g, 20), owner_of(20));
+      walk_row      = 3'd3;
+      walk_touch[g] = 1'b1;
+      step();
+      kill_row_of(owner_of(20), 3'd3);
+      take(g, 20, key_of(g, 7), ~owner_of(7), 3'd7);
+      present("beside the other owner's copy", g, 7, 1'b1);
+      look(g, key_of(g, 7), ~owner_of(7));
+      check("other owner's copy read entry", g, 20, int'(read_entry[g]), 20);
+
+      // A frame clear takes only its owner's entries, a pending clear only pending ones
+      clear_owner = 1'b0;
+      clear_frame = 1'b1;
+      step();
+      for (int e = 0; e < 64; e++) begin
+        if (e != 20) begin
+          present("after owner 0's clear", g, e, owner_of(e));
+        end
+      end
+      look(g, key_of(g, 7), ~owner_of(7));
+      check("other owner's copy after owner 0's clear", g, 20, int'(read_hit[g]), (owner_of(7) ? 0 : 1));
+      look(g, 9'h1fe, 1'b0);
+      walk_set[g] = 1'b1;
+      step();
+      clear_pending = 1'b1;
+      step();
+      for (int e = 0; e < 64; e++) begin
+        if (e != 20) begin
+          present("after the pending clear", g, e, owner_of(e));
+        end
+      end
+      look(g, 9'h1fe, 1'b0);
+      check("cleared pending key's walk miss", g, 0, int'(walk_miss[g]), 1);
+      clear_all = 1'b1;
+      step();
+      for (int e = 0; e < 64; e++) begin
+        present("after the clear of all", g, e, 1'b0);
+      end
+
+      // Allocations in back-to-back cycles take the lowest entries in turn
+      step();
+      for (int e = 0; e < 3; e++) begin
+        look(g, 9'(300 + e), 1'b0);
+        check("back-to-back walk miss", g, e, int'(walk_miss[g]), 1);
+        check("back-to-back offered entry", g, e, int'(walk_entry[g]), e);
+        walk_set[g] = 1'b1;
+        step();
+      end
+      clear_all = 1'b1;
+      step();
     end
 
     if (errors == 0) begin
