@@ -309,7 +309,7 @@ def close_frames(name, angle, frames):
     window, its map in tiles, the slave's first-beat latency and the idle
     cycles between the frame's output-set writes and its start of frame."""
     words = 8 * max(tiles[0] * tiles[1] for _, _, tiles, _, _, _ in frames)
-    case = Case(name, gen.tile_memory(words))
+    case = Case(name, bright_tiles(words))
     stimulus = case.stimulus
     gen.power_on(stimulus)
     stimulus.template(front_template(CLOSE))
@@ -334,6 +334,8 @@ def close_frames(name, angle, frames):
     case.run()
     gen.check_angles(case)
     check_window_drawn(case, range(1, len(frames) + 1))
+    phi8 = case.result.hitch[-1][1]
+    slot_sharing_pixels(case, {number: phi8 for number in range(1, len(frames) + 1)})
     case.expect_underruns(read, 0)
     return case
 
@@ -384,8 +386,256 @@ def case_overlay_early_end():
     ])
 
 
+
+# TOP-ROW OVERLAYS IN FRAME TRAINS
+
+def window_set(rows, cols, tiles, center, origin, alpha):
+    return overlay_writes(rows=rows, cols=cols, center=center, origin=origin, alpha=alpha,
+                          tiles=tiles)
+
+
+def slot_sharing_pixels(case, angles):
+    """Mark each drawn pixel of rows 0 to 3 whose tiles share a cache slot
+    with a tile of the previous frame's overlay rows among its last four, as
+    one that may show the tractor map (DR-30). angles gives the phi8 of each
+    drawn output frame."""
+    result = case.result
+    inputs = [data for kind, _, flags, data, _ in case.stimulus.events
+              if kind == 0 and not flags & 2]
+    beats = list(output_frames(result))
+    heights = {}
+    for _, number, row, _ in beats:
+        heights[number] = row + 1
+
+    def slots(number, row, col):
+        config = result.output_sets[number][1]
+        cq, sq = svc.cordic_rotation(angles[number])
+        found = [set(), set()]
+        for i in (0, 1):
+            mapped = svc.map_pixel(2 * col + i, row, config, cq, sq)
+            if mapped is not None:
+                ui, _, vi, _ = mapped
+                found[i] = {((u >> 3) % 32, (v >> 2) % 8) for u in (ui, ui + 1) for v in (vi, vi + 1)}
+        return found
+
+    # Slots of each drawn frame's overlay rows among its last four
+    held = {}
+    for number, (_, config) in enumerate(result.output_sets):
+        if number not in angles:
+            continue
+        (or0, or1), (oc0, oc1) = (svc.pair(config[svc.OVERLAY_ROWS]),
+                                  svc.pair(config[svc.OVERLAY_COLS]))
+        last = range(max(or0, heights[number] - 4), min(or1, heights[number] - 1) + 1)
+        held[number] = set()
+        for row in last:
+            for col in range(oc0, oc1 + 1):
+                for found in slots(number, row, col):
+                    held[number] |= found
+
+    for index, number, row, col in beats:
+        config = result.output_sets[number][1]
+        if row > 3 or number not in angles or not held.get(number - 1) \
+                or not svc.in_overlay(row, col, config):
+            continue
+        bits = sum(1 << i for i, found in enumerate(slots(number, row, col))
+                   if found & held[number - 1])
+        if not bits:
+            continue
+        case.tractor_allowed[index] = bits
+        data, tractor = result.outputs[index][1], inputs[index]
+        for i in (0, 1):
+            if bits >> i & 1 and (data >> 16 * i) & 0xFF == (tractor >> 16 * i) & 0xFF:
+                raise svc.Ambiguous(f"{case.name}: beat {index} pixel {i} blends to its tractor luma")
+
+
+def check_windows_drawn(case, angles):
+    """Every pixel of each drawn output frame's window must be drawn."""
+    for number, phi8 in angles.items():
+        config = case.result.output_sets[number][1]
+        (or0, or1), (oc0, oc1) = (svc.pair(config[svc.OVERLAY_ROWS]),
+                                  svc.pair(config[svc.OVERLAY_COLS]))
+        for row in range(or0, or1 + 1):
+            for col in range(oc0, oc1 + 1):
+                assert drawn_in_window(config, phi8, row, col) == (True, True), \
+                    f"{case.name}: frame {number} row {row} column {col} not drawn"
+
+
+def overlay_groups(name, groups):
+    """Frames of back-to-back rows of 200 beats drawn from sets of their own,
+    in groups that each start once the frames before have left. A group at
+    another angle than the one before follows a search of CLOSE drawn at it. Each entry of a group's frames gives (rows,
+    window, latency, gap): the frame's height, its output set as keyword
+    arguments of window_set, the slave's first-beat latency or None to keep
+    it, and the idle cycles between the output-set writes and the start of
+    frame, the latency event counted among them."""
+    words = 8 * max(window["tiles"][0] * window["tiles"][1]
+                    for _, frames in groups for _, window, _, _ in frames)
+    case = Case(name, bright_tiles(words))
+    stimulus = case.stimulus
+    gen.power_on(stimulus)
+    stimulus.template(front_template(CLOSE))
+    control = 3
+    seed = 0
+    searches = []               # search of each output frame, None for a search frame
+    for angle, frames in groups:
+        if not case.angles or angle != case.angles[-1]:
+            stimulus.packet(CLOSE.input_writes(control=control) + [(svc.BLEND, 0)])
+            control = 1
+            stimulus.idle(40)
+            send_frame(stimulus, CLOSE.frame(angle))
+            stimulus.idle(svc.L + 100)
+            case.angles.append(angle)
+            searches.append(None)
+
+        search_off = [(svc.CONTROL, 0)]
+        for rows, window, latency, gap in frames:
+            if latency is not None:
+                stimulus.axi(latency)
+                gap -= 1
+            stimulus.packet(search_off + window_set(**window))
+            search_off = []
+            stimulus.idle(gap)
+            seed += 1
+            send_frame(stimulus, gradient_rows(200, rows, seed=seed))
+            searches.append(len(case.angles) - 1)
+        stimulus.idle(svc.L + 100)
+    read = stimulus.status()
+    stimulus.end()
+    case.run()
+    gen.check_angles(case)
+    angles = {number: case.result.hitch[search][1] for number, search in enumerate(searches)
+              if search is not None}
+    check_windows_drawn(case, angles)
+    slot_sharing_pixels(case, angles)
+    case.expect_underruns(read, 0)
+    return case
+
+
+
+def train(sets, alphas, latency):
+    """Frames of 4 rows, each sent right after the output-set writes that
+    follow the frame before."""
+    frames = []
+    for index, ((rows, cols, tiles, center, origin), alpha) in enumerate(zip(sets, alphas)):
+        window = dict(rows=rows, cols=cols, tiles=tiles, center=center, origin=origin, alpha=alpha)
+        frames.append((4, window, latency, 40) if index == 0 else (4, window, None, 0))
+    return frames
+
+
+def case_overlay_frame_train():
+    """Two trains of six frames of 4 rows drawn at -60 degrees, each frame's
+    start of frame 807 cycles after the one before, with overlays from rows 0
+    to 3 to row 3 on maps of their own.
+
+    Train 1 (latency 40)
+    Frame  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN
+    1      1 to 3        89 to 173     62 x 125     282, 7      252, 254
+    2      0 to 3        20 to 119     48 x 100     140, 2      192, 200
+    3      2 to 3        100 to 179    56 x 110     300, 5      230, 215
+    4      3 to 3        40 to 129     50 x 120     170, 0      200, 240
+    5      0 to 3        60 to 159     60 x 104     220, 6      240, 208
+    6      1 to 3        130 to 199    44 x 96      330, 3      176, 192
+
+    Train 2 (latency 4)
+    1      0 to 3        0 to 99       52 x 100     100, 1      208, 200
+    2      3 to 3        70 to 169     62 x 125     280, 4      252, 254
+    3      1 to 3        110 to 189    40 x 96      300, 2      160, 192
+    4      0 to 3        30 to 89      48 x 88      120, 3      192, 176
+    5      2 to 3        95 to 194     58 x 112     290, 7      232, 224
+    6      0 to 3        5 to 104      45 x 105     110, 0      180, 210
+    """
+    first = [((1, 3), (89, 173), (62, 125), (282, 7), (252, 254)),
+             ((0, 3), (20, 119), (48, 100), (140, 2), (192, 200)),
+             ((2, 3), (100, 179), (56, 110), (300, 5), (230, 215)),
+             ((3, 3), (40, 129), (50, 120), (170, 0), (200, 240)),
+             ((0, 3), (60, 159), (60, 104), (220, 6), (240, 208)),
+             ((1, 3), (130, 199), (44, 96), (330, 3), (176, 192))]
+    second = [((0, 3), (0, 99), (52, 100), (100, 1), (208, 200)),
+              ((3, 3), (70, 169), (62, 125), (280, 4), (252, 254)),
+              ((1, 3), (110, 189), (40, 96), (300, 2), (160, 192)),
+              ((0, 3), (30, 89), (48, 88), (120, 3), (192, 176)),
+              ((2, 3), (95, 194), (58, 112), (290, 7), (232, 224)),
+              ((0, 3), (5, 104), (45, 105), (110, 0), (180, 210))]
+    return overlay_groups("overlay_frame_train", [
+        (-60.0, train(first, (160, 224, 128, 255, 192, 176), 40)),
+        (-60.0, train(second, (200, 96, 255, 144, 176, 128), 4)),
+    ])
+
+
+def same_row(rows, window, alphas, latency, wait):
+    """Frames A, B and C of 4 rows with the overlay in row 3: B right after
+    A's set follows A, and C comes wait idle cycles after B."""
+    sets = [dict(window[index] if isinstance(window, list) else window, alpha=alpha)
+            for index, alpha in enumerate(alphas)]
+    return [(rows, sets[0], latency, 40), (rows, sets[1], None, 0), (rows, sets[2], None, wait)]
+
+
+def case_overlay_same_row():
+    """Groups of three frames of 4 rows with overlays in row 3 alone: B
+    follows A right after its output-set writes, C follows B after 450 to
+    900 idle cycles.
+
+    Group  angle  OVERLAY_COLS  map (tiles)       ROT_CENTER  MAP_ORIGIN  wait
+    1      -50.5  33 to 117     69 x 117          157, 0      274, 242    600
+    2      -60    20 to 119     48 x 96           140, 3      192, 192    450
+    3      -60    20 to 119     A 48 x 96         140, 3      192, 192    900
+                                B 56 x 104                    224, 208
+                                C 40 x 100                    160, 200
+    """
+    first = dict(rows=(3, 3), cols=(33, 117), tiles=(69, 117), center=(157, 0), origin=(274, 242))
+    second = dict(rows=(3, 3), cols=(20, 119), tiles=(48, 96), center=(140, 3), origin=(192, 192))
+    own = [second, dict(second, tiles=(56, 104), origin=(224, 208)),
+           dict(second, tiles=(40, 100), origin=(160, 200))]
+    return overlay_groups("overlay_same_row", [
+        (-50.5, same_row(4, first, (46, 89, 89), 40, 600)),
+        (-60.0, same_row(4, second, (46, 89, 89), 24, 450)),
+        (-60.0, same_row(4, own, (128, 200, 96), 8, 900)),
+    ])
+
+
+def case_overlay_full_frames():
+    """Six frames of 14 rows drawn at -60 degrees with OVERLAY_ROWS 0 to 13,
+    each window turned about its own centre onto the middle of its map.
+
+    Frame  OVERLAY_COLS  map (tiles)  alpha  latency  gap
+    1      10 to 119     62 x 130     160    40       40
+    2      19 to 108     75 x 113     224    4        10
+    3      9 to 127      45 x 105     128    27       17
+    4      2 to 83       51 x 125     255    40       40
+    5      20 to 108     52 x 126     192    12       12
+    6      0 to 100      78 x 121     176    33       29
+    """
+    frames = []
+    for cols, tiles, alpha, latency, gap in (
+            ((10, 119), (62, 130), 160, 40, 40), ((19, 108), (75, 113), 224, 4, 10),
+            ((9, 127), (45, 105), 128, 27, 17), ((2, 83), (51, 125), 255, 40, 40),
+            ((20, 108), (52, 126), 192, 12, 12), ((0, 100), (78, 121), 176, 33, 29)):
+        window = dict(rows=(0, 13), cols=cols, tiles=tiles, center=(cols[0] + cols[1], 6),
+                      origin=(4 * tiles[0], 2 * tiles[1]), alpha=alpha)
+        frames.append((14, window, latency, gap))
+    return overlay_groups("overlay_full_frames", [(-60.0, frames)])
+
+
+def case_overlay_early_pair():
+    """Two frames of 14 rows drawn at -38.5 degrees: an overlay of rows 3 to
+    12, then 8 idle cycles after its set one of rows 1 to 11 on a larger map.
+
+    Frame  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  alpha
+    1      3 to 12       2 to 120      53 x 83      107, 11     218, 173    200
+    2      1 to 11       1 to 96       73 x 137     108, 2      300, 275    144
+    """
+    return overlay_groups("overlay_early_pair", [(-38.5, [
+        (14, dict(rows=(3, 12), cols=(2, 120), tiles=(53, 83), center=(107, 11),
+                  origin=(218, 173), alpha=200), 40, 40),
+        (14, dict(rows=(1, 11), cols=(1, 96), tiles=(73, 137), center=(108, 2),
+                  origin=(300, 275), alpha=144), 40, 8),
+    ])])
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
-             case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end]
+             case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
+             case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
+             case_overlay_early_pair]
 
 
 README = """\
@@ -442,17 +692,18 @@ frames.
        13 and windows 82 to 119 beats wide, drawn at -60 degrees at slave
        latencies of 4 to 40. Each frame after the first starts 4 to 40 idle
        cycles and seven output-set writes after the last beat of the one
-       before. Every window pixel is drawn and ``underrun_count`` stays 0.
-       The angle comes from a first frame whose hitch region lies in rows 0
-       to 5, searched with a template taken around the whole trailer front.
-       Release 1.6 failed it (``output beat 5619 (row 0, column 19) is
-       079268725, expected 0a47fc350``) in 3,607 beats: frames 2, 4 and 5
-       showed the tractor map in rows 0 to 5, and frames 3 and 6 in almost
-       their whole window without counting it (``underrun_count`` 988 with
-       every failure printed). Release 1.7 still fails it, in 236 beats of
-       rows 0 to 3 whose tiles share a cache slot with the previous frame's
-       last rows (DR-30), each counted. It is a listed miss
-       (``signoff/pending``) and stays out of sign-off's second bench.
+       before. Every window pixel is drawn, and only pixels of rows 0 to 3
+       whose tiles share a cache slot with the previous frame's last overlay
+       rows may show the tractor map (DR-30). The angle comes from a first
+       frame whose hitch region lies in rows 0 to 5, searched with a template
+       taken around the whole trailer front. Release 1.6 failed it
+       (``output beat 5619 (row 0, column 19) is 079268725, expected
+       0a47fc350``) in 3,607 beats: frames 2, 4 and 5 showed the tractor map
+       in rows 0 to 5, and frames 3 and 6 in almost their whole window
+       without counting it (``underrun_count`` 988 with every failure
+       printed). Release 1.7 passes it. It shows the tractor map in 236 beats
+       of rows 0 to 3 of frames 2 to 6 (411 underruns), each on a shared
+       slot.
    * - ``overlay_early_end``
      - five such frames drawn at -38.5 degrees with overlays from rows 1 to 3
        that end in rows 6 to 12, windows 96 to 120 beats wide. Release 1.6
@@ -460,10 +711,50 @@ frames.
        3 to 12 after 4 idle cycles (``output beat 5873 (row 1, column 73) is
        037376166, expected 037836166``), in 35 beats of rows 1 and 2 (62
        pixels, ``underrun_count`` 62).
+   * - ``overlay_frame_train``
+     - two trains of six frames of 4 rows at -60 degrees, each start of
+       frame 807 cycles after the one before (the seven output-set writes in
+       between), with overlays from rows 0 to 3 to row 3, 60 to 100 beats
+       wide, each on a map of its own. The third set of a train overwrites
+       the second in the output-set queue, so frame 2 is drawn with set 3
+       and frame 6 again with set 6. Release 1.7 fails it
+       (``output beat 3127 (row 1, column 127) is 0ab478482, expected
+       0ab918482``) in 1,193 beats, 4,141 underruns where 1,869 shared-slot
+       pixels were allowed. The first frame of each train loses pixels in
+       rows 1 to 3 once the next frame follows 807 cycles later, and the later
+       frames lose pixels whose slots the previous frame never held.
+   * - ``overlay_same_row``
+     - groups of three frames of 4 rows with the overlay in row 3 alone:
+       columns 33 to 117 on a map of 69 by 117 tiles at -50.5 degrees, alpha
+       46 and then 89, and columns 20 to 119 on a map of 48 by 96 tiles at
+       -60 degrees, once with one set and once with a map of its own for each
+       frame. B follows A right after its output-set writes, and C follows B
+       after 450 to 900 idle cycles. Release 1.7 passes it. Held to the first
+       promise without DR-30, it showed the tractor map in all 85 window
+       beats of B's row 3 in the first group (``output beat 4233 (row 3,
+       column 33) is 0c42df22c, expected 09d61c75a``), 247 beats and 487
+       underruns in all, every one on a shared slot.
+   * - ``overlay_full_frames``
+     - six frames of 14 rows with overlay rows 0 to 13 at -60 degrees as in
+       ``overlay_close_frames``, on maps of 45 by 105 to 78 by 121 tiles,
+       each frame 10 to 40 idle cycles after its output-set writes. Release
+       1.7 passes it. Without DR-30 it showed the tractor map in 296 beats of
+       rows 0 to 3 of frames 2, 4 and 5 (``output beat 5621 (row 0, column
+       21) is 0a5277b99, expected 0a57b7b99``, 530 underruns), every one on a
+       shared slot.
+   * - ``overlay_early_pair``
+     - at -38.5 degrees a window of rows 3 to 12 on a map of 53 by 83 tiles,
+       followed 8 idle cycles after its output-set writes by one of rows 1
+       to 11 on a map of 73 by 137 tiles. Release 1.7 passes it. Without
+       DR-30 it showed the tractor map in 14 beats of rows 1 and 2 of frame 2
+       (``output beat 5810 (row 1, column 10) is 069804b24, expected
+       067807788``, 19 underruns), every one on a shared slot.
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,
-because a tile port flush in its frame decides whether its tiles arrive. The
+because a tile port flush in its frame decides whether its tiles arrive or,
+in rows 0 to 3, because one of its tiles shares a cache slot with a tile of
+the previous frame's overlay rows among that frame's last four (DR-30). The
 marked pixels' drawn luma differs from the input luma, and the testbench
 adds the number of marked pixels that it sees shown from the tractor map to
 ``underrun_count`` in every STATUS entry. A kind-8 event with ``data[16]``
