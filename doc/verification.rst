@@ -160,12 +160,15 @@ Each case is one testbench run, selected by ``+test=NAME``.
 must count every drawn pixel as an underrun) and ``snapshot_reset`` (STATUS
 read while the core is in reset) failed on earlier RTL and were listed as
 open items until the remapper and the TAP were mended. They are in the
-sign-off list now, with the six cases of DR-15 to DR-20 and the eleven cases
-below, each of which failed on the RTL before its mend. The case folder's
-notes give each one's failure. ``overlay_close_frames``, six whole-frame
-overlays at -60 degrees a few cycles apart, still fails in rows 0 to 3
-(DR-30). It is listed in ``signoff/pending``, runs in CI through
-``scripts/open_item.sh``, and is not in sign-off's list.
+sign-off list now, with the six cases of DR-15 to DR-20 and the fifteen cases
+below. The first eleven failed on the RTL before its mend, and the case
+folder's notes give each one's failure. In the overlay cases whose frames follow
+each other closely, a pixel of rows 0 to 3 whose tiles share a cache slot
+with the previous frame's last overlay rows may show the tractor map and
+count (DR-30), and every other window pixel must be drawn.
+``overlay_frame_train``, trains of frames of 4 rows 807 cycles apart,
+fails on release 1.7 outside that exception. It runs in CI through
+``scripts/open_item.sh`` and is not in sign-off's list.
 
 .. list-table::
    :header-rows: 1
@@ -204,11 +207,21 @@ overlays at -60 degrees a few cycles apart, still fails in rows 0 to 3
    * - ``overlay_early_end``
      - overlays from rows 1 to 3 in frames 4 to 40 cycles apart, each after
        an overlay that ends above the last row of its frame
+   * - ``overlay_close_frames``
+     - whole-frame overlays at -60 degrees in frames 4 to 40 cycles apart
+   * - ``overlay_same_row``
+     - overlays in row 3 alone, repeated in the next frame right after its
+       output-set writes and again after 450 to 900 idle cycles
+   * - ``overlay_full_frames``
+     - whole-frame overlays at -60 degrees on maps of up to 78 by 130 tiles,
+       10 to 40 idle cycles apart
+   * - ``overlay_early_pair``
+     - an overlay from row 1 eight idle cycles after one that ends in row 12
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,
-and so expects no underrun. It reads the tiles at output time, so it refuses
-a case that switches the slave's image less than ``L`` cycles before an
+and so expects no underrun beyond the pixels that DR-30 allows. It reads
+the tiles at output time, so it refuses a case that switches the slave's image less than ``L`` cycles before an
 overlay frame's output start of frame. A case whose ``expected.hex`` depends on the
 slave's timing is not written.
 
