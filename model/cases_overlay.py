@@ -334,8 +334,6 @@ def close_frames(name, angle, frames):
     case.run()
     gen.check_angles(case)
     check_window_drawn(case, range(1, len(frames) + 1))
-    phi8 = case.result.hitch[-1][1]
-    slot_sharing_pixels(case, {number: phi8 for number in range(1, len(frames) + 1)})
     case.expect_underruns(read, 0)
     return case
 
@@ -392,60 +390,6 @@ def case_overlay_early_end():
 def window_set(rows, cols, tiles, center, origin, alpha):
     return overlay_writes(rows=rows, cols=cols, center=center, origin=origin, alpha=alpha,
                           tiles=tiles)
-
-
-def slot_sharing_pixels(case, angles):
-    """Mark each drawn pixel of rows 0 to 3 whose tiles share a cache slot
-    with a tile of the previous frame's overlay rows among its last four, as
-    one that may show the tractor map (DR-30). angles gives the phi8 of each
-    drawn output frame."""
-    result = case.result
-    inputs = [data for kind, _, flags, data, _ in case.stimulus.events
-              if kind == 0 and not flags & 2]
-    beats = list(output_frames(result))
-    heights = {}
-    for _, number, row, _ in beats:
-        heights[number] = row + 1
-
-    def slots(number, row, col):
-        config = result.output_sets[number][1]
-        cq, sq = svc.cordic_rotation(angles[number])
-        found = [set(), set()]
-        for i in (0, 1):
-            mapped = svc.map_pixel(2 * col + i, row, config, cq, sq)
-            if mapped is not None:
-                ui, _, vi, _ = mapped
-                found[i] = {((u >> 3) % 32, (v >> 2) % 8) for u in (ui, ui + 1) for v in (vi, vi + 1)}
-        return found
-
-    # Slots of each drawn frame's overlay rows among its last four
-    held = {}
-    for number, (_, config) in enumerate(result.output_sets):
-        if number not in angles:
-            continue
-        (or0, or1), (oc0, oc1) = (svc.pair(config[svc.OVERLAY_ROWS]),
-                                  svc.pair(config[svc.OVERLAY_COLS]))
-        last = range(max(or0, heights[number] - 4), min(or1, heights[number] - 1) + 1)
-        held[number] = set()
-        for row in last:
-            for col in range(oc0, oc1 + 1):
-                for found in slots(number, row, col):
-                    held[number] |= found
-
-    for index, number, row, col in beats:
-        config = result.output_sets[number][1]
-        if row > 3 or number not in angles or not held.get(number - 1) \
-                or not svc.in_overlay(row, col, config):
-            continue
-        bits = sum(1 << i for i, found in enumerate(slots(number, row, col))
-                   if found & held[number - 1])
-        if not bits:
-            continue
-        case.tractor_allowed[index] = bits
-        data, tractor = result.outputs[index][1], inputs[index]
-        for i in (0, 1):
-            if bits >> i & 1 and (data >> 16 * i) & 0xFF == (tractor >> 16 * i) & 0xFF:
-                raise svc.Ambiguous(f"{case.name}: beat {index} pixel {i} blends to its tractor luma")
 
 
 def check_windows_drawn(case, angles):
@@ -506,7 +450,6 @@ def overlay_groups(name, groups):
     angles = {number: case.result.hitch[search][1] for number, search in enumerate(searches)
               if search is not None}
     check_windows_drawn(case, angles)
-    slot_sharing_pixels(case, angles)
     case.expect_underruns(read, 0)
     return case
 

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Counts the tile cache entries that an early frame and the frame before it
+hold at once, for random windows and angles within the specification's
+bounds: the tiles of the previous frame's last five overlay rows and of the
+early frame's rows 0 to 3, by parity group. Each group has 64 entries.
+Usage: cache_occupancy.py [SEED] [PAIRS] [WIDTH]"""
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+import svc_model as svc  # noqa: E402
+
+ENTRIES = 64
+
+
+def tiles(rows, col0, col1, center, origin, phi8):
+    """Tiles that the drawn pixels of the given rows read."""
+    cq, sq = svc.cordic_rotation(phi8)
+    found = set()
+    for y in rows:
+        for col in range(col0, col1 + 1):
+            for x in (2 * col, 2 * col + 1):
+                dx, dy = x - center[0], y - center[1]
+                u16 = ((origin[0] << 14) + cq * dx + sq * dy) >> 10
+                v16 = ((origin[1] << 14) - sq * dx + cq * dy) >> 10
+                ui, vi = u16 >> 4, v16 >> 4
+                for u in (ui, ui + 1):
+                    for v in (vi, vi + 1):
+                        found.add((u >> 3, v >> 2))
+    return found
+
+
+def window(rng, width):
+    col0 = rng.randint(0, 200 - width)
+    return (col0, col0 + width - 1, (rng.randint(0, 400), rng.randint(0, 13)),
+            (rng.randint(300, 500), rng.randint(300, 500)), rng.randint(-480, 480))
+
+
+def fullest_group(frames):
+    """Entries taken in the fullest parity group; each frame's tiles take
+    entries of their own."""
+    count = Counter()
+    for found in frames:
+        count += Counter((u & 1, v & 1) for u, v in found)
+    return max(count.values())
+
+
+def main():
+    seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
+    pairs = int(sys.argv[2]) if len(sys.argv) > 2 else 2000
+    width = int(sys.argv[3]) if len(sys.argv) > 3 else 120
+    rng = random.Random(seed)
+    fullest = Counter()
+    for _ in range(pairs):
+        last = tiles(range(9, 14), *window(rng, width))
+        first = tiles(range(0, 4), *window(rng, width))
+        fullest[fullest_group([last, first])] += 1
+    worst = max(fullest)
+    print(f"{pairs} pairs of {width}-beat windows, seed {seed}")
+    print(f"entries taken in the fullest group of {ENTRIES}: at most {worst}")
+    print("pairs by entries taken:", ", ".join(f"{n}: {k}" for n, k in sorted(fullest.items())))
+    return 0 if worst <= ENTRIES else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
