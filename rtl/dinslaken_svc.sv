@@ -157,7 +157,7 @@ module dinslaken_svc #(
   logic [7:0]  blend_alpha;
   logic [144:0] next_output;
   logic        next_early;
-  logic        next_pair;
+  logic        next_active;
   logic [63:0] status;
   logic        queue_overflow;
 
@@ -277,7 +277,7 @@ module dinslaken_svc #(
     .frame_width       (),
     .next_output       (next_output),
     .next_early        (next_early),
-    .next_pair         (next_pair),
+    .next_active         (next_active),
     .trl_ready         (trl_ready),
     .mbist_start       (mbist_start),
     .tpl_write         (tpl_write),
@@ -471,7 +471,7 @@ module dinslaken_svc #(
     .pre_sof          (pre_sof),
     .next_output      (next_output),
     .next_early       (next_early),
-    .next_pair        (next_pair),
+    .next_active        (next_active),
     .stop_fetch       (stop_fetch),
     .mbist_start      (mbist_start),
     .trl_draw         (trl_draw_raw),

@@ -26,8 +26,8 @@ module svc_config (
   output logic [7:0]  blend_alpha,
   output logic [9:0]  frame_width,
   output logic [144:0] next_output,   // output set without BLEND.alpha and FRAME_WIDTH
-  output logic        next_early,     // the only queued set has BLEND on and OR0 below 4
-  output logic        next_pair,      // two sets are queued
+  output logic        next_early,     // the set the next frame takes has BLEND on and OR0 below 4
+  output logic        next_active,    // the queue is empty, so the next frame keeps the active set
 
   input  logic        trl_ready,
   input  logic        mbist_start,
@@ -358,9 +358,13 @@ module svc_config (
   assign next_output = {next_set.overlay_rows, next_set.overlay_cols, next_set.rot_center, next_set.map_origin,
                         next_set.blend[8], next_set.tile_base, next_set.tile_map};
 
-  // The remapper prefetches four rows ahead, so an overlay from row 0 to 3 starts early.
-  assign next_early = (copy_count_q == 2'd1) & copy_q[0].blend[8] & (copy_q[0].overlay_rows[11:0] < 12'd4);
-  assign next_pair  = (copy_count_q == 2'd2);
+  // The remapper prefetches four rows ahead, so an overlay from row 0 to 3 starts early, with the
+  // oldest queued set or, with the queue empty, the active one.
+  output_set_t next_head;
+
+  assign next_head   = (copy_count_q != 2'd0) ? copy_q[0] : active_output_q;
+  assign next_early  = next_head.blend[8] & (next_head.overlay_rows[11:0] < 12'd4);
+  assign next_active = (copy_count_q == 2'd0);
 
   // TEMPLATE PACKET
   // A packet counts only if the trailer was ready in every cycle from TPL_START to the last beat

@@ -12,8 +12,8 @@ module svc_remap (
 
   // OUTPUT SET
   input  logic [144:0] next_output,   // the set the next frame start takes
-  input  logic        next_early,     // the only queued set opens an early frame
-  input  logic        next_pair,      // a second set is queued behind the next one
+  input  logic        next_early,     // the set that the next frame takes opens an early frame
+  input  logic        next_active,    // the next frame takes the active set
   input  logic        input_sof,
 
   // FRAME CONDITIONS
@@ -61,7 +61,7 @@ module svc_remap (
   localparam int ACC_STAGE  = LEAD - 13;   // stages after the accumulators are fixed below
   localparam int DELAY      = ACC_STAGE - 2;
   localparam int SOF_GUARD  = 40;          // the last beat of the previous frame has left the reader
-  localparam int EARLY_COUNT = 1196;       // input start of frame to the early frame's window
+  localparam int EARLY_COUNT = 996;        // input start of frame to the early frame's window
   localparam int SOF_LEAD    = 2016;       // input start of frame to its start-of-frame beat here
 
   // CLOCK GATE
@@ -75,13 +75,15 @@ module svc_remap (
   logic       rotate_pending;
   logic       early_q;          // the frame under way has not reached its output start of frame
   logic       early_window_q;
-  logic       early_wait;       // the next frame is due to be armed once the frame before starts
+  logic       set_replaced;     // the frame armed with the active set is to take a newer one
+  logic       drop;             // the early frame is given up before its output start of frame
+  logic       same_map_q;       // the early frame maps its pixels as the frame at the output does
   logic       blend_now;
   logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
 
   assign clock_enable = blend_now | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
-                      | rotate_busy | rotate_pending | early_q | early_window_q | early_wait;
+                      | rotate_busy | rotate_pending | early_q | early_window_q;
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -264,6 +266,8 @@ module svc_remap (
       frame_q     <= F_WAIT;
       sof_guard_q <= 6'd0;
       want_q[~frame_parity_q] <= 1'b0;
+    end else if (drop) begin
+      frame_q <= F_OFF;
     end else if (restart) begin
       frame_q <= F_SETUP;
       step_q  <= 6'd31;
@@ -470,7 +474,7 @@ module svc_remap (
   // Before its output start of frame an early frame may walk rows 0 to 3.
   assign walk_allowed = early_q ? (walk_row_or_first < 12'(LOOKAHEAD))
                       : ({1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD)));
-  assign walk_flush   = (sof_beat & ~early_q) | launch | restart;
+  assign walk_flush   = (sof_beat & ~early_q) | launch | restart | drop;
   assign walk_done    = (walk_row_q > set_row1) & ~gen_on_q;
   assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= set_row1) & walk_allowed
                       & (sof_guard_q == 6'd0) & (other_guard_q == 6'd0);
@@ -727,7 +731,7 @@ module svc_remap (
     if (!rst_n) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
-    end else if (start_now || clear_tags || !port_ready) begin
+    end else if (start_now || clear_tags || !port_ready || drop) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
     end else begin
@@ -786,7 +790,7 @@ module svc_remap (
     endcase
   end
   assign restart       = early_q & ((frame_q == F_WALK) | (frame_q == F_OFF)) & ~gen_on_q & ~row_start & walk_idle
-                       & retry_q & (early_left_q > rewalk_cycles) & ~sof_beat;
+                       & retry_q & (early_left_q > rewalk_cycles) & ~sof_beat & ~drop;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -971,12 +975,13 @@ module svc_remap (
   // EARLY FRAME
   // An overlay that starts in rows 0 to 3 needs its prefetch before the output start of frame. Each
   // input start of frame queues its cycle number, and the oldest queued start belongs to the next frame
-  // at the output. That frame is armed EARLY_COUNT cycles after its input start of frame or, while
-  // the frame before has not yet started at the output, just after that start. Arming samples the
-  // angle and the frame conditions. The frame is launched once the walker has finished the frame
-  // before, and shares the tile cache with it until that frame has left the reader. Rows of at least
-  // 200 beats put at most 11 input starts within SOF_LEAD. A start leaves the queue at its frame's
-  // output start of frame, or once it is too old for one after a reset. The counts run on the free clock.
+  // at the output, whose set is the oldest queued one or, with the queue empty, the active one. That
+  // frame is armed EARLY_COUNT cycles after its input start of frame or, while the frame before has not
+  // yet started at the output, just after that start. Arming samples the angle and the frame
+  // conditions. The frame is launched once the walker has finished the frame before, and shares the
+  // tile cache with it until that frame has left the reader. Rows of at least 200 beats put at most 11
+  // input starts within SOF_LEAD. A start leaves the queue at its frame's output start of frame, or once
+  // it is too old for one after a reset. The counts run on the free clock.
   localparam int STARTS    = 12;
   localparam int FIRST_AGE = SOF_LEAD - 8;    // an output start of frame earlier than this is not the head's
   localparam int LOST_AGE  = SOF_LEAD + 16;   // a start whose frame never reached the output
@@ -992,15 +997,23 @@ module svc_remap (
   logic        start_push;
   logic        start_pop;
   logic        early_arm;
+  logic        next_active_q;
   logic        launch_ready_q;
+  logic        dropped_q;         // a dropped frame's fills may still be owed
 
   assign head_valid = (start_count_q != 4'd0);
   assign head_age   = cycle_q - start_q[start_head_q];
   assign start_push = input_sof & (start_count_q != 4'(STARTS));
   assign start_pop  = head_valid & ((sof_beat & (head_age >= 11'(FIRST_AGE))) | (head_age == 11'(LOST_AGE)));
-  assign early_wait = head_valid & ~head_armed_q & (head_age >= 11'(EARLY_COUNT)) & next_pair;
-  assign early_arm  = head_valid & ~head_armed_q & (head_age >= 11'(EARLY_COUNT)) & next_early & ~next_pair
-                    & ~sof_beat & ~start_pop;
+  assign early_arm  = head_valid & ~head_armed_q & (head_age >= 11'(EARLY_COUNT)) & next_early
+                    & ~sof_beat & ~start_pop & ~set_replaced;
+
+  // A frame armed with the active set loses it when a newer set is queued before its output start of
+  // frame, and is armed again with the newer set. A launched frame is dropped first, and launched again
+  // only once every fill of its first walk has arrived, because the fills in flight cannot be told
+  // from those of the second walk.
+  assign set_replaced = head_armed_q & next_active_q & ~next_active & ~start_pop;
+  assign drop         = set_replaced & early_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1009,8 +1022,10 @@ module svc_remap (
       start_tail_q  <= 4'd0;
       start_count_q <= 4'd0;
       head_armed_q  <= 1'b0;
+      next_active_q <= 1'b1;
     end else begin
-      cycle_q <= cycle_q + 11'd1;
+      cycle_q       <= cycle_q + 11'd1;
+      next_active_q <= next_active;
       if (start_push) begin
         start_tail_q <= (start_tail_q == 4'(STARTS - 1)) ? 4'd0 : start_tail_q + 4'd1;
       end
@@ -1018,7 +1033,7 @@ module svc_remap (
         start_head_q <= (start_head_q == 4'(STARTS - 1)) ? 4'd0 : start_head_q + 4'd1;
       end
       start_count_q <= start_count_q + 4'(start_push) - 4'(start_pop);
-      if (start_pop) begin
+      if (start_pop || set_replaced) begin
         head_armed_q <= 1'b0;
       end else if (early_arm) begin
         head_armed_q <= 1'b1;
@@ -1043,7 +1058,7 @@ module svc_remap (
         early_window_q <= 1'b1;
         early_angle_q  <= $signed(hitch_angle);
         early_ok_q     <= template_valid & hitch_valid;
-      end else if (sof_beat || launch) begin
+      end else if (sof_beat || launch || set_replaced) begin
         early_window_q <= 1'b0;
       end
       if (early_arm) begin
@@ -1062,22 +1077,42 @@ module svc_remap (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_ready_q <= 1'b0;
+      dropped_q      <= 1'b0;
     end else begin
-      launch_ready_q <= (frame_q == F_OFF) & walk_idle & (other_guard_q == 6'd0) & ~early_q;
+      launch_ready_q <= (frame_q == F_OFF) & walk_idle & (other_guard_q == 6'd0) & ~early_q
+                      & (~dropped_q | (outstanding_q == stale_q + earlier_q));
+      if (drop) begin
+        dropped_q <= 1'b1;
+      end else if (launch || sof_beat) begin
+        dropped_q <= 1'b0;
+      end
     end
   end
 
-  // The cache is shared only while the frame at the output may still read it.
-  assign launch       = early_window_q & launch_ready_q & ~early_q & ~sof_beat;
+  // The cache is shared only while the frame at the output may still read it. An early frame with the
+  // same output set and angle as that frame uses its tiles too. Tags name a tile only by its column mod
+  // 64 and row mod 32, which is unique within eight overlay rows of one mapping but not across two
+  // mappings, so the frames must map alike and end within row 7.
+  assign launch       = early_window_q & launch_ready_q & ~early_q & ~sof_beat & ~set_replaced;
   assign launch_share = launch & win_blend_q & reader_on_q[frame_parity_q]
                       & ~((out_row_q > win_row1_q) & (drain_q == 6'd0));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      same_map_q <= 1'b0;
+    end else if (launch) begin
+      same_map_q <= launch_share & (next_output == set_q) & (early_angle_q == angle_q) & (set_row1 < 12'd8);
+    end else if (sof_beat) begin
+      same_map_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       early_q       <= 1'b0;
       other_guard_q <= 6'd0;
     end else begin
-      if (sof_beat) begin
+      if (sof_beat || drop) begin
         early_q <= 1'b0;
       end else if (launch) begin
         early_q <= 1'b1;
@@ -1289,6 +1324,8 @@ module svc_remap (
     .clear_all     (clear_tags),
     .clear_frame   (clear_own | clear_other),
     .clear_owner   (~frame_parity_q),
+    .clear_lent    (clear_other),
+    .unlend        (drop),
     .clear_pending (~port_ready),
     .kill          (kill_valid_q[KILL_STAGES-1]),
     .kill_owner    (kill_owner_q[KILL_STAGES-1]),
@@ -1298,6 +1335,7 @@ module svc_remap (
     .read_hit      (read_hit),
     .read_entry    (read_entry),
     .walk_owner    (walk_parity),
+    .walk_other    (same_map_q & early_q),
     .walk_row      (w4_stamp_q),
     .walk_key      (walk_key),
     .walk_miss     (walk_miss),

@@ -6,6 +6,8 @@ module svc_tile_tags (
   input  logic            clear_all,
   input  logic            clear_frame,     // every entry of one frame
   input  logic            clear_owner,
+  input  logic            clear_lent,      // present entries lent to the other frame pass to it
+  input  logic            unlend,          // the other frame gives up its loans
   input  logic            clear_pending,
 
   // ROWS LEFT BY THE READER
@@ -21,6 +23,7 @@ module svc_tile_tags (
 
   // WALKER LOOKUP AND ALLOCATION
   input  logic            walk_owner,
+  input  logic            walk_other,    // the other frame's entries hold the same map's tiles
   input  logic [2:0]      walk_row,
   input  logic [3:0][8:0] walk_key,
   output logic [3:0]      walk_miss,     // neither present nor on its way, and an entry is free
@@ -43,6 +46,7 @@ module svc_tile_tags (
   logic [8:0] key_q   [4][64];
   logic       owner_q [4][64];
   logic [2:0] row_q   [4][64];     // last overlay row whose walk needed the tile
+  logic       lend_q  [4][64];     // the other frame needs the tile too
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic [63:0] read_match;
@@ -57,12 +61,12 @@ module svc_tile_tags (
     logic        walk_present;
 
     // MATCHES
-    // An entry is never allocated while another entry of the same frame holds its key, so at most
-    // one entry matches.
+    // An entry is never allocated while another entry that the frame may use holds its key, so at
+    // most one entry matches. An entry lent to the other frame serves both.
     for (genvar e = 0; e < 64; e++) begin : g_match
-      assign read_match[e] = (state_q[g][e] == PRESENT) && (owner_q[g][e] == read_owner)
+      assign read_match[e] = (state_q[g][e] == PRESENT) && ((owner_q[g][e] == read_owner) || lend_q[g][e])
                           && (key_q[g][e] == read_key[g]);
-      assign walk_match[e] = (state_q[g][e] != ABSENT) && (owner_q[g][e] == walk_owner)
+      assign walk_match[e] = (state_q[g][e] != ABSENT) && ((owner_q[g][e] == walk_owner) || walk_other)
                           && (key_q[g][e] == walk_key[g]);
       assign free[e]       = (state_q[g][e] == ABSENT);
     end
@@ -91,22 +95,18 @@ module svc_tile_tags (
         block_free[b]  = |free[8 * b +: 8];
         block_other[b] = |free_other[8 * b +: 8];
       end
-      free_seen  = 8'd0;
-      other_seen = 8'd0;
-      for (int b = 1; b < 8; b++) begin
-        free_seen[b]  = free_seen[b-1] | block_free[b-1];
-        other_seen[b] = other_seen[b-1] | block_other[b-1];
+      for (int b = 0; b < 8; b++) begin
+        free_seen[b]  = |(block_free & ((8'd1 << b) - 8'd1));
+        other_seen[b] = |(block_other & ((8'd1 << b) - 8'd1));
       end
       block_first = block_free & ~free_seen;
       other_first = block_other & ~other_seen;
       for (int b = 0; b < 8; b++) begin
         logic [7:0] seen;
         logic [7:0] seen_other;
-        seen[0]       = 1'b0;
-        seen_other[0] = 1'b0;
-        for (int i = 1; i < 8; i++) begin
-          seen[i]       = seen[i-1] | free[8 * b + i - 1];
-          seen_other[i] = seen_other[i-1] | free_other[8 * b + i - 1];
+        for (int i = 0; i < 8; i++) begin
+          seen[i]       = |(free[8 * b +: 8] & ((8'd1 << i) - 8'd1));
+          seen_other[i] = |(free_other[8 * b +: 8] & ((8'd1 << i) - 8'd1));
         end
         free_below[8 * b +: 8]  = ~({8{block_first[b]}} & ~seen);
         other_below[8 * b +: 8] = ~({8{other_first[b]}} & ~seen_other);
@@ -146,20 +146,25 @@ module svc_tile_tags (
       logic touch_here;
       logic fill_here;
       logic kill_here;
+      logic hand_here;
 
       assign set_here   = walk_set[g] && take_q[e];
       assign touch_here = walk_touch[g] && walk_match[e];
       assign fill_here  = fill_entry[e];
-      assign kill_here  = kill && (state_q[g][e] == PRESENT) && (owner_q[g][e] == kill_owner) && (row_q[g][e] == kill_row);
+      assign kill_here  = kill && (state_q[g][e] == PRESENT) && (owner_q[g][e] == kill_owner) && (row_q[g][e] == kill_row)
+                       && !lend_q[g][e];
+      assign hand_here  = clear_frame && clear_lent && (owner_q[g][e] == clear_owner) && lend_q[g][e]
+                       && (state_q[g][e] == PRESENT);
 
       // A pending entry is never killed, because its fill is still owed to it. A frame's clear drops its
-      // pending entries, whose fills the remapper then discards.
+      // pending entries, whose fills the remapper then discards. A lent entry outlives its owner's kills
+      // and passes to the other frame at the owner's clear.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           state_q[g][e] <= ABSENT;
         end else if (clear_all) begin
           state_q[g][e] <= ABSENT;
-        end else if (clear_frame && state_q[g][e] != ABSENT && owner_q[g][e] == clear_owner) begin
+        end else if (clear_frame && state_q[g][e] != ABSENT && owner_q[g][e] == clear_owner && !hand_here) begin
           state_q[g][e] <= ABSENT;
         end else if (clear_pending && state_q[g][e] == PENDING) begin
           state_q[g][e] <= ABSENT;
@@ -176,9 +181,21 @@ module svc_tile_tags (
         if (set_here) begin
           key_q[g][e]   <= walk_key[g];
           owner_q[g][e] <= walk_owner;
+        end else if (hand_here) begin
+          owner_q[g][e] <= ~clear_owner;
         end
         if (set_here || touch_here) begin
           row_q[g][e] <= walk_row;
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lend_q[g][e] <= 1'b0;
+        end else if (set_here || hand_here || unlend) begin
+          lend_q[g][e] <= 1'b0;
+        end else if (touch_here && owner_q[g][e] != walk_owner) begin
+          lend_q[g][e] <= 1'b1;
         end
       end
     end

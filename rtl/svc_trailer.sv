@@ -40,7 +40,7 @@ module svc_trailer #(
   input  logic        pre_sof,
   input  logic [144:0] next_output,
   input  logic        next_early,
-  input  logic        next_pair,
+  input  logic        next_active,
 
   // CONTROL
   input  logic        stop_fetch,
@@ -156,7 +156,7 @@ module svc_trailer #(
     .pre_sof        (pre_sof),
     .next_output    (next_output),
     .next_early     (next_early),
-    .next_pair      (next_pair),
+    .next_active      (next_active),
     .input_sof      (frame_start),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),

@@ -40,7 +40,7 @@
   logic [9:0]  frame_width;
   logic [144:0] next_output;
   logic        next_early;
-  logic        next_pair;
+  logic        next_active;
 
   logic        trl_ready;
   logic        mbist_start;

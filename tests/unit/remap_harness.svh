@@ -30,8 +30,8 @@
   // frame arrives, so no frame starts early. As in the configuration unit, the bus shows the active
   // set in the cycle of the output start of frame.
   logic         input_sof = 1'b0;
-  logic         next_queued = 1'b1;
-  logic         next_pair = 1'b0;
+  logic         next_queued = 1'b1;     // a test may hold the early flag low
+  logic         next_active;
   bit           next_own = 0;
   logic [144:0] next_set = '0;
   logic [144:0] active_set;
@@ -44,6 +44,7 @@
   assign queued_set  = next_own ? next_set : active_set;
   assign next_output = pre_sof ? active_set : queued_set;
   assign next_early  = next_queued & queued_set[48] & (queued_set[132:121] < 12'd4);
+  assign next_active = ~next_own;
 
   // REMAPPER
   logic [1:0]  trl_draw;
@@ -64,7 +65,7 @@
     .pre_sof        (pre_sof),
     .next_output    (next_output),
     .next_early     (next_early),
-    .next_pair      (next_pair),
+    .next_active    (next_active),
     .input_sof      (input_sof),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),

@@ -10,6 +10,8 @@ module tb_svc_tile_tags;
   logic            clear_all = 1'b0;
   logic            clear_frame = 1'b0;
   logic            clear_owner = 1'b0;
+  logic            clear_lent = 1'b0;
+  logic            unlend = 1'b0;
   logic            clear_pending = 1'b0;
   logic            kill = 1'b0;
   logic            kill_owner = 1'b0;
@@ -19,6 +21,7 @@ module tb_svc_tile_tags;
   logic [3:0]      read_hit;
   logic [3:0][5:0] read_entry;
   logic            walk_owner = 1'b0;
+  logic            walk_other = 1'b0;
   logic [2:0]      walk_row = '0;
   logic [3:0][8:0] walk_key = '0;
   logic [3:0]      walk_miss;
@@ -50,6 +53,8 @@ module tb_svc_tile_tags;
     clear_frame   = 1'b0;
     clear_all     = 1'b0;
     clear_pending = 1'b0;
+    clear_lent    = 1'b0;
+    unlend        = 1'b0;
     fill_done     = 1'b0;
     fill_ok       = 1'b1;
   endtask
@@ -268,6 +273,81 @@ module tb_svc_tile_tags;
         walk_set[g] = 1'b1;
         step();
       end
+      clear_all = 1'b1;
+      step();
+
+      // The other frame's entry serves a walk that may use it and is then lent. It outlives its owner's
+      // kills, and the owner's clear with lending passes it to the other frame and frees the rest.
+      take(g, 0, 9'h0a5, 1'b0, 3'd1);
+      take(g, 1, 9'h0a6, 1'b0, 3'd1);
+      look(g, 9'h0a5, 1'b1);
+      check("other frame's walk without leave", g, 0, int'(walk_miss[g]), 1);
+      check("other frame's read before the loan", g, 0, int'(read_hit[g]), 0);
+      walk_other = 1'b1;
+      #1;
+      check("other frame's walk miss with leave", g, 0, int'(walk_miss[g] | walk_busy[g]), 0);
+      check("other frame's walk entry", g, 0, int'(walk_entry[g]), 0);
+      walk_row      = 3'd5;
+      walk_touch[g] = 1'b1;
+      step();
+      walk_other = 1'b0;
+      look(g, 9'h0a5, 1'b1);
+      check("lent entry's read hit for the other frame", g, 0, int'(read_hit[g]), 1);
+      check("lent entry's read entry", g, 0, int'(read_entry[g]), 0);
+      kill_row_of(1'b0, 3'd5);
+      kill_row_of(1'b0, 3'd1);
+      look(g, 9'h0a5, 1'b0);
+      check("lent entry after its owner's kills", g, 0, int'(read_hit[g]), 1);
+      look(g, 9'h0a6, 1'b0);
+      check("unlent entry after its owner's kill", g, 1, int'(read_hit[g]), 0);
+      take(g, 1, 9'h0a6, 1'b0, 3'd1);
+      clear_owner = 1'b0;
+      clear_lent  = 1'b1;
+      clear_frame = 1'b1;
+      step();
+      look(g, 9'h0a5, 1'b1);
+      check("passed entry's read hit", g, 0, int'(read_hit[g]), 1);
+      check("passed entry's walk miss", g, 0, int'(walk_miss[g] | walk_busy[g]), 0);
+      look(g, 9'h0a5, 1'b0);
+      check("passed entry for its old owner", g, 0, int'(read_hit[g]), 0);
+      look(g, 9'h0a6, 1'b0);
+      check("unlent entry after the clear", g, 1, int'(read_hit[g]), 0);
+      look(g, 9'h0a6, 1'b1);
+      check("unlent entry after the clear, other frame", g, 1, int'(read_hit[g]), 0);
+      check("unlent entry freed by the clear", g, 1, int'(walk_miss[g]), 1);
+      kill_row_of(1'b1, 3'd5);
+      look(g, 9'h0a5, 1'b1);
+      check("passed entry after its new owner's kill", g, 0, int'(read_hit[g]), 0);
+
+      // A loan given up leaves the entry to its owner alone
+      take(g, 0, 9'h0a7, 1'b0, 3'd1);
+      look(g, 9'h0a7, 1'b1);
+      walk_other    = 1'b1;
+      walk_row      = 3'd4;
+      walk_touch[g] = 1'b1;
+      step();
+      walk_other = 1'b0;
+      unlend     = 1'b1;
+      step();
+      look(g, 9'h0a7, 1'b1);
+      check("entry after its loan is given up, other frame", g, 0, int'(read_hit[g]), 0);
+      kill_row_of(1'b0, 3'd4);
+      look(g, 9'h0a7, 1'b0);
+      check("entry after its loan is given up and its owner's kill", g, 0, int'(read_hit[g]), 0);
+
+      // A clear without lending frees a lent entry
+      take(g, 0, 9'h0a5, 1'b0, 3'd1);
+      look(g, 9'h0a5, 1'b1);
+      walk_other    = 1'b1;
+      walk_row      = 3'd2;
+      walk_touch[g] = 1'b1;
+      step();
+      walk_other  = 1'b0;
+      clear_owner = 1'b0;
+      clear_frame = 1'b1;
+      step();
+      look(g, 9'h0a5, 1'b1);
+      check("lent entry after a clear without lending", g, 0, int'(read_hit[g]), 0);
       clear_all = 1'b1;
       step();
     end

@@ -213,7 +213,7 @@ module test_aon_config_queue;
     output_frame_at(origin + PRE_SOF_LAG - REFUSE_LAG - 1 + PRE_SOF_LAG);
     check_outputs("third with a copy one cycle before", 17);
 
-    // An overlay from row 0 to 3 opens an early frame only as the only queued set with BLEND on
+    // An overlay from row 0 to 3 opens an early frame as the oldest queued set with BLEND on
     write_outputs(19);
     beat(8'h10, 24'h014_003);
     origin = cycle + 10;
@@ -221,12 +221,12 @@ module test_aon_config_queue;
     reach(origin + REFUSE_LAG + 2);
     check("rows of the early set", next_output[144:121], 24'h014_003);
     check("early set alone", 64'(next_early), 64'd1);
-    check("one set queued", 64'(next_pair), 64'd0);
+    check("one set queued", 64'(next_active), 64'd0);
     write_outputs(20);
     frame_at(origin + 500);
     reach(origin + 500 + REFUSE_LAG + 2);
-    check("early set with another queued", 64'(next_early), 64'd0);
-    check("two sets queued", 64'(next_pair), 64'd1);
+    check("early set with another queued", 64'(next_early), 64'd1);
+    check("two sets queued", 64'(next_active), 64'd0);
     output_frame_at(origin + PRE_SOF_LAG);
     check("early set at its start of frame", next_output[144:121], 24'h014_003);
     @(negedge clk);

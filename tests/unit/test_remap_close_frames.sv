@@ -51,12 +51,9 @@ module test_remap_close_frames;
     end
     next_own    = (queue.size() != 0);
     next_set    = (queue.size() != 0) ? queue[0] : '0;
-    next_queued = (queue.size() == 1);
-    next_pair   = (queue.size() == 2);
   end
 
   int queue_index = 0;
-  int last_row1 = -1;       // last overlay row of the frame before
 
   always @(posedge clk) begin
     if (input_sof) begin
@@ -102,14 +99,9 @@ module test_remap_close_frames;
       if (k + 1 < frames.size()) begin
         hitch_angle = 11'(frames[k + 1].phi8);
       end
-      // Rows 0 to 3 may underrun only after an overlay that reaches the last four rows of its frame.
-      underrun_ok_rows = (last_row1 >= FRAME_ROWS - 4) ? 4 : 0;
-      last_row1        = int'(frames[k].row1);
       void'(queue.pop_front());
       next_own    = (queue.size() != 0);
       next_set    = (queue.size() != 0) ? queue[0] : '0;
-      next_queued = (queue.size() == 1);
-      next_pair   = (queue.size() == 2);
       send_frame(frames[k].phi8, 1);
       $display("%s: frame %0d rows %0d to %0d columns %0d to %0d: %0d drawn pixels, %0d underruns so far",
                name, k, frames[k].row0, frames[k].row1, frames[k].col0, frames[k].col1, drawn_pixels - d0,

@@ -49,7 +49,7 @@ module test_search_swap;
     .frame_width       (),
     .next_output       (),
     .next_early        (),
-    .next_pair         (),
+    .next_active       (),
     .trl_ready         (1'b1),
     .mbist_start       (1'b0),
     .tpl_write         (config_tpl_write),
