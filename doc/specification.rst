@@ -315,8 +315,8 @@ The overlay covers output rows ``OR0`` to ``OR1`` and beat columns ``OC0`` to
 wide, in rows of at least 200 beats. Within these bounds, with the hitch angle
 within 60 degrees and an AXI slave that returns the first beat of a burst
 within 64 ``clk_fabric`` cycles and one beat a cycle with 8 bursts
-outstanding, no pixel underruns, with one exception in rows 0 to 3 given
-below (DR-30). Wider windows or shorter rows can underrun.
+outstanding, no pixel underruns. Wider windows or shorter rows can
+underrun.
 It is drawn when ``BLEND.enable`` is set, the template is valid and a hitch
 angle exists. The angle, ``template_valid`` and ``hitch_valid`` are sampled
 once for each frame, when row ``OR0 - 4`` reaches the remapper, 38 cycles
@@ -326,23 +326,33 @@ derived below) and the rows from ``OR0 - 4`` to ``HY1`` arrive back to back.
 Otherwise the result that is latest at the sampling moment is used, which is
 the frame's own if its search has ended by then. An overlay with ``OR0 < 4``
 is prefetched before its output start of frame, from its queued output set,
-and its frame is sampled 1,200 cycles after the start-of-frame beat is
+and its frame is sampled 1,000 cycles after the start-of-frame beat is
 accepted or, where the previous frame has not started at the output by then,
 37 cycles before that frame's start-of-frame beat leaves.
 
-Early prefetch. The prefetch of rows ``OR0`` to 3 starts once the tile
-requests of the previous frame have been made, and shares the tile cache with
-the previous frame. The tile at tile column ``tu`` and tile row ``tv`` has
-cache slot ``(tu mod 32, tv mod 8)``. A slot that holds a tile of the
-previous frame becomes free when that frame's output moves past the last
-overlay row that needs the tile (the row after ``OR1`` counts), and every
-such slot is free 40 cycles after the early frame's start-of-frame beat
-reaches the remapper. A tile whose slot is not yet free is fetched on a
-later walk of rows ``OR0`` to 3 that still fits before the output start of
-frame. Where the previous frame was blended with an overlay that reaches one
-of its last four rows, a pixel in rows 0 to 3 whose tile shares a slot with a
-tile of that overlay's last rows can therefore underrun. Rows 4 on are not
-affected.
+Early prefetch. Every input start of frame is queued with its cycle, and
+the oldest queued start belongs to the next frame at the output, so each
+frame is sampled at its own moment also when frames start less than 1,000
+cycles apart. The frame's set is the oldest queued output set or, with the
+queue empty, the active one. Where a frame sampled with the active set sees
+a newer set queued before its output start of frame, it is sampled again at
+that moment; where its prefetch has already started, it is given up and the
+frame starts at its output start of frame. The prefetch of rows ``OR0`` to
+3 starts once the tile requests of the previous frame have been made, and
+shares the tile cache with the previous frame. The 256 cache entries form
+four groups of 64 by the parities of tile column ``tu`` and tile row ``tv``.
+A tile takes any free entry of its group and is found there by its frame,
+``tu mod 64`` and ``tv mod 32``. An entry of the previous frame becomes free
+when that frame's output moves past the last overlay row that needs the tile
+(the row after ``OR1`` counts), and every such entry is free 40 cycles after
+the early frame's start-of-frame beat reaches the remapper. Where the early
+frame has the previous frame's output set and angle and ``OR1 < 8``, it uses
+the previous frame's tiles, which are then kept for it. The previous frame's
+last five overlay rows and the early frame's rows 0 to 3 take at most 61
+entries of a group for 20,000 random pairs of 120-beat windows within 60
+degrees (``scripts/cache_occupancy.py``, seed 2). A tile that finds its
+group full is fetched on a later walk of rows ``OR0`` to 3 that still fits
+before the output start of frame.
 
 Rotation. ``cos`` and ``sin`` of ``phi8 / 8`` degrees come from a CORDIC in
 rotation mode: ``(x, y, z) = (9949, 0, phi8 * 32)`` and, for ``i = 0`` to

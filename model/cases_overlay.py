@@ -575,10 +575,41 @@ def case_overlay_early_pair():
     ])])
 
 
+def case_overlay_set_replaced():
+    """Frames of 4 rows at -60 degrees with overlays from rows 0 to 3. The
+    first three follow each other right after their output-set writes, so
+    the third set overwrites the second in the output-set queue, frame 2 is
+    drawn with set 3 and frame 3 finds the queue empty. Frame 4's writes and
+    start of frame come 480 idle cycles later, after frame 3 has been sampled
+    with the active set and before its output start of frame, so frame 3 is
+    drawn with set 4. The group is sent twice, the second time with 120 idle
+    cycles before frame 4, which queues set 4 before frame 3 is sampled.
+
+    Frame  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN
+    1      0 to 3        20 to 119     48 x 100     140, 2      192, 200
+    2      1 to 3        60 to 159     60 x 104     220, 6      240, 208
+    3      0 to 3        5 to 104      45 x 105     110, 0      180, 210
+    4      2 to 3        110 to 189    40 x 96      300, 2      160, 192
+    """
+    sets = [((0, 3), (20, 119), (48, 100), (140, 2), (192, 200)),
+            ((1, 3), (60, 159), (60, 104), (220, 6), (240, 208)),
+            ((0, 3), (5, 104), (45, 105), (110, 0), (180, 210)),
+            ((2, 3), (110, 189), (40, 96), (300, 2), (160, 192))]
+
+    def group(wait, latency):
+        frames = train(sets[:3], (160, 224, 96), latency)
+        (rows, cols, tiles, center, origin) = sets[3]
+        frames.append((4, dict(rows=rows, cols=cols, tiles=tiles, center=center, origin=origin, alpha=200),
+                       None, wait))
+        return frames
+
+    return overlay_groups("overlay_set_replaced", [(-60.0, group(750, 40)), (-60.0, group(480, 40)), (-60.0, group(120, 4))])
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
              case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
-             case_overlay_early_pair]
+             case_overlay_early_pair, case_overlay_set_replaced]
 
 
 README = """\
