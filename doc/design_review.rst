@@ -296,16 +296,17 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        cycles never started early, because two sets were queued when the
        early start fell due.
      - high
-     - The early frame is armed 1,200 cycles after its start-of-frame beat,
-       or just after the previous frame's output start where two sets are
-       queued, and launched once the walker has made the previous frame's
-       requests. Both frames share the tile cache: each slot keeps its
-       frame's parity and the last row whose walk needed it, and is freed
-       when the reader passes that row. Each parity has its own mapping
-       parameters. A window beat that passes before its frame is set up
-       counts as an underrun. What remains is DR-30.
+     - Each input start of frame is queued, and the frame at the head is
+       armed 1,000 cycles after it, or just after the previous frame's
+       output start, with the set its frame will take. It is launched once
+       the walker has made the previous frame's requests. Both frames share
+       the tile cache: each entry keeps its frame's parity and the last row
+       whose walk needed it, and is freed when the reader passes that row.
+       Each parity has its own mapping parameters. A window beat that
+       passes before its frame is set up counts as an underrun. The cache
+       itself is DR-30.
      - ``test_remap_close_frames``, ``overlay_early_end``,
-       ``overlay_close_frames`` (listed miss, DR-30)
+       ``overlay_frame_train``, ``overlay_set_replaced``
    * - DR-29
      - Reasoned, not simulated: ``u_port_guard.lost_q`` is one capture
        stage, and its output drives ``axi_arvalid`` and ``axi_rready``
@@ -320,18 +321,25 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        chip's power sequence.
      - sign-off slack on ``pwr_trl_good`` to ``lost_q`` only
    * - DR-30
-     - A cache slot holds tile ``(tu mod 32, tv mod 8)``, which holds the
-       five rows that one frame needs at 60 degrees without a conflict, but
-       not these together with the last row of the frame before. For 40
-       random pairs of 120-beat windows within 60 degrees
-       (``scripts/cache_slot_conflicts.py``, seed 2), 39 leave no offset of
-       the slot map at all that keeps rows 0 to 3 of the second frame clear
-       of the last row of the first. Overlays in rows 0 to 3 that follow an
-       overlay reaching the last rows of its frame therefore underrun where
-       their tiles share a slot with it (96 to 345 pixels a frame in
+     - A direct-mapped cache slot held tile ``(tu mod 32, tv mod 8)``,
+       which holds the five rows that one frame needs at 60 degrees without
+       a conflict, but not these together with the last row of the frame
+       before. For 39 of 40 random pairs of 120-beat windows within 60
+       degrees (``scripts/cache_slot_conflicts.py`` at commit ``da3904d``,
+       seed 2) no offset of the slot map kept rows 0 to 3 of the second
+       frame clear of the last row of the first. Overlays in rows 0 to 3 that
+       followed an overlay reaching the last rows of its frame underran where
+       their tiles shared a slot with it (96 to 345 pixels a frame in
        ``test_remap_close_frames`` at 60 degrees).
      - high
-     - Open. The specification states the exception. Holding both frames
-       needs eight ways over 32 sets of 8 by 4 tiles, or twice the cache,
-       which changes the architecture's tile cache.
-     - ``overlay_close_frames`` (listed miss), ``test_remap_close_frames``
+     - Mended in release 1.8 within the architecture's eight 256x64 banks:
+       the 256 tags form four fully associative groups of 64 by the tile's
+       parities, so a tile takes any free entry of its group. The previous
+       frame's last five overlay rows and the early frame's rows 0 to 3 take
+       at most 61 of a group's 64 entries for 20,000 random pairs of
+       120-beat windows (``scripts/cache_occupancy.py``, seed 2). An early
+       frame with the previous frame's set and angle and ``OR1 < 8`` uses
+       that frame's tiles.
+     - ``tb_svc_tile_tags``, ``test_remap_close_frames``,
+       ``overlay_close_frames``, ``overlay_full_frames``,
+       ``overlay_early_pair``, ``overlay_same_row``

@@ -77,13 +77,14 @@ Always-on to trailer
    * - output set
      - ``next_output[144:0]`` (``OVERLAY_ROWS``, ``OVERLAY_COLS``,
        ``ROT_CENTER``, ``MAP_ORIGIN``, ``BLEND.enable``, ``TILE_BASE``,
-       ``TILE_MAP``, from bit 144 down), ``next_early``, ``next_pair``
+       ``TILE_MAP``, from bit 144 down), ``next_early``, ``next_active``
      - the oldest queued set while the queue holds one, and the active set
        while it is empty and in the cycle in which ``pre_sof`` is high. The
        remapper copies it at an early start or at ``pre_sof`` and reads only
-       its copy for that frame. ``next_early`` is high while exactly one set
-       is queued and that set has ``BLEND.enable`` set and ``OR0`` below 4,
-       and ``next_pair`` while two sets are queued.
+       its copy for that frame. ``next_early`` is high while the set that the
+       next output start of frame takes (the oldest queued one, or the active
+       one with the queue empty) has ``BLEND.enable`` set and ``OR0`` below 4,
+       and ``next_active`` while the queue is empty.
    * - control
      - ``stop_fetch``, ``mbist_start``, ``test_mode``
      -

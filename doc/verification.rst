@@ -160,15 +160,10 @@ Each case is one testbench run, selected by ``+test=NAME``.
 must count every drawn pixel as an underrun) and ``snapshot_reset`` (STATUS
 read while the core is in reset) failed on earlier RTL and were listed as
 open items until the remapper and the TAP were mended. They are in the
-sign-off list now, with the six cases of DR-15 to DR-20 and the fifteen cases
-below. The first eleven failed on the RTL before its mend, and the case
-folder's notes give each one's failure. In the overlay cases whose frames follow
-each other closely, a pixel of rows 0 to 3 whose tiles share a cache slot
-with the previous frame's last overlay rows may show the tractor map and
-count (DR-30), and every other window pixel must be drawn.
-``overlay_frame_train``, trains of frames of 4 rows 807 cycles apart,
-fails on release 1.7 outside that exception. It runs in CI through
-``scripts/open_item.sh`` and is not in sign-off's list.
+sign-off list now, with the six cases of DR-15 to DR-20 and the seventeen
+cases below, each of which failed on the RTL before its mend. The case
+folder's notes give each one's failure. In every overlay case each window
+pixel must be drawn and ``underrun_count`` must stay 0.
 
 .. list-table::
    :header-rows: 1
@@ -217,10 +212,16 @@ fails on release 1.7 outside that exception. It runs in CI through
        10 to 40 idle cycles apart
    * - ``overlay_early_pair``
      - an overlay from row 1 eight idle cycles after one that ends in row 12
+   * - ``overlay_frame_train``
+     - trains of six frames of 4 rows whose starts of frame lie 807 cycles
+       apart, with overlays from rows 0 to 3 on maps of their own
+   * - ``overlay_set_replaced``
+     - a frame sampled with the active set whose set is replaced before its
+       output start of frame, before and after its prefetch starts
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,
-and so expects no underrun beyond the pixels that DR-30 allows. It reads
+and so expects no underrun. It reads
 the tiles at output time, so it refuses a case that switches the slave's image less than ``L`` cycles before an
 overlay frame's output start of frame. A case whose ``expected.hex`` depends on the
 slave's timing is not written.
@@ -506,9 +507,15 @@ Each family of unit tests shares its harness through an include file in
 ``remap_harness.svh``, ``remap_port_harness.svh`` and
 ``port_harness.svh``), and each test keeps its own stimulus and checks.
 ``test_remap_close_frames`` drives the remapper with a queue of output sets
-as the configuration unit keeps it, in frames 4 cycles apart, and allows
-underruns only in rows 0 to 3 after an overlay that reaches the last four
-rows of its frame (DR-30). ``tb_svc_tile_tags`` drives the tag store alone. All
+as the configuration unit keeps it, in frames 4 cycles apart, and allows no
+underrun. ``tb_svc_tile_tags`` drives the tag store alone: allocation order,
+back-to-back allocation, full groups, kills, loans to the other frame, their
+hand-over and withdrawal, and the clears. It fails on each of eight faults
+planted by hand in a scratch copy of ``svc_tile_tags.sv`` (owner ignored in
+the reader's match, a lowest-free search that takes two entries, a kill that
+compares two stamp bits, loans that survive an owner's kill check, a
+hand-over to the wrong owner, a hand-over of unlent entries, a withdrawal
+that is ignored, and a block search that is not cumulative). All
 six run scripts gave the same results line for line before and after the
 harnesses were shared (runs of 2026-12-24), and each family failed on a
 planted fault in a scratch copy of the RTL it tests.

@@ -666,18 +666,16 @@ frames.
        13 and windows 82 to 119 beats wide, drawn at -60 degrees at slave
        latencies of 4 to 40. Each frame after the first starts 4 to 40 idle
        cycles and seven output-set writes after the last beat of the one
-       before. Every window pixel is drawn, and only pixels of rows 0 to 3
-       whose tiles share a cache slot with the previous frame's last overlay
-       rows may show the tractor map (DR-30). The angle comes from a first
-       frame whose hitch region lies in rows 0 to 5, searched with a template
-       taken around the whole trailer front. Release 1.6 failed it
-       (``output beat 5619 (row 0, column 19) is 079268725, expected
-       0a47fc350``) in 3,607 beats: frames 2, 4 and 5 showed the tractor map
-       in rows 0 to 5, and frames 3 and 6 in almost their whole window
-       without counting it (``underrun_count`` 988 with every failure
-       printed). Release 1.7 passes it. It shows the tractor map in 236 beats
-       of rows 0 to 3 of frames 2 to 6 (411 underruns), each on a shared
-       slot.
+       before. Every window pixel is drawn and ``underrun_count`` stays 0.
+       The angle comes from a first frame whose hitch region lies in rows 0
+       to 5, searched with a template taken around the whole trailer front.
+       Release 1.6 failed it (``output beat 5619 (row 0, column 19) is
+       079268725, expected 0a47fc350``) in 3,607 beats: frames 2, 4 and 5
+       showed the tractor map in rows 0 to 5, and frames 3 and 6 in almost
+       their whole window without counting it. Release 1.7 failed it in 236
+       beats of rows 0 to 3 (``output beat 5619 (row 0, column 19) is
+       0798f8725, expected 0868f7992``), whose tiles shared a direct-mapped
+       cache slot with the previous frame's last overlay rows.
    * - ``overlay_early_end``
      - five such frames drawn at -38.5 degrees with overlays from rows 1 to 3
        that end in rows 6 to 12, windows 96 to 120 beats wide. Release 1.6
@@ -690,45 +688,47 @@ frames.
        frame 807 cycles after the one before (the seven output-set writes in
        between), with overlays from rows 0 to 3 to row 3, 60 to 100 beats
        wide, each on a map of its own. The third set of a train overwrites
-       the second in the output-set queue, so frame 2 is drawn with set 3
-       and frame 6 again with set 6. Release 1.7 fails it
-       (``output beat 3127 (row 1, column 127) is 0ab478482, expected
-       0ab918482``) in 1,193 beats, 4,141 underruns where 1,869 shared-slot
-       pixels were allowed. The first frame of each train loses pixels in
-       rows 1 to 3 once the next frame follows 807 cycles later, and the later
-       frames lose pixels whose slots the previous frame never held.
+       the second in the output-set queue, so frame 2 is drawn with set 3,
+       and the last frame finds the queue empty and is drawn with the active
+       set again. Release 1.7 failed it (``output beat 3127 (row 1, column
+       127) is 0ab478482, expected 0ab918482``) in 2,119 beats with
+       ``underrun_count`` 4,141: only the last frame of a train was
+       prefetched, and later frames lost pixels on shared cache slots.
    * - ``overlay_same_row``
      - groups of three frames of 4 rows with the overlay in row 3 alone:
        columns 33 to 117 on a map of 69 by 117 tiles at -50.5 degrees, alpha
        46 and then 89, and columns 20 to 119 on a map of 48 by 96 tiles at
        -60 degrees, once with one set and once with a map of its own for each
        frame. B follows A right after its output-set writes, and C follows B
-       after 450 to 900 idle cycles. Release 1.7 passes it. Held to the first
-       promise without DR-30, it showed the tractor map in all 85 window
+       after 450 to 900 idle cycles. Release 1.7 failed it in all 85 window
        beats of B's row 3 in the first group (``output beat 4233 (row 3,
        column 33) is 0c42df22c, expected 09d61c75a``), 247 beats and 487
-       underruns in all, every one on a shared slot.
+       underruns in all.
    * - ``overlay_full_frames``
      - six frames of 14 rows with overlay rows 0 to 13 at -60 degrees as in
        ``overlay_close_frames``, on maps of 45 by 105 to 78 by 121 tiles,
        each frame 10 to 40 idle cycles after its output-set writes. Release
-       1.7 passes it. Without DR-30 it showed the tractor map in 296 beats of
-       rows 0 to 3 of frames 2, 4 and 5 (``output beat 5621 (row 0, column
-       21) is 0a5277b99, expected 0a57b7b99``, 530 underruns), every one on a
-       shared slot.
+       1.7 failed it in 296 beats of rows 0 to 3 of frames 2, 4 and 5
+       (``output beat 5621 (row 0, column 21) is 0a5277b99, expected
+       0a57b7b99``, 530 underruns).
    * - ``overlay_early_pair``
      - at -38.5 degrees a window of rows 3 to 12 on a map of 53 by 83 tiles,
        followed 8 idle cycles after its output-set writes by one of rows 1
-       to 11 on a map of 73 by 137 tiles. Release 1.7 passes it. Without
-       DR-30 it showed the tractor map in 14 beats of rows 1 and 2 of frame 2
-       (``output beat 5810 (row 1, column 10) is 069804b24, expected
-       067807788``, 19 underruns), every one on a shared slot.
+       to 11 on a map of 73 by 137 tiles. Release 1.7 failed it in 14 beats
+       of rows 1 and 2 of frame 2 (``output beat 5810 (row 1, column 10) is
+       069804b24, expected 067807788``, 19 underruns).
+   * - ``overlay_set_replaced``
+     - three groups of four frames of 4 rows at -60 degrees. The first three
+       follow each other right after their output-set writes, so frame 3
+       finds the queue empty and is sampled with the active set. Frame 4's
+       writes come 750, 480 and 120 idle cycles later: after frame 3's
+       prefetch has started, after it was armed, and before it was armed.
+       Frame 3 is drawn with set 4. Release 1.7 failed it (``output beat
+       2820 (row 0, column 20) is 07c268d25, expected 04e8d8a8f``).
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,
-because a tile port flush in its frame decides whether its tiles arrive or,
-in rows 0 to 3, because one of its tiles shares a cache slot with a tile of
-the previous frame's overlay rows among that frame's last four (DR-30). The
+because a tile port flush in its frame decides whether its tiles arrive. The
 marked pixels' drawn luma differs from the input luma, and the testbench
 adds the number of marked pixels that it sees shown from the tractor map to
 ``underrun_count`` in every STATUS entry. A kind-8 event with ``data[16]``
