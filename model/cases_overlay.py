@@ -575,6 +575,27 @@ def case_overlay_early_pair():
     ])])
 
 
+def case_overlay_wide_turn():
+    """Four frames drawn at -45 degrees with OVERLAY_ROWS 0 to 13 and windows
+    120 beats wide. Frame 1 follows the search frame once it has left, and
+    each later frame starts 7 output-set writes and 4 idle cycles after the
+    last beat of the one before, with the slave's first beat 64 cycles after
+    each address.
+
+    Frame  OVERLAY_COLS  map (tiles)  alpha  latency  gap
+    1      0 to 119      60 x 130     160    40       40
+    2      0 to 119      62 x 128     224    64       4
+    3      80 to 199     58 x 126     128    64       4
+    4      0 to 119      64 x 120     255    64       4
+    """
+    return close_frames("overlay_wide_turn", -45.0, [
+        ((0, 13), (0, 119), (60, 130), 160, 40, 40),
+        ((0, 13), (0, 119), (62, 128), 224, 64, 4),
+        ((0, 13), (80, 199), (58, 126), 128, 64, 4),
+        ((0, 13), (0, 119), (64, 120), 255, 64, 4),
+    ])
+
+
 def case_overlay_set_replaced():
     """Frames of 4 rows at -60 degrees with overlays from rows 0 to 3. The
     first three follow each other right after their output-set writes, so
@@ -609,7 +630,7 @@ def case_overlay_set_replaced():
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
              case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
-             case_overlay_early_pair, case_overlay_set_replaced]
+             case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn]
 
 
 README = """\
@@ -725,6 +746,15 @@ frames.
        prefetch has started, after it was armed, and before it was armed.
        Frame 3 is drawn with set 4. Release 1.7 failed it (``output beat
        2820 (row 0, column 20) is 07c268d25, expected 04e8d8a8f``).
+   * - ``overlay_wide_turn``
+     - four frames of 14 back-to-back rows with overlay rows 0 to 13 and
+       windows 120 beats wide at -45 degrees, 4 idle cycles apart, at a slave
+       latency of 64. The early frame's prefetch can start only once the
+       walker has made the previous frame's requests for its last row, and
+       the reads of that frame's last five rows hold the cache banks that the
+       fills need. Release 1.8 fails it (``output beat 5701 (row 0, column
+       101) is 0a33f81ba, expected 0a3a781ba``) in rows 0 and 1 (DR-31); it
+       is listed in ``signoff/pending``.
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,

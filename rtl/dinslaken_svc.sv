@@ -158,6 +158,7 @@ module dinslaken_svc #(
   logic [144:0] next_output;
   logic        next_early;
   logic        next_active;
+  logic        start_kept;
   logic [63:0] status;
   logic        queue_overflow;
 
@@ -277,7 +278,8 @@ module dinslaken_svc #(
     .frame_width       (),
     .next_output       (next_output),
     .next_early        (next_early),
-    .next_active         (next_active),
+    .next_active       (next_active),
+    .start_kept        (start_kept),
     .trl_ready         (trl_ready),
     .mbist_start       (mbist_start),
     .tpl_write         (tpl_write),
@@ -471,7 +473,8 @@ module dinslaken_svc #(
     .pre_sof          (pre_sof),
     .next_output      (next_output),
     .next_early       (next_early),
-    .next_active        (next_active),
+    .next_active      (next_active),
+    .start_kept       (start_kept),
     .stop_fetch       (stop_fetch),
     .mbist_start      (mbist_start),
     .trl_draw         (trl_draw_raw),

@@ -28,6 +28,7 @@ module svc_config (
   output logic [144:0] next_output,   // output set without BLEND.alpha and FRAME_WIDTH
   output logic        next_early,     // the set the next frame takes has BLEND on and OR0 below 4
   output logic        next_active,    // the queue is empty, so the next frame keeps the active set
+  output logic        start_kept,     // a start of frame that the delay line keeps queues its copy
 
   input  logic        trl_ready,
   input  logic        mbist_start,
@@ -301,6 +302,7 @@ module svc_config (
   logic        take_copy;
 
   assign queue_copy       = lag_sof_q[REFUSE_LAG-1] & ~queue_overflow;
+  assign start_kept       = queue_copy;
   assign take_copy        = pre_sof_next & (copy_count_q != 2'd0);
   assign count_after_take = copy_count_q - {1'b0, take_copy};
 

@@ -14,7 +14,7 @@ module svc_remap (
   input  logic [144:0] next_output,   // the set the next frame start takes
   input  logic        next_early,     // the set that the next frame takes opens an early frame
   input  logic        next_active,    // the next frame takes the active set
-  input  logic        input_sof,
+  input  logic        start_kept,     // a start of frame that the delay line keeps, REFUSE_LAG cycles on
 
   // FRAME CONDITIONS
   input  logic        template_valid,
@@ -83,7 +83,7 @@ module svc_remap (
 
   assign clock_enable = blend_now | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
-                      | rotate_busy | rotate_pending | early_q | early_window_q;
+                      | rotate_busy | rotate_pending | early_q | early_window_q | start_kept;
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -983,8 +983,11 @@ module svc_remap (
   // input starts within SOF_LEAD. A start leaves the queue at its frame's output start of frame, or once
   // it is too old for one after a reset. The counts run on the free clock.
   localparam int STARTS    = 12;
-  localparam int FIRST_AGE = SOF_LEAD - 8;    // an output start of frame earlier than this is not the head's
-  localparam int LOST_AGE  = SOF_LEAD + 16;   // a start whose frame never reached the output
+  localparam int KEPT_LAG  = 2;                          // start of frame here to its kept start
+  localparam int HEAD_LEAD = SOF_LEAD - KEPT_LAG;        // kept start to the start-of-frame beat here
+  localparam int ARM_AGE   = EARLY_COUNT - KEPT_LAG;
+  localparam int FIRST_AGE = HEAD_LEAD - 8;    // an output start of frame earlier than this is not the head's
+  localparam int LOST_AGE  = HEAD_LEAD + 16;   // a start whose frame never reached the output
 
   logic [10:0] cycle_q;
   logic [10:0] start_q [STARTS];
@@ -1003,16 +1006,17 @@ module svc_remap (
 
   assign head_valid = (start_count_q != 4'd0);
   assign head_age   = cycle_q - start_q[start_head_q];
-  assign start_push = input_sof & (start_count_q != 4'(STARTS));
+  assign start_push = start_kept & (start_count_q != 4'(STARTS));
   assign start_pop  = head_valid & ((sof_beat & (head_age >= 11'(FIRST_AGE))) | (head_age == 11'(LOST_AGE)));
-  assign early_arm  = head_valid & ~head_armed_q & (head_age >= 11'(EARLY_COUNT)) & next_early
+  assign early_arm  = head_valid & ~head_armed_q & (head_age >= 11'(ARM_AGE)) & next_early
                     & ~sof_beat & ~start_pop & ~set_replaced;
 
   // A frame armed with the active set loses it when a newer set is queued before its output start of
-  // frame, and is armed again with the newer set. A launched frame is dropped first, and launched again
-  // only once every fill of its first walk has arrived, because the fills in flight cannot be told
-  // from those of the second walk.
-  assign set_replaced = head_armed_q & next_active_q & ~next_active & ~start_pop;
+  // frame, and is armed again with the newer set. A launched frame whose set differs is dropped first,
+  // and launched again only once every fill of its first walk has arrived, because the fills in flight
+  // cannot be told from those of the second walk.
+  assign set_replaced = head_armed_q & next_active_q & ~next_active & ~start_pop
+                      & ~(early_q & (next_output == set_q));
   assign drop         = set_replaced & early_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1062,7 +1066,7 @@ module svc_remap (
         early_window_q <= 1'b0;
       end
       if (early_arm) begin
-        early_left_q <= 10'(11'(SOF_LEAD) - head_age);
+        early_left_q <= 10'(11'(HEAD_LEAD) - head_age);
       end else if (sof_beat) begin
         early_left_q <= 10'd0;
       end else if (early_left_q != 10'd0) begin
@@ -1326,6 +1330,7 @@ module svc_remap (
     .clear_owner   (~frame_parity_q),
     .clear_lent    (clear_other),
     .unlend        (drop),
+    .age_all       (start_push),
     .clear_pending (~port_ready),
     .kill          (kill_valid_q[KILL_STAGES-1]),
     .kill_owner    (kill_owner_q[KILL_STAGES-1]),

@@ -8,6 +8,7 @@ module svc_tile_tags (
   input  logic            clear_owner,
   input  logic            clear_lent,      // present entries lent to the other frame pass to it
   input  logic            unlend,          // the other frame gives up its loans
+  input  logic            age_all,         // a start of frame: every entry's tile may now be stale
   input  logic            clear_pending,
 
   // ROWS LEFT BY THE READER
@@ -47,6 +48,7 @@ module svc_tile_tags (
   logic       owner_q [4][64];
   logic [2:0] row_q   [4][64];     // last overlay row whose walk needed the tile
   logic       lend_q  [4][64];     // the other frame needs the tile too
+  logic       new_q   [4][64];     // requested after the last start of frame
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic [63:0] read_match;
@@ -66,7 +68,7 @@ module svc_tile_tags (
     for (genvar e = 0; e < 64; e++) begin : g_match
       assign read_match[e] = (state_q[g][e] == PRESENT) && ((owner_q[g][e] == read_owner) || lend_q[g][e])
                           && (key_q[g][e] == read_key[g]);
-      assign walk_match[e] = (state_q[g][e] != ABSENT) && ((owner_q[g][e] == walk_owner) || walk_other)
+      assign walk_match[e] = (state_q[g][e] != ABSENT) && ((owner_q[g][e] == walk_owner) || (walk_other && new_q[g][e]))
                           && (key_q[g][e] == walk_key[g]);
       assign free[e]       = (state_q[g][e] == ABSENT);
     end
@@ -186,6 +188,18 @@ module svc_tile_tags (
         end
         if (set_here || touch_here) begin
           row_q[g][e] <= walk_row;
+        end
+      end
+
+      // Only a tile requested after the early frame's start of frame is current for it, because the
+      // map may change at a start of frame.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          new_q[g][e] <= 1'b0;
+        end else if (set_here) begin
+          new_q[g][e] <= 1'b1;
+        end else if (age_all) begin
+          new_q[g][e] <= 1'b0;
         end
       end
 

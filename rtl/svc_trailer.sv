@@ -41,6 +41,7 @@ module svc_trailer #(
   input  logic [144:0] next_output,
   input  logic        next_early,
   input  logic        next_active,
+  input  logic        start_kept,
 
   // CONTROL
   input  logic        stop_fetch,
@@ -156,8 +157,8 @@ module svc_trailer #(
     .pre_sof        (pre_sof),
     .next_output    (next_output),
     .next_early     (next_early),
-    .next_active      (next_active),
-    .input_sof      (frame_start),
+    .next_active    (next_active),
+    .start_kept     (start_kept),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),
     .hitch_valid    (hitch_valid),

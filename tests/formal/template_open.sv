@@ -26,7 +26,7 @@ module template_open (
 );
 
   // COPIES
-  logic [337:0] other0, other1;   // every output but the template port
+  logic [338:0] other0, other1;   // every output but the template port
   logic         write0, write1;
   logic [7:0]   index0, index1;
   logic [63:0]  data0, data1;
@@ -53,6 +53,7 @@ module template_open (
     .frame_width (other0[271:262]),
     .next_early (other0[336:336]),
     .next_active (other0[337:337]),
+    .start_kept (other0[338:338]),
     .trl_ready (trl_ready), .mbist_start (mbist_start),
     .tpl_write (write0), .tpl_index (index0), .tpl_data (data0),
     .tpl_active_sel (active0), .template_valid (valid0),
@@ -83,6 +84,7 @@ module template_open (
     .frame_width (other1[271:262]),
     .next_early (other1[336:336]),
     .next_active (other1[337:337]),
+    .start_kept (other1[338:338]),
     .trl_ready (trl_ready), .mbist_start (mbist_start),
     .tpl_write (write1), .tpl_index (index1), .tpl_data (data1),
     .tpl_active_sel (active1), .template_valid (valid1),

@@ -41,6 +41,7 @@
   logic [144:0] next_output;
   logic        next_early;
   logic        next_active;
+  logic        start_kept;
 
   logic        trl_ready;
   logic        mbist_start;

@@ -66,7 +66,7 @@
     .next_output    (next_output),
     .next_early     (next_early),
     .next_active    (next_active),
-    .input_sof      (input_sof),
+    .start_kept     (input_sof),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),
     .hitch_valid    (hitch_valid),

@@ -12,6 +12,7 @@ module tb_svc_tile_tags;
   logic            clear_owner = 1'b0;
   logic            clear_lent = 1'b0;
   logic            unlend = 1'b0;
+  logic            age_all = 1'b0;
   logic            clear_pending = 1'b0;
   logic            kill = 1'b0;
   logic            kill_owner = 1'b0;
@@ -55,6 +56,7 @@ module tb_svc_tile_tags;
     clear_pending = 1'b0;
     clear_lent    = 1'b0;
     unlend        = 1'b0;
+    age_all       = 1'b0;
     fill_done     = 1'b0;
     fill_ok       = 1'b1;
   endtask
@@ -318,6 +320,19 @@ module tb_svc_tile_tags;
       kill_row_of(1'b1, 3'd5);
       look(g, 9'h0a5, 1'b1);
       check("passed entry after its new owner's kill", g, 0, int'(read_hit[g]), 0);
+
+      // A tile requested before the last start of frame is not lent
+      take(g, 0, 9'h0a8, 1'b0, 3'd1);
+      age_all = 1'b1;
+      step();
+      look(g, 9'h0a8, 1'b1);
+      walk_other = 1'b1;
+      #1;
+      check("aged entry for the other frame", g, 0, int'(walk_miss[g]), 1);
+      walk_other = 1'b0;
+      look(g, 9'h0a8, 1'b0);
+      check("aged entry for its owner", g, 0, int'(read_hit[g]), 1);
+      kill_row_of(1'b0, 3'd1);
 
       // A loan given up leaves the entry to its owner alone
       take(g, 0, 9'h0a7, 1'b0, 3'd1);

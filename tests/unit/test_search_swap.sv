@@ -50,6 +50,7 @@ module test_search_swap;
     .next_output       (),
     .next_early        (),
     .next_active       (),
+    .start_kept        (),
     .trl_ready         (1'b1),
     .mbist_start       (1'b0),
     .tpl_write         (config_tpl_write),
