@@ -4,7 +4,10 @@ Design review
 The plan was reviewed once, before design work, against the requirements
 alone, and a second reading of it found DR-15 to DR-20. DR-25 to DR-27 were
 found at the block's ports after release 1.5, and a review of their mends
-found DR-28 and DR-29. The mend of DR-28 led to DR-30. That review also
+found DR-28 and DR-29. The mend of DR-28 led to DR-30. The plan of DR-30's
+mend (the early prefetch and the associative tile cache of release 1.8) was
+reviewed against the requirements and the plan alone, which found DR-31 to
+DR-37. The review of DR-28 also
 found that the RTL takes an output
 set from the queue when the start-of-frame beat reaches the remapper, tens of
 cycles before the output start of frame; the interface allows either order
@@ -343,3 +346,76 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
      - ``tb_svc_tile_tags``, ``test_remap_close_frames``,
        ``overlay_close_frames``, ``overlay_full_frames``,
        ``overlay_early_pair``, ``overlay_same_row``
+   * - DR-31
+     - Frames of 14 back-to-back rows with overlays to the last row, windows
+       of 120 beats at 45 degrees. The early frame's prefetch starts only
+       once the previous frame's last row has been requested, about 1,000
+       cycles before the early frame's row 0 is read, and it needs some 109
+       tiles. The reads of the previous frame's last five rows keep about 3.6
+       of the 8 cache banks busy in each window cycle, so the fills fall to
+       some 17 tiles a row of 200 beats and rows 0 and 1 underrun.
+     - high
+     - Open. Both remedies change the architecture: a write buffer at each
+       cache bank, so that fills no longer wait for the reader, or a second
+       walker context that starts the prefetch while the previous frame's
+       last rows are still requested, with room in the cache for both.
+     - ``overlay_wide_turn`` (listed miss)
+   * - DR-32
+     - Tile sharing kept the previous frame's row-7 tiles, fetched before
+       the early frame's start of frame, for the early frame, although the
+       trailer map may be rewritten at the same ``TILE_BASE`` at that start
+       (frames of 8 rows 2,900 cycles apart, map rewritten at cycle 2,880):
+       the early frame would show the old map in rows 3 to 7.
+     - high
+     - Each entry marks whether it was requested after the last kept start
+       of frame, and only such entries are shared.
+     - ``tb_svc_tile_tags`` (an entry requested before a start is not
+       lent); no bench case rewrites the map between such frames
+   * - DR-33
+     - The Tile cache paragraph said that every tag is invalidated before a
+       frame's first fetch, which the early prefetch contradicts while the
+       previous frame's last rows are read.
+     - medium
+     - The paragraph now states which frame invalidates or frees which
+       entries and that a frame reads only tiles requested after its own
+       start of frame.
+     - document
+   * - DR-34
+     - "37 cycles before that frame's start-of-frame beat leaves" could name
+       the early frame or the previous one. With starts at 0, 900 and 1,800
+       the queue holds the first and third sets at cycle 2,019.
+     - medium
+     - The text names the previous frame's beat. The early frame is armed
+       only once it is the oldest frame not yet at the output, after the
+       previous frame's set has been taken, so it takes the set that its
+       output start of frame takes (the third set in the example).
+     - ``overlay_frame_train``, ``overlay_set_replaced``
+   * - DR-35
+     - A copy is queued at every start of frame, changed or not. With starts
+       at 0, 800, 1,600 and 3,000, the third frame's prefetch, started with
+       the active set, would be given up for an equal copy and rows 0 to 3
+       would underrun.
+     - medium
+     - A launched prefetch is given up only for a set that differs; an equal
+       copy leaves it running.
+     - ``overlay_set_replaced`` covers a set that differs; no case sends an
+       equal copy after the launch
+   * - DR-36
+     - Starts that the delay line refuses were queued too, after which every
+       frame was armed 1,000 cycles after its predecessor's start, before its
+       own set was queued. The queue's depth and reset were not stated.
+     - medium
+     - Only starts that the delay line keeps are queued (``start_kept`` of
+       the configuration unit), 12 at most, and the queue empties with the
+       trailer's reset; a start too old for an output start leaves it.
+     - reasoned; no case overflows the delay line during an early frame
+   * - DR-37
+     - "At most 61 entries of a group" is a sample: a chosen pair of windows
+       (120 beats at -56.5 and -45 degrees) takes 67 of a group's 64
+       entries.
+     - medium
+     - The specification states both figures. Tiles that find the group
+       full are fetched on a later walk once the previous frame's output
+       has freed entries (its last row and rows 0 to 3 take at most 57). No
+       bound is derived.
+     - ``tb_svc_tile_tags`` (full group); no bench case fills a group

@@ -325,34 +325,40 @@ the result of that frame's own search when ``OR0 >= HY1 + G`` (``G`` is
 derived below) and the rows from ``OR0 - 4`` to ``HY1`` arrive back to back.
 Otherwise the result that is latest at the sampling moment is used, which is
 the frame's own if its search has ended by then. An overlay with ``OR0 < 4``
-is prefetched before its output start of frame, from its queued output set,
-and its frame is sampled 1,000 cycles after the start-of-frame beat is
-accepted or, where the previous frame has not started at the output by then,
-37 cycles before that frame's start-of-frame beat leaves.
+is prefetched before its output start of frame, from the output set that
+its frame takes, and its frame is sampled 1,000 cycles after its
+start-of-frame beat is accepted or, where the previous frame has not started
+at the output by then, when the previous frame's start-of-frame beat reaches
+the remapper, 37 cycles before that beat leaves.
 
-Early prefetch. Every input start of frame is queued with its cycle, and
-the oldest queued start belongs to the next frame at the output, so each
-frame is sampled at its own moment also when frames start less than 1,000
-cycles apart. The frame's set is the oldest queued output set or, with the
-queue empty, the active one. Where a frame sampled with the active set sees
-a newer set queued before its output start of frame, it is sampled again at
-that moment; where its prefetch has already started, it is given up and the
-frame starts at its output start of frame. The prefetch of rows ``OR0`` to
-3 starts once the tile requests of the previous frame have been made, and
-shares the tile cache with the previous frame. The 256 cache entries form
-four groups of 64 by the parities of tile column ``tu`` and tile row ``tv``.
-A tile takes any free entry of its group and is found there by its frame,
-``tu mod 64`` and ``tv mod 32``. An entry of the previous frame becomes free
-when that frame's output moves past the last overlay row that needs the tile
-(the row after ``OR1`` counts), and every such entry is free 40 cycles after
-the early frame's start-of-frame beat reaches the remapper. Where the early
-frame has the previous frame's output set and angle and ``OR1 < 8``, it uses
-the previous frame's tiles, which are then kept for it. The previous frame's
-last five overlay rows and the early frame's rows 0 to 3 take at most 61
-entries of a group for 20,000 random pairs of 120-beat windows within 60
-degrees (``scripts/cache_occupancy.py``, seed 2). A tile that finds its
-group full is fetched on a later walk of rows ``OR0`` to 3 that still fits
-before the output start of frame.
+Early prefetch. Every start of frame that the delay line keeps is queued
+with its cycle, up to 12 of them (rows of at least 200 beats never hold
+more) and none after a trailer reset. The oldest queued start belongs to the
+next frame at the output, so each frame is sampled at its own moment also
+when frames start less than 1,000 cycles apart. The frame's set is the
+oldest queued output set or, with the queue empty, the active one. Where a
+frame sampled with the active set sees a newer set queued before its output
+start of frame, it is sampled again at that moment; where its prefetch has
+already started with another set, the prefetch is given up and started
+again with the new set once the fills of the first one have arrived. The
+prefetch of rows ``OR0`` to 3 starts once the tile requests of the previous
+frame have been made, and shares the tile cache with the previous frame.
+The 256 cache entries form four groups of 64 by the parities of tile column
+``tu`` and tile row ``tv``. A tile takes any free entry of its group and is
+found there by its frame, ``tu mod 64`` and ``tv mod 32``. An entry of the
+previous frame becomes free when that frame's output moves past the last
+overlay row that needs the tile (the row after ``OR1`` counts), and every
+such entry is free 40 cycles after the early frame's start-of-frame beat
+reaches the remapper. Where the early frame has the previous frame's output
+set and angle and ``OR1 < 8``, it also uses the previous frame's tiles that
+were requested after its own start of frame, which are then kept for it.
+For 20,000 random pairs of 120-beat windows within 60 degrees
+(``scripts/cache_occupancy.py``, seed 2), the previous frame's last five
+overlay rows and the early frame's rows 0 to 3 take at most 61 entries of a
+group, and chosen pairs take up to 67 (DR-37). A tile that finds its group full is
+fetched on a later walk of rows ``OR0`` to 3, once the previous frame's
+output has freed entries, while a whole walk still fits before the output
+start of frame.
 
 Rotation. ``cos`` and ``sin`` of ``phi8 / 8`` degrees come from a CORDIC in
 rotation mode: ``(x, y, z) = (9949, 0, phi8 * 32)`` and, for ``i = 0`` to
@@ -386,10 +392,14 @@ for ``Y``, ``U4`` and ``V4`` alike. The trailer pair of a beat is ``Y0t`` and
 ``Y1t`` from its two pixels and ``Ut = 17 * U4``, ``Vt = 17 * V4`` from the
 even pixel.
 
-Tile cache. Every tile tag is invalidated before each frame's first tile
-fetch and after MBIST, and fills requested for an earlier frame are
-discarded, so each frame shows the fabric memory as it reads during that
-frame (DR-18). The trailer map can thus be rewritten at the same
+Tile cache. A frame reads only tiles that were requested after its own
+start of frame: its own, and those of the previous frame that the early
+prefetch shares. A frame that starts at its output start of frame
+invalidates every tag before its first fetch, an early frame frees the
+entries of its parity when it starts its prefetch, every tag is invalidated
+after MBIST, and fills requested for a frame whose entries were freed are
+discarded. Each frame thus shows the fabric memory as it reads after its
+start of frame (DR-18), and the trailer map can be rewritten at the same
 ``TILE_BASE`` between frames.
 
 Underrun. A drawn pixel whose four neighbours are not all in the tile cache

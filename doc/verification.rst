@@ -164,6 +164,10 @@ sign-off list now, with the six cases of DR-15 to DR-20 and the seventeen
 cases below, each of which failed on the RTL before its mend. The case
 folder's notes give each one's failure. In every overlay case each window
 pixel must be drawn and ``underrun_count`` must stay 0.
+``overlay_wide_turn``, overlays to the last row of back-to-back frames with
+120-beat windows at -45 degrees, fails in rows 0 and 1 (DR-31). It is listed
+in ``signoff/pending``, runs in CI through ``scripts/open_item.sh``, and is
+not in sign-off's list.
 
 .. list-table::
    :header-rows: 1
