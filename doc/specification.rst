@@ -345,7 +345,7 @@ prefetch of rows ``OR0`` to 3 starts once the tile requests of the previous
 frame have been made, and shares the tile cache with the previous frame.
 The 256 cache entries form four groups of 64 by the parities of tile column
 ``tu`` and tile row ``tv``. A tile takes any free entry of its group and is
-found there by its frame, ``tu mod 64`` and ``tv mod 32``. An entry of the
+found there by its frame, ``tu mod 32`` and ``tv mod 16``. An entry of the
 previous frame becomes free when that frame's output moves past the last
 overlay row that needs the tile (the row after ``OR1`` counts), and every
 such entry is free 40 cycles after the early frame's start-of-frame beat
@@ -353,9 +353,10 @@ reaches the remapper. Where the early frame has the previous frame's output
 set and angle and ``OR1 < 8``, it also uses the previous frame's tiles that
 were requested after its own start of frame, which are then kept for it.
 For 20,000 random pairs of 120-beat windows within 60 degrees
-(``scripts/cache_occupancy.py``, seed 2), the previous frame's last five
-overlay rows and the early frame's rows 0 to 3 take at most 61 entries of a
-group, and chosen pairs take up to 67 (DR-37). A tile that finds its group full is
+(``scripts/cache_occupancy.py``, seed 2), no two tiles of 13 consecutive
+rows of one window share a key, and the previous frame's last five overlay
+rows and the early frame's rows 0 to 3 take at most 61 entries of a group;
+chosen pairs take up to 67 (DR-37). A tile that finds its group full is
 fetched on a later walk of rows ``OR0`` to 3, once the previous frame's
 output has freed entries, while a whole walk still fits before the output
 start of frame.

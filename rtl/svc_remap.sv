@@ -690,7 +690,7 @@ module svc_remap (
   // Every missing tile of a beat is marked pending at once, one per group, and then sent one at a time.
   logic [3:0]      walk_miss;
   logic [3:0]      walk_busy;
-  logic [3:0][8:0] walk_key;
+  logic [3:0][6:0] walk_key;
   logic [3:0][5:0] walk_entry;
   logic [3:0]      walk_set;
   logic [3:0]      walk_touch;
@@ -1095,7 +1095,7 @@ module svc_remap (
 
   // The cache is shared only while the frame at the output may still read it. An early frame with the
   // same output set and angle as that frame uses its tiles too. Tags name a tile only by its column mod
-  // 64 and row mod 32, which is unique within eight overlay rows of one mapping but not across two
+  // 32 and row mod 16, which is unique within 13 overlay rows of one mapping but not across two
   // mappings, so the frames must map alike and end within row 7.
   assign launch       = early_window_q & launch_ready_q & ~early_q & ~sof_beat & ~set_replaced;
   assign launch_share = launch & win_blend_q & reader_on_q[frame_parity_q]
@@ -1217,7 +1217,7 @@ module svc_remap (
   logic [3:0]      read_need1;
   logic [3:0][5:0] read_index;
   logic [3:0][2:0] read_tag;
-  logic [3:0][8:0] read_key;
+  logic [3:0][6:0] read_key;
   logic [3:0][5:0] read_entry;
   logic            read_parity;
 
@@ -1318,8 +1318,8 @@ module svc_remap (
   end
 
   for (genvar g = 0; g < 4; g++) begin : g_key
-    assign read_key[g] = {read_tag[g], read_index[g]};
-    assign walk_key[g] = {w4_tag_q[g], w4_index_q[g]};
+    assign read_key[g] = {read_tag[g][0], read_index[g]};
+    assign walk_key[g] = {w4_tag_q[g][0], w4_index_q[g]};
   end
 
   svc_tile_tags u_tags (

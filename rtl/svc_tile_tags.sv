@@ -18,7 +18,7 @@ module svc_tile_tags (
 
   // READER LOOKUP
   input  logic            read_owner,
-  input  logic [3:0][8:0] read_key,
+  input  logic [3:0][6:0] read_key,
   output logic [3:0]      read_hit,
   output logic [3:0][5:0] read_entry,
 
@@ -26,7 +26,7 @@ module svc_tile_tags (
   input  logic            walk_owner,
   input  logic            walk_other,    // the other frame's entries hold the same map's tiles
   input  logic [2:0]      walk_row,
-  input  logic [3:0][8:0] walk_key,
+  input  logic [3:0][6:0] walk_key,
   output logic [3:0]      walk_miss,     // neither present nor on its way, and an entry is free
   output logic [3:0]      walk_busy,     // neither present nor on its way, and every entry is taken
   output logic [3:0][5:0] walk_entry,    // the entry that holds the tile, or the free entry it takes
@@ -44,7 +44,7 @@ module svc_tile_tags (
   localparam logic [1:0] PRESENT = 2'd2;
 
   logic [1:0] state_q [4][64];
-  logic [8:0] key_q   [4][64];
+  logic [6:0] key_q   [4][64];
   logic       owner_q [4][64];
   logic [2:0] row_q   [4][64];     // last overlay row whose walk needed the tile
   logic       lend_q  [4][64];     // the other frame needs the tile too

@@ -2,8 +2,10 @@
 """Counts the tile cache entries that an early frame and the frame before it
 hold at once, for random windows and angles within the specification's
 bounds: the tiles of the previous frame's last five overlay rows and of the
-early frame's rows 0 to 3, by parity group. Each group has 64 entries.
-Usage: cache_occupancy.py [SEED] [PAIRS] [WIDTH]"""
+early frame's rows 0 to 3, by parity group. Each group has 64 entries. It
+also counts pairs of different tiles among 13 consecutive rows of one
+window that share a parity group, tu mod 32 and tv mod 16, which the tags
+could not tell apart. Usage: cache_occupancy.py [SEED] [PAIRS] [WIDTH]"""
 import random
 import sys
 from collections import Counter
@@ -47,21 +49,37 @@ def fullest_group(frames):
     return max(count.values())
 
 
+def aliases(found):
+    """Pairs of tiles with the same tag key."""
+    seen = {}
+    count = 0
+    for u, v in found:
+        key = (u & 1, v & 1, (u >> 1) & 15, (v >> 1) & 7)
+        if key in seen and seen[key] != (u, v):
+            count += 1
+        seen[key] = (u, v)
+    return count
+
+
 def main():
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     pairs = int(sys.argv[2]) if len(sys.argv) > 2 else 2000
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 120
     rng = random.Random(seed)
     fullest = Counter()
+    clashes = 0
     for _ in range(pairs):
-        last = tiles(range(9, 14), *window(rng, width))
+        last_window = window(rng, width)
+        last = tiles(range(9, 14), *last_window)
         first = tiles(range(0, 4), *window(rng, width))
         fullest[fullest_group([last, first])] += 1
+        clashes += aliases(tiles(range(1, 14), *last_window))
     worst = max(fullest)
     print(f"{pairs} pairs of {width}-beat windows, seed {seed}")
     print(f"entries taken in the fullest group of {ENTRIES}: at most {worst}")
     print("pairs by entries taken:", ", ".join(f"{n}: {k}" for n, k in sorted(fullest.items())))
-    return 0 if worst <= ENTRIES else 1
+    print(f"tiles of 13 rows of one window that share a tag key: {clashes}")
+    return 0 if worst <= ENTRIES and clashes == 0 else 1
 
 
 if __name__ == "__main__":

@@ -18,13 +18,13 @@ module tb_svc_tile_tags;
   logic            kill_owner = 1'b0;
   logic [2:0]      kill_row = '0;
   logic            read_owner = 1'b0;
-  logic [3:0][8:0] read_key = '0;
+  logic [3:0][6:0] read_key = '0;
   logic [3:0]      read_hit;
   logic [3:0][5:0] read_entry;
   logic            walk_owner = 1'b0;
   logic            walk_other = 1'b0;
   logic [2:0]      walk_row = '0;
-  logic [3:0][8:0] walk_key = '0;
+  logic [3:0][6:0] walk_key = '0;
   logic [3:0]      walk_miss;
   logic [3:0]      walk_busy;
   logic [3:0][5:0] walk_entry;
@@ -63,8 +63,8 @@ module tb_svc_tile_tags;
 
   // KEYS
   // Each entry gets a key and owner of its own, so a wrong match shows.
-  function automatic logic [8:0] key_of(input int group, input int entry);
-    return 9'(entry * 7 + group * 3 + 1);
+  function automatic logic [6:0] key_of(input int group, input int entry);
+    return 7'(entry);
   endfunction
 
   function automatic logic owner_of(input int entry);
@@ -80,7 +80,7 @@ module tb_svc_tile_tags;
   endfunction
 
   // Points both lookups of a group at one key.
-  task automatic look(input int group, input logic [8:0] key, input logic owner);
+  task automatic look(input int group, input logic [6:0] key, input logic owner);
     walk_key[group] = key;
     walk_owner      = owner;
     read_key[group] = key;
@@ -97,7 +97,7 @@ module tb_svc_tile_tags;
 
   // Allocates a key in the entry the tags offer, which must be the expected one, and fills it. The
   // idle cycle first lets the tags choose among entries freed by the last step.
-  task automatic take(input int group, input int entry, input logic [8:0] key, input logic owner,
+  task automatic take(input int group, input int entry, input logic [6:0] key, input logic owner,
                       input logic [2:0] row);
     step();
     look(group, key, owner);
@@ -149,7 +149,7 @@ module tb_svc_tile_tags;
       for (int e = 0; e < 64; e++) begin
         present("with the group full", g, e, 1'b1);
       end
-      look(g, 9'h1ff, 1'b0);
+      look(g, 7'h7f, 1'b0);
       check("new key's walk busy", g, 64, int'(walk_busy[g]), 1);
       check("new key's walk miss", g, 64, int'(walk_miss[g]), 0);
       look(g, key_of(g, 5), ~owner_of(5));
@@ -210,7 +210,7 @@ module tb_svc_tile_tags;
         step();
         kill_row_of(owner_of(e), 3'd3);
       end
-      look(g, 9'h1ff, 1'b1);
+      look(g, 7'h7f, 1'b1);
       check("lowest free entry", g, 9, int'(walk_entry[g]), 9);
       take(g, 9, key_of(g, 9), owner_of(9), 3'd7);
       take(g, 40, key_of(g, 40), owner_of(40), 3'd7);
@@ -248,7 +248,7 @@ module tb_svc_tile_tags;
       end
       look(g, key_of(g, 7), ~owner_of(7));
       check("other owner's copy after owner 0's clear", g, 20, int'(read_hit[g]), (owner_of(7) ? 0 : 1));
-      look(g, 9'h1fe, 1'b0);
+      look(g, 7'h7e, 1'b0);
       walk_set[g] = 1'b1;
       step();
       clear_pending = 1'b1;
@@ -258,7 +258,7 @@ module tb_svc_tile_tags;
           present("after the pending clear", g, e, owner_of(e));
         end
       end
-      look(g, 9'h1fe, 1'b0);
+      look(g, 7'h7e, 1'b0);
       check("cleared pending key's walk miss", g, 0, int'(walk_miss[g]), 1);
       clear_all = 1'b1;
       step();
@@ -269,7 +269,7 @@ module tb_svc_tile_tags;
       // Allocations in back-to-back cycles take the lowest entries in turn
       step();
       for (int e = 0; e < 3; e++) begin
-        look(g, 9'(300 + e), 1'b0);
+        look(g, 7'(100 + e), 1'b0);
         check("back-to-back walk miss", g, e, int'(walk_miss[g]), 1);
         check("back-to-back offered entry", g, e, int'(walk_entry[g]), e);
         walk_set[g] = 1'b1;
@@ -280,9 +280,9 @@ module tb_svc_tile_tags;
 
       // The other frame's entry serves a walk that may use it and is then lent. It outlives its owner's
       // kills, and the owner's clear with lending passes it to the other frame and frees the rest.
-      take(g, 0, 9'h0a5, 1'b0, 3'd1);
-      take(g, 1, 9'h0a6, 1'b0, 3'd1);
-      look(g, 9'h0a5, 1'b1);
+      take(g, 0, 7'h45, 1'b0, 3'd1);
+      take(g, 1, 7'h46, 1'b0, 3'd1);
+      look(g, 7'h45, 1'b1);
       check("other frame's walk without leave", g, 0, int'(walk_miss[g]), 1);
       check("other frame's read before the loan", g, 0, int'(read_hit[g]), 0);
       walk_other = 1'b1;
@@ -293,50 +293,50 @@ module tb_svc_tile_tags;
       walk_touch[g] = 1'b1;
       step();
       walk_other = 1'b0;
-      look(g, 9'h0a5, 1'b1);
+      look(g, 7'h45, 1'b1);
       check("lent entry's read hit for the other frame", g, 0, int'(read_hit[g]), 1);
       check("lent entry's read entry", g, 0, int'(read_entry[g]), 0);
       kill_row_of(1'b0, 3'd5);
       kill_row_of(1'b0, 3'd1);
-      look(g, 9'h0a5, 1'b0);
+      look(g, 7'h45, 1'b0);
       check("lent entry after its owner's kills", g, 0, int'(read_hit[g]), 1);
-      look(g, 9'h0a6, 1'b0);
+      look(g, 7'h46, 1'b0);
       check("unlent entry after its owner's kill", g, 1, int'(read_hit[g]), 0);
-      take(g, 1, 9'h0a6, 1'b0, 3'd1);
+      take(g, 1, 7'h46, 1'b0, 3'd1);
       clear_owner = 1'b0;
       clear_lent  = 1'b1;
       clear_frame = 1'b1;
       step();
-      look(g, 9'h0a5, 1'b1);
+      look(g, 7'h45, 1'b1);
       check("passed entry's read hit", g, 0, int'(read_hit[g]), 1);
       check("passed entry's walk miss", g, 0, int'(walk_miss[g] | walk_busy[g]), 0);
-      look(g, 9'h0a5, 1'b0);
+      look(g, 7'h45, 1'b0);
       check("passed entry for its old owner", g, 0, int'(read_hit[g]), 0);
-      look(g, 9'h0a6, 1'b0);
+      look(g, 7'h46, 1'b0);
       check("unlent entry after the clear", g, 1, int'(read_hit[g]), 0);
-      look(g, 9'h0a6, 1'b1);
+      look(g, 7'h46, 1'b1);
       check("unlent entry after the clear, other frame", g, 1, int'(read_hit[g]), 0);
       check("unlent entry freed by the clear", g, 1, int'(walk_miss[g]), 1);
       kill_row_of(1'b1, 3'd5);
-      look(g, 9'h0a5, 1'b1);
+      look(g, 7'h45, 1'b1);
       check("passed entry after its new owner's kill", g, 0, int'(read_hit[g]), 0);
 
       // A tile requested before the last start of frame is not lent
-      take(g, 0, 9'h0a8, 1'b0, 3'd1);
+      take(g, 0, 7'h48, 1'b0, 3'd1);
       age_all = 1'b1;
       step();
-      look(g, 9'h0a8, 1'b1);
+      look(g, 7'h48, 1'b1);
       walk_other = 1'b1;
       #1;
       check("aged entry for the other frame", g, 0, int'(walk_miss[g]), 1);
       walk_other = 1'b0;
-      look(g, 9'h0a8, 1'b0);
+      look(g, 7'h48, 1'b0);
       check("aged entry for its owner", g, 0, int'(read_hit[g]), 1);
       kill_row_of(1'b0, 3'd1);
 
       // A loan given up leaves the entry to its owner alone
-      take(g, 0, 9'h0a7, 1'b0, 3'd1);
-      look(g, 9'h0a7, 1'b1);
+      take(g, 0, 7'h47, 1'b0, 3'd1);
+      look(g, 7'h47, 1'b1);
       walk_other    = 1'b1;
       walk_row      = 3'd4;
       walk_touch[g] = 1'b1;
@@ -344,15 +344,15 @@ module tb_svc_tile_tags;
       walk_other = 1'b0;
       unlend     = 1'b1;
       step();
-      look(g, 9'h0a7, 1'b1);
+      look(g, 7'h47, 1'b1);
       check("entry after its loan is given up, other frame", g, 0, int'(read_hit[g]), 0);
       kill_row_of(1'b0, 3'd4);
-      look(g, 9'h0a7, 1'b0);
+      look(g, 7'h47, 1'b0);
       check("entry after its loan is given up and its owner's kill", g, 0, int'(read_hit[g]), 0);
 
       // A clear without lending frees a lent entry
-      take(g, 0, 9'h0a5, 1'b0, 3'd1);
-      look(g, 9'h0a5, 1'b1);
+      take(g, 0, 7'h45, 1'b0, 3'd1);
+      look(g, 7'h45, 1'b1);
       walk_other    = 1'b1;
       walk_row      = 3'd2;
       walk_touch[g] = 1'b1;
@@ -361,7 +361,7 @@ module tb_svc_tile_tags;
       clear_owner = 1'b0;
       clear_frame = 1'b1;
       step();
-      look(g, 9'h0a5, 1'b1);
+      look(g, 7'h45, 1'b1);
       check("lent entry after a clear without lending", g, 0, int'(read_hit[g]), 0);
       clear_all = 1'b1;
       step();
