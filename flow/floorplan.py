@@ -14,9 +14,12 @@ MARGIN = 10.0          # die edge to core
 # left no overflow there (run 021).
 BAND_LOGIC = 180.0     # always-on logic under the delay SRAMs
 STRIP_WIDTH = 150.0    # always-on strip on the east edge
-# The remapper's logic beside the cache column asks for 5% more room than its
-# cell area alone, since its tag store is wired densely (run 023).
-ZONE_WEIGHT = {"west": 1.0, "middle": 1.0, "east": 1.05}
+# The remapper's logic beside the cache column asks for 8% less room than its
+# cell area alone. With release 1.8's associative tag store the trailer region
+# places at 92% of its free area. With the west strip floor below at 130 um,
+# weights of 1.0 and 0.92 left 318 and 192 tracks of global-route overflow, and
+# run 023's settings left 1,025, most in the west strip (run 024).
+ZONE_WEIGHT = {"west": 1.0, "middle": 1.0, "east": 0.92}
 DOMAIN_GAP = 10.08     # no rows between the trailer region and the east strip
 PAIR_ROWS = 18         # shared logic row of a face-to-face pair, in rows
 CHANNEL_ROWS = 11      # channel between SRAMs, in rows (41.58 um)
@@ -132,13 +135,13 @@ def main():
     total_logic = sum(weighted.values())
     widths = {name: (needed[name] + spare * weighted[name] / total_logic) / trailer_height
               for name in zones}
-    # A side zone keeps at least its SRAM column and 110 um of logic beside it,
+    # A side zone keeps at least its SRAM column and 130 um of logic beside it,
     # and the other zones give up the difference in proportion to their widths.
     # With 100 um the west zone's logic strip carried 75 tracks of global-route
     # overflow from the correlator's nets and the line buffers' mouth (run 023).
-    # From 105 to 130 um the overflow jumped between 11 and 164 tracks without
-    # a trend, and 110 um gave the fewest.
-    least_side = wide + CHANNEL + 110.0
+    # With release 1.8's netlist the strip carried 670 to 940 tracks at 110 um
+    # and 150 to 200 at 130 um (run 024).
+    least_side = wide + CHANNEL + 130.0
     for name in ("west", "east"):
         short = least_side - widths[name]
         if short > 0:

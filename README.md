@@ -151,6 +151,17 @@ table in `doc/design_review.rst` records where the architecture changed:
   owner and row stamp, keeps each frame's mapping parameters per parity,
   and counts window beats that pass before their frame is set up. The
   configuration unit gives the remapper the `next_pair` flag.
+- Release 1.8 (DR-30 to DR-36), because the bench cases
+  `overlay_close_frames`, `overlay_frame_train`, `overlay_same_row`,
+  `overlay_full_frames`, `overlay_early_pair` and `overlay_set_replaced`
+  failed without it: the tile tags form four fully associative groups of 64
+  entries, every start of frame that the delay line keeps is queued so that
+  each frame is armed at its own moment (1,000 cycles after its start), the
+  early frame takes the set that its output start of frame takes and is
+  armed again when that set is replaced, and an early frame with the
+  previous frame's set and angle uses its tiles requested after its own
+  start. The configuration unit gives the remapper `next_active` and
+  `start_kept` in place of `next_pair`.
 
 The outline and the starting utilization above were fixed with the freeze.
 
@@ -162,7 +173,7 @@ The test command is
 
 which runs the project's own checks on bad inputs, the reference model's
 tests, the unit tests, sign-off's lock, design, bench, mutant and coverage
-checks, the second bench's nineteen cases, the structural check of the
+checks, the second bench's twenty-five cases and its listed miss, the structural check of the
 clk_fabric inputs, the testbench in the four-state
 simulator, the flow at full size through detailed routing and the GDS, the
 early sign-off of the placed design, the floorplan check, the equivalence
