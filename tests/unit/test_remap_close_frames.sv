@@ -17,8 +17,8 @@ module test_remap_close_frames;
   assign bist_expect  = 1'b0;
   assign bist_clear   = 1'b0;
 
-  // In the block the input start of frame reaches the remapper 2,016 cycles before pre_sof.
-  localparam int INPUT_LEAD = 2016;
+  // In the block the kept start of frame reaches the remapper 2,014 cycles before pre_sof.
+  localparam int INPUT_LEAD = 2014;
 
   // OUTPUT SET QUEUE
   // Each frame's set is queued at its input start of frame and taken at its output start of frame, as

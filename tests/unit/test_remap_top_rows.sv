@@ -17,8 +17,8 @@ module test_remap_top_rows;
   assign bist_expect  = 1'b0;
   assign bist_clear   = 1'b0;
 
-  // In the block the input start of frame reaches the remapper 2,016 cycles before pre_sof.
-  localparam int INPUT_LEAD = 2016;
+  // In the block the kept start of frame reaches the remapper 2,014 cycles before pre_sof.
+  localparam int INPUT_LEAD = 2014;
 
   longint input_sof_cycle = -1;
 
