@@ -73,18 +73,34 @@ now agrees.
 Release 1.7 (run 023, commit ``da3904d``) changes the remapper and is laid
 out again from synthesis with a floorplan that gives the trailer's east
 zone more room; the ports, the outline and the edge of every pin are
-unchanged. The chip sees the overlay behaviour of the specification's
-Remapper: an overlay that starts in rows 0 to 3 is now drawn also when
-frames follow each other within a few cycles, except for pixels of those
-rows whose tiles share a cache slot with the last rows of the previous
-frame's overlay (DR-30), and every such pixel is counted in
-``underrun_count``. Its sign-off drop is 0.73% on ``VDD_AON``, 1.42% on
+unchanged. Its sign-off drop is 0.73% on ``VDD_AON``, 1.42% on
 ``VDD_TRL`` and 1.15% on ``VSS`` at 266.1 mW, and its mean clk_core arrival
 at the slow corner is 3.17 ns (sign-off clocks). Its views were built by
 ``make handoff`` and read back clean, 27 of 27: the models agree with the
 block's port report within 3.8 ps and flat timing within 8.4 ps at every
-corner. The mean clock arrivals and port figures below are still run
-021's or older.
+corner.
+
+Release 1.8 (run 024, commit ``217ca01``) changes the remapper's tile tags
+and early prefetch and the configuration unit's flags to the remapper, and
+is laid out again from synthesis with a floorplan that gives the trailer's
+west strip more room; the ports, the outline and the edge of every pin are
+unchanged. The chip sees the overlay behaviour of the specification's
+Remapper: an overlay that starts in rows 0 to 3 is sampled 1,000 cycles
+after its start-of-frame beat is accepted (1,200 before), or when the
+previous frame's start-of-frame beat reaches the remapper where that frame
+has not yet started at the output, and is drawn with the set that its
+output start of frame takes. Overlays from rows 0 to 3 behind an overlay to
+the last row of back-to-back frames with 120-beat windows near 45 degrees
+can still underrun in rows 0 and 1 (DR-31), and every such pixel is counted
+in ``underrun_count``. Its sign-off drop is 0.84% on ``VDD_AON``, 1.42% on ``VDD_TRL`` and 1.36%
+on ``VSS`` at 283.4 mW, and its mean clk_core arrival at the slow corner is
+3.61 ns (sign-off clocks). The release is not signed off (run 024). Its
+views were built by ``make handoff`` and read back, 26 of 27: the models
+agree with the block's port report within 9.7 ps at every corner and flat
+timing within 24.6 ps at the typical and fast corners, but flat timing of
+``axi_rvalid``'s hold at the slow corner is 38.9 ps off, beyond the
+read-back's 25 ps. The mean clock arrivals and port
+figures below are still run 021's or older.
 
 Views
 -----

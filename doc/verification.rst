@@ -502,6 +502,20 @@ control mutants. Its survivors in the new remapper logic:
   cycles later. No test tells it apart, and we found no case within the
   specification's bounds where those four cycles change an output.
 
+With the RTL of release 1.8, sign-off's draw in the whole sign-off run of
+run 024 (``build/signoff/release`` in the release clone, commit ``1440ab0``)
+caught 27 of 30 and 16 of 20 with both benches, and 26 of 30 (86.7%) and 12
+of 20 (60.0%) by the design's own bench, below the control limit of 70%
+that binds at a release. Its survivors in the new remapper logic:
+
+- 1, the row stamp's write enable of one tag entry with its set term
+  inverted, and 106, the mark of tiles requested after the last start held
+  at 0. ``tb_svc_tile_tags`` fails on both (planted for every entry in a
+  scratch copy of ``svc_tile_tags.sv``).
+- 5, the relaunch of a dropped early frame no longer waiting for its first
+  walk's fills. No test fails on it: in ``overlay_set_replaced`` those fills
+  arrive before the relaunch's setup ends.
+
 Unit tests
 ----------
 
@@ -514,12 +528,14 @@ Each family of unit tests shares its harness through an include file in
 as the configuration unit keeps it, in frames 4 cycles apart, and allows no
 underrun. ``tb_svc_tile_tags`` drives the tag store alone: allocation order,
 back-to-back allocation, full groups, kills, loans to the other frame, their
-hand-over and withdrawal, and the clears. It fails on each of eight faults
-planted by hand in a scratch copy of ``svc_tile_tags.sv`` (owner ignored in
-the reader's match, a lowest-free search that takes two entries, a kill that
-compares two stamp bits, loans that survive an owner's kill check, a
-hand-over to the wrong owner, a hand-over of unlent entries, a withdrawal
-that is ignored, and a block search that is not cumulative). All
+hand-over and withdrawal, the mark of tiles requested after the last start
+of frame, and the clears. It failed on each of ten faults planted by hand
+in a scratch copy of ``svc_tile_tags.sv`` on 2026-12-26 (owner ignored in the
+reader's match, loans ignored in it, a lowest-free search that takes two
+entries, a block search that is not cumulative, a kill that compares two
+stamp bits, a kill that frees lent entries, a hand-over to the wrong owner,
+a hand-over of unlent entries, a withdrawal that is ignored, and a loan of
+a tile requested before the last start). All
 six run scripts gave the same results line for line before and after the
 harnesses were shared (runs of 2026-12-24), and each family failed on a
 planted fault in a scratch copy of the RTL it tests.

@@ -28,3 +28,15 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 023-west115-east105,2026-12-25,routed repair (trial: west strip floor 115 um and east weight 1.05; the repair stopped on two buffers of always-on nets left in the trailer),+0.041 (func at global route),0 (func),+0.053,17 at global route,not run,not recorded
 023-west105-east105,2026-12-25,global route (trial: west strip floor 105 um and east weight 1.05),+0.059 (func),0 (func),not recorded,135 at global route,not run,not recorded
 023-release,2026-12-26,routed repair and GDS; make signoff at da3904d (SIGNOFF PASS; first attempt beside CI ran out of memory and was run again alone),+0.037 (all modes),0,+0.066,11 at global route,0 (router and sign-off deck),2729990
+024-first-1.8,2026-12-26,global route (release 1.8's first netlist with tag sharing; run 023's floorplan: west strip floor 110 um and east weight 1.05),+0.111 (func),0 (func),+0.058,1025 at global route,not run,not recorded
+024-east100,2026-12-26,global route (trial: east weight 1.0; same netlist),-0.181 (func),not recorded,+0.049,551 at global route,not run,not recorded
+024-east092,2026-12-26,global route (trial: east weight 0.92; same netlist),+0.174 (func),not recorded,not recorded,459 at global route,not run,not recorded
+024-mid110-east095,2026-12-26,global route (trial: middle weight 1.1 and east weight 0.95; same netlist),+0.155 (func),not recorded,not recorded,1450 at global route,not run,not recorded
+024-east092-b,2026-12-26,global route (trial: east weight 0.92; netlist with fresh-tile marks and kept starts),+0.139 (func),0 (func),+0.023,973 at global route,not run,not recorded
+024-east092-density074,2026-12-26,global route (trial: as 024-east092-b with placement density 0.74),-0.898 (func),-1.470 (func),+0.069,1341 at global route,not run,not recorded
+024-west130-east092,2026-12-26,detailed route (trial: west strip floor 130 um and east weight 0.92; 9-bit tag keys; the routed repair was stopped unfinished),-0.196 (func at global route),-0.508 (func at global route),+0.001,289 at global route,0 (router),not recorded
+024-west130-strip60,2026-12-26,global route (trial: as 024-west130-east092 with the west strip's placement density capped at 60%),-2.866 (func),-82.785 (func),+0.054,40410 at global route,not run,not recorded
+024-band150-strip130,2026-12-26,global route (trial: as 024-west130-east092 with the always-on band's logic 150 um and east strip 130 um),not recorded,not recorded,not recorded,638 at global route,not run,not recorded
+024-west130-east100,2026-12-26,global route (trial: west strip floor 130 um and east weight 1.0; 7-bit tag keys),+0.088 (func),0 (func),+0.059,318 at global route,not run,not recorded
+024-west110-strip60,2026-12-26,global route (trial: run 023's floorplan with the west strip's placement density capped at 60%; 9-bit tag keys),-3.912 (func),-318.656 (func),+0.054,213326 at global route,not run,not recorded
+024-release,2026-12-26,routed repair and GDS; make signoff at 1440ab0 (SIGNOFF FAIL: the final netlist against the RTL; every other check passed),+0.052 (all modes),0,+0.067,192 at global route,0 (router and sign-off deck),3020902

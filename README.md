@@ -9,108 +9,135 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 023](runs/023-routed.png)
+![Routed layout, run 024](runs/024-routed.png)
 
-Release 1.7 is commit `da3904d` (release 1.6 was `a6b9cae`, run 022). It
+Release 1.8 is commit `217ca01` (release 1.7 was `da3904d`, run 023). It
 holds the RTL (`rtl/`), the testbench and its cases (`tb/`, `tests/`,
 `model/`), the constraints of each mode and the UPF (`constraints/`), the
 flow's scripts (`flow/`, `Makefile`), the sign-off configuration and open
 items (`signoff/`), the documents (`doc/`), the run records (`runs/`), and
 the targets that build the views: `make signoff` for the layout and its
 checks, and `make handoff` for the hand-off views, read back by
-`make handoff-check`. Release 1.7 mends the remapper for overlays that
-start in output rows 0 to 3 in frames that follow each other within a few
-cycles: such a frame is armed 1,200 cycles after its start of frame, also
-with two output sets queued, shares the tile cache with the previous frame
-slot by slot, and never leaves a window uncounted (DR-28). One case remains
-(DR-30, below). The block is laid out again from synthesis (run 023); the
-floorplan gives the trailer's east zone, where the remapper's larger tag
-store stands, more room. No ECO script or metal patch is involved.
+`make handoff-check`. Release 1.8 mends the remapper for overlays that
+start in output rows 0 to 3: the tile tags are fully associative within
+each of four parity groups, so the previous frame's last rows and the early
+frame's first rows no longer contend for one slot (DR-30); every start of
+frame is queued, so each frame is armed at its own moment, 1,000 cycles
+after its start; and the early frame takes the set that its output start
+of frame takes. One bandwidth case remains (DR-31, below). The block is
+laid out again from synthesis (run 024); the floorplan gives the trailer's
+west strip more room. No ECO script or metal patch is involved.
 
-The design is **signed off** by the sign-off command. `make signoff` in a
-clean clone at commit `da3904d` (run 023) rebuilt synthesis, the flow and
-the routed repair to the merged GDS, and the whole sign-off run in all four
-modes (func, trl_off, shift, mbist) at the slow, typical and fast corners
-ended `SIGNOFF PASS dinslaken_svc: 29 passed`; every own check of the target
-passed (78 minutes on eight cores). Its first attempt, beside CI, ran out of
-memory and was run again alone on the same build. `signoff/pending` lists
-two items: global route leaves 11 tracks over before detailed routing, where
-the rule is none, and the bench case `overlay_close_frames` fails in rows 0
-to 3 (DR-30, below). The commits after `da3904d` hold the records and the
-documents, and no layout. The design has one level: it is placed and timed
-flat, and its flat timing is the sign-off run's own.
+The design is **not signed off** at this release. `make signoff` in a
+clean clone at commit `1440ab0`, whose tree is that of `217ca01` (run 024),
+rebuilt synthesis, the flow and the routed repair to the merged GDS, and the
+whole sign-off run in all four modes (func, trl_off, shift, mbist) at the
+slow, typical and fast corners ended `SIGNOFF FAIL dinslaken_svc: 28
+passed; failed: rtl`. Every other check passed, timing among them. The
+failing item compares the final netlist's registers with the RTL's: the
+sign-off command names the tag store's unpacked arrays differently from
+synthesis, so those registers stay unpaired, as they did in run 023, and the
+owner registers that do pair now depend on them and read as differing.
+Sign-off proved all 80 outputs equal to the RTL, and the project's own
+equivalence of the final netlist found no difference in its two steps (RTL
+to synthesized by `make equivalence`, synthesized to final by `make
+signoff`), which stands in for the item.
+The item stands in `signoff/pending` as a 'tool:' row, added after the run.
+`signoff/pending` also lists global route's 192 tracks over before detailed
+routing and the bench case `overlay_wide_turn` (DR-31). The commits after
+`217ca01` hold the records and the documents, and no layout. The design has one
+level: it is placed and timed flat, and its flat timing is the sign-off
+run's own.
 
 ## Targets and results
 
-Figures are from run 023 (`make signoff` at `da3904d`) unless the row names
+Figures are from run 024 (`make signoff` at `1440ab0`) unless the row names
 another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 023, sign-off bench |
-| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 023, sign-off bench |
-| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 023, sign-off bench |
-| Underruns in the sustained workload | 0 | 0 | run 023, sign-off bench |
-| Cells | about 100,000 | 111,569 without buffers (117,418 with), 24,692 flip-flops | run 023, synthesis |
-| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 023 |
-| Starting utilization | 62% | **65.2%** (62.4% in run 022) | run 023, floorplan |
-| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.037 ns, `axi_rdata[36]` to the read FIFO (recovery +0.290 ns, shift mode +0.687 ns) | run 023, sign-off slack |
-| Hold, every mode and corner | 0 | +0.066 ns | run 023, sign-off slack |
-| Port registers near the mean clock arrival | 0.5 ns | 0.318 ns (clk_core; clk_fabric 0.056 ns) | run 023, sign-off clocks |
-| Slew, load and fanout limits | none over | none over | run 023, sign-off electrical |
-| Global-route overflow | 0 before detailed routing | **11 tracks** on ten edges (106 with run 022's floorplan), listed in `signoff/pending`; the router ends with 0 violations | run 023 |
-| DRC, LVS, routing and antenna checks | clean | pass | run 023 |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 0.73%, VDD_TRL 1.42%, VSS 1.15% | run 023, sign-off ir |
-| Power in the search window | none | 266.1 mW | run 023, sign-off power |
-| Line and branch coverage | 90% | 98.3% of lines, 96.0% of branches (96.5 and 93.7% by the design's own bench) | run 023, sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 15 of 20 (90.0% and 70.0% by the design's own bench, which binds) | run 023, sign-off mutants |
-| Equivalence of the final netlist with the RTL | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 023, `make signoff` |
-| Scan shift through all 16 chains, final netlist | every chain | pass | run 023, `make signoff` |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 023, `make signoff` |
-| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power_rate`, `axi` and `power` pass; the four bad copies fail as they must | run 023, `make signoff` |
-| Hand-off views built and read back | every view | 27 of 27 read back clean: the Liberty models within 3.8 ps of the block's port report and flat timing within 8.4 ps of it; the broken copy is refused | run 023, `make handoff`, `make handoff-check`, `make handoff-check-bad` in the release clone |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 024, sign-off bench |
+| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 024, sign-off bench |
+| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 024, sign-off bench |
+| Underruns in the sustained workload | 0 | 0 | run 024, sign-off bench |
+| Overlays from rows 0 to 3, within the Remapper's bounds | no underrun | none in 37 bench cases; **`overlay_wide_turn` underruns in rows 0 and 1** (DR-31), listed | run 024, CI's bench |
+| Cells | about 100,000 | **126,217** without buffers (132,573 with), 26,600 flip-flops | run 024, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 024 |
+| Starting utilization | 62% | **69.4%** (65.2% in run 023) | run 024, floorplan |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.052 ns, the delay line's half select to a bank beat register (recovery +0.101 ns, shift mode +1.331 ns) | run 024, sign-off slack |
+| Hold, every mode and corner | 0 | +0.067 ns | run 024, sign-off slack |
+| Port registers near the mean clock arrival | 0.5 ns | 0.319 ns (clk_core; clk_fabric 0.417 ns) | run 024, sign-off clocks |
+| Slew, load and fanout limits | none over | none over | run 024, sign-off electrical |
+| Global-route overflow | 0 before detailed routing | **192 tracks** on 132 edges (1,025 with run 023's floorplan), listed in `signoff/pending`; the router ends with 0 violations | run 024 |
+| DRC, LVS, routing and antenna checks | clean | pass | run 024 |
+| Final netlist against the RTL (sign-off) | pass | **fail**: 597 of 23,378 registers read as differing, all in or behind the tag store's unpaired arrays; 80 of 80 outputs proved equal; listed as a 'tool:' row | run 024, sign-off rtl |
+| Static IR drop at the peak workload | 1.6% | VDD_AON 0.84%, VDD_TRL 1.42%, VSS 1.36% | run 024, sign-off ir |
+| Power in the search window | none | 283.4 mW | run 024, sign-off power |
+| Line and branch coverage | 90% | 98.6% of lines, 96.3% of branches (96.0 and 93.0% by the design's own bench) | run 024, sign-off coverage |
+| Mutants caught | 85% of all, 70% in control | 27 of 30, 16 of 20 with both benches; **86.7% and 60.0% by the design's own bench**, which binds at a release | run 024, sign-off mutants |
+| Equivalence of the final netlist with the RTL (own) | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 024, `make equivalence` and `make signoff` in the release clone |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 024, `make signoff` |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 024, `make signoff` |
+| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power_rate`, `axi` and `power` pass; the four bad copies fail as they must | run 024, `make signoff` |
+| Hand-off views built and read back | every view | **26 of 27**: the Liberty models within 9.7 ps of the block's port report; flat timing of `axi_rvalid`'s hold at the slow corner is 38.9 ps off, against a tolerance of 25 ps; the broken copy is refused | run 024, `make handoff`, `make handoff-check`, `make handoff-check-bad` in the release clone |
 
 Not done:
 
-- An overlay that starts in rows 0 to 3 right after a frame whose overlay
-  reaches the last four rows of its frame can underrun in rows 0 to 3, where
-  its tiles share a cache slot with the last rows of the previous overlay
-  (DR-30). The direct-mapped tile cache of 256 slots cannot hold both
-  frames' rows; holding them needs eight ways over 32 sets or twice the
-  cache. The specification states the exception, every such pixel is
-  counted, and the bench case `overlay_close_frames` (236 failing beats of
-  rows 0 to 3) stands in `signoff/pending` and out of sign-off's second
-  bench.
-- Global route leaves 11 tracks over on ten gcell edges before detailed
-  routing (run 023), at the mouths of the cache column's pair rows on the
-  remapper's nets. Across eight floorplan settings the overflow jumped
-  between 11 and 164 tracks without a trend. The margin route (every
-  reserve raised by 5%) was not run on this layout. It stands in
-  `signoff/pending`.
-- The starting utilization of the fixed outline is 65.2% against the
-  specification's 62%, and synthesis gives 111,569 cells without buffers
-  (117,418 with) against about 100,000: release 1.7 added 11,000 cells,
-  8,100 of them in the tile tags, and 1,300 flip-flops.
+- Overlays from rows 0 to 3 after overlays that reach the last row of
+  back-to-back frames, with 120-beat windows at -45 degrees, underrun in
+  rows 0 and 1 (DR-31): the early prefetch starts only once the previous
+  frame's last row has been requested, and that frame's reads hold the
+  cache banks that its fills need. The bench case `overlay_wide_turn` fails
+  and stands in `signoff/pending` and out of sign-off's second bench. The
+  remedy, a write buffer at each cache bank or a second walker context,
+  changes the architecture.
+- Tile sharing between an early frame and the frame before (same set and
+  angle, `OR1 < 8`) is covered by the unit test `tb_svc_tile_tags` and the
+  bench's trains, but no bench case rewrites the tile map between two such
+  frames (DR-32), sends an equal set after a prefetch has started (DR-35) or
+  fills a cache group (DR-37). The entry occupancy of DR-37 is sampled, not
+  bounded.
+- Global route leaves 192 tracks over on 132 gcell edges before detailed
+  routing (run 024), 116 of them at the mouths of the cache column's pair
+  rows on the remapper's nets. With the associative tag store the trailer
+  region places at 92% of its free area (78% in run 023), and twelve
+  floorplan and placement trials left 192 to 213,326 tracks. The margin
+  route was not run. It stands in `signoff/pending`.
+- The starting utilization of the fixed outline is 69.4% against the
+  specification's 62%, and synthesis gives 126,217 cells without buffers
+  (132,573 with) against about 100,000: the tag store alone is about 30,000
+  cells with 3,844 flip-flops.
+- Sign-off's mutant draw caught 86.7% of all and 60.0% of the control
+  mutants by the design's own bench, which binds at a release (limit 70%),
+  and 90% and 80% with both benches. Among the survivors, the hand-over of
+  an entry's stamp (1) and the mark of tiles requested after the last start
+  (106) fail the unit test `tb_svc_tile_tags`, which sign-off's count leaves
+  out; the relaunch that waits for the dropped walk's fills (5) has no test
+  that fails on it, because no case leaves that walk's fills in flight past
+  the relaunch's setup.
+- A probe of the remapper unit harness (frame A at -60 degrees with a
+  110-beat window from a cold cache at slave latency 40, whose walker falls
+  behind, then frame B started at its output start of frame) showed 15
+  wrong pixels in B's row 1, the same on release 1.7's remapper. It was not
+  analysed, and the probe is not in the tree.
+- The hand-off views' flat timing of `axi_rvalid`'s hold at the slow corner
+  is 38.9 ps off the block's port report, beyond the read-back's 25 ps
+  (run 024, `make handoff-check`).
 - The routed repair's step that moves a repair cell of an always-on net out
-  of the trailer failed in one floorplan trial (west strip floor 115 um),
-  leaving two such buffers and two routing violations at the band's lowest
-  row; the release layout passed it.
+  of the trailer failed in one floorplan trial of run 023 (west strip floor
+  115 um); the release layouts passed it.
 - The single capture stage that closes the AXI clamps has little time to
   settle before the pins (DR-29, reasoned, open).
 - clk_core's tree is built from the floorplan: its mean arrival at the
-  slow corner is 3.17 ns and its skew 0.638 ns (run 023, sign-off clocks).
+  slow corner is 3.61 ns and its skew 0.520 ns (run 024, sign-off clocks).
   A trunk on Metal4 and Metal5 with wider spacing lost 0.12 ns of setup at
   global route in run 021 and was left out.
-- Sign-off's mutant draw at this release leaves survivors in control logic
-  that its count cannot see caught: the remapper's `walk_flush` term (unit
-  test `test_remap_frame_end` fails on it), two tag-store mutants (unit test
-  `tb_svc_tile_tags` fails on both), the polar map's lost-write compare
-  (`test_search_edge`), and the early frame's guard read as 44 cycles
-  instead of 40, which no test tells apart (`doc/verification.rst`).
 - The formal proofs of the template path (`tests/formal/run.sh open_store`
   and `open_reset`) end at their 60-minute time-out without a result.
 - CI and a release run side by side need more than the machine's 47 GB of
-  memory with this netlist (run 023); run them one after the other.
+  memory with this netlist (run 023); run them one after the other. At
+  release 1.8 only CI's functional group ran in a clean clone, beside the
+  release run's own steps; CI's physical group did not run before landing.
 
 ## RTL freeze
 
