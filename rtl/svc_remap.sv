@@ -57,11 +57,12 @@ module svc_remap (
 );
 
   localparam int LEAD       = 32;
-  localparam int LOOKAHEAD  = 4;           // rows between the walker and the output
+  localparam int LOOKAHEAD  = 4;           // rows between the walker's first row and the output
+  localparam int WALK_LEAD  = 8;           // rows that the walker may run ahead of the output
   localparam int ACC_STAGE  = LEAD - 13;   // stages after the accumulators are fixed below
   localparam int DELAY      = ACC_STAGE - 2;
   localparam int SOF_GUARD  = 40;          // the last beat of the previous frame has left the reader
-  localparam int EARLY_COUNT = 996;        // input start of frame to the early frame's window
+  localparam int EARLY_COUNT = 596;        // input start of frame to the early frame's window
   localparam int SOF_LEAD    = 2016;       // input start of frame to its start-of-frame beat here
 
   // CLOCK GATE
@@ -80,10 +81,14 @@ module svc_remap (
   logic       same_map_q;       // the early frame maps its pixels as the frame at the output does
   logic       blend_now;
   logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
+  logic       sof_beat;
+  logic [5:0] sof_guard_q;
+  logic [5:0] other_guard_q;    // the frame before an early frame leaves the reader
 
   assign clock_enable = blend_now | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
-                      | rotate_busy | rotate_pending | early_q | early_window_q | start_kept;
+                      | rotate_busy | rotate_pending | early_q | early_window_q | start_kept
+                      | sof_beat | (sof_guard_q != 6'd0) | (other_guard_q != 6'd0);
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -93,9 +98,8 @@ module svc_remap (
   );
 
   // OUTPUT POSITION
-  logic        sof_beat;
   logic [11:0] out_row_q;
-  logic        walk_allowed;   // the row the walker wants is at most LOOKAHEAD rows ahead
+  logic        walk_allowed;   // the row the walker wants is close enough to the output
 
   assign sof_beat = pre_valid & pre_sof;
 
@@ -202,8 +206,6 @@ module svc_remap (
   } frame_state_t;
 
   frame_state_t       frame_q;
-  logic [5:0]         sof_guard_q;
-  logic [5:0]         other_guard_q;     // the frame before an early frame leaves the reader
   logic signed [10:0] angle_q;
   logic signed [10:0] rotated_angle_q;
   logic               rotated_q;
@@ -259,7 +261,7 @@ module svc_remap (
       step_q      <= 6'd0;
       want_q      <= 2'b00;
     end else if (sof_beat && !early_q) begin
-      frame_q     <= F_WAIT;
+      frame_q     <= next_output[48] ? F_WAIT : F_OFF;
       sof_guard_q <= 6'(SOF_GUARD);
       want_q[~frame_parity_q] <= 1'b0;
     end else if (launch) begin
@@ -453,7 +455,8 @@ module svc_remap (
   end
 
   // WALKER: BEAT GENERATOR
-  // The walker visits the beats of overlay row y + LOOKAHEAD in output order and asks for the tiles they read.
+  // The walker visits the beats of each overlay row in output order and asks for the tiles they read. It
+  // starts the first row LOOKAHEAD rows ahead of the output and may then run up to WALK_LEAD rows ahead.
   logic               hold;
   logic               gen_on_q;
   logic [6:0]         gen_col_q;
@@ -473,7 +476,8 @@ module svc_remap (
 
   // Before its output start of frame an early frame may walk rows 0 to 3.
   assign walk_allowed = early_q ? (walk_row_or_first < 12'(LOOKAHEAD))
-                      : ({1'b0, walk_row_or_first} <= (13'(out_row_q) + 13'(LOOKAHEAD)));
+                      : (frame_q == F_WAIT) ? ({1'b0, set_row0} <= (13'(out_row_q) + 13'(LOOKAHEAD)))
+                      : ({1'b0, walk_row_q} <= (13'(out_row_q) + 13'(WALK_LEAD)));
   assign walk_flush   = (sof_beat & ~early_q) | launch | restart | drop;
   assign walk_done    = (walk_row_q > set_row1) & ~gen_on_q;
   assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= set_row1) & walk_allowed
@@ -524,7 +528,7 @@ module svc_remap (
   // WALKER: TILE BLOCK
   logic                     walk_valid;
   logic                     walk_first;
-  logic [2:0]               walk_stamp;
+  logic [3:0]               walk_stamp;
   logic [1:0]               walk_drawn;
   logic signed [12:0]       walk_tile_u;
   logic signed [13:0]       walk_tile_v;
@@ -533,14 +537,14 @@ module svc_remap (
   logic [3:0]               walk_need;
 
   svc_remap_point #(
-    .INFO (4)
+    .INFO (5)
   ) u_walk_point (
     .clk         (gclk),
     .rst_n       (rst_n),
     .enable      (~hold),
     .flush       (walk_flush),
     .in_valid    (gen_on_q),
-    .in_info     ({walk_row_q[2:0], gen_col_q == 7'd0}),
+    .in_info     ({walk_row_q[3:0], gen_col_q == 7'd0}),
     .u0          (gen_u_q),
     .v0          (gen_v_q),
     .cos_q       (walk_cos),
@@ -644,7 +648,7 @@ module svc_remap (
   logic [3:0][5:0]    w3_index_q;
   logic [3:0][2:0]    w3_tag_q;
   logic [3:0]         w3_need_q;
-  logic [2:0]         w3_stamp_q;
+  logic [3:0]         w3_stamp_q;
   logic               w4_valid_q;
   logic [25:0]        w4_addr_q;
   logic               w4_u0_q;
@@ -652,7 +656,7 @@ module svc_remap (
   logic [3:0][5:0]    w4_index_q;
   logic [3:0][2:0]    w4_tag_q;
   logic [3:0]         w4_need_q;
-  logic [2:0]         w4_stamp_q;
+  logic [3:0]         w4_stamp_q;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -706,9 +710,13 @@ module svc_remap (
   logic [7:0]      request_slot_q;
 
   // The whole walker waits while the port is stopped. A beat dropped there would leave the tile row
-  // trackers behind, because they follow only moves of one tile row between the beats they see.
-  assign hold     = ~port_ready | (w4_valid_q & (serial_mask_q != 4'd0));
-  assign decide   = w4_valid_q & (serial_mask_q == 4'd0) & port_ready;
+  // trackers behind, because they follow only moves of one tile row between the beats they see. A
+  // frame past its start of frame also waits for a free entry, which the reader's next row step gives.
+  logic busy_wait;
+
+  assign busy_wait = w4_valid_q & ~early_q & ((w4_need_q & walk_busy) != 4'd0);
+  assign hold      = ~port_ready | (w4_valid_q & (serial_mask_q != 4'd0)) | busy_wait;
+  assign decide    = w4_valid_q & (serial_mask_q == 4'd0) & port_ready & ~busy_wait;
   assign walk_set   = decide ? (w4_need_q & walk_miss) : 4'd0;
   assign walk_touch = decide ? (w4_need_q & ~walk_miss & ~walk_busy) : 4'd0;
 
@@ -1145,7 +1153,7 @@ module svc_remap (
   logic signed [29:0] row_v_next;
   logic               acc_parity_q;
   logic               point_parity_q;
-  logic [2:0]         read_row_q [2];   // overlay row at the reader, for the tag kill
+  logic [3:0]         read_row_q [2];   // overlay row at the reader, for the tag kill
 
   assign d_cos      = frame_cos_q[d_parity];
   assign d_sin      = frame_sin_q[d_parity];
@@ -1160,8 +1168,8 @@ module svc_remap (
       acc_parity_q   <= 1'b0;
       point_parity_q <= 1'b0;
       row_fresh_q    <= 2'b00;
-      read_row_q[0]  <= 3'd0;
-      read_row_q[1]  <= 3'd0;
+      read_row_q[0]  <= 4'd0;
+      read_row_q[1]  <= 4'd0;
     end else begin
       acc_valid_q    <= acc_take;
       acc_parity_q   <= d_parity;
@@ -1169,10 +1177,10 @@ module svc_remap (
       for (int p = 0; p < 2; p++) begin
         if (setup_start_ready && walk_parity == 1'(p)) begin
           row_fresh_q[p] <= 1'b1;
-          read_row_q[p]  <= set_row0[2:0];
+          read_row_q[p]  <= set_row0[3:0];
         end else if (step_take && d_parity == 1'(p)) begin
           row_fresh_q[p] <= ~acc_take;
-          read_row_q[p]  <= read_row_q[p] + 3'd1;
+          read_row_q[p]  <= read_row_q[p] + 4'd1;
         end else if (acc_take && d_parity == 1'(p)) begin
           row_fresh_q[p] <= 1'b0;
         end
@@ -1272,7 +1280,7 @@ module svc_remap (
   logic       read_fresh;
   logic       kill_valid_q [KILL_STAGES];
   logic       kill_owner_q [KILL_STAGES];
-  logic [2:0] kill_row_q   [KILL_STAGES];
+  logic [3:0] kill_row_q   [KILL_STAGES];
 
   assign clear_all_frame = ((sof_guard_q == 6'd1) & ~sof_beat) | (launch & ~launch_share);
   assign clear_tags      = clear_all_frame | bist_en;

@@ -14,7 +14,7 @@ module svc_tile_tags (
   // ROWS LEFT BY THE READER
   input  logic            kill,
   input  logic            kill_owner,
-  input  logic [2:0]      kill_row,
+  input  logic [3:0]      kill_row,
 
   // READER LOOKUP
   input  logic            read_owner,
@@ -25,7 +25,7 @@ module svc_tile_tags (
   // WALKER LOOKUP AND ALLOCATION
   input  logic            walk_owner,
   input  logic            walk_other,    // the other frame's entries hold the same map's tiles
-  input  logic [2:0]      walk_row,
+  input  logic [3:0]      walk_row,
   input  logic [3:0][6:0] walk_key,
   output logic [3:0]      walk_miss,     // neither present nor on its way, and an entry is free
   output logic [3:0]      walk_busy,     // neither present nor on its way, and every entry is taken
@@ -43,14 +43,12 @@ module svc_tile_tags (
   localparam logic [1:0] PENDING = 2'd1;
   localparam logic [1:0] PRESENT = 2'd2;
 
-  logic [1:0] state_q [4][64];
-  logic [6:0] key_q   [4][64];
-  logic       owner_q [4][64];
-  logic [2:0] row_q   [4][64];     // last overlay row whose walk needed the tile
-  logic       lend_q  [4][64];     // the other frame needs the tile too
-  logic       new_q   [4][64];     // requested after the last start of frame
-
   for (genvar g = 0; g < 4; g++) begin : g_group
+    logic [1:0]  state [64];
+    logic [6:0]  key   [64];
+    logic [63:0] owner;
+    logic [63:0] lend;
+    logic [63:0] fresh;
     logic [63:0] read_match;
     logic [63:0] walk_match;
     logic [63:0] free;
@@ -64,13 +62,14 @@ module svc_tile_tags (
 
     // MATCHES
     // An entry is never allocated while another entry that the frame may use holds its key, so at
-    // most one entry matches. An entry lent to the other frame serves both.
+    // most one entry matches. An entry lent to the other frame serves both, and the walker of either
+    // frame finds it.
     for (genvar e = 0; e < 64; e++) begin : g_match
-      assign read_match[e] = (state_q[g][e] == PRESENT) && ((owner_q[g][e] == read_owner) || lend_q[g][e])
-                          && (key_q[g][e] == read_key[g]);
-      assign walk_match[e] = (state_q[g][e] != ABSENT) && ((owner_q[g][e] == walk_owner) || (walk_other && new_q[g][e]))
-                          && (key_q[g][e] == walk_key[g]);
-      assign free[e]       = (state_q[g][e] == ABSENT);
+      assign read_match[e] = (state[e] == PRESENT) && ((owner[e] == read_owner) || lend[e])
+                          && (key[e] == read_key[g]);
+      assign walk_match[e] = (state[e] != ABSENT) && ((owner[e] == walk_owner) || lend[e] || (walk_other && fresh[e]))
+                          && (key[e] == walk_key[g]);
+      assign free[e]       = (state[e] == ABSENT);
     end
 
     assign walk_present = |walk_match;
@@ -143,51 +142,66 @@ module svc_tile_tags (
     end
 
     // STATE
+    // Each entry's registers are declared in its own block, so that every flop keeps one name
+    // from the RTL to the netlist.
     for (genvar e = 0; e < 64; e++) begin : g_entry
-      logic set_here;
-      logic touch_here;
-      logic fill_here;
-      logic kill_here;
-      logic hand_here;
+      logic [1:0] state_q;
+      logic [6:0] key_q;
+      logic       owner_q;
+      logic [3:0] row_q;        // last overlay row whose walk needed the tile
+      logic       lend_q;       // the other frame needs the tile too
+      logic       new_q;        // requested after the last start of frame
+      logic       set_here;
+      logic       touch_here;
+      logic       fill_here;
+      logic       kill_here;
+      logic       hand_here;
+
+      assign state[e] = state_q;
+      assign key[e]   = key_q;
+      assign owner[e] = owner_q;
+      assign lend[e]  = lend_q;
+      assign fresh[e] = new_q;
 
       assign set_here   = walk_set[g] && take_q[e];
       assign touch_here = walk_touch[g] && walk_match[e];
       assign fill_here  = fill_entry[e];
-      assign kill_here  = kill && (state_q[g][e] == PRESENT) && (owner_q[g][e] == kill_owner) && (row_q[g][e] == kill_row)
-                       && !lend_q[g][e];
-      assign hand_here  = clear_frame && clear_lent && (owner_q[g][e] == clear_owner) && lend_q[g][e]
-                       && (state_q[g][e] == PRESENT);
+      assign kill_here  = kill && (state_q == PRESENT) && (owner_q == kill_owner) && (row_q == kill_row) && !lend_q;
+      assign hand_here  = clear_frame && clear_lent && (owner_q == clear_owner) && lend_q && (state_q == PRESENT);
 
       // A pending entry is never killed, because its fill is still owed to it. A frame's clear drops its
       // pending entries, whose fills the remapper then discards. A lent entry outlives its owner's kills
       // and passes to the other frame at the owner's clear.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          state_q[g][e] <= ABSENT;
+          state_q <= ABSENT;
         end else if (clear_all) begin
-          state_q[g][e] <= ABSENT;
-        end else if (clear_frame && state_q[g][e] != ABSENT && owner_q[g][e] == clear_owner && !hand_here) begin
-          state_q[g][e] <= ABSENT;
-        end else if (clear_pending && state_q[g][e] == PENDING) begin
-          state_q[g][e] <= ABSENT;
+          state_q <= ABSENT;
+        end else if (clear_frame && state_q != ABSENT && owner_q == clear_owner && !hand_here) begin
+          state_q <= ABSENT;
+        end else if (clear_pending && state_q == PENDING) begin
+          state_q <= ABSENT;
         end else if (set_here) begin
-          state_q[g][e] <= PENDING;
-        end else if (fill_here && state_q[g][e] == PENDING) begin
-          state_q[g][e] <= fill_ok ? PRESENT : ABSENT;
+          state_q <= PENDING;
+        end else if (fill_here && state_q == PENDING) begin
+          state_q <= fill_ok ? PRESENT : ABSENT;
         end else if (kill_here && !touch_here) begin
-          state_q[g][e] <= ABSENT;
+          state_q <= ABSENT;
         end
       end
 
+      // The other frame maps the tile to the same overlay rows, so its touch leaves the owner's row
+      // stamp, which then stays right for the owner after a given-up loan and for the borrower after
+      // the hand-over.
       always_ff @(posedge clk) begin
         if (set_here) begin
-          key_q[g][e]   <= walk_key[g];
-          owner_q[g][e] <= walk_owner;
+          key_q   <= walk_key[g];
+          owner_q <= walk_owner;
         end else if (hand_here) begin
-          owner_q[g][e] <= ~clear_owner;
+          owner_q <= ~clear_owner;
         end
-        if (set_here || touch_here) begin
-          row_q[g][e] <= walk_row;
+        if (set_here || (touch_here && owner_q == walk_owner)) begin
+          row_q <= walk_row;
         end
       end
 
@@ -195,21 +209,21 @@ module svc_tile_tags (
       // map may change at a start of frame.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          new_q[g][e] <= 1'b0;
+          new_q <= 1'b0;
         end else if (set_here) begin
-          new_q[g][e] <= 1'b1;
+          new_q <= 1'b1;
         end else if (age_all) begin
-          new_q[g][e] <= 1'b0;
+          new_q <= 1'b0;
         end
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          lend_q[g][e] <= 1'b0;
+          lend_q <= 1'b0;
         end else if (set_here || hand_here || unlend) begin
-          lend_q[g][e] <= 1'b0;
-        end else if (touch_here && owner_q[g][e] != walk_owner) begin
-          lend_q[g][e] <= 1'b1;
+          lend_q <= 1'b0;
+        end else if (touch_here && owner_q != walk_owner) begin
+          lend_q <= 1'b1;
         end
       end
     end

@@ -16,14 +16,14 @@ module tb_svc_tile_tags;
   logic            clear_pending = 1'b0;
   logic            kill = 1'b0;
   logic            kill_owner = 1'b0;
-  logic [2:0]      kill_row = '0;
+  logic [3:0]      kill_row = '0;
   logic            read_owner = 1'b0;
   logic [3:0][6:0] read_key = '0;
   logic [3:0]      read_hit;
   logic [3:0][5:0] read_entry;
   logic            walk_owner = 1'b0;
   logic            walk_other = 1'b0;
-  logic [2:0]      walk_row = '0;
+  logic [3:0]      walk_row = '0;
   logic [3:0][6:0] walk_key = '0;
   logic [3:0]      walk_miss;
   logic [3:0]      walk_busy;
@@ -71,12 +71,12 @@ module tb_svc_tile_tags;
     return 1'(entry ^ (entry >> 2));
   endfunction
 
-  function automatic logic [2:0] row_of(input int group, input int entry);
-    return 3'((entry * 3 + group) % 7);
+  function automatic logic [3:0] row_of(input int group, input int entry);
+    return 4'((entry * 3 + group) % 7);
   endfunction
 
-  function automatic logic [2:0] next_row(input logic [2:0] row, input int rows);
-    return 3'((int'(row) + rows) % 7);
+  function automatic logic [3:0] next_row(input logic [3:0] row, input int rows);
+    return 4'((int'(row) + rows) % 7);
   endfunction
 
   // Points both lookups of a group at one key.
@@ -98,7 +98,7 @@ module tb_svc_tile_tags;
   // Allocates a key in the entry the tags offer, which must be the expected one, and fills it. The
   // idle cycle first lets the tags choose among entries freed by the last step.
   task automatic take(input int group, input int entry, input logic [6:0] key, input logic owner,
-                      input logic [2:0] row);
+                      input logic [3:0] row);
     step();
     look(group, key, owner);
     check("walk miss before the set", group, entry, int'(walk_miss[group]), 1);
@@ -124,7 +124,7 @@ module tb_svc_tile_tags;
     end
   endtask
 
-  task automatic kill_row_of(input logic owner, input logic [2:0] row);
+  task automatic kill_row_of(input logic owner, input logic [3:0] row);
     kill_owner = owner;
     kill_row   = row;
     kill       = 1'b1;
@@ -133,7 +133,7 @@ module tb_svc_tile_tags;
 
   task automatic fill_group(input int group);
     for (int e = 0; e < 64; e++) begin
-      take(group, e, key_of(group, e), owner_of(e), 3'd7);
+      take(group, e, key_of(group, e), owner_of(e), 4'd7);
       present("after its fill", group, e, 1'b1);
     end
   endtask
@@ -159,7 +159,7 @@ module tb_svc_tile_tags;
       // Every other entry keeps row 7, so only the entry under test is hit by a kill of rows 0 to 6
       for (int e = 0; e < 64; e++) begin
         logic       owner;
-        logic [2:0] row;
+        logic [3:0] row;
         owner = owner_of(e);
         row   = row_of(g, e);
 
@@ -198,41 +198,41 @@ module tb_svc_tile_tags;
         check("pending walk busy after a kill", g, e, int'(walk_busy[g]), 0);
         fill(g, e, 1'b0);
         present("after a failed fill", g, e, 1'b0);
-        take(g, e, key_of(g, e), owner, 3'd7);
+        take(g, e, key_of(g, e), owner, 4'd7);
         present("after the second fill", g, e, 1'b1);
       end
 
       // Among several free entries the lowest is offered
       for (int e = 9; e <= 40; e += 31) begin
         look(g, key_of(g, e), owner_of(e));
-        walk_row      = 3'd3;
+        walk_row      = 4'd3;
         walk_touch[g] = 1'b1;
         step();
-        kill_row_of(owner_of(e), 3'd3);
+        kill_row_of(owner_of(e), 4'd3);
       end
       look(g, 7'h7f, 1'b1);
       check("lowest free entry", g, 9, int'(walk_entry[g]), 9);
-      take(g, 9, key_of(g, 9), owner_of(9), 3'd7);
-      take(g, 40, key_of(g, 40), owner_of(40), 3'd7);
+      take(g, 9, key_of(g, 9), owner_of(9), 4'd7);
+      take(g, 40, key_of(g, 40), owner_of(40), 4'd7);
 
       // Two free entries of one block: only the lower is taken
       for (int e = 12; e >= 10; e -= 2) begin
         look(g, key_of(g, e), owner_of(e));
-        walk_row      = 3'd3;
+        walk_row      = 4'd3;
         walk_touch[g] = 1'b1;
         step();
-        kill_row_of(owner_of(e), 3'd3);
+        kill_row_of(owner_of(e), 4'd3);
       end
-      take(g, 10, key_of(g, 10), owner_of(10), 3'd7);
-      take(g, 12, key_of(g, 12), owner_of(12), 3'd7);
+      take(g, 10, key_of(g, 10), owner_of(10), 4'd7);
+      take(g, 12, key_of(g, 12), owner_of(12), 4'd7);
 
       // The same key under the other owner takes an entry of its own
       look(g, key_of(g, 20), owner_of(20));
-      walk_row      = 3'd3;
+      walk_row      = 4'd3;
       walk_touch[g] = 1'b1;
       step();
-      kill_row_of(owner_of(20), 3'd3);
-      take(g, 20, key_of(g, 7), ~owner_of(7), 3'd7);
+      kill_row_of(owner_of(20), 4'd3);
+      take(g, 20, key_of(g, 7), ~owner_of(7), 4'd7);
       present("beside the other owner's copy", g, 7, 1'b1);
       look(g, key_of(g, 7), ~owner_of(7));
       check("other owner's copy read entry", g, 20, int'(read_entry[g]), 20);
@@ -280,8 +280,8 @@ module tb_svc_tile_tags;
 
       // The other frame's entry serves a walk that may use it and is then lent. It outlives its owner's
       // kills, and the owner's clear with lending passes it to the other frame and frees the rest.
-      take(g, 0, 7'h45, 1'b0, 3'd1);
-      take(g, 1, 7'h46, 1'b0, 3'd1);
+      take(g, 0, 7'h45, 1'b0, 4'd1);
+      take(g, 1, 7'h46, 1'b0, 4'd1);
       look(g, 7'h45, 1'b1);
       check("other frame's walk without leave", g, 0, int'(walk_miss[g]), 1);
       check("other frame's read before the loan", g, 0, int'(read_hit[g]), 0);
@@ -289,20 +289,22 @@ module tb_svc_tile_tags;
       #1;
       check("other frame's walk miss with leave", g, 0, int'(walk_miss[g] | walk_busy[g]), 0);
       check("other frame's walk entry", g, 0, int'(walk_entry[g]), 0);
-      walk_row      = 3'd5;
+      walk_row      = 4'd5;
       walk_touch[g] = 1'b1;
       step();
       walk_other = 1'b0;
       look(g, 7'h45, 1'b1);
+      check("lent entry's walk miss for the other frame", g, 0, int'(walk_miss[g] | walk_busy[g]), 0);
+      check("lent entry's walk entry for the other frame", g, 0, int'(walk_entry[g]), 0);
       check("lent entry's read hit for the other frame", g, 0, int'(read_hit[g]), 1);
       check("lent entry's read entry", g, 0, int'(read_entry[g]), 0);
-      kill_row_of(1'b0, 3'd5);
-      kill_row_of(1'b0, 3'd1);
+      kill_row_of(1'b0, 4'd5);
+      kill_row_of(1'b0, 4'd1);
       look(g, 7'h45, 1'b0);
       check("lent entry after its owner's kills", g, 0, int'(read_hit[g]), 1);
       look(g, 7'h46, 1'b0);
       check("unlent entry after its owner's kill", g, 1, int'(read_hit[g]), 0);
-      take(g, 1, 7'h46, 1'b0, 3'd1);
+      take(g, 1, 7'h46, 1'b0, 4'd1);
       clear_owner = 1'b0;
       clear_lent  = 1'b1;
       clear_frame = 1'b1;
@@ -317,12 +319,16 @@ module tb_svc_tile_tags;
       look(g, 7'h46, 1'b1);
       check("unlent entry after the clear, other frame", g, 1, int'(read_hit[g]), 0);
       check("unlent entry freed by the clear", g, 1, int'(walk_miss[g]), 1);
-      kill_row_of(1'b1, 3'd5);
+      // The other frame's touch left the owner's row stamp
+      kill_row_of(1'b1, 4'd5);
+      look(g, 7'h45, 1'b1);
+      check("passed entry after a kill of the borrower's row", g, 0, int'(read_hit[g]), 1);
+      kill_row_of(1'b1, 4'd1);
       look(g, 7'h45, 1'b1);
       check("passed entry after its new owner's kill", g, 0, int'(read_hit[g]), 0);
 
       // A tile requested before the last start of frame is not lent
-      take(g, 0, 7'h48, 1'b0, 3'd1);
+      take(g, 0, 7'h48, 1'b0, 4'd1);
       age_all = 1'b1;
       step();
       look(g, 7'h48, 1'b1);
@@ -332,13 +338,13 @@ module tb_svc_tile_tags;
       walk_other = 1'b0;
       look(g, 7'h48, 1'b0);
       check("aged entry for its owner", g, 0, int'(read_hit[g]), 1);
-      kill_row_of(1'b0, 3'd1);
+      kill_row_of(1'b0, 4'd1);
 
       // A loan given up leaves the entry to its owner alone
-      take(g, 0, 7'h47, 1'b0, 3'd1);
+      take(g, 0, 7'h47, 1'b0, 4'd1);
       look(g, 7'h47, 1'b1);
       walk_other    = 1'b1;
-      walk_row      = 3'd4;
+      walk_row      = 4'd4;
       walk_touch[g] = 1'b1;
       step();
       walk_other = 1'b0;
@@ -346,15 +352,18 @@ module tb_svc_tile_tags;
       step();
       look(g, 7'h47, 1'b1);
       check("entry after its loan is given up, other frame", g, 0, int'(read_hit[g]), 0);
-      kill_row_of(1'b0, 3'd4);
+      kill_row_of(1'b0, 4'd4);
+      look(g, 7'h47, 1'b0);
+      check("entry after its loan is given up and a kill of the borrower's row", g, 0, int'(read_hit[g]), 1);
+      kill_row_of(1'b0, 4'd1);
       look(g, 7'h47, 1'b0);
       check("entry after its loan is given up and its owner's kill", g, 0, int'(read_hit[g]), 0);
 
       // A clear without lending frees a lent entry
-      take(g, 0, 7'h45, 1'b0, 3'd1);
+      take(g, 0, 7'h45, 1'b0, 4'd1);
       look(g, 7'h45, 1'b1);
       walk_other    = 1'b1;
-      walk_row      = 3'd2;
+      walk_row      = 4'd2;
       walk_touch[g] = 1'b1;
       step();
       walk_other  = 1'b0;
