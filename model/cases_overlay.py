@@ -387,9 +387,9 @@ def case_overlay_early_end():
 
 # TOP-ROW OVERLAYS IN FRAME TRAINS
 
-def window_set(rows, cols, tiles, center, origin, alpha):
+def window_set(rows, cols, tiles, center, origin, alpha, base=0, enable=True):
     return overlay_writes(rows=rows, cols=cols, center=center, origin=origin, alpha=alpha,
-                          tiles=tiles)
+                          enable=enable, base=base, tiles=tiles)
 
 
 def check_windows_drawn(case, angles):
@@ -407,32 +407,39 @@ def check_windows_drawn(case, angles):
 def overlay_groups(name, groups):
     """Frames of back-to-back rows of 200 beats drawn from sets of their own,
     in groups that each start once the frames before have left. A group at
-    another angle than the one before follows a search of CLOSE drawn at it. Each entry of a group's frames gives (rows,
-    window, latency, gap): the frame's height, its output set as keyword
-    arguments of window_set, the slave's first-beat latency or None to keep
-    it, and the idle cycles between the output-set writes and the start of
-    frame, the latency event counted among them."""
-    words = 8 * max(window["tiles"][0] * window["tiles"][1]
-                    for _, frames in groups for _, window, _, _ in frames)
-    case = Case(name, bright_tiles(words))
+    another angle than the one before follows a search drawn at it in CLOSE,
+    or in the scene given as the group's third entry. Each entry of a group's
+    frames gives (rows, window, latency, gap) and may add wait: the frame's
+    height, its output set as keyword arguments of window_set, the slave's
+    first-beat latency or None to keep it, the idle cycles between the
+    output-set writes and the start of frame, the latency event counted among
+    them, and the idle cycles between the last beat of the frame before and
+    the writes."""
+    windows = [window for group in groups for _, window, *_ in group[1]]
+    first = min(window.get("base", 0) for window in windows) << 5
+    words = max((window.get("base", 0) << 5) + 8 * window["tiles"][0] * window["tiles"][1]
+                for window in windows) - first
+    case = Case(name, {first + index: word for index, word in bright_tiles(words).items()})
     stimulus = case.stimulus
     gen.power_on(stimulus)
     stimulus.template(front_template(CLOSE))
     control = 3
     seed = 0
-    searches = []               # search of each output frame, None for a search frame
-    for angle, frames in groups:
+    searches = []               # search of each output frame, None where nothing is drawn
+    for angle, frames, *scene in groups:
         if not case.angles or angle != case.angles[-1]:
-            stimulus.packet(CLOSE.input_writes(control=control) + [(svc.BLEND, 0)])
+            scene = scene[0] if scene else CLOSE
+            stimulus.packet(scene.input_writes(control=control) + [(svc.BLEND, 0)])
             control = 1
             stimulus.idle(40)
-            send_frame(stimulus, CLOSE.frame(angle))
+            send_frame(stimulus, scene.frame(angle))
             stimulus.idle(svc.L + 100)
             case.angles.append(angle)
             searches.append(None)
 
         search_off = [(svc.CONTROL, 0)]
-        for rows, window, latency, gap in frames:
+        for rows, window, latency, gap, *wait in frames:
+            stimulus.idle(sum(wait))
             if latency is not None:
                 stimulus.axi(latency)
                 gap -= 1
@@ -441,7 +448,7 @@ def overlay_groups(name, groups):
             stimulus.idle(gap)
             seed += 1
             send_frame(stimulus, gradient_rows(200, rows, seed=seed))
-            searches.append(len(case.angles) - 1)
+            searches.append(len(case.angles) - 1 if window.get("enable", True) else None)
         stimulus.idle(svc.L + 100)
     read = stimulus.status()
     stimulus.end()

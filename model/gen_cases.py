@@ -1457,11 +1457,10 @@ We read the case file format of the verification document as follows:
 * ``gap`` counts the idle ``clk_core`` cycles between the end of one event and
   the start of the next, so consecutive beats with gap 0 are accepted in
   consecutive cycles (full rate).
-* ``tiles.hex`` starts at byte address 0, which is also the lowest
-  ``TILE_BASE`` that any case writes. Every case leaves ``TILE_BASE`` at its
-  reset value 0 or writes 0 first, and later bases (at most ``0x60``) stay
-  inside the 32 KiB image. Every 16-bit pixel of the image
-  has its own value. ``tiles2.hex``, where a case has it, is a second image
+* ``tiles.hex`` starts at the lowest ``TILE_BASE`` that the case writes, or
+  at byte address 0 where it writes none, and the testbench's slave serves it
+  from there. Every other base that a case writes lies inside the image, and
+  every 16-bit pixel of the image has its own value. ``tiles2.hex``, where a case has it, is a second image
   at the same addresses, served after a kind-14 event.
 * ``expected.hex`` holds no cycles. The model still times every event,
   because the run queue, the two shadow sets and the searches depend on time.
