@@ -634,10 +634,83 @@ def case_overlay_set_replaced():
     return overlay_groups("overlay_set_replaced", [(-60.0, group(750, 40)), (-60.0, group(480, 40)), (-60.0, group(120, 4))])
 
 
+# OVERLAYS TO THE LAST ROW AT -45 DEGREES
+
+def wide_frames(table, alphas, latency):
+    """Frames of 14 rows with OVERLAY_ROWS 0 to 13, each 4 idle cycles after
+    its output-set writes."""
+    frames = []
+    for index, ((cols, tiles, center, origin), alpha) in enumerate(zip(table, alphas)):
+        window = dict(rows=(0, 13), cols=cols, tiles=tiles, center=center, origin=origin,
+                      alpha=alpha)
+        frames.append((14, window, latency, 4) if index == 0 else (14, window, None, 4))
+    return frames
+
+
+def check_searches(case, found):
+    """The searches must give exactly these phi8, not only within half a degree."""
+    assert [entry[1] for entry in case.result.hitch] == found, \
+        f"{case.name}: searches found {[entry[1] for entry in case.result.hitch]}, not {found}"
+
+
+def case_overlay_wide_frames():
+    """Groups of six frames of 14 rows at -45 degrees with OVERLAY_ROWS 0 to
+    13 and windows 120 beats wide, each frame 4 idle cycles after its
+    output-set writes and every first beat 64 cycles after its address. The
+    trailer is drawn at -44.97 degrees, which the search finds at phi8 -360.
+
+    Group  Frame  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN
+    1      1      11 to 130     78 x 119     138, 2      307, 240
+           2      8 to 127      61 x 138     132, 10     250, 282
+           3      45 to 164     76 x 126     197, 11     311, 255
+           4      36 to 155     66 x 117     181, 2      267, 237
+           5      43 to 162     64 x 128     208, 10     249, 260
+           6      13 to 132     68 x 140     155, 11     279, 288
+    2      1      34 to 153     74 x 132     183, 3      297, 264
+           2      2 to 121      63 x 132     111, 3      253, 260
+           3      39 to 158     62 x 136     187, 4      248, 269
+           4      27 to 146     74 x 119     180, 8      292, 233
+           5      4 to 123      66 x 127     123, 7      266, 250
+           6      52 to 171     63 x 117     235, 7      254, 235
+    3      1      67 to 186     78 x 137     264, 11     312, 278
+           2      7 to 126      76 x 128     127, 7      300, 261
+           3      2 to 121      68 x 132     133, 11     277, 263
+           4      26 to 145     74 x 129     171, 4      302, 261
+           5      11 to 130     78 x 129     130, 10     304, 262
+           6      69 to 188     77 x 126     255, 6      305, 249
+    4      1      1 to 120      69 x 118     121, 3      268, 240
+           2      73 to 192     72 x 136     261, 9      294, 270
+           3      42 to 161     69 x 124     211, 10     275, 250
+           4      3 to 122      65 x 117     132, 6      267, 230
+           5      22 to 141     67 x 119     153, 3      264, 239
+           6      77 to 196     66 x 119     282, 9      268, 243
+    """
+    tables = [
+        [((11, 130), (78, 119), (138, 2), (307, 240)), ((8, 127), (61, 138), (132, 10), (250, 282)),
+         ((45, 164), (76, 126), (197, 11), (311, 255)), ((36, 155), (66, 117), (181, 2), (267, 237)),
+         ((43, 162), (64, 128), (208, 10), (249, 260)), ((13, 132), (68, 140), (155, 11), (279, 288))],
+        [((34, 153), (74, 132), (183, 3), (297, 264)), ((2, 121), (63, 132), (111, 3), (253, 260)),
+         ((39, 158), (62, 136), (187, 4), (248, 269)), ((27, 146), (74, 119), (180, 8), (292, 233)),
+         ((4, 123), (66, 127), (123, 7), (266, 250)), ((52, 171), (63, 117), (235, 7), (254, 235))],
+        [((67, 186), (78, 137), (264, 11), (312, 278)), ((7, 126), (76, 128), (127, 7), (300, 261)),
+         ((2, 121), (68, 132), (133, 11), (277, 263)), ((26, 145), (74, 129), (171, 4), (302, 261)),
+         ((11, 130), (78, 129), (130, 10), (304, 262)), ((69, 188), (77, 126), (255, 6), (305, 249))],
+        [((1, 120), (69, 118), (121, 3), (268, 240)), ((73, 192), (72, 136), (261, 9), (294, 270)),
+         ((42, 161), (69, 124), (211, 10), (275, 250)), ((3, 122), (65, 117), (132, 6), (267, 230)),
+         ((22, 141), (67, 119), (153, 3), (264, 239)), ((77, 196), (66, 119), (282, 9), (268, 243))],
+    ]
+    alphas = (160, 224, 128, 255, 192, 176)
+    case = overlay_groups("overlay_wide_frames",
+                          [(-44.97, wide_frames(table, alphas, 64)) for table in tables])
+    check_searches(case, [-360])
+    return case
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
              case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
-             case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn]
+             case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn,
+             case_overlay_wide_frames]
 
 
 README = """\
@@ -762,6 +835,16 @@ frames.
        fills need. Release 1.8 fails it (``output beat 5701 (row 0, column
        101) is 0a33f81ba, expected 0a3a781ba``) in rows 0 and 1 (DR-31); it
        is listed in ``signoff/pending``.
+   * - ``overlay_wide_frames``
+     - four groups of six frames of 14 back-to-back rows with overlay rows 0
+       to 13 and windows 120 beats wide at phi8 -360, each frame 4 idle
+       cycles after its output-set writes, at a slave latency of 64. Maps of
+       61 by 117 to 78 by 140 tiles, with the rotation centre and map origin
+       a few pixels off the window's centre. Release 1.8 fails it in frame 3
+       of the first group from row 0, column 138 on (``output beat 8538 (row
+       0, column 138) is 0de4bc94a, expected 0b384a07b``), and the later
+       frames lose pixels in every row, 5,972 failed checks in all. Each of the
+       other three groups also fails on its own.
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,
