@@ -706,11 +706,73 @@ def case_overlay_wide_frames():
     return case
 
 
+# SETS THAT SHARE TILES
+
+# CLOSE with the kingpin moved left, so that its hitch region of rows 0 to 5
+# sees the ribs of a trailer turned from -34 to +22 degrees (CLOSE sees
+# -66 to -48), or right of it, for +10 to +45 degrees.
+CLOSE_AHEAD = gen.Scene(width=200, rows=14, kingpin=(115, 110), hitch_cols=(20, 79),
+                        hitch_rows=(0, 5), front=200, half=100, spoke=(110, 270))
+CLOSE_RIGHT = gen.Scene(width=200, rows=14, kingpin=(40, 110), hitch_cols=(20, 79),
+                        hitch_rows=(0, 5), front=200, half=100, spoke=(110, 270))
+
+# Base of every set of a case with a high TILE_BASE, where the slave's image starts
+HIGH_BASE = 0xED7C30
+
+
+def queued_sets(sets, alphas, latency, wait):
+    """Frames 1 to 3 of 4 rows right after each other's output-set writes,
+    then frame 4 wait idle cycles after the last beat of frame 3."""
+    frames = []
+    for index, ((rows, cols, tiles, center, origin, *base), alpha) in enumerate(zip(sets, alphas)):
+        window = dict(rows=rows, cols=cols, tiles=tiles, center=center, origin=origin, alpha=alpha,
+                      base=base[0] if base else 0)
+        if index == 0:
+            frames.append((4, window, latency, 40))
+        elif index < 3:
+            frames.append((4, window, None, 0))
+        else:
+            frames.append((4, window, None, 0, wait))
+    return frames
+
+
+def case_overlay_shared_tiles():
+    """Four frames of 4 rows. Frames 1 to 3 follow each other right after
+    their output-set writes, so set 3 overwrites set 2 in the queue, frame 2
+    is drawn with set 3 and frame 3 is sampled with the active set, set 3,
+    and shares frame 2's tiles in its prefetch. Frame 4 follows 710 idle
+    cycles after the last beat of frame 3, once that prefetch has started,
+    with set 3 again but for alpha, and frame 3 is drawn with set 4. Every
+    set has TILE_BASE 0xed7c30.
+
+    Group 1 at -8 degrees (a search with the kingpin ahead of the region)
+    Set  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  alpha
+    1    0 to 3        36 to 110     47 x 81      148, 0      184, 154    160
+    2    2 to 3        2 to 90       50 x 112     106, 1      208, 229    224
+    3    0 to 3        44 to 141     53 x 82      201, 0      205, 165    90
+    4    0 to 3        44 to 141     53 x 82      201, 0      205, 165    201
+
+    Group 2 at -60 degrees, one window in row 3 for all four sets
+    1-4  3 to 3        20 to 119     48 x 96      140, 3      192, 192    46, 89, 160, 201
+    """
+    sets = [((0, 3), (36, 110), (47, 81), (148, 0), (184, 154), HIGH_BASE),
+            ((2, 3), (2, 90), (50, 112), (106, 1), (208, 229), HIGH_BASE),
+            ((0, 3), (44, 141), (53, 82), (201, 0), (205, 165), HIGH_BASE)]
+    sets.append(sets[2])
+    row3 = [((3, 3), (20, 119), (48, 96), (140, 3), (192, 192), HIGH_BASE)] * 4
+    case = overlay_groups("overlay_shared_tiles", [
+        (-8.0, queued_sets(sets, (160, 224, 90, 201), 40, 710), CLOSE_AHEAD),
+        (-60.0, queued_sets(row3, (46, 89, 160, 201), 40, 710)),
+    ])
+    check_searches(case, [-64, -480])
+    return case
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
              case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
              case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn,
-             case_overlay_wide_frames]
+             case_overlay_wide_frames, case_overlay_shared_tiles]
 
 
 README = """\
@@ -845,6 +907,16 @@ frames.
        0, column 138) is 0de4bc94a, expected 0b384a07b``), and the later
        frames lose pixels in every row, 5,972 failed checks in all. Each of the
        other three groups also fails on its own.
+   * - ``overlay_shared_tiles``
+     - four frames of 4 rows at phi8 -64, all sets at ``TILE_BASE``
+       0xed7c30. Set 3 overwrites set 2 in the queue, frame 3 is sampled
+       with set 3 and prefetches on frame 2's tiles, and frame 4's set, set 3
+       with another alpha, is queued 710 idle cycles after frame 3 once that
+       prefetch runs. Then the same at -60 degrees with one window in row 3
+       for every set. Release 1.8 fails it in frame 3 from row 0, column 50
+       on (``output beat 4450 (row 0, column 50) is 0997f229c, expected
+       09988229c``), 130 failed checks. The group at -60 degrees passes on
+       its own.
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,
