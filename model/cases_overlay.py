@@ -768,11 +768,38 @@ def case_overlay_shared_tiles():
     return case
 
 
+# PREFETCH GIVEN UP FOR A NEWER SET
+
+def case_overlay_dropped_prefetch():
+    """Four frames of 4 rows at -60 degrees. Frames 1 to 3 follow each other
+    right after their output-set writes, so frame 2 is drawn with set 3, and
+    frame 3 is sampled with the active set, set 3, and shares frame 2's
+    tiles in its prefetch. Frame 4 follows 589 idle cycles after the last
+    beat of frame 3. Its set replaces frame 3's, so the prefetch is given up
+    and started again while frame 2 is at the output.
+
+    Set  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  alpha
+    1    3 to 3        42 to 111     43 x 96      146, 8      175, 191    160
+    2    3 to 3        55 to 118     52 x 123     178, 3      210, 241    224
+    3    2 to 3        66 to 137     55 x 125     217, 4      219, 250    96
+    4    2 to 3        91 to 154     53 x 130     241, 6      210, 261    200
+    """
+    sets = [((3, 3), (42, 111), (43, 96), (146, 8), (175, 191)),
+            ((3, 3), (55, 118), (52, 123), (178, 3), (210, 241)),
+            ((2, 3), (66, 137), (55, 125), (217, 4), (219, 250)),
+            ((2, 3), (91, 154), (53, 130), (241, 6), (210, 261))]
+    case = overlay_groups("overlay_dropped_prefetch", [
+        (-60.0, queued_sets(sets, (160, 224, 96, 200), 40, 589)),
+    ])
+    check_searches(case, [-480])
+    return case
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
              case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
              case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn,
-             case_overlay_wide_frames, case_overlay_shared_tiles]
+             case_overlay_wide_frames, case_overlay_shared_tiles, case_overlay_dropped_prefetch]
 
 
 README = """\
@@ -917,6 +944,14 @@ frames.
        on (``output beat 4450 (row 0, column 50) is 0997f229c, expected
        09988229c``), 130 failed checks. The group at -60 degrees passes on
        its own.
+   * - ``overlay_dropped_prefetch``
+     - four frames of 4 rows at -60 degrees whose windows lie in rows 2 and
+       3. Frame 3 is sampled with set 3 and prefetches on frame 2's tiles,
+       and frame 4's set, queued 589 idle cycles after frame 3, makes it
+       give that prefetch up while frame 2 is at the output. Release 1.8
+       fails it in frame 2's row 3 from column 86 on (``output beat 4286
+       (row 3, column 86) is 07e3d7966, expected 07e727966``), 53 failed
+       checks.
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,
