@@ -795,11 +795,39 @@ def case_overlay_dropped_prefetch():
     return case
 
 
+# SET REPLACED SHORTLY BEFORE THE OUTPUT START OF FRAME
+
+def case_overlay_late_set():
+    """Four frames of 4 rows at -49.75 degrees (drawn at -49.85, which the
+    search finds at phi8 -398). Frames 1 to 3 follow each other right after
+    their output-set writes, so frame 3 is sampled with the active set, set
+    3, and prefetched. Frame 4 follows 752 idle cycles after the last beat of
+    frame 3, so its set is queued some 450 cycles before frame 3's output
+    start of frame, and frame 3 is drawn with set 4.
+
+    Set  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  alpha
+    1    1 to 3        29 to 128     48 x 130     140, 0      190, 253    160
+    2    0 to 3        95 to 181     69 x 104     280, 0      276, 205    224
+    3    2 to 3        14 to 95      45 x 98      90, 0       184, 195    96
+    4    0 to 3        1 to 86       71 x 113     75, 5       284, 219    200
+    """
+    sets = [((1, 3), (29, 128), (48, 130), (140, 0), (190, 253)),
+            ((0, 3), (95, 181), (69, 104), (280, 0), (276, 205)),
+            ((2, 3), (14, 95), (45, 98), (90, 0), (184, 195)),
+            ((0, 3), (1, 86), (71, 113), (75, 5), (284, 219))]
+    case = overlay_groups("overlay_late_set", [
+        (-49.85, queued_sets(sets, (160, 224, 96, 200), 40, 752)),
+    ])
+    check_searches(case, [-398])
+    return case
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
              case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
              case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn,
-             case_overlay_wide_frames, case_overlay_shared_tiles, case_overlay_dropped_prefetch]
+             case_overlay_wide_frames, case_overlay_shared_tiles, case_overlay_dropped_prefetch,
+             case_overlay_late_set]
 
 
 README = """\
@@ -951,6 +979,13 @@ frames.
        give that prefetch up while frame 2 is at the output. Release 1.8
        fails it in frame 2's row 3 from column 86 on (``output beat 4286
        (row 3, column 86) is 07e3d7966, expected 07e727966``), 53 failed
+       checks.
+   * - ``overlay_late_set``
+     - four frames of 4 rows at phi8 -398, where frame 4's set is queued
+       752 idle cycles after frame 3, some 500 cycles before frame 3's output
+       start of frame, and replaces the set of frame 3's prefetch. Release
+       1.8 fails it in frame 3's row 0 from column 55 on (``output beat 4455
+       (row 0, column 55) is 0aa329486, expected 0aa869486``), 61 failed
        checks.
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
