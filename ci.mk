@@ -11,7 +11,7 @@ EXTRA_CASES := short_rows snapshot_reset power_owed odd_rows reset_handshake til
   power_lost ack_owed template_swap mbist_tck odd_region region_end overlay_top_rows overlay_fabric_reset overlay_next_set overlay_short_row \
   overlay_early_end overlay_close_frames overlay_same_row overlay_full_frames overlay_early_pair \
   overlay_frame_train overlay_set_replaced \
-  overlay_wide_frames overlay_shared_tiles overlay_dropped_prefetch overlay_late_set
+  overlay_wide_frames overlay_shared_tiles overlay_dropped_prefetch overlay_late_set overlay_undrawn_frame
 # A second-bench case that fails, run on its own while signoff/pending lists it.
 OPEN_CASES := overlay_wide_turn
 

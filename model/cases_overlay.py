@@ -822,12 +822,42 @@ def case_overlay_late_set():
     return case
 
 
+# FRAME WITHOUT BLEND BEFORE AN EARLY FRAME
+
+def case_overlay_undrawn_frame():
+    """Frames at +34.5 degrees (a search with the kingpin left of the
+    region), where a frame with BLEND.enable 0 is followed by a drawn one.
+    Frame C is drawn and leaves before A. B follows A right after its
+    output-set writes. D follows A2 once A2 has left the output and is
+    drawn from row 0. A and A2 keep C's map.
+
+    Frame  rows  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  BLEND
+    C      14    4 to 9        58 to 161     48 x 127     217, 12     195, 250    160, on
+    A      5     0 to 4        65 to 150                                          off
+    B      4     3 to 3        64 to 125     49 x 88      176, 0      192, 182    200, on
+    A2     5     0 to 4        65 to 150                                          off
+    D      4     0 to 3        64 to 125     49 x 88      176, 0      192, 182    200, on
+    """
+    drawn = dict(rows=(4, 9), cols=(58, 161), tiles=(48, 127), center=(217, 12), origin=(195, 250),
+                 alpha=160)
+    undrawn = dict(drawn, rows=(0, 4), cols=(65, 150), alpha=128, enable=False)
+    after = dict(rows=(3, 3), cols=(64, 125), tiles=(49, 88), center=(176, 0), origin=(192, 182),
+                 alpha=200)
+    case = overlay_groups("overlay_undrawn_frame", [
+        (34.5, [(14, drawn, 40, 40)], CLOSE_RIGHT),
+        (34.5, [(5, undrawn, None, 40), (4, after, None, 0)]),
+        (34.5, [(5, undrawn, None, 40), (4, dict(after, rows=(0, 3)), None, 0, svc.L + 100)]),
+    ])
+    check_searches(case, [276])
+    return case
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
              case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
              case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn,
              case_overlay_wide_frames, case_overlay_shared_tiles, case_overlay_dropped_prefetch,
-             case_overlay_late_set]
+             case_overlay_late_set, case_overlay_undrawn_frame]
 
 
 README = """\
@@ -987,6 +1017,15 @@ frames.
        1.8 fails it in frame 3's row 0 from column 55 on (``output beat 4455
        (row 0, column 55) is 0aa329486, expected 0aa869486``), 61 failed
        checks.
+   * - ``overlay_undrawn_frame``
+     - at phi8 276 a frame with ``BLEND.enable`` 0 in its window of rows 0
+       to 4, followed right after its output-set writes by a drawn frame
+       with a window in row 3. Then the same with the drawn frame's window
+       from row 0, once the undrawn frame has left the output. Every pixel
+       leaves as the model gives, but release 1.8 counts underruns for the
+       undrawn frame (``STATUS read 0 is 75280606b800a914, expected
+       000806000000a914 under mask 001fffffffffffff (underrun_count 860,
+       expected 0)``). The second pair passes on its own.
 
 Beyond the verification document, bits 34 and 35 of an ``expected.hex`` line
 mark the even and the odd pixel of a beat that may leave as its input pixel,
