@@ -188,6 +188,10 @@ copies:
   taken, the newer one is overwritten.
 * At each output start of frame the oldest copy becomes the active output set
   and leaves the queue. If the queue is empty, the active set stays.
+* With the trailer on, a frame that the remapper samples early with the
+  active set (see Remapper) keeps that set at its output start of frame. A
+  copy queued after the sampling moment stays in the queue for the next
+  output start of frame.
 * A start of frame that the run queue drops takes no copy, and a core reset
   empties the queue.
 
@@ -326,7 +330,7 @@ derived below) and the rows from ``OR0 - 4`` to ``HY1`` arrive back to back.
 Otherwise the result that is latest at the sampling moment is used, which is
 the frame's own if its search has ended by then. An overlay with ``OR0 < 4``
 is prefetched before its output start of frame, from the output set that
-its frame takes, and its frame is sampled 1,000 cycles after its
+its frame takes, and its frame is sampled 600 cycles after its
 start-of-frame beat is accepted or, where the previous frame has not started
 at the output by then, when the previous frame's start-of-frame beat reaches
 the remapper, 37 cycles before that beat leaves.
@@ -335,14 +339,12 @@ Early prefetch. Every start of frame that the delay line keeps is queued
 with its cycle, up to 12 of them (rows of at least 200 beats never hold
 more) and none after a trailer reset. The oldest queued start belongs to the
 next frame at the output, so each frame is sampled at its own moment also
-when frames start less than 1,000 cycles apart. The frame's set is the
-oldest queued output set or, with the queue empty, the active one. Where a
-frame sampled with the active set sees a newer set queued before its output
-start of frame, it is sampled again at that moment; where its prefetch has
-already started with another set, the prefetch is given up and started
-again with the new set once the fills of the first one have arrived. The
-prefetch of rows ``OR0`` to 3 starts once the tile requests of the previous
-frame have been made, and shares the tile cache with the previous frame.
+when frames start less than 600 cycles apart. The frame's set is the
+oldest queued output set or, with the queue empty, the active one. A frame
+sampled with the active set keeps it (see Configuration timing), and every
+early frame is drawn with the set that it was sampled with. The prefetch of
+rows ``OR0`` to 3 starts once the tile requests of the previous frame have
+been made, and shares the tile cache with the previous frame.
 The 256 cache entries form four groups of 64 by the parities of tile column
 ``tu`` and tile row ``tv``. A tile takes any free entry of its group and is
 found there by its frame, ``tu mod 32`` and ``tv mod 16``. An entry of the
