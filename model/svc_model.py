@@ -7,6 +7,8 @@ POLAR_BINS = 400
 CANDIDATES = 241
 LOOKAHEAD_ROWS = 4
 SAMPLE_LEAD = 37
+EARLY_SAMPLE = 600
+SAMPLE_MARGIN = 8
 HITCH_BOUND = 1500
 POLAR_CLEAR = 256
 OUTPUT_COPIES = 2
@@ -458,6 +460,7 @@ class Model:
         self.out_sof = None
         self.result = Result()
         self.output_copies = []
+        self.power_changes = []     # (cycle, trailer on) in order
         self.reset_core(0)
 
     def reset_core(self, cycle):
@@ -468,6 +471,10 @@ class Model:
         self.frame = None
         self.frame_number = 0
         self.frames = {}
+        self.starts = {}            # frame: (start, kept start before, a start dropped between)
+        self.last_kept = None
+        self.start_dropped = False
+        self.copy_log = []          # ("push", cycle, copy) and ("take", cycle)
         self.queue = RunQueue()
         self.scheduled = []
         self.template_valid = False
@@ -521,6 +528,7 @@ class Model:
                 raise Ambiguous(f"{what} at {cycle} while a search started at {start} may be running")
 
     def power_off(self, cycle, lost_request=False):
+        self.power_changes.append((cycle, False))
         self.down_epoch = self.epoch
         self.draw_before_down = self.template_valid and self.trailer_on
         if self.searches:
@@ -625,7 +633,9 @@ class Model:
         if overflow:
             self.sticky["queue_overflow"] = True
         if sof and kept:
-            self.copy_output_set()
+            self.copy_output_set(cycle)
+        if sof:
+            self.note_start(cycle, kept)
         if kept:
             number = self.frame.number if self.frame else None
             heapq.heappush(self.scheduled, (cycle + L, data, sof, last, number, row, col))
@@ -640,12 +650,21 @@ class Model:
         if self.frame is not None:
             self.hitch_region_beat(cycle, data, row, col)
 
-    def copy_output_set(self):
+    def copy_output_set(self, cycle):
         copy = {address: self.pending[address] for address in OUTPUT_SET}
         if len(self.output_copies) < OUTPUT_COPIES:
             self.output_copies.append(copy)
         else:
             self.output_copies[-1] = copy
+        self.copy_log.append(("push", cycle, copy))
+
+    def note_start(self, cycle, kept):
+        if not kept:
+            self.start_dropped = True
+            return
+        self.starts[self.frame.number] = (cycle, self.last_kept, self.start_dropped)
+        self.last_kept = cycle
+        self.start_dropped = False
 
     def hitch_region_beat(self, cycle, data, row, col):
         frame = self.frame
@@ -725,8 +744,10 @@ class Model:
 
     def emit(self, cycle, data, sof, last, number, row, col):
         if sof:
-            if self.output_copies:
+            keep = self.keeps_active(number)
+            if self.output_copies and not keep:
                 self.active_out.update(self.output_copies.pop(0))
+                self.copy_log.append(("take", cycle))
             self.out_sof = cycle
             self.result.output_sets.append((cycle, dict(self.active_out)))
             self.valid_at_sof = self.template_valid
@@ -754,6 +775,69 @@ class Model:
                     out, drawn = remap_beat(data, row, col, config, self.memory, phi8)
                     self.result.drawn_pixels += sum(drawn)
         self.result.outputs.append((cycle, out, sof, last))
+
+    # early sampling
+
+    def powered(self, first, last):
+        on = False
+        for cycle, state in self.power_changes:
+            if cycle <= first:
+                on = state
+            elif cycle <= last:
+                return False
+        return on
+
+    def sampled_view(self, moment):
+        """Replay the copy queue up to moment with every earlier frame's copy
+        taken by then, and return the queued copies and the active set."""
+        copies, active = [], dict(RESET_VALUES)
+        log = [entry for entry in self.copy_log if entry[0] == "take" or entry[1] < moment]
+        for kind, _, *copy in sorted(log, key=lambda entry: min(entry[1], moment)):
+            if kind == "take":
+                if copies:
+                    active.update(copies.pop(0))
+            elif len(copies) < OUTPUT_COPIES:
+                copies.append(copy[0])
+            else:
+                copies[-1] = copy[0]
+        return copies, active
+
+    def sampled_with_active(self, start, moment):
+        if not self.powered(start, moment):
+            return False
+        copies, active = self.sampled_view(moment)
+        early = active[BLEND] & 0x100 and pair(active[OVERLAY_ROWS])[0] < LOOKAHEAD_ROWS
+        return not copies and bool(early)
+
+    def keeps_active(self, number):
+        """A frame sampled early with the active set keeps it at its output
+        start of frame, and copies queued after the sampling leave it for the
+        next frame. Every reading of the sampling moment is tried, and a frame
+        whose set depends on the reading is refused."""
+        start = self.starts.pop(number, None)
+        if start is None:
+            return False
+        begin, previous, dropped = start
+        own = begin + EARLY_SAMPLE
+        moments = {own}
+        if previous is not None:
+            arrives = previous + L - SAMPLE_LEAD
+            moments = {max(own, arrives)}
+            if arrives - SAMPLE_MARGIN <= own <= previous + L + SAMPLE_MARGIN:
+                moments |= {own, arrives}
+
+            # A dropped start in between, or a previous start from before the
+            # trailer came on, leaves open which frame counts as the previous
+            # one, and the remapper then samples at the frame's own moment.
+            if dropped or not self.powered(previous - SAMPLE_MARGIN, begin):
+                moments.add(own)
+        readings = {self.sampled_with_active(first, moment + shift)
+                    for moment in moments for shift in (-SAMPLE_MARGIN, SAMPLE_MARGIN)
+                    for first in (begin - SAMPLE_MARGIN, begin + SAMPLE_MARGIN)}
+        if len(readings) > 1 and self.output_copies:
+            raise Ambiguous(f"frame {number} started at {begin} is sampled with the active set "
+                            f"under one reading of its sampling moment only")
+        return readings == {True}
 
     def check_image(self, cycle):
         """Tiles of a frame may be fetched from one cycle of L before its
@@ -799,6 +883,7 @@ class Model:
             if kind == "beat":
                 self.accept_beat(cycle, *event[2:])
             elif kind == "power_up":
+                self.power_changes.append((cycle, True))
                 self.trailer_on = True
                 self.trailer_since = cycle
                 self.epoch += 1
@@ -842,6 +927,7 @@ class Model:
             raise Ambiguous(f"core reset at {cycle} with an output beat at {near[0][0]}")
         self.result.lost_beats += len(self.scheduled)
         self.check_search_quiet(cycle, "core reset")
+        self.power_changes.append((cycle, False))
         self.searches = []
         self.output_copies = []
         self.reset_core(cycle)

@@ -340,6 +340,37 @@ def test_output_copies_keep_two_and_overwrite_the_newer():
     assert [config[svc.BLEND] for _, config in sets] == [1, 3, 3]
 
 
+def early_frames(fourth, power=True, or0=0):
+    """Three frames close enough for the third set to overwrite the second,
+    so that frame 3 finds the queue empty when it is sampled at
+    300 + L - SAMPLE_LEAD, then frame 4 at cycle fourth."""
+    events = [("power_up", 0)] if power else []
+    events.append(config_beat(1, svc.OVERLAY_ROWS, or0))
+    for number, start in enumerate((100, 300, 500, fourth), 1):
+        events += [config_beat(start - 10, svc.BLEND, 0x100 | number),
+                   ("beat", start, number, True, False, True)]
+    sets = svc.simulate(events).output_sets
+    return [config[svc.BLEND] & 0xFF for _, config in sets]
+
+
+def test_frame_sampled_with_the_active_set_keeps_it():
+    moment = 300 + svc.L - svc.SAMPLE_LEAD
+    assert early_frames(moment + 80) == [1, 3, 3, 4]
+    assert early_frames(moment - 80) == [1, 3, 4, 4]
+
+
+def test_keeping_the_sampled_set_needs_an_early_overlay_and_the_trailer():
+    moment = 300 + svc.L - svc.SAMPLE_LEAD
+    assert early_frames(moment + 80, or0=4) == [1, 3, 4, 4]
+    assert early_frames(moment + 80, power=False) == [1, 3, 4, 4]
+
+
+def test_copy_queued_at_the_sampling_moment_is_ambiguous():
+    moment = 300 + svc.L - svc.SAMPLE_LEAD
+    with pytest.raises(svc.Ambiguous):
+        early_frames(moment + 3)
+
+
 def test_frame_start_dropped_by_the_run_queue_takes_no_copy():
     events = one_beat_rows(40)
     events += [config_beat(50, svc.BLEND, 9), ("beat", 60, 0xAAAA, True, False, True),
@@ -417,7 +448,7 @@ def test_template_valid_change_within_an_output_frame_is_ambiguous():
     model.trailer_on = True
     model.pending.update({svc.OVERLAY_COLS: 4 << 12, svc.BLEND: 128 | 0x100,
                           svc.TILE_MAP: 2 | 2 << 12, svc.MAP_ORIGIN: 2 | 2 << 12})
-    model.copy_output_set()
+    model.copy_output_set(0)
     model.emit(svc.L, 0, True, False, 2, 0, 0)
     model.template_valid = True
     with pytest.raises(svc.Ambiguous):
