@@ -607,11 +607,13 @@ def case_overlay_set_replaced():
     """Frames of 4 rows at -60 degrees with overlays from rows 0 to 3. The
     first three follow each other right after their output-set writes, so
     the third set overwrites the second in the output-set queue, frame 2 is
-    drawn with set 3 and frame 3 finds the queue empty. Frame 4's writes and
-    start of frame come 480 idle cycles later, after frame 3 has been sampled
-    with the active set and before its output start of frame, so frame 3 is
-    drawn with set 4. The group is sent twice, the second time with 120 idle
-    cycles before frame 4, which queues set 4 before frame 3 is sampled.
+    drawn with set 3 and frame 3 finds the queue empty when it is sampled.
+    The group is sent three times, with frame 4's writes and start of frame
+    750, 480 and 120 idle cycles after frame 3. In the first two groups set 4
+    is queued 345 and 75 cycles after frame 3 has been sampled with the
+    active set, so frame 3 keeps set 3 and set 4 waits for frame 4. In the
+    third, set 4 is queued before frame 3 is sampled, and both frames are
+    drawn with set 4.
 
     Frame  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN
     1      0 to 3        20 to 119     48 x 100     140, 2      192, 200
@@ -742,8 +744,8 @@ def case_overlay_shared_tiles():
     is drawn with set 3 and frame 3 is sampled with the active set, set 3,
     and shares frame 2's tiles in its prefetch. Frame 4 follows 710 idle
     cycles after the last beat of frame 3, once that prefetch has started,
-    with set 3 again but for alpha, and frame 3 is drawn with set 4. Every
-    set has TILE_BASE 0xed7c30.
+    with set 3 again but for alpha. Frame 3 keeps set 3, and set 4 waits for
+    frame 4. Every set has TILE_BASE 0xed7c30.
 
     Group 1 at -8 degrees (a search with the kingpin ahead of the region)
     Set  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  alpha
@@ -768,15 +770,16 @@ def case_overlay_shared_tiles():
     return case
 
 
-# PREFETCH GIVEN UP FOR A NEWER SET
+# SET QUEUED WHILE A SHARED PREFETCH RUNS
 
 def case_overlay_dropped_prefetch():
     """Four frames of 4 rows at -60 degrees. Frames 1 to 3 follow each other
     right after their output-set writes, so frame 2 is drawn with set 3, and
     frame 3 is sampled with the active set, set 3, and shares frame 2's
     tiles in its prefetch. Frame 4 follows 589 idle cycles after the last
-    beat of frame 3. Its set replaces frame 3's, so the prefetch is given up
-    and started again while frame 2 is at the output.
+    beat of frame 3, and its set is queued 184 cycles after frame 3 was
+    sampled, while frame 2 is at the output. Frame 3 keeps set 3 and its
+    prefetch, and set 4 waits for frame 4.
 
     Set  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  alpha
     1    3 to 3        42 to 111     43 x 96      146, 8      175, 191    160
@@ -795,15 +798,16 @@ def case_overlay_dropped_prefetch():
     return case
 
 
-# SET REPLACED SHORTLY BEFORE THE OUTPUT START OF FRAME
+# SET QUEUED SHORTLY BEFORE THE OUTPUT START OF FRAME
 
 def case_overlay_late_set():
     """Four frames of 4 rows at -49.75 degrees (drawn at -49.85, which the
     search finds at phi8 -398). Frames 1 to 3 follow each other right after
     their output-set writes, so frame 3 is sampled with the active set, set
     3, and prefetched. Frame 4 follows 752 idle cycles after the last beat of
-    frame 3, so its set is queued some 450 cycles before frame 3's output
-    start of frame, and frame 3 is drawn with set 4.
+    frame 3, so its set is queued some 500 cycles before frame 3's output
+    start of frame and 347 cycles after frame 3 was sampled. Frame 3 keeps
+    set 3, and set 4 waits for frame 4.
 
     Set  OVERLAY_ROWS  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  alpha
     1    1 to 3        29 to 128     48 x 130     140, 0      190, 253    160
@@ -971,8 +975,11 @@ frames.
        finds the queue empty and is sampled with the active set. Frame 4's
        writes come 750, 480 and 120 idle cycles later: after frame 3's
        prefetch has started, after it was armed, and before it was armed.
-       Frame 3 is drawn with set 4. Release 1.7 failed it (``output beat
-       2820 (row 0, column 20) is 07c268d25, expected 04e8d8a8f``).
+       Frame 3 keeps set 3 in the first two groups, where set 4 waits for
+       frame 4, and is drawn with set 4 in the third. Release 1.7 failed it
+       under the earlier rule, which drew frame 3 with set 4 in every group
+       (``output beat 2820 (row 0, column 20) is 07c268d25, expected
+       04e8d8a8f``).
    * - ``overlay_wide_turn``
      - four frames of 14 back-to-back rows with overlay rows 0 to 13 and
        windows 120 beats wide at -45 degrees, 4 idle cycles apart, at a slave
@@ -997,26 +1004,29 @@ frames.
        0xed7c30. Set 3 overwrites set 2 in the queue, frame 3 is sampled
        with set 3 and prefetches on frame 2's tiles, and frame 4's set, set 3
        with another alpha, is queued 710 idle cycles after frame 3 once that
-       prefetch runs. Then the same at -60 degrees with one window in row 3
-       for every set. Release 1.8 fails it in frame 3 from row 0, column 50
-       on (``output beat 4450 (row 0, column 50) is 0997f229c, expected
-       09988229c``), 130 failed checks. The group at -60 degrees passes on
-       its own.
+       prefetch runs. Frame 3 keeps set 3 and frame 4 is drawn with set 4.
+       Then the same at -60 degrees with one window in row 3 for every set.
+       Under the earlier rule, which drew frame 3 with set 4, release 1.8
+       failed it in frame 3 from row 0, column 50 on (``output beat 4450
+       (row 0, column 50) is 0997f229c, expected 09988229c``), 130 failed
+       checks, and the group at -60 degrees passed on its own.
    * - ``overlay_dropped_prefetch``
      - four frames of 4 rows at -60 degrees whose windows lie in rows 2 and
        3. Frame 3 is sampled with set 3 and prefetches on frame 2's tiles,
-       and frame 4's set, queued 589 idle cycles after frame 3, makes it
-       give that prefetch up while frame 2 is at the output. Release 1.8
-       fails it in frame 2's row 3 from column 86 on (``output beat 4286
-       (row 3, column 86) is 07e3d7966, expected 07e727966``), 53 failed
-       checks.
+       and frame 4's set is queued 589 idle cycles after frame 3, while
+       frame 2 is at the output. Frame 3 keeps set 3 and its prefetch, and
+       frame 4 is drawn with set 4. Under the earlier rule, where that set
+       made frame 3 give its prefetch up, release 1.8 failed it in frame 2's
+       row 3 from column 86 on (``output beat 4286 (row 3, column 86) is
+       07e3d7966, expected 07e727966``), 53 failed checks.
    * - ``overlay_late_set``
      - four frames of 4 rows at phi8 -398, where frame 4's set is queued
        752 idle cycles after frame 3, some 500 cycles before frame 3's output
-       start of frame, and replaces the set of frame 3's prefetch. Release
-       1.8 fails it in frame 3's row 0 from column 55 on (``output beat 4455
-       (row 0, column 55) is 0aa329486, expected 0aa869486``), 61 failed
-       checks.
+       start of frame and after frame 3 was sampled with set 3, which it
+       keeps. Frame 4 is drawn with set 4. Under the earlier rule, where set
+       4 replaced the set of frame 3's prefetch, release 1.8 failed it in
+       frame 3's row 0 from column 55 on (``output beat 4455 (row 0, column
+       55) is 0aa329486, expected 0aa869486``), 61 failed checks.
    * - ``overlay_undrawn_frame``
      - at phi8 276 a frame with ``BLEND.enable`` 0 in its window of rows 0
        to 4, followed right after its output-set writes by a drawn frame
