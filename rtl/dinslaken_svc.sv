@@ -159,6 +159,8 @@ module dinslaken_svc #(
   logic        next_early;
   logic        next_active;
   logic        start_kept;
+  logic        keep_active_raw;
+  logic        keep_active;
   logic [63:0] status;
   logic        queue_overflow;
 
@@ -280,6 +282,7 @@ module dinslaken_svc #(
     .next_early        (next_early),
     .next_active       (next_active),
     .start_kept        (start_kept),
+    .keep_active       (keep_active),
     .trl_ready         (trl_ready),
     .mbist_start       (mbist_start),
     .tpl_write         (tpl_write),
@@ -475,6 +478,7 @@ module dinslaken_svc #(
     .next_early       (next_early),
     .next_active      (next_active),
     .start_kept       (start_kept),
+    .keep_active      (keep_active_raw),
     .stop_fetch       (stop_fetch),
     .mbist_start      (mbist_start),
     .trl_draw         (trl_draw_raw),
@@ -523,12 +527,12 @@ module dinslaken_svc #(
   );
 
   svc_clamp #(
-    .WIDTH (3),
-    .IDLE  (3'd0)
+    .WIDTH (4),
+    .IDLE  (4'd0)
   ) u_clamp_events (
     .clamp (clamp_en),
-    .d     ({template_busy_raw, axi_error_raw, polar_overflow_raw}),
-    .q     ({template_busy, axi_error, polar_overflow})
+    .d     ({keep_active_raw, template_busy_raw, axi_error_raw, polar_overflow_raw}),
+    .q     ({keep_active, template_busy, axi_error, polar_overflow})
   );
 
   svc_clamp #(

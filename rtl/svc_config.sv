@@ -29,6 +29,7 @@ module svc_config (
   output logic        next_early,     // the set the next frame takes has BLEND on and OR0 below 4
   output logic        next_active,    // the queue is empty, so the next frame keeps the active set
   output logic        start_kept,     // a start of frame that the delay line keeps queues its copy
+  input  logic        keep_active,    // the next output frame keeps the active set
 
   input  logic        trl_ready,
   input  logic        mbist_start,
@@ -294,7 +295,7 @@ module svc_config (
   // Each start of frame that the delay line keeps queues a copy, and each output start of
   // frame takes the oldest. With both places taken a new copy overwrites the newer one. In a
   // cycle with both, the take comes first. An output start of frame that finds the queue empty
-  // keeps the active set.
+  // keeps the active set, and so does one whose frame the remapper sampled with the active set.
   output_set_t copy_q [2];                   // copy_q[0] is the oldest
   logic [1:0]  copy_count_q;
   logic [1:0]  count_after_take;
@@ -303,7 +304,7 @@ module svc_config (
 
   assign queue_copy       = lag_sof_q[REFUSE_LAG-1] & ~queue_overflow;
   assign start_kept       = queue_copy;
-  assign take_copy        = pre_sof_next & (copy_count_q != 2'd0);
+  assign take_copy        = pre_sof_next & (copy_count_q != 2'd0) & ~keep_active;
   assign count_after_take = copy_count_q - {1'b0, take_copy};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -356,7 +357,7 @@ module svc_config (
     end
   end
 
-  assign next_set    = ((copy_count_q != 2'd0) && !take_seen_q) ? copy_q[0] : active_output_q;
+  assign next_set    = ((copy_count_q != 2'd0) && !take_seen_q && !keep_active) ? copy_q[0] : active_output_q;
   assign next_output = {next_set.overlay_rows, next_set.overlay_cols, next_set.rot_center, next_set.map_origin,
                         next_set.blend[8], next_set.tile_base, next_set.tile_map};
 

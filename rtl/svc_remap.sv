@@ -15,6 +15,7 @@ module svc_remap (
   input  logic        next_early,     // the set that the next frame takes opens an early frame
   input  logic        next_active,    // the next frame takes the active set
   input  logic        start_kept,     // a start of frame that the delay line keeps, REFUSE_LAG cycles on
+  output logic        keep_active,    // the next frame, sampled with the active set, keeps it
 
   // FRAME CONDITIONS
   input  logic        template_valid,
@@ -76,19 +77,18 @@ module svc_remap (
   logic       rotate_pending;
   logic       early_q;          // the frame under way has not reached its output start of frame
   logic       early_window_q;
-  logic       set_replaced;     // the frame armed with the active set is to take a newer one
-  logic       drop;             // the early frame is given up before its output start of frame
   logic       same_map_q;       // the early frame maps its pixels as the frame at the output does
   logic       blend_now;
   logic       frame_parity_q;   // flips at each start of frame and marks the beats of a frame
   logic       sof_beat;
   logic [5:0] sof_guard_q;
   logic [5:0] other_guard_q;    // the frame before an early frame leaves the reader
+  logic [7:0] hold_valid;       // a cache bank's holding register owes a write
 
   assign clock_enable = blend_now | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
                       | rotate_busy | rotate_pending | early_q | early_window_q | start_kept
-                      | sof_beat | (sof_guard_q != 6'd0) | (other_guard_q != 6'd0);
+                      | sof_beat | (sof_guard_q != 6'd0) | (other_guard_q != 6'd0) | (hold_valid != 8'd0);
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -268,8 +268,6 @@ module svc_remap (
       frame_q     <= F_WAIT;
       sof_guard_q <= 6'd0;
       want_q[~frame_parity_q] <= 1'b0;
-    end else if (drop) begin
-      frame_q <= F_OFF;
     end else if (restart) begin
       frame_q <= F_SETUP;
       step_q  <= 6'd31;
@@ -478,7 +476,7 @@ module svc_remap (
   assign walk_allowed = early_q ? (walk_row_or_first < 12'(LOOKAHEAD))
                       : (frame_q == F_WAIT) ? ({1'b0, set_row0} <= (13'(out_row_q) + 13'(LOOKAHEAD)))
                       : ({1'b0, walk_row_q} <= (13'(out_row_q) + 13'(WALK_LEAD)));
-  assign walk_flush   = (sof_beat & ~early_q) | launch | restart | drop;
+  assign walk_flush   = (sof_beat & ~early_q) | launch | restart;
   assign walk_done    = (walk_row_q > set_row1) & ~gen_on_q;
   assign row_start    = (frame_q == F_WALK) & ~gen_on_q & ~hold & (walk_row_q <= set_row1) & walk_allowed
                       & (sof_guard_q == 6'd0) & (other_guard_q == 6'd0);
@@ -739,7 +737,7 @@ module svc_remap (
     if (!rst_n) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
-    end else if (start_now || clear_tags || !port_ready || drop) begin
+    end else if (start_now || clear_tags || !port_ready) begin
       serial_mask_q <= 4'd0;
       request_q     <= 1'b0;
     end else begin
@@ -798,7 +796,7 @@ module svc_remap (
     endcase
   end
   assign restart       = early_q & ((frame_q == F_WALK) | (frame_q == F_OFF)) & ~gen_on_q & ~row_start & walk_idle
-                       & retry_q & (early_left_q > rewalk_cycles) & ~sof_beat & ~drop;
+                       & retry_q & (early_left_q > rewalk_cycles) & ~sof_beat;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -986,7 +984,8 @@ module svc_remap (
   // at the output, whose set is the oldest queued one or, with the queue empty, the active one. That
   // frame is armed EARLY_COUNT cycles after its input start of frame or, while the frame before has not
   // yet started at the output, just after that start. Arming samples the angle and the frame
-  // conditions. The frame is launched once the walker has finished the frame before, and shares the
+  // conditions, and a frame armed with the active set keeps it: the configuration unit leaves a copy
+  // queued after the arming for the frame after. The frame is launched once the walker has finished the frame before, and shares the
   // tile cache with it until that frame has left the reader. Rows of at least 200 beats put at most 11
   // input starts within SOF_LEAD. A start leaves the queue at its frame's output start of frame, or once
   // it is too old for one after a reset. The counts run on the free clock.
@@ -1008,24 +1007,16 @@ module svc_remap (
   logic        start_push;
   logic        start_pop;
   logic        early_arm;
-  logic        next_active_q;
+  logic        armed_active_q;
   logic        launch_ready_q;
-  logic        dropped_q;         // a dropped frame's fills may still be owed
 
   assign head_valid = (start_count_q != 4'd0);
   assign head_age   = cycle_q - start_q[start_head_q];
   assign start_push = start_kept & (start_count_q != 4'(STARTS));
   assign start_pop  = head_valid & ((sof_beat & (head_age >= 11'(FIRST_AGE))) | (head_age == 11'(LOST_AGE)));
   assign early_arm  = head_valid & ~head_armed_q & (head_age >= 11'(ARM_AGE)) & next_early
-                    & ~sof_beat & ~start_pop & ~set_replaced;
-
-  // A frame armed with the active set loses it when a newer set is queued before its output start of
-  // frame, and is armed again with the newer set. A launched frame whose set differs is dropped first,
-  // and launched again only once every fill of its first walk has arrived, because the fills in flight
-  // cannot be told from those of the second walk.
-  assign set_replaced = head_armed_q & next_active_q & ~next_active & ~start_pop
-                      & ~(early_q & (next_output == set_q));
-  assign drop         = set_replaced & early_q;
+                    & ~sof_beat & ~start_pop;
+  assign keep_active = head_armed_q & armed_active_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1034,10 +1025,9 @@ module svc_remap (
       start_tail_q  <= 4'd0;
       start_count_q <= 4'd0;
       head_armed_q  <= 1'b0;
-      next_active_q <= 1'b1;
+      armed_active_q <= 1'b0;
     end else begin
       cycle_q       <= cycle_q + 11'd1;
-      next_active_q <= next_active;
       if (start_push) begin
         start_tail_q <= (start_tail_q == 4'(STARTS - 1)) ? 4'd0 : start_tail_q + 4'd1;
       end
@@ -1045,10 +1035,13 @@ module svc_remap (
         start_head_q <= (start_head_q == 4'(STARTS - 1)) ? 4'd0 : start_head_q + 4'd1;
       end
       start_count_q <= start_count_q + 4'(start_push) - 4'(start_pop);
-      if (start_pop || set_replaced) begin
+      if (start_pop) begin
         head_armed_q <= 1'b0;
       end else if (early_arm) begin
         head_armed_q <= 1'b1;
+      end
+      if (early_arm) begin
+        armed_active_q <= next_active;
       end
     end
   end
@@ -1070,7 +1063,7 @@ module svc_remap (
         early_window_q <= 1'b1;
         early_angle_q  <= $signed(hitch_angle);
         early_ok_q     <= template_valid & hitch_valid;
-      end else if (sof_beat || launch || set_replaced) begin
+      end else if (sof_beat || launch) begin
         early_window_q <= 1'b0;
       end
       if (early_arm) begin
@@ -1089,15 +1082,8 @@ module svc_remap (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_ready_q <= 1'b0;
-      dropped_q      <= 1'b0;
     end else begin
-      launch_ready_q <= (frame_q == F_OFF) & walk_idle & (other_guard_q == 6'd0) & ~early_q
-                      & (~dropped_q | (outstanding_q == stale_q + earlier_q));
-      if (drop) begin
-        dropped_q <= 1'b1;
-      end else if (launch || sof_beat) begin
-        dropped_q <= 1'b0;
-      end
+      launch_ready_q <= (frame_q == F_OFF) & walk_idle & (other_guard_q == 6'd0) & ~early_q;
     end
   end
 
@@ -1105,7 +1091,7 @@ module svc_remap (
   // same output set and angle as that frame uses its tiles too. Tags name a tile only by its column mod
   // 32 and row mod 16, which is unique within 13 overlay rows of one mapping but not across two
   // mappings, so the frames must map alike and end within row 7.
-  assign launch       = early_window_q & launch_ready_q & ~early_q & ~sof_beat & ~set_replaced;
+  assign launch       = early_window_q & launch_ready_q & ~early_q & ~sof_beat;
   assign launch_share = launch & win_blend_q & reader_on_q[frame_parity_q]
                       & ~((out_row_q > win_row1_q) & (drain_q == 6'd0));
 
@@ -1124,7 +1110,7 @@ module svc_remap (
       early_q       <= 1'b0;
       other_guard_q <= 6'd0;
     end else begin
-      if (sof_beat || drop) begin
+      if (sof_beat) begin
         early_q <= 1'b0;
       end else if (launch) begin
         early_q <= 1'b1;
@@ -1337,7 +1323,6 @@ module svc_remap (
     .clear_frame   (clear_own | clear_other),
     .clear_owner   (~frame_parity_q),
     .clear_lent    (clear_other),
-    .unlend        (drop),
     .age_all       (start_push),
     .clear_pending (~port_ready),
     .kill          (kill_valid_q[KILL_STAGES-1]),
@@ -1485,18 +1470,15 @@ module svc_remap (
   end
 
   // TILE CACHE
+  // A fill beat whose bank is read waits in that bank's holding register, which writes it in the
+  // next cycle that the bank is not read, so a fill waits only for a bank that is read while its
+  // register is taken. A read of the held word takes it from the register. Beats of a bank enter
+  // its SRAM in order, because a beat is written directly only while the register is empty.
   logic [7:0][63:0] bank_data;
-  logic [7:0]       fill_bank;
 
-  assign fill_take  = fill_valid & ~bank_read_q[fill_word] & ~bist_en;
+  assign fill_take  = fill_valid & ~bist_en & (fill_stale | ~bank_read_q[fill_word] | ~hold_valid[fill_word]);
   assign fill_ready = fill_take;
   assign fill_done  = fill_take & fill_last;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      fill_bank[b] = fill_take & ~fill_stale & (fill_word == 3'(b));
-    end
-  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1507,15 +1489,57 @@ module svc_remap (
   end
 
   for (genvar b = 0; b < 8; b++) begin : u_cache
+    logic        beat_here;
+    logic        direct;
+    logic        hold_write;
+    logic        hold_take;
+    logic        hold_valid_q;
+    logic [7:0]  hold_slot_q;
+    logic [63:0] hold_data_q;
+    logic        bypass_q;
+    logic [63:0] bypass_data_q;
+    logic [63:0] sram_data;
+
+    assign hold_valid[b] = hold_valid_q;
+    assign beat_here     = fill_take & ~fill_stale & (fill_word == 3'(b));
+    assign hold_write = hold_valid[b] & ~bank_read_q[b] & ~bist_en;
+    assign direct     = beat_here & ~bank_read_q[b] & ~hold_valid[b];
+    assign hold_take  = beat_here & ~direct;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_valid_q <= 1'b0;
+      end else if (bist_en) begin
+        hold_valid_q <= 1'b0;
+      end else if (hold_take) begin
+        hold_valid_q <= 1'b1;
+      end else if (hold_write) begin
+        hold_valid_q <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (hold_take) begin
+        hold_slot_q <= fill_slot;
+        hold_data_q <= fill_data;
+      end
+      bypass_q <= bank_read_q[b] & hold_valid[b] & (hold_slot_q == bank_slot_q[b]);
+      if (bank_read_q[b]) begin
+        bypass_data_q <= hold_data_q;
+      end
+    end
+
+    assign bank_data[b] = bypass_q ? bypass_data_q : sram_data;
+
     svc_sram_256x64 #(.MASKED(1'b0)) u_bank (
       .clk          (gclk),
       .rst_n        (rst_n),
-      .req          (bank_read_q[b] | fill_bank[b]),
-      .we           (fill_bank[b]),
-      .addr         (bank_read_q[b] ? bank_slot_q[b] : fill_slot),
-      .wdata        (fill_data),
+      .req          (bank_read_q[b] | hold_write | direct),
+      .we           (hold_write | direct),
+      .addr         (bank_read_q[b] ? bank_slot_q[b] : (hold_write ? hold_slot_q : fill_slot)),
+      .wdata        (hold_write ? hold_data_q : fill_data),
       .wmask        ({64{1'b1}}),
-      .rdata        (bank_data[b]),
+      .rdata        (sram_data),
       .bist_en      (bist_en),
       .bist_req     (bist_req),
       .bist_we      (bist_we),

@@ -7,7 +7,6 @@ module svc_tile_tags (
   input  logic            clear_frame,     // every entry of one frame
   input  logic            clear_owner,
   input  logic            clear_lent,      // present entries lent to the other frame pass to it
-  input  logic            unlend,          // the other frame gives up its loans
   input  logic            age_all,         // a start of frame: every entry's tile may now be stale
   input  logic            clear_pending,
 
@@ -191,8 +190,7 @@ module svc_tile_tags (
       end
 
       // The other frame maps the tile to the same overlay rows, so its touch leaves the owner's row
-      // stamp, which then stays right for the owner after a given-up loan and for the borrower after
-      // the hand-over.
+      // stamp, which stays right for the borrower after the hand-over.
       always_ff @(posedge clk) begin
         if (set_here) begin
           key_q   <= walk_key[g];
@@ -220,7 +218,7 @@ module svc_tile_tags (
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           lend_q <= 1'b0;
-        end else if (set_here || hand_here || unlend) begin
+        end else if (set_here || hand_here) begin
           lend_q <= 1'b0;
         end else if (touch_here && owner_q != walk_owner) begin
           lend_q <= 1'b1;

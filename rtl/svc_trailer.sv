@@ -42,6 +42,7 @@ module svc_trailer #(
   input  logic        next_early,
   input  logic        next_active,
   input  logic        start_kept,
+  output logic        keep_active,
 
   // CONTROL
   input  logic        stop_fetch,
@@ -159,6 +160,7 @@ module svc_trailer #(
     .next_early     (next_early),
     .next_active    (next_active),
     .start_kept     (start_kept),
+    .keep_active    (keep_active),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),
     .hitch_valid    (hitch_valid),

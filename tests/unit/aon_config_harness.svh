@@ -42,6 +42,7 @@
   logic        next_early;
   logic        next_active;
   logic        start_kept;
+  logic        keep_active = 1'b0;
 
   logic        trl_ready;
   logic        mbist_start;

@@ -67,6 +67,7 @@
     .next_early     (next_early),
     .next_active    (next_active),
     .start_kept     (input_sof),
+    .keep_active    (),
     .template_valid (template_valid),
     .hitch_angle    (hitch_angle),
     .hitch_valid    (hitch_valid),

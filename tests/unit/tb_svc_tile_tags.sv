@@ -11,7 +11,6 @@ module tb_svc_tile_tags;
   logic            clear_frame = 1'b0;
   logic            clear_owner = 1'b0;
   logic            clear_lent = 1'b0;
-  logic            unlend = 1'b0;
   logic            age_all = 1'b0;
   logic            clear_pending = 1'b0;
   logic            kill = 1'b0;
@@ -55,7 +54,6 @@ module tb_svc_tile_tags;
     clear_all     = 1'b0;
     clear_pending = 1'b0;
     clear_lent    = 1'b0;
-    unlend        = 1'b0;
     age_all       = 1'b0;
     fill_done     = 1'b0;
     fill_ok       = 1'b1;
@@ -339,25 +337,6 @@ module tb_svc_tile_tags;
       look(g, 7'h48, 1'b0);
       check("aged entry for its owner", g, 0, int'(read_hit[g]), 1);
       kill_row_of(1'b0, 4'd1);
-
-      // A loan given up leaves the entry to its owner alone
-      take(g, 0, 7'h47, 1'b0, 4'd1);
-      look(g, 7'h47, 1'b1);
-      walk_other    = 1'b1;
-      walk_row      = 4'd4;
-      walk_touch[g] = 1'b1;
-      step();
-      walk_other = 1'b0;
-      unlend     = 1'b1;
-      step();
-      look(g, 7'h47, 1'b1);
-      check("entry after its loan is given up, other frame", g, 0, int'(read_hit[g]), 0);
-      kill_row_of(1'b0, 4'd4);
-      look(g, 7'h47, 1'b0);
-      check("entry after its loan is given up and a kill of the borrower's row", g, 0, int'(read_hit[g]), 1);
-      kill_row_of(1'b0, 4'd1);
-      look(g, 7'h47, 1'b0);
-      check("entry after its loan is given up and its owner's kill", g, 0, int'(read_hit[g]), 0);
 
       // A clear without lending frees a lent entry
       take(g, 0, 7'h45, 1'b0, 4'd1);
