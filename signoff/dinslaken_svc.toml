@@ -103,7 +103,7 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 # BENCH
-# The design's bench holds twelve runs at most. The thirty cases of the later
+# The design's bench holds twelve runs at most. The thirty-one cases of the later
 # reviews and fixes run as a second bench of the same testbench, which counts
 # for coverage and mutants here but not at a release; CI also runs them.
 [[extra_bench]]
@@ -114,7 +114,7 @@ plusargs = ["+test=short_rows", "+test=snapshot_reset", "+test=power_owed", "+te
             "+test=power_lost", "+test=ack_owed", "+test=template_swap", "+test=mbist_tck", "+test=odd_region", "+test=region_end", "+test=overlay_top_rows", "+test=overlay_fabric_reset", "+test=overlay_next_set", "+test=overlay_short_row",
             "+test=overlay_early_end", "+test=overlay_close_frames", "+test=overlay_same_row", "+test=overlay_full_frames", "+test=overlay_early_pair",
             "+test=overlay_frame_train", "+test=overlay_set_replaced", "+test=overlay_wide_turn", "+test=overlay_wide_frames",
-            "+test=overlay_shared_tiles", "+test=overlay_dropped_prefetch", "+test=overlay_undrawn_frame"]
+            "+test=overlay_shared_tiles", "+test=overlay_dropped_prefetch", "+test=overlay_late_set", "+test=overlay_undrawn_frame"]
 
 # CONSTANT OUTPUTS
 [[allow]]
