@@ -232,9 +232,12 @@ if {[dict size [sram_pin_misses]] > 0} {
 # A repair cell that the legalizer left in the trailer rows but that drives
 # an always-on load other than a clamp would lose its supply with the
 # trailer. It is moved out through the nearer fence side, and its nets are
-# routed again.
+# routed again. Moving the last buffer of a chain out makes the one before it
+# drive an always-on load, so the step repeats, three times at most.
 set hazards [join_domains]
-if {[llength $hazards] > 0} {
+set move_rounds 0
+while {[llength $hazards] > 0 && $move_rounds < 3} {
+    incr move_rounds
     puts "eco: [llength $hazards] new cells in the trailer drive always-on loads: [lmap inst $hazards {$inst getName}]"
     global_route -start_incremental
     set step [dbu 3.78]
