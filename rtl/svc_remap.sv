@@ -84,11 +84,14 @@ module svc_remap (
   logic [5:0] sof_guard_q;
   logic [5:0] other_guard_q;    // the frame before an early frame leaves the reader
   logic [7:0] hold_valid;       // a cache bank's holding register owes a write
+  logic       owed_valid_q;     // a burst waits for its held words before its tile turns present
+  logic [7:0] owed_slot_q;
 
   assign clock_enable = blend_now | fill_valid | ~port_ready | (outstanding_q != 9'd0) | request_q
                       | (serial_mask_q != 4'd0) | (drain_q != 6'd0) | bist_en | bist_clear
                       | rotate_busy | rotate_pending | early_q | early_window_q | start_kept
-                      | sof_beat | (sof_guard_q != 6'd0) | (other_guard_q != 6'd0) | (hold_valid != 8'd0);
+                      | sof_beat | (sof_guard_q != 6'd0) | (other_guard_q != 6'd0) | (hold_valid != 8'd0)
+                      | owed_valid_q;
 
   svc_clock_gate u_cg (
     .clk         (clk),
@@ -1268,6 +1271,10 @@ module svc_remap (
   logic       kill_owner_q [KILL_STAGES];
   logic [3:0] kill_row_q   [KILL_STAGES];
 
+  logic       tag_fill;
+  logic [7:0] tag_fill_slot;
+  logic       tag_fill_ok;
+
   assign clear_all_frame = ((sof_guard_q == 6'd1) & ~sof_beat) | (launch & ~launch_share);
   assign clear_tags      = clear_all_frame | bist_en;
   assign clear_own       = launch_share;
@@ -1341,9 +1348,11 @@ module svc_remap (
     .walk_entry    (walk_entry),
     .walk_set      (walk_set),
     .walk_touch    (walk_touch),
-    .fill_done     (fill_done & ~fill_stale),
-    .fill_slot     (fill_slot),
-    .fill_ok       (~fill_bad_q & ~fill_error)
+    .fill_done     (tag_fill),
+    .fill_slot     (tag_fill_slot),
+    .fill_ok       (tag_fill_ok),
+    .reserved      (owed_valid_q),
+    .reserved_slot (owed_slot_q)
   );
 
   // READER: UNREAD BEATS
@@ -1472,9 +1481,11 @@ module svc_remap (
   // TILE CACHE
   // A fill beat whose bank is read waits in that bank's holding register, which writes it in the
   // next cycle that the bank is not read, so a fill waits only for a bank that is read while its
-  // register is taken. A read of the held word takes it from the register. Beats of a bank enter
-  // its SRAM in order, because a beat is written directly only while the register is empty.
+  // register is taken. Beats of a bank enter its SRAM in order, because a beat is written directly
+  // only while the register is empty.
   logic [7:0][63:0] bank_data;
+  logic [7:0]       held_valid;    // a holding register still holds a word after this cycle
+  logic [7:0][7:0]  held_slot;
 
   assign fill_take  = fill_valid & ~bist_en & (fill_stale | ~bank_read_q[fill_word] | ~hold_valid[fill_word]);
   assign fill_ready = fill_take;
@@ -1496,15 +1507,14 @@ module svc_remap (
     logic        hold_valid_q;
     logic [7:0]  hold_slot_q;
     logic [63:0] hold_data_q;
-    logic        bypass_q;
-    logic [63:0] bypass_data_q;
-    logic [63:0] sram_data;
 
     assign hold_valid[b] = hold_valid_q;
     assign beat_here     = fill_take & ~fill_stale & (fill_word == 3'(b));
-    assign hold_write = hold_valid[b] & ~bank_read_q[b] & ~bist_en;
-    assign direct     = beat_here & ~bank_read_q[b] & ~hold_valid[b];
-    assign hold_take  = beat_here & ~direct;
+    assign hold_write    = hold_valid_q & ~bank_read_q[b] & ~bist_en;
+    assign direct        = beat_here & ~bank_read_q[b] & ~hold_valid_q;
+    assign hold_take     = beat_here & ~direct;
+    assign held_valid[b] = hold_take | (hold_valid_q & ~hold_write);
+    assign held_slot[b]  = hold_take ? fill_slot : hold_slot_q;
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1523,13 +1533,7 @@ module svc_remap (
         hold_slot_q <= fill_slot;
         hold_data_q <= fill_data;
       end
-      bypass_q <= bank_read_q[b] & hold_valid[b] & (hold_slot_q == bank_slot_q[b]);
-      if (bank_read_q[b]) begin
-        bypass_data_q <= hold_data_q;
-      end
     end
-
-    assign bank_data[b] = bypass_q ? bypass_data_q : sram_data;
 
     svc_sram_256x64 #(.MASKED(1'b0)) u_bank (
       .clk          (gclk),
@@ -1539,7 +1543,7 @@ module svc_remap (
       .addr         (bank_read_q[b] ? bank_slot_q[b] : (hold_write ? hold_slot_q : fill_slot)),
       .wdata        (hold_write ? hold_data_q : fill_data),
       .wmask        ({64{1'b1}}),
-      .rdata        (sram_data),
+      .rdata        (bank_data[b]),
       .bist_en      (bist_en),
       .bist_req     (bist_req),
       .bist_we      (bist_we),
@@ -1551,6 +1555,55 @@ module svc_remap (
       .bist_fail    (bist_fail[b])
     );
   end
+
+  // TILE PRESENCE
+  // A tile turns present only once every word of its burst is in the SRAM. A burst with a word still
+  // held waits in the owed register, whose slot no new tile may take meanwhile. Each bank's word of a
+  // burst leaves its register before the next burst's word for that bank is taken, so the owed burst
+  // has left the registers by the cycle in which the next burst ends, and one register serves.
+  logic       burst_done;
+  logic       burst_ok;
+  logic       burst_held;
+  logic       owed_ok_q;
+  logic       owed_free;
+
+  assign burst_done = fill_done & ~fill_stale;
+  assign burst_ok   = ~fill_bad_q & ~fill_error;
+
+  always_comb begin
+    burst_held = 1'b0;
+    owed_free  = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      burst_held = burst_held | (held_valid[b] & (held_slot[b] == fill_slot));
+      owed_free  = owed_free & ~(held_valid[b] & (held_slot[b] == owed_slot_q));
+    end
+  end
+
+  assign tag_fill      = (owed_valid_q & owed_free) | (burst_done & ~burst_held);
+  assign tag_fill_slot = (owed_valid_q & owed_free) ? owed_slot_q : fill_slot;
+  assign tag_fill_ok   = (owed_valid_q & owed_free) ? owed_ok_q : burst_ok;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_valid_q <= 1'b0;
+    end else if (burst_done && (burst_held || (owed_valid_q && owed_free))) begin
+      owed_valid_q <= 1'b1;
+    end else if (owed_free) begin
+      owed_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (burst_done) begin
+      owed_slot_q <= fill_slot;
+      owed_ok_q   <= burst_ok;
+    end
+  end
+
+  // ASSERTIONS
+  one_owed_burst: assert property (@(posedge gclk) disable iff (!rst_n)
+    burst_done && owed_valid_q |-> owed_free)
+    else $error("a burst ended while the owed burst still had a held word");
 
   // READER: PIXEL BLOCK
   // Three rows of four pixels around both pixels of the beat, taken from the words of the read banks.

@@ -35,7 +35,9 @@ module svc_tile_tags (
   // FILL COMPLETION
   input  logic            fill_done,
   input  logic [7:0]      fill_slot,
-  input  logic            fill_ok
+  input  logic            fill_ok,
+  input  logic            reserved,      // an entry whose fill is owed may not be taken
+  input  logic [7:0]      reserved_slot
 );
 
   localparam logic [1:0] ABSENT  = 2'd0;
@@ -68,7 +70,7 @@ module svc_tile_tags (
                           && (key[e] == read_key[g]);
       assign walk_match[e] = (state[e] != ABSENT) && ((owner[e] == walk_owner) || lend[e] || (walk_other && fresh[e]))
                           && (key[e] == walk_key[g]);
-      assign free[e]       = (state[e] == ABSENT);
+      assign free[e]       = (state[e] == ABSENT) && !(reserved && reserved_slot == {2'(g), 6'(e)});
     end
 
     assign walk_present = |walk_match;

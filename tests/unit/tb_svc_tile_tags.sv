@@ -29,6 +29,8 @@ module tb_svc_tile_tags;
   logic [3:0][5:0] walk_entry;
   logic [3:0]      walk_set = '0;
   logic [3:0]      walk_touch = '0;
+  logic            reserved = 1'b0;
+  logic [7:0]      reserved_slot = '0;
   logic            fill_done = 1'b0;
   logic [7:0]      fill_slot = '0;
   logic            fill_ok = 1'b1;
@@ -140,6 +142,21 @@ module tb_svc_tile_tags;
     repeat (2) @(posedge clk);
     rst_n = 1'b1;
     step();
+
+    // An entry whose fill is owed is not offered to a new tile
+    for (int g = 0; g < 4; g++) begin
+      reserved      = 1'b1;
+      reserved_slot = {2'(g), 6'd0};
+      step();
+      step();
+      look(g, 7'h7f, 1'b0);
+      check("offered entry beside a reserved one", g, 1, int'(walk_entry[g]), 1);
+      reserved = 1'b0;
+      step();
+      step();
+      look(g, 7'h7f, 1'b0);
+      check("offered entry once the reservation ends", g, 0, int'(walk_entry[g]), 0);
+    end
 
     for (int g = 0; g < 4; g++) begin
       // Entries are taken lowest first, and a full group refuses a new key and a key of the other owner
