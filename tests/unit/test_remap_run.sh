@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tests/unit/test_remap_run.sh [test_remap_port] [test_remap_frames] [test_remap_invalidate] [test_remap_rows] [test_remap_flush]
-#   [test_remap_top_rows] [test_remap_frame_end] [test_remap_close_frames]
+#   [test_remap_top_rows] [test_remap_frame_end] [test_remap_close_frames] [test_remap_behind]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -21,11 +21,12 @@ sources[test_remap_flush]="${sources[test_remap_frames]}"
 sources[test_remap_top_rows]="${sources[test_remap_frames]}"
 sources[test_remap_frame_end]="${sources[test_remap_frames]}"
 sources[test_remap_close_frames]="${sources[test_remap_frames]}"
+sources[test_remap_behind]="${sources[test_remap_frames]}"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(test_remap_port test_remap_frames test_remap_invalidate test_remap_rows test_remap_flush
-         test_remap_top_rows test_remap_frame_end test_remap_close_frames)
+         test_remap_top_rows test_remap_frame_end test_remap_close_frames test_remap_behind)
 fi
 
 passed=0
