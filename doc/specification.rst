@@ -188,10 +188,11 @@ copies:
   taken, the newer one is overwritten.
 * At each output start of frame the oldest copy becomes the active output set
   and leaves the queue. If the queue is empty, the active set stays.
-* With the trailer on, a frame that the remapper samples early with the
-  active set (see Remapper) keeps that set at its output start of frame. A
-  copy queued after the sampling moment stays in the queue for the next
-  output start of frame.
+* With the trailer on, every frame's output set is fixed at its sampling
+  moment (see Early prefetch): the oldest copy queued then or, with the queue
+  empty, the active set, which the frame then keeps at its output start of
+  frame. A copy queued after the sampling moment stays in the queue for the
+  next output start of frame.
 * A start of frame that the run queue drops takes no copy, and a core reset
   empties the queue.
 
@@ -330,21 +331,24 @@ derived below) and the rows from ``OR0 - 4`` to ``HY1`` arrive back to back.
 Otherwise the result that is latest at the sampling moment is used, which is
 the frame's own if its search has ended by then. An overlay with ``OR0 < 4``
 is prefetched before its output start of frame, from the output set that
-its frame takes, and its frame is sampled 600 cycles after its
-start-of-frame beat is accepted or, where the previous frame has not started
-at the output by then, when the previous frame's start-of-frame beat reaches
-the remapper, 37 cycles before that beat leaves.
+its frame takes, and its frame is sampled at its sampling moment: 600 cycles
+after its start-of-frame beat is accepted or in the cycle after the previous
+frame's start-of-frame beat reaches the remapper (37 cycles before that beat
+leaves), whichever is later. The previous frame takes its set first.
 
 Early prefetch. Every start of frame that the delay line keeps is queued
 with its cycle, up to 12 of them (rows of at least 200 beats never hold
 more) and none after a trailer reset. The oldest queued start belongs to the
 next frame at the output, so each frame is sampled at its own moment also
 when frames start less than 600 cycles apart. The frame's set is the
-oldest queued output set or, with the queue empty, the active one. A frame
-sampled with the active set keeps it (see Configuration timing), and every
-early frame is drawn with the set that it was sampled with. The prefetch of
+oldest queued output set or, with the queue empty, the active one. Every
+frame is sampled at that moment, early or not, and is drawn with the set
+that it was sampled with (see Configuration timing). The prefetch of
 rows ``OR0`` to 3 starts once the tile requests of the previous frame have
-been made, and shares the tile cache with the previous frame.
+been made, and shares the tile cache with the previous frame. From a frame's
+first overlay row on, the walker that requests the tiles may run up to 8 rows
+ahead of the output (see Overlay gap), so the previous frame's last request
+is made about 8 rows before its end.
 The 256 cache entries form four groups of 64 by the parities of tile column
 ``tu`` and tile row ``tv``. A tile takes any free entry of its group and is
 found there by its frame, ``tu mod 32`` and ``tv mod 16``. An entry of the
@@ -356,12 +360,20 @@ set and angle and ``OR1 < 8``, it also uses the previous frame's tiles that
 were requested after its own start of frame, which are then kept for it.
 For 20,000 random pairs of 120-beat windows within 60 degrees
 (``scripts/cache_occupancy.py``, seed 2), no two tiles of 13 consecutive
-rows of one window share a key, and the previous frame's last five overlay
-rows and the early frame's rows 0 to 3 take at most 61 entries of a group;
-chosen pairs take up to 67 (DR-37). A tile that finds its group full is
-fetched on a later walk of rows ``OR0`` to 3, once the previous frame's
-output has freed entries, while a whole walk still fits before the output
-start of frame.
+rows of one window share a key, ten consecutive rows of one window take at
+most 44 entries of a group, and the previous frame's last eight overlay rows
+and the early frame's rows 0 to 3 take at most 67, more than 64 in 11 pairs
+(DR-37). A tile of an early frame that finds its group full is fetched on a
+later walk of rows ``OR0`` to 3, once the previous frame's output has freed
+entries, while a whole walk still fits before the output start of frame.
+After its output start of frame, a frame's walker waits for a free entry.
+
+Cache banks. The cache's eight single-port banks each hold one half row of a
+tile row class, and a read beat reads up to six of them. A fill beat whose
+bank is read waits in that bank's holding register, which writes it in the
+next cycle that the bank is not read, and a read of the held word takes it
+from the register. A fill beat waits only where its bank is read while the
+register is taken.
 
 Rotation. ``cos`` and ``sin`` of ``phi8 / 8`` degrees come from a CORDIC in
 rotation mode: ``(x, y, z) = (9949, 0, phi8 * 32)`` and, for ``i = 0`` to
@@ -756,8 +768,9 @@ cycles together.
      - 288 + 273 = 561
      - 661
 
-Overlay gap. The remapper prefetches the tiles of output row ``y`` while row
-``y - D`` leaves, with ``D = 4`` rows of lookahead. It samples the angle of a
+Overlay gap. The remapper starts to prefetch the tiles of a frame's first
+overlay row ``OR0`` while row ``OR0 - D`` leaves, with ``D = 4`` rows of
+lookahead, and then runs up to 8 rows ahead. It samples the angle of a
 frame when row ``OR0 - D`` reaches it, 38 cycles before that row's first beat
 leaves. With rows of ``W`` beats back to back, that is ``L - (D + 1) * W - 37``
 cycles after input row ``OR0`` ends. The search result must exist by then, so

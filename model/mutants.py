@@ -63,7 +63,6 @@ MUTANTS = {
                            "        if sof:\n            self.copy_output_set(cycle)")],
     "sampled set given up": [("return readings == {True}", "return False")],
     "sampled with the trailer off": [("        if not self.powered(start, moment):\n            return False\n", "")],
-    "sampled late overlay": [("pair(active[OVERLAY_ROWS])[0] < LOOKAHEAD_ROWS", "True")],
     "sampling moment exact": [("for shift in (-SAMPLE_MARGIN, SAMPLE_MARGIN)", "for shift in (0,)")],
     "copies kept by reset": [("        self.searches = []\n        self.output_copies = []\n",
                               "        self.searches = []\n")],

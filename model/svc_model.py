@@ -805,14 +805,13 @@ class Model:
     def sampled_with_active(self, start, moment):
         if not self.powered(start, moment):
             return False
-        copies, active = self.sampled_view(moment)
-        early = active[BLEND] & 0x100 and pair(active[OVERLAY_ROWS])[0] < LOOKAHEAD_ROWS
-        return not copies and bool(early)
+        copies, _ = self.sampled_view(moment)
+        return not copies
 
     def keeps_active(self, number):
-        """A frame sampled early with the active set keeps it at its output
-        start of frame, and copies queued after the sampling leave it for the
-        next frame. Every reading of the sampling moment is tried, and a frame
+        """A frame sampled with the active set keeps it at its output start
+        of frame, and copies queued after the sampling leave it for the next
+        frame. Every reading of the sampling moment is tried, and a frame
         whose set depends on the reading is refused."""
         start = self.starts.pop(number, None)
         if start is None:

@@ -359,9 +359,9 @@ def test_frame_sampled_with_the_active_set_keeps_it():
     assert early_frames(moment - 80) == [1, 3, 4, 4]
 
 
-def test_keeping_the_sampled_set_needs_an_early_overlay_and_the_trailer():
+def test_keeping_the_sampled_set_needs_the_trailer_not_an_early_overlay():
     moment = 300 + svc.L - svc.SAMPLE_LEAD
-    assert early_frames(moment + 80, or0=4) == [1, 3, 4, 4]
+    assert early_frames(moment + 80, or0=4) == [1, 3, 3, 4]
     assert early_frames(moment + 80, power=False) == [1, 3, 4, 4]
 
 

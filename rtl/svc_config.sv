@@ -295,7 +295,7 @@ module svc_config (
   // Each start of frame that the delay line keeps queues a copy, and each output start of
   // frame takes the oldest. With both places taken a new copy overwrites the newer one. In a
   // cycle with both, the take comes first. An output start of frame that finds the queue empty
-  // keeps the active set, and so does one whose frame the remapper sampled with the active set.
+  // keeps the active set, and so does one whose frame the remapper sampled with the queue empty.
   output_set_t copy_q [2];                   // copy_q[0] is the oldest
   logic [1:0]  copy_count_q;
   logic [1:0]  count_after_take;
@@ -365,7 +365,7 @@ module svc_config (
   // oldest queued set or, with the queue empty, the active one.
   output_set_t next_head;
 
-  assign next_head   = (copy_count_q != 2'd0) ? copy_q[0] : active_output_q;
+  assign next_head   = ((copy_count_q != 2'd0) && !keep_active) ? copy_q[0] : active_output_q;
   assign next_early  = next_head.blend[8] & (next_head.overlay_rows[11:0] < 12'd4);
   assign next_active = (copy_count_q == 2'd0);
 

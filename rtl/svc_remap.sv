@@ -15,7 +15,7 @@ module svc_remap (
   input  logic        next_early,     // the set that the next frame takes opens an early frame
   input  logic        next_active,    // the next frame takes the active set
   input  logic        start_kept,     // a start of frame that the delay line keeps, REFUSE_LAG cycles on
-  output logic        keep_active,    // the next frame, sampled with the active set, keeps it
+  output logic        keep_active,    // the next frame was sampled with the active set and keeps it
 
   // FRAME CONDITIONS
   input  logic        template_valid,
@@ -987,8 +987,9 @@ module svc_remap (
   // at the output, whose set is the oldest queued one or, with the queue empty, the active one. That
   // frame is armed EARLY_COUNT cycles after its input start of frame or, while the frame before has not
   // yet started at the output, just after that start. Arming samples the angle and the frame
-  // conditions, and a frame armed with the active set keeps it: the configuration unit leaves a copy
-  // queued after the arming for the frame after. The frame is launched once the walker has finished the frame before, and shares the
+  // conditions. Every frame's set is fixed at that moment, the early frame's or not: one sampled with
+  // the queue empty keeps the active set, and the configuration unit leaves a copy queued after the
+  // sampling for the frame after. The frame is launched once the walker has finished the frame before, and shares the
   // tile cache with it until that frame has left the reader. Rows of at least 200 beats put at most 11
   // input starts within SOF_LEAD. A start leaves the queue at its frame's output start of frame, or once
   // it is too old for one after a reset. The counts run on the free clock.
@@ -1010,7 +1011,9 @@ module svc_remap (
   logic        start_push;
   logic        start_pop;
   logic        early_arm;
-  logic        armed_active_q;
+  logic        sample;
+  logic        head_sampled_q;
+  logic        sampled_active_q;
   logic        launch_ready_q;
 
   assign head_valid = (start_count_q != 4'd0);
@@ -1019,7 +1022,8 @@ module svc_remap (
   assign start_pop  = head_valid & ((sof_beat & (head_age >= 11'(FIRST_AGE))) | (head_age == 11'(LOST_AGE)));
   assign early_arm  = head_valid & ~head_armed_q & (head_age >= 11'(ARM_AGE)) & next_early
                     & ~sof_beat & ~start_pop;
-  assign keep_active = head_armed_q & armed_active_q;
+  assign sample      = head_valid & ~head_sampled_q & (head_age >= 11'(ARM_AGE)) & ~sof_beat & ~start_pop;
+  assign keep_active = head_sampled_q & sampled_active_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1027,8 +1031,9 @@ module svc_remap (
       start_head_q  <= 4'd0;
       start_tail_q  <= 4'd0;
       start_count_q <= 4'd0;
-      head_armed_q  <= 1'b0;
-      armed_active_q <= 1'b0;
+      head_armed_q     <= 1'b0;
+      head_sampled_q   <= 1'b0;
+      sampled_active_q <= 1'b0;
     end else begin
       cycle_q       <= cycle_q + 11'd1;
       if (start_push) begin
@@ -1043,8 +1048,11 @@ module svc_remap (
       end else if (early_arm) begin
         head_armed_q <= 1'b1;
       end
-      if (early_arm) begin
-        armed_active_q <= next_active;
+      if (start_pop) begin
+        head_sampled_q <= 1'b0;
+      end else if (sample) begin
+        head_sampled_q   <= 1'b1;
+        sampled_active_q <= next_active;
       end
     end
   end
@@ -1080,13 +1088,14 @@ module svc_remap (
   end
 
   // The walker is free once it has finished the frame before and its pipeline is empty, and the
-  // frame before an early frame has left the cache. The flag is registered on the free clock to keep
+  // frames before have left the reader (an undrawn frame ends its walk at its start of frame, while
+  // the beats of the frame before it may still be read). The flag is registered on the free clock to keep
   // the walker's state off the tag clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_ready_q <= 1'b0;
     end else begin
-      launch_ready_q <= (frame_q == F_OFF) & walk_idle & (other_guard_q == 6'd0) & ~early_q;
+      launch_ready_q <= (frame_q == F_OFF) & walk_idle & (sof_guard_q == 6'd0) & (other_guard_q == 6'd0) & ~early_q;
     end
   end
 
