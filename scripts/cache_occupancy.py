@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Counts the tile cache entries that an early frame and the frame before it
 hold at once, for random windows and angles within the specification's
-bounds: the tiles of the previous frame's last five overlay rows and of the
-early frame's rows 0 to 3, by parity group. Each group has 64 entries. It
-also counts pairs of different tiles among 13 consecutive rows of one
-window that share a parity group, tu mod 32 and tv mod 16, which the tags
-could not tell apart. Usage: cache_occupancy.py [SEED] [PAIRS] [WIDTH]"""
+bounds: the tiles of the previous frame's last eight overlay rows and of the
+early frame's rows 0 to 3, by parity group, and the tiles of the ten rows
+that one frame holds while its walker is eight rows ahead of the output.
+Each group has 64 entries. It also counts pairs of different tiles among
+13 consecutive rows of one window that share a parity group, tu mod 32 and
+tv mod 16, which the tags could not tell apart.
+Usage: cache_occupancy.py [SEED] [PAIRS] [WIDTH]"""
 import random
 import sys
 from collections import Counter
@@ -67,19 +69,22 @@ def main():
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 120
     rng = random.Random(seed)
     fullest = Counter()
+    ahead = Counter()
     clashes = 0
     for _ in range(pairs):
         last_window = window(rng, width)
-        last = tiles(range(9, 14), *last_window)
+        last = tiles(range(6, 14), *last_window)
         first = tiles(range(0, 4), *window(rng, width))
         fullest[fullest_group([last, first])] += 1
+        ahead[fullest_group([tiles(range(4, 14), *last_window)])] += 1
         clashes += aliases(tiles(range(1, 14), *last_window))
     worst = max(fullest)
     print(f"{pairs} pairs of {width}-beat windows, seed {seed}")
-    print(f"entries taken in the fullest group of {ENTRIES}: at most {worst}")
+    print(f"entries taken in the fullest group of {ENTRIES}, last eight rows and rows 0 to 3: at most {worst}")
     print("pairs by entries taken:", ", ".join(f"{n}: {k}" for n, k in sorted(fullest.items())))
+    print(f"entries taken in the fullest group by ten rows of one window: at most {max(ahead)}")
     print(f"tiles of 13 rows of one window that share a tag key: {clashes}")
-    return 0 if worst <= ENTRIES and clashes == 0 else 1
+    return 0 if worst <= ENTRIES and max(ahead) <= ENTRIES and clashes == 0 else 1
 
 
 if __name__ == "__main__":
