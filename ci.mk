@@ -12,6 +12,8 @@ EXTRA_CASES := short_rows snapshot_reset power_owed odd_rows reset_handshake til
   overlay_early_end overlay_close_frames overlay_same_row overlay_full_frames overlay_early_pair \
   overlay_frame_train overlay_set_replaced overlay_wide_turn \
   overlay_wide_frames overlay_shared_tiles overlay_dropped_prefetch overlay_late_set overlay_undrawn_frame
+# A second-bench case that fails, run on its own while signoff/pending lists it.
+OPEN_CASES := overlay_full_train
 
 .PHONY: ci ci-functional ci-physical ci-model ci-unit ci-function ci-four-state ci-flow ci-layout ci-self \
   ci-layout-signoff ci-layout-netlist ci-layout-power ci-synth-equivalence ci-final-equivalence ci-final-scan ci-final-mbist ci-final-power
@@ -66,6 +68,7 @@ ci-unit:
 ci-function:
 	taskset -c $(CI_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 7 --out $(CI_SIGNOFF_OUT)
 	taskset -c $(CI_CPUS) bash tests/run_bench.sh $(EXTRA_CASES)
+	scripts/open_item.sh overlay_full_train taskset -c $(CI_CPUS) bash tests/run_bench.sh $(OPEN_CASES)
 
 # No output may be unknown after reset in any case.
 ci-four-state:

@@ -856,10 +856,36 @@ def case_overlay_undrawn_frame():
     return case
 
 
+def case_overlay_full_train():
+    """Six frames of 4 rows drawn at -60 degrees, each right after the output
+    set writes that follow the frame before, every overlay covering rows 0
+    to 3 with a window of 120 beats on a map of its own, at slave latency 64.
+    Rows 0 to 3 of such a window need 96 to 103 tiles, and the slave's bound
+    delivers at most 86 tiles in the 807 cycles of a frame.
+
+    Frame  OVERLAY_COLS  map (tiles)  ROT_CENTER  MAP_ORIGIN  alpha
+    1      70 to 189     23 x 68      332, 3      101, 201    215
+    2      2 to 121      34 x 59      184, 0      115, 174    106
+    3      43 to 162     30 x 78      171, 3      65, 95      122
+    4      40 to 159     45 x 88      259, 0      134, 185    210
+    5      3 to 122      21 x 60      241, 2      127, 210    95
+    6      75 to 194     42 x 82      368, 2      148, 229    80
+    """
+    sets = [((0, 3), (70, 189), (23, 68), (332, 3), (101, 201)),
+            ((0, 3), (2, 121), (34, 59), (184, 0), (115, 174)),
+            ((0, 3), (43, 162), (30, 78), (171, 3), (65, 95)),
+            ((0, 3), (40, 159), (45, 88), (259, 0), (134, 185)),
+            ((0, 3), (3, 122), (21, 60), (241, 2), (127, 210)),
+            ((0, 3), (75, 194), (42, 82), (368, 2), (148, 229))]
+    return overlay_groups("overlay_full_train", [
+        (-60.0, train(sets, (215, 106, 122, 210, 95, 80), 64)),
+    ])
+
+
 CASES = [case_overlay_top_rows, case_overlay_fabric_reset, case_overlay_next_set,
              case_overlay_short_row, case_overlay_close_frames, case_overlay_early_end,
              case_overlay_frame_train, case_overlay_same_row, case_overlay_full_frames,
-             case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn,
+             case_overlay_early_pair, case_overlay_set_replaced, case_overlay_wide_turn, case_overlay_full_train,
              case_overlay_wide_frames, case_overlay_shared_tiles, case_overlay_dropped_prefetch,
              case_overlay_late_set, case_overlay_undrawn_frame]
 
@@ -983,11 +1009,15 @@ frames.
    * - ``overlay_wide_turn``
      - four frames of 14 back-to-back rows with overlay rows 0 to 13 and
        windows 120 beats wide at -45 degrees, 4 idle cycles apart, at a slave
-       latency of 64. The early frame's prefetch can start only once the
-       walker has made the previous frame's requests for its last row, and
-       the reads of that frame's last five rows hold the cache banks that the
-       fills need. Release 1.8 fails it (``output beat 5701 (row 0, column
-       101) is 0a33f81ba, expected 0a3a781ba``) in rows 0 and 1 (DR-31); it
+       latency of 64. Release 1.8, whose early prefetch started only once the
+       previous frame's last row had been requested and whose fills waited
+       behind that frame's reads, fails it (``output beat 5701 (row 0, column
+       101) is 0a33f81ba, expected 0a3a781ba``) in rows 0 and 1 (DR-31).
+   * - ``overlay_full_train``
+     - six frames of 4 back-to-back rows at -60 degrees, each overlay rows 0
+       to 3 with a 120-beat window on a map of its own, at a slave latency of
+       64. The frames need 96 to 103 tiles each and the slave's bound gives at
+       most 86 in a frame's 807 cycles, so rows 0 and 1 underrun (DR-38); it
        is listed in ``signoff/pending``.
    * - ``overlay_wide_frames``
      - four groups of six frames of 14 back-to-back rows with overlay rows 0
