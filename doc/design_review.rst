@@ -7,7 +7,11 @@ found at the block's ports after release 1.5, and a review of their mends
 found DR-28 and DR-29. The mend of DR-28 led to DR-30. The plan of DR-30's
 mend (the early prefetch and the associative tile cache of release 1.8) was
 reviewed against the requirements and the plan alone, which found DR-31 to
-DR-37. The review of DR-28 also
+DR-37, and the plan of release 1.9 (the walker's lead of 8 rows, the cache
+banks' holding registers, the sampling 600 cycles after the start of frame
+and the set fixed at it) in the same way, which found DR-38 to DR-44. A unit
+test of that mend found DR-45. The
+review of DR-28 also
 found that the RTL takes an output
 set from the queue when the start-of-frame beat reaches the remapper, tens of
 cycles before the output start of frame; the interface allows either order
@@ -355,11 +359,14 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        of the 8 cache banks busy in each window cycle, so the fills fall to
        some 17 tiles a row of 200 beats and rows 0 and 1 underrun.
      - high
-     - Open. Both remedies change the architecture: a write buffer at each
-       cache bank, so that fills no longer wait for the reader, or a second
-       walker context that starts the prefetch while the previous frame's
-       last rows are still requested, with room in the cache for both.
-     - ``overlay_wide_turn`` (listed miss)
+     - Mended in release 1.9. Each cache bank has a holding register for a
+       fill beat that meets a read of its bank, so fills no longer wait for
+       the reader. The walker may run 8 rows ahead of the output after a
+       frame's first row, so the previous frame's last request comes about
+       8 rows before its end, and the early frame is sampled and launched
+       600 cycles after its start of frame, which leaves it some 1,456
+       cycles where the worst rows 0 to 3 need about 1,023.
+     - ``overlay_wide_turn``, ``overlay_wide_frames``
    * - DR-32
      - Tile sharing kept the previous frame's row-7 tiles, fetched before
        the early frame's start of frame, for the early frame, although the
@@ -396,10 +403,11 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        the active set, would be given up for an equal copy and rows 0 to 3
        would underrun.
      - medium
-     - A launched prefetch is given up only for a set that differs; an equal
-       copy leaves it running.
-     - ``overlay_set_replaced`` covers a set that differs; no case sends an
-       equal copy after the launch
+     - Since release 1.9 a prefetch is never given up: every frame's set is
+       fixed at its sampling moment, and a copy queued later waits for the
+       next frame.
+     - ``overlay_set_replaced``, ``overlay_shared_tiles``,
+       ``overlay_late_set``
    * - DR-36
      - Starts that the delay line refuses were queued too, after which every
        frame was armed 1,000 cycles after its predecessor's start, before its
@@ -414,8 +422,90 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        (120 beats at -56.5 and -45 degrees) takes 67 of a group's 64
        entries.
      - medium
-     - The specification states both figures. Tiles that find the group
-       full are fetched on a later walk once the previous frame's output
-       has freed entries (its last row and rows 0 to 3 take at most 57). No
-       bound is derived.
+     - The specification states the figures. With release 1.9's sampling
+       and lead, the previous frame's last eight rows and the early frame's
+       rows 0 to 3 take at most 67 entries of a group (more than 64 in 11 of
+       20,000 pairs), and ten rows of one window at most 44. An early frame's
+       tiles that find the group full are fetched on a later walk once the
+       previous frame's output has freed entries, and a frame past its start
+       of frame waits for a free entry. No bound is derived.
      - ``tb_svc_tile_tags`` (full group); no bench case fills a group
+   * - DR-38
+     - Back-to-back frames of 4 rows, each with an overlay over rows 0 to 3
+       that is 120 beats wide on a map of its own, at 30 to 60 degrees and a
+       slave latency of 64. Rows 0 to 3 of such a window need 85 to 110
+       tiles. With 8 bursts outstanding and the first beat after 64
+       ``clk_fabric`` cycles the slave delivers at most 8 tiles in 73 of its
+       cycles, 86 tiles in the 807 ``clk_core`` cycles of a frame. A frame
+       reads only tiles requested after its own start of frame, so nothing
+       carries over, and the lag grows from frame to frame.
+     - high
+     - Open. No design that fetches each frame's tiles once meets it within
+       the slave's bound, so the specification's bound needs a decision (for
+       example a least period for frames whose overlay starts in rows 0 to
+       3). Sharing tiles by map rather than by equal set and angle would
+       cut the demand of slowly turning trailers.
+     - ``overlay_full_train`` (listed miss); the random draws of
+       ``scripts/overlay_draws.py`` (8 of 100 4-row trains fail, all with
+       two or more wide overlays from row 0 or 1 in a row)
+   * - DR-39
+     - Frames of 4 rows back to back: the first drawn to column 199 of row
+       3, the second with ``BLEND`` off, the third drawn from row 0 at a
+       slave latency of 4. The undrawn frame ends its walk at its start of
+       frame, so the third is launched two cycles later and its launch
+       clears the tags while the first frame's last beats are still read.
+     - high
+     - The launch waits for the 40-cycle guard after the previous start of
+       frame, as the normal start's clear does.
+     - reasoned; no bench case has this order
+   * - DR-40
+     - Frames 600 cycles apart. At the third frame's sampling moment the
+       active set has ``OR0 = 5``, so it is not early and kept no set under
+       the plan; a copy with ``OR0 = 0`` queued later became its set at its
+       output start of frame, and its rows 0 to 3 were never prefetched (720
+       pixels).
+     - high
+     - Every frame's set is fixed at its sampling moment, early or not.
+     - model test ``test_keeping_the_sampled_set_needs_the_trailer_not_an_early_overlay``
+   * - DR-41
+     - "Where the previous frame has not started at the output by then,
+       when its start-of-frame beat reaches the remapper" leaves no moment
+       for a start 1,419 to 1,456 cycles after the previous one, and the
+       order of the previous frame's take and the sampling in one cycle was
+       not stated.
+     - medium
+     - The specification samples at the later of the two moments and states
+       that the previous frame takes its set first, as the RTL does.
+     - document; ``overlay_frame_train``
+   * - DR-42
+     - A trailer reset while a frame started before it is in the delay line.
+       The start queue holds only the next frame, which is sampled with the
+       older frame's queued copy and then drawn with its own.
+     - medium
+     - Open. The model refuses such inputs. A mend would sample no frame
+       while the configuration unit holds more copies than the remapper
+       holds starts.
+     - reasoned
+   * - DR-43
+     - An early frame that borrows the previous frame's tiles, followed by a
+       frame launched as it starts: the launch's clear would free the lent
+       entries before they pass to the borrower.
+     - high
+     - None needed. A launch waits for the 40-cycle guard after the early
+       frame's start of frame, at whose end the lent entries pass to it.
+     - reasoned (RTL); ``overlay_shared_tiles``
+   * - DR-44
+     - An undrawn frame stops the remapper's clock, so a gated counter would
+       miss the next frame's sampling moment.
+     - high
+     - None needed. The start queue, its cycle count and the sampling run on
+       the free clock, and the clock runs from the sampling of an early
+       frame to the end of its walk.
+     - ``overlay_undrawn_frame``
+   * - DR-45
+     - A holding register could delay a tile's last word past the moment its
+       tag turns present.
+     - high
+     - A tile turns present only once every word of its burst has left the
+       holding registers, and its entry is not taken meanwhile.
+     - ``test_remap_frames`` (error responses), ``tb_svc_tile_tags``

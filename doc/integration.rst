@@ -89,18 +89,34 @@ Remapper: an overlay that starts in rows 0 to 3 is sampled 1,000 cycles
 after its start-of-frame beat is accepted (1,200 before), or when the
 previous frame's start-of-frame beat reaches the remapper where that frame
 has not yet started at the output, and is drawn with the set that its
-output start of frame takes. Overlays from rows 0 to 3 behind an overlay to
-the last row of back-to-back frames with 120-beat windows near 45 degrees
-can still underrun in rows 0 and 1 (DR-31), and every such pixel is counted
-in ``underrun_count``. Its sign-off drop is 0.84% on ``VDD_AON``, 1.42% on ``VDD_TRL`` and 1.36%
+output start of frame takes. Its sign-off drop is 0.84% on ``VDD_AON``, 1.42% on ``VDD_TRL`` and 1.36%
 on ``VSS`` at 283.4 mW, and its mean clk_core arrival at the slow corner is
 3.61 ns (sign-off clocks). The release is not signed off (run 024). Its
 views were built by ``make handoff`` and read back, 26 of 27: the models
 agree with the block's port report within 9.7 ps at every corner and flat
 timing within 24.6 ps at the typical and fast corners, but flat timing of
 ``axi_rvalid``'s hold at the slow corner is 38.9 ps off, beyond the
-read-back's 25 ps. The mean clock arrivals and port
-figures below are still run 021's or older.
+read-back's 25 ps. 
+
+Release 1.9 (run 025, commit ``244fb3f``) changes the remapper, its tile
+tags and the configuration unit's output-set queue, adds one clamped
+signal from the trailer to the configuration unit (``keep_active``, inside
+the block), and is laid out again from synthesis with the same floorplan
+rules; the ports, the outline and the edge of every pin are unchanged. The
+chip sees two changes of behaviour. Every frame's output set is fixed at its
+sampling moment, 600 cycles after its start-of-frame beat is accepted or
+just after the previous frame's start-of-frame beat reaches the remapper,
+whichever is later: with the queue empty then, the frame keeps the active
+set, and a copy queued later applies from the next frame. Frames that
+follow each other with less than about 1,450 cycles between starts can
+therefore show one set later than under release 1.8. Overlays from rows 0
+to 3 no longer underrun behind overlays to the last row of back-to-back
+frames. Back-to-back frames of about 4 rows whose overlays cover rows 0 to 3
+with wide windows on maps of their own need more tile bandwidth than the
+slave's bound gives and underrun (DR-38), each pixel counted in
+``underrun_count``.
+The mean clock arrivals and port figures below are still run 021's or
+older.
 
 Views
 -----

@@ -78,12 +78,13 @@ Always-on to trailer
      - ``next_output[144:0]`` (``OVERLAY_ROWS``, ``OVERLAY_COLS``,
        ``ROT_CENTER``, ``MAP_ORIGIN``, ``BLEND.enable``, ``TILE_BASE``,
        ``TILE_MAP``, from bit 144 down), ``next_early``, ``next_active``
-     - the oldest queued set while the queue holds one, and the active set
-       while it is empty and in the cycle in which ``pre_sof`` is high. The
-       remapper copies it at an early start or at ``pre_sof`` and reads only
-       its copy for that frame. ``next_early`` is high while the set that the
-       next output start of frame takes (the oldest queued one, or the active
-       one with the queue empty) has ``BLEND.enable`` set and ``OR0`` below 4,
+     - the oldest queued set while the queue holds one and ``keep_active``
+       is low, and the active set otherwise and in the cycle in which
+       ``pre_sof`` is high. The remapper copies it at an early start or at
+       ``pre_sof`` and reads only its copy for that frame. ``next_early`` is
+       high while the set that the next output start of frame takes (the
+       oldest queued one, or the active one with the queue empty or
+       ``keep_active`` high) has ``BLEND.enable`` set and ``OR0`` below 4,
        and ``next_active`` while the queue is empty.
    * - control
      - ``stop_fetch``, ``mbist_start``, ``test_mode``
@@ -113,6 +114,11 @@ Trailer to always-on (each through a clamp, idle value in brackets)
    * - events
      - ``polar_overflow`` (0), ``axi_error`` (0)
      - one-cycle pulses
+   * - output set
+     - ``keep_active`` (0)
+     - level, from the sampling of the next output frame with the copy
+       queue empty to that frame's output start of frame; the configuration
+       unit then keeps the active set
    * - template in use
      - ``template_busy`` (0)
      - level, from the last beat of a hitch region with ``search_enable``

@@ -160,14 +160,15 @@ Each case is one testbench run, selected by ``+test=NAME``.
 must count every drawn pixel as an underrun) and ``snapshot_reset`` (STATUS
 read while the core is in reset) failed on earlier RTL and were listed as
 open items until the remapper and the TAP were mended. They are in the
-sign-off list now, with the six cases of DR-15 to DR-20 and the seventeen
-cases below, each of which failed on the RTL before its mend. The case
-folder's notes give each one's failure. In every overlay case each window
-pixel must be drawn and ``underrun_count`` must stay 0.
-``overlay_wide_turn``, overlays to the last row of back-to-back frames with
-120-beat windows at -45 degrees, fails in rows 0 and 1 (DR-31). It is listed
-in ``signoff/pending``, runs in CI through ``scripts/open_item.sh``, and is
-not in sign-off's list.
+sign-off list now, with the six cases of DR-15 to DR-20 and the
+twenty-three cases below, each of which failed on the RTL before its mend.
+The case folder's notes give each one's failure. In every overlay case each
+window pixel must be drawn and ``underrun_count`` must stay 0.
+``overlay_full_train``, six back-to-back 4-row frames with 120-beat overlays
+over rows 0 to 3 on maps of their own at -60 degrees and a slave latency of
+64, needs more tiles a frame than the slave's bound delivers and fails
+(DR-38). It is listed in ``signoff/pending``, runs in CI through
+``scripts/open_item.sh``, and is not in sign-off's list.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +221,26 @@ not in sign-off's list.
      - trains of six frames of 4 rows whose starts of frame lie 807 cycles
        apart, with overlays from rows 0 to 3 on maps of their own
    * - ``overlay_set_replaced``
-     - a frame sampled with the active set whose set is replaced before its
-       output start of frame, before and after its prefetch starts
+     - a frame sampled with the active set that keeps it while the next
+       frame's set is queued before its output start of frame, and one whose
+       next set is queued before its sampling
+   * - ``overlay_wide_turn``
+     - whole-frame overlays 120 beats wide at -45 degrees, 4 idle cycles
+       apart, at a slave latency of 64 (DR-31)
+   * - ``overlay_wide_frames``
+     - four trains of six such frames on maps of their own
+   * - ``overlay_shared_tiles``
+     - frames that share the previous frame's tiles while the next frame's
+       equal set but for alpha is queued
+   * - ``overlay_dropped_prefetch``
+     - a sharing frame sampled with the active set while a different set is
+       queued before its output start of frame
+   * - ``overlay_late_set``
+     - the next frame's set queued some 500 cycles before the output start
+       of a frame sampled with the active set
+   * - ``overlay_undrawn_frame``
+     - a frame with ``BLEND`` off followed at once by an early frame, and
+       one followed by a frame drawn from row 0 once it has left
 
 The power events let a case switch the trailer domain. The model is told the
 same events, assumes the AXI slave returns every tile before it is needed,
@@ -526,16 +545,23 @@ Each family of unit tests shares its harness through an include file in
 ``port_harness.svh``), and each test keeps its own stimulus and checks.
 ``test_remap_close_frames`` drives the remapper with a queue of output sets
 as the configuration unit keeps it, in frames 4 cycles apart, and allows no
-underrun. ``tb_svc_tile_tags`` drives the tag store alone: allocation order,
-back-to-back allocation, full groups, kills, loans to the other frame, their
-hand-over and withdrawal, the mark of tiles requested after the last start
-of frame, and the clears. It failed on each of ten faults planted by hand
+underrun. ``test_remap_behind`` draws a frame at -60 degrees with a 110-beat
+window from a cold cache whose walker falls behind, then a frame started at
+its own output start of frame on the same tiles, and allows no wrong pixel
+(underruns are counted apart). ``tb_svc_tile_tags`` drives the tag store
+alone: allocation order, back-to-back allocation, full groups, an entry
+reserved for an owed fill, kills, loans to the other frame and the
+borrower's lookup of them, the owner's row stamp kept through a loan, their
+hand-over, the mark of tiles requested after the last start of frame, and
+the clears. It failed on each of ten faults planted by hand
 in a scratch copy of ``svc_tile_tags.sv`` on 2026-12-26 (owner ignored in the
 reader's match, loans ignored in it, a lowest-free search that takes two
 entries, a block search that is not cumulative, a kill that compares two
 stamp bits, a kill that frees lent entries, a hand-over to the wrong owner,
 a hand-over of unlent entries, a withdrawal that is ignored, and a loan of
-a tile requested before the last start). All
+a tile requested before the last start), and with release 1.9 on the
+borrower's stamp written over the owner's and on a borrower's walk that does
+not find the lent entry (the withdrawal is gone). All
 six run scripts gave the same results line for line before and after the
 harnesses were shared (runs of 2026-12-24), and each family failed on a
 planted fault in a scratch copy of the RTL it tests.
