@@ -51,6 +51,7 @@ module test_search_swap;
     .next_early        (),
     .next_active       (),
     .start_kept        (),
+    .keep_active       (1'b0),
     .trl_ready         (1'b1),
     .mbist_start       (1'b0),
     .tpl_write         (config_tpl_write),
