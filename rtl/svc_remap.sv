@@ -1488,15 +1488,16 @@ module svc_remap (
   end
 
   // TILE CACHE
-  // A fill beat whose bank is read waits in that bank's holding register, which writes it in the
-  // next cycle that the bank is not read, so a fill waits only for a bank that is read while its
-  // register is taken. Beats of a bank enter its SRAM in order, because a beat is written directly
-  // only while the register is empty.
+  // Every fill beat enters its bank's holding register, which writes it in the next cycle that the
+  // bank is not read, so a fill waits only for a bank that is read while its register is taken, and
+  // the SRAM's write data comes from a register beside it. The next beat for a bank comes eight beats
+  // later, and the reader reads one bank at most six cycles in a row.
   logic [7:0][63:0] bank_data;
+  logic [7:0]       hold_free;     // a holding register is empty or writes in this cycle
   logic [7:0]       held_valid;    // a holding register still holds a word after this cycle
   logic [7:0][7:0]  held_slot;
 
-  assign fill_take  = fill_valid & ~bist_en & (fill_stale | ~bank_read_q[fill_word] | ~hold_valid[fill_word]);
+  assign fill_take  = fill_valid & ~bist_en & (fill_stale | hold_free[fill_word]);
   assign fill_ready = fill_take;
   assign fill_done  = fill_take & fill_last;
 
@@ -1510,7 +1511,6 @@ module svc_remap (
 
   for (genvar b = 0; b < 8; b++) begin : u_cache
     logic        beat_here;
-    logic        direct;
     logic        hold_write;
     logic        hold_take;
     logic        hold_valid_q;
@@ -1520,8 +1520,8 @@ module svc_remap (
     assign hold_valid[b] = hold_valid_q;
     assign beat_here     = fill_take & ~fill_stale & (fill_word == 3'(b));
     assign hold_write    = hold_valid_q & ~bank_read_q[b] & ~bist_en;
-    assign direct        = beat_here & ~bank_read_q[b] & ~hold_valid_q;
-    assign hold_take     = beat_here & ~direct;
+    assign hold_free[b]  = ~hold_valid_q | hold_write;
+    assign hold_take     = beat_here;
     assign held_valid[b] = hold_take | (hold_valid_q & ~hold_write);
     assign held_slot[b]  = hold_take ? fill_slot : hold_slot_q;
 
@@ -1547,10 +1547,10 @@ module svc_remap (
     svc_sram_256x64 #(.MASKED(1'b0)) u_bank (
       .clk          (gclk),
       .rst_n        (rst_n),
-      .req          (bank_read_q[b] | hold_write | direct),
-      .we           (hold_write | direct),
-      .addr         (bank_read_q[b] ? bank_slot_q[b] : (hold_write ? hold_slot_q : fill_slot)),
-      .wdata        (hold_write ? hold_data_q : fill_data),
+      .req          (bank_read_q[b] | hold_write),
+      .we           (hold_write),
+      .addr         (bank_read_q[b] ? bank_slot_q[b] : hold_slot_q),
+      .wdata        (hold_data_q),
       .wmask        ({64{1'b1}}),
       .rdata        (bank_data[b]),
       .bist_en      (bist_en),
