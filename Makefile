@@ -137,6 +137,10 @@ $(eval $(call stage,10_cts,$(CTS_SCRIPT),9_placed,flow/cts_finish.tcl flow/domai
 $(eval $(call stage,11_groute,flow/global_route.tcl,10_cts,flow/domains.tcl flow/trees_placed.tcl))
 $(eval $(call stage,12_route,flow/route.tcl,11_groute,$(B)/11_groute.guide))
 $(eval $(call stage,13_eco,flow/eco.tcl,12_route,flow/domains.tcl $(RULES)))
+# Drivers of the smallest size left on failing paths by the routed repair get
+# a strong buffer beside them (flow/eco_drivers.tcl, after release 1.9's
+# layout missed setup by 0.52 ns behind two such cells).
+$(eval $(call stage,14_drivers,flow/eco_drivers.tcl,13_eco,flow/domains.tcl $(RULES)))
 
 $(B)/11_groute.guide: $(B)/11_groute.stamp ;
 $(B)/7_stitch.v $(B)/scan_chains.tsv: $(B)/7_stitch.stamp ;
@@ -171,7 +175,7 @@ route: $(B)/12_route.stamp
 # FINAL LAYOUT
 # The last stage's DEF and netlist become the final ones, and the GDS is
 # streamed from the DEF with the kit's drawn cells and SRAMs.
-FINAL_STAGE ?= 13_eco
+FINAL_STAGE ?= 14_drivers
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
@@ -187,6 +191,7 @@ $(B)/final.stamp: flow/gds.py $(B)/$(FINAL_STAGE).stamp FORCE
 
 $(B)/12_route.v: $(B)/12_route.stamp ;
 $(B)/13_eco.v: $(B)/13_eco.stamp ;
+$(B)/14_drivers.v: $(B)/14_drivers.stamp ;
 
 final-picture: $(B)/final_picture.stamp
 
