@@ -297,6 +297,8 @@ module svc_config (
   // cycle with both, the take comes first. An output start of frame that finds the queue empty
   // keeps the active set, and so does one whose frame the remapper sampled with the queue empty.
   output_set_t copy_q [2];                   // copy_q[0] is the oldest
+  logic        keep_q;
+  logic        take_seen_q;
   logic [1:0]  copy_count_q;
   logic [1:0]  count_after_take;
   logic        queue_copy;
@@ -304,8 +306,20 @@ module svc_config (
 
   assign queue_copy       = lag_sof_q[REFUSE_LAG-1] & ~queue_overflow;
   assign start_kept       = queue_copy;
-  assign take_copy        = pre_sof_next & (copy_count_q != 2'd0) & ~keep_active;
+  assign take_copy        = pre_sof_next & (copy_count_q != 2'd0) & ~keep_q;
   assign count_after_take = copy_count_q - {1'b0, take_copy};
+
+  // The trailer's keep flag passes its clamp, which a loss of power-good closes without a clock,
+  // so it is captured in one register before it reaches the queue. The register drops in the
+  // cycle of the take and the one after, while the remapper's flag still names the frame that
+  // has just started.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_q <= 1'b0;
+    end else begin
+      keep_q <= keep_active & ~pre_sof_next & ~take_seen_q;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,7 +360,6 @@ module svc_config (
   // The only output set that reaches the trailer. It shows the oldest queued set, which an early frame
   // takes at its launch, and the active set while the queue is empty and in the cycle after each
   // take, where a normal start takes it.
-  logic        take_seen_q;
   output_set_t next_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -357,7 +370,7 @@ module svc_config (
     end
   end
 
-  assign next_set    = ((copy_count_q != 2'd0) && !take_seen_q && !keep_active) ? copy_q[0] : active_output_q;
+  assign next_set    = ((copy_count_q != 2'd0) && !take_seen_q && !keep_q) ? copy_q[0] : active_output_q;
   assign next_output = {next_set.overlay_rows, next_set.overlay_cols, next_set.rot_center, next_set.map_origin,
                         next_set.blend[8], next_set.tile_base, next_set.tile_map};
 
@@ -365,7 +378,7 @@ module svc_config (
   // oldest queued set or, with the queue empty, the active one.
   output_set_t next_head;
 
-  assign next_head   = ((copy_count_q != 2'd0) && !keep_active) ? copy_q[0] : active_output_q;
+  assign next_head   = ((copy_count_q != 2'd0) && !keep_q) ? copy_q[0] : active_output_q;
   assign next_early  = next_head.blend[8] & (next_head.overlay_rows[11:0] < 12'd4);
   assign next_active = (copy_count_q == 2'd0);
 

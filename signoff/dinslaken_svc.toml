@@ -200,8 +200,9 @@ reason = "capture of a loss for the AXI clamps, one clk_fabric stage: the AXI cl
 scheme = "other"
 from = ["pwr_trl_good"]
 to = ["u_comp.draw_s1_q", "u_comp.trailer_s1_q", "u_config.underrun_pixels_q", "u_config.polar_overflow_q", "u_config.axi_error_q", "u_power.u_idle_sync.stage1_q", "u_tap.result_hold_q", "u_tap.status_hold_q",
-      "u_config.staged_complete_q", "u_config.swap_due_q", "u_config.swap_q", "u_config.template_valid", "u_config.tpl_active_sel"]
-reason = "the clamp enable of every other trailer output: a loss of power-good closes those clamps within gate delays (bounded to one clk_core period by set_max_delay), so the clk_core flip-flops behind them capture a valid trailer value or the clamp value; the sequencer sees the loss through its synchronizer. The template flags take template_busy through the same clamp, whose idle value 0 lets a due swap go ahead, and the flags clear once the sequencer sees the loss"
+      "u_config.staged_complete_q", "u_config.swap_due_q", "u_config.swap_q", "u_config.template_valid", "u_config.tpl_active_sel",
+      "u_config.keep_q"]
+reason = "the clamp enable of every other trailer output: a loss of power-good closes those clamps within gate delays (bounded to one clk_core period by set_max_delay), so the clk_core flip-flops behind them capture a valid trailer value or the clamp value; the sequencer sees the loss through its synchronizer. The template flags take template_busy through the same clamp, whose idle value 0 lets a due swap go ahead, and the flags clear once the sequencer sees the loss. The remapper's keep flag reaches the output-set queue through one register, u_config.keep_q, so the queue's registers all see the one value it captured"
 
 [[crossing]]
 scheme = "synchroniser"
