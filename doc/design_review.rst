@@ -10,7 +10,8 @@ reviewed against the requirements and the plan alone, which found DR-31 to
 DR-37, and the plan of release 1.9 (the walker's lead of 8 rows, the cache
 banks' holding registers, the sampling 600 cycles after the start of frame
 and the set fixed at it) in the same way, which found DR-38 to DR-44. A unit
-test of that mend found DR-45. The
+test of that mend found DR-45, and sign-off's crossing check of its layout
+DR-46. The
 review of DR-28 also
 found that the RTL takes an output
 set from the queue when the start-of-frame beat reaches the remapper, tens of
@@ -359,9 +360,9 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
        of the 8 cache banks busy in each window cycle, so the fills fall to
        some 17 tiles a row of 200 beats and rows 0 and 1 underrun.
      - high
-     - Mended in release 1.9. Each cache bank has a holding register for a
-       fill beat that meets a read of its bank, so fills no longer wait for
-       the reader. The walker may run 8 rows ahead of the output after a
+     - Mended in release 1.9. Each cache bank writes its fills from a
+       holding register in a cycle without a read, so fills no longer wait
+       for the reader. The walker may run 8 rows ahead of the output after a
        frame's first row, so the previous frame's last request comes about
        8 rows before its end, and the early frame is sampled and launched
        600 cycles after its start of frame, which leaves it some 1,456
@@ -509,3 +510,14 @@ unit test under ``tests/unit/`` or a flow run under ``runs/``.
      - A tile turns present only once every word of its burst has left the
        holding registers, and its entry is not taken meanwhile.
      - ``test_remap_frames`` (error responses), ``tb_svc_tile_tags``
+   * - DR-46
+     - The remapper's keep flag reaches the configuration unit through the
+       event clamp, which a loss of power-good closes without a clock, and
+       fed the output-set queue's take and its bus directly: a loss in the
+       cycle of a take could leave part of the queue's registers updated
+       (683 endpoints in sign-off's crossing check of run 025).
+     - medium
+     - The flag is captured in one register (``u_config.keep_q``), listed
+       with the clamp enable's other endpoints.
+     - ``overlay_late_set`` (fails with the register held at 0); the
+       crossing check was not run again

@@ -98,11 +98,11 @@ timing within 24.6 ps at the typical and fast corners, but flat timing of
 ``axi_rvalid``'s hold at the slow corner is 38.9 ps off, beyond the
 read-back's 25 ps. 
 
-Release 1.9 (run 025, commit ``244fb3f``) changes the remapper, its tile
+Release 1.9 (run 025, commit ``e3763dd``) changes the remapper, its tile
 tags and the configuration unit's output-set queue, adds one clamped
 signal from the trailer to the configuration unit (``keep_active``, inside
 the block), and is laid out again from synthesis with the same floorplan
-rules; the ports, the outline and the edge of every pin are unchanged. The
+rules and a last routed-repair stage that buffers weak drivers; the ports, the outline and the edge of every pin are unchanged. The
 chip sees two changes of behaviour. Every frame's output set is fixed at its
 sampling moment, 600 cycles after its start-of-frame beat is accepted or
 just after the previous frame's start-of-frame beat reaches the remapper,

@@ -369,11 +369,11 @@ entries, while a whole walk still fits before the output start of frame.
 After its output start of frame, a frame's walker waits for a free entry.
 
 Cache banks. The cache's eight single-port banks each hold one half row of a
-tile row class, and a read beat reads up to six of them. A fill beat whose
-bank is read waits in that bank's holding register, which writes it in the
-next cycle that the bank is not read, and a read of the held word takes it
-from the register. A fill beat waits only where its bank is read while the
-register is taken.
+tile row class, and a read beat reads up to six of them. Every fill beat
+enters its bank's holding register, which writes it in the next cycle that
+the bank is not read, so a fill beat waits only where its bank is read while
+the register is taken. A tile turns present once every word of its burst is
+written, and its entry is not given to another tile meanwhile.
 
 Rotation. ``cos`` and ``sin`` of ``phi8 / 8`` degrees come from a CORDIC in
 rotation mode: ``(x, y, z) = (9949, 0, phi8 * 32)`` and, for ``i = 0`` to

@@ -1384,7 +1384,7 @@ module svc_remap (
 
   // READER: BANK READS
   // Bank 2 * (v & 3) + half holds the half row of the block that lies in that row class; at most six
-  // banks are read for one beat, and a fill waits whenever its bank is read.
+  // banks are read for one beat, and a fill beat waits in its holding register while its bank is read.
   logic [7:0]      bank_read;
   logic [7:0][7:0] bank_slot;
   logic            block_cross;

@@ -40,3 +40,9 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 024-west130-east100,2026-12-26,global route (trial: west strip floor 130 um and east weight 1.0; 7-bit tag keys),+0.088 (func),0 (func),+0.059,318 at global route,not run,not recorded
 024-west110-strip60,2026-12-26,global route (trial: run 023's floorplan with the west strip's placement density capped at 60%; 9-bit tag keys),-3.912 (func),-318.656 (func),+0.054,213326 at global route,not run,not recorded
 024-release,2026-12-26,routed repair and GDS; make signoff at 1440ab0 (SIGNOFF FAIL: the final netlist against the RTL; every other check passed),+0.052 (all modes),0,+0.067,192 at global route,0 (router and sign-off deck),3020902
+025-first-eco,2026-12-26,routed repair (trial at the first RTL of release 1.9; the repair stopped on a buffer chain whose last cell it had moved out of the trailer),-0.949 (func at global route),-47.374 (func at global route),+0.058,131 at global route,3 (routed repair's reroute),not recorded
+025-bypass,2026-12-26,detailed route (trial with holding registers and a read bypass at a65aac0; stopped),-0.786 (func at global route),-2.306 (func at global route),+0.074,11872 at global route,6759 (router),not recorded
+025-presence,2026-12-26,routed repair (trial at 557d193 with the presence wait; stopped in the repair),+0.111 (func at global route),0 (func at global route),+0.025,429 at global route,0 (router),not recorded
+025-keep-all,2026-12-26,routed repair and GDS; make signoff at 244fb3f stopped in its sign-off run after sign-off's slack check alone,-0.644 (func; sign-off slack),not recorded,+0.058 (flow),949 at global route,0 (router and routed repair),not recorded
+025-slot-retime,2026-12-26,routed repair (trial at 22ff7ea with the tag entry numbers registered; stopped in the repair),-0.282 (func at global route),not recorded,+0.018,1211 at global route,0 (router),not recorded
+025-release,2026-12-26,routed repair and the new driver stage to the GDS at e3763dd; sign-off's slack and electrical checks passed; the whole sign-off run failed crossings and was stopped by the machine's memory before its rtl and layout checks,+0.072 (all modes),0,+0.034,808 at global route,0 (router and both repair stages),not recorded

@@ -9,135 +9,124 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 024](runs/024-routed.png)
+![Routed layout, run 025](runs/025-routed.png)
 
-Release 1.8 is commit `217ca01` (release 1.7 was `da3904d`, run 023). It
+Release 1.9 is commit `e3763dd` (release 1.8 was `217ca01`, run 024). It
 holds the RTL (`rtl/`), the testbench and its cases (`tb/`, `tests/`,
 `model/`), the constraints of each mode and the UPF (`constraints/`), the
 flow's scripts (`flow/`, `Makefile`), the sign-off configuration and open
 items (`signoff/`), the documents (`doc/`), the run records (`runs/`), and
 the targets that build the views: `make signoff` for the layout and its
 checks, and `make handoff` for the hand-off views, read back by
-`make handoff-check`. Release 1.8 mends the remapper for overlays that
-start in output rows 0 to 3: the tile tags are fully associative within
-each of four parity groups, so the previous frame's last rows and the early
-frame's first rows no longer contend for one slot (DR-30); every start of
-frame is queued, so each frame is armed at its own moment, 1,000 cycles
-after its start; and the early frame takes the set that its output start
-of frame takes. One bandwidth case remains (DR-31, below). The block is
-laid out again from synthesis (run 024); the floorplan gives the trailer's
-west strip more room. No ECO script or metal patch is involved.
+`make handoff-check`. Release 1.9 mends the remapper within the
+specification's bounds: each cache bank writes its fills from a holding
+register, so fills no longer wait behind the reader; the walker may run 8
+rows ahead of the output, and the early frame is sampled 600 cycles after
+its start of frame, so back-to-back whole-frame overlays no longer underrun
+(DR-31); every frame keeps the output set that it was sampled with, so a
+prefetch is never given up; tiles shared between frames are held once and
+keep their owner's row stamp; and a frame with `BLEND` off counts no
+underrun. One bandwidth case remains (DR-38, below). The block is laid out
+again from synthesis (run 025); the flow has a new last stage that buffers
+weak drivers on failing paths. No metal patch is involved.
 
-The design is **not signed off** at this release. `make signoff` in a
-clean clone at commit `1440ab0`, whose tree is that of `217ca01` (run 024),
-rebuilt synthesis, the flow and the routed repair to the merged GDS, and the
-whole sign-off run in all four modes (func, trl_off, shift, mbist) at the
-slow, typical and fast corners ended `SIGNOFF FAIL dinslaken_svc: 28
-passed; failed: rtl`. Every other check passed, timing among them. The
-failing item compares the final netlist's registers with the RTL's: the
-sign-off command names the tag store's unpacked arrays differently from
-synthesis, so those registers stay unpaired, as they did in run 023, and the
-owner registers that do pair now depend on them and read as differing.
-Sign-off proved all 80 outputs equal to the RTL, and the project's own
-equivalence of the final netlist found no difference in its two steps (RTL
-to synthesized by `make equivalence`, synthesized to final by `make
-signoff`), which stands in for the item.
-The item stands in `signoff/pending` as a 'tool:' row, added after the run.
-`signoff/pending` also lists global route's 192 tracks over before detailed
-routing and the bench case `overlay_wide_turn` (DR-31). The commits after
-`217ca01` hold the records and the documents, and no layout. The design has one
-level: it is placed and timed flat, and its flat timing is the sign-off
-run's own.
+The design is **not signed off** at this release. Run 025 built the
+layout of commit `e3763dd` with `make gds` in a clean clone whose stages up
+to the routed repair were those of `5549b8c`'s `make signoff` (same inputs,
+kept by their content stamps), and then ran the sign-off command alone on
+seven cores. Its slack and electrical items passed (setup +0.072 ns, hold
++0.034 ns) in a run of their own. The whole run passed lock, design, size,
+bench, placement, structure, antenna, grid, coverage and equiv, failed
+crossings (DR-46), and was then killed by the machine's out-of-memory
+killer beside the netlist power simulation, before its rtl, power, IR,
+DRC, LVS, routing, clock and mutant items. The crossing is mended in the
+RTL at `2cef57e`, which is not laid out; the last finished layout is that of
+`e3763dd`. The project's own steps on that layout passed (below). The tag
+store's registers are now declared in their generate blocks so that the
+sign-off command pairs them by name, but its rtl item did not run, so the
+'tool:' row stays in `signoff/pending`. The design has one level: it is
+placed and timed flat.
 
 ## Targets and results
 
-Figures are from run 024 (`make signoff` at `1440ab0`) unless the row names
-another run.
+Figures are from run 025 (the layout of `e3763dd`, built by `make gds`,
+and the sign-off command's items named) unless the row names another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat (min 2,056, max 2,056) | run 024, sign-off bench |
-| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | run 024, sign-off bench |
-| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | run 024, sign-off bench |
-| Underruns in the sustained workload | 0 | 0 | run 024, sign-off bench |
-| Overlays from rows 0 to 3, within the Remapper's bounds | no underrun | none in 37 bench cases; **`overlay_wide_turn` underruns in rows 0 and 1** (DR-31), listed | run 024, CI's bench |
-| Cells | about 100,000 | **126,217** without buffers (132,573 with), 26,600 flip-flops | run 024, synthesis |
-| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 024 |
-| Starting utilization | 62% | **69.4%** (65.2% in run 023) | run 024, floorplan |
-| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.052 ns, the delay line's half select to a bank beat register (recovery +0.101 ns, shift mode +1.331 ns) | run 024, sign-off slack |
-| Hold, every mode and corner | 0 | +0.067 ns | run 024, sign-off slack |
-| Port registers near the mean clock arrival | 0.5 ns | 0.319 ns (clk_core; clk_fabric 0.417 ns) | run 024, sign-off clocks |
-| Slew, load and fanout limits | none over | none over | run 024, sign-off electrical |
-| Global-route overflow | 0 before detailed routing | **192 tracks** on 132 edges (1,025 with run 023's floorplan), listed in `signoff/pending`; the router ends with 0 violations | run 024 |
-| DRC, LVS, routing and antenna checks | clean | pass | run 024 |
-| Final netlist against the RTL (sign-off) | pass | **fail**: 597 of 23,378 registers read as differing, all in or behind the tag store's unpaired arrays; 80 of 80 outputs proved equal; listed as a 'tool:' row | run 024, sign-off rtl |
-| Static IR drop at the peak workload | 1.6% | VDD_AON 0.84%, VDD_TRL 1.42%, VSS 1.36% | run 024, sign-off ir |
-| Power in the search window | none | 283.4 mW | run 024, sign-off power |
-| Line and branch coverage | 90% | 98.6% of lines, 96.3% of branches (96.0 and 93.0% by the design's own bench) | run 024, sign-off coverage |
-| Mutants caught | 85% of all, 70% in control | 27 of 30, 16 of 20 with both benches; **86.7% and 60.0% by the design's own bench**, which binds at a release | run 024, sign-off mutants |
-| Equivalence of the final netlist with the RTL (own) | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 024, `make equivalence` and `make signoff` in the release clone |
-| Scan shift through all 16 chains, final netlist | every chain | pass | run 024, `make signoff` |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass on all 18, and its copies with one SRAM's read data corrupted fail | run 024, `make signoff` |
-| Power down and up on the final netlist, trailer outputs unknown while off | no always-on flop or output unknown | cases `power_owed`, `power_rate`, `axi` and `power` pass; the four bad copies fail as they must | run 024, `make signoff` |
-| Hand-off views built and read back | every view | **26 of 27**: the Liberty models within 9.7 ps of the block's port report; flat timing of `axi_rvalid`'s hold at the slow corner is 38.9 ps off, against a tolerance of 25 ps; the broken copy is refused | run 024, `make handoff`, `make handoff-check`, `make handoff-check-bad` in the release clone |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat | sign-off bench in CI at `2f4b84f`; bench item passed in run 025 |
+| Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | as above |
+| Throughput | 1,000 pairs per 1,000 cycles | 1,000 | as above |
+| Underruns in the sustained workload | 0 | 0 | as above |
+| Overlays from rows 0 to 3, within the Remapper's bounds | no underrun | none in 43 bench cases; **`overlay_full_train` underruns** (DR-38, beyond the slave's bandwidth), listed | bench at `2cef57e` |
+| Cells | about 100,000 | **130,144** without buffers (135,749 with), 27,462 flip-flops | run 025, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 025 |
+| Starting utilization | 62% | **70.7%** (69.4% in run 024) | run 025, floorplan |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.072 ns (-0.525 ns before the last flow stage) | run 025, sign-off slack |
+| Hold, every mode and corner | 0 | +0.034 ns | run 025, sign-off slack |
+| Slew, load and fanout limits | none over | none over | run 025, sign-off electrical |
+| Clock crossings | every one listed with a scheme | **683 unlisted** from `pwr_trl_good` through the keep flag (DR-46); mended in the RTL at `2cef57e`, not laid out | run 025, sign-off crossings |
+| Global-route overflow | 0 before detailed routing | **808 tracks**, listed in `signoff/pending`; the router and the routed repair end with 0 violations | run 025 |
+| Antenna, placement, grid, structure, equivalence to the synthesized netlist | pass | pass | run 025, sign-off |
+| DRC, LVS, routing, IR drop, power, clocks, final netlist against the RTL | pass, 1.6%, none | **not run**: the sign-off run was stopped by the machine's memory (below) | run 025 |
+| Line and branch coverage | 90% | 98.4% of lines, 96.0% of branches (96.1 and 92.9% by the design's own bench) | CI at `2f4b84f`; coverage item passed in run 025 |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 with both benches; **86.7% of all and 65.0% of control by the design's own bench** | CI at `2f4b84f` |
+| Equivalence of the final netlist with the RTL (own) | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 025, `make equivalence` and `make equivalence-final` |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 025 |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass, and the corrupted copies fail | run 025 |
+| Power down and up on the final netlist | no always-on flop or output unknown | cases `power_owed`, `power_rate` and `axi` pass and the bad copies fail; **case `power` had not ended when this was written** | run 025 |
+| clk_core at the slow corner | | mean arrival 3.690 ns, skew 0.668 ns | run 025, `make clock-report` |
+| Hand-off views built and read back | every view | not built for release 1.9 (26 of 27 at release 1.8) | run 024 |
 
 Not done:
 
-- Overlays from rows 0 to 3 after overlays that reach the last row of
-  back-to-back frames, with 120-beat windows at -45 degrees, underrun in
-  rows 0 and 1 (DR-31): the early prefetch starts only once the previous
-  frame's last row has been requested, and that frame's reads hold the
-  cache banks that its fills need. The bench case `overlay_wide_turn` fails
-  and stands in `signoff/pending` and out of sign-off's second bench. The
-  remedy, a write buffer at each cache bank or a second walker context,
-  changes the architecture.
-- Tile sharing between an early frame and the frame before (same set and
-  angle, `OR1 < 8`) is covered by the unit test `tb_svc_tile_tags` and the
-  bench's trains, but no bench case rewrites the tile map between two such
-  frames (DR-32), sends an equal set after a prefetch has started (DR-35) or
-  fills a cache group (DR-37). The entry occupancy of DR-37 is sampled, not
-  bounded.
-- Global route leaves 192 tracks over on 132 gcell edges before detailed
-  routing (run 024), 116 of them at the mouths of the cache column's pair
-  rows on the remapper's nets. With the associative tag store the trailer
-  region places at 92% of its free area (78% in run 023), and twelve
-  floorplan and placement trials left 192 to 213,326 tracks. The margin
-  route was not run. It stands in `signoff/pending`.
-- The starting utilization of the fixed outline is 69.4% against the
-  specification's 62%, and synthesis gives 126,217 cells without buffers
-  (132,573 with) against about 100,000: the tag store alone is about 30,000
-  cells with 3,844 flip-flops.
-- Sign-off's mutant draw caught 86.7% of all and 60.0% of the control
-  mutants by the design's own bench, which binds at a release (limit 70%),
-  and 90% and 80% with both benches. Among the survivors, the hand-over of
-  an entry's stamp (1) and the mark of tiles requested after the last start
-  (106) fail the unit test `tb_svc_tile_tags`, which sign-off's count leaves
-  out; the relaunch that waits for the dropped walk's fills (5) has no test
-  that fails on it, because no case leaves that walk's fills in flight past
-  the relaunch's setup.
-- A probe of the remapper unit harness (frame A at -60 degrees with a
-  110-beat window from a cold cache at slave latency 40, whose walker falls
-  behind, then frame B started at its output start of frame) showed 15
-  wrong pixels in B's row 1, the same on release 1.7's remapper. It was not
-  analysed, and the probe is not in the tree.
-- The hand-off views' flat timing of `axi_rvalid`'s hold at the slow corner
-  is 38.9 ps off the block's port report, beyond the read-back's 25 ps
-  (run 024, `make handoff-check`).
-- The routed repair's step that moves a repair cell of an always-on net out
-  of the trailer failed in one floorplan trial of run 023 (west strip floor
-  115 um); the release layouts passed it.
+- Back-to-back frames of about 4 rows whose overlays cover rows 0 to 3 with
+  wide windows on maps of their own need more tiles than the slave's bound
+  delivers (DR-38): rows 0 to 3 of a 120-beat window at 30 to 60 degrees
+  take 85 to 110 tiles, and 8 bursts outstanding at 64 cycles of latency
+  give at most 86 in a frame's 807 cycles. No design that fetches each
+  frame's tiles once meets the specification's promise there, so its bound
+  needs a decision. The bench case `overlay_full_train` fails and stands in
+  `signoff/pending` and out of sign-off's second bench. In random draws
+  (`scripts/overlay_draws.py`, run 025's record) 8 of 100 trains of 4-row
+  frames failed, each with two or more wide overlays from row 0 or 1 in a
+  row.
+- A trailer reset while a frame started before it is still in the delay
+  line can sample the next frame with the older frame's copy (DR-42,
+  reasoned, open); the model refuses such inputs.
+- No bench case rewrites the tile map between two frames that share tiles
+  (DR-32), fills a cache group (DR-37) or has an undrawn frame between two
+  drawn ones at a slave latency of 4 (DR-39). The entry occupancy of DR-37
+  is sampled, not bounded.
+- Global route leaves 808 tracks over before detailed routing (run 025),
+  most at the west strip's mouth beside the line buffers (x 0 to 200 um, y
+  600 to 800 um); the router and the routed repair end with 0 violations.
+  It stands in `signoff/pending`.
+- The starting utilization of the fixed outline is above the
+  specification's 62%, and synthesis gives 130,144 cells without buffers
+  (135,749 with) against about 100,000 (run 025).
+- Sign-off's mutant draw in CI at `2f4b84f` caught 86.7% of all and 65.0%
+  of the control mutants by the design's own bench, which binds at a
+  release (limit 70%). Survivors in the remapper: the guard constant of the
+  early frame (91), `walk_flush`'s `~early_q` term (100, caught by
+  `test_remap_frame_end`, which sign-off's count leaves out), a touch that
+  no longer keeps an entry its kill frees in the same cycle (105, 110), and
+  the direct write of a form of the holding registers that is gone (106).
+- The hand-off views were not built for release 1.9; run 024's read-back
+  (26 of 27) is the last.
 - The single capture stage that closes the AXI clamps has little time to
   settle before the pins (DR-29, reasoned, open).
 - clk_core's tree is built from the floorplan: its mean arrival at the
-  slow corner is 3.61 ns and its skew 0.520 ns (run 024, sign-off clocks).
+  slow corner and its skew are in the targets table.
   A trunk on Metal4 and Metal5 with wider spacing lost 0.12 ns of setup at
   global route in run 021 and was left out.
 - The formal proofs of the template path (`tests/formal/run.sh open_store`
   and `open_reset`) end at their 60-minute time-out without a result.
 - CI and a release run side by side need more than the machine's 47 GB of
   memory with this netlist (run 023); run them one after the other. At
-  release 1.8 only CI's functional group ran in a clean clone, beside the
-  release run's own steps; CI's physical group did not run before landing.
+  release 1.9 only CI's functional group ran in a clean clone (at
+  `2f4b84f`, before the last RTL commit); CI's physical group did not
+  run before landing.
 
 ## RTL freeze
 
@@ -189,6 +178,22 @@ table in `doc/design_review.rst` records where the architecture changed:
   previous frame's set and angle uses its tiles requested after its own
   start. The configuration unit gives the remapper `next_active` and
   `start_kept` in place of `next_pair`.
+- Release 1.9 (DR-31, DR-38 to DR-45), because the bench cases
+  `overlay_wide_turn`, `overlay_wide_frames`, `overlay_shared_tiles`,
+  `overlay_dropped_prefetch`, `overlay_late_set`, `overlay_undrawn_frame`
+  and `overlay_set_replaced` and the unit test `test_remap_frames` failed
+  without it: each cache bank writes its fills from a holding register, so
+  fills no longer wait behind the reader, and a tile turns present once its
+  last word is written; the walker may run 8 rows ahead of the output after
+  a frame's first row (4-bit row stamps) and waits for a free entry after
+  its start of frame; every frame is sampled 600 cycles after its start of
+  frame and keeps the set it was sampled with (`keep_active` to the
+  configuration unit), so a prefetch is never given up; the borrowing
+  frame's walker finds the entries lent to it and leaves the owner's row
+  stamp; an early launch waits for the start-of-frame guard; and the
+  remapper's clock runs at every start of frame and through both guards.
+  The configuration unit captures the keep flag in one register (DR-46),
+  because sign-off's crossing check failed without it.
 
 The outline and the starting utilization above were fixed with the freeze.
 
@@ -200,7 +205,7 @@ The test command is
 
 which runs the project's own checks on bad inputs, the reference model's
 tests, the unit tests, sign-off's lock, design, bench, mutant and coverage
-checks, the second bench's twenty-five cases and its listed miss, the structural check of the
+checks, the second bench's thirty-one cases and its listed miss, the structural check of the
 clk_fabric inputs, the testbench in the four-state
 simulator, the flow at full size through detailed routing and the GDS, the
 early sign-off of the placed design, the floorplan check, the equivalence
