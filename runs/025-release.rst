@@ -34,9 +34,8 @@ command ran on that layout.
   found) and ``make clock-report`` (clk_core mean arrival 3.690 ns at the
   slow corner, skew 0.668 ns; clk_fabric 1.341 and 0.446 ns) passed.
   The netlist power simulation passed its cases ``power_owed`` (1,449 s),
-  ``axi`` (1,665 s) and ``power_rate`` (2,112 s), and its bad copies failed
-  as they must; its case ``power`` had not ended when this record was
-  written, so it is not passed.
+  ``axi`` (1,665 s), ``power_rate`` (2,112 s) and ``power`` (3,681 s), and
+  its bad copies failed as they must (3,702 s in all).
 
 .. image:: 025-routed.png
 

@@ -74,7 +74,7 @@ and the sign-off command's items named) unless the row names another run.
 | Equivalence of the final netlist with the RTL (own) | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 025, `make equivalence` and `make equivalence-final` |
 | Scan shift through all 16 chains, final netlist | every chain | pass | run 025 |
 | Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass, and the corrupted copies fail | run 025 |
-| Power down and up on the final netlist | no always-on flop or output unknown | cases `power_owed`, `power_rate` and `axi` pass and the bad copies fail; **case `power` had not ended when this was written** | run 025 |
+| Power down and up on the final netlist | no always-on flop or output unknown | cases `power`, `power_owed`, `power_rate` and `axi` pass; the bad copies fail as they must | run 025 |
 | clk_core at the slow corner | | mean arrival 3.690 ns, skew 0.668 ns | run 025, `make clock-report` |
 | Hand-off views built and read back | every view | not built for release 1.9 (26 of 27 at release 1.8) | run 024 |
 
