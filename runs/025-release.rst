@@ -177,8 +177,9 @@ Not checked
   and record items did not run on the final layout; no layout holds
   ``2cef57e``'s crossing mend. Whether the tag registers now pair by name in
   the rtl item is not known.
-- CI's functional group passed in a clean clone at ``2f4b84f`` with an
-  empty HOME (one RTL commit before ``5549b8c``): own checks on bad inputs,
+- CI's functional group passed in a clean clone at ``d5874a7`` (the last
+  RTL) with an empty HOME in 24 minutes on cores 8 to 14, and before that at
+  ``2f4b84f`` with the same figures: own checks on bad inputs,
   the model's 87 tests, the unit tests, sign-off's lock, design, bench,
   mutant and coverage checks (98.4% of lines and 96.0% of branches, 96.1
   and 92.9% by the design's own bench; 29 of 30 mutants, 86.7% and 65.0%

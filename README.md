@@ -54,7 +54,7 @@ and the sign-off command's items named) unless the row names another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat | sign-off bench in CI at `2f4b84f`; bench item passed in run 025 |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat | sign-off bench in CI at `d5874a7`; bench item passed in run 025 |
 | Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | as above |
 | Throughput | 1,000 pairs per 1,000 cycles | 1,000 | as above |
 | Underruns in the sustained workload | 0 | 0 | as above |
@@ -69,8 +69,8 @@ and the sign-off command's items named) unless the row names another run.
 | Global-route overflow | 0 before detailed routing | **808 tracks**, listed in `signoff/pending`; the router and the routed repair end with 0 violations | run 025 |
 | Antenna, placement, grid, structure, equivalence to the synthesized netlist | pass | pass | run 025, sign-off |
 | DRC, LVS, routing, IR drop, power, clocks, final netlist against the RTL | pass, 1.6%, none | **not run**: the sign-off run was stopped by the machine's memory (below) | run 025 |
-| Line and branch coverage | 90% | 98.4% of lines, 96.0% of branches (96.1 and 92.9% by the design's own bench) | CI at `2f4b84f`; coverage item passed in run 025 |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 with both benches; **86.7% of all and 65.0% of control by the design's own bench** | CI at `2f4b84f` |
+| Line and branch coverage | 90% | 98.4% of lines, 96.0% of branches (96.1 and 92.9% by the design's own bench) | CI at `d5874a7`; coverage item passed in run 025 |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 with both benches; **86.7% of all and 65.0% of control by the design's own bench** | CI at `d5874a7` |
 | Equivalence of the final netlist with the RTL (own) | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 025, `make equivalence` and `make equivalence-final` |
 | Scan shift through all 16 chains, final netlist | every chain | pass | run 025 |
 | Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass, and the corrupted copies fail | run 025 |
@@ -105,13 +105,13 @@ Not done:
 - The starting utilization of the fixed outline is above the
   specification's 62%, and synthesis gives 130,144 cells without buffers
   (135,749 with) against about 100,000 (run 025).
-- Sign-off's mutant draw in CI at `2f4b84f` caught 86.7% of all and 65.0%
+- Sign-off's mutant draw in CI at `d5874a7` caught 86.7% of all and 65.0%
   of the control mutants by the design's own bench, which binds at a
   release (limit 70%). Survivors in the remapper: the guard constant of the
   early frame (91), `walk_flush`'s `~early_q` term (100, caught by
-  `test_remap_frame_end`, which sign-off's count leaves out), a touch that
-  no longer keeps an entry its kill frees in the same cycle (105, 110), and
-  the direct write of a form of the holding registers that is gone (106).
+  `test_remap_frame_end`, which sign-off's count leaves out) and a touch
+  that no longer keeps an entry that its kill frees in the same cycle (106,
+  110); no test was added for them.
 - The hand-off views were not built for release 1.9; run 024's read-back
   (26 of 27) is the last.
 - The single capture stage that closes the AXI clamps has little time to
@@ -124,9 +124,9 @@ Not done:
   and `open_reset`) end at their 60-minute time-out without a result.
 - CI and a release run side by side need more than the machine's 47 GB of
   memory with this netlist (run 023); run them one after the other. At
-  release 1.9 only CI's functional group ran in a clean clone (at
-  `2f4b84f`, before the last RTL commit); CI's physical group did not
-  run before landing.
+  release 1.9 CI's functional group passed in a clean clone at `d5874a7`
+  (the last RTL) with an empty HOME in 24 minutes on seven cores; CI's
+  physical group did not run before landing.
 
 ## RTL freeze
 
