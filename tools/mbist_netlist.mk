@@ -4,7 +4,7 @@
 # a trailer SRAM in copies of the netlist, and each must fail on that SRAM.
 MBIST_NETLIST ?= $(B)/final.v
 MBIST_OUT ?= $(B)/mbist_netlist
-MBIST_CPUS ?= $(FLOW_CPUS)
+MBIST_CPUS ?= $(CHECK_CPUS)
 MBIST_BAD_AON ?= u_delay.g_bank[1].u_bank.u_macro
 MBIST_BAD_TRL ?= u_trl.u_remap.u_cache[3].u_bank.u_macro
 MBIST_RUN = MBIST_SIMULATOR=tools/scan_sim.sh taskset -c $(MBIST_CPUS) bash tests/mbist_netlist/run.sh

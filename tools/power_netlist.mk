@@ -9,9 +9,9 @@ POWER_BAD_CLAMP ?= u_clamp_events
 POWER_BAD_NET ?= out_tvalid
 POWER_BAD_CASE ?= power
 
-# The simulator runs on the flow's cores (SIM_CPUS); the script's own default
+# The simulator runs on the checks' cores (SIM_CPUS); the script's own default
 # of 0-6 had put it on other runs' cores whatever FLOW_CPUS said (run 021).
-POWER_RUN = SIM_CPUS=$(FLOW_CPUS) POWER_SIM=tools/power_netlist_sim.sh POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) \
+POWER_RUN = SIM_CPUS=$(CHECK_CPUS) POWER_SIM=tools/power_netlist_sim.sh POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) \
 	bash tests/power_netlist/run.sh
 
 .PHONY: power-netlist power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group power-netlist-bad-ack

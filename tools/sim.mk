@@ -3,4 +3,4 @@
 .PHONY: sim-four-state
 
 sim-four-state:
-	taskset -c $(FLOW_CPUS) bash tools/sim_poppy.sh
+	taskset -c $(CHECK_CPUS) bash tools/sim_poppy.sh

@@ -8,6 +8,10 @@ VIEW_EXE ?= openroad
 FLOW_CPUS ?= 7-14
 FLOW_THREADS ?= 8
 PIN_CPUS = taskset -c $(FLOW_CPUS)
+# The checks of a finished layout take their cores from CHECK_CPUS. Setting
+# FLOW_CPUS or FLOW_THREADS for them instead would change every stage's stamp
+# and lay the block out again beside the checks that read it.
+CHECK_CPUS ?= $(FLOW_CPUS)
 
 # SYNTHESIS
 # $(call synth_run,TOP,FILE_LIST,SDC,PARAMETERS,OUT_DIR)

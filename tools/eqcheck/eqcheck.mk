@@ -10,9 +10,9 @@ EQCHECK_RTL     ?= .
 EQCHECK_SOURCES ?= $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(EQCHECK_RTL))
 EQCHECK_WORK    ?= build/eqcheck
 EQCHECK_THREADS ?= 4
-# The checks run on the flow's cores, beside the functional checks in CI. A
-# sub-make of this file alone has no FLOW_CPUS, so the flow's default stands in.
-EQCHECK_CPUS    ?= $(or $(FLOW_CPUS),7-14)
+# The checks run on the checks' cores, beside the functional checks in CI. A
+# sub-make of this file alone has neither, so the flow's default stands in.
+EQCHECK_CPUS    ?= $(or $(CHECK_CPUS),$(FLOW_CPUS),7-14)
 EQCHECK_WALL    ?= 1200
 
 # SCAN
