@@ -72,7 +72,7 @@ ci-function:
 
 # No output may be unknown after reset in any case.
 ci-four-state:
-	$(MAKE) sim-four-state FLOW_CPUS=$(CI_CPUS)
+	$(MAKE) sim-four-state CHECK_CPUS=$(CI_CPUS)
 
 ci-flow:
 	$(MAKE) place
@@ -88,10 +88,13 @@ ci-flow:
 # group's cores, which that group has left by then on this machine; where it
 # has not, they only share the cores. The equivalence check of the
 # synthesized netlist runs here, not before the layout, so that it is off the
-# flow's path.
+# flow's path. The checks get their cores through CHECK_CPUS and leave FLOW_CPUS
+# and FLOW_THREADS alone, because each stage's stamp holds the command with
+# them: with other values the checks' own make calls had synthesized and laid
+# the block out again under the sign-off run that read it.
 CI_NETLIST_CPUS ?= 2-6
-CI_NETLIST_THREADS ?= 5
 CI_POWER_CPUS ?= 0-1
+CI_POWER_JOBS ?= 2
 ci-layout:
 	$(MAKE) gds
 	$(MAKE) -j3 -O ci-layout-signoff ci-layout-netlist ci-layout-power
@@ -101,10 +104,10 @@ ci-layout-signoff:
 
 ci-layout-netlist:
 	$(MAKE) -j1 -S ci-synth-equivalence ci-final-equivalence ci-final-scan ci-final-mbist \
-	  FLOW_CPUS=$(CI_NETLIST_CPUS) FLOW_THREADS=$(CI_NETLIST_THREADS)
+	  CHECK_CPUS=$(CI_NETLIST_CPUS)
 
 ci-layout-power:
-	$(MAKE) ci-final-power FLOW_CPUS=$(CI_POWER_CPUS) FLOW_THREADS=2
+	$(MAKE) ci-final-power CHECK_CPUS=$(CI_POWER_CPUS)
 
 ci-synth-equivalence:
 	scripts/open_item.sh equivalence $(MAKE) equivalence
@@ -122,7 +125,7 @@ ci-final-mbist:
 	$(MAKE) mbist-netlist MBIST_NETLIST=$(B)/final.v
 
 ci-final-power:
-	taskset -c $(FLOW_CPUS) $(MAKE) -j $(FLOW_THREADS) power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group \
+	taskset -c $(CHECK_CPUS) $(MAKE) -j $(CI_POWER_JOBS) power-netlist-bad power-netlist-bad-buffer power-netlist-bad-group \
 	  power-netlist POWER_CASES=power_owed
 
 # BAD INPUTS
