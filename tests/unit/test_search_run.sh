@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds and runs the search unit tests in the simulator, in build/search/.
-# Usage: tests/unit/test_search_run.sh [cordic|correlator|edge|edge_cut|edge_rows|edge_sets|swap ...]
+# Usage: tests/unit/test_search_run.sh [cordic|correlator|edge|edge_cut|edge_held|edge_rows|edge_sets|swap ...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -46,7 +46,7 @@ run_test() {
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(cordic correlator edge edge_cut edge_rows edge_sets swap)
+  tests=(cordic correlator edge edge_cut edge_held edge_rows edge_sets swap)
 fi
 
 for test in "${tests[@]}"; do
@@ -74,7 +74,7 @@ for test in "${tests[@]}"; do
           "${kit_models[@]}"
       done
       ;;
-    edge_cut|edge_rows|edge_sets)
+    edge_cut|edge_held|edge_rows|edge_sets)
       run_test "$test" "test_search_$test" \
         "$root/tests/unit/test_search_$test.sv" \
         "$rtl/svc_edge.sv" "$rtl/svc_cordic_vector.sv" "$rtl/svc_polar_bin.sv" \
