@@ -535,6 +535,31 @@ that binds at a release. Its survivors in the new remapper logic:
   walk's fills. No test fails on it: in ``overlay_set_replaced`` those fills
   arrive before the relaunch's setup ends.
 
+With the RTL of release 1.9, CI's functional group at ``d5874a7`` (sign-off's
+default draw with both benches) caught 29 of 30 and 15 of 20, and 26 of 30
+(86.7%) and 13 of 20 (65.0%) by the design's own bench. Its survivors:
+
+- 1, the drain flip of ``element_q[1]`` in ``svc_mbist``, equivalent as
+  proved above.
+- 91, ``SOF_GUARD`` read with bit 2 inverted in the early frame's guard, as
+  in release 1.7. No test tells it apart.
+- 97, the compare of the two pixels' words in ``lost`` held at 1, so that a
+  cycle whose pixels both move to one word counts as a lost write and drops
+  the second pixel's mask. The other search tests pass on it. As for mutant
+  95 above, it is equivalent at the chip's ports, where the radius floor is
+  at least 128. ``test_search_edge_held`` drives two rows of edges near the
+  kingpin with the floor at 0, so that the held write moves both pixels of
+  a cycle. It requires exact maps with no ``polar_overflow`` where both move
+  to one word, and one ``polar_overflow`` for each cycle where they move to
+  two words. On scratch copies of ``svc_edge`` it fails with the compare held
+  at 1 (14 errors) and at 0 (8 errors), and it passes on the RTL.
+- 100, the ``walk_flush`` mutant of release 1.7, caught by
+  ``test_remap_frame_end``.
+- 106 and 110, the touch term of one tag entry's kill held so that the
+  entry is never freed by a kill (group 1 entry 3, group 2 entry 12).
+  ``tb_svc_tile_tags`` kills every entry and fails on a scratch copy with
+  group 1's entry 3 so changed ("after a kill of its row: read hit is 1").
+
 Unit tests
 ----------
 
