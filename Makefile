@@ -137,10 +137,14 @@ $(eval $(call stage,10_cts,$(CTS_SCRIPT),9_placed,flow/cts_finish.tcl flow/domai
 $(eval $(call stage,11_groute,flow/global_route.tcl,10_cts,flow/domains.tcl flow/trees_placed.tcl))
 $(eval $(call stage,12_route,flow/route.tcl,11_groute,$(B)/11_groute.guide))
 $(eval $(call stage,13_eco,flow/eco.tcl,12_route,flow/domains.tcl $(RULES)))
-# Drivers of the smallest size left on failing paths by the routed repair get
-# a strong buffer beside them (flow/eco_drivers.tcl, after release 1.9's
-# layout missed setup by 0.52 ns behind two such cells).
+# Delay buffers of the clock tree ahead of failing launches are taken out
+# where hold allows, and weak drivers left on failing paths by the routed
+# repair get a strong buffer beside them (flow/eco_drivers.tcl, after release
+# 1.9's layouts missed setup by 0.52 and 0.23 ns there).
 $(eval $(call stage,14_drivers,flow/eco_drivers.tcl,13_eco,flow/domains.tcl $(RULES)))
+# The trailer's supply straps are widened on TopMetal1 alone (flow/straps.tcl,
+# after run 026's static drop on VDD_TRL read 1.62%).
+$(eval $(call stage,15_straps,flow/straps.tcl,14_drivers))
 
 $(B)/11_groute.guide: $(B)/11_groute.stamp ;
 $(B)/7_stitch.v $(B)/scan_chains.tsv: $(B)/7_stitch.stamp ;
@@ -175,7 +179,7 @@ route: $(B)/12_route.stamp
 # FINAL LAYOUT
 # The last stage's DEF and netlist become the final ones, and the GDS is
 # streamed from the DEF with the kit's drawn cells and SRAMs.
-FINAL_STAGE ?= 14_drivers
+FINAL_STAGE ?= 15_straps
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
@@ -192,6 +196,7 @@ $(B)/final.stamp: flow/gds.py $(B)/$(FINAL_STAGE).stamp FORCE
 $(B)/12_route.v: $(B)/12_route.stamp ;
 $(B)/13_eco.v: $(B)/13_eco.stamp ;
 $(B)/14_drivers.v: $(B)/14_drivers.stamp ;
+$(B)/15_straps.v: $(B)/15_straps.stamp ;
 
 final-picture: $(B)/final_picture.stamp
 
