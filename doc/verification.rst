@@ -543,16 +543,17 @@ default draw with both benches) caught 29 of 30 and 15 of 20, and 26 of 30
   proved above.
 - 91, ``SOF_GUARD`` read with bit 2 inverted in the early frame's guard, as
   in release 1.7. No test tells it apart.
-- 97, the compare of the two pixels' words in ``lost`` held at 1, so that a
-  cycle whose pixels both move to one word counts as a lost write and drops
-  the second pixel's mask. The other search tests pass on it. As for mutant
-  95 above, it is equivalent at the chip's ports, where the radius floor is
-  at least 128. ``test_search_edge_held`` drives two rows of edges near the
-  kingpin with the floor at 0, so that the held write moves both pixels of
-  a cycle. It requires exact maps with no ``polar_overflow`` where both move
-  to one word, and one ``polar_overflow`` for each cycle where they move to
-  two words. On scratch copies of ``svc_edge`` it fails with the compare held
-  at 1 (14 errors) and at 0 (8 errors), and it passes on the RTL.
+- 97, the compare of the two pixels' words in ``lost`` stuck at 0, so that
+  no write is ever counted as lost. As for mutant 95 above, it is
+  equivalent at the chip's ports, where the radius floor is at least 128,
+  and frame 6 of ``test_search_edge`` fails on it. The new
+  ``test_search_edge_held`` drives two rows of edges near the kingpin with
+  the floor at 0, so that the held write moves both pixels of a cycle. It
+  requires exact maps with no ``polar_overflow`` where both move to one
+  word, and one ``polar_overflow`` for each cycle where they move to two
+  words. On scratch copies of ``svc_edge`` it fails with the compare held at
+  0 (8 errors) and also held at 1 (14 errors), which every other search
+  test passes, and it passes on the RTL.
 - 100, the ``walk_flush`` mutant of release 1.7, caught by
   ``test_remap_frame_end``.
 - 106 and 110, the touch term of one tag entry's kill held so that the
