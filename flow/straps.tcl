@@ -7,12 +7,15 @@ file mkdir $reports
 # The trailer's supply comes up from the south spine through its TopMetal1
 # straps, and its static drop reached 1.62% at the edge unit near the
 # region's north end (run 026), against 1.6%. TopMetal1 holds only supply
-# wires, so every VDD_TRL strap is widened there alone, up to 28 um and at
+# wires, so every VDD_TRL strap is widened there alone, up to 20 um and at
 # least 8 um from any other net's TopMetal1 shape. Vias and the lower layers
-# stay as they are, and so do the cells and the signal routing.
+# stay as they are, and so do the cells and the signal routing. The wider
+# metal adds capacitance to the Metal5 wires below it: at 28 um the drop
+# read 1.42% but setup lost 0.021 ns at sign-off and failed, at 20 um 1.53%
+# and 0.007 ns.
 set block [ord::get_db_block]
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
-set strap_target [dbu 28.0]
+set strap_target [dbu 20.0]
 set strap_gap [dbu 8.0]
 set strap_floor [dbu 200.0]
 
