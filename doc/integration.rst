@@ -98,11 +98,22 @@ timing within 24.6 ps at the typical and fast corners, but flat timing of
 ``axi_rvalid``'s hold at the slow corner is 38.9 ps off, beyond the
 read-back's 25 ps. 
 
-Release 1.9 (run 025, commit ``e3763dd``) changes the remapper, its tile
+Release 1.9 (run 026, commit ``9c9e1b9``) changes the remapper, its tile
 tags and the configuration unit's output-set queue, adds one clamped
-signal from the trailer to the configuration unit (``keep_active``, inside
-the block), and is laid out again from synthesis with the same floorplan
-rules and a last routed-repair stage that buffers weak drivers; the ports, the outline and the edge of every pin are unchanged. The
+signal from the trailer to the configuration unit (``keep_active``, captured
+in ``u_config.keep_q``, inside the block), and is laid out again from
+synthesis with the same floorplan rules and two last stages: one takes
+delay buffers out of the clock tree ahead of failing launches and buffers
+weak drivers, the other widens the trailer's VDD_TRL straps on TopMetal1
+from 16 to 20 um. The ports, the outline, the supply taps and the edge of
+every pin are unchanged. Its sign-off drop is 0.65% on ``VDD_AON``, 1.53%
+on ``VDD_TRL`` and 1.33% on ``VSS`` at 312.7 mW, and its mean clk_core
+arrival at the slow corner is 3.55 ns (sign-off clocks, run 026). Views were
+built by ``make handoff`` on the layout before the straps were widened and
+on one with 28 um straps, not on the final one, and read back 26 of 27 in
+both: flat timing agrees with the block within 8.7 ps at every corner, but
+the slow Liberty shell's hold at ``axi_rdata[55]`` is 27.3 ps off the block,
+beyond the read-back's 25 ps. The
 chip sees two changes of behaviour. Every frame's output set is fixed at its
 sampling moment, 600 cycles after its start-of-frame beat is accepted or
 just after the previous frame's start-of-frame beat reaches the remapper,

@@ -710,7 +710,8 @@ power handshake on the south edge.
 
 Power grid. Each domain has its own grid over its own region: Metal1 rails,
 Metal5 stripes across the SRAMs' Metal4 supply pins and TopMetal1 straps,
-16 um wide (28 um in the always-on strip). Each rail joins a strap through a
+16 um wide (28 um in the always-on strip, 20 um for ``VDD_TRL`` in the
+trailer, run 026). Each rail joins a strap through a
 via stack of two cuts a layer, which leaves most of the Metal2 and Metal4
 tracks under the strap to the signals (run 018). VSS is one grid, its straps
 continuous across both domains. The chip lands on five TopMetal1 taps for

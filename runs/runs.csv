@@ -46,3 +46,10 @@ run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
 025-keep-all,2026-12-26,routed repair and GDS; make signoff at 244fb3f stopped in its sign-off run after sign-off's slack check alone,-0.644 (func; sign-off slack),not recorded,+0.058 (flow),949 at global route,0 (router and routed repair),not recorded
 025-slot-retime,2026-12-26,routed repair (trial at 22ff7ea with the tag entry numbers registered; stopped in the repair),-0.282 (func at global route),not recorded,+0.018,1211 at global route,0 (router),not recorded
 025-release,2026-12-26,routed repair and the new driver stage to the GDS at e3763dd; sign-off's slack and electrical checks passed; the whole sign-off run failed crossings and was stopped by the machine's memory before its rtl and layout checks,+0.072 (all modes),0,+0.034,808 at global route,0 (router and both repair stages),not recorded
+026-ci-layout,2026-12-26,routed repair and the driver stage of e3763dd to the GDS at c54edc7 (CI's physical group in a clean clone; the layout of 2cef57e); sign-off's slack check failed,-0.229 (func; sign-off slack; 1 of 57499 endpoints),not recorded,+0.062 (flow),519 at global route,0 (router and both repair stages),not recorded
+026-drivers-far,2026-12-26,driver stage trial on the routed repair of 026-ci-layout: every slow driver on a failing path buffered; the legalizer placed most new buffers 50 to 240 um away in the full trailer,-1.009 (func; flow),not recorded,not recorded,519 at global route,0 (driver stage),not recorded
+026-drivers-guard,2026-12-26,driver stage trial: buffers placed over 20 um from their driver taken out again,-0.245 (func; sign-off slack; 7 endpoints),not recorded,+0.062 (flow),519 at global route,0 (driver stage),not recorded
+026-drivers,2026-12-26,driver stage with four clock-tree delay buffers taken out ahead of failing launches (f94a9f7); the whole sign-off run passed every item but the static drop on VDD_TRL (1.62%),+0.014 (all modes),0,+0.062,519 at global route,0 (router and both repair stages),3175360
+026-straps28,2026-12-27,VDD_TRL straps widened to 28 um on TopMetal1 (382d2cf); sign-off ir item alone 1.42%; the whole sign-off run failed its slack item and was stopped,-0.0066 (func; sign-off slack; 1 endpoint),not recorded,+0.062,519 at global route,0 (straps stage; sign-off drc item alone passed),3175360
+026-straps18,2026-12-27,VDD_TRL straps widened to 18 um (trial; sign-off slack and ir items alone: 1.57%),+0.0101 (all modes),0,+0.062,519 at global route,0 (straps stage),3175360
+026-release,2026-12-27,VDD_TRL straps widened to 20 um (9c9e1b9); whole sign-off run SIGNOFF PASS (29 passed),+0.0077 (all modes),0,+0.062,519 at global route,0 (router; both repair stages; straps stage),3175360

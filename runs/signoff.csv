@@ -6,18 +6,18 @@ dinslaken_svc,bench_pairs_per_kcycle,1000
 dinslaken_svc,bench_search_end_ns,155928
 dinslaken_svc,bench_search_start_ns,149883
 dinslaken_svc,bench_underrun_pixels,0
-dinslaken_svc,cell_area_um2,3.0209e+06
+dinslaken_svc,cell_area_um2,3.17536e+06
 dinslaken_svc,core_area_um2,6.15613e+06
 dinslaken_svc,die_area_um2,6.28451e+06
 dinslaken_svc,die_aspect,2
-dinslaken_svc,excepted_endpoints,11402
+dinslaken_svc,excepted_endpoints,11435
 dinslaken_svc,exceptions,29
-dinslaken_svc,hold_slack_ns,0.066696
+dinslaken_svc,hold_slack_ns,0.061999
 dinslaken_svc,latency_spread_cycles,0
 dinslaken_svc,max_delays_ns,73.8516
 dinslaken_svc,period_ns,6.4516
-dinslaken_svc,power_mw,283.417
-dinslaken_svc,setup_slack_ns,0.051892
-dinslaken_svc,synth_cells,132573
-dinslaken_svc,timed_endpoints,239657
-dinslaken_svc,wire_length_um,1.04613e+07
+dinslaken_svc,power_mw,312.691
+dinslaken_svc,setup_slack_ns,0.007668
+dinslaken_svc,synth_cells,135392
+dinslaken_svc,timed_endpoints,246608
+dinslaken_svc,wire_length_um,1.11091e+07

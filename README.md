@@ -9,16 +9,16 @@ entered. It is one block in IHP SG13G2 at 155 MHz, about 100,000 cells and 18
 SRAMs placed flat, with an always-on domain (`VDD_AON`) and a switchable
 trailer domain (`VDD_TRL`).
 
-![Routed layout, run 025](runs/025-routed.png)
+![Routed layout, run 026](runs/026-routed.png)
 
-Release 1.9 is commit `e3763dd` (release 1.8 was `217ca01`, run 024). It
-holds the RTL (`rtl/`), the testbench and its cases (`tb/`, `tests/`,
-`model/`), the constraints of each mode and the UPF (`constraints/`), the
-flow's scripts (`flow/`, `Makefile`), the sign-off configuration and open
-items (`signoff/`), the documents (`doc/`), the run records (`runs/`), and
-the targets that build the views: `make signoff` for the layout and its
-checks, and `make handoff` for the hand-off views, read back by
-`make handoff-check`. Release 1.9 mends the remapper within the
+Release 1.9 is the layout of commit `9c9e1b9` (run 026; release 1.8 was
+`217ca01`, run 024). It holds the RTL (`rtl/`), the testbench and its cases
+(`tb/`, `tests/`, `model/`), the constraints of each mode and the UPF
+(`constraints/`), the flow's scripts (`flow/`, `Makefile`), the sign-off
+configuration and open items (`signoff/`), the documents (`doc/`), the run
+records (`runs/`), and the targets that build the views: `make signoff` for
+the layout and its checks, and `make handoff` for the hand-off views, read
+back by `make handoff-check`. Release 1.9 mends the remapper within the
 specification's bounds: each cache bank writes its fills from a holding
 register, so fills no longer wait behind the reader; the walker may run 8
 rows ahead of the output, and the early frame is sampled 600 cycles after
@@ -27,56 +27,50 @@ its start of frame, so back-to-back whole-frame overlays no longer underrun
 prefetch is never given up; tiles shared between frames are held once and
 keep their owner's row stamp; and a frame with `BLEND` off counts no
 underrun. One bandwidth case remains (DR-38, below). The block is laid out
-again from synthesis (run 025); the flow has a new last stage that buffers
-weak drivers on failing paths. No metal patch is involved.
+again from synthesis. Two last flow stages close it: `14_drivers` takes
+delay buffers of the clock tree out ahead of failing launches where hold
+allows and buffers weak drivers on failing paths, and `15_straps` widens
+the trailer's supply straps on TopMetal1. No metal patch is involved.
 
-The design is **not signed off** at this release. Run 025 built the
-layout of commit `e3763dd` with `make gds` in a clean clone whose stages up
-to the routed repair were those of `5549b8c`'s `make signoff` (same inputs,
-kept by their content stamps), and then ran the sign-off command alone on
-seven cores. Its slack and electrical items passed (setup +0.072 ns, hold
-+0.034 ns) in a run of their own. The whole run passed lock, design, size,
-bench, placement, structure, antenna, grid, coverage and equiv, failed
-crossings (DR-46), and was then killed by the machine's out-of-memory
-killer beside the netlist power simulation, before its rtl, power, IR,
-DRC, LVS, routing, clock and mutant items. The crossing is mended in the
-RTL at `2cef57e`, which is not laid out; the last finished layout is that of
-`e3763dd`. The project's own steps on that layout passed (below). The tag
-store's registers are now declared in their generate blocks so that the
-sign-off command pairs them by name, but its rtl item did not run, so the
-'tool:' row stays in `signoff/pending`. The design has one level: it is
-placed and timed flat.
+The design is **signed off** at this release: the sign-off command's whole
+run on the layout of `9c9e1b9` (run 026, in a clean clone holding the
+release clone's stages, on all 15 cores, 39 minutes) ended `SIGNOFF PASS
+dinslaken_svc: 29 passed`. The project's own steps passed on the layout
+before `15_straps`, which has the same netlist file (`make signoff` at
+`f94a9f7`, below). Setup closes with +0.008 ns and the static drop on
+VDD_TRL is 1.53%, both close to their limits. The design has one level: it
+is placed and timed flat.
 
 ## Targets and results
 
-Figures are from run 025 (the layout of `e3763dd`, built by `make gds`,
-and the sign-off command's items named) unless the row names another run.
+Figures are from run 026 (the layout of `9c9e1b9` and the sign-off
+command's items named) unless the row names another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat | sign-off bench in CI at `d5874a7`; bench item passed in run 025 |
+| Latency, input beat to output beat | exactly 2,056 cycles | 2,056 for every beat | run 026, sign-off bench |
 | Hitch search after the region's last beat | at most 1,500 cycles | 937 at 70 columns | as above |
 | Throughput | 1,000 pairs per 1,000 cycles | 1,000 | as above |
 | Underruns in the sustained workload | 0 | 0 | as above |
-| Overlays from rows 0 to 3, within the Remapper's bounds | no underrun | none in 43 bench cases; **`overlay_full_train` underruns** (DR-38, beyond the slave's bandwidth), listed | bench at `2cef57e` |
-| Cells | about 100,000 | **130,144** without buffers (135,749 with), 27,462 flip-flops | run 025, synthesis |
-| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 025 |
-| Starting utilization | 62% | **70.7%** (69.4% in run 024) | run 025, floorplan |
-| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.072 ns (-0.525 ns before the last flow stage) | run 025, sign-off slack |
-| Hold, every mode and corner | 0 | +0.034 ns | run 025, sign-off slack |
-| Slew, load and fanout limits | none over | none over | run 025, sign-off electrical |
-| Clock crossings | every one listed with a scheme | **683 unlisted** from `pwr_trl_good` through the keep flag (DR-46); mended in the RTL at `2cef57e`, not laid out | run 025, sign-off crossings |
-| Global-route overflow | 0 before detailed routing | **808 tracks**, listed in `signoff/pending`; the router and the routed repair end with 0 violations | run 025 |
-| Antenna, placement, grid, structure, equivalence to the synthesized netlist | pass | pass | run 025, sign-off |
-| DRC, LVS, routing, IR drop, power, clocks, final netlist against the RTL | pass, 1.6%, none | **not run**: the sign-off run was stopped by the machine's memory (below) | run 025 |
-| Line and branch coverage | 90% | 98.4% of lines, 96.0% of branches (96.1 and 92.9% by the design's own bench) | CI at `d5874a7`; coverage item passed in run 025 |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 with both benches; **86.7% of all and 65.0% of control by the design's own bench** | CI at `d5874a7` |
-| Equivalence of the final netlist with the RTL (own) | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found | run 025, `make equivalence` and `make equivalence-final` |
-| Scan shift through all 16 chains, final netlist | every chain | pass | run 025 |
-| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass, and the corrupted copies fail | run 025 |
-| Power down and up on the final netlist | no always-on flop or output unknown | cases `power`, `power_owed`, `power_rate` and `axi` pass; the bad copies fail as they must | run 025 |
-| clk_core at the slow corner | | mean arrival 3.690 ns, skew 0.668 ns | run 025, `make clock-report` |
-| Hand-off views built and read back | every view | not built for release 1.9 (26 of 27 at release 1.8) | run 024 |
+| Overlays from rows 0 to 3, within the Remapper's bounds | no underrun | none in 43 bench cases; **`overlay_full_train` underruns** (DR-38, beyond the slave's bandwidth), listed | bench at `2cef57e`; bench item passed in run 026 |
+| Cells | about 100,000 | **129,982** without buffers (135,392 with), 27,463 flip-flops | run 026, synthesis |
+| Outline | 2:1, at most 6.29 mm2 (fixed at the RTL freeze) | 3,545.28 x 1,772.64 um, 6.28 mm2, aspect 2.000 | run 026 |
+| Starting utilization | 62% | **70.6%** (69.4% in run 024) | run 026, floorplan |
+| Setup, every mode, slow corner, clk_core 155 MHz | 0 | +0.008 ns (+0.014 ns before `15_straps`, -0.229 ns on CI's first layout of this RTL) | run 026, sign-off slack |
+| Hold, every mode and corner | 0 | +0.062 ns | run 026, sign-off slack |
+| Slew, load and fanout limits | none over | none over | run 026, sign-off, electrical |
+| Clock crossings | every one listed with a scheme | every one listed (0 unlisted in every mode) | run 026, sign-off, crossings |
+| Global-route overflow | 0 before detailed routing | **519 tracks**, listed in `signoff/pending`; the router and both routed repair stages end with 0 violations | run 026 |
+| Antenna, placement, grid, structure, equivalence to the synthesized netlist | pass | pass | run 026, sign-off |
+| DRC, LVS, routing, IR drop, power, clocks, final netlist against the RTL | pass, 1.6%, none | pass; drop 0.65% on VDD_AON, **1.53%** on VDD_TRL (1.62% before `15_straps`), 1.33% on VSS at 312.7 mW; clk_core port skew 0.300 ns | run 026, sign-off |
+| Line and branch coverage | 90% | 98.4% of lines, 96.0% of branches (96.1 and 92.9% by the design's own bench) | run 026, sign-off; own-bench figures from CI at `d5874a7` |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 15 of 20 with both benches; **86.7% of all and 65.0% of control by the design's own bench** | run 026, sign-off |
+| Equivalence of the final netlist with the RTL (own) | proved | proved in two steps (RTL to synthesized, synthesized to final), and a planted fault is found; sign-off's rtl item passed as well | run 026 (`make signoff` at `f94a9f7`, same netlist) |
+| Scan shift through all 16 chains, final netlist | every chain | pass | run 026 (`make signoff` at `f94a9f7`, same netlist) |
+| Memory BIST through the TAP on all 18 SRAMs, final netlist | every SRAM | pass, and the corrupted copies fail | run 026 (`make signoff` at `f94a9f7`, same netlist) |
+| Power down and up on the final netlist | no always-on flop or output unknown | cases `power`, `power_owed`, `power_rate` and `axi` pass; the bad copies fail as they must | run 026 (`make signoff` at `f94a9f7`, same netlist) |
+| clk_core at the slow corner | | mean arrival 3.566 ns, skew 0.599 ns | run 026 (`make signoff` at `f94a9f7`, same netlist), `make clock-report` |
+| Hand-off views built and read back | every view | **26 of 27** on the layout before `15_straps` and on a trial with 28 um straps: the slow Liberty shell's hold at `axi_rdata[55]` is 27.3 ps off the block (tolerance 25 ps); not built on the final layout | run 026, `make handoff-check` |
 
 Not done:
 
@@ -98,22 +92,33 @@ Not done:
   (DR-32), fills a cache group (DR-37) or has an undrawn frame between two
   drawn ones at a slave latency of 4 (DR-39). The entry occupancy of DR-37
   is sampled, not bounded.
-- Global route leaves 808 tracks over before detailed routing (run 025),
-  most at the west strip's mouth beside the line buffers (x 0 to 200 um, y
-  600 to 800 um); the router and the routed repair end with 0 violations.
-  It stands in `signoff/pending`.
+- Global route leaves 519 tracks over before detailed routing (run 026),
+  330 of them at the west strip's mouth beside the line buffers (x 0 to
+  200 um, y 600 to 1,000 um); the router and both routed repair stages end
+  with 0 violations. It stands in `signoff/pending`.
 - The starting utilization of the fixed outline is above the
-  specification's 62%, and synthesis gives 130,144 cells without buffers
-  (135,749 with) against about 100,000 (run 025).
-- Sign-off's mutant draw in CI at `d5874a7` caught 86.7% of all and 65.0%
-  of the control mutants by the design's own bench, which binds at a
-  release (limit 70%). Survivors in the remapper: the guard constant of the
-  early frame (91), `walk_flush`'s `~early_q` term (100, caught by
-  `test_remap_frame_end`, which sign-off's count leaves out) and a touch
-  that no longer keeps an entry that its kill frees in the same cycle (106,
-  110); no test was added for them.
-- The hand-off views were not built for release 1.9; run 024's read-back
-  (26 of 27) is the last.
+  specification's 62%, and synthesis gives 129,982 cells without buffers
+  (135,392 with) against about 100,000 (run 026).
+- Setup closes at sign-off with +0.014 ns (run 026). The trailer is full
+  around the correlator's first column (85 to 100% of each 50 um tile holds
+  cells), so the driver stage could keep only 13 of its 24 buffers there,
+  and the rest of the margin comes from four delay buffers taken out of the
+  clock tree. The flow's own timing reads -0.097 ns on the same layout, so a
+  small change upstream can need another pass.
+- TopMetal1 covers about 48% of the trailer with the widened straps. The
+  sign-off command's drc item does not check density, and no density deck
+  was run.
+- Sign-off's mutant draw in run 026 caught 86.7% of all and 65.0% of the
+  control mutants by the design's own bench, which binds at a release
+  (limit 70%). Every survivor has a test that fails on it or a proof,
+  outside that count: 1 (proved equivalent), 91 (the early frame's guard
+  constant, no test tells it apart), 97 (`test_search_edge` and the new
+  `test_search_edge_held`), 100 (`test_remap_frame_end`), 106 and 110
+  (`tb_svc_tile_tags`). Sign-off's count leaves unit tests out.
+- The hand-off views were built on run 026's layout before `15_straps` and
+  on a trial with 28 um straps, not on the final layout. Both read back 26
+  of 27: the slow Liberty shell's hold at `axi_rdata[55]` is 27.3 ps off the
+  block, against a tolerance of 25 ps, as `axi_rvalid` was at release 1.8.
 - The single capture stage that closes the AXI clamps has little time to
   settle before the pins (DR-29, reasoned, open).
 - clk_core's tree is built from the floorplan: its mean arrival at the
@@ -123,10 +128,13 @@ Not done:
 - The formal proofs of the template path (`tests/formal/run.sh open_store`
   and `open_reset`) end at their 60-minute time-out without a result.
 - CI and a release run side by side need more than the machine's 47 GB of
-  memory with this netlist (run 023); run them one after the other. At
-  release 1.9 CI's functional group passed in a clean clone at `d5874a7`
-  (the last RTL) with an empty HOME in 24 minutes on seven cores; CI's
-  physical group did not run before landing.
+  memory with this netlist (run 023); run them one after the other. CI's
+  physical group at `c54edc7` failed sign-off's slack check on the first
+  layout of `2cef57e` (-0.229 ns, mended in run 026), and its layout checks
+  had laid the block out again under that check, because they were given
+  other `FLOW_CPUS` and `FLOW_THREADS` (mended with `CHECK_CPUS`). CI did not
+  run again on the final commit before landing; its changed functional parts
+  (the search unit tests and the four-state simulation) passed.
 
 ## RTL freeze
 
@@ -219,7 +227,7 @@ these need and calls it. Other targets: `make synth`, `make floorplan`,
 `make equivalence`, `make scan-shift`, `tests/run_bench.sh` (testbench cases
 in Verilator) and `tests/run_columns.sh` (the search at 40, 41 and 128
 columns). A whole sign-off run is `signoff run signoff/dinslaken_svc.toml`
-after `make gds`; it took 44 minutes on eight cores in run 023 (27 in run 022). `make ci` runs its functional checks beside the flow. After the GDS, three groups run side by side on cores of their own: sign-off's routing and slack checks, the equivalence checks with the scan and MBIST simulations of the final netlist, and the final netlist's power simulation, the longest. In a clean clone at `ea5f07a` with an empty HOME, alone on the 15 cores (run 023), it passed in 1,380 s (23.0 minutes), within the specification's aim of 30 minutes. At `da3904d`, on 7 of the cores beside a release run, it passed in 2,272 s, and the release run beside it ran out of the machine's 47 GB of memory in its sign-off run and was run again alone.
+after `make gds`; it took 53 minutes on eight cores in run 026 (44 in run 023). `make ci` runs its functional checks beside the flow. After the GDS, three groups run side by side on cores of their own, given by `CHECK_CPUS` so that the flow's stamps stay valid: sign-off's routing and slack checks, the equivalence checks with the scan and MBIST simulations of the final netlist, and the final netlist's power simulation, the longest. In a clean clone at `ea5f07a` with an empty HOME, alone on the 15 cores (run 023), it passed in 1,380 s (23.0 minutes), within the specification's aim of 30 minutes. At `da3904d`, on 7 of the cores beside a release run, it passed in 2,272 s, and the release run beside it ran out of the machine's 47 GB of memory in its sign-off run and was run again alone.
 
 A release is checked with
 
