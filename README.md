@@ -110,8 +110,8 @@ Not done:
   was run.
 - Sign-off's mutant draw in run 026 caught 86.7% of all and 65.0% of the
   control mutants by the design's own bench, which binds at a release
-  (limit 70%). Every survivor has a test that fails on it or a proof,
-  outside that count: 1 (proved equivalent), 91 (the early frame's guard
+  (limit 70%). Every survivor but 91 has a test that fails on it or a
+  proof, outside that count: 1 (proved equivalent), 91 (the early frame's guard
   constant, no test tells it apart), 97 (`test_search_edge` and the new
   `test_search_edge_held`), 100 (`test_remap_frame_end`), 106 and 110
   (`tb_svc_tile_tags`). Sign-off's count leaves unit tests out.
